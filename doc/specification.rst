@@ -122,7 +122,7 @@ P5-P6  z = y c and p = x c, with c taken from CORR in P5,          gain_apply
        P5
 P6     history macro read (sync tones); row registered in the      err_hist
        stripe
-P7     decision, reference and e registered                      slicer,
+P7     decision, reference and e registered                        slicer,
                                                                    err_form
 P8     q formed from e; history row with q merged and registered;  err_form,
        decision word and report sample enter line_out; e conj(p)   err_hist,
@@ -130,7 +130,7 @@ P8     q formed from e; history row with q merged and registered;  err_form,
 P9     g' and Dc registered; Dc applied to CORR or held; gain row  gain_update,
        write data and address registered; history row written      gain_tbl
 P10    gain row written                                            gain_tbl
-=====  ==========================================================  =========
+=====  ==========================================================  ============
 
 The gain write-back lands at P10, 12 cycles after the equalizer accept
 when the ingress and the partition are idle, within the bound of 14. At
