@@ -1,0 +1,126 @@
+# =============================================================================
+# Makefile: Ruston-SLC build from RTL to sign-off
+# =============================================================================
+# Run from the repository root. Every path is relative to it, and every result
+# lies under build/, which is never committed.
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eu -o pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+BUILD   := build
+THREADS := 4
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+LINE_RTL   := $(sort $(wildcard rtl/line/*.sv))
+TOP_RTL    := $(sort $(wildcard rtl/top/*.sv))
+
+SLC_LINE_RTL   := $(COMMON_RTL) $(LINE_RTL)
+RUSTON_SLC_RTL := $(COMMON_RTL) $(LINE_RTL) $(TOP_RTL)
+
+SLC_LINE_SDC_FUNC    := constraints/slc_line.func.sdc
+SLC_LINE_SDC_SHIFT   := constraints/slc_line.shift.sdc
+RUSTON_SLC_SDC_FUNC  := constraints/ruston_slc.func.sdc
+RUSTON_SLC_SDC_SHIFT := constraints/ruston_slc.shift.sdc
+
+# -----------------------------------------------------------------------------
+# Results shared with the layout stages
+# -----------------------------------------------------------------------------
+KIT_DIR   := $(BUILD)/kit
+KIT_STAMP := $(KIT_DIR)/kit.sha
+
+SLC_LINE_SYNTH_DIR   := $(BUILD)/slc_line/synth
+SLC_LINE_NETLIST     := $(SLC_LINE_SYNTH_DIR)/slc_line.v
+RUSTON_SLC_SYNTH_DIR := $(BUILD)/ruston_slc/synth
+RUSTON_SLC_NETLIST   := $(RUSTON_SLC_SYNTH_DIR)/ruston_slc.v
+
+# Layout fragments add their final DEFs here for the macro check, and their
+# last targets to LAYOUT_GOALS.
+LAYOUT_DEFS  :=
+LAYOUT_GOALS :=
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stamp holds the hashes of a stage's inputs and its settings. It is rewritten
+# only when these change, so a stage reruns on new content and not on new dates.
+# $(call write_stamp,FILES,SETTINGS)
+define write_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Kit copy
+# -----------------------------------------------------------------------------
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+$(KIT_DIR).sha: FORCE
+	$(call write_stamp,scripts/make_kit.sh $$(find $(PLATFORM_DIR) -type f | sort),$(PLATFORM_DIR))
+
+$(KIT_STAMP): $(KIT_DIR).sha
+	scripts/make_kit.sh $(KIT_DIR)
+	cp $< $@
+
+.PHONY: kit
+kit: $(KIT_STAMP)
+
+# -----------------------------------------------------------------------------
+# Tool rules and layout stages
+# -----------------------------------------------------------------------------
+include tools/flow.mk
+-include $(sort $(wildcard flow/*.mk))
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+# The check must fail on the case that still names the withdrawn macro before
+# its verdict on the built design counts.
+.PHONY: check-no-256x128
+check-no-256x128: $(SLC_LINE_NETLIST) $(RUSTON_SLC_NETLIST) $(LAYOUT_DEFS)
+	if scripts/check_no_256x128.sh tests/cases/netlist_with_256x128.v; then \
+	    echo "check-no-256x128: the check passed a netlist that uses fakeram_256x128" >&2; exit 1; \
+	fi
+	scripts/check_no_256x128.sh $^
+
+.PHONY: bench
+bench:
+	signoff run signoff/ruston_slc.toml --only design,bench
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+.PHONY: validate early-slc_line early-ruston_slc early
+validate:
+	signoff validate signoff/slc_line.toml
+	signoff validate signoff/ruston_slc.toml
+
+early-slc_line: $(SLC_LINE_NETLIST)
+	signoff run signoff/slc_line.toml --early $(SLC_LINE_NETLIST)
+
+early-ruston_slc: $(RUSTON_SLC_NETLIST)
+	signoff run signoff/ruston_slc.toml --early $(RUSTON_SLC_NETLIST)
+
+early: early-slc_line early-ruston_slc
+
+# The partition is judged whole before the top, whose check reads its verdict.
+.PHONY: signoff
+signoff: all
+	signoff run signoff/slc_line.toml
+	signoff run signoff/ruston_slc.toml
+
+# -----------------------------------------------------------------------------
+# Everything
+# -----------------------------------------------------------------------------
+.PHONY: synth all
+synth: synth-slc_line synth-ruston_slc
+
+all: kit synth check-no-256x128 $(LAYOUT_GOALS)
