@@ -1,0 +1,85 @@
+# =============================================================================
+# ruston_slc.toml: sign-off of the top level
+# =============================================================================
+include = "signoff/ruston_slc.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/ruston_slc/synth/ruston_slc.v"
+def   = "build/ruston_slc/final/ruston_slc.def"
+gds   = "build/ruston_slc/final/ruston_slc.gds"
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x64"
+
+# The line partition, hardened once and placed eight times
+[[macro]]
+name = "slc_line"
+lef  = "build/slc_line/views/slc_line.lef"
+gds  = "build/slc_line/final/slc_line.gds"
+lib  = { slow = "build/slc_line/views/slc_line_ss.lib", typical = "build/slc_line/views/slc_line_tt.lib", fast = "build/slc_line/views/slc_line_ff.lib" }
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ruston_slc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ruston_slc.shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# -----------------------------------------------------------------------------
+# Chains 0 to 7 on clk_core in func
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# Every port in shift, at a fifth of the 10 ns shift period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.000]
+output_ns = [0.0, 2.000]
+
+# -----------------------------------------------------------------------------
+# Resets
+# -----------------------------------------------------------------------------
+# In shift, scan_mode holds both synchronized resets inactive, so the reset
+# ports reach nothing but the first synchronizer stages.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses both reset synchronizers in shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through a two-stage rst_sync in its own domain"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan, so the RTL ties the chain outputs low"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# At most two of the twelve macros in a partition are enabled in a cycle, at
+# 3 mW each, so every instance carries an even 0.5 mW.
+[power]
+macro_mw.fakeram_256x64 = 0.5
