@@ -209,6 +209,9 @@ module gain_update (
   end
 
   // Tones start four or more cycles apart, so an update never finds one held.
-  held_free: assert property (@(posedge clk_core) disable iff (!rst_n) valid_p9 |-> !held_update);
+  always_ff @(posedge clk_core) begin
+    if (rst_n & valid_p9)
+      held_free : assert (!held_update);
+  end
 
 endmodule
