@@ -55,3 +55,47 @@ $(RUSTON_SLC_NETLIST): $(RUSTON_SLC_SYNTH_DIR)/inputs.sha $(KIT_STAMP)
 .PHONY: synth-slc_line synth-ruston_slc
 synth-slc_line: $(SLC_LINE_NETLIST)
 synth-ruston_slc: $(RUSTON_SLC_NETLIST)
+
+# -----------------------------------------------------------------------------
+# Equivalence of each synthesized netlist with its RTL
+# -----------------------------------------------------------------------------
+# eqcheck refuses paths through the build link and inputs in its own folder,
+# so the job runs in the real folder with its inputs one level below.
+EQUIV_LIBS = $(realpath $(wildcard $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,RVT LVT,\
+                 $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+                 $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib)
+comma := ,
+
+# $(call prove_equal,TOP,SYNTH_DIR,EQUIV_DIR,RTL,CLOCKS,BLACK_BOX)
+define prove_equal
+rm -rf $(3)
+mkdir -p $(3)/in
+cp $(2)/$(1).v $(3)/in/net.v
+cp -r $(2)/stages $(3)/in/stages
+$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(6)) \
+    -o $(3)/in/ref.v --findings $(3)/in/findings.txt $(4) > $(3)/ref.log 2>&1
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(1)'"; \
+  echo "verilog_design2_top: '$(1)'"; \
+  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(5),'$(clock)'))]"; \
+  $(if $(word 2,$(5)),echo "control_rule: off";) \
+  echo "hints: ['in/stages']"; \
+  echo "budget_wall_s: 1800"; \
+  echo "threads: $(THREADS)"; } > $(3)/job.yaml
+cd $$(realpath $(3)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 \
+    || { tail -20 equiv.log >&2; exit 1; }
+grep -h 'Verdict' $(3)/equiv.log
+endef
+
+.PHONY: equiv-slc_line equiv-ruston_slc
+equiv-slc_line: $(SLC_LINE_NETLIST)
+	$(call prove_equal,slc_line,$(SLC_LINE_SYNTH_DIR),$(BUILD)/slc_line/equiv,$(SLC_LINE_RTL),clk_core,)
+
+equiv-ruston_slc: $(RUSTON_SLC_NETLIST)
+	$(call prove_equal,ruston_slc,$(RUSTON_SLC_SYNTH_DIR),$(BUILD)/ruston_slc/equiv,$(RUSTON_SLC_RTL),clk_core clk_cfg,slc_line)
