@@ -4,26 +4,30 @@
 # ===========================================================================
 
 # Usage: tests/unit/run_unit.sh [unit ...]
-# CLK_GATE names the clock gate model when rtl/common/clk_gate.sv is absent.
+# CLK_GATE replaces rtl/common/clk_gate.sv, and CELL_MODELS names the
+# Verilog of the kit cells that the wrapper instantiates.
 
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/line_dp/unit}
 clk_gate=${CLK_GATE:-$root/rtl/common/clk_gate.sv}
+cell_models=${CELL_MODELS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
 units=${*:-"gain_apply slicer err_form gain_update"}
 status=0
 
-if [ ! -f "$clk_gate" ]; then
-  echo "FAIL: no clock gate model at $clk_gate"
-  exit 1
-fi
+for model in "$clk_gate" $cell_models; do
+  if [ ! -f "$model" ]; then
+    echo "FAIL: no model at $model"
+    exit 1
+  fi
+done
 mkdir -p "$build"
 
 for unit in $units; do
   if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 \
       --top-module "${unit}_tb" -Mdir "$build/$unit" \
-      "$clk_gate" "$root/rtl/line/$unit.sv" \
+      $cell_models "$clk_gate" "$root/rtl/line/$unit.sv" \
       "$root/tests/unit/datapath_ref.sv" "$root/tests/unit/${unit}_tb.sv" \
       > "$build/$unit.build.log" 2>&1; then
     echo "FAIL: $unit does not build, see $build/$unit.build.log"
