@@ -25,6 +25,135 @@ The block is closed on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). What is seen
 at the ports and registers is specified in the Ruston-SLC interface
 document, which this specification does not repeat.
 
+2. Levels, clocks and modes
+===========================
+
+2.1 Levels
+----------
+
+The block is built in two levels. The partition is hardened once and
+placed eight times by the top, which adds its own logic around the
+copies. The levels are given below.
+
+=========  ==========  ====================  ==========  ====================
+Level      Module      Instances             Own cells   Macros
+                                             (estimate)
+=========  ==========  ====================  ==========  ====================
+Partition  slc_line    u_line0 to u_line7    24,000      12 fakeram_256x64
+Top        ruston_slc  one                   14,000      8 slc_line
+=========  ==========  ====================  ==========  ====================
+
+The whole block therefore holds about 206,000 cells and 96 SRAM macros.
+Each level has its own locked sign-off limits, named after its module.
+Their main figures are given below. The synthesized netlist of a level
+may hold at most 1.5 times its planned cell count.
+
+=========================  =====================  =========================
+Limit                      slc_line               ruston_slc
+=========================  =====================  =========================
+Planned cells              48,000                 28,000
+Signal routing             M1 to M6               M1 to M7
+Top supply layer           ..                     M9
+Static IR drop             0.5%                   1.5%
+Clocks                     clk_core               clk_core, clk_cfg,
+                                                  related
+Port budgets               none                   eq\_, dec\_, rpt\_, axi\_
+Tone interval              ..                     at most 4,000
+                                                  millicycles
+=========================  =====================  =========================
+
+2.2 Clocks
+----------
+
+The block has two clocks, both top ports. clk_cfg comes from the same
+source as clk_core, divided by two outside the block with rising edges
+aligned. The clocks are given below.
+
+=========  ===========  ============  =========  =========  =================
+Clock      Period,      Period,       Setup      Hold       Drives
+           func         shift         uncert.    uncert.
+=========  ===========  ============  =========  =========  =================
+clk_core   1.000 ns     10.0 ns       30 ps      8 ps       partitions,
+                                                            ingress, merges,
+                                                            core side of the
+                                                            register path
+clk_cfg    2.000 ns     10.0 ns       30 ps      8 ps       AXI4-Lite slave,
+                                                            cfg side of the
+                                                            register path
+=========  ===========  ============  =========  =========  =================
+
+The two clocks are timed together as related clocks, with no exception
+between them. A path from clk_core to clk_cfg can be launched on the
+clk_core edge between two clk_cfg edges, and a path from clk_cfg to
+clk_core is captured on the next clk_core edge, so every path between
+the domains is timed in one clk_core period. A partition sees clk_core
+alone.
+
+2.3 Modes
+---------
+
+There are two timed modes, named func and shift. They are given below.
+
+=====  =======  =========  ============================  ==================
+Mode   scan_en  scan_mode  Clocks                        Resets
+=====  =======  =========  ============================  ==================
+func   0        0          clk_core 1.0 GHz, clk_cfg     as in section 5
+                           500 MHz
+shift  1        1          both at 100 MHz, rising       held inactive
+                           edges aligned
+=====  =======  =========  ============================  ==================
+
+Capture cycles of a scan test use the functional paths at the shift
+clock, so they need no timed mode of their own.
+
+2.4 Scan
+--------
+
+Scan is full mux-D scan. Every flop is an ASAP7 SDFH flop, apart from the
+first stages inside the reset synchronizers. SDFH has only an inverted
+output, so the chains invert, and it has no asynchronous reset, so every
+reset is a synchronous input in front of the flop. A chain holds flops of
+one clock only, and no chain ends on a reset synchronizer's first stage.
+
+The chains of both levels are given below.
+
+=========  ==============================  ========  ==========================
+Level      Ports                           Clock     Contents
+=========  ==============================  ========  ==========================
+Partition  scan_in[3:0], scan_out[3:0]     clk_core  four chains of equal
+                                                     length within one flop
+Top        scan_in[7:0], scan_out[7:0]     clk_core  chain k: an eighth of the
+                                                     top's clk_core flops,
+                                                     then the four chains of
+                                                     line k in series
+Top        scan_in[8], scan_out[8]         clk_cfg   every clk_cfg flop
+=========  ==============================  ========  ==========================
+
+Chains are stitched by location after a first global placement. Their
+order is delivered with the hand-off views.
+
+2.5 Clock gating
+----------------
+
+Clock gates are ASAP7 ICG cells behind the clk_gate wrapper, with the
+test enable on scan_en, so every flop shifts in the shift mode. Each
+datapath stage of a partition is gated by that stage's valid, since a
+stage holds a tone in one cycle of four (section 3.3). Each macro's clock
+is gated by its registered look-ahead enable, so a macro draws clock
+power only in the cycles in which it is enabled.
+
+2.6 Gain width
+--------------
+
+The sizing parameter is GAIN_W, the width of each part of the complex
+gain. It is planned at 14 and accepted from 12 to 14. Throughput does not
+depend on it, but it sets the size of the gain apply and update
+multipliers more than any other choice. After the first synthesis it is
+set within that range to bring slc_line nearest its planned size. The
+interface document gives the gain word and the update arithmetic at 14
+bits, so a smaller GAIN_W needs its sections 5.1 and 6.5 changed with
+it.
+
 3. Partition
 ============
 
@@ -245,3 +374,682 @@ the synchronized resets inactive. Every flop resets synchronously, since
 the ASAP7 scan flops have no asynchronous reset. The top drives each
 partition's rst_n from the synchronized core reset through a pipeline
 register.
+Section 5 gives the effects of each reset and its minimum length.
+
+5. Resets
+=========
+
+5.1 Effects
+-----------
+
+Each reset acts on its own domain and leaves the other running. The
+effects of each reset on both domains are given below.
+
+==============  ==================================  ===========================
+Reset           clk_core domain                     clk_cfg domain
+==============  ==================================  ===========================
+rst_core_n      Ingress, partitions and merges are  The slave keeps its state.
+alone           emptied, and every tone in flight   It answers an accepted
+                or buffered is dropped. Line        transaction that has no
+                registers and counters take their   response with SLVERR (read
+                reset values. Tables keep their     data 0), holds a response
+                contents. The outstanding flag is   that is already valid until
+                cleared. eq_ready, dec_valid and    it is taken, and accepts
+                rpt_valid are 0.                    no new transaction.
+rst_cfg_n       Traffic goes on. An access that is  The slave returns to idle.
+alone           outstanding is marked, completes    No response is given for a
+                in its partition and toggles no     transaction accepted
+                acknowledge, so its response is     before the reset, and the
+                dropped.                            slave accepts nothing.
+both            as for rst_core_n alone             as for rst_cfg_n alone
+==============  ==================================  ===========================
+
+No port accepts a transfer while the logic behind it is in reset.
+eq_ready is 0 while the clk_core domain is in reset. axi_awready,
+axi_wready and axi_arready are 0 while either domain is in reset, since
+an access needs both. A reset withdraws a decision or report beat that
+was offered and not taken.
+
+A table row that is being written when the clk_core reset arrives holds
+either its old or its new contents, because every write is a whole row
+and the macro's enable is already registered. The reset clears every
+enable register in its first cycle, so no macro operation starts after
+that.
+
+5.2 Minimum lengths
+-------------------
+
+Each reset port is sampled by a two-stage synchronizer (rst_sync) in its
+own domain. The first stage can resolve either way on the edge nearest to
+either end of the pulse, so a pulse of n clock periods is seen cleanly on
+at least n - 1 edges, and the synchronized reset is then low for at least
+n - 1 cycles. It acts within three cycles of the pulse's start. Every flop
+resets synchronously, in the first cycle in which it sees its
+synchronized reset low, so a reset of one cycle clears every register of
+the domain. The partitions take their reset from a pipeline register in
+the top, so each partition is in reset for as long as the top, one cycle
+later.
+
+The minimum lengths follow from what each reset must clear. They are
+given below.
+
+===========  ================  =====================  ==========================
+Reset        Minimum length    Synchronized reset     Set by
+                               low for at least
+===========  ================  =====================  ==========================
+rst_core_n   3 clk_core        2 clk_core cycles      the clk_cfg side, which
+             cycles (3 ns)                            must see the core reset
+                                                      on one of its edges
+rst_cfg_n    2 clk_cfg         1 clk_cfg cycle        every cfg register, and
+             cycles (4 ns)     (2 clk_core cycles)    the core side, which sees
+                                                      it on two of its edges
+===========  ================  =====================  ==========================
+
+Two clk_core cycles always hold exactly one clk_cfg edge, because the
+clk_cfg edges fall on every second clk_core edge. A synchronized core
+reset of two cycles is therefore seen by the cfg side on at least one
+edge, which is the edge at which it answers with SLVERR and follows the
+acknowledge toggle. One clk_cfg cycle of synchronized cfg reset clears
+the slave and is seen by the core side on two clk_core edges. Neither
+reset has to clear a pipeline longer than one cycle, since every stage
+and handshake register resets on its own.
+
+5.3 Crossing at a reset
+-----------------------
+
+The request and acknowledge toggles of section 4.3 each have a copy on
+the other side. A toggle takes its reset value with its own domain, and
+a copy register must follow it, or a reset of one domain alone is taken
+for a request or a response (Ruston-SLC design review, findings R1, L2,
+L3 and L6). The copies therefore behave as follows.
+
+* In every cycle in which either domain is in reset, the core side loads
+  its copy of the request toggle from that toggle, and the cfg side loads
+  its copy of the acknowledge toggle from that toggle. No request or
+  response is seen while a reset lasts.
+* A copy also loads in the first cycle of its own clock after the other
+  domain's reset ends. The toggle takes its reset value at the last edge
+  of that reset, which is the same edge at which a reset of minimum length
+  gives the copy its last load, so without the extra load the copy would
+  keep the old value.
+* The core side keeps its outstanding-access flag through a clk_cfg
+  reset, and completes a marked access without toggling the acknowledge.
+
+The extra load cannot hide a real request or response, since the other
+side accepts no transaction during the reset and needs at least one more
+edge after it before a toggle can change.
+
+5.4 Leaving reset
+-----------------
+
+The top leaves the core reset one cycle before the partitions. eq_ready
+stays 0 for four cycles after the core reset ends, so the first tone
+reaches a partition at least four cycles after the partition has left
+reset. The first access strobe after a core reset needs a transaction
+accepted on clk_cfg and carried across by the request toggle, which
+takes more than the one cycle by which the partitions trail the top.
+After a cfg reset alone, the first transaction that the slave accepts
+gets its own response, because the response of a marked access is
+dropped.
+
+Both synchronized resets are held inactive by scan_mode in the shift
+mode, so the chains shift through every flop.
+
+6. Floorplan
+============
+
+6.1 Partition
+-------------
+
+A partition is a wide, short block of about 256 x 58 um. Its twelve
+fakeram_256x64 macros (16.72 x 42.0 um, signal pins on the left edge on
+M4, supply pins as M4 bars across the macro) stand unrotated along the south long edge as six
+facing pairs. Each pair is a mirrored macro, a stripe and an unmirrored
+macro, so that both macros' pins face the stripe. The four gain pairs
+are at the west and the two history pairs at the east, with a logic
+column between them for the update loop. A logic band runs along the
+north long edge and holds the datapath. The regions are given below.
+
+===========  =============  =====  ==========  ================================
+Region       Size (um)      Count  Area (um2)  Contents
+===========  =============  =====  ==========  ================================
+Macro        16.72 x 42.0   12     8,427       gain table (8), error history
+                                               (4)
+Stripe       5.0 x 42.0     6      1,260       macro-side address, data and
+                                               enable registers, macro clock
+                                               gates, hold buffers
+Column       24.0 x 42.0    1      1,008       gain and correction update
+Band         254.6 x 16.0   1      4,074       line_in, gain apply, slicer,
+                                               error former, line_out,
+                                               sequencer
+===========  =============  =====  ==========  ================================
+
+The width and height follow from the macros:
+
+* width: 6 pairs x (2 x 16.72 + 5.0) + 24.0 = 254.6 um
+* height: 42.0 + 16.0 = 58.0 um
+
+The derived width of 254.6 um is within the planned outline of about
+256 um. Every size is snapped to the ASAP7 placement grid (rows of
+0.270 um, sites of 0.054 um), which gives the band 59 rows. Stripes are
+kept to about 5 um. Wider stripes hold much of the free area but little
+logic, which leaves the band above 65% (Ruston-SLC design review, finding
+R9). Fakeram inputs need about 50 ps of hold at every corner, and
+the stripes leave room for those buffers next to the pins.
+
+6.2 Utilization
+---------------
+
+Logic-area utilization is the standard-cell area, taps included and fill
+excluded, divided by the core area less the macro area. It is measured at
+the floorplan and again after routing. The core is set by explicit size,
+never by the flow's utilization setting, since that setting counts the
+macros and would build a partition of about 256 x 84 um.
+
+The planned figures are derived below. The share of each region is an
+estimate until the first synthesis gives the cell area of each unit.
+
+=================================  ===========  ===============================
+Quantity                           Value        Derivation
+=================================  ===========  ===============================
+Core area                          14,769 um2   254.64 x 58.0
+Macro area                         8,427 um2    12 x 16.72 x 42.0, 57.1% of
+                                                the core
+Free area                          6,342 um2    core less macros
+Standard-cell area                 3,552 um2    56% of the free area
+Logic-area utilization             56%          the starting target
+Stripes                            60%          756 um2 in 1,260 um2
+Column                             60%          605 um2 in 1,008 um2
+Band                               54%          2,191 um2 in 4,074 um2
+Sign-off utilisation_pct           81%          (3,552 + 8,427) / 14,769
+=================================  ===========  ===============================
+
+No region may be above 65% at the floorplan. Sign-off's utilisation_pct
+counts the macros as used area, so it reads about 81% for the same
+floorplan. Both figures are reported side by side (Ruston-SLC design
+review, finding R13).
+
+6.3 Partition pins
+------------------
+
+The partition's pins follow the data flow. Tones enter on the short west
+edge, decisions and reports leave on the short east edge, and the access
+bus is in the middle of the north (band) edge. The pins are given below.
+
+=====================  =====================================  =====  ========
+Edge                   Ports                                  Pins   Layers
+=====================  =====================================  =====  ========
+West, band part        tone_valid, tone_data, tone_credit     47     M4, M6
+East, band part        dec_valid, dec_ready, dec_word,        61     M4, M6
+                       rpt_valid, rpt_ready, rpt_sample
+North, middle 30 um    acc\_ ports, held_update, busy,        99     M5
+                       clk_core, rst_n, scan_en, scan_mode,
+                       scan_in, scan_out
+Over the whole block   VDD, VSS                               ..     M6
+=====================  =====================================  =====  ========
+
+The west and east pins stay within the band's 16 um, since the macros
+block M1 to M4 over the rest of those edges.
+
+6.4 Top
+-------
+
+The top is a 2:1 rectangle of about 546 x 273 um. It holds two columns of
+four partitions, lines 0 to 3 in the west column and lines 4 to 7 in the
+east column, from south to north. The rows alternate R0 and MX, so that
+rows 0 and 1 face one channel with their band edges, and rows 2 and 3
+another. Rows 1 and 2 face each other with their macro edges. The regions
+are given below.
+
+==================  =============  ========================================
+Region              Size (um)      Contents
+==================  =============  ========================================
+West margin         13.4 x 273     ingress, eq\_ port registers
+Central channel     10.0 x 273     repeaters, tone and output buses
+East margin         13.4 x 273     decision and report merges, dec\_ and
+                                   rpt\_ port registers
+South strip         546 x 5.5      east-west buses
+Channels 0/1,       546 x 10.0     east-west buses, access bus to the band
+1/2 and 2/3                        edges, repeaters
+North strip         546 x 5.5      AXI4-Lite slave, register path, clock and
+                                   reset entry
+==================  =============  ========================================
+
+The outline follows from the partitions and channels:
+
+* width: 13.4 + 254.6 + 10.0 + 254.6 + 13.4 = 546 um
+* height: 5.5 + 4 x 58.0 + 3 x 10.0 + 5.5 = 273 um
+
+The placements are given below, with the lower left corner of each
+partition's outline.
+
+=====  =======  ===========  ==================  ==================
+Row    y (um)   Orientation  West (x = 13.4)     East (x = 278.0)
+=====  =======  ===========  ==================  ==================
+0      5.5      R0           u_line0             u_line4
+1      73.5     MX           u_line1             u_line5
+2      141.5    R0           u_line2             u_line6
+3      209.5    MX           u_line3             u_line7
+=====  =======  ===========  ==================  ==================
+
+The top's pins are given below.
+
+======  ====================================================  =====  ========
+Edge    Ports                                                 Pins   Layers
+======  ====================================================  =====  ========
+West    eq\_ ports                                            100    M4, M6
+East    dec\_ and rpt\_ ports                                 189    M4, M6
+North   axi\_ ports, clk_core, clk_cfg, rst_core_n,            144    M5, M7
+        rst_cfg_n, scan_en, scan_mode, scan_in, scan_out
+======  ====================================================  =====  ========
+
+Each input is captured and each output driven by a register placed next
+to its pin.
+
+6.5 Routing layers
+------------------
+
+The routing layers of both levels are given below. M8 and M9 carry power
+only.
+
+=========  ==========  ============================  ==========================
+Level      Signals     Supply                        Note
+=========  ==========  ============================  ==========================
+Partition  M1 to M6    M1 and M2 rails, M5 and M6    macros block M1 to M4 over
+                       straps                        their area
+Top        M1 to M7    M1 and M2 rails, M5 to M9     only M7 (vertical) crosses
+                       straps                        a partition
+=========  ==========  ============================  ==========================
+
+6.6 Routing tracks
+------------------
+
+Track counts are taken from the ASAP7 technology LEF and the platform's
+track grid. The preferred directions and pitches are given below.
+
+=====  ==========  ============  ===============
+Layer  Direction   Pitch (um)    Tracks per um
+=====  ==========  ============  ===============
+M2     horizontal  7 per 0.270   25.9
+M3     vertical    0.036         27.8
+M4     horizontal  0.048         20.8
+M5     vertical    0.048         20.8
+M6     horizontal  0.064         15.6
+M7     vertical    0.064         15.6
+=====  ==========  ============  ===============
+
+A top-level channel of 10 um therefore has 208 M4 and 156 M6 tracks, 364
+in all, and a 5.5 um strip has 114 and 85, 199 in all. M2 is left to the
+cells in the channels. Over a partition the top has only M7, which runs
+vertically, so every east-west wire of the top runs in a channel or a
+strip.
+
+Each row has 47 east-west wires over the west column, which carry the
+east partition's tones from the ingress, and 61 over the east column,
+which carry the west partition's outputs to the merges. Each row's wires are split between the channel or strip on its
+band side and the one on its macro side, so every corridor carries about
+one row's share. The access bus, scan chains, clocks and resets come
+down from the north strip on M7. The count at each crossing line is given
+below (Ruston-SLC design review, finding R6).
+
+=================================  =====  ===========================  ======  ====
+Crossing line                      Wires  Layers                       Tracks  Use
+=================================  =====  ===========================  ======  ====
+Partition west edge, band part     47     M4, M6 over 16 um            583     8%
+Partition east edge, band part     61     M4, M6 over 16 um            583     10%
+Partition north edge, middle       99     M5 over 30 um                625     16%
+One macro pair to the band         204    M5 over the pair (38.4 um),  939     22%
+                                          M3 in the stripe
+Top, over the west column          188    M4, M6 in three channels     1,490   13%
+                                          and two strips
+Top, over the east column          244    as above                     1,490   16%
+Top, one channel, east column      61     M4, M6 over 10 um            364     17%
+Top, one strip, east column        31     M4, M6 over 5.5 um           199     16%
+Top, access bus over row 3         195    M7 over 254.6 um             3,978   5%
+=================================  =====  ===========================  ======  ====
+
+A macro pair's 204 wires are the two read rows (128), one write row (64)
+and the address and enables (12). The access bus that crosses the north
+row of a column holds the 51 shared bits and 36 bits for each of the
+column's four lines, since the north row's own pins face the channel
+below it.
+
+7. Clocks
+=========
+
+7.1 Partition tree
+------------------
+
+The partition's clk_core pin is in the middle of the band edge. Its tree
+runs along the band and branches into the column and each stripe. The
+datapath stages hang below their stage-valid clock gates, and each macro
+below its own gate in its stripe. The macros' clock pins are balanced with
+the registers of their stripe, not on a separate macro tree, because the
+stripe registers capture the read rows and launch the macro inputs.
+
+A macro's gate takes the look-ahead enable, which is steady through the
+whole cycle before the macro's edge, so the gate meets its setup with
+almost a full cycle. Gated and free branches are balanced together, and
+the tree is built to the sign-off limit on clock-pin slew.
+
+7.2 Top tree
+------------
+
+The clk_core port is in the middle of the north edge. The top's tree
+drives its own registers in the margins and strips and the clock pins of
+the eight partitions. Each partition's routed timing view gives the
+insertion delay from its clock pin to its registers. The top's tree is
+balanced to those views, so that a partition pin is reached earlier than
+the top's own registers by that delay, and the registers on both sides of
+every boundary are clocked together. A tree balanced to a view from an
+earlier stage than routing would leave the top's hold short, so the top
+is built only against routed partition views.
+
+7.3 clk_cfg
+-----------
+
+The clk_cfg port is next to clk_core on the north edge, and its tree
+serves only the north strip. It is built after the clk_core tree, with
+its insertion delay set to the clk_core latency at the crossing
+registers. Both toggles and the request and response registers are then
+timed with little skew between the domains, and what remains is timed as
+part of the synchronous paths of section 2.2.
+
+7.4 Hold margin
+---------------
+
+Each level is repaired to a hold slack of at least 10 ps at the fast
+corner (Ruston-SLC design review, finding R10). A partition path timed
+alone reads 4 to 6 ps worse in flat timing, and 10 ps covers that with
+room to spare. The top is repaired against the partitions' fast views.
+The views are written one corner to a session, from constraints without
+set_driving_cell, because a view written with several corners loaded, or
+with the port driver counted, hides hold misses at the top. Flat timing
+at the fast corner, with each copy's own parasitics, checks the result.
+
+8. Power
+========
+
+8.1 Grids
+---------
+
+Each level has its own grid, and the top joins the partitions' supply
+pins from above. The grids are given below.
+
+=========  ======  ===========  ==============================================
+Level      Layer   Direction    Use
+=========  ======  ===========  ==============================================
+Partition  M1, M2  horizontal   rails on every standard-cell row
+Partition  M5      vertical     straps over the whole partition, joined to
+                                the macros' M4 supply bars where they cross
+Partition  M6      horizontal   straps, which are the partition's supply pins
+Top        M1, M2  horizontal   rails in the margins, channels and strips
+Top        M5, M6  as above     straps over the top's own logic
+Top        M7      vertical     straps, with via stacks down to the
+                                partitions' M6 straps
+Top        M8      horizontal   mesh, fed from M9
+Top        M9      vertical     mesh, fed from the bumps
+=========  ======  ===========  ==============================================
+
+Strap pitches are set in the power-grid script of each level and are
+checked by the static IR analysis against the budgets below. The M7
+straps leave most M7 tracks over a partition to the top's signals
+(section 6.6).
+
+8.2 IR drop
+-----------
+
+Static IR drop is limited to 2% of the supply on each rail. The drops of
+the two levels add, so the limit is shared out between them as given
+below.
+
+=========  =====  ==================
+Level      Share  At 0.70 V
+=========  =====  ==================
+Partition  0.5%   3.5 mV
+Top        1.5%   10.5 mV
+Total      2.0%   14.0 mV
+=========  =====  ==================
+
+The partition gets the smaller share, because it is fed from above over
+its whole area and no point of it is far from an M6 strap. The top
+carries the current of all eight partitions from the bumps. The drop is
+analysed at the typical corner (TT, 0.70 V) with the activity of the
+workload run.
+
+8.3 Macro power
+---------------
+
+Each enabled macro is taken at 3 mW. The sequencer enables at most one
+gain macro and one history macro of its twelve in any cycle (section
+3.4), so a partition's macros draw at most 6 mW. This is given to the
+analysis as 0.5 mW on every macro instance, 48 mW for the block. Taken at
+3 mW on all 96 macros, the same power would be 288 mW, or 1.93 W/mm2 over
+the top, which alone takes 1.6 to 3.3% of drop (Ruston-SLC design review,
+finding R8). Each macro's clock is gated by its enable, which keeps the
+idle macros near the figure used. The fakeram model has no real power
+data, so every macro figure here is an estimate.
+
+8.4 Supply sources
+------------------
+
+The top is fed from flip-chip bumps over its area. The IR analysis takes
+the bumps as source points on the M9 straps under each bump's pad,
+instead of feeding the grid along every top strap, which would hide most
+of the top's drop. The plan assumes VDD and VSS bumps each on a 50 um
+grid, the two rails offset by 25 um in both directions, with 16 um pads.
+
+9. Budgets
+==========
+
+9.1 Budget table
+----------------
+
+The budgets below apply at both levels unless a level is named. Each is
+derived in section 9.2. The sign-off command measures most of them, and
+the project's own scripts measure the rest (section 10.5).
+
+==============================  ===============================================
+Budget                          Figure
+==============================  ===============================================
+Setup at SS, 5% OCV, 30 ps      1.0 ns on clk_core, 2.0 ns on clk_cfg
+uncertainty
+Hold at FF, 5% OCV, 8 ps        0 ps or more
+uncertainty
+Hold margin                     10 ps in a partition and 10 ps at the top,
+                                against the partitions' routed views
+Port budgets outside the block  eq\_ 400 ps, dec\_ and rpt\_ 550 ps, axi\_
+                                900 ps, each way
+Static IR drop                  0.5% in a partition, 1.5% at the top, 2.0% in
+                                total
+Macro power for IR              3 mW for each enabled macro, at most two of
+                                twelve enabled, so 0.5 mW on every instance
+SLVT share                      35% of cells at most, at each level
+Partition starting utilization  56% logic-area utilization, no region above
+                                65%
+Channel width                   10 um at most
+Correction loop                 tone k's update reaches tone k + 2 within 8
+                                cycles
+Gain write-back                 14 cycles at most from the equalizer accept
+Tone rate                       one tone every four cycles on every line at
+                                once
+==============================  ===============================================
+
+9.2 Derivations
+---------------
+
+Setup. The targets are 1.0 GHz and 500 MHz at SS, 0.63 V and 100 C. With
+30 ps of uncertainty and a 5% late derate, a register-to-register path
+has about (1,000 - 30) / 1.05 = 924 ps of nominal delay on clk_core,
+clock-to-output and setup included. The fakeram view is typical only and
+takes a 10% derate, so a macro's 218 ps clock-to-output counts as 240 ps,
+and the read row reaches its stripe register with about 700 ps to spare.
+That figure is an estimate, since the macro view is an abstract.
+
+Hold. Hold is met at FF with 8 ps of uncertainty and a 5% early derate.
+The 10 ps margin at each level is derived in section 7.4.
+
+Ports. Each port budget is the time used outside the block, counted from
+the mean clock arrival at the port registers. The time left inside is the
+period less the budget and the setup uncertainty. That is 570 ps for the
+eq\_ ports, 420 ps for the dec\_ and rpt\_ ports and 1,070 ps for the axi\_
+ports, which is enough for one register next to each pin and the wire to
+the pin.
+
+IR drop and macro power. The shares and the macro figure are derived in
+sections 8.2 and 8.3.
+
+SLVT share. The limit is the target's. Flops and clock buffers are kept
+out of SLVT, so the share is spent on the logic cells of the slowest
+paths.
+
+Utilization and channels. The starting utilization is derived in section
+6.2. Channels of 10 um carry the east-west buses at 17% of their tracks
+or less (section 6.6).
+
+Correction loop. At one tone every four cycles, tone k's decision is
+registered at its P7 and its correction update is applied at the end of
+its P9. Tone k + 2 starts eight cycles after tone k and takes c in its
+P5, which is tone k's cycle 13. The update therefore reaches tone k + 2
+six cycles after tone k's decision, within the bound of 8, and four
+cycles after it was applied. The bound holds only at full rate. At a
+wider spacing the update is held until tone k + 1 has read c (section
+3.3), and the loop then waits for the tones.
+
+Gain write-back. A beat accepted in cycle A is dispatched by the ingress
+and delivered to its partition, so P0 is A + 2 when the buffer and the
+partition are idle. The gain row is written at P10, which is A + 12. The
+sequencer's one-cycle delay for a start nine cycles after an earlier one
+(section 3.4) makes it A + 13. Both are within the bound of 14.
+
+Tone rate. A G.fast 212a line carries 4,096 tones at 48,000 symbols per
+second, which is 197 M tones/s. One tone every four cycles at 1.0 GHz is
+250 M tones/s. Eight lines at that rate make two tones a cycle, which is
+exactly one equalizer beat and one decision beat a cycle. A line's
+reports reach at most one sample every four cycles, or one full report
+beat in sixteen, and it owns one beat in eight, which is twice its peak.
+The sustained rate is measured by the workload run as
+tone_interval_millicycles, which must be 4,000 or less.
+
+10. Verification
+================
+
+10.1 Reference model
+--------------------
+
+The reference model is a SystemVerilog package of the testbench, bit-exact
+at the transaction level. One object for each line holds both tables with
+a mask of the bytes that are defined, the line registers, CORR with its
+held update, and the counters. Tones are processed with the arithmetic of
+the interface document and in the order of its section 6.6, so the model
+gives the same results at any tone spacing. A top object decodes the
+register map, byte strobes and SLVERR cases included.
+
+10.2 Top-level testbench
+------------------------
+
+The top-level testbench is self-checking and is written from the
+interface document and this specification, independently of the RTL. It
+drives the ports only, compares every decision, report sample, response
+and read value with the model, and tests the partitions where they
+stand. Its runs are given below. Together they take less than 40 seconds.
+
+==================  ============================================  ===========
+Run                 Stimulus and check                            Findings
+==================  ============================================  ===========
+workload            all eight lines at one tone every four        ..
+                    cycles, sync symbols among data symbols;
+                    prints tone_interval_millicycles (4,000 or
+                    less) and gives the activity for power
+tablemap            every word of both tables of every line       ..
+                    written and read back through the map with
+                    random strobes; every line and global
+                    register; unmapped addresses answered with
+                    SLVERR
+backpressure        full rate with dec_ready and rpt_ready low    R3
+                    at random for 1 to 40 cycles; every
+                    decision and sample counted by line and tone
+hazards             same-bank tones started 9 cycles apart, and   R2
+                    4 then 5; table accesses on rows in flight
+ingress             one line filled by backpressure, then beats   R4, L4
+                    with both slots on that line; same-line
+                    beats at full rate keep one tone every four
+                    cycles on that line
+loadings            loadings 0 to 15, saturation, and data        L1
+                    tones with loading 0 among sync symbols
+sync reports        sync tones spaced 1, 2, 3, 4 and 7, and a     R5
+                    repeated index, on every line
+correction write    line 0 stopped after tone k with an update    R7, L5
+                    held, CORR written, traffic resumed; c in
+                    all four quadrants
+resets              each reset alone and both, at the minimum     R1, L2, L3,
+                    length, in mid-traffic, in each cycle of a    L6
+                    transfer between the clocks and in both
+                    phases of clk_cfg, from a random start
+                    state; an access in the first cycle after
+                    each reset ends
+==================  ============================================  ===========
+
+10.3 Latency testbench
+----------------------
+
+Neither fixed latency is visible at the ports, because results never
+depend on timing and outputs wait for their merge slot (Ruston-SLC design
+review, finding R11). A latency testbench of the project's own runs the
+workload and watches the partition's gain macro write strobes and the
+CORR register. It prints two figures: the cycles from an equalizer accept
+to the write of that tone's gain row (12 planned, 14 at most), and the
+cycles from tone k's decision to tone k + 2's read of c (6 planned, 8 at
+most). A change that delays the write of c by four cycles makes the
+top-level testbench fail its bit-exact check.
+
+10.4 Assertions
+---------------
+
+The sram_256x64 wrapper asserts that its macro gets at most one operation
+in a cycle. The gain and history tables assert that at most one of their
+macros is enabled in any cycle, which also bounds the macro power of
+section 8.3.
+
+10.5 Project scripts
+--------------------
+
+The checks that the sign-off command does not make are covered by the
+project's own scripts, given below. A script that cannot run fails.
+
+=========================  ==================================================
+Script                     Check
+=========================  ==================================================
+Scan shift                 a pattern shifted through every chain of both
+                           levels on the routed netlist and compared at
+                           scan_out
+Four-state reset           a short simulation in four states in which no
+                           control output is unknown after reset
+Flat timing                setup and hold across the hierarchy at the slow
+                           and fast corners, with each copy's parasitics
+Floorplan                  logic-area utilization and the density of each
+                           region, channel width, keep-outs, pin sides,
+                           macro orientation, chains and routing layers
+Top global route           overflow at both ends of each channel, with
+                           partition abstracts
+SLVT share                 35% of cells at most, at each level
+Macro shape                no fakeram_256x128 in the built design
+Latencies                  the two figures of section 10.3 against their
+                           bounds
+=========================  ==================================================
+
+10.6 Sign-off
+-------------
+
+The sign-off command is configured for slc_line and ruston_slc. It runs
+the testbench on the RTL and on the netlists, coverage (90% of lines and
+branches) and mutants (26 of 30 over all modules and 14 of 20 in control
+logic), equivalence, clock-domain crossings, setup and hold in func and
+shift at the slow and fast corners with extracted parasitics and 5% OCV,
+port budgets, slew, capacitance and fanout, placement, routing, antennas,
+the power grid, static IR drop, DRC and LVS. The partition is tested
+where it stands, by the top-level testbench.
+
+Figures that rest on the fakeram model are estimates, because the model
+is an abstract view with a typical corner only. This covers the macro
+timing, the macro power and the IR drop near the macros.
