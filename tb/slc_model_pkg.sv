@@ -289,6 +289,20 @@ package slc_model_pkg;
       endcase
     endfunction
 
+    function void copy_registers(slc_line_model source);
+      corr         = source.corr;
+      held         = source.held;
+      held_i       = source.held_i;
+      held_q       = source.held_q;
+      gain_shift   = source.gain_shift;
+      corr_shift   = source.corr_shift;
+      probe        = source.probe;
+      report_shift = source.report_shift;
+      tones        = source.tones;
+      syncs        = source.syncs;
+      esat         = source.esat;
+    endfunction
+
     function bit gain_defined(int tone);
       return gain_known[tone] == 4'hF;
     endfunction
