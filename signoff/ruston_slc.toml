@@ -65,7 +65,7 @@ reason = "scan_mode bypasses both reset synchronizers in shift"
 scheme = "reset"
 from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["func"]
-reason = "asserted asynchronously, released through a two-stage rst_sync in its own domain"
+reason = "asynchronous port, sampled on both edges by a two-stage rst_sync in its own domain"
 
 # -----------------------------------------------------------------------------
 # Scan
