@@ -1,0 +1,224 @@
+.. ===========================================================================
+.. integration.rst: hand-off notes for chip integration
+.. ===========================================================================
+
+==============================
+Ruston-SLC integration notes
+==============================
+
+1. Design
+=========
+
+Ruston-SLC (``ruston_slc``) is the slicer and error-capture block of the
+eight-port vectored G.fast distribution-point chip. It is delivered as
+one hard macro of about 546 x 273 um on ASAP7. Inside, eight copies of
+the hardened line partition (``slc_line``) each serve one G.fast 212a
+line, and the top adds the ingress, the decision and report merges and
+the AXI4-Lite register path. Ports, streams, registers and arithmetic are
+specified in the Ruston-SLC interface. The internal design and its
+derivations are in the Ruston-SLC specification.
+
+2. Hand-off views
+=================
+
+The block is handed off as the views below, built by the Makefile from
+a clean checkout.
+
+==============  ==============================================  ==============
+View            Content                                         Corners
+==============  ==============================================  ==============
+GDS             merged layout of the top, with the eight        ..
+                partitions
+LEF             abstract of the top: outline, pins, M1 to M7    ..
+                obstructions, VDD and VSS pins on M9
+Liberty         timing model of the top, each corner written    SS, FF, TT
+                in a session of its own from constraints
+                without set_driving_cell
+Netlist         Verilog of the top and of slc_line, with scan   ..
+                stitched
+SPEF            parasitics of the top and of slc_line, the      one RC set
+                latter read once for each copy
+SDC             constraints of the func and shift modes         ..
+==============  ==============================================  ==============
+
+The corners are SS at 0.63 V and 100 C for setup, FF at 0.77 V for hold,
+and TT at 0.70 V for power and IR drop. ASAP7 has a single set
+of extraction rules, so one SPEF serves every corner.
+
+The fakeram_256x64 macros are abstract views with a typical corner only
+and no layout. The GDS holds each of the 96 macros as an empty cell of
+its own name, to be replaced by the memory's real layout, and every
+figure that rests on the macros is an estimate (section 9).
+
+3. Clocks
+=========
+
+The block has two clock ports, given below. Both must come from one
+source, with clk_cfg divided by two and its rising edges aligned with
+those of clk_core at the block's pins.
+
+=========  ==========  ===========  ===========  ===========  ============
+Clock      func        shift        Setup        Hold         Pin
+                                    uncert.      uncert.
+=========  ==========  ===========  ===========  ===========  ============
+clk_core   1.000 ns    10.0 ns      30 ps        8 ps         north edge
+clk_cfg    2.000 ns    10.0 ns      30 ps        8 ps         north edge
+=========  ==========  ===========  ===========  ===========  ============
+
+The two clocks are timed as related clocks with no exception between
+them. Every path between them is timed in one clk_core period, so any
+skew between the two pins at chip level comes out of those paths and
+must be agreed with the block. The block's trees are balanced inside, and
+the Liberty model gives each clock pin's insertion delay.
+
+4. Resets
+=========
+
+rst_core_n and rst_cfg_n are active low and may be asserted and released
+at any time. Each is synchronized inside the block in its own domain and
+acts within three cycles of its clock. The minimum lengths are given
+below.
+
+==========  ===========================  ======================================
+Reset       Minimum low time             Effect
+==========  ===========================  ======================================
+rst_core_n  3 clk_core cycles (3 ns)     Tones in flight are dropped, and line
+                                         registers and counters reset. The
+                                         tables keep their contents. An
+                                         AXI4-Lite transaction in flight is
+                                         answered with SLVERR.
+rst_cfg_n   2 clk_cfg cycles (4 ns)      The AXI4-Lite slave is reset, and a
+                                         transaction in flight gets no
+                                         response. Tone traffic goes on.
+==========  ===========================  ======================================
+
+No port accepts a transfer while the logic behind it is in reset, and
+eq_ready stays 0 for four cycles after the core reset ends. A core reset
+withdraws a decision or report beat that was offered and not taken, so
+the FEC decoder and the vectoring engine must be reset with the block or
+must discard a beat withdrawn by a reset. Both tables keep their contents
+through every reset and are undefined after power-up, so software writes
+every gain word in use before traffic starts. In the shift mode
+(scan_mode at 1) both resets are held inactive inside the block.
+
+5. Port budgets
+===============
+
+Each port budget below is the time used outside the block, on each way,
+counted from the mean clock arrival at the block's port registers. Every
+input is captured and every output driven by a register next to its pin,
+so no path runs from an input to an output. The budgets apply in func.
+
+========  ==========================================  =========  ===========
+Prefix    Ports                                       Clock      Outside
+========  ==========================================  =========  ===========
+eq\_      eq_valid, eq_ready, eq_keep, eq_data        clk_core   400 ps
+dec\_     dec_valid, dec_ready, dec_keep, dec_data    clk_core   550 ps
+rpt\_     rpt_valid, rpt_ready, rpt_keep, rpt_line,   clk_core   550 ps
+          rpt_tone, rpt_data
+axi\_     AXI4-Lite slave                             clk_cfg    900 ps
+========  ==========================================  =========  ===========
+
+The block's timing assumes each input driven by a BUFx4_ASAP7_75t_R and
+each output loaded with 10 fF. The eq\_ pins are on the west edge, the
+dec\_ and rpt\_ pins on the east edge, and the axi\_, clock, reset and
+scan pins on the north edge.
+
+6. Power
+========
+
+The block has one supply, VDD, and one ground, VSS, with pins on M9 over
+its whole area. M8 and M9 carry only power. The block is meant to be fed
+from flip-chip bumps over its area, and its IR analysis takes them as
+source points on the M9 straps under each bump's 16 um pad. The analysis
+assumes VDD and VSS bumps each on a 50 um grid, the two rails offset by
+25 um in both directions. A sparser bump map needs the top's analysis
+repeated with it.
+
+The block's own static drop is held to 2% of the supply on each rail,
+shared as 0.5% inside a partition and 1.5% in the top's grid. The drop of the chip's
+supply up to the bumps is outside that budget. The analysis takes 0.5 mW
+on every macro instance, which is 3 mW for each enabled macro with at
+most two of a partition's twelve enabled in any cycle.
+
+7. Scan
+=======
+
+The block has full mux-D scan on every flop. Its scan ports are given
+below.
+
+===============  ========  ==================================================
+Ports            Clock     Chain
+===============  ========  ==================================================
+scan_in[k],      clk_core  chain k, for k of 0 to 7: an eighth of the top's
+scan_out[k]                clk_core flops, then the four chains of line k
+scan_in[8],      clk_cfg   every clk_cfg flop
+scan_out[8]
+scan_en          ..        shift enable, also the test enable of every clock
+                           gate
+scan_mode        ..        test mode, holds both resets inactive
+===============  ========  ==================================================
+
+Shift runs at 100 MHz on both clocks. The scan flops invert, so each flop
+inverts the pattern once on its way along the chain. The chain order is
+delivered with the hand-off views. Capture uses the functional
+paths at the shift clock. In functional operation scan_en and scan_mode
+must be 0.
+
+8. Rebank
+=========
+
+The block's first plan placed both tables of each partition on
+fakeram_256x128 macros, which the current memory release withdraws. Both
+tables were rebanked onto fakeram_256x64 as given below.
+
+==============  ====================  ====================  ==============
+Table           First plan            Delivered             Row
+==============  ====================  ====================  ==============
+Gain table      4 x 256x128           8 x 256x64            two tones
+                (128 kbit)            (128 kbit)            (t, t + 2048)
+Error history   2 x 256x128           4 x 256x64            four tones
+                (64 kbit)             (64 kbit)             (t + 1024 j)
+Block           48 macros             96 macros             ..
+==============  ====================  ====================  ==============
+
+The AXI4-Lite map is unchanged: one 32-bit word for each tone of each
+table, indexed by line and tone. The fixed latencies are unchanged as
+bounds. Every table write is a read-modify-write of a whole row, since the
+macro has no write mask, and the sequencer still fits each tone's gain
+read and write-back into the four-cycle tone slot. The build removes
+fakeram_256x128 from its copy of the kit views, so any use of it fails.
+
+The latencies are given below. The measured column is filled in from the
+latency testbench.
+
+=============================  ========  ===========  ===========
+Latency                        Bound     Planned      Measured
+=============================  ========  ===========  ===========
+Equalizer accept to gain       14        12 cycles    not yet run
+write-back
+Tone k's decision to tone      8         6 cycles     not yet run
+k + 2's correction
+=============================  ========  ===========  ===========
+
+9. Open points
+==============
+
+At the time of this note none of the following has been verified:
+
+* the RTL against the top-level testbench, the latency testbench,
+  coverage and mutants
+* synthesis size of both levels, and the final value of GAIN_W (planned
+  at 14, accepted from 12 to 14), which changes the gain word of the
+  interface if it is below 14
+* timing, port budgets, hold margin and flat timing at any corner
+* the floorplan's utilization figures, the track counts at the crossing
+  lines and the top's global route
+* the power grid, static IR drop and the bump pattern assumed for it
+* scan insertion and the scan shift simulation
+* DRC, LVS and the absence of any 256x128 macro in the built design
+* the build of the hand-off views themselves
+
+The macro timing, macro power and the IR drop near the macros rest on
+the fakeram model, which is an abstract typical-only view, and stay
+estimates until the real memory's views replace it.
