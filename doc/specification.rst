@@ -515,9 +515,8 @@ Region       Size (um)      Count  Area (um2)  Contents
 ===========  =============  =====  ==========  ================================
 Macro        16.72 x 42.0   12     8,427       gain table (8), error history
                                                (4)
-Stripe       5.0 x 42.0     6      1,260       macro-side address, data and
-                                               enable registers, macro clock
-                                               gates, hold buffers
+Stripe       5.0 x 42.0     6      1,260       macro input registers, macro
+                                               clock gates, hold buffers
 Column       24.0 x 42.0    1      1,008       gain and correction update
 Band         254.6 x 16.0   1      4,074       line_in, gain apply, slicer,
                                                error former, line_out,
@@ -724,8 +723,8 @@ The partition's clk_core pin is in the middle of the band edge. Its tree
 runs along the band and branches into the column and each stripe. The
 datapath stages hang below their stage-valid clock gates, and each macro
 below its own gate in its stripe. The macros' clock pins are balanced with
-the registers of their stripe, not on a separate macro tree, because the
-stripe registers capture the read rows and launch the macro inputs.
+the registers of their stripe, not on a separate macro tree, because
+those registers launch the macro inputs.
 
 A macro's gate takes the look-ahead enable, which is steady through the
 whole cycle before the macro's edge, so the gate meets its setup with
@@ -882,9 +881,10 @@ Setup. The targets are 1.0 GHz and 500 MHz at SS, 0.63 V and 100 C. With
 30 ps of uncertainty and a 5% late derate, a register-to-register path
 has about (1,000 - 30) / 1.05 = 924 ps of nominal delay on clk_core,
 clock-to-output and setup included. The fakeram view is typical only and
-takes a 10% derate, so a macro's 218 ps clock-to-output counts as 240 ps,
-and the read row reaches its stripe register with about 700 ps to spare.
-That figure is an estimate, since the macro view is an abstract.
+takes a 10% derate, so a macro's 218 ps clock-to-output counts as 240 ps.
+That leaves about 700 ps for the bank and half select and its wires
+before the register that takes the selected row. The figure is an
+estimate, since the macro view is an abstract.
 
 Hold. Hold is met at FF with 8 ps of uncertainty and a 5% early derate.
 The 10 ps margin at each level is derived in section 7.4.
