@@ -27,6 +27,7 @@ module err_hist (
   logic [63:0] read_row;
   logic [63:0] tone_row;
   logic [63:0] merged_row;
+  logic [63:0] merged_row_p8;
   logic [63:0] access_row;
   logic [15:0] access_merged;
   logic [63:0] access_new_row;
@@ -79,8 +80,6 @@ module err_hist (
     .test_enable (scan_en),
     .gated_clk   (merge_clk)
   );
-
-  logic [63:0] merged_row_p8;
 
   always_ff @(posedge merge_clk) begin
     merged_row_p8 <= merged_row;

@@ -21,17 +21,25 @@ module line_out (
   output logic [27:0] rpt_sample
 );
 
-  logic [2:0]  decision_valid;
-  logic [28:0] decision_data [0:2];
-  logic [2:0]  decision_kept;
-  logic [2:0]  decision_slot;
+  logic        decision_valid;
+  logic [28:0] decision_head;
+  logic [28:0] decision_spare [0:1];
+  logic [1:0]  decision_count;
+  logic        decision_first;
+  logic        decision_load;
+  logic        decision_take;
+  logic        decision_store;
   logic        decision_pop;
   logic [1:0]  decision_reserved;
 
-  logic [2:0]  report_valid;
-  logic [27:0] report_data [0:2];
-  logic [2:0]  report_kept;
-  logic [2:0]  report_slot;
+  logic        report_valid;
+  logic [27:0] report_head;
+  logic [27:0] report_spare [0:1];
+  logic [1:0]  report_count;
+  logic        report_first;
+  logic        report_load;
+  logic        report_take;
+  logic        report_store;
   logic        report_pop;
   logic [1:0]  report_reserved;
 
@@ -61,78 +69,73 @@ module line_out (
   // Decision FIFO
   // -------------------------------------------------------------------------
 
-  assign decision_kept = decision_pop ? {1'b0, decision_valid[2:1]} : decision_valid;
-
-  always_comb begin
-    decision_slot = '0;
-    if (decision_push) begin
-      if (!decision_kept[0])
-        decision_slot[0] = 1'b1;
-      else if (!decision_kept[1])
-        decision_slot[1] = 1'b1;
-      else
-        decision_slot[2] = 1'b1;
+  // The head register drives the port, and two spare entries stand behind
+  // it. The merge's ready arrives late, so it only enables the head and
+  // moves two small counters. A pushed word is always written into the next
+  // spare entry, which is free because every entry was reserved, and counts
+  // only when it cannot go to the head at once.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      decision_valid <= 1'b0;
+      decision_count <= '0;
+      decision_first <= 1'b0;
+    end else begin
+      if (decision_load)
+        decision_valid <= decision_count != 2'd0 || decision_push;
+      decision_count <= decision_count + 2'(decision_store) - 2'(decision_take);
+      if (decision_take)
+        decision_first <= !decision_first;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n)
-      decision_valid <= '0;
-    else
-      decision_valid <= decision_kept | decision_slot;
+    if (decision_push)
+      decision_spare[decision_first ^ (decision_count != 2'd0)] <= decision_in;
+    if (decision_load)
+      decision_head <= decision_count != 2'd0 ? decision_spare[decision_first] : decision_in;
   end
 
-  for (genvar slot = 0; slot < 3; slot++) begin : g_decision
-    always_ff @(posedge clk_core) begin
-      if (decision_slot[slot])
-        decision_data[slot] <= decision_in;
-      else if (decision_pop && slot < 2)
-        decision_data[slot] <= decision_data[(slot + 1) % 3];
-    end
-  end
+  assign decision_load  = !decision_valid || dec_ready;
+  assign decision_take  = decision_load && decision_count != 2'd0;
+  assign decision_store = decision_push && !(decision_load && decision_count == 2'd0);
 
-  assign dec_valid = decision_valid[0];
-  assign dec_word  = decision_data[0];
+  assign dec_valid = decision_valid;
+  assign dec_word  = decision_head;
 
   // -------------------------------------------------------------------------
   // Report FIFO
   // -------------------------------------------------------------------------
 
-  assign report_kept = report_pop ? {1'b0, report_valid[2:1]} : report_valid;
-
-  always_comb begin
-    report_slot = '0;
-    if (report_push) begin
-      if (!report_kept[0])
-        report_slot[0] = 1'b1;
-      else if (!report_kept[1])
-        report_slot[1] = 1'b1;
-      else
-        report_slot[2] = 1'b1;
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      report_valid <= 1'b0;
+      report_count <= '0;
+      report_first <= 1'b0;
+    end else begin
+      if (report_load)
+        report_valid <= report_count != 2'd0 || report_push;
+      report_count <= report_count + 2'(report_store) - 2'(report_take);
+      if (report_take)
+        report_first <= !report_first;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n)
-      report_valid <= '0;
-    else
-      report_valid <= report_kept | report_slot;
+    if (report_push)
+      report_spare[report_first ^ (report_count != 2'd0)] <= report_in;
+    if (report_load)
+      report_head <= report_count != 2'd0 ? report_spare[report_first] : report_in;
   end
 
-  for (genvar slot = 0; slot < 3; slot++) begin : g_report
-    always_ff @(posedge clk_core) begin
-      if (report_slot[slot])
-        report_data[slot] <= report_in;
-      else if (report_pop && slot < 2)
-        report_data[slot] <= report_data[(slot + 1) % 3];
-    end
-  end
+  assign report_load  = !report_valid || rpt_ready;
+  assign report_take  = report_load && report_count != 2'd0;
+  assign report_store = report_push && !(report_load && report_count == 2'd0);
 
-  assign rpt_valid  = report_valid[0];
-  assign rpt_sample = report_data[0];
+  assign rpt_valid  = report_valid;
+  assign rpt_sample = report_head;
 
   // Entries are reserved before they are pushed
-  decision_no_overflow: assert property (@(posedge clk_core) disable iff (!rst_n) !(decision_push && decision_kept[2]));
-  report_no_overflow: assert property (@(posedge clk_core) disable iff (!rst_n) !(report_push && report_kept[2]));
+  decision_no_overflow: assert property (@(posedge clk_core) disable iff (!rst_n) !(decision_store && decision_count == 2'd2));
+  report_no_overflow: assert property (@(posedge clk_core) disable iff (!rst_n) !(report_store && report_count == 2'd2));
 
 endmodule
