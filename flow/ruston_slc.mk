@@ -1,0 +1,63 @@
+# =============================================================================
+# ruston_slc.mk: layout stages of the top level
+# =============================================================================
+
+RUSTON_SLC_LAYOUT_DIR := $(BUILD)/ruston_slc/layout
+RUSTON_SLC_REPORT_DIR := $(BUILD)/ruston_slc/reports
+RUSTON_SLC_LOG_DIR    := $(BUILD)/ruston_slc/logs
+RUSTON_SLC_VIEW_DIR   := $(BUILD)/ruston_slc/partition
+
+# -----------------------------------------------------------------------------
+# Partition views
+# -----------------------------------------------------------------------------
+# The top is laid out against an abstract and a slow-corner timing model of
+# slc_line, written from the partition's latest placed DEF.
+SLC_LINE_PLACED_DEF ?= $(BUILD)/slc_line/layout/results/5_place.def
+RUSTON_SLC_ABSTRACT_LEF ?= $(RUSTON_SLC_VIEW_DIR)/slc_line.lef
+RUSTON_SLC_ABSTRACT_LIB ?= $(RUSTON_SLC_VIEW_DIR)/slc_line_ss.lib
+
+$(RUSTON_SLC_VIEW_DIR)/slc_line.lef: flow/ruston_slc/partition_views.tcl $(SLC_LINE_PLACED_DEF) \
+                                     $(SLC_LINE_NETLIST) $(SLC_LINE_SDC_FUNC) $(KIT_STAMP)
+	@mkdir -p $(RUSTON_SLC_VIEW_DIR) $(RUSTON_SLC_LOG_DIR)
+	KIT_DIR=$(KIT_DIR) VIEW_DIR=$(RUSTON_SLC_VIEW_DIR) PARTITION_DEF=$(SLC_LINE_PLACED_DEF) \
+	PARTITION_SDC=$(SLC_LINE_SDC_FUNC) \
+	$(PNR) flow/ruston_slc/partition_views.tcl > $(RUSTON_SLC_LOG_DIR)/partition_views.log 2>&1 \
+	    || { grep -h "FLOW-FAIL\|ERROR" $(RUSTON_SLC_LOG_DIR)/partition_views.log; exit 1; }
+
+$(RUSTON_SLC_VIEW_DIR)/slc_line_ss.lib: $(RUSTON_SLC_VIEW_DIR)/slc_line.lef
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+# Each stage reads the database of the one before and writes its own.
+RUSTON_SLC_ENV := \
+  THREADS=$(THREADS) \
+  KIT_DIR=$(KIT_DIR) \
+  NETLIST=$(RUSTON_SLC_NETLIST) \
+  SDC=$(RUSTON_SLC_SDC_FUNC) \
+  PARTITION_LEF=$(RUSTON_SLC_ABSTRACT_LEF) \
+  PARTITION_LIB=$(RUSTON_SLC_ABSTRACT_LIB) \
+  STAGE_DIR=$(RUSTON_SLC_LAYOUT_DIR) \
+  REPORT_DIR=$(RUSTON_SLC_REPORT_DIR)
+
+RUSTON_SLC_COMMON := flow/ruston_slc/setup.tcl $(RUSTON_SLC_ABSTRACT_LEF) $(RUSTON_SLC_ABSTRACT_LIB) \
+                     $(RUSTON_SLC_SDC_FUNC) $(KIT_STAMP)
+
+$(RUSTON_SLC_LAYOUT_DIR)/1_floorplan.odb: flow/ruston_slc/floorplan.tcl $(RUSTON_SLC_NETLIST)
+$(RUSTON_SLC_LAYOUT_DIR)/2_pins.odb:      flow/ruston_slc/pins.tcl $(RUSTON_SLC_LAYOUT_DIR)/1_floorplan.odb
+$(RUSTON_SLC_LAYOUT_DIR)/3_scan.odb:      flow/ruston_slc/scan_swap.tcl $(RUSTON_SLC_LAYOUT_DIR)/2_pins.odb
+$(RUSTON_SLC_LAYOUT_DIR)/4_power.odb:     flow/ruston_slc/power.tcl $(RUSTON_SLC_LAYOUT_DIR)/3_scan.odb
+$(RUSTON_SLC_LAYOUT_DIR)/5_stitch.odb:    flow/ruston_slc/scan_stitch.tcl $(RUSTON_SLC_LAYOUT_DIR)/4_power.odb
+$(RUSTON_SLC_LAYOUT_DIR)/6_place.odb:     flow/ruston_slc/place.tcl $(RUSTON_SLC_LAYOUT_DIR)/5_stitch.odb
+$(RUSTON_SLC_LAYOUT_DIR)/7_route_check.odb: flow/ruston_slc/report.tcl $(RUSTON_SLC_LAYOUT_DIR)/6_place.odb
+
+$(RUSTON_SLC_LAYOUT_DIR)/%.odb: $(RUSTON_SLC_COMMON)
+	@mkdir -p $(RUSTON_SLC_LAYOUT_DIR) $(RUSTON_SLC_REPORT_DIR) $(RUSTON_SLC_LOG_DIR)
+	@$(RUSTON_SLC_ENV) $(PNR) $(firstword $(filter-out $(RUSTON_SLC_COMMON),$^)) \
+	    > $(RUSTON_SLC_LOG_DIR)/$*.log 2>&1 \
+	    || { grep -h "FLOW-FAIL\|ERROR" $(RUSTON_SLC_LOG_DIR)/$*.log; exit 1; }
+
+.PHONY: ruston_slc-floorplan ruston_slc-place ruston_slc-reports
+ruston_slc-floorplan: $(RUSTON_SLC_LAYOUT_DIR)/4_power.odb
+ruston_slc-place:     $(RUSTON_SLC_LAYOUT_DIR)/6_place.odb
+ruston_slc-reports:   $(RUSTON_SLC_LAYOUT_DIR)/7_route_check.odb

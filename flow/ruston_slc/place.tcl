@@ -1,0 +1,50 @@
+# =============================================================================
+# place.tcl: timing-driven placement and repair of the top's cells
+# =============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 5_stitch
+load_constraints
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
+# The first placement gave the chain order. This one starts from it and weights
+# nets by slack against the clock tree still to come.
+global_placement -timing_driven -virtual_cts -skip_initial_place -density 0.6
+
+# -----------------------------------------------------------------------------
+# Ports and design rules
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Setup repair
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+foreach clock {clk_core clk_cfg} {
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -to [all_registers -clock $clock -data_pins] -fields {slew cap input_pins} -digits 1 \
+    > $report_dir/place_setup_$clock.rpt
+}
+report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins} -digits 1 \
+  > $report_dir/place_setup.rpt
+report_failing_paths -format tsv -slack_max 0 -file $report_dir/place_failing_paths.tsv
+
+save_stage 6_place

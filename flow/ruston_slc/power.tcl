@@ -1,0 +1,63 @@
+# =============================================================================
+# power.tcl: M1 to M9 grid of the top and partition hook-up
+# =============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 3_scan
+
+# -----------------------------------------------------------------------------
+# Supplies
+# -----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Top grid
+# -----------------------------------------------------------------------------
+# Rails reach M5 straps in the margins and channels, and these reach the M8
+# and M9 mesh through stacked vias. The top has no M6 straps, so that every
+# horizontal track of a channel is left to the east-west buses. M8 runs at
+# 5.4 um, so that even the 2.16 um south strip is crossed by both nets. The
+# M9 straps are the top's supply pins, on which the flip-chip bumps land.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid top -layer M8 -width 1.6  -pitch 5.4  -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.6  -pitch 10.8 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# -----------------------------------------------------------------------------
+# Partitions
+# -----------------------------------------------------------------------------
+# A partition's supply pins are its M6 straps. M7 straps over each partition
+# join them to the M8 mesh. The M6 to M7 cuts are spread to 78 nm, because
+# the grid's own 34 nm breaks the V6 spacing rule.
+define_pdn_grid -name partition -macro -cells slc_line -grid_over_boundary -voltage_domains CORE
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -pitch 10.8 -offset 5.4
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M7 M8}
+
+pdngen
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+# Every partition must reach both nets of the mesh.
+foreach inst [partition_instances] {
+  foreach pin {VDD VSS} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      stage_failed "[$inst getName]/$pin has no supply net"
+    }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 4_power

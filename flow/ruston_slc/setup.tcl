@@ -1,0 +1,64 @@
+# =============================================================================
+# setup.tcl: libraries, design loading and stage checks
+# =============================================================================
+
+set_thread_count $::env(THREADS)
+
+set kit_dir    $::env(KIT_DIR)
+set stage_dir  $::env(STAGE_DIR)
+set report_dir $::env(REPORT_DIR)
+file mkdir $stage_dir $report_dir
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+# RVT comes first, so that its units (ps, fF) rule. SLVT is read so that
+# repair may use it, within the share that the specification allows.
+foreach vt {RVT LVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [glob $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+read_liberty $::env(PARTITION_LIB)
+
+read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $kit_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $::env(PARTITION_LEF)
+
+# -----------------------------------------------------------------------------
+# Stage procedures
+# -----------------------------------------------------------------------------
+proc stage_failed {message} {
+  puts "FLOW-FAIL $message"
+  exit 1
+}
+
+proc load_stage {stage} {
+  read_db $::stage_dir/$stage.odb
+}
+
+proc save_stage {stage} {
+  write_db $::stage_dir/$stage.odb
+}
+
+# Timing for the layout stages. Scan enable and test mode are left free, so
+# that repair also sees the shift paths and buffers scan_en.
+proc load_constraints {} {
+  read_sdc $::env(SDC)
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports scan_mode]
+  source $::kit_dir/setRC.tcl
+  set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*}
+}
+
+proc partition_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "slc_line"} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
