@@ -528,9 +528,10 @@ The width and height follow from the macros:
 * width: 6 pairs x (2 x 16.72 + 5.0) + 24.0 = 254.6 um
 * height: 42.0 + 16.0 = 58.0 um
 
-The derived width of 254.6 um is within the planned outline of about
-256 um. Every size is snapped to the ASAP7 placement grid (rows of
-0.270 um, sites of 0.054 um), which gives the band 59 rows. Stripes are
+The core is snapped up to the ASAP7 placement grid (rows of 0.270 um,
+sites of 0.054 um), which makes it 254.66 x 58.05 um and gives the band
+59 rows. A margin of 0.54 um on each side makes the outline 255.7 x
+59.1 um, the planned partition of about 256 x 58 um. Stripes are
 kept to about 5 um. Wider stripes hold much of the free area but little
 logic, which leaves the band above 65% (Ruston-SLC design review, finding
 R9). Fakeram inputs need about 50 ps of hold at every corner, and
@@ -575,20 +576,22 @@ The partition's pins follow the data flow. Tones enter on the short west
 edge, decisions and reports leave on the short east edge, and the access
 bus is in the middle of the north (band) edge. The pins are given below.
 
-=====================  =====================================  =====  ========
-Edge                   Ports                                  Pins   Layers
-=====================  =====================================  =====  ========
-West, band part        tone_valid, tone_data, tone_credit     47     M4, M6
-East, band part        dec_valid, dec_ready, dec_word,        61     M4, M6
-                       rpt_valid, rpt_ready, rpt_sample
-North, middle 30 um    acc\_ ports, held_update, busy,        99     M5
-                       clk_core, rst_n, scan_en, scan_mode,
-                       scan_in, scan_out
-Over the whole block   VDD, VSS                               ..     M6
-=====================  =====================================  =====  ========
+=========================  =====================================  =====  ======
+Edge                       Ports                                  Pins   Layer
+=========================  =====================================  =====  ======
+West, band part            tone_valid, tone_data, tone_credit     47     M4
+East, band part            dec_valid, dec_ready, dec_word,        61     M4
+                           rpt_valid, rpt_ready, rpt_sample
+North, middle 28 um        acc\_ ports, held_update, busy         87     M5
+North, west of the access  clk_core, rst_n, scan_en, scan_mode    4      M5
+bus
+North, at the chain ends   scan_in, scan_out                      8      M5
+Over the whole block       VDD, VSS                               ..     M6
+=========================  =====================================  =====  ======
 
-The west and east pins stay within the band's 16 um, since the macros
-block M1 to M4 over the rest of those edges.
+The west and east pins stay within the band, since the macros block M1 to
+M4 over the rest of those edges. Chain k runs over the k-th quarter of the
+width, from scan_in[k] at its west end to scan_out[k] at its east end.
 
 6.4 Top
 -------
@@ -600,47 +603,53 @@ rows 0 and 1 face one channel with their band edges, and rows 2 and 3
 another. Rows 1 and 2 face each other with their macro edges. The regions
 are given below.
 
-==================  =============  ========================================
-Region              Size (um)      Contents
-==================  =============  ========================================
-West margin         13.4 x 273     ingress, eq\_ port registers
-Central channel     10.0 x 273     repeaters, tone and output buses
-East margin         13.4 x 273     decision and report merges, dec\_ and
-                                   rpt\_ port registers
-South strip         546 x 5.5      east-west buses
-Channels 0/1,       546 x 10.0     east-west buses, access bus to the band
-1/2 and 2/3                        edges, repeaters
-North strip         546 x 5.5      AXI4-Lite slave, register path, clock and
-                                   reset entry
-==================  =============  ========================================
+==================  ===============  ======================================
+Region              Size (um)        Contents
+==================  ===============  ======================================
+West margin         12.0 x 272.7     ingress, eq\_ port registers
+Column channel      9.9 x 272.7      repeaters, clk_core trunk
+East margin         12.0 x 272.7     decision and report merges, dec\_ and
+                                     rpt\_ port registers
+South strip         545.4 x 2.16     east-west buses
+Row channels 0/1,   545.4 x 9.9      east-west buses, access bus to the
+1/2 and 2/3                          band edges, repeaters
+North strip         545.4 x 4.32     AXI4-Lite slave, core side of the
+                                     register path
+==================  ===============  ======================================
 
-The outline follows from the partitions and channels:
+The outline follows from the partition's outline and the channels, and is
+snapped to the placement grid:
 
-* width: 13.4 + 254.6 + 10.0 + 254.6 + 13.4 = 546 um
-* height: 5.5 + 4 x 58.0 + 3 x 10.0 + 5.5 = 273 um
+* width: 12.0 + 255.74 + 9.9 + 255.74 + 12.0 = 545.38 um, snapped to
+  545.4 um
+* height: 2.16 + 4 x 59.13 + 3 x 9.9 + 4.32 = 272.7 um
 
-The placements are given below, with the lower left corner of each
-partition's outline.
+Channels are 9.9 um so that snapping the partitions to the track grid
+keeps them within the 10 um limit. The placements are given below, with
+the lower left corner of each partition's outline.
 
 =====  =======  ===========  ==================  ==================
-Row    y (um)   Orientation  West (x = 13.4)     East (x = 278.0)
+Row    y (um)   Orientation  West (x = 12.0)     East (x = 277.6)
 =====  =======  ===========  ==================  ==================
-0      5.5      R0           u_line0             u_line4
-1      73.5     MX           u_line1             u_line5
-2      141.5    R0           u_line2             u_line6
-3      209.5    MX           u_line3             u_line7
+0      2.2      R0           u_line0             u_line4
+1      71.2     MX           u_line1             u_line5
+2      140.2    R0           u_line2             u_line6
+3      209.3    MX           u_line3             u_line7
 =====  =======  ===========  ==================  ==================
 
 The top's pins are given below.
 
-======  ====================================================  =====  ========
-Edge    Ports                                                 Pins   Layers
-======  ====================================================  =====  ========
-West    eq\_ ports                                            100    M4, M6
-East    dec\_ and rpt\_ ports                                 189    M4, M6
-North   axi\_ ports, clk_core, clk_cfg, rst_core_n,            144    M5, M7
-        rst_cfg_n, scan_en, scan_mode, scan_in, scan_out
-======  ====================================================  =====  ========
+======  ====================================================  =====  ======
+Edge    Ports                                                 Pins   Layer
+======  ====================================================  =====  ======
+West    eq\_ ports                                            100    M4
+East    dec\_ and rpt\_ ports                                 189    M4
+North   axi\_ ports, and over the column channel clk_core,    124    M5
+        clk_cfg, rst_core_n and rst_cfg_n
+South   scan_in and scan_out of chain k under line k, and     20     M5
+        under the column channel scan_en, scan_mode and
+        chain 8
+======  ====================================================  =====  ======
 
 Each input is captured and each output driven by a register placed next
 to its pin.
@@ -677,41 +686,46 @@ M6     horizontal  0.064         15.6
 M7     vertical    0.064         15.6
 =====  ==========  ============  ===============
 
-A top-level channel of 10 um therefore has 208 M4 and 156 M6 tracks, 364
-in all, and a 5.5 um strip has 114 and 85, 199 in all. M2 is left to the
+A row channel of 9.9 um therefore has 206 M4 and 154 M6 tracks, 360 in
+all. The north strip has 157 and the south strip 78. M2 is left to the
 cells in the channels. Over a partition the top has only M7, which runs
 vertically, so every east-west wire of the top runs in a channel or a
 strip.
 
 Each row has 47 east-west wires over the west column, which carry the
 east partition's tones from the ingress, and 61 over the east column,
-which carry the west partition's outputs to the merges. Each row's wires are split between the channel or strip on its
-band side and the one on its macro side, so every corridor carries about
-one row's share. The access bus, scan chains, clocks and resets come
-down from the north strip on M7. The count at each crossing line is given
-below (Ruston-SLC design review, finding R6).
+which carry the west partition's outputs to the merges. The two rows that
+share a band-facing channel can route all their wires in it, and the
+other channel and the strips take the rest where that channel is
+crowded. The access bus and clocks come down from the north strip, and
+the scan chains up from the south edge, on M7. The count at each
+crossing line is given below (Ruston-SLC design review, finding R6).
 
 =================================  =====  ===========================  ======  ====
 Crossing line                      Wires  Layers                       Tracks  Use
 =================================  =====  ===========================  ======  ====
-Partition west edge, band part     47     M4, M6 over 16 um            583     8%
-Partition east edge, band part     61     M4, M6 over 16 um            583     10%
-Partition north edge, middle       99     M5 over 30 um                625     16%
+Partition west edge, band part     47     M4 over 16 um                333     14%
+Partition east edge, band part     61     M4 over 16 um                333     18%
+Partition north edge, access bus   87     M5 over 28 um                583     15%
 One macro pair to the band         204    M5 over the pair (38.4 um),  939     22%
                                           M3 in the stripe
-Top, over the west column          188    M4, M6 in three channels     1,490   13%
+Top, band-facing channel, west     94     M4, M6 over 9.9 um           360     26%
+column
+Top, band-facing channel, east     122    M4, M6 over 9.9 um           360     34%
+column
+Top, every corridor, west column   188    M4, M6 in three channels     1,315   14%
                                           and two strips
-Top, over the east column          244    as above                     1,490   16%
-Top, one channel, east column      61     M4, M6 over 10 um            364     17%
-Top, one strip, east column        31     M4, M6 over 5.5 um           199     16%
-Top, access bus over row 3         195    M7 over 254.6 um             3,978   5%
+Top, every corridor, east column   244    as above                     1,315   19%
+Top, access bus over row 3         195    M7 over 255.7 um             3,996   5%
 =================================  =====  ===========================  ======  ====
 
 A macro pair's 204 wires are the two read rows (128), one write row (64)
 and the address and enables (12). The access bus that crosses the north
 row of a column holds the 51 shared bits and 36 bits for each of the
 column's four lines, since the north row's own pins face the channel
-below it.
+below it. Pins are placed at least two tracks apart, which halves the
+usable tracks at the partition edges and leaves the busiest, the east
+edge, at 37%.
 
 7. Clocks
 =========
