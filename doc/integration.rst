@@ -11,7 +11,7 @@ Ruston-SLC integration notes
 
 Ruston-SLC (``ruston_slc``) is the slicer and error-capture block of the
 eight-port vectored G.fast distribution-point chip. It is delivered as
-one hard macro of about 546 x 273 um on ASAP7. Inside, eight copies of
+one hard macro of 545.4 x 272.7 um on ASAP7. Inside, eight copies of
 the hardened line partition (``slc_line``) each serve one G.fast 212a
 line, and the top adds the ingress, the decision and report merges and
 the AXI4-Lite register path. Ports, streams, registers and arithmetic are
@@ -121,8 +121,8 @@ axi\_     AXI4-Lite slave                             clk_cfg    900 ps
 
 The block's timing assumes each input driven by a BUFx4_ASAP7_75t_R and
 each output loaded with 10 fF. The eq\_ pins are on the west edge, the
-dec\_ and rpt\_ pins on the east edge, and the axi\_, clock, reset and
-scan pins on the north edge.
+dec\_ and rpt\_ pins on the east edge, the axi\_, clock and reset pins on
+the north edge, and the scan pins on the south edge.
 
 6. Power
 ========
