@@ -972,35 +972,35 @@ stand. Its runs are given below. Together they take less than 40 seconds.
 Run                 Stimulus and check                            Findings
 ==================  ============================================  ===========
 workload            all eight lines at one tone every four        ..
-                    cycles, sync symbols among data symbols;
+                    cycles, sync symbols among data symbols,
                     prints tone_interval_millicycles (4,000 or
                     less) and gives the activity for power
-tablemap            every word of both tables of every line       ..
+tables              every word of both tables of every line       ..
                     written and read back through the map with
-                    random strobes; every line and global
-                    register; unmapped addresses answered with
+                    random strobes, every line and global
+                    register, unmapped addresses answered with
                     SLVERR
 backpressure        full rate with dec_ready and rpt_ready low    R3
-                    at random for 1 to 40 cycles; every
+                    at random for 1 to 40 cycles, every
                     decision and sample counted by line and tone
 hazards             same-bank tones started 9 cycles apart, and   R2
-                    4 then 5; table accesses on rows in flight
+                    4 then 5, table accesses on rows in flight
 ingress             one line filled by backpressure, then beats   R4, L4
-                    with both slots on that line; same-line
+                    with both slots on that line, same-line
                     beats at full rate keep one tone every four
                     cycles on that line
 loadings            loadings 0 to 15, saturation, and data        L1
                     tones with loading 0 among sync symbols
-sync reports        sync tones spaced 1, 2, 3, 4 and 7, and a     R5
+sync                sync tones spaced 1, 2, 3, 4 and 7, and a     R5
                     repeated index, on every line
-correction write    line 0 stopped after tone k with an update    R7, L5
-                    held, CORR written, traffic resumed; c in
+correction          line 0 stopped after tone k with an update    R7, L5
+                    held, CORR written, traffic resumed, c in
                     all four quadrants
 resets              each reset alone and both, at the minimum     R1, L2, L3,
                     length, in mid-traffic, in each cycle of a    L6
                     transfer between the clocks and in both
                     phases of clk_cfg, from a random start
-                    state; an access in the first cycle after
+                    state, an access in the first cycle after
                     each reset ends
 ==================  ============================================  ===========
 
