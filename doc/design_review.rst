@@ -52,7 +52,7 @@ R4    A line with one credit left     serious   Two-beat skid buffer at the     
       gets a beat with both slots,              ingress, with eq_ready
       and the next beat is accepted             registered as room for two
       with nowhere to go.                       beats.
-R5    A sync symbol with tones four   serious   A 12-bit tone index for each    sync reports run                not run
+R5    A sync symbol with tones four   serious   A 12-bit tone index for each    sync run                        not run
       apart puts one sample in each             sample (rpt_tone), one sample
       report beat, so a line with               for each sync tone, and the
       one beat in eight runs at one             top packs a line's successive
@@ -64,7 +64,7 @@ R6    Four partitions' outputs        serious   Inputs on the partition's       
       and M6 tracks, and only                   report sample for each tone,    abstracts, overflow read at
       vertical M7 crosses a                     and the east-west buses spread  both ends of each channel
       partition.                                over all channels and strips.
-R7    A held correction update is     serious   A write of CORR discards every  correction write run            not run
+R7    A held correction update is     serious   A write of CORR discards every  correction run                  not run
       applied after software has                update held or in flight from
       written CORR, so the write is             tones that read the old value.
       lost.                                     A read returns the register
@@ -136,7 +136,7 @@ L4    A beat with both slots on one   serious   A one-tone holding register     
       line's delivery register, so              while slot 0 is delivered.
       a line fed in such beats gets
       half the rate.
-L5    The plan updated g with e       serious   The gain is updated with e      correction write run, with c    not run
+L5    The plan updated g with e       serious   The gain is updated with e      correction run, with c          not run
       conj(x) and c with e conj(d).             conj(p), p = x c, and the       in all four quadrants
       With c rotated beyond 90                  correction with e conj(y),
       degrees the gain update                   y = x g.
