@@ -234,30 +234,32 @@ partition gives when a tone leaves line_in.
 The pipeline is counted in cycles from P0, the cycle in which the
 sequencer starts a tone. A value "registered at Pn" is in a register at
 the end of cycle Pn and can be used in Pn+1. A macro "read at Pn" or
-"written at Pn" is clocked by the edge that starts Pn, with its address,
-enable and write data registered at Pn-1. The stages are given below.
+"written at Pn" has its enable, row and write data in registers during
+Pn, loaded at the end of Pn-1, and acts on the edge that ends Pn. Its
+read row is on the macro's output from Pn+1 until that macro's next edge.
+The edge timing is detailed in the Ruston-SLC tone sequencer, section 2.
+The stages are given below.
 
 =====  ==========================================================  ============
 Cycle  Work                                                        Unit
 =====  ==========================================================  ============
 P0     tone taken from line_in; x, tone, sync registered; gain     line_seq
        address and look-ahead enable registered
-P1     gain macro read; read row registered in the macro stripe    gain_tbl
-P2     bank and half select; g, loading and the row's other word   gain_tbl
-       registered
+P1     gain macro read                                             gain_tbl
+P2     bank and half select of the macro output; g, loading and    gain_tbl
+       the row's other word registered
 P3-P4  y = x g, registered at P4                                   gain_apply
 P5-P6  z = y c and p = x c, with c taken from CORR in P5,          gain_apply
        registered at P6; history address and enable registered at
        P5
-P6     history macro read (sync tones); row registered in the      err_hist
-       stripe
+P6     history macro read (sync tones)                             err_hist
 P7     decision, reference and e registered                        slicer,
                                                                    err_form
-P8     q formed from e; history row with q merged and registered;  err_form,
-       decision word and report sample enter line_out; e conj(p)   err_hist,
-       and e conj(y) registered                                    gain_update
-P9     g' and Dc registered; Dc applied to CORR or held; gain row  gain_update,
-       write data and address registered; history row written      gain_tbl
+P8     q formed from e; history row from the macro output merged   err_form,
+       with q and registered; decision word and report sample      err_hist,
+       enter line_out; e conj(p) and e conj(y) registered          gain_update
+P9     g' and Dc registered; Dc applied to CORR or held; gain      gain_update,
+       write row registered; history row written                   gain_tbl
 P10    gain row written                                            gain_tbl
 =====  ==========================================================  ============
 
