@@ -408,6 +408,10 @@ rst_cfg_n alone            the AXI4-Lite port returns to idle and accepts
 both                       both of the above
 =========================  =================================================
 
+A core reset clears the output registers of both streams, so a decision
+or report beat that was offered and not taken is withdrawn. The decoder
+and the vectoring engine treat the core reset as a reset of their stream.
+
 rst_core_n must be held low for at least 3 clk_core cycles and rst_cfg_n
 for at least 2 clk_cfg cycles. No port accepts a transfer while the logic
 behind it is in reset. In scan shift (scan_mode at 1) both synchronized
