@@ -20,15 +20,20 @@ PNR := $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS)
 # -----------------------------------------------------------------------------
 SYNTH_SCRIPT := tools/synth.tcl
 
-# $(call synthesize,TOP,OUT_DIR,SDC,RTL,BLACK_BOX,EXTRA_LIBS,RESETS)
+# $(call synthesize,TOP,SYNTH_DIR,SDC,RTL,BLACK_BOX,EXTRA_LIBS,RESETS)
+# The run writes into SYNTH_DIR/run. The netlist beside it is replaced only
+# when its content changes, so layout stages behind it rerun only then.
 define synthesize
-rm -rf $(2)/stages
-SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" \
+rm -rf $(2)/run
+mkdir -p $(2)/run
+SYNTH_TOP=$(1) SYNTH_OUT=$(2)/run SYNTH_SDC=$(3) SYNTH_RTL="$(4)" \
 SYNTH_BLACKBOX="$(5)" SYNTH_EXTRA_LIBS="$(6)" SYNTH_RESETS="$(7)" \
 KIT_DIR=$(KIT_DIR) SYNTH_THREADS=$(THREADS) \
-$(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(2)/$(1).log 2>&1 \
-    || { tail -20 $(2)/$(1).log >&2; exit 1; }
-grep -h 'FLOW-040' $(2)/$(1).log
+$(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(2)/run/$(1).log 2>&1 \
+    || { tail -20 $(2)/run/$(1).log >&2; exit 1; }
+grep -h 'FLOW-040' $(2)/run/$(1).log
+cmp -s $(2)/run/$(1).v $(2)/$(1).v || cp $(2)/run/$(1).v $(2)/$(1).v
+touch $(2)/synth.done
 endef
 
 # Partition
@@ -37,8 +42,10 @@ SLC_LINE_SYNTH_INPUTS := $(SLC_LINE_RTL) $(SLC_LINE_SDC_FUNC) $(SYNTH_SCRIPT) to
 $(SLC_LINE_SYNTH_DIR)/inputs.sha: FORCE
 	$(call write_stamp,$(SLC_LINE_SYNTH_INPUTS),$(THREADS))
 
-$(SLC_LINE_NETLIST): $(SLC_LINE_SYNTH_DIR)/inputs.sha $(KIT_STAMP)
+$(SLC_LINE_SYNTH_DIR)/synth.done: $(SLC_LINE_SYNTH_DIR)/inputs.sha $(KIT_STAMP)
 	$(call synthesize,slc_line,$(SLC_LINE_SYNTH_DIR),$(SLC_LINE_SDC_FUNC),$(SLC_LINE_RTL),,,rst_n)
+
+$(SLC_LINE_NETLIST): $(SLC_LINE_SYNTH_DIR)/synth.done ;
 
 # Top, with every partition as a black box. Give RUSTON_SLC_PARTITION_LIB a
 # slow-corner view of slc_line to time the top against its real arcs.
@@ -49,8 +56,10 @@ RUSTON_SLC_SYNTH_INPUTS  := $(RUSTON_SLC_RTL) $(RUSTON_SLC_SDC_FUNC) $(SYNTH_SCR
 $(RUSTON_SLC_SYNTH_DIR)/inputs.sha: FORCE
 	$(call write_stamp,$(RUSTON_SLC_SYNTH_INPUTS),$(THREADS))
 
-$(RUSTON_SLC_NETLIST): $(RUSTON_SLC_SYNTH_DIR)/inputs.sha $(KIT_STAMP)
+$(RUSTON_SLC_SYNTH_DIR)/synth.done: $(RUSTON_SLC_SYNTH_DIR)/inputs.sha $(KIT_STAMP)
 	$(call synthesize,ruston_slc,$(RUSTON_SLC_SYNTH_DIR),$(RUSTON_SLC_SDC_FUNC),$(RUSTON_SLC_RTL),slc_line,$(RUSTON_SLC_PARTITION_LIB),rst_core_n rst_cfg_n)
+
+$(RUSTON_SLC_NETLIST): $(RUSTON_SLC_SYNTH_DIR)/synth.done ;
 
 .PHONY: synth-slc_line synth-ruston_slc
 synth-slc_line: $(SLC_LINE_NETLIST)
@@ -71,7 +80,7 @@ define prove_equal
 rm -rf $(3)
 mkdir -p $(3)/in
 cp $(2)/$(1).v $(3)/in/net.v
-cp -r $(2)/stages $(3)/in/stages
+cp -r $(2)/run/stages $(3)/in/stages
 $(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(6)) \
     -o $(3)/in/ref.v --findings $(3)/in/findings.txt $(4) > $(3)/ref.log 2>&1
 { echo "input_paths:"; \
