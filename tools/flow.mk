@@ -24,20 +24,13 @@ SYNTH_SCRIPT := tools/synth.tcl
 # The run writes into SYNTH_DIR/run. The netlist beside it is replaced only
 # when its content changes, so layout stages behind it rerun only then.
 define synthesize
-rm -rf $(2)/run
-mkdir -p $(2)/run
-SYNTH_TOP=$(1) SYNTH_OUT=$(2)/run SYNTH_SDC=$(3) SYNTH_RTL="$(4)" \
+SYNTH_TOP=$(1) SYNTH_DIR=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" \
 SYNTH_BLACKBOX="$(5)" SYNTH_EXTRA_LIBS="$(6)" SYNTH_RESETS="$(7)" \
-KIT_DIR=$(KIT_DIR) SYNTH_THREADS=$(THREADS) \
-$(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(2)/run/$(1).log 2>&1 \
-    || { tail -20 $(2)/run/$(1).log >&2; exit 1; }
-grep -h 'FLOW-040' $(2)/run/$(1).log
-cmp -s $(2)/run/$(1).v $(2)/$(1).v || cp $(2)/run/$(1).v $(2)/$(1).v
-touch $(2)/synth.done
+KIT_DIR=$(KIT_DIR) SYNTH_THREADS=$(THREADS) tools/run_synth.sh
 endef
 
 # Partition
-SLC_LINE_SYNTH_INPUTS := $(SLC_LINE_RTL) $(SLC_LINE_SDC_FUNC) $(SYNTH_SCRIPT) tools/flow.mk
+SLC_LINE_SYNTH_INPUTS := $(SLC_LINE_RTL) $(SLC_LINE_SDC_FUNC) $(SYNTH_SCRIPT) tools/run_synth.sh tools/flow.mk
 
 $(SLC_LINE_SYNTH_DIR)/inputs.sha: FORCE
 	$(call write_stamp,$(SLC_LINE_SYNTH_INPUTS),$(THREADS))
@@ -50,7 +43,7 @@ $(SLC_LINE_NETLIST): $(SLC_LINE_SYNTH_DIR)/synth.done ;
 # Top, with every partition as a black box. Give RUSTON_SLC_PARTITION_LIB a
 # slow-corner view of slc_line to time the top against its real arcs.
 RUSTON_SLC_PARTITION_LIB ?=
-RUSTON_SLC_SYNTH_INPUTS  := $(RUSTON_SLC_RTL) $(RUSTON_SLC_SDC_FUNC) $(SYNTH_SCRIPT) tools/flow.mk \
+RUSTON_SLC_SYNTH_INPUTS  := $(RUSTON_SLC_RTL) $(RUSTON_SLC_SDC_FUNC) $(SYNTH_SCRIPT) tools/run_synth.sh tools/flow.mk \
                             $(RUSTON_SLC_PARTITION_LIB)
 
 $(RUSTON_SLC_SYNTH_DIR)/inputs.sha: FORCE
@@ -75,7 +68,9 @@ EQUIV_LIBS = $(realpath $(wildcard $(foreach group,SEQ INVBUF SIMPLE AO OA,$(for
                  $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib)
 comma := ,
 
-# $(call prove_equal,TOP,SYNTH_DIR,EQUIV_DIR,RTL,CLOCKS,BLACK_BOX)
+# $(call prove_equal,TOP,SYNTH_DIR,EQUIV_DIR,RTL,CLOCKS,BLACK_BOX,RESETS)
+# Where the reference holds an x (a read past the end of a three-entry FIFO,
+# say), any value of the netlist is accepted there, as gatesyn ref asks.
 define prove_equal
 rm -rf $(3)
 mkdir -p $(3)/in
@@ -90,10 +85,12 @@ $(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --bla
   echo "verilog_design2_top: '$(1)'"; \
   echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
   echo "mode: replace"; \
-  echo "golden_x: free"; \
+  if grep -q '^x ' $(3)/in/findings.txt; then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
   echo "coarse_cells: true"; \
   echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(5),'$(clock)'))]"; \
   $(if $(word 2,$(5)),echo "control_rule: off";) \
+  echo "reset: {$(subst @, ,$(subst $(eval) ,$(comma) ,$(foreach reset,$(7),$(reset):@0)))}"; \
+  echo "reset_cycles: 8"; \
   echo "hints: ['in/stages']"; \
   echo "budget_wall_s: 1800"; \
   echo "threads: $(THREADS)"; } > $(3)/job.yaml
@@ -104,7 +101,7 @@ endef
 
 .PHONY: equiv-slc_line equiv-ruston_slc
 equiv-slc_line: $(SLC_LINE_NETLIST)
-	$(call prove_equal,slc_line,$(SLC_LINE_SYNTH_DIR),$(BUILD)/slc_line/equiv,$(SLC_LINE_RTL),clk_core,)
+	$(call prove_equal,slc_line,$(SLC_LINE_SYNTH_DIR),$(BUILD)/slc_line/equiv,$(SLC_LINE_RTL),clk_core,,rst_n)
 
 equiv-ruston_slc: $(RUSTON_SLC_NETLIST)
-	$(call prove_equal,ruston_slc,$(RUSTON_SLC_SYNTH_DIR),$(BUILD)/ruston_slc/equiv,$(RUSTON_SLC_RTL),clk_core clk_cfg,slc_line)
+	$(call prove_equal,ruston_slc,$(RUSTON_SLC_SYNTH_DIR),$(BUILD)/ruston_slc/equiv,$(RUSTON_SLC_RTL),clk_core clk_cfg,slc_line,rst_core_n rst_cfg_n)
