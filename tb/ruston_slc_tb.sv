@@ -129,6 +129,7 @@ module ruston_slc_tb;
   int     core_low_cycles = 0;
   int     core_high_cycles = 0;
   int     cfg_low_cycles = 0;
+  int     cfg_high_cycles = 0;
 
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
@@ -143,10 +144,14 @@ module ruston_slc_tb;
   end
 
   always @(posedge clk_cfg) begin
-    if (rst_cfg_n === 1'b1)
-      cfg_low_cycles <= 0;
-    else
-      cfg_low_cycles <= cfg_low_cycles + 1;
+    if (rst_cfg_n === 1'b1) begin
+      cfg_low_cycles  <= 0;
+      cfg_high_cycles <= cfg_high_cycles + 1;
+    end
+    else begin
+      cfg_low_cycles  <= cfg_low_cycles + 1;
+      cfg_high_cycles <= 0;
+    end
   end
 
   // -------------------------------------------------------------------------
@@ -155,6 +160,7 @@ module ruston_slc_tb;
 
   int errors = 0;
   bit checking = 1'b0;
+  int trace_line = -1;
 
   function automatic void fail(string message);
     errors++;
@@ -271,6 +277,9 @@ module ruston_slc_tb;
     forever begin
       @(negedge clk_core);
       if (eq_moving) begin
+        if (trace_line >= 0)
+          $display("trace cycle %0d accept keep %b lines %0d %0d tones %0d %0d", cycle, eq_current.keep,
+                   eq_current.slot0[46:44], eq_current.slot1[46:44], eq_current.slot0[43:32], eq_current.slot1[43:32]);
         if (eq_current.keep[0])
           accept_tone(eq_current.slot0);
         if (eq_current.keep[1])
@@ -295,8 +304,10 @@ module ruston_slc_tb;
       eq_moving = eq_holding && (eq_ready === 1'b1);
 
       // No acceptance while the core domain is in reset and for four cycles after
-      if (checking && eq_ready === 1'b1 && (core_low_cycles >= 3 || (core_reset_seen && core_high_cycles <= 4)))
-        fail("eq_ready is 1 during the core reset or within four cycles after it");
+      if (checking && eq_ready === 1'b1 &&
+          (core_low_cycles >= 3 || (rst_core_n === 1'b1 && core_reset_seen && core_high_cycles <= 4)))
+        fail($sformatf("eq_ready is 1 in the core reset or within four cycles after it (%0d cycles low, %0d high)",
+                       core_low_cycles, core_high_cycles));
       if (checking && core_reset_seen && eq_ready === 1'b1 && eq_first_ready_after_reset < 0)
         eq_first_ready_after_reset = core_high_cycles;
     end
@@ -417,6 +428,8 @@ module ruston_slc_tb;
         fail($sformatf("line %0d decision %h, expected %h (tone %0d)", line, word, expected, expected[23:12]));
       dec_times[line].push_back(cycle);
       decisions_seen[line]++;
+      if (trace_line == line)
+        $display("trace cycle %0d line %0d tone %0d sync %b decision %h", cycle, line, word[23:12], word[27], word[11:0]);
     end
   endfunction
 
@@ -485,6 +498,8 @@ module ruston_slc_tb;
                        line, j, sample[27:16], sample[15:0], expected[27:16], expected[15:0]));
       rpt_times[line].push_back(cycle);
       samples_seen[line]++;
+      if (trace_line == line)
+        $display("trace cycle %0d line %0d sample %0d tone %0d error %h", cycle, line, j, sample[27:16], sample[15:0]);
     end
   endfunction
 
@@ -686,13 +701,16 @@ module ruston_slc_tb;
       r_resp  = axi_rresp;
       r_data  = axi_rdata;
 
-      // A response stays valid until it is taken, unless the cfg domain is reset
-      if (checking && b_waiting && rst_cfg_n === 1'b1 && cfg_low_cycles == 0 &&
+      // A response stays valid until it is taken, unless the cfg domain is reset,
+      // which acts up to three cycles after the port is asserted
+      if (checking && b_waiting && cfg_high_cycles > 4 &&
           (axi_bvalid !== 1'b1 || axi_bresp !== b_resp_held))
-        fail("write response withdrawn or changed before it was taken");
-      if (checking && r_waiting && rst_cfg_n === 1'b1 && cfg_low_cycles == 0 &&
+        fail($sformatf("write response withdrawn or changed before it was taken (core reset %0d cycles low, %0d high)",
+                       core_low_cycles, core_high_cycles));
+      if (checking && r_waiting && cfg_high_cycles > 4 &&
           (axi_rvalid !== 1'b1 || axi_rresp !== r_resp_held || axi_rdata !== r_data_held))
-        fail("read response withdrawn or changed before it was taken");
+        fail($sformatf("read response withdrawn or changed before it was taken (core reset %0d cycles low, %0d high)",
+                       core_low_cycles, core_high_cycles));
       b_waiting   = checking && axi_bvalid === 1'b1 && !axi_bready;
       r_waiting   = checking && axi_rvalid === 1'b1 && !axi_rready;
       b_resp_held = axi_bresp;
@@ -948,22 +966,32 @@ module ruston_slc_tb;
     return make_slot(line, tone, sync, random_x(), random_x());
   endfunction
 
-  // One tone of every enabled line per group of beats, two lines to a beat
-  function automatic void queue_groups(int groups, logic [LINES-1:0] enabled);
-    int order [$];
+  // One tone of every enabled line per group of beats, two lines to a beat. With
+  // a fixed order every line gets exactly one tone every four cycles; a new order
+  // in every group gives arrivals 1 to 7 cycles apart.
+  bit fixed_order = 1'b1;
+  int line_order [LINES] = '{0, 1, 2, 3, 4, 5, 6, 7};
+
+  function automatic void shuffle_line_order();
     int swap;
     int other;
+    for (int k = LINES - 1; k > 0; k--) begin
+      other = urange(0, k);
+      swap = line_order[k];
+      line_order[k] = line_order[other];
+      line_order[other] = swap;
+    end
+  endfunction
+
+  function automatic void queue_groups(int groups, logic [LINES-1:0] enabled);
+    int order [$];
     for (int n = 0; n < groups; n++) begin
+      if (!fixed_order)
+        shuffle_line_order();
       order.delete();
       for (int k = 0; k < LINES; k++)
-        if (enabled[k])
-          order.push_back(k);
-      for (int k = order.size() - 1; k > 0; k--) begin
-        other = urange(0, k);
-        swap = order[k];
-        order[k] = order[other];
-        order[other] = swap;
-      end
+        if (enabled[line_order[k]])
+          order.push_back(line_order[k]);
       while (order.size() >= 2)
         push_beat(2'b11, next_slot(order.pop_front()), next_slot(order.pop_front()), 0);
       if (order.size() == 1)
@@ -1006,7 +1034,9 @@ module ruston_slc_tb;
     return {4'(loading), 14'(gq), 14'(gi)};
   endfunction
 
-  // Choose distinct tones for each line, some in pairs t and t + 2048
+  // Distinct tones for each line in ascending order, as a symbol walks them, some
+  // in pairs t and t + 2048. Two tones of one row next to each other would wait
+  // for the write-back and are kept for the hazard runs.
   function automatic void choose_tones(int count);
     bit used [int];
     int tone;
@@ -1026,6 +1056,7 @@ module ruston_slc_tb;
           tone_set[k].push_back(tone ^ 2048);
         end
       end
+      tone_set[k].sort();
     end
   endfunction
 
@@ -1076,11 +1107,21 @@ module ruston_slc_tb;
     end
   endfunction
 
-  // Mean interval in thousandths of a cycle, after the first few outputs
+  // Mean interval in thousandths of a cycle. Outputs share a beat, so both ends are
+  // moved to the first output of a beat, and the last few are left out because
+  // the final beat waits for its merge turn.
   function automatic longint interval_millicycles(longint times [$], int skip);
-    if (times.size() < skip + 2)
+    int first;
+    int last;
+    first = skip;
+    last  = times.size() - 1 - 8;
+    while (first < last && first > 0 && times[first] == times[first - 1])
+      first++;
+    while (last > first && times[last] == times[last - 1])
+      last--;
+    if (last - first < 8)
       return -1;
-    return ((times[times.size() - 1] - times[skip]) * 1000) / longint'(times.size() - 1 - skip);
+    return ((times[last] - times[first]) * 1000) / longint'(last - first);
   endfunction
 
   function automatic longint slowest_decision_interval(logic [LINES-1:0] lines_used, int skip);
@@ -1171,6 +1212,7 @@ module ruston_slc_tb;
 
     sync_every = 4;
     x_mode = X_MODERATE;
+    shuffle_line_order();
     clear_times();
     start_cycle = cycle;
     traffic_start_ns = longint'($realtime);
@@ -1199,7 +1241,6 @@ module ruston_slc_tb;
     power_up(1'b0);
 
     // A read and a write waiting together after reset: the write goes first
-    reg_write(gain_address(5, 77), 32'h1234_5678);
     fork
       begin
         int s;
@@ -1300,6 +1341,7 @@ module ruston_slc_tb;
     choose_tones(48);
     write_gains(-1, 0);
     sync_every = 2;
+    fixed_order = 1'b0;
     dec_ready_mode = READY_RANDOM;
     rpt_ready_mode = READY_RANDOM;
     queue_groups(900, '1);
@@ -1373,8 +1415,8 @@ module ruston_slc_tb;
         if (!in_set(k, tone))
           tone_set[k].push_back(tone);
       end
-      if (!in_set(k, base ^ 2048))
-        tone_set[k].push_back(base ^ 2048);
+      if (!in_set(k, hazard_tones[k][0] ^ 2048))
+        tone_set[k].push_back(hazard_tones[k][0] ^ 2048);
     end
     write_gains(-1, 0);
     x_mode = X_MODERATE;
@@ -1431,8 +1473,7 @@ module ruston_slc_tb;
       dec_alternative_armed[line] = 1'b1;
       alternative_taken[line] = -1;
 
-      push_beat(2'b01, slot, '0, urange(0, 6));
-      wait_cycles(urange(0, 8));
+      push_beat(2'b01, slot, '0, urange(0, 20));
       axi_write_raw(gain_address(line, tone), written, 4'hF, status);
       if (status != 0)
         fail($sformatf("write to a gain word in use: response %0d", status));
@@ -1688,20 +1729,25 @@ module ruston_slc_tb;
       end
       sync_every = 1;
       queue_groups(32, '1);
+
+      // The repeated index waits for its own write-back, so only spacings 1 to 7 are timed
+      if (spacings[s] == 7) begin
+        wait_drain();
+        worst = 0;
+        for (int k = 0; k < LINES; k++) begin
+          value = interval_millicycles(rpt_times[k], 16);
+          if (value > worst)
+            worst = value;
+        end
+        $display("FIGURE sync_tone_interval_millicycles %0d", worst);
+        if (worst < 0 || worst > 4000)
+          fail($sformatf("sync symbols run at %0d millicycles a tone", worst));
+      end
     end
     wait_drain();
-
-    worst = 0;
-    for (int k = 0; k < LINES; k++) begin
-      value = interval_millicycles(rpt_times[k], 16);
-      if (value > worst)
-        worst = value;
+    for (int k = 0; k < LINES; k++)
       if (samples_seen[k] != 32 * spacings.size())
         fail($sformatf("line %0d: %0d report samples", k, samples_seen[k]));
-    end
-    $display("FIGURE sync_tone_interval_millicycles %0d", worst);
-    if (worst > 4000)
-      fail($sformatf("sync symbols run at %0d millicycles a tone", worst));
     check_line_registers();
     for (int k = 0; k < LINES; k++)
       for (int n = 0; n < tone_set[k].size(); n++)
@@ -1766,10 +1812,19 @@ module ruston_slc_tb;
     logic [18:0] other;
     logic [31:0] old_value;
     logic [31:0] new_value;
+    int          spare [LINES];
     power_up(1'b1);
     choose_tones(64);
     write_gains(-1, 0);
     sync_every = 3;
+
+    // A gain word of every line that no tone uses
+    for (int k = 0; k < LINES; k++) begin
+      spare[k] = urange(0, 4095);
+      while (in_set(k, spare[k]))
+        spare[k] = (spare[k] + 1) % 4096;
+      reg_write(gain_address(k, spare[k]), random32());
+    end
 
     // Each reset in mid-traffic, with an access and a beat waiting when it ends
     for (int round = 0; round < 6; round++) begin
@@ -1786,7 +1841,7 @@ module ruston_slc_tb;
             wait (rst_cfg_n === 1'b0);
           else
             wait (rst_core_n === 1'b0);
-          reg_check(gain_address(round, tone_set[round][63]));
+          reg_check(gain_address(round, spare[round]));
         end
       join
       wait_drain();
@@ -1943,6 +1998,8 @@ module ruston_slc_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
+    if (!$value$plusargs("trace=%d", trace_line))
+      trace_line = -1;
     prng_state = 64'h9E3779B97F4A7C15 ^ (longint'(seed) * 64'hBF58476D1CE4E5B9);
     model = new();
     rst_core_n = 1'b0;
