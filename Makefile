@@ -120,7 +120,8 @@ signoff: all
 # -----------------------------------------------------------------------------
 # Everything
 # -----------------------------------------------------------------------------
-.PHONY: synth all
+.PHONY: synth equiv all
 synth: synth-slc_line synth-ruston_slc
+equiv: equiv-slc_line equiv-ruston_slc
 
-all: kit synth check-no-256x128 $(LAYOUT_GOALS)
+all: kit synth equiv check-no-256x128 $(LAYOUT_GOALS)
