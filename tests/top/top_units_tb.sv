@@ -674,6 +674,10 @@ module top_units_tb;
                     tone = $urandom_range(4095);
                     data = $urandom;
                     expect_write(gain_addr(line, tone), 32'h5A5A0000 | tone, 4'hF, OKAY);
+                    // either value of the acknowledge toggle
+                    if (offset % 4 >= 2) begin
+                        expect_read(19'h40800, 32'h534C4301, OKAY);
+                    end
                     accesses = access_count[line];
                     fork
                         begin
