@@ -162,7 +162,10 @@ qq, qi}. ESAT counts a tone in P8 whose q_clip is 1.
 ===============
 
 The access chart serves one access at a time. The top holds the access
-fields from acc_valid to acc_done, so the chart keeps only its state.
+fields from acc_valid to acc_done, but they cross the top on long wires,
+so the sequencer copies them at the strobe and every later use, the
+table write data included, starts from the copy. Only the next state in
+ACCESS_IDLE and the corr_write look-ahead register decode the bus itself.
 
 ::
 
@@ -271,5 +274,28 @@ The sequencer and the tables carry assertions for the macro rules:
 * line_seq: at most one source (tone read, tone write, access) asks for
   each table on an edge.
 
-The partition smoke test drives tone spacings of 4, of 9, and of 4 then 5
-on one gain bank, so that every case of section 3 meets these checks.
+The one-operation check is written as the negation of a property, so
+that the unknown requests before the first reset pass in a four-state
+simulation.
+
+8. Measured figures
+===================
+
+The partition smoke test drives tone spacings of 4, of 9 on one gain bank
+and on two, and of 4 then 5 on one bank, so that every case of section 3
+meets the checks of section 7. It measures the figures below with no
+backpressure.
+
+==================================  ======  ===============================
+Figure                              Cycles  Condition
+==================================  ======  ===============================
+Tone interval                       4.000   64 tones, half of them sync
+                                            tones, with table accesses
+P0 to the gain write enable         10      the write lands on the edge
+                                            that ends P10
+Spacing 9 start delay               1       one bank and two banks
+Repeated gain row                   10      from start to start
+Line-register access                2       acc_valid to acc_done
+Table read                          5       acc_valid to acc_done
+Table write                         6       acc_valid to acc_done
+==================================  ======  ===============================

@@ -75,6 +75,7 @@ module slc_line_smoke_tb;
   logic [27:0] reports[$];
   int          start_cycles[$];
   int          write_cycles[$];
+  int          access_cycles;
 
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
@@ -150,10 +151,13 @@ module slc_line_smoke_tb;
     acc_index <= 12'(index);
     acc_wdata <= wdata;
     acc_wstrb <= wstrb;
+    access_cycles = 0;
     @(negedge clk_core);
     acc_valid <= 1'b0;
-    while (!acc_done)
+    while (!acc_done) begin
       @(negedge clk_core);
+      access_cycles++;
+    end
     rdata = acc_rdata;
   endtask
 
@@ -208,15 +212,18 @@ module slc_line_smoke_tb;
 
     // Reset values
     expect_word("CORR reset", REGISTER, 0, 32'h0000_4000);
+    $display("FIGURE register_access_cycles %0d", access_cycles + 1);
     expect_word("STEP reset", REGISTER, 1, 32'h0000_1214);
     expect_word("RSHIFT reset", REGISTER, 3, 32'h0000_0004);
 
     // Table map and byte strobes
     write_word(GAIN, 2148, 32'h5566_7788);
+    $display("FIGURE table_write_cycles %0d", access_cycles + 1);
     write_word(GAIN, 100, 32'h1122_3344);
     write_word(GAIN, 100, 32'hAABB_CCDD, 4'b0101);
     expect_word("gain strobes", GAIN, 100, 32'h11BB_33DD);
     expect_word("gain other half", GAIN, 2148, 32'h5566_7788);
+    $display("FIGURE table_read_cycles %0d", access_cycles + 1);
     write_word(HISTORY, 200, 32'h0000_1234);
     write_word(HISTORY, 1224, 32'h0000_BEEF);
     write_word(HISTORY, 200, 32'hFFFF_00AB, 4'b0001);
