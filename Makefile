@@ -1,8 +1,7 @@
 # =============================================================================
 # Makefile: Ruston-SLC build from RTL to sign-off
 # =============================================================================
-# Run from the repository root. Every path is relative to it, and every result
-# lies under build/, which is never committed.
+# Run from the repository root, since every path is relative to it.
 
 SHELL         := /bin/bash
 .SHELLFLAGS   := -eu -o pipefail -c
@@ -38,10 +37,12 @@ SLC_LINE_NETLIST     := $(SLC_LINE_SYNTH_DIR)/slc_line.v
 RUSTON_SLC_SYNTH_DIR := $(BUILD)/ruston_slc/synth
 RUSTON_SLC_NETLIST   := $(RUSTON_SLC_SYNTH_DIR)/ruston_slc.v
 
-# Layout fragments add their final DEFs here for the macro check, and their
-# last targets to LAYOUT_GOALS.
-LAYOUT_DEFS  :=
-LAYOUT_GOALS :=
+# Layout fragments add their final DEFs to LAYOUT_DEFS for the macro check,
+# their last targets to LAYOUT_GOALS, and the project's own sign-off scripts to
+# PROJECT_CHECKS. Each may name its placed DEF as the level's early input.
+LAYOUT_DEFS    :=
+LAYOUT_GOALS   :=
+PROJECT_CHECKS := check-no-256x128
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -103,19 +104,26 @@ validate:
 	signoff validate signoff/slc_line.toml
 	signoff validate signoff/ruston_slc.toml
 
-early-slc_line: $(SLC_LINE_NETLIST)
-	signoff run signoff/slc_line.toml --early $(SLC_LINE_NETLIST)
+SLC_LINE_EARLY_INPUT   ?= $(SLC_LINE_NETLIST)
+RUSTON_SLC_EARLY_INPUT ?= $(RUSTON_SLC_NETLIST)
 
-early-ruston_slc: $(RUSTON_SLC_NETLIST)
-	signoff run signoff/ruston_slc.toml --early $(RUSTON_SLC_NETLIST)
+early-slc_line: $(SLC_LINE_EARLY_INPUT)
+	signoff run signoff/slc_line.toml --early $<
+
+early-ruston_slc: $(RUSTON_SLC_EARLY_INPUT)
+	signoff run signoff/ruston_slc.toml --early $<
 
 early: early-slc_line early-ruston_slc
 
 # The partition is judged whole before the top, whose check reads its verdict.
+# Every step runs, and the target fails at the end if any of them failed.
 .PHONY: signoff
 signoff: all
-	signoff run signoff/slc_line.toml
-	signoff run signoff/ruston_slc.toml
+	status=0; \
+	signoff run signoff/slc_line.toml || status=1; \
+	signoff run signoff/ruston_slc.toml || status=1; \
+	$(MAKE) $(PROJECT_CHECKS) || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Everything
