@@ -46,17 +46,17 @@ module slc_rpt_merge (
     end
 
     logic [2:0] turn_next;
+    logic [2:0] fill_kept [8];
     logic [2:0] fill_next [8];
 
     assign turn_next = send ? turn + 3'd1 : turn;
 
+    // The ready is set as if a sample were taken in this cycle, which keeps
+    // the partition's valid out of the path that decides it.
     always_comb begin
         for (int k = 0; k < 8; k++) begin
-            if (send & (turn == 3'(k))) begin
-                fill_next[k] = 3'd0;
-            end else begin
-                fill_next[k] = fill[k] + 3'(take[k]);
-            end
+            fill_kept[k] = (send & (turn == 3'(k))) ? 3'd0 : fill[k];
+            fill_next[k] = fill_kept[k] + 3'(take[k]);
         end
     end
 
@@ -71,7 +71,7 @@ module slc_rpt_merge (
             turn <= turn_next;
             for (int k = 0; k < 8; k++) begin
                 fill[k] <= fill_next[k];
-                line_ready[k] <= (fill_next[k] != 3'd4) & (turn_next != 3'(k));
+                line_ready[k] <= (fill_kept[k] <= 3'd2) & (turn_next != 3'(k));
             end
         end
     end
