@@ -17,9 +17,9 @@ RUSTON_SLC_ABSTRACT_LEF ?= $(RUSTON_SLC_VIEW_DIR)/slc_line.lef
 RUSTON_SLC_ABSTRACT_LIB ?= $(RUSTON_SLC_VIEW_DIR)/slc_line_ss.lib
 
 $(RUSTON_SLC_VIEW_DIR)/slc_line.lef: flow/ruston_slc/partition_views.tcl $(SLC_LINE_PLACED_DEF) \
-                                     $(SLC_LINE_NETLIST) $(SLC_LINE_SDC_FUNC) $(KIT_STAMP)
+                                     $(SLC_LINE_SDC_FUNC) $(KIT_STAMP)
 	@mkdir -p $(RUSTON_SLC_VIEW_DIR) $(RUSTON_SLC_LOG_DIR)
-	KIT_DIR=$(KIT_DIR) VIEW_DIR=$(RUSTON_SLC_VIEW_DIR) PARTITION_DEF=$(SLC_LINE_PLACED_DEF) \
+	THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) VIEW_DIR=$(RUSTON_SLC_VIEW_DIR) PARTITION_DEF=$(SLC_LINE_PLACED_DEF) \
 	PARTITION_SDC=$(SLC_LINE_SDC_FUNC) \
 	$(PNR) flow/ruston_slc/partition_views.tcl > $(RUSTON_SLC_LOG_DIR)/partition_views.log 2>&1 \
 	    || { grep -h "FLOW-FAIL\|ERROR" $(RUSTON_SLC_LOG_DIR)/partition_views.log; exit 1; }

@@ -17,7 +17,7 @@ set west_margin    12.0
 set east_margin    12.0
 set column_channel 9.9
 set row_channel    9.9
-set south_strip    2.16
+set strip_least    2.16
 set core_inset     0.54
 
 set partition [[ord::get_db] findMaster slc_line]
@@ -26,14 +26,15 @@ set partition_height [ord::dbu_to_microns [$partition getHeight]]
 
 # The outline is twice as wide as it is high. The width follows from two
 # partitions side by side, and what the height leaves over four partition rows
-# goes to the three row channels and the two strips.
+# and three row channels is shared by the north and south strips.
 set die_width  [expr {$west_margin + 2 * $partition_width + $column_channel + $east_margin}]
 set die_width  [expr {ceil($die_width / (2 * $site_width) - 1e-6) * 2 * $site_width}]
 set die_height [expr {round($die_width / 2 / (2 * $row_height)) * 2 * $row_height}]
 set strips     [expr {$die_height - 4 * $partition_height - 3 * $row_channel}]
-if {$strips < $south_strip + 2.0} {
+if {$strips < 2 * $strip_least} {
   stage_failed "rows of $partition_height um leave $strips um for the strips"
 }
+set south_strip [expr {floor($strips / 2 / $row_height) * $row_height}]
 set north_strip [expr {$strips - $south_strip}]
 
 initialize_floorplan \
@@ -154,8 +155,72 @@ foreach {name box patterns} $regions {
   if {$members == 0} {
     stage_failed "region $name matches no cell of $patterns"
   }
-  puts [format "Region %-12s %6d cells in %.2f %.2f %.2f %.2f" $name $members {*}$box]
 }
+
+# Synthesis keeps module names on registers only. A gate joins a region when
+# every load of its outputs already belongs to that region, which repeated
+# takes in the exclusive fan-in logic of the region's registers.
+proc region_of_loads {inst} {
+  set target ""
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return ""
+    }
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set group [[$load getInst] getGroup]
+      if {$group eq "NULL"} {
+        return ""
+      }
+      if {$target eq ""} {
+        set target $group
+      } elseif {[$group getName] ne [$target getName]} {
+        return ""
+      }
+      incr loads
+    }
+  }
+  return $target
+}
+
+set free {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst getGroup] eq "NULL" && ![$master isBlock] && ![$master isSequential] && [$master getType] eq "CORE"} {
+    lappend free $inst
+  }
+}
+set grown 1
+while {$grown} {
+  set grown 0
+  set still_free {}
+  foreach inst $free {
+    set group [region_of_loads $inst]
+    if {$group ne ""} {
+      $group addInst $inst
+      set grown 1
+    } else {
+      lappend still_free $inst
+    }
+  }
+  set free $still_free
+}
+
+foreach {name box patterns} $regions {
+  set group [$block findGroup $name]
+  puts [format "Region %-12s %6d cells in %.2f %.2f %.2f %.2f" $name [llength [$group getInsts]] {*}$box]
+}
+puts "Cells outside the regions: [llength $free]"
 
 # -----------------------------------------------------------------------------
 # Checks and reports

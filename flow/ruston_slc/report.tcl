@@ -1,0 +1,213 @@
+# =============================================================================
+# report.tcl: placed-top reports, global route and channel crossings
+# =============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 6_place
+load_constraints
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+# -----------------------------------------------------------------------------
+# Timing
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+foreach clock {clk_core clk_cfg} {
+  set ends [all_registers -clock $clock -data_pins]
+  set path [lindex [find_timing_paths -to $ends -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  puts [format "Worst setup slack to %s: %.1f ps" $clock [get_property $path slack]]
+}
+report_failing_paths -format tsv -slack_max 0 -file $report_dir/place_failing_paths.tsv
+
+# -----------------------------------------------------------------------------
+# Cells
+# -----------------------------------------------------------------------------
+# Threshold-voltage shares count the top's own cells, taps included.
+array set flavor_count {R 0 L 0 SL 0}
+set own_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavor]} {
+    incr flavor_count($flavor)
+    incr own_cells
+  }
+}
+set vt_report [open $report_dir/place_cells.rpt w]
+puts $vt_report [format "%-6s %8s %7s" Flavor Cells Share]
+foreach flavor {R L SL} {
+  puts $vt_report [format "%-6s %8d %6.1f%%" ${flavor}VT $flavor_count($flavor) \
+    [expr {100.0 * $flavor_count($flavor) / $own_cells}]]
+}
+puts $vt_report [format "%-6s %8d" Total $own_cells]
+close $vt_report
+
+# -----------------------------------------------------------------------------
+# Region density
+# -----------------------------------------------------------------------------
+# Cell area over the row area of each region, taps and endcaps included.
+proc box_area {lx ly ux uy} {
+  return [expr {max(0.0, $ux - $lx) * max(0.0, $uy - $ly)}]
+}
+
+set density_report [open $report_dir/place_density.rpt w]
+puts $density_report [format "%-14s %8s %10s %10s %8s" Region Cells "Cells um2" "Rows um2" Density]
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set lx [$box xMin]
+  set ly [$box yMin]
+  set ux [$box xMax]
+  set uy [$box yMax]
+  set cell_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set inst_box [$inst getBBox]
+    if {[$inst_box xMin] >= $lx && [$inst_box xMax] <= $ux && [$inst_box yMin] >= $ly && [$inst_box yMax] <= $uy} {
+      set cell_area [expr {$cell_area + [ord::dbu_to_microns [$inst_box dx]] * [ord::dbu_to_microns [$inst_box dy]]}]
+      incr cells
+    }
+  }
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_area [expr {$row_area + [box_area \
+      [ord::dbu_to_microns [expr {max([$row_box xMin], $lx)}]] [ord::dbu_to_microns [expr {max([$row_box yMin], $ly)}]] \
+      [ord::dbu_to_microns [expr {min([$row_box xMax], $ux)}]] [ord::dbu_to_microns [expr {min([$row_box yMax], $uy)}]]]}]
+  }
+  puts $density_report [format "%-14s %8d %10.1f %10.1f %7.1f%%" [$region getName] $cells $cell_area $row_area \
+    [expr {100.0 * $cell_area / max($row_area, 1.0)}]]
+}
+close $density_report
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+# The router writes its congestion file only when some gcell overflows.
+set_routing_layers -signal M2-M7 -clock M4-M7
+file delete $report_dir/route_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/route_congestion.rpt
+
+# -----------------------------------------------------------------------------
+# Channel crossings
+# -----------------------------------------------------------------------------
+# The east-west buses can pass a partition row only in the corridors between
+# the rows: the south strip, the three row channels and the north strip. For
+# each corridor and each vertical crossing line, the report gives the
+# horizontal tracks on M2, M4 and M6 and the nets whose global route crosses
+# the line there. The lines are both ends of every channel and the middle of
+# each column. M2 tracks are counted in full, although the rails take some.
+set partitions [partition_instances]
+set die [$block getDieArea]
+set row_edges {}
+foreach inst [lrange $partitions 0 3] {
+  set box [$inst getBBox]
+  lappend row_edges [$box yMin] [$box yMax]
+}
+set row_edges [lsort -integer $row_edges]
+set corridors [list south_strip [$die yMin] [lindex $row_edges 0]]
+foreach name {channel_01 channel_12 channel_23} {low high} [lrange $row_edges 1 end-1] {
+  lappend corridors $name $low $high
+}
+lappend corridors north_strip [lindex $row_edges end] [$die yMax]
+
+set west_box [[lindex $partitions 0] getBBox]
+set east_box [[lindex $partitions 4] getBBox]
+# The end lines stand 3 um inside the channel, so that the margin's own wires
+# in the gcells along the partition edge are not counted as crossing.
+set inside [ord::microns_to_dbu 3]
+set lines [list \
+  west_end      [expr {[$west_box xMin] + $inside}] \
+  west_middle   [expr {([$west_box xMin] + [$west_box xMax]) / 2}] \
+  column_west   [expr {[$west_box xMax] - $inside}] \
+  column_east   [expr {[$east_box xMin] + $inside}] \
+  east_middle   [expr {([$east_box xMin] + [$east_box xMax]) / 2}] \
+  east_end      [expr {[$east_box xMax] - $inside}] \
+]
+
+proc track_count {layer low high} {
+  set grid [$::block findTrackGrid [$::tech findLayer $layer]]
+  set count 0
+  foreach y [$grid getGridY] {
+    if {$y > $low && $y < $high} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Nets whose horizontal guides span the line inside the corridor
+set crossing_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    if {[lsearch {M2 M4 M6} $layer] < 0} {
+      continue
+    }
+    set box [$guide getBox]
+    lappend crossing_nets [list [$net getName] $layer [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
+
+set crossing_report [open $report_dir/route_crossings.rpt w]
+puts $crossing_report [format "%-12s %-12s %6s %6s %6s %7s %7s %7s" Corridor Line "M2" "M4" "M6" Tracks Nets Use]
+foreach {corridor low high} $corridors {
+  set tracks 0
+  set layer_tracks {}
+  foreach layer {M2 M4 M6} {
+    set count [track_count $layer $low $high]
+    lappend layer_tracks $count
+    incr tracks $count
+  }
+  foreach {line x} $lines {
+    array unset seen
+    foreach entry $crossing_nets {
+      lassign $entry name layer xl xh yl yh
+      if {$xl < $x && $xh > $x && $yh > $low && $yl < $high} {
+        set seen($name) 1
+      }
+    }
+    set nets [array size seen]
+    puts $crossing_report [format "%-12s %-12s %6d %6d %6d %7d %7d %6.1f%%" $corridor $line {*}$layer_tracks \
+      $tracks $nets [expr {100.0 * $nets / max($tracks, 1)}]]
+  }
+}
+close $crossing_report
+
+# -----------------------------------------------------------------------------
+# Overflow at the channel ends
+# -----------------------------------------------------------------------------
+# Congested gcells of the router's report are summed for each corridor within
+# 12 um of each crossing line.
+set congestion_text ""
+if {[file exists $report_dir/route_congestion.rpt]} {
+  set congestion [open $report_dir/route_congestion.rpt]
+  set congestion_text [read $congestion]
+  close $congestion
+}
+set markers [regexp -all -inline {congestion:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $congestion_text]
+set overflow_report [open $report_dir/route_channel_ends.rpt w]
+puts $overflow_report [format "%-12s %-12s %9s" Corridor Line Overflow]
+foreach {corridor low high} $corridors {
+  foreach {line x} $lines {
+    set overflow 0
+    foreach {match amount xl yl xh yh} $markers {
+      set xc [ord::microns_to_dbu [expr {($xl + $xh) / 2}]]
+      set yc [ord::microns_to_dbu [expr {($yl + $yh) / 2}]]
+      if {abs($xc - $x) <= [ord::microns_to_dbu 12] && $yc >= $low && $yc <= $high} {
+        incr overflow $amount
+      }
+    }
+    puts $overflow_report [format "%-12s %-12s %9d" $corridor $line $overflow]
+  }
+}
+close $overflow_report
+
+save_stage 7_route_check
+write_def $stage_dir/7_route_check.def
