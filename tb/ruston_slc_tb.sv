@@ -160,6 +160,7 @@ module ruston_slc_tb;
 
   int errors = 0;
   bit checking = 1'b0;
+  bit core_reset_seen = 1'b0;
   int trace_line = -1;
 
   function automatic void fail(string message);
@@ -337,7 +338,6 @@ module ruston_slc_tb;
   int          dec_ready_mode = READY_ON;
   int          rpt_ready_mode = READY_ON;
   bit          core_reset_window = 1'b0;
-  bit          core_reset_seen = 1'b0;
   bit          dec_pending = 1'b0;
   logic [1:0]  dec_keep_held;
   logic [63:0] dec_data_held;
@@ -911,10 +911,8 @@ module ruston_slc_tb;
         axi_read_raw(history_address(k, tone), data, status);
         if (status != 0 || data[31:16] != 0 || !(history_free || word_in({16'd0, data[15:0]}, history_choices)))
           fail($sformatf("line %0d tone %0d history word %h after a core reset is neither its old nor new value", k, tone, data));
-        if (history_free || model.lines[k].history_known[tone] == 2'b11) begin
-          model.lines[k].history[tone]       = data[15:0];
-          model.lines[k].history_known[tone] = 2'b11;
-        end
+        model.lines[k].history[tone]       = data[15:0];
+        model.lines[k].history_known[tone] = $isunknown(data[15:0]) ? 2'b00 : 2'b11;
       end
       uncertain[k].delete();
       tone_log[k].delete();
