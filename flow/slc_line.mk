@@ -85,8 +85,9 @@ SLC_LINE_CHECK_ENV := \
   MAX_ROUTING_LAYER=M6
 
 slc_line-check: $(SLC_LINE_RESULT)/5_place.odb
-	$(SLC_LINE_CHECK_ENV) openroad -exit -no_init -threads 8 scripts/check_floorplan.tcl $(SLC_LINE_RESULT)/5_place.def
+	$(SLC_LINE_CHECK_ENV) CHECK_DEF=$(SLC_LINE_RESULT)/5_place.def \
+	  $(IMAGE_TOOL) scripts/check_floorplan.tcl
 
 slc_line-image: $(SLC_LINE_RESULT)/5_place.odb
-	$(SLC_LINE_CHECK_ENV) QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -gui flow/common/save_image.tcl \
-	  $(SLC_LINE_RESULT)/5_place.def doc/slc_line_placed.png
+	$(SLC_LINE_CHECK_ENV) IMAGE_DEF=$(SLC_LINE_RESULT)/5_place.def IMAGE_FILE=runs/slc_line_placed.png \
+	  QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) flow/common/save_image.tcl

@@ -13,9 +13,12 @@ load_constraints
 set site_name    asap7sc7p5t
 set site_width   0.054
 set row_height   0.270
+# The band is 12.5 um rather than the planned 16, so that the first full
+# synthesis (3,046 um2 of cells and taps after the scan swap) starts at 56%
+# logic-area utilization.
 set stripe_width 5.0
 set column_width 24.0
-set band_height  16.0
+set band_height  12.5
 set edge_margin  0.54
 
 set macro_master [[ord::get_db] findMaster fakeram_256x64]
@@ -57,7 +60,7 @@ proc macro_bank {inst} {
 proc table_macros {table count} {
   set found {}
   foreach inst [macro_instances] {
-    if {[string match *${table}* [$inst getName]]} {
+    if {[string first $table [$inst getName]] == 0} {
       lappend found [list [macro_bank $inst] $inst]
     }
   }
@@ -71,8 +74,8 @@ proc table_macros {table count} {
   return $ordered
 }
 
-set gain_macros    [table_macros u_gain_tbl 8]
-set history_macros [table_macros u_err_hist 4]
+set gain_macros    [table_macros u_gain. 8]
+set history_macros [table_macros u_hist. 4]
 if {[llength [macro_instances]] != 12} {
   stage_failed "[llength [macro_instances]] macros, not 12"
 }

@@ -64,5 +64,5 @@ report_design_area >> $::env(REPORTS_DIR)/place_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORTS_DIR)/place_summary.rpt
 
 # A trial global route gives the overflow. Its routes are not saved.
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/place_congestion.rpt
+global_route -verbose -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/place_congestion.rpt
 puts [exec cat $::env(REPORTS_DIR)/place_summary.rpt]

@@ -132,31 +132,43 @@ proc port_net {name} {
   return $net
 }
 
-# The RTL ties scan_out to 0. The tie cell goes once no port is left on it.
+# The RTL ties scan_out to 0 through a tie cell and port buffers. Those
+# are removed once nothing else loads them.
+proc remove_dead_logic {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach driver $drivers {
+    if {![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    foreach input $inputs {
+      remove_dead_logic $input
+    }
+  }
+}
+
 proc drive_port {name net} {
   set bterm [[block] findBTerm $name]
   set old_net [$bterm getNet]
   if {$old_net ne "NULL"} {
     $bterm disconnect
-    if {[llength [$old_net getBTerms]] == 0} {
-      set loads 0
-      set drivers {}
-      foreach iterm [$old_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          lappend drivers [$iterm getInst]
-        } else {
-          incr loads
-        }
-      }
-      if {$loads == 0} {
-        foreach driver $drivers {
-          if {[string match TIE* [[$driver getMaster] getName]]} {
-            odb::dbInst_destroy $driver
-          }
-        }
-        odb::dbNet_destroy $old_net
-      }
-    }
+    remove_dead_logic $old_net
   }
   $bterm connect $net
 }
