@@ -122,10 +122,10 @@ Bits        Field      Meaning
 ==========  =========  =====================================================
 
 The merge gives each line one slot in every four beats. In merge phase
-p (0 to 3) slot 0 belongs to line 2p and slot 1 to line 2p+1. The phase
-advances in every cycle in which the output register is empty or its beat
-moves. A line's words leave in its tone order. The order between lines is
-set by the phases and is otherwise free.
+p (0 to 3) slot 0 belongs to line 2p and slot 1 to line 2p+1, and the
+phases follow in the order 0, 1, 2, 3. A phase whose lines have no word
+gives no beat. A line's words leave in its tone order. The order between
+lines is free.
 
 4. Report stream
 ================
