@@ -115,7 +115,9 @@ module err_hist (
   assign access_word = access_row[16*access_quarter +: 16];
 
   for (genvar byte_index = 0; byte_index < 2; byte_index++) begin : g_strobe
-    assign access_merged[8*byte_index +: 8] = access_wstrb[byte_index] ? access_wdata[8*byte_index +: 8] : access_word[8*byte_index +: 8];
+    assign access_merged[8*byte_index +: 8] = access_wstrb[byte_index]
+                                            ? access_wdata[8*byte_index +: 8]
+                                            : access_word[8*byte_index +: 8];
   end
 
   always_comb begin

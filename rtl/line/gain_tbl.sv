@@ -140,10 +140,14 @@ module gain_tbl (
   assign access_word = access_half ? access_row[63:32] : access_row[31:0];
 
   for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_strobe
-    assign access_merged[8*byte_index +: 8] = access_wstrb[byte_index] ? access_wdata[8*byte_index +: 8] : access_word[8*byte_index +: 8];
+    assign access_merged[8*byte_index +: 8] = access_wstrb[byte_index]
+                                            ? access_wdata[8*byte_index +: 8]
+                                            : access_word[8*byte_index +: 8];
   end
 
-  assign access_new_row = access_half ? {access_merged, access_row[31:0]} : {access_row[63:32], access_merged};
+  assign access_new_row = access_half
+                        ? {access_merged, access_row[31:0]}
+                        : {access_row[63:32], access_merged};
 
   // -------------------------------------------------------------------------
   // Write row

@@ -373,7 +373,8 @@ module line_seq (
   one_gain_source: assert property (@(posedge clk_core) disable iff (!rst_n)
     $onehot0({start, valid[9], access_is_gain && (access_read_issue || access_write_issue)}));
   one_hist_source: assert property (@(posedge clk_core) disable iff (!rst_n)
-    $onehot0({tone_hist_read, valid[6] && sync_p4, tone_hist_write, !access_is_gain && (access_read_issue || access_write_issue)}));
+    $onehot0({tone_hist_read, valid[6] && sync_p4, tone_hist_write,
+              !access_is_gain && (access_read_issue || access_write_issue)}));
 
   // -------------------------------------------------------------------------
   // Line registers
@@ -401,7 +402,11 @@ module line_seq (
     if (!rst_n)
       corr_write <= 1'b0;
     else
-      corr_write <= access_state == ACCESS_IDLE && acc_valid && acc_write && acc_space == SPACE_REGISTER && acc_index[2:0] == OFFSET_CORR;
+      corr_write <= access_state == ACCESS_IDLE
+                 && acc_valid
+                 && acc_write
+                 && acc_space == SPACE_REGISTER
+                 && acc_index[2:0] == OFFSET_CORR;
   end
 
   // -------------------------------------------------------------------------

@@ -118,7 +118,13 @@ module slc_line_smoke_tb;
     end
   end
 
-  task automatic send_tone(input logic sync, input int tone, input int x_i, input int x_q, input int not_before);
+  task automatic send_tone(
+    input logic sync,
+    input int tone,
+    input int x_i,
+    input int x_q,
+    input int not_before
+  );
     tone_item_t item;
     item.sync       = sync;
     item.tone       = 12'(tone);
@@ -143,7 +149,14 @@ module slc_line_smoke_tb;
   // Access bus
   // -------------------------------------------------------------------------
 
-  task automatic access(input logic write, input logic [1:0] space, input int index, input logic [31:0] wdata, input logic [3:0] wstrb, output logic [31:0] rdata);
+  task automatic access(
+    input logic write,
+    input logic [1:0] space,
+    input int index,
+    input logic [31:0] wdata,
+    input logic [3:0] wstrb,
+    output logic [31:0] rdata
+  );
     @(negedge clk_core);
     acc_valid <= 1'b1;
     acc_write <= write;
@@ -161,12 +174,23 @@ module slc_line_smoke_tb;
     rdata = acc_rdata;
   endtask
 
-  task automatic write_word(input logic [1:0] space, input int index, input logic [31:0] wdata, input logic [3:0] wstrb = 4'hf);
+  task automatic write_word(
+    input logic [1:0] space,
+    input int index,
+    input logic [31:0] wdata,
+    input logic [3:0] wstrb = 4'hf
+  );
     logic [31:0] unused;
     access(1'b1, space, index, wdata, wstrb, unused);
   endtask
 
-  task automatic expect_word(input string name, input logic [1:0] space, input int index, input logic [31:0] expected, input logic check = 1'b1);
+  task automatic expect_word(
+    input string name,
+    input logic [1:0] space,
+    input int index,
+    input logic [31:0] expected,
+    input logic check = 1'b1
+  );
     logic [31:0] rdata;
     access(1'b0, space, index, '0, '0, rdata);
     if (check && rdata !== expected) begin
@@ -182,7 +206,12 @@ module slc_line_smoke_tb;
     end
   endtask
 
-  function automatic logic [28:0] decision_word(input int loading, input logic sync, input int tone, input int decision);
+  function automatic logic [28:0] decision_word(
+    input int loading,
+    input logic sync,
+    input int tone,
+    input int decision
+  );
     return {4'(loading), sync, 12'(tone), 12'(decision)};
   endfunction
 
