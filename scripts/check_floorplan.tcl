@@ -1,0 +1,417 @@
+# ===========================================================================
+# check_floorplan.tcl: placed partition against its floorplan and scan targets
+# ===========================================================================
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+# A test case edits the design here to show that the checks fail.
+if {[info exists ::env(CHECK_CASE)]} {
+  source $::env(CHECK_CASE)
+}
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+set passed 0
+set failed 0
+
+proc result {name ok detail} {
+  if {$ok} {
+    incr ::passed
+    puts [format "PASS  %-22s %s" $name $detail]
+  } else {
+    incr ::failed
+    puts [format "FAIL  %-22s %s" $name $detail]
+  }
+}
+
+proc um {value} {
+  return [expr {double($value) / $::units}]
+}
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+
+set macro_name        fakeram_256x64
+set gain_prefix       u_gain.
+set history_prefix    u_hist.
+set stripe_range      {4.0 6.0}
+set column_range      {20.0 28.0}
+set halo_x            0.5
+set halo_y            0.54
+set utilization_range {54.0 65.0}
+set region_limit      65.0
+set tap_distance      30.0
+set top_layer         M6
+set chain_count       4
+set first_stage       {*rst_sync*stage*0*}
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+set macros {}
+set withdrawn 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    if {[$master getName] eq $macro_name} {
+      lappend macros [list [[$inst getBBox] xMin] $inst]
+    } else {
+      incr withdrawn
+    }
+  }
+}
+set macros [lsort -integer -index 0 $macros]
+result macro_count [expr {[llength $macros] == 12 && $withdrawn == 0}] \
+  "[llength $macros] x $macro_name, $withdrawn other macros"
+
+# West to east: eight gain macros, then four history macros, as facing
+# pairs of a mirrored and an unmirrored macro.
+set order_faults {}
+set index 0
+foreach entry $macros {
+  set inst [lindex $entry 1]
+  set prefix [expr {$index < 8 ? $gain_prefix : $history_prefix}]
+  set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]
+  if {[string first $prefix [$inst getName]] != 0} {
+    lappend order_faults "[$inst getName] at position $index"
+  }
+  if {[$inst getOrient] ne $orient} {
+    lappend order_faults "[$inst getName] is [$inst getOrient], not $orient"
+  }
+  if {[[$inst getBBox] yMin] - [$core yMin] > 0.1 * $units} {
+    lappend order_faults "[$inst getName] is off the south core edge"
+  }
+  incr index
+}
+result macro_orientation [expr {[llength $order_faults] == 0}] \
+  "[expr {12 - [llength $order_faults]}] in place [join $order_faults {; }]"
+
+set gap_faults {}
+set gaps {}
+foreach left [lrange $macros 0 end-1] right [lrange $macros 1 end] {
+  lappend gaps [um [expr {[[[lindex $right 1] getBBox] xMin] - [[[lindex $left 1] getBBox] xMax]}]]
+}
+for {set pair 0} {$pair < 6} {incr pair} {
+  set stripe [lindex $gaps [expr {2 * $pair}]]
+  if {$stripe < [lindex $stripe_range 0] || $stripe > [lindex $stripe_range 1]} {
+    lappend gap_faults "stripe $pair is $stripe um"
+  }
+}
+set column [lindex $gaps 7]
+if {$column < [lindex $column_range 0] || $column > [lindex $column_range 1]} {
+  lappend gap_faults "column is $column um"
+}
+set stripes {}
+foreach {stripe next} $gaps {
+  lappend stripes [format %.2f $stripe]
+}
+result macro_spacing [expr {[llength $gap_faults] == 0}] \
+  "stripes [join $stripes /] um, column [format %.2f $column] um [join $gap_faults {; }]"
+
+# ---------------------------------------------------------------------------
+# Keep-outs and utilization
+# ---------------------------------------------------------------------------
+
+set macro_top [[[lindex $macros 0 1] getBBox] yMax]
+set regions [list band [list [$core xMin] $macro_top [$core xMax] [$core yMax]]]
+set stripe_index 0
+foreach left [lrange $macros 0 end-1] right [lrange $macros 1 end] {
+  set low [[[lindex $left 1] getBBox] xMax]
+  set high [[[lindex $right 1] getBBox] xMin]
+  if {$high <= $low} {
+    continue
+  }
+  set name [expr {$high - $low < 10 * $units ? "stripe[incr stripe_index]" : "column"}]
+  lappend regions $name [list $low [$core yMin] $high $macro_top]
+}
+
+set keepout_faults 0
+set cell_area 0.0
+set macro_area 0.0
+foreach {name box} $regions {
+  set used($name) 0.0
+}
+array set taps {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[string match -nocase *FILL* [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  set box [$inst getBBox]
+  foreach entry $macros {
+    set macro_box [[lindex $entry 1] getBBox]
+    if {[$box xMax] > [$macro_box xMin] - $halo_x * $units && [$box xMin] < [$macro_box xMax] + $halo_x * $units
+        && [$box yMax] > [$macro_box yMin] - $halo_y * $units && [$box yMin] < [$macro_box yMax] + $halo_y * $units} {
+      incr keepout_faults
+    }
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach {name region} $regions {
+    lassign $region x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set used($name) [expr {$used($name) + $area}]
+    }
+  }
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    lappend taps([$box yMin]) [um $x]
+  } else {
+    lappend cells [list [$box yMin] [um $x] [$inst getName]]
+  }
+}
+result macro_keepout [expr {$keepout_faults == 0}] "$keepout_faults cells inside a macro halo"
+
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+result logic_utilization \
+  [expr {$utilization >= [lindex $utilization_range 0] && $utilization <= [lindex $utilization_range 1]}] \
+  [format "%.1f %% (utilisation_pct %.1f %%)" $utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+set dense {}
+set densities {}
+foreach {name region} $regions {
+  lassign $region x0 y0 x1 y1
+  set density [expr {100.0 * $used($name) / ([um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]])}]
+  lappend densities [format "%s %.0f" $name $density]
+  if {$density > $region_limit} {
+    lappend dense $name
+  }
+}
+result region_density [expr {[llength $dense] == 0}] [join $densities ", "]
+
+# Each cell needs a tap in its own row within the distance, which covers
+# both of its wells.
+set far 0
+foreach cell $cells {
+  lassign $cell row x name
+  set nearest 1e9
+  if {[info exists taps($row)]} {
+    foreach tap $taps($row) {
+      set nearest [expr {min($nearest, abs($tap - $x))}]
+    }
+  }
+  if {$nearest > $tap_distance} {
+    incr far
+  }
+}
+result tap_distance [expr {$far == 0}] "$far cells farther than $tap_distance um from a tap"
+
+# ---------------------------------------------------------------------------
+# Pins and layers
+# ---------------------------------------------------------------------------
+
+proc pin_side {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [$bterm getBBox]
+  if {[$box xMin] <= [$die xMin]} {
+    return west
+  }
+  if {[$box xMax] >= [$die xMax]} {
+    return east
+  }
+  if {[$box yMax] >= [$die yMax]} {
+    return north
+  }
+  return south
+}
+
+set pin_faults {}
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  switch -glob -- $name {
+    tone_*  { set side west }
+    dec_*   -
+    rpt_*   { set side east }
+    default { set side north }
+  }
+  set actual [pin_side $bterm]
+  if {$actual ne $side} {
+    lappend pin_faults "$name on the $actual edge"
+    continue
+  }
+  if {$side eq "west" || $side eq "east"} {
+    if {[[$bterm getBBox] yMin] < $macro_top} {
+      lappend pin_faults "$name is beside a macro"
+    }
+  }
+  if {[string match acc_* $name] && abs([[$bterm getBBox] xCenter] - $middle) > 20 * $units} {
+    lappend pin_faults "$name is not mid-way along the band edge"
+  }
+}
+result pin_sides [expr {[llength $pin_faults] == 0}] [join [lrange $pin_faults 0 5] "; "]
+
+set top_level [[[$block getTech] findLayer $top_layer] getRoutingLevel]
+set high_shapes 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        incr high_shapes
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        incr high_shapes
+      }
+    }
+  }
+}
+set settings [open [file join [file dirname [info script]] .. flow slc_line.mk]]
+set flow_layer [regexp -inline {MAX_ROUTING_LAYER=(\w+)} [read $settings]]
+close $settings
+result routing_layers [expr {$high_shapes == 0 && [lindex $flow_layer 1] eq $top_layer}] \
+  "$high_shapes pin or grid shapes above $top_layer, flow limit [lindex $flow_layer 1]"
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+# Buffers and inverters that repair put on a chain are followed through.
+proc chain_next {net} {
+  set found {}
+  set ports {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $found $ports]
+}
+
+# scan_en reaches the flops through the port buffer and a tree of
+# buffers and inverter pairs, so the inversions along the way are counted.
+array set enable_nets {}
+set pending [list [list [[$block findBTerm scan_en] getNet] 0]]
+while {[llength $pending] > 0} {
+  lassign [lindex $pending 0] net inverted
+  set pending [lrange $pending 1 end]
+  set enable_nets($net) $inverted
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] -> kind]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [list [$output getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+      }
+    }
+  }
+}
+
+set chained 0
+set chain_faults {}
+set lengths {}
+array set seen {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set net [[$block findBTerm scan_in\[$chain\]] getNet]
+  set length 0
+  set last ""
+  while {1} {
+    lassign [chain_next $net] found ports
+    if {[llength $found] == 0} {
+      break
+    }
+    if {[llength $found] > 1} {
+      lappend chain_faults "chain $chain forks after $length flops"
+      break
+    }
+    set inst [lindex $found 0]
+    if {[info exists seen($inst)]} {
+      lappend chain_faults "chain $chain loops at [$inst getName]"
+      break
+    }
+    set seen($inst) $chain
+    incr length
+    set last $inst
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+  }
+  if {$net eq "NULL" || [lsearch -exact [lindex [chain_next $net] 1] scan_out\[$chain\]] < 0} {
+    lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"
+  }
+  if {$last ne "" && [string match $first_stage [$last getName]]} {
+    lappend chain_faults "chain $chain ends on a synchronizer's first stage"
+  }
+  lappend lengths $length
+  incr chained $length
+}
+
+set flops 0
+set plain 0
+set free_enable 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match SDFH* $master_name]} {
+    incr flops
+    set enable [[$inst findITerm SE] getNet]
+    if {![info exists enable_nets($enable)] || $enable_nets($enable)} {
+      incr free_enable
+    }
+  } elseif {[regexp {^(DFF|SDFL)} $master_name]} {
+    incr plain
+  }
+}
+if {$chained != $flops} {
+  lappend chain_faults "[expr {$flops - $chained}] scan flops in no chain"
+}
+if {$plain > 0 || $free_enable > 0} {
+  lappend chain_faults "$plain flops without scan, $free_enable scan flops off scan_en"
+}
+result scan_chains [expr {[llength $chain_faults] == 0}] \
+  "lengths [join $lengths /] of $flops flops [join $chain_faults {; }]"
+
+# ---------------------------------------------------------------------------
+# Verdict
+# ---------------------------------------------------------------------------
+
+puts "$passed passed, $failed failed"
+if {$failed > 0} {
+  exit 1
+}
