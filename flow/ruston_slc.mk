@@ -61,3 +61,16 @@ $(RUSTON_SLC_LAYOUT_DIR)/%.odb: $(RUSTON_SLC_COMMON)
 ruston_slc-floorplan: $(RUSTON_SLC_LAYOUT_DIR)/4_power.odb
 ruston_slc-place:     $(RUSTON_SLC_LAYOUT_DIR)/6_place.odb
 ruston_slc-reports:   $(RUSTON_SLC_LAYOUT_DIR)/7_route_check.odb
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+# The router draws no pictures, so OpenROAD renders the placed DEF.
+RUSTON_SLC_IMAGE := runs/ruston_slc_placed.png
+
+.PHONY: ruston_slc-image
+ruston_slc-image: $(RUSTON_SLC_LAYOUT_DIR)/6_place.odb
+	KIT_DIR=$(KIT_DIR) PARTITION_LEF=$(RUSTON_SLC_ABSTRACT_LEF) IMAGE_DEF=$(RUSTON_SLC_LAYOUT_DIR)/6_place.def \
+	IMAGE_FILE=$(abspath $(RUSTON_SLC_IMAGE)) IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init -threads $(THREADS) flow/ruston_slc/picture.tcl > $(RUSTON_SLC_LOG_DIR)/picture.log 2>&1
+	test -s $(RUSTON_SLC_IMAGE)

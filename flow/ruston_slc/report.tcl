@@ -28,10 +28,17 @@ report_failing_paths -format tsv -slack_max 0 -file $report_dir/place_failing_pa
 # Threshold-voltage shares count the top's own cells, taps included.
 array set flavor_count {R 0 L 0 SL 0}
 set own_cells 0
+set logic_cells 0
+set logic_area 0.0
 foreach inst [$block getInsts] {
-  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavor]} {
+  set master [$inst getMaster]
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} {
     incr flavor_count($flavor)
     incr own_cells
+    if {![string match TAPCELL* [$master getName]]} {
+      incr logic_cells
+      set logic_area [expr {$logic_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
   }
 }
 set vt_report [open $report_dir/place_cells.rpt w]
@@ -41,6 +48,7 @@ foreach flavor {R L SL} {
     [expr {100.0 * $flavor_count($flavor) / $own_cells}]]
 }
 puts $vt_report [format "%-6s %8d" Total $own_cells]
+puts $vt_report [format "Cells without taps and endcaps: %d, %.1f um2" $logic_cells $logic_area]
 close $vt_report
 
 # -----------------------------------------------------------------------------

@@ -1,0 +1,28 @@
+.. ===========================================================================
+.. README.rst: layout runs of Ruston-SLC
+.. ===========================================================================
+
+=======================
+Ruston-SLC layout runs
+=======================
+
+1. Runs
+=======
+
+Every layout run that decided something is listed below, failed ones too.
+Timing is setup at SS (0.63 V, 100 C) with 5% derates and 30 ps of
+uncertainty, on estimated wires unless the stage is routed. Overflow is
+the global router's count of tracks short. Area is the standard-cell area
+of the level's own cells, taps excluded.
+
+=====================  ==========  ==========  ===========  =======  ====  ========  ===  ==========
+Run                    Level       Stage       WNS (ps)     TNS      Hold  Overflow  DRC  Area (um2)
+=====================  ==========  ==========  ===========  =======  ====  ========  ===  ==========
+top_place_1            ruston_slc  placement   +84.8        0        ..    42,675    ..   ..
+top_place_2            ruston_slc  placement   +79.3        0        ..    0         ..   2,458
+top_place_3            ruston_slc  placement   +96.5        0        ..    1         ..   2,458
+=====================  ==========  ==========  ===========  =======  ====  ========  ===  ==========
+
+Hold is not judged before the clock tree, and DRC not before detailed
+routing, so both read "..". The records are ruston_slc_place.rst for the
+top level.

@@ -1,0 +1,98 @@
+.. ===========================================================================
+.. ruston_slc_place.rst: first placements of the top level
+.. ===========================================================================
+
+==================================
+Top-level placement, runs 1 to 3
+==================================
+
+1. Set-up
+=========
+
+The runs take the top's synthesized netlist with every partition as a
+black box, and an abstract and slow-corner timing model of slc_line
+written from the partition's placed DEF (before its clock tree, so the
+model's clocks are ideal). The stages are floorplan, pins, scan swap,
+power grid, first placement with scan stitching, and timing-driven
+placement with repair. A global route on M2 to M7 follows, for the
+crossing counts of the channels.
+
+The outline is 545.40 x 272.70 um (2.00 to 1). The channels measure 9.864
+to 9.936 um after the partitions are put on the track grid. The figures
+below come from ``make ruston_slc-reports``, with the reports in
+build/ruston_slc/reports.
+
+2. Run 1: regions by register name
+==================================
+
+The ingress, the merges and the AXI4-Lite path were held to their
+margins by the instance names of their modules. Timing met (WNS +84.8 ps
+on clk_core), but the global route overflowed by 42,675 tracks on 33,677
+gcell edges, almost all within 20 um of the east and west die edges.
+
+::
+
+  [WARNING GRT-9012] 5% of the die asks for more than detailed routing can
+  fill, up to 1288% near (530.1, 141.4) um.
+
+The cells in the east end of the macro-facing channel (channel 1 to 2,
+x from 450 to 533 um) numbered 2,603. Synthesis keeps module names on
+registers only, so the regions took 2,403 registers and left every gate of
+the merges and the ingress free. The placer put these gates next to their
+registers, which spilled from the 11 um margins into the channel mouths,
+and every channel end then carried 600 to 770 nets into the margin.
+
+3. Run 2: regions grown over their fan-in
+=========================================
+
+A gate now joins a region when every load of its outputs is already in
+that region. Repeated, this takes in the exclusive fan-in logic of each
+region's registers: 3,169 cells in the west margin, 4,238 in the east
+margin and 884 in the north strip, with 686 left free (reset and clock
+gate fan-out, partition reset pipeline, shared enables).
+
+The overflow fell to zero. The tightest gcell is at the east end of
+channel 1 to 2, at 137% of what detailed routing can fill.
+
+==========================  =========  =========
+Figure                      Run 1      Run 2
+==========================  =========  =========
+Global-route overflow       42,675     0
+Worst setup, clk_core (ps)  +84.8      +79.3
+Worst setup, clk_cfg (ps)   ..         +397.4
+==========================  =========  =========
+
+4. Run 3: partition at 55.62 um
+===============================
+
+The partition's placed DEF grew from 55.08 to 55.62 um in height, and the
+outline script kept the 2:1 outline by narrowing both strips from 11.34 to
+10.26 um. The global route had one track of overflow left. The worst
+clk_core path runs from u_line0's rpt_valid (west column, row 0) across
+the die through six buffers into the report merge's packing logic in the
+east margin (242 ps of it is the partition's clock-to-output).
+
+The crossing counts of run 3 are given below for the middle of each
+column, where the tracks of a corridor are M2, M4 and M6 together.
+
+============  ======  ==================  ==================
+Corridor      Tracks  West column (nets)  East column (nets)
+============  ======  ==================  ==================
+South strip   641     3                   2
+Channel 0-1   616     154                 110
+Channel 1-2   618     3                   46
+Channel 2-3   617     145                 158
+North strip   638     23                  0
+============  ======  ==================  ==================
+
+5. Open points
+==============
+
+* The buses keep to the two band-facing channels, at no more than 39% of
+  their tracks. Nothing yet spreads them into the macro-facing channel or
+  the strips.
+* About 600 repair buffers sit in the east end of channel 1 to 2, since
+  buffers join no region.
+* The partition model has ideal clocks, so the partition's clock latency
+  after its tree is not in these slacks. Hold was not checked.
+* Timing is on estimated wires, and the clock tree is not built.
