@@ -8,10 +8,8 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-# Power straps and pin markers are hidden, so that the cells and macros
-# stay visible.
-save_image -width 1600 \
+# Power straps are hidden, so that the cells and macros stay visible.
+save_image -width 1000 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Pin Markers false} \
   $::env(IMAGE_FILE)
