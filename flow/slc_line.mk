@@ -58,7 +58,7 @@ SLC_LINE_ENV := \
 # the stages from the one that it touches.
 SLC_LINE_STAGES := 1_floorplan 2_scan 3_power 4_stitch 5_place
 
-$(SLC_LINE_RESULT)/1_floorplan.odb: flow/slc_line/floorplan.tcl $(SLC_LINE_NETLIST) $(SLC_LINE_SDC_FUNC)
+$(SLC_LINE_RESULT)/1_floorplan.odb: flow/slc_line/floorplan.tcl $(SLC_LINE_NETLIST) $(SLC_LINE_SDC_FUNC) $(KIT_STAMP)
 $(SLC_LINE_RESULT)/2_scan.odb:      flow/slc_line/scan.tcl $(SLC_LINE_RESULT)/1_floorplan.odb
 $(SLC_LINE_RESULT)/3_power.odb:     flow/slc_line/power.tcl $(SLC_LINE_RESULT)/2_scan.odb
 $(SLC_LINE_RESULT)/4_stitch.odb:    flow/slc_line/stitch.tcl $(SLC_LINE_RESULT)/3_power.odb
@@ -69,9 +69,15 @@ $(SLC_LINE_RESULT)/%.odb: flow/common/setup.tcl
 	@$(SLC_LINE_ENV) $(PNR) $(filter %.tcl,$(filter-out flow/common/%,$^)) > $(SLC_LINE_LOG)/$*.log 2>&1 \
 	  || { grep -h "FLOW-FAIL\|ERROR" $(SLC_LINE_LOG)/$*.log; exit 1; }
 
+$(SLC_LINE_RESULT)/5_place.def: $(SLC_LINE_RESULT)/5_place.odb ;
+
 .PHONY: slc_line-floorplan slc_line-place slc_line-check slc_line-image
 slc_line-floorplan: $(SLC_LINE_RESULT)/3_power.odb
-slc_line-place:     $(SLC_LINE_RESULT)/5_place.odb
+slc_line-place:     $(SLC_LINE_RESULT)/5_place.def
+
+LAYOUT_DEFS          += $(SLC_LINE_RESULT)/5_place.def
+PROJECT_CHECKS       += slc_line-check
+SLC_LINE_EARLY_INPUT := $(SLC_LINE_RESULT)/5_place.def
 
 # ---------------------------------------------------------------------------
 # Placed design check and picture
@@ -84,10 +90,10 @@ SLC_LINE_CHECK_ENV := \
   ADDITIONAL_LEFS=$(ASAP7_DIR)/lef/fakeram_256x64.lef \
   MAX_ROUTING_LAYER=M6
 
-slc_line-check: $(SLC_LINE_RESULT)/5_place.odb
+slc_line-check: $(SLC_LINE_RESULT)/5_place.def
 	$(SLC_LINE_CHECK_ENV) CHECK_DEF=$(SLC_LINE_RESULT)/5_place.def \
 	  $(IMAGE_TOOL) scripts/check_floorplan.tcl
 
-slc_line-image: $(SLC_LINE_RESULT)/5_place.odb
+slc_line-image: $(SLC_LINE_RESULT)/5_place.def
 	$(SLC_LINE_CHECK_ENV) IMAGE_DEF=$(SLC_LINE_RESULT)/5_place.def IMAGE_FILE=runs/slc_line_placed.png \
 	  QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) flow/common/save_image.tcl
