@@ -74,3 +74,14 @@ ruston_slc-image: $(RUSTON_SLC_LAYOUT_DIR)/6_place.odb
 	IMAGE_FILE=$(abspath $(RUSTON_SLC_IMAGE)) IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_init -threads $(THREADS) flow/ruston_slc/picture.tcl > $(RUSTON_SLC_LOG_DIR)/picture.log 2>&1
 	test -s $(RUSTON_SLC_IMAGE)
+
+# -----------------------------------------------------------------------------
+# Fault cases
+# -----------------------------------------------------------------------------
+# Every check of the top's stages must catch the fault planted for it in a
+# copy of the placed design.
+.PHONY: ruston_slc-faults
+ruston_slc-faults: $(RUSTON_SLC_LAYOUT_DIR)/6_place.odb
+	$(RUSTON_SLC_ENV) $(PNR) tests/cases/ruston_slc_layout_faults.tcl > $(RUSTON_SLC_LOG_DIR)/faults.log 2>&1 \
+	    || { grep -h "MISSED\|ERROR" $(RUSTON_SLC_LOG_DIR)/faults.log; exit 1; }
+	grep -h "caught" $(RUSTON_SLC_LOG_DIR)/faults.log

@@ -81,29 +81,8 @@ foreach inst $partitions {
 
 # The placer moves each partition onto the track grid, which can widen a
 # channel by a few nanometres, so the limit is checked on the result.
-set channel_limit 10.0
-foreach inst $partitions {
-  set box [$inst getBBox]
-  foreach other $partitions {
-    set next [$other getBBox]
-    set overlap_x [expr {min([$box xMax], [$next xMax]) - max([$box xMin], [$next xMin])}]
-    set overlap_y [expr {min([$box yMax], [$next yMax]) - max([$box yMin], [$next yMin])}]
-    set gap_x [ord::dbu_to_microns [expr {[$next xMin] - [$box xMax]}]]
-    set gap_y [ord::dbu_to_microns [expr {[$next yMin] - [$box yMax]}]]
-    if {$overlap_y > 0 && $gap_x >= 0 && $gap_x < 20} {
-      puts [format "Channel %s to %s: %.3f um" [$inst getName] [$other getName] $gap_x]
-      if {$gap_x > $channel_limit} {
-        stage_failed "channel between [$inst getName] and [$other getName] is $gap_x um"
-      }
-    }
-    if {$overlap_x > 0 && $gap_y >= 0 && $gap_y < 20} {
-      puts [format "Channel %s to %s: %.3f um" [$inst getName] [$other getName] $gap_y]
-      if {$gap_y > $channel_limit} {
-        stage_failed "channel between [$inst getName] and [$other getName] is $gap_y um"
-      }
-    }
-  }
-}
+check_outline
+check_channels 10.0
 
 # -----------------------------------------------------------------------------
 # Rows and taps

@@ -56,21 +56,6 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
-# Every port must end on the edge of its interface.
-set edges {eq_* left dec_* right rpt_* right axi_* top scan_* bottom clk_* top rst_* top}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set box  [$bterm getBBox]
-  set side ""
-  if {[$box xMin] == [$die xMin]} { set side left }
-  if {[$box xMax] == [$die xMax]} { set side right }
-  if {[$box yMin] == [$die yMin]} { set side bottom }
-  if {[$box yMax] == [$die yMax]} { set side top }
-  foreach {pattern edge} $edges {
-    if {[string match $pattern $name] && $side ne $edge} {
-      stage_failed "pin $name is on the $side edge, not $edge"
-    }
-  }
-}
+check_pin_edges
 
 save_stage 2_pins

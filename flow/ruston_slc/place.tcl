@@ -30,6 +30,8 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
+check_scan_chains
+check_pin_edges
 
 # -----------------------------------------------------------------------------
 # Reports

@@ -48,15 +48,7 @@ pdngen
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
-# Every partition must reach both nets of the mesh.
-foreach inst [partition_instances] {
-  foreach pin {VDD VSS} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-      stage_failed "[$inst getName]/$pin has no supply net"
-    }
-  }
-}
+check_partition_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -176,5 +176,6 @@ foreach inst [$block getInsts] {
     stage_failed "scan flop [$inst getName] has no SI"
   }
 }
+check_scan_chains
 
 save_stage 5_stitch

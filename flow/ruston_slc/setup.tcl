@@ -50,8 +50,10 @@ proc load_constraints {} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports scan_mode]
   source $::kit_dir/setRC.tcl
-  set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*}
+  set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* SDFL*_ASAP7_75t_* ICG*_ASAP7_75t_*}
 }
+
+source [file join [file dirname [info script]] checks.tcl]
 
 proc partition_instances {} {
   set found {}
