@@ -4,6 +4,11 @@
 include = "signoff/ruston_slc.limits.toml"
 design  = "design.json"
 
+# The routed partition's views; -D partition_views=DIR points an early run at
+# the views of a placed partition instead.
+[vars]
+partition_views = "build/slc_line/views"
+
 [files]
 synth = "build/ruston_slc/synth/ruston_slc.v"
 def   = "build/ruston_slc/final/ruston_slc.def"
@@ -18,9 +23,9 @@ name = "fakeram_256x64"
 # The line partition, hardened once and placed eight times
 [[macro]]
 name = "slc_line"
-lef  = "build/slc_line/views/slc_line.lef"
+lef  = "$partition_views/slc_line.lef"
 gds  = "build/slc_line/final/slc_line.gds"
-lib  = { slow = "build/slc_line/views/slc_line_ss.lib", typical = "build/slc_line/views/slc_line_tt.lib", fast = "build/slc_line/views/slc_line_ff.lib" }
+lib  = { slow = "$partition_views/slc_line_ss.lib", typical = "$partition_views/slc_line_tt.lib", fast = "$partition_views/slc_line_ff.lib" }
 
 # -----------------------------------------------------------------------------
 # Modes
