@@ -195,7 +195,7 @@ latency testbench.
 =============================  ========  ===========  ===========
 Latency                        Bound     Planned      Measured
 =============================  ========  ===========  ===========
-Equalizer accept to gain       14        12 cycles    not yet run
+Equalizer accept to gain       14        13 cycles    not yet run
 write-back
 Tone k's decision to tone      8         6 cycles     not yet run
 k + 2's correction

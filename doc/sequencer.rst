@@ -59,10 +59,11 @@ Gain write data are formed in P10 from registers: g' (registered at P9),
 the loading and the other word of the row (copied at P6), and the half
 bit t[11]. History write data are registered at P8.
 
-The equalizer accept to gain write latency is 12 cycles when the ingress
-and the partition are idle: the tone reaches line_in one cycle after
-dispatch, starts in the next cycle (P0 is the accept plus 2), and the gain
-macro is written on the edge that ends P10.
+The equalizer accept to gain write latency is 13 cycles when the ingress
+and the partition are idle: the ingress dispatches the beat in the cycle
+after the accept, the tone reaches line_in one cycle after dispatch and
+starts in the next cycle (P0 is the accept plus 3), and the gain macro is
+written on the edge that ends P10.
 
 3. Tone slot chart
 ==================

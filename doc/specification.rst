@@ -263,7 +263,7 @@ P9     g' and Dc registered; Dc applied to CORR or held; gain      gain_update,
 P10    gain row written                                            gain_tbl
 =====  ==========================================================  ============
 
-The gain write-back lands at P10, 12 cycles after the equalizer accept
+The gain write-back lands at P10, 13 cycles after the equalizer accept
 when the ingress and the partition are idle, within the bound of 14. At
 one tone every four cycles, tone k + 2 reads c in its P5, which is cycle
 13 of tone k, four cycles after tone k's update was applied at the end of
@@ -321,9 +321,10 @@ line has a delivery register, which drives the partition's tone_valid and
 tone_data, and a one-tone holding register. When both slots of a beat
 belong to one line, slot 0 goes to the delivery register and slot 1 to
 the holding register, which moves to the delivery register in the next
-cycle while the following beat proceeds. Each tone is therefore delivered
-one cycle after dispatch, and P0 is the accept plus 2 when the buffer and
-the partition are idle.
+cycle while the following beat proceeds. A beat is dispatched in the
+cycle after its accept and each tone is delivered one cycle after
+dispatch, so P0 is the accept plus 3 when the buffer and the partition
+are idle.
 
 eq_ready is registered and is 1 when the skid buffer will have room for
 two beats. It stays 0 during the core reset and for four cycles after it,
@@ -933,10 +934,11 @@ wider spacing the update is held until tone k + 1 has read c (section
 3.3), and the loop then waits for the tones.
 
 Gain write-back. A beat accepted in cycle A is dispatched by the ingress
-and delivered to its partition, so P0 is A + 2 when the buffer and the
-partition are idle. The gain row is written at P10, which is A + 12. The
-sequencer's one-cycle delay for a start nine cycles after an earlier one
-(section 3.4) makes it A + 13. Both are within the bound of 14.
+in cycle A + 1 and delivered to its partition in A + 2, so P0 is A + 3
+when the buffer and the partition are idle. The gain row is written at
+P10, which is A + 13. The sequencer's one-cycle delay for a start nine
+cycles after an earlier one (section 3.4) makes it A + 14, so that case
+meets the bound of 14 with no cycle to spare.
 
 Tone rate. A G.fast 212a line carries 4,096 tones at 48,000 symbols per
 second, which is 197 M tones/s. One tone every four cycles at 1.0 GHz is
