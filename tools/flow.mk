@@ -99,9 +99,16 @@ cd $$(realpath $(3)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 \
 grep -h 'Verdict' $(3)/equiv.log
 endef
 
-.PHONY: equiv-slc_line equiv-ruston_slc
-equiv-slc_line: $(SLC_LINE_NETLIST)
+# Each proof reruns after a synthesis run, which any change of its inputs
+# brings about.
+$(BUILD)/slc_line/equiv/passed: $(SLC_LINE_SYNTH_DIR)/synth.done
 	$(call prove_equal,slc_line,$(SLC_LINE_SYNTH_DIR),$(BUILD)/slc_line/equiv,$(SLC_LINE_RTL),clk_core,,rst_n)
+	touch $@
 
-equiv-ruston_slc: $(RUSTON_SLC_NETLIST)
+$(BUILD)/ruston_slc/equiv/passed: $(RUSTON_SLC_SYNTH_DIR)/synth.done
 	$(call prove_equal,ruston_slc,$(RUSTON_SLC_SYNTH_DIR),$(BUILD)/ruston_slc/equiv,$(RUSTON_SLC_RTL),clk_core clk_cfg,slc_line,rst_core_n rst_cfg_n)
+	touch $@
+
+.PHONY: equiv-slc_line equiv-ruston_slc
+equiv-slc_line: $(BUILD)/slc_line/equiv/passed
+equiv-ruston_slc: $(BUILD)/ruston_slc/equiv/passed
