@@ -22,6 +22,10 @@ foreach clock {clk_core clk_cfg} {
 }
 report_failing_paths -format tsv -slack_max 0 -file $report_dir/place_failing_paths.tsv
 
+# Registers within 150 ps of failing, with the distance and wire length of
+# their worst path, so that RTL or floorplan changes can start before a miss.
+report_failing_paths -format tsv -slack_max 150 -file $report_dir/place_near_paths.tsv
+
 # -----------------------------------------------------------------------------
 # Cells
 # -----------------------------------------------------------------------------

@@ -50,6 +50,11 @@ proc load_constraints {} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports scan_mode]
   source $::kit_dir/setRC.tcl
+
+  # The platform gives M8 and M9 no resistance, which stops grid analysis.
+  # These are the extraction rules' sheet values.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* SDFL*_ASAP7_75t_* ICG*_ASAP7_75t_*}
 }
 
