@@ -1,0 +1,25 @@
+#!/bin/bash
+# =============================================================================
+# run_latency.sh: build and run the latency testbench
+# =============================================================================
+
+set -u
+cd "$(dirname "$0")/../.."
+
+out=build/latency
+mkdir -p "$out"
+
+files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+# The kit's cell and macro models stand in for the ICG cell and the SRAM macro
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 -CFLAGS -O0 \
+  --top-module ruston_slc_latency_tb --Mdir "$out/obj" -o latency_tb \
+  $files tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+  tests/latency/ruston_slc_latency_tb.sv > "$out/build.log" 2>&1 || {
+  tail -n 20 "$out/build.log"
+  echo "latency testbench did not build"
+  exit 1
+}
+
+"$out/obj/latency_tb" +test=workload +seed=1 +period_ns=1 | tee "$out/run.log" | grep -E '^(FIGURE|ERROR|BENCH|LATENCY)|limit|matched'
+grep -qx "BENCH PASS" "$out/run.log" && grep -qx "LATENCY PASS" "$out/run.log"
