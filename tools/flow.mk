@@ -33,7 +33,7 @@ endef
 SLC_LINE_SYNTH_INPUTS := $(SLC_LINE_RTL) $(SLC_LINE_SDC_FUNC) $(SYNTH_SCRIPT) tools/run_synth.sh tools/flow.mk
 
 $(SLC_LINE_SYNTH_DIR)/inputs.sha: FORCE
-	$(call write_stamp,$(SLC_LINE_SYNTH_INPUTS),$(THREADS))
+	$(call write_stamp,$(SLC_LINE_SYNTH_INPUTS),slc_line rst_n)
 
 $(SLC_LINE_SYNTH_DIR)/synth.done: $(SLC_LINE_SYNTH_DIR)/inputs.sha $(KIT_STAMP)
 	$(call synthesize,slc_line,$(SLC_LINE_SYNTH_DIR),$(SLC_LINE_SDC_FUNC),$(SLC_LINE_RTL),,,rst_n)
@@ -47,7 +47,7 @@ RUSTON_SLC_SYNTH_INPUTS  := $(RUSTON_SLC_RTL) $(RUSTON_SLC_SDC_FUNC) $(SYNTH_SCR
                             $(RUSTON_SLC_PARTITION_LIB)
 
 $(RUSTON_SLC_SYNTH_DIR)/inputs.sha: FORCE
-	$(call write_stamp,$(RUSTON_SLC_SYNTH_INPUTS),$(THREADS))
+	$(call write_stamp,$(RUSTON_SLC_SYNTH_INPUTS),ruston_slc slc_line $(RUSTON_SLC_PARTITION_LIB) rst_core_n rst_cfg_n)
 
 $(RUSTON_SLC_SYNTH_DIR)/synth.done: $(RUSTON_SLC_SYNTH_DIR)/inputs.sha $(KIT_STAMP)
 	$(call synthesize,ruston_slc,$(RUSTON_SLC_SYNTH_DIR),$(RUSTON_SLC_SDC_FUNC),$(RUSTON_SLC_RTL),slc_line,$(RUSTON_SLC_PARTITION_LIB),rst_core_n rst_cfg_n)
