@@ -21,8 +21,12 @@ Run                    Level       Stage       WNS (ps)     TNS      Hold  Overf
 top_place_1            ruston_slc  placement   +84.8        0        ..    42,675    ..   ..
 top_place_2            ruston_slc  placement   +79.3        0        ..    0         ..   2,458
 top_place_3            ruston_slc  placement   +96.5        0        ..    1         ..   2,458
+line_place_1           slc_line    placement   +29.5        0        ..    ..        ..   3,178
+line_place_2           slc_line    placement   +47.5        0        ..    0         ..   ..
+line_place_3           slc_line    placement   +55.7        0        ..    0         ..   3,117
 =====================  ==========  ==========  ===========  =======  ====  ========  ===  ==========
 
 Hold is not judged before the clock tree, and DRC not before detailed
 routing, so both read "..". The records are ruston_slc_place.rst for the
-top level.
+top level and slc_line_place.rst for the partition, whose second run kept
+no tap count and whose first predates the trial global route.
