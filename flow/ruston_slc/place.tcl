@@ -47,7 +47,6 @@ foreach clock {clk_core clk_cfg} {
 }
 report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins} -digits 1 \
   > $report_dir/place_setup.rpt
-report_failing_paths -format tsv -slack_max 0 -file $report_dir/place_failing_paths.tsv
 
 save_stage 6_place
 write_def $stage_dir/6_place.def

@@ -20,12 +20,6 @@ foreach clock {clk_core clk_cfg} {
   set path [lindex [find_timing_paths -to $ends -path_delay max -group_path_count 1 -sort_by_slack] 0]
   puts [format "Worst setup slack to %s: %.1f ps" $clock [get_property $path slack]]
 }
-report_failing_paths -format tsv -slack_max 0 -file $report_dir/place_failing_paths.tsv
-
-# Registers within 150 ps of failing, with the distance and wire length of
-# their worst path, so that RTL or floorplan changes can start before a miss.
-report_failing_paths -format tsv -slack_max 150 -file $report_dir/place_near_paths.tsv
-
 # -----------------------------------------------------------------------------
 # Cells
 # -----------------------------------------------------------------------------
@@ -191,6 +185,92 @@ foreach {corridor low high} $corridors {
   }
 }
 close $crossing_report
+
+# -----------------------------------------------------------------------------
+# Worst paths and where they run
+# -----------------------------------------------------------------------------
+# Every endpoint within 150 ps of failing is listed with its start, its end,
+# the distance between them, the summed driver-to-load distance along the
+# path, and the areas of the floorplan that its pins pass through.
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc pin_point {name} {
+  set block [ord::get_db_block]
+  set object [$block findITerm $name]
+  if {$object eq "NULL"} {
+    set object [$block findBTerm $name]
+    if {$object eq "NULL"} {
+      return {}
+    }
+  }
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc area_of {point} {
+  lassign $point x y
+  foreach inst [partition_instances] {
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return [$inst getName]
+    }
+  }
+  set west [[lindex [partition_instances] 0] getBBox]
+  set east [[lindex [partition_instances] 4] getBBox]
+  if {$x < [$west xMin]} {
+    return west_margin
+  }
+  if {$x > [$east xMax]} {
+    return east_margin
+  }
+  foreach {corridor low high} $::corridors {
+    if {$y >= $low && $y <= $high} {
+      return $corridor
+    }
+  }
+  return column_channel
+}
+
+set path_report [open $report_dir/place_paths.rpt w]
+puts $path_report [format "%8s %6s %9s %9s  %s" Slack Cells "Span um" "Wire um" "Start -> end / areas passed"]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 150 -sort_by_slack] {
+  # The path's pins begin at the clock source, so the clock part is cut off.
+  set pins  [lreverse [[$path_end path] pins]]
+  set start [get_full_name [get_property $path_end startpoint]]
+  set first [lsearch -exact [lmap pin $pins {get_full_name $pin}] $start]
+  set pins  [lrange $pins [expr {max($first, 0)}] end]
+  set points {}
+  set areas {}
+  set cells 0
+  set wire 0
+  set previous {}
+  foreach pin $pins {
+    set point [pin_point [get_full_name $pin]]
+    if {$point eq {}} {
+      continue
+    }
+    set area [area_of $point]
+    if {[lindex $areas end] ne $area} {
+      lappend areas $area
+    }
+    if {[get_property $pin direction] eq "input" && $previous ne {}} {
+      set wire [expr {$wire + [distance $previous $point]}]
+    }
+    if {[get_property $pin direction] eq "output"} {
+      incr cells
+    }
+    set previous $point
+    lappend points $point
+  }
+  set span [distance [lindex $points 0] [lindex $points end]]
+  puts $path_report [format "%8.1f %6d %9.1f %9.1f  %s -> %s" [get_property $path_end slack] $cells \
+    [ord::dbu_to_microns $span] [ord::dbu_to_microns $wire] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  puts $path_report [format "%36s %s" "" [join $areas " > "]]
+}
+close $path_report
 
 # -----------------------------------------------------------------------------
 # Overflow at the channel ends

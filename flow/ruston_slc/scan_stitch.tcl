@@ -96,9 +96,23 @@ set members(8) $cfg_flops
 # -----------------------------------------------------------------------------
 # Order and stitch
 # -----------------------------------------------------------------------------
-# Each chain is ordered nearest-first from its scan_in pin. A chain never ends
-# on the first stage of a reset synchronizer, whose input is asynchronous.
-proc order_chain {start flops} {
+# Each chain is ordered nearest-first from its scan_in pin, and ends on the
+# flop nearest its end pin. Both pin paths are timed at the full clock rate
+# in the functional mode, so any long hop must fall between two flops. A
+# chain never ends on the first stage of a reset synchronizer, whose input
+# is asynchronous.
+proc order_chain {start finish flops} {
+  set last ""
+  set last_length inf
+  foreach inst $flops {
+    set length [distance $finish [location $inst]]
+    if {$length < $last_length && ![regexp {rst_sync\.stage\W*0\W} [$inst getName]]} {
+      set last $inst
+      set last_length $length
+    }
+  }
+  set flops [lsearch -all -inline -exact -not $flops $last]
+
   set ordered {}
   set here $start
   while {[llength $flops] > 0} {
@@ -118,9 +132,7 @@ proc order_chain {start flops} {
     set here [location $inst]
     set flops [lreplace $flops $best $best]
   }
-  if {[string match *rst_sync.stage\\\[0\\\]* [[lindex $ordered end] getName]]} {
-    set ordered [linsert [lrange $ordered 0 end-1] end-1 [lindex $ordered end]]
-  }
+  lappend ordered $last
   return $ordered
 }
 
@@ -129,7 +141,12 @@ set chain_report [open $report_dir/scan_chains.rpt w]
 for {set chain 0} {$chain < 9} {incr chain} {
   set scan_in  [$block findBTerm scan_in\[$chain\]]
   set previous [$scan_in getNet]
-  set ordered  [order_chain [pin_location $scan_in] $members($chain)]
+  if {$chain < 8} {
+    set finish [pin_location [[lindex $partitions $chain] findITerm {scan_in[0]}]]
+  } else {
+    set finish [pin_location [$block findBTerm {scan_out[8]}]]
+  }
+  set ordered [order_chain [pin_location $scan_in] $finish $members($chain)]
   foreach inst $ordered {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
