@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==================================
-Top-level placement, runs 1 to 3
+Top-level placement, runs 1 to 4
 ==================================
 
 1. Set-up
@@ -28,12 +28,16 @@ build/ruston_slc/reports.
 The ingress, the merges and the AXI4-Lite path were held to their
 margins by the instance names of their modules. Timing met (WNS +84.8 ps
 on clk_core), but the global route overflowed by 42,675 tracks on 33,677
-gcell edges, almost all within 20 um of the east and west die edges.
+gcell edges, almost all within 20 um of the east and west die edges. The
+crossing report of that run showed every channel end carrying more nets
+than it has horizontal tracks:
 
 ::
 
-  [WARNING GRT-9012] 5% of the die asks for more than detailed routing can
-  fill, up to 1288% near (530.1, 141.4) um.
+  Corridor     Line             M2     M4     M6  Tracks    Nets     Use
+  channel_01   east_end        256    205    154     615     748  121.6%
+  channel_12   east_end        257    206    155     618     772  124.9%
+  channel_12   east_middle     257    206    155     618      47    7.6%
 
 The cells in the east end of the macro-facing channel (channel 1 to 2,
 x from 450 to 533 um) numbered 2,603. Synthesis keeps module names on
@@ -85,7 +89,36 @@ Channel 2-3   617     145                 158
 North strip   638     23                  0
 ============  ======  ==================  ==================
 
-5. Open points
+5. Run 4: scan segment ends
+===========================
+
+A timing run that weights data for sign-off's wire and crosstalk effects
+showed one failing path, from u_rpt_merge.pack_error[3][61] in the east
+margin to u_line0's scan_in[0], 590 um apart through 38 buffers (-132 ps).
+Chain 0 had been ordered nearest-first from its scan_in pin, so its last
+flop was whichever was left over, and the partition input is timed at the
+full clock rate in the functional mode with a 500 ps budget outside. Each
+segment now ends on its flop nearest the end pin, and any long hop falls
+between two flops, which have a whole cycle. The same partition views as
+run 3 give:
+
+==========================  =========  =========
+Figure                      Run 3      Run 4
+==========================  =========  =========
+Global-route overflow       1          0
+Worst setup, clk_core (ps)  +96.5      +79.7
+Worst setup, clk_cfg (ps)   +273.1     +355.2
+Top cells, taps excluded    ..         17,532
+==========================  =========  =========
+
+The slack moves between runs 3 and 4 with the partition's own placed DEF,
+which changed its arcs between the runs. The worst path of run 4 runs from
+rpt_ready (east edge, 550 ps outside) through 11 cells to
+u_rpt_merge.line_ready[0], 71 um away, with its buffers in the mouth of
+channel 1 to 2. Threshold-voltage shares of the top's cells are 87.4% RVT,
+8.2% LVT and 4.3% SLVT.
+
+6. Open points
 ==============
 
 * The buses keep to the two band-facing channels, at no more than 39% of
