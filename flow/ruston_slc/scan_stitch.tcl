@@ -14,7 +14,7 @@ set db    [ord::get_db]
 # -----------------------------------------------------------------------------
 # Only the order of the chains is taken from it. Timing-driven placement then
 # starts again from these places.
-global_placement -density 0.6 -skip_routability
+global_placement -density 0.6
 
 # -----------------------------------------------------------------------------
 # Chain members
