@@ -18,7 +18,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 # Rails reach M5 straps in the margins and channels, and these reach the M8
 # and M9 mesh through stacked vias. The top has no M6 straps, so that every
-# horizontal track of a channel is left to the east-west buses. M8 runs at
+# horizontal track of a channel is left to the east-west buses. The stacks
+# take the same 78 nm cut pitch as the partition hook-up below. M8 runs at
 # 5.4 um, so that even the 2.16 um south strip is crossed by both nets. The
 # M9 straps are the top's supply pins, on which the flip-chip bumps land.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
@@ -29,7 +30,7 @@ add_pdn_stripe -grid top -layer M8 -width 1.6  -pitch 5.4  -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.6  -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # -----------------------------------------------------------------------------
