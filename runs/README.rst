@@ -25,6 +25,7 @@ top_place_4            ruston_slc  placement   +79.7        0        ..    0    
 line_place_1           slc_line    placement   +29.5        0        ..    ..        ..   3,178
 line_place_2           slc_line    placement   +47.5        0        ..    0         ..   ..
 line_place_3           slc_line    placement   +55.7        0        ..    0         ..   3,117
+line_place_4           slc_line    placement   +50.9        0        ..    0         ..   3,111
 =====================  ==========  ==========  ===========  =======  ====  ========  ===  ==========
 
 Hold is not judged before the clock tree, and DRC not before detailed

@@ -103,6 +103,22 @@ the x positions of the scan pins on the north edge, each ordered down and
 up columns 4 um wide. The chains hold 474, 599, 410 and 452 flops. The
 partition has no synchronizer, so no chain end needed moving.
 
+The timing-driven placement starts afresh, so the chain links, which are
+3,945 um long after the first placement, end at 9,862 um, about 4% of
+the wire. A fourth run started that placement from the first one
+(incremental) instead. The links then came to 8,263 um, but the worst
+slack fell to +50.9 ps and the routed wire changed by 2%, so the fresh
+start was kept.
+
+====================  ==============  ================
+Figure                Fresh start     Incremental
+====================  ==============  ================
+Worst slack (ps)      +55.7           +50.9
+Chain links (um)      9,862           8,263
+Global route (um)     260,196         254,694
+Band density          61.4%           61.2%
+====================  ==============  ================
+
 5. Checks seen to fail
 ======================
 
