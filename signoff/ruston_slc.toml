@@ -58,19 +58,20 @@ output_ns = [0.0, 2.000]
 # -----------------------------------------------------------------------------
 # Resets
 # -----------------------------------------------------------------------------
-# In shift, scan_mode holds both synchronized resets inactive, so the reset
-# ports reach nothing but the first synchronizer stages.
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_cfg_n"]
-modes  = ["shift"]
-reason = "scan_mode bypasses both reset synchronizers in shift"
-
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["func"]
 reason = "asynchronous port, sampled on both edges by a two-stage rst_sync in its own domain"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+# The map holds 32-bit words, and bits 1:0 of a byte address are ignored.
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "word-aligned register map: the two low address bits are ignored by the interface"
 
 # -----------------------------------------------------------------------------
 # Scan
