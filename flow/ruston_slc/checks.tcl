@@ -37,6 +37,33 @@ proc check_channels {limit} {
   }
 }
 
+# Lines 0 to 3 stand in the west column and 4 to 7 in the east one, from
+# south to north. Rows 0 and 1 face one channel with their band edges, which
+# carry the access pins, and rows 2 and 3 another.
+proc check_partition_rows {} {
+  set want {top bottom top bottom}
+  foreach inst [partition_instances] {
+    regexp {(\d)$} [$inst getName] -> line
+    set row    [expr {$line % 4}]
+    set column [expr {$line / 4}]
+    set box    [$inst getBBox]
+    set pin    [[$inst findITerm acc_valid] getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    set edge   [expr {[$pin yMin] > $middle ? "top" : "bottom"}]
+    if {$edge ne [lindex $want $row]} {
+      stage_failed "[$inst getName] has its band on its $edge edge in row $row"
+    }
+    set twin [[ord::get_db_block] findInst u_line[expr {$row + 4 * (1 - $column)}]]
+    if {[[$twin getBBox] yMin] != [$box yMin] || [$twin getOrient] ne [$inst getOrient]} {
+      stage_failed "[$inst getName] and [$twin getName] do not share a row"
+    }
+    set lower [[ord::get_db_block] findInst u_line[expr {$line - 1}]]
+    if {$row > 0 && [[$lower getBBox] yMax] > [$box yMin]} {
+      stage_failed "[$inst getName] is not north of [$lower getName]"
+    }
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------

@@ -83,6 +83,7 @@ foreach inst $partitions {
 # channel by a few nanometres, so the limit is checked on the result.
 check_outline
 check_channels 10.0
+check_partition_rows
 
 # -----------------------------------------------------------------------------
 # Rows and taps

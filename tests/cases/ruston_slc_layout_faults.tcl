@@ -21,6 +21,11 @@ $line1 setPlacementStatus PLACED
 lassign [$line1 getLocation] x y
 $line1 setLocation $x [expr {$y + [ord::microns_to_dbu 1.0]}]
 
+# u_line6 turned to MX, so that its band faces the macro-facing channel
+set line6 [$block findInst u_line6]
+$line6 setPlacementStatus PLACED
+$line6 setOrient MX
+
 # eq_data[0] moved to the north edge
 set pin  [lindex [[$block findBTerm {eq_data[0]}] getBPins] 0]
 set box  [lindex [$pin getBoxes] 0]
@@ -41,6 +46,7 @@ set flop [lindex [lsearch -all -inline -glob [exec grep -A11 {^chain 3:} $report
 
 set expected {
   check_channels            channel
+  check_partition_rows      u_line6
   check_pin_edges           {pin eq_data}
   check_scan_chains         {chain 3}
   check_partition_supplies  {u_line5/VSS}
