@@ -13,6 +13,7 @@ load_constraints
 set site_name    asap7sc7p5t
 set site_width   0.054
 set row_height   0.270
+
 # The band is 12.5 um rather than the planned 16, so that the first full
 # synthesis (3,046 um2 of cells and taps after the scan swap) starts at 56%
 # logic-area utilization.
