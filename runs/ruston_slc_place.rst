@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==================================
-Top-level placement, runs 1 to 4
+Top-level placement, runs 1 to 5
 ==================================
 
 1. Set-up
@@ -118,7 +118,29 @@ u_rpt_merge.line_ready[0], 71 um away, with its buffers in the mouth of
 channel 1 to 2. Threshold-voltage shares of the top's cells are 87.4% RVT,
 8.2% LVT and 4.3% SLVT.
 
-6. Open points
+6. Run 5: new top netlist
+=========================
+
+With the same scripts on a newer top netlist and partition DEF, the worst
+clk_core slack fell to +18.1 ps (clk_cfg +382.4 ps, overflow 0). Every
+path within 50 ps of failing starts at rpt_ready:
+
+::
+
+     Slack  Cells   Span um   Wire um  Start -> end / areas passed
+      18.1     15     102.5     251.7  rpt_ready -> u_rpt_merge.line_ready[0]$_DFF_P_/D
+      24.9     11      35.5     119.0  rpt_ready -> u_rpt_merge.line_ready[3]$_DFF_P_/D
+      39.9     12      21.6      89.0  rpt_ready -> u_rpt_merge.fill[5][1]$_DFF_P_/D
+
+rpt_ready is not captured by a register at its pin. It forms the merge's
+send condition, which reaches the fill counters and line_ready registers of
+all eight lines through up to 15 cells, spread 270 um along the east margin,
+after 550 ps outside. The Ruston-SLC interface (section 1) asks for a
+register next to every input pin, so the fix belongs in the report merge's
+RTL (a registered ready with a skid entry). dec_ready feeds the decision
+merge in the same way (9 cells, +65.6 ps).
+
+7. Open points
 ==============
 
 * The buses keep to the two band-facing channels, at no more than 39% of

@@ -1,5 +1,5 @@
 # =============================================================================
-# power.tcl: M1 to M9 grid of the top and partition hook-up
+# power.tcl: M1 to M9 grid and partition hook-up
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
