@@ -33,6 +33,8 @@ module slc_reg_core (
     localparam logic [1:0] SPACE_GLOBAL = 2'd3;
 
     logic        req_seen;
+    logic        cfg_rst_q;
+    logic        cfg_in_reset;
     logic        outstanding;
     logic        stale;
     logic        global;
@@ -46,21 +48,25 @@ module slc_reg_core (
     // Access sequence
     // -------------------------------------------------------------------------
 
-    assign start = cfg_rst_n & !outstanding & (req_toggle != req_seen);
+    // The request toggle is copied while the cfg side is in reset and in the
+    // first cycle after, because the toggle takes its reset value at the
+    // last edge of that reset. An access already in the partition then
+    // completes without a response.
+    assign cfg_in_reset = !cfg_rst_n | !cfg_rst_q;
+    assign start = !cfg_in_reset & !outstanding & (req_toggle != req_seen);
     assign done = outstanding & (global | acc_done[line]);
 
-    // The request toggle is copied while the cfg side is in reset, so its
-    // reset value is never taken for a request. An access already in the
-    // partition then completes without a response.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             req_seen <= req_toggle;
+            cfg_rst_q <= 1'b0;
             outstanding <= 1'b0;
             stale <= 1'b0;
             ack_toggle <= 1'b0;
             acc_valid <= 8'd0;
         end else begin
-            if (!cfg_rst_n | start) begin
+            cfg_rst_q <= cfg_rst_n;
+            if (cfg_in_reset | start) begin
                 req_seen <= req_toggle;
             end
             acc_valid <= 8'd0;
