@@ -108,3 +108,14 @@ reason = "rst_n is the only reset, and scan_mode already bypasses the top's rese
 # every instance carries an even 0.5 mW.
 [power]
 macro_mw.fakeram_256x64 = 0.5
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+# A netlist that still names the withdrawn macro must fail the macro check.
+[[fault]]
+name    = "withdrawn_macro"
+build   = "sed -i 's/^  fakeram_256x64 /  fakeram_256x128 /' build/slc_line/synth/slc_line.v"
+command = "scripts/check_no_256x128.sh build/slc_line/synth/slc_line.v"
+says    = "names fakeram_256x128"
+needs   = ["build/slc_line/synth/slc_line.v"]
