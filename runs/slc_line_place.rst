@@ -61,7 +61,7 @@ stripes 1-6   210 each    42.3 to 49.8%    48.0 to 52.2%
 No region is above 65%. Note that the stripes are filled by general
 logic: of the 592 to 733 cells in each stripe, only 11 to 206 connect to
 a macro pin. The twelve macro clock gates did land in their stripes,
-within 6 um of the macro clock pins. The RTL registers neither the read
+within 13 um of the macro clock pins. The RTL registers neither the read
 row nor the write data next to each macro, so there is no macro-side
 register to hold the stripes for. A fence that keeps other logic out would move about
 1,000 um2 into the band and the column, which would then run near 75%.
