@@ -14,12 +14,14 @@ THREADS := 4
 # -----------------------------------------------------------------------------
 # Sources
 # -----------------------------------------------------------------------------
-COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
-LINE_RTL   := $(sort $(wildcard rtl/line/*.sv))
-TOP_RTL    := $(sort $(wildcard rtl/top/*.sv))
+# Each level is built from the RTL list of its design file, which sign-off
+# also reads, so the netlist and the checks never see different sources.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-SLC_LINE_RTL   := $(COMMON_RTL) $(LINE_RTL)
-RUSTON_SLC_RTL := $(COMMON_RTL) $(LINE_RTL) $(TOP_RTL)
+SLC_LINE_RTL   := $(call design_files,designs/slc_line.json)
+RUSTON_SLC_RTL := $(call design_files,design.json)
+$(if $(SLC_LINE_RTL),,$(error no RTL list in designs/slc_line.json))
+$(if $(RUSTON_SLC_RTL),,$(error no RTL list in design.json))
 
 SLC_LINE_SDC_FUNC    := constraints/slc_line.func.sdc
 SLC_LINE_SDC_SHIFT   := constraints/slc_line.shift.sdc
