@@ -1200,6 +1200,8 @@ module ruston_slc_tb;
   longint traffic_end_ns;
 
   task automatic run_workload();
+    logic [31:0] data;
+    int     status;
     longint interval;
     longint start_cycle;
     power_up(1'b0);
@@ -1215,6 +1217,13 @@ module ruston_slc_tb;
     start_cycle = cycle;
     traffic_start_ns = longint'($realtime);
     queue_groups(1500, '1);
+
+    // At full rate every line always has a tone in flight
+    wait_cycles(2000);
+    axi_read_raw(global_address(4), data, status);
+    if (status != 0 || data[15:8] !== 8'hFF)
+      fail($sformatf("STATUS %h in full-rate traffic, every line should have a tone in flight", data));
+
     wait_drain();
     traffic_end_ns = longint'($realtime);
 
