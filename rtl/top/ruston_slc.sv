@@ -53,6 +53,8 @@ module ruston_slc (
     // Resets
     // -------------------------------------------------------------------------
 
+    logic       core_lead_rst_n;
+    logic       cfg_lead_rst_n;
     logic       core_rst_n;
     logic       cfg_rst_n;
     logic [7:0] line_rst_n;
@@ -61,20 +63,25 @@ module ruston_slc (
         .clk       (clk_core),
         .rst_in_n  (rst_core_n),
         .scan_mode (scan_mode),
-        .rst_out_n (core_rst_n)
+        .rst_out_n (core_lead_rst_n)
     );
 
     rst_sync u_cfg_rst_sync (
         .clk       (clk_cfg),
         .rst_in_n  (rst_cfg_n),
         .scan_mode (scan_mode),
-        .rst_out_n (cfg_rst_n)
+        .rst_out_n (cfg_lead_rst_n)
     );
 
     slc_rst_pipe u_rst_pipe (
-        .clk        (clk_core),
-        .rst_n      (core_rst_n),
-        .line_rst_n (line_rst_n)
+        .clk_core        (clk_core),
+        .clk_cfg         (clk_cfg),
+        .scan_mode       (scan_mode),
+        .core_lead_rst_n (core_lead_rst_n),
+        .cfg_lead_rst_n  (cfg_lead_rst_n),
+        .core_rst_n      (core_rst_n),
+        .cfg_rst_n       (cfg_rst_n),
+        .line_rst_n      (line_rst_n)
     );
 
     // -------------------------------------------------------------------------
@@ -88,6 +95,7 @@ module ruston_slc (
     slc_ingress u_ingress (
         .clk         (clk_core),
         .rst_n       (core_rst_n),
+        .lead_rst_n  (core_lead_rst_n),
         .eq_valid    (eq_valid),
         .eq_ready    (eq_ready),
         .eq_keep     (eq_keep),
@@ -122,35 +130,37 @@ module ruston_slc (
     logic [7:0]   line_busy;
 
     slc_axi_slave u_axi_slave (
-        .clk         (clk_cfg),
-        .rst_n       (cfg_rst_n),
-        .core_rst_n  (core_rst_n),
-        .axi_awvalid (axi_awvalid),
-        .axi_awready (axi_awready),
-        .axi_awaddr  (axi_awaddr),
-        .axi_wvalid  (axi_wvalid),
-        .axi_wready  (axi_wready),
-        .axi_wdata   (axi_wdata),
-        .axi_wstrb   (axi_wstrb),
-        .axi_bvalid  (axi_bvalid),
-        .axi_bready  (axi_bready),
-        .axi_bresp   (axi_bresp),
-        .axi_arvalid (axi_arvalid),
-        .axi_arready (axi_arready),
-        .axi_araddr  (axi_araddr),
-        .axi_rvalid  (axi_rvalid),
-        .axi_rready  (axi_rready),
-        .axi_rdata   (axi_rdata),
-        .axi_rresp   (axi_rresp),
-        .req_toggle  (req_toggle),
-        .req_write   (req_write),
-        .req_space   (req_space),
-        .req_line    (req_line),
-        .req_index   (req_index),
-        .req_wdata   (req_wdata),
-        .req_wstrb   (req_wstrb),
-        .ack_toggle  (ack_toggle),
-        .ack_rdata   (ack_rdata)
+        .clk             (clk_cfg),
+        .rst_n           (cfg_rst_n),
+        .lead_rst_n      (cfg_lead_rst_n),
+        .core_lead_rst_n (core_lead_rst_n),
+        .core_rst_n      (core_rst_n),
+        .axi_awvalid     (axi_awvalid),
+        .axi_awready     (axi_awready),
+        .axi_awaddr      (axi_awaddr),
+        .axi_wvalid      (axi_wvalid),
+        .axi_wready      (axi_wready),
+        .axi_wdata       (axi_wdata),
+        .axi_wstrb       (axi_wstrb),
+        .axi_bvalid      (axi_bvalid),
+        .axi_bready      (axi_bready),
+        .axi_bresp       (axi_bresp),
+        .axi_arvalid     (axi_arvalid),
+        .axi_arready     (axi_arready),
+        .axi_araddr      (axi_araddr),
+        .axi_rvalid      (axi_rvalid),
+        .axi_rready      (axi_rready),
+        .axi_rdata       (axi_rdata),
+        .axi_rresp       (axi_rresp),
+        .req_toggle      (req_toggle),
+        .req_write       (req_write),
+        .req_space       (req_space),
+        .req_line        (req_line),
+        .req_index       (req_index),
+        .req_wdata       (req_wdata),
+        .req_wstrb       (req_wstrb),
+        .ack_toggle      (ack_toggle),
+        .ack_rdata       (ack_rdata)
     );
 
     slc_reg_core u_reg_core (

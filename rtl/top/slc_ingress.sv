@@ -5,6 +5,7 @@
 module slc_ingress (
     input  logic           clk,
     input  logic           rst_n,
+    input  logic           lead_rst_n,
 
     input  logic           eq_valid,
     output logic           eq_ready,
@@ -61,7 +62,9 @@ module slc_ingress (
         end
     end
 
-    // eq_ready: room for two beats after this cycle's dispatch
+    // eq_ready: room for two beats after this cycle's dispatch. It is
+    // cleared from the lead reset, two cycles before the logic behind it
+    // resets.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             startup <= 3'd0;
@@ -70,7 +73,7 @@ module slc_ingress (
             if (startup != 3'd4) begin
                 startup <= startup + 3'd1;
             end
-            eq_ready <= (startup == 3'd4) & (count == 2'(dispatch));
+            eq_ready <= lead_rst_n & (startup == 3'd4) & (count == 2'(dispatch));
         end
     end
 
