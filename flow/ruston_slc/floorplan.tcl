@@ -11,6 +11,8 @@ load_constraints
 # -----------------------------------------------------------------------------
 # Sizes
 # -----------------------------------------------------------------------------
+# Channels are drawn 0.1 um under their 10 um limit, because putting a
+# partition on the track grid moves it by up to 40 nm.
 set site_width     0.054
 set row_height     0.270
 set west_margin    12.0
