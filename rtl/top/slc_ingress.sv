@@ -32,7 +32,7 @@ module slc_ingress (
     logic [1:0]  count;
     logic        arrive;
     logic        dispatch;
-    logic [2:0]  startup;
+    logic [1:0]  startup;
 
     // Data is written whenever eq_ready is 1, because eq_ready guarantees that
     // the entry under write_ptr is free. Only the count needs eq_valid, which
@@ -64,16 +64,16 @@ module slc_ingress (
 
     // eq_ready: room for two beats after this cycle's dispatch. It is
     // cleared from the lead reset, two cycles before the logic behind it
-    // resets.
+    // resets, and rises four cycles after the logic leaves reset.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            startup <= 3'd0;
+            startup <= 2'd0;
             eq_ready <= 1'b0;
         end else begin
-            if (startup != 3'd4) begin
-                startup <= startup + 3'd1;
+            if (startup != 2'd3) begin
+                startup <= startup + 2'd1;
             end
-            eq_ready <= lead_rst_n & (startup == 3'd4) & (count == 2'(dispatch));
+            eq_ready <= lead_rst_n & (startup == 2'd3) & (count == 2'(dispatch));
         end
     end
 
