@@ -504,7 +504,7 @@ mode, so the chains shift through every flop.
 6.1 Partition
 -------------
 
-A partition is a wide, short block of about 256 x 58 um. Its twelve
+A partition is a wide, short block of about 256 x 56 um. Its twelve
 fakeram_256x64 macros (16.72 x 42.0 um, signal pins on the left edge on
 M4, supply pins as M4 bars across the macro) stand unrotated along the south long edge as six
 facing pairs. Each pair is a mirrored macro, a stripe and an unmirrored
@@ -565,6 +565,26 @@ Stripes                            60%          756 um2 in 1,260 um2
 Column                             60%          605 um2 in 1,008 um2
 Band                               54%          2,191 um2 in 4,074 um2
 Sign-off utilisation_pct           81%          (3,552 + 8,427) / 14,769
+=================================  ===========  ===============================
+
+The first synthesis of the full partition gave less cell area than this
+estimate, 3,053 um2 of cells and taps after the scan swap, which is 48.0%
+on the 16 um band. The band was therefore cut to 12.5 um, which keeps the
+column and the stripes as planned. The core is then 254.66 x 54.54 um and
+the outline 255.744 x 55.620 um. The figures measured on that floorplan
+are given below, from the placement runs recorded with the layout runs.
+
+=================================  ===========  ===============================
+Quantity                           Value        Measured at
+=================================  ===========  ===============================
+Core area                          13,889 um2   floorplan
+Cells and taps                     3,046 um2    floorplan
+Logic-area utilization             55.8%        floorplan
+Sign-off utilisation_pct           82.6%        floorplan
+Logic-area utilization             58.4%        placement
+Band, column, stripes              61.4%,       placement, after timing
+                                   59.3%,       repair
+                                   48 to 52%
 =================================  ===========  ===============================
 
 No region may be above 65% at the floorplan. Sign-off's utilisation_pct
