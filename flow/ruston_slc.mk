@@ -40,8 +40,8 @@ RUSTON_SLC_ENV := \
   STAGE_DIR=$(RUSTON_SLC_LAYOUT_DIR) \
   REPORT_DIR=$(RUSTON_SLC_REPORT_DIR)
 
-RUSTON_SLC_COMMON := flow/ruston_slc/setup.tcl $(RUSTON_SLC_ABSTRACT_LEF) $(RUSTON_SLC_ABSTRACT_LIB) \
-                     $(RUSTON_SLC_SDC_FUNC) $(KIT_STAMP)
+RUSTON_SLC_COMMON := flow/ruston_slc/setup.tcl flow/ruston_slc/checks.tcl \
+                     $(RUSTON_SLC_ABSTRACT_LEF) $(RUSTON_SLC_ABSTRACT_LIB) $(RUSTON_SLC_SDC_FUNC) $(KIT_STAMP)
 
 $(RUSTON_SLC_LAYOUT_DIR)/1_floorplan.odb: flow/ruston_slc/floorplan.tcl $(RUSTON_SLC_NETLIST)
 $(RUSTON_SLC_LAYOUT_DIR)/2_pins.odb:      flow/ruston_slc/pins.tcl $(RUSTON_SLC_LAYOUT_DIR)/1_floorplan.odb
@@ -61,6 +61,12 @@ $(RUSTON_SLC_LAYOUT_DIR)/%.odb: $(RUSTON_SLC_COMMON)
 ruston_slc-floorplan: $(RUSTON_SLC_LAYOUT_DIR)/4_power.odb
 ruston_slc-place:     $(RUSTON_SLC_LAYOUT_DIR)/6_place.odb
 ruston_slc-reports:   $(RUSTON_SLC_LAYOUT_DIR)/7_route_check.odb
+
+$(RUSTON_SLC_LAYOUT_DIR)/6_place.def: $(RUSTON_SLC_LAYOUT_DIR)/6_place.odb
+
+LAYOUT_DEFS            += $(RUSTON_SLC_LAYOUT_DIR)/6_place.def
+LAYOUT_GOALS           += ruston_slc-reports ruston_slc-faults
+RUSTON_SLC_EARLY_INPUT := $(RUSTON_SLC_LAYOUT_DIR)/6_place.def
 
 # -----------------------------------------------------------------------------
 # Picture
