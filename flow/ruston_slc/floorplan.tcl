@@ -19,7 +19,8 @@ set west_margin    12.0
 set east_margin    12.0
 set column_channel 9.9
 set row_channel    9.9
-set strip_least    2.16
+set south_strip    2.16
+set north_least    4.32
 set core_inset     0.54
 
 set partition [[ord::get_db] findMaster slc_line]
@@ -27,17 +28,16 @@ set partition_width  [ord::dbu_to_microns [$partition getWidth]]
 set partition_height [ord::dbu_to_microns [$partition getHeight]]
 
 # The outline is twice as wide as it is high. The width follows from two
-# partitions side by side, and what the height leaves over four partition rows
-# and three row channels is shared by the north and south strips.
+# partitions side by side, and what the height leaves over four partition rows,
+# three row channels and the south strip goes to the north strip, which holds
+# the AXI4-Lite logic.
 set die_width  [expr {$west_margin + 2 * $partition_width + $column_channel + $east_margin}]
 set die_width  [expr {ceil($die_width / (2 * $site_width) - 1e-6) * 2 * $site_width}]
 set die_height [expr {round($die_width / 2 / (2 * $row_height)) * 2 * $row_height}]
-set strips     [expr {$die_height - 4 * $partition_height - 3 * $row_channel}]
-if {$strips < 2 * $strip_least} {
-  stage_failed "rows of $partition_height um leave $strips um for the strips"
+set north_strip [expr {$die_height - 4 * $partition_height - 3 * $row_channel - $south_strip}]
+if {$north_strip < $north_least} {
+  stage_failed "rows of $partition_height um leave $north_strip um for the north strip"
 }
-set south_strip [expr {floor($strips / 2 / $row_height) * $row_height}]
-set north_strip [expr {$strips - $south_strip}]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
