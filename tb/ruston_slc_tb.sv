@@ -162,6 +162,7 @@ module ruston_slc_tb;
   bit checking = 1'b0;
   bit core_reset_seen = 1'b0;
   int trace_line = -1;
+  bit trace_axi = 1'b0;
 
   function automatic void fail(string message);
     errors++;
@@ -690,6 +691,12 @@ module ruston_slc_tb;
       else begin
         axi_rready = rst_cfg_n === 1'b1;
       end
+
+      if (trace_axi)
+        $display("axi cycle %0d rst %b%b aw %b%b w %b%b b %b%b%b ar %b%b r %b%b%b %h write %0d%0d%0d read %0d%0d",
+                 cycle, rst_core_n, rst_cfg_n, axi_awvalid, axi_awready, axi_wvalid, axi_wready,
+                 axi_bvalid, axi_bready, axi_bresp, axi_arvalid, axi_arready, axi_rvalid, axi_rready, axi_rresp,
+                 axi_rdata, write_active, aw_done, w_done, read_active, ar_done);
 
       // Handshakes at the next edge
       aw_fire = axi_awvalid && axi_awready === 1'b1;
@@ -2007,6 +2014,7 @@ module ruston_slc_tb;
       period_ns = 1.0;
     if (!$value$plusargs("trace=%d", trace_line))
       trace_line = -1;
+    trace_axi = $test$plusargs("trace_axi");
     prng_state = 64'h9E3779B97F4A7C15 ^ (longint'(seed) * 64'hBF58476D1CE4E5B9);
     model = new();
     rst_core_n = 1'b0;
