@@ -23,6 +23,7 @@ top_place_2            ruston_slc  placement   +79.3        0        ..    0    
 top_place_3            ruston_slc  placement   +96.5        0        ..    1         ..   2,458
 top_place_4            ruston_slc  placement   +79.7        0        ..    0         ..   2,473
 top_place_5            ruston_slc  placement   +18.1        0        ..    0         ..   2,433
+top_place_6            ruston_slc  placement   +74.1        0        ..    0         ..   2,438
 line_place_1           slc_line    placement   +29.5        0        ..    ..        ..   3,178
 line_place_2           slc_line    placement   +47.5        0        ..    0         ..   ..
 line_place_3           slc_line    placement   +55.7        0        ..    0         ..   3,117

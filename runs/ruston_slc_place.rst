@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==================================
-Top-level placement, runs 1 to 5
+Top-level placement, runs 1 to 6
 ==================================
 
 1. Set-up
@@ -140,7 +140,21 @@ register next to every input pin, so the fix belongs in the report merge's
 RTL (a registered ready with a skid entry). dec_ready feeds the decision
 merge in the same way (9 cells, +65.6 ps).
 
-7. Open points
+7. Run 6: strips as the specification gives
+============================================
+
+The outline script had shared the spare height equally between the two
+strips (10.26 um each). The specification's floorplan keeps the south
+strip at 2.16 um and gives the rest to the north strip, which holds the
+AXI4-Lite logic, so the script now does the same. With the partition at
+55.62 um the north strip is 18.36 um. The channels measure 9.864 to 9.936
+um. On a newer top netlist the worst clk_core slack is +74.1 ps, from
+dec_ready to u_dec_merge.dec_data[24] (11 cells, 277 um of wire through
+the mouth of channel 0 to 1), with clk_cfg at +381.6 ps and no overflow.
+The south strip now has 134 horizontal tracks and carries 3 or 4 nets at
+each crossing line.
+
+8. Open points
 ==============
 
 * The buses keep to the two band-facing channels, at no more than 39% of
