@@ -89,15 +89,47 @@ module top_units_tb;
         if (eq_ready && core_out_of_reset < 4) begin
             fail($sformatf("eq_ready is 1 %0d cycles after the core reset", core_out_of_reset));
         end
+        if (!dut.core_rst_n && eq_ready) begin
+            fail("eq_ready is 1 at an edge that resets the core logic");
+        end
+        if (core_out_of_reset == 4 && !eq_ready) begin
+            fail("eq_ready is still 0 four cycles after the core reset");
+        end
         core_in_reset_q <= !dut.core_rst_n;
         core_out_of_reset <= !dut.core_rst_n ? 0 : core_out_of_reset + 1;
     end
 
     logic core_seen_by_cfg_q = 1'b1;
 
+    // Latest AXI accept after rst_core_n falls and before the core logic resets
+    int core_edges_after_fall = 1000;
+    bit core_logic_reset_seen = 1;
+    int last_accept_edge = 0;
+
+    always @(posedge clk_core) begin
+        core_edges_after_fall <= core_edges_after_fall + 1;
+        if (!dut.core_rst_n) begin
+            core_logic_reset_seen <= 1;
+        end
+    end
+
+    always @(posedge clk_cfg) begin
+        if (!core_logic_reset_seen && dut.core_rst_n && (axi_awvalid & axi_awready | axi_wvalid & axi_wready | axi_arvalid & axi_arready)) begin
+            if (core_edges_after_fall + 1 > last_accept_edge) begin
+                last_accept_edge = core_edges_after_fall + 1;
+            end
+        end
+    end
+
     always @(posedge clk_cfg) begin
         if ((core_seen_by_cfg_q | cfg_in_reset_q) && (axi_awready | axi_wready | axi_arready)) begin
             fail("an AXI ready is 1 while a domain is in reset");
+        end
+        if (!dut.core_rst_n && (axi_awready | axi_wready | axi_arready)) begin
+            fail("an AXI ready is 1 at an edge that resets the core logic");
+        end
+        if (!dut.cfg_rst_n && (axi_awready | axi_wready | axi_arready)) begin
+            fail("an AXI ready is 1 at an edge that resets the cfg logic");
         end
         cfg_in_reset_q <= !dut.cfg_rst_n;
         core_seen_by_cfg_q <= !dut.core_rst_n;
@@ -149,10 +181,10 @@ module top_units_tb;
         if (writes_open + reads_open > 1) begin
             fail($sformatf("more than one transaction accepted: aw %0d w %0d ar %0d b %0d r %0d", aw_count, w_count, ar_count, b_count, r_count));
         end
-        if (dut.cfg_rst_n && bvalid_q && !bready_q && (!axi_bvalid || axi_bresp != bresp_q)) begin
+        if (dut.cfg_rst_n && !cfg_in_reset_q && bvalid_q && !bready_q && (!axi_bvalid || axi_bresp != bresp_q)) begin
             fail("write response changed before it was taken");
         end
-        if (dut.cfg_rst_n && rvalid_q && !rready_q && (!axi_rvalid || {axi_rresp, axi_rdata} != rbeat_q)) begin
+        if (dut.cfg_rst_n && !cfg_in_reset_q && rvalid_q && !rready_q && (!axi_rvalid || {axi_rresp, axi_rdata} != rbeat_q)) begin
             fail("read response changed before it was taken");
         end
         // A cfg reset drops every open transaction once it has acted
@@ -175,6 +207,15 @@ module top_units_tb;
     // -------------------------------------------------------------------------
     // AXI4-Lite master
     // -------------------------------------------------------------------------
+
+    // A cfg reset also resets the master
+    function automatic void drop_transaction();
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_arvalid = 1'b0;
+        axi_bready = 1'b0;
+        axi_rready = 1'b0;
+    endfunction
 
     // The master drives and samples at the falling edge of clk_cfg, where
     // every value is the one that the next rising edge will take.
@@ -222,6 +263,7 @@ module top_units_tb;
                 axi_awaddr = addr;
             end
             if (abandon) begin
+                drop_transaction();
                 return;
             end
             if (++wait_cycles > AXI_TIMEOUT) begin
@@ -234,6 +276,7 @@ module top_units_tb;
         while (!axi_bvalid) begin
             @(negedge clk_cfg);
             if (abandon) begin
+                drop_transaction();
                 return;
             end
             if (++wait_cycles > AXI_TIMEOUT) begin
@@ -257,6 +300,7 @@ module top_units_tb;
         while (!axi_arready) begin
             @(negedge clk_cfg);
             if (abandon) begin
+                drop_transaction();
                 return;
             end
             if (++wait_cycles > AXI_TIMEOUT) begin
@@ -271,6 +315,7 @@ module top_units_tb;
         while (!axi_rvalid) begin
             @(negedge clk_cfg);
             if (abandon) begin
+                drop_transaction();
                 return;
             end
             if (++wait_cycles > AXI_TIMEOUT) begin
@@ -503,18 +548,27 @@ module top_units_tb;
         core_cycles(8);
     endtask
 
-    // Minimum lengths, from any offset in the core clock
-    task automatic pulse_reset(bit core);
+    // Minimum lengths, starting 0.3 ns after a core edge. The shortest pulse
+    // is caught on one edge fewer, as a minimum-length pulse is when the
+    // synchronizer misses its first edge.
+    task automatic pulse_reset(bit core, bit shortest = 0);
         #0.3;
         if (core) begin
             rst_core_n = 1'b0;
-            #3.0;
+            core_edges_after_fall = 0;
+            core_logic_reset_seen = 0;
+            repeat (shortest ? 2 : 3) @(posedge clk_core);
+            #0.2;
             rst_core_n = 1'b1;
         end else begin
             rst_cfg_n = 1'b0;
-            #4.0;
+            repeat (shortest ? 1 : 2) @(posedge clk_cfg);
+            #0.2;
             rst_cfg_n = 1'b1;
         end
+
+        // Return after the reset has passed its synchronizer and pipeline
+        core_cycles(10);
     endtask
 
     // -------------------------------------------------------------------------
@@ -658,75 +712,77 @@ module top_units_tb;
         logic [1:0] resp;
         int slverr_count;
         slverr_count = 0;
-        for (int core = 0; core < 2; core++) begin
-            for (int write = 0; write < 2; write++) begin
-                for (int offset = 0; offset < 28; offset++) begin
-                    int line;
-                    int tone;
-                    int accesses;
-                    bit write_done;
-                    logic [31:0] data;
-                    write_done = 0;
-                    line = offset % 8;
-                    if (verbose) begin
-                        $display("reset sweep core %0d write %0d offset %0d at %0t", core, write, offset, $time);
-                    end
-                    tone = $urandom_range(4095);
-                    data = $urandom;
-                    expect_write(gain_addr(line, tone), 32'h5A5A0000 | tone, 4'hF, OKAY);
-                    // either value of the acknowledge toggle
-                    if (offset % 4 >= 2) begin
-                        expect_read(19'h40800, 32'h534C4301, OKAY);
-                    end
-                    accesses = access_count[line];
-                    fork
-                        begin
-                            if (write) begin
-                                axi_write(gain_addr(line, tone), data, 4'hF, offset % 3, resp);
-                            end else begin
-                                axi_read(gain_addr(line, tone), value, resp);
-                            end
-                            if (resp == SLVERR) begin
-                                slverr_count++;
-                            end
-                            if (core && resp == SLVERR && !write && value != 0) begin
-                                fail("SLVERR read with data");
-                            end
-                            if (core && resp == OKAY && !write && value != (32'h5A5A0000 | tone)) begin
-                                fail($sformatf("OKAY read across a core reset gave %h, offset %0d", value, offset));
-                            end
-                            write_done = write && resp == OKAY;
-                            if (core && resp == NO_RESPONSE) begin
-                                fail($sformatf("no response across a core reset, offset %0d", offset));
-                            end
-                        end
-                        begin
-                            core_cycles(offset);
-                            if (!core) begin
-                                abandon = 1;
-                            end
-                            pulse_reset(core);
-                        end
-                    join
-                    // A cfg reset also resets the master
-                    axi_awvalid = 1'b0;
-                    axi_wvalid = 1'b0;
-                    axi_arvalid = 1'b0;
-                    axi_bready = 1'b0;
-                    axi_rready = 1'b0;
-                    abandon = 0;
-                    core_cycles(40);
-                    if (access_count[line] - accesses > 1) begin
-                        fail($sformatf("%0d table accesses for one transaction", access_count[line] - accesses));
-                    end
-
-                    // no stale data after the reset
-                    axi_read(gain_addr(line, tone), value, resp);
-                    if (resp != OKAY || (value != data && (write_done || value != (32'h5A5A0000 | tone)))) begin
-                        fail($sformatf("read after reset gave %h resp %0d", value, resp));
-                    end
+        for (int sweep = 0; sweep < 8; sweep++) begin
+            bit core;
+            bit write;
+            bit shortest;
+            {shortest, core, write} = 3'(sweep);
+            for (int offset = 0; offset < 28; offset++) begin
+                int line;
+                int tone;
+                int accesses;
+                bit write_done;
+                logic [31:0] data;
+                write_done = 0;
+                line = offset % 8;
+                if (verbose) begin
+                    $display("reset sweep core %0d write %0d shortest %0d offset %0d at %0t", core, write, shortest, offset, $time);
+                end
+                tone = $urandom_range(4095);
+                data = $urandom;
+                expect_write(gain_addr(line, tone), 32'h5A5A0000 | tone, 4'hF, OKAY);
+                // either value of the acknowledge toggle
+                if (offset % 4 >= 2) begin
                     expect_read(19'h40800, 32'h534C4301, OKAY);
                 end
+                accesses = access_count[line];
+                fork
+                    begin
+                        if (write) begin
+                            axi_write(gain_addr(line, tone), data, 4'hF, offset % 3, resp);
+                        end else begin
+                            axi_read(gain_addr(line, tone), value, resp);
+                        end
+                        if (resp == SLVERR) begin
+                            slverr_count++;
+                        end
+                        if (core && resp == SLVERR && !write && value != 0) begin
+                            fail("SLVERR read with data");
+                        end
+                        if (core && resp == OKAY && !write && value != (32'h5A5A0000 | tone)) begin
+                            fail($sformatf("OKAY read across a core reset gave %h, offset %0d", value, offset));
+                        end
+                        write_done = write && resp == OKAY;
+                        if (core && resp == NO_RESPONSE) begin
+                            fail($sformatf("no response across a core reset, offset %0d", offset));
+                        end
+                    end
+                    begin
+                        core_cycles(offset);
+                        if (!core) begin
+                            abandon = 1;
+                        end
+                        pulse_reset(core, shortest);
+                    end
+                join
+                // A cfg reset also resets the master
+                axi_awvalid = 1'b0;
+                axi_wvalid = 1'b0;
+                axi_arvalid = 1'b0;
+                axi_bready = 1'b0;
+                axi_rready = 1'b0;
+                abandon = 0;
+                core_cycles(40);
+                if (access_count[line] - accesses > 1) begin
+                    fail($sformatf("%0d table accesses for one transaction", access_count[line] - accesses));
+                end
+
+                // no stale data after the reset
+                axi_read(gain_addr(line, tone), value, resp);
+                if (resp != OKAY || (value != data && (write_done || value != (32'h5A5A0000 | tone)))) begin
+                    fail($sformatf("read after reset gave %h resp %0d", value, resp));
+                end
+                expect_read(19'h40800, 32'h534C4301, OKAY);
             end
         end
 
@@ -734,18 +790,69 @@ module top_units_tb;
         if (slverr_count == 0) begin
             fail("no core reset hit an open transaction");
         end
+        $display("FIGURE reset_core_last_axi_accept_edge %0d", last_accept_edge);
+
+        // Core reset in mid-traffic, edges counted from rst_core_n falling
+        for (int phase = 0; phase < 2; phase++) begin
+            int logic_edge;
+            int ready_edge;
+            logic_edge = 0;
+            ready_edge = 0;
+            pattern = 0;
+            beats_sent = 0;
+            beats_wanted = 1000000;
+            core_cycles(30);
+            @(posedge clk_cfg);
+            core_cycles(phase);
+            fork
+                pulse_reset(1);
+            join_none
+            for (int edge_count = 1; edge_count <= 9; edge_count++) begin
+                @(posedge clk_core);
+                #0.1;
+                if (!eq_ready && ready_edge == 0) begin
+                    ready_edge = edge_count;
+                end
+                if (!dut.core_rst_n && logic_edge == 0) begin
+                    logic_edge = edge_count;
+                end
+            end
+            $display("FIGURE reset_core_phase%0d_eq_ready_low_after_edge %0d", phase, ready_edge);
+            $display("FIGURE reset_core_phase%0d_logic_reset_after_edge %0d", phase, logic_edge);
+            if (ready_edge == 0 || logic_edge == 0 || ready_edge >= logic_edge) begin
+                fail($sformatf("eq_ready low after edge %0d, core logic reset after edge %0d", ready_edge, logic_edge));
+            end
+            if (logic_edge > 4) begin
+                fail($sformatf("core logic reset only after edge %0d", logic_edge));
+            end
+
+            // Tones and beats in flight are dropped by the reset
+            beats_wanted = beats_sent;
+            for (int k = 0; k < 8; k++) begin
+                tone_expect[k].delete();
+                dec_expect[k].delete();
+                rpt_expect[k].delete();
+            end
+            for (int wait_cycles = 0; !streams_empty(); wait_cycles++) begin
+                core_cycles(1);
+                if (wait_cycles > 2000) begin
+                    fail("streams did not drain after a core reset");
+                    break;
+                end
+            end
+        end
 
         // A slow access cut off by a cfg reset must not answer the next one
         done_delay_max = 30;
-        for (int offset = 0; offset < 24; offset++) begin
+        for (int offset = 0; offset < 48; offset++) begin
             expect_write(gain_addr(2, 5), 32'h22220005, 4'hF, OKAY);
             expect_write(gain_addr(6, 9), 32'h66660009, 4'hF, OKAY);
             fork
                 axi_read(gain_addr(2, 5), value, resp);
                 begin
-                    core_cycles(offset);
+                    core_cycles(offset % 24);
                     abandon = 1;
-                    pulse_reset(0);
+                    pulse_reset(0, offset >= 24);
                 end
             join
             axi_arvalid = 1'b0;
@@ -756,11 +863,14 @@ module top_units_tb;
         done_delay_max = 4;
 
         // A reset of either domain while idle raises no access and no response
-        for (int core = 0; core < 2; core++) begin
+        for (int idle = 0; idle < 8; idle++) begin
             int accesses;
             expect_write(gain_addr(0, 1), 32'h1, 4'hF, OKAY);
+            if (idle % 4 >= 2) begin
+                expect_read(19'h40800, 32'h534C4301, OKAY);
+            end
             accesses = access_count[0];
-            pulse_reset(core);
+            pulse_reset(idle[0], idle >= 4);
             core_cycles(60);
             if (access_count[0] != accesses) begin
                 fail("table access after a reset with no transaction");
