@@ -64,6 +64,19 @@ proc check_partition_rows {} {
   }
 }
 
+# Every clk_cfg register must stand in the north strip.
+proc check_cfg_registers {} {
+  set block  [ord::get_db_block]
+  set region [lindex [[$block findRegion north_strip] getBoundaries] 0]
+  foreach cell [all_registers -clock clk_cfg -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    set box  [$inst getBBox]
+    if {[$box yMin] < [$region yMin] || [$box yMax] > [$region yMax] || [$box xMin] < [$region xMin] || [$box xMax] > [$region xMax]} {
+      stage_failed "clk_cfg register [$inst getName] lies outside the north strip"
+    }
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------

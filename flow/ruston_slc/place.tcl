@@ -32,6 +32,7 @@ detailed_placement
 check_placement -verbose
 check_scan_chains
 check_pin_edges
+check_cfg_registers
 
 # -----------------------------------------------------------------------------
 # Reports

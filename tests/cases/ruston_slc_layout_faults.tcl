@@ -41,6 +41,10 @@ odb::dbBox_create $pin $layer [expr {[$die xMax] / 3}] [expr {[$die yMax] - 2 * 
 set flop [lindex [lsearch -all -inline -glob [exec grep -A11 {^chain 3:} $report_dir/scan_chains.rpt] u_*] 9]
 [[$block findInst $flop] findITerm SI] disconnect
 
+# The clk_cfg reset synchronizer's second stage moved into channel 1 to 2
+set stage [$block findInst {u_cfg_rst_sync.stage\[1\]$_DFF_P_}]
+$stage setLocation [ord::microns_to_dbu 100.0] [ord::microns_to_dbu 128.0]
+
 # u_line5 left off its ground
 [[$block findInst u_line5] findITerm VSS] disconnect
 
@@ -50,6 +54,7 @@ set expected {
   check_pin_edges           {pin eq_data}
   check_scan_chains         {chain 3}
   check_partition_supplies  {u_line5/VSS}
+  check_cfg_registers       u_cfg_rst_sync
   check_outline             outline
 }
 set missed 0
