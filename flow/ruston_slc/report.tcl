@@ -105,7 +105,8 @@ global_route -allow_congestion -verbose -congestion_report_file $report_dir/rout
 # each corridor and each vertical crossing line, the report gives the
 # horizontal tracks on M2, M4 and M6 and the nets whose global route crosses
 # the line there. The lines are both ends of every channel and the middle of
-# each column. M2 tracks are counted in full, although the rails take some.
+# each column. M2 is listed but left to the cells, so the use counts the M4
+# and M6 tracks alone.
 set partitions [partition_instances]
 set die [$block getDieArea]
 set row_edges {}
@@ -162,26 +163,27 @@ foreach net [$block getNets] {
 }
 
 set crossing_report [open $report_dir/route_crossings.rpt w]
-puts $crossing_report [format "%-12s %-12s %6s %6s %6s %7s %7s %7s" Corridor Line "M2" "M4" "M6" Tracks Nets Use]
+puts $crossing_report [format "%-12s %-12s %9s %7s %9s %7s %7s" Corridor Line "M2 tracks" "M2 nets" \
+  "M4+M6 tracks" "nets" Use]
 foreach {corridor low high} $corridors {
-  set tracks 0
-  set layer_tracks {}
-  foreach layer {M2 M4 M6} {
-    set count [track_count $layer $low $high]
-    lappend layer_tracks $count
-    incr tracks $count
-  }
+  set lower_tracks [track_count M2 $low $high]
+  set upper_tracks [expr {[track_count M4 $low $high] + [track_count M6 $low $high]}]
   foreach {line x} $lines {
-    array unset seen
+    array unset lower_seen
+    array unset upper_seen
     foreach entry $crossing_nets {
       lassign $entry name layer xl xh yl yh
       if {$xl < $x && $xh > $x && $yh > $low && $yl < $high} {
-        set seen($name) 1
+        if {$layer eq "M2"} {
+          set lower_seen($name) 1
+        } else {
+          set upper_seen($name) 1
+        }
       }
     }
-    set nets [array size seen]
-    puts $crossing_report [format "%-12s %-12s %6d %6d %6d %7d %7d %6.1f%%" $corridor $line {*}$layer_tracks \
-      $tracks $nets [expr {100.0 * $nets / max($tracks, 1)}]]
+    set upper_nets [array size upper_seen]
+    puts $crossing_report [format "%-12s %-12s %9d %7d %12d %7d %6.1f%%" $corridor $line $lower_tracks \
+      [array size lower_seen] $upper_tracks $upper_nets [expr {100.0 * $upper_nets / max($upper_tracks, 1)}]]
   }
 }
 close $crossing_report
