@@ -144,7 +144,10 @@ module ruston_slc_latency_tb;
       $display("%0d gain writes matched no tone, %0d tones saw no write-back", unmatched_writes, pending.size());
       failed = 1'b1;
     end
-    $display(failed ? "LATENCY FAIL" : "LATENCY PASS");
+    if (failed)
+      $display("LATENCY FAIL");
+    else
+      $display("LATENCY PASS");
   end
 
 endmodule
