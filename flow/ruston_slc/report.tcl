@@ -194,10 +194,6 @@ close $crossing_report
 # Every endpoint within 150 ps of failing is listed with its start, its end,
 # the distance between them, the summed driver-to-load distance along the
 # path, and the areas of the floorplan that its pins pass through.
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
 proc pin_point {name} {
   set block [ord::get_db_block]
   set object [$block findITerm $name]
@@ -207,8 +203,7 @@ proc pin_point {name} {
       return {}
     }
   }
-  set box [$object getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  return [centre $object]
 }
 
 proc area_of {point} {

@@ -19,20 +19,6 @@ global_placement -density 0.6
 # -----------------------------------------------------------------------------
 # Chain members
 # -----------------------------------------------------------------------------
-proc location {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc pin_location {object} {
-  set box [$object getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
 set cfg_flops {}
 foreach cell [all_registers -clock clk_cfg -cells] {
   lappend cfg_flops [$block findInst [get_full_name $cell]]
@@ -68,12 +54,12 @@ if {$scan_count != [llength $cfg_flops] + [llength $core_flops]} {
 set partitions [partition_instances]
 set targets {}
 foreach inst $partitions {
-  lappend targets [pin_location [$inst findITerm {scan_in[0]}]]
+  lappend targets [centre [$inst findITerm {scan_in[0]}]]
 }
 set room [expr {int(ceil([llength $core_flops] / 8.0))}]
 set pairs {}
 foreach inst $core_flops {
-  set here [location $inst]
+  set here [centre $inst]
   for {set chain 0} {$chain < 8} {incr chain} {
     lappend pairs [list [distance $here [lindex $targets $chain]] $chain $inst]
   }
@@ -105,7 +91,7 @@ proc order_chain {start finish flops} {
   set last ""
   set last_length inf
   foreach inst $flops {
-    set length [distance $finish [location $inst]]
+    set length [distance $finish [centre $inst]]
     if {$length < $last_length && ![regexp {rst_sync\.stage\W*0\W} [$inst getName]]} {
       set last $inst
       set last_length $length
@@ -120,7 +106,7 @@ proc order_chain {start finish flops} {
     set best_length inf
     set index 0
     foreach inst $flops {
-      set length [distance $here [location $inst]]
+      set length [distance $here [centre $inst]]
       if {$length < $best_length} {
         set best $index
         set best_length $length
@@ -129,7 +115,7 @@ proc order_chain {start finish flops} {
     }
     set inst [lindex $flops $best]
     lappend ordered $inst
-    set here [location $inst]
+    set here [centre $inst]
     set flops [lreplace $flops $best $best]
   }
   lappend ordered $last
@@ -142,11 +128,11 @@ for {set chain 0} {$chain < 9} {incr chain} {
   set scan_in  [$block findBTerm scan_in\[$chain\]]
   set previous [$scan_in getNet]
   if {$chain < 8} {
-    set finish [pin_location [[lindex $partitions $chain] findITerm {scan_in[0]}]]
+    set finish [centre [[lindex $partitions $chain] findITerm {scan_in[0]}]]
   } else {
-    set finish [pin_location [$block findBTerm {scan_out[8]}]]
+    set finish [centre [$block findBTerm {scan_out[8]}]]
   }
-  set ordered [order_chain [pin_location $scan_in] $finish $members($chain)]
+  set ordered [order_chain [centre $scan_in] $finish $members($chain)]
   foreach inst $ordered {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
