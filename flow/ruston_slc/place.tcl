@@ -12,8 +12,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Global placement
 # -----------------------------------------------------------------------------
 # The first placement gave the chain order. This one starts from it and weights
-# nets by slack against the clock tree still to come.
-global_placement -timing_driven -virtual_cts -skip_initial_place -density 0.6
+# nets by slack.
+global_placement -timing_driven -skip_initial_place -density 0.6
 
 # -----------------------------------------------------------------------------
 # Ports and design rules
