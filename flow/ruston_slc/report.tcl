@@ -18,8 +18,10 @@ report_tns
 foreach clock {clk_core clk_cfg} {
   set ends [all_registers -clock $clock -data_pins]
   set path [lindex [find_timing_paths -to $ends -path_delay max -group_path_count 1 -sort_by_slack] 0]
-  puts [format "Worst setup slack to %s: %.1f ps" $clock [get_property $path slack]]
+  set worst($clock) [get_property $path slack]
+  puts [format "Worst setup slack to %s: %.1f ps" $clock $worst($clock)]
 }
+
 # -----------------------------------------------------------------------------
 # Cells
 # -----------------------------------------------------------------------------
@@ -297,6 +299,23 @@ foreach {corridor low high} $corridors {
   }
 }
 close $overflow_report
+
+# -----------------------------------------------------------------------------
+# Summary
+# -----------------------------------------------------------------------------
+set total_overflow 0
+foreach {match amount xl yl xh yh} $markers {
+  incr total_overflow $amount
+}
+set summary [open $report_dir/place_summary.rpt w]
+puts $summary [format "%-34s %10.1f" "Worst setup slack, clk_core (ps)" $worst(clk_core)]
+puts $summary [format "%-34s %10.1f" "Worst setup slack, clk_cfg (ps)" $worst(clk_cfg)]
+puts $summary [format "%-34s %10.1f" "Total negative slack (ps)" [sta::total_negative_slack_cmd max]]
+puts $summary [format "%-34s %10d" "Global-route overflow (tracks)" $total_overflow]
+puts $summary [format "%-34s %10d" "Top cells, taps excluded" $logic_cells]
+puts $summary [format "%-34s %10.1f" "Top cell area, taps excluded (um2)" $logic_area]
+puts $summary [format "%-34s %9.1f%%" "SLVT share of the top's cells" [expr {100.0 * $flavor_count(SL) / $own_cells}]]
+close $summary
 
 save_stage 7_route_check
 write_def $stage_dir/7_route_check.def
