@@ -210,7 +210,7 @@ module gain_update (
 
   // Tones start four or more cycles apart, so an update never finds one held.
   always_ff @(posedge clk_core) begin
-    if (rst_n & valid_p9)
+    if (rst_n === 1'b1 && valid_p9)
       held_free : assert (!held_update);
   end
 

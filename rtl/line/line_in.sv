@@ -67,6 +67,6 @@ module line_in (
   assign head_data  = entry_data[0];
 
   // Four credits at the top keep the buffer from overflowing
-  no_overflow: assert property (@(posedge clk_core) disable iff (!rst_n) !(tone_valid && kept_valid[3]));
+  no_overflow: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(tone_valid && kept_valid[3]));
 
 endmodule

@@ -135,9 +135,9 @@ module line_out (
   assign rpt_sample = report_head;
 
   // Entries are reserved before they are pushed
-  decision_no_overflow: assert property (@(posedge clk_core) disable iff (!rst_n)
+  decision_no_overflow: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     !(decision_store && decision_count == 2'd2));
-  report_no_overflow: assert property (@(posedge clk_core) disable iff (!rst_n)
+  report_no_overflow: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     !(report_store && report_count == 2'd2));
 
 endmodule

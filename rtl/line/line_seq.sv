@@ -370,9 +370,9 @@ module line_seq (
   end
 
   // One request for each table edge
-  one_gain_source: assert property (@(posedge clk_core) disable iff (!rst_n)
+  one_gain_source: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     $onehot0({start, valid[9], access_is_gain && (access_read_issue || access_write_issue)}));
-  one_hist_source: assert property (@(posedge clk_core) disable iff (!rst_n)
+  one_hist_source: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     $onehot0({tone_hist_read, valid[6] && sync_p4, tone_hist_write,
               !access_is_gain && (access_read_issue || access_write_issue)}));
 
