@@ -54,7 +54,6 @@ module ruston_slc (
     // -------------------------------------------------------------------------
 
     logic       core_lead_rst_n;
-    logic       cfg_lead_rst_n;
     logic       core_rst_n;
     logic       cfg_rst_n;
     logic [7:0] line_rst_n;
@@ -70,18 +69,15 @@ module ruston_slc (
         .clk       (clk_cfg),
         .rst_in_n  (rst_cfg_n),
         .scan_mode (scan_mode),
-        .rst_out_n (cfg_lead_rst_n)
+        .rst_out_n (cfg_rst_n)
     );
 
     slc_rst_pipe u_rst_pipe (
-        .clk_core        (clk_core),
-        .clk_cfg         (clk_cfg),
-        .scan_mode       (scan_mode),
-        .core_lead_rst_n (core_lead_rst_n),
-        .cfg_lead_rst_n  (cfg_lead_rst_n),
-        .core_rst_n      (core_rst_n),
-        .cfg_rst_n       (cfg_rst_n),
-        .line_rst_n      (line_rst_n)
+        .clk        (clk_core),
+        .scan_mode  (scan_mode),
+        .lead_rst_n (core_lead_rst_n),
+        .rst_n      (core_rst_n),
+        .line_rst_n (line_rst_n)
     );
 
     // -------------------------------------------------------------------------
@@ -132,7 +128,6 @@ module ruston_slc (
     slc_axi_slave u_axi_slave (
         .clk             (clk_cfg),
         .rst_n           (cfg_rst_n),
-        .lead_rst_n      (cfg_lead_rst_n),
         .core_lead_rst_n (core_lead_rst_n),
         .core_rst_n      (core_rst_n),
         .axi_awvalid     (axi_awvalid),

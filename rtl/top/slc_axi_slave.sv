@@ -5,7 +5,6 @@
 module slc_axi_slave (
     input  logic           clk,
     input  logic           rst_n,
-    input  logic           lead_rst_n,
     input  logic           core_lead_rst_n,
     input  logic           core_rst_n,
 
@@ -59,7 +58,6 @@ module slc_axi_slave (
     logic [18:0] addr;
     logic        ack_seen;
     logic        open;
-    logic        accept;
 
     // -------------------------------------------------------------------------
     // Address decode
@@ -103,11 +101,9 @@ module slc_axi_slave (
     logic have_data_next;
     logic answered;
 
-    // The core counts as in reset from its lead reset until its logic
-    // leaves reset. The readies also drop with the cfg lead reset, so no
-    // transfer is taken at an edge that resets the logic behind the port.
+    // The core counts as in reset from its lead reset until its logic leaves
+    // reset, so the readies drop before the core logic resets.
     assign open = core_lead_rst_n & core_rst_n;
-    assign accept = open & lead_rst_n;
     assign write_waiting = axi_awvalid | axi_wvalid;
     assign read_waiting = axi_arvalid;
     assign aw_take = axi_awvalid & axi_awready;
@@ -138,12 +134,12 @@ module slc_axi_slave (
 
             case (state)
                 IDLE: begin
-                    if (accept & write_waiting & (write_turn | !read_waiting)) begin
+                    if (open & write_waiting & (write_turn | !read_waiting)) begin
                         state <= WRITE;
                         is_write <= 1'b1;
                         axi_awready <= 1'b1;
                         axi_wready <= 1'b1;
-                    end else if (accept & read_waiting) begin
+                    end else if (open & read_waiting) begin
                         state <= READ;
                         is_write <= 1'b0;
                         axi_arready <= 1'b1;
@@ -153,15 +149,15 @@ module slc_axi_slave (
                 WRITE: begin
                     have_addr <= have_addr_next;
                     have_data <= have_data_next;
-                    axi_awready <= accept & !have_addr_next;
-                    axi_wready <= accept & !have_data_next;
+                    axi_awready <= open & !have_addr_next;
+                    axi_wready <= open & !have_data_next;
                     if (have_addr_next & have_data_next) begin
                         state <= ISSUE;
                     end
                 end
 
                 READ: begin
-                    axi_arready <= accept & !ar_take;
+                    axi_arready <= open & !ar_take;
                     if (ar_take) begin
                         state <= ISSUE;
                     end
