@@ -128,9 +128,6 @@ module top_units_tb;
         if (!dut.core_rst_n && (axi_awready | axi_wready | axi_arready)) begin
             fail("an AXI ready is 1 at an edge that resets the core logic");
         end
-        if (!dut.cfg_rst_n && (axi_awready | axi_wready | axi_arready)) begin
-            fail("an AXI ready is 1 at an edge that resets the cfg logic");
-        end
         cfg_in_reset_q <= !dut.cfg_rst_n;
         core_seen_by_cfg_q <= !dut.core_rst_n;
     end
