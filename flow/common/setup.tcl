@@ -4,8 +4,20 @@
 
 set_thread_count $::env(NUM_CORES)
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# With CORNERS set (slow fast, or one corner alone for a view), each corner
+# reads its own list, named like SLOW_LIB_FILES. Without it the slow list
+# LIB_FILES is read as the only corner.
+if {[info exists ::env(CORNERS)]} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 # ---------------------------------------------------------------------------
