@@ -9,6 +9,8 @@ SLC_LINE_BUILD  := build/slc_line/layout
 SLC_LINE_RESULT := $(SLC_LINE_BUILD)/results
 SLC_LINE_REPORT := $(SLC_LINE_BUILD)/reports
 SLC_LINE_LOG    := $(SLC_LINE_BUILD)/logs
+SLC_LINE_FINAL  := build/slc_line/final
+SLC_LINE_VIEWS  := build/slc_line/views
 
 KIT_DIR         ?= build/kit
 ASAP7_DIR       := $(KIT_DIR)
@@ -22,6 +24,7 @@ ASAP7_VT        ?= R L SL
 SLC_LINE_SYNTH_DIR ?= build/slc_line/synth
 SLC_LINE_NETLIST   ?= $(SLC_LINE_SYNTH_DIR)/slc_line.v
 SLC_LINE_SDC_FUNC  ?= constraints/slc_line.func.sdc
+SLC_LINE_SDC_LAYOUT := constraints/slc_line.layout.sdc
 
 SLC_LINE_LEFS := $(foreach vt,$(ASAP7_VT),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SLC_LINE_LIBS := $(foreach vt,$(ASAP7_VT),\
@@ -31,6 +34,9 @@ SLC_LINE_LIBS := $(foreach vt,$(ASAP7_VT),\
                    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
                    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz) \
                  $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+
+SLC_LINE_FAST_LIBS    := $(subst _SS_,_FF_,$(SLC_LINE_LIBS))
+SLC_LINE_TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLC_LINE_LIBS))
 
 SLC_LINE_ENV := \
   DESIGN_NAME=slc_line \
@@ -56,26 +62,107 @@ SLC_LINE_ENV := \
 
 # Each stage reads the database of the one before, so a change reruns only
 # the stages from the one that it touches.
-SLC_LINE_STAGES := 1_floorplan 2_scan 3_power 4_stitch 5_place
+SLC_LINE_STAGES := 1_floorplan 2_scan 3_power 4_stitch 5_place 6_cts 7_route 8_eco 9_finish
 
 $(SLC_LINE_RESULT)/1_floorplan.odb: flow/slc_line/floorplan.tcl $(SLC_LINE_NETLIST) $(SLC_LINE_SDC_FUNC) $(KIT_STAMP)
 $(SLC_LINE_RESULT)/2_scan.odb:      flow/slc_line/scan.tcl $(SLC_LINE_RESULT)/1_floorplan.odb
 $(SLC_LINE_RESULT)/3_power.odb:     flow/slc_line/power.tcl $(SLC_LINE_RESULT)/2_scan.odb
 $(SLC_LINE_RESULT)/4_stitch.odb:    flow/slc_line/stitch.tcl $(SLC_LINE_RESULT)/3_power.odb
 $(SLC_LINE_RESULT)/5_place.odb:     flow/slc_line/place.tcl $(SLC_LINE_RESULT)/4_stitch.odb
+$(SLC_LINE_RESULT)/6_cts.odb:       flow/slc_line/cts.tcl $(SLC_LINE_RESULT)/5_place.odb $(SLC_LINE_SDC_LAYOUT)
+$(SLC_LINE_RESULT)/7_route.odb:     flow/slc_line/route.tcl $(SLC_LINE_RESULT)/6_cts.odb $(SLC_LINE_SDC_LAYOUT)
+$(SLC_LINE_RESULT)/8_eco.odb:       flow/slc_line/eco.tcl $(SLC_LINE_RESULT)/7_route.odb $(SLC_LINE_SDC_LAYOUT)
+$(SLC_LINE_RESULT)/9_finish.odb:    flow/slc_line/finish.tcl $(SLC_LINE_RESULT)/8_eco.odb
+
+# From the clock tree on, the stages repair at the slow and fast corners at
+# once, and read the constraints with scan_en free.
+$(SLC_LINE_RESULT)/6_cts.odb $(SLC_LINE_RESULT)/7_route.odb $(SLC_LINE_RESULT)/8_eco.odb: private SLC_LINE_ENV += \
+  SDC_FILE=$(SLC_LINE_SDC_LAYOUT) \
+  CORNERS="slow fast" \
+  SLOW_LIB_FILES="$(strip $(SLC_LINE_LIBS))" \
+  FAST_LIB_FILES="$(strip $(SLC_LINE_FAST_LIBS))" \
+  CTS_MAX_SLEW=60 \
+  CTS_MAX_SKEW=40 \
+  HOLD_MARGIN=10 \
+  EXTRACTION_RULES=$(ASAP7_DIR)/rcx_patterns.rules
+
+$(SLC_LINE_RESULT)/9_finish.odb: private SLC_LINE_ENV += \
+  FILL_CELLS="$(foreach vt,$(ASAP7_VT),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))" \
+  FINAL_DIR=$(SLC_LINE_FINAL)
 
 $(SLC_LINE_RESULT)/%.odb: flow/common/setup.tcl
-	@mkdir -p $(SLC_LINE_RESULT) $(SLC_LINE_REPORT) $(SLC_LINE_LOG)
+	@mkdir -p $(SLC_LINE_RESULT) $(SLC_LINE_REPORT) $(SLC_LINE_LOG) $(SLC_LINE_FINAL)
 	@$(SLC_LINE_ENV) $(PNR) $(filter %.tcl,$(filter-out flow/common/%,$^)) > $(SLC_LINE_LOG)/$*.log 2>&1 \
 	  || { grep -h "FLOW-FAIL\|ERROR" $(SLC_LINE_LOG)/$*.log; exit 1; }
 
 $(SLC_LINE_RESULT)/5_place.def: $(SLC_LINE_RESULT)/5_place.odb ;
 
-.PHONY: slc_line-floorplan slc_line-place slc_line-check slc_line-image
+$(SLC_LINE_FINAL)/slc_line.def $(SLC_LINE_FINAL)/slc_line.v: $(SLC_LINE_RESULT)/9_finish.odb ;
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+
+# The stream is written by KLayout from the final DEF, with the kit's cell
+# layouts merged in as instances. A copy of the platform's technology file
+# names every LEF by its full path, because KLayout looks for LEFs from the
+# DEF's folder and would drop the vias otherwise. The fakeram has no layout
+# in the kit, so its cell is left empty.
+SLC_LINE_GDS_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(SLC_LINE_LEFS) $(ASAP7_DIR)/lef/fakeram_256x64.lef
+SLC_LINE_CELL_GDS := $(foreach vt,$(ASAP7_VT),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLC_LINE_FINAL)/klayout.lyt: $(KIT_STAMP)
+	@mkdir -p $(@D)
+	sed -e '/<lef-files>/d' \
+	    -e 's|</lefdef>|$(foreach lef,$(SLC_LINE_GDS_LEFS),<lef-files>$(abspath $(lef))</lef-files>)</lefdef>|' \
+	    $(ASAP7_DIR)/KLayout/asap7.lyt > $@
+
+$(SLC_LINE_FINAL)/slc_line.gds: $(SLC_LINE_FINAL)/slc_line.def $(SLC_LINE_FINAL)/klayout.lyt
+	GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz \
+	  -rd design_name=slc_line \
+	  -rd in_def=$(SLC_LINE_FINAL)/slc_line.def \
+	  -rd in_files="$(SLC_LINE_CELL_GDS)" \
+	  -rd seal_file= \
+	  -rd layer_map= \
+	  -rd tech_file=$(SLC_LINE_FINAL)/klayout.lyt \
+	  -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(SLC_LINE_LOG)/gds.log 2>&1 \
+	  || { grep -h "ERROR" $(SLC_LINE_LOG)/gds.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Views for the top
+# ---------------------------------------------------------------------------
+
+# Each corner's model is written in a session of its own.
+SLC_LINE_VIEW_ENV = $(SLC_LINE_ENV) VIEWS_DIR=$(SLC_LINE_VIEWS) \
+  EXTRACTION_RULES=$(ASAP7_DIR)/rcx_patterns.rules
+
+$(SLC_LINE_VIEWS)/slc_line_%.lib: flow/slc_line/views.tcl flow/common/setup.tcl $(SLC_LINE_RESULT)/9_finish.odb $(SLC_LINE_SDC_FUNC)
+	@mkdir -p $(SLC_LINE_VIEWS)
+	@$(SLC_LINE_VIEW_ENV) VIEW_CORNER=$* $(SLC_LINE_VIEW_CORNER_$*) $(PNR) flow/slc_line/views.tcl \
+	  > $(SLC_LINE_LOG)/views_$*.log 2>&1 \
+	  || { grep -h "FLOW-FAIL\|ERROR" $(SLC_LINE_LOG)/views_$*.log; exit 1; }
+
+SLC_LINE_VIEW_CORNER_ss := CORNERS=slow SLOW_LIB_FILES="$(strip $(SLC_LINE_LIBS))"
+SLC_LINE_VIEW_CORNER_tt := CORNERS=typical TYPICAL_LIB_FILES="$(strip $(SLC_LINE_TYPICAL_LIBS))"
+SLC_LINE_VIEW_CORNER_ff := CORNERS=fast FAST_LIB_FILES="$(strip $(SLC_LINE_FAST_LIBS))"
+
+$(SLC_LINE_VIEWS)/slc_line.lef: $(SLC_LINE_VIEWS)/slc_line_ss.lib ;
+
+SLC_LINE_VIEW_FILES := $(SLC_LINE_VIEWS)/slc_line.lef \
+  $(foreach corner,ss tt ff,$(SLC_LINE_VIEWS)/slc_line_$(corner).lib)
+
+.PHONY: slc_line-floorplan slc_line-place slc_line-route slc_line-views slc_line-final slc_line-check slc_line-image \
+        slc_line-routed-image
 slc_line-floorplan: $(SLC_LINE_RESULT)/3_power.odb
 slc_line-place:     $(SLC_LINE_RESULT)/5_place.def
+slc_line-route:     $(SLC_LINE_RESULT)/9_finish.odb
+slc_line-views:     $(SLC_LINE_VIEW_FILES)
+slc_line-final:     $(SLC_LINE_FINAL)/slc_line.gds $(SLC_LINE_FINAL)/slc_line.v slc_line-views
 
-LAYOUT_DEFS          += $(SLC_LINE_RESULT)/5_place.def
+LAYOUT_GOALS += slc_line-final
+
+LAYOUT_DEFS          += $(SLC_LINE_RESULT)/5_place.def $(SLC_LINE_FINAL)/slc_line.def
 PROJECT_CHECKS       += slc_line-check
 SLC_LINE_EARLY_INPUT := $(SLC_LINE_RESULT)/5_place.def
 
@@ -96,4 +183,8 @@ slc_line-check: $(SLC_LINE_RESULT)/5_place.def
 
 slc_line-image: $(SLC_LINE_RESULT)/5_place.def
 	$(SLC_LINE_CHECK_ENV) IMAGE_DEF=$(SLC_LINE_RESULT)/5_place.def IMAGE_FILE=runs/slc_line_placed.png \
+	  QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) flow/common/save_image.tcl
+
+slc_line-routed-image: $(SLC_LINE_FINAL)/slc_line.def
+	$(SLC_LINE_CHECK_ENV) IMAGE_DEF=$(SLC_LINE_FINAL)/slc_line.def IMAGE_FILE=runs/slc_line_routed.png \
 	  QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) flow/common/save_image.tcl

@@ -1,0 +1,70 @@
+# ===========================================================================
+# views.tcl: slc_line abstract and timing model of one corner
+# ===========================================================================
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+load_stage 9_finish
+
+set corner    $::env(CORNERS)
+set view_name slc_line_$::env(VIEW_CORNER)
+set view_dir  $::env(VIEWS_DIR)
+file mkdir $view_dir
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+# The model is written from the functional constraints without the port
+# driving cell, which it would otherwise count into every arc. The session
+# holds this one corner alone, since a second one loaded gives every view
+# the slow clock-to-output.
+set source [open $::env(SDC_FILE)]
+set sdc_text [read $source]
+close $source
+set model_sdc_file $view_dir/${view_name}.sdc
+set model_sdc [open $model_sdc_file w]
+foreach line [split $sdc_text \n] {
+  if {![string match *set_driving_cell* $line]} {
+    puts $model_sdc $line
+  }
+}
+close $model_sdc
+
+set ::clock_tree_built 1
+checked_read_sdc $model_sdc_file
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+
+# ---------------------------------------------------------------------------
+# Timing model
+# ---------------------------------------------------------------------------
+
+write_timing_model -corner $corner -library_name $view_name $view_dir/${view_name}.lib
+report_worst_slack -max > $::env(REPORTS_DIR)/views_$::env(VIEW_CORNER).rpt
+report_worst_slack -min >> $::env(REPORTS_DIR)/views_$::env(VIEW_CORNER).rpt
+report_clock_skew >> $::env(REPORTS_DIR)/views_$::env(VIEW_CORNER).rpt
+
+# ---------------------------------------------------------------------------
+# Abstract
+# ---------------------------------------------------------------------------
+
+# M1 to M6 are blocked over the whole outline, so that the top crosses the
+# partition on M7 alone. The abstract is written once, with the slow model.
+if {$::env(VIEW_CORNER) eq "ss"} {
+  set die [[block] getDieArea]
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create [block] [[ord::get_db_tech] findLayer $layer] \
+      [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  write_abstract_lef -bloat_occupied_layers $view_dir/slc_line.lef
+
+  set stream [open $view_dir/slc_line.lef]
+  set lef_text [read $stream]
+  close $stream
+  foreach pin {VDD VSS clk_core tone_valid dec_valid acc_valid scan_in\\[0\\]} {
+    if {![regexp "PIN $pin\\s" $lef_text]} {
+      stage_failed "the abstract has no pin $pin"
+    }
+  }
+}
