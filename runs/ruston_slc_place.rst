@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==================================
-Top-level placement, runs 1 to 6
+Top-level placement, runs 1 to 8
 ==================================
 
 1. Set-up
@@ -154,12 +154,45 @@ the mouth of channel 0 to 1), with clk_cfg at +381.6 ps and no overflow.
 The south strip now has 134 horizontal tracks and carries 3 or 4 nets at
 each crossing line.
 
-8. Open points
+8. Runs 7 and 8: scan_en left untimed
+======================================
+
+The layout leaves scan_en free of its case analysis, so that repair
+buffers it, but the SDC gives it no delay, since sign-off holds it
+constant in both modes. Its 2,417 SE pins are therefore unconstrained
+endpoints in the layout. Run 7 gave scan_en the scan inputs' 500 ps as a
+layout-only delay. The SE pins in the far corners, 430 um from the pin
+under the column channel, then missed by 18.9 ps, repair added 1,093 cells
+to the top, and the global route overflowed by 516 tracks. No sign-off
+mode times that path, so run 8 went back to an untimed scan_en, which
+still gets its buffer tree from the slew and load repair (no net of the
+top other than the clocks has more than 60 pins after repair).
+
+Run 8 also dropped the placer's clock-tree estimate from timing-driven
+placement, keeping to options that the open flow shares.
+
+==========================  =========  =========
+Figure                      Run 7      Run 8
+==========================  =========  =========
+Worst setup, clk_core (ps)  -18.9      +70.8
+Worst setup, clk_cfg (ps)   +127.8     +362.1
+Global-route overflow       516        1
+Top cells, taps excluded    18,726     17,633
+==========================  =========  =========
+
+9. Open points
 ==============
 
-* The buses keep to the two band-facing channels, at no more than 39% of
-  their tracks. Nothing yet spreads them into the macro-facing channel or
-  the strips.
+* The buses keep to the two band-facing channels, at no more than 31% of
+  their M4 and M6 tracks at the middle of a column in run 8. Nothing
+  spreads them into the macro-facing channel or the strips, which the
+  specification allows while the band-facing channel has room. An attempt
+  to push them out by lowering the band-facing channels' capacity in the
+  global route overflowed by 7,000 tracks, since the cells in the
+  channels need the same layers.
+* Two unconstrained endpoints remain in the layout's own timing, the first
+  stages of both reset synchronizers, whose inputs have only a maximum
+  delay. Sign-off's early run passes them.
 * About 600 repair buffers sit in the east end of channel 1 to 2, since
   buffers join no region.
 * The partition model has ideal clocks, so the partition's clock latency
