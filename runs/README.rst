@@ -24,7 +24,7 @@ top_place_3            ruston_slc  placement   +96.5        0        ..    1    
 top_place_4            ruston_slc  placement   +79.7        0        ..    0         ..   2,473
 top_place_5            ruston_slc  placement   +18.1        0        ..    0         ..   2,433
 top_place_6            ruston_slc  placement   +74.1        0        ..    0         ..   2,438
-top_place_7            ruston_slc  placement   -18.9        -0.0     ..    516       ..   2,593
+top_place_7            ruston_slc  placement   -18.9        ..       ..    516       ..   2,593
 top_place_8            ruston_slc  placement   +70.8        0        ..    1         ..   2,386
 line_place_1           slc_line    placement   +29.5        0        ..    ..        ..   3,178
 line_place_2           slc_line    placement   +47.5        0        ..    0         ..   ..

@@ -310,7 +310,7 @@ foreach {match amount xl yl xh yh} $markers {
 set summary [open $report_dir/place_summary.rpt w]
 puts $summary [format "%-34s %10.1f" "Worst setup slack, clk_core (ps)" $worst(clk_core)]
 puts $summary [format "%-34s %10.1f" "Worst setup slack, clk_cfg (ps)" $worst(clk_cfg)]
-puts $summary [format "%-34s %10.1f" "Total negative slack (ps)" [sta::total_negative_slack_cmd max]]
+puts $summary [format "%-34s %10.1f" "Total negative slack (ps)" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary [format "%-34s %10d" "Global-route overflow (tracks)" $total_overflow]
 puts $summary [format "%-34s %10d" "Top cells, taps excluded" $logic_cells]
 puts $summary [format "%-34s %10.1f" "Top cell area, taps excluded (um2)" $logic_area]
