@@ -75,9 +75,10 @@ the Liberty model gives each clock pin's insertion delay.
 =========
 
 rst_core_n and rst_cfg_n are active low and may be asserted and released
-at any time. Each is synchronized inside the block in its own domain and
-acts within three cycles of its clock. The minimum lengths are given
-below.
+at any time. Each is synchronized inside the block in its own domain.
+rst_cfg_n acts within three clk_cfg cycles, and rst_core_n resets the
+core logic within six clk_core cycles, after the port readies have
+fallen. The minimum lengths are given below.
 
 ==========  ===========================  ======================================
 Reset       Minimum low time             Effect
@@ -93,7 +94,9 @@ rst_cfg_n   2 clk_cfg cycles (4 ns)      The AXI4-Lite slave is reset, and a
 ==========  ===========================  ======================================
 
 No port accepts a transfer while the logic behind it is in reset, and
-eq_ready stays 0 for four cycles after the core reset ends. A core reset
+eq_ready stays 0 for four cycles after the core logic's reset ends.
+rst_cfg_n is the AXI4-Lite interface's reset, so the master must hold its
+valids at 0 while it is asserted. A core reset
 withdraws a decision or report beat that was offered and not taken, so
 the FEC decoder and the vectoring engine must be reset with the block or
 must discard a beat withdrawn by a reset. Both tables keep their contents

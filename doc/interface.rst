@@ -390,8 +390,11 @@ A tone and a read of a counter      order free
 =========
 
 Each reset port is asserted asynchronously and is synchronized into its
-own domain, so it acts within three cycles of its clock. The effects are
-given below.
+own domain. rst_cfg_n acts within three clk_cfg cycles. rst_core_n clears
+eq_ready and the AXI4-Lite readies within four clk_core cycles and
+resets the core logic two cycles later, so that no transfer is accepted
+on the edge at which the logic enters reset. The effects are given
+below.
 
 =========================  =================================================
 Reset                      Effect
@@ -414,5 +417,7 @@ and the vectoring engine treat the core reset as a reset of their stream.
 
 rst_core_n must be held low for at least 3 clk_core cycles and rst_cfg_n
 for at least 2 clk_cfg cycles. No port accepts a transfer while the logic
-behind it is in reset. In scan shift (scan_mode at 1) both synchronized
-resets are held inactive.
+behind it is in reset. rst_cfg_n is the reset of the AXI4-Lite
+interface, so the master holds its valids at 0 while it is asserted, as
+AXI requires. In scan shift (scan_mode at 1) both synchronized resets are
+held inactive.

@@ -374,9 +374,13 @@ other domain, as follows.
 rst_core_n and rst_cfg_n each pass through a two-stage reset synchronizer
 wrapper (rst_sync) in their own domain. In scan shift, scan_mode holds
 the synchronized resets inactive. Every flop resets synchronously, since
-the ASAP7 scan flops have no asynchronous reset. The top drives each
-partition's rst_n from the synchronized core reset through a pipeline
-register.
+the ASAP7 scan flops have no asynchronous reset. The synchronized core
+reset is a lead reset: it clears eq_ready and the AXI4-Lite readies, and
+a two-stage reset pipeline (slc_rst_pipe, also held inactive by
+scan_mode) gives the core logic its reset two clk_core cycles later. The
+cfg side takes the core as in reset from the lead reset's assertion until
+the core logic's reset ends. The top drives each partition's rst_n from
+the core logic's reset through one more pipeline register.
 Section 5 gives the effects of each reset and its minimum length.
 
 5. Resets
@@ -426,7 +430,10 @@ Each reset port is sampled by a two-stage synchronizer (rst_sync) in its
 own domain. The first stage can resolve either way on the edge nearest to
 either end of the pulse, so a pulse of n clock periods is seen cleanly on
 at least n - 1 edges, and the synchronized reset is then low for at least
-n - 1 cycles. It acts within three cycles of the pulse's start. Every flop
+n - 1 cycles. The synchronized clk_cfg reset acts within three clk_cfg
+cycles of the pulse's start. The synchronized clk_core reset is the lead
+reset of section 4.4: it clears the readies within four clk_core cycles,
+and the core logic's reset follows two cycles later. Every flop
 resets synchronously, in the first cycle in which it sees its
 synchronized reset low, so a reset of one cycle clears every register of
 the domain. The partitions take their reset from a pipeline register in
@@ -486,7 +493,7 @@ edge after it before a toggle can change.
 -----------------
 
 The top leaves the core reset one cycle before the partitions. eq_ready
-stays 0 for four cycles after the core reset ends, so the first tone
+stays 0 for four cycles after the core logic's reset ends, so the first tone
 reaches a partition at least four cycles after the partition has left
 reset. The first access strobe after a core reset needs a transaction
 accepted on clk_cfg and carried across by the request toggle, which
