@@ -39,16 +39,16 @@ A read row is on the macro's rd_out from the start of Pn+1 and stays there
 until that macro's next edge, since every macro clock is gated by its own
 enable. The tone operations are given below.
 
-=========  =====  ==================================  ===================
-Operation  Cycle  Output register loaded at Pn-1      Used by
-=========  =====  ==================================  ===================
-Gain read  P1     gain_read[t[2:0]], gain_row         every tone
-History    P6     hist_read[t[1:0]], hist_row         sync tones
+===========  =====  ==================================  ===================
+Operation    Cycle  Output register loaded at Pn-1      Used by
+===========  =====  ==================================  ===================
+Gain read    P1     gain_read[t[2:0]], gain_row         every tone
+History      P6     hist_read[t[1:0]], hist_row         sync tones
 read
-History    P9     hist_write[t[1:0]], hist_row        sync tones
+History      P9     hist_write[t[1:0]], hist_row        sync tones
 write
-Gain write P10    gain_write[t[2:0]], gain_row        every tone
-=========  =====  ==================================  ===================
+Gain write   P10    gain_write[t[2:0]], gain_row        every tone
+===========  =====  ==================================  ===================
 
 The gain row is selected in P2 and registered at the end of P2, which
 gives gain_apply its g in P3. The history row read at P6 is merged with q
