@@ -11,20 +11,37 @@ RUSTON_SLC_VIEW_DIR   := $(BUILD)/ruston_slc/partition
 # Partition views
 # -----------------------------------------------------------------------------
 # The top is laid out against an abstract and a slow-corner timing model of
-# slc_line, written from the partition's latest placed DEF.
+# slc_line, written from the partition's latest placed DEF. Typical and fast
+# models follow for the sign-off command's early runs.
 SLC_LINE_PLACED_DEF ?= $(BUILD)/slc_line/layout/results/5_place.def
 RUSTON_SLC_ABSTRACT_LEF ?= $(RUSTON_SLC_VIEW_DIR)/slc_line.lef
 RUSTON_SLC_ABSTRACT_LIB ?= $(RUSTON_SLC_VIEW_DIR)/slc_line_ss.lib
 
-$(RUSTON_SLC_VIEW_DIR)/slc_line.lef: flow/ruston_slc/partition_views.tcl $(SLC_LINE_PLACED_DEF) \
-                                     $(SLC_LINE_SDC_FUNC) $(KIT_STAMP)
-	@mkdir -p $(RUSTON_SLC_VIEW_DIR) $(RUSTON_SLC_LOG_DIR)
-	THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) VIEW_DIR=$(RUSTON_SLC_VIEW_DIR) PARTITION_DEF=$(SLC_LINE_PLACED_DEF) \
-	PARTITION_SDC=$(SLC_LINE_SDC_FUNC) \
-	$(PNR) flow/ruston_slc/partition_views.tcl > $(RUSTON_SLC_LOG_DIR)/partition_views.log 2>&1 \
-	    || { grep -h "FLOW-FAIL\|ERROR" $(RUSTON_SLC_LOG_DIR)/partition_views.log; exit 1; }
+# One session a corner. The slow session also writes the abstract.
+RUSTON_SLC_VIEW_INPUTS := flow/ruston_slc/partition_views.tcl $(SLC_LINE_PLACED_DEF) $(SLC_LINE_SDC_FUNC) $(KIT_STAMP)
+
+# $(call partition_view,CORNER)
+define partition_view
+@mkdir -p $(RUSTON_SLC_VIEW_DIR) $(RUSTON_SLC_LOG_DIR)
+THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) VIEW_DIR=$(RUSTON_SLC_VIEW_DIR) PARTITION_DEF=$(SLC_LINE_PLACED_DEF) \
+PARTITION_SDC=$(SLC_LINE_SDC_FUNC) CORNER=$(1) \
+$(PNR) flow/ruston_slc/partition_views.tcl > $(RUSTON_SLC_LOG_DIR)/partition_views_$(1).log 2>&1 \
+    || { grep -h "FLOW-FAIL\|ERROR" $(RUSTON_SLC_LOG_DIR)/partition_views_$(1).log; exit 1; }
+endef
+
+$(RUSTON_SLC_VIEW_DIR)/slc_line.lef: $(RUSTON_SLC_VIEW_INPUTS)
+	$(call partition_view,SS)
 
 $(RUSTON_SLC_VIEW_DIR)/slc_line_ss.lib: $(RUSTON_SLC_VIEW_DIR)/slc_line.lef
+
+$(RUSTON_SLC_VIEW_DIR)/slc_line_tt.lib: $(RUSTON_SLC_VIEW_INPUTS)
+	$(call partition_view,TT)
+
+$(RUSTON_SLC_VIEW_DIR)/slc_line_ff.lib: $(RUSTON_SLC_VIEW_INPUTS)
+	$(call partition_view,FF)
+
+.PHONY: ruston_slc-partition-views
+ruston_slc-partition-views: $(addprefix $(RUSTON_SLC_VIEW_DIR)/,slc_line.lef slc_line_tt.lib slc_line_ff.lib)
 
 # -----------------------------------------------------------------------------
 # Stages

@@ -1,21 +1,22 @@
 # =============================================================================
-# partition_views.tcl: slc_line abstract and slow-corner timing model
+# partition_views.tcl: slc_line abstract and one corner's timing model
 # =============================================================================
 
 set_thread_count $::env(THREADS)
 
 set kit_dir  $::env(KIT_DIR)
 set view_dir $::env(VIEW_DIR)
+set corner   $::env(CORNER)
 file mkdir $view_dir
 
 # -----------------------------------------------------------------------------
 # Partition layout
 # -----------------------------------------------------------------------------
-# One corner only, because a second one loaded would give the slow
-# clock-to-output to every view written in this session.
+# One corner a session, because a second one loaded would give the slow
+# clock-to-output to every view written in it.
 foreach vt {RVT LVT SLVT} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [glob $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    read_liberty [glob $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
   }
 }
 read_liberty $kit_dir/lib/NLDM/fakeram_256x64.lib
@@ -35,16 +36,25 @@ read_def $::env(PARTITION_DEF)
 set source [open $::env(PARTITION_SDC)]
 set sdc_text [read $source]
 close $source
-set model_sdc [open $view_dir/slc_line_model.sdc w]
+set model_sdc [open $view_dir/slc_line_model_$corner.sdc w]
 foreach line [split $sdc_text \n] {
   if {![string match *set_driving_cell* $line]} {
     puts $model_sdc $line
   }
 }
 close $model_sdc
-read_sdc $view_dir/slc_line_model.sdc
+read_sdc $view_dir/slc_line_model_$corner.sdc
 source $kit_dir/setRC.tcl
 estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Timing model
+# -----------------------------------------------------------------------------
+set suffix [string tolower $corner]
+write_timing_model -library_name slc_line_$suffix $view_dir/slc_line_$suffix.lib
+if {$corner ne "SS"} {
+  exit
+}
 
 # -----------------------------------------------------------------------------
 # Abstract
@@ -59,11 +69,7 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
   odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
 }
 write_abstract_lef -bloat_occupied_layers $view_dir/slc_line.lef
-write_timing_model -library_name slc_line_ss $view_dir/slc_line_ss.lib
 
-# -----------------------------------------------------------------------------
-# Checks
-# -----------------------------------------------------------------------------
 set lef [open $view_dir/slc_line.lef]
 set lef_text [read $lef]
 close $lef
