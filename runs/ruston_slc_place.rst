@@ -180,8 +180,28 @@ Global-route overflow       516        1
 Top cells, taps excluded    18,726     17,633
 ==========================  =========  =========
 
-9. Open points
-==============
+9. Early sign-off of run 8
+==========================
+
+The sign-off command's early run was given the placed DEF of run 8 and
+the partition views of ``make ruston_slc-partition-views`` (slow, typical
+and fast models written one corner a session, with the abstract):
+
+::
+
+  signoff run signoff/ruston_slc.toml --early build/ruston_slc/layout/6_place.def \
+      -D partition_views=build/ruston_slc/partition --out build/ruston_slc/early
+
+  PASS  placement    2 of 2 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  sdc          21 of 21 items passed
+  figures: timed_endpoints=11814 exceptions=12 excepted_endpoints=8 max_delays_ns=3
+
+Its verdict is PARTIAL, which is the best that an early run gives.
+
+10. Open points
+===============
 
 * The buses keep to the two band-facing channels, at no more than 31% of
   their M4 and M6 tracks at the middle of a column in run 8. Nothing
