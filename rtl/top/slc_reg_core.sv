@@ -37,7 +37,7 @@ module slc_reg_core (
     logic        cfg_in_reset;
     logic        outstanding;
     logic        stale;
-    logic        global;
+    logic        global_access;
     logic [2:0]  line;
     logic [15:0] status;
     logic        start;
@@ -54,7 +54,7 @@ module slc_reg_core (
     // completes without a response.
     assign cfg_in_reset = !cfg_rst_n | !cfg_rst_q;
     assign start = !cfg_in_reset & !outstanding & (req_toggle != req_seen);
-    assign done = outstanding & (global | acc_done[line]);
+    assign done = outstanding & (global_access | acc_done[line]);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -95,7 +95,7 @@ module slc_reg_core (
 
     always_ff @(posedge clk) begin
         if (start) begin
-            global <= req_space == SPACE_GLOBAL;
+            global_access <= req_space == SPACE_GLOBAL;
             line <= req_line;
             acc_write <= req_write;
             acc_space <= req_space;
@@ -105,7 +105,7 @@ module slc_reg_core (
         end
     end
 
-    assign done_rdata = global ? (acc_index[0] ? {16'd0, status} : IDENT) : acc_rdata[line*32 +: 32];
+    assign done_rdata = global_access ? (acc_index[0] ? {16'd0, status} : IDENT) : acc_rdata[line*32 +: 32];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
