@@ -1,0 +1,3 @@
+# Ties the scan input of the first scan flop in a netlist low, which cuts
+# its chain in two.
+0,/\.SI([^)]*)/s//.SI(1'b0)/
