@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# =============================================================================
+# check_latency.sh: fixed latencies against their bounds
+# =============================================================================
+# With no argument the latency testbench is run first. A log given as the
+# argument is checked as it stands.
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+writeback_limit=14
+loop_limit=8
+
+if [ $# -gt 0 ]; then
+    log=$1
+    [ -s "$log" ] || { echo "LATENCY FAIL $log is missing or empty"; exit 1; }
+else
+    bench=tests/latency/run_latency.sh
+    [ -x "$bench" ] || { echo "LATENCY FAIL the latency testbench $bench is missing"; exit 1; }
+    mkdir -p build/own/latency
+    log=build/own/latency/run.log
+    if ! "$bench" > "$log" 2>&1; then
+        grep -m 5 -E 'ERROR|FAIL|did not' "$log"
+        echo "LATENCY FAIL the latency testbench failed ($log)"
+        exit 1
+    fi
+fi
+
+# Both figures and the number of tones behind each
+status=0
+for entry in gain_writeback:$writeback_limit correction_loop:$loop_limit; do
+    name=${entry%%:*}
+    limit=${entry##*:}
+    worst=$(sed -n "s/^FIGURE ${name}_cycles \([0-9][0-9]*\)$/\1/p" "$log" | tail -n 1)
+    measured=$(sed -n "s/^FIGURE ${name}s_measured \([0-9][0-9]*\)$/\1/p" "$log" | tail -n 1)
+    if [ -z "$worst" ] || [ -z "$measured" ] || [ "$measured" -eq 0 ]; then
+        echo "LATENCY FAIL ${name}_cycles was not measured in $log"
+        status=1
+    elif [ "$worst" -gt "$limit" ]; then
+        echo "LATENCY FAIL ${name}_cycles $worst over $measured tones, limit $limit"
+        status=1
+    else
+        echo "LATENCY PASS ${name}_cycles $worst over $measured tones, limit $limit"
+    fi
+done
+exit $status
