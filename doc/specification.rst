@@ -643,7 +643,7 @@ East margin         12.0 x 272.7     decision and report merges, dec\_ and
 South strip         545.4 x 2.16     east-west buses
 Row channels 0/1,   545.4 x 9.9      east-west buses, access bus to the
 1/2 and 2/3                          band edges, repeaters
-North strip         545.4 x 4.32     AXI4-Lite slave, core side of the
+North strip         545.4 x 18.36    AXI4-Lite slave, core side of the
                                      register path
 ==================  ===============  ======================================
 
@@ -652,19 +652,21 @@ snapped to the placement grid:
 
 * width: 12.0 + 255.74 + 9.9 + 255.74 + 12.0 = 545.38 um, snapped to
   545.4 um
-* height: 2.16 + 4 x 59.13 + 3 x 9.9 + 4.32 = 272.7 um
+* height: 2.16 + 4 x 55.62 + 3 x 9.9 + 18.36 = 272.7 um, the north strip
+  taking what the 2:1 outline leaves once the partition was cut to
+  55.62 um (section 6.2)
 
 Channels are 9.9 um so that snapping the partitions to the track grid
 keeps them within the 10 um limit. The placements are given below, with
 the lower left corner of each partition's outline.
 
 =====  =======  ===========  ==================  ==================
-Row    y (um)   Orientation  West (x = 12.0)     East (x = 277.6)
+Row    y (um)   Orientation  West (x = 12.0)     East (x = 277.68)
 =====  =======  ===========  ==================  ==================
-0      2.2      R0           u_line0             u_line4
-1      71.2     MX           u_line1             u_line5
-2      140.2    R0           u_line2             u_line6
-3      209.3    MX           u_line3             u_line7
+0      2.160    R0           u_line0             u_line4
+1      67.716   MX           u_line1             u_line5
+2      133.200  R0           u_line2             u_line6
+3      198.756  MX           u_line3             u_line7
 =====  =======  ===========  ==================  ==================
 
 The top's pins are given below.
@@ -827,7 +829,9 @@ Partition  M5      vertical     straps over the whole partition, joined to
                                 the macros' M4 supply bars where they cross
 Partition  M6      horizontal   straps, which are the partition's supply pins
 Top        M1, M2  horizontal   rails in the margins, channels and strips
-Top        M5, M6  as above     straps over the top's own logic
+Top        M5      vertical     straps over the top's own logic, joined to
+                                M8 by via stacks (no M6 straps, to keep the
+                                horizontal tracks for the buses)
 Top        M7      vertical     straps, with via stacks down to the
                                 partitions' M6 straps
 Top        M8      horizontal   mesh, fed from M9
