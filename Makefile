@@ -128,6 +128,114 @@ signoff: all
 	exit $$status
 
 # -----------------------------------------------------------------------------
+# Project sign-off scripts
+# -----------------------------------------------------------------------------
+# The checks that the sign-off command does not make. Each level is judged on
+# its routed DEF once that exists, and on its placed DEF until then. Every
+# check must first fail on its case in tests/cases.
+OWN_DIR            := $(BUILD)/own
+OWN_SLC_LINE_DEF   ?= $(firstword $(wildcard $(BUILD)/slc_line/final/slc_line.def) $(SLC_LINE_RESULT)/5_place.def)
+OWN_RUSTON_SLC_DEF ?= $(firstword $(wildcard $(BUILD)/ruston_slc/final/ruston_slc.def) $(RUSTON_SLC_LAYOUT_DIR)/6_place.def)
+OWN_PARTITION_LEF  ?= $(firstword $(wildcard $(BUILD)/slc_line/views/slc_line.lef) $(RUSTON_SLC_ABSTRACT_LEF))
+OWN_CHECKS         := own-scan-shift own-reset-x own-slvt own-floorplan own-channels own-latency \
+                      own-flat-timing check-no-256x128
+
+# Every check runs, and the target fails at the end if any of them failed.
+.PHONY: own-signoff $(OWN_CHECKS)
+own-signoff:
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "own-signoff: $$check failed" >&2; status=1; }; \
+	done; \
+	exit $$status
+
+# Netlists and cell models for simulation
+$(OWN_DIR)/slc_line/netlist.v: $(OWN_SLC_LINE_DEF) scripts/own/write_netlist.tcl $(KIT_STAMP)
+	@mkdir -p $(@D)
+	KIT_DIR=$(KIT_DIR) EXTRA_LEFS= NETLIST_DEF=$< NETLIST_OUT=$@ \
+	    $(PNR) scripts/own/write_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -5 $(@D)/netlist.log; exit 1; }
+
+$(OWN_DIR)/ruston_slc/netlist.v: $(OWN_RUSTON_SLC_DEF) $(OWN_PARTITION_LEF) scripts/own/write_netlist.tcl $(KIT_STAMP)
+	@mkdir -p $(@D)
+	KIT_DIR=$(KIT_DIR) EXTRA_LEFS=$(OWN_PARTITION_LEF) NETLIST_DEF=$< NETLIST_OUT=$@ \
+	    $(PNR) scripts/own/write_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -5 $(@D)/netlist.log; exit 1; }
+
+$(OWN_DIR)/cells/cells.v: scripts/own/make_cell_models.sh $(KIT_STAMP)
+	scripts/own/make_cell_models.sh $(KIT_DIR) $(@D)
+
+# Scan shift through every chain of both levels
+OWN_SCAN_DIR := $(OWN_DIR)/scan
+
+own-scan-shift: $(OWN_DIR)/cells/cells.v $(OWN_DIR)/slc_line/netlist.v $(OWN_DIR)/ruston_slc/netlist.v
+	@mkdir -p $(OWN_SCAN_DIR)
+	sed -f tests/cases/scan_chain_cut.sed $(OWN_DIR)/slc_line/netlist.v > $(OWN_SCAN_DIR)/slc_line_cut.v
+	tools/run_scan_shift.sh slc_line $(OWN_SCAN_DIR)/cut $< $(OWN_SCAN_DIR)/slc_line_cut.v > $(OWN_SCAN_DIR)/cut.log || true
+	grep -q '^SCAN slc_line FAIL chain' $(OWN_SCAN_DIR)/cut.log \
+	    || { echo "own-scan-shift: the check passed a netlist with a cut chain" >&2; exit 1; }
+	tools/run_scan_shift.sh slc_line $(OWN_SCAN_DIR)/slc_line $< $(OWN_DIR)/slc_line/netlist.v
+	tools/run_scan_shift.sh ruston_slc $(OWN_SCAN_DIR)/ruston_slc $< $(OWN_DIR)/slc_line/netlist.v $(OWN_DIR)/ruston_slc/netlist.v
+
+# Control outputs known after reset, on the RTL and the synthesized netlists
+OWN_RESET_DIR    := $(OWN_DIR)/reset_x
+OWN_RESET_BROKEN := $(OWN_RESET_DIR)/slc_dec_merge.sv
+
+own-reset-x: $(OWN_DIR)/cells/cells.v $(SLC_LINE_NETLIST) $(RUSTON_SLC_NETLIST)
+	@mkdir -p $(OWN_RESET_DIR)
+	sed -f tests/cases/reset_x_merge_phase.sed rtl/top/slc_dec_merge.sv > $(OWN_RESET_BROKEN)
+	tools/run_reset_x.sh broken $(OWN_RESET_DIR) $(subst rtl/top/slc_dec_merge.sv,$(OWN_RESET_BROKEN),$(RUSTON_SLC_RTL)) \
+	    tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv scripts/own/reset_x_tb.sv > $(OWN_RESET_DIR)/broken.out || true
+	grep -q '^RESETX broken FAIL dec_valid is unknown' $(OWN_RESET_DIR)/broken.out \
+	    || { echo "own-reset-x: the check passed a merge without its phase reset" >&2; exit 1; }
+	tools/run_reset_x.sh rtl $(OWN_RESET_DIR) $(RUSTON_SLC_RTL) \
+	    tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv scripts/own/reset_x_tb.sv
+	tools/run_reset_x.sh netlist $(OWN_RESET_DIR) $< $(SLC_LINE_NETLIST) $(RUSTON_SLC_NETLIST) \
+	    tb/models/fakeram_256x64.sv scripts/own/reset_x_tb.sv
+
+# SLVT share of each level
+own-slvt: $(OWN_SLC_LINE_DEF) $(OWN_RUSTON_SLC_DEF)
+	if scripts/own/check_slvt_share.tcl tests/cases/slvt_over_share.def; then \
+	    echo "own-slvt: the check passed a design at 40% SLVT" >&2; exit 1; \
+	fi
+	scripts/own/check_slvt_share.tcl $^
+
+# Partition utilization and region density, by the partition's own check
+own-floorplan: $(OWN_SLC_LINE_DEF)
+	$(SLC_LINE_CHECK_ENV) CHECK_DEF=$< $(IMAGE_TOOL) scripts/check_floorplan.tcl
+
+# Channels between the top's partitions
+own-channels: $(OWN_RUSTON_SLC_DEF) $(OWN_PARTITION_LEF)
+	if scripts/own/check_channels.tcl tests/cases/ruston_slc_wide_channel.def $(OWN_PARTITION_LEF); then \
+	    echo "own-channels: the check passed a 12.456 um channel" >&2; exit 1; \
+	fi
+	scripts/own/check_channels.tcl $^
+
+# Both fixed latencies from the latency testbench
+own-latency:
+	if scripts/own/check_latency.sh tests/cases/latency_over_bound.log; then \
+	    echo "own-latency: the check passed a write-back of 15 cycles" >&2; exit 1; \
+	fi
+	scripts/own/check_latency.sh
+
+# Flat timing of the top with every partition copy and its own parasitics. It
+# reads the netlists and extraction of each level's last sign-off run.
+OWN_FLAT_DIR := $(OWN_DIR)/flat
+OWN_FLAT_ENV  = KIT_DIR=$(KIT_DIR) SIGNOFF_DIR=$(BUILD)/signoff
+
+own-flat-timing: $(KIT_STAMP)
+	@mkdir -p $(OWN_FLAT_DIR)
+	status=0; \
+	for corner in SS FF; do \
+	    $(OWN_FLAT_ENV) CORNER=$$corner SDC=$(RUSTON_SLC_SDC_FUNC) REPORT_DIR=$(OWN_FLAT_DIR) \
+	        $(PNR) scripts/own/flat_timing.tcl > $(OWN_FLAT_DIR)/$$corner.log 2>&1 || status=1; \
+	    grep -h '^FLAT' $(OWN_FLAT_DIR)/$$corner.log || echo "FLAT FAIL $$corner: no verdict in $(OWN_FLAT_DIR)/$$corner.log"; \
+	done; \
+	exit $$status
+	$(OWN_FLAT_ENV) CORNER=SS SDC=tests/cases/flat_timing_uncertainty.sdc REPORT_DIR=$(OWN_FLAT_DIR)/case \
+	    $(PNR) scripts/own/flat_timing.tcl > $(OWN_FLAT_DIR)/case.log 2>&1 || true
+	grep -q '^FLAT FAIL SS setup' $(OWN_FLAT_DIR)/case.log \
+	    || { echo "own-flat-timing: the check passed with 1.5 ns of setup uncertainty" >&2; exit 1; }
+
+# -----------------------------------------------------------------------------
 # Everything
 # -----------------------------------------------------------------------------
 .PHONY: synth equiv all

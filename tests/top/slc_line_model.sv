@@ -39,6 +39,7 @@ module slc_line (
     logic [31:0] table_word [2][4096];
     logic [31:0] line_reg [7];
     int unsigned gap;
+    int unsigned dec_offer_cycle;
     int          done_wait;
     logic [31:0] result;
 
@@ -74,6 +75,8 @@ module slc_line (
             tone_queue.delete();
             dec_queue.delete();
             rpt_queue.delete();
+            dec_offered[line].delete();
+            rpt_taken[line].delete();
             dec_valid <= 1'b0;
             rpt_valid <= 1'b0;
             gap <= 0;
@@ -119,16 +122,19 @@ module slc_line (
             // outputs, held until taken
             if (dec_valid && dec_ready) begin
                 dec_expect[line].push_back(dec_word);
+                dec_offered[line].push_back(dec_offer_cycle);
             end
             if (!dec_valid || dec_ready) begin
                 dec_valid <= 1'b0;
                 if (dec_queue.size() != 0 && $urandom_range(3) != 0) begin
                     dec_valid <= 1'b1;
                     dec_word <= dec_queue.pop_front();
+                    dec_offer_cycle <= core_cycle;
                 end
             end
             if (rpt_valid && rpt_ready) begin
                 rpt_expect[line].push_back(rpt_sample);
+                rpt_taken[line].push_back(core_cycle);
             end
             if (!rpt_valid || rpt_ready) begin
                 rpt_valid <= 1'b0;

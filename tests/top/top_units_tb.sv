@@ -12,6 +12,8 @@ module top_units_tb;
     localparam logic [1:0] SLVERR = 2'b10;
     localparam logic [1:0] NO_RESPONSE = 2'b11;
     localparam int AXI_TIMEOUT = 400;
+    localparam int DEC_WAIT_LIMIT = 5;
+    localparam int RPT_WAIT_LIMIT = 8;
 
     // -------------------------------------------------------------------------
     // Design under test
@@ -369,6 +371,11 @@ module top_units_tb;
     int   last_beat_cycle = 0;
     int   cycle = 0;
     int   ready_percent = 100;
+    bit   ready_alternate = 0;
+    int   sync_percent = 50;
+    bit   wait_check = 0;
+    int   dec_wait_max = 0;
+    int   rpt_wait_max = 0;
     int   valid_percent = 100;
     logic dec_valid_q = 1'b0;
     logic dec_ready_q = 1'b0;
@@ -392,6 +399,7 @@ module top_units_tb;
     // Beats are built at the edge where the previous one moves
     always @(posedge clk_core) begin
         cycle <= cycle + 1;
+        core_cycle <= core_cycle + 1;
         if (eq_valid && eq_ready) begin
             if (eq_keep[0]) begin
                 tone_expect[eq_data[46:44]].push_back(tone_of(eq_data[47:0]));
@@ -433,7 +441,7 @@ module top_units_tb;
                         eq_keep <= 2'($urandom_range(3));
                     end
                 endcase
-                eq_data <= {make_slot(line1, 1'($urandom)), make_slot(line0, 1'($urandom))};
+                eq_data <= {make_slot(line1, $urandom_range(99) < sync_percent), make_slot(line0, $urandom_range(99) < sync_percent)};
             end
         end
     end
@@ -446,6 +454,9 @@ module top_units_tb;
         if (dec_valid && dec_ready) begin
             if (dec_keep == 2'b00) begin
                 fail("decision beat with no word");
+            end
+            if (dec_keep == 2'b11 && dec_data[26:25] != dec_data[58:57]) begin
+                fail($sformatf("lines %0d and %0d of two phases share a decision beat", dec_data[26:24], dec_data[58:56]));
             end
             for (int j = 0; j < 2; j++) begin
                 logic [31:0] word;
@@ -463,6 +474,13 @@ module top_units_tb;
                 end else begin
                     logic [28:0] expected;
                     expected = dec_expect[line].pop_front();
+                    if (dec_offered[line].size() != 0) begin
+                        int waited;
+                        waited = int'(core_cycle - dec_offered[line].pop_front());
+                        if (wait_check && waited > dec_wait_max) begin
+                            dec_wait_max = waited;
+                        end
+                    end
                     if ({word[31:27], word[23:0]} != expected) begin
                         fail($sformatf("decision %h, expected %h of line %0d", word, expected, line));
                     end
@@ -472,7 +490,7 @@ module top_units_tb;
         dec_valid_q <= dec_valid;
         dec_ready_q <= dec_ready;
         dec_beat_q <= {dec_keep, dec_data};
-        dec_ready <= $urandom_range(99) < ready_percent;
+        dec_ready <= ready_alternate ? !dec_ready : $urandom_range(99) < ready_percent;
     end
 
     // Report port check
@@ -496,6 +514,13 @@ module top_units_tb;
                 end else begin
                     logic [27:0] expected;
                     expected = rpt_expect[rpt_line].pop_front();
+                    if (rpt_taken[rpt_line].size() != 0) begin
+                        int waited;
+                        waited = int'(core_cycle - rpt_taken[rpt_line].pop_front());
+                        if (wait_check && waited > rpt_wait_max) begin
+                            rpt_wait_max = waited;
+                        end
+                    end
                     if (sample != expected) begin
                         fail($sformatf("report sample %h, expected %h of line %0d", sample, expected, rpt_line));
                     end
@@ -505,7 +530,7 @@ module top_units_tb;
         rpt_valid_q <= rpt_valid;
         rpt_ready_q <= rpt_ready;
         rpt_beat_q <= {rpt_keep, rpt_line, rpt_tone, rpt_data};
-        rpt_ready <= $urandom_range(99) < ready_percent;
+        rpt_ready <= ready_alternate ? !rpt_ready : $urandom_range(99) < ready_percent;
     end
 
     function automatic bit streams_empty();
@@ -618,6 +643,45 @@ module top_units_tb;
         consume_gap = 1;
         send_beats(2000, 2, cycles);
         consume_gap = 4;
+
+        // ready every other cycle, then stalls of both streams in bursts
+        ready_alternate = 1;
+        send_beats(1000, 2, cycles);
+        ready_alternate = 0;
+        fork
+            begin
+                while (beats_wanted != 0) begin
+                    ready_percent = $urandom_range(1) ? 100 : 0;
+                    core_cycles($urandom_range(1, 40));
+                end
+            end
+            begin
+                send_beats(2000, 0, cycles);
+                beats_wanted = 0;
+            end
+        join
+        ready_percent = 100;
+
+        // Every line at one tone every four cycles, all of them sync tones,
+        // with both ports ready. A word offered by its line waits at most
+        // for the line's next decision slot and one cycle in the head. A
+        // sample is timed from the cycle in which the merge takes it, since
+        // the merge holds a line back while its packing register is nearly
+        // full, and waits at most for the line's next report turn and the
+        // head.
+        sync_percent = 100;
+        wait_check = 1;
+        send_beats(2000, 0, cycles);
+        wait_check = 0;
+        sync_percent = 50;
+        $display("FIGURE merge_dec_wait_max_cycles %0d", dec_wait_max);
+        $display("FIGURE merge_rpt_wait_max_cycles %0d", rpt_wait_max);
+        if (dec_wait_max > DEC_WAIT_LIMIT) begin
+            fail($sformatf("a decision word waited %0d cycles at a ready port", dec_wait_max));
+        end
+        if (rpt_wait_max > RPT_WAIT_LIMIT) begin
+            fail($sformatf("a report sample waited %0d cycles at a ready port", rpt_wait_max));
+        end
     endtask
 
     task automatic test_axi();
@@ -829,6 +893,8 @@ module top_units_tb;
                 tone_expect[k].delete();
                 dec_expect[k].delete();
                 rpt_expect[k].delete();
+                dec_offered[k].delete();
+                rpt_taken[k].delete();
             end
             for (int wait_cycles = 0; !streams_empty(); wait_cycles++) begin
                 core_cycles(1);
