@@ -1,0 +1,123 @@
+# =============================================================================
+# flat_timing.tcl: top and partitions timed flat, one corner
+# =============================================================================
+
+set corner      $::env(CORNER)
+set kit_dir     $::env(KIT_DIR)
+set signoff_dir $::env(SIGNOFF_DIR)
+set report_dir  $::env(REPORT_DIR)
+set partition   slc_line
+set top         ruston_slc
+file mkdir $report_dir
+
+proc flat_failed {message} {
+  puts "FLAT FAIL $::corner: $message"
+  exit 1
+}
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+# Netlists and parasitics come from each level's last sign-off run. That run
+# must have read the routed DEF that stands in the build now, or the
+# parasitics belong to another layout.
+proc signoff_figures {level} {
+  set report $::signoff_dir/$level/report.json
+  if {![file isfile $report]} {
+    flat_failed "no sign-off report $report"
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set def build/$level/final/$level.def
+  if {![file isfile $def]} {
+    flat_failed "no routed layout $def"
+  }
+  set hash [lindex [exec sha256sum $def] 0]
+  if {![regexp "\"$def\": \"$hash\"" $text]} {
+    flat_failed "the sign-off run in $::signoff_dir/$level did not read the current $def"
+  }
+  set figures {}
+  foreach {name key} {setup setup_slack_func_${::corner}_ns hold hold_slack_func_${::corner}_ns} {
+    set key [subst $key]
+    if {![regexp "\"$key\": (-?\[0-9.eE+-\]+)" $text -> value]} {
+      flat_failed "no $key in $report"
+    }
+    dict set figures $name $value
+  }
+  return $figures
+}
+
+set view_figures      [signoff_figures $top]
+set partition_figures [signoff_figures $partition]
+
+foreach level [list $partition $top] {
+  foreach file [list layout/final.v parasitics/$corner.spef] {
+    if {![file isfile $signoff_dir/$level/$file] || [file size $signoff_dir/$level/$file] == 0} {
+      flat_failed "$signoff_dir/$level/$file is missing or empty"
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Libraries and netlists
+# -----------------------------------------------------------------------------
+# RVT comes first, so that its units rule.
+foreach vt {RVT LVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [glob $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+  }
+}
+read_liberty $kit_dir/lib/NLDM/fakeram_256x64.lib
+
+read_verilog $signoff_dir/$partition/layout/final.v
+read_verilog $signoff_dir/$top/layout/final.v
+link_design $top
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+# The clock tree is built, so the port budgets count from the propagated
+# clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# The macro view is typical only, so it takes a 10% derate at every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+# Every copy of the partition reads the same extraction under its own path.
+read_spef $signoff_dir/$top/parasitics/$corner.spef
+set copies [get_cells -filter "ref_name == $partition" *]
+if {[llength $copies] == 0} {
+  flat_failed "no instance of $partition in $top"
+}
+foreach copy $copies {
+  read_spef -path [get_full_name $copy] $signoff_dir/$partition/parasitics/$corner.spef
+}
+
+# -----------------------------------------------------------------------------
+# Slack
+# -----------------------------------------------------------------------------
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  > $report_dir/${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  > $report_dir/${corner}_hold.rpt
+
+set status 0
+foreach {name delay} {setup max hold min} {
+  set flat [expr {[sta::worst_slack_cmd $delay] * 1e9}]
+  set views [dict get $view_figures $name]
+  set alone [dict get $partition_figures $name]
+  set verdict [expr {$flat >= 0 ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    set status 1
+  }
+  puts [format "FLAT %s %s %-5s flat %+.4f ns, top on views %+.4f ns, partition alone %+.4f ns, %d copies" \
+    $verdict $corner $name $flat $views $alone [llength $copies]]
+}
+exit $status
