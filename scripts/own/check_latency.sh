@@ -10,6 +10,7 @@ cd "$(dirname "$0")/../.."
 writeback_limit=14
 loop_limit=8
 
+bench_status=0
 if [ $# -gt 0 ]; then
     log=$1
     [ -s "$log" ] || { echo "LATENCY FAIL $log is missing or empty"; exit 1; }
@@ -18,11 +19,7 @@ else
     [ -x "$bench" ] || { echo "LATENCY FAIL the latency testbench $bench is missing"; exit 1; }
     mkdir -p build/own/latency
     log=build/own/latency/run.log
-    if ! "$bench" > "$log" 2>&1; then
-        grep -m 5 -E 'ERROR|FAIL|did not' "$log"
-        echo "LATENCY FAIL the latency testbench failed ($log)"
-        exit 1
-    fi
+    "$bench" > "$log" 2>&1 || bench_status=1
 fi
 
 # Both figures and the number of tones behind each
@@ -42,4 +39,11 @@ for entry in gain_writeback:$writeback_limit correction_loop:$loop_limit; do
         echo "LATENCY PASS ${name}_cycles $worst over $measured tones, limit $limit"
     fi
 done
+
+# The testbench's own verdict counts too, since it also checks every result
+if [ $bench_status -ne 0 ]; then
+    grep -m 5 -E 'ERROR|did not' "$log"
+    echo "LATENCY FAIL the latency testbench failed ($log)"
+    status=1
+fi
 exit $status
