@@ -100,6 +100,20 @@ foreach copy $copies {
   read_spef -path [get_full_name $copy] $signoff_dir/$partition/parasitics/$corner.spef
 }
 
+# A copy read under a wrong path leaves its nets unannotated and its paths
+# fast, so every driver must have its parasitics.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set annotation_file [open $report_dir/${corner}_annotation.rpt w]
+puts $annotation_file $annotation
+close $annotation_file
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  flat_failed "no parasitic annotation report"
+}
+if {$unannotated > 0 || $partial > 0} {
+  flat_failed "$unannotated drivers without parasitics and $partial with part of them ($report_dir/${corner}_annotation.rpt)"
+}
+
 # -----------------------------------------------------------------------------
 # Slack
 # -----------------------------------------------------------------------------
