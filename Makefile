@@ -131,8 +131,8 @@ signoff: all
 # Project sign-off scripts
 # -----------------------------------------------------------------------------
 # The checks that the sign-off command does not make. Each level is judged on
-# its routed DEF once that exists, and on its placed DEF until then. Every
-# check must first fail on its case in tests/cases.
+# its routed DEF once that exists, and on its placed DEF until then. Each
+# check must also fail on its case in tests/cases.
 OWN_DIR            := $(BUILD)/own
 OWN_SLC_LINE_DEF   ?= $(firstword $(wildcard $(BUILD)/slc_line/final/slc_line.def) $(SLC_LINE_RESULT)/5_place.def)
 OWN_RUSTON_SLC_DEF ?= $(firstword $(wildcard $(BUILD)/ruston_slc/final/ruston_slc.def) $(RUSTON_SLC_LAYOUT_DIR)/6_place.def)
