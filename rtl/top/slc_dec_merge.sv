@@ -19,21 +19,32 @@ module slc_dec_merge (
     localparam int WORD_W = 29;
 
     // -------------------------------------------------------------------------
+    // Head state seen one cycle late
+    // -------------------------------------------------------------------------
+
+    // dec_ready goes only to the head's enable and to ready_copy. Every
+    // other decision uses these copies, so the port pin sees one gate and
+    // the line readies stay one cycle ahead of it.
+    logic ready_copy;
+    logic valid_copy;
+    logic offered_copy;
+    logic consumed;
+
+    assign consumed = offered_copy & (ready_copy | !valid_copy);
+
+    // -------------------------------------------------------------------------
     // Gather
     // -------------------------------------------------------------------------
 
     logic [1:0]        phase;
+    logic              room;
     logic [2:0]        line0;
     logic [2:0]        line1;
     logic [WORD_W-1:0] word0;
     logic [WORD_W-1:0] word1;
     logic [1:0]        take;
     logic [63:0]       beat_data;
-    logic              gather;
     logic              push;
-    logic              spare_valid;
-    logic [1:0]        spare_keep;
-    logic [63:0]       spare_data;
 
     assign line0 = {phase, 1'b0};
     assign line1 = {phase, 1'b1};
@@ -47,53 +58,94 @@ module slc_dec_merge (
     assign beat_data[31:0] = take[0] ? {word0[28:24], line0, word0[23:0]} : 32'd0;
     assign beat_data[63:32] = take[1] ? {word1[28:24], line1, word1[23:0]} : 32'd0;
 
-    // A beat is gathered in every cycle in which the spare entry is free, so
-    // the phase and the line readies depend on registers alone.
-    assign gather = !spare_valid;
-
     // -------------------------------------------------------------------------
-    // Output register and spare entry
+    // Spare entries
     // -------------------------------------------------------------------------
 
+    // Every gathered beat is written to a spare entry. Two entries are needed
+    // because the line readies are registered before the head is known to
+    // move, so a beat may be gathered while the previous one still waits.
+    logic [1:0]  spare_keep [2];
+    logic [63:0] spare_data [2];
+    logic [1:0]  held;
+    logic [1:0]  pending;
+    logic        write_index;
+    logic        read_base;
+    logic        read_index;
+    logic        offered;
+    logic [1:0]  held_next;
+    logic        room_next;
+    logic [1:0]  phase_next;
+
+    assign pending = held - 2'(consumed);
+    assign read_index = read_base ^ consumed;
+    assign offered = (pending != 2'd0) | push;
+    assign held_next = pending + 2'(push);
+    assign room_next = held_next <= 2'd1;
+    assign phase_next = room ? phase + 2'd1 : phase;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            phase <= 2'd0;
+            room <= 1'b0;
+            held <= 2'd0;
+            write_index <= 1'b0;
+            read_base <= 1'b0;
+            line_ready <= 8'h00;
+            ready_copy <= 1'b0;
+            valid_copy <= 1'b0;
+            offered_copy <= 1'b0;
+        end else begin
+            phase <= phase_next;
+            room <= room_next;
+            held <= held_next;
+            write_index <= write_index ^ push;
+            read_base <= read_index;
+            for (int k = 0; k < 8; k++) begin
+                line_ready[k] <= (phase_next == 2'(k / 2)) & room_next;
+            end
+            ready_copy <= dec_ready;
+            valid_copy <= dec_valid;
+            offered_copy <= offered;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (push) begin
+            spare_keep[write_index] <= take;
+            spare_data[write_index] <= beat_data;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Head
+    // -------------------------------------------------------------------------
+
+    // With no beat pending the head takes the beat gathered in this cycle,
+    // which is also being written to the spare at read_index.
     logic head_load;
-    logic spare_valid_next;
-    logic [1:0] phase_next;
+    logic from_spare;
 
     assign head_load = !dec_valid | dec_ready;
-    assign spare_valid_next = spare_valid ? !head_load : (push & !head_load);
-    assign phase_next = gather ? phase + 2'd1 : phase;
+    assign from_spare = pending != 2'd0;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             dec_valid <= 1'b0;
-            spare_valid <= 1'b0;
-            phase <= 2'd0;
-            line_ready <= 8'h00;
             dec_keep <= 2'b00;
-        end else begin
-            if (head_load) begin
-                dec_valid <= spare_valid | push;
-                dec_keep <= spare_valid ? spare_keep : take;
-            end
-            spare_valid <= spare_valid_next;
-            phase <= phase_next;
-            for (int k = 0; k < 8; k++) begin
-                line_ready[k] <= (phase_next == 2'(k / 2)) & !spare_valid_next;
-            end
+        end else if (head_load) begin
+            dec_valid <= offered;
+            dec_keep <= from_spare ? spare_keep[read_index] : take;
         end
     end
 
     always_ff @(posedge clk) begin
         if (head_load) begin
-            if (spare_valid) begin
-                dec_data <= spare_data;
+            if (from_spare) begin
+                dec_data <= spare_data[read_index];
             end else begin
                 dec_data <= beat_data;
             end
-        end
-        if (gather & push) begin
-            spare_keep <= take;
-            spare_data <= beat_data;
         end
     end
 

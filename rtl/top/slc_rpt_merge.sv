@@ -21,17 +21,33 @@ module slc_rpt_merge (
     localparam int SAMPLE_W = 28;
 
     // -------------------------------------------------------------------------
+    // Head state seen one cycle late
+    // -------------------------------------------------------------------------
+
+    // rpt_ready goes only to the head's enable and to ready_copy. The turn,
+    // the fill counters and the line readies are decided from these copies.
+    logic ready_copy;
+    logic valid_copy;
+    logic offered_copy;
+    logic consumed;
+    logic spare_held;
+    logic pending;
+    logic room;
+
+    assign consumed = offered_copy & (ready_copy | !valid_copy);
+    assign pending = spare_held & !consumed;
+    assign room = !pending;
+
+    // -------------------------------------------------------------------------
     // Packing registers
     // -------------------------------------------------------------------------
 
     logic [2:0]  turn;
-    logic        send;
     logic [7:0]  take;
     logic [2:0]  fill [8];
     logic [11:0] pack_tone [8][4];
     logic [15:0] pack_error [8][4];
 
-    assign send = !rpt_valid | rpt_ready;
     assign take = line_valid & line_ready;
 
     // A line is not offered to its partition while it holds the turn, so a
@@ -49,13 +65,13 @@ module slc_rpt_merge (
     logic [2:0] fill_kept [8];
     logic [2:0] fill_next [8];
 
-    assign turn_next = send ? turn + 3'd1 : turn;
+    assign turn_next = room ? turn + 3'd1 : turn;
 
     // The ready is set as if a sample were taken in this cycle, which keeps
     // the partition's valid out of the path that decides it.
     always_comb begin
         for (int k = 0; k < 8; k++) begin
-            fill_kept[k] = (send & (turn == 3'(k))) ? 3'd0 : fill[k];
+            fill_kept[k] = (room & (turn == 3'(k))) ? 3'd0 : fill[k];
             fill_next[k] = fill_kept[k] + 3'(take[k]);
         end
     end
@@ -77,36 +93,84 @@ module slc_rpt_merge (
     end
 
     // -------------------------------------------------------------------------
-    // Output register
+    // Spare entry
     // -------------------------------------------------------------------------
 
-    logic [3:0]  send_keep;
-    logic [47:0] send_tone;
-    logic [63:0] send_data;
+    logic        push;
+    logic        offered;
+    logic [3:0]  beat_keep;
+    logic [47:0] beat_tone;
+    logic [63:0] beat_data;
+    logic [3:0]  spare_keep;
+    logic [2:0]  spare_line;
+    logic [47:0] spare_tone;
+    logic [63:0] spare_data;
+
+    assign push = room & (fill[turn] != 3'd0);
+    assign offered = pending | push;
 
     always_comb begin
         for (int j = 0; j < 4; j++) begin
-            send_keep[j] = fill[turn] > 3'(j);
-            send_tone[j*12 +: 12] = send_keep[j] ? pack_tone[turn][j] : 12'd0;
-            send_data[j*16 +: 16] = send_keep[j] ? pack_error[turn][j] : 16'd0;
+            beat_keep[j] = fill[turn] > 3'(j);
+            beat_tone[j*12 +: 12] = beat_keep[j] ? pack_tone[turn][j] : 12'd0;
+            beat_data[j*16 +: 16] = beat_keep[j] ? pack_error[turn][j] : 16'd0;
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            rpt_valid <= 1'b0;
-            rpt_keep <= 4'd0;
-        end else if (send) begin
-            rpt_valid <= fill[turn] != 3'd0;
-            rpt_keep <= send_keep;
+            spare_held <= 1'b0;
+            ready_copy <= 1'b0;
+            valid_copy <= 1'b0;
+            offered_copy <= 1'b0;
+        end else begin
+            spare_held <= offered;
+            ready_copy <= rpt_ready;
+            valid_copy <= rpt_valid;
+            offered_copy <= offered;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (send) begin
-            rpt_line <= turn;
-            rpt_tone <= send_tone;
-            rpt_data <= send_data;
+        if (push) begin
+            spare_keep <= beat_keep;
+            spare_line <= turn;
+            spare_tone <= beat_tone;
+            spare_data <= beat_data;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Head
+    // -------------------------------------------------------------------------
+
+    // With the spare free the head takes the beat packed in this cycle,
+    // which is also being written to the spare.
+    logic head_load;
+
+    assign head_load = !rpt_valid | rpt_ready;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            rpt_valid <= 1'b0;
+            rpt_keep <= 4'd0;
+        end else if (head_load) begin
+            rpt_valid <= offered;
+            rpt_keep <= pending ? spare_keep : beat_keep;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (head_load) begin
+            if (pending) begin
+                rpt_line <= spare_line;
+                rpt_tone <= spare_tone;
+                rpt_data <= spare_data;
+            end else begin
+                rpt_line <= turn;
+                rpt_tone <= beat_tone;
+                rpt_data <= beat_data;
+            end
         end
     end
 
