@@ -341,6 +341,14 @@ merge keeps a four-sample packing register for each line, filled from the
 partition's report FIFO one sample a cycle, and sends it at the line's
 turn (one beat in eight, while the line's peak is one beat in sixteen).
 
+Each merge drives its port from a head register and gathers into spare
+entries (two for the decision merge, one for the report merge). dec_ready
+and rpt_ready reach only the enable of their head register and a register
+that copies them. Phase, turn, fill counters, line readies and the spares
+are decided from registers, so the merge learns one cycle later that the
+head has moved. A spare is written only when it was free at the start of
+the cycle, which keeps every beat intact until the port takes it.
+
 4.3 Register path
 -----------------
 
