@@ -292,3 +292,60 @@ proc check_supplies {} {
     }
   }
 }
+
+# ---------------------------------------------------------------------------
+# Clock network slew
+# ---------------------------------------------------------------------------
+
+# Every input pin of the clock network (tree buffers, gates and the clock
+# pins of registers and macros) is read from each clock port down. With
+# several corners loaded the slew is the worst of them.
+proc clock_network_pins {} {
+  set found {}
+  set pending {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend pending $source
+    }
+  }
+  while {[llength $pending] > 0} {
+    set driver [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"] {
+      lappend found $load
+      set cell [get_cells -of_objects $load]
+      if {[regexp {^(BUF|INV|CKINV|ICG|HB)} [get_property $cell ref_name]]} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc report_clock_slew {file limit} {
+  set worst 0.0
+  set worst_pin ""
+  set over {}
+  set pins [clock_network_pins]
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      lappend over [list $slew [get_full_name $pin]]
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  set stream [open $file w]
+  puts $stream [format "%-24s %d" clock_network_pins [llength $pins]]
+  puts $stream [format "%-24s %.1f ps at %s" worst_slew $worst $worst_pin]
+  puts $stream [format "%-24s %d over %.1f ps" over_limit [llength $over] $limit]
+  foreach entry [lsort -real -decreasing -index 0 $over] {
+    puts $stream [format "  %6.1f  %s" {*}$entry]
+  }
+  close $stream
+  return [llength $over]
+}
