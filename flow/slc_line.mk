@@ -81,7 +81,8 @@ $(SLC_LINE_RESULT)/6_cts.odb $(SLC_LINE_RESULT)/7_route.odb $(SLC_LINE_RESULT)/8
   CORNERS="slow fast" \
   SLOW_LIB_FILES="$(strip $(SLC_LINE_LIBS))" \
   FAST_LIB_FILES="$(strip $(SLC_LINE_FAST_LIBS))" \
-  CTS_MAX_SLEW=60 \
+  CTS_MAX_SLEW=52 \
+  CLOCK_SLEW_LIMIT=60 \
   CTS_MAX_SKEW=40 \
   HOLD_MARGIN=10 \
   EXTRACTION_RULES=$(ASAP7_DIR)/rcx_patterns.rules
@@ -135,7 +136,7 @@ $(SLC_LINE_FINAL)/slc_line.gds: $(SLC_LINE_FINAL)/slc_line.def $(SLC_LINE_FINAL)
 
 # Each corner's model is written in a session of its own.
 SLC_LINE_VIEW_ENV = $(SLC_LINE_ENV) VIEWS_DIR=$(SLC_LINE_VIEWS) \
-  EXTRACTION_RULES=$(ASAP7_DIR)/rcx_patterns.rules
+  EXTRACTION_RULES=$(ASAP7_DIR)/rcx_patterns.rules CLOCK_SLEW_LIMIT=60
 
 $(SLC_LINE_VIEWS)/slc_line_%.lib: flow/slc_line/views.tcl flow/common/setup.tcl $(SLC_LINE_RESULT)/9_finish.odb $(SLC_LINE_SDC_FUNC)
 	@mkdir -p $(SLC_LINE_VIEWS)

@@ -69,4 +69,6 @@ foreach corner $::env(CORNERS) {
     > $::env(REPORTS_DIR)/eco_hold_$corner.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/eco_limits.rpt
+report_clock_slew $::env(REPORTS_DIR)/eco_clock_slew.rpt $::env(CLOCK_SLEW_LIMIT)
+puts [exec head -3 $::env(REPORTS_DIR)/eco_clock_slew.rpt]
 puts [exec cat $slack_report]

@@ -45,6 +45,12 @@ report_worst_slack -max > $::env(REPORTS_DIR)/views_$::env(VIEW_CORNER).rpt
 report_worst_slack -min >> $::env(REPORTS_DIR)/views_$::env(VIEW_CORNER).rpt
 report_clock_skew >> $::env(REPORTS_DIR)/views_$::env(VIEW_CORNER).rpt
 
+# Clock slew at this corner alone, against the sign-off limit
+set clock_slew_report $::env(REPORTS_DIR)/views_$::env(VIEW_CORNER)_clock_slew.rpt
+if {[report_clock_slew $clock_slew_report $::env(CLOCK_SLEW_LIMIT)] > 0} {
+  puts "FLOW-NOTE clock pins over $::env(CLOCK_SLEW_LIMIT) ps at $corner, listed in $clock_slew_report"
+}
+
 # ---------------------------------------------------------------------------
 # Abstract
 # ---------------------------------------------------------------------------
