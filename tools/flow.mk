@@ -112,3 +112,52 @@ $(BUILD)/ruston_slc/equiv/passed: $(RUSTON_SLC_SYNTH_DIR)/synth.done
 .PHONY: equiv-slc_line equiv-ruston_slc
 equiv-slc_line: $(BUILD)/slc_line/equiv/passed
 equiv-ruston_slc: $(BUILD)/ruston_slc/equiv/passed
+
+# -----------------------------------------------------------------------------
+# Equivalence of the placed partition with its RTL
+# -----------------------------------------------------------------------------
+# The placed netlist is the last one of the CI flow. It holds the stitched scan
+# chains and cells of all three threshold voltages, so the proof reads the SLVT
+# libraries too and holds scan_en and scan_mode at 0. scan_out is taken off
+# both designs, since the RTL ties it low and the netlist drives it from the
+# chains.
+PLACED_EQUIV_LIBS = $(realpath $(wildcard $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,RVT LVT SLVT,\
+                        $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+                        $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib)
+
+SLC_LINE_PLACED_NETLIST := $(BUILD)/slc_line/layout/results/5_place.v
+SLC_LINE_PLACED_EQUIV   := $(BUILD)/slc_line/equiv_placed
+
+$(SLC_LINE_PLACED_EQUIV)/passed: $(BUILD)/slc_line/layout/results/5_place.def $(SLC_LINE_SYNTH_DIR)/synth.done
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	sed -e '/^module /,/;$$/{/^ *scan_out,$$/d}' \
+	    -e 's/^ output \(\[[0-9:]*\] \)\{0,1\}scan_out;$$/ wire \1scan_out;/' \
+	    $(SLC_LINE_PLACED_NETLIST) > $(@D)/in/net.v
+	! grep -q 'output.*scan_out' $(@D)/in/net.v
+	cp -r $(SLC_LINE_SYNTH_DIR)/run/stages $(@D)/in/stages
+	$(SYNTH_TOOL) ref --top slc_line $(addprefix --lib ,$(PLACED_EQUIV_LIBS)) --remove-port scan_out \
+	    -o $(@D)/in/ref.v --findings $(@D)/in/findings.txt $(SLC_LINE_RTL) > $(@D)/ref.log 2>&1
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'slc_line'"; \
+	  echo "verilog_design2_top: 'slc_line'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(PLACED_EQUIV_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  if grep -q '^x ' $(@D)/in/findings.txt; then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_core']"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 8"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: $(THREADS)"; } > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 \
+	    || { tail -20 equiv.log >&2; exit 1; }
+	grep -h 'Verdict' $(@D)/equiv.log
+	touch $@
+
+.PHONY: equiv-slc_line-placed
+equiv-slc_line-placed: $(SLC_LINE_PLACED_EQUIV)/passed
