@@ -243,3 +243,57 @@ synth: synth-slc_line synth-ruston_slc
 equiv: equiv-slc_line equiv-ruston_slc
 
 all: kit synth equiv check-no-256x128 $(LAYOUT_GOALS)
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# The steps run in this order and the first failure stops the run. Each step's
+# time is written to build/ci/times.txt.
+CI_DIR   := $(BUILD)/ci
+CI_JOBS  := 6
+CI_STEPS := ci-kit ci-bench ci-mutants ci-tests ci-place ci-equiv ci-early ci-macros
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@mkdir -p $(CI_DIR)
+	@: > $(CI_DIR)/times.txt
+	@for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed" >&2; exit 1; }; \
+	    printf '%-12s %5d s\n' $$step $$(( $$(date +%s) - start )) >> $(CI_DIR)/times.txt; \
+	done
+	@cat $(CI_DIR)/times.txt
+
+ci-kit: kit
+
+ci-bench:
+	signoff run signoff/slc_line.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/bench_slc_line
+	signoff run signoff/ruston_slc.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/bench_ruston_slc
+
+# Both levels draw their own mutants. The partition's draw covers only its own
+# modules, and its sign-off judges that draw, not the top's.
+ci-mutants:
+	signoff run signoff/slc_line.toml --only mutants -j $(CI_JOBS) --out $(CI_DIR)/mutants_slc_line
+	signoff run signoff/ruston_slc.toml --only mutants -j $(CI_JOBS) --out $(CI_DIR)/mutants_ruston_slc
+
+ci-tests:
+	tests/unit/run_unit.sh
+	tests/line/run_smoke.sh
+	tests/line/run_broken.sh
+	tests/top/run.sh
+	tests/latency/run_latency.sh
+
+ci-place: slc_line-place slc_line-check
+
+ci-equiv: equiv-slc_line-placed
+
+# The top is not placed in CI, so its early run takes the synthesized netlist
+# and the partition views written from the placed partition.
+ci-early: $(SLC_LINE_RESULT)/5_place.def $(RUSTON_SLC_NETLIST) $(RUSTON_SLC_VIEW_DIR)/slc_line.lef
+	signoff run signoff/slc_line.toml --early $(SLC_LINE_RESULT)/5_place.def -j $(CI_JOBS) \
+	    --out $(CI_DIR)/early_slc_line
+	signoff run signoff/ruston_slc.toml --early $(RUSTON_SLC_NETLIST) -j $(CI_JOBS) \
+	    -D partition_views=$(RUSTON_SLC_VIEW_DIR) --out $(CI_DIR)/early_ruston_slc
+
+ci-macros:
+	$(MAKE) --no-print-directory check-no-256x128 LAYOUT_DEFS=$(SLC_LINE_RESULT)/5_place.def
