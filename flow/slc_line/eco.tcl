@@ -11,8 +11,8 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-proc report_slack {file} {
-  set stream [open $file a]
+proc report_slack {file mode} {
+  set stream [open $file $mode]
   foreach corner $::env(CORNERS) {
     puts $stream [format "%-6s setup %8.2f ps  hold %8.2f ps" $corner \
       [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
@@ -25,9 +25,8 @@ proc report_slack {file} {
 # ---------------------------------------------------------------------------
 
 set slack_report $::env(REPORTS_DIR)/eco_slack.rpt
-file delete $slack_report
 extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
-report_slack $slack_report
+report_slack $slack_report w
 
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
@@ -50,7 +49,20 @@ if {$setup_slack < 0 || $hold_slack < $::env(HOLD_MARGIN)} {
     -output_drc           $::env(REPORTS_DIR)/eco_drc.rpt \
     -verbose              1
   extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
-  report_slack $slack_report
+  report_slack $slack_report a
+}
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+# The tree must meet the sign-off limit on clock slew at the slow corner,
+# although sign-off judges it at the typical one.
+set clock_slew_report $::env(REPORTS_DIR)/eco_clock_slew.rpt
+set slow_clock_pins [report_clock_slew $clock_slew_report $::env(CLOCK_SLEW_LIMIT)]
+puts [exec head -3 $clock_slew_report]
+if {$slow_clock_pins > 0} {
+  stage_failed "$slow_clock_pins clock pins over $::env(CLOCK_SLEW_LIMIT) ps, listed in $clock_slew_report"
 }
 
 global_connect
@@ -69,6 +81,4 @@ foreach corner $::env(CORNERS) {
     > $::env(REPORTS_DIR)/eco_hold_$corner.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/eco_limits.rpt
-report_clock_slew $::env(REPORTS_DIR)/eco_clock_slew.rpt $::env(CLOCK_SLEW_LIMIT)
-puts [exec head -3 $::env(REPORTS_DIR)/eco_clock_slew.rpt]
 puts [exec cat $slack_report]
