@@ -1,5 +1,5 @@
 # =============================================================================
-# picture.tcl: image of the placed top from its DEF
+# picture.tcl: image of the top from its DEF
 # =============================================================================
 
 set kit_dir $::env(KIT_DIR)

@@ -22,10 +22,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # take the same 78 nm cut pitch as the partition hook-up below. M8 runs at
 # 5.4 um, so that even the 2.16 um south strip is crossed by both nets. The
 # M9 straps are the top's supply pins, on which the flip-chip bumps land.
+# The M5 pairs sit 3.2 um into their pitch, clear of the partitions' M7
+# straps in both columns, because a stack that meets an M7 strap where it
+# overhangs into a channel lays its V7 cuts over the strap's own.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 3.2
 add_pdn_stripe -grid top -layer M8 -width 1.6  -pitch 5.4  -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.6  -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}

@@ -13,19 +13,33 @@ file mkdir $stage_dir $report_dir
 # Libraries
 # -----------------------------------------------------------------------------
 # RVT comes first, so that its units (ps, fF) rule. SLVT is read so that
-# repair may use it, within the share that the specification allows.
-foreach vt {RVT LVT SLVT} {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [glob $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-  }
+# repair may use it, within the share that the specification allows. With
+# CORNERS set (slow fast) every corner reads its own cells and partition
+# model, so that repair sees both at once. Without it the slow corner alone is
+# read.
+set corner_suffix {slow SS typical TT fast FF}
+if {[info exists ::env(CORNERS)]} {
+  define_corners {*}$::env(CORNERS)
+  set corners $::env(CORNERS)
+} else {
+  set corners slow
 }
-read_liberty $::env(PARTITION_LIB)
+foreach corner $corners {
+  set suffix [dict get $corner_suffix $corner]
+  set corner_option [expr {[info exists ::env(CORNERS)] ? [list -corner $corner] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      read_liberty {*}$corner_option [glob $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_*.lib*]
+    }
+  }
+  read_liberty {*}$corner_option $::env(PARTITION_VIEWS)/slc_line_[string tolower $suffix].lib
+}
 
 read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $kit_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $::env(PARTITION_LEF)
+read_lef $::env(PARTITION_VIEWS)/slc_line.lef
 
 # -----------------------------------------------------------------------------
 # Stage procedures
