@@ -37,7 +37,6 @@ module slc_dec_merge (
     // -------------------------------------------------------------------------
 
     logic [1:0]        phase;
-    logic              room;
     logic [2:0]        line0;
     logic [2:0]        line1;
     logic [WORD_W-1:0] word0;
@@ -74,6 +73,7 @@ module slc_dec_merge (
     logic        read_index;
     logic        offered;
     logic [1:0]  held_next;
+    logic        room;
     logic        room_next;
     logic [1:0]  phase_next;
 
@@ -82,12 +82,17 @@ module slc_dec_merge (
     assign offered = (pending != 2'd0) | push;
     assign held_next = pending + 2'(push);
     assign room_next = held_next <= 2'd1;
+
+    // The phase moves from the first cycle after reset. Its alignment sets
+    // how long each line's word waits in line_out, and a word that waits
+    // three cycles returns its reservation too late for the line's next
+    // tone start, which then slips by a cycle.
+    assign room = held <= 2'd1;
     assign phase_next = room ? phase + 2'd1 : phase;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             phase <= 2'd0;
-            room <= 1'b0;
             held <= 2'd0;
             write_index <= 1'b0;
             read_base <= 1'b0;
@@ -97,7 +102,6 @@ module slc_dec_merge (
             offered_copy <= 1'b0;
         end else begin
             phase <= phase_next;
-            room <= room_next;
             held <= held_next;
             write_index <= write_index ^ push;
             read_base <= read_index;
