@@ -30,9 +30,13 @@ line_place_1           slc_line    placement   +29.5        0        ..    ..   
 line_place_2           slc_line    placement   +47.5        0        ..    0         ..   ..
 line_place_3           slc_line    placement   +55.7        0        ..    0         ..   3,117
 line_place_4           slc_line    placement   +50.9        0        ..    0         ..   3,111
+line_route_1           slc_line    routed      +36.8        0        +12.9 0         0    3,207
+line_route_2           slc_line    routed      +37.2        0        +10.8 0         0    3,190
 =====================  ==========  ==========  ===========  =======  ====  ========  ===  ==========
 
 Hold is not judged before the clock tree, and DRC not before detailed
 routing, so both read "..". The records are ruston_slc_place.rst for the
 top level and slc_line_place.rst for the partition, whose second run kept
-no tap count and whose first predates the trial global route.
+no tap count and whose first predates the trial global route. The
+partition's routed runs are recorded in slc_line_route.rst. Their timing
+is the sign-off command's, on extracted routes, with hold at FF.

@@ -1,0 +1,19 @@
+name,figure,value
+slc_line,bench_axi_transactions,771
+slc_line,bench_cycles,6043
+slc_line,bench_tone_interval_millicycles,4000
+slc_line,bench_tones_checked,12000
+slc_line,bench_workload_end_ns,16626
+slc_line,bench_workload_start_ns,10583
+slc_line,cell_area_um2,3189.75
+slc_line,core_area_um2,13889.4
+slc_line,die_area_um2,14224.5
+slc_line,excepted_endpoints,0
+slc_line,exceptions,4
+slc_line,hold_slack_ns,0.01076
+slc_line,period_ns,1
+slc_line,power_mw,10.6499
+slc_line,setup_slack_ns,0.037218
+slc_line,synth_cells,21623
+slc_line,timed_endpoints,9778
+slc_line,wire_length_um,207670

@@ -1,0 +1,153 @@
+.. ===========================================================================
+.. slc_line_route.rst: partition clock tree, routing and sign-off runs
+.. ===========================================================================
+
+====================================
+slc_line clock tree and routing
+====================================
+
+1. Flow
+=======
+
+Both runs start from the placed database of the third placement run and
+go through the stages cts, route, eco and finish. The tree is built
+below the 20 stage clock gates and the 12 macro clock gates with M5 wire
+values, and each macro hangs alone on its gate in its stripe. After the
+tree the constraints are read again, so that the port budgets count from
+the mean register arrival. Setup and hold are then repaired with the
+slow and fast corners loaded together and a hold margin of 10 ps. The
+layout constraints leave scan_en free, so the shift paths into the scan
+inputs are padded too. Signals are routed on M2 to M6. The eco stage
+extracts the routes and repairs only when setup is below 0 or hold below
+10 ps. The views are written afterwards, one corner to a session, from
+the functional constraints without set_driving_cell.
+
+2. Run 1: slew aim of 60 ps
+===========================
+
+The tree was built with -max_slew 60, the sign-off limit on clock pins.
+The first setup repair after the tree started from -408 ps, because
+scan_en now reaches 1,967 scan enable pins on the 500 ps scan budget, and
+ended at +26.7 ps with 348 hold buffers. Global routing ended with no
+overflow after four extra rounds. Detailed routing ended with no
+violation. Hold at the fast corner read 9.8 ps once extracted, so the eco
+stage repaired it to 13.1 ps.
+
+The sign-off command passed every layout, timing and deck item on this
+layout. The project's own reading of the slew at every pin of the clock
+network, on extracted routes with the slow corner loaded, found 57 clock
+pins over 60 ps::
+
+    clock_network_pins       2140
+    worst_slew               62.4 ps at u_out.decision_spare[0][7]$_DFFE_PP_/CLK
+    over_limit               57 over 60.0 ps
+
+The builder aims at the limit on estimated wires (59.8 ps), and
+extraction adds about 3 ps on the longest leaf nets. Sign-off reads slew
+at the typical corner (42.7 ps), so it passed, but the tree is required
+to meet the limit at the slow corner as well.
+
+3. Run 2: slew aim of 52 ps
+===========================
+
+The aim was lowered to 52 ps. The tree took 186 buffers instead of 161
+and its slow-corner latency stayed at about 190 to 211 ps. The worst
+clock pin is now the input of the first buffer behind the p4 stage gate,
+which an ICGx1 drives. Setup read -15.7 ps on the first global route and
++14.7 ps after repair. Extracted hold at the fast corner was 10.7 ps, so
+the eco stage changed nothing. The eco stage now stops when a clock pin
+is over the limit. Run with a limit of 50 ps, it stopped on 100 pins.
+
+The figures of both runs are given below, on extracted routes unless
+marked.
+
+===========================================  ============  ============
+Figure                                       Run 1         Run 2
+===========================================  ============  ============
+Clock buffers                                161           186
+Latency at SS, estimate (ps)                 192 to 212    189 to 211
+Clock slew at SS, worst pin (ps)             62.4          56.1
+Clock slew at TT and FF, worst pin (ps)      ..            45.0, 42.6
+Hold buffers, tree and global route stages   348 + 251     345 + 151
+Overflow after global route                  0             0
+Router violations                            0             0
+Setup at SS, flow (ps)                       +29.6         +29.0
+Hold at FF, flow (ps)                        +13.1         +10.7
+Setup at SS, sign-off (ps)                   +36.8         +37.2
+Hold at FF, sign-off (ps)                    +12.9         +10.8
+Cells, taps and fill excluded                24,463        24,182
+Cell area, taps excluded (um2)               3,207.5       3,189.8
+SLVT share of cells                          19.5%         14.0%
+Logic-area utilization after fill            60.1%         59.7%
+Sign-off utilisation_pct                     84.3%         84.2%
+===========================================  ============  ============
+
+4. Sign-off
+===========
+
+The whole sign-off run on run 2 ended with 26 checks passed, coverage
+and mutants open under their pending rows, and record failing only on
+its own stale pending row, which was then removed. Its closing lines
+were::
+
+    PASS  drc          3 of 3 items passed, 404 s
+    PASS  ir           2 of 2 items passed, 486 s
+    OPEN  coverage     2 of 3 items passed, 324 s
+            fail branches: 89.372 % (at least 90), 185 of 207 covered
+    OPEN  mutants      0 of 1 items passed, 288 s
+            error run: with no mutant on, run test=workload of ruston_slc_tb
+            does not pass on the RTL as Yosys reads it
+    SIGNOFF FAIL slc_line (not signed off): 26 passed; failed: record;
+            open: coverage, mutants
+
+The timing figures are given below for each mode and corner. No
+endpoint fails, so every TNS is 0.
+
+======  ======  ==========  ==========
+Mode    Corner  Setup (ps)  Hold (ps)
+======  ======  ==========  ==========
+func    SS      +37.2       +31.3
+func    TT      +199.1      +17.3
+func    FF      +244.4      +10.8
+shift   SS      +7,469.5    +31.3
+shift   TT      +7,626.9    +17.3
+shift   FF      +7,703.6    +10.8
+======  ======  ==========  ==========
+
+The other figures of the run are given below.
+
+===================================  ==================================
+Figure                               Value
+===================================  ==================================
+Clock latency at SS                  186 ps
+Clock skew                           24.5 ps
+Port register skew                   11.2 ps
+Clock-pin slew at TT                 36.9 ps (limit 60)
+Power at TT, workload                10.65 mW, of which macros 8.06,
+                                     clock 0.62, leakage 1.59
+Static IR drop                       0.21% (1.44 mV, limit 0.5%)
+DRC markers judged                   0 (12,449 in rules that stock
+                                     blocks break)
+Router violations, opens, shorts     0
+Signal wire                          207,670 um, 263,616 vias
+utilisation_pct                      84.2%
+Branch coverage                      89.4% (limit 90%)
+===================================  ==================================
+
+The mutant run fails before any mutant is planted: the workload reads
+four error-history words (0x25114, 0x311cc, 0x31348, 0x31450) as 0 when
+the RTL is read by Yosys, while the same testbench passes on the RTL in
+Verilator and on the routed netlist. That is a matter of the RTL or its
+reading, not of the layout, and stays listed as pending.
+
+5. Not checked
+==============
+
+The fakeram has no layout in the kit, so the GDS holds an empty cell for
+it, and the decks take it as a black box with its LEF pins. Its timing
+view is typical only and is derated by 10%, so every path through a
+macro is an estimate, and so are its power and the IR drop that follows.
+The views keep the constraints' derates, so the top derates the
+partition's arcs a second time. The eco stage times the layout with the
+slow and fast corners in one session. Flat timing across the hierarchy
+waits for the routed top.
