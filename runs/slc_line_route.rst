@@ -140,7 +140,24 @@ the RTL is read by Yosys, while the same testbench passes on the RTL in
 Verilator and on the routed netlist. That is a matter of the RTL or its
 reading, not of the layout, and stays listed as pending.
 
-5. Not checked
+5. Checks seen to fail
+======================
+
+Each check that the stages add was run once on a bad input, with the
+results below. Run 2 was also built a second time from the clock tree
+on, at the same eight threads, and gave the same final DEF and the same
+fast-corner model byte for byte.
+
+=====================================  =====================================
+Case                                   Result
+=====================================  =====================================
+eco stage with a clock slew limit of   stops: 100 clock pins over 50 ps
+50 ps
+abstract pin check asked for clk_cfg,  stops: the abstract has no pin
+which the partition does not have      clk_cfg
+=====================================  =====================================
+
+6. Not checked
 ==============
 
 The fakeram has no layout in the kit, so the GDS holds an empty cell for
