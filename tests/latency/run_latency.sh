@@ -6,13 +6,14 @@
 set -u
 cd "$(dirname "$0")/../.."
 
+seed=${1:-1}
 out=build/latency
 mkdir -p "$out"
 
 files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
 # The kit's cell and macro models stand in for the ICG cell and the SRAM macro
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 -CFLAGS -O0 \
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 -CFLAGS -O0 \
   --top-module ruston_slc_latency_tb --Mdir "$out/obj" -o latency_tb \
   $files tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
   tests/latency/ruston_slc_latency_tb.sv > "$out/build.log" 2>&1 || {
@@ -21,5 +22,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   exit 1
 }
 
-"$out/obj/latency_tb" +test=workload +seed=1 +period_ns=1 | tee "$out/run.log" | grep -E '^(FIGURE|ERROR|BENCH|LATENCY)|limit|matched'
-grep -qx "BENCH PASS" "$out/run.log" && grep -qx "LATENCY PASS" "$out/run.log"
+log=$out/run.$seed.log
+"$out/obj/latency_tb" +test=workload +seed=$seed +period_ns=1 | tee "$log" | grep -E '^(FIGURE|ERROR|BENCH|LATENCY|line)|limit|matched'
+cp "$log" "$out/run.log"
+grep -qx "BENCH PASS" "$log" && grep -qx "LATENCY PASS" "$log"
