@@ -23,8 +23,7 @@ module slc_dec_merge (
     // -------------------------------------------------------------------------
 
     // dec_ready goes only to the head's enable and to ready_copy. Every
-    // other decision uses these copies, so the port pin sees one gate and
-    // the line readies stay one cycle ahead of it.
+    // other decision uses these copies, so the port pin sees one gate.
     logic ready_copy;
     logic valid_copy;
     logic offered_copy;
@@ -33,10 +32,36 @@ module slc_dec_merge (
     assign consumed = offered_copy & (ready_copy | !valid_copy);
 
     // -------------------------------------------------------------------------
+    // Holding registers
+    // -------------------------------------------------------------------------
+
+    // A line's word is taken into its holding register as soon as it reaches
+    // the line_out head, instead of at the line's phase. A word that waited
+    // in line_out for its phase returned its reservation too late for the
+    // line's next tone start, which then slipped by a cycle.
+    logic [7:0]        hold_valid;
+    logic [WORD_W-1:0] hold_word [8];
+    logic [7:0]        port_take;
+    logic [7:0]        line_take;
+    logic [7:0]        hold_next;
+
+    assign port_take = line_valid & line_ready;
+    assign hold_next = (hold_valid & ~line_take) | port_take;
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 8; k++) begin
+            if (port_take[k]) begin
+                hold_word[k] <= line_word[k*WORD_W +: WORD_W];
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
     // Gather
     // -------------------------------------------------------------------------
 
     logic [1:0]        phase;
+    logic              room;
     logic [2:0]        line0;
     logic [2:0]        line1;
     logic [WORD_W-1:0] word0;
@@ -45,12 +70,18 @@ module slc_dec_merge (
     logic [63:0]       beat_data;
     logic              push;
 
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            line_take[k] = hold_valid[k] & room & (phase == 2'(k / 2));
+        end
+    end
+
     assign line0 = {phase, 1'b0};
     assign line1 = {phase, 1'b1};
-    assign word0 = line_word[line0*WORD_W +: WORD_W];
-    assign word1 = line_word[line1*WORD_W +: WORD_W];
-    assign take[0] = line_valid[line0] & line_ready[line0];
-    assign take[1] = line_valid[line1] & line_ready[line1];
+    assign word0 = hold_word[line0];
+    assign word1 = hold_word[line1];
+    assign take[0] = line_take[line0];
+    assign take[1] = line_take[line1];
     assign push = |take;
 
     // The partition word has no line field, so it is inserted here
@@ -62,8 +93,8 @@ module slc_dec_merge (
     // -------------------------------------------------------------------------
 
     // Every gathered beat is written to a spare entry. Two entries are needed
-    // because the line readies are registered before the head is known to
-    // move, so a beat may be gathered while the previous one still waits.
+    // because a beat is gathered from registered state before the head is
+    // known to move, so it may be gathered while the previous one still waits.
     logic [1:0]  spare_keep [2];
     logic [63:0] spare_data [2];
     logic [1:0]  held;
@@ -73,22 +104,27 @@ module slc_dec_merge (
     logic        read_index;
     logic        offered;
     logic [1:0]  held_next;
-    logic        room;
     logic        room_next;
     logic [1:0]  phase_next;
+    logic [7:0]  take_next;
 
     assign pending = held - 2'(consumed);
     assign read_index = read_base ^ consumed;
     assign offered = (pending != 2'd0) | push;
     assign held_next = pending + 2'(push);
-    assign room_next = held_next <= 2'd1;
 
-    // The phase moves from the first cycle after reset. Its alignment sets
-    // how long each line's word waits in line_out, and a word that waits
-    // three cycles returns its reservation too late for the line's next
-    // tone start, which then slips by a cycle.
+    // Phase holds while both spares are in use
     assign room = held <= 2'd1;
+    assign room_next = held_next <= 2'd1;
     assign phase_next = room ? phase + 2'd1 : phase;
+
+    // A line is also ready when its holding register is sure to be taken in
+    // the next cycle, so a full register is refilled without a gap.
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            take_next[k] = room_next & (phase_next == 2'(k / 2));
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -96,6 +132,7 @@ module slc_dec_merge (
             held <= 2'd0;
             write_index <= 1'b0;
             read_base <= 1'b0;
+            hold_valid <= 8'h00;
             line_ready <= 8'h00;
             ready_copy <= 1'b0;
             valid_copy <= 1'b0;
@@ -105,9 +142,8 @@ module slc_dec_merge (
             held <= held_next;
             write_index <= write_index ^ push;
             read_base <= read_index;
-            for (int k = 0; k < 8; k++) begin
-                line_ready[k] <= (phase_next == 2'(k / 2)) & room_next;
-            end
+            hold_valid <= hold_next;
+            line_ready <= ~hold_next | take_next;
             ready_copy <= dec_ready;
             valid_copy <= dec_valid;
             offered_copy <= offered;

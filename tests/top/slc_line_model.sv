@@ -76,6 +76,7 @@ module slc_line (
             dec_queue.delete();
             rpt_queue.delete();
             dec_offered[line].delete();
+            dec_taken[line].delete();
             rpt_taken[line].delete();
             dec_valid <= 1'b0;
             rpt_valid <= 1'b0;
@@ -123,6 +124,7 @@ module slc_line (
             if (dec_valid && dec_ready) begin
                 dec_expect[line].push_back(dec_word);
                 dec_offered[line].push_back(dec_offer_cycle);
+                dec_taken[line].push_back(core_cycle);
             end
             if (!dec_valid || dec_ready) begin
                 dec_valid <= 1'b0;

@@ -15,10 +15,12 @@ package top_test_pkg;
     logic [44:0] tone_expect [8][$];
 
     // Decision words and report samples that left each line model, with
-    // the cycle in which a word was first offered and a sample was taken
+    // the cycle in which a word was first offered and the cycle in which a
+    // word or sample was taken
     logic [28:0] dec_expect [8][$];
     logic [27:0] rpt_expect [8][$];
     int unsigned dec_offered [8][$];
+    int unsigned dec_taken [8][$];
     int unsigned rpt_taken [8][$];
     int unsigned core_cycle = 0;
 

@@ -13,6 +13,7 @@ module top_units_tb;
     localparam logic [1:0] NO_RESPONSE = 2'b11;
     localparam int AXI_TIMEOUT = 400;
     localparam int DEC_WAIT_LIMIT = 5;
+    localparam int DEC_HOLD_LIMIT = 4;
     localparam int RPT_WAIT_LIMIT = 8;
 
     // -------------------------------------------------------------------------
@@ -375,6 +376,7 @@ module top_units_tb;
     int   sync_percent = 50;
     bit   wait_check = 0;
     int   dec_wait_max = 0;
+    int   dec_hold_max = 0;
     int   rpt_wait_max = 0;
     int   valid_percent = 100;
     logic dec_valid_q = 1'b0;
@@ -474,11 +476,16 @@ module top_units_tb;
                 end else begin
                     logic [28:0] expected;
                     expected = dec_expect[line].pop_front();
-                    if (dec_offered[line].size() != 0) begin
+                    if (dec_taken[line].size() != 0) begin
                         int waited;
-                        waited = int'(core_cycle - dec_offered[line].pop_front());
+                        int held_back;
+                        waited = int'(core_cycle - dec_taken[line][0]);
+                        held_back = int'(dec_taken[line].pop_front() - dec_offered[line].pop_front());
                         if (wait_check && waited > dec_wait_max) begin
                             dec_wait_max = waited;
+                        end
+                        if (wait_check && held_back > dec_hold_max) begin
+                            dec_hold_max = held_back;
                         end
                     end
                     if ({word[31:27], word[23:0]} != expected) begin
@@ -663,21 +670,27 @@ module top_units_tb;
         ready_percent = 100;
 
         // Every line at one tone every four cycles, all of them sync tones,
-        // with both ports ready. A word offered by its line waits at most
-        // for the line's next decision slot and one cycle in the head. A
-        // sample is timed from the cycle in which the merge takes it, since
-        // the merge holds a line back while its packing register is nearly
-        // full, and waits at most for the line's next report turn and the
-        // head.
+        // with both ports ready. A word is timed from the cycle in which the
+        // merge takes it into the line's holding register, and waits at most
+        // for the line's next decision slot and one cycle in the head. A line
+        // is held back only until its previous word leaves that register, at
+        // most one slot period after the offer. A sample is timed from the
+        // cycle in which the merge takes it, since the merge holds a line
+        // back while its packing register is nearly full, and waits at most
+        // for the line's next report turn and the head.
         sync_percent = 100;
         wait_check = 1;
         send_beats(2000, 0, cycles);
         wait_check = 0;
         sync_percent = 50;
         $display("FIGURE merge_dec_wait_max_cycles %0d", dec_wait_max);
+        $display("FIGURE merge_dec_hold_max_cycles %0d", dec_hold_max);
         $display("FIGURE merge_rpt_wait_max_cycles %0d", rpt_wait_max);
         if (dec_wait_max > DEC_WAIT_LIMIT) begin
             fail($sformatf("a decision word waited %0d cycles at a ready port", dec_wait_max));
+        end
+        if (dec_hold_max > DEC_HOLD_LIMIT) begin
+            fail($sformatf("a line was held back %0d cycles from a ready port", dec_hold_max));
         end
         if (rpt_wait_max > RPT_WAIT_LIMIT) begin
             fail($sformatf("a report sample waited %0d cycles at a ready port", rpt_wait_max));
@@ -894,6 +907,7 @@ module top_units_tb;
                 dec_expect[k].delete();
                 rpt_expect[k].delete();
                 dec_offered[k].delete();
+                dec_taken[k].delete();
                 rpt_taken[k].delete();
             end
             for (int wait_cycles = 0; !streams_empty(); wait_cycles++) begin
