@@ -341,6 +341,14 @@ merge keeps a four-sample packing register for each line, filled from the
 partition's report FIFO one sample a cycle, and sends it at the line's
 turn (one beat in eight, while the line's peak is one beat in sixteen).
 
+The decision merge takes each line's word into a one-word holding
+register as soon as it reaches line_out, and its phase rotation gathers
+from those registers. A word therefore leaves line_out at its P9 whatever
+the phase, and the line's output reservation returns in time for the start
+four cycles later. Without them a word that just missed its phase waited
+three cycles, and that line's starts slipped until the gain write-back
+took 15 cycles.
+
 Each merge drives its port from a head register and gathers into spare
 entries (two for the decision merge, one for the report merge). dec_ready
 and rpt_ready reach only the enable of their head register and a register
