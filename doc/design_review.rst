@@ -15,11 +15,14 @@ counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Every
 finding was shown by a failing case, and the plan was fixed. A second
 reading of the plan found five more faults, and the derivation of the
-minimum reset lengths found one more. Each fix now stands in the
+minimum reset lengths found one more. An independent reading of the RTL
+against the specification, the placement runs and the latency testbench
+found four more (L7 to L10). Each fix now stands in the
 Ruston-SLC interface or the Ruston-SLC specification.
 
-The test column names the planned test or run. Its status is filled in
-from the runs, and none of them has been run yet.
+The test column names the test or run that covers each finding, and the
+status column gives its result. Section 4 gives the figures behind each
+status and the runs that made them.
 
 2. First review
 ===============
@@ -31,59 +34,59 @@ design or its checks.
 ====  ==============================  ========  ==============================  ==============================  ==========
 ID    Failing case                    Severity  Fix                             Planned test                    Status
 ====  ==============================  ========  ==============================  ==============================  ==========
-R1    After a completed write,        serious   Replaced by the fixes of L2,    resets run                      not run
+R1    After a completed write,        serious   Replaced by the fixes of L2,    resets run                      pass
       rst_cfg_n alone clears the                L3 and L6. The first plan held
       request toggle, the core side             both sides of the crossing in
       sees it differ from its copy              reset while either domain was
       and replays the access, and               in reset.
       the slave answers a
       transaction that never came.
-R2    Tones of one gain bank start    serious   The sequencer reserves every    hazards run, bit-exact          not run
+R2    Tones of one gain bank start    serious   The sequencer reserves every    hazards run, bit-exact          pass
       9 cycles apart (4 then 5): the            write-back edge and delays a    against the model; SRAM
       first tone's write-back and               start by one cycle when its     wrapper assertions
       the later tone's read fall on             read would meet one. At most
       one edge of a single-port                 one gain and one history macro
       macro.                                    is enabled in a cycle.
-R3    dec_ready low for ten cycles    serious   Three-entry decision and        backpressure run                not run
+R3    dec_ready low for ten cycles    serious   Three-entry decision and        backpressure run                pass
       at full rate: started tones               report FIFOs in line_out, and
       overwrite each other in a                 a tone starts only with its
       one-entry output register.                output room reserved.
-R4    A line with one credit left     serious   Two-beat skid buffer at the     ingress run                     not run
+R4    A line with one credit left     serious   Two-beat skid buffer at the     ingress run                     pass
       gets a beat with both slots,              ingress, with eq_ready
       and the next beat is accepted             registered as room for two
       with nowhere to go.                       beats.
-R5    A sync symbol with tones four   serious   A 12-bit tone index for each    sync run                        not run
+R5    A sync symbol with tones four   serious   A 12-bit tone index for each    sync run                        pass
       apart puts one sample in each             sample (rpt_tone), one sample
       report beat, so a line with               for each sync tone, and the
       one beat in eight runs at one             top packs a line's successive
       tone in eight cycles and the              samples into a beat.
       samples lose their tones.
-R6    Four partitions' outputs        serious   Inputs on the partition's       track count (specification,     not run
+R6    Four partitions' outputs        serious   Inputs on the partition's       track count (specification,     partly
       (about 464 wires) leave into              short west edge, outputs on     section 6.6); top global
       one 10 um channel with 364 M4             its short east edge, one        route with partition
       and M6 tracks, and only                   report sample for each tone,    abstracts, overflow read at
       vertical M7 crosses a                     and the east-west buses spread  both ends of each channel
       partition.                                over all channels and strips.
-R7    A held correction update is     serious   A write of CORR discards every  correction run                  not run
+R7    A held correction update is     serious   A write of CORR discards every  correction run                  pass
       applied after software has                update held or in flight from
       written CORR, so the write is             tones that read the old value.
       lost.                                     A read returns the register
                                                 without the held update.
-R8    3 mW on all 96 macros is        serious   3 mW for each enabled macro,    IR runs with bump source        not run
+R8    3 mW on all 96 macros is        serious   3 mW for each enabled macro,    IR runs with bump source        partly
       1.93 W/mm2 over the top and               at most two of twelve enabled   points; SRAM wrapper
       takes 1.6 to 3.3% of drop                 in a partition, so 0.5 mW on    assertions
       before any logic power.                   every instance. Each macro's
                                                 clock is gated by its enable.
-R9    Stripes of 9 um hold 35% of     serious   Stripes of about 5 um, a 24 um  floorplan and global placement  not run
+R9    Stripes of 9 um hold 35% of     serious   Stripes of about 5 um, a 24 um  floorplan and global placement  pass
       the free area but little                  logic column for the update     runs reporting the density of
       logic, which leaves the band              loop, and no region above 65%   each region, with overflow
       at 66 to 77%.                             at the floorplan.
-R10   A partition path closed at      serious   10 ps hold margin at each       flat timing at FF with each     not run
+R10   A partition path closed at      serious   10 ps hold margin at each       flat timing at FF with each     partly
       +2 ps reads -2 to -4 ps flat,             level, views written one        copy's parasitics, against the
       and a top path closed against             corner to a session without     top's run on the views
       a view that counts the port               set_driving_cell, and the top
       driver reads about -18 ps.                balanced to the routed views.
-R11   Two designs that write c at P9  minor     A latency testbench watches     latency testbench; a mutant     not run
+R11   Two designs that write c at P9  minor     A latency testbench watches     latency testbench; a mutant     pass
       and at P12 give the same port             the gain write strobes and      delaying the c write by four
       traces, so neither latency can            CORR and prints both figures.   cycles fails the bit-exact
       be measured at the ports.                                                 check
@@ -91,7 +94,7 @@ R12   The report merge's peak rate    minor     Text corrected: a line's peak   
       was stated as one beat in                 is one beat in sixteen, and
       eight.                                    its share of one in eight is
                                                 twice that.
-R13   Macros are 56.8% of a           minor     The plan's figure is named      floorplan run comparing         not run
+R13   Macros are 56.8% of a           minor     The plan's figure is named      floorplan run comparing         pass
       256 x 58 um core, so 56% of               logic-area utilization and      sign-off's figure with the
       the rest is 81% as sign-off               derived in the specification,   project's own script
       counts it, and a flow setting             sign-off's figure is reported
@@ -114,45 +117,119 @@ interface and the specification.
 ====  ==============================  ========  ==============================  ==============================  ==========
 ID    Failing case                    Severity  Fix                             Planned test                    Status
 ====  ==============================  ========  ==============================  ==============================  ==========
-L1    Data tones with loading 0 are   serious   A data tone with loading 0      loadings run                    not run
+L1    Data tones with loading 0 are   serious   A data tone with loading 0      loadings run                    pass
       decided as 0, so their error              updates neither its gain nor
       is the whole value, their                 the correction. Its gain is
       gain is driven to zero, and               written back unchanged.
       the next sync report of that
       tone is wrong.
-L2    A core reset alone discarded    serious   The cfg side keeps its state    resets run                      not run
+L2    A core reset alone discarded    serious   The cfg side keeps its state    resets run                      pass
       an accepted AXI4-Lite                     through a core reset, answers
       request, so the master waited             an accepted transaction that
       for a response forever.                   has no response with SLVERR,
                                                 and holds a response that is
                                                 already valid.
-L3    After a cfg reset alone, the    serious   The core side keeps an          resets run                      not run
+L3    After a cfg reset alone, the    serious   The core side keeps an          resets run                      pass
       response of an access                     outstanding flag that only the
       started before it answers a               core reset clears, marks the
       new read with old data.                   access at a cfg reset, and
                                                 drops its response.
-L4    A beat with both slots on one   serious   A one-tone holding register     ingress run, same-line beats    not run
+L4    A beat with both slots on one   serious   A one-tone holding register     ingress run, same-line beats    pass
       line waits a cycle for the                for each line takes slot 1      at full rate
       line's delivery register, so              while slot 0 is delivered.
       a line fed in such beats gets
       half the rate.
-L5    The plan updated g with e       serious   The gain is updated with e      correction run, with c          not run
+L5    The plan updated g with e       serious   The gain is updated with e      correction run, with c          pass
       conj(x) and c with e conj(d).             conj(p), p = x c, and the       in all four quadrants
       With c rotated beyond 90                  correction with e conj(y),
       degrees the gain update                   y = x g.
       points against the error's
       gradient, and both loops
       diverge.
-L6    A reset of one domain at its    serious   A copy register follows its     resets run at the minimum       not run
+L6    A reset of one domain at its    serious   A copy register follows its     resets run at the minimum       pass
       minimum length clears a                   toggle in every cycle in which  lengths, in both phases of
       toggle on the same edge at                either domain is in reset and   clk_cfg, with both toggles at
       which the other side last                 in the first cycle of its own   1
       copies it, so the copy keeps              clock after the other domain's
       the old value and a false                 reset ends.
       request or response follows.
+L7    A cfg reset caught on one       serious   The core side also loads its    top unit tests, reset test      pass
+      clk_cfg edge only: the RTL's              copy of the request toggle in   with shortest pulses at every
+      copy of the request toggle                the first cycle after the cfg   offset; resets run
+      kept the old value, so the                reset ends (the rule of L6,
+      last request was replayed                 which the first RTL missed).
+      and the next read got its
+      data.
+L8    eq_ready and the AXI4-Lite      serious   A lead core reset clears the    top unit tests, reset test:     pass
+      readies were registered one               readies, and the core logic     readies at 0 on every edge at
+      cycle ahead, so a transfer                resets two cycles later. The    which the core logic is in
+      was accepted on the edge at               cfg reset is the AXI4-Lite      reset
+      which the core logic entered              interface's reset, so the
+      reset.                                    master's valids are 0 then.
+L9    dec_ready and rpt_ready drove   minor     Each merge drives its port      top unit tests with two         pass
+      the merges' turn, fill and                from a head register, and the   head-reload fault cases;
+      line-ready logic (up to 15                ready pin reaches only the      top placement
+      cells, fanout 148), against               head enable and a copy
+      the rule that every input is              register.
+      captured next to its pin.
+L10   A decision word that just       serious   One holding register per line   latency testbench on all        pass
+      missed its merge phase held               in the decision merge takes     eight lines, seeds 1 and 2
+      its line_out reservation                  the word when it appears.
+      three cycles longer, so that
+      line's starts slipped and the
+      gain write-back took 15
+      cycles on some lines.
 ====  ==============================  ========  ==============================  ==============================  ==========
 
 R1 is kept in the first table for its failing case, but its fix is no
 longer the plan's. Holding both sides in reset answered R1 and caused L2
 and L3, so each side now keeps its own state through the other domain's
 reset, and L6 closes the edge case that remains.
+
+4. Results
+==========
+
+The figures behind each status are given below. The testbench runs are
+those of the top-level testbench (ten runs, all passing in the simulator
+and in the four-state simulator), the latency testbench and the top's own
+unit tests.
+
+====  ==========================================================================
+ID    Figures and runs
+====  ==========================================================================
+R1    resets run at seeds 1 and 2: 26 transactions answered with SLVERR in the
+      core-reset sweep, no response without a request
+R2    hazards run; spacing 9 delayed by one cycle, 4 then 5 runs as 4 then 6,
+      a repeated gain row starts 10 cycles later (partition smoke test); the
+      wrapper and table assertions fire on a sequencer without the spacing
+      rule
+R3    backpressure run with dec_ready and rpt_ready low at random for 1 to 40
+      cycles; every decision and sample counted
+R4    ingress run, and 2,000 same-line beats at one beat per cycle in the top
+      unit tests
+R5    sync run with spacings 1, 2, 3, 4 and 7 and a repeated index; tone
+      interval 4,000 millicycles
+R6    placed top: band-facing channels use at most 31% of their M4 and M6
+      tracks at mid-column and 55% at the channel ends, global-route
+      overflow 1 track; routed top not yet judged
+R7    correction run
+R8    partition static IR 0.21% against 0.5%; the top's IR with bump sources
+      is not yet measured
+R9    placed partition: band 61.4%, column 59.3%, stripes 48 to 52%
+R10   partition hold +10.8 ps at FF after routing; flat timing across the
+      hierarchy waits for the routed top
+R11   latency testbench: gain write-back 13 cycles, correction loop 4 cycles
+      (tone k's correction write to tone k+2's read), on every line
+R13   placed partition: logic-area utilization 55.8% at the floorplan, sign-off
+      utilisation_pct 82.6%
+L1    loadings run: many loading-0 data symbols leave gain and correction
+      unchanged, then a sync symbol updates them
+L2    resets run and top unit tests: one response for every accepted
+      transaction across a core reset, SLVERR when it was in flight
+L3    resets run and top unit tests: no stale data after a cfg reset
+L4    ingress run and top unit tests: same-line beats at one beat per cycle
+L5    correction and loadings runs with c in all four quadrants; unit tests of
+      the update with c in every quadrant
+L6    top unit tests with reset pulses caught on one edge, at 28 offsets of a
+      read and of a write
+====  ==========================================================================
