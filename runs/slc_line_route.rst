@@ -87,8 +87,11 @@ Sign-off utilisation_pct                     84.3%         84.2%
 
 The whole sign-off run on run 2 ended with 26 checks passed, coverage
 and mutants open under their pending rows, and record failing only on
-its own stale pending row, which was then removed. Its closing lines
-were::
+its own stale pending row. Once the figures were recorded and the row
+removed, the next whole run gave SIGNOFF OPEN with 27 checks passed and
+the same two open. The DRC deck samples 36 of the die's 156 windows, so
+it was run again with a second draw (seed 2), which was also clean. The
+closing lines of the first run were::
 
     PASS  drc          3 of 3 items passed, 404 s
     PASS  ir           2 of 2 items passed, 486 s
