@@ -75,6 +75,7 @@ repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
 
+join_regions 25
 detailed_placement
 check_placement -verbose
 check_scan_chains

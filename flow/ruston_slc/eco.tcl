@@ -24,7 +24,7 @@ proc report_slack {stream label} {
 # route is then passed on as it is, and its shorts stand in the router's
 # report.
 set slack_report [open $report_dir/eco_slack.rpt w]
-if {[catch {extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules} message]} {
+if {[catch {annotate_extraction $stage_dir/8_route.spef} message]} {
   puts $slack_report "Extraction refused the routed layout: $message"
   close $slack_report
   file copy -force $stage_dir/8_route.odb $stage_dir/9_eco.odb
@@ -72,7 +72,7 @@ save_stage 9_eco
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+annotate_extraction $stage_dir/9_eco.spef
 report_slack $slack_report repaired
 close $slack_report
 foreach corner $::env(CORNERS) {

@@ -97,6 +97,30 @@ tapcell \
   -halo_width_x   0.54 \
   -halo_width_y   0.54
 
+# The column channel carries the clock trunk and the access buses between the
+# north strip and the row channels, and cells in it left the router hundreds
+# of violations where it meets the north strip. Its rows and taps are removed,
+# so that it holds wires alone.
+set block        [ord::get_db_block]
+set column_lx    [ord::microns_to_dbu [expr {$west_margin + $partition_width}]]
+set column_ux    [ord::microns_to_dbu [expr {$west_margin + $partition_width + $column_channel + 0.1}]]
+set column_uy    [ord::microns_to_dbu [expr {$die_height - $north_strip + 1.0}]]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMin] >= $column_lx && [$box xMax] <= $column_ux && [$box yMax] <= $column_uy} {
+    odb::dbInst_destroy $inst
+  }
+}
+set cut_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $column_lx && [$box xMax] <= $column_ux && [$box yMax] <= $column_uy} {
+    odb::dbRow_destroy $row
+    incr cut_rows
+  }
+}
+puts "Column channel: $cut_rows rows removed"
+
 # -----------------------------------------------------------------------------
 # Regions
 # -----------------------------------------------------------------------------

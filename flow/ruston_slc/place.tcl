@@ -21,6 +21,7 @@ global_placement -timing_driven -skip_initial_place -density 0.6
 estimate_parasitics -placement
 buffer_ports
 repair_design
+join_regions 25
 detailed_placement
 
 # -----------------------------------------------------------------------------
@@ -28,6 +29,7 @@ detailed_placement
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+join_regions 25
 detailed_placement
 check_placement -verbose
 check_scan_chains

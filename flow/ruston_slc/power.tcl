@@ -41,8 +41,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # -----------------------------------------------------------------------------
 # A partition's supply pins are its M6 straps. M7 straps over each partition
 # join them to the M8 mesh. The M6 to M7 cuts are spread to 78 nm, because
-# the grid's own 34 nm breaks the V6 spacing rule.
-define_pdn_grid -name partition -macro -cells slc_line -grid_over_boundary -voltage_domains CORE
+# the grid's own 34 nm breaks the V6 spacing rule. The top's M5 straps stop
+# 0.54 um short of a partition, as its rows do, because a strap that ends on
+# the edge shuts in the partition's M5 pins beside it.
+define_pdn_grid -name partition -macro -cells slc_line -grid_over_boundary -voltage_domains CORE \
+  -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid partition -layer M7 -width 0.544 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partition -layers {M7 M8}

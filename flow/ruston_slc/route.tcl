@@ -33,6 +33,7 @@ foreach corner $::env(CORNERS) {
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
+join_regions 25
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
 
@@ -66,7 +67,7 @@ save_stage 8_route
 # -----------------------------------------------------------------------------
 # Extraction refuses a layout with shorts. The database is saved by then, and
 # the router's report lists what is left, so the stage ends on its own figures.
-if {[catch {extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules} message]} {
+if {[catch {annotate_extraction $stage_dir/8_route.spef} message]} {
   puts "Extraction refused the routed layout: $message"
   exit
 }

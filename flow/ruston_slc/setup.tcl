@@ -94,3 +94,61 @@ proc partition_instances {} {
   }
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
+
+# Repair and clock buffers join no region, so the placer keeps them out of
+# the margins and the north strip, and they crowd the channel ends beside
+# them. A free cell within reach of a region joins it when every grouped cell
+# that it connects to belongs to that region. Partitions and other free cells
+# do not count, so that repeaters along a channel stay where they are.
+proc join_regions {reach} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach]
+  set joined 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]} {
+      continue
+    }
+    set target ""
+    set mixed 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set group [[$other getInst] getGroup]
+        if {[$other getInst] eq $inst || $group eq "NULL"} {
+          continue
+        }
+        if {$target eq ""} {
+          set target $group
+        } elseif {[$group getName] ne [$target getName]} {
+          set mixed 1
+        }
+      }
+    }
+    if {$target eq "" || $mixed} {
+      continue
+    }
+    set region [lindex [[$target getRegion] getBoundaries] 0]
+    lassign [centre $inst] x y
+    set dx [expr {max([$region xMin] - $x, $x - [$region xMax], 0)}]
+    set dy [expr {max([$region yMin] - $y, $y - [$region yMax], 0)}]
+    if {$dx + $dy <= $reach} {
+      $target addInst $inst
+      incr joined
+    }
+  }
+  puts "Cells joined to a region: $joined"
+}
+
+# Extraction reaches the timer through a SPEF, read once for each corner,
+# because extract_parasitics alone leaves the timer on its estimates.
+proc annotate_extraction {spef} {
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
