@@ -289,7 +289,8 @@ ci-equiv: equiv-slc_line-placed
 
 # The top is not placed in CI, so its early run takes the synthesized netlist
 # and the partition views written from the placed partition.
-ci-early: $(SLC_LINE_RESULT)/5_place.def $(RUSTON_SLC_NETLIST) $(RUSTON_SLC_VIEW_DIR)/slc_line.lef
+ci-early: $(SLC_LINE_RESULT)/5_place.def $(RUSTON_SLC_NETLIST) \
+          $(addprefix $(RUSTON_SLC_VIEW_DIR)/,slc_line.lef slc_line_ss.lib slc_line_tt.lib slc_line_ff.lib)
 	signoff run signoff/slc_line.toml --early $(SLC_LINE_RESULT)/5_place.def -j $(CI_JOBS) \
 	    --out $(CI_DIR)/early_slc_line
 	signoff run signoff/ruston_slc.toml --early $(RUSTON_SLC_NETLIST) -j $(CI_JOBS) \
