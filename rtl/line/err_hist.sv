@@ -70,8 +70,12 @@ module err_hist (
   assign tone_row = read_data[bank_p8];
 
   always_comb begin
-    merged_row = tone_row;
-    merged_row[16*quarter_p8 +: 16] = {q_q, q_i};
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      if (quarter_p8 == 2'(quarter))
+        merged_row[16*quarter +: 16] = {q_q, q_i};
+      else
+        merged_row[16*quarter +: 16] = tone_row[16*quarter +: 16];
+    end
   end
 
   clk_gate u_merge_gate (
@@ -121,8 +125,12 @@ module err_hist (
   end
 
   always_comb begin
-    access_new_row = access_row;
-    access_new_row[16*access_quarter +: 16] = access_merged;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      if (access_quarter == 2'(quarter))
+        access_new_row[16*quarter +: 16] = access_merged;
+      else
+        access_new_row[16*quarter +: 16] = access_row[16*quarter +: 16];
+    end
   end
 
   // -------------------------------------------------------------------------
