@@ -85,10 +85,9 @@ reason = "scan flops are swapped in and stitched after the floorplan, so the RTL
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
-# At most two of the twelve macros in a partition are enabled in a cycle, at
-# 3 mW each, so every instance carries an even 0.5 mW.
+# The partitions' memories count in each copy's own run, which gives every
+# fakeram instance 0.5 mW (two of twelve enabled at 3 mW).
 [power]
-macro_mw.fakeram_256x64 = 0.5
 
 # The top is fed from flip-chip microbumps in 8 rows and 17 columns, 32.4 um
 # apart across and 34.1 um apart up, VDD and VSS alternating like a
