@@ -15,28 +15,35 @@ uncertainty, on estimated wires unless the stage is routed. Overflow is
 the global router's count of tracks short. Area is the standard-cell area
 of the level's own cells, taps excluded.
 
-=====================  ==========  ==========  ===========  =======  ====  ========  ===  ==========
-Run                    Level       Stage       WNS (ps)     TNS      Hold  Overflow  DRC  Area (um2)
-=====================  ==========  ==========  ===========  =======  ====  ========  ===  ==========
-top_place_1            ruston_slc  placement   +84.8        0        ..    42,675    ..   ..
-top_place_2            ruston_slc  placement   +79.3        0        ..    0         ..   ..
-top_place_3            ruston_slc  placement   +96.5        0        ..    1         ..   2,458
-top_place_4            ruston_slc  placement   +79.7        0        ..    0         ..   2,473
-top_place_5            ruston_slc  placement   +18.1        0        ..    0         ..   2,433
-top_place_6            ruston_slc  placement   +74.1        0        ..    0         ..   2,438
-top_place_7            ruston_slc  placement   -18.9        ..       ..    516       ..   2,593
-top_place_8            ruston_slc  placement   +70.8        0        ..    1         ..   2,386
-line_place_1           slc_line    placement   +29.5        0        ..    ..        ..   3,178
-line_place_2           slc_line    placement   +47.5        0        ..    0         ..   ..
-line_place_3           slc_line    placement   +55.7        0        ..    0         ..   3,117
-line_place_4           slc_line    placement   +50.9        0        ..    0         ..   3,111
-line_route_1           slc_line    routed      +36.8        0        +12.9 0         0    3,207
-line_route_2           slc_line    routed      +37.2        0        +10.8 0         0    3,190
-=====================  ==========  ==========  ===========  =======  ====  ========  ===  ==========
+=====================  ==========  ==========  ===========  =======  ======  ========  =====  ==========
+Run                    Level       Stage       WNS (ps)     TNS      Hold    Overflow  DRC    Area (um2)
+=====================  ==========  ==========  ===========  =======  ======  ========  =====  ==========
+top_place_1            ruston_slc  placement   +84.8        0        ..      42,675    ..     ..
+top_place_2            ruston_slc  placement   +79.3        0        ..      0         ..     ..
+top_place_3            ruston_slc  placement   +96.5        0        ..      1         ..     2,458
+top_place_4            ruston_slc  placement   +79.7        0        ..      0         ..     2,473
+top_place_5            ruston_slc  placement   +18.1        0        ..      0         ..     2,433
+top_place_6            ruston_slc  placement   +74.1        0        ..      0         ..     2,438
+top_place_7            ruston_slc  placement   -18.9        ..       ..      516       ..     2,593
+top_place_8            ruston_slc  placement   +70.8        0        ..      1         ..     2,386
+line_place_1           slc_line    placement   +29.5        0        ..      ..        ..     3,178
+line_place_2           slc_line    placement   +47.5        0        ..      0         ..     ..
+line_place_3           slc_line    placement   +55.7        0        ..      0         ..     3,117
+line_place_4           slc_line    placement   +50.9        0        ..      0         ..     3,111
+line_route_1           slc_line    routed      +36.8        0        +12.9   0         0      3,207
+line_route_2           slc_line    routed      +37.2        0        +10.8   0         0      3,190
+top_route_1            ruston_slc  routed      +37.3        0        +10.0   2         3,317  ..
+top_route_2            ruston_slc  routed      -294.1       ..       -208.5  ..        1,071  ..
+top_route_3            ruston_slc  routed      +89.0        0        +10.5   0         0      3,002
+=====================  ==========  ==========  ===========  =======  ======  ========  =====  ==========
 
 Hold is not judged before the clock tree, and DRC not before detailed
 routing, so both read "..". The records are ruston_slc_place.rst for the
 top level and slc_line_place.rst for the partition, whose second run kept
 no tap count and whose first predates the trial global route. The
 partition's routed runs are recorded in slc_line_route.rst. Their timing
-is the sign-off command's, on extracted routes, with hold at FF.
+is the sign-off command's, on extracted routes, with hold at FF. The top's
+routed runs are recorded in ruston_slc_route.rst. Runs 1 and 2 give the
+flow's timing after repair on the global route, because extraction refused
+their shorted layouts, and run 3 gives the flow's extracted timing after
+the eco stage.

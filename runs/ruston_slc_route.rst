@@ -1,0 +1,108 @@
+.. ===========================================================================
+.. ruston_slc_route.rst: top clock trees, routing and sign-off runs
+.. ===========================================================================
+
+=====================================
+Top-level clock trees and routing
+=====================================
+
+1. Flow
+=======
+
+Every run starts from the top's placement and goes through the stages cts,
+route, eco and finish, followed by the GDS merge. The partition is read
+through the abstract and the slow, typical and fast models that the routed
+partition writes, one corner to a session. Repair sees the slow and fast
+corners at once, with a hold margin of 10 ps. Signals are routed on M2 to
+M7, and M8 and M9 carry the supply mesh alone. The eco stage times the
+extracted routes through a SPEF read for each corner and repairs only when
+setup is below 0 or hold below 10 ps. The GDS holds the top's cells, the
+partition's own GDS and the kit's cells, all as instances.
+
+2. Clock trees
+==============
+
+The clk_core tree takes each partition's clk_core pin as a sink with the
+insertion delay of its timing model (about 193 ps at SS), so the top's
+registers are balanced to the partitions' own registers. The partitions'
+pins are reached at about 228 ps and the top's registers at 400 to 480 ps.
+The clk_cfg tree alone ended at 70 ps, and the register crossing then
+missed hold by 304 ps, which took 1,181 hold buffers. A chain of LVT
+buffers between the clk_cfg pin and its tree now brings the two mean
+arrivals at SS within half a buffer's delay (12 to 16 buffers, 407.1
+against 397.2 ps in run 3), and the tree stage inserts 377 to 630 hold
+buffers, mostly on the scan inputs and on port inputs with no minimum
+delay.
+
+3. Run 1: overlapping V7 cuts
+=============================
+
+The router left 3,317 violations, 2,415 of them cut spacing and cut shorts
+on V7 between supply vias. The top's M5 to M8 stacks landed on the
+partitions' M7 straps where these overhang into a channel, and both grids
+dropped V7 arrays there::
+
+    violation type: Cut Short
+            srcs: net:VDD
+            bbox = (22.6280, 57.9120) - (22.6480, 57.9280) on Layer V7
+
+The top's M5 pairs now sit 3.2 um into their 10.8 um pitch, clear of the
+M7 straps of both partition columns.
+
+4. Run 2: the column channel mouth
+==================================
+
+With the supply vias clear, 1,071 violations remained, 620 of them within
+10 um of the point where the column channel meets the north strip::
+
+    72 at ( 267.84 253.56 ) - ( 269.28 254.96 ): more nets than tracks
+    72 at ( 273.64 253.43 ) - ( 275.02 255.02 ): more nets than tracks
+    Cells under those on the low layers: 19 AO332x1_ASAP7_75t_R, 5 AO32x1_ASAP7_75t_R, ...
+
+The column channel held up to 98% cell density at its north end, mostly
+repair buffers and the read multiplexer of the table access path. The
+global route there also detoured clock nets, so that setup after repair on
+the global route fell to -294.1 ps at SS and hold to -208.5 ps at FF.
+Lowering the global router's capacity at the mouth, padding the cells and
+a partial placement blockage each left the tightest gcell at 135 to 142%.
+
+The column channel now has no rows, so that it holds wires alone. A trial
+with that change alone left 887 violations, all at the east ends of the
+row channels, where 1,200 repair buffers, 181 output port buffers and the
+east margin's clock buffers stood. The regions are fences for cells
+outside their groups, and repair and clock buffers join no group. A free
+cell within 25 um of a region now joins it when every grouped cell that it
+connects to lies in that region. The trial then left 26 violations, at two
+partition pins on M5 beside the end of a top M5 strap. The top's straps
+now stop 0.54 um short of each partition, as its rows do.
+
+5. Run 3: clean route
+=====================
+
+Run 3 has all three changes. The global route had no overflow before or
+after repair, and detailed routing ended with no violation. The eco stage
+first ran on unannotated wires, because extract_parasitics alone leaves the
+timer on its estimates, and resized 12,230 cells. Extraction now reaches the
+timer through a SPEF, and the eco stage resized 13 cells and added 7 hold
+buffers, after which the router again left no violation.
+
+The figures of the three runs are given below. Timing is the flow's, at SS
+for setup and FF for hold.
+
+=====================================  ==============  ==============  ==============
+Figure                                 Run 1           Run 2           Run 3
+=====================================  ==============  ==============  ==============
+Setup after global-route repair (ps)   +37.3           -294.1          +59.0
+Hold after global-route repair (ps)    +10.0           -208.5          +10.5
+Overflow after repair (tracks)         2               ..              0
+Router violations                      3,317           1,071           0
+Setup, extracted, before eco (ps)      ..              ..              +89.0
+Hold, extracted, before eco (ps)       ..              ..              +9.7
+Hold, extracted, after eco (ps)        ..              ..              +10.5
+Cells, taps and fill excluded          ..              ..              20,752
+Cell area, taps excluded (um2)         ..              ..              3,001.6
+SLVT share of cells                    ..              ..              6.6%
+=====================================  ==============  ==============  ==============
+
+Extraction refused the layouts of runs 1 and 2 because of their shorts, so
+they have no extracted figures.
