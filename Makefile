@@ -266,9 +266,10 @@ ci:
 
 ci-kit: kit
 
+# Coverage joins the bench from the RTL freeze on.
 ci-bench:
-	signoff run signoff/slc_line.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/bench_slc_line
-	signoff run signoff/ruston_slc.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/bench_ruston_slc
+	signoff run signoff/slc_line.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_DIR)/bench_slc_line
+	signoff run signoff/ruston_slc.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_DIR)/bench_ruston_slc
 
 # Both levels draw their own mutants. The partition's draw covers only its own
 # modules, and its sign-off judges that draw, not the top's.
