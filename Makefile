@@ -44,7 +44,7 @@ RUSTON_SLC_NETLIST   := $(RUSTON_SLC_SYNTH_DIR)/ruston_slc.v
 # PROJECT_CHECKS. Each may name its placed DEF as the level's early input.
 LAYOUT_DEFS    :=
 LAYOUT_GOALS   :=
-PROJECT_CHECKS := check-no-256x128
+PROJECT_CHECKS := own-signoff
 
 # -----------------------------------------------------------------------------
 # Content stamps
