@@ -19,12 +19,17 @@ set_wire_rc -clock -layer M5
 # routed timing model, so the top's registers are balanced to the partitions'
 # own registers and not to their pins. The clk_cfg tree is balanced to
 # clk_core at the register crossing, which is timed as synchronous paths.
+# Clusters are capped at 12 sinks within 25 um, because the builder otherwise
+# hung the 123 clk_cfg registers on six buffers, which reached 69 ps of slew
+# at the typical corner against the 60 ps limit.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis \
-  -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list $clock_buffers \
-  -max_slew 60 \
-  -max_skew 30
+  -root_buf                     BUFx16f_ASAP7_75t_L \
+  -buf_list                     $clock_buffers \
+  -max_slew                     60 \
+  -max_skew                     30 \
+  -sink_clustering_size         12 \
+  -sink_clustering_max_diameter 25
 
 estimate_parasitics -placement
 report_clock_skew > $report_dir/cts_skew.rpt

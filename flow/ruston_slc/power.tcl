@@ -22,6 +22,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # take the same 78 nm cut pitch as the partition hook-up below. M8 runs at
 # 5.4 um, so that even the 2.16 um south strip is crossed by both nets. The
 # M9 straps are the top's supply pins, on which the flip-chip bumps land.
+# Each stack keeps to 7 rows of cuts, because its M6 landing is a horizontal
+# layer's shape no more than 640 nm tall, and 20 rows across the 1.6 um M8
+# strap broke that rule at every stack.
 # The M5 pairs sit 3.2 um into their pitch, clear of the partitions' M7
 # straps in both columns, because a stack that meets an M7 strap where it
 # overhangs into a channel lays its V7 cuts over the strap's own.
@@ -33,7 +36,7 @@ add_pdn_stripe -grid top -layer M8 -width 1.6  -pitch 5.4  -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.6  -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # -----------------------------------------------------------------------------
