@@ -35,6 +35,7 @@ line_route_2           slc_line    routed      +37.2        0        +10.8   0  
 top_route_1            ruston_slc  routed      +37.3        0        +10.0   2         3,317  ..
 top_route_2            ruston_slc  routed      -294.1       ..       -208.5  ..        1,071  ..
 top_route_3            ruston_slc  routed      +89.0        0        +10.5   0         0      3,002
+top_route_4            ruston_slc  routed      +39.3        0        +10.9   0         0      3,023
 =====================  ==========  ==========  ===========  =======  ======  ========  =====  ==========
 
 Hold is not judged before the clock tree, and DRC not before detailed
@@ -45,5 +46,5 @@ partition's routed runs are recorded in slc_line_route.rst. Their timing
 is the sign-off command's, on extracted routes, with hold at FF. The top's
 routed runs are recorded in ruston_slc_route.rst. Runs 1 and 2 give the
 flow's timing after repair on the global route, because extraction refused
-their shorted layouts, and run 3 gives the flow's extracted timing after
-the eco stage.
+their shorted layouts, and runs 3 and 4 give the flow's extracted timing
+after the eco stage.

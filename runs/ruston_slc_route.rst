@@ -86,23 +86,54 @@ timer on its estimates, and resized 12,230 cells. Extraction now reaches the
 timer through a SPEF, and the eco stage resized 13 cells and added 7 hold
 buffers, after which the router again left no violation.
 
-The figures of the three runs are given below. Timing is the flow's, at SS
+6. Run 4: clock clusters and supply stacks
+==========================================
+
+The whole sign-off run on run 3 passed every layout, timing and LVS item
+but two, both in the top's own construction::
+
+    OPEN  clocks       14 of 16 items passed, 362 s
+            fail slew/func/TT: 68.577 ps (at most 60), u_axi_slave.addr[3]$_DFFE_PP_/CLK; 56 of 2852 pins over
+    OPEN  drc          3 of 5 items passed, 1457 s
+            fail rule/M6.W.2: 450 of 'Max. vertical width of M6 : 640nm' at (543.93, 128.44) in ruston_slc, ...
+            fail rule/V7.M7.EN.1: 52 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at ...
+
+Every slow clock pin was a clk_cfg register, because the tree builder had
+hung the 123 clk_cfg registers on six buffers (121.7 ps at SS by its own
+estimate). Clusters are now capped at 12 sinks within 25 um, which gives
+the clk_cfg tree 12 buffers and 76.9 ps at SS by the same estimate, and
+the clk_core tree 291 buffers instead of 192.
+
+The M6 markers lay at every M5 to M8 stack of the top's grid, where the
+20 rows of cuts across the 1.6 um M8 strap gave a landing on M6, a
+horizontal layer, 1.536 um tall. The stacks now keep to 7 rows of cuts. A
+reading of the new GDS finds no M6 shape of the top's own taller than
+640 nm. Power and IR had stopped on the top's fakeram power key, since the
+memories are no macros of the top's layout. The key was taken out, so each
+partition copy counts its own run's power, memories included.
+
+Run 4 also takes a new synthesis of the top (10,505 cells against 9,959),
+after a change to the decision merge.
+
+The figures of the four runs are given below. Timing is the flow's, at SS
 for setup and FF for hold.
 
-=====================================  ==============  ==============  ==============
-Figure                                 Run 1           Run 2           Run 3
-=====================================  ==============  ==============  ==============
-Setup after global-route repair (ps)   +37.3           -294.1          +59.0
-Hold after global-route repair (ps)    +10.0           -208.5          +10.5
-Overflow after repair (tracks)         2               ..              0
-Router violations                      3,317           1,071           0
-Setup, extracted, before eco (ps)      ..              ..              +89.0
-Hold, extracted, before eco (ps)       ..              ..              +9.7
-Hold, extracted, after eco (ps)        ..              ..              +10.5
-Cells, taps and fill excluded          ..              ..              20,752
-Cell area, taps excluded (um2)         ..              ..              3,001.6
-SLVT share of cells                    ..              ..              6.6%
-=====================================  ==============  ==============  ==============
+=====================================  ==========  ==========  ==========  ==========
+Figure                                 Run 1       Run 2       Run 3       Run 4
+=====================================  ==========  ==========  ==========  ==========
+Setup after global-route repair (ps)   +37.3       -294.1      +59.0       +33.8
+Hold after global-route repair (ps)    +10.0       -208.5      +10.5       +8.7
+Overflow after repair (tracks)         2           ..          0           0
+Router violations                      3,317       1,071       0           0
+Setup, extracted, before eco (ps)      ..          ..          +89.0       +39.3
+Hold, extracted, before eco (ps)       ..          ..          +9.7        +5.2
+Hold, extracted, after eco (ps)        ..          ..          +10.5       +10.9
+Clock buffers, clk_core and clk_cfg    ..          ..          192 + 6     291 + 12
+clk_cfg delay buffers                  ..          ..          12          13
+Cells, taps and fill excluded          ..          ..          20,752      21,022
+Cell area, taps excluded (um2)         ..          ..          3,001.6     3,023.4
+SLVT share of cells                    ..          ..          6.6%        4.1%
+=====================================  ==========  ==========  ==========  ==========
 
 Extraction refused the layouts of runs 1 and 2 because of their shorts, so
 they have no extracted figures.
