@@ -1403,6 +1403,7 @@ module ruston_slc_tb;
     int          tone;
     int          status;
     int          line;
+    int          loading;
     logic [31:0] written;
     logic [31:0] final_word;
     logic [47:0] slot;
@@ -1471,11 +1472,29 @@ module ruston_slc_tb;
       reg_check(history_address(k, tone));
     end
 
+    // A sync tone that reaches the head while a write holds its history row waits for it
+    for (int k = 0; k < LINES; k++) begin
+      tone = hazard_tones[k][1];
+      for (int delay = 0; delay < 48; delay++) begin
+        push_beat(2'b01, make_slot(k, tone, 1'b1, random_x(), random_x()), '0, delay);
+        reg_write(history_address(k, tone ^ 1024), random32());
+        wait_drain();
+        reg_check(history_address(k, tone ^ 1024));
+      end
+      reg_check(history_address(k, tone));
+    end
+
     // A write to the gain word of a tone in flight lands before its read or after its write-back
     for (int trial = 0; trial < 16; trial++) begin
       line = trial % LINES;
       tone = hazard_tones[line][trial % 4];
-      written = gain_word(urange(1, 12), 0);
+      // Write a loading other than the stored one, so that the decision word shows
+      // which gain the tone read. Both orders can leave the same gain word and the
+      // same decision otherwise, with different held corrections behind them.
+      loading = int'(model.lines[line].gain[tone][31:28]);
+      while (loading == int'(model.lines[line].gain[tone][31:28]))
+        loading = urange(1, 12);
+      written = gain_word(loading, 0);
       slot = make_slot(line, tone, 1'b0, random_x(), random_x());
 
       other = new();
@@ -1495,10 +1514,10 @@ module ruston_slc_tb;
       dec_alternative_armed[line] = 1'b0;
       axi_read_raw(gain_address(line, tone), final_word, status);
 
-      if (final_word === written && alternative_taken[line] != 1) begin
+      if (alternative_taken[line] == 0 && final_word === written) begin
         model.lines[line].gain[tone] = written;
       end
-      else if (final_word === first.gain_after && alternative_taken[line] != 0) begin
+      else if (alternative_taken[line] == 1 && final_word === first.gain_after) begin
         model.lines[line].copy_registers(other.lines[line]);
         model.lines[line].gain[tone] = final_word;
       end
@@ -1507,7 +1526,7 @@ module ruston_slc_tb;
                        line, tone, final_word, alternative_taken[line], written, first.gain_after));
         model.lines[line].gain[tone] = final_word;
       end
-      write_outcomes[(final_word === written) ? 0 : 1]++;
+      write_outcomes[(alternative_taken[line] == 0) ? 0 : 1]++;
     end
     $display("FIGURE hazard_write_after_tone %0d", write_outcomes[0]);
     $display("FIGURE hazard_write_before_tone %0d", write_outcomes[1]);
