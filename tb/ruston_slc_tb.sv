@@ -387,6 +387,7 @@ module ruston_slc_tb;
   bit          dec_alternative_armed [LINES];
   int          alternative_taken [LINES];
   int          write_outcomes [2];
+  int          corr_outcomes [2];
 
   function automatic void check_decision_beat();
     logic [31:0] word;
@@ -1290,6 +1291,26 @@ module ruston_slc_tb;
         end
       end
 
+    // A write to one word of a row keeps the other words of that row, all ones or all zeros
+    for (int k = 0; k < LINES; k++)
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        tone = urange(0, 1023);
+        for (int word = 0; word < 4; word++)
+          reg_write(history_address(k, tone + 1024 * word), pattern ? 32'h0 : 32'hFFFF_FFFF);
+        for (int word = 0; word < 2; word++)
+          reg_write(gain_address(k, tone + 2048 * word), pattern ? 32'h0 : 32'hFFFF_FFFF);
+        for (int word = 0; word < 4; word++) begin
+          reg_write(history_address(k, tone + 1024 * word), random32(), 4'(urange(1, 15)));
+          for (int neighbour = 0; neighbour < 4; neighbour++)
+            reg_check(history_address(k, tone + 1024 * neighbour));
+        end
+        for (int word = 0; word < 2; word++) begin
+          reg_write(gain_address(k, tone + 2048 * word), random32(), 4'(urange(1, 15)));
+          for (int neighbour = 0; neighbour < 2; neighbour++)
+            reg_check(gain_address(k, tone + 2048 * neighbour));
+        end
+      end
+
     // Random words with random byte strobes and ignored low address bits
     for (int n = 0; n < 64; n++) begin
       tone = urange(0, 4095);
@@ -1580,6 +1601,21 @@ module ruston_slc_tb;
     wait_drain();
     check_line_registers();
 
+    // Sync tones whose x g sits exactly on a rounding half in Q, read out at RSHIFT 0
+    for (int k = 0; k < LINES; k++) begin
+      reg_write(line_address(k, 0), CORR_RESET);
+      reg_write(line_address(k, 8), urange(0, 3));
+      reg_write(line_address(k, 12), 32'h0);
+      for (int n = 0; n < tone_set[k].size(); n++)
+        reg_write(gain_address(k, tone_set[k][n]), {4'(urange(0, 12)), HALF_GAIN_Q, HALF_GAIN_I});
+    end
+    for (int n = 0; n < 64; n++)
+      for (int pair = 0; pair < 4; pair++)
+        push_beat(2'b11, half_slot(2 * pair), half_slot(2 * pair + 1), 0);
+    wait_drain();
+    check_line_registers();
+    check_tables(64);
+
     // Data symbols at loading 0 leave gain and correction unchanged; a sync symbol then updates
     for (int k = 0; k < LINES; k++) begin
       reg_write(line_address(k, 4), 32'h0000_0202);
@@ -1619,6 +1655,27 @@ module ruston_slc_tb;
       check_line_registers();
     end
   endtask
+
+  // With g = 4097 + j4, a bit 2 of x_q set and x_i chosen from it, x_i gq + x_q gi + 2048
+  // is a multiple of 4096 plus x_q[1:0]. y_q then stays within 100 of the pilot.
+  localparam logic [13:0] HALF_GAIN_I = 14'd4097;
+  localparam logic [13:0] HALF_GAIN_Q = 14'd4;
+
+  function automatic logic [47:0] half_slot(int line);
+    int     tone;
+    int     x_i;
+    int     x_q;
+    longint sum;
+    tone = tone_set[line][tone_cursor[line]];
+    tone_cursor[line] = (tone_cursor[line] + 1) % tone_set[line].size();
+    x_q = ((model.lines[line].probe[1] ^ tone[1]) ? -8192 : 8192) + urange(-80, 80);
+    x_q = x_q | 4;
+    x_i = ((512 - (x_q >>> 2)) & 1023) + 1024 * urange(-8, 7);
+    sum = longint'(x_i) * 4 + longint'(x_q) * 4097;
+    if (((sum + 2048) & 4095) > 3 || (((longint'(x_i) * 4) >>> 2) & 1) == 0)
+      fail($sformatf("bench: x %0d %0d is not on a rounding half", x_i, x_q));
+    return make_slot(line, tone, 1'b1, 16'(x_i), 16'(x_q));
+  endfunction
 
   // z equal to x: decision thresholds, clamps and cross corners
   function automatic logic [47:0] threshold_slot(int line);
@@ -1728,11 +1785,14 @@ module ruston_slc_tb;
   endtask
 
   task automatic run_sync();
-    int     spacings [$];
-    int     base [LINES];
-    bit     used [int];
-    longint worst;
-    longint value;
+    int          spacings [$];
+    int          base [LINES];
+    bit          used [int];
+    longint      worst;
+    longint      value;
+    int          line;
+    int          tone;
+    logic [18:0] accesses [$];
     power_up(1'b0);
     spacings = '{1, 2, 3, 4, 7, 0};
     for (int k = 0; k < LINES; k++) begin
@@ -1785,7 +1845,67 @@ module ruston_slc_tb;
     for (int k = 0; k < LINES; k++)
       for (int n = 0; n < tone_set[k].size(); n++)
         reg_check(history_address(k, tone_set[k][n]));
+
+    // Table accesses beside full-rate sync symbols, on the gain row of t ^ 1024 and the
+    // history row of t ^ 512 for tones t about to start. Neither row is one that
+    // the tones use, so the symbols keep their rate.
+    for (int k = 0; k < LINES; k++) begin
+      tone_set[k].delete();
+      for (int n = 0; n < 32; n++)
+        tone_set[k].push_back((base[k] + n) % 4096);
+      tone_cursor[k]  = 0;
+      symbol_count[k] = 0;
+      for (int n = 0; n < 32; n++)
+        reg_write(history_address(k, tone_set[k][n] ^ 512), random32());
+    end
+    clear_times();
+    queue_groups(32 * 24, '1);
+    for (int n = 0; beats.size() > 16; n++) begin
+      line = (n / 3) % LINES;
+      tone = upcoming_tone(line, urange(0, 3));
+      case (n % 3)
+        0:       reg_write(gain_address(line, tone ^ 1024), gain_word(urange(0, 12), 0));
+        1:       reg_write(history_address(line, tone ^ 512), random32());
+        default: reg_check(history_address(line, tone ^ 512));
+      endcase
+      accesses.push_back(gain_address(line, tone ^ 1024));
+    end
+    wait_drain();
+    worst = 0;
+    for (int k = 0; k < LINES; k++) begin
+      value = interval_millicycles(rpt_times[k], 16);
+      if (value < 0 || value > worst)
+        worst = (value < 0) ? 999999 : value;
+    end
+    $display("FIGURE sync_access_tone_interval_millicycles %0d", worst);
+    if (worst > 4000)
+      fail($sformatf("sync symbols with table accesses run at %0d millicycles a tone", worst));
+    for (int k = 0; k < LINES; k++)
+      for (int n = 0; n < 32; n++) begin
+        reg_check(history_address(k, tone_set[k][n]));
+        reg_check(history_address(k, tone_set[k][n] ^ 512));
+      end
+    foreach (accesses[n])
+      if (model.lines[int'(accesses[n][16:14])].gain_known[int'(accesses[n][13:2])] == 4'hF)
+        reg_check(accesses[n]);
   endtask
+
+  // Tone of the lead-th slot of a line still waiting in the beat queue
+  function automatic int upcoming_tone(int line, int lead);
+    int found;
+    found = 0;
+    for (int n = 0; n < beats.size() && n < 64; n++)
+      for (int j = 0; j < 2; j++) begin
+        logic [47:0] slot;
+        slot = j ? beats[n].slot1 : beats[n].slot0;
+        if (beats[n].keep[j] && int'(slot[46:44]) == line) begin
+          if (found == lead)
+            return int'(slot[43:32]);
+          found++;
+        end
+      end
+    return tone_set[line][0];
+  endfunction
 
   task automatic run_correction();
     logic [31:0] data;
@@ -1824,6 +1944,69 @@ module ruston_slc_tb;
         fail($sformatf("STATUS %h: line %0d still holds an update after a write of CORR", data, line));
       reg_check(line_address(line, 0));
     end
+
+    // A CORR write that meets a tone: the tone reads either value, and only a tone
+    // that read the written value leaves its update held
+    for (int trial = 0; trial < 8 * 24; trial++) begin
+      int           line;
+      int           tone;
+      logic [31:0]  written;
+      logic [47:0]  slot;
+      slc_model     tone_first;
+      slc_model     write_first;
+      tone_result_t old_read;
+      tone_result_t new_read;
+      line = trial % LINES;
+      tone = tone_set[line][urange(0, tone_set[line].size() - 1)];
+      reg_write(gain_address(line, tone), gain_word(12, 0));
+      reg_write(line_address(line, 0), {16'(urange(-6000, 6000)), 16'(urange(12000, 20000))});
+
+      // c turned by a quarter, so the two reads decide differently
+      written = {model.lines[line].corr[15:0], 16'(-sext(64'(model.lines[line].corr[31:16]), 16))};
+      tone_first = new();
+      write_first = new();
+      do begin
+        slot = make_slot(line, tone, 1'b0, random_x(), random_x());
+        tone_first.lines[line].copy_registers(model.lines[line]);
+        tone_first.lines[line].gain[tone] = model.lines[line].gain[tone];
+        old_read = tone_first.lines[line].process(1'b0, tone, slot[15:0], slot[31:16]);
+        write_first.lines[line].copy_registers(model.lines[line]);
+        write_first.lines[line].gain[tone] = model.lines[line].gain[tone];
+        write_first.lines[line].write_register(0, written, 4'hF);
+        new_read = write_first.lines[line].process(1'b0, tone, slot[15:0], slot[31:16]);
+      end while (old_read.decision == new_read.decision);
+      dec_alternative[line] = new_read.decision;
+      dec_alternative_armed[line] = 1'b1;
+      alternative_taken[line] = -1;
+
+      push_beat(2'b01, slot, '0, trial / LINES);
+      axi_write_raw(line_address(line, 0), written, 4'hF, status);
+      if (status != 0)
+        fail($sformatf("write of CORR beside a tone: response %0d", status));
+      wait_drain();
+      dec_alternative_armed[line] = 1'b0;
+
+      axi_read_raw(global_address(4), data, status);
+      if (alternative_taken[line] == 0) begin
+        void'(model.write(line_address(line, 0), written, 4'hF));
+        if (data[line] !== 1'b0)
+          fail($sformatf("line %0d tone %0d read CORR before a write and its update is still held", line, tone));
+      end
+      else if (alternative_taken[line] == 1) begin
+        model.lines[line].copy_registers(write_first.lines[line]);
+        model.lines[line].gain[tone] = new_read.gain_after;
+        if (data[line] !== 1'b1)
+          fail($sformatf("line %0d tone %0d read the written CORR and its update is not held", line, tone));
+      end
+      else begin
+        fail($sformatf("line %0d tone %0d: decision matches neither CORR value", line, tone));
+      end
+      corr_outcomes[(alternative_taken[line] == 1) ? 1 : 0]++;
+      reg_check(line_address(line, 0));
+    end
+    $display("FIGURE corr_write_after_read %0d", corr_outcomes[0]);
+    $display("FIGURE corr_write_before_read %0d", corr_outcomes[1]);
+
     queue_groups(40, '1);
     wait_drain();
     check_line_registers();
