@@ -1118,3 +1118,11 @@ where it stands, by the top-level testbench.
 Figures that rest on the fakeram model are estimates, because the model
 is an abstract view with a typical corner only. This covers the macro
 timing, the macro power and the IR drop near the macros.
+
+10.7 RTL freeze
+---------------
+
+The RTL of both levels is frozen at commit 45a3c88, the last change to
+the RTL after the first full pass of both levels through routing and
+sign-off. From then on an RTL change needs a reason from a report, a
+review or a failing test, and is recorded with that reason in the runs.
