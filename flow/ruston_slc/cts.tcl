@@ -31,6 +31,12 @@ clock_tree_synthesis \
   -sink_clustering_size         12 \
   -sink_clustering_max_diameter 25
 
+# The tree builder legalizes its buffers outside the regions, which put the
+# north strip's leaf buffers 60 um away in the channel below the top row, so
+# every clock buffer whose registers lie in one region joins it, however far.
+join_regions 1000 clkbuf*
+detailed_placement
+
 estimate_parasitics -placement
 report_clock_skew > $report_dir/cts_skew.rpt
 

@@ -100,13 +100,14 @@ proc partition_instances {} {
 # them. A free cell within reach of a region joins it when every grouped cell
 # that it connects to belongs to that region. Partitions and other free cells
 # do not count, so that repeaters along a channel stay where they are.
-proc join_regions {reach} {
+proc join_regions {reach {pattern *}} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu $reach]
   set joined 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]} {
+    if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]
+        || ![string match $pattern [$inst getName]]} {
       continue
     }
     set target ""
