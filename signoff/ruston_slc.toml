@@ -89,147 +89,181 @@ reason = "scan flops are swapped in and stitched after the floorplan, so the RTL
 # fakeram instance 0.5 mW (two of twelve enabled at 3 mW).
 [power]
 
-# The top is fed from flip-chip microbumps in 8 rows and 17 columns, 32.4 um
-# apart across and 34.1 um apart up, VDD and VSS alternating like a
+# The top is fed from flip-chip microbumps in 10 rows and 17 columns, 32.4 um
+# apart across and 27.3 um apart up, VDD and VSS alternating like a
 # checkerboard. Each 16 um pad lies over two M9 straps of its own net, which
 # it feeds at its centre and 6 um above and below.
 sources.VDD = [
-  ["M9", 7.94, 11.04], ["M9", 7.94, 17.04], ["M9", 7.94, 23.04], ["M9", 18.74, 11.04], ["M9", 18.74, 17.04], ["M9", 18.74, 23.04],
-  ["M9", 72.74, 11.04], ["M9", 72.74, 17.04], ["M9", 72.74, 23.04], ["M9", 83.54, 11.04], ["M9", 83.54, 17.04], ["M9", 83.54, 23.04],
-  ["M9", 137.54, 11.04], ["M9", 137.54, 17.04], ["M9", 137.54, 23.04], ["M9", 148.34, 11.04], ["M9", 148.34, 17.04], ["M9", 148.34, 23.04],
-  ["M9", 202.34, 11.04], ["M9", 202.34, 17.04], ["M9", 202.34, 23.04], ["M9", 213.14, 11.04], ["M9", 213.14, 17.04], ["M9", 213.14, 23.04],
-  ["M9", 267.14, 11.04], ["M9", 267.14, 17.04], ["M9", 267.14, 23.04], ["M9", 277.94, 11.04], ["M9", 277.94, 17.04], ["M9", 277.94, 23.04],
-  ["M9", 331.94, 11.04], ["M9", 331.94, 17.04], ["M9", 331.94, 23.04], ["M9", 342.74, 11.04], ["M9", 342.74, 17.04], ["M9", 342.74, 23.04],
-  ["M9", 396.74, 11.04], ["M9", 396.74, 17.04], ["M9", 396.74, 23.04], ["M9", 407.54, 11.04], ["M9", 407.54, 17.04], ["M9", 407.54, 23.04],
-  ["M9", 461.54, 11.04], ["M9", 461.54, 17.04], ["M9", 461.54, 23.04], ["M9", 472.34, 11.04], ["M9", 472.34, 17.04], ["M9", 472.34, 23.04],
-  ["M9", 526.34, 11.04], ["M9", 526.34, 17.04], ["M9", 526.34, 23.04], ["M9", 537.14, 11.04], ["M9", 537.14, 17.04], ["M9", 537.14, 23.04],
-  ["M9", 40.34, 45.13], ["M9", 40.34, 51.13], ["M9", 40.34, 57.13], ["M9", 51.14, 45.13], ["M9", 51.14, 51.13], ["M9", 51.14, 57.13],
-  ["M9", 105.14, 45.13], ["M9", 105.14, 51.13], ["M9", 105.14, 57.13], ["M9", 115.94, 45.13], ["M9", 115.94, 51.13], ["M9", 115.94, 57.13],
-  ["M9", 169.94, 45.13], ["M9", 169.94, 51.13], ["M9", 169.94, 57.13], ["M9", 180.74, 45.13], ["M9", 180.74, 51.13], ["M9", 180.74, 57.13],
-  ["M9", 234.74, 45.13], ["M9", 234.74, 51.13], ["M9", 234.74, 57.13], ["M9", 245.54, 45.13], ["M9", 245.54, 51.13], ["M9", 245.54, 57.13],
-  ["M9", 299.54, 45.13], ["M9", 299.54, 51.13], ["M9", 299.54, 57.13], ["M9", 310.34, 45.13], ["M9", 310.34, 51.13], ["M9", 310.34, 57.13],
-  ["M9", 364.34, 45.13], ["M9", 364.34, 51.13], ["M9", 364.34, 57.13], ["M9", 375.14, 45.13], ["M9", 375.14, 51.13], ["M9", 375.14, 57.13],
-  ["M9", 429.14, 45.13], ["M9", 429.14, 51.13], ["M9", 429.14, 57.13], ["M9", 439.94, 45.13], ["M9", 439.94, 51.13], ["M9", 439.94, 57.13],
-  ["M9", 493.94, 45.13], ["M9", 493.94, 51.13], ["M9", 493.94, 57.13], ["M9", 504.74, 45.13], ["M9", 504.74, 51.13], ["M9", 504.74, 57.13],
-  ["M9", 7.94, 79.22], ["M9", 7.94, 85.22], ["M9", 7.94, 91.22], ["M9", 18.74, 79.22], ["M9", 18.74, 85.22], ["M9", 18.74, 91.22],
-  ["M9", 72.74, 79.22], ["M9", 72.74, 85.22], ["M9", 72.74, 91.22], ["M9", 83.54, 79.22], ["M9", 83.54, 85.22], ["M9", 83.54, 91.22],
-  ["M9", 137.54, 79.22], ["M9", 137.54, 85.22], ["M9", 137.54, 91.22], ["M9", 148.34, 79.22], ["M9", 148.34, 85.22], ["M9", 148.34, 91.22],
-  ["M9", 202.34, 79.22], ["M9", 202.34, 85.22], ["M9", 202.34, 91.22], ["M9", 213.14, 79.22], ["M9", 213.14, 85.22], ["M9", 213.14, 91.22],
-  ["M9", 267.14, 79.22], ["M9", 267.14, 85.22], ["M9", 267.14, 91.22], ["M9", 277.94, 79.22], ["M9", 277.94, 85.22], ["M9", 277.94, 91.22],
-  ["M9", 331.94, 79.22], ["M9", 331.94, 85.22], ["M9", 331.94, 91.22], ["M9", 342.74, 79.22], ["M9", 342.74, 85.22], ["M9", 342.74, 91.22],
-  ["M9", 396.74, 79.22], ["M9", 396.74, 85.22], ["M9", 396.74, 91.22], ["M9", 407.54, 79.22], ["M9", 407.54, 85.22], ["M9", 407.54, 91.22],
-  ["M9", 461.54, 79.22], ["M9", 461.54, 85.22], ["M9", 461.54, 91.22], ["M9", 472.34, 79.22], ["M9", 472.34, 85.22], ["M9", 472.34, 91.22],
-  ["M9", 526.34, 79.22], ["M9", 526.34, 85.22], ["M9", 526.34, 91.22], ["M9", 537.14, 79.22], ["M9", 537.14, 85.22], ["M9", 537.14, 91.22],
-  ["M9", 40.34, 113.30], ["M9", 40.34, 119.30], ["M9", 40.34, 125.30], ["M9", 51.14, 113.30], ["M9", 51.14, 119.30], ["M9", 51.14, 125.30],
-  ["M9", 105.14, 113.30], ["M9", 105.14, 119.30], ["M9", 105.14, 125.30], ["M9", 115.94, 113.30], ["M9", 115.94, 119.30], ["M9", 115.94, 125.30],
-  ["M9", 169.94, 113.30], ["M9", 169.94, 119.30], ["M9", 169.94, 125.30], ["M9", 180.74, 113.30], ["M9", 180.74, 119.30], ["M9", 180.74, 125.30],
-  ["M9", 234.74, 113.30], ["M9", 234.74, 119.30], ["M9", 234.74, 125.30], ["M9", 245.54, 113.30], ["M9", 245.54, 119.30], ["M9", 245.54, 125.30],
-  ["M9", 299.54, 113.30], ["M9", 299.54, 119.30], ["M9", 299.54, 125.30], ["M9", 310.34, 113.30], ["M9", 310.34, 119.30], ["M9", 310.34, 125.30],
-  ["M9", 364.34, 113.30], ["M9", 364.34, 119.30], ["M9", 364.34, 125.30], ["M9", 375.14, 113.30], ["M9", 375.14, 119.30], ["M9", 375.14, 125.30],
-  ["M9", 429.14, 113.30], ["M9", 429.14, 119.30], ["M9", 429.14, 125.30], ["M9", 439.94, 113.30], ["M9", 439.94, 119.30], ["M9", 439.94, 125.30],
-  ["M9", 493.94, 113.30], ["M9", 493.94, 119.30], ["M9", 493.94, 125.30], ["M9", 504.74, 113.30], ["M9", 504.74, 119.30], ["M9", 504.74, 125.30],
-  ["M9", 7.94, 147.39], ["M9", 7.94, 153.39], ["M9", 7.94, 159.39], ["M9", 18.74, 147.39], ["M9", 18.74, 153.39], ["M9", 18.74, 159.39],
-  ["M9", 72.74, 147.39], ["M9", 72.74, 153.39], ["M9", 72.74, 159.39], ["M9", 83.54, 147.39], ["M9", 83.54, 153.39], ["M9", 83.54, 159.39],
-  ["M9", 137.54, 147.39], ["M9", 137.54, 153.39], ["M9", 137.54, 159.39], ["M9", 148.34, 147.39], ["M9", 148.34, 153.39], ["M9", 148.34, 159.39],
-  ["M9", 202.34, 147.39], ["M9", 202.34, 153.39], ["M9", 202.34, 159.39], ["M9", 213.14, 147.39], ["M9", 213.14, 153.39], ["M9", 213.14, 159.39],
-  ["M9", 267.14, 147.39], ["M9", 267.14, 153.39], ["M9", 267.14, 159.39], ["M9", 277.94, 147.39], ["M9", 277.94, 153.39], ["M9", 277.94, 159.39],
-  ["M9", 331.94, 147.39], ["M9", 331.94, 153.39], ["M9", 331.94, 159.39], ["M9", 342.74, 147.39], ["M9", 342.74, 153.39], ["M9", 342.74, 159.39],
-  ["M9", 396.74, 147.39], ["M9", 396.74, 153.39], ["M9", 396.74, 159.39], ["M9", 407.54, 147.39], ["M9", 407.54, 153.39], ["M9", 407.54, 159.39],
-  ["M9", 461.54, 147.39], ["M9", 461.54, 153.39], ["M9", 461.54, 159.39], ["M9", 472.34, 147.39], ["M9", 472.34, 153.39], ["M9", 472.34, 159.39],
-  ["M9", 526.34, 147.39], ["M9", 526.34, 153.39], ["M9", 526.34, 159.39], ["M9", 537.14, 147.39], ["M9", 537.14, 153.39], ["M9", 537.14, 159.39],
-  ["M9", 40.34, 181.48], ["M9", 40.34, 187.48], ["M9", 40.34, 193.48], ["M9", 51.14, 181.48], ["M9", 51.14, 187.48], ["M9", 51.14, 193.48],
-  ["M9", 105.14, 181.48], ["M9", 105.14, 187.48], ["M9", 105.14, 193.48], ["M9", 115.94, 181.48], ["M9", 115.94, 187.48], ["M9", 115.94, 193.48],
-  ["M9", 169.94, 181.48], ["M9", 169.94, 187.48], ["M9", 169.94, 193.48], ["M9", 180.74, 181.48], ["M9", 180.74, 187.48], ["M9", 180.74, 193.48],
-  ["M9", 234.74, 181.48], ["M9", 234.74, 187.48], ["M9", 234.74, 193.48], ["M9", 245.54, 181.48], ["M9", 245.54, 187.48], ["M9", 245.54, 193.48],
-  ["M9", 299.54, 181.48], ["M9", 299.54, 187.48], ["M9", 299.54, 193.48], ["M9", 310.34, 181.48], ["M9", 310.34, 187.48], ["M9", 310.34, 193.48],
-  ["M9", 364.34, 181.48], ["M9", 364.34, 187.48], ["M9", 364.34, 193.48], ["M9", 375.14, 181.48], ["M9", 375.14, 187.48], ["M9", 375.14, 193.48],
-  ["M9", 429.14, 181.48], ["M9", 429.14, 187.48], ["M9", 429.14, 193.48], ["M9", 439.94, 181.48], ["M9", 439.94, 187.48], ["M9", 439.94, 193.48],
-  ["M9", 493.94, 181.48], ["M9", 493.94, 187.48], ["M9", 493.94, 193.48], ["M9", 504.74, 181.48], ["M9", 504.74, 187.48], ["M9", 504.74, 193.48],
-  ["M9", 7.94, 215.56], ["M9", 7.94, 221.56], ["M9", 7.94, 227.56], ["M9", 18.74, 215.56], ["M9", 18.74, 221.56], ["M9", 18.74, 227.56],
-  ["M9", 72.74, 215.56], ["M9", 72.74, 221.56], ["M9", 72.74, 227.56], ["M9", 83.54, 215.56], ["M9", 83.54, 221.56], ["M9", 83.54, 227.56],
-  ["M9", 137.54, 215.56], ["M9", 137.54, 221.56], ["M9", 137.54, 227.56], ["M9", 148.34, 215.56], ["M9", 148.34, 221.56], ["M9", 148.34, 227.56],
-  ["M9", 202.34, 215.56], ["M9", 202.34, 221.56], ["M9", 202.34, 227.56], ["M9", 213.14, 215.56], ["M9", 213.14, 221.56], ["M9", 213.14, 227.56],
-  ["M9", 267.14, 215.56], ["M9", 267.14, 221.56], ["M9", 267.14, 227.56], ["M9", 277.94, 215.56], ["M9", 277.94, 221.56], ["M9", 277.94, 227.56],
-  ["M9", 331.94, 215.56], ["M9", 331.94, 221.56], ["M9", 331.94, 227.56], ["M9", 342.74, 215.56], ["M9", 342.74, 221.56], ["M9", 342.74, 227.56],
-  ["M9", 396.74, 215.56], ["M9", 396.74, 221.56], ["M9", 396.74, 227.56], ["M9", 407.54, 215.56], ["M9", 407.54, 221.56], ["M9", 407.54, 227.56],
-  ["M9", 461.54, 215.56], ["M9", 461.54, 221.56], ["M9", 461.54, 227.56], ["M9", 472.34, 215.56], ["M9", 472.34, 221.56], ["M9", 472.34, 227.56],
-  ["M9", 526.34, 215.56], ["M9", 526.34, 221.56], ["M9", 526.34, 227.56], ["M9", 537.14, 215.56], ["M9", 537.14, 221.56], ["M9", 537.14, 227.56],
-  ["M9", 40.34, 249.65], ["M9", 40.34, 255.65], ["M9", 40.34, 261.65], ["M9", 51.14, 249.65], ["M9", 51.14, 255.65], ["M9", 51.14, 261.65],
-  ["M9", 105.14, 249.65], ["M9", 105.14, 255.65], ["M9", 105.14, 261.65], ["M9", 115.94, 249.65], ["M9", 115.94, 255.65], ["M9", 115.94, 261.65],
-  ["M9", 169.94, 249.65], ["M9", 169.94, 255.65], ["M9", 169.94, 261.65], ["M9", 180.74, 249.65], ["M9", 180.74, 255.65], ["M9", 180.74, 261.65],
-  ["M9", 234.74, 249.65], ["M9", 234.74, 255.65], ["M9", 234.74, 261.65], ["M9", 245.54, 249.65], ["M9", 245.54, 255.65], ["M9", 245.54, 261.65],
-  ["M9", 299.54, 249.65], ["M9", 299.54, 255.65], ["M9", 299.54, 261.65], ["M9", 310.34, 249.65], ["M9", 310.34, 255.65], ["M9", 310.34, 261.65],
-  ["M9", 364.34, 249.65], ["M9", 364.34, 255.65], ["M9", 364.34, 261.65], ["M9", 375.14, 249.65], ["M9", 375.14, 255.65], ["M9", 375.14, 261.65],
-  ["M9", 429.14, 249.65], ["M9", 429.14, 255.65], ["M9", 429.14, 261.65], ["M9", 439.94, 249.65], ["M9", 439.94, 255.65], ["M9", 439.94, 261.65],
-  ["M9", 493.94, 249.65], ["M9", 493.94, 255.65], ["M9", 493.94, 261.65], ["M9", 504.74, 249.65], ["M9", 504.74, 255.65], ["M9", 504.74, 261.65],
+  ["M9", 7.94, 7.63], ["M9", 7.94, 13.63], ["M9", 7.94, 19.63], ["M9", 18.74, 7.63], ["M9", 18.74, 13.63], ["M9", 18.74, 19.63],
+  ["M9", 72.74, 7.63], ["M9", 72.74, 13.63], ["M9", 72.74, 19.63], ["M9", 83.54, 7.63], ["M9", 83.54, 13.63], ["M9", 83.54, 19.63],
+  ["M9", 137.54, 7.63], ["M9", 137.54, 13.63], ["M9", 137.54, 19.63], ["M9", 148.34, 7.63], ["M9", 148.34, 13.63], ["M9", 148.34, 19.63],
+  ["M9", 202.34, 7.63], ["M9", 202.34, 13.63], ["M9", 202.34, 19.63], ["M9", 213.14, 7.63], ["M9", 213.14, 13.63], ["M9", 213.14, 19.63],
+  ["M9", 267.14, 7.63], ["M9", 267.14, 13.63], ["M9", 267.14, 19.63], ["M9", 277.94, 7.63], ["M9", 277.94, 13.63], ["M9", 277.94, 19.63],
+  ["M9", 331.94, 7.63], ["M9", 331.94, 13.63], ["M9", 331.94, 19.63], ["M9", 342.74, 7.63], ["M9", 342.74, 13.63], ["M9", 342.74, 19.63],
+  ["M9", 396.74, 7.63], ["M9", 396.74, 13.63], ["M9", 396.74, 19.63], ["M9", 407.54, 7.63], ["M9", 407.54, 13.63], ["M9", 407.54, 19.63],
+  ["M9", 461.54, 7.63], ["M9", 461.54, 13.63], ["M9", 461.54, 19.63], ["M9", 472.34, 7.63], ["M9", 472.34, 13.63], ["M9", 472.34, 19.63],
+  ["M9", 526.34, 7.63], ["M9", 526.34, 13.63], ["M9", 526.34, 19.63], ["M9", 537.14, 7.63], ["M9", 537.14, 13.63], ["M9", 537.14, 19.63],
+  ["M9", 40.34, 34.91], ["M9", 40.34, 40.91], ["M9", 40.34, 46.91], ["M9", 51.14, 34.91], ["M9", 51.14, 40.91], ["M9", 51.14, 46.91],
+  ["M9", 105.14, 34.91], ["M9", 105.14, 40.91], ["M9", 105.14, 46.91], ["M9", 115.94, 34.91], ["M9", 115.94, 40.91], ["M9", 115.94, 46.91],
+  ["M9", 169.94, 34.91], ["M9", 169.94, 40.91], ["M9", 169.94, 46.91], ["M9", 180.74, 34.91], ["M9", 180.74, 40.91], ["M9", 180.74, 46.91],
+  ["M9", 234.74, 34.91], ["M9", 234.74, 40.91], ["M9", 234.74, 46.91], ["M9", 245.54, 34.91], ["M9", 245.54, 40.91], ["M9", 245.54, 46.91],
+  ["M9", 299.54, 34.91], ["M9", 299.54, 40.91], ["M9", 299.54, 46.91], ["M9", 310.34, 34.91], ["M9", 310.34, 40.91], ["M9", 310.34, 46.91],
+  ["M9", 364.34, 34.91], ["M9", 364.34, 40.91], ["M9", 364.34, 46.91], ["M9", 375.14, 34.91], ["M9", 375.14, 40.91], ["M9", 375.14, 46.91],
+  ["M9", 429.14, 34.91], ["M9", 429.14, 40.91], ["M9", 429.14, 46.91], ["M9", 439.94, 34.91], ["M9", 439.94, 40.91], ["M9", 439.94, 46.91],
+  ["M9", 493.94, 34.91], ["M9", 493.94, 40.91], ["M9", 493.94, 46.91], ["M9", 504.74, 34.91], ["M9", 504.74, 40.91], ["M9", 504.74, 46.91],
+  ["M9", 7.94, 62.17], ["M9", 7.94, 68.17], ["M9", 7.94, 74.17], ["M9", 18.74, 62.17], ["M9", 18.74, 68.17], ["M9", 18.74, 74.17],
+  ["M9", 72.74, 62.17], ["M9", 72.74, 68.17], ["M9", 72.74, 74.17], ["M9", 83.54, 62.17], ["M9", 83.54, 68.17], ["M9", 83.54, 74.17],
+  ["M9", 137.54, 62.17], ["M9", 137.54, 68.17], ["M9", 137.54, 74.17], ["M9", 148.34, 62.17], ["M9", 148.34, 68.17], ["M9", 148.34, 74.17],
+  ["M9", 202.34, 62.17], ["M9", 202.34, 68.17], ["M9", 202.34, 74.17], ["M9", 213.14, 62.17], ["M9", 213.14, 68.17], ["M9", 213.14, 74.17],
+  ["M9", 267.14, 62.17], ["M9", 267.14, 68.17], ["M9", 267.14, 74.17], ["M9", 277.94, 62.17], ["M9", 277.94, 68.17], ["M9", 277.94, 74.17],
+  ["M9", 331.94, 62.17], ["M9", 331.94, 68.17], ["M9", 331.94, 74.17], ["M9", 342.74, 62.17], ["M9", 342.74, 68.17], ["M9", 342.74, 74.17],
+  ["M9", 396.74, 62.17], ["M9", 396.74, 68.17], ["M9", 396.74, 74.17], ["M9", 407.54, 62.17], ["M9", 407.54, 68.17], ["M9", 407.54, 74.17],
+  ["M9", 461.54, 62.17], ["M9", 461.54, 68.17], ["M9", 461.54, 74.17], ["M9", 472.34, 62.17], ["M9", 472.34, 68.17], ["M9", 472.34, 74.17],
+  ["M9", 526.34, 62.17], ["M9", 526.34, 68.17], ["M9", 526.34, 74.17], ["M9", 537.14, 62.17], ["M9", 537.14, 68.17], ["M9", 537.14, 74.17],
+  ["M9", 40.34, 89.45], ["M9", 40.34, 95.45], ["M9", 40.34, 101.45], ["M9", 51.14, 89.45], ["M9", 51.14, 95.45], ["M9", 51.14, 101.45],
+  ["M9", 105.14, 89.45], ["M9", 105.14, 95.45], ["M9", 105.14, 101.45], ["M9", 115.94, 89.45], ["M9", 115.94, 95.45], ["M9", 115.94, 101.45],
+  ["M9", 169.94, 89.45], ["M9", 169.94, 95.45], ["M9", 169.94, 101.45], ["M9", 180.74, 89.45], ["M9", 180.74, 95.45], ["M9", 180.74, 101.45],
+  ["M9", 234.74, 89.45], ["M9", 234.74, 95.45], ["M9", 234.74, 101.45], ["M9", 245.54, 89.45], ["M9", 245.54, 95.45], ["M9", 245.54, 101.45],
+  ["M9", 299.54, 89.45], ["M9", 299.54, 95.45], ["M9", 299.54, 101.45], ["M9", 310.34, 89.45], ["M9", 310.34, 95.45], ["M9", 310.34, 101.45],
+  ["M9", 364.34, 89.45], ["M9", 364.34, 95.45], ["M9", 364.34, 101.45], ["M9", 375.14, 89.45], ["M9", 375.14, 95.45], ["M9", 375.14, 101.45],
+  ["M9", 429.14, 89.45], ["M9", 429.14, 95.45], ["M9", 429.14, 101.45], ["M9", 439.94, 89.45], ["M9", 439.94, 95.45], ["M9", 439.94, 101.45],
+  ["M9", 493.94, 89.45], ["M9", 493.94, 95.45], ["M9", 493.94, 101.45], ["M9", 504.74, 89.45], ["M9", 504.74, 95.45], ["M9", 504.74, 101.45],
+  ["M9", 7.94, 116.72], ["M9", 7.94, 122.72], ["M9", 7.94, 128.72], ["M9", 18.74, 116.72], ["M9", 18.74, 122.72], ["M9", 18.74, 128.72],
+  ["M9", 72.74, 116.72], ["M9", 72.74, 122.72], ["M9", 72.74, 128.72], ["M9", 83.54, 116.72], ["M9", 83.54, 122.72], ["M9", 83.54, 128.72],
+  ["M9", 137.54, 116.72], ["M9", 137.54, 122.72], ["M9", 137.54, 128.72], ["M9", 148.34, 116.72], ["M9", 148.34, 122.72], ["M9", 148.34, 128.72],
+  ["M9", 202.34, 116.72], ["M9", 202.34, 122.72], ["M9", 202.34, 128.72], ["M9", 213.14, 116.72], ["M9", 213.14, 122.72], ["M9", 213.14, 128.72],
+  ["M9", 267.14, 116.72], ["M9", 267.14, 122.72], ["M9", 267.14, 128.72], ["M9", 277.94, 116.72], ["M9", 277.94, 122.72], ["M9", 277.94, 128.72],
+  ["M9", 331.94, 116.72], ["M9", 331.94, 122.72], ["M9", 331.94, 128.72], ["M9", 342.74, 116.72], ["M9", 342.74, 122.72], ["M9", 342.74, 128.72],
+  ["M9", 396.74, 116.72], ["M9", 396.74, 122.72], ["M9", 396.74, 128.72], ["M9", 407.54, 116.72], ["M9", 407.54, 122.72], ["M9", 407.54, 128.72],
+  ["M9", 461.54, 116.72], ["M9", 461.54, 122.72], ["M9", 461.54, 128.72], ["M9", 472.34, 116.72], ["M9", 472.34, 122.72], ["M9", 472.34, 128.72],
+  ["M9", 526.34, 116.72], ["M9", 526.34, 122.72], ["M9", 526.34, 128.72], ["M9", 537.14, 116.72], ["M9", 537.14, 122.72], ["M9", 537.14, 128.72],
+  ["M9", 40.34, 143.98], ["M9", 40.34, 149.98], ["M9", 40.34, 155.98], ["M9", 51.14, 143.98], ["M9", 51.14, 149.98], ["M9", 51.14, 155.98],
+  ["M9", 105.14, 143.98], ["M9", 105.14, 149.98], ["M9", 105.14, 155.98], ["M9", 115.94, 143.98], ["M9", 115.94, 149.98], ["M9", 115.94, 155.98],
+  ["M9", 169.94, 143.98], ["M9", 169.94, 149.98], ["M9", 169.94, 155.98], ["M9", 180.74, 143.98], ["M9", 180.74, 149.98], ["M9", 180.74, 155.98],
+  ["M9", 234.74, 143.98], ["M9", 234.74, 149.98], ["M9", 234.74, 155.98], ["M9", 245.54, 143.98], ["M9", 245.54, 149.98], ["M9", 245.54, 155.98],
+  ["M9", 299.54, 143.98], ["M9", 299.54, 149.98], ["M9", 299.54, 155.98], ["M9", 310.34, 143.98], ["M9", 310.34, 149.98], ["M9", 310.34, 155.98],
+  ["M9", 364.34, 143.98], ["M9", 364.34, 149.98], ["M9", 364.34, 155.98], ["M9", 375.14, 143.98], ["M9", 375.14, 149.98], ["M9", 375.14, 155.98],
+  ["M9", 429.14, 143.98], ["M9", 429.14, 149.98], ["M9", 429.14, 155.98], ["M9", 439.94, 143.98], ["M9", 439.94, 149.98], ["M9", 439.94, 155.98],
+  ["M9", 493.94, 143.98], ["M9", 493.94, 149.98], ["M9", 493.94, 155.98], ["M9", 504.74, 143.98], ["M9", 504.74, 149.98], ["M9", 504.74, 155.98],
+  ["M9", 7.94, 171.25], ["M9", 7.94, 177.25], ["M9", 7.94, 183.25], ["M9", 18.74, 171.25], ["M9", 18.74, 177.25], ["M9", 18.74, 183.25],
+  ["M9", 72.74, 171.25], ["M9", 72.74, 177.25], ["M9", 72.74, 183.25], ["M9", 83.54, 171.25], ["M9", 83.54, 177.25], ["M9", 83.54, 183.25],
+  ["M9", 137.54, 171.25], ["M9", 137.54, 177.25], ["M9", 137.54, 183.25], ["M9", 148.34, 171.25], ["M9", 148.34, 177.25], ["M9", 148.34, 183.25],
+  ["M9", 202.34, 171.25], ["M9", 202.34, 177.25], ["M9", 202.34, 183.25], ["M9", 213.14, 171.25], ["M9", 213.14, 177.25], ["M9", 213.14, 183.25],
+  ["M9", 267.14, 171.25], ["M9", 267.14, 177.25], ["M9", 267.14, 183.25], ["M9", 277.94, 171.25], ["M9", 277.94, 177.25], ["M9", 277.94, 183.25],
+  ["M9", 331.94, 171.25], ["M9", 331.94, 177.25], ["M9", 331.94, 183.25], ["M9", 342.74, 171.25], ["M9", 342.74, 177.25], ["M9", 342.74, 183.25],
+  ["M9", 396.74, 171.25], ["M9", 396.74, 177.25], ["M9", 396.74, 183.25], ["M9", 407.54, 171.25], ["M9", 407.54, 177.25], ["M9", 407.54, 183.25],
+  ["M9", 461.54, 171.25], ["M9", 461.54, 177.25], ["M9", 461.54, 183.25], ["M9", 472.34, 171.25], ["M9", 472.34, 177.25], ["M9", 472.34, 183.25],
+  ["M9", 526.34, 171.25], ["M9", 526.34, 177.25], ["M9", 526.34, 183.25], ["M9", 537.14, 171.25], ["M9", 537.14, 177.25], ["M9", 537.14, 183.25],
+  ["M9", 40.34, 198.52], ["M9", 40.34, 204.52], ["M9", 40.34, 210.52], ["M9", 51.14, 198.52], ["M9", 51.14, 204.52], ["M9", 51.14, 210.52],
+  ["M9", 105.14, 198.52], ["M9", 105.14, 204.52], ["M9", 105.14, 210.52], ["M9", 115.94, 198.52], ["M9", 115.94, 204.52], ["M9", 115.94, 210.52],
+  ["M9", 169.94, 198.52], ["M9", 169.94, 204.52], ["M9", 169.94, 210.52], ["M9", 180.74, 198.52], ["M9", 180.74, 204.52], ["M9", 180.74, 210.52],
+  ["M9", 234.74, 198.52], ["M9", 234.74, 204.52], ["M9", 234.74, 210.52], ["M9", 245.54, 198.52], ["M9", 245.54, 204.52], ["M9", 245.54, 210.52],
+  ["M9", 299.54, 198.52], ["M9", 299.54, 204.52], ["M9", 299.54, 210.52], ["M9", 310.34, 198.52], ["M9", 310.34, 204.52], ["M9", 310.34, 210.52],
+  ["M9", 364.34, 198.52], ["M9", 364.34, 204.52], ["M9", 364.34, 210.52], ["M9", 375.14, 198.52], ["M9", 375.14, 204.52], ["M9", 375.14, 210.52],
+  ["M9", 429.14, 198.52], ["M9", 429.14, 204.52], ["M9", 429.14, 210.52], ["M9", 439.94, 198.52], ["M9", 439.94, 204.52], ["M9", 439.94, 210.52],
+  ["M9", 493.94, 198.52], ["M9", 493.94, 204.52], ["M9", 493.94, 210.52], ["M9", 504.74, 198.52], ["M9", 504.74, 204.52], ["M9", 504.74, 210.52],
+  ["M9", 7.94, 225.79], ["M9", 7.94, 231.79], ["M9", 7.94, 237.79], ["M9", 18.74, 225.79], ["M9", 18.74, 231.79], ["M9", 18.74, 237.79],
+  ["M9", 72.74, 225.79], ["M9", 72.74, 231.79], ["M9", 72.74, 237.79], ["M9", 83.54, 225.79], ["M9", 83.54, 231.79], ["M9", 83.54, 237.79],
+  ["M9", 137.54, 225.79], ["M9", 137.54, 231.79], ["M9", 137.54, 237.79], ["M9", 148.34, 225.79], ["M9", 148.34, 231.79], ["M9", 148.34, 237.79],
+  ["M9", 202.34, 225.79], ["M9", 202.34, 231.79], ["M9", 202.34, 237.79], ["M9", 213.14, 225.79], ["M9", 213.14, 231.79], ["M9", 213.14, 237.79],
+  ["M9", 267.14, 225.79], ["M9", 267.14, 231.79], ["M9", 267.14, 237.79], ["M9", 277.94, 225.79], ["M9", 277.94, 231.79], ["M9", 277.94, 237.79],
+  ["M9", 331.94, 225.79], ["M9", 331.94, 231.79], ["M9", 331.94, 237.79], ["M9", 342.74, 225.79], ["M9", 342.74, 231.79], ["M9", 342.74, 237.79],
+  ["M9", 396.74, 225.79], ["M9", 396.74, 231.79], ["M9", 396.74, 237.79], ["M9", 407.54, 225.79], ["M9", 407.54, 231.79], ["M9", 407.54, 237.79],
+  ["M9", 461.54, 225.79], ["M9", 461.54, 231.79], ["M9", 461.54, 237.79], ["M9", 472.34, 225.79], ["M9", 472.34, 231.79], ["M9", 472.34, 237.79],
+  ["M9", 526.34, 225.79], ["M9", 526.34, 231.79], ["M9", 526.34, 237.79], ["M9", 537.14, 225.79], ["M9", 537.14, 231.79], ["M9", 537.14, 237.79],
+  ["M9", 40.34, 253.06], ["M9", 40.34, 259.06], ["M9", 40.34, 265.06], ["M9", 51.14, 253.06], ["M9", 51.14, 259.06], ["M9", 51.14, 265.06],
+  ["M9", 105.14, 253.06], ["M9", 105.14, 259.06], ["M9", 105.14, 265.06], ["M9", 115.94, 253.06], ["M9", 115.94, 259.06], ["M9", 115.94, 265.06],
+  ["M9", 169.94, 253.06], ["M9", 169.94, 259.06], ["M9", 169.94, 265.06], ["M9", 180.74, 253.06], ["M9", 180.74, 259.06], ["M9", 180.74, 265.06],
+  ["M9", 234.74, 253.06], ["M9", 234.74, 259.06], ["M9", 234.74, 265.06], ["M9", 245.54, 253.06], ["M9", 245.54, 259.06], ["M9", 245.54, 265.06],
+  ["M9", 299.54, 253.06], ["M9", 299.54, 259.06], ["M9", 299.54, 265.06], ["M9", 310.34, 253.06], ["M9", 310.34, 259.06], ["M9", 310.34, 265.06],
+  ["M9", 364.34, 253.06], ["M9", 364.34, 259.06], ["M9", 364.34, 265.06], ["M9", 375.14, 253.06], ["M9", 375.14, 259.06], ["M9", 375.14, 265.06],
+  ["M9", 429.14, 253.06], ["M9", 429.14, 259.06], ["M9", 429.14, 265.06], ["M9", 439.94, 253.06], ["M9", 439.94, 259.06], ["M9", 439.94, 265.06],
+  ["M9", 493.94, 253.06], ["M9", 493.94, 259.06], ["M9", 493.94, 265.06], ["M9", 504.74, 253.06], ["M9", 504.74, 259.06], ["M9", 504.74, 265.06],
 ]
 sources.VSS = [
-  ["M9", 45.74, 11.04], ["M9", 45.74, 17.04], ["M9", 45.74, 23.04], ["M9", 56.54, 11.04], ["M9", 56.54, 17.04], ["M9", 56.54, 23.04],
-  ["M9", 110.54, 11.04], ["M9", 110.54, 17.04], ["M9", 110.54, 23.04], ["M9", 121.34, 11.04], ["M9", 121.34, 17.04], ["M9", 121.34, 23.04],
-  ["M9", 175.34, 11.04], ["M9", 175.34, 17.04], ["M9", 175.34, 23.04], ["M9", 186.14, 11.04], ["M9", 186.14, 17.04], ["M9", 186.14, 23.04],
-  ["M9", 240.14, 11.04], ["M9", 240.14, 17.04], ["M9", 240.14, 23.04], ["M9", 250.94, 11.04], ["M9", 250.94, 17.04], ["M9", 250.94, 23.04],
-  ["M9", 304.94, 11.04], ["M9", 304.94, 17.04], ["M9", 304.94, 23.04], ["M9", 315.74, 11.04], ["M9", 315.74, 17.04], ["M9", 315.74, 23.04],
-  ["M9", 369.74, 11.04], ["M9", 369.74, 17.04], ["M9", 369.74, 23.04], ["M9", 380.54, 11.04], ["M9", 380.54, 17.04], ["M9", 380.54, 23.04],
-  ["M9", 434.54, 11.04], ["M9", 434.54, 17.04], ["M9", 434.54, 23.04], ["M9", 445.34, 11.04], ["M9", 445.34, 17.04], ["M9", 445.34, 23.04],
-  ["M9", 499.34, 11.04], ["M9", 499.34, 17.04], ["M9", 499.34, 23.04], ["M9", 510.14, 11.04], ["M9", 510.14, 17.04], ["M9", 510.14, 23.04],
-  ["M9", 13.34, 45.13], ["M9", 13.34, 51.13], ["M9", 13.34, 57.13], ["M9", 24.14, 45.13], ["M9", 24.14, 51.13], ["M9", 24.14, 57.13],
-  ["M9", 78.14, 45.13], ["M9", 78.14, 51.13], ["M9", 78.14, 57.13], ["M9", 88.94, 45.13], ["M9", 88.94, 51.13], ["M9", 88.94, 57.13],
-  ["M9", 142.94, 45.13], ["M9", 142.94, 51.13], ["M9", 142.94, 57.13], ["M9", 153.74, 45.13], ["M9", 153.74, 51.13], ["M9", 153.74, 57.13],
-  ["M9", 207.74, 45.13], ["M9", 207.74, 51.13], ["M9", 207.74, 57.13], ["M9", 218.54, 45.13], ["M9", 218.54, 51.13], ["M9", 218.54, 57.13],
-  ["M9", 272.54, 45.13], ["M9", 272.54, 51.13], ["M9", 272.54, 57.13], ["M9", 283.34, 45.13], ["M9", 283.34, 51.13], ["M9", 283.34, 57.13],
-  ["M9", 337.34, 45.13], ["M9", 337.34, 51.13], ["M9", 337.34, 57.13], ["M9", 348.14, 45.13], ["M9", 348.14, 51.13], ["M9", 348.14, 57.13],
-  ["M9", 402.14, 45.13], ["M9", 402.14, 51.13], ["M9", 402.14, 57.13], ["M9", 412.94, 45.13], ["M9", 412.94, 51.13], ["M9", 412.94, 57.13],
-  ["M9", 466.94, 45.13], ["M9", 466.94, 51.13], ["M9", 466.94, 57.13], ["M9", 477.74, 45.13], ["M9", 477.74, 51.13], ["M9", 477.74, 57.13],
-  ["M9", 531.74, 45.13], ["M9", 531.74, 51.13], ["M9", 531.74, 57.13], ["M9", 542.54, 45.13], ["M9", 542.54, 51.13], ["M9", 542.54, 57.13],
-  ["M9", 45.74, 79.22], ["M9", 45.74, 85.22], ["M9", 45.74, 91.22], ["M9", 56.54, 79.22], ["M9", 56.54, 85.22], ["M9", 56.54, 91.22],
-  ["M9", 110.54, 79.22], ["M9", 110.54, 85.22], ["M9", 110.54, 91.22], ["M9", 121.34, 79.22], ["M9", 121.34, 85.22], ["M9", 121.34, 91.22],
-  ["M9", 175.34, 79.22], ["M9", 175.34, 85.22], ["M9", 175.34, 91.22], ["M9", 186.14, 79.22], ["M9", 186.14, 85.22], ["M9", 186.14, 91.22],
-  ["M9", 240.14, 79.22], ["M9", 240.14, 85.22], ["M9", 240.14, 91.22], ["M9", 250.94, 79.22], ["M9", 250.94, 85.22], ["M9", 250.94, 91.22],
-  ["M9", 304.94, 79.22], ["M9", 304.94, 85.22], ["M9", 304.94, 91.22], ["M9", 315.74, 79.22], ["M9", 315.74, 85.22], ["M9", 315.74, 91.22],
-  ["M9", 369.74, 79.22], ["M9", 369.74, 85.22], ["M9", 369.74, 91.22], ["M9", 380.54, 79.22], ["M9", 380.54, 85.22], ["M9", 380.54, 91.22],
-  ["M9", 434.54, 79.22], ["M9", 434.54, 85.22], ["M9", 434.54, 91.22], ["M9", 445.34, 79.22], ["M9", 445.34, 85.22], ["M9", 445.34, 91.22],
-  ["M9", 499.34, 79.22], ["M9", 499.34, 85.22], ["M9", 499.34, 91.22], ["M9", 510.14, 79.22], ["M9", 510.14, 85.22], ["M9", 510.14, 91.22],
-  ["M9", 13.34, 113.30], ["M9", 13.34, 119.30], ["M9", 13.34, 125.30], ["M9", 24.14, 113.30], ["M9", 24.14, 119.30], ["M9", 24.14, 125.30],
-  ["M9", 78.14, 113.30], ["M9", 78.14, 119.30], ["M9", 78.14, 125.30], ["M9", 88.94, 113.30], ["M9", 88.94, 119.30], ["M9", 88.94, 125.30],
-  ["M9", 142.94, 113.30], ["M9", 142.94, 119.30], ["M9", 142.94, 125.30], ["M9", 153.74, 113.30], ["M9", 153.74, 119.30], ["M9", 153.74, 125.30],
-  ["M9", 207.74, 113.30], ["M9", 207.74, 119.30], ["M9", 207.74, 125.30], ["M9", 218.54, 113.30], ["M9", 218.54, 119.30], ["M9", 218.54, 125.30],
-  ["M9", 272.54, 113.30], ["M9", 272.54, 119.30], ["M9", 272.54, 125.30], ["M9", 283.34, 113.30], ["M9", 283.34, 119.30], ["M9", 283.34, 125.30],
-  ["M9", 337.34, 113.30], ["M9", 337.34, 119.30], ["M9", 337.34, 125.30], ["M9", 348.14, 113.30], ["M9", 348.14, 119.30], ["M9", 348.14, 125.30],
-  ["M9", 402.14, 113.30], ["M9", 402.14, 119.30], ["M9", 402.14, 125.30], ["M9", 412.94, 113.30], ["M9", 412.94, 119.30], ["M9", 412.94, 125.30],
-  ["M9", 466.94, 113.30], ["M9", 466.94, 119.30], ["M9", 466.94, 125.30], ["M9", 477.74, 113.30], ["M9", 477.74, 119.30], ["M9", 477.74, 125.30],
-  ["M9", 531.74, 113.30], ["M9", 531.74, 119.30], ["M9", 531.74, 125.30], ["M9", 542.54, 113.30], ["M9", 542.54, 119.30], ["M9", 542.54, 125.30],
-  ["M9", 45.74, 147.39], ["M9", 45.74, 153.39], ["M9", 45.74, 159.39], ["M9", 56.54, 147.39], ["M9", 56.54, 153.39], ["M9", 56.54, 159.39],
-  ["M9", 110.54, 147.39], ["M9", 110.54, 153.39], ["M9", 110.54, 159.39], ["M9", 121.34, 147.39], ["M9", 121.34, 153.39], ["M9", 121.34, 159.39],
-  ["M9", 175.34, 147.39], ["M9", 175.34, 153.39], ["M9", 175.34, 159.39], ["M9", 186.14, 147.39], ["M9", 186.14, 153.39], ["M9", 186.14, 159.39],
-  ["M9", 240.14, 147.39], ["M9", 240.14, 153.39], ["M9", 240.14, 159.39], ["M9", 250.94, 147.39], ["M9", 250.94, 153.39], ["M9", 250.94, 159.39],
-  ["M9", 304.94, 147.39], ["M9", 304.94, 153.39], ["M9", 304.94, 159.39], ["M9", 315.74, 147.39], ["M9", 315.74, 153.39], ["M9", 315.74, 159.39],
-  ["M9", 369.74, 147.39], ["M9", 369.74, 153.39], ["M9", 369.74, 159.39], ["M9", 380.54, 147.39], ["M9", 380.54, 153.39], ["M9", 380.54, 159.39],
-  ["M9", 434.54, 147.39], ["M9", 434.54, 153.39], ["M9", 434.54, 159.39], ["M9", 445.34, 147.39], ["M9", 445.34, 153.39], ["M9", 445.34, 159.39],
-  ["M9", 499.34, 147.39], ["M9", 499.34, 153.39], ["M9", 499.34, 159.39], ["M9", 510.14, 147.39], ["M9", 510.14, 153.39], ["M9", 510.14, 159.39],
-  ["M9", 13.34, 181.48], ["M9", 13.34, 187.48], ["M9", 13.34, 193.48], ["M9", 24.14, 181.48], ["M9", 24.14, 187.48], ["M9", 24.14, 193.48],
-  ["M9", 78.14, 181.48], ["M9", 78.14, 187.48], ["M9", 78.14, 193.48], ["M9", 88.94, 181.48], ["M9", 88.94, 187.48], ["M9", 88.94, 193.48],
-  ["M9", 142.94, 181.48], ["M9", 142.94, 187.48], ["M9", 142.94, 193.48], ["M9", 153.74, 181.48], ["M9", 153.74, 187.48], ["M9", 153.74, 193.48],
-  ["M9", 207.74, 181.48], ["M9", 207.74, 187.48], ["M9", 207.74, 193.48], ["M9", 218.54, 181.48], ["M9", 218.54, 187.48], ["M9", 218.54, 193.48],
-  ["M9", 272.54, 181.48], ["M9", 272.54, 187.48], ["M9", 272.54, 193.48], ["M9", 283.34, 181.48], ["M9", 283.34, 187.48], ["M9", 283.34, 193.48],
-  ["M9", 337.34, 181.48], ["M9", 337.34, 187.48], ["M9", 337.34, 193.48], ["M9", 348.14, 181.48], ["M9", 348.14, 187.48], ["M9", 348.14, 193.48],
-  ["M9", 402.14, 181.48], ["M9", 402.14, 187.48], ["M9", 402.14, 193.48], ["M9", 412.94, 181.48], ["M9", 412.94, 187.48], ["M9", 412.94, 193.48],
-  ["M9", 466.94, 181.48], ["M9", 466.94, 187.48], ["M9", 466.94, 193.48], ["M9", 477.74, 181.48], ["M9", 477.74, 187.48], ["M9", 477.74, 193.48],
-  ["M9", 531.74, 181.48], ["M9", 531.74, 187.48], ["M9", 531.74, 193.48], ["M9", 542.54, 181.48], ["M9", 542.54, 187.48], ["M9", 542.54, 193.48],
-  ["M9", 45.74, 215.56], ["M9", 45.74, 221.56], ["M9", 45.74, 227.56], ["M9", 56.54, 215.56], ["M9", 56.54, 221.56], ["M9", 56.54, 227.56],
-  ["M9", 110.54, 215.56], ["M9", 110.54, 221.56], ["M9", 110.54, 227.56], ["M9", 121.34, 215.56], ["M9", 121.34, 221.56], ["M9", 121.34, 227.56],
-  ["M9", 175.34, 215.56], ["M9", 175.34, 221.56], ["M9", 175.34, 227.56], ["M9", 186.14, 215.56], ["M9", 186.14, 221.56], ["M9", 186.14, 227.56],
-  ["M9", 240.14, 215.56], ["M9", 240.14, 221.56], ["M9", 240.14, 227.56], ["M9", 250.94, 215.56], ["M9", 250.94, 221.56], ["M9", 250.94, 227.56],
-  ["M9", 304.94, 215.56], ["M9", 304.94, 221.56], ["M9", 304.94, 227.56], ["M9", 315.74, 215.56], ["M9", 315.74, 221.56], ["M9", 315.74, 227.56],
-  ["M9", 369.74, 215.56], ["M9", 369.74, 221.56], ["M9", 369.74, 227.56], ["M9", 380.54, 215.56], ["M9", 380.54, 221.56], ["M9", 380.54, 227.56],
-  ["M9", 434.54, 215.56], ["M9", 434.54, 221.56], ["M9", 434.54, 227.56], ["M9", 445.34, 215.56], ["M9", 445.34, 221.56], ["M9", 445.34, 227.56],
-  ["M9", 499.34, 215.56], ["M9", 499.34, 221.56], ["M9", 499.34, 227.56], ["M9", 510.14, 215.56], ["M9", 510.14, 221.56], ["M9", 510.14, 227.56],
-  ["M9", 13.34, 249.65], ["M9", 13.34, 255.65], ["M9", 13.34, 261.65], ["M9", 24.14, 249.65], ["M9", 24.14, 255.65], ["M9", 24.14, 261.65],
-  ["M9", 78.14, 249.65], ["M9", 78.14, 255.65], ["M9", 78.14, 261.65], ["M9", 88.94, 249.65], ["M9", 88.94, 255.65], ["M9", 88.94, 261.65],
-  ["M9", 142.94, 249.65], ["M9", 142.94, 255.65], ["M9", 142.94, 261.65], ["M9", 153.74, 249.65], ["M9", 153.74, 255.65], ["M9", 153.74, 261.65],
-  ["M9", 207.74, 249.65], ["M9", 207.74, 255.65], ["M9", 207.74, 261.65], ["M9", 218.54, 249.65], ["M9", 218.54, 255.65], ["M9", 218.54, 261.65],
-  ["M9", 272.54, 249.65], ["M9", 272.54, 255.65], ["M9", 272.54, 261.65], ["M9", 283.34, 249.65], ["M9", 283.34, 255.65], ["M9", 283.34, 261.65],
-  ["M9", 337.34, 249.65], ["M9", 337.34, 255.65], ["M9", 337.34, 261.65], ["M9", 348.14, 249.65], ["M9", 348.14, 255.65], ["M9", 348.14, 261.65],
-  ["M9", 402.14, 249.65], ["M9", 402.14, 255.65], ["M9", 402.14, 261.65], ["M9", 412.94, 249.65], ["M9", 412.94, 255.65], ["M9", 412.94, 261.65],
-  ["M9", 466.94, 249.65], ["M9", 466.94, 255.65], ["M9", 466.94, 261.65], ["M9", 477.74, 249.65], ["M9", 477.74, 255.65], ["M9", 477.74, 261.65],
-  ["M9", 531.74, 249.65], ["M9", 531.74, 255.65], ["M9", 531.74, 261.65], ["M9", 542.54, 249.65], ["M9", 542.54, 255.65], ["M9", 542.54, 261.65],
+  ["M9", 45.74, 7.63], ["M9", 45.74, 13.63], ["M9", 45.74, 19.63], ["M9", 56.54, 7.63], ["M9", 56.54, 13.63], ["M9", 56.54, 19.63],
+  ["M9", 110.54, 7.63], ["M9", 110.54, 13.63], ["M9", 110.54, 19.63], ["M9", 121.34, 7.63], ["M9", 121.34, 13.63], ["M9", 121.34, 19.63],
+  ["M9", 175.34, 7.63], ["M9", 175.34, 13.63], ["M9", 175.34, 19.63], ["M9", 186.14, 7.63], ["M9", 186.14, 13.63], ["M9", 186.14, 19.63],
+  ["M9", 240.14, 7.63], ["M9", 240.14, 13.63], ["M9", 240.14, 19.63], ["M9", 250.94, 7.63], ["M9", 250.94, 13.63], ["M9", 250.94, 19.63],
+  ["M9", 304.94, 7.63], ["M9", 304.94, 13.63], ["M9", 304.94, 19.63], ["M9", 315.74, 7.63], ["M9", 315.74, 13.63], ["M9", 315.74, 19.63],
+  ["M9", 369.74, 7.63], ["M9", 369.74, 13.63], ["M9", 369.74, 19.63], ["M9", 380.54, 7.63], ["M9", 380.54, 13.63], ["M9", 380.54, 19.63],
+  ["M9", 434.54, 7.63], ["M9", 434.54, 13.63], ["M9", 434.54, 19.63], ["M9", 445.34, 7.63], ["M9", 445.34, 13.63], ["M9", 445.34, 19.63],
+  ["M9", 499.34, 7.63], ["M9", 499.34, 13.63], ["M9", 499.34, 19.63], ["M9", 510.14, 7.63], ["M9", 510.14, 13.63], ["M9", 510.14, 19.63],
+  ["M9", 13.34, 34.91], ["M9", 13.34, 40.91], ["M9", 13.34, 46.91], ["M9", 24.14, 34.91], ["M9", 24.14, 40.91], ["M9", 24.14, 46.91],
+  ["M9", 78.14, 34.91], ["M9", 78.14, 40.91], ["M9", 78.14, 46.91], ["M9", 88.94, 34.91], ["M9", 88.94, 40.91], ["M9", 88.94, 46.91],
+  ["M9", 142.94, 34.91], ["M9", 142.94, 40.91], ["M9", 142.94, 46.91], ["M9", 153.74, 34.91], ["M9", 153.74, 40.91], ["M9", 153.74, 46.91],
+  ["M9", 207.74, 34.91], ["M9", 207.74, 40.91], ["M9", 207.74, 46.91], ["M9", 218.54, 34.91], ["M9", 218.54, 40.91], ["M9", 218.54, 46.91],
+  ["M9", 272.54, 34.91], ["M9", 272.54, 40.91], ["M9", 272.54, 46.91], ["M9", 283.34, 34.91], ["M9", 283.34, 40.91], ["M9", 283.34, 46.91],
+  ["M9", 337.34, 34.91], ["M9", 337.34, 40.91], ["M9", 337.34, 46.91], ["M9", 348.14, 34.91], ["M9", 348.14, 40.91], ["M9", 348.14, 46.91],
+  ["M9", 402.14, 34.91], ["M9", 402.14, 40.91], ["M9", 402.14, 46.91], ["M9", 412.94, 34.91], ["M9", 412.94, 40.91], ["M9", 412.94, 46.91],
+  ["M9", 466.94, 34.91], ["M9", 466.94, 40.91], ["M9", 466.94, 46.91], ["M9", 477.74, 34.91], ["M9", 477.74, 40.91], ["M9", 477.74, 46.91],
+  ["M9", 531.74, 34.91], ["M9", 531.74, 40.91], ["M9", 531.74, 46.91], ["M9", 542.54, 34.91], ["M9", 542.54, 40.91], ["M9", 542.54, 46.91],
+  ["M9", 45.74, 62.17], ["M9", 45.74, 68.17], ["M9", 45.74, 74.17], ["M9", 56.54, 62.17], ["M9", 56.54, 68.17], ["M9", 56.54, 74.17],
+  ["M9", 110.54, 62.17], ["M9", 110.54, 68.17], ["M9", 110.54, 74.17], ["M9", 121.34, 62.17], ["M9", 121.34, 68.17], ["M9", 121.34, 74.17],
+  ["M9", 175.34, 62.17], ["M9", 175.34, 68.17], ["M9", 175.34, 74.17], ["M9", 186.14, 62.17], ["M9", 186.14, 68.17], ["M9", 186.14, 74.17],
+  ["M9", 240.14, 62.17], ["M9", 240.14, 68.17], ["M9", 240.14, 74.17], ["M9", 250.94, 62.17], ["M9", 250.94, 68.17], ["M9", 250.94, 74.17],
+  ["M9", 304.94, 62.17], ["M9", 304.94, 68.17], ["M9", 304.94, 74.17], ["M9", 315.74, 62.17], ["M9", 315.74, 68.17], ["M9", 315.74, 74.17],
+  ["M9", 369.74, 62.17], ["M9", 369.74, 68.17], ["M9", 369.74, 74.17], ["M9", 380.54, 62.17], ["M9", 380.54, 68.17], ["M9", 380.54, 74.17],
+  ["M9", 434.54, 62.17], ["M9", 434.54, 68.17], ["M9", 434.54, 74.17], ["M9", 445.34, 62.17], ["M9", 445.34, 68.17], ["M9", 445.34, 74.17],
+  ["M9", 499.34, 62.17], ["M9", 499.34, 68.17], ["M9", 499.34, 74.17], ["M9", 510.14, 62.17], ["M9", 510.14, 68.17], ["M9", 510.14, 74.17],
+  ["M9", 13.34, 89.45], ["M9", 13.34, 95.45], ["M9", 13.34, 101.45], ["M9", 24.14, 89.45], ["M9", 24.14, 95.45], ["M9", 24.14, 101.45],
+  ["M9", 78.14, 89.45], ["M9", 78.14, 95.45], ["M9", 78.14, 101.45], ["M9", 88.94, 89.45], ["M9", 88.94, 95.45], ["M9", 88.94, 101.45],
+  ["M9", 142.94, 89.45], ["M9", 142.94, 95.45], ["M9", 142.94, 101.45], ["M9", 153.74, 89.45], ["M9", 153.74, 95.45], ["M9", 153.74, 101.45],
+  ["M9", 207.74, 89.45], ["M9", 207.74, 95.45], ["M9", 207.74, 101.45], ["M9", 218.54, 89.45], ["M9", 218.54, 95.45], ["M9", 218.54, 101.45],
+  ["M9", 272.54, 89.45], ["M9", 272.54, 95.45], ["M9", 272.54, 101.45], ["M9", 283.34, 89.45], ["M9", 283.34, 95.45], ["M9", 283.34, 101.45],
+  ["M9", 337.34, 89.45], ["M9", 337.34, 95.45], ["M9", 337.34, 101.45], ["M9", 348.14, 89.45], ["M9", 348.14, 95.45], ["M9", 348.14, 101.45],
+  ["M9", 402.14, 89.45], ["M9", 402.14, 95.45], ["M9", 402.14, 101.45], ["M9", 412.94, 89.45], ["M9", 412.94, 95.45], ["M9", 412.94, 101.45],
+  ["M9", 466.94, 89.45], ["M9", 466.94, 95.45], ["M9", 466.94, 101.45], ["M9", 477.74, 89.45], ["M9", 477.74, 95.45], ["M9", 477.74, 101.45],
+  ["M9", 531.74, 89.45], ["M9", 531.74, 95.45], ["M9", 531.74, 101.45], ["M9", 542.54, 89.45], ["M9", 542.54, 95.45], ["M9", 542.54, 101.45],
+  ["M9", 45.74, 116.72], ["M9", 45.74, 122.72], ["M9", 45.74, 128.72], ["M9", 56.54, 116.72], ["M9", 56.54, 122.72], ["M9", 56.54, 128.72],
+  ["M9", 110.54, 116.72], ["M9", 110.54, 122.72], ["M9", 110.54, 128.72], ["M9", 121.34, 116.72], ["M9", 121.34, 122.72], ["M9", 121.34, 128.72],
+  ["M9", 175.34, 116.72], ["M9", 175.34, 122.72], ["M9", 175.34, 128.72], ["M9", 186.14, 116.72], ["M9", 186.14, 122.72], ["M9", 186.14, 128.72],
+  ["M9", 240.14, 116.72], ["M9", 240.14, 122.72], ["M9", 240.14, 128.72], ["M9", 250.94, 116.72], ["M9", 250.94, 122.72], ["M9", 250.94, 128.72],
+  ["M9", 304.94, 116.72], ["M9", 304.94, 122.72], ["M9", 304.94, 128.72], ["M9", 315.74, 116.72], ["M9", 315.74, 122.72], ["M9", 315.74, 128.72],
+  ["M9", 369.74, 116.72], ["M9", 369.74, 122.72], ["M9", 369.74, 128.72], ["M9", 380.54, 116.72], ["M9", 380.54, 122.72], ["M9", 380.54, 128.72],
+  ["M9", 434.54, 116.72], ["M9", 434.54, 122.72], ["M9", 434.54, 128.72], ["M9", 445.34, 116.72], ["M9", 445.34, 122.72], ["M9", 445.34, 128.72],
+  ["M9", 499.34, 116.72], ["M9", 499.34, 122.72], ["M9", 499.34, 128.72], ["M9", 510.14, 116.72], ["M9", 510.14, 122.72], ["M9", 510.14, 128.72],
+  ["M9", 13.34, 143.98], ["M9", 13.34, 149.98], ["M9", 13.34, 155.98], ["M9", 24.14, 143.98], ["M9", 24.14, 149.98], ["M9", 24.14, 155.98],
+  ["M9", 78.14, 143.98], ["M9", 78.14, 149.98], ["M9", 78.14, 155.98], ["M9", 88.94, 143.98], ["M9", 88.94, 149.98], ["M9", 88.94, 155.98],
+  ["M9", 142.94, 143.98], ["M9", 142.94, 149.98], ["M9", 142.94, 155.98], ["M9", 153.74, 143.98], ["M9", 153.74, 149.98], ["M9", 153.74, 155.98],
+  ["M9", 207.74, 143.98], ["M9", 207.74, 149.98], ["M9", 207.74, 155.98], ["M9", 218.54, 143.98], ["M9", 218.54, 149.98], ["M9", 218.54, 155.98],
+  ["M9", 272.54, 143.98], ["M9", 272.54, 149.98], ["M9", 272.54, 155.98], ["M9", 283.34, 143.98], ["M9", 283.34, 149.98], ["M9", 283.34, 155.98],
+  ["M9", 337.34, 143.98], ["M9", 337.34, 149.98], ["M9", 337.34, 155.98], ["M9", 348.14, 143.98], ["M9", 348.14, 149.98], ["M9", 348.14, 155.98],
+  ["M9", 402.14, 143.98], ["M9", 402.14, 149.98], ["M9", 402.14, 155.98], ["M9", 412.94, 143.98], ["M9", 412.94, 149.98], ["M9", 412.94, 155.98],
+  ["M9", 466.94, 143.98], ["M9", 466.94, 149.98], ["M9", 466.94, 155.98], ["M9", 477.74, 143.98], ["M9", 477.74, 149.98], ["M9", 477.74, 155.98],
+  ["M9", 531.74, 143.98], ["M9", 531.74, 149.98], ["M9", 531.74, 155.98], ["M9", 542.54, 143.98], ["M9", 542.54, 149.98], ["M9", 542.54, 155.98],
+  ["M9", 45.74, 171.25], ["M9", 45.74, 177.25], ["M9", 45.74, 183.25], ["M9", 56.54, 171.25], ["M9", 56.54, 177.25], ["M9", 56.54, 183.25],
+  ["M9", 110.54, 171.25], ["M9", 110.54, 177.25], ["M9", 110.54, 183.25], ["M9", 121.34, 171.25], ["M9", 121.34, 177.25], ["M9", 121.34, 183.25],
+  ["M9", 175.34, 171.25], ["M9", 175.34, 177.25], ["M9", 175.34, 183.25], ["M9", 186.14, 171.25], ["M9", 186.14, 177.25], ["M9", 186.14, 183.25],
+  ["M9", 240.14, 171.25], ["M9", 240.14, 177.25], ["M9", 240.14, 183.25], ["M9", 250.94, 171.25], ["M9", 250.94, 177.25], ["M9", 250.94, 183.25],
+  ["M9", 304.94, 171.25], ["M9", 304.94, 177.25], ["M9", 304.94, 183.25], ["M9", 315.74, 171.25], ["M9", 315.74, 177.25], ["M9", 315.74, 183.25],
+  ["M9", 369.74, 171.25], ["M9", 369.74, 177.25], ["M9", 369.74, 183.25], ["M9", 380.54, 171.25], ["M9", 380.54, 177.25], ["M9", 380.54, 183.25],
+  ["M9", 434.54, 171.25], ["M9", 434.54, 177.25], ["M9", 434.54, 183.25], ["M9", 445.34, 171.25], ["M9", 445.34, 177.25], ["M9", 445.34, 183.25],
+  ["M9", 499.34, 171.25], ["M9", 499.34, 177.25], ["M9", 499.34, 183.25], ["M9", 510.14, 171.25], ["M9", 510.14, 177.25], ["M9", 510.14, 183.25],
+  ["M9", 13.34, 198.52], ["M9", 13.34, 204.52], ["M9", 13.34, 210.52], ["M9", 24.14, 198.52], ["M9", 24.14, 204.52], ["M9", 24.14, 210.52],
+  ["M9", 78.14, 198.52], ["M9", 78.14, 204.52], ["M9", 78.14, 210.52], ["M9", 88.94, 198.52], ["M9", 88.94, 204.52], ["M9", 88.94, 210.52],
+  ["M9", 142.94, 198.52], ["M9", 142.94, 204.52], ["M9", 142.94, 210.52], ["M9", 153.74, 198.52], ["M9", 153.74, 204.52], ["M9", 153.74, 210.52],
+  ["M9", 207.74, 198.52], ["M9", 207.74, 204.52], ["M9", 207.74, 210.52], ["M9", 218.54, 198.52], ["M9", 218.54, 204.52], ["M9", 218.54, 210.52],
+  ["M9", 272.54, 198.52], ["M9", 272.54, 204.52], ["M9", 272.54, 210.52], ["M9", 283.34, 198.52], ["M9", 283.34, 204.52], ["M9", 283.34, 210.52],
+  ["M9", 337.34, 198.52], ["M9", 337.34, 204.52], ["M9", 337.34, 210.52], ["M9", 348.14, 198.52], ["M9", 348.14, 204.52], ["M9", 348.14, 210.52],
+  ["M9", 402.14, 198.52], ["M9", 402.14, 204.52], ["M9", 402.14, 210.52], ["M9", 412.94, 198.52], ["M9", 412.94, 204.52], ["M9", 412.94, 210.52],
+  ["M9", 466.94, 198.52], ["M9", 466.94, 204.52], ["M9", 466.94, 210.52], ["M9", 477.74, 198.52], ["M9", 477.74, 204.52], ["M9", 477.74, 210.52],
+  ["M9", 531.74, 198.52], ["M9", 531.74, 204.52], ["M9", 531.74, 210.52], ["M9", 542.54, 198.52], ["M9", 542.54, 204.52], ["M9", 542.54, 210.52],
+  ["M9", 45.74, 225.79], ["M9", 45.74, 231.79], ["M9", 45.74, 237.79], ["M9", 56.54, 225.79], ["M9", 56.54, 231.79], ["M9", 56.54, 237.79],
+  ["M9", 110.54, 225.79], ["M9", 110.54, 231.79], ["M9", 110.54, 237.79], ["M9", 121.34, 225.79], ["M9", 121.34, 231.79], ["M9", 121.34, 237.79],
+  ["M9", 175.34, 225.79], ["M9", 175.34, 231.79], ["M9", 175.34, 237.79], ["M9", 186.14, 225.79], ["M9", 186.14, 231.79], ["M9", 186.14, 237.79],
+  ["M9", 240.14, 225.79], ["M9", 240.14, 231.79], ["M9", 240.14, 237.79], ["M9", 250.94, 225.79], ["M9", 250.94, 231.79], ["M9", 250.94, 237.79],
+  ["M9", 304.94, 225.79], ["M9", 304.94, 231.79], ["M9", 304.94, 237.79], ["M9", 315.74, 225.79], ["M9", 315.74, 231.79], ["M9", 315.74, 237.79],
+  ["M9", 369.74, 225.79], ["M9", 369.74, 231.79], ["M9", 369.74, 237.79], ["M9", 380.54, 225.79], ["M9", 380.54, 231.79], ["M9", 380.54, 237.79],
+  ["M9", 434.54, 225.79], ["M9", 434.54, 231.79], ["M9", 434.54, 237.79], ["M9", 445.34, 225.79], ["M9", 445.34, 231.79], ["M9", 445.34, 237.79],
+  ["M9", 499.34, 225.79], ["M9", 499.34, 231.79], ["M9", 499.34, 237.79], ["M9", 510.14, 225.79], ["M9", 510.14, 231.79], ["M9", 510.14, 237.79],
+  ["M9", 13.34, 253.06], ["M9", 13.34, 259.06], ["M9", 13.34, 265.06], ["M9", 24.14, 253.06], ["M9", 24.14, 259.06], ["M9", 24.14, 265.06],
+  ["M9", 78.14, 253.06], ["M9", 78.14, 259.06], ["M9", 78.14, 265.06], ["M9", 88.94, 253.06], ["M9", 88.94, 259.06], ["M9", 88.94, 265.06],
+  ["M9", 142.94, 253.06], ["M9", 142.94, 259.06], ["M9", 142.94, 265.06], ["M9", 153.74, 253.06], ["M9", 153.74, 259.06], ["M9", 153.74, 265.06],
+  ["M9", 207.74, 253.06], ["M9", 207.74, 259.06], ["M9", 207.74, 265.06], ["M9", 218.54, 253.06], ["M9", 218.54, 259.06], ["M9", 218.54, 265.06],
+  ["M9", 272.54, 253.06], ["M9", 272.54, 259.06], ["M9", 272.54, 265.06], ["M9", 283.34, 253.06], ["M9", 283.34, 259.06], ["M9", 283.34, 265.06],
+  ["M9", 337.34, 253.06], ["M9", 337.34, 259.06], ["M9", 337.34, 265.06], ["M9", 348.14, 253.06], ["M9", 348.14, 259.06], ["M9", 348.14, 265.06],
+  ["M9", 402.14, 253.06], ["M9", 402.14, 259.06], ["M9", 402.14, 265.06], ["M9", 412.94, 253.06], ["M9", 412.94, 259.06], ["M9", 412.94, 265.06],
+  ["M9", 466.94, 253.06], ["M9", 466.94, 259.06], ["M9", 466.94, 265.06], ["M9", 477.74, 253.06], ["M9", 477.74, 259.06], ["M9", 477.74, 265.06],
+  ["M9", 531.74, 253.06], ["M9", 531.74, 259.06], ["M9", 531.74, 265.06], ["M9", 542.54, 253.06], ["M9", 542.54, 259.06], ["M9", 542.54, 265.06],
 ]
