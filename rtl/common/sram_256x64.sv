@@ -4,6 +4,7 @@
 
 module sram_256x64 (
   input  logic        clk,
+  input  logic        check_enable,
   input  logic        read,
   input  logic        write,
   input  logic [7:0]  row,
@@ -20,8 +21,8 @@ module sram_256x64 (
     .rd_out  (read_data)
   );
 
-  // One operation per macro edge. The property form lets an unknown request
-  // before the first reset pass, as a boolean one would fail on it.
-  one_operation: assert property (@(posedge clk) not (read && write));
+  // One operation per macro edge. check_enable feeds only this check, and
+  // stays low until the parent has seen its reset.
+  one_operation: assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !(read && write));
 
 endmodule

@@ -4,6 +4,7 @@
 
 module err_hist (
   input  logic              clk_core,
+  input  logic              rst_n,
   input  logic              scan_en,
   input  logic [3:0]        mem_read,
   input  logic [3:0]        mem_write,
@@ -34,6 +35,15 @@ module err_hist (
   logic        merge_clk;
   logic        access_clk;
 
+  // Checks start at the first reset, so that no assertion fires from the
+  // random start state of a gate-level run
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // -------------------------------------------------------------------------
   // Macros
   // -------------------------------------------------------------------------
@@ -49,17 +59,19 @@ module err_hist (
     );
 
     sram_256x64 u_sram (
-      .clk        (macro_clk),
-      .read       (mem_read[bank]),
-      .write      (mem_write[bank]),
-      .row        (mem_row),
-      .write_data (write_data),
-      .read_data  (read_data[bank])
+      .clk          (macro_clk),
+      .check_enable (checks_on & rst_n),
+      .read         (mem_read[bank]),
+      .write        (mem_write[bank]),
+      .row          (mem_row),
+      .write_data   (write_data),
+      .read_data    (read_data[bank])
     );
   end
 
   // One history macro per edge
-  one_macro: assert property (@(posedge clk_core) $onehot0(mem_read | mem_write));
+  one_macro: assert property (@(posedge clk_core) disable iff (!checks_on || rst_n !== 1'b1)
+    $onehot0(mem_read | mem_write));
 
   // -------------------------------------------------------------------------
   // Tone merge at P8

@@ -208,9 +208,18 @@ module gain_update (
     end
   end
 
+  // Checks start at the first reset, so that no assertion fires from the
+  // random start state of a gate-level run
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // Tones start four or more cycles apart, so an update never finds one held.
   always_ff @(posedge clk_core) begin
-    if (rst_n === 1'b1 && valid_p9)
+    if (checks_on && rst_n === 1'b1 && valid_p9)
       held_free : assert (!held_update);
   end
 

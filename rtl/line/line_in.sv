@@ -66,7 +66,16 @@ module line_in (
   assign head_valid = entry_valid[0];
   assign head_data  = entry_data[0];
 
+  // Checks start at the first reset, so that no assertion fires from the
+  // random start state of a gate-level run
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // Four credits at the top keep the buffer from overflowing
-  no_overflow: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(tone_valid && kept_valid[3]));
+  no_overflow: assert property (@(posedge clk_core) disable iff (!checks_on || rst_n !== 1'b1) !(tone_valid && kept_valid[3]));
 
 endmodule

@@ -134,10 +134,19 @@ module line_out (
   assign rpt_valid  = report_valid;
   assign rpt_sample = report_head;
 
+  // Checks start at the first reset, so that no assertion fires from the
+  // random start state of a gate-level run
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // Entries are reserved before they are pushed
-  decision_no_overflow: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  decision_no_overflow: assert property (@(posedge clk_core) disable iff (!checks_on || rst_n !== 1'b1)
     !(decision_store && decision_count == 2'd2));
-  report_no_overflow: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  report_no_overflow: assert property (@(posedge clk_core) disable iff (!checks_on || rst_n !== 1'b1)
     !(report_store && report_count == 2'd2));
 
 endmodule

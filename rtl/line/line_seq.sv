@@ -369,10 +369,19 @@ module line_seq (
       hist_row <= access_index[9:2];
   end
 
+  // Checks start at the first reset, so that no assertion fires from the
+  // random start state of a gate-level run
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // One request for each table edge
-  one_gain_source: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  one_gain_source: assert property (@(posedge clk_core) disable iff (!checks_on || rst_n !== 1'b1)
     $onehot0({start, valid[9], access_is_gain && (access_read_issue || access_write_issue)}));
-  one_hist_source: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  one_hist_source: assert property (@(posedge clk_core) disable iff (!checks_on || rst_n !== 1'b1)
     $onehot0({tone_hist_read, valid[6] && sync_p4, tone_hist_write,
               !access_is_gain && (access_read_issue || access_write_issue)}));
 

@@ -171,6 +171,7 @@ module slc_line (
 
   gain_tbl u_gain (
     .clk_core       (clk_core),
+    .rst_n          (rst_n),
     .scan_en        (scan_en),
     .mem_read       (gain_read),
     .mem_write      (gain_write),
@@ -195,6 +196,7 @@ module slc_line (
 
   err_hist u_hist (
     .clk_core       (clk_core),
+    .rst_n          (rst_n),
     .scan_en        (scan_en),
     .mem_read       (hist_read),
     .mem_write      (hist_write),
