@@ -115,25 +115,108 @@ partition copy counts its own run's power, memories included.
 Run 4 also takes a new synthesis of the top (10,505 cells against 9,959),
 after a change to the decision merge.
 
-The figures of the four runs are given below. Timing is the flow's, at SS
+7. Run 5: clock buffers in the north strip
+==========================================
+
+The whole sign-off run on run 4 passed DRC on its 308 sampled windows, and
+the clock slew fell to 62.1 ps at TT on 17 pins, all of them u_reg_core
+registers in the north strip::
+
+    OPEN  clocks       14 of 16 items passed, 394 s
+            fail slew/func/TT: 62.074 ps (at most 60), u_reg_core.acc_valid[5]$_DFF_P_/CLK; 17 of 2852 pins over
+
+Their leaf buffers stood at y = 198.0 um, in the row channel below the top
+partition row, 60 um from their registers, because the tree builder
+legalizes its buffers outside the regions and the column channel no longer
+has rows. Each clock buffer whose registers lie in one region now joins
+it, however far, right after the tree is built, and the same leaf buffers
+stand at y = 255.3 um. The same run read 1.58% of drop on VDD at a leaf
+buffer of the east margin, so the bump rows were moved from 34.1 to 27.3 um
+apart.
+
+The figures of the five runs are given below. Timing is the flow's, at SS
 for setup and FF for hold.
 
-=====================================  ==========  ==========  ==========  ==========
-Figure                                 Run 1       Run 2       Run 3       Run 4
-=====================================  ==========  ==========  ==========  ==========
-Setup after global-route repair (ps)   +37.3       -294.1      +59.0       +33.8
-Hold after global-route repair (ps)    +10.0       -208.5      +10.5       +8.7
-Overflow after repair (tracks)         2           ..          0           0
-Router violations                      3,317       1,071       0           0
-Setup, extracted, before eco (ps)      ..          ..          +89.0       +39.3
-Hold, extracted, before eco (ps)       ..          ..          +9.7        +5.2
-Hold, extracted, after eco (ps)        ..          ..          +10.5       +10.9
-Clock buffers, clk_core and clk_cfg    ..          ..          192 + 6     291 + 12
-clk_cfg delay buffers                  ..          ..          12          13
-Cells, taps and fill excluded          ..          ..          20,752      21,022
-Cell area, taps excluded (um2)         ..          ..          3,001.6     3,023.4
-SLVT share of cells                    ..          ..          6.6%        4.1%
-=====================================  ==========  ==========  ==========  ==========
+=====================================  ==========  ==========  ==========  ==========  ==========
+Figure                                 Run 1       Run 2       Run 3       Run 4       Run 5
+=====================================  ==========  ==========  ==========  ==========  ==========
+Setup after global-route repair (ps)   +37.3       -294.1      +59.0       +33.8       +33.1
+Hold after global-route repair (ps)    +10.0       -208.5      +10.5       +8.7        +10.3
+Overflow after repair (tracks)         2           ..          0           0           0
+Router violations                      3,317       1,071       0           0           0
+Setup, extracted, before eco (ps)      ..          ..          +89.0       +39.3       +34.8
+Hold, extracted, before eco (ps)       ..          ..          +9.7        +5.2        +5.9
+Hold, extracted, after eco (ps)        ..          ..          +10.5       +10.9       +10.2
+Clock buffers, clk_core and clk_cfg    ..          ..          192 + 6     291 + 12    288 + 12
+clk_cfg delay buffers                  ..          ..          12          13          13
+Cells, taps and fill excluded          ..          ..          20,752      21,022      21,205
+Cell area, taps excluded (um2)         ..          ..          3,001.6     3,023.4     3,071.9
+SLVT share of cells                    ..          ..          6.6%        4.1%        3.6%
+=====================================  ==========  ==========  ==========  ==========  ==========
 
 Extraction refused the layouts of runs 1 and 2 because of their shorts, so
 they have no extracted figures.
+
+8. Sign-off
+===========
+
+The whole sign-off run on run 4 passed every layout, timing, LVS and DRC
+item but the clock slew and the drop on VDD, both treated in run 5. Its
+closing line was::
+
+    SIGNOFF FAIL ruston_slc (not signed off): 9 passed; failed: size, structure, crossings,
+      placement, macros, grid, routing, antenna, power, drc, lvs, corners, parasitics, slack,
+      electrical; open: gatesim, equiv, rtl, ir, clocks, levels, record
+
+Every failed check failed only on its own pending row, which had been
+written before the top had a layout. The rows were then removed. The items
+that stay open are listed below with their cause.
+
+==========  ==================================================================
+Check       Cause
+==========  ==================================================================
+equiv, rtl  the 8 partition inputs scan_in[0] are fed by the top's chains in
+            the layout and by the scan_in ports in the RTL
+gatesim     the partition's one_macro assertion fails at time 0 from the
+            random start state, on the synthesized netlist as well
+ir          VDD dropped 1.58% (11.1 mV) against 1.5%, before the bump rows
+            were brought closer
+levels      the partition's own whole run says OPEN, and its RTL has changed
+            since
+record      the top has no row in the recorded sign-off figures
+==========  ==================================================================
+
+The timing of run 4 is given below for each mode and corner. No endpoint
+fails, so every TNS is 0.
+
+======  ======  ==========  ==========
+Mode    Corner  Setup (ps)  Hold (ps)
+======  ======  ==========  ==========
+func    SS      +42.9       +29.5
+func    TT      +154.5      +17.2
+func    FF      +211.6      +10.6
+shift   SS      +749.2      +29.5
+shift   TT      +832.1      +17.2
+shift   FF      +876.3      +10.6
+======  ======  ==========  ==========
+
+The other figures of run 4 are given below.
+
+=================================  ==========
+Figure                             Run 4
+=================================  ==========
+Clock latency, mean (ps)           431.5
+Clock skew (ps)                    44.4
+Port skew, worst (ps)              18.7
+Clock slew at TT, worst (ps)       62.1
+Power, partitions included (mW)    92.1
+Static drop on VDD                 1.58%
+DRC markers, judged rules          0
+Router markers                     0
+Wire length (um)                   389,694
+Sign-off utilisation_pct           79.1%
+=================================  ==========
+
+The DRC deck ran on 308 of the die's 1,540 windows, which sign-off draws,
+and no other draw was run. The power counts each partition copy with the
+10.65 mW of its own run.
