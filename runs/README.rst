@@ -36,6 +36,7 @@ top_route_1            ruston_slc  routed      +37.3        0        +10.0   2  
 top_route_2            ruston_slc  routed      -294.1       ..       -208.5  ..        1,071  ..
 top_route_3            ruston_slc  routed      +89.0        0        +10.5   0         0      3,002
 top_route_4            ruston_slc  routed      +39.3        0        +10.9   0         0      3,023
+top_route_5            ruston_slc  routed      +34.9        0        +10.2   0         0      3,072
 =====================  ==========  ==========  ===========  =======  ======  ========  =====  ==========
 
 Hold is not judged before the clock tree, and DRC not before detailed
@@ -46,5 +47,5 @@ partition's routed runs are recorded in slc_line_route.rst. Their timing
 is the sign-off command's, on extracted routes, with hold at FF. The top's
 routed runs are recorded in ruston_slc_route.rst. Runs 1 and 2 give the
 flow's timing after repair on the global route, because extraction refused
-their shorted layouts, and runs 3 and 4 give the flow's extracted timing
+their shorted layouts, and runs 3 to 5 give the flow's extracted timing
 after the eco stage.

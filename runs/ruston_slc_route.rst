@@ -220,3 +220,19 @@ Sign-off utilisation_pct           79.1%
 The DRC deck ran on 308 of the die's 1,540 windows, which sign-off draws,
 and no other draw was run. The power counts each partition copy with the
 10.65 mW of its own run.
+
+The quick run on run 5 (slack, electrical, clocks, power, IR and routing)
+passed the clock slew, at 57.5 ps at TT, and every timing and routing item,
+with setup at +31.7 ps at SS and hold at +10.9 ps at FF. The drop grew
+instead of falling::
+
+    OPEN  ir           0 of 2 items passed, 571 s
+            fail drop/VDD: 1.7213 % (at most 1.5), 12 mV at clkbuf_leaf_181_clk_core (534.303, 198.45)
+            fail drop/VSS: 1.6947 % (at most 1.5), 11.9 mV at clkbuf_leaf_59_clk_core (11.151, 132.84)
+
+Both worst points lie at clock leaf buffers in the margins, which run 5
+moved next to their registers, and closer bump rows did not lower them. The
+drop therefore lies in the margins' part of the grid, with one M5 pair in a
+12 um margin and stacks of 7 rows of cuts to M8, and neither was changed.
+DRC, LVS and the rest of the whole run were not repeated on run 5.
+
