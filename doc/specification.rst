@@ -1126,3 +1126,9 @@ The RTL of both levels is frozen at commit 45a3c88, the last change to
 the RTL after the first full pass of both levels through routing and
 sign-off. From then on an RTL change needs a reason from a report, a
 review or a failing test, and is recorded with that reason in the runs.
+
+One change followed the freeze, for a failing check: the partition's
+assertions now start only after the partition's first reset, because the
+top's gate-level runs simulate the partitions as RTL from random and
+all-ones start states, and the history table's one-macro check fired
+there before reset. The change adds no logic to the netlists.
