@@ -77,10 +77,10 @@ reason = "word-aligned register map: the two low address bits are ignored by the
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "u_line*/scan_in[0]" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan, so the RTL ties the chain outputs low"
+reason = "scan flops are swapped in and stitched after the floorplan, so the RTL ties the chain outputs low and feeds each partition's first chain from its scan_in port, which the layout feeds from the end of the top's own segment"
 
 # -----------------------------------------------------------------------------
 # Power
