@@ -4,7 +4,6 @@
 
 module sram_256x64 (
   input  logic        clk,
-  input  logic        check_enable,
   input  logic        read,
   input  logic        write,
   input  logic [7:0]  row,
@@ -20,9 +19,5 @@ module sram_256x64 (
     .wd_in   (write_data),
     .rd_out  (read_data)
   );
-
-  // One operation per macro edge. check_enable feeds only this check, and
-  // stays low until the parent has seen its reset.
-  one_operation: assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !(read && write));
 
 endmodule

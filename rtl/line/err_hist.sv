@@ -60,13 +60,18 @@ module err_hist (
 
     sram_256x64 u_sram (
       .clk          (macro_clk),
-      .check_enable (checks_on & rst_n),
       .read         (mem_read[bank]),
       .write        (mem_write[bank]),
       .row          (mem_row),
       .write_data   (write_data),
       .read_data    (read_data[bank])
     );
+
+    // One operation per macro edge, checked on the free-running clock,
+    // since a check on the gated macro clock fires at time 0 of a
+    // gate-level run from a random start
+    one_operation: assert property (@(posedge clk_core) disable iff (!checks_on || rst_n !== 1'b1)
+      !(mem_read[bank] && mem_write[bank]));
   end
 
   // One history macro per edge

@@ -47,7 +47,7 @@ run_case spacing_nine_table 'one_macro' \
 # The same, with the table's check also taken out
 run_case spacing_nine_macro 'one_operation' \
   rtl/line/line_seq.sv "$no_p9; /one_gain_source: assert/,+1d" \
-  rtl/line/gain_tbl.sv '/one_macro: assert/d'
+  rtl/line/gain_tbl.sv '/one_macro: assert/,+1d'
 
 # Gain write-back into the wrong half of the row
 run_case wrong_half 'ERROR' \
