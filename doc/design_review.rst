@@ -201,8 +201,8 @@ R1    resets run at seeds 1 and 2: 26 transactions answered with SLVERR in the
       core-reset sweep, no response without a request
 R2    hazards run; spacing 9 delayed by one cycle, 4 then 5 runs as 4 then 6,
       a repeated gain row starts 10 cycles later (partition smoke test); the
-      wrapper and table assertions fire on a sequencer without the spacing
-      rule
+      per-macro and per-table assertions fire on a sequencer without the
+      spacing rule
 R3    backpressure run with dec_ready and rpt_ready low at random for 1 to 40
       cycles; every decision and sample counted
 R4    ingress run, and 2,000 same-line beats at one beat per cycle in the top

@@ -1071,10 +1071,13 @@ top-level testbench fail its bit-exact check.
 10.4 Assertions
 ---------------
 
-The sram_256x64 wrapper asserts that its macro gets at most one operation
-in a cycle. The gain and history tables assert that at most one of their
-macros is enabled in any cycle, which also bounds the macro power of
-section 8.3.
+Beside each sram_256x64 wrapper instance an assertion checks that its
+macro gets at most one operation in a cycle. The gain and history tables
+assert that at most one of their macros is enabled in any cycle, which
+also bounds the macro power of section 8.3. Every assertion is clocked by
+clk_core and starts at the partition's first reset. A check clocked by the
+gated macro clock, inside the wrapper, fired at time 0 of gate-level runs
+from a random start state, so the checks sit in the tables.
 
 10.5 Project scripts
 --------------------
