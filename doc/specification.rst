@@ -1130,8 +1130,10 @@ the RTL after the first full pass of both levels through routing and
 sign-off. From then on an RTL change needs a reason from a report, a
 review or a failing test, and is recorded with that reason in the runs.
 
-One change followed the freeze, for a failing check: the partition's
-assertions now start only after the partition's first reset, because the
-top's gate-level runs simulate the partitions as RTL from random and
-all-ones start states, and the history table's one-macro check fired
-there before reset. The change adds no logic to the netlists.
+Two changes followed the freeze, both for the top's failing gate-level
+check, which simulates the partitions as RTL from random and all-ones
+start states. The partition's assertions now start only after the
+partition's first reset (commit b705121), and the one-operation check of
+each macro moved from the wrapper's gated clock to clk_core beside the
+wrapper instance (section 10.4). Neither change adds logic to the
+netlists.
