@@ -1,4 +1,35 @@
 name,figure,value
+ruston_slc,bench_axi_transactions,771
+ruston_slc,bench_backpressure_tones,3600
+ruston_slc,bench_core_reset_slverr,26
+ruston_slc,bench_corr_write_after_read,19
+ruston_slc,bench_corr_write_before_read,173
+ruston_slc,bench_cycles,6041
+ruston_slc,bench_hazard_write_after_tone,2
+ruston_slc,bench_hazard_write_before_tone,14
+ruston_slc,bench_ingress_beats_taken_when_full,7
+ruston_slc,bench_ingress_recovery_interval_millicycles,4000
+ruston_slc,bench_same_line_tone_interval_millicycles,4000
+ruston_slc,bench_sync_access_tone_interval_millicycles,4000
+ruston_slc,bench_sync_tone_interval_millicycles,4000
+ruston_slc,bench_tone_interval_millicycles,4000
+ruston_slc,bench_tones_checked,12000
+ruston_slc,bench_workload_end_ns,16624
+ruston_slc,bench_workload_start_ns,10583
+ruston_slc,bench_write_cycles,20
+ruston_slc,cell_area_um2,3071.86
+ruston_slc,core_area_um2,147848
+ruston_slc,die_area_um2,148731
+ruston_slc,excepted_endpoints,8
+ruston_slc,exceptions,12
+ruston_slc,hold_slack_ns,0.010947
+ruston_slc,max_delays_ns,3
+ruston_slc,period_ns,1
+ruston_slc,power_mw,92.1197
+ruston_slc,setup_slack_ns,0.031684
+ruston_slc,synth_cells,10497
+ruston_slc,timed_endpoints,13554
+ruston_slc,wire_length_um,401020
 slc_line,bench_axi_transactions,771
 slc_line,bench_backpressure_tones,3600
 slc_line,bench_core_reset_slverr,26
