@@ -61,7 +61,7 @@ R5    A sync symbol with tones four   serious   A 12-bit tone index for each    
       one beat in eight runs at one             top packs a line's successive
       tone in eight cycles and the              samples into a beat.
       samples lose their tones.
-R6    Four partitions' outputs        serious   Inputs on the partition's       track count (specification,     partly
+R6    Four partitions' outputs        serious   Inputs on the partition's       track count (specification,     pass
       (about 464 wires) leave into              short west edge, outputs on     section 6.6); top global
       one 10 um channel with 364 M4             its short east edge, one        route with partition
       and M6 tracks, and only                   report sample for each tone,    abstracts, overflow read at
@@ -81,7 +81,7 @@ R9    Stripes of 9 um hold 35% of     serious   Stripes of about 5 um, a 24 um  
       the free area but little                  logic column for the update     runs reporting the density of
       logic, which leaves the band              loop, and no region above 65%   each region, with overflow
       at 66 to 77%.                             at the floorplan.
-R10   A partition path closed at      serious   10 ps hold margin at each       flat timing at FF with each     partly
+R10   A partition path closed at      serious   10 ps hold margin at each       flat timing at FF with each     pass
       +2 ps reads -2 to -4 ps flat,             level, views written one        copy's parasitics, against the
       and a top path closed against             corner to a session without     top's run on the views
       a view that counts the port               set_driving_cell, and the top
@@ -210,14 +210,15 @@ R4    ingress run, and 2,000 same-line beats at one beat per cycle in the top
 R5    sync run with spacings 1, 2, 3, 4 and 7 and a repeated index; tone
       interval 4,000 millicycles
 R6    placed top: band-facing channels use at most 31% of their M4 and M6
-      tracks at mid-column and 55% at the channel ends, global-route
-      overflow 1 track; routed top not yet judged
+      tracks at mid-column and 55% at the channel ends; routed top: global
+      route with no overflow, detailed route with no violation
 R7    correction run
-R8    partition static IR 0.21% against 0.5%; the top's IR with bump sources
-      is not yet measured
+R8    partition static IR 0.21% against 0.5%; top static IR with bump
+      sources 1.72% (VDD) and 1.69% (VSS) against 1.5%, open
 R9    placed partition: band 61.4%, column 59.3%, stripes 48 to 52%
-R10   partition hold +10.8 ps at FF after routing; flat timing across the
-      hierarchy waits for the routed top
+R10   flat timing of the routed top with each partition copy's own
+      parasitics: hold +10.7 ps at FF flat against +10.9 ps on the views and
+      +10.8 ps in the partition alone; setup +24.5 ps at SS flat
 R11   latency testbench: gain write-back 13 cycles, correction loop 4 cycles
       (tone k's correction write to tone k+2's read), on every line
 R13   placed partition: logic-area utilization 55.8% at the floorplan, sign-off

@@ -110,8 +110,30 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   flat_failed "no parasitic annotation report"
 }
-if {$unannotated > 0 || $partial > 0} {
-  flat_failed "$unannotated drivers without parasitics and $partial with part of them ($report_dir/${corner}_annotation.rpt)"
+# A driver with no load (an unread input port, an unused adder output) has
+# no wire to extract, so only drivers whose net reaches another pin count.
+set loaded 0
+foreach line [lrange [split $annotation \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found*" $name]} {
+    break
+  }
+  set object [get_pins -quiet $name]
+  if {[llength $object] == 0} {
+    set object [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $object]
+  if {[llength $net] == 0} {
+    continue
+  }
+  set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+  if {$ends > 1} {
+    incr loaded
+  }
+}
+puts "FLAT note $corner: $unannotated unannotated drivers, $loaded of them with a load"
+if {$loaded > 0 || $partial > 0} {
+  flat_failed "$loaded loaded drivers without parasitics and $partial with part of them ($report_dir/${corner}_annotation.rpt)"
 }
 
 # -----------------------------------------------------------------------------
