@@ -59,7 +59,7 @@ Closed:
   `fakeram_256x64` macros. The RTL was frozen at commit `45a3c88`. A later
   RTL change needs a reason from a report, a review or a failing test; the
   two made so far only move assertions (specification, section 10.7).
-- Self-checking top-level testbench (ten runs, about 4 s in Verilator), a
+- Self-checking top-level testbench (ten runs, about 8 s in Verilator), a
   latency testbench, unit tests of the datapath, smoke tests of the partition
   and unit tests of the top. Coverage and mutants of both levels pass.
 - Partition: placed, clock tree, routed with no router violation, views written
@@ -95,8 +95,12 @@ Not judged, or resting on estimates:
   t + 2048) must wait for the write-back, and a line that waits holds up the
   ingress stream for every line behind it; that rate was not measured with
   random pairing.
-- Three mutants show only as power (a clock gate's test pin) or RAM idle pins
-  and are set aside by the sign-off command; two are proved equivalent.
+- Mutants that show only as power (a clock gate's test pin) or on a RAM's
+  idle pins are set aside by the sign-off command, and two were proved to
+  change no output; no drawn mutant survives.
+- `make signoff` has not been run end to end from a clean checkout. Each of
+  its stages was run, and CI rebuilds the partition through placement from a
+  clean checkout.
 - The top's synthesis takes the partition as a black box without its timing
   view, so top paths into the partitions are first timed at placement.
 
