@@ -69,3 +69,8 @@ output_ns = [0.0, 0.900]
 [[goal]]
 figure = "bench_tone_interval_millicycles"
 max = 4000
+
+# 2:1 outline of eight partitions and 10 um channels, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 148800

@@ -22,3 +22,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at 56% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 14250
