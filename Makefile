@@ -198,6 +198,25 @@ own-slvt: $(OWN_SLC_LINE_DEF) $(OWN_RUSTON_SLC_DEF)
 	fi
 	scripts/own/check_slvt_share.tcl $^
 
+# Routed cells of each level by purpose, set against its synthesized netlist.
+# It reads the layouts and netlists that the build holds and remakes none of
+# them, so a record of a finished run can be drawn after the sources moved on.
+OWN_BREAKDOWN_DIR := $(OWN_DIR)/breakdown
+
+.PHONY: cell-breakdown
+cell-breakdown: $(KIT_STAMP)
+	@mkdir -p $(OWN_BREAKDOWN_DIR)
+	KIT_DIR=$(KIT_DIR) EXTRA_LEFS= BREAKDOWN_DEF=$(OWN_SLC_LINE_DEF) BREAKDOWN_NETLIST=$(SLC_LINE_NETLIST) \
+	    BREAKDOWN_OUT=$(OWN_BREAKDOWN_DIR)/slc_line.txt SIGNOFF_REPORT=$(BUILD)/signoff/slc_line/report.json \
+	    $(PNR) scripts/own/cell_breakdown.tcl > $(OWN_BREAKDOWN_DIR)/slc_line.log 2>&1 \
+	    || { tail -5 $(OWN_BREAKDOWN_DIR)/slc_line.log; exit 1; }
+	KIT_DIR=$(KIT_DIR) EXTRA_LEFS=$(OWN_PARTITION_LEF) BREAKDOWN_DEF=$(OWN_RUSTON_SLC_DEF) BREAKDOWN_NETLIST=$(RUSTON_SLC_NETLIST) \
+	    BREAKDOWN_OUT=$(OWN_BREAKDOWN_DIR)/ruston_slc.txt SIGNOFF_REPORT=$(BUILD)/signoff/ruston_slc/report.json \
+	    $(PNR) scripts/own/cell_breakdown.tcl > $(OWN_BREAKDOWN_DIR)/ruston_slc.log 2>&1 \
+	    || { tail -5 $(OWN_BREAKDOWN_DIR)/ruston_slc.log; exit 1; }
+	{ cat $(OWN_BREAKDOWN_DIR)/slc_line.txt; echo; cat $(OWN_BREAKDOWN_DIR)/ruston_slc.txt; } > $(OWN_DIR)/cell_breakdown.txt
+	cat $(OWN_DIR)/cell_breakdown.txt
+
 # Partition utilization and region density, by the partition's own check
 own-floorplan: $(OWN_SLC_LINE_DEF)
 	$(SLC_LINE_CHECK_ENV) CHECK_DEF=$< $(IMAGE_TOOL) scripts/check_floorplan.tcl
