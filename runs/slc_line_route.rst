@@ -170,4 +170,67 @@ macro is an estimate, and so are its power and the IR drop that follows.
 The views keep the constraints' derates, so the top derates the
 partition's arcs a second time. The eco stage times the layout with the
 slow and fast corners in one session. Flat timing across the hierarchy
-waits for the routed top.
+is recorded in section 7, on the routed top.
+
+7. Flat timing with the routed top
+==================================
+
+``make own-flat-timing`` links the sign-off netlists of the top (route run
+5) and of this partition (run 2), and reads each of the eight copies' own
+extraction under its path. At SS it passes with +24.5 ps of setup, which
+is 7.2 ps below the top's sign-off run on the partition views (+31.7 ps).
+The check also writes the worst setup paths of four groups to its report
+folder (``SS_setup_into_partition.rpt``, ``SS_setup_out_of_partition.rpt``,
+``SS_setup_inside_partition.rpt`` and ``SS_setup_top_only.rpt``). The
+table below sets the worst path of each group against the sign-off runs
+of the top and of the partition.
+
+================  ======  =========  ===============================================
+Group             Flat    Sign-off   Worst path (flat)
+                  (ps)    (ps)
+================  ======  =========  ===============================================
+Into partition    +163.9  +165.9     u_ingress.tone_data[313] to
+                                     u_line6/u_in.entry_data[0][43]
+Out of partition  +102.4  +96.9      u_line4/u_out.report_valid to
+                                     u_rpt_merge.pack_tone[4][8]
+Inside partition  +36.8   +37.3      u_line6/u_error.e_i[7] to
+                                     u_line6/u_update.ep_ii[19]
+Top only          +24.5   +31.7      rpt_ready to u_rpt_merge.rpt_data[51]
+================  ======  =========  ===============================================
+
+The sign-off figures are the top's run for the first, second and last
+groups, which end at or start from the same partition pins, and the
+partition's own run for the same path inside it. The first three groups
+agree within 5.5 ps. The top's own paths from its input ports differ by
+more, and the worst of them, in both runs, go from rpt_ready through the
+report merge to its output registers.
+
+On these paths the launch differs. The port budgets count from the clock pin whose arrival is nearest the mean
+arrival of every register, as the constraints ask. On the views only the
+top's own registers count, and flat the registers of all eight copies count
+too, so the reference moves into a partition and arrives 6.7 ps later.
+Every path from an input port of the top loses that time. The report lines
+for rpt_data[56], the worst endpoint of the sign-off run, show it.
+
+.. code-block:: text
+
+   flat, SS_setup.rpt
+     14.54    0.37  438.28 ^ u_line0/u_update.gain_i[13]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                  550.00  988.28 v input external delay
+     45.09    3.71 1383.68 ^ u_rpt_merge.rpt_data[56]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                           24.64   slack (MET)
+
+   top sign-off run, timing/func/SS/setup.rpt
+     0.0383    0.0028    0.4316 ^ u_ingress.hold_tone[1][17]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+               0.5500    0.9816 v input external delay
+     0.0452    0.0037    1.3837 ^ u_rpt_merge.rpt_data[56]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                         0.0317   slack (MET)
+
+Of the 7.0 ps lost on rpt_data[56], 6.7 ps is the later reference. The
+flat worst endpoint, rpt_data[51], loses 12.7 ps against +37.2 ps in the
+sign-off run, because the flat check's timer also gives the OA331 gate
+_15053_ 72.4 ps where the sign-off timer gives 66.8 ps (arc and wire
+together) on the same extraction. The flat figure counts every register
+of the block in the mean, so it is the closer measure of the port budgets
+as the chip sees them, and it passes. Paths to output ports count from
+the same reference and should gain the time, which was not compared.

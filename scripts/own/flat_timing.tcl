@@ -144,7 +144,36 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
   > $report_dir/${corner}_hold.rpt
 
+# Worst setup paths by where they start and end. Each copy's registers and
+# macros are its own, and the rest with the ports are the top's.
+set line_cells {}
+set top_cells  {}
+foreach cell [concat [all_registers -cells] [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]] {
+  if {[string first / [get_full_name $cell]] >= 0} {
+    lappend line_cells $cell
+  } else {
+    lappend top_cells $cell
+  }
+}
+set top_starts [concat $top_cells [all_inputs]]
+set top_ends   [concat $top_cells [all_outputs]]
+
 set status 0
+foreach {group from to} [list into_partition $top_starts $line_cells out_of_partition $line_cells $top_ends \
+                              inside_partition $line_cells $line_cells top_only $top_starts $top_ends] {
+  set paths [find_timing_paths -path_delay max -from $from -to $to -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    puts "FLAT FAIL $corner: no setup path $group"
+    set status 1
+    continue
+  }
+  report_checks -path_delay max -from $from -to $to -group_path_count 5 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {input_pin slew cap} > $report_dir/${corner}_setup_$group.rpt
+  set worst [lindex $paths 0]
+  puts [format "FLAT note %s setup %-16s %+8.1f ps  %s -> %s" $corner $group [get_property $worst slack] \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+}
+
 foreach {name delay} {setup max hold min} {
   set flat [expr {[sta::worst_slack_cmd $delay] * 1e9}]
   set views [dict get $view_figures $name]
