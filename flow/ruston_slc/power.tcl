@@ -32,6 +32,26 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 3.2
+
+# Margin pairs
+# The 10.8 um pitch leaves one pair in each 12 um margin, at its outer edge,
+# and the rails carried the clock leaf buffers' current 9 um from the
+# partition edge to it. A second pair 1.5 um outside each column's outer
+# edge feeds those rails from both ends. Offsets count from the core's
+# corner to the first strap's centre.
+set column_west_edge 1e9
+set column_east_edge 0
+foreach inst [partition_instances] {
+  set box [$inst getBBox]
+  set column_west_edge [expr {min($column_west_edge, [ord::dbu_to_microns [$box xMin]])}]
+  set column_east_edge [expr {max($column_east_edge, [ord::dbu_to_microns [$box xMax]])}]
+}
+set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set margin_pair_west [expr {$column_west_edge - 1.74 - $core_x}]
+set margin_pair_east [expr {$column_east_edge + 1.5  - $core_x}]
+puts [format "Margin pairs at %.3f and %.3f um" [expr {$margin_pair_west + $core_x}] [expr {$margin_pair_east + $core_x}]]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 \
+  -pitch [expr {$margin_pair_east - $margin_pair_west}] -offset $margin_pair_west
 add_pdn_stripe -grid top -layer M8 -width 1.6  -pitch 5.4  -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.6  -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
