@@ -129,7 +129,7 @@ OpenROAD-flow-scripts.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, tone sequencer, design review, integration notes |
+| `doc/` | specification, interface, tone sequencer, design review, integration notes, rebank note |
 | `rtl/` | SystemVerilog of both levels (`common`, `line`, `top`) |
 | `tb/` | top-level testbench, reference model and simulation models |
 | `tests/` | unit, smoke, top and latency tests, and bad inputs of the checks in `tests/cases/` |
