@@ -44,14 +44,16 @@ Top        ruston_slc  one                   14,000      8 slc_line
 =========  ==========  ====================  ==========  ====================
 
 The whole block therefore holds about 206,000 cells and 96 SRAM macros.
+The top's own logic synthesized to fewer cells than its estimate, so its
+planned size is corrected to about 10,500 synthesized cells.
+
 Each level has its own locked sign-off limits, named after its module.
-Their main figures are given below. The synthesized netlist of a level
-may hold at most 1.5 times its planned cell count.
+Their main figures are given below.
 
 =========================  =====================  =========================
 Limit                      slc_line               ruston_slc
 =========================  =====================  =========================
-Planned cells              48,000                 28,000
+Planned cells (ceiling)    48,000                 28,000
 Signal routing             M1 to M6               M1 to M7
 Top supply layer           ..                     M9
 Static IR drop             0.5%                   1.5%
@@ -61,6 +63,12 @@ Port budgets               none                   eq\_, dec\_, rpt\_, axi\_
 Tone interval              ..                     at most 4,000
                                                   millicycles
 =========================  =====================  =========================
+
+The planned cells of the limits are ceilings, not estimates. Each is set
+at twice its level's estimate in the table of levels, because synthesis
+settings alone move a level's cell count by about half. The sign-off size
+check passes a synthesized netlist of up to 1.5 times the planned figure,
+which is 72,000 cells for slc_line and 42,000 for ruston_slc.
 
 2.2 Clocks
 ----------
@@ -149,10 +157,10 @@ The sizing parameter is GAIN_W, the width of each part of the complex
 gain. It is planned at 14 and accepted from 12 to 14. Throughput does not
 depend on it, but it sets the size of the gain apply and update
 multipliers more than any other choice. After the first synthesis it is
-set within that range to bring slc_line nearest its planned size. The
-interface document gives the gain word and the update arithmetic at 14
-bits, so a smaller GAIN_W needs its sections 5.1 and 6.5 changed with
-it.
+set within that range to bring slc_line nearest its estimate of 24,000
+cells. The interface document gives the gain word and the update
+arithmetic at 14 bits, so a smaller GAIN_W needs its sections 5.1 and 6.5
+changed with it.
 
 3. Partition
 ============
@@ -594,7 +602,9 @@ The first synthesis of the full partition gave less cell area than this
 estimate, 3,053 um2 of cells and taps after the scan swap, which is 48.0%
 on the 16 um band. The band was therefore cut to 12.5 um, which keeps the
 column and the stripes as planned. The core is then 254.66 x 54.54 um and
-the outline 255.744 x 55.620 um. The figures measured on that floorplan
+the outline 255.744 x 55.620 um, which gives 14,224.5 um2. The locked
+limits of slc_line hold the die area to at most 14,250 um2, a goal fixed
+with this outline at RTL freeze. The figures measured on that floorplan
 are given below, from the placement runs recorded with the layout runs.
 
 =================================  ===========  ===============================
@@ -671,6 +681,10 @@ snapped to the placement grid:
 * height: 2.16 + 4 x 55.62 + 3 x 9.9 + 18.36 = 272.7 um, the north strip
   taking what the 2:1 outline leaves once the partition was cut to
   55.62 um (section 6.2)
+
+The outline of 545.4 x 272.7 um gives 148,731 um2. The locked limits of
+ruston_slc hold the die area to at most 148,800 um2, a goal fixed with
+this outline at RTL freeze.
 
 Channels are 9.9 um so that snapping the partitions to the track grid
 keeps them within the 10 um limit. The placements are given below, with
