@@ -910,11 +910,23 @@ data, so every macro figure here is an estimate.
 8.4 Supply sources
 ------------------
 
-The top is fed from flip-chip bumps over its area. The IR analysis takes
-the bumps as source points on the M9 straps under each bump's pad,
-instead of feeding the grid along every top strap, which would hide most
-of the top's drop. The plan assumes VDD and VSS bumps each on a 50 um
-grid, the two rails offset by 25 um in both directions, with 16 um pads.
+The top is fed from flip-chip bumps over its area. The plan assumes VDD
+and VSS bumps each on a 50 um grid, the two rails offset by 25 um in both
+directions, with 16 um pads and the pattern centred on the outline. The
+IR analysis takes each bump as source points on the M9 straps of its own
+net under its pad, instead of feeding the grid along every top strap,
+which would hide most of the top's drop. The source points of the top's
+sign-off configuration are generated from this pattern by
+scripts/bump_sources.py.
+
+8.5 IR estimate
+---------------
+
+The drop at a cell in the top's margins is the drop from the bumps down
+to the nearest M5 strap plus the drop along the rails from that strap to
+the cell. The west and east margins therefore each get an M5 pair about
+1.5 um from the partitions' edge, so that no rail runs more than about
+1.5 um from a strap to the cells along that edge.
 
 9. Budgets
 ==========
