@@ -17,8 +17,10 @@ finding was shown by a failing case, and the plan was fixed. A second
 reading of the plan found five more faults, and the derivation of the
 minimum reset lengths found one more. An independent reading of the RTL
 against the specification, the placement runs and the latency testbench
-found four more (L7 to L10). Each fix now stands in the
-Ruston-SLC interface or the Ruston-SLC specification.
+found four more (L7 to L10). A comparison of the sign-off configurations,
+the locked limits and the workload with the specification found three
+more (L11 to L13). Each fix now stands in the Ruston-SLC interface or the
+Ruston-SLC specification.
 
 The test column names the test or run that covers each finding, and the
 status column gives its result. Section 4 gives the figures behind each
@@ -114,9 +116,9 @@ that the slicer and the quantizer get a cycle each.
 The later findings are given below. Their fixes are settled in the
 interface and the specification.
 
-====  ==============================  ========  ==============================  ==============================  ==========
+====  ==============================  ========  ==============================  ==============================  ===========
 ID    Failing case                    Severity  Fix                             Planned test                    Status
-====  ==============================  ========  ==============================  ==============================  ==========
+====  ==============================  ========  ==============================  ==============================  ===========
 L1    Data tones with loading 0 are   serious   A data tone with loading 0      loadings run                    pass
       decided as 0, so their error              updates neither its gain nor
       is the whole value, their                 the correction. Its gain is
@@ -179,7 +181,29 @@ L10   A decision word that just       serious   One holding register per line   
       line's starts slipped and the
       gain write-back took 15
       cycles on some lines.
-====  ==============================  ========  ==============================  ==============================  ==========
+L11   The IR configuration fed the    minor     The configuration's source      the top's ir check in its       in progress
+      top from bumps in columns                 points are generated from the   whole sign-off run
+      32.4 um and rows 27.3 um                  specified pattern, VDD and VSS
+      apart, while the                          each on a 50 um grid, offset
+      specification gives each rail             by 25 um and centred on the
+      a 50 um grid, so the top's IR             outline.
+      check judged a denser pattern
+      than the one specified.
+L12   The workload held each line's   serious   The interface states the        a bench run with an irregular   in progress
+      tones in the regular pairing              arrival condition for the full  pairing and a back-to-back
+      only, so no run showed the                tone rate.                      same-row case, tone interval
+      rate when the tones of one                                                measured
+      gain row (t and t + 2048)
+      arrive back to back and the
+      later one waits for the
+      write-back.
+L13   The locked limits plan 48,000   minor     The specification's size        size check of each whole        pass
+      and 28,000 cells, twice the               section gives the locked        sign-off run
+      estimates of 24,000 and                   figures as ceilings at twice
+      14,000, so the size check                 each level's estimate, since
+      reads figures that the                    synthesis settings alone move
+      specification did not give.               the count by about half.
+====  ==============================  ========  ==============================  ==============================  ===========
 
 R1 is kept in the first table for its failing case, but its fix is no
 longer the plan's. Holding both sides in reset answered R1 and caused L2
@@ -233,4 +257,7 @@ L5    correction and loadings runs with c in all four quadrants; unit tests of
       the update with c in every quadrant
 L6    top unit tests with reset pulses caught on one edge, at 28 offsets of a
       read and of a write
+L13   whole sign-off runs recorded in runs/signoff.csv: 21,623 synthesized
+      cells in slc_line and 10,497 in ruston_slc, against size bars of 72,000
+      and 42,000
 ====  ==========================================================================
