@@ -53,9 +53,10 @@ figure that rests on the macros is an estimate (section 9).
 3. Clocks
 =========
 
-The block has two clock ports, given below. Both must come from one
-source, with clk_cfg divided by two and its rising edges aligned with
-those of clk_core at the block's pins.
+The block has two clock ports, given below. clk_cfg must be made from the
+source of clk_core by a 2:1 division, with its rising edges aligned with
+those of clk_core at the block's pins. In the shift mode both clocks run
+at 100 MHz with their rising edges aligned.
 
 =========  ==========  ===========  ===========  ===========  ============
 Clock      func        shift        Setup        Hold         Pin
@@ -74,11 +75,14 @@ the Liberty model gives each clock pin's insertion delay.
 4. Resets
 =========
 
-rst_core_n and rst_cfg_n are active low and may be asserted and released
-at any time. Each is synchronized inside the block in its own domain.
-rst_cfg_n acts within three clk_cfg cycles, and rst_core_n resets the
-core logic within six clk_core cycles, after the port readies have
-fallen. The minimum lengths are given below.
+rst_core_n and rst_cfg_n are active low and independent. Either can be
+asserted at any time, alone or with the other, and they can be released
+in either order. Each is synchronized inside the block in its own domain,
+and every flop resets synchronously, so both clocks must run while a
+reset is asserted. rst_cfg_n acts within three clk_cfg cycles. rst_core_n
+clears the port readies within four clk_core cycles and resets the core
+logic two cycles later. At power-up both resets must be held for at least
+their minimum lengths, given below, with both clocks running.
 
 ==========  ===========================  ======================================
 Reset       Minimum low time             Effect
@@ -123,9 +127,25 @@ axi\_     AXI4-Lite slave                             clk_cfg    900 ps
 ========  ==========================================  =========  ===========
 
 The block's timing assumes each input driven by a BUFx4_ASAP7_75t_R and
-each output loaded with 10 fF. The eq\_ pins are on the west edge, the
-dec\_ and rpt\_ pins on the east edge, the axi\_, clock and reset pins on
-the north edge, and the scan pins on the south edge.
+each output loaded with 10 fF. The pins follow the data flow and are
+placed on the edges given below.
+
+=============  ==================================================  ====  =====
+Edge           Ports                                               Pins  Layer
+=============  ==================================================  ====  =====
+West           eq\_ ports                                          100   M4
+East           dec\_ and rpt\_ ports                               189   M4
+North          axi\_ ports, and in the middle clk_core, clk_cfg,   124   M5
+               rst_core_n and rst_cfg_n
+South          scan_in, scan_out, scan_en and scan_mode            20    M5
+Whole area     VDD, VSS                                            ..    M9
+=============  ==================================================  ====  =====
+
+The conditions on the equalizer stream under which every line sustains
+one tone every four cycles, all eight at once, are given with what
+happens outside them in the Ruston-SLC interface, section 2.1 (Sustained
+rate). The workload run of the top-level testbench measures 4,000
+millicycles a tone on its slowest line.
 
 6. Power
 ========
