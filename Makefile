@@ -160,8 +160,8 @@ $(OWN_DIR)/ruston_slc/netlist.v: $(OWN_RUSTON_SLC_DEF) $(OWN_PARTITION_LEF) scri
 	KIT_DIR=$(KIT_DIR) EXTRA_LEFS=$(OWN_PARTITION_LEF) NETLIST_DEF=$< NETLIST_OUT=$@ \
 	    $(PNR) scripts/own/write_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -5 $(@D)/netlist.log; exit 1; }
 
-$(OWN_DIR)/cells/cells.v: scripts/own/make_cell_models.sh $(KIT_STAMP)
-	scripts/own/make_cell_models.sh $(KIT_DIR) $(@D)
+$(OWN_DIR)/cells/cells.v: $(MAKE_CELL_MODELS) $(KIT_STAMP)
+	$(MAKE_CELL_MODELS) $(KIT_DIR) $(@D)
 
 # Scan shift through every chain of both levels
 OWN_SCAN_DIR := $(OWN_DIR)/scan
