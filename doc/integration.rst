@@ -150,19 +150,62 @@ millicycles a tone on its slowest line.
 6. Power
 ========
 
+6.1 Supply and bumps
+--------------------
+
 The block has one supply, VDD, and one ground, VSS, with pins on M9 over
 its whole area. M8 and M9 carry only power. The block is meant to be fed
-from flip-chip bumps over its area, and its IR analysis takes them as
-source points on the M9 straps under each bump's 16 um pad. The analysis
-assumes VDD and VSS bumps each on a 50 um grid, the two rails offset by
-25 um in both directions. A sparser bump map needs the top's analysis
-repeated with it.
+from flip-chip bumps over its area. Its IR analysis assumes VDD and VSS
+bumps each on a 50 um grid, the two rails offset by 25 um in both
+directions, with 16 um pads and the pattern centred on the outline, and
+takes each bump as source points on the M9 straps of its own net under
+its pad. The source points of the sign-off configuration are generated
+from that pattern by scripts/bump_sources.py. A different bump map needs
+the points generated again and the top's analysis repeated with them.
+
+6.2 IR drop
+-----------
 
 The block's own static drop is held to 2% of the supply on each rail,
-shared as 0.5% inside a partition and 1.5% in the top's grid. The drop of the chip's
-supply up to the bumps is outside that budget. The analysis takes 0.5 mW
-on every macro instance, which is 3 mW for each enabled macro with at
-most two of a partition's twelve enabled in any cycle.
+shared between the levels as given below. The drop of the chip's supply
+up to the bumps is outside that budget.
+
+=========  =====  ==========
+Level      Share  At 0.70 V
+=========  =====  ==========
+Partition  0.5%   3.5 mV
+Top        1.5%   10.5 mV
+Total      2.0%   14.0 mV
+=========  =====  ==========
+
+The drop measured at each level is given in the README, from the whole
+sign-off runs recorded in runs/signoff.csv. The analysis is static, at TT
+with the activity of the workload run, and takes 0.5 mW on every macro
+instance, which is 3 mW for each enabled macro with at most two of a
+partition's twelve enabled in any cycle. The fakeram model has no real
+power data, so every drop figure is an estimate.
+
+6.3 Power at TT
+---------------
+
+The block's power at TT (0.70 V) with the activity of the workload run is
+given below, from the top's whole sign-off run recorded in
+runs/signoff.csv. Each partition copy counts with the power of the
+partition's own whole run, 10.65 mW, of which 8.06 mW is its twelve
+macros. The activity comes from a simulation without cell delays, so
+glitch power is left out.
+
+==============================  ==========  =========
+Part                            Power (mW)  Note
+==============================  ==========  =========
+Top's own logic                 6.9         ..
+Partition logic, eight copies   20.7        ..
+fakeram macros, 96              64.5        estimate
+Block                           92.1        estimate
+==============================  ==========  =========
+
+The macro figure rests on the typical-only fakeram model and the 0.5 mW a
+macro taken for it, so the block's total is an estimate as well.
 
 7. Scan
 =======
