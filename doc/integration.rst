@@ -210,8 +210,8 @@ macro taken for it, so the block's total is an estimate as well.
 7. Scan
 =======
 
-The block has full mux-D scan on every flop. Its scan ports are given
-below.
+The block has full mux-D scan on every flop apart from the first stages
+of the reset synchronizers. Its scan ports are given below.
 
 ===============  ========  ==================================================
 Ports            Clock     Chain
@@ -225,11 +225,20 @@ scan_en          ..        shift enable, also the test enable of every clock
 scan_mode        ..        test mode, holds both resets inactive
 ===============  ========  ==================================================
 
-Shift runs at 100 MHz on both clocks. The scan flops invert, so each flop
-inverts the pattern once on its way along the chain. The chain order is
-delivered with the hand-off views. Capture uses the functional
-paths at the shift clock. In functional operation scan_en and scan_mode
-must be 0.
+To shift, scan_mode and scan_en are set to 1 and both clocks run at
+100 MHz with their rising edges aligned. scan_mode holds both
+synchronized resets inactive, so the reset ports need no particular
+level. The scan flops invert, so a chain gives its pattern back inverted
+when it holds an odd number of flops. The chain order is delivered with
+the hand-off views. Capture uses the functional paths at the shift
+clock. In functional operation scan_en and scan_mode must be 0.
+
+The project's scan shift check (make own-scan-shift, with the testbench
+scripts/own/scan_shift_tb.sv) shifts a pseudo-random pattern through
+every chain of a level's netlist, finds each chain's length and polarity
+from what comes back, and fails unless every scan flop lies on exactly
+one chain. Before it judges the design it must fail on a partition
+netlist with a cut chain.
 
 8. Rebank
 =========
