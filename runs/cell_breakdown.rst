@@ -67,9 +67,16 @@ Macros and partitions             12           8
 ===========================
 
 The rebuffer cells are 40% of the top's routed cells and 8% of the
-partition's. The same script run on the placed DEFs
-(``make cell-breakdown OWN_SLC_LINE_DEF=... OWN_RUSTON_SLC_DEF=...``)
-finds most of them there already, as the table below shows.
+partition's. The same script run on the placed DEFs finds most of them
+there already. The placed figures come from this command.
+
+.. code-block:: text
+
+   make cell-breakdown OWN_DIR=build/own/placed \
+       OWN_SLC_LINE_DEF=build/slc_line/layout/results/5_place.def \
+       OWN_RUSTON_SLC_DEF=build/ruston_slc/layout/6_place.def
+
+The table below sets the placed and routed counts side by side.
 
 ==========================  ==========  ==========  ==========  ==========
 Cells                       slc_line    slc_line    ruston_slc  ruston_slc
