@@ -270,6 +270,7 @@ module ruston_slc_tb;
   bit     eq_holding = 1'b0;
   bit     eq_moving = 1'b0;
   longint eq_accept_count = 0;
+  longint eq_stall_cycles = 0;
   longint eq_first_ready_after_reset = -1;
 
   initial begin
@@ -304,6 +305,8 @@ module ruston_slc_tb;
       eq_keep  = eq_holding ? eq_current.keep : 2'b00;
       eq_data  = {eq_current.slot1, eq_current.slot0};
       eq_moving = eq_holding && (eq_ready === 1'b1);
+      if (eq_holding && !eq_moving)
+        eq_stall_cycles++;
 
       // No acceptance while the core domain is in reset and for four cycles after
       if (checking && eq_ready === 1'b1 &&
@@ -2204,6 +2207,178 @@ module ruston_slc_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Arrival orders
+  // -------------------------------------------------------------------------
+
+  // Least distance between two tones of one gain row in a line's tone order,
+  // counted around the end of the symbol
+  function automatic int least_row_spacing(int line);
+    int size;
+    int distance;
+    int least;
+    size  = tone_set[line].size();
+    least = size;
+    for (int i = 0; i < size; i++)
+      for (int j = i + 1; j < size; j++)
+        if ((tone_set[line][i] & 2047) == (tone_set[line][j] & 2047)) begin
+          distance = j - i;
+          if (size - distance < distance)
+            distance = size - distance;
+          if (distance < least)
+            least = distance;
+        end
+    return least;
+  endfunction
+
+  // Pairs t and t + 2048 in blocks: spacing tones of distinct rows, then their
+  // partners, so that every pair of one row is exactly spacing tones apart
+  function automatic void paired_tones(int line, int pairs, int spacing);
+    bit used [int];
+    int tones [$];
+    int row;
+    while (tones.size() < pairs) begin
+      row = urange(0, 2047);
+      if (used.exists(row))
+        continue;
+      used[row] = 1'b1;
+      tones.push_back(chance(50) ? row + 2048 : row);
+    end
+    tone_set[line].delete();
+    for (int n = 0; n < pairs; n += spacing) begin
+      for (int m = 0; m < spacing; m++)
+        tone_set[line].push_back(tones[n + m]);
+      for (int m = 0; m < spacing; m++)
+        tone_set[line].push_back(tones[n + m] ^ 2048);
+    end
+    tone_cursor[line]  = 0;
+    symbol_count[line] = 0;
+  endfunction
+
+  longint arrival_interval [LINES];
+
+  // One pattern at full rate, then the interval of every line and the stream's stalls
+  task automatic measure_arrival(string name, int groups);
+    longint stalls_before;
+    longint beats_before;
+    longint slowest;
+    longint fastest;
+    stalls_before = eq_stall_cycles;
+    beats_before  = eq_accept_count;
+    clear_times();
+    queue_groups(groups, '1);
+    wait_drain(40000);
+    slowest = 0;
+    fastest = 0;
+    for (int k = 0; k < LINES; k++) begin
+      arrival_interval[k] = interval_millicycles(dec_times[k], 32);
+      if (arrival_interval[k] < 0)
+        fail($sformatf("%s: line %0d gave too few decisions to time", name, k));
+      if (k == 0 || arrival_interval[k] > slowest)
+        slowest = arrival_interval[k];
+      if (k == 0 || arrival_interval[k] < fastest)
+        fastest = arrival_interval[k];
+    end
+    $display("FIGURE arrival_%s_slowest_tone_interval_millicycles %0d", name, slowest);
+    $display("FIGURE arrival_%s_fastest_tone_interval_millicycles %0d", name, fastest);
+    $display("FIGURE arrival_%s_beats %0d", name, eq_accept_count - beats_before);
+    $display("FIGURE arrival_%s_stall_cycles %0d", name, eq_stall_cycles - stalls_before);
+  endtask
+
+  task automatic arrival_setup();
+    int tries;
+    int least;
+    power_up(1'b0);
+
+    // Ascending tones with some pairs t and t + 2048, none closer than three tones
+    tries = 0;
+    do begin
+      choose_tones(64);
+      least = 64;
+      for (int k = 0; k < LINES; k++)
+        if (least_row_spacing(k) < least)
+          least = least_row_spacing(k);
+      tries++;
+    end while (least < 3 && tries < 20);
+    if (least < 3)
+      fail("no ascending tone set kept pairs of one row three tones apart");
+    $display("FIGURE arrival_ascending_least_row_spacing %0d", least);
+    write_gains(-1, 0);
+    for (int k = 0; k < LINES; k++)
+      reg_write(line_address(k, 8), urange(0, 3));
+    sync_every = 4;
+    x_mode = X_MODERATE;
+  endtask
+
+  task automatic check_nothing_lost();
+    for (int k = 0; k < LINES; k++)
+      if (decisions_seen[k] != tones_sent[k] || samples_seen[k] != syncs_sent[k])
+        fail($sformatf("line %0d: %0d of %0d decisions, %0d of %0d samples",
+                       k, decisions_seen[k], tones_sent[k], samples_seen[k], syncs_sent[k]));
+    check_line_registers();
+    check_tables(16);
+  endtask
+
+  // Orders that keep one tone every four cycles on every line
+  task automatic run_arrival();
+    arrival_setup();
+
+    // Regular pairing, lines 2p and 2p + 1 in beat p
+    fixed_order = 1'b1;
+    for (int k = 0; k < LINES; k++)
+      line_order[k] = k;
+    measure_arrival("regular", 400);
+    for (int k = 0; k < LINES; k++)
+      if (arrival_interval[k] > 4000)
+        fail($sformatf("regular pairing: line %0d takes %0d millicycles a tone", k, arrival_interval[k]));
+
+    // A new order of the eight lines in every group of four beats
+    fixed_order = 1'b0;
+    measure_arrival("shuffled", 1500);
+    for (int k = 0; k < LINES; k++)
+      if (arrival_interval[k] > 4000)
+        fail($sformatf("shuffled lines: line %0d takes %0d millicycles a tone", k, arrival_interval[k]));
+
+    // Pairs of one row at the least spacing that keeps the rate
+    for (int k = 0; k < LINES; k++)
+      paired_tones(k, 30, 3);
+    write_gains(-1, 0);
+    measure_arrival("spacing3", 600);
+    for (int k = 0; k < LINES; k++)
+      if (arrival_interval[k] > 4000)
+        fail($sformatf("row pairs three apart: line %0d takes %0d millicycles a tone", k, arrival_interval[k]));
+    check_nothing_lost();
+  endtask
+
+  // Orders that make a line wait for its own write-back, so the stream slows
+  task automatic run_row_wait();
+    int     waiting;
+    longint others;
+    arrival_setup();
+    fixed_order = 1'b0;
+
+    // Pairs two tones apart: each later tone of a pair waits two cycles
+    for (int k = 0; k < LINES; k++)
+      paired_tones(k, 30, 2);
+    write_gains(-1, 0);
+    measure_arrival("spacing2", 600);
+
+    // One line with both tones of each row back to back, the others three apart
+    waiting = urange(0, LINES - 1);
+    for (int k = 0; k < LINES; k++)
+      paired_tones(k, 30, (k == waiting) ? 1 : 3);
+    write_gains(-1, 0);
+    measure_arrival("back_to_back", 600);
+    others = 0;
+    for (int k = 0; k < LINES; k++)
+      if (k != waiting && arrival_interval[k] > others)
+        others = arrival_interval[k];
+    $display("FIGURE arrival_back_to_back_waiting_line %0d", waiting);
+    $display("FIGURE arrival_back_to_back_waiting_tone_interval_millicycles %0d", arrival_interval[waiting]);
+    $display("FIGURE arrival_back_to_back_other_tone_interval_millicycles %0d", others);
+    check_nothing_lost();
+  endtask
+
+  // -------------------------------------------------------------------------
   // Main
   // -------------------------------------------------------------------------
 
@@ -2241,6 +2416,8 @@ module ruston_slc_tb;
       "sync":         run_sync();
       "correction":   run_correction();
       "resets":       run_resets();
+      "arrival":      run_arrival();
+      "row_wait":     run_row_wait();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
 
