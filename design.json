@@ -67,7 +67,8 @@
       "+test=sync",
       "+test=correction",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=row_wait"
     ]
   },
   "spec": "doc/specification.rst",
