@@ -243,56 +243,31 @@ netlist with a cut chain.
 8. Rebank
 =========
 
-The block's first plan placed both tables of each partition on
-fakeram_256x128 macros, which the current memory release withdraws. Both
-tables were rebanked onto fakeram_256x64 as given below.
-
-==============  ====================  ====================  ==============
-Table           First plan            Delivered             Row
-==============  ====================  ====================  ==============
-Gain table      4 x 256x128           8 x 256x64            two tones
-                (128 kbit)            (128 kbit)            (t, t + 2048)
-Error history   2 x 256x128           4 x 256x64            four tones
-                (64 kbit)             (64 kbit)             (t + 1024 j)
-Block           48 macros             96 macros             ..
-==============  ====================  ====================  ==============
-
-The AXI4-Lite map is unchanged: one 32-bit word for each tone of each
-table, indexed by line and tone. The fixed latencies are unchanged as
-bounds. Every table write is a read-modify-write of a whole row, since the
-macro has no write mask, and the sequencer still fits each tone's gain
-read and write-back into the four-cycle tone slot. The build removes
-fakeram_256x128 from its copy of the kit views, so any use of it fails.
-
-The latencies are given below. The measured column is filled in from the
-latency testbench.
-
-=============================  ========  ===========  ===========
-Latency                        Bound     Planned      Measured
-=============================  ========  ===========  ===========
-Equalizer accept to gain       14        13 cycles    not yet run
-write-back
-Tone k's decision to tone      8         6 cycles     not yet run
-k + 2's correction
-=============================  ========  ===========  ===========
+Each partition keeps its gain table on eight fakeram_256x64 macros and
+its error history on four, in place of the planned fakeram_256x128, which
+the current memory release withdraws. The AXI4-Lite map and both fixed
+latency bounds are unchanged, and the gain width is 14 bits, so the table
+words are those of the Ruston-SLC interface, section 5.1. The banking,
+the read-modify-write in the tone slot, the measured latencies and the
+checks that keep the withdrawn macro out of the build are given in the
+Ruston-SLC rebank note.
 
 9. Open points
 ==============
 
-At the time of this note none of the following has been verified:
+Whether each level is signed off, with the figures of its last whole
+sign-off run and any item still open, is given in the README and in
+runs/signoff.csv. The points below are not covered by those runs:
 
-* the RTL against the top-level testbench, the latency testbench,
-  coverage and mutants
-* synthesis size of both levels, and the final value of GAIN_W (planned
-  at 14, accepted from 12 to 14), which changes the gain word of the
-  interface if it is below 14
-* timing, port budgets, hold margin and flat timing at any corner
-* the floorplan's utilization figures, the track counts at the crossing
-  lines and the top's global route
-* the power grid, static IR drop and the bump pattern assumed for it
-* scan insertion and the scan shift simulation
-* DRC, LVS and the absence of any 256x128 macro in the built design
-* the build of the hand-off views themselves
+* make signoff has not been run end to end from a clean checkout,
+  although each of its stages has been run.
+* The top's DRC checks a sample of windows. DRC and LVS treat every
+  fakeram macro as a black box, since the kit has no layout for it, and
+  ASAP7 has no antenna rules.
+* The tone rate has been measured with the workload's line pairing only
+  (Ruston-SLC interface, section 2.1).
+* The gain write-back of 14 cycles after a delayed start is derived and
+  not measured (Ruston-SLC rebank note, section 5).
 
 The macro timing, macro power and the IR drop near the macros rest on
 the fakeram model, which is an abstract typical-only view, and stay
