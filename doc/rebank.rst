@@ -113,6 +113,13 @@ tone's write-back edge, and the sequencer delays it by one cycle. The
 sequencer enables at most one macro of each table on any edge, and both
 tables assert that rule.
 
+With the regular line pairing no start is delayed. Under other line
+orders a delayed start can put the line's next start, four cycles later,
+on the write-back edge of the tone two before it, and a line with tones
+waiting then settles at one start every five cycles. That is an open
+item of the design, given in the Ruston-SLC interface, section 2.1, and
+measured in the run record Ruston-SLC arrival rate.
+
 5. Latencies
 ============
 
