@@ -257,15 +257,18 @@ Ruston-SLC rebank note.
 
 Whether each level is signed off, with the figures of its last whole
 sign-off run and any item still open, is given in the README and in
-runs/signoff.csv. The points below are not covered by those runs:
+runs/signoff.csv. The points below are open or unchecked beyond those
+runs:
 
 * make signoff has not been run end to end from a clean checkout,
   although each of its stages has been run.
 * The top's DRC checks a sample of windows. DRC and LVS treat every
   fakeram macro as a black box, since the kit has no layout for it, and
   ASAP7 has no antenna rules.
-* The tone rate has been measured with the workload's line pairing only
-  (Ruston-SLC interface, section 2.1).
+* Under line orders other than the regular pairing a line can settle at
+  one tone every five cycles even where the arrival rules are met. This
+  is an open item of the design (Ruston-SLC interface, section 2.1),
+  measured in the run record Ruston-SLC arrival rate.
 * The gain write-back of 14 cycles after a delayed start is derived and
   not measured (Ruston-SLC rebank note, section 5).
 
