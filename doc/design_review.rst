@@ -189,7 +189,7 @@ L11   The IR configuration fed the    minor     The configuration's source      
       a 50 um grid, so the top's IR             outline.
       check judged a denser pattern
       than the one specified.
-L12   The workload held each line's   serious   The interface states the        a bench run with an irregular   in progress
+L12   The workload held each line's   serious   The interface states the        a bench run with an irregular   open
       tones in the regular pairing              arrival condition for the full  pairing and a back-to-back
       only, so no run showed the                tone rate.                      same-row case, tone interval
       rate when the tones of one                                                measured
@@ -257,6 +257,10 @@ L5    correction and loadings runs with c in all four quadrants; unit tests of
       the update with c in every quadrant
 L6    top unit tests with reset pulses caught on one edge, at 28 offsets of a
       read and of a write
+L12   arrival run at seeds 1 to 12 (run record Ruston-SLC arrival rate): the
+      regular pairing holds 4,000 millicycles, shuffled line orders that meet
+      the arrival rules settle at up to 5,008 on the slowest line, so the run
+      fails; row_wait passes, and no result is lost in either run
 L13   whole sign-off runs recorded in runs/signoff.csv: 21,623 synthesized
       cells in slc_line and 10,497 in ruston_slc, against size bars of 72,000
       and 42,000
