@@ -186,9 +186,13 @@ module line_seq (
   // Tone slot chart
   // -------------------------------------------------------------------------
 
+  // No start comes five cycles after the last one. The next start, four
+  // cycles on, would meet that tone's write-back in P9 and slip a cycle, so
+  // a line with tones waiting would settle at five cycles a tone.
   assign start_ok = head_valid
                   && decision_room
                   && (report_room || !head_sync)
+                  && !valid[5]
                   && !valid[9]
                   && !head_gain_busy
                   && !claim_block;
