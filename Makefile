@@ -9,7 +9,7 @@ SHELL         := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD   := build
-THREADS := 4
+THREADS := 8
 
 # -----------------------------------------------------------------------------
 # Sources
@@ -118,13 +118,26 @@ early-ruston_slc: $(RUSTON_SLC_EARLY_INPUT)
 early: early-slc_line early-ruston_slc
 
 # The partition is judged whole before the top, whose check reads its verdict.
-# Every step runs, and the target fails at the end if any of them failed.
+# Every step runs, and the target fails at the end if any of them failed. Each
+# step's wall time goes to SIGNOFF_TIMES. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF_TIMES := $(BUILD)/signoff_times.txt
+
 .PHONY: signoff
 signoff: all
+	@: > $(SIGNOFF_TIMES)
 	status=0; \
-	signoff run signoff/slc_line.toml || status=1; \
-	signoff run signoff/ruston_slc.toml || status=1; \
-	$(MAKE) $(PROJECT_CHECKS) || status=1; \
+	for step in "signoff run signoff/slc_line.toml $(SIGNOFF_FLAGS)" \
+	            "signoff run signoff/ruston_slc.toml $(SIGNOFF_FLAGS)" \
+	            "$(MAKE) --no-print-directory $(PROJECT_CHECKS)" \
+	            "$(MAKE) --no-print-directory handoff" \
+	            "$(MAKE) --no-print-directory cell-breakdown slc_line-routed-image ruston_slc-routed-image"; do \
+	    start=$$(date +%s); \
+	    $$step || { echo "signoff: '$$step' failed" >&2; status=1; }; \
+	    printf '%-50s %5d s\n' "$$step" $$(( $$(date +%s) - start )) >> $(SIGNOFF_TIMES); \
+	done; \
+	cat $(SIGNOFF_TIMES); \
 	exit $$status
 
 # -----------------------------------------------------------------------------

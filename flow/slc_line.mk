@@ -5,14 +5,14 @@
 PNR             ?= openroad -no_init -no_splash -exit -threads 8
 IMAGE_TOOL      ?= openroad -no_init -no_splash -exit -threads 8
 
-SLC_LINE_BUILD  := build/slc_line/layout
+SLC_LINE_BUILD  := $(BUILD)/slc_line/layout
 SLC_LINE_RESULT := $(SLC_LINE_BUILD)/results
 SLC_LINE_REPORT := $(SLC_LINE_BUILD)/reports
 SLC_LINE_LOG    := $(SLC_LINE_BUILD)/logs
-SLC_LINE_FINAL  := build/slc_line/final
-SLC_LINE_VIEWS  := build/slc_line/views
+SLC_LINE_FINAL  := $(BUILD)/slc_line/final
+SLC_LINE_VIEWS  := $(BUILD)/slc_line/views
 
-KIT_DIR         ?= build/kit
+KIT_DIR         ?= $(BUILD)/kit
 ASAP7_DIR       := $(KIT_DIR)
 ASAP7_LIB_DIR   := $(ASAP7_DIR)/lib/NLDM
 ASAP7_VT        ?= R L SL
@@ -21,7 +21,7 @@ ASAP7_VT        ?= R L SL
 # Inputs
 # ---------------------------------------------------------------------------
 
-SLC_LINE_SYNTH_DIR ?= build/slc_line/synth
+SLC_LINE_SYNTH_DIR ?= $(BUILD)/slc_line/synth
 SLC_LINE_NETLIST   ?= $(SLC_LINE_SYNTH_DIR)/slc_line.v
 SLC_LINE_SDC_FUNC  ?= constraints/slc_line.func.sdc
 SLC_LINE_SDC_LAYOUT := constraints/slc_line.layout.sdc
@@ -81,7 +81,7 @@ $(SLC_LINE_RESULT)/6_cts.odb $(SLC_LINE_RESULT)/7_route.odb $(SLC_LINE_RESULT)/8
   CORNERS="slow fast" \
   SLOW_LIB_FILES="$(strip $(SLC_LINE_LIBS))" \
   FAST_LIB_FILES="$(strip $(SLC_LINE_FAST_LIBS))" \
-  CTS_MAX_SLEW=52 \
+  CTS_MAX_SLEW=48 \
   CLOCK_SLEW_LIMIT=60 \
   CTS_MAX_SKEW=40 \
   HOLD_MARGIN=10 \

@@ -18,9 +18,9 @@ set_wire_rc -clock -layer M5
 # ---------------------------------------------------------------------------
 
 # The stage and macro clock gates stay as the RTL placed them, and the tree
-# is built below each of them. The slew aim sits 8 ps under the sign-off
-# limit of 60 ps, because an aim of 60 read up to 62 ps at the slow corner
-# once the routes were extracted.
+# is built below each of them. The slew aim sits 12 ps under the sign-off
+# limit of 60 ps, because aims of 60 and 52 read up to 62 and 60.8 ps at the
+# slow corner once the routes were extracted.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis \
   -root_buf   BUFx16f_ASAP7_75t_L \
