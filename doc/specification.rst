@@ -861,7 +861,9 @@ Partition  M6      horizontal   straps, which are the partition's supply pins
 Top        M1, M2  horizontal   rails in the margins, channels and strips
 Top        M5      vertical     straps over the top's own logic, joined to
                                 M8 by via stacks (no M6 straps, to keep the
-                                horizontal tracks for the buses)
+                                horizontal tracks for the buses), and one
+                                more pair in each margin 1.5 um from the
+                                partitions (section 8.5)
 Top        M7      vertical     straps, with via stacks down to the
                                 partitions' M6 straps
 Top        M8      horizontal   mesh, fed from M9
@@ -927,6 +929,22 @@ to the nearest M5 strap plus the drop along the rails from that strap to
 the cell. The west and east margins therefore each get an M5 pair about
 1.5 um from the partitions' edge, so that no rail runs more than about
 1.5 um from a strap to the cells along that edge.
+
+The estimate below was made before the run that added the margin pairs,
+from the voltages of the top's previous layout on the specified bump
+pattern. There the bumps, M9, M8 and the stacks took 0.5 to 0.7% down to
+the margin's outer M5 pair, and up to 1.2% more came along 9 um of rail.
+With the new pairs the rail part was taken as about 0.1%. The measured
+figures come from the ir check of the layout with the pairs (run record of
+the top's static IR drop), worst of VDD and VSS.
+
+======================  ======  ===========  ========
+Place                   Before  Estimate     Measured
+======================  ======  ===========  ========
+Margins                 1.79%   about 0.8%   0.71%
+Partition supply pins   1.05%   1.05%        1.05%
+Top, worst              1.79%   about 1.05%  1.05%
+======================  ======  ===========  ========
 
 9. Budgets
 ==========
