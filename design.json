@@ -68,7 +68,8 @@
       "+test=correction",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=row_wait"
+      "+test=row_wait",
+      "+test=arrival"
     ]
   },
   "spec": "doc/specification.rst",
