@@ -44,16 +44,19 @@ the two model files under tb/models, and each run was started as::
     build/rate/obj/Vruston_slc_tb +test=arrival +seed=N +verilator+seed+N
     build/rate/obj/Vruston_slc_tb +test=row_wait +seed=N +verilator+seed+N
 
-for N from 1 to 12. The tone interval is the mean spacing of a line's
-decisions at the port in millicycles, the first 32 and last eight left
-out, as in the workload run. A stall cycle is a cycle in which the
+for N from 1 to 12. The runs were made first on the RTL before commit
+e7ad577 and again, from build/seqfix, on the RTL of that commit, which
+adds the start term of section 4. The tone interval is the mean spacing
+of a line's decisions at the port in millicycles, the first 32 and last
+eight left out, as in the workload run. A stall cycle is a cycle in which the
 testbench offers a beat and eq_ready is 0.
 
-3. Figures
-==========
+3. Figures before the change
+============================
 
-The table below gives the slowest line and the stall cycles of each
-pattern, as the range over seeds 1 to 12.
+These figures were measured on the RTL before commit e7ad577 and are
+kept as the record of the fault. The table below gives the slowest line
+and the stall cycles of each pattern, as the range over seeds 1 to 12.
 
 =============  ===================  ============  =========================
 Pattern        Slowest line (mc)    Stall cycles  Seeds at 4000
@@ -116,17 +119,61 @@ spacing2       4500                 291
 back_to_back   7005 to 7012         1,775 to 1,780
 =============  ===================  ============
 
-The change has not been made. The RTL is frozen, and a change means a
-new layout of the partition and the top.
+Commit e7ad577 makes that change in line_seq, after the RTL freeze
+(Ruston-SLC specification, section 10.7).
 
-5. Not checked
+5. Figures with the change
+==========================
+
+Both runs were repeated at seeds 1 to 12 on the RTL of commit e7ad577,
+compiled as in section 2. The arrival run now passes at every seed, and
+so does row_wait. No decision or sample differed from the model and
+none was lost. The table below gives each pattern's figures as the
+range over the twelve seeds.
+
+=============  ===========  ===========  ============  ===============
+Pattern        Slowest      Fastest      Stall cycles  Seeds at 4000
+               line (mc)    line (mc)
+=============  ===========  ===========  ============  ===============
+regular        4000         4000         0             12 of 12
+shuffled       4000         4000         0             12 of 12
+spacing3       4000         4000         0             12 of 12
+spacing2       4500         4500         290 to 292    none
+back_to_back   7005 to      6983 to      1,770 to      none
+               7012         6998         1,781
+=============  ===========  ===========  ============  ===============
+
+In back_to_back the waiting line still reads 7005 at every seed, as
+before, since its row pairs break the rules and it waits for each
+write-back. The table below compares the slowest line of each pattern
+before and after the change, over seeds 1 to 12.
+
+=============  =======  ===================  ===================
+Pattern        Rules    Before e7ad577 (mc)  After e7ad577 (mc)
+=============  =======  ===================  ===================
+regular        met      4000                 4000
+shuffled       met      4000 to 5003         4000
+spacing3       met      4000 to 5008         4000
+spacing2       not met  4500 to 5008         4500
+back_to_back   not met  7005 to 7012         7005 to 7012
+=============  =======  ===================  ===================
+
+The arrival run was then added to design.json, and the sign-off
+command's bench check on the top gave::
+
+    PASS  design       14 of 14 items passed, 27 s
+    PASS  bench        16 of 16 items passed, 72 s
+    PASS  coverage     3 of 3 items passed, 79 s
+
+6. Not checked
 ==============
 
 The runs were made in Verilator only, not in the four-state simulator or
-on a netlist. The patched copy was run only with this testbench's arrival
-patterns at six seeds, not with the other runs, the partition tests, the
-latency testbench or any layout. Patterns with both slots of a beat on one
-line, with empty or half beats, with output backpressure or with table
-accesses during the traffic were not part of these runs (the ingress,
+on a netlist. No layout of either level has been made from the RTL of
+commit e7ad577, so the change is not yet in any netlist, timing or
+equivalence result. Patterns with both slots of a beat on one line, with
+empty or half beats, with output backpressure or with table accesses
+during the traffic were not part of these runs (the ingress,
 backpressure and sync runs cover them for loss and bit-exactness). The
-interval is measured at the decision port, not at the partitions' starts.
+interval is measured at the decision port, not at the partitions'
+starts.
