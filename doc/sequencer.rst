@@ -63,14 +63,17 @@ The equalizer accept to gain write latency is 13 cycles when the ingress
 and the partition are idle: the ingress dispatches the beat in the cycle
 after the accept, the tone reaches line_in one cycle after dispatch and
 starts in the next cycle (P0 is the accept plus 3), and the gain macro is
-written on the edge that ends P10.
+written on the edge that ends P10. A start delayed by one cycle (section
+3) makes it 14 cycles, which is the bound.
 
 3. Tone slot chart
 ==================
 
 The tone slot chart has four states. A tone can start only in READY, and
 each start passes through GAP1 to GAP3, so starts are at least four cycles
-apart.
+apart. A start is also refused in the cycle five after the last one (the
+stage valid of P5), so that successive starts are four cycles apart or at
+least six.
 
 ::
 
@@ -80,8 +83,8 @@ apart.
      |                   |                                |
      |            /------+------\                         |
      |           <   start_ok    >------- 0 --------------+
-     |            \------+------/
-     |                   | 1
+     |            \------+------/      (includes no tone
+     |                   | 1            in P5 and none in P9)
      |     (-------------v-------------------------------)
      |     ( start: pop line_in, reserve line_out         )
      |     ( gain_read_next = onehot(t[2:0])              )
@@ -115,6 +118,8 @@ report room         fewer than three reports reserved, or the tone is not a
                     sync tone
 write-back edge     no tone is in P9, because its gain write at P10 would
                     share the edge of this tone's read at P1
+five-cycle spacing  no tone is in P5, because the start four cycles later
+                    would meet that tone's P9 and be delayed
 gain row free       no tone in P4 to P8 has the same gain row t[10:0]
 access row free     no table write access holds the tone's gain row, or on
                     a sync tone its history row t[9:0] (section 5)
@@ -126,6 +131,19 @@ term. A tone that starts exactly nine cycles after another is therefore
 delayed by one cycle. A later tone of the same gain row starts at P10 of
 the earlier one or later, so it reads the row on an edge after the
 write-back.
+
+The five-cycle spacing term keeps a line with tones waiting on its
+four-cycle grid. Without it, a start delayed to five cycles after the
+previous one puts the next start, four cycles later, on the P9 of the
+tone two before, so that start is delayed too, and the line settles at
+one start every five cycles. Two successive spacings add up to nine only
+as four then five or five then four, and with the term every spacing is
+four, or six and more. A backlogged line starts every four cycles and
+never meets the term. A line whose next tone arrives five cycles after
+its last start loses one cycle, as after a delay by the write-back edge
+term. The two terms never delay one start twice, because a block at
+cycle C by one of them and at C + 1 by the other would need two starts
+three or five cycles apart.
 
 4. Stage outputs
 ================
@@ -285,7 +303,7 @@ simulation.
 The partition smoke test drives tone spacings of 4, of 9 on one gain bank
 and on two, and of 4 then 5 on one bank, so that every case of section 3
 meets the checks of section 7. It measures the figures below with no
-backpressure.
+backpressure, on the RTL of commit e7ad577.
 
 ==================================  ======  ===============================
 Figure                              Cycles  Condition
@@ -295,6 +313,8 @@ Tone interval                       4.000   64 tones, half of them sync
 P0 to the gain write enable         10      the write lands on the edge
                                             that ends P10
 Spacing 9 start delay               1       one bank and two banks
+Spacing 4 then 5                    4, 6    the third start is delayed by
+                                            one cycle
 Repeated gain row                   10      from start to start
 Line-register access                2       acc_valid to acc_done
 Table read                          5       acc_valid to acc_done
