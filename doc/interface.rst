@@ -124,16 +124,27 @@ Row spacing    two tones of one line whose indices agree in bits [10:0]
 
 The row spacing follows from the sequencer. A tone does not start while
 a tone of its gain row is in P1 to P8, nor while any tone of the line is
-in P9, whose write-back would take the edge of the new tone's read. Two
-tones of one gain row therefore start at least ten cycles apart. Starts
-of one line are at least four cycles apart, so tones three apart in the
-line's order start at least 12 cycles apart and never wait. Tones two
-apart start eight cycles apart at full rate, and the later one waits two
-cycles. The error history adds no rule, because a sync tone reads its
+in P9, whose write-back would take the edge of the new tone's read, nor
+five cycles after the line's last start. Two tones of one gain row
+therefore start at least ten cycles apart. Starts of one line are at
+least four cycles apart, so tones three apart in the line's order start
+at least 12 cycles apart and never wait. Tones two apart start eight
+cycles apart at full rate, and the later one waits two cycles. The error history adds no rule, because a sync tone reads its
 history row at P6, which is at least ten cycles after the start of an
 earlier tone of the line, and that tone wrote the row at P9. A symbol
 that walks its tones in ascending order meets the row spacing whenever
 at least two of its tones lie between t and t + 2048.
+
+Every line order that meets the rules sustains the rate. A start is
+never made five cycles after the line's previous start, so successive
+starts are four cycles apart or at least six. A start five cycles after
+the previous one would put the next start, four cycles later, on the P9
+of the tone two before, which would delay it too and leave the line at
+one start every five cycles while it had tones waiting. A line whose
+next tone arrives five cycles after its last start therefore waits one
+cycle, and a backlogged line stays at one start every four cycles. The
+rates under the rules and outside them are measured in the run record
+"Ruston-SLC arrival rate", section 5.
 
 When the rules are not met, a tone waits for the write-back of its row
 and holds its line's input buffer. The line runs out of credits, the
@@ -142,16 +153,6 @@ to 0, so every other line waits too. No tone is lost, and every decision,
 report sample, table word and counter is the same, bit for bit, as at
 full rate, since results never depend on timing. A table write to the
 row of a tone about to start also delays that tone (section 7).
-
-The present design sustains the rate with the regular pairing (lines 2p
-and 2p + 1 in beat p of every group). With other line orders that meet
-the rules, a line can settle at one start every five cycles: a start
-that lands five cycles after the previous one puts the next start, four
-cycles later, on the P9 of the tone two before it, so that start is
-delayed by one cycle too, and the pattern repeats while the line has
-tones waiting. The stream then runs at that line's rate. This is an
-open item of the design, measured in the run record "Ruston-SLC arrival
-rate", section 3.
 
 3. Decision stream
 ==================
