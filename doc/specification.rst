@@ -304,8 +304,12 @@ that uses a row with a write-back in flight waits until that write-back
 is done, and so does a table access. Tones start at least four cycles
 apart. A tone read (P1) meets an earlier tone's write-back (P10) only
 when the tones start nine cycles apart, and the sequencer then delays
-the later start by one cycle. Table accesses take macro edges that no
-tone holds.
+the later start by one cycle. The sequencer also makes no start five
+cycles after the previous one, because the next start four cycles later
+would meet the write-back of the tone two before and a line with tones
+waiting would settle at five cycles a tone. Successive starts are
+therefore four cycles apart or at least six. Table accesses take macro
+edges that no tone holds.
 
 3.5 Output reservation
 ----------------------
@@ -1027,9 +1031,10 @@ wider spacing the update is held until tone k + 1 has read c (section
 Gain write-back. A beat accepted in cycle A is dispatched by the ingress
 in cycle A + 1 and delivered to its partition in A + 2, so P0 is A + 3
 when the buffer and the partition are idle. The gain row is written at
-P10, which is A + 13. The sequencer's one-cycle delay for a start nine
-cycles after an earlier one (section 3.4) makes it A + 14, so that case
-meets the bound of 14 with no cycle to spare.
+P10, which is A + 13. The sequencer's one-cycle delay for a start five
+or nine cycles after an earlier one (section 3.4) makes it A + 14, so
+that case meets the bound of 14 with no cycle to spare. No start is
+delayed twice by these terms.
 
 Tone rate. A G.fast 212a line carries 4,096 tones at 48,000 symbols per
 second, which is 197 M tones/s. One tone every four cycles at 1.0 GHz is
@@ -1080,6 +1085,12 @@ backpressure        full rate with dec_ready and rpt_ready low    R3
                     decision and sample counted by line and tone
 hazards             same-bank tones started 9 cycles apart, and   R2
                     4 then 5, table accesses on rows in flight
+row_wait            row pairs two tones apart, and one line with  L12
+                    row pairs back to back, nothing lost
+arrival             the regular pairing, a new order of the       L12
+                    eight lines in every group of four beats,
+                    and row pairs three tones apart, each line
+                    at one tone every four cycles
 ingress             one line filled by backpressure, then beats   R4, L4
                     with both slots on that line, same-line
                     beats at full rate keep one tone every four
@@ -1107,7 +1118,7 @@ depend on timing and outputs wait for their merge slot (Ruston-SLC design
 review, finding R11). A latency testbench of the project's own runs the
 workload and watches the partition's gain macro write strobes and the
 CORR register. It prints two figures: the cycles from an equalizer accept
-to the write of that tone's gain row (12 planned, 14 at most), and the
+to the write of that tone's gain row (13 planned, 14 at most), and the
 cycles from tone k's decision to tone k + 2's read of c (6 planned, 8 at
 most). A change that delays the write of c by four cycles makes the
 top-level testbench fail its bit-exact check.
@@ -1181,3 +1192,13 @@ partition's first reset (commit b705121), and the one-operation check of
 each macro moved from the wrapper's gated clock to clk_core beside the
 wrapper instance (section 10.4). Neither change adds logic to the
 netlists.
+
+A third change, commit e7ad577, adds logic. The arrival run of the
+top-level testbench failed at every seed, because under line orders that
+meet the arrival rules of the interface document (section 2.1) a line
+with tones waiting settled at one tone every five cycles (5,000 to 5,008
+millicycles). The sequencer now makes no start five cycles after the
+previous one (section 3.4). With it every run of the testbench passes at
+seeds 1 to 12, and both latencies are unchanged (13 and 4 cycles). The
+change adds one term to line_seq's start condition, and both levels need
+a new netlist and layout for it.
