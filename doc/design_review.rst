@@ -189,14 +189,15 @@ L11   The IR configuration fed the    minor     The configuration's source      
       a 50 um grid, so the top's IR             outline.
       check judged a denser pattern
       than the one specified.
-L12   The workload held each line's   serious   The interface states the        a bench run with an irregular   open
-      tones in the regular pairing              arrival condition for the full  pairing and a back-to-back
-      only, so no run showed the                tone rate.                      same-row case, tone interval
-      rate when the tones of one                                                measured
-      gain row (t and t + 2048)
-      arrive back to back and the
-      later one waits for the
-      write-back.
+L12   The workload held each line's   serious   The interface states the        arrival and row_wait runs,      pass on RTL
+      tones in the regular pairing              arrival condition for the full  tone interval per pattern
+      only, so no run showed the                tone rate. The arrival run
+      rate when the tones of one                then showed lines settling at
+      gain row (t and t + 2048)                 five cycles a tone under
+      arrive back to back and the               orders that meet it, and the
+      later one waits for the                   sequencer now makes no start
+      write-back.                               five cycles after the last
+                                                one (commit e7ad577).
 L13   The locked limits plan 48,000   minor     The specification's size        size check of each whole        pass
       and 28,000 cells, twice the               section gives the locked        sign-off run
       estimates of 24,000 and                   figures as ceilings at twice
@@ -257,10 +258,14 @@ L5    correction and loadings runs with c in all four quadrants; unit tests of
       the update with c in every quadrant
 L6    top unit tests with reset pulses caught on one edge, at 28 offsets of a
       read and of a write
-L12   arrival run at seeds 1 to 12 (run record Ruston-SLC arrival rate): the
-      regular pairing holds 4,000 millicycles, shuffled line orders that meet
-      the arrival rules settle at up to 5,008 on the slowest line, so the run
-      fails; row_wait passes, and no result is lost in either run
+L12   arrival and row_wait runs at seeds 1 to 12 (run record Ruston-SLC
+      arrival rate). Before commit e7ad577 the regular pairing held 4,000
+      millicycles and shuffled orders that meet the arrival rules settled at
+      up to 5,008 on the slowest line, so the arrival run failed. With it the
+      regular, shuffled and spacing3 patterns hold 4,000 on every line at
+      every seed, spacing2 reads 4,500 and back_to_back 7,005 to 7,012, both
+      outside the rules. Both runs pass in Verilator, no result is lost, and
+      the arrival run is in the top's bench check
 L13   whole sign-off runs recorded in runs/signoff.csv: 21,623 synthesized
       cells in slc_line and 10,497 in ruston_slc, against size bars of 72,000
       and 42,000
