@@ -114,11 +114,14 @@ sequencer enables at most one macro of each table on any edge, and both
 tables assert that rule.
 
 With the regular line pairing no start is delayed. Under other line
-orders a delayed start can put the line's next start, four cycles later,
-on the write-back edge of the tone two before it, and a line with tones
-waiting then settles at one start every five cycles. That is an open
-item of the design, given in the Ruston-SLC interface, section 2.1, and
-measured in the run record Ruston-SLC arrival rate.
+orders a start five cycles after the previous one would put the next
+start, four cycles later, on the write-back edge of the tone two before
+it, and a line with tones waiting would settle at one start every five
+cycles. The sequencer therefore makes no start five cycles after the
+previous one, so starts are four cycles apart or at least six, and every
+line order that meets the arrival rules of the Ruston-SLC interface,
+section 2.1, keeps one start every four cycles. The run record
+Ruston-SLC arrival rate gives the rates before and after this term.
 
 5. Latencies
 ============
@@ -148,15 +151,15 @@ at P7, two cycles before its update is written into CORR at the end of
 P9. The measured loop of 4 cycles is therefore 6 cycles from the
 decision, within the bound of 8.
 
-The figures come from the latency testbench at seeds 1 and 2 on the RTL
-of commit 6d76170. Each seed gave 13 cycles on all 12,000 write-backs and
-4 cycles on every correction loop seen (11,316 and 11,322 loops). That
-commit added the decision merge's holding registers (Ruston-SLC design
-review, finding L10), before which the write-back took 15 cycles on lines
-3, 4 and 7. The RTL changed after it only in how the history row merge is
-written and in where the assertions run (Ruston-SLC specification,
-section 10.7). No run of the latency testbench on the frozen RTL is
-recorded yet.
+The figures first came from the latency testbench at seeds 1 and 2 on
+the RTL of commit 6d76170. Each seed gave 13 cycles on all 12,000
+write-backs and 4 cycles on every correction loop seen (11,316 and 11,322
+loops). That commit added the decision merge's holding registers
+(Ruston-SLC design review, finding L10), before which the write-back took
+15 cycles on lines 3, 4 and 7. On the RTL of commit e7ad577, which adds
+the five-cycle start term of section 4, seed 1 gave the same figures: 13
+cycles on all 12,000 write-backs and 4 cycles on all 11,316 correction
+loops.
 
 The workload starts tones four cycles apart, so no start is delayed and
 the 14-cycle case is not measured. The hazards run of the top-level
