@@ -265,10 +265,10 @@ runs:
 * The top's DRC checks a sample of windows. DRC and LVS treat every
   fakeram macro as a black box, since the kit has no layout for it, and
   ASAP7 has no antenna rules.
-* Under line orders other than the regular pairing a line can settle at
-  one tone every five cycles even where the arrival rules are met. This
-  is an open item of the design (Ruston-SLC interface, section 2.1),
-  measured in the run record Ruston-SLC arrival rate.
+* The start term that keeps every line at one tone every four cycles
+  under the arrival rules (Ruston-SLC interface, section 2.1) came after
+  the recorded sign-off runs, so the netlists and layouts of those runs
+  do not carry it (Ruston-SLC specification, section 10.7).
 * The gain write-back of 14 cycles after a delayed start is derived and
   not measured (Ruston-SLC rebank note, section 5).
 
