@@ -101,8 +101,10 @@ arrival       12 of 12     0.42 to 0.65       6.1
 Every run passes at every seed, and no log holds an ERROR line. The
 arrival run holds every line at 4000 millicycles in its three patterns
 that meet the arrival rules. The arrival run was then added to
-design.json after row_wait, and the sign-off command gave the lines
-below for each level with ``--only design,bench,coverage``::
+design.json after row_wait and to the partition's bench list, whose other
+ten runs all pass on the RTL before commit e7ad577, with the arrival run
+failing on it at seed 1. The sign-off command gave the lines below with
+``--only design,bench,coverage``::
 
     ruston_slc
     PASS  design       14 of 14 items passed, 27 s
@@ -110,13 +112,23 @@ below for each level with ``--only design,bench,coverage``::
     PASS  coverage     3 of 3 items passed, 79 s
 
     slc_line
-    PASS  design       14 of 14 items passed, 19 s
-    PASS  bench        13 of 13 items passed, 71 s
-    PASS  coverage     3 of 3 items passed, 74 s
+    PASS  design       14 of 14 items passed, 17 s
+    PASS  bench        14 of 14 items passed, 66 s
+    PASS  coverage     3 of 3 items passed, 68 s
+
+Its mutants check, run alone for each level, gave the scores below. No
+mutant of either draw fell on the new start term.
+
+==========  ====================  ====================  =======
+Level       All modules           Control logic         Time
+==========  ====================  ====================  =======
+ruston_slc  30 of 30 (bar 85%)    20 of 20 (bar 70%)    388 s
+slc_line    30 of 30 (bar 85%)    20 of 20 (bar 70%)    117 s
+==========  ====================  ====================  =======
 
 4. Not run
 ==========
 
 The sweep was made in Verilator only. The four-state simulator, the
-random start state and the netlists were not part of it, and neither
-were coverage and mutants.
+random start state and the netlists were not part of it. Coverage and
+mutants were run on the RTL of commit e7ad577 only.
