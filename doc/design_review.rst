@@ -264,8 +264,9 @@ L12   arrival and row_wait runs at seeds 1 to 12 (run record Ruston-SLC
       up to 5,008 on the slowest line, so the arrival run failed. With it the
       regular, shuffled and spacing3 patterns hold 4,000 on every line at
       every seed, spacing2 reads 4,500 and back_to_back 7,005 to 7,012, both
-      outside the rules. Both runs pass in Verilator, no result is lost, and
-      the arrival run is in the top's bench check
+      outside the rules. Both runs pass in Verilator and no result is lost.
+      The arrival run is in the bench check of both levels, and on the
+      partition it is the only run that fails without the new term
 L13   whole sign-off runs recorded in runs/signoff.csv: 21,623 synthesized
       cells in slc_line and 10,497 in ruston_slc, against size bars of 72,000
       and 42,000
