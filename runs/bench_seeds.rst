@@ -116,7 +116,7 @@ failing on it at seed 1. The sign-off command gave the lines below with
     PASS  bench        14 of 14 items passed, 66 s
     PASS  coverage     3 of 3 items passed, 68 s
 
-Its mutants check, run alone for each level, gave the scores below. No
+The mutants check, run alone for each level, gave the scores below. No
 mutant of either draw fell on the new start term.
 
 ==========  ====================  ====================  =======
