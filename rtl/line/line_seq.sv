@@ -187,8 +187,9 @@ module line_seq (
   // -------------------------------------------------------------------------
 
   // No start comes five cycles after the last one. The next start, four
-  // cycles on, would meet that tone's write-back in P9 and slip a cycle, so
-  // a line with tones waiting would settle at five cycles a tone.
+  // cycles later, would meet the write-back in P9 of the tone before the
+  // last one and slip a cycle, so a line with tones waiting would settle at
+  // five cycles a tone.
   assign start_ok = head_valid
                   && decision_room
                   && (report_room || !head_sync)
