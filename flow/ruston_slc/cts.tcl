@@ -33,8 +33,8 @@ clock_tree_synthesis \
 
 # The tree builder legalizes its buffers outside the regions, which put the
 # north strip's leaf buffers 60 um away in the channel below the top row, so
-# every clock buffer whose registers lie in one region joins it, however far.
-join_regions 1000 clkbuf*
+# every clock buffer whose loads all lie in one region joins it, however far.
+join_clock_regions clkbuf*
 detailed_placement
 
 estimate_parasitics -placement
