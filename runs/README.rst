@@ -37,6 +37,10 @@ top_route_2            ruston_slc  routed      -294.1       ..       -208.5  .. 
 top_route_3            ruston_slc  routed      +89.0        0        +10.5   0         0      3,002
 top_route_4            ruston_slc  routed      +39.3        0        +10.9   0         0      3,023
 top_route_5            ruston_slc  routed      +34.9        0        +10.2   0         0      3,072
+top_route_6            ruston_slc  routed      +71.5        0        +10.7   0         ..     ..
+line_route_3           slc_line    routed      +49.2        0        +10.9   0         0      3,238
+top_route_7            ruston_slc  routed      +55.5        0        +11.5   0         0      2,944
+top_route_8            ruston_slc  routed      +66.4        0        +10.4   0         ..     ..
 =====================  ==========  ==========  ===========  =======  ======  ========  =====  ==========
 
 Hold is not judged before the clock tree, and DRC not before detailed
@@ -48,4 +52,9 @@ is the sign-off command's, on extracted routes, with hold at FF. The top's
 routed runs are recorded in ruston_slc_route.rst. Runs 1 and 2 give the
 flow's timing after repair on the global route, because extraction refused
 their shorted layouts, and runs 3 to 5 give the flow's extracted timing
-after the eco stage.
+after the eco stage. Run 6 added the margin M5 pairs (ruston_slc_ir.rst)
+and gives the flow's extracted timing. Line run 3 and top run 7 are the
+first layouts with the sequencer's five-cycle start term and the partition
+tree's 48 ps aim, and give their whole sign-off runs. Top run 8 changed how
+clock buffers join regions (ruston_slc_clock_slew.rst) and gives its slack
+check alone. The clean build's runs follow in the sign-off summary.
