@@ -1,0 +1,66 @@
+# =============================================================================
+# port_timing.tcl: worst setup, hold and clock-to-output of each port
+# =============================================================================
+
+# Each line holds a port, its direction, a figure and the worst slack behind
+# it, in ps. An input gives its setup (capture edge less the required time at
+# the pin) and its hold (the required time of the earliest arrival). An
+# output gives its latest and earliest arrival. A port that no path reaches
+# is listed as none, so that the two sides must agree on it too.
+proc port_figure {ends kind} {
+  if {[llength $ends] == 0} {
+    return "none none"
+  }
+  set figure ""
+  set slack ""
+  foreach end $ends {
+    set points [get_property $end points]
+    switch -- $kind {
+      setup {
+        set clock  [get_property $end endpoint_clock]
+        set value  [expr {[get_property $clock period] - [get_property [lindex $points 0] required]}]
+        set better max
+      }
+      hold {
+        set value  [get_property [lindex $points 0] required]
+        set better max
+      }
+      late {
+        set value  [get_property [lindex $points end] arrival]
+        set better max
+      }
+      early {
+        set value  [get_property [lindex $points end] arrival]
+        set better min
+      }
+    }
+    set figure [expr {$figure eq "" ? $value : [tcl::mathfunc::$better $figure $value]}]
+    set end_slack [get_property $end slack]
+    set slack [expr {$slack eq "" ? $end_slack : min($slack, $end_slack)}]
+  }
+  return [format "%.2f %.2f" $figure $slack]
+}
+
+proc write_port_timing {file} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set stream [open $file w]
+  foreach port [lsort -dictionary [lmap object [all_inputs] {get_full_name $object}]] {
+    if {$port in $clock_ports} {
+      continue
+    }
+    set object [get_ports $port]
+    puts $stream "$port in setup [port_figure [find_timing_paths -from $object -path_delay max -group_path_count 4] setup]"
+    puts $stream "$port in hold [port_figure [find_timing_paths -from $object -path_delay min -group_path_count 4] hold]"
+  }
+  foreach port [lsort -dictionary [lmap object [all_outputs] {get_full_name $object}]] {
+    set object [get_ports $port]
+    puts $stream "$port out late [port_figure [find_timing_paths -to $object -path_delay max -group_path_count 4] late]"
+    puts $stream "$port out early [port_figure [find_timing_paths -to $object -path_delay min -group_path_count 4] early]"
+  }
+  close $stream
+}

@@ -1,0 +1,249 @@
+# =============================================================================
+# top.tcl: top-level hand-off views of one corner
+# =============================================================================
+
+set_thread_count $::env(THREADS)
+
+set kit_dir   $::env(KIT_DIR)
+set out_dir   $::env(OUT_DIR)
+set work_dir  $::env(WORK_DIR)
+set corner    $::env(CORNER)
+set suffix    [string tolower $corner]
+file mkdir $out_dir $work_dir
+
+proc view_failed {message} {
+  puts "HANDOFF FAIL $message"
+  exit 1
+}
+
+proc read_text {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+
+proc write_text {file text} {
+  set stream [open $file w]
+  puts -nonewline $stream $text
+  close $stream
+}
+
+# -----------------------------------------------------------------------------
+# Libraries and layout
+# -----------------------------------------------------------------------------
+# One corner a session, because a second one loaded would give the slow
+# clock-to-output to every model written in it. RVT comes first, so that its
+# units rule.
+foreach vt {RVT LVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [glob $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+  }
+}
+read_liberty $::env(PARTITION_VIEWS)/slc_line_$suffix.lib
+read_db $::env(TOP_DB)
+
+set block [ord::get_db_block]
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+# The kit has one set of extraction rules, so the slow session extracts and
+# the other corners read its SPEF.
+source $kit_dir/setRC.tcl
+set spef $out_dir/ruston_slc.spef
+if {$corner eq "SS"} {
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $spef
+}
+if {![file isfile $spef]} {
+  view_failed "no SPEF $spef"
+}
+read_spef $spef
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+# The constraints are read after the parasitics, because they choose the
+# reference register of the port budgets from the clock arrivals. The model
+# is written without the port driving cell, which it would otherwise count
+# into every arc.
+set model_sdc $work_dir/ruston_slc.model.$suffix.sdc
+set model_text {}
+foreach line [split [read_text $::env(FUNC_SDC)] \n] {
+  if {![string match *set_driving_cell* $line]} {
+    lappend model_text $line
+  }
+}
+write_text $model_sdc [join $model_text \n]
+
+set ::clock_tree_built 1
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Timing model
+# -----------------------------------------------------------------------------
+write_timing_model -library_name ruston_slc_$suffix $out_dir/ruston_slc_$suffix.lib
+report_worst_slack -max > $work_dir/top_$suffix.rpt
+report_worst_slack -min >> $work_dir/top_$suffix.rpt
+
+# -----------------------------------------------------------------------------
+# Port budgets as plain numbers
+# -----------------------------------------------------------------------------
+# The constraints place each budget against the register clock pin whose
+# arrival, midway between early and late, lies nearest the mean of the
+# clock's registers. The timer takes that pin's late arrival for a maximum
+# input delay and its early arrival for a minimum one, and the other way
+# round for output delays. Macros and clock gates are no sinks of the tree.
+proc reference_register {clock} {
+  set pins {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    set gate 0
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $output]} {
+        set gate 1
+      }
+    }
+    if {$gate} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+      view_failed "no clock arrival at [get_full_name $pin]"
+    }
+    lappend pins [list [get_full_name $pin] $early $late [expr {($early + $late) / 2.0}]]
+  }
+  if {[llength $pins] == 0} {
+    view_failed "$clock reaches no register"
+  }
+  set total 0.0
+  foreach entry $pins {
+    set total [expr {$total + [lindex $entry 3]}]
+  }
+  set mean [expr {$total / [llength $pins]}]
+  set ranked {}
+  foreach entry $pins {
+    lappend ranked [list [expr {abs([lindex $entry 3] - $mean)}] {*}$entry]
+  }
+  set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+  return [list name [lindex $nearest 1] early [lindex $nearest 2] late [lindex $nearest 3] mean $mean \
+               count [llength $pins]]
+}
+
+# Every line that names the reference is rewritten, and any other that still
+# needs the sign-off command's helper stops the run.
+proc resolve_sdc {source target clocks} {
+  set reference_vars {}
+  set lines [list \
+    "# Generated by flow/handoff/top.tcl from $source at corner $::corner." \
+    "# Port delays are resolved against the clock arrival at these registers:"]
+  dict for {clock reference} $clocks {
+    lappend lines [format "#   %-9s %-48s early %7.2f ps, late %7.2f ps" $clock \
+                     [dict get $reference name] [dict get $reference early] [dict get $reference late]]
+  }
+  foreach line [split [read_text $source] \n] {
+    if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
+      continue
+    }
+    if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> variable clock]} {
+      if {![dict exists $clocks $clock]} {
+        view_failed "$source: no reference register for $clock"
+      }
+      dict set reference_vars $variable $clock
+      continue
+    }
+    if {[regexp {^(\s*set_(input|output)_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(-?[0-9.]+)\s+(.*)$} $line \
+           -> command direction variable side value ports]} {
+      if {![dict exists $reference_vars $variable]} {
+        view_failed "$source: \$$variable is not a clock reference"
+      }
+      set clock [dict get $reference_vars $variable]
+      set reference [dict get $clocks $clock]
+      switch -- $direction,$side {
+        input,max  { set delay [expr {$value + [dict get $reference late]}] }
+        input,min  { set delay [expr {$value + [dict get $reference early]}] }
+        output,max { set delay [expr {$value - [dict get $reference early]}] }
+        output,min { set delay [expr {$value - [dict get $reference late]}] }
+      }
+      lappend lines [format "%s -clock %s -%s %.2f %s" $command $clock $side $delay $ports]
+      continue
+    }
+    if {[regexp {at_mean_arrival|/sdc\.tcl|\{\*\}\$} $line]} {
+      view_failed "$source: cannot resolve: $line"
+    }
+    lappend lines $line
+  }
+  lappend lines "" \
+    "# The delays above count the insertion delay of the clock trees." \
+    "set_propagated_clock \[all_clocks\]"
+  write_text $target "[join $lines \n]\n"
+}
+
+set references {}
+foreach clock {clk_core clk_cfg} {
+  set reference [reference_register $clock]
+  dict set references $clock $reference
+  puts [format "Reference of %s: %s, early %.2f ps, late %.2f ps, mean of %d registers %.2f ps" $clock \
+          [dict get $reference name] [dict get $reference early] [dict get $reference late] \
+          [dict get $reference count] [dict get $reference mean]]
+}
+
+# The constraints read above chose their own reference registers, which
+# must be the ones found here.
+foreach line [split [read_text $model_sdc] \n] {
+  if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]} $line -> variable clock]} {
+    set chosen [lindex [set ::$variable] [expr {[lsearch -exact [set ::$variable] -reference_pin] + 1}]]
+    if {$chosen eq "" || [get_full_name $chosen] ne [dict get $references $clock name]} {
+      view_failed "the constraints refer $clock to [expr {$chosen eq {} ? {no register} : [get_full_name $chosen]}],\
+                   not to [dict get $references $clock name]"
+    }
+  }
+}
+
+# Both modes share the clock network, with no clock multiplexer, so the
+# functional session gives the arrivals of the shift mode too.
+resolve_sdc $::env(FUNC_SDC)  $out_dir/ruston_slc.func.$suffix.sdc  $references
+resolve_sdc $::env(SHIFT_SDC) $out_dir/ruston_slc.shift.$suffix.sdc $references
+
+# -----------------------------------------------------------------------------
+# Port timing of the routed top
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] port_timing.tcl]
+write_port_timing $work_dir/top_ports_$suffix.txt
+
+if {$corner ne "SS"} {
+  exit
+}
+
+# -----------------------------------------------------------------------------
+# Netlists
+# -----------------------------------------------------------------------------
+write_verilog -remove_cells $fill_cells $work_dir/ruston_slc_top.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $work_dir/ruston_slc_top.pg.v
+
+# -----------------------------------------------------------------------------
+# Abstract
+# -----------------------------------------------------------------------------
+# Signals of the top may use M1 to M7 anywhere inside the outline, and M8
+# and M9 hold the grid, so every layer in use is blocked whole.
+set lef $out_dir/ruston_slc.lef
+write_abstract_lef -bloat_occupied_layers $lef
+
+# M9 holds only the supply pins, on which the bumps land, so its whole-die
+# obstruction is taken out of the abstract. M8 stays blocked, because the
+# top's M8 mesh is no pin and covers the whole outline.
+set lef_text [read_text $lef]
+if {![regsub {\n    LAYER M9 ;\n     RECT [^\n]*;(\n  END\nEND ruston_slc)} $lef_text {\1} lef_text]} {
+  view_failed "$lef: no M9 obstruction where one was expected"
+}
+write_text $lef $lef_text
