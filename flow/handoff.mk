@@ -110,6 +110,10 @@ $(HANDOFF_WORK)/sdc_ports_%.txt: flow/handoff/ports.tcl
 	$(call handoff_run,flow/handoff/ports.tcl,sdc_ports_$*,CORNER=$(call handoff_upper,$(lastword $(subst ., ,$*))) \
 	    PORTS_DESIGN=top PORTS_SDC=$(HANDOFF_DIR)/ruston_slc.$*.sdc PORTS_OUT=$@)
 
+# The port tables stay for the run record.
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_ports_$(corner).txt \
+                                                $(HANDOFF_WORK)/top_ports_shift_$(corner).txt)
+
 # -----------------------------------------------------------------------------
 # Model and constraint checks
 # -----------------------------------------------------------------------------

@@ -65,7 +65,7 @@ if {$design eq "model"} {
 # Constraints and report
 # -----------------------------------------------------------------------------
 # The driving cell is left out, as it was when the model was written.
-set sdc $work_dir/ports_${design}_[file rootname [file tail $::env(PORTS_SDC)]].sdc
+set sdc $work_dir/ports_${design}_${suffix}_[file tail $::env(PORTS_SDC)]
 set source [open $::env(PORTS_SDC)]
 set target [open $sdc w]
 while {[gets $source line] >= 0} {
