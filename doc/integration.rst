@@ -21,34 +21,68 @@ derivations are in the Ruston-SLC specification.
 2. Hand-off views
 =================
 
-The block is handed off as the views below, built by the Makefile from
-a clean checkout.
+The views are written by ``make handoff`` from the final routed databases
+of the top and of slc_line, into ``build/handoff``. The files are listed
+below, with a README.txt beside them that gives the hash of each file and
+of the two databases they were written from.
 
-==============  ==============================================  ==============
-View            Content                                         Corners
-==============  ==============================================  ==============
-GDS             merged layout of the top, with the eight        ..
-                partitions
-LEF             abstract of the top: outline, pins, M1 to M7    ..
-                obstructions, VDD and VSS pins on M9
-Liberty         timing model of the top, each corner written    SS, FF, TT
-                in a session of its own from constraints
-                without set_driving_cell
-Netlist         Verilog of the top and of slc_line, with scan   ..
-                stitched
-SPEF            parasitics of the top and of slc_line, the      one RC set
-                latter read once for each copy
-SDC             constraints of the func and shift modes         ..
-==============  ==============================================  ==============
+=========================  ===================================================
+File                       Content
+=========================  ===================================================
+ruston_slc.gds             merged layout of the top, with the eight partition
+                           placements
+ruston_slc.v               hierarchical netlist as routed: slc_line, then the
+                           top, without fill cells
+ruston_slc.pg.v            the same with VDD and VSS connections
+slc_line.v, slc_line.pg.v  the partition alone, without and with supplies
+ruston_slc.lef             abstract of the top
+ruston_slc_ss.lib          timing model of the top at SS, and likewise
+                           ruston_slc_tt.lib and ruston_slc_ff.lib
+ruston_slc.spef            parasitics of the top's own nets
+slc_line.spef              parasitics of the partition, read once for each
+                           copy under its instance path
+ruston_slc.func.ss.sdc     constraints of the func mode at SS with the port
+                           budgets as plain numbers, and likewise for TT, FF
+                           and the shift mode (ruston_slc.shift.ss.sdc)
+=========================  ===================================================
 
-The corners are SS at 0.63 V and 100 C for setup, FF at 0.77 V for hold,
-and TT at 0.70 V for power and IR drop. ASAP7 has a single set
-of extraction rules, so one SPEF serves every corner.
+The figures of this section come from the first run of the hand-off
+views (run record Hand-off views, first run). The abstract has 433
+signal pins on M4 and M5 at the edges given in
+section 5, and VDD and VSS pins on the M9 straps, where the bumps land.
+M1 to M8 are blocked over the whole outline, because the top routes
+signals on M1 to M7 and its M8 mesh is no pin. M9 carries only the supply
+pins and is not blocked.
+
+Each Liberty model is written in a session of its own from the routed top
+with its parasitics and the partition's model of the same corner. The
+session reads the functional constraints without set_driving_cell, since
+the model would otherwise count the port driver into every arc. The
+models carry the 5% derates and the clock uncertainty of those
+constraints. The reset ports have no Liberty form of their bound, a
+maximum delay without clock latency, so the models give them a setup arc
+against their clock. That arc reads 206 to 372 ps less than the bound
+(the clock tree's insertion delay), and the bound stays in the SDC.
+
+ASAP7 has one set of extraction rules, so one SPEF of each level serves
+every corner. Both are extracted with the kit's rules, as the layout flow
+does, without the cut resistances that the sign-off extraction sets.
+
+The port budgets of the constraints count from the clock arrival at a
+reference register, the one whose arrival lies nearest the mean of its
+clock's registers. In the delivered SDC each budget is resolved against
+that register's arrival at the file's corner, named in the file's header,
+and the clocks are propagated. Input delays then time exactly as the
+budgets do. Output delays are pessimistic by up to the reference
+register's spread between early and late arrival (52 ps at SS, 39 ps at
+TT and 31 ps at FF), because a plain number gets no clock reconvergence
+credit.
 
 The fakeram_256x64 macros are abstract views with a typical corner only
-and no layout. The GDS holds each of the 96 macros as an empty cell of
-its own name, to be replaced by the memory's real layout, and every
-figure that rests on the macros is an estimate (section 9).
+and no layout in the kit. The merged GDS therefore holds each of the 96
+macros as a reference to an empty cell of that name, to be replaced by
+the memory's real layout, and every figure that rests on the macros is an
+estimate.
 
 3. Clocks
 =========
