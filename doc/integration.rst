@@ -263,9 +263,10 @@ To shift, scan_mode and scan_en are set to 1 and both clocks run at
 100 MHz with their rising edges aligned. scan_mode holds both
 synchronized resets inactive, so the reset ports need no particular
 level. The scan flops invert, so a chain gives its pattern back inverted
-when it holds an odd number of flops. The chain order is delivered with
-the hand-off views. Capture uses the functional paths at the shift
-clock. In functional operation scan_en and scan_mode must be 0.
+when it holds an odd number of flops. The chain order is not delivered
+as a file of its own. It follows from the scan connections of the routed
+netlist, which the scan shift check traces. Capture uses the functional
+paths at the shift clock. In functional operation scan_en and scan_mode must be 0.
 
 The project's scan shift check (make own-scan-shift, with the testbench
 scripts/own/scan_shift_tb.sv) shifts a pseudo-random pattern through
