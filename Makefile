@@ -120,7 +120,7 @@ early: early-slc_line early-ruston_slc
 # The partition is judged whole before the top, whose check reads its verdict.
 # Every step runs, and the target fails at the end if any of them failed. Each
 # step's wall time goes to SIGNOFF_TIMES. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# runs/signoff.csv, which the release runs then compare against.
 SIGNOFF_FLAGS ?=
 SIGNOFF_TIMES := $(BUILD)/signoff_times.txt
 
@@ -138,6 +138,15 @@ signoff: all
 	    printf '%-50s %5d s\n' "$$step" $$(( $$(date +%s) - start )) >> $(SIGNOFF_TIMES); \
 	done; \
 	cat $(SIGNOFF_TIMES); \
+	exit $$status
+
+# The release bars on both levels, after make signoff, in folders of their own
+# so that the recorded runs stay beside them.
+.PHONY: release
+release:
+	status=0; \
+	signoff run signoff/slc_line.toml --release --out $(BUILD)/signoff/release_slc_line || status=1; \
+	signoff run signoff/ruston_slc.toml --release --out $(BUILD)/signoff/release_ruston_slc || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
