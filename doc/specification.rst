@@ -939,13 +939,13 @@ from the voltages of the top's previous layout on the specified bump
 pattern. There the bumps, M9, M8 and the stacks took 0.5 to 0.7% down to
 the margin's outer M5 pair, and up to 1.2% more came along 9 um of rail.
 With the new pairs the rail part was taken as about 0.1%. The measured
-figures come from the ir check of the layout with the pairs (run record of
-the top's static IR drop), worst of VDD and VSS.
+figures come from the ir check of the top's whole sign-off run in the
+clean build (run records, sign-off summary), worst of VDD and VSS.
 
 ======================  ======  ===========  ========
 Place                   Before  Estimate     Measured
 ======================  ======  ===========  ========
-Margins                 1.79%   about 0.8%   0.71%
+Margins                 1.79%   about 0.8%   0.63%
 Partition supply pins   1.05%   1.05%        1.05%
 Top, worst              1.79%   about 1.05%  1.05%
 ======================  ======  ===========  ========

@@ -55,11 +55,15 @@ Clock slew at TT, worst     58.0 ps      67.1 ps      33.3 ps
 Worst pin                   rst_pipe[0]  rst_pipe[0]  rpt_data[26]
 Setup at SS (sign-off)      ..           +55.5 ps     +66.4 ps
 Hold at FF (sign-off)       ..           +11.5 ps     +10.4 ps
-Static drop, VDD / VSS      1.00/1.05%   1.00/1.05%   0.86/0.81%
+Static drop, VDD / VSS      1.00/1.05%   1.00/1.05%   1.00/1.05%
 ==========================  ===========  ===========  ===========
 
 Run 6 had the ir, clocks and electrical checks alone, run 7 a whole
-sign-off run, and run 8 the slack, clocks and ir checks alone. Run 7's
+sign-off run, and run 8 the slack, clocks and ir checks alone. Run 8's ir
+check alone read 0.86% and 0.81%, because without a current partition run
+beside it the partitions drew no power of their own. Its drop in the table
+is from the whole run of the clean build, whose layout equals run 8's
+(the same slacks and clock slew to the last digit). Run 7's
 whole run also failed levels, because the sequencer's comment was edited
 after its partition run, and record, since its figures moved; every other
 check passed, DRC on 308 sampled windows included. The whole sign-off of
