@@ -1,4 +1,28 @@
 name,figure,value
+ruston_slc,bench_arrival_ascending_least_row_spacing,22
+ruston_slc,bench_arrival_back_to_back_beats,2400
+ruston_slc,bench_arrival_back_to_back_fastest_tone_interval_millicycles,6991
+ruston_slc,bench_arrival_back_to_back_other_tone_interval_millicycles,7012
+ruston_slc,bench_arrival_back_to_back_slowest_tone_interval_millicycles,7012
+ruston_slc,bench_arrival_back_to_back_stall_cycles,1775
+ruston_slc,bench_arrival_back_to_back_waiting_line,7
+ruston_slc,bench_arrival_back_to_back_waiting_tone_interval_millicycles,7005
+ruston_slc,bench_arrival_regular_beats,1600
+ruston_slc,bench_arrival_regular_fastest_tone_interval_millicycles,4000
+ruston_slc,bench_arrival_regular_slowest_tone_interval_millicycles,4000
+ruston_slc,bench_arrival_regular_stall_cycles,0
+ruston_slc,bench_arrival_shuffled_beats,6000
+ruston_slc,bench_arrival_shuffled_fastest_tone_interval_millicycles,4000
+ruston_slc,bench_arrival_shuffled_slowest_tone_interval_millicycles,4000
+ruston_slc,bench_arrival_shuffled_stall_cycles,0
+ruston_slc,bench_arrival_spacing2_beats,2400
+ruston_slc,bench_arrival_spacing2_fastest_tone_interval_millicycles,4500
+ruston_slc,bench_arrival_spacing2_slowest_tone_interval_millicycles,4500
+ruston_slc,bench_arrival_spacing2_stall_cycles,290
+ruston_slc,bench_arrival_spacing3_beats,2400
+ruston_slc,bench_arrival_spacing3_fastest_tone_interval_millicycles,4000
+ruston_slc,bench_arrival_spacing3_slowest_tone_interval_millicycles,4000
+ruston_slc,bench_arrival_spacing3_stall_cycles,0
 ruston_slc,bench_axi_transactions,771
 ruston_slc,bench_backpressure_tones,3600
 ruston_slc,bench_core_reset_slverr,26
@@ -17,19 +41,32 @@ ruston_slc,bench_tones_checked,12000
 ruston_slc,bench_workload_end_ns,16624
 ruston_slc,bench_workload_start_ns,10583
 ruston_slc,bench_write_cycles,20
-ruston_slc,cell_area_um2,3071.86
+ruston_slc,cell_area_um2,2941.33
 ruston_slc,core_area_um2,147848
 ruston_slc,die_area_um2,148731
 ruston_slc,excepted_endpoints,8
 ruston_slc,exceptions,12
-ruston_slc,hold_slack_ns,0.010947
+ruston_slc,hold_slack_ns,0.010432
 ruston_slc,max_delays_ns,3
 ruston_slc,period_ns,1
-ruston_slc,power_mw,92.1197
-ruston_slc,setup_slack_ns,0.031684
+ruston_slc,power_mw,92.4579
+ruston_slc,setup_slack_ns,0.066393
 ruston_slc,synth_cells,10497
 ruston_slc,timed_endpoints,13554
-ruston_slc,wire_length_um,401020
+ruston_slc,wire_length_um,392489
+slc_line,bench_arrival_ascending_least_row_spacing,22
+slc_line,bench_arrival_regular_beats,1600
+slc_line,bench_arrival_regular_fastest_tone_interval_millicycles,4000
+slc_line,bench_arrival_regular_slowest_tone_interval_millicycles,4000
+slc_line,bench_arrival_regular_stall_cycles,0
+slc_line,bench_arrival_shuffled_beats,6000
+slc_line,bench_arrival_shuffled_fastest_tone_interval_millicycles,4000
+slc_line,bench_arrival_shuffled_slowest_tone_interval_millicycles,4000
+slc_line,bench_arrival_shuffled_stall_cycles,0
+slc_line,bench_arrival_spacing3_beats,2400
+slc_line,bench_arrival_spacing3_fastest_tone_interval_millicycles,4000
+slc_line,bench_arrival_spacing3_slowest_tone_interval_millicycles,4000
+slc_line,bench_arrival_spacing3_stall_cycles,0
 slc_line,bench_axi_transactions,771
 slc_line,bench_backpressure_tones,3600
 slc_line,bench_core_reset_slverr,26
@@ -48,15 +85,15 @@ slc_line,bench_tones_checked,12000
 slc_line,bench_workload_end_ns,16624
 slc_line,bench_workload_start_ns,10583
 slc_line,bench_write_cycles,20
-slc_line,cell_area_um2,3189.75
+slc_line,cell_area_um2,3238.19
 slc_line,core_area_um2,13889.4
 slc_line,die_area_um2,14224.5
 slc_line,excepted_endpoints,0
 slc_line,exceptions,4
-slc_line,hold_slack_ns,0.01076
+slc_line,hold_slack_ns,0.010861
 slc_line,period_ns,1
-slc_line,power_mw,10.6485
-slc_line,setup_slack_ns,0.037218
-slc_line,synth_cells,21623
+slc_line,power_mw,10.6556
+slc_line,setup_slack_ns,0.049232
+slc_line,synth_cells,21870
 slc_line,timed_endpoints,9778
-slc_line,wire_length_um,207670
+slc_line,wire_length_um,208284

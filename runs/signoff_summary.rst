@@ -1,115 +1,123 @@
 .. ===========================================================================
-.. signoff_summary.rst: whole sign-off runs of both levels
+.. signoff_summary.rst: clean build and whole sign-off runs of both levels
 .. ===========================================================================
 
-==============================
-Whole sign-off runs
-==============================
+====================================
+Clean build and whole sign-off runs
+====================================
 
-1. slc_line
-===========
+1. Clean build
+==============
 
-The partition's whole run was made on its routed layout (route run 2) with
-the frozen RTL, and recorded in runs/signoff.csv. The layout was
-synthesized from the RTL at commit 5a1380f. The frozen RTL differs from it
-only in how the history row merge is written and in when the assertions
-start, and the run's rtl and equiv checks prove the routed netlist equal
-to both. The summary lines of the run are given below.
+Commit 142084c was cloned afresh with an empty build folder, and
+``make signoff SIGNOFF_FLAGS=--record`` rebuilt both levels from the RTL to
+GDS, ran the sign-off command whole on each level, then the project's own
+checks, the hand-off views, the cell breakdown and the routed pictures.
+The command exited 0 after 1,465 s at 8 threads. The figures of both runs
+were written to runs/signoff.csv, and the pictures committed are those of
+this build. The wall time of each step is given below. The layout stages
+are timed from their logs.
 
-.. code-block:: text
+==========================================  ========
+Step                                        Wall (s)
+==========================================  ========
+Kit copy, synthesis and equivalence, both   about 15
+Partition layout, floorplan to GDS          about 35
+Partition views, one corner a session       about 5
+Top layout, floorplan to merged GDS         about 70
+Sign-off command, slc_line (whole)          372
+Sign-off command, ruston_slc (whole)        816
+Own checks (make own-signoff slc_line-check) 119
+Hand-off views (make handoff)               17
+Cell breakdown and routed pictures          12
+Total (make signoff)                        1,465
+==========================================  ========
 
-   PASS  placement    4 of 4 items passed
-   PASS  grid         7 of 7 items passed
-   PASS  size         2 of 2 items passed
-   PASS  structure    7 of 7 items passed
-   PASS  design       14 of 14 items passed
-   PASS  lvs          7 of 7 items passed
-   PASS  macros       7 of 7 items passed
-   PASS  routing      5 of 5 items passed
-   PASS  crossings    2 of 2 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  coverage     3 of 3 items passed
-   PASS  parasitics   3 of 3 items passed
-   PASS  electrical   13 of 13 items passed
-   PASS  slack        36 of 36 items passed
-   PASS  corners      11 of 11 items passed
-   PASS  bench        13 of 13 items passed
-   PASS  power        3 of 3 items passed
-   PASS  constrained  19 of 19 items passed
-   PASS  clocks       10 of 10 items passed
-   PASS  exceptions   3 of 3 items passed
-   PASS  sdc          20 of 20 items passed
-   PASS  drc          3 of 3 items passed
-   PASS  ir           2 of 2 items passed
-   PASS  gatesim      20 of 20 items passed
-   PASS  rtl          7 of 7 items passed
-   PASS  mutants      2 of 2 items passed
-   PASS  faults       1 of 1 items passed
-   SIGNOFF PASS slc_line: 28 passed; not applicable: frozen, antenna,
-   rebuilt, levels, goals, record
+A first attempt at commit 5efb16b asked for a recording run and a release
+run at once, which the sign-off command refuses, so both level runs
+stopped at once and the flat timing check, which reads them, failed.
+The release bars therefore run in a step of their own (section 3).
 
-The main figures of the run are given below.
+2. Verdicts and figures
+=======================
 
-==============================  ================
-Figure                          Value
-==============================  ================
-Setup slack, func SS            +37.2 ps
-Hold slack, func FF             +10.8 ps
-Setup slack, func TT / FF       +199.1 / +244.4 ps
-Clock skew / port skew          24.5 / 11.2 ps
-Clock-pin slew at TT            36.9 ps
-Power at TT, workload           10.65 mW
-Static IR drop                  0.21% (1.44 mV)
-utilisation_pct                 84.2%
-Placed cells                    24,182
-Router violations, DRC          0, 0
-==============================  ================
-
-ASAP7 has no antenna rules and the fakeram macro has no layout, so DRC
-and LVS treat it as a black box. Its timing, power and IR figures rest on
-a typical-only abstract view and are estimates.
-
-2. ruston_slc
-=============
-
-The top's whole run was made on its routed layout (route run 5), with the
-partition's views and GDS from the partition's passing run, and recorded
-in runs/signoff.csv. Every check passes but static IR drop, which is open
-in signoff/pending with its cause. The summary lines are given below.
+Both levels give SIGNOFF PASS. The lock check had nothing to compare in
+these two runs, because the clone had no locked folder beside it, and it
+passed in the release runs (section 3). The summary lines are given
+below.
 
 .. code-block:: text
 
-   PASS  lock, size, structure, design, equiv, rtl, bench, crossings,
-         coverage, placement, parasitics, electrical, slack, corners,
-         gatesim, power, grid, macros, exceptions, clocks, constrained,
-         sdc, lvs, routing, mutants, drc, levels, goals
-   OPEN  ir           0 of 2 items passed
-         fail drop/VDD: 1.7213 % (at most 1.5), 12 mV at clkbuf_leaf_181_clk_core
-         fail drop/VSS: 1.6947 % (at most 1.5), 11.9 mV at clkbuf_leaf_59_clk_core
-   SIGNOFF OPEN ruston_slc (not signed off): 28 passed; open: ir
+   SIGNOFF PASS slc_line: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS ruston_slc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-The main figures of the run are given below.
+The main figures of both runs are given below.
 
-==============================  ================
-Figure                          Value
-==============================  ================
-Setup slack, func SS            +31.7 ps
-Hold slack, func FF             +10.9 ps
-Setup slack, func TT / FF       +143.8 / +197.9 ps
-Clock skew / port skew          46.1 / 24.5 ps
-Clock-pin slew at TT            57.5 ps
-Mean clock latency at SS        441 ps
-Power at TT, workload           92.1 mW (85.2 mW in the partitions)
-Static IR drop, VDD / VSS       1.72% / 1.69%
-Outline                         545.4 x 272.7 um
-utilisation_pct                 79.2%
-Placed cells of the top         21,205
-Router violations, DRC          0, 0 (DRC on a sample of windows)
-==============================  ================
+================================  ==================  ======================
+Figure                            slc_line            ruston_slc
+================================  ==================  ======================
+Setup slack, func SS              +49.2 ps            +66.4 ps
+Setup slack, func TT / FF         +174.7 / +226.0 ps  +163.5 / +212.2 ps
+Hold slack, func FF               +10.9 ps            +10.4 ps
+Setup slack, shift SS             +7,421 ps           +798.5 ps
+Clock skew / port skew at SS      18.8 / 9.1 ps       37.1 / 11.8 ps
+Clock-pin slew at TT, worst       35.8 ps             33.3 ps
+Mean clock arrival at SS          180 ps              357 ps (clk_core)
+Static IR drop, VDD / VSS         0.20% / 0.18%       1.00% / 1.05%
+Power at TT, workload             10.66 mW            92.46 mW (85.24 mW
+                                                      in the partitions)
+Synthesized cells                 21,870              10,497
+Placed cells                      24,649              21,114
+Cell area                         3,238 um2           2,941 um2
+Die                               255.744 x 55.620    545.4 x 272.7 um
+                                  um (14,224 um2)     (148,731 um2)
+utilisation_pct                   84.5%               79.1%
+Router violations, DRC            0, 0                0, 0
+Coverage, lines / branches        100% / 100%         99.7% / 99.5%
+Mutants, all / control            100% / 100%         100% / 100%
+================================  ==================  ======================
 
-The drop of a partition (0.21%) and of the top (1.72%) add to 1.93%,
-within the requirements' 2% for each rail, but the top misses its own
-share of 1.5%. The worst points are clock leaf buffers in the 12 um east
-and west margins, where the grid has one M5 pair and short via stacks to
-M8. Denser bump rows (27.3 um instead of 34.1 um) did not lower it, so
-the next change is the margins' grid.
+The top's worst drop lies at the supply pins of u_line0 (VDD) and
+u_line2 (VSS), where the partitions' M6 straps meet the top's M7 stacks.
+The drops of the two levels add to 1.20% on VDD and 1.23% on VSS, within
+the 2% of the requirements. The partition's power and IR figures, and the top's, rest
+on the fakeram's typical-only abstract view and are estimates. DRC ran on
+sampled windows (36 of 156 for the partition, 308 of 1,540 for the top),
+and the markers of the rules that stock blocks break too are not judged.
+The kit has no antenna rules, and LVS traces the GDS's metal to the
+cells' pins with the fakeram as a black box.
+
+The project's own checks passed, each after failing on its bad input.
+
+==========================  =====================================================
+Check                       Result
+==========================  =====================================================
+Scan shift                  slc_line 4 chains, 1,935 flops; ruston_slc 9 chains,
+                            18,332 flops
+Four-state reset            62 control outputs known after reset, RTL and netlist
+SLVT share                  18.7% in slc_line, 10.2% in ruston_slc (limit 35%)
+Floorplan                   partition logic utilization 52.2% at the
+                            floorplan, 58.9% placed and 60.6% routed; regions
+                            49 to 64%; 0 cells beyond a tap's reach
+Channels                    10 channels, widest 9.936 um (limit 10 um)
+Latencies                   gain write-back 13 cycles, correction loop 4
+Flat timing                 setup +48.9 ps at SS, hold +10.4 ps at FF, 8 copies
+No 256x128 macro            none in either netlist or routed DEF
+==========================  =====================================================
+
+3. Release runs
+===============
+
+``make release`` then ran the sign-off command with the release bars on
+both levels in the same build, with the locked folder beside the clone.
+Its result is given in the README and below.
+
+4. Earlier whole runs
+=====================
+
+Before this build the partition gave SIGNOFF PASS on route run 2 (setup
++37.2 ps, hold +10.8 ps) and the top SIGNOFF OPEN on route run 5, whose
+static drop was 1.72% on VDD and 1.69% on VSS against 1.5%. The drop was
+closed by the margin M5 pairs (run record of the top's static IR drop),
+and the top's clock slew margin by the change to how clock buffers join
+regions (run record of the top's clock pin slew).
