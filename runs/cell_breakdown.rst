@@ -9,44 +9,46 @@ Routed cells by purpose
 1. Breakdown
 ============
 
-The partition's own cells rise from 21,623 synthesized to 24,182 routed,
-and the top's from 10,497 to 21,205. ``make cell-breakdown`` sorts the
+The partition's own cells rise from 21,870 synthesized to 24,649 routed,
+and the top's from 10,497 to 21,114. ``make cell-breakdown`` sorts the
 routed cells of each level by the name that the flow gave them, and writes
 build/own/cell_breakdown.txt. A cell whose name stands in the synthesized
 netlist is synthesized logic, since resizing, threshold swaps and the scan
 swap keep the name. Every other cell is sorted by its name pattern.
 
-The figures below come from the routed layouts of the current build. The
-partition is route run 2, synthesized from the RTL at commit 5a1380f, and
-the top is route run 5, laid out by the flow of commit 1749a37. Their whole
-sign-off runs are recorded at commits 742b06a and 419843b. Both totals are
-equal to the sign-off command's placed_cells, which counts every standard
-cell but fillers, decaps and taps, tie cells included.
+The figures below come from the routed layouts of the clean build of
+commit 142084c, which synthesized and laid out both levels from an empty
+build folder. Both totals are equal to the sign-off command's placed_cells
+in that build's whole sign-off runs, which count every standard cell but
+fillers, decaps and taps, tie cells included.
 
 The table below gives the cells of each level by purpose.
 
-==========================  =====================================  ========  ==========
-Purpose                     Instance names                         slc_line  ruston_slc
-==========================  =====================================  ========  ==========
-Synthesized logic           as in the synthesized netlist            20,912      10,287
-Tie cells                   TIEHI and TIELO cells                         0           1
-Clock tree                  clkbuf_*, cfg_delay*                        186         313
-Net buffering               rebuffer*                                 1,944       8,566
-Setup repair, logic         remap*                                      427         244
-Slew and length repair      max_length*, load_slew*                      13         254
-Hold buffers                hold*                                       496       1,124
-Port buffers                input*, output*                             204         415
-Scan                        scan_out_8_buffer                             0           1
-Other                       any other name                                0           0
-Total                                                                24,182      21,205
-==========================  =====================================  ========  ==========
+==========================  ==================================  ========  ==========
+Purpose                     Instance names                      slc_line  ruston_slc
+==========================  ==================================  ========  ==========
+Synthesized logic           as in the synthesized netlist         21,086      10,088
+Tie cells                   TIEHI and TIELO cells                      0           1
+Clock tree                  clkbuf_*, clkload*, cts_*,               149         312
+                            cfg_delay*
+Net buffering               rebuffer*                              2,040       8,810
+Setup repair, logic         remap*, split*, clone*                   443         443
+Slew and length repair      max_length*, load_slew*,                   9         330
+                            fanout*, max_cap*, wire*
+Hold buffers                hold*                                    718         714
+Port buffers                input*, output*                          204         415
+Scan                        scan_out_*_buffer, lockup*,                0           1
+                            scan_mux*
+Other                       any other name                             0           0
+Total                                                             24,649      21,114
+==========================  ==================================  ========  ==========
 
 The synthesized logic includes the flip-flops swapped to scan flops, 1,935
 in the partition and 2,852 at the top. Neither level has a lockup latch or
 a scan multiplexer. The one scan cell of the top is the buffer that drives
 scan_out[8] from the last flop of the top's own chain, in place of the tie
-cell that the netlist had there. Of the synthesized cells, 711 in the
-partition and 209 at the top are gone from the layout. Setup repair
+cell that the netlist had there. Of the synthesized cells, 784 in the
+partition and 408 at the top are gone from the layout. Setup repair
 removed them or rebuilt their logic as remap cells, and scan stitching
 removed the tie cells and buffers that had held scan_out low.
 
@@ -58,7 +60,7 @@ is placed at either level.
 Cell                        slc_line  ruston_slc
 ==========================  ========  ==========
 Taps and end caps              2,530       5,461
-Fillers                       63,587     883,957
+Fillers                       61,871     888,508
 Decaps                             0           0
 Macros and partitions             12           8
 ==========================  ========  ==========
@@ -66,9 +68,13 @@ Macros and partitions             12           8
 2. Net buffering at the top
 ===========================
 
-The rebuffer cells are 40% of the top's routed cells and 8% of the
-partition's. The same script run on the placed DEFs finds most of them
-there already. The placed figures come from this command.
+In the clean build the rebuffer cells are 41.7% of the top's routed cells
+and 8.3% of the partition's. The placed layouts of that build were not
+sorted. The comparison below comes from the earlier build that held the
+partition's route run 2 and the top's route run 5, whose routed totals
+were 24,182 and 21,205 cells. On those runs the same script, run on the
+placed DEFs, found most of the rebuffer cells there already. The placed
+figures come from this command.
 
 .. code-block:: text
 
@@ -88,25 +94,25 @@ Slew and length repair             8          13         207         254
 Total                         23,672      24,182      19,720      21,205
 ==========================  ==========  ==========  ==========  ==========
 
-The setup repair of the placement stage reports only 134 inserted buffers
-in the partition and 97 at the top. The rest were inserted during
-timing-driven global placement, by the repair of slew, load and fanout
-limits that it runs, and its added area is 188 um2 in the partition and
-769 um2 at the top. The top's own cells stand in the margins and the north
-strip, and its nets reach partitions up to the die's width of 545 um away,
-so repeaters on those nets are expected. The nets that the buffers sit on
-were not counted, and the buffers' share of the top's cell area was not
-measured.
+In those runs the setup repair of the placement stage reported only 134
+inserted buffers in the partition and 97 at the top. The rest were
+inserted during timing-driven global placement, by the repair of slew,
+load and fanout limits that it runs, and its added area was 188 um2 in
+the partition and 769 um2 at the top. The top's own cells stand in the
+margins and the north strip, and its nets reach partitions up to the
+die's width of 545 um away, so repeaters on those nets are expected. The
+nets that the buffers sit on were not counted, and the buffers' share of
+the top's cell area was not measured.
 
 3. Command
 ==========
 
-The record was written from this command, on the build that holds the
-two routed runs named above.
+The record was written from this command, which the clean build of
+commit 142084c ran after its whole sign-off runs.
 
 .. code-block:: text
 
    make cell-breakdown
 
-   Sign-off placed_cells 24182 in build/signoff/slc_line/report.json, equal to the total above
-   Sign-off placed_cells 21205 in build/signoff/ruston_slc/report.json, equal to the total above
+   Sign-off placed_cells 24649 in build/signoff/slc_line/report.json, equal to the total above
+   Sign-off placed_cells 21114 in build/signoff/ruston_slc/report.json, equal to the total above
