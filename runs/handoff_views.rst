@@ -1,21 +1,21 @@
 .. ===========================================================================
-.. handoff_views.rst: first build of the hand-off views
+.. handoff_views.rst: hand-off views of the clean build
 .. ===========================================================================
 
 ===========================
-Hand-off views, first run
+Hand-off views
 ===========================
 
 1. Run
 ======
 
-``make handoff THREADS=4 -j3`` wrote every view from the final databases
-in the build at the time. The top's database (ruston_slc.odb, sha256
-``ec3fef51``) is the one whose DEF the last whole sign-off run of the top
-read, and the partition's is ``602c25ba``. The run took 11 s, in 16 layout
-sessions of 1 to 4 s each. A second call found every view up to date and
-took 0.7 s. The layout stages were not rerun, because ``make handoff``
-reads the final databases and does not make them.
+The clean build of commit 142084c ran ``make handoff`` as part of ``make
+signoff``, after the whole sign-off runs of both levels, and it took 17 s
+in 17 layout sessions. It wrote every view from the final databases of
+that build, the top's ruston_slc.odb (sha256 ``4da7e69c``) and the
+partition's slc_line.odb (``fb08acdd``), which are the ones whose DEFs the
+whole sign-off runs read. The layout stages were not rerun, because ``make
+handoff`` reads the final databases and does not make them.
 
 The abstract check, the model comparison at each corner and the check of
 the resolved constraints at each corner passed, after each check had
@@ -25,7 +25,14 @@ failed on its planted case.
 
    LEF PASS build/handoff/ruston_slc.lef: 433 signal pins on their edges, VDD and VSS on M9, M1 to M8 blocked
    COMPARE PASS SS: 862 figures within 2.0 ps or 1.0%, 2 explained
-   SDC PASS build/handoff/ruston_slc.func.ss.sdc: inputs keep their slack, outputs lose at most 52.1 ps (limit 52.1 ps)
+   COMPARE PASS TT: 862 figures within 2.0 ps or 1.0%, 2 explained
+   COMPARE PASS FF: 862 figures within 2.0 ps or 1.0%, 2 explained
+   SDC PASS build/handoff/ruston_slc.func.ss.sdc: inputs keep their slack, outputs lose at most 44.7 ps (limit 49.0 ps)
+   SDC PASS build/handoff/ruston_slc.func.tt.sdc: inputs keep their slack, outputs lose at most 34.3 ps (limit 35.9 ps)
+   SDC PASS build/handoff/ruston_slc.func.ff.sdc: inputs keep their slack, outputs lose at most 27.0 ps (limit 28.0 ps)
+
+The shift-mode files gave the same SDC lines as the functional ones at
+each corner.
 
 2. Model against the routed top
 ===============================
@@ -45,26 +52,26 @@ model first, then the routed top, in ps.
 Group   Corner  Setup           Hold            Clock-to-out    Clock-to-out
                                                 (latest)        (earliest)
 ======  ======  ==============  ==============  ==============  ==============
-eq\_    SS      163.1 / 163.1   249.6 / 249.6   630.5 / 629.8   538.0 / 538.1
-dec\_   SS      -47.7 / -47.7   288.2 / 288.2   649.4 / 648.7   478.0 / 478.1
-rpt\_   SS      28.0 / 28.0     238.6 / 238.6   666.5 / 665.7   481.3 / 481.4
-axi\_   SS      38.5 / 38.5     334.8 / 334.8   762.7 / 761.9   519.8 / 519.9
-scan\_  SS      -33.8 / -33.8   266.6 / 266.6   844.3 / 843.3   579.0 / 579.1
-eq\_    TT      77.4 / 77.4     215.8 / 215.8   457.9 / 457.4   393.9 / 394.1
-dec\_   TT      -41.1 / -41.1   222.9 / 222.9   463.9 / 463.4   349.1 / 349.1
-rpt\_   TT      8.8 / 8.8       188.5 / 188.5   482.2 / 481.6   352.9 / 353.0
-axi\_   TT      -0.3 / -0.3     264.9 / 264.9   548.7 / 548.5   380.0 / 380.1
-scan\_  TT      -30.8 / -30.8   220.0 / 220.0   613.1 / 612.7   436.1 / 436.2
-eq\_    FF      36.4 / 36.4     193.9 / 193.9   359.6 / 359.2   311.2 / 311.4
-dec\_   FF      -32.0 / -32.0   186.3 / 186.3   359.9 / 359.4   275.0 / 275.2
-rpt\_   FF      5.3 / 5.3       167.5 / 167.5   378.2 / 377.8   279.3 / 279.5
-axi\_   FF      -15.9 / -15.9   222.1 / 222.1   425.8 / 425.5   298.3 / 298.5
-scan\_  FF      -26.5 / -26.5   192.2 / 192.2   479.6 / 479.2   353.3 / 353.3
+eq\_    SS      147.7 / 147.7   220.7 / 220.7   561.1 / 560.4   475.1 / 475.2
+dec\_   SS      37.4 / 37.4     209.2 / 209.2   589.1 / 588.3   440.1 / 440.2
+rpt\_   SS      35.0 / 35.0     225.2 / 225.2   615.2 / 614.5   446.9 / 447.0
+axi\_   SS      77.8 / 77.8     328.8 / 328.8   832.6 / 831.8   531.7 / 531.8
+scan\_  SS      -34.8 / -34.8   240.2 / 240.2   845.2 / 844.2   540.6 / 540.8
+eq\_    TT      79.1 / 79.1     186.0 / 186.0   404.5 / 403.9   345.9 / 346.0
+dec\_   TT      13.7 / 13.7     170.4 / 170.4   424.3 / 423.7   324.1 / 324.2
+rpt\_   TT      23.7 / 23.7     180.0 / 180.0   443.5 / 443.0   328.3 / 328.4
+axi\_   TT      34.1 / 34.1     257.3 / 257.3   595.7 / 595.4   382.6 / 382.9
+scan\_  TT      -27.2 / -27.2   189.4 / 189.4   604.7 / 604.3   402.5 / 402.6
+eq\_    FF      43.9 / 43.9     162.8 / 162.8   316.0 / 315.6   272.5 / 272.6
+dec\_   FF      3.8 / 3.8       147.8 / 147.8   332.6 / 332.2   258.6 / 258.7
+rpt\_   FF      21.7 / 21.7     155.7 / 155.7   346.9 / 346.5   258.6 / 258.6
+axi\_   FF      14.2 / 14.2     210.2 / 210.2   457.5 / 457.3   295.7 / 295.9
+scan\_  FF      -21.2 / -21.2   162.2 / 162.2   467.2 / 466.8   323.9 / 323.9
 ======  ======  ==============  ==============  ==============  ==============
 
 Port by port, setup and hold agree within 0.01 ps. The model's latest
-clock-to-output is up to 1.0 ps later than the top's (scan_out[8] at SS)
-and its earliest up to 0.5 ps earlier, which is the interpolation of the
+clock-to-output is up to 1.0 ps later than the top's (rpt_data[6] at SS)
+and its earliest up to 0.45 ps earlier (rpt_data[35] at SS), which is the interpolation of the
 model's tables between their load points of 5.76 and 46.08 fF at the
 10 fF load. Both stay within the limit of 2 ps or 1% of the top's figure,
 whichever is larger. The ports axi_araddr[1:0], axi_awaddr[1:0], scan_en
@@ -78,12 +85,12 @@ tree's insertion delay counts. The figures below are setup in ps.
 ==========  ======  ========  ===========  ============
 Port        Corner  Model     Routed top   Difference
 ==========  ======  ========  ===========  ============
-rst_core_n  SS      -83.4     244.7        -328.1
-rst_cfg_n   SS      -317.3    54.9         -372.1
-rst_core_n  TT      -88.7     162.2        -250.9
-rst_cfg_n   TT      -245.7    35.4         -281.1
-rst_core_n  FF      -84.3     121.4        -205.7
-rst_cfg_n   FF      -201.3    26.0         -227.3
+rst_core_n  SS      -117.7    174.0        -291.6
+rst_cfg_n   SS      -312.1    58.4         -370.5
+rst_core_n  TT      -97.6     119.8        -217.4
+rst_cfg_n   TT      -236.8    38.5         -275.3
+rst_core_n  FF      -85.5     90.1         -175.6
+rst_cfg_n   FF      -189.7    29.2         -218.8
 ==========  ======  ========  ===========  ============
 
 The comparison lists these two as explained, with that reason. The bound
@@ -102,18 +109,21 @@ itself and stops when they differ from the ones the constraints chose.
 =========  ======  ======================================  ========  ========
 Clock      Corner  Reference register                      Early     Late
 =========  ======  ======================================  ========  ========
-clk_core   SS      u_ingress.tone_data[204]                333.45    382.57
-clk_cfg    SS      u_axi_slave.axi_rdata[16]               380.63    432.69
-clk_core   TT      u_rpt_merge.pack_error[4][42]           211.64    242.06
-clk_cfg    TT      u_axi_slave.axi_rdata[16]               232.41    263.45
-clk_core   FF      u_rpt_merge.pack_error[0][34]           255.73    293.68
-clk_cfg    FF      u_axi_slave.axi_rdata[16]               287.64    326.54
+clk_core   SS      u_ingress.tone_data[127]                287.84    332.99
+clk_cfg    SS      u_axi_slave.req_wdata[22]               371.65    420.63
+clk_core   TT      u_rpt_merge.rpt_data[38]                219.60    253.94
+clk_cfg    TT      u_axi_slave.req_wdata[22]               276.42    312.36
+clk_core   FF      u_rpt_merge.rpt_tone[4]                 182.07    209.07
+clk_cfg    FF      u_axi_slave.req_wdata[22]               219.85    247.88
 =========  ======  ======================================  ========  ========
 
 Timed with the resolved files, every input keeps its slack exactly. An
 output loses at most its reference register's spread between early and
-late arrival (52.1 ps at SS, 38.9 ps at TT, 31.0 ps at FF), the full
-spread at axi_rdata[16], whose own register is the reference. The plain
+late arrival (44.7 ps at SS, 34.3 ps at TT, 27.0 ps at FF). At TT and FF
+that is the full spread of the clk_core reference, at rpt_data[38] and
+rpt_tone[4], whose own registers are the references. The check's limit
+is the larger spread of the two references at each corner, that of
+clk_cfg. The plain
 numbers get no clock reconvergence credit, so the delivered SDC is
 pessimistic on outputs by that much and never optimistic.
 
@@ -129,6 +139,7 @@ abstract check read a copy of the LEF edited by the case
    LEF FAIL build/handoff_work/lef_faults.lef: pin dec_valid at 100 70 101 71 is off the east edge
    LEF FAIL build/handoff_work/lef_faults.lef: no pin eq_valid
    LEF FAIL build/handoff_work/lef_faults.lef: M3 is not blocked over the outline
+   LEF FAIL build/handoff_work/lef_faults.lef: 3 faults
 
 The comparison read a copy of the SS model in which the case
 ``model_arc_shift.sed`` raised one value of the setup table of
@@ -136,17 +147,16 @@ eq_data[95]:
 
 .. code-block:: text
 
-   DIFFERS eq_data[95],setup: top 4.78 ps, model 70.00 ps, difference +65.22 ps
+   DIFFERS eq_data[95],setup: top -41.87 ps, model 70.00 ps, difference +111.87 ps
    COMPARE FAIL SS: 1 unexplained differences beyond 2.0 ps or 1.0%
 
 5. Not checked
 ==============
 
 The GDS is a copy of the merged stream of the layout flow and was not
-read again, apart from a count that found the 8 partitions and the 96
-fakeram references, whose cell is empty. The netlists and the SPEF files
+read again by the hand-off run. The fakeram cell in it is empty. The netlists and the SPEF files
 were written from the same databases and were not compared with the
 sign-off run's, whose extraction also sets cut resistances. The models
 were compared at ideal input slew and a 10 fF load only, in func, and the
-shift mode has SDC but no model. The scan chain order is not yet among
-the views.
+shift mode has SDC but no model. The scan chain order is not a view of
+its own, since it follows from the routed netlist.
