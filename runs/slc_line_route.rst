@@ -175,62 +175,78 @@ is recorded in section 7, on the routed top.
 7. Flat timing with the routed top
 ==================================
 
-``make own-flat-timing`` links the sign-off netlists of the top (route run
-5) and of this partition (run 2), and reads each of the eight copies' own
-extraction under its path. At SS it passes with +24.5 ps of setup, which
-is 7.2 ps below the top's sign-off run on the partition views (+31.7 ps).
+``make own-flat-timing`` links the sign-off netlists of the top and of
+this partition, and reads each of the eight copies' own extraction under
+its path. The figures below come from the clean build of commit 142084c,
+whose whole sign-off runs read the same layouts. Its first run, on top
+route run 5 and partition run 2, read +24.5 ps of setup flat at SS
+against +31.7 ps on the views. The check passed at both corners.
+
+.. code-block:: text
+
+   FLAT PASS SS setup flat +0.0489 ns, top on views +0.0664 ns, partition alone +0.0492 ns, 8 copies
+   FLAT PASS SS hold  flat +0.0332 ns, top on views +0.0332 ns, partition alone +0.0344 ns, 8 copies
+   FLAT PASS FF setup flat +0.2132 ns, top on views +0.2122 ns, partition alone +0.2260 ns, 8 copies
+   FLAT PASS FF hold  flat +0.0104 ns, top on views +0.0104 ns, partition alone +0.0109 ns, 8 copies
+
 The check also writes the worst setup paths of four groups to its report
 folder (``SS_setup_into_partition.rpt``, ``SS_setup_out_of_partition.rpt``,
 ``SS_setup_inside_partition.rpt`` and ``SS_setup_top_only.rpt``). The
-table below sets the worst path of each group against the sign-off runs
-of the top and of the partition.
+table below sets the worst path of each group at SS against the sign-off
+run that times the same path, the top's on the views for the first,
+second and last groups and the partition's own for the third.
 
 ================  ======  =========  ===============================================
 Group             Flat    Sign-off   Worst path (flat)
                   (ps)    (ps)
 ================  ======  =========  ===============================================
-Into partition    +163.9  +165.9     u_ingress.tone_data[313] to
-                                     u_line6/u_in.entry_data[0][43]
-Out of partition  +102.4  +96.9      u_line4/u_out.report_valid to
-                                     u_rpt_merge.pack_tone[4][8]
-Inside partition  +36.8   +37.3      u_line6/u_error.e_i[7] to
-                                     u_line6/u_update.ep_ii[19]
-Top only          +24.5   +31.7      rpt_ready to u_rpt_merge.rpt_data[51]
+Into partition    +139.0  +136.6     u_rpt_merge.line_ready[0] to
+                                     u_line0/u_out.report_count[1]
+Out of partition  +67.9   +104.1     u_line2/u_out.decision_head[8] to
+                                     scan_out[2]
+Inside partition  +48.9   +49.2      u_line6/u_update.ep_qi[0] to
+                                     u_line6/u_update.gain_new_q[11]
+Top only          +59.4   +66.4      dec_ready to u_dec_merge.dec_data[24]
 ================  ======  =========  ===============================================
 
-The sign-off figures are the top's run for the first, second and last
-groups, which end at or start from the same partition pins, and the
-partition's own run for the same path inside it. The first three groups
-agree within 5.5 ps. The top's own paths from its input ports differ by
-more, and the worst of them, in both runs, go from rpt_ready through the
-report merge to its output registers.
-
-On these paths the launch differs. The port budgets count from the clock pin whose arrival is nearest the mean
-arrival of every register, as the constraints ask. On the views only the
-top's own registers count, and flat the registers of all eight copies count
-too, so the reference moves into a partition and arrives 6.7 ps later.
-Every path from an input port of the top loses that time. The report lines
-for rpt_data[56], the worst endpoint of the sign-off run, show it.
+The worst flat setup path now lies inside a partition, and it reads
+0.3 ps below the partition's own run on the same path. The top's worst
+path on the views, dec_ready to dec_data[24] at +66.4 ps, is also the
+worst top-only path flat, at +59.4 ps. The port budgets count from the
+clock pin whose arrival is nearest the mean arrival of every register,
+as the constraints ask. On the views only the top's own registers count,
+and the reference is u_rpt_merge.pack_error[3][28] at 381.7 ps. Flat,
+the registers of all eight copies count too, so the reference moves to
+u_line6/u_gain.g_i[0] at 388.6 ps. The data path from dec_ready takes
+264.8 ps flat and 264.7 ps on the views, so the later reference accounts for 6.9 ps of
+the 7.0 ps lost. The report lines show it.
 
 .. code-block:: text
 
-   flat, SS_setup.rpt
-     14.54    0.37  438.28 ^ u_line0/u_update.gain_i[13]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
-                  550.00  988.28 v input external delay
-     45.09    3.71 1383.68 ^ u_rpt_merge.rpt_data[56]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-                           24.64   slack (MET)
+   flat, SS_setup_top_only.rpt
+          22.35    1.20  388.61 ^ u_line6/u_gain.g_i[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                 550.00  938.61 v input external delay
+          12.59    0.05 1203.37 ^ u_dec_merge.dec_data[24]$_DFFE_PP_/D (SDFHx2_ASAP7_75t_R)
+                          59.36   slack (MET)
 
    top sign-off run, timing/func/SS/setup.rpt
-     0.0383    0.0028    0.4316 ^ u_ingress.hold_tone[1][17]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-               0.5500    0.9816 v input external delay
-     0.0452    0.0037    1.3837 ^ u_rpt_merge.rpt_data[56]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-                         0.0317   slack (MET)
+                    0.0422    0.0063    0.3817 ^ u_rpt_merge.pack_error[3][28]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                              0.5500    0.9317 v input external delay
+                    0.0126    0.0001    1.1964 ^ u_dec_merge.dec_data[24]$_DFFE_PP_/D (SDFHx2_ASAP7_75t_R)
+                                        0.0664   slack (MET)
 
-Of the 7.0 ps lost on rpt_data[56], 6.7 ps is the later reference. The
-flat worst endpoint, rpt_data[51], loses 12.7 ps against +37.2 ps in the
-sign-off run, because the flat check's timer also gives the OA331 gate
-_15053_ 72.4 ps where the sign-off timer gives 66.8 ps (arc and wire
-together) on the same extraction. The flat figure counts every register
-of the block in the mean, so it is the closer measure of the port budgets
-as the chip sees them, and it passes. Paths to output ports count from
-the same reference and should gain the time, which was not compared.
+The path into the partition reads 2.4 ps better flat than on the views,
+where it ends at the pin u_line0/rpt_ready. The path out of the
+partition to scan_out[2] reads 36.2 ps worse flat than the top's run on
+the views gives for that port. Flat, the launch register's clock arrives
+at 393.1 ps and the signal leaves the partition through u_line2/output3622
+at 526.0 ps, 317.6 ps after the partition's clock pin. The view's
+clock-to-output arc and the top's path report for that port were not
+compared, so the cause of the 36.2 ps is not known. The port keeps
++67.9 ps flat.
+
+At FF the hold figures agree exactly (+10.4 ps flat and on the views,
++10.9 ps in the partition alone), and setup flat is 1.0 ps above the
+views. The flat figure counts every register of the block in the mean,
+so it is the closer measure of the port budgets as the chip sees them,
+and it passes.
