@@ -74,7 +74,7 @@ R7    A held correction update is     serious   A write of CORR discards every  
       written CORR, so the write is             tones that read the old value.
       lost.                                     A read returns the register
                                                 without the held update.
-R8    3 mW on all 96 macros is        serious   3 mW for each enabled macro,    IR runs with bump source        partly
+R8    3 mW on all 96 macros is        serious   3 mW for each enabled macro,    IR runs with bump source        pass
       1.93 W/mm2 over the top and               at most two of twelve enabled   points; SRAM wrapper
       takes 1.6 to 3.3% of drop                 in a partition, so 0.5 mW on    assertions
       before any logic power.                   every instance. Each macro's
@@ -181,7 +181,7 @@ L10   A decision word that just       serious   One holding register per line   
       line's starts slipped and the
       gain write-back took 15
       cycles on some lines.
-L11   The IR configuration fed the    minor     The configuration's source      the top's ir check in its       in progress
+L11   The IR configuration fed the    minor     The configuration's source      the top's ir check in its       pass
       top from bumps in columns                 points are generated from the   whole sign-off run
       32.4 um and rows 27.3 um                  specified pattern, VDD and VSS
       apart, while the                          each on a 50 um grid, offset
@@ -238,16 +238,22 @@ R6    placed top: band-facing channels use at most 31% of their M4 and M6
       tracks at mid-column and 55% at the channel ends; routed top: global
       route with no overflow, detailed route with no violation
 R7    correction run
-R8    partition static IR 0.21% against 0.5%; top static IR with bump
-      sources 1.72% (VDD) and 1.69% (VSS) against 1.5%, open
-R9    placed partition: band 61.4%, column 59.3%, stripes 48 to 52%
+R8    clean build of commit 142084c: partition static IR 0.20% (VDD) and
+      0.18% (VSS) against 0.5%; top static IR with bump sources 1.00% (VDD)
+      and 1.05% (VSS) against 1.5%, estimates on the fakeram model
+R9    placed partition in the clean build of commit 142084c: band 62%,
+      column 60%, stripes 49 to 52%
 R10   flat timing of the routed top with each partition copy's own
-      parasitics: hold +10.7 ps at FF flat against +10.9 ps on the views and
-      +10.8 ps in the partition alone; setup +24.5 ps at SS flat
+      parasitics in the clean build of commit 142084c: hold +10.4 ps at FF
+      flat and on the views, +10.9 ps in the partition alone; setup +48.9 ps
+      at SS flat against +66.4 ps on the views and +49.2 ps in the partition
+      alone
 R11   latency testbench: gain write-back 13 cycles, correction loop 4 cycles
-      (tone k's correction write to tone k+2's read), on every line
-R13   placed partition: logic-area utilization 55.8% at the floorplan, sign-off
-      utilisation_pct 82.6%
+      (tone k's correction write to tone k+2's read), on every line; in the
+      clean build of commit 142084c over 12,000 write-backs and 11,316 loops
+R13   placed partition: logic-area utilization 55.8% at the floorplan; in the
+      clean build of commit 142084c 58.9% placed and sign-off utilisation_pct
+      84.5% routed
 L1    loadings run: many loading-0 data symbols leave gain and correction
       unchanged, then a sync symbol updates them
 L2    resets run and top unit tests: one response for every accepted
@@ -258,6 +264,10 @@ L5    correction and loadings runs with c in all four quadrants; unit tests of
       the update with c in every quadrant
 L6    top unit tests with reset pulses caught on one edge, at 28 offsets of a
       read and of a write
+L11   the top's ir check in the whole sign-off run of the clean build of
+      commit 142084c, with the source points of the specified pattern:
+      1.00% (VDD, at u_line0's supply pins) and 1.05% (VSS, at u_line2's)
+      against 1.5%, with the margins at 0.55% and 0.63%
 L12   arrival and row_wait runs at seeds 1 to 12 (run record Ruston-SLC
       arrival rate). Before commit e7ad577 the regular pairing held 4,000
       millicycles and shuffled orders that meet the arrival rules settled at
@@ -266,8 +276,10 @@ L12   arrival and row_wait runs at seeds 1 to 12 (run record Ruston-SLC
       every seed, spacing2 reads 4,500 and back_to_back 7,005 to 7,012, both
       outside the rules. Both runs pass in Verilator and no result is lost.
       The arrival run is in the bench check of both levels, and on the
-      partition it is the only run that fails without the new term
-L13   whole sign-off runs recorded in runs/signoff.csv: 21,623 synthesized
-      cells in slc_line and 10,497 in ruston_slc, against size bars of 72,000
-      and 42,000
+      partition it is the only run that fails without the new term. In the
+      clean build of commit 142084c the bench check of both levels ran it
+      and passed
+L13   whole sign-off runs of the clean build of commit 142084c: 21,870
+      synthesized cells in slc_line and 10,497 in ruston_slc, of which the
+      size check counts 21,865 and 10,495 against bars of 72,000 and 42,000
 ====  ==========================================================================
