@@ -212,8 +212,10 @@ Top        1.5%   10.5 mV
 Total      2.0%   14.0 mV
 =========  =====  ==========
 
-The drop measured at each level is given in the README, from the whole
-sign-off runs recorded in runs/signoff.csv. The analysis is static, at TT
+In the whole sign-off runs of the clean build of commit 142084c the top
+dropped 1.00% on VDD, at u_line0's supply pins, and 1.05% on VSS, at
+u_line2's, against its share of 1.5%. The partition dropped 0.20% on VDD
+and 0.18% on VSS against 0.5%. The analysis is static, at TT
 with the activity of the workload run, and takes 0.5 mW on every macro
 instance, which is 3 mW for each enabled macro with at most two of a
 partition's twelve enabled in any cycle. The fakeram model has no real
@@ -223,19 +225,19 @@ power data, so every drop figure is an estimate.
 ---------------
 
 The block's power at TT (0.70 V) with the activity of the workload run is
-given below, from the top's whole sign-off run recorded in
-runs/signoff.csv. Each partition copy counts with the power of the
-partition's own whole run, 10.65 mW, of which 8.06 mW is its twelve
-macros. The activity comes from a simulation without cell delays, so
+given below, from the top's whole sign-off run in the clean build of
+commit 142084c. Each partition copy counts with the power of the
+partition's own whole run in that build, 10.66 mW, of which 8.06 mW is its
+twelve macros. The activity comes from a simulation without cell delays, so
 glitch power is left out.
 
 ==============================  ==========  =========
 Part                            Power (mW)  Note
 ==============================  ==========  =========
-Top's own logic                 6.9         ..
-Partition logic, eight copies   20.7        ..
+Top's own logic                 7.2         ..
+Partition logic, eight copies   20.8        ..
 fakeram macros, 96              64.5        estimate
-Block                           92.1        estimate
+Block                           92.5        estimate
 ==============================  ==========  =========
 
 The macro figure rests on the typical-only fakeram model and the 0.5 mW a
@@ -291,21 +293,20 @@ Ruston-SLC rebank note.
 ==============
 
 Whether each level is signed off, with the figures of its last whole
-sign-off run and any item still open, is given in the README and in
-runs/signoff.csv. The points below are open or unchecked beyond those
-runs:
+sign-off run and any item still open, is given in the README and in the
+sign-off summary of the run records. The clean build of commit 142084c
+ran make signoff end to end from an empty build folder, and both levels
+passed. The points below are open or unchecked beyond those runs:
 
-* make signoff has not been run end to end from a clean checkout,
-  although each of its stages has been run.
-* The top's DRC checks a sample of windows. DRC and LVS treat every
+* The DRC deck checks a sample of windows at each level (36 of 156 in
+  the partition, 308 of 1,540 at the top). DRC and LVS treat every
   fakeram macro as a black box, since the kit has no layout for it, and
   ASAP7 has no antenna rules.
-* The start term that keeps every line at one tone every four cycles
-  under the arrival rules (Ruston-SLC interface, section 2.1) came after
-  the recorded sign-off runs, so the netlists and layouts of those runs
-  do not carry it (Ruston-SLC specification, section 10.7).
 * The gain write-back of 14 cycles after a delayed start is derived and
   not measured (Ruston-SLC rebank note, section 5).
+* Flat timing reads the output scan_out[2] at +67.9 ps at SS, 36.2 ps
+  below the top's run on the partition views, and the cause was not
+  found (run record slc_line clock tree and routing, section 7).
 
 The macro timing, macro power and the IR drop near the macros rest on
 the fakeram model, which is an abstract typical-only view, and stay
