@@ -159,7 +159,13 @@ loops). That commit added the decision merge's holding registers
 15 cycles on lines 3, 4 and 7. On the RTL of commit e7ad577, which adds
 the five-cycle start term of section 4, seed 1 gave the same figures: 13
 cycles on all 12,000 write-backs and 4 cycles on all 11,316 correction
-loops.
+loops. The clean build of commit 142084c ran the check on that RTL and
+gave the same figures again, on every line.
+
+.. code-block:: text
+
+   LATENCY PASS gain_writeback_cycles 13 over 12000 tones, limit 14
+   LATENCY PASS correction_loop_cycles 4 over 11316 tones, limit 8
 
 The workload starts tones four cycles apart, so no start is delayed and
 the 14-cycle case is not measured. The hazards run of the top-level
@@ -194,9 +200,10 @@ The built design contains no fakeram_256x128. Three steps keep it out:
   the partition's macros to fakeram_256x128 in a copy of its netlist and
   requires the check to fail.
 
-In the partition's whole sign-off run recorded in runs/signoff.csv, the
-fault case failed the check as required. On the synthesized netlists and
-routed layouts that the recorded whole sign-off runs of both levels read,
-the check passes on all four files, and it fails on the bad netlist. The
+In the partition's whole sign-off run in the clean build of commit
+142084c, the fault case failed the check as required. In the same build
+make check-no-256x128 failed on the bad netlist and then passed on the
+synthesized netlists, the placed layouts and the routed layouts of both
+levels, six files in all. The
 kit copy holds no file of the withdrawn macro, while the platform that it
 is copied from still has its LEF.
