@@ -159,8 +159,9 @@ loops). That commit added the decision merge's holding registers
 15 cycles on lines 3, 4 and 7. On the RTL of commit e7ad577, which adds
 the five-cycle start term of section 4, seed 1 gave the same figures: 13
 cycles on all 12,000 write-backs and 4 cycles on all 11,316 correction
-loops. The clean build of commit 142084c ran the check on that RTL and
-gave the same figures again, on every line.
+loops. The clean build of commit 142084c, whose RTL differs from it only
+in a comment, ran the check and gave the same figures again on every
+line.
 
 .. code-block:: text
 
