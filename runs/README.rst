@@ -41,6 +41,8 @@ top_route_6            ruston_slc  routed      +71.5        0        +10.7   0  
 line_route_3           slc_line    routed      +49.2        0        +10.9   0         0      3,238
 top_route_7            ruston_slc  routed      +55.5        0        +11.5   0         0      2,944
 top_route_8            ruston_slc  routed      +66.4        0        +10.4   0         ..     ..
+line_route_clean       slc_line    routed      +49.2        0        +10.9   0         0      3,238
+top_route_clean        ruston_slc  routed      +66.4        0        +10.4   0         0      2,941
 =====================  ==========  ==========  ===========  =======  ======  ========  =====  ==========
 
 Hold is not judged before the clock tree, and DRC not before detailed
@@ -57,4 +59,6 @@ and gives the flow's extracted timing. Line run 3 and top run 7 are the
 first layouts with the sequencer's five-cycle start term and the partition
 tree's 48 ps aim, and give their whole sign-off runs. Top run 8 changed how
 clock buffers join regions (ruston_slc_clock_slew.rst) and gives its slack
-check alone. The clean build's runs follow in the sign-off summary.
+check alone. The clean build of commit 142084c made line_route_clean and
+top_route_clean from an empty build folder, and their whole sign-off runs
+are given in the sign-off summary.
