@@ -110,7 +110,19 @@ No 256x128 macro            none in either netlist or routed DEF
 
 ``make release`` then ran the sign-off command with the release bars on
 both levels in the same build, with the locked folder beside the clone.
-Its result is given in the README and below.
+It exited 0 after 1,343 s. Both levels passed every check, the lock and
+the comparison with the figures just recorded included, and nothing was
+open.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       45 of 45 items passed, 0 s
+   SIGNOFF PASS slc_line: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       57 of 57 items passed, 0 s
+   SIGNOFF PASS ruston_slc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 4. Earlier whole runs
 =====================
