@@ -189,7 +189,7 @@ L11   The IR configuration fed the    minor     The configuration's source      
       a 50 um grid, so the top's IR             outline.
       check judged a denser pattern
       than the one specified.
-L12   The workload held each line's   serious   The interface states the        arrival and row_wait runs,      pass on RTL
+L12   The workload held each line's   serious   The interface states the        arrival and row_wait runs,      pass       
       tones in the regular pairing              arrival condition for the full  tone interval per pattern
       only, so no run showed the                tone rate. The arrival run
       rate when the tones of one                then showed lines settling at
@@ -278,7 +278,8 @@ L12   arrival and row_wait runs at seeds 1 to 12 (run record Ruston-SLC
       The arrival run is in the bench check of both levels, and on the
       partition it is the only run that fails without the new term. In the
       clean build of commit 142084c the bench check of both levels ran it
-      and passed
+      and passed, and the gate-level check ran both runs on the synthesized
+      and routed netlists of each level and passed.
 L13   whole sign-off runs of the clean build of commit 142084c: 21,870
       synthesized cells in slc_line and 10,497 in ruston_slc, of which the
       size check counts 21,865 and 10,495 against bars of 72,000 and 42,000
