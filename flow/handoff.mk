@@ -11,12 +11,17 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 # The views are written from the final databases of both levels as they stand.
 # These are read, not made: run the layout first (make all), since a layout
 # stage reruns whenever its scripts are newer than its database.
+# The parasitics are the sign-off runs' own extraction, so the views follow
+# each level's whole sign-off run.
 HANDOFF_TOP_DB          ?= $(BUILD)/ruston_slc/final/ruston_slc.odb
 HANDOFF_TOP_GDS         ?= $(BUILD)/ruston_slc/final/ruston_slc.gds
+HANDOFF_TOP_SPEF        ?= $(BUILD)/signoff/ruston_slc/parasitics/SS.spef
 HANDOFF_PARTITION_DB    ?= $(BUILD)/slc_line/final/slc_line.odb
+HANDOFF_PARTITION_SPEF  ?= $(BUILD)/signoff/slc_line/parasitics/SS.spef
 HANDOFF_PARTITION_VIEWS ?= $(BUILD)/slc_line/views
 
 HANDOFF_LAYOUTS := $(HANDOFF_TOP_DB) $(HANDOFF_TOP_GDS) $(HANDOFF_PARTITION_DB) \
+                   $(HANDOFF_TOP_SPEF) $(HANDOFF_PARTITION_SPEF) \
                    $(foreach corner,ss tt ff,$(HANDOFF_PARTITION_VIEWS)/slc_line_$(corner).lib)
 HANDOFF_SCRIPTS := $(wildcard flow/handoff/*.tcl) flow/handoff.mk
 HANDOFF_SDCS    := $(RUSTON_SLC_SDC_FUNC) $(RUSTON_SLC_SDC_SHIFT)
@@ -25,13 +30,14 @@ handoff_upper    = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
 $(HANDOFF_WORK)/inputs.sha: FORCE
 	@for file in $(HANDOFF_LAYOUTS); do \
-	    test -s $$file || { echo "handoff: no $$file; build the layout first (make all)" >&2; exit 1; }; \
+	    test -s $$file || { echo "handoff: no $$file; build the layout and run both sign-offs first (make signoff)" >&2; exit 1; }; \
 	done
 	$(call write_stamp,$(HANDOFF_LAYOUTS) $(HANDOFF_SCRIPTS) $(HANDOFF_SDCS) $(KIT_DIR)/kit.sha,handoff)
 
 HANDOFF_ENV = THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) OUT_DIR=$(HANDOFF_DIR) WORK_DIR=$(HANDOFF_WORK) \
               PARTITION_VIEWS=$(HANDOFF_PARTITION_VIEWS) TOP_DB=$(HANDOFF_TOP_DB) \
-              TOP_SPEF=$(HANDOFF_DIR)/ruston_slc.spef TOP_NETLIST=$(HANDOFF_WORK)/ruston_slc_top.v
+              TOP_SPEF=$(HANDOFF_DIR)/ruston_slc.spef TOP_NETLIST=$(HANDOFF_WORK)/ruston_slc_top.v \
+              TOP_SIGNOFF_SPEF=$(HANDOFF_TOP_SPEF) PARTITION_SIGNOFF_SPEF=$(HANDOFF_PARTITION_SPEF)
 
 # $(call handoff_run,SCRIPT,LOG,SETTINGS)
 define handoff_run
@@ -141,7 +147,7 @@ $(HANDOFF_WORK)/case.checked: $(HANDOFF_WORK)/top_ss.done flow/handoff/ports.tcl
 # session, the shift figures from a session of their own.
 $(HANDOFF_WORK)/sdc_%.checked: $(HANDOFF_WORK)/sdc_ports_func.%.txt $(HANDOFF_WORK)/sdc_ports_shift.%.txt \
                                $(HANDOFF_WORK)/top_ports_shift_%.txt flow/handoff/check_sdc.tcl
-	flow/handoff/check_sdc.tcl $(HANDOFF_DIR)/ruston_slc.func.$*.sdc $(HANDOFF_WORK)/top_ports_$*.txt \
+	flow/handoff/check_sdc.tcl $(HANDOFF_DIR)/ruston_slc.func.$*.sdc $(HANDOFF_WORK)/top_ports_driven_$*.txt \
 	    $(HANDOFF_WORK)/sdc_ports_func.$*.txt
 	flow/handoff/check_sdc.tcl $(HANDOFF_DIR)/ruston_slc.shift.$*.sdc $(HANDOFF_WORK)/top_ports_shift_$*.txt \
 	    $(HANDOFF_WORK)/sdc_ports_shift.$*.txt

@@ -25,5 +25,8 @@ write_verilog -include_pwr_gnd -remove_cells $fill_cells $out_dir/slc_line.pg.v
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $out_dir/slc_line.spef
+if {![file isfile $::env(PARTITION_SIGNOFF_SPEF)]} {
+  puts "HANDOFF FAIL no sign-off extraction $::env(PARTITION_SIGNOFF_SPEF); run the partition's sign-off first"
+  exit 1
+}
+file copy -force $::env(PARTITION_SIGNOFF_SPEF) $out_dir/slc_line.spef

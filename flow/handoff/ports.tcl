@@ -64,12 +64,13 @@ if {$design eq "model"} {
 # -----------------------------------------------------------------------------
 # Constraints and report
 # -----------------------------------------------------------------------------
-# The driving cell is left out, as it was when the model was written.
+# The model is timed without the driving cell, as it was written. The routed
+# top keeps it, as the constraints have it.
 set sdc $work_dir/ports_${design}_${suffix}_[file tail $::env(PORTS_SDC)]
 set source [open $::env(PORTS_SDC)]
 set target [open $sdc w]
 while {[gets $source line] >= 0} {
-  if {![string match *set_driving_cell* $line]} {
+  if {$design eq "top" || ![string match *set_driving_cell* $line]} {
     puts $target $line
   }
 }

@@ -52,13 +52,17 @@ foreach vt {R L SL} {
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
-# The kit has one set of extraction rules, so the slow session extracts and
-# the other corners read its SPEF.
-source $kit_dir/setRC.tcl
+# The views take the sign-off run's extraction, which gives every cut its
+# resistance. The flow's own extraction leaves the cuts out and put the clock
+# arrivals 45 to 50 ps early, so models written from it disagreed with the
+# signed-off timing. The kit has one set of extraction rules, so the slow
+# corner's file serves all three.
 set spef $out_dir/ruston_slc.spef
 if {$corner eq "SS"} {
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  write_spef $spef
+  if {![file isfile $::env(TOP_SIGNOFF_SPEF)]} {
+    view_failed "no sign-off extraction $::env(TOP_SIGNOFF_SPEF); run the top's sign-off first"
+  }
+  file copy -force $::env(TOP_SIGNOFF_SPEF) $spef
 }
 if {![file isfile $spef]} {
   view_failed "no SPEF $spef"
@@ -74,8 +78,11 @@ read_spef $spef
 # into every arc.
 set model_sdc $work_dir/ruston_slc.model.$suffix.sdc
 set model_text {}
+set driving_lines {}
 foreach line [split [read_text $::env(FUNC_SDC)] \n] {
-  if {![string match *set_driving_cell* $line]} {
+  if {[string match *set_driving_cell* $line]} {
+    lappend driving_lines $line
+  } else {
     lappend model_text $line
   }
 }
@@ -93,8 +100,23 @@ report_worst_slack -max > $work_dir/top_$suffix.rpt
 report_worst_slack -min >> $work_dir/top_$suffix.rpt
 
 # -----------------------------------------------------------------------------
+# Port timing of the routed top
+# -----------------------------------------------------------------------------
+# The model is compared with these figures, taken without the driving cells
+# as the model was written.
+source [file join [file dirname [info script]] port_timing.tcl]
+write_port_timing $work_dir/top_ports_$suffix.txt
+
+# -----------------------------------------------------------------------------
 # Port budgets as plain numbers
 # -----------------------------------------------------------------------------
+# The budgets are resolved with the port driving cells back in place, as the
+# constraints have them, because the one on clk_core delays every clock
+# arrival by about 35 ps at SS and the resolved file keeps it.
+foreach line $driving_lines {
+  eval $line
+}
+
 # The constraints place each budget against the register clock pin whose
 # arrival, midway between early and late, lies nearest the mean of the
 # clock's registers. The timer takes that pin's late arrival for a maximum
@@ -215,11 +237,9 @@ foreach line [split [read_text $model_sdc] \n] {
 resolve_sdc $::env(FUNC_SDC)  $out_dir/ruston_slc.func.$suffix.sdc  $references
 resolve_sdc $::env(SHIFT_SDC) $out_dir/ruston_slc.shift.$suffix.sdc $references
 
-# -----------------------------------------------------------------------------
-# Port timing of the routed top
-# -----------------------------------------------------------------------------
-source [file join [file dirname [info script]] port_timing.tcl]
-write_port_timing $work_dir/top_ports_$suffix.txt
+# The resolved constraints are checked against the top under the original
+# ones, driving cells included.
+write_port_timing $work_dir/top_ports_driven_$suffix.txt
 
 if {$corner ne "SS"} {
   exit
