@@ -238,21 +238,21 @@ R6    placed top: band-facing channels use at most 31% of their M4 and M6
       tracks at mid-column and 55% at the channel ends; routed top: global
       route with no overflow, detailed route with no violation
 R7    correction run
-R8    clean build of commit 142084c: partition static IR 0.20% (VDD) and
+R8    clean build of commit d62be03: partition static IR 0.20% (VDD) and
       0.18% (VSS) against 0.5%; top static IR with bump sources 1.00% (VDD)
       and 1.05% (VSS) against 1.5%, estimates on the fakeram model
-R9    placed partition in the clean build of commit 142084c: band 62%,
+R9    placed partition in the clean build of commit d62be03: band 62%,
       column 60%, stripes 49 to 52%
 R10   flat timing of the routed top with each partition copy's own
-      parasitics in the clean build of commit 142084c: hold +10.4 ps at FF
+      parasitics in the clean build of commit d62be03: hold +10.4 ps at FF
       flat and on the views, +10.9 ps in the partition alone; setup +48.9 ps
       at SS flat against +66.4 ps on the views and +49.2 ps in the partition
       alone
 R11   latency testbench: gain write-back 13 cycles, correction loop 4 cycles
       (tone k's correction write to tone k+2's read), on every line; in the
-      clean build of commit 142084c over 12,000 write-backs and 11,316 loops
+      clean build of commit d62be03 over 12,000 write-backs and 11,316 loops
 R13   placed partition: logic-area utilization 55.8% at the floorplan; in the
-      clean build of commit 142084c 58.9% placed and sign-off utilisation_pct
+      clean build of commit d62be03 58.9% placed and sign-off utilisation_pct
       84.5% routed
 L1    loadings run: many loading-0 data symbols leave gain and correction
       unchanged, then a sync symbol updates them
@@ -265,7 +265,7 @@ L5    correction and loadings runs with c in all four quadrants; unit tests of
 L6    top unit tests with reset pulses caught on one edge, at 28 offsets of a
       read and of a write
 L11   the top's ir check in the whole sign-off run of the clean build of
-      commit 142084c, with the source points of the specified pattern:
+      commit d62be03, with the source points of the specified pattern:
       1.00% (VDD, at u_line0's supply pins) and 1.05% (VSS, at u_line2's)
       against 1.5%, with the margins at 0.55% and 0.63%
 L12   arrival and row_wait runs at seeds 1 to 12 (run record Ruston-SLC
@@ -277,10 +277,10 @@ L12   arrival and row_wait runs at seeds 1 to 12 (run record Ruston-SLC
       outside the rules. Both runs pass in Verilator and no result is lost.
       The arrival run is in the bench check of both levels, and on the
       partition it is the only run that fails without the new term. In the
-      clean build of commit 142084c the bench check of both levels ran it
+      clean build of commit d62be03 the bench check of both levels ran it
       and passed, and the gate-level check ran both runs on the synthesized
       and routed netlists of each level and passed.
-L13   whole sign-off runs of the clean build of commit 142084c: 21,870
+L13   whole sign-off runs of the clean build of commit d62be03: 21,870
       synthesized cells in slc_line and 10,497 in ruston_slc, of which the
       size check counts 21,865 and 10,495 against bars of 72,000 and 42,000
 ====  ==========================================================================

@@ -46,8 +46,8 @@ ruston_slc.func.ss.sdc     constraints of the func mode at SS with the port
                            and the shift mode (ruston_slc.shift.ss.sdc)
 =========================  ===================================================
 
-The figures of this section come from the first run of the hand-off
-views (run record Hand-off views, first run). The abstract has 433
+The figures of this section come from the hand-off views of the clean
+build (run record Hand-off views). The abstract has 433
 signal pins on M4 and M5 at the edges given in
 section 5, and VDD and VSS pins on the M9 straps, where the bumps land.
 M1 to M8 are blocked over the whole outline, because the top routes
@@ -64,19 +64,23 @@ maximum delay without clock latency, so the models give them a setup arc
 against their clock. That arc reads 206 to 372 ps less than the bound
 (the clock tree's insertion delay), and the bound stays in the SDC.
 
-ASAP7 has one set of extraction rules, so one SPEF of each level serves
-every corner. Both are extracted with the kit's rules, as the layout flow
-does, without the cut resistances that the sign-off extraction sets.
+Each SPEF is the sign-off run's own extraction of its level, which gives
+every cut its resistance, so the models and the SPEF follow the signed-off
+timing. The layout flow's extraction leaves the cut resistances out, and
+its clock arrivals at the top read 45 to 50 ps earlier. ASAP7 has one set
+of extraction rules, so one SPEF of each level serves every corner.
 
 The port budgets of the constraints count from the clock arrival at a
 reference register, the one whose arrival lies nearest the mean of its
 clock's registers. In the delivered SDC each budget is resolved against
 that register's arrival at the file's corner, named in the file's header,
-and the clocks are propagated. Input delays then time exactly as the
-budgets do. Output delays are pessimistic by up to the reference
-register's spread between early and late arrival (52 ps at SS, 39 ps at
-TT and 31 ps at FF), because a plain number gets no clock reconvergence
-credit.
+and the clocks are propagated. The arrivals are taken with the port
+driving cells in place, as the constraints set them, because the one on
+clk_core delays every arrival by about 35 ps at SS. Input delays then
+time exactly as the budgets do. Output delays are pessimistic by up to
+the reference register's spread between early and late arrival (53 ps at
+SS, 37 ps at TT and 29 ps at FF), because a plain number gets no clock
+reconvergence credit.
 
 The fakeram_256x64 macros are abstract views with a typical corner only
 and no layout in the kit. The merged GDS therefore holds each of the 96
@@ -212,7 +216,7 @@ Top        1.5%   10.5 mV
 Total      2.0%   14.0 mV
 =========  =====  ==========
 
-In the whole sign-off runs of the clean build of commit 142084c the top
+In the whole sign-off runs of the clean build of commit d62be03 the top
 dropped 1.00% on VDD, at u_line0's supply pins, and 1.05% on VSS, at
 u_line2's, against its share of 1.5%. The partition dropped 0.20% on VDD
 and 0.18% on VSS against 0.5%. The analysis is static, at TT
@@ -226,7 +230,7 @@ power data, so every drop figure is an estimate.
 
 The block's power at TT (0.70 V) with the activity of the workload run is
 given below, from the top's whole sign-off run in the clean build of
-commit 142084c. Each partition copy counts with the power of the
+commit d62be03. Each partition copy counts with the power of the
 partition's own whole run in that build, 10.66 mW, of which 8.06 mW is its
 twelve macros. The activity comes from a simulation without cell delays, so
 glitch power is left out.
@@ -294,7 +298,7 @@ Ruston-SLC rebank note.
 
 Whether each level is signed off, with the figures of its last whole
 sign-off run and any item still open, is given in the README and in the
-sign-off summary of the run records. The clean build of commit 142084c
+sign-off summary of the run records. The clean build of commit d62be03
 ran make signoff end to end from an empty build folder, and both levels
 passed. The points below are open or unchecked beyond those runs:
 

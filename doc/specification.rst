@@ -1201,5 +1201,5 @@ millicycles). The sequencer now makes no start five cycles after the
 previous one (section 3.4). With it every run of the testbench passes at
 seeds 1 to 12, and both latencies are unchanged (13 and 4 cycles). The
 change adds one term to line_seq's start condition. The clean build of
-commit 142084c carries it, and both levels were synthesized, laid out and
+commit d62be03 carries it, and both levels were synthesized, laid out and
 signed off with it.

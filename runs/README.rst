@@ -59,6 +59,6 @@ and gives the flow's extracted timing. Line run 3 and top run 7 are the
 first layouts with the sequencer's five-cycle start term and the partition
 tree's 48 ps aim, and give their whole sign-off runs. Top run 8 changed how
 clock buffers join regions (ruston_slc_clock_slew.rst) and gives its slack
-check alone. The clean build of commit 142084c made line_route_clean and
+check alone. The clean build of commit d62be03 made line_route_clean and
 top_route_clean from an empty build folder, and their whole sign-off runs
 are given in the sign-off summary.

@@ -17,7 +17,7 @@ netlist is synthesized logic, since resizing, threshold swaps and the scan
 swap keep the name. Every other cell is sorted by its name pattern.
 
 The figures below come from the routed layouts of the clean build of
-commit 142084c, which synthesized and laid out both levels from an empty
+commit d62be03, which synthesized and laid out both levels from an empty
 build folder. Both totals are equal to the sign-off command's placed_cells
 in that build's whole sign-off runs, which count every standard cell but
 fillers, decaps and taps, tie cells included.
@@ -108,7 +108,7 @@ the top's cell area was not measured.
 ==========
 
 The record was written from this command, which the clean build of
-commit 142084c ran after its whole sign-off runs.
+commit d62be03 ran after its whole sign-off runs.
 
 .. code-block:: text
 

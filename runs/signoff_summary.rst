@@ -9,47 +9,51 @@ Clean build and whole sign-off runs
 1. Clean build
 ==============
 
-Commit 142084c was cloned afresh with an empty build folder, and
+Commit d62be03 was cloned afresh with an empty build folder, and
 ``make signoff SIGNOFF_FLAGS=--record`` rebuilt both levels from the RTL to
 GDS, ran the sign-off command whole on each level, then the project's own
 checks, the hand-off views, the cell breakdown and the routed pictures.
-The command exited 0 after 1,465 s at 8 threads. The figures of both runs
+The command exited 0 after 1,784 s at 8 threads. The figures of both runs
 were written to runs/signoff.csv, and the pictures committed are those of
 this build. The wall time of each step is given below. The layout stages
 are timed from their logs.
 
-==========================================  ========
-Step                                        Wall (s)
-==========================================  ========
-Kit copy, synthesis and equivalence, both   about 15
-Partition layout, floorplan to GDS          about 35
-Partition views, one corner a session       about 5
-Top layout, floorplan to merged GDS         about 70
-Sign-off command, slc_line (whole)          372
-Sign-off command, ruston_slc (whole)        816
-Own checks (make own-signoff slc_line-check) 119
-Hand-off views (make handoff)               17
-Cell breakdown and routed pictures          12
-Total (make signoff)                        1,465
-==========================================  ========
+==============================================  ========
+Step                                            Wall (s)
+==============================================  ========
+Kit copy, synthesis and equivalence, both       about 15
+Partition layout, floorplan to GDS              about 35
+Partition views, one corner a session           about 5
+Top layout, floorplan to merged GDS             about 70
+Sign-off command, slc_line (whole)              426
+Sign-off command, ruston_slc (whole)            1,007
+Own checks (make own-signoff slc_line-check)    139
+Hand-off views (make handoff)                   19
+Cell breakdown and routed pictures              12
+Total (make signoff)                            1,784
+==============================================  ========
 
-A first attempt at commit 5efb16b asked for a recording run and a release
-run at once, which the sign-off command refuses, so both level runs
-stopped at once and the flat timing check, which reads them, failed.
-The release bars therefore run in a step of their own (section 3).
+Two clean builds came before it. The first, at commit 5efb16b, asked for a
+recording run and a release run at once, which the sign-off command
+refuses, so both level runs stopped at once and the flat timing check,
+which reads them, failed. The release bars have run in a step of their
+own since (section 3). The second, at commit 142084c, passed as this one
+did in 1,465 s, with the same figures to the last digit, since the design
+and layout scripts did not change between the two. Commit d62be03 changed
+only the hand-off views, which now take the sign-off runs' extraction and
+resolve the port budgets with the driving cells in place (run record
+Hand-off views).
 
 2. Verdicts and figures
 =======================
 
-Both levels give SIGNOFF PASS. The lock check had nothing to compare in
-these two runs, because the clone had no locked folder beside it, and it
-passed in the release runs (section 3). The summary lines are given
-below.
+Both levels give SIGNOFF PASS, the lock check included. The record check
+is not applicable in a recording run. The summary lines are given below.
 
 .. code-block:: text
 
-   SIGNOFF PASS slc_line: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
-   SIGNOFF PASS ruston_slc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS slc_line: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS ruston_slc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The main figures of both runs are given below.
 

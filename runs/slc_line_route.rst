@@ -177,7 +177,7 @@ is recorded in section 7, on the routed top.
 
 ``make own-flat-timing`` links the sign-off netlists of the top and of
 this partition, and reads each of the eight copies' own extraction under
-its path. The figures below come from the clean build of commit 142084c,
+its path. The figures below come from the clean build of commit d62be03,
 whose whole sign-off runs read the same layouts. Its first run, on top
 route run 5 and partition run 2, read +24.5 ps of setup flat at SS
 against +31.7 ps on the views. The check passed at both corners.
