@@ -114,7 +114,7 @@ No 256x128 macro            none in either netlist or routed DEF
 
 ``make release`` then ran the sign-off command with the release bars on
 both levels in the same build, with the locked folder beside the clone.
-It exited 0 after 1,343 s. Both levels passed every check, the lock and
+It exited 0 after 1,401 s. Both levels passed every check, the lock and
 the comparison with the figures just recorded included, and nothing was
 open.
 

@@ -13,13 +13,13 @@ streams and gives AXI4-Lite access to every register and table.
 
 ![Routed top level: eight partitions in two columns of four](runs/ruston_slc_routed.png)
 
-**Status: signed off at commit `142084c`.** One clean `make signoff` from a
+**Status: signed off at commit `d62be03`.** One clean `make signoff` from a
 fresh clone with an empty build folder rebuilt both levels from the RTL to
 GDS and gave SIGNOFF PASS on `slc_line` and on `ruston_slc`, and every one
-of the project's own checks passed (1,465 s at 8 threads). The release
+of the project's own checks passed (1,784 s at 8 threads). The release
 bars then gave SIGNOFF PASS on both levels in the same build, lock and
-record checks included (`make release`, 1,343 s). This is release 1.0: the
-design and its scripts at commit `142084c`, with the records and documents
+record checks included (`make release`, 1,401 s). This is release 1.0: the
+design and its scripts at commit `d62be03`, with the records and documents
 brought up to that build in the commits after it, which change no design,
 constraint or flow file.
 The figures below come from that build (runs/signoff_summary.rst,
@@ -29,7 +29,7 @@ runs/signoff.csv) unless a row names another run.
 
 The targets of the requirements are given below with the measured result and
 the run that gave it. Every figure is from the clean build of commit
-`142084c`.
+`d62be03`.
 
 | Target | Limit | slc_line | ruston_slc | Run |
 |---|---|---|---|---|
@@ -84,9 +84,11 @@ Closed:
   four-state reset check, SLVT share, floorplan and region density, channel
   widths, both latencies, flat timing across the hierarchy and the macro
   check.
-- Hand-off views built by `make handoff` and checked: the Liberty models
-  agree with the routed top within 1 ps on every port but the two resets,
-  whose bound Liberty cannot express (runs/handoff_views.rst).
+- Hand-off views built by `make handoff` on the sign-off runs' extraction
+  and checked: the Liberty models agree with the routed top within 1.1 ps
+  on every port but the two resets, whose bound Liberty cannot express, and
+  the standalone SDC resolves every budget against the reference registers
+  that sign-off uses (runs/handoff_views.rst).
 
 Open, or resting on estimates:
 
@@ -96,9 +98,6 @@ Open, or resting on estimates:
   rules. The sign-off DRC checks a sample of windows at both levels.
 - The partition's starting utilization is 52.2% against the planned 56%,
   because the outline was fixed before the last netlist.
-- The recording runs of the clean build had no locked folder beside the
-  clone, so their lock check compared nothing. The release runs checked
-  the lock.
 - The hand-off views carry no scan chain order of their own, no Liberty
   model of shift mode, and one SPEF, since the kit has one set of
   extraction rules. The model comparison is at ideal input slew and a
@@ -108,9 +107,6 @@ Open, or resting on estimates:
   +104.1 ps at SS), so the partition's model is optimistic on that output;
   the cause is not found, and the flat figure, which passes, is the one
   that counts (runs/slc_line_route.rst, section 7).
-- The hand-off session extracts its own parasitics, and its clock arrivals
-  at SS lie 45 to 50 ps under the sign-off run's. The standalone SDC's port
-  delays follow the hand-off session's arrivals.
 - The top's synthesis takes the partition as a black box without its timing
   view, so top paths into the partitions are first timed at placement.
 - Commit `5d07871`'s message says that all ten runs passed at seeds 1 to 12;
@@ -144,7 +140,7 @@ runs/signoff.csv. `make release` then runs the release bars on both levels.
 | `slc_line.v`, `slc_line.pg.v` | partition netlist as routed |
 | `ruston_slc.lef` | abstract: signal pins on their edges, VDD and VSS on M9 |
 | `ruston_slc_{ss,tt,ff}.lib` | Liberty timing models of the top |
-| `ruston_slc.spef`, `slc_line.spef` | extracted parasitics |
+| `ruston_slc.spef`, `slc_line.spef` | parasitics of the sign-off runs' extraction |
 | `ruston_slc.{func,shift}.{ss,tt,ff}.sdc` | standalone constraints, port budgets as numbers |
 
 The project needs the machine's `signoff` command, which is its sign-off, and
