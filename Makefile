@@ -240,8 +240,13 @@ cell-breakdown: $(KIT_STAMP)
 	cat $(OWN_DIR)/cell_breakdown.txt
 
 # Partition utilization and region density, by the partition's own check
-own-floorplan: $(OWN_SLC_LINE_DEF)
-	$(SLC_LINE_CHECK_ENV) CHECK_DEF=$< $(IMAGE_TOOL) scripts/check_floorplan.tcl
+own-floorplan: $(OWN_SLC_LINE_DEF) $(SLC_LINE_RESULT)/4_stitch.def
+	@mkdir -p $(OWN_DIR)
+	$(SLC_LINE_CHECK_ENV) CHECK_DEF=$< START_DEF=$(SLC_LINE_RESULT)/4_stitch.def CHECK_CASE=tests/cases/start_without_taps.tcl \
+	    $(IMAGE_TOOL) scripts/check_floorplan.tcl > $(OWN_DIR)/floorplan_case.log 2>&1 || true
+	grep '^FAIL  start_utilization *[0-9]' $(OWN_DIR)/floorplan_case.log \
+	    || { echo "own-floorplan: the check did not fail a start without taps" >&2; exit 1; }
+	$(SLC_LINE_CHECK_ENV) CHECK_DEF=$< START_DEF=$(SLC_LINE_RESULT)/4_stitch.def $(IMAGE_TOOL) scripts/check_floorplan.tcl
 
 # Channels between the top's partitions
 own-channels: $(OWN_RUSTON_SLC_DEF) $(OWN_PARTITION_LEF)

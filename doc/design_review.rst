@@ -204,6 +204,13 @@ L13   The locked limits plan 48,000   minor     The specification's size        
       14,000, so the size check                 each level's estimate, since
       reads figures that the                    synthesis settings alone move
       specification did not give.               the count by about half.
+L14   The release records gave the    minor     The floorplan check measures    floorplan check on the stitch   pass
+      starting utilization as 52.2%,            the starting figure on the      stage's database of the build
+      the floorplan stage's 2,850.5             stitch stage's database, cells  of commit d62be03: 56.1%
+      um2 of cells before the scan              and taps over the core less     against 56 +/- 0.35%. It fails
+      swap and the taps, and no                 the macros, and holds it to     with the taps removed (54.8%)
+      check measured that figure.               56% within half a row of core   and on the floorplan stage's
+                                                height (0.35 points).           database (52.2%).
 ====  ==============================  ========  ==============================  ==============================  ===========
 
 R1 is kept in the first table for its failing case, but its fix is no

@@ -608,21 +608,58 @@ on the 16 um band. The band was therefore cut to 12.5 um, which keeps the
 column and the stripes as planned. The core is then 254.66 x 54.54 um and
 the outline 255.744 x 55.620 um, which gives 14,224.5 um2. The locked
 limits of slc_line hold the die area to at most 14,250 um2, a goal fixed
-with this outline at RTL freeze. The figures measured on that floorplan
-are given below, from the placement runs recorded with the layout runs.
+with this outline at RTL freeze.
 
-=================================  ===========  ===============================
-Quantity                           Value        Measured at
-=================================  ===========  ===============================
-Core area                          13,889 um2   floorplan
-Cells and taps                     3,046 um2    floorplan
-Logic-area utilization             55.8%        floorplan
-Sign-off utilisation_pct           82.6%        floorplan
-Logic-area utilization             58.4%        placement
-Band, column, stripes              61.4%,       placement, after timing
-                                   59.3%,       repair
-                                   48 to 52%
-=================================  ===========  ===============================
+The starting figure is taken on the database that the stitch stage hands
+to placement. It holds every cell and tap after the scan swap and the
+power stage, and no fill, and placement has not yet added or resized a
+cell. The floorplan check reads that database beside the placed or routed
+DEF. It holds the starting figure to 56% within the tolerance derived
+below, and the placed or routed figure between 54% and 65%.
+
+The tolerance is half the step that one row of core height makes. The
+core width is set by the macro pairs, the stripes and the column, so the
+band height is the only free dimension, and it moves in whole rows of
+0.270 um. One row more or less changes the free area by the core width
+times the row height. The best row count for a given netlist therefore
+always lands within half of that step of 56%, and a figure outside it
+means that the core has the wrong number of rows. A change of width by
+one site would move the figure by only 0.03 points, but the width is not
+free. The check computes the step from the core that it reads. The
+derivation for the present core is given below.
+
+=================================  ============  ==============================
+Quantity                           Value         Derivation
+=================================  ============  ==============================
+Core                               254.664 x     4,716 sites of 0.054 um by
+                                   54.540 um     202 rows of 0.270 um
+Core area                          13,889.4 um2  254.664 x 54.540
+Free area                          5,462.5 um2   core less 8,426.9 um2 of
+                                                 macros
+One row of core height             68.76 um2     254.664 x 0.270, 1.26% of
+                                                 the free area
+Step at the target                 0.70 points   56% x 68.76 / 5,462.5
+Tolerance                          0.35 points   half a step, so 55.65 to
+                                                 56.35%
+=================================  ============  ==============================
+
+The figures measured on that floorplan are given below. Each is from the
+floorplan check's run on the layout of the build of commit d62be03. The
+starting figures come from the stitch stage's database, and the others
+from the placed and routed DEFs.
+
+=================================  ============  ==============================
+Quantity                           Value         Measured at
+=================================  ============  ==============================
+Cells and taps                     3,065.0 um2   before placement
+Logic-area utilization             56.1%         before placement
+Sign-off utilisation_pct           82.7%         before placement
+Logic-area utilization             58.9%         placement
+Band, column, stripes              62%, 60%,     placement
+                                   49 to 52%
+Logic-area utilization             60.6%         routing
+Sign-off utilisation_pct           84.5%         routing
+=================================  ============  ==============================
 
 No region may be above 65% at the floorplan. Sign-off's utilisation_pct
 counts the macros as used area, so it reads about 81% for the same

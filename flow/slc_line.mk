@@ -96,6 +96,7 @@ $(SLC_LINE_RESULT)/%.odb: flow/common/setup.tcl
 	@$(SLC_LINE_ENV) $(PNR) $(filter %.tcl,$(filter-out flow/common/%,$^)) > $(SLC_LINE_LOG)/$*.log 2>&1 \
 	  || { grep -h "FLOW-FAIL\|ERROR" $(SLC_LINE_LOG)/$*.log; exit 1; }
 
+$(SLC_LINE_RESULT)/4_stitch.def: $(SLC_LINE_RESULT)/4_stitch.odb ;
 $(SLC_LINE_RESULT)/5_place.def: $(SLC_LINE_RESULT)/5_place.odb ;
 
 $(SLC_LINE_FINAL)/slc_line.def $(SLC_LINE_FINAL)/slc_line.v: $(SLC_LINE_RESULT)/9_finish.odb ;
@@ -178,8 +179,8 @@ SLC_LINE_CHECK_ENV := \
   ADDITIONAL_LEFS=$(ASAP7_DIR)/lef/fakeram_256x64.lef \
   MAX_ROUTING_LAYER=M6
 
-slc_line-check: $(SLC_LINE_RESULT)/5_place.def
-	$(SLC_LINE_CHECK_ENV) CHECK_DEF=$(SLC_LINE_RESULT)/5_place.def \
+slc_line-check: $(SLC_LINE_RESULT)/5_place.def $(SLC_LINE_RESULT)/4_stitch.def
+	$(SLC_LINE_CHECK_ENV) CHECK_DEF=$(SLC_LINE_RESULT)/5_place.def START_DEF=$(SLC_LINE_RESULT)/4_stitch.def \
 	  $(IMAGE_TOOL) scripts/check_floorplan.tcl
 
 slc_line-image: $(SLC_LINE_RESULT)/5_place.def

@@ -8,6 +8,19 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(CHECK_DEF)
 
+# The database before placement goes into a database of its own, since a
+# session holds one block. A missing or unreadable file fails below.
+set start_block NULL
+if {[info exists ::env(START_DEF)] && [file readable $::env(START_DEF)]} {
+  set start_db [odb::dbDatabase_create]
+  foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    odb::read_lef $start_db $lef
+  }
+  if {[catch {[odb::read_def [$start_db getTech] $::env(START_DEF)] getBlock} start_block]} {
+    set start_block NULL
+  }
+}
+
 # A test case edits the design here to show that the checks fail.
 if {[info exists ::env(CHECK_CASE)]} {
   source $::env(CHECK_CASE)
@@ -47,6 +60,7 @@ set column_range      {20.0 28.0}
 set halo_x            0.5
 set halo_y            0.54
 set utilization_range {54.0 65.0}
+set start_target      56.0
 set region_limit      65.0
 set tap_distance      30.0
 set top_layer         M6
@@ -182,6 +196,40 @@ set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 result logic_utilization \
   [expr {$utilization >= [lindex $utilization_range 0] && $utilization <= [lindex $utilization_range 1]}] \
   [format "%.1f %% (utilisation_pct %.1f %%)" $utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+# Starting utilization, on the database before placement
+if {$start_block eq "NULL"} {
+  result start_utilization 0 "no readable START_DEF"
+} else {
+  set start_core [$start_block getCoreArea]
+  set start_cells 0.0
+  set start_macros 0.0
+  foreach inst [$start_block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set start_macros [expr {$start_macros + $area}]
+    } elseif {![string match -nocase *FILL* [$master getName]]} {
+      set start_cells [expr {$start_cells + $area}]
+    }
+  }
+  set free_area [expr {[um [$start_core dx]] * [um [$start_core dy]] - $start_macros}]
+  set start_utilization [expr {100.0 * $start_cells / $free_area}]
+
+  # The core height moves in whole rows, so the best row count is within half a step.
+  set row_height [um [[[lindex [$start_block getRows] 0] getSite] getHeight]]
+  set row_step [expr {$start_target * [um [$start_core dx]] * $row_height / $free_area}]
+  set tolerance [expr {$row_step / 2}]
+
+  set same_core [expr {[$start_block getDbUnitsPerMicron] == $units
+                       && [$start_core xMin] == [$core xMin] && [$start_core yMin] == [$core yMin]
+                       && [$start_core xMax] == [$core xMax] && [$start_core yMax] == [$core yMax]}]
+  result start_utilization [expr {$same_core && abs($start_utilization - $start_target) <= $tolerance}] \
+    [format "%.2f %% against %.1f +/- %.2f %%, one row %.2f %% (%.1f um2 in %.1f um2, utilisation_pct %.1f %%)%s" \
+      $start_utilization $start_target $tolerance $row_step $start_cells $free_area \
+      [expr {100.0 * ($start_cells + $start_macros) / ($free_area + $start_macros)}] \
+      [expr {$same_core ? "" : ", core differs from CHECK_DEF"}]]
+}
 
 set dense {}
 set densities {}

@@ -189,3 +189,4 @@ for {set chain 0} {$chain < 4} {incr chain} {
 check_constrained $::env(REPORTS_DIR)/stitch_unconstrained.rpt
 report_utilization $::env(REPORTS_DIR)/stitch_utilization.rpt
 save_stage 4_stitch
+write_def $::env(RESULTS_DIR)/4_stitch.def
