@@ -132,7 +132,7 @@ signoff: all
 	            "signoff run signoff/ruston_slc.toml $(SIGNOFF_FLAGS)" \
 	            "$(MAKE) --no-print-directory $(PROJECT_CHECKS)" \
 	            "$(MAKE) --no-print-directory handoff" \
-	            "$(MAKE) --no-print-directory cell-breakdown slc_line-routed-image ruston_slc-routed-image"; do \
+	            "$(MAKE) --no-print-directory cell-breakdown extraction-compare slc_line-routed-image ruston_slc-routed-image"; do \
 	    start=$$(date +%s); \
 	    $$step || { echo "signoff: '$$step' failed" >&2; status=1; }; \
 	    printf '%-50s %5d s\n' "$$step" $$(( $$(date +%s) - start )) >> $(SIGNOFF_TIMES); \
@@ -160,7 +160,7 @@ OWN_SLC_LINE_DEF   ?= $(firstword $(wildcard $(BUILD)/slc_line/final/slc_line.de
 OWN_RUSTON_SLC_DEF ?= $(firstword $(wildcard $(BUILD)/ruston_slc/final/ruston_slc.def) $(RUSTON_SLC_LAYOUT_DIR)/6_place.def)
 OWN_PARTITION_LEF  ?= $(firstword $(wildcard $(BUILD)/slc_line/views/slc_line.lef) $(RUSTON_SLC_ABSTRACT_LEF))
 OWN_CHECKS         := own-scan-shift own-reset-x own-slvt own-floorplan own-channels own-latency \
-                      own-flat-timing check-no-256x128
+                      own-flat-timing own-partition-ports check-no-256x128
 
 # Every check runs, and the target fails at the end if any of them failed.
 .PHONY: own-signoff $(OWN_CHECKS)
@@ -280,6 +280,52 @@ own-flat-timing: $(KIT_STAMP)
 	    $(PNR) scripts/own/flat_timing.tcl > $(OWN_FLAT_DIR)/case.log 2>&1 || true
 	grep -q '^FLAT FAIL SS setup' $(OWN_FLAT_DIR)/case.log \
 	    || { echo "own-flat-timing: the check passed with 1.5 ns of setup uncertainty" >&2; exit 1; }
+
+# Each partition port group timed flat and on the partition views, setup at
+# SS and hold at FF, from the same sign-off runs as flat timing.
+OWN_PORTS_DIR := $(OWN_DIR)/ports
+
+own-partition-ports: $(KIT_STAMP)
+	@mkdir -p $(OWN_PORTS_DIR)
+	for corner in SS FF; do \
+	    for mode in flat views; do \
+	        $(OWN_FLAT_ENV) CORNER=$$corner MODE=$$mode SDC=$(RUSTON_SLC_SDC_FUNC) \
+	            PARTITION_LIB=$(RUSTON_SLC_PARTITION_VIEWS)/slc_line_$$(echo $$corner | tr A-Z a-z).lib \
+	            PORTS_OUT=$(OWN_PORTS_DIR)/$${mode}_$$corner.txt \
+	            $(PNR) scripts/own/partition_ports.tcl > $(OWN_PORTS_DIR)/$${mode}_$$corner.log 2>&1 \
+	            || { grep -h '^PORTS FAIL' $(OWN_PORTS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	awk -f tests/cases/ports_views_shifted.awk $(OWN_PORTS_DIR)/views_SS.txt > $(OWN_PORTS_DIR)/case_views_SS.txt
+	if scripts/own/compare_ports.py $(OWN_PORTS_DIR)/case.txt $(OWN_PORTS_DIR)/flat_SS.txt $(OWN_PORTS_DIR)/case_views_SS.txt \
+	        $(OWN_PORTS_DIR)/flat_FF.txt $(OWN_PORTS_DIR)/views_FF.txt > $(OWN_PORTS_DIR)/case.log; then \
+	    echo "own-partition-ports: the check passed views 5 ps off on the tone inputs" >&2; exit 1; \
+	fi
+	scripts/own/compare_ports.py $(OWN_PORTS_DIR)/ports.txt $(OWN_PORTS_DIR)/flat_SS.txt $(OWN_PORTS_DIR)/views_SS.txt \
+	    $(OWN_PORTS_DIR)/flat_FF.txt $(OWN_PORTS_DIR)/views_FF.txt
+
+# The flow's final timing on its own extraction against the sign-off
+# extraction of the same layout, at both levels. A record, not a check.
+OWN_EXTRACTION_DIR := $(OWN_DIR)/extraction
+
+.PHONY: extraction-compare
+extraction-compare: $(KIT_STAMP)
+	@mkdir -p $(OWN_EXTRACTION_DIR)
+	for corner in SS FF; do \
+	    KIT_DIR=$(KIT_DIR) CORNER=$$corner LEVEL=slc_line LAYOUT_DB=$(SLC_LINE_RESULT)/9_finish.odb \
+	        SIGNOFF_SPEF=$(BUILD)/signoff/slc_line/parasitics/$$corner.spef SDC=$(SLC_LINE_SDC_FUNC) \
+	        EXTRA_LIBS=$(KIT_DIR)/lib/NLDM/fakeram_256x64.lib COMPARE_OUT=$(OWN_EXTRACTION_DIR)/slc_line_$$corner.txt \
+	        $(PNR) scripts/own/extraction_compare.tcl > $(OWN_EXTRACTION_DIR)/slc_line_$$corner.log 2>&1 \
+	        || { grep -h '^COMPARE FAIL' $(OWN_EXTRACTION_DIR)/slc_line_$$corner.log; exit 1; }; \
+	    KIT_DIR=$(KIT_DIR) CORNER=$$corner LEVEL=ruston_slc LAYOUT_DB=$(RUSTON_SLC_LAYOUT_DIR)/10_finish.odb \
+	        SIGNOFF_SPEF=$(BUILD)/signoff/ruston_slc/parasitics/$$corner.spef SDC=$(RUSTON_SLC_SDC_FUNC) \
+	        EXTRA_LIBS=$(RUSTON_SLC_PARTITION_VIEWS)/slc_line_$$(echo $$corner | tr A-Z a-z).lib \
+	        COMPARE_OUT=$(OWN_EXTRACTION_DIR)/ruston_slc_$$corner.txt \
+	        $(PNR) scripts/own/extraction_compare.tcl > $(OWN_EXTRACTION_DIR)/ruston_slc_$$corner.log 2>&1 \
+	        || { grep -h '^COMPARE FAIL' $(OWN_EXTRACTION_DIR)/ruston_slc_$$corner.log; exit 1; }; \
+	done
+	cat $(OWN_EXTRACTION_DIR)/*_SS.txt $(OWN_EXTRACTION_DIR)/*_FF.txt > $(OWN_EXTRACTION_DIR)/compare.txt
+	cat $(OWN_EXTRACTION_DIR)/compare.txt
 
 # -----------------------------------------------------------------------------
 # Everything

@@ -135,19 +135,32 @@ $(SLC_LINE_FINAL)/slc_line.gds: $(SLC_LINE_FINAL)/slc_line.def $(SLC_LINE_FINAL)
 # Views for the top
 # ---------------------------------------------------------------------------
 
-# Each corner's model is written in a session of its own.
-SLC_LINE_VIEW_ENV = $(SLC_LINE_ENV) VIEWS_DIR=$(SLC_LINE_VIEWS) \
-  EXTRACTION_RULES=$(ASAP7_DIR)/rcx_patterns.rules CLOCK_SLEW_LIMIT=60
+# The views read the sign-off command's own extraction of the routed
+# partition, made in a folder of its own.
+SLC_LINE_EXTRACTION := $(BUILD)/slc_line/extraction
 
-$(SLC_LINE_VIEWS)/slc_line_%.lib: flow/slc_line/views.tcl flow/common/setup.tcl $(SLC_LINE_RESULT)/9_finish.odb $(SLC_LINE_SDC_FUNC)
+$(SLC_LINE_EXTRACTION)/parasitics/SS.spef: $(SLC_LINE_FINAL)/slc_line.def $(SLC_LINE_FINAL)/slc_line.gds signoff/slc_line.toml
+	signoff run signoff/slc_line.toml --only parasitics --out $(SLC_LINE_EXTRACTION) > $(SLC_LINE_LOG)/extraction.log 2>&1 \
+	  || { tail -5 $(SLC_LINE_LOG)/extraction.log; exit 1; }
+	test -s $@
+
+# Each corner's model is written in a session of its own.
+SLC_LINE_VIEW_ENV = $(SLC_LINE_ENV) VIEWS_DIR=$(SLC_LINE_VIEWS) CLOCK_SLEW_LIMIT=60
+
+$(SLC_LINE_VIEWS)/slc_line_%.lib: flow/slc_line/views.tcl flow/common/setup.tcl $(SLC_LINE_RESULT)/9_finish.odb $(SLC_LINE_SDC_FUNC) \
+                                  $(SLC_LINE_EXTRACTION)/parasitics/SS.spef
 	@mkdir -p $(SLC_LINE_VIEWS)
-	@$(SLC_LINE_VIEW_ENV) VIEW_CORNER=$* $(SLC_LINE_VIEW_CORNER_$*) $(PNR) flow/slc_line/views.tcl \
+	@$(SLC_LINE_VIEW_ENV) VIEW_CORNER=$* VIEW_SPEF=$(SLC_LINE_EXTRACTION)/parasitics/$(SLC_LINE_VIEW_SPEF_$*).spef \
+	  $(SLC_LINE_VIEW_CORNER_$*) $(PNR) flow/slc_line/views.tcl \
 	  > $(SLC_LINE_LOG)/views_$*.log 2>&1 \
 	  || { grep -h "FLOW-FAIL\|ERROR" $(SLC_LINE_LOG)/views_$*.log; exit 1; }
 
 SLC_LINE_VIEW_CORNER_ss := CORNERS=slow SLOW_LIB_FILES="$(strip $(SLC_LINE_LIBS))"
 SLC_LINE_VIEW_CORNER_tt := CORNERS=typical TYPICAL_LIB_FILES="$(strip $(SLC_LINE_TYPICAL_LIBS))"
 SLC_LINE_VIEW_CORNER_ff := CORNERS=fast FAST_LIB_FILES="$(strip $(SLC_LINE_FAST_LIBS))"
+SLC_LINE_VIEW_SPEF_ss   := SS
+SLC_LINE_VIEW_SPEF_tt   := TT
+SLC_LINE_VIEW_SPEF_ff   := FF
 
 $(SLC_LINE_VIEWS)/slc_line.lef: $(SLC_LINE_VIEWS)/slc_line_ss.lib ;
 

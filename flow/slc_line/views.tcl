@@ -33,8 +33,10 @@ close $model_sdc
 set ::clock_tree_built 1
 checked_read_sdc $model_sdc_file
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+
+# The arcs take the sign-off extraction of the routed partition, so that the
+# top's run and flat timing read the same partition wires.
+read_spef $::env(VIEW_SPEF)
 
 # ---------------------------------------------------------------------------
 # Timing model
