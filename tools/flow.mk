@@ -15,6 +15,9 @@ EQUIV_TOOL := eqcheck
 # $(PNR) SCRIPT runs a layout script in a fresh session and exits.
 PNR := $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS)
 
+# Router settings that the top's stages source after their constraints
+TOP_SETTINGS := tools/top_settings.tcl
+
 # $(MAKE_CELL_MODELS) KIT_DIR OUT_DIR writes the simulation models OUT_DIR/cells.v.
 MAKE_CELL_MODELS := tools/make_cell_models.sh
 
