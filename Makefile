@@ -132,7 +132,7 @@ signoff: all
 	            "signoff run signoff/ruston_slc.toml $(SIGNOFF_FLAGS)" \
 	            "$(MAKE) --no-print-directory $(PROJECT_CHECKS)" \
 	            "$(MAKE) --no-print-directory handoff" \
-	            "$(MAKE) --no-print-directory cell-breakdown extraction-compare slc_line-routed-image ruston_slc-routed-image"; do \
+	            "$(MAKE) --no-print-directory cell-breakdown repeater-census extraction-compare slc_line-routed-image ruston_slc-routed-image"; do \
 	    start=$$(date +%s); \
 	    $$step || { echo "signoff: '$$step' failed" >&2; status=1; }; \
 	    printf '%-50s %5d s\n' "$$step" $$(( $$(date +%s) - start )) >> $(SIGNOFF_TIMES); \
@@ -219,6 +219,23 @@ own-slvt: $(OWN_SLC_LINE_DEF) $(OWN_RUSTON_SLC_DEF)
 	    echo "own-slvt: the check passed a design at 40% SLVT" >&2; exit 1; \
 	fi
 	scripts/own/check_slvt_share.tcl $^
+
+# Repeaters of the top by the class of net that they serve, with the wire
+# reference of each layer. CENSUS_LAYOUT may name another layout of the top,
+# a database or a DEF, placed or routed. Like the breakdown below, it remakes
+# nothing.
+OWN_REPEATER_DIR := $(OWN_DIR)/repeaters
+CENSUS_LAYOUT    ?= $(firstword $(wildcard $(RUSTON_SLC_FINAL_DIR)/ruston_slc.odb) $(RUSTON_SLC_LAYOUT_DIR)/6_place.odb)
+CENSUS_NAME       = $(basename $(notdir $(CENSUS_LAYOUT)))
+
+.PHONY: repeater-census
+repeater-census: $(KIT_STAMP)
+	@mkdir -p $(OWN_REPEATER_DIR)
+	KIT_DIR=$(KIT_DIR) EXTRA_LEFS=$(OWN_PARTITION_LEF) CENSUS_LAYOUT=$(CENSUS_LAYOUT) CENSUS_SDC=$(RUSTON_SLC_SDC_FUNC) \
+	    CENSUS_OUT=$(OWN_REPEATER_DIR)/$(CENSUS_NAME).txt CENSUS_NETS=$(OWN_REPEATER_DIR)/$(CENSUS_NAME)_nets.tsv \
+	    $(PNR) scripts/own/repeater_census.tcl > $(OWN_REPEATER_DIR)/$(CENSUS_NAME).log 2>&1 \
+	    || { tail -5 $(OWN_REPEATER_DIR)/$(CENSUS_NAME).log; exit 1; }
+	cat $(OWN_REPEATER_DIR)/$(CENSUS_NAME).txt
 
 # Routed cells of each level by purpose, set against its synthesized netlist.
 # It reads the layouts and netlists that the build holds and remakes none of

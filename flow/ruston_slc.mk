@@ -56,9 +56,10 @@ RUSTON_SLC_ENV := \
   SDC=$(RUSTON_SLC_SDC_FUNC) \
   PARTITION_VIEWS=$(RUSTON_SLC_PARTITION_VIEWS) \
   STAGE_DIR=$(RUSTON_SLC_LAYOUT_DIR) \
-  REPORT_DIR=$(RUSTON_SLC_REPORT_DIR)
+  REPORT_DIR=$(RUSTON_SLC_REPORT_DIR) \
+  TOP_SETTINGS=$(TOP_SETTINGS)
 
-RUSTON_SLC_COMMON := flow/ruston_slc/setup.tcl flow/ruston_slc/checks.tcl \
+RUSTON_SLC_COMMON := flow/ruston_slc/setup.tcl flow/ruston_slc/checks.tcl $(TOP_SETTINGS) \
                      $(RUSTON_SLC_PARTITION_FILES) $(RUSTON_SLC_SDC_FUNC) $(KIT_STAMP)
 
 $(RUSTON_SLC_LAYOUT_DIR)/1_floorplan.odb: flow/ruston_slc/floorplan.tcl $(RUSTON_SLC_NETLIST)

@@ -136,7 +136,7 @@ proc chain_loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       } else {
         lappend loads [list $inst [[$iterm getMTerm] getName]]

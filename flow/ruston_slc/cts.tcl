@@ -81,8 +81,9 @@ set_wire_rc -clock -layer M5
 # Repair
 # -----------------------------------------------------------------------------
 # The hold margin covers the step from the partitions' views to flat timing.
+# Routing adds load that placement estimates miss, so limits keep 10% in hand.
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
 

@@ -23,6 +23,7 @@ check_partition_supplies
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
+report_region_density $report_dir/final_density.rpt
 
 # -----------------------------------------------------------------------------
 # Outputs

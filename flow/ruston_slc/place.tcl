@@ -11,9 +11,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
+report_region_density $report_dir/place_start_density.rpt
+
 # The first placement gave the chain order. This one starts from it and weights
 # nets by slack.
-global_placement -timing_driven -skip_initial_place -density 0.6
+global_placement -timing_driven -skip_initial_place -density 0.6 -keep_resize_below_overflow 0
 
 # -----------------------------------------------------------------------------
 # Ports and design rules

@@ -54,42 +54,7 @@ close $vt_report
 # -----------------------------------------------------------------------------
 # Region density
 # -----------------------------------------------------------------------------
-# Cell area over the row area of each region, taps and endcaps included.
-proc box_area {lx ly ux uy} {
-  return [expr {max(0.0, $ux - $lx) * max(0.0, $uy - $ly)}]
-}
-
-set density_report [open $report_dir/place_density.rpt w]
-puts $density_report [format "%-14s %8s %10s %10s %8s" Region Cells "Cells um2" "Rows um2" Density]
-foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
-  set lx [$box xMin]
-  set ly [$box yMin]
-  set ux [$box xMax]
-  set uy [$box yMax]
-  set cell_area 0.0
-  set cells 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set inst_box [$inst getBBox]
-    if {[$inst_box xMin] >= $lx && [$inst_box xMax] <= $ux && [$inst_box yMin] >= $ly && [$inst_box yMax] <= $uy} {
-      set cell_area [expr {$cell_area + [ord::dbu_to_microns [$inst_box dx]] * [ord::dbu_to_microns [$inst_box dy]]}]
-      incr cells
-    }
-  }
-  set row_area 0.0
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    set row_area [expr {$row_area + [box_area \
-      [ord::dbu_to_microns [expr {max([$row_box xMin], $lx)}]] [ord::dbu_to_microns [expr {max([$row_box yMin], $ly)}]] \
-      [ord::dbu_to_microns [expr {min([$row_box xMax], $ux)}]] [ord::dbu_to_microns [expr {min([$row_box yMax], $uy)}]]]}]
-  }
-  puts $density_report [format "%-14s %8d %10.1f %10.1f %7.1f%%" [$region getName] $cells $cell_area $row_area \
-    [expr {100.0 * $cell_area / max($row_area, 1.0)}]]
-}
-close $density_report
+report_region_density $report_dir/place_density.rpt
 
 # -----------------------------------------------------------------------------
 # Global route

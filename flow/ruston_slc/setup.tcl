@@ -70,6 +70,7 @@ proc load_constraints {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* SDFL*_ASAP7_75t_* ICG*_ASAP7_75t_*}
+  source $::env(TOP_SETTINGS)
 }
 
 # Centre of an instance, pin or port, and the Manhattan distance of two
@@ -81,6 +82,44 @@ proc centre {object} {
 
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Cell area over the row area of each region, taps and endcaps included and
+# fill left out
+proc report_region_density {file} {
+  set block [ord::get_db_block]
+  set stream [open $file w]
+  puts $stream [format "%-14s %8s %10s %10s %8s" Region Cells "Cells um2" "Rows um2" Density]
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set cell_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match -nocase *FILL* [$master getName]] || [string match DECAP* [$master getName]]} {
+        continue
+      }
+      set inst_box [$inst getBBox]
+      if {[$inst_box xMin] >= [$box xMin] && [$inst_box xMax] <= [$box xMax]
+          && [$inst_box yMin] >= [$box yMin] && [$inst_box yMax] <= [$box yMax]} {
+        set cell_area [expr {$cell_area + [ord::dbu_to_microns [$inst_box dx]] * [ord::dbu_to_microns [$inst_box dy]]}]
+        incr cells
+      }
+    }
+    set row_area 0.0
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      set width  [expr {min([$row_box xMax], [$box xMax]) - max([$row_box xMin], [$box xMin])}]
+      set height [expr {min([$row_box yMax], [$box yMax]) - max([$row_box yMin], [$box yMin])}]
+      if {$width > 0 && $height > 0} {
+        set row_area [expr {$row_area + [ord::dbu_to_microns $width] * [ord::dbu_to_microns $height]}]
+      }
+    }
+    puts $stream [format "%-14s %8d %10.1f %10.1f %7.1f%%" [$region getName] $cells $cell_area $row_area \
+      [expr {100.0 * $cell_area / max($row_area, 1.0)}]]
+  }
+  close $stream
+  puts [exec cat $file]
 }
 
 source [file join [file dirname [info script]] checks.tcl]
