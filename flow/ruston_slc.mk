@@ -130,6 +130,8 @@ $(RUSTON_SLC_FINAL_DIR)/ruston_slc.gds: flow/ruston_slc/stream.py $(RUSTON_SLC_F
 	  -rd out_file=$@ \
 	  -r flow/ruston_slc/stream.py > $(RUSTON_SLC_LOG_DIR)/gds.log 2>&1 \
 	  || { grep -h "ERROR" $(RUSTON_SLC_LOG_DIR)/gds.log; exit 1; }
+	@! grep -m 3 "Macro not found in LEF\|Cannot determine routing layers" $(RUSTON_SLC_LOG_DIR)/gds.log \
+	  || { rm -f $@; echo "ruston_slc.gds: the stream missed LEFs named in $(RUSTON_SLC_FINAL_DIR)/klayout.lyt" >&2; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Picture

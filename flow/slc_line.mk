@@ -130,6 +130,8 @@ $(SLC_LINE_FINAL)/slc_line.gds: $(SLC_LINE_FINAL)/slc_line.def $(SLC_LINE_FINAL)
 	  -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(SLC_LINE_LOG)/gds.log 2>&1 \
 	  || { grep -h "ERROR" $(SLC_LINE_LOG)/gds.log; exit 1; }
+	@! grep -m 3 "Macro not found in LEF\|Cannot determine routing layers" $(SLC_LINE_LOG)/gds.log \
+	  || { rm -f $@; echo "slc_line.gds: the stream missed LEFs named in $(SLC_LINE_FINAL)/klayout.lyt" >&2; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Views for the top
