@@ -693,7 +693,7 @@ width, from scan_in[k] at its west end to scan_out[k] at its east end.
 6.4 Top
 -------
 
-The top is a 2:1 rectangle of about 546 x 273 um. It holds two columns of
+The top is a 2:1 rectangle of 536.0 x 267.84 um. It holds two columns of
 four partitions, lines 0 to 3 in the west column and lines 4 to 7 in the
 east column, from south to north. The rows alternate R0 and MX, so that
 rows 0 and 1 face one channel with their band edges, and rows 2 and 3
@@ -703,36 +703,91 @@ are given below.
 ==================  ===============  ======================================
 Region              Size (um)        Contents
 ==================  ===============  ======================================
-West margin         12.0 x 272.7     ingress, eq\_ port registers
-Column channel      9.9 x 272.7      repeaters, clk_core trunk
-East margin         12.0 x 272.7     decision and report merges, dec\_ and
+West margin         5.94 x 267.84    ingress, eq\_ port registers
+Column channel      9.9 x 267.84     repeaters, clk_core trunk
+East margin         8.64 x 267.84    decision and report merges, dec\_ and
                                      rpt\_ port registers
-South strip         545.4 x 2.16     east-west buses
-Row channels 0/1,   545.4 x 9.9      east-west buses, access bus to the
+South strip         536.0 x 2.16     east-west buses
+Row channels 0/1,   536.0 x 9.9      east-west buses, access bus to the
 1/2 and 2/3                          band edges, repeaters
-North strip         545.4 x 18.36    AXI4-Lite slave, core side of the
+North strip         536.0 x 13.5     AXI4-Lite slave, core side of the
                                      register path
 ==================  ===============  ======================================
 
-The outline follows from the partition's outline and the channels, and is
-snapped to the placement grid:
+The width is set by the two partition columns, the column channel and the
+two margins, and the 2:1 outline then sets the height. Each micron taken
+off a margin therefore takes a micron off the width and half a micron off
+the height. The margins are sized from what they hold at the
+end of routing: the top's own registers, merges and port registers, the
+repeaters and hold buffers that join their regions, the clock buffers of
+their registers, and the taps. Each margin is held to 60% at the end of
+routing, the density planned for the partition's column and stripes and
+below the 65% to which the partition's regions are held (section 6.2).
+A margin's rows stop 0.54 um short of the die edge and 0.54 um short of
+the partitions, so its region is 1.08 um narrower than the margin, and
+the margins are whole sites of 0.054 um.
 
-* width: 12.0 + 255.74 + 9.9 + 255.74 + 12.0 = 545.38 um, snapped to
-  545.4 um
-* height: 2.16 + 4 x 55.62 + 3 x 9.9 + 18.36 = 272.7 um, the north strip
-  taking what the 2:1 outline leaves once the partition was cut to
-  55.62 um (section 6.2)
+The contents below were measured at the end of routing on the outline
+with margins of 6.0 and 8.5 um, since a narrower margin draws in more of
+the repeaters beside it than the 12 um margins of release 1.0 did.
 
-The outline of 545.4 x 272.7 um gives 148,731 um2. The locked limits of
-ruston_slc hold the die area to at most 148,800 um2, a goal fixed with
-this outline at RTL freeze.
+=================  ==========  ==========  ===========  =======  ========
+Region             Cells um2   At 60% um2  Region (um)  Margin   Sites
+=================  ==========  ==========  ===========  =======  ========
+West margin        759.7       1,266       4.75         5.83     110, so
+                                                                 5.94 um
+East margin        1,203.7     2,006       7.52         8.60     160, so
+                                                                 8.64 um
+=================  ==========  ==========  ===========  =======  ========
+
+The east margin stays the wider one because it holds the 1,631 registers
+of the two merges (597 um2) and their 410 um2 of logic, against the
+ingress's 971 registers (355 um2). Each margin also carries one M5 pair
+1.5 um from the partitions (section 8.1) and its edge's pins on M4 (100
+on the west edge and 189 on the east edge, at two tracks or more), and
+neither binds: a pair takes 0.31 um, and 267 um of edge holds over 2,700
+pin places.
+
+The north strip takes what the 2:1 outline leaves over four partition
+rows, three row channels and the south strip, 13.5 um. Its 262 um2 of
+cells would need about 440 um2 of rows at 60%, under 1 um over its
+width, so the strip does not bind the outline. The flow holds it to at
+least 4.32 um, which the clock and reset pins, the clk_core trunk's
+entry and the AXI4-Lite registers at their pins need.
+
+=================  ===============  ===============  ===============
+Region             Release 1.0      Start of         End of routing
+                   end of routing   placement
+=================  ===============  ===============  ===============
+West margin        28.1%            48.3%            58.1%
+East margin        45.4%            53.1%            58.3%
+North strip        2.9%             2.6%             4.0%
+=================  ===============  ===============  ===============
+
+The table above gives the density of each region, cells and taps over
+its rows, for release 1.0 (12 um margins, 18.36 um north strip) and for
+the present outline, from the run records.
+
+The outline follows from the partition's outline, the channels and the
+margins, and is snapped to the placement grid:
+
+* width: 5.94 + 255.744 + 9.9 + 255.744 + 8.64 = 535.968 um, snapped up
+  to 536.004 um (whole pairs of sites)
+* height: 536.004 / 2 = 268.002 um, rounded to whole pairs of rows,
+  267.84 um, of which the north strip takes 267.84 - 2.16 - 4 x 55.62 -
+  3 x 9.9 = 13.5 um
+
+The outline of 536.004 x 267.84 um gives 143,563 um2, 3.5% less than the
+148,731 um2 of release 1.0. The locked limits of ruston_slc hold the die
+area to at most 148,800 um2.
 
 Channels are 9.9 um so that snapping the partitions to the track grid
 keeps them within the 10 um limit. The placements are given below, with
-the lower left corner of each partition's outline.
+the lower left corner of each partition's outline, as the routed layout
+has them.
 
 =====  =======  ===========  ==================  ==================
-Row    y (um)   Orientation  West (x = 12.0)     East (x = 277.68)
+Row    y (um)   Orientation  West (x = 5.952)    East (x = 271.584)
 =====  =======  ===========  ==================  ==================
 0      2.160    R0           u_line0             u_line4
 1      67.716   MX           u_line1             u_line5

@@ -14,13 +14,13 @@ and 6 um above and below.
 import sys
 
 # Outline and M9 mesh, as built by the top's floorplan and power scripts
-DIE_WIDTH     = 545.4
-DIE_HEIGHT    = 272.7
+DIE_WIDTH     = 536.004
+DIE_HEIGHT    = 267.84
 M9_FIRST      = {"VSS": 2.54, "VDD": 7.94}
 M9_PITCH      = 10.8
 M9_WIDTH      = 1.6
 M9_Y_MIN      = 0.531
-M9_Y_MAX      = 272.169
+M9_Y_MAX      = 267.309
 
 # Bump pattern
 BUMP_PITCH    = 50.0

@@ -15,8 +15,8 @@ load_constraints
 # partition on the track grid moves it by up to 40 nm.
 set site_width     0.054
 set row_height     0.270
-set west_margin    12.0
-set east_margin    12.0
+set west_margin    5.94
+set east_margin    8.64
 set column_channel 9.9
 set row_channel    9.9
 set south_strip    2.16
