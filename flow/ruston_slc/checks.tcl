@@ -5,11 +5,13 @@
 # -----------------------------------------------------------------------------
 # Outline and channels
 # -----------------------------------------------------------------------------
+# The height is whole pairs of rows, so 2:1 holds to half a pair (0.27 um).
 proc check_outline {} {
   set die    [[ord::get_db_block] getDieArea]
-  set ratio  [expr {double([$die dx]) / [$die dy]}]
-  if {abs($ratio - 2.0) > 0.01} {
-    stage_failed [format "outline is %.3f to 1, not 2 to 1" $ratio]
+  set excess [expr {[ord::dbu_to_microns [$die dy]] - [ord::dbu_to_microns [$die dx]] / 2.0}]
+  if {abs($excess) > 0.27} {
+    stage_failed [format "outline is %.3f to 1, its height %.3f um off 2 to 1" \
+      [expr {double([$die dx]) / [$die dy]}] $excess]
   }
 }
 

@@ -61,8 +61,8 @@ set missed 0
 foreach {check pattern} $expected {
   set before [llength $failures]
   if {$check eq "check_outline"} {
-    # Outline made 10% taller, last because it takes every pin off the edge
-    $block setDieArea [odb::Rect 0 0 [$die xMax] [expr {[$die yMax] * 11 / 10}]]
+    # Outline one pair of rows taller, last because it takes every pin off the edge
+    $block setDieArea [odb::Rect 0 0 [$die xMax] [expr {[$die yMax] + [ord::microns_to_dbu 0.54]}]]
   }
   if {$check eq "check_channels"} {
     check_channels 10.0
