@@ -1042,6 +1042,29 @@ Partition supply pins   1.05%   1.05%        1.05%
 Top, worst              1.79%   about 1.05%  1.05%
 ======================  ======  ===========  ========
 
+The outline of section 6.4 narrowed the margins to 5.94 and 8.64 um, and
+the bump pattern was generated anew for it (55 VDD and 60 VSS bumps).
+Each margin keeps its pair 1.5 um from the partitions, so no margin rail
+runs more than about 4.5 um from a strap. The figures below come from the
+ir check of the top's whole sign-off run on that outline, worst of VDD
+and VSS, and are taken up in the run records with the clean build of
+release 1.1. The partitions' pins drop more than on the old outline,
+because the same current now comes from the bumps of a 3.5% smaller area
+and the pads lie elsewhere over the partitions. The drop stays within the
+top's 1.5% share.
+
+=============================  ===========  ============
+Place                          Release 1.0  This outline
+=============================  ===========  ============
+Margins, worst                 0.63%        0.72%
+Row channels and south strip   ..           0.73%
+Column channel                 0.87%        0.30%
+North strip                    0.85%        0.70%
+Partition supply pins          1.05%        1.19%
+=============================  ===========  ============
+
+Release 1.0's record gave no figure for the row channels alone.
+
 9. Budgets
 ==========
 
