@@ -35,7 +35,7 @@ report_slack $slack_report routed
 
 set missed 0
 foreach corner $::env(CORNERS) {
-  if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 10} {
+  if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 12} {
     set missed 1
   }
 }
@@ -52,10 +52,11 @@ if {!$missed} {
   exit
 }
 
-# Changed cells are placed around the others, whose wires stay.
+# Changed cells are placed around the others, whose wires stay. Hold aims at
+# 12 ps for the same reason as on the global routes.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 12
 detailed_placement
 global_route -end_incremental
 detailed_route \

@@ -27,12 +27,12 @@ foreach corner $::env(CORNERS) {
 # -----------------------------------------------------------------------------
 # Repair on global routes
 # -----------------------------------------------------------------------------
-# Slew and load were repaired after placement and the tree. A design repair
-# here buffers thousands of nets that cross the partitions for crosstalk, which
-# no limit asks for, and the buffers overflow the channel ends.
+# Slew and load were repaired after placement and the tree. Hold is repaired
+# to 12 ps, 2 ps over the 10 ps margin, because this extraction read the top's
+# worst hold 1.1 ps better than sign-off's.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 12
 join_regions 25
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
