@@ -52,9 +52,7 @@ foreach vt {R L SL} {
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
-# The views take the sign-off run's extraction, which gives every cut its
-# resistance. The flow's own extraction leaves the cuts out and put the clock
-# arrivals 45 to 50 ps early, so models written from it disagreed with the
+# The views take the sign-off run's extraction, so that they follow the
 # signed-off timing. The kit has one set of extraction rules, so the slow
 # corner's file serves all three.
 set spef $out_dir/ruston_slc.spef
@@ -91,6 +89,12 @@ write_text $model_sdc [join $model_text \n]
 set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
+
+# The kit's full adder gives SN an arc from its own output CON. The sign-off
+# timer and the model writer take no arc from an output pin, so the routed
+# top is timed without it too, or it reads paths through the adder up to
+# 5.8 ps longer than either.
+set_disable_timing -from CON -to SN [get_lib_cells */FAx1_ASAP7_75t_*]
 
 # -----------------------------------------------------------------------------
 # Timing model
