@@ -43,6 +43,15 @@ top_route_7            ruston_slc  routed      +55.5        0        +11.5   0  
 top_route_8            ruston_slc  routed      +66.4        0        +10.4   0         ..     ..
 line_route_clean       slc_line    routed      +49.2        0        +10.9   0         0      3,238
 top_route_clean        ruston_slc  routed      +66.4        0        +10.4   0         0      2,941
+top_place_9            ruston_slc  placement   +67.9        0        ..      ..        ..     ..
+top_place_10           ruston_slc  placement   +54.0        0        ..      ..        ..     ..
+top_place_11           ruston_slc  placement   +86.2        0        ..      ..        ..     ..
+top_route_9            ruston_slc  routed      +48.2        0        +10.0   0         ..     ..
+top_route_10           ruston_slc  routed      +63.7        0        +10.4   0         ..     ..
+top_route_11           ruston_slc  routed      +56.9        0        +10.9   0         ..     ..
+top_route_12           ruston_slc  routed      +79.3        0        +9.6    0         0      2,341
+top_route_13           ruston_slc  routed      +57.6        0        +10.9   0         ..     ..
+top_route_14           ruston_slc  routed      +64.3        0        +12.7   0         0      2,342
 =====================  ==========  ==========  ===========  =======  ======  ========  =====  ==========
 
 Hold is not judged before the clock tree, and DRC not before detailed
@@ -61,4 +70,13 @@ tree's 48 ps aim, and give their whole sign-off runs. Top run 8 changed how
 clock buffers join regions (ruston_slc_clock_slew.rst) and gives its slack
 check alone. The clean build of commit d62be03 made line_route_clean and
 top_route_clean from an empty build folder, and their whole sign-off runs
-are given in the sign-off summary.
+are given in the sign-off summary. Top runs 9 to 11 of placement and 9 to 14 of
+routing are those of release 1.1, recorded in ruston_slc_repeaters.rst
+(the repeaters, judged at placement on release 1.0's outline) and
+ruston_slc_outline.rst (the outline). Their placement figures are the
+flow's on estimated wires, and routed runs 9, 10, 11 and 13 give the
+flow's extracted timing after the eco stage. Runs 12 and 14 give their whole
+sign-off runs. Run 12's hold of +9.6 ps at FF is the sign-off figure that
+the flow read as +10.7 ps, and run 14, which repairs hold to 12 ps, is
+release 1.1 as the clean build made it. The partition views of these runs are
+written from the sign-off extraction (partition_views.rst).

@@ -116,3 +116,31 @@ commit d62be03 ran after its whole sign-off runs.
 
    Sign-off placed_cells 24649 in build/signoff/slc_line/report.json, equal to the total above
    Sign-off placed_cells 21114 in build/signoff/ruston_slc/report.json, equal to the total above
+
+4. Release 1.1
+==============
+
+Sections 1 to 3 give release 1.0. The clean build of release 1.1 ran the
+same command on its routed layouts. The partition is unchanged (24,649
+cells). The top's cells by purpose are given below, release 1.0 first.
+
+==========================  ===========  ===========
+Purpose                     Release 1.0  Release 1.1
+==========================  ===========  ===========
+Synthesized logic           10,088       10,210
+Tie cells                   1            1
+Clock tree                  312          334
+Net buffering               8,810        0
+Setup repair, logic         443          339
+Slew and length repair      330          2,497
+Hold buffers                714          807
+Port buffers                415          427
+Scan                        1            1
+Total                       21,114       14,616
+==========================  ===========  ===========
+
+The net buffering of release 1.0 is gone, since timed placement keeps no
+repair of its own, and the design repair of the finished placement now
+names its buffers as a slew and length repair. The nets that the
+repeaters sit on are counted by make repeater-census
+(ruston_slc_repeaters.rst).

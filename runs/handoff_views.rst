@@ -34,15 +34,20 @@ failed on its planted case.
 The shift-mode files gave the same SDC lines as the functional ones at
 each corner.
 
-Both SPEF files are the whole sign-off runs' own extraction, copied, which
-gives every cut its resistance. The views of the clean build of commit
-142084c had been written on the layout flow's extraction, which leaves
-the cut resistances out. Their clock arrivals at the top read 45 to 50 ps
-earlier than the sign-off run's, and their port budgets had been resolved
-without the port driving cells, so the SS reference of clk_core was
+Both SPEF files are the whole sign-off runs' own extraction, copied. The
+views of the clean build of commit 142084c had been written on the layout
+flow's extraction, and their port budgets had been resolved without the
+port driving cells, so the SS reference of clk_core was
 u_ingress.tone_data[127] at 333.0 ps late against the sign-off run's
 u_rpt_merge.pack_error[3][28] at 381.6 ps. Commit d62be03 made both
-changes, and the reference now equals the sign-off run's.
+changes, and the reference now equals the sign-off run's. This record
+first put the 48.6 ps down to cut resistances missing from the flow's
+extraction, which put the clock arrivals 45 to 50 ps early. That was not
+borne out (run record Ruston-SLC partition views against flat timing,
+section 1): setting the cut resistances changed nothing in the flow's
+extraction, which reads the top's clock pins of the partitions 10 to
+15 ps earlier than sign-off's, and the port driving cell on clk_core,
+about 35 ps at SS, made the rest.
 
 2. Model against the routed top
 ===============================
@@ -171,3 +176,45 @@ were not compared with the sign-off runs' own netlists. The models
 were compared at ideal input slew and a 10 fF load only, in func, and the
 shift mode has SDC but no model. The scan chain order is not a view of
 its own, since it follows from the routed netlist.
+
+6. Release 1.1
+==============
+
+Sections 1 to 5 give the views of release 1.0. Release 1.1 changed the
+top's outline and repeaters and the partition's views, and its clean
+build wrote the views again in the same way.
+
+The first clean build of the release 1.1 layout (commit c4c1b97) failed
+the model comparison at SS on three ports:
+
+.. code-block:: text
+
+   DIFFERS eq_keep[0],setup: top 96.84 ps, model 91.03 ps, difference -5.81 ps
+   DIFFERS eq_keep[1],setup: top 58.44 ps, model 52.63 ps, difference -5.81 ps
+   DIFFERS eq_valid,setup: top -58.68 ps, model -64.49 ps, difference -5.81 ps
+   COMPARE FAIL SS: 3 unexplained differences beyond 2.0 ps or 1.0%
+
+The worst path from eq_valid runs through the full adder of the ingress
+count (FAx1) and takes its arc from the adder's own output CON to SN,
+which the kit's Liberty gives. The router's timer follows that arc. The
+model writer does not, and neither does the sign-off timer, which reads
+no arc from an output pin. Without the arc the worst path is the one to
+u_ingress.write_ptr, 5.81 ps shorter, which is the model's figure. The
+model therefore follows the signed-off timing, and the routed top is now
+timed without that arc for the comparison and for the check of the
+resolved constraints (commit 1e77c2c). Run on the same build, every
+check then passed:
+
+.. code-block:: text
+
+   LEF PASS build/handoff/ruston_slc.lef: 433 signal pins on their edges, VDD and VSS on M9, M1 to M8 blocked
+   COMPARE PASS SS: 862 figures within 2.0 ps or 1.0%, 2 explained
+   SDC PASS build/handoff/ruston_slc.func.ss.sdc: inputs keep their slack, outputs lose at most 54.3 ps (limit 54.6 ps)
+   COMPARE PASS TT: 862 figures within 2.0 ps or 1.0%, 2 explained
+   SDC PASS build/handoff/ruston_slc.func.tt.sdc: inputs keep their slack, outputs lose at most 36.2 ps (limit 39.2 ps)
+   COMPARE PASS FF: 862 figures within 2.0 ps or 1.0%, 2 explained
+   SDC PASS build/handoff/ruston_slc.func.ff.sdc: inputs keep their slack, outputs lose at most 28.0 ps (limit 30.3 ps)
+
+The flow's own timing of the top keeps the arc, which makes it the more
+pessimistic on paths through a full adder. The sign-off summary gives the
+views of release 1.1's own clean build.

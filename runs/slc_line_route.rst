@@ -243,7 +243,10 @@ at 393.1 ps and the signal leaves the partition through u_line2/output3622
 at 526.0 ps, 317.6 ps after the partition's clock pin. The view's
 clock-to-output arc and the top's path report for that port were not
 compared, so the cause of the 36.2 ps is not known. The port keeps
-+67.9 ps flat.
++67.9 ps flat. Release 1.1 compared them (run record Ruston-SLC partition
+views against flat timing, section 1): the arc agrees with the flat path
+within 0.3 ps, the top's run on the views reads +73.6 ps for this port,
+and the +104.1 ps above belongs to another path.
 
 At FF the hold figures agree exactly (+10.4 ps flat and on the views,
 +10.9 ps in the partition alone), and setup flat is 1.0 ps above the
