@@ -19,7 +19,10 @@ minimum reset lengths found one more. An independent reading of the RTL
 against the specification, the placement runs and the latency testbench
 found four more (L7 to L10). A comparison of the sign-off configurations,
 the locked limits and the workload with the specification found three
-more (L11 to L13). Each fix now stands in the Ruston-SLC interface or the
+more (L11 to L13), and the records of release 1.0 four more (L14 to L17).
+A reading of the changed sections 6.4 and 8 of the specification against
+the requirements alone, by a reviewer given nothing else, found eleven
+(L18 to L28). Each fix now stands in the Ruston-SLC interface or the
 Ruston-SLC specification.
 
 The test column names the test or run that covers each finding, and the
@@ -211,6 +214,79 @@ L14   The release records gave the    minor     The floorplan check measures    
       swap and the taps, and no                 the macros, and holds it to     with the taps removed (54.8%)
       check measured that figure.               56% within half a row of core   and on the floorplan stage's
                                                 height (0.35 points).           database (52.2%).
+L15   The partition views were        minor     The views read the sign-off     own-partition-ports: every      pass
+      written from the layout flow's            command's own extraction of     port group flat against the
+      extraction, while the top's               the routed partition, one       views, setup at SS, hold at FF
+      sign-off run and flat timing              corner a session. The 36.2 ps
+      read the partition through                was a comparison of two
+      them and the hand-off record              different paths.
+      named an early clock as the
+      likely cause of a 36.2 ps gap.
+L16   The top's margins were fixed    minor     Margins of 5.94 and 8.64 um     whole sign-off run of the top;  pass
+      at 12 um before its contents              sized to hold their end-of-     floorplan, channel and scan
+      were known, and at the end of             routing cells at 60%            checks; flow density reports
+      routing they were 28% and 45%             (specification 6.4), with the
+      full.                                     bump pattern generated anew.
+L17   The top held 8,810 rebuffer     serious   The router's crosstalk cures,   make repeater-census on the     pass
+      cells, 41.7% of its cells,                which no limit asks for, are    placed and routed top; whole
+      spaced about 40 um apart on               off, and placement keeps none   sign-off run
+      every layer, where slew and               of its mid-placement repairs
+      delay need about one repeater             (run record Ruston-SLC top-
+      in 150 to 260 um.                         level repeaters).
+L18   Section 8 takes each enabled    serious   Open. The sign-off              none                            open
+      macro at 3 mW but spreads a               configuration takes one power
+      partition's two enabled macros            figure per macro cell, not per
+      over all twelve at 0.5 mW                 instance, so no run gives the
+      each, so two neighbours at 3              local case.
+      mW each are never analysed.
+L19   Section 8.5 gave a smaller      minor     The text states that the cause  none                            open
+      area and moved pads as the                was not isolated and names the
+      cause of the rise at the                  M9 strap positions under the
+      partition pins, but the pads              pads as the change seen.
+      stand within 2.5 um of where
+      they stood.
+L20   The region table gave 5.94,     minor     The text gives the drawn and    specification 6.4, layout       pass
+      8.64 and 9.9 um, while the                the placed sizes.               figures
+      placed layout has 5.952, 8.676
+      and 9.888 um.
+L21   The west margin's 5.83 um       minor     108 sites were laid out and     layout run with a 5.832 um      pass
+      needs 108 sites, but 110 were             held 61.0%, over the 60% aim,   west margin
+      drawn without a reason.                   so 110 stay, and the text says
+                                                so.
+L22   The contents and density        minor     The row height is stated, the   specification 6.4, flow         pass
+      tables disagreed, the row                 densities come from the flow's  density reports
+      height was not stated, and                reports, and release 1.0's
+      release 1.0's larger contents             contents are explained by its
+      contradicted the sentence on              repeaters.
+      narrower margins.
+L23   Section 8.5 said no margin      minor     The text gives every margin     M5 straps read from the routed  pass
+      rail runs more than 4.5 um                strap and the longest rail      DEF
+      from a strap, while the east              run, 3.2 um.
+      margin's rows reach 6.6 um
+      from the pair named.
+L24   The pin table gave 189 east     minor     The text points to the          specification 6.4               pass
+      and 100 west pins against                 interface's port list and
+      64-bit and 96-bit streams,                splits the east edge into its
+      with no breakdown.                        two streams.
+L25   The outline is 2.0012 to 1      minor     The tolerance is derived (half  top layout fault cases          pass
+      while an exact 2:1 outline                a pair of rows) and the top's
+      exists on the same grids.                 layout check holds it, with a
+                                                fault case one pair of rows
+                                                taller.
+L26   The IR figures of section 8.5   minor     Marked as estimates.            specification 8.5               pass
+      rest on the estimated macro
+      power but were not marked as
+      estimates.
+L27   Section 8.3 gave 1.93 W/mm2     minor     2.01 W/mm2 over the new area,   specification 8.3               pass
+      from release 1.0's area and               and the wording corrected.
+      called 288 mW the same power
+      as 48 mW.
+L28   The row channel 1/2 was said    minor     Contents, order and the rule's  specification 6.4               pass
+      to carry the access bus, the              scope corrected.
+      density table came before its
+      sentence, and the capture rule
+      named every input, clocks and
+      resets too.
 ====  ==============================  ========  ==============================  ==============================  ===========
 
 R1 is kept in the first table for its failing case, but its fix is no
@@ -290,4 +366,23 @@ L12   arrival and row_wait runs at seeds 1 to 12 (run record Ruston-SLC
 L13   whole sign-off runs of the clean build of commit d62be03: 21,870
       synthesized cells in slc_line and 10,497 in ruston_slc, of which the
       size check counts 21,865 and 10,495 against bars of 72,000 and 42,000
+L14   floorplan check (make own-floorplan) in the clean build of release 1.1:
+      starting utilization 56.11% (3,065.0 um2 in 5,462.5 um2) against 56 +/-
+      0.35%, placed 58.9%, routed 60.6%; the case without taps reads 54.76% and
+      fails
+L15   own-partition-ports on release 1.0's top with the old and the new views:
+      largest difference 9.0 ps before (rst_n setup) and 0.5 ps after, scan_out
+      explained; in the clean build of release 1.1 every group within 2.2 ps or
+      1%, scan_out explained (run record Ruston-SLC partition views against flat
+      timing)
+L16   clean build of release 1.1: outline 536.004 x 267.84 um (143,563 um2),
+      end-of-routing densities 58.4% (west) and 58.7% (east), channels 9.864 to
+      9.936 um, scan chains traced, top SIGNOFF PASS with IR 1.19% against 1.5%
+L17   make repeater-census: 10,581 repeaters (1,174.0 um2) in release 1.0's
+      routed top, 4,065 (544.9 um2) in release 1.1's; placed cells 21,114 to
+      14,616
+L21   top_route_13 with a 5.832 um west margin: 61.0% at the end of routing,
+      against 58.4% with 5.94 um (run record Ruston-SLC top-level outline)
+L25   top layout fault cases: the outline one pair of rows taller is caught; the
+      layout passes with its height 0.162 um under half its width
 ====  ==========================================================================

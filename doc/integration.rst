@@ -11,7 +11,7 @@ Ruston-SLC integration notes
 
 Ruston-SLC (``ruston_slc``) is the slicer and error-capture block of the
 eight-port vectored G.fast distribution-point chip. It is delivered as
-one hard macro of 545.4 x 272.7 um on ASAP7. Inside, eight copies of
+one hard macro of 536.004 x 267.84 um on ASAP7. Inside, eight copies of
 the hardened line partition (``slc_line``) each serve one G.fast 212a
 line, and the top adds the ingress, the decision and report merges and
 the AXI4-Lite register path. Ports, streams, registers and arithmetic are
@@ -64,11 +64,13 @@ maximum delay without clock latency, so the models give them a setup arc
 against their clock. That arc reads 206 to 372 ps less than the bound
 (the clock tree's insertion delay), and the bound stays in the SDC.
 
-Each SPEF is the sign-off run's own extraction of its level, which gives
-every cut its resistance, so the models and the SPEF follow the signed-off
-timing. The layout flow's extraction leaves the cut resistances out, and
-its clock arrivals at the top read 45 to 50 ps earlier. ASAP7 has one set
-of extraction rules, so one SPEF of each level serves every corner.
+Each SPEF is the sign-off run's own extraction of its level, so the
+models and the SPEF follow the signed-off timing. The partition's timing
+views, which the top's layout and sign-off read, are written from the
+same extraction. The layout flow's own extraction reads the top's clock
+pins of the partitions 10 to 15 ps earlier than sign-off's, and agrees
+with it inside the partition. ASAP7 has one set of extraction rules, so
+one SPEF of each level serves every corner.
 
 The port budgets of the constraints count from the clock arrival at a
 reference register, the one whose arrival lies nearest the mean of its
@@ -78,8 +80,8 @@ and the clocks are propagated. The arrivals are taken with the port
 driving cells in place, as the constraints set them, because the one on
 clk_core delays every arrival by about 35 ps at SS. Input delays then
 time exactly as the budgets do. Output delays are pessimistic by up to
-the reference register's spread between early and late arrival (53 ps at
-SS, 37 ps at TT and 29 ps at FF), because a plain number gets no clock
+the reference register's spread between early and late arrival (54 ps at
+SS, 39 ps at TT and 30 ps at FF), because a plain number gets no clock
 reconvergence credit.
 
 The fakeram_256x64 macros are abstract views with a typical corner only
@@ -198,8 +200,10 @@ bumps each on a 50 um grid, the two rails offset by 25 um in both
 directions, with 16 um pads and the pattern centred on the outline, and
 takes each bump as source points on the M9 straps of its own net under
 its pad. The source points of the sign-off configuration are generated
-from that pattern by scripts/bump_sources.py. A different bump map needs
-the points generated again and the top's analysis repeated with them.
+from that pattern by scripts/bump_sources.py, for the outline of
+536.004 x 267.84 um: 55 VDD bumps and 60 VSS bumps. A different bump map
+or outline needs the points generated again and the top's analysis
+repeated with them.
 
 6.2 IR drop
 -----------
@@ -216,21 +220,24 @@ Top        1.5%   10.5 mV
 Total      2.0%   14.0 mV
 =========  =====  ==========
 
-In the whole sign-off runs of the clean build of commit d62be03 the top
-dropped 1.00% on VDD, at u_line0's supply pins, and 1.05% on VSS, at
-u_line2's, against its share of 1.5%. The partition dropped 0.20% on VDD
-and 0.18% on VSS against 0.5%. The analysis is static, at TT
-with the activity of the workload run, and takes 0.5 mW on every macro
-instance, which is 3 mW for each enabled macro with at most two of a
-partition's twelve enabled in any cycle. The fakeram model has no real
-power data, so every drop figure is an estimate.
+In the whole sign-off runs of the clean build of release 1.1 the top
+dropped 1.19% on VDD, at u_line0's supply pins, and 1.14% on VSS, at
+u_line7's, against its share of 1.5%. The top's own cells dropped 0.74%
+at most, in the row channels beside the east margin. The partition
+dropped 0.20% on VDD and 0.18% on VSS against 0.5%. The analysis is
+static, at TT with the activity of the workload run, and takes 0.5 mW on
+every macro instance, which is 3 mW for each enabled macro with at most
+two of a partition's twelve enabled in any cycle. Two neighbouring
+enabled macros of 3 mW each are not analysed as such (Ruston-SLC design
+review, finding L18). The fakeram model has no real power data, so every
+drop figure is an estimate.
 
 6.3 Power at TT
 ---------------
 
 The block's power at TT (0.70 V) with the activity of the workload run is
 given below, from the top's whole sign-off run in the clean build of
-commit d62be03. Each partition copy counts with the power of the
+release 1.1. Each partition copy counts with the power of the
 partition's own whole run in that build, 10.66 mW, of which 8.06 mW is its
 twelve macros. The activity comes from a simulation without cell delays, so
 glitch power is left out.
@@ -238,10 +245,10 @@ glitch power is left out.
 ==============================  ==========  =========
 Part                            Power (mW)  Note
 ==============================  ==========  =========
-Top's own logic                 7.2         ..
+Top's own logic                 7.0         ..
 Partition logic, eight copies   20.8        ..
 fakeram macros, 96              64.5        estimate
-Block                           92.5        estimate
+Block                           92.2        estimate
 ==============================  ==========  =========
 
 The macro figure rests on the typical-only fakeram model and the 0.5 mW a
@@ -298,7 +305,7 @@ Ruston-SLC rebank note.
 
 Whether each level is signed off, with the figures of its last whole
 sign-off run and any item still open, is given in the README and in the
-sign-off summary of the run records. The clean build of commit d62be03
+sign-off summary of the run records. The clean build of release 1.1
 ran make signoff end to end from an empty build folder, and both levels
 passed. The points below are open or unchecked beyond those runs:
 
@@ -308,9 +315,14 @@ passed. The points below are open or unchecked beyond those runs:
   ASAP7 has no antenna rules.
 * The gain write-back of 14 cycles after a delayed start is derived and
   not measured (Ruston-SLC rebank note, section 5).
-* Flat timing reads the output scan_out[2] at +67.9 ps at SS, 36.2 ps
-  below the top's run on the partition views, and the cause was not
-  found (run record slc_line clock tree and routing, section 7).
+* Flat timing counts the partitions' registers in the mean that picks
+  the port budgets' reference, so it reads the top's output rpt_data[43]
+  at +15.1 ps at SS against +64.3 ps in the top's run. The top's own
+  registers reach clk_core about 60 ps after the partitions' registers
+  (run record Ruston-SLC top-level outline, section 2).
+* Two neighbouring macros of a partition enabled at 3 mW each are not
+  analysed as such for IR drop, since the analysis takes one figure for
+  every instance of a macro (Ruston-SLC design review, finding L18).
 
 The macro timing, macro power and the IR drop near the macros rest on
 the fakeram model, which is an abstract typical-only view, and stay

@@ -159,9 +159,9 @@ loops). That commit added the decision merge's holding registers
 15 cycles on lines 3, 4 and 7. On the RTL of commit e7ad577, which adds
 the five-cycle start term of section 4, seed 1 gave the same figures: 13
 cycles on all 12,000 write-backs and 4 cycles on all 11,316 correction
-loops. The clean build of commit d62be03, whose RTL differs from it only
-in a comment, ran the check and gave the same figures again on every
-line.
+loops. The clean builds of commit d62be03 (release 1.0), whose RTL
+differs from it only in a comment, and of release 1.1, which changed no
+RTL, ran the check and gave the same figures again on every line.
 
 .. code-block:: text
 
@@ -201,10 +201,10 @@ The built design contains no fakeram_256x128. Three steps keep it out:
   the partition's macros to fakeram_256x128 in a copy of its netlist and
   requires the check to fail.
 
-In the partition's whole sign-off run in the clean build of commit
-d62be03, the fault case failed the check as required. In the same build
-make check-no-256x128 failed on the bad netlist and then passed on the
-synthesized netlists, the placed layouts and the routed layouts of both
-levels, six files in all. The
+In the partition's whole sign-off runs in the clean builds of release
+1.0 (commit d62be03) and release 1.1, the fault case failed the check as
+required. In the same builds make check-no-256x128 failed on the bad
+netlist and then passed on the synthesized netlists, the placed layouts
+and the routed layouts of both levels, six files in all. The
 kit copy holds no file of the withdrawn macro, while the platform that it
 is copied from still has its LEF.

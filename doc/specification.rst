@@ -693,7 +693,7 @@ width, from scan_in[k] at its west end to scan_out[k] at its east end.
 6.4 Top
 -------
 
-The top is a 2:1 rectangle of 536.0 x 267.84 um. It holds two columns of
+The top is a 2:1 rectangle of 536.004 x 267.84 um. It holds two columns of
 four partitions, lines 0 to 3 in the west column and lines 4 to 7 in the
 east column, from south to north. The rows alternate R0 and MX, so that
 rows 0 and 1 face one channel with their band edges, and rows 2 and 3
@@ -707,12 +707,19 @@ West margin         5.94 x 267.84    ingress, eq\_ port registers
 Column channel      9.9 x 267.84     repeaters, clk_core trunk
 East margin         8.64 x 267.84    decision and report merges, dec\_ and
                                      rpt\_ port registers
-South strip         536.0 x 2.16     east-west buses
-Row channels 0/1,   536.0 x 9.9      east-west buses, access bus to the
-1/2 and 2/3                          band edges, repeaters
-North strip         536.0 x 13.5     AXI4-Lite slave, core side of the
+South strip         536.004 x 2.16   east-west buses
+Row channels 0/1    536.004 x 9.9    east-west buses, access bus to the
+and 2/3                              band edges, repeaters
+Row channel 1/2     536.004 x 9.9    east-west buses, repeaters
+North strip         536.004 x 13.5   AXI4-Lite slave, core side of the
                                      register path
 ==================  ===============  ======================================
+
+The sizes above are those that the floorplan script draws. Snapping the
+partitions to the track grid moves them by up to 40 nm, so the layout's
+west margin is 5.952 um, its east margin 8.676 um, its column channel
+9.888 um, its row channels 9.864 to 9.936 um and its north strip
+13.464 um. The channels stay within their 10 um limit.
 
 The width is set by the two partition columns, the column channel and the
 two margins, and the 2:1 outline then sets the height. Each micron taken
@@ -725,11 +732,16 @@ routing, the density planned for the partition's column and stripes and
 below the 65% to which the partition's regions are held (section 6.2).
 A margin's rows stop 0.54 um short of the die edge and 0.54 um short of
 the partitions, so its region is 1.08 um narrower than the margin, and
-the margins are whole sites of 0.054 um.
+the margins are whole sites of 0.054 um. The regions run the height of
+the core, 266.76 um.
 
 The contents below were measured at the end of routing on the outline
-with margins of 6.0 and 8.5 um, since a narrower margin draws in more of
-the repeaters beside it than the 12 um margins of release 1.0 did.
+with margins of 6.0 and 8.5 um. With the repeater settings of this
+release, the same margins at 12 um held 726.7 and 1,159.5 um2, so a
+narrower margin draws in more of the repeaters beside it, and the
+contents are taken from the narrower trial. Release 1.0 held more (819
+and 1,323 um2), because its placement left about 8,500 repeaters on the
+top (run record Ruston-SLC top-level repeaters).
 
 =================  ==========  ==========  ===========  =======  ========
 Region             Cells um2   At 60% um2  Region (um)  Margin   Sites
@@ -740,13 +752,21 @@ East margin        1,203.7     2,006       7.52         8.60     160, so
                                                                  8.64 um
 =================  ==========  ==========  ===========  =======  ========
 
+The west margin at 108 sites (5.832 um) held 773.7 um2 at the end of
+routing, 61.0%, because it drew in more repeaters again, so 110 sites
+were kept, which hold 757.3 um2 at 58.4%.
+
 The east margin stays the wider one because it holds the 1,631 registers
 of the two merges (597 um2) and their 410 um2 of logic, against the
 ingress's 971 registers (355 um2). Each margin also carries one M5 pair
-1.5 um from the partitions (section 8.1) and its edge's pins on M4 (100
-on the west edge and 189 on the east edge, at two tracks or more), and
-neither binds: a pair takes 0.31 um, and 267 um of edge holds over 2,700
-pin places.
+1.5 um from the partitions (section 8.1) beside a pair of the regular
+10.8 um pitch, and its edge's pins on M4 (100 on the west edge and 189 on
+the east edge, at two tracks or more), and neither binds: a pair takes
+0.31 um, and 267 um of edge holds over 2,700 pin places. The ports behind
+the pin counts are listed in the Ruston-SLC interface, section 1 (Ports).
+The east edge carries the decision stream (68 pins) and the report
+stream (121 pins), whose keep, line and tone fields come beside its 64
+data bits.
 
 The north strip takes what the 2:1 outline leaves over four partition
 rows, three row channels and the south strip, 13.5 um. Its 262 um2 of
@@ -755,18 +775,20 @@ width, so the strip does not bind the outline. The flow holds it to at
 least 4.32 um, which the clock and reset pins, the clk_core trunk's
 entry and the AXI4-Lite registers at their pins need.
 
+The density of each region, cells and taps over its rows, is given
+below for release 1.0 (12 um margins, 18.36 um north strip) and for the
+present outline. Release 1.0's figures were counted the same way on the
+routed database of its clean build, and the others come from the flow's
+density reports in the clean build of release 1.1.
+
 =================  ===============  ===============  ===============
 Region             Release 1.0      Start of         End of routing
                    end of routing   placement
 =================  ===============  ===============  ===============
-West margin        28.1%            48.3%            58.1%
-East margin        45.4%            53.1%            58.3%
-North strip        2.9%             2.6%             4.0%
+West margin        28.1%            48.9%            58.4%
+East margin        45.4%            51.7%            58.7%
+North strip        2.9%             2.6%             4.1%
 =================  ===============  ===============  ===============
-
-The table above gives the density of each region, cells and taps over
-its rows, for release 1.0 (12 um margins, 18.36 um north strip) and for
-the present outline, from the run records.
 
 The outline follows from the partition's outline, the channels and the
 margins, and is snapped to the placement grid:
@@ -776,6 +798,13 @@ margins, and is snapped to the placement grid:
 * height: 536.004 / 2 = 268.002 um, rounded to whole pairs of rows,
   267.84 um, of which the north strip takes 267.84 - 2.16 - 4 x 55.62 -
   3 x 9.9 = 13.5 um
+
+The height is whole pairs of rows (0.54 um) and the width whole pairs of
+sites, so the outline is 2:1 to within half a pair of rows: the height
+lies 0.162 um under half the width (ratio 2.0012). An exact 2:1 outline
+on both grids needs a width in steps of 1.08 um, here 536.76 um, which
+would add 0.756 um to a margin for nothing. The layout check of the top
+holds the height to half the width within 0.27 um.
 
 The outline of 536.004 x 267.84 um gives 143,563 um2, 3.5% less than the
 148,731 um2 of release 1.0. The locked limits of ruston_slc hold the die
@@ -809,8 +838,8 @@ South   scan_in and scan_out of chain k under line k, and     20     M5
         chain 8
 ======  ====================================================  =====  ======
 
-Each input is captured and each output driven by a register placed next
-to its pin.
+Each data input is captured and each data output driven by a register
+placed next to its pin. The clock, reset and scan pins are not.
 
 6.5 Routing layers
 ------------------
@@ -999,8 +1028,8 @@ Each enabled macro is taken at 3 mW. The sequencer enables at most one
 gain macro and one history macro of its twelve in any cycle (section
 3.4), so a partition's macros draw at most 6 mW. This is given to the
 analysis as 0.5 mW on every macro instance, 48 mW for the block. Taken at
-3 mW on all 96 macros, the same power would be 288 mW, or 1.93 W/mm2 over
-the top, which alone takes 1.6 to 3.3% of drop (Ruston-SLC design review,
+3 mW on all 96 macros, the macros would draw 288 mW, 2.01 W/mm2 over the
+top's 143,563 um2, which alone takes 1.6 to 3.3% of drop (Ruston-SLC design review,
 finding R8). Each macro's clock is gated by its enable, which keeps the
 idle macros near the figure used. The fakeram model has no real power
 data, so every macro figure here is an estimate.
@@ -1044,20 +1073,25 @@ Top, worst              1.79%   about 1.05%  1.05%
 
 The outline of section 6.4 narrowed the margins to 5.94 and 8.64 um, and
 the bump pattern was generated anew for it (55 VDD and 60 VSS bumps).
-Each margin keeps its pair 1.5 um from the partitions, so no margin rail
-runs more than about 4.5 um from a strap. The figures below come from the
-ir check of the top's whole sign-off run on that outline, worst of VDD
-and VSS, and are taken up in the run records with the clean build of
-release 1.1. The partitions' pins drop more than on the old outline,
-because the same current now comes from the bumps of a 3.5% smaller area
-and the pads lie elsewhere over the partitions. The drop stays within the
-top's 1.5% share.
+Each margin keeps its pair 1.5 um from the partitions beside a pair of the
+regular pitch (west at 3.74 and 4.21 um, east at 528.83 and 532.94 um),
+so no margin rail runs more than 3.2 um from a strap. The figures below come from the
+ir check of the top's whole sign-off run in the clean build of release
+1.1, worst of VDD and VSS (sign-off summary). The partitions' pins drop more than on the old outline.
+The pads stand within 2.5 um of where they stood relative to the
+partitions, and the partitions draw the same 10.66 mW each, so neither
+explains it. The M9 straps keep their pitch from the die's corner while
+the partitions moved 6.06 um west, which changes the straps under each
+pad (VDD 75 strap crossings against 80, VSS 84 against 72) and the paths
+from the pads to each partition's M7 stacks. This cause was not isolated
+further. The drop stays within the top's 1.5% share. Every figure rests
+on the macro power of section 8.3 and is therefore an estimate.
 
 =============================  ===========  ============
 Place                          Release 1.0  This outline
 =============================  ===========  ============
-Margins, worst                 0.63%        0.72%
-Row channels and south strip   ..           0.73%
+Margins, worst                 0.63%        0.73%
+Row channels and south strip   ..           0.74%
 Column channel                 0.87%        0.30%
 North strip                    0.85%        0.70%
 Partition supply pins          1.05%        1.19%
@@ -1265,9 +1299,14 @@ Four-state reset           a short simulation in four states in which no
                            control output is unknown after reset
 Flat timing                setup and hold across the hierarchy at the slow
                            and fast corners, with each copy's parasitics
-Floorplan                  logic-area utilization and the density of each
-                           region, channel width, keep-outs, pin sides,
-                           macro orientation, chains and routing layers
+Partition port groups      each group of partition ports timed flat and on
+                           the partition views, setup at SS and hold at FF,
+                           within 2 ps or 1% unless explained
+Floorplan                  logic-area utilization at the start (56% within
+                           half a row of core height) and after routing,
+                           the density of each region, channel width,
+                           keep-outs, pin sides, macro orientation, chains
+                           and routing layers
 Top global route           overflow at both ends of each channel, with
                            partition abstracts
 SLVT share                 35% of cells at most, at each level

@@ -13,48 +13,63 @@ streams and gives AXI4-Lite access to every register and table.
 
 ![Routed top level: eight partitions in two columns of four](runs/ruston_slc_routed.png)
 
-**Status: signed off at commit `d62be03`.** One clean `make signoff` from a
-fresh clone with an empty build folder rebuilt both levels from the RTL to
-GDS and gave SIGNOFF PASS on `slc_line` and on `ruston_slc`, and every one
-of the project's own checks passed (1,784 s at 8 threads). The release
-bars then gave SIGNOFF PASS on both levels in the same build, lock and
-record checks included (`make release`, 1,401 s). This is release 1.0: the
-design and its scripts at commit `d62be03`, with the records and documents
-brought up to that build in the commits after it, which change no design,
-constraint or flow file.
-The figures below come from that build (runs/signoff_summary.rst,
-runs/signoff.csv) unless a row names another run.
+**Status: release 1.1, signed off at commit `1e77c2c`.** One clean
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build
+folder rebuilt both levels from the RTL to GDS and gave SIGNOFF PASS on
+`slc_line` and on `ruston_slc`, and every one of the project's own checks
+passed (2,029 s at 8 threads). The release bars then gave SIGNOFF PASS on
+both levels in the same build, lock and record checks included (`make
+release`, 1,571 s). The commits after `1e77c2c` change only records
+and documents. The figures below come from that build
+(runs/signoff_summary.rst, runs/signoff.csv) unless a row names another run.
+
+Release 1.1 took the top's area and power down against release 1.0
+(commit `d62be03`), on partition views that agree with flat timing:
+
+| Top level | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Outline | 545.4 x 272.7 um (148,731 um2) | 536.004 x 267.84 um (143,563 um2, 3.5% less) |
+| Margins west / east, north strip | 12 / 12 um, 18.36 um | 5.94 / 8.64 um, 13.5 um |
+| Placed cells / cell area | 21,114 / 2,941 um2 | 14,616 / 2,342 um2 |
+| Repeaters (census, routed) | 10,581 (1,174 um2) | 4,065 (545 um2) |
+| Top's own power at TT | 7.21 mW | 7.00 mW |
+| Block power at TT (estimate) | 92.46 mW | 92.25 mW |
+
+Release 1.0 stays buildable: `git checkout d62be03`, then `make signoff`
+and `make release` as below, in a fresh clone with an empty build folder.
 
 ## Targets
 
 The targets of the requirements are given below with the measured result and
-the run that gave it. Every figure is from the clean build of commit
-`d62be03`.
+the run that gave it. Every figure is from the clean build of release 1.1.
 
 | Target | Limit | slc_line | ruston_slc | Run |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | +49.2 ps | +66.4 ps | whole sign-off runs |
-| Hold at FF (margin 10 ps per level) | 0 ps | +10.9 ps | +10.4 ps | whole sign-off runs |
-| Flat setup / hold across the hierarchy | 0 ps | .. | +48.9 ps SS / +10.4 ps FF | own check `own-flat-timing` |
+| Setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | +49.2 ps | +64.3 ps | whole sign-off runs |
+| Hold at FF (margin 10 ps per level) | 0 ps | +10.9 ps | +12.7 ps | whole sign-off runs |
+| Flat setup / hold across the hierarchy | 0 ps | .. | +15.1 ps SS / +10.9 ps FF | own check `own-flat-timing` |
+| Partition port groups, flat against views | 2 ps or 1% | .. | within 2.2 ps or 1%, scan_out explained | own check `own-partition-ports` |
 | Tone rate, every line at once | 4,000 millicycles | 4,000 | 4,000 | testbench `workload` |
 | Tone rate, any line order within the arrival rules | 4,000 millicycles | 4,000 | 4,000 | testbench `arrival` |
 | Correction loop | 8 cycles | 4 | .. | latency testbench, all lines |
 | Equalizer accept to gain write-back | 14 cycles | 13 | .. | latency testbench, all lines |
-| Static IR drop, worst rail | 0.5% / 1.5% (2% in total) | 0.20% | 1.05% | whole sign-off runs |
-| Clock pin slew at TT | 60 ps | 35.8 ps | 33.3 ps | whole sign-off runs |
-| SLVT share of cells | 35% | 18.7% | 10.2% | own check `own-slvt` |
-| Partition starting utilization | 56% | 52.2% at floorplan, 58.9% placed | .. | floorplan check |
+| Static IR drop, worst rail (estimate) | 0.5% / 1.5% (2% in total) | 0.20% | 1.19% | whole sign-off runs |
+| Clock pin slew at TT | 60 ps | 35.8 ps | 51.3 ps | whole sign-off runs |
+| SLVT share of cells | 35% | 18.7% | 2.2% | own check `own-slvt` |
+| Partition starting utilization | 56% +/- 0.35% | 56.1% (58.9% placed, 60.6% routed) | .. | floorplan check |
+| Top margins at the end of routing | 60% aim, 65% limit | .. | 58.4% west, 58.7% east | flow density report |
 | Channels between partitions | 10 um | .. | 9.864 to 9.936 um | own check `own-channels` |
-| Outline (die area goal) | 14,250 / 148,800 um2 | 14,224 um2 | 148,731 um2 | whole sign-off runs |
+| Outline (die area goal) | 14,250 / 148,800 um2 | 14,224 um2 | 143,563 um2 | whole sign-off runs |
 | No 256x128 macro | none | none | none | `check-no-256x128` |
-| Cells (estimates 24,000 / 14,000 own) | ceilings 48,000 / 28,000 | 21,870 synthesized, 24,649 placed | 10,497 synthesized, 21,114 placed | synthesis, sign-off |
+| Cells (estimates 24,000 / 14,000 own) | ceilings 48,000 / 28,000 | 21,870 synthesized, 24,649 placed | 10,497 synthesized, 14,616 placed | synthesis, sign-off |
 
-The partition's outline was fixed at RTL freeze for 56% starting
-utilization. The present netlist fills 52.2% of it at the floorplan and
-58.9% once placed, with its buffers. The locked cells figures are ceilings
-at twice each estimate (specification, size section). The top's own logic
-synthesizes to about 10,500 cells, and the placed top holds 21,114, mostly
-buffers inserted during placement (runs/cell_breakdown.rst).
+The partition's starting utilization is measured as the specification
+defines it, cells and taps after the scan swap on the database that
+placement starts from, and the floorplan check holds it to 56% within half
+a row of core height. The locked cells figures are ceilings at twice each
+estimate (specification, size section). The top's own logic synthesizes to
+about 10,500 cells, and the placed top holds 14,616, of which about 4,000
+are repeaters, clock and hold buffers (runs/ruston_slc_repeaters.rst).
 
 The latencies are measured by the latency testbench on the macro write
 strobes and the correction register of every line, since neither shows
@@ -67,28 +82,33 @@ Closed:
 - RTL of both levels, pipelined for 1.0 GHz, with the rebank onto 96
   `fakeram_256x64` macros (rebank note). The RTL was frozen at commit
   `45a3c88`. One functional change followed, commit `e7ad577`: no tone
-  starts five cycles after the last one, because a line with tones waiting
-  otherwise settled at five cycles a tone under irregular line orders
-  (specification, section 10.7; run record "arrival rate").
+  starts five cycles after the last one (specification, section 10.7; run
+  record "arrival rate"). Release 1.1 changed no RTL.
 - Testbench of eleven runs, all passing at seeds 1 to 12
   (runs/bench_seeds.rst), a latency testbench, unit tests of the datapath,
   smoke tests of the partition and unit tests of the top. Coverage and
-  mutants of both levels pass.
+  mutants of both levels pass. The testbench is locked as released at 1.0.
 - Both levels routed with no router violation and signed off whole in one
-  clean build. The top's static IR drop, open before, was closed by M5
-  pairs beside the partitions in the margins, measured on the bump pattern
-  that the specification gives (runs/ruston_slc_ir.rst). The top's clock
-  slew margin, 2 ps before, was restored by joining clock buffers to
-  regions by their loads (runs/ruston_slc_clock_slew.rst).
+  clean build.
+- The partition's starting utilization is checked as specified (56.1%),
+  and the records that gave 52.2% are corrected (design review, L14).
+- The partition's views are written from the sign-off extraction, and
+  every port group agrees with flat timing within 2.2 ps or 1%; the
+  36.2 ps of release 1.0's record was a comparison of two different paths
+  (runs/partition_views.rst, design review L15).
+- The top's outline is derived from its contents (specification, section
+  6.4): margins of 5.94 and 8.64 um, 3.5% less area, the bump pattern
+  regenerated, IR 1.19% against 1.5% (runs/ruston_slc_outline.rst, L16).
+- The top's repeaters are cut at their cause, the router's crosstalk cures
+  and repairs kept from mid-placement: 10,581 to 4,065
+  (runs/ruston_slc_repeaters.rst, L17).
 - The project's own checks: scan shift through every chain of both levels,
-  four-state reset check, SLVT share, floorplan and region density, channel
-  widths, both latencies, flat timing across the hierarchy and the macro
-  check.
+  four-state reset check, SLVT share, floorplan with starting utilization
+  and region density, channel widths, both latencies, flat timing across
+  the hierarchy, partition port groups flat against the views, and the
+  macro check.
 - Hand-off views built by `make handoff` on the sign-off runs' extraction
-  and checked: the Liberty models agree with the routed top within 1.1 ps
-  on every port but the two resets, whose bound Liberty cannot express, and
-  the standalone SDC resolves every budget against the reference registers
-  that sign-off uses (runs/handoff_views.rst).
+  and checked at SS, TT and FF (runs/handoff_views.rst, section 6).
 
 Open, or resting on estimates:
 
@@ -96,17 +116,28 @@ Open, or resting on estimates:
   macro timing, power and IR figure is an estimate, and DRC and LVS treat the
   macro as a black box (the kit has no layout for it). ASAP7 has no antenna
   rules. The sign-off DRC checks a sample of windows at both levels.
-- The partition's starting utilization is 52.2% against the planned 56%,
-  because the outline was fixed before the last netlist.
+- Two neighbouring macros of a partition enabled at 3 mW each are not
+  analysed as such for IR drop, because the analysis takes one power
+  figure for every instance of a macro (design review L18, open).
+- The partitions' supply pins drop 1.19% on the new outline against 1.05%
+  before, within the 1.5% share; the cause was not isolated (L19, open).
+- The top's own registers reach clk_core about 60 ps after the partitions'
+  registers (clock skew 53.1 ps at SS against 37.1 ps in release 1.0), and
+  the clock slew rose from 33.3 to 51.3 ps against 60 ps. Flat timing,
+  which counts the partitions' registers in the port budgets' reference,
+  reads the output rpt_data[43] at +15.1 ps against +64.3 ps in the top's
+  run (runs/ruston_slc_outline.rst, section 2).
+- The flow's extraction reads the top's clock 17.6 ps early on average
+  against the sign-off extraction, so the flow's setup figure at the top is
+  about 18 ps optimistic; the cause was not isolated
+  (runs/partition_views.rst, section 3).
+- The router's timer follows the full adder's arc from CON to SN, which the
+  sign-off timer and the model writer leave out; the hand-off comparison
+  now leaves it out too (runs/handoff_views.rst, section 6).
 - The hand-off views carry no scan chain order of their own, no Liberty
   model of shift mode, and one SPEF, since the kit has one set of
   extraction rules. The model comparison is at ideal input slew and a
   10 fF load.
-- Flat timing reads the path from u_line2's last chain flop to scan_out[2]
-  36.2 ps worse than the top's run on the partition views (+67.9 ps against
-  +104.1 ps at SS), so the partition's model is optimistic on that output;
-  the cause is not found, and the flat figure, which passes, is the one
-  that counts (runs/slc_line_route.rst, section 7).
 - The top's synthesis takes the partition as a black box without its timing
   view, so top paths into the partitions are first timed at placement.
 - Commit `5d07871`'s message says that all ten runs passed at seeds 1 to 12;
@@ -120,14 +151,16 @@ runs the sign-off command's lock, design, bench, coverage and mutant checks
 on both levels, the unit, smoke, top and latency tests, the partition's flow
 through placement with its floorplan and scan checks, the equivalence proof of
 that placed netlist against the RTL, the early sign-off run of both levels and
-the macro check. It takes about 15 minutes.
+the macro check. It takes 15 to 20 minutes.
 
 `make signoff` rebuilds both levels from RTL to GDS, runs the sign-off
 command whole on each level, then the project's own checks (`make
 own-signoff`: scan shift through every chain, a four-state reset simulation,
 SLVT share, utilization and region density, channel widths, both latencies,
-flat timing across the hierarchy and the macro check), the hand-off views,
-the cell breakdown and the routed pictures. `SIGNOFF_FLAGS=--record` renews
+flat timing across the hierarchy, the partition port groups flat against
+the views and the macro check), the hand-off views, the cell breakdown,
+the repeater census, the comparison of the flow's extraction with
+sign-off's and the routed pictures. `SIGNOFF_FLAGS=--record` renews
 runs/signoff.csv. `make release` then runs the release bars on both levels.
 
 `make handoff` writes the views of the routed top into `build/handoff`
