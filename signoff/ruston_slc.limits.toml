@@ -70,7 +70,8 @@ output_ns = [0.0, 0.900]
 figure = "bench_tone_interval_millicycles"
 max = 4000
 
-# 2:1 outline of eight partitions and 10 um channels, fixed at RTL freeze
+# 2:1 outline of eight partitions and 10 um channels, margins sized from
+# the top's contents (536.004 x 267.84 um)
 [[goal]]
 figure = "die_area_um2"
-max = 148800
+max = 143600
