@@ -335,6 +335,7 @@ extraction-compare: $(KIT_STAMP)
 	        $(PNR) scripts/own/extraction_compare.tcl > $(OWN_EXTRACTION_DIR)/slc_line_$$corner.log 2>&1 \
 	        || { grep -h '^COMPARE FAIL' $(OWN_EXTRACTION_DIR)/slc_line_$$corner.log; exit 1; }; \
 	    KIT_DIR=$(KIT_DIR) CORNER=$$corner LEVEL=ruston_slc LAYOUT_DB=$(RUSTON_SLC_LAYOUT_DIR)/10_finish.odb \
+	        EXTRACT_SCRIPT=flow/ruston_slc/extract.tcl PARTITION_VIEWS=$(RUSTON_SLC_PARTITION_VIEWS) THREADS=$(THREADS) \
 	        SIGNOFF_SPEF=$(BUILD)/signoff/ruston_slc/parasitics/$$corner.spef SDC=$(RUSTON_SLC_SDC_FUNC) \
 	        EXTRA_LIBS=$(RUSTON_SLC_PARTITION_VIEWS)/slc_line_$$(echo $$corner | tr A-Z a-z).lib \
 	        COMPARE_OUT=$(OWN_EXTRACTION_DIR)/ruston_slc_$$corner.txt \

@@ -70,8 +70,8 @@ $(RUSTON_SLC_LAYOUT_DIR)/5_stitch.odb:    flow/ruston_slc/scan_stitch.tcl $(RUST
 $(RUSTON_SLC_LAYOUT_DIR)/6_place.odb:     flow/ruston_slc/place.tcl $(RUSTON_SLC_LAYOUT_DIR)/5_stitch.odb
 $(RUSTON_SLC_LAYOUT_DIR)/7_route_check.odb: flow/ruston_slc/report.tcl $(RUSTON_SLC_LAYOUT_DIR)/6_place.odb
 $(RUSTON_SLC_LAYOUT_DIR)/7_cts.odb:       flow/ruston_slc/cts.tcl $(RUSTON_SLC_LAYOUT_DIR)/6_place.odb
-$(RUSTON_SLC_LAYOUT_DIR)/8_route.odb:     flow/ruston_slc/route.tcl $(RUSTON_SLC_LAYOUT_DIR)/7_cts.odb
-$(RUSTON_SLC_LAYOUT_DIR)/9_eco.odb:       flow/ruston_slc/eco.tcl $(RUSTON_SLC_LAYOUT_DIR)/8_route.odb
+$(RUSTON_SLC_LAYOUT_DIR)/8_route.odb:     flow/ruston_slc/route.tcl $(RUSTON_SLC_LAYOUT_DIR)/7_cts.odb flow/ruston_slc/extract.tcl
+$(RUSTON_SLC_LAYOUT_DIR)/9_eco.odb:       flow/ruston_slc/eco.tcl $(RUSTON_SLC_LAYOUT_DIR)/8_route.odb flow/ruston_slc/extract.tcl
 $(RUSTON_SLC_LAYOUT_DIR)/10_finish.odb:   flow/ruston_slc/finish.tcl $(RUSTON_SLC_LAYOUT_DIR)/9_eco.odb
 
 # From the clock tree on, repair sees the slow and fast corners at once.

@@ -20,12 +20,11 @@ proc report_slack {stream label} {
 # -----------------------------------------------------------------------------
 # Extracted timing
 # -----------------------------------------------------------------------------
-# Extraction refuses a layout with shorts, which the ECO can't time. The
-# route is then passed on as it is, and its shorts stand in the router's
-# report.
+# Without an extraction the ECO can't time the routes. The route is then
+# passed on as it is, and what is wrong with it stands in the router's report.
 set slack_report [open $report_dir/eco_slack.rpt w]
 if {[catch {annotate_extraction $stage_dir/8_route.spef} message]} {
-  puts $slack_report "Extraction refused the routed layout: $message"
+  puts $slack_report "Extraction failed on the routed layout: $message"
   close $slack_report
   file copy -force $stage_dir/8_route.odb $stage_dir/9_eco.odb
   puts [exec cat $report_dir/eco_slack.rpt]

@@ -65,10 +65,10 @@ save_stage 8_route
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
-# Extraction refuses a layout with shorts. The database is saved by then, and
-# the router's report lists what is left, so the stage ends on its own figures.
+# A failed extraction ends the stage on the figures of the global routes. The
+# database is saved by then, and the router's report lists what is left.
 if {[catch {annotate_extraction $stage_dir/8_route.spef} message]} {
-  puts "Extraction refused the routed layout: $message"
+  puts "Extraction failed on the routed layout: $message"
   exit
 }
 set summary [open $report_dir/route_summary.rpt w]

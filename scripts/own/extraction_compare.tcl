@@ -34,6 +34,16 @@ read_db $::env(LAYOUT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Both extractions are timed against the reference registers that the port
+# budgets took here, before any parasitics were read. Sign-off picks its own
+# on its extraction, so its port paths can differ from this reading.
+foreach clock [all_clocks] {
+  set reference [at_mean_arrival [get_name $clock]]
+  if {[llength $reference] == 4} {
+    puts "Port budgets of [get_name $clock] count from [get_full_name [lindex $reference 3]]"
+  }
+}
 set macros [get_lib_cells -quiet */fakeram_256x64]
 if {[llength $macros] > 0} {
   set_timing_derate -early -cell_delay 0.90 $macros
@@ -69,9 +79,29 @@ proc figures {} {
   return [list [worst_slack -max] [worst_slack -min] [expr {$total / $count}] $worst $count]
 }
 
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+# The top's flow extracts its routes in OpenROAD from a DEF, and the
+# partition's flow in the router's session.
 set flow_spef [file rootname $report].spef
-write_spef $flow_spef
+if {[info exists ::env(EXTRACT_SCRIPT)]} {
+  set cuts {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      lappend cuts [$layer getName] [$layer getResistance]
+    }
+  }
+  set ::env(EXTRACT_DEF)     [file rootname $report].def
+  set ::env(EXTRACT_SPEF)    $flow_spef
+  set ::env(CUT_RESISTANCES) $cuts
+  write_def $::env(EXTRACT_DEF)
+  if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(EXTRACT_SCRIPT) \
+                > [file rootname $report]_extract.log 2>@1}]} {
+    compare_failed "the flow's extraction failed, see [file rootname $report]_extract.log"
+  }
+  file delete $::env(EXTRACT_DEF)
+} else {
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $flow_spef
+}
 read_spef $flow_spef
 set flow [figures]
 
