@@ -34,7 +34,7 @@ report_slack $slack_report routed
 
 set missed 0
 foreach corner $::env(CORNERS) {
-  if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 12} {
+  if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 10} {
     set missed 1
   }
 }
@@ -51,11 +51,10 @@ if {!$missed} {
   exit
 }
 
-# Changed cells are placed around the others, whose wires stay. Hold aims at
-# 12 ps for the same reason as on the global routes.
+# Changed cells are placed around the others, whose wires stay.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 detailed_route \

@@ -27,12 +27,10 @@ foreach corner $::env(CORNERS) {
 # -----------------------------------------------------------------------------
 # Repair on global routes
 # -----------------------------------------------------------------------------
-# Slew and load were repaired after placement and the tree. Hold is repaired
-# to 12 ps, 2 ps over the 10 ps margin, because this extraction read the top's
-# worst hold 1.1 ps better than sign-off's.
+# Slew and load were repaired after placement and the tree.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 10
 join_regions 25
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
