@@ -967,6 +967,21 @@ set_driving_cell, because a view written with several corners loaded, or
 with the port driver counted, hides hold misses at the top. Flat timing
 at the fast corner, with each copy's own parasitics, checks the result.
 
+The margin holds only if the flow reads hold no better than sign-off.
+The top's route and ECO stages therefore extract their routes as sign-off
+does, with OpenROAD from a DEF, the kit's rules and the kit's cut
+resistances, and read the same clock arrivals and slacks as sign-off's
+extraction of the same layout. The router's own extraction cuts wires into
+pieces of about 50 ohm and spreads their coupling along them, while
+sign-off's keeps each straight run as one resistor with its coupling at
+the far end. On the top's long M6 and M7 clock wires the router's
+extraction read the clock 17.6 ps early on average and hold 1.2 ps better
+than sign-off (run record Ruston-SLC flow and sign-off extraction). The
+partition keeps the router's extraction, since its clock wires are short
+and its clock arrivals agree with sign-off's within 2.2 ps. There the
+router's extraction reads hold 0.9 ps better than sign-off, which the
+10 ps margin covers together with the step to flat timing.
+
 8. Power
 ========
 

@@ -52,6 +52,7 @@ top_route_11           ruston_slc  routed      +56.9        0        +10.9   0  
 top_route_12           ruston_slc  routed      +79.3        0        +9.6    0         0      2,341
 top_route_13           ruston_slc  routed      +57.6        0        +10.9   0         ..     ..
 top_route_14           ruston_slc  routed      +64.3        0        +12.7   0         0      2,342
+top_route_15           ruston_slc  routed      +79.3        0        +12.7   0         0      2,341
 =====================  ==========  ==========  ===========  =======  ======  ========  =====  ==========
 
 Hold is not judged before the clock tree, and DRC not before detailed
@@ -80,3 +81,8 @@ sign-off runs. Run 12's hold of +9.6 ps at FF is the sign-off figure that
 the flow read as +10.7 ps, and run 14, which repairs hold to 12 ps, is
 release 1.1 as the clean build made it. The partition views of these runs are
 written from the sign-off extraction (partition_views.rst).
+Top run 15 is release 1.1's tree routed again with the top's routed
+timing on the sign-off command's extractor and hold repaired to 10 ps
+(ruston_slc_extraction.rst). It gives the slack check of a sign-off run of
+the parasitics, slack, clocks and electrical groups, and its DRC column
+is the router's count, which the routing check of sign-off confirmed.
