@@ -160,7 +160,7 @@ OWN_SLC_LINE_DEF   ?= $(firstword $(wildcard $(BUILD)/slc_line/final/slc_line.de
 OWN_RUSTON_SLC_DEF ?= $(firstword $(wildcard $(BUILD)/ruston_slc/final/ruston_slc.def) $(RUSTON_SLC_LAYOUT_DIR)/6_place.def)
 OWN_PARTITION_LEF  ?= $(firstword $(wildcard $(BUILD)/slc_line/views/slc_line.lef) $(RUSTON_SLC_ABSTRACT_LEF))
 OWN_CHECKS         := own-scan-shift own-reset-x own-slvt own-floorplan own-channels own-latency \
-                      own-flat-timing own-partition-ports check-no-256x128
+                      own-flat-timing own-partition-ports own-ir-pair check-no-256x128
 
 # Every check runs, and the target fails at the end if any of them failed.
 .PHONY: own-signoff $(OWN_CHECKS)
@@ -320,6 +320,31 @@ own-partition-ports: $(KIT_STAMP)
 	fi
 	scripts/own/compare_ports.py $(OWN_PORTS_DIR)/ports.txt $(OWN_PORTS_DIR)/flat_SS.txt $(OWN_PORTS_DIR)/views_SS.txt \
 	    $(OWN_PORTS_DIR)/flat_FF.txt $(OWN_PORTS_DIR)/views_FF.txt
+
+# Static IR with one gain and one history macro enabled at 3 mW in every
+# partition, the partition alone, the top, and the top with every partition
+# flat in it. It reads the routed DEFs and the power tables of each level's
+# last sign-off run. Its case puts 12 mW on every macro, which must fail the
+# partition's share and the top's. Even 3 mW on every macro stays within
+# both on this grid (run record Ruston-SLC IR with an enabled macro pair).
+OWN_IR_DIR := $(OWN_DIR)/ir_pair
+OWN_IR_ENV  = KIT_DIR=$(KIT_DIR) SIGNOFF_DIR=$(BUILD)/signoff PARTITION_LEF=$(OWN_PARTITION_LEF)
+
+own-ir-pair: $(KIT_STAMP) $(OWN_PARTITION_LEF) tests/cases/ir_pair_every_macro.env
+	@mkdir -p $(OWN_IR_DIR)/case
+	for level in slc_line ruston_slc; do \
+	    env $(OWN_IR_ENV) IR_LEVEL=$$level $$(grep -v '^#' tests/cases/ir_pair_every_macro.env) REPORT_DIR=$(OWN_IR_DIR)/case \
+	        $(PNR) scripts/own/ir_pair.tcl > $(OWN_IR_DIR)/case/$$level.log 2>&1 || true; \
+	done
+	grep -q '^IRPAIR FAIL slc_line:' $(OWN_IR_DIR)/case/slc_line.log \
+	    && grep -q '^IRPAIR FAIL ruston_slc top:' $(OWN_IR_DIR)/case/ruston_slc.log \
+	    || { echo "own-ir-pair: the check passed 12 mW on every macro" >&2; exit 1; }
+	for level in slc_line ruston_slc; do \
+	    $(OWN_IR_ENV) IR_LEVEL=$$level IR_ENABLED=pair IR_ENABLED_MW=3.0 REPORT_DIR=$(OWN_IR_DIR) \
+	        $(PNR) scripts/own/ir_pair.tcl > $(OWN_IR_DIR)/$$level.log 2>&1 \
+	        || { grep -h '^IRPAIR' $(OWN_IR_DIR)/$$level.log || tail -3 $(OWN_IR_DIR)/$$level.log; exit 1; }; \
+	done
+	grep -h '^IRPAIR' $(OWN_IR_DIR)/slc_line.log $(OWN_IR_DIR)/ruston_slc.log
 
 # The flow's final timing on its own extraction against the sign-off
 # extraction of the same layout, at both levels. A record, not a check.
