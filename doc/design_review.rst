@@ -233,12 +233,14 @@ L17   The top held 8,810 rebuffer     serious   The router's crosstalk cures,   
       every layer, where slew and               of its mid-placement repairs
       delay need about one repeater             (run record Ruston-SLC top-
       in 150 to 260 um.                         level repeaters).
-L18   Section 8 takes each enabled    serious   Open. The sign-off              none                            open
-      macro at 3 mW but spreads a               configuration takes one power
-      partition's two enabled macros            figure per macro cell, not per
-      over all twelve at 0.5 mW                 instance, so no run gives the
-      each, so two neighbours at 3              local case.
-      mW each are never analysed.
+L18   Section 8 takes each enabled    serious   A project script analyses all   own check own-ir-pair, with     pass
+      macro at 3 mW but spreads a               32 gain and history pairs at 3  12 mW on every macro as its
+      partition's two enabled macros            mW, the ten others at the       failing case (run record
+      over all twelve at 0.5 mW                 model's leakage, alone and in   Ruston-SLC IR with an enabled
+      each, so two neighbours at 3              every partition of the top,     macro pair)
+      mW each are never analysed.               flat too (specification 8.3,
+                                                8.5). No share is exceeded, so
+                                                the grid is unchanged.
 L19   Section 8.5 gave a smaller      minor     The text states that the cause  none                            open
       area and moved pads as the                was not isolated and names the
       cause of the rise at the                  M9 strap positions under the
@@ -381,6 +383,12 @@ L16   clean build of release 1.1: outline 536.004 x 267.84 um (143,563 um2),
 L17   make repeater-census: 10,581 repeaters (1,174.0 um2) in release 1.0's
       routed top, 4,065 (544.9 um2) in release 1.1's; placed cells 21,114 to
       14,616
+L18   make own-ir-pair on the routed layouts of release 1.1 (commit 1e77c2c),
+      worst pair gain macro 0 with history macro 2 in every partition:
+      partition alone 0.272% against 0.5% (0.187% at the pair's pins), top
+      0.974% against 1.5%, sum 1.246% and top flat 0.993% against 2.0%; with
+      3 mW on all 96 macros 0.272%, 1.221%, 1.493% and 1.180%; the case with
+      12 mW on every macro fails at 0.749% and 3.362%
 L21   top_route_13 with a 5.832 um west margin: 61.0% at the end of routing,
       against 58.4% with 5.94 um (run record Ruston-SLC top-level outline)
 L25   top layout fault cases: the outline one pair of rows taller is caught; the

@@ -227,10 +227,13 @@ at most, in the row channels beside the east margin. The partition
 dropped 0.20% on VDD and 0.18% on VSS against 0.5%. The analysis is
 static, at TT with the activity of the workload run, and takes 0.5 mW on
 every macro instance, which is 3 mW for each enabled macro with at most
-two of a partition's twelve enabled in any cycle. Two neighbouring
-enabled macros of 3 mW each are not analysed as such (Ruston-SLC design
-review, finding L18). The fakeram model has no real power data, so every
-drop figure is an estimate.
+two of a partition's twelve enabled in any cycle. A project check also
+puts 3 mW on one gain and one history macro of every partition, the worst
+of the 32 pairs, with the other ten at the model's leakage. It reads
+0.272% in the partition alone, 0.974% at the top, 1.246% for the sum of
+the two and 0.993% with the partitions flat in the top, against shares of
+0.5%, 1.5% and 2.0% (Ruston-SLC specification, section 8.5). The fakeram
+model has no real power data, so every drop figure is an estimate.
 
 6.3 Power at TT
 ---------------
@@ -320,9 +323,6 @@ passed. The points below are open or unchecked beyond those runs:
   at +15.1 ps at SS against +64.3 ps in the top's run. The top's own
   registers reach clk_core about 60 ps after the partitions' registers
   (run record Ruston-SLC top-level outline, section 2).
-* Two neighbouring macros of a partition enabled at 3 mW each are not
-  analysed as such for IR drop, since the analysis takes one figure for
-  every instance of a macro (Ruston-SLC design review, finding L18).
 
 The macro timing, macro power and the IR drop near the macros rest on
 the fakeram model, which is an abstract typical-only view, and stay

@@ -1039,15 +1039,55 @@ workload run.
 8.3 Macro power
 ---------------
 
-Each enabled macro is taken at 3 mW. The sequencer enables at most one
-gain macro and one history macro of its twelve in any cycle (section
-3.4), so a partition's macros draw at most 6 mW. This is given to the
-analysis as 0.5 mW on every macro instance, 48 mW for the block. Taken at
-3 mW on all 96 macros, the macros would draw 288 mW, 2.01 W/mm2 over the
-top's 143,563 um2, which alone takes 1.6 to 3.3% of drop (Ruston-SLC design review,
-finding R8). Each macro's clock is gated by its enable, which keeps the
-idle macros near the figure used. The fakeram model has no real power
-data, so every macro figure here is an estimate.
+Each enabled macro is taken at 3 mW, and an idle macro, whose clock is
+gated off, at the fakeram model's leakage of 128.9 uW. The sequencer
+enables at most one gain macro and one history macro of its twelve in any
+cycle (section 3.4), so a partition's macros draw at most 6 mW. The
+sign-off's ir check takes one figure for every instance of a macro cell,
+so it is given 0.5 mW on every macro instance, 48 mW for the block. The
+fakeram model has no real power data, so every macro figure here is an
+estimate.
+
+At one tone every four cycles the macro edges of a line fall on two
+cycles of each tone slot, as given below for tone k. The history macros
+take their edges on sync tones only. Table accesses take edges that no
+tone holds.
+
+===========  ==============================  ================================
+Edge         Gain macro                      History macro
+===========  ==============================  ================================
+P1 of k      read, bank t[2:0] of tone k     write, bank t[1:0] of tone k - 2
+P10 of k     write, bank t[2:0] of tone k    read, bank t[1:0] of tone k + 1
+===========  ==============================  ================================
+
+Tone order is free within a line, and the row spacing of the interface
+(section 2.1) ties only tones that agree in t[10:0]. Any gain macro can
+therefore meet any history macro on one edge, which gives 32 pairs. Tones
+in ascending order move the gain macro at every slot, so no gain macro
+takes more than two edges in eight slots. An order that repeats t[2:0]
+(tones 0, 8, 16 and on) is admitted and holds gain macro g and history
+macro g[1:0] on both edges of every slot, half of all cycles. A symbol
+carries 512 tones of each gain bank, so on a sync symbol one pair can stay
+enabled for 512 slots, 2,048 cycles or 2.05 us, and nothing in the
+partition ends it sooner. This is far longer than the grid's own time
+constants, so the pair's power is taken as static. A gain macro and a
+history macro of another t[1:0] share at most two edges in three slots
+(an order such as g, h, h, g, h, h), a third as often as a held pair. The
+analysis of section 8.5 takes every one of the 32 pairs at 3 mW and so
+bounds them all.
+
+The pair whose own supply pins drop most is gain macro 0 with history
+macro 2. A macro's M4 supply bars are 16.62 um long and the partition's M5
+straps of each net stand 5.4 um apart, so three or four straps of a net
+cross a macro, and a strap that only grazes the bars' ends takes no cut.
+Gain macro 0 (at x = 0.54 um, the partition's west edge) has three
+VDD straps, at 1.032, 6.432 and 11.832 um, which leave the east 5.4 um of
+each bar fed from one end. History macro 2 (at x = 216.74 um) has a VSS
+strap at 216.84 um that overlaps its bars by 52 nm and takes no cut, so
+the west 5.45 um of each bar is fed from one end. Macros that four
+straps of a net reach with cuts (gain macro 1 on both nets, gain macro 0
+on VSS, history macros 2 and 3 on VDD) drop about 0.10% on that net at 3
+mW, and the others 0.14 to 0.19% (section 8.5).
 
 8.4 Supply sources
 ------------------
@@ -1113,6 +1153,51 @@ Partition supply pins          1.05%        1.19%
 =============================  ===========  ============
 
 Release 1.0's record gave no figure for the row channels alone.
+
+The enabled pair of section 8.3 is analysed by a project script (section
+10.5) on the routed layouts, with the cell powers of the sign-off's power
+check at the workload's activity, the layer resistances and bump feed
+points of the sign-off's ir check, and the router's power-grid solver. The
+pair takes 3 mW each and the other ten macros 128.9 uW each, so a
+partition draws 9.88 mW against the 10.66 mW of the sign-off
+configuration. The partition alone is fed along its M6 supply pins. At the
+top each partition draws its whole power through its supply pins. In the
+flat analysis every partition's grid and cells are copied into the top, so
+that each pair's current passes through the partition's own straps and
+the top's stacks above it. Every partition holds the pair of gain macro 0
+and history macro 2. The figures below come from the layouts of the clean
+build of release 1.1 (commit 1e77c2c), worst of VDD and VSS. The last
+column puts 3 mW on all 96 macros.
+
+=============================  ======  ===========  ===============
+Analysis                       Share   Pair         All macros
+=============================  ======  ===========  ===============
+Partition alone                0.5%    0.272%       0.272%
+Partition, at the pair's pins  ..      0.187%       0.187%
+Top, partitions as blocks      1.5%    0.974%       1.221%
+Sum of the two levels          2.0%    1.246%       1.493%
+Top flat                       2.0%    0.993%       1.180%
+Top flat, at the pairs' pins   ..      0.666%       1.001%
+=============================  ======  ===========  ===============
+
+The pair does not move the partition's worst point, which stays at the
+clock root buffer in the band (113.2, 52.1 um) for all 32 pairs. In the
+flat top the worst point is the top's clock buffer clkbuf_7_4__f_clk_core
+in the east margin (526.3, 198.2 um). Every share holds with 0.22 point or more to
+spare, so the partition's grid is left as it is. Even 3 mW on all 96
+macros, 316 mW in all, stays within the shares, well under the 1.6 to
+3.3% that the plan estimated (Ruston-SLC design review, finding R8),
+because the bumps stand over the partitions on a 50 um pitch and the
+drop from them to a partition's pins is small beside the drop along the
+margins' rails.
+
+OpenROAD's solver, which the sign-off's ir check uses, reads the pair's
+case as 0.204% in the partition alone, 1.096% at the top with the
+partitions as blocks and 0.846% flat, and 0.176% and 0.698% at the pairs'
+pins. It draws a partition's whole current into the M6 supply pins at the
+nodes nearest the partition's centre, so its figure with the partitions as
+blocks is that of a point load at each centre. The flat analysis, which
+draws each cell's current where the cell stands, reads 0.25 point less.
 
 9. Budgets
 ==========
@@ -1328,6 +1413,10 @@ SLVT share                 35% of cells at most, at each level
 Macro shape                no fakeram_256x128 in the built design
 Latencies                  the two figures of section 10.3 against their
                            bounds
+Enabled macro pair IR      static IR with one gain and one history macro
+                           at 3 mW in every partition (section 8.5), the
+                           partition alone against 0.5%, the top against
+                           1.5%, the sum and the flat top against 2.0%
 =========================  ==================================================
 
 10.6 Sign-off

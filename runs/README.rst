@@ -86,3 +86,24 @@ timing on the sign-off command's extractor and hold repaired to 10 ps
 (ruston_slc_extraction.rst). It gives the slack check of a sign-off run of
 the parasitics, slack, clocks and electrical groups, and its DRC column
 is the router's count, which the routing check of sign-off confirmed.
+
+2. Analyses
+===========
+
+Analyses of finished layouts that decided something are listed below.
+Drops are the worst of VDD and VSS at TT (0.70 V), with the workload's
+activity.
+
+===============  ==========  =====================================  ==========  ===========  ==========  ========
+Run              Layouts     Macro power                            Partition   Top, blocks  Top, flat   Record
+===============  ==========  =====================================  ==========  ===========  ==========  ========
+ir_pair_1        1e77c2c     pair at 3 mW, OpenROAD's solver        0.204%      1.096%       0.846%      (1)
+ir_pair_2        1e77c2c     pair at 3 mW                           0.272%      0.974%       0.993%      (1)
+ir_pair_all      1e77c2c     all 96 macros at 3 mW                  0.272%      1.221%       1.180%      (1)
+ir_pair_case     1e77c2c     all 96 macros at 12 mW (failing case)  0.749%      3.362%       3.943%      (1)
+===============  ==========  =====================================  ==========  ===========  ==========  ========
+
+(1) ir_enabled_pair.rst. The pair is gain macro 0 with history macro 2 in
+every partition, the other macros at the fakeram model's leakage. Run
+ir_pair_2 is the project check ``own-ir-pair`` on the router's solver, and
+ir_pair_case its failing case.

@@ -54,6 +54,7 @@ the run that gave it. Every figure is from the clean build of release 1.1.
 | Correction loop | 8 cycles | 4 | .. | latency testbench, all lines |
 | Equalizer accept to gain write-back | 14 cycles | 13 | .. | latency testbench, all lines |
 | Static IR drop, worst rail (estimate) | 0.5% / 1.5% (2% in total) | 0.20% | 1.19% | whole sign-off runs |
+| Static IR, enabled macro pair at 3 mW (estimate) | 0.5% / 1.5% (2% in total) | 0.272% | 0.974%, 0.993% flat | own check `own-ir-pair` |
 | Clock pin slew at TT | 60 ps | 35.8 ps | 51.3 ps | whole sign-off runs |
 | SLVT share of cells | 35% | 18.7% | 2.2% | own check `own-slvt` |
 | Partition starting utilization | 56% +/- 0.35% | 56.1% (58.9% placed, 60.6% routed) | .. | floorplan check |
@@ -105,8 +106,10 @@ Closed:
 - The project's own checks: scan shift through every chain of both levels,
   four-state reset check, SLVT share, floorplan with starting utilization
   and region density, channel widths, both latencies, flat timing across
-  the hierarchy, partition port groups flat against the views, and the
-  macro check.
+  the hierarchy, partition port groups flat against the views, static IR
+  with an enabled gain and history macro pair at 3 mW in every partition
+  (0.272% in the partition, 0.974% at the top, 0.993% flat, on release
+  1.1's layouts; runs/ir_enabled_pair.rst), and the macro check.
 - Hand-off views built by `make handoff` on the sign-off runs' extraction
   and checked at SS, TT and FF (runs/handoff_views.rst, section 6).
 
@@ -116,9 +119,6 @@ Open, or resting on estimates:
   macro timing, power and IR figure is an estimate, and DRC and LVS treat the
   macro as a black box (the kit has no layout for it). ASAP7 has no antenna
   rules. The sign-off DRC checks a sample of windows at both levels.
-- Two neighbouring macros of a partition enabled at 3 mW each are not
-  analysed as such for IR drop, because the analysis takes one power
-  figure for every instance of a macro (design review L18, open).
 - The partitions' supply pins drop 1.19% on the new outline against 1.05%
   before, within the 1.5% share; the cause was not isolated (L19, open).
 - The top's own registers reach clk_core about 60 ps after the partitions'
