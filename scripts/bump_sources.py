@@ -11,13 +11,18 @@ strap of its own net that lies wholly under it, at the pad's centre line
 and 6 um above and below.
 """
 
+import math
 import sys
 
-# Outline and M9 mesh, as built by the top's floorplan and power scripts
+# Outline and M9 mesh, as built by the top's floorplan and power scripts.
+# The M9 pitch counts from the die's centre, so that every pad covers two
+# straps of its own net, and the grid lays VSS first.
 DIE_WIDTH     = 536.004
 DIE_HEIGHT    = 267.84
-M9_FIRST      = {"VSS": 2.54, "VDD": 7.94}
-M9_PITCH      = 10.8
+CORE_INSET    = 0.54
+M9_PITCH      = 10.0
+M9_VSS        = CORE_INSET + math.fmod(DIE_WIDTH / 2 - CORE_INSET, M9_PITCH)
+M9_FIRST      = {"VSS": M9_VSS, "VDD": M9_VSS + M9_PITCH / 2}
 M9_WIDTH      = 1.6
 M9_Y_MIN      = 0.531
 M9_Y_MAX      = 267.309

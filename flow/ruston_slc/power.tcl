@@ -53,7 +53,18 @@ puts [format "Margin pairs at %.3f and %.3f um" [expr {$margin_pair_west + $core
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 \
   -pitch [expr {$margin_pair_east - $margin_pair_west}] -offset $margin_pair_west
 add_pdn_stripe -grid top -layer M8 -width 1.6  -pitch 5.4  -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 1.6  -pitch 10.8 -offset 2.0
+
+# M9 under the bumps
+# The bumps of each net stand 50 um apart, centred on the outline, with VSS
+# 25 um from VDD. A 10 um pitch counted from the die's centre puts two straps
+# of its own net under every 16 um pad, 5 um either side of its centre. At
+# 10.8 um from the die's corner some pads covered a single strap, and the
+# partitions' supply pins dropped 0.15 point more. The grid lays VSS first,
+# and scripts/bump_sources.py places the source points by the same rule.
+set die_centre [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]] / 2}]
+set m9_offset  [expr {fmod($die_centre - $core_x, 10.0)}]
+puts [format "M9 straps from %.3f um" [expr {$core_x + $m9_offset}]]
+add_pdn_stripe -grid top -layer M9 -width 1.6  -pitch 10.0 -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
