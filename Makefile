@@ -132,7 +132,7 @@ signoff: all
 	            "signoff run signoff/ruston_slc.toml $(SIGNOFF_FLAGS)" \
 	            "$(MAKE) --no-print-directory $(PROJECT_CHECKS)" \
 	            "$(MAKE) --no-print-directory handoff" \
-	            "$(MAKE) --no-print-directory cell-breakdown repeater-census extraction-compare slc_line-routed-image ruston_slc-routed-image"; do \
+	            "$(MAKE) --no-print-directory cell-breakdown repeater-census decap-figures extraction-compare slc_line-routed-image ruston_slc-routed-image"; do \
 	    start=$$(date +%s); \
 	    $$step || { echo "signoff: '$$step' failed" >&2; status=1; }; \
 	    printf '%-50s %5d s\n' "$$step" $$(( $$(date +%s) - start )) >> $(SIGNOFF_TIMES); \
@@ -255,6 +255,16 @@ cell-breakdown: $(KIT_STAMP)
 	    || { tail -5 $(OWN_BREAKDOWN_DIR)/ruston_slc.log; exit 1; }
 	{ cat $(OWN_BREAKDOWN_DIR)/slc_line.txt; echo; cat $(OWN_BREAKDOWN_DIR)/ruston_slc.txt; } > $(OWN_DIR)/cell_breakdown.txt
 	cat $(OWN_DIR)/cell_breakdown.txt
+
+# Decap cells and fill left at each level, with each decap cell's
+# capacitance and leakage simulated from the kit's netlist. Like the
+# breakdown above, it remakes nothing.
+.PHONY: decap-figures
+decap-figures: $(KIT_STAMP)
+	@mkdir -p $(OWN_DIR)
+	KIT_LEF_DIR=$(KIT_DIR)/lef scripts/decap_figures.py slc_line=$(OWN_SLC_LINE_DEF) ruston_slc=$(OWN_RUSTON_SLC_DEF) \
+	    > $(OWN_DIR)/decap_figures.txt
+	cat $(OWN_DIR)/decap_figures.txt
 
 # Partition utilization and region density, by the partition's own check
 own-floorplan: $(OWN_SLC_LINE_DEF) $(SLC_LINE_RESULT)/4_stitch.def
