@@ -142,6 +142,31 @@ def read_def(path):
     return components, clock_members
 
 
+def foreign_gaps(components):
+    """Gaps of decap and fill, and those whose threshold voltage no neighbour has."""
+    rows = collections.defaultdict(list)
+    for master, x, y, orient in components.values():
+        if re.search(r"_ASAP7_75t_(R|L|SL)$", master):
+            rows[y].append((x, master))
+    gaps = foreign = 0
+    for cells in rows.values():
+        cells.sort()
+        index = 0
+        while index < len(cells):
+            if not cells[index][1].startswith(("DECAP", "FILLER")):
+                index += 1
+                continue
+            end = index
+            while end < len(cells) and cells[end][1].startswith(("DECAP", "FILLER")):
+                end += 1
+            flavours = {master.rsplit("_", 1)[1] for x, master in cells[index:end]}
+            neighbours = {cells[i][1].rsplit("_", 1)[1] for i in (index - 1, end) if 0 <= i < len(cells)}
+            gaps += 1
+            foreign += not flavours <= neighbours
+            index = end
+    return gaps, foreign
+
+
 def box(component, widths):
     master, x, y, orient = component
     width, height = widths.get(master, (0.0, 0.0))
@@ -210,6 +235,8 @@ def main():
         if macros:
             print(f"  within {NEAR_UM:g} um of macro {macro_share * 1e12:10.2f} pF   ({len(macros)} macros)")
         print(f"  leakage at TT        {leakage * 1e9:10.3f} nW")
+        gaps, foreign = foreign_gaps(components)
+        print(f"  gaps filled          {gaps:10d}   {foreign} with a threshold voltage that no neighbour has")
         print(f"  fill cells left      {len(fill):10d}")
         print(f"  fill area left       {fill_area:10.1f} um2")
 
