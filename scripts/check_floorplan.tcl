@@ -163,7 +163,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if {[string match -nocase *FILL* [$master getName]]} {
+  if {[string match -nocase *FILL* [$master getName]] || [string match DECAP* [$master getName]]} {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
@@ -209,7 +209,7 @@ if {$start_block eq "NULL"} {
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
       set start_macros [expr {$start_macros + $area}]
-    } elseif {![string match -nocase *FILL* [$master getName]]} {
+    } elseif {![string match -nocase *FILL* [$master getName]] && ![string match DECAP* [$master getName]]} {
       set start_cells [expr {$start_cells + $area}]
     }
   }
