@@ -199,11 +199,14 @@ from flip-chip bumps over its area. Its IR analysis assumes VDD and VSS
 bumps each on a 50 um grid, the two rails offset by 25 um in both
 directions, with 16 um pads and the pattern centred on the outline, and
 takes each bump as source points on the M9 straps of its own net under
-its pad. The source points of the sign-off configuration are generated
+its pad. The M9 straps stand at a 10 um pitch counted from the die's
+centre, so that every pad of that pattern covers two straps of its own
+net. The source points of the sign-off configuration are generated
 from that pattern by scripts/bump_sources.py, for the outline of
 536.004 x 267.84 um: 55 VDD bumps and 60 VSS bumps. A different bump map
 or outline needs the points generated again and the top's analysis
-repeated with them.
+repeated with them, and a bump pitch that is no multiple of 10 um needs
+the M9 pitch changed with it.
 
 6.2 IR drop
 -----------

@@ -579,7 +579,7 @@ the stripes leave room for those buffers next to the pins.
 ---------------
 
 Logic-area utilization is the standard-cell area, taps included and fill
-excluded, divided by the core area less the macro area. It is measured at
+and decap cells excluded, divided by the core area less the macro area. It is measured at
 the floorplan and again after routing. The core is set by explicit size,
 never by the flow's utilization setting, since that setting counts the
 macros and would build a partition of about 256 x 84 um.
@@ -1006,14 +1006,18 @@ Top        M5      vertical     straps over the top's own logic, joined to
                                 partitions (section 8.5)
 Top        M7      vertical     straps, with via stacks down to the
                                 partitions' M6 straps
-Top        M8      horizontal   mesh, fed from M9
-Top        M9      vertical     mesh, fed from the bumps
+Top        M8      horizontal   mesh at a 5.4 um pitch, fed from M9
+Top        M9      vertical     mesh at a 10 um pitch counted from the die's
+                                centre, fed from the bumps (section 8.4)
 =========  ======  ===========  ==============================================
 
 Strap pitches are set in the power-grid script of each level and are
 checked by the static IR analysis against the budgets below. The M7
 straps leave most M7 tracks over a partition to the top's signals
-(section 6.6).
+(section 6.6). The M9 pitch follows the bumps and not the partitions,
+whose M7 straps keep a 10.8 um pitch from each partition's edge. The two
+columns stand 265.632 um apart, which is no multiple of 10.8 um, so no
+single M9 phase could meet the M7 straps of both columns alike.
 
 8.2 IR drop
 -----------
@@ -1097,9 +1101,12 @@ and VSS bumps each on a 50 um grid, the two rails offset by 25 um in both
 directions, with 16 um pads and the pattern centred on the outline. The
 IR analysis takes each bump as source points on the M9 straps of its own
 net under its pad, instead of feeding the grid along every top strap,
-which would hide most of the top's drop. The source points of the top's
-sign-off configuration are generated from this pattern by
-scripts/bump_sources.py.
+which would hide most of the top's drop. The M9 pitch of 10 um, a fifth
+of the bump pitch, counted from the die's centre puts two straps of its
+own net under every pad, 5 um either side of the pad's centre, whatever
+the outline. The source points of the top's sign-off configuration are
+generated from this pattern by scripts/bump_sources.py, which places the
+straps by the same rule as the power-grid script.
 
 8.5 IR estimate
 ---------------
@@ -1130,29 +1137,61 @@ The outline of section 6.4 narrowed the margins to 5.94 and 8.64 um, and
 the bump pattern was generated anew for it (55 VDD and 60 VSS bumps).
 Each margin keeps its pair 1.5 um from the partitions beside a pair of the
 regular pitch (west at 3.74 and 4.21 um, east at 528.83 and 532.94 um),
-so no margin rail runs more than 3.2 um from a strap. The figures below come from the
-ir check of the top's whole sign-off run in the clean build of release
-1.1, worst of VDD and VSS (sign-off summary). The partitions' pins drop more than on the old outline.
-The pads stand within 2.5 um of where they stood relative to the
-partitions, and the partitions draw the same 10.66 mW each, so neither
-explains it. The M9 straps keep their pitch from the die's corner while
-the partitions moved 6.06 um west, which changes the straps under each
-pad (VDD 75 strap crossings against 80, VSS 84 against 72) and the paths
-from the pads to each partition's M7 stacks. This cause was not isolated
-further. The drop stays within the top's 1.5% share. Every figure rests
-on the macro power of section 8.3 and is therefore an estimate.
+so no margin rail runs more than 3.2 um from a strap.
 
-=============================  ===========  ============
-Place                          Release 1.0  This outline
-=============================  ===========  ============
-Margins, worst                 0.63%        0.73%
-Row channels and south strip   ..           0.74%
-Column channel                 0.87%        0.30%
-North strip                    0.85%        0.70%
-Partition supply pins          1.05%        1.19%
-=============================  ===========  ============
+On that outline the partitions' supply pins first dropped 1.19% against
+1.05% before, while the pads stood within 2.5 um of where they stood
+relative to the partitions and each partition drew the same 10.66 mW.
+The M9 straps had kept a 10.8 um pitch from the die's corner while the
+partitions moved 6.06 um west. Laid at the old phase to the partitions,
+the pins dropped 1.09%, so the strap positions were the cause. The rest
+lies on VDD, whose pads then covered 75 straps of their net against 80
+before. The 10 um pitch of section 8.4 puts two straps
+under every pad, and the pins then drop 1.04%. The figures below are the
+worst of VDD and VSS from the ir check of the top, run with each
+partition's own power (run record Ruston-SLC top-level static IR drop,
+section 5). Every figure rests on the macro power of section 8.3 and is
+therefore an estimate.
 
-Release 1.0's record gave no figure for the row channels alone.
+=============================  ===========  ==============  ==============
+Place                          Release 1.0  M9 at 10.8 um   M9 at 10 um
+=============================  ===========  ==============  ==============
+Margins, worst                 0.63%        0.73%           0.73%
+Row channels and south strip   ..           0.74%           0.74%
+Column channel                 0.87%        0.30%           0.30%
+North strip                    0.85%        0.70%           0.68%
+Partition supply pins          1.05%        1.19%           1.04%
+=============================  ===========  ==============  ==============
+
+Release 1.0's record gave no figure for the row channels alone. The drop
+stays within the top's 1.5% share, and with the partition's own 0.21%
+within the 2% in total.
+
+8.6 Decoupling cells
+--------------------
+
+Every gap of four sites or more in the rows of both levels holds a decap
+cell of the kit (DECAPx10 down to DECAPx1), and the narrower gaps hold
+fill cells. Each gap takes the threshold voltage of a neighbour. The
+cells are placed after detailed routing in place of fill, because they
+carry only the rails and their first metal keeps clear of the routed
+nets, so the routed nets and the partition's timing views stay as they
+are. The gaps beside the clock buffers and gates and along the macros
+are thereby filled wherever they are four sites wide. The kit's Liberty
+has no decap cell, so the capacitance and leakage come from the cells'
+transistors simulated at TT, 0.70 V and 25 C (run record Ruston-SLC
+decoupling cells), and the sign-off power leaves them out. The cells of
+each level are given below.
+
+============  ============  ===========  ===========  =================
+Level         Decap cells   Capacitance  Leakage, TT  Fill left
+============  ============  ===========  ===========  =================
+Partition     10,219        15.36 pF     0.08 uW      13,183 (282 um2)
+Top           71,736        258.2 pF     1.10 uW      8,710 (182 um2)
+Block         153,488       381 pF       1.74 uW      ..
+============  ============  ===========  ===========  =================
+
+Only the dynamic drop gains from these cells, and it is not analysed.
 
 The enabled pair of section 8.3 is analysed by a project script (section
 10.5) on the routed layouts, with the cell powers of the sign-off's power

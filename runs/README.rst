@@ -53,6 +53,10 @@ top_route_12           ruston_slc  routed      +79.3        0        +9.6    0  
 top_route_13           ruston_slc  routed      +57.6        0        +10.9   0         ..     ..
 top_route_14           ruston_slc  routed      +64.3        0        +12.7   0         0      2,342
 top_route_15           ruston_slc  routed      +79.3        0        +12.7   0         0      2,341
+line_route_decap       slc_line    routed      +49.2        0        +10.9   0         0      3,238
+top_route_m9_corner    ruston_slc  routed      +78.9        0        +12.9   ..        0      ..
+top_route_m9_phase     ruston_slc  routed      +63.7        0        +13.6   ..        0      ..
+top_route_m9_pads      ruston_slc  routed      +67.6        0        +12.9   ..        0      2,328
 =====================  ==========  ==========  ===========  =======  ======  ========  =====  ==========
 
 Hold is not judged before the clock tree, and DRC not before detailed
@@ -86,6 +90,15 @@ timing on the sign-off command's extractor and hold repaired to 10 ps
 (ruston_slc_extraction.rst). It gives the slack check of a sign-off run of
 the parasitics, slack, clocks and electrical groups, and its DRC column
 is the router's count, which the routing check of sign-off confirmed.
+
+Line run decap is release 1.1's partition with decap cells placed after
+routing in place of fill, and gives its whole sign-off run, in which
+every figure equals release 1.1's (decap.rst). Top runs m9_corner, m9_phase and
+m9_pads were made from the power stage on, at 4 threads, on release
+1.1's floorplan with the M9 straps at three positions (ruston_slc_ir.rst,
+section 5). The first two give the flow's extracted timing after the eco
+stage. The third also holds the top's decap cells and gives its whole
+sign-off run, which passed, as did the project's own checks on it.
 
 2. Analyses
 ===========
