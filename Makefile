@@ -160,7 +160,7 @@ OWN_SLC_LINE_DEF   ?= $(firstword $(wildcard $(BUILD)/slc_line/final/slc_line.de
 OWN_RUSTON_SLC_DEF ?= $(firstword $(wildcard $(BUILD)/ruston_slc/final/ruston_slc.def) $(RUSTON_SLC_LAYOUT_DIR)/6_place.def)
 OWN_PARTITION_LEF  ?= $(firstword $(wildcard $(BUILD)/slc_line/views/slc_line.lef) $(RUSTON_SLC_ABSTRACT_LEF))
 OWN_CHECKS         := own-scan-shift own-reset-x own-slvt own-floorplan own-channels own-latency \
-                      own-flat-timing own-partition-ports own-ir-pair check-no-256x128
+                      own-flat-timing own-partition-ports own-boundary-clocks own-ir-pair check-no-256x128
 
 # Every check runs, and the target fails at the end if any of them failed.
 .PHONY: own-signoff $(OWN_CHECKS)
@@ -307,6 +307,26 @@ own-flat-timing: $(KIT_STAMP)
 	    $(PNR) scripts/own/flat_timing.tcl > $(OWN_FLAT_DIR)/case.log 2>&1 || true
 	grep -q '^FLAT FAIL SS setup' $(OWN_FLAT_DIR)/case.log \
 	    || { echo "own-flat-timing: the check passed with 1.5 ns of setup uncertainty" >&2; exit 1; }
+
+# Clock arrivals at both registers of every path across a partition
+# boundary, flat at SS, by class. Scan links are timed in shift mode. The
+# case slows one partition's tree.
+OWN_BOUNDARY_DIR    := $(OWN_DIR)/boundary
+OWN_BOUNDARY_LIMITS := MEAN_LIMIT=10 WORST_LIMIT=30
+
+own-boundary-clocks: $(KIT_STAMP)
+	@mkdir -p $(OWN_BOUNDARY_DIR)
+	$(OWN_FLAT_ENV) $(OWN_BOUNDARY_LIMITS) CORNER=SS MODE=func SDC=tests/cases/boundary_clock_shift.sdc \
+	    REPORT_DIR=$(OWN_BOUNDARY_DIR)/case $(PNR) scripts/own/boundary_clocks.tcl > $(OWN_BOUNDARY_DIR)/case.log 2>&1 || true
+	grep -q '^BOUNDARY FAIL SS func' $(OWN_BOUNDARY_DIR)/case.log \
+	    || { echo "own-boundary-clocks: the check passed u_line3 clocked 70 ps late" >&2; exit 1; }
+	status=0; \
+	for mode in func shift; do \
+	    $(OWN_FLAT_ENV) $(OWN_BOUNDARY_LIMITS) CORNER=SS MODE=$$mode SDC=constraints/ruston_slc.$$mode.sdc \
+	        REPORT_DIR=$(OWN_BOUNDARY_DIR) $(PNR) scripts/own/boundary_clocks.tcl > $(OWN_BOUNDARY_DIR)/$$mode.log 2>&1 || status=1; \
+	    grep -h '^BOUNDARY' $(OWN_BOUNDARY_DIR)/$$mode.log || echo "BOUNDARY FAIL SS $$mode: no verdict in $(OWN_BOUNDARY_DIR)/$$mode.log"; \
+	done; \
+	exit $$status
 
 # Each partition port group timed flat and on the partition views, setup at
 # SS and hold at FF, from the same sign-off runs as flat timing.
