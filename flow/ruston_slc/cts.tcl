@@ -13,6 +13,39 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 
 # -----------------------------------------------------------------------------
+# Margin taps
+# -----------------------------------------------------------------------------
+# The tree builder legalizes its buffers outside the regions, and beside the
+# west and east margins the only free rows are the row channels and the south
+# strip. Left to it, every clock buffer of a margin stood at one of four
+# heights, and leaves 20 to 50 um from their registers set the top's skew and
+# clock slew. Each margin's registers are therefore hung in runs of 24 along
+# the margin on a tap placed among them, and the builder drives the taps.
+# The north strip's registers are hung the same way along its length.
+set block [ord::get_db_block]
+foreach {region axis} {west_margin 1 east_margin 1 north_strip 0} {
+  set group [$block findGroup $region]
+  set sinks {}
+  foreach inst [$group getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[$clock getNet] getName] eq "clk_core"} {
+      lassign [centre $inst] x y
+      lappend sinks [list $x $y [$inst getName]]
+    }
+  }
+  set sinks [lsort -integer -index $axis $sinks]
+  for {set first 0} {$first < [llength $sinks]} {incr first 24} {
+    set run [lrange $sinks $first [expr {$first + 23}]]
+    set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink 0}]] / [llength $run]}]]
+    set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink 1}]] / [llength $run]}]]
+    set tap [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -location [list $x $y] \
+      -load_pins [lmap sink $run {get_pins [lindex $sink 2]/CLK}] -buffer_name clkbuf_tap -net_name clknet_tap]
+    $group addInst [$block findInst [get_full_name $tap]]
+  }
+}
+detailed_placement
+
+# -----------------------------------------------------------------------------
 # Clock trees
 # -----------------------------------------------------------------------------
 # Each partition's clk_core pin is a sink with the insertion delay of its
@@ -31,10 +64,50 @@ clock_tree_synthesis \
   -sink_clustering_size         12 \
   -sink_clustering_max_diameter 25
 
+# The builder balances a partition pin with the late insertion delay of its
+# view, 187 ps at the slow corner, while the partition's registers stand at
+# 171 ps on average, so the top's own registers came out about 20 ps after
+# the partitions' registers. One buffer in front of each partition's pin
+# makes up the difference.
+foreach line [partition_instances] {
+  set pin [get_pins [$line getName]/clk_core]
+  lassign [centre [$line findITerm clk_core]] x y
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_line -net_name clknet_line]
+  set_dont_touch $buffer
+}
+
+# The builder sizes the taps by load and takes SLVT cells for them, which the
+# clock tree does not use, so each goes back to the LVT cell of its size and
+# is kept from repair.
+foreach tap [get_cells clkbuf_tap*] {
+  replace_cell $tap [string map {_ASAP7_75t_SL _ASAP7_75t_L} [get_property $tap ref_name]]
+}
+set_dont_touch [get_cells clkbuf_tap*]
+
 # The tree builder legalizes its buffers outside the regions, which put the
 # north strip's leaf buffers 60 um away in the channel below the top row, so
-# every clock buffer whose loads all lie in one region joins it, however far.
+# every clock buffer whose loads all lie in one region joins it, however far,
+# and is placed at the centre of its loads. Buffers are moved in passes, so
+# that a buffer follows the loads that moved before it.
 join_clock_regions clkbuf*
+for {set pass 0} {$pass < 8} {incr pass} {
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [$inst getGroup] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [centre [$load getInst]]
+      }
+    }
+    set box [$inst getBBox]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads] - [$box dx] / 2}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads] - [$box dy] / 2}]
+    $inst setLocation $x $y
+  }
+}
 detailed_placement
 
 estimate_parasitics -placement
@@ -48,6 +121,10 @@ report_clock_skew > $report_dir/cts_skew.rpt
 # wait for the partitions' own trees. Buffers go in one at a time between the
 # clk_cfg pin and its tree until the two mean arrivals at the slow corner lie
 # within half a buffer's delay, so that the crossing needs no hold padding.
+# Each buffer joins the north strip and is legalized before the arrival is
+# read again. Left outside the region, the buffers were legalized in the row
+# channel 67 um below the pin, and the chain came out about 50 ps slower
+# after routing than the estimate that sized it.
 set ::clock_tree_built 1
 set cfg_port [[[ord::get_db_block] findBTerm clk_cfg] getBBox]
 set cfg_x [ord::dbu_to_microns [expr {([$cfg_port xMin] + [$cfg_port xMax]) / 2}]]
@@ -57,8 +134,10 @@ set cfg_mean  [mean_clock_arrival clk_cfg slow]
 set delay_buffers 0
 set step 0.0
 while {$core_mean - $cfg_mean > $step / 2 && $delay_buffers < 60} {
-  insert_buffer -net clk_cfg -buffer_cell BUFx4_ASAP7_75t_L -location [list $cfg_x $cfg_y] \
-    -buffer_name cfg_delay -net_name cfg_delay
+  set buffer [insert_buffer -net clk_cfg -buffer_cell BUFx4_ASAP7_75t_L -location [list $cfg_x $cfg_y] \
+    -buffer_name cfg_delay -net_name cfg_delay]
+  [$block findGroup north_strip] addInst [$block findInst [get_full_name $buffer]]
+  detailed_placement
   incr delay_buffers
   estimate_parasitics -placement
   set next_mean [mean_clock_arrival clk_cfg slow]
