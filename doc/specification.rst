@@ -945,15 +945,128 @@ every boundary are clocked together. A tree balanced to a view from an
 earlier stage than routing would leave the top's hold short, so the top
 is built only against routed partition views.
 
+Most of the top's registers stand in long, narrow regions: 1,631 in the
+east margin's 7.56 um of rows, 972 in the west margin's 4.86 um and 116
+in the north strip. The tree builder legalizes its buffers outside the
+regions, and beside a margin only the row channels and the south strip
+have free rows, so the builder alone drives a margin from four heights
+65 um apart. Each region's clk_core registers are therefore hung in runs
+of 24, in order along the region, on a tap placed at the centre of the
+run, and the builder drives the 114 taps. A clock buffer whose loads all
+lie in one region joins that region and is placed at the centre of its
+loads. The taps are LVT cells, like the rest of the tree.
+
+The builder balances a partition pin against the view's latest register
+(187 ps at SS), while the view's registers lie between 156 and 187 ps
+behind the pin, about 171 ps on average. One BUFx4 in front of each
+partition pin makes up the difference, so that the partitions' registers
+and the top's own meet on average.
+
+The figures of the tree are given below, from the sign-off run of layout
+run top_route_19 (build/signoff/top_route_19) against the clean build of
+release 1.1. Skew is the spread of the top's register arrivals at SS,
+and flat setup is that of the project's flat timing at SS.
+
+==============================  ===========  ===========  ===========
+Figure                          Release 1.0  Release 1.1  This tree
+==============================  ===========  ===========  ===========
+Clock skew at SS                37.1 ps      53.1 ps      36.1 ps
+Clock-pin slew at TT, worst     33.3 ps      51.3 ps      20.6 ps
+Port skew at SS                 11.8 ps      33.4 ps      16.1 ps
+Mean clk_core arrival at SS     357 ps       375 ps       392 ps
+Clock cells                     ..           334          200
+Setup at SS, top on views       +66.4 ps     +64.3 ps     +62.5 ps
+Setup at SS, flat               +48.9 ps     +15.1 ps     +48.9 ps
+Hold at FF, flat                ..           +10.9 ps     +9.4 ps
+==============================  ===========  ===========  ===========
+
+Boundary arrivals. A boundary path runs between a top register and a
+partition register. Both levels budget it as if the two were clocked at
+the same time: the partition's port budgets count from the mean clock
+arrival at its own registers with a minimum delay of 0 ps (section 9.2),
+and the top reaches the partition's registers through the view. A
+difference between the two arrivals moves the path's setup and hold
+slack by the same amount in opposite directions, and the partition's own
+run does not see it. Of the budgets of section 9.1, two allow for it. The
+hold margin of 10 ps at each level bounds the mean difference of a class
+of paths, since a class clocked apart on average moves every path in it
+by that much. The setup uncertainty of 30 ps, which each level keeps for
+clock effects that its own timing does not see, bounds the difference on
+a single path. The limits are therefore 10 ps on the mean and 30 ps on
+the worst difference of each class, either way.
+
+The boundary script times the top flat at SS with each copy's own
+parasitics, takes the worst path to every capturing register across a
+partition boundary, and gives the clock arrival at both registers. The
+difference is the capturing register's arrival less the launching one's.
+Scan links are timed in shift mode as a class of their own, and a path
+that fits no class fails. The classes and their figures are given below
+for the clean build of release 1.1 and for top_route_19.
+
+===============  =====  =================  ===========  ===========
+Class            Paths  Top's registers    Release 1.1  This tree
+                                           mean/worst   mean/worst
+===============  =====  =================  ===========  ===========
+Ingress in       1,456  u_ingress          -0.4/-23.3   +1.7/-21.6
+Credits out      8      u_ingress          +8.6/+16.4   -2.5/+11.4
+Merges out       1,168  u_dec_merge,       +17.3/+52.5  -4.4/-24.1
+                        u_rpt_merge
+Ready in         510    u_dec_merge,       -5.2/-18.0   +3.4/+23.7
+                        u_rpt_merge
+Access in        432    u_reg_core         -0.6/-10.2   +1.6/+15.1
+Access out       51     u_reg_core         +4.7/+28.9   -18.4/-38.2
+Reset in         1,570  u_rst_pipe         -3.3/-24.9   +7.9/+22.8
+Scan in (shift)  8      any                -4.0/-12.7   +9.3/+14.9
+===============  =====  =================  ===========  ===========
+
+Every class meets the limits in top_route_19 but the access bus out of
+the partitions, whose capturing registers (u_reg_core.ack_rdata and
+status) include 14 that stand 100 to 200 um east of the rest of the
+north strip. They share the strip's last tap, under which the builder
+hangs a tree of its own, and they are clocked about 20 ps before the
+strip's other registers.
+
 7.3 clk_cfg
 -----------
 
 The clk_cfg port is next to clk_core on the north edge, and its tree
-serves only the north strip. It is built after the clk_core tree, with
-its insertion delay set to the clk_core latency at the crossing
-registers. Both toggles and the request and response registers are then
-timed with little skew between the domains, and what remains is timed as
-part of the synchronous paths of section 2.2.
+serves only the north strip. It is built after the clk_core tree. Its own
+tree takes about 70 ps at SS, and the clk_core registers about 390 ps,
+because they wait for the partitions' trees. BUFx4 cells therefore go in
+one at a time between the clk_cfg pin and its tree, each joined to the
+north strip beside the pin, until the two mean arrivals at the slow
+corner lie within half a cell's delay. Both toggles and the request and
+response registers are then timed with little skew between the domains,
+and what remains is timed as part of the synchronous paths of section
+2.2.
+
+The two clocks enter at separate ports and share no part of their trees,
+so every crossing check takes each clock's whole latency under the 5%
+derates, the delay cells included. The cells' part of that cost is half
+the spread of their late and early delay. The derate is the same on
+every cell and net, so a delay built into the clk_cfg tree, or made of
+fewer and slower cells, would cost the same for the same delay. The
+figures below are from the sign-off extraction of release 1.1 and of
+layout run top_route_19.
+
+==================================  ============  ============  ============  ============
+Figure                              1.1 at SS     1.1 at FF     Now at SS     Now at FF
+==================================  ============  ============  ============  ============
+Delay cells                         13            13            14            14
+Their delay, late / early           389 / 346 ps  222 / 199 ps  367 / 326 ps  213 / 190 ps
+Their cost under the derates        21 ps         12 ps         20 ps         11 ps
+Mean arrival, clk_cfg / clk_core    442 / 375 ps  255 / 231 ps  417 / 392 ps  243 / 242 ps
+Worst crossing setup                +247 ps       +594 ps       +234 ps       +610 ps
+Worst crossing hold                 +60 ps        +29 ps        +48 ps        +24 ps
+==================================  ============  ============  ============  ============
+
+In release 1.1 the cells were legalized in the row channel 67 um below
+the pin, outside the north strip, so the routed chain came out 67 ps
+late against clk_core at SS. Legalized beside the pin, it is 24 ps late
+at SS and within 1 ps at FF, because the clk_core arrival that sizes it
+is read on placement estimates, which lie about 18 ps over the routed
+figure at SS. The crossing's worst check is hold at FF from clk_core to
+clk_cfg, which hold repair keeps over the 10 ps margin of section 7.4.
 
 7.4 Hold margin
 ---------------

@@ -57,6 +57,13 @@ line_route_decap       slc_line    routed      +49.2        0        +10.9   0  
 top_route_m9_corner    ruston_slc  routed      +78.9        0        +12.9   ..        0      ..
 top_route_m9_phase     ruston_slc  routed      +63.7        0        +13.6   ..        0      ..
 top_route_m9_pads      ruston_slc  routed      +67.6        0        +12.9   ..        0      2,328
+top_tree_1             ruston_slc  routed      +49.5        0        +12.3   0         ..     ..
+top_tree_2             ruston_slc  routed      +61.9        0        +12.6   0         ..     ..
+top_tree_3             ruston_slc  routed      +4.4         0        +12.5   0         ..     ..
+top_tree_4             ruston_slc  routed      +63.8        0        +12.3   0         ..     ..
+top_tree_5             ruston_slc  routed      +62.5        0        +11.9   0         ..     ..
+top_tree_6             ruston_slc  routed      +21.9        0        +13.4   0         ..     ..
+top_tree_7             ruston_slc  routed      +70.9        0        +11.4   0         ..     ..
 =====================  ==========  ==========  ===========  =======  ======  ========  =====  ==========
 
 Hold is not judged before the clock tree, and DRC not before detailed
@@ -100,8 +107,6 @@ section 5). The first two give the flow's extracted timing after the eco
 stage. The third also holds the top's decap cells and gives its whole
 sign-off run, which passed, as did the project's own checks on it.
 
-2. Analyses
-===========
 
 Analyses of finished layouts that decided something are listed below.
 Drops are the worst of VDD and VSS at TT (0.70 V), with the workload's
@@ -120,3 +125,11 @@ ir_pair_case     1e77c2c     all 96 macros at 12 mW (failing case)  0.749%      
 every partition, the other macros at the fakeram model's leakage. Run
 ir_pair_2 is the project check ``own-ir-pair`` on the router's solver, and
 ir_pair_case its failing case.
+=======
+Top tree runs 1 to 7 rebuild the top's clock tree on release 1.1's
+placement (ruston_slc_clock_tree.rst). They give the sign-off command's
+timing group alone, and run 3, which was not signed off, the flow's
+extracted timing after the eco stage. Run 5 is the tree that was kept.
+
+2. Analyses
+====

@@ -1,0 +1,159 @@
+.. ===========================================================================
+.. ruston_slc_clock_tree.rst: top-level clock tree, cause and fix
+.. ===========================================================================
+
+==================================
+Ruston-SLC top-level clock tree
+==================================
+
+1. Cause
+========
+
+On the release 1.1 outline the sign-off run of the clean build read a
+clock skew of 53.1 ps at SS against 37.1 ps in release 1.0, a clock-pin
+slew of 51.3 ps at TT at u_dec_merge.hold_word[1][7] against 33.3 ps,
+and flat setup of +15.1 ps at SS on rpt_data[43]. The latest registers
+are merge registers of the east margin, at 411.0 ps, and the earliest
+ingress and reset-pipeline registers at 357.9 ps.
+
+The tree builder legalizes its buffers outside the regions. Beside the
+east margin the only free rows are the three row channels and the south
+strip, so 150 of the 156 clock cells in the margin stood at those four
+heights, 65 um apart, and 6 between them. The paths to
+the latest and to an early register of the margin show it (arrivals from
+the flow's timer on the sign-off extraction, late, at SS):
+
+.. code-block:: text
+
+   pack_error[0][31]  4_4 (527,125) -> 5_8 (528,66) -> 6_10 (528,124) -> 7_9 (528,67)/26
+                      -> leaf_236 (528,123)/5 -> register (531,101)    438.0 ps
+   pack_tone[2][47]   4_4 (527,125) -> 5_6 (526,190) -> 6_7 (528,190) -> 7_5 (528,190)/24
+                      -> leaf_153 (528,189)/11 -> register (528,177)   383.8 ps
+
+The outline record held that the 7.56 um strip stretches the leaf
+clusters. Between these two registers the outputs of the level above the
+leaves differ by 44 ps, the leaf stage by 9 ps and the leaf nets by
+1 ps, so the spread comes from the zigzag between channel heights above
+the leaves, not from the clusters' own span. The slew is of the same
+cause: the leaf of u_dec_merge.hold_word[1][7] stood at the channel
+height, 48 um from the centre of its eleven registers. The west margin
+and the north strip were driven the same way. Setting the regions'
+type to suggested while the tree was built changed nothing, since the
+builder places its cells by their own clusters.
+
+2. Fix
+======
+
+flow/ruston_slc/cts.tcl now does four things around the builder.
+
+* The clk_core registers of the west and east margins and the north
+  strip are hung, in order along their region, in runs of 24 on a tap
+  placed at the run's centre (114 taps), and the builder drives the taps.
+* Every clock buffer whose loads all lie in one region joins it and is
+  moved to the centre of its loads, in passes from the leaves up.
+* The builder sizes the taps with SLVT cells (runs 15 and 16), which the
+  tree does not use, so they go back to the LVT cell of their size and
+  are kept from repair.
+* The builder balances a partition pin against its view's latest
+  register (187 ps at SS), while the view's registers average about
+  171 ps. In run 18 the top's registers therefore came out about 20 ps
+  after the partitions' (boundary means of -25 to +24 ps), and flat
+  timing lost 55.5 ps on rpt_data[43]. A BUFx4 in front of each
+  partition pin makes up the difference.
+
+The clk_cfg delay cells now join the north strip and are legalized one at
+a time beside the pin. In release 1.1 the 13 cells stood in the row
+channel 67 um below it, and clk_cfg came out 67 ps after clk_core at SS.
+
+3. Runs
+=======
+
+The trials on release 1.1's placement were judged at the global route,
+on the flow's estimate at SS, which reads release 1.1's tree at 75.0 ps
+of spread against the 53.1 ps of sign-off. The table gives the spread of
+the top's register arrivals, the worst slew at a register and the mean
+arrival.
+
+====================================  ========  ========  ========
+Trial at global route                 Spread    Slew      Mean
+====================================  ========  ========  ========
+Release 1.1 (top_route_14)            75.0 ps   79.8 ps   405 ps
+Buffers moved to their loads,         64.9 ps   53.5 ps   412 ps
+evened by the builder's repair
+Margin taps of 12 (BUFx4)             65.3 ps   33.2 ps   444 ps
+Margin and strip taps of 12           55.1 ps   34.2 ps   549 ps
+Margin taps of 24 (BUFx6f)            37.1 ps   35.1 ps   440 ps
+Margin taps of 32 (BUFx8)             79.2 ps   36.9 ps   437 ps
+Taps of 24, buffers not moved         55.6 ps   34.6 ps   425 ps
+====================================  ========  ========  ========
+
+Each routed run below ran the top from the tree to the merged GDS and
+the sign-off command's timing group, whose runs stand in
+build/signoff/top_route_NN, then flat timing and the boundary script.
+Skew and port skew are at SS and slew at TT. Flat setup is at SS and
+flat hold at FF. The boundary column gives the worst class mean.
+
+=============  ======  ======  ======  =======  ======  =======  ======  =========
+Run            Skew    Slew    Port    Setup    Hold    Flat     Flat    Boundary
+                               skew    SS       FF      setup    hold    mean
+=============  ======  ======  ======  =======  ======  =======  ======  =========
+top_route_14   53.1    51.3    33.4    +64.3    +12.7   +15.1    +10.9   +17.3
+top_route_15   26.6    39.9    10.6    +49.5    +12.3   +41.1    ..      +20.5
+top_route_16   32.9    20.4    10.9    +61.9    +12.6   +48.9    +0.6    -18.2
+top_route_18   36.6    21.2    14.6    +63.8    +12.3   +14.6    +1.7    -24.8
+top_route_19   36.1    20.6    16.1    +62.5    +11.9   +48.9    +9.4    -18.4
+top_route_20   37.5    20.0    20.0    +21.9    +13.4   +17.8    +10.9   +10.9
+top_route_21   49.5    28.3    26.6    +70.9    +11.4   +48.9    +10.9   +11.8
+=============  ======  ======  ======  =======  ======  =======  ======  =========
+
+Run 15 tapped the margins alone, and the north strip's builder leaves,
+which mix its registers with reset registers in the channel below,
+set the slew at u_reg_core.acc_index[5]. Run 16 tapped the strip too.
+Run 17 kept the taps from the builder's sizing and came out at 58.0 ps
+of spread on the flow's extraction, so it was not signed off. Run 18 is
+run 16 with LVT taps. Run 19 adds the buffers at the partition pins and
+is the tree of this change. Runs 20 and 21 tried to give the north
+strip's 14 scattered registers a tap of their own, or none, and lost
+setup or skew, because the builder's whole tree moved with them.
+
+In run 18 the limiting flat path was rpt_data[43] at +14.6 ps, against
++70.1 ps in the top's own run. Of the 55.5 ps, 27.2 ps is the port
+budget's reference, which flat timing takes from u_line6's registers at
+1,335.9 ps where the top's run takes u_rpt_merge.pack_tone[5][42] at
+1,363.0 ps, and 28.4 ps is the reconvergence credit, 18.9 against
+47.3 ps, since a partition register shares only the root of the tree
+with the launching merge register.
+
+4. Result
+=========
+
+Run 19 meets the three aims: skew 36.1 ps against 37.1 ps, slew
+20.6 ps against 33.3 ps, and flat setup +48.9 ps at SS, which is the
+partition's own path (u_lineN/u_update.ep_qi[0] to gain_new_q[11]), 0.3 ps
+under the partition's +49.2 ps. The top's own worst is +59.2 ps flat and
++62.5 ps on the views. The top has 200 clock cells (334 before) of
+45.0 um2 (41.5 um2), 14,443 placed cells (14,616) and 787 hold buffers
+(807).
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 172 s
+   slew/func/TT 20.604 ps (at most 60), u_rst_pipe.line_rst_n[2]$_SDFF_PP1_/CLK; 0 of 2852 pins over
+   port_skew/func/SS/clk_core 0.016139 ns (at most 0.05), u_rpt_merge.rpt_tone[33]$_DFFE_PP_/CLK at 0.3761, mean 0.3922
+   FLAT PASS SS setup flat +0.0489 ns, top on views +0.0625 ns, partition alone +0.0492 ns, 8 copies
+   FLAT PASS FF hold  flat +0.0094 ns, top on views +0.0119 ns, partition alone +0.0109 ns, 8 copies
+
+The boundary script passes every class but the access bus out of the
+partitions (mean -18.4 ps, worst -38.2 ps, against 10 and 30 ps): 14 of
+u_reg_core's ack_rdata and status registers stand 100 to 200 um east of
+the north strip's other registers, share its last tap, and are clocked
+about 20 ps early. The same paths put the partition port group acc
+output at 2.04 ps between flat timing and the views, 0.04 ps over the
+2 ps of that check. Flat hold at FF fell from +10.9 to +9.4 ps, on
+eq_data[62], whose port budget flat timing counts from a partition
+register. The clk_cfg chain of 14 cells lies 24 ps after clk_core at
+SS and within 1 ps at FF (specification, section 7.3).
+
+The sign-off command ran its timing group alone on these runs, so power,
+IR drop, DRC and LVS of the new tree are unchecked. The router reported
+no violation in run 19.
