@@ -1020,11 +1020,13 @@ Scan in (shift)  8      any                -4.0/-12.7   +9.3/+14.9
 ===============  =====  =================  ===========  ===========
 
 Every class meets the limits in top_route_19 but the access bus out of
-the partitions, whose capturing registers (u_reg_core.ack_rdata and
-status) include 14 that stand 100 to 200 um east of the rest of the
-north strip. They share the strip's last tap, under which the builder
-hangs a tree of its own, and they are clocked about 20 ps before the
-strip's other registers.
+the partitions. Its capturing registers (u_reg_core.ack_rdata and status)
+stand in the north strip, whose last run of 20 registers spans 137 um
+(x = 277 to 414 um). The builder hangs a tree of its own under that tap,
+and its 19 capturing registers are clocked about 22 ps before the
+strip's others. The other 32 paths of the class differ by -9.6 to
+-14.3 ps, because the partitions' access registers are clocked about
+8 ps after the partitions' average.
 
 7.3 clk_cfg
 -----------

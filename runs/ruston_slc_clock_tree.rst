@@ -112,9 +112,9 @@ set the slew at u_reg_core.acc_index[5]. Run 16 tapped the strip too.
 Run 17 kept the taps from the builder's sizing and came out at 58.0 ps
 of spread on the flow's extraction, so it was not signed off. Run 18 is
 run 16 with LVT taps. Run 19 adds the buffers at the partition pins and
-is the tree of this change. Runs 20 and 21 tried to give the north
-strip's 14 scattered registers a tap of their own, or none, and lost
-setup or skew, because the builder's whole tree moved with them.
+is the tree of this change. Runs 20 and 21 split the north strip's
+runs at 25 um, or left the wider runs to the builder, and lost setup or
+skew, because the builder's whole tree moved with them.
 
 In run 18 the limiting flat path was rpt_data[43] at +14.6 ps, against
 +70.1 ps in the top's own run. Of the 55.5 ps, 27.2 ps is the port
@@ -144,10 +144,14 @@ under the partition's +49.2 ps. The top's own worst is +59.2 ps flat and
    FLAT PASS FF hold  flat +0.0094 ns, top on views +0.0119 ns, partition alone +0.0109 ns, 8 copies
 
 The boundary script passes every class but the access bus out of the
-partitions (mean -18.4 ps, worst -38.2 ps, against 10 and 30 ps): 14 of
-u_reg_core's ack_rdata and status registers stand 100 to 200 um east of
-the north strip's other registers, share its last tap, and are clocked
-about 20 ps early. The same paths put the partition port group acc
+partitions (mean -18.4 ps, worst -38.2 ps, against 10 and 30 ps). The
+north strip's last run of 20 registers spans 137 um (x = 277 to 414 um),
+the builder hangs a tree of its own under its tap, and those registers
+are clocked about 22 ps before the strip's others. Nineteen of the
+class's 51 capturing registers are among them. The other 32 paths differ
+by -9.6 to -14.3 ps, since the partitions' access registers are clocked
+about 8 ps after the partitions' average, so splitting that run alone
+would leave the class mean near -13 ps. The same paths put the partition port group acc
 output at 2.04 ps between flat timing and the views, 0.04 ps over the
 2 ps of that check. Flat hold at FF fell from +10.9 to +9.4 ps, on
 eq_data[62], whose port budget flat timing counts from a partition
