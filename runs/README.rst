@@ -61,7 +61,7 @@ top_tree_1             ruston_slc  routed      +49.5        0        +12.3   0  
 top_tree_2             ruston_slc  routed      +61.9        0        +12.6   0         ..     ..
 top_tree_3             ruston_slc  routed      +4.4         0        +12.5   0         ..     ..
 top_tree_4             ruston_slc  routed      +63.8        0        +12.3   0         ..     ..
-top_tree_5             ruston_slc  routed      +62.5        0        +11.9   0         ..     ..
+top_tree_5             ruston_slc  routed      +62.5        0        +11.9   0         0      2,362
 top_tree_6             ruston_slc  routed      +21.9        0        +13.4   0         ..     ..
 top_tree_7             ruston_slc  routed      +70.9        0        +11.4   0         ..     ..
 =====================  ==========  ==========  ===========  =======  ======  ========  =====  ==========
@@ -129,7 +129,8 @@ ir_pair_case its failing case.
 Top tree runs 1 to 7 rebuild the top's clock tree on release 1.1's
 placement (ruston_slc_clock_tree.rst). They give the sign-off command's
 timing group alone, and run 3, which was not signed off, the flow's
-extracted timing after the eco stage. Run 5 is the tree that was kept.
+extracted timing after the eco stage. Run 5 is the tree that was kept,
+and its DRC and area are from a whole sign-off run of the top.
 
 2. Analyses
 ====

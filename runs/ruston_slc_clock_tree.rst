@@ -158,6 +158,20 @@ eq_data[62], whose port budget flat timing counts from a partition
 register. The clk_cfg chain of 14 cells lies 24 ps after clk_core at
 SS and within 1 ps at FF (specification, section 7.3).
 
-The sign-off command ran its timing group alone on these runs, so power,
-IR drop, DRC and LVS of the new tree are unchecked. The router reported
-no violation in run 19.
+Run 19 was then judged by a whole sign-off run of the top
+(build/signoff/top_route_19_whole), with the partition's run of the clean
+build beside it. Every check passed but two that the way it was run
+decides: levels, because the partition's GDS had been streamed again in
+this build folder after the partition's own run, and record, because
+without a current partition run the top's power counts only its own
+cells. DRC, LVS, routing, IR drop, power and the bench all passed.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ruston_slc (not signed off): 27 passed; failed: levels, record; not applicable: lock, frozen, antenna, rebuilt, faults
+   fail power_mw: 6.8826, recorded as 92.246 (within 1.84)
+
+The top's own power at TT is 6.88 mW, 2.24 mW of it in the clock, against
+7.00 mW in release 1.1, and its cell area 2,362 um2 against 2,342 um2.
+The IR figure of that run (0.48%) leaves the partitions' current out and
+is not comparable. The other runs had the timing group alone.
