@@ -963,7 +963,7 @@ partition pin makes up the difference, so that the partitions' registers
 and the top's own meet on average.
 
 The figures of the tree are given below, from the sign-off run of layout
-run top_route_19 (build/signoff/top_route_19) against the clean build of
+run top_tree_5 (build/signoff/top_tree_5) against the clean build of
 release 1.1. Skew is the spread of the top's register arrivals at SS,
 and flat setup is that of the project's flat timing at SS.
 
@@ -1001,7 +1001,7 @@ partition boundary, and gives the clock arrival at both registers. The
 difference is the capturing register's arrival less the launching one's.
 Scan links are timed in shift mode as a class of their own, and a path
 that fits no class fails. The classes and their figures are given below
-for the clean build of release 1.1 and for top_route_19.
+for the clean build of release 1.1 and for top_tree_5.
 
 ===============  =====  =================  ===========  ===========
 Class            Paths  Top's registers    Release 1.1  This tree
@@ -1019,7 +1019,7 @@ Reset in         1,570  u_rst_pipe         -3.3/-24.9   +7.9/+22.8
 Scan in (shift)  8      any                -4.0/-12.7   +9.3/+14.9
 ===============  =====  =================  ===========  ===========
 
-Every class meets the limits in top_route_19 but the access bus out of
+Every class meets the limits in top_tree_5 but the access bus out of
 the partitions. Its capturing registers (u_reg_core.ack_rdata and status)
 stand in the north strip, whose last run of 20 registers spans 137 um
 (x = 277 to 414 um). The builder hangs a tree of its own under that tap,
@@ -1049,7 +1049,7 @@ the spread of their late and early delay. The derate is the same on
 every cell and net, so a delay built into the clk_cfg tree, or made of
 fewer and slower cells, would cost the same for the same delay. The
 figures below are from the sign-off extraction of release 1.1 and of
-layout run top_route_19.
+layout run top_tree_5.
 
 ==================================  ============  ============  ============  ============
 Figure                              1.1 at SS     1.1 at FF     Now at SS     Now at FF

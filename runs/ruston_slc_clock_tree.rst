@@ -51,12 +51,12 @@ flow/ruston_slc/cts.tcl now does four things around the builder.
   placed at the run's centre (114 taps), and the builder drives the taps.
 * Every clock buffer whose loads all lie in one region joins it and is
   moved to the centre of its loads, in passes from the leaves up.
-* The builder sizes the taps with SLVT cells (runs 15 and 16), which the
+* The builder sizes the taps with SLVT cells (tree runs 1 and 2), which the
   tree does not use, so they go back to the LVT cell of their size and
   are kept from repair.
 * The builder balances a partition pin against its view's latest
   register (187 ps at SS), while the view's registers average about
-  171 ps. In run 18 the top's registers therefore came out about 20 ps
+  171 ps. In run 4 the top's registers therefore came out about 20 ps
   after the partitions' (boundary means of -25 to +24 ps), and flat
   timing lost 55.5 ps on rpt_data[43]. A BUFx4 in front of each
   partition pin makes up the difference.
@@ -98,25 +98,25 @@ Run            Skew    Slew    Port    Setup    Hold    Flat     Flat    Boundar
                                skew    SS       FF      setup    hold    mean
 =============  ======  ======  ======  =======  ======  =======  ======  =========
 top_route_14   53.1    51.3    33.4    +64.3    +12.7   +15.1    +10.9   +17.3
-top_route_15   26.6    39.9    10.6    +49.5    +12.3   +41.1    ..      +20.5
-top_route_16   32.9    20.4    10.9    +61.9    +12.6   +48.9    +0.6    -18.2
-top_route_18   36.6    21.2    14.6    +63.8    +12.3   +14.6    +1.7    -24.8
-top_route_19   36.1    20.6    16.1    +62.5    +11.9   +48.9    +9.4    -18.4
-top_route_20   37.5    20.0    20.0    +21.9    +13.4   +17.8    +10.9   +10.9
-top_route_21   49.5    28.3    26.6    +70.9    +11.4   +48.9    +10.9   +11.8
+top_tree_1     26.6    39.9    10.6    +49.5    +12.3   +41.1    ..      +20.5
+top_tree_2     32.9    20.4    10.9    +61.9    +12.6   +48.9    +0.6    -18.2
+top_tree_4     36.6    21.2    14.6    +63.8    +12.3   +14.6    +1.7    -24.8
+top_tree_5     36.1    20.6    16.1    +62.5    +11.9   +48.9    +9.4    -18.4
+top_tree_6     37.5    20.0    20.0    +21.9    +13.4   +17.8    +10.9   +10.9
+top_tree_7     49.5    28.3    26.6    +70.9    +11.4   +48.9    +10.9   +11.8
 =============  ======  ======  ======  =======  ======  =======  ======  =========
 
-Run 15 tapped the margins alone, and the north strip's builder leaves,
+Run 1 tapped the margins alone, and the north strip's builder leaves,
 which mix its registers with reset registers in the channel below,
-set the slew at u_reg_core.acc_index[5]. Run 16 tapped the strip too.
-Run 17 kept the taps from the builder's sizing and came out at 58.0 ps
-of spread on the flow's extraction, so it was not signed off. Run 18 is
-run 16 with LVT taps. Run 19 adds the buffers at the partition pins and
-is the tree of this change. Runs 20 and 21 split the north strip's
+set the slew at u_reg_core.acc_index[5]. Run 2 tapped the strip too.
+Run 3 kept the taps from the builder's sizing and came out at 58.0 ps
+of spread on the flow's extraction, so it was not signed off. Run 4 is
+run 2 with LVT taps. Run 5 adds the buffers at the partition pins and
+is the tree of this change. Runs 6 and 7 split the north strip's
 runs at 25 um, or left the wider runs to the builder, and lost setup or
 skew, because the builder's whole tree moved with them.
 
-In run 18 the limiting flat path was rpt_data[43] at +14.6 ps, against
+In run 4 the limiting flat path was rpt_data[43] at +14.6 ps, against
 +70.1 ps in the top's own run. Of the 55.5 ps, 27.2 ps is the port
 budget's reference, which flat timing takes from u_line6's registers at
 1,335.9 ps where the top's run takes u_rpt_merge.pack_tone[5][42] at
@@ -127,7 +127,7 @@ with the launching merge register.
 4. Result
 =========
 
-Run 19 meets the three aims: skew 36.1 ps against 37.1 ps, slew
+Run 5 meets the three aims: skew 36.1 ps against 37.1 ps, slew
 20.6 ps against 33.3 ps, and flat setup +48.9 ps at SS, which is the
 partition's own path (u_lineN/u_update.ep_qi[0] to gain_new_q[11]), 0.3 ps
 under the partition's +49.2 ps. The top's own worst is +59.2 ps flat and
@@ -158,7 +158,7 @@ eq_data[62], whose port budget flat timing counts from a partition
 register. The clk_cfg chain of 14 cells lies 24 ps after clk_core at
 SS and within 1 ps at FF (specification, section 7.3).
 
-Run 19 was then judged by a whole sign-off run of the top
+Run 5 was then judged by a whole sign-off run of the top
 (build/signoff/top_route_19_whole), with the partition's run of the clean
 build beside it. Every check passed but two that the way it was run
 decides: levels, because the partition's GDS had been streamed again in
