@@ -54,6 +54,44 @@ if {[report_clock_slew $clock_slew_report $::env(CLOCK_SLEW_LIMIT)] > 0} {
 }
 
 # ---------------------------------------------------------------------------
+# Register latencies
+# ---------------------------------------------------------------------------
+
+# The timing model gives only the latest register, so the mean clock latency
+# of all registers and of those that launch the access outputs are written
+# beside it, late and midway between early and late, for the top's clock
+# balance.
+proc mean_latency {clock_pins} {
+  set middle 0.0
+  set late 0.0
+  foreach pin $clock_pins {
+    set middle [expr {$middle + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    set late   [expr {$late + [get_property $pin arrival_max_rise]}]
+  }
+  return [format "%.2f %.2f" [expr {$middle / [llength $clock_pins]}] [expr {$late / [llength $clock_pins]}]]
+}
+
+set all_clock_pins [get_pins -of_objects [all_registers -clock clk_core] -filter "is_register_clock == 1"]
+set access_clock_pins {}
+foreach pin [get_fanin -to [get_ports {acc_done acc_rdata* held_update busy}] -startpoints_only -flat] {
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  if {[get_property $pin is_register_clock]} {
+    lappend access_clock_pins $pin
+  }
+}
+if {[llength $all_clock_pins] == 0 || [llength $access_clock_pins] == 0} {
+  stage_failed "no register clock pins for the latency file"
+}
+set stream [open $view_dir/${view_name}_latency.txt w]
+puts $stream "group     registers middle_ps late_ps"
+puts $stream [format "registers %9d %s" [llength $all_clock_pins] [mean_latency $all_clock_pins]]
+puts $stream [format "access    %9d %s" [llength $access_clock_pins] [mean_latency $access_clock_pins]]
+close $stream
+puts [exec cat $view_dir/${view_name}_latency.txt]
+
+# ---------------------------------------------------------------------------
 # Abstract
 # ---------------------------------------------------------------------------
 
