@@ -241,12 +241,12 @@ L18   Section 8 takes each enabled    serious   A project script analyses all   
       mW each are never analysed.               flat too (specification 8.3,
                                                 8.5). No share is exceeded, so
                                                 the grid is unchanged.
-L19   Section 8.5 gave a smaller      minor     The text states that the cause  none                            open
-      area and moved pads as the                was not isolated and names the
-      cause of the rise at the                  M9 strap positions under the
-      partition pins, but the pads              pads as the change seen.
-      stand within 2.5 um of where
-      they stood.
+L19   Section 8.5 gave a smaller      minor     The cause is the M9 straps'     IR runs with the M9 straps at   pass
+      area and moved pads as the                phase to the partitions. The    three positions, the ir check
+      cause of the rise at the                  straps now stand at a 10 um     of the whole sign-off run
+      partition pins, but the pads              pitch from the die's centre,
+      stand within 2.5 um of where              two under every bump pad
+      they stood.                               (section 8.1).
 L20   The region table gave 5.94,     minor     The text gives the drawn and    specification 6.4, layout       pass
       8.64 and 9.9 um, while the                the placed sizes.               figures
       placed layout has 5.952, 8.676
@@ -289,6 +289,29 @@ L28   The row channel 1/2 was said    minor     Contents, order and the rule's  
       sentence, and the capture rule
       named every input, clocks and
       resets too.
+L29   Release 1.1 clocked the         serious   Margin and strip registers      own check own-boundary-clocks,  pass
+      merges' registers up to                   hang on taps among them, and    with a partition tree slowed
+      52.5 ps after the partition               the eco stage balances the      by about 70 ps as its failing
+      registers that launch into                routed clock: the cell in       case
+      them (clock skew 53.1 ps,                 front of each partition pin
+      slew 51.3 ps), while section              and delay cells for the access
+      7.2 has both sides of every               captures (section 7.2).
+      boundary clocked together.
+L30   The clk_cfg delay cells were    minor     The cells join the north strip  sign-off timing of the          pass
+      legalized 67 um below the                 beside the pin, and their cost  crossing at SS and FF
+      pin, so clk_cfg came out                  under the derates (20 ps at SS,
+      67 ps after clk_core at SS,               11 ps at FF) is stated in
+      and their cost under the                  section 7.3.
+      derates was not stated.
+L31   The flow's extraction read the  serious   The top's routed stages take    make extraction-compare         pass
+      top's clock 17.6 ps early on              OpenROAD's extraction of a DEF,
+      average and 28.1 ps at the                which sign-off also runs, and
+      latest, so the top repaired               hold is repaired to the 10 ps
+      hold to 12 ps and read setup              of section 7.4.
+      about 18 ps too good.
+L32   No decap cell stood in the      minor     Decap cells fill every gap of   make decap-figures, DRC and     pass
+      free sites of either level.               four sites or more after        LVS of both whole sign-off
+                                                routing (section 8.6).          runs
 ====  ==============================  ========  ==============================  ==============================  ===========
 
 R1 is kept in the first table for its failing case, but its fix is no

@@ -958,9 +958,22 @@ loads. The taps are LVT cells, like the rest of the tree.
 
 The builder balances a partition pin against the view's latest register
 (187 ps at SS), while the view's registers lie between 156 and 187 ps
-behind the pin, about 171 ps on average. One BUFx4 in front of each
+behind the pin, about 171 ps on average. One buffer in front of each
 partition pin makes up the difference, so that the partitions' registers
 and the top's own meet on average.
+
+The tree is built on placement estimates, which set the partitions and
+the top's registers up to 10 ps apart once the tree is routed and
+extracted, so the eco stage balances it again on the extracted clock at
+SS. Each partition's views give the mean late latency of all its
+registers and of the registers that launch its access outputs. The cell
+in front of every partition pin is chosen among the LVT buffers so that
+the mean of the partition pins' arrival and the first latency comes
+nearest the mean arrival of the top's own clk_core registers. The
+register core's captures of the access outputs (51 registers) hang on
+taps among the core's other registers, and a group of them on one clock
+net that lies more than 6 ps before the partitions' access registers
+gets BUFx2 cells in front of its loads until it lies within 6 ps.
 
 The figures of the tree are given below, from the sign-off run of layout
 run top_tree_5 (build/signoff/top_tree_5) against the clean build of

@@ -159,7 +159,7 @@ register. The clk_cfg chain of 14 cells lies 24 ps after clk_core at
 SS and within 1 ps at FF (specification, section 7.3).
 
 Run 5 was then judged by a whole sign-off run of the top
-(build/signoff/top_route_19_whole), with the partition's run of the clean
+(its whole sign-off run in the build of tree run 5), with the partition's run of the clean
 build beside it. Every check passed but two that the way it was run
 decides: levels, because the partition's GDS had been streamed again in
 this build folder after the partition's own run, and record, because
