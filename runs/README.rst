@@ -64,6 +64,8 @@ top_tree_4             ruston_slc  routed      +63.8        0        +12.3   0  
 top_tree_5             ruston_slc  routed      +62.5        0        +11.9   0         0      2,362
 top_tree_6             ruston_slc  routed      +21.9        0        +13.4   0         ..     ..
 top_tree_7             ruston_slc  routed      +70.9        0        +11.4   0         ..     ..
+top_tree_8             ruston_slc  routed      +61.5        0        +11.1   ..        0      2,284
+top_tree_10            ruston_slc  routed      +54.8        0        +10.7   0         0      2,349
 =====================  ==========  ==========  ===========  =======  ======  ========  =====  ==========
 
 Hold is not judged before the clock tree, and DRC not before detailed
@@ -107,6 +109,22 @@ section 5). The first two give the flow's extracted timing after the eco
 stage. The third also holds the top's decap cells and gives its whole
 sign-off run, which passed, as did the project's own checks on it.
 
+Top tree runs 1 to 7 rebuild the top's clock tree on release 1.1's
+placement (ruston_slc_clock_tree.rst). They give the sign-off command's
+timing group alone, and run 3, which was not signed off, the flow's
+extracted timing after the eco stage. Run 5 is the tree that was kept,
+and its DRC and area are from a whole sign-off run of the top.
+
+Top tree runs 8 and 10 carry that tree into the integrated flow, with the
+M9 pitch, the decap cells and the top's extraction above, and give their
+whole sign-off runs (ruston_slc_clock_tree.rst, section 5). Run 8 delayed
+the access bus captures at the tree and was not kept, and its overflow
+was not read. Run 10 balances the routed clock in the eco stage (commit
+d0899b8). Run 9 between them was judged on the flow's figures alone and
+has no row.
+
+2. Analyses
+===========
 
 Analyses of finished layouts that decided something are listed below.
 Drops are the worst of VDD and VSS at TT (0.70 V), with the workload's
@@ -125,12 +143,3 @@ ir_pair_case     1e77c2c     all 96 macros at 12 mW (failing case)  0.749%      
 every partition, the other macros at the fakeram model's leakage. Run
 ir_pair_2 is the project check ``own-ir-pair`` on the router's solver, and
 ir_pair_case its failing case.
-=======
-Top tree runs 1 to 7 rebuild the top's clock tree on release 1.1's
-placement (ruston_slc_clock_tree.rst). They give the sign-off command's
-timing group alone, and run 3, which was not signed off, the flow's
-extracted timing after the eco stage. Run 5 is the tree that was kept,
-and its DRC and area are from a whole sign-off run of the top.
-
-2. Analyses
-====

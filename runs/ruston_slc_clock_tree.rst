@@ -59,7 +59,9 @@ flow/ruston_slc/cts.tcl now does four things around the builder.
   171 ps. In run 4 the top's registers therefore came out about 20 ps
   after the partitions' (boundary means of -25 to +24 ps), and flat
   timing lost 55.5 ps on rpt_data[43]. A BUFx4 in front of each
-  partition pin makes up the difference.
+  partition pin makes up the difference. Since run 10 (section 5) the
+  eco stage chooses that cell on the routed clock, BUFx6f in the
+  integrated design.
 
 The clk_cfg delay cells now join the north strip and are legalized one at
 a time beside the pin. In release 1.1 the 13 cells stood in the row
@@ -175,3 +177,129 @@ The top's own power at TT is 6.88 mW, 2.24 mW of it in the clock, against
 7.00 mW in release 1.1, and its cell area 2,362 um2 against 2,342 um2.
 The IR figure of that run (0.48%) leaves the partitions' current out and
 is not comparable. The other runs had the timing group alone.
+
+5. Integration and the routed balance
+=====================================
+
+Run 5 was made on release 1.1's layout. In the integrated flow its tree
+meets the changes made beside it: the M9 straps at the 10 um pitch, the
+decap cells of both levels, and the routed stages' extraction as
+sign-off runs it, with hold repaired to 10 ps (run records Ruston-SLC
+flow and sign-off extraction, Ruston-SLC decoupling cells). Three runs of
+the top's whole flow followed, on the partition with its decap cells,
+each judged by the boundary script and flat timing on the extraction of
+its sign-off run.
+
+Run 8 also took on the access bus out of the partitions, which run 5 had
+left at a mean of -18.4 ps. The register core's captures of that bus
+were hung on taps of their own, at most 12 registers within 40 um, and
+BUFx2 cells went in front of those taps until their mean arrival at SS
+on placement estimates stood 8 ps after the top's other registers, where
+the partitions' access registers stand. The builder then made a
+different tree. At sign-off the clock skew read 96.4 ps, the access
+captures spread from 362.7 to 459.0 ps, and the boundary script failed
+six of its eight classes, the merges and the ingress among them (table
+below). The whole sign-off run passed every check but record, which
+compares with the figures recorded for release 1.1 and found the top's
+cell area 2,283.6 um2 against 2,341.8 um2. Run 8 was not kept.
+
+Run 9 put run 5's script back unchanged and was judged on the flow's
+figures alone. Run 10 keeps its tree and its routes and changes only the
+eco stage, so the first lines of run 10's eco report give run 9's routed
+clock on the extraction that sign-off also runs. With a BUFx4 in front
+of every partition pin, the partitions' registers stood 8.5 ps after the
+top's own at SS, since the tree had balanced them on placement
+estimates. Under the north strip's far access tap, whose registers the
+builder had hung on five leaves of their own, the access captures stood
+14 to 19 ps before the partitions' access registers, and those of the
+other three access taps 8 to 10 ps after them.
+
+Run 10 (commit d0899b8) balances the routed clock in the eco stage
+(specification, section 7.2). The stage reads the partitions' mean
+register latencies, which the views now write beside each timing model,
+times the extracted clock at SS, and chooses the cell in front of the
+partition pins among the LVT buffers. BUFx6f brings the partitions'
+registers level with the top's own. Each of the five early leaves then
+takes one BUFx2 in front of its loads, and the three late taps are left
+as they are. The eco stage's report gives both steps, and the last line
+is read after hold repair:
+
+.. code-block:: text
+
+   routed    slow   setup     55.3 ps  hold     13.6 ps
+   routed    fast   setup    194.3 ps  hold      7.1 ps
+   partition pins      BUFx4_ASAP7_75t_L    partitions' registers   +8.5 ps from the top's
+   access captures on clknet_leaf_0_clknet_tap30022   5 registers,  +17.0 ps to the partitions' access registers
+   access captures on clknet_tap30019               11 registers,  -10.4 ps to the partitions' access registers
+   partition pins      BUFx6f_ASAP7_75t_L   partitions' registers   +0.0 ps from the top's
+   access captures on clknet_leaf_0_clknet_tap30022 1 cells
+   repaired  slow   setup     55.3 ps  hold     30.4 ps
+   repaired  fast   setup    194.3 ps  hold     10.0 ps
+   partition pins      BUFx6f_ASAP7_75t_L   partitions' registers   -0.1 ps from the top's, extracted
+
+The figures of the runs are given below in the units and corners of
+section 3. Runs 8 and 10 are from their whole sign-off runs, and run 8's
+slew, port skew and flat timing were not kept.
+
+=============  ======  ======  ======  =======  ======  =======  ======  =========
+Run            Skew    Slew    Port    Setup    Hold    Flat     Flat    Boundary
+                               skew    SS       FF      setup    hold    mean
+=============  ======  ======  ======  =======  ======  =======  ======  =========
+top_tree_5     36.1    20.6    16.1    +62.5    +11.9   +48.9    +9.4    -18.4
+top_tree_8     96.4    ..      ..      +61.5    +11.1   ..       ..      -26.5
+top_tree_10    31.1    20.8    13.5    +54.8    +10.7   +48.9    +2.8    -9.2
+=============  ======  ======  ======  =======  ======  =======  ======  =========
+
+The boundary script's figures by class are given below, mean and worst
+difference in ps, against the limits of 10 and 30 ps. The path counts are
+those of run 10.
+
+===============  =====  =============  =============  =============
+Class            Paths  top_tree_5     top_tree_8     top_tree_10
+===============  =====  =============  =============  =============
+Ingress in       1,457  +1.7 / -21.6   +7.4 / +33.7   -3.9 / -26.4
+Credits out      8      -2.5 / +11.4   -9.2 / -23.4   +4.2 / +17.7
+Merges out       1,168  -4.4 / -24.1   -11.0 / -36.8  +3.2 / +26.4
+Ready in         509    +3.4 / +23.7   +11.8 / +22.3  -4.5 / -27.5
+Access in        432    +1.6 / +15.1   +15.7 / +31.2  -9.2 / -24.5
+Access out       51     -18.4 / -38.2  -26.5 / -53.8  +3.0 / +23.8
+Reset in         1,570  +7.9 / +22.8   +5.1 / +22.1   +0.0 / -20.2
+Scan in (shift)  8      +9.3 / +14.9   +17.3 / +34.9  +1.2 / -8.8
+===============  =====  =============  =============  =============
+
+Every class of run 10 passes. The lines of the classes nearest their
+limits, from build/own/boundary/func.log and shift.log of that build, are
+given below.
+
+.. code-block:: text
+
+   BOUNDARY PASS SS func access   in    432 paths, launch  391.9 ps, capture  382.7 ps, mean   -9.2 ps (limit 10), worst  -24.5 ps (limit 30) u_reg_core.acc_wdata[26]$_DFFE_PP_/CLK -> u_line4/u_seq.access_wdata[26]$_DFF_P_/CLK
+   BOUNDARY PASS SS func access   out    51 paths, launch  386.5 ps, capture  389.5 ps, mean   +3.0 ps (limit 10), worst  +23.8 ps (limit 30) u_line4/u_seq.acc_rdata[5]$_DFFE_PP_/CLK -> u_reg_core.ack_rdata[5]$_DFFE_PP_/CLK
+   BOUNDARY PASS SS func ready    in    509 paths, launch  384.4 ps, capture  380.0 ps, mean   -4.5 ps (limit 10), worst  -27.5 ps (limit 30) u_rpt_merge.line_ready[4]$_DFF_P_/CLK -> u_line4/u_out.report_head[26]$_DFFE_PP_/CLK
+   BOUNDARY PASS SS shift scan     in      8 paths, launch  382.3 ps, capture  383.5 ps, mean   +1.2 ps (limit 10), worst   -8.8 ps (limit 30) u_reg_core.line[1]$_DFFE_PP_/CLK -> u_line7/u_in.entry_data[2][24]$_DFFE_PP_/CLK
+
+The access bus into the partitions is now the class nearest its limit,
+at -9.2 ps against 10 ps. Its launching registers in the register core
+stand at 389 to 394 ps on average (acc_wdata and acc_wstrb the latest),
+and the partitions' access registers at 382.7 ps. The eco stage
+balances only the captures of the bus out of the partitions.
+
+Flat setup at SS is again the partition's own path at +48.9 ps. Flat
+hold at FF fell to +2.8 ps, on eq_data[73] to
+u_ingress.entry_data[1][73]. Flat timing counts that port's budget from
+the partition register nearest the mean, u_line4/u_seq.access_index[11],
+whose early clock arrives at 206.3 ps, and the capturing register is
+clocked at 251.6 ps, so with the derates the reference stands about 45 ps
+before the top's registers at FF. The top's own run counts the same
+budget from one of its own registers, and its worst hold at FF is
++10.7 ps. The flat figure passes flat timing's limit of 0 ps, but it lies
+under the 10 ps margin that section 7.4 of the specification keeps at
+each level, and the README lists it as a weak point. The partition port
+groups agree within 2.0 ps or 1% flat and on the views, with scan_out
+explained as before.
+
+Run 10's tree still comes from the builder on placement estimates, and
+runs 5 and 8 show that it moves by tens of picoseconds with small
+changes to its sinks. The eco stage's balance corrects the partition
+pins and the access captures on the routed clock at SS only. A balance
+at TT or FF was not tried.
