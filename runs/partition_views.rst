@@ -149,3 +149,15 @@ difference that was not traced. The cause of the
 top's clock gap was not isolated: the total resistance and capacitance
 of the top's clock nets differ by 2 to 3% between the two files, and
 the flow's SPEF breaks each net into several times more segments.
+
+Both open points of this section were settled after release 1.1 (run
+record Ruston-SLC flow and sign-off extraction). The clock gap comes from
+where each extraction puts the capacitance along the long M6 and M7 runs
+of the top's tree, not from their totals. Sign-off's keeps each straight
+run as one resistor with its coupling at the far end, and the flow's
+spreads it over pieces of about 50 ohm. The top's routed stages now
+extract as sign-off does, with OpenROAD from a DEF, and read the same
+clock arrivals and slacks as sign-off, so the top repairs hold to 10 ps
+again. The 6.1 ps of setup lay in the port budgets' reference register,
+which the session picked before reading any parasitics. The partition
+keeps the flow's extraction, and its figures above still hold.

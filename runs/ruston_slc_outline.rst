@@ -39,7 +39,9 @@ and read 61.0%, so the 110 sites of runs 11 and 12 stayed. Run 12's
 sign-off read hold +9.6 ps at FF where the flow read +10.7 ps, under the
 10 ps margin of the specification, so run 14 repairs hold to 12 ps on the
 global routes and in the eco stage. Run 14 is release 1.1, made again
-from an empty build folder in the clean build (sign-off summary).
+from an empty build folder in the clean build (sign-off summary). Since
+then the top's routed stages extract as sign-off does and repair hold to
+10 ps again (run record Ruston-SLC flow and sign-off extraction).
 
 2. Sign-off of runs 12 and 14
 =============================
@@ -51,7 +53,11 @@ u_dec_merge.hold_word[1][7]) and port skew 30.9 ps on clk_core at SS
 hold +12.7 ps, clock slew 51.3 ps at the same pin and port skew 33.4 ps.
 The slew was 33.3 ps in release 1.0. The east margin's
 registers now stand in a strip 7.56 um wide, so its leaf clusters stretch
-further along it.
+further along it. The clock tree record (run record Ruston-SLC
+top-level clock tree) did not bear that cause out. It traced the spread
+and the slew to the builder's buffers zigzagging between the row
+channels' heights, and the tree of release 1.2 reads 31.1 ps of skew and
+20.8 ps of slew.
 
 Flat timing read setup +31.3 ps at SS against +79.3 ps on the views in
 run 12, and +15.1 ps against +64.3 ps in run 14, on the path from
@@ -64,8 +70,9 @@ extraction the top's registers reach clk_core at 401.1 ps on average
 against 384.6 ps in release 1.0, while the partitions' clock pins stand
 at 200 to 210 ps in both, so the top's registers now arrive about 60 ps
 after the partitions' own registers. This spread is not a limit of the
-specification, and both readings pass, but it is listed as a weakness in
-the README.
+specification, and both readings pass, but it was listed as a weakness in
+the README of release 1.1. Release 1.2 balances the two on the routed
+clock, and flat setup there is the partition's own path at +48.9 ps.
 
 3. IR drop
 ==========
@@ -85,9 +92,12 @@ North strip                    0.85%        0.70%        0.70%
 Partition supply pins          1.05%        1.19%        1.19%
 =============================  ===========  ===========  ===========
 
-The rise at the partitions' supply pins was not traced to its cause. The
-bump pads stand within 2.5 um of where they stood relative to the
-partitions, and each partition draws the same 10.66 mW. The M9 straps
-keep their pitch from the die's corner while the partitions moved 6.06 um
-west, which changes the straps under each pad and the paths from the
-pads to the partitions' M7 stacks.
+The rise at the partitions' supply pins was not traced to its cause in
+this release. The bump pads stand within 2.5 um of where they stood
+relative to the partitions, and each partition draws the same 10.66 mW.
+The M9 straps keep their pitch from the die's corner while the
+partitions moved 6.06 um west, which changes the straps under each pad
+and the paths from the pads to the partitions' M7 stacks. The IR record
+later confirmed the strap positions as the cause, and M9 at a 10 um pitch
+from the die's centre brings the pins to 1.04% (run record Ruston-SLC
+top-level static IR drop, section 5).

@@ -44,6 +44,13 @@ adder, which commit 1e77c2c mended (run record Hand-off views, section
 sign-off run of its layout had shown hold at +9.6 ps, under the 10 ps
 margin, and the top's hold repair moved to 12 ps.
 
+This summary gives release 1.1 as built. Since then the top's routed
+stages extract as sign-off does and repair hold to 10 ps again, the top's
+M9 straps stand at a 10 um pitch from the die's centre, both levels hold
+decap cells, and the top's clock tree is balanced to the partitions on the
+routed clock (runs README, top_route_15 and later). The release 1.1
+figures below no longer describe the current layout.
+
 2. Verdicts and figures
 =======================
 
