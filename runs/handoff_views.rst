@@ -218,3 +218,18 @@ check then passed:
 The flow's own timing of the top keeps the arc, which makes it the more
 pessimistic on paths through a full adder. The sign-off summary gives the
 views of release 1.1's own clean build.
+
+7. After release 1.1
+====================
+
+Several changes since release 1.1 reach the views. The top's route and
+eco stages now extract as sign-off does (run record Ruston-SLC flow and
+sign-off extraction), so the flow no longer reads the partitions' clock
+pins 10 to 15 ps early, as section 1 gives for the layouts of that time.
+The top's M9 straps stand at a 10 um pitch from the die's centre, which
+moves the supply pins of the abstract, and both levels hold decap cells
+in their GDS. The eco stage chooses the cell in front of each partition
+pin on the routed clock and delays five groups of the register core's
+access captures, which moves the clock insertion delays that the models
+carry. The views of release 1.2 are written again, in the same way, by
+its clean build.
