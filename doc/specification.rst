@@ -1065,7 +1065,7 @@ figures below are from the sign-off extraction of release 1.1 and of
 layout run top_tree_5.
 
 ==================================  ============  ============  ============  ============
-Figure                              1.1 at SS     1.1 at FF     Now at SS     Now at FF
+Figure                              1.1 at SS     1.1 at FF     Run 5 at SS   Run 5 at FF
 ==================================  ============  ============  ============  ============
 Delay cells                         13            13            14            14
 Their delay, late / early           389 / 346 ps  222 / 199 ps  367 / 326 ps  213 / 190 ps
@@ -1082,6 +1082,13 @@ at SS and within 1 ps at FF, because the clk_core arrival that sizes it
 is read on placement estimates, which lie about 18 ps over the routed
 figure at SS. The crossing's worst check is hold at FF from clk_core to
 clk_cfg, which hold repair keeps over the 10 ps margin of section 7.4.
+
+In release 1.2 (layout run top_tree_10) the chain again holds 14 cells,
+sized against a clk_core mean of 410.3 ps on placement estimates. On the
+sign-off extraction the clk_core registers arrive at 384.4 ps on average
+at SS and the clk_cfg registers at 416.4 ps, 32 ps later, and at 236.7
+and 243.0 ps at FF. Hold at FF is +10.7 ps at worst over the whole top,
+crossing paths included.
 
 7.4 Hold margin
 ---------------
@@ -1109,6 +1116,14 @@ partition keeps the router's extraction, since its clock wires are short
 and its clock arrivals agree with sign-off's within 2.2 ps. There the
 router's extraction reads hold 0.9 ps better than sign-off, which the
 10 ps margin covers together with the step to flat timing.
+
+In release 1.2 sign-off reads hold at FF of +10.7 ps at the top and
++10.9 ps in the partition. Flat timing reads +2.8 ps on the input
+eq_data[73], because it counts that port's budget from the partition
+register nearest the mean of all registers, whose clock arrives about
+45 ps before the top's capturing register at FF with the derates, while
+the top's run counts it from a register of its own. The margin therefore
+does not cover the step to flat timing on the top's input ports.
 
 8. Power
 ========
@@ -1580,10 +1595,24 @@ SLVT share                 35% of cells at most, at each level
 Macro shape                no fakeram_256x128 in the built design
 Latencies                  the two figures of section 10.3 against their
                            bounds
+Boundary clock arrivals    the clock arrival at the launching and the
+                           capturing register of every path across a
+                           partition boundary, flat at SS, by class, scan
+                           links in shift mode, against 10 ps on the class
+                           mean and 30 ps on the worst path (section 7.2).
+                           It fails with u_line3's tree slowed by about
+                           70 ps.
 Enabled macro pair IR      static IR with one gain and one history macro
                            at 3 mW in every partition (section 8.5), the
                            partition alone against 0.5%, the top against
-                           1.5%, the sum and the flat top against 2.0%
+                           1.5%, the sum and the flat top against 2.0%.
+                           It fails with 12 mW on every macro.
+Decap figures              the decap cells of each level with their
+                           capacitance and leakage simulated from the kit's
+                           netlist, and the fill left (section 8.6). This
+                           is a record, not a check, so it has no failing
+                           case. It stops when the kit's netlist lacks a
+                           decap cell or the simulator gives no figure.
 =========================  ==================================================
 
 10.6 Sign-off
