@@ -1324,15 +1324,19 @@ are thereby filled wherever they are four sites wide. The kit's Liberty
 has no decap cell, so the capacitance and leakage come from the cells'
 transistors simulated at TT, 0.70 V and 25 C (run record Ruston-SLC
 decoupling cells), and the sign-off power leaves them out. The cells of
-each level are given below.
+each level in release 1.2, as ``make decap-figures`` counts them, are
+given below.
 
 ============  ============  ===========  ===========  =================
 Level         Decap cells   Capacitance  Leakage, TT  Fill left
 ============  ============  ===========  ===========  =================
 Partition     10,219        15.36 pF     0.08 uW      13,183 (282 um2)
-Top           71,736        258.2 pF     1.10 uW      8,710 (182 um2)
-Block         153,488       381 pF       1.74 uW      ..
+Top           71,660        257.9 pF     1.09 uW      8,563 (180 um2)
+Block         153,412       381 pF       1.73 uW      ..
 ============  ============  ===========  ===========  =================
+
+The top's figures differ slightly from those of the decap record
+(71,736 cells, 258.2 pF), whose layout had release 1.1's clock tree.
 
 Only the dynamic drop gains from these cells, and it is not analysed.
 
@@ -1348,38 +1352,45 @@ flat analysis every partition's grid and cells are copied into the top, so
 that each pair's current passes through the partition's own straps and
 the top's stacks above it. Every partition holds the pair of gain macro 0
 and history macro 2. The figures below come from the layouts of the clean
-build of release 1.1 (commit 1e77c2c), worst of VDD and VSS. The last
-column puts 3 mW on all 96 macros.
+build of release 1.1 (commit 1e77c2c) and from those of release 1.2,
+worst of VDD and VSS. The column of all macros puts 3 mW on all 96
+macros, and was run on release 1.1 only.
 
-=============================  ======  ===========  ===============
-Analysis                       Share   Pair         All macros
-=============================  ======  ===========  ===============
-Partition alone                0.5%    0.272%       0.272%
-Partition, at the pair's pins  ..      0.187%       0.187%
-Top, partitions as blocks      1.5%    0.974%       1.221%
-Sum of the two levels          2.0%    1.246%       1.493%
-Top flat                       2.0%    0.993%       1.180%
-Top flat, at the pairs' pins   ..      0.666%       1.001%
-=============================  ======  ===========  ===============
+=============================  ======  ===========  ===============  ===========
+Analysis                       Share   Pair, 1.1    All macros, 1.1  Pair, 1.2
+=============================  ======  ===========  ===============  ===========
+Partition alone                0.5%    0.272%       0.272%           0.272%
+Partition, at the pair's pins  ..      0.187%       0.187%           0.187%
+Top, partitions as blocks      1.5%    0.974%       1.221%           0.682%
+Sum of the two levels          2.0%    1.246%       1.493%           0.954%
+Top flat                       2.0%    0.993%       1.180%           0.798%
+Top flat, at the pairs' pins   ..      0.666%       1.001%           0.565%
+=============================  ======  ===========  ===============  ===========
 
 The pair does not move the partition's worst point, which stays at the
-clock root buffer in the band (113.2, 52.1 um) for all 32 pairs. In the
-flat top the worst point is the top's clock buffer clkbuf_7_4__f_clk_core
-in the east margin (526.3, 198.2 um). Every share holds with 0.22 point or more to
-spare, so the partition's grid is left as it is. Even 3 mW on all 96
-macros, 316 mW in all, stays within the shares, well under the 1.6 to
-3.3% that the plan estimated (Ruston-SLC design review, finding R8),
-because the bumps stand over the partitions on a 50 um pitch and the
-drop from them to a partition's pins is small beside the drop along the
-margins' rails.
+clock root buffer in the band (113.2, 52.1 um) for all 32 pairs. In
+release 1.1 the worst point of the top, with the partitions as blocks and
+flat, was the clock buffer clkbuf_7_4__f_clk_core in the east margin
+(526.3, 198.2 um). Release 1.2, with M9 at the 10 um pitch of section 8.4
+and the new clock tree, reads the top 0.29 point lower. Its worst points
+are clock leaf buffers at the margins' outer edges,
+clkbuf_leaf_13_clk_core in the east margin (531.7, 227.3 um) with the
+partitions as blocks and clkbuf_leaf_6_clk_core in the west margin (2.4,
+172.5 um) flat. Every share holds with 0.22 point or more to spare, so the
+partition's grid is left as it is. Even 3 mW on all 96 macros, 316 mW in
+all, stayed within the shares on release 1.1, well under the 1.6 to 3.3% that the plan
+estimated (Ruston-SLC design review, finding R8), because the bumps stand
+over the partitions on a 50 um pitch and the drop from them to a
+partition's pins is small beside the drop along the margins' rails.
 
-OpenROAD's solver, which the sign-off's ir check uses, reads the pair's
-case as 0.204% in the partition alone, 1.096% at the top with the
-partitions as blocks and 0.846% flat, and 0.176% and 0.698% at the pairs'
-pins. It draws a partition's whole current into the M6 supply pins at the
-nodes nearest the partition's centre, so its figure with the partitions as
-blocks is that of a point load at each centre. The flat analysis, which
-draws each cell's current where the cell stands, reads 0.25 point less.
+OpenROAD's solver, which the sign-off's ir check uses, read the pair's
+case on release 1.1's layouts as 0.204% in the partition alone, 1.096% at
+the top with the partitions as blocks and 0.846% flat, and 0.176% and
+0.698% at the pairs' pins. It draws a partition's whole current into the
+M6 supply pins at the nodes nearest the partition's centre, so its figure
+with the partitions as blocks is that of a point load at each centre. The
+flat analysis, which draws each cell's current where the cell stands,
+reads 0.25 point less.
 
 9. Budgets
 ==========
