@@ -67,10 +67,10 @@ against their clock. That arc reads 206 to 372 ps less than the bound
 Each SPEF is the sign-off run's own extraction of its level, so the
 models and the SPEF follow the signed-off timing. The partition's timing
 views, which the top's layout and sign-off read, are written from the
-same extraction. The layout flow's own extraction reads the top's clock
-pins of the partitions 10 to 15 ps earlier than sign-off's, and agrees
-with it inside the partition. ASAP7 has one set of extraction rules, so
-one SPEF of each level serves every corner.
+same extraction. The top's layout flow extracts its routes as sign-off
+does, and the partition's own flow extraction agrees with sign-off's on
+the clock. ASAP7 has one set of extraction rules, so one SPEF of each
+level serves every corner.
 
 The port budgets of the constraints count from the clock arrival at a
 reference register, the one whose arrival lies nearest the mean of its
@@ -223,18 +223,19 @@ Top        1.5%   10.5 mV
 Total      2.0%   14.0 mV
 =========  =====  ==========
 
-In the whole sign-off runs of the clean build of release 1.1 the top
-dropped 1.19% on VDD, at u_line0's supply pins, and 1.14% on VSS, at
-u_line7's, against its share of 1.5%. The top's own cells dropped 0.74%
-at most, in the row channels beside the east margin. The partition
+In the whole sign-off runs of release 1.2 the top dropped 1.02% on VDD,
+at u_line4's supply pins, and 1.04% on VSS, at u_line3's, against its
+share of 1.5%. On the layout that brought in the present M9 pitch the
+top's own cells dropped 0.74% at most, in the row channels beside the
+east margin (Ruston-SLC specification, section 8.5). The partition
 dropped 0.20% on VDD and 0.18% on VSS against 0.5%. The analysis is
 static, at TT with the activity of the workload run, and takes 0.5 mW on
 every macro instance, which is 3 mW for each enabled macro with at most
 two of a partition's twelve enabled in any cycle. A project check also
 puts 3 mW on one gain and one history macro of every partition, the worst
 of the 32 pairs, with the other ten at the model's leakage. It reads
-0.272% in the partition alone, 0.974% at the top, 1.246% for the sum of
-the two and 0.993% with the partitions flat in the top, against shares of
+0.272% in the partition alone, 0.682% at the top, 0.954% for the sum of
+the two and 0.798% with the partitions flat in the top, against shares of
 0.5%, 1.5% and 2.0% (Ruston-SLC specification, section 8.5). The fakeram
 model has no real power data, so every drop figure is an estimate.
 
@@ -242,8 +243,8 @@ model has no real power data, so every drop figure is an estimate.
 ---------------
 
 The block's power at TT (0.70 V) with the activity of the workload run is
-given below, from the top's whole sign-off run in the clean build of
-release 1.1. Each partition copy counts with the power of the
+given below, from the top's whole sign-off run of release 1.2. Each
+partition copy counts with the power of the
 partition's own whole run in that build, 10.66 mW, of which 8.06 mW is its
 twelve macros. The activity comes from a simulation without cell delays, so
 glitch power is left out.
@@ -251,14 +252,17 @@ glitch power is left out.
 ==============================  ==========  =========
 Part                            Power (mW)  Note
 ==============================  ==========  =========
-Top's own logic                 7.0         ..
+Top's own logic                 6.9         ..
 Partition logic, eight copies   20.8        ..
 fakeram macros, 96              64.5        estimate
-Block                           92.2        estimate
+Block                           92.1        estimate
 ==============================  ==========  =========
 
 The macro figure rests on the typical-only fakeram model and the 0.5 mW a
-macro taken for it, so the block's total is an estimate as well.
+macro taken for it, so the block's total is an estimate as well. The
+decap cells of both levels (381 pF in the block) leak about 1.7 uW more
+at TT, which the table leaves out because the kit's Liberty has no decap
+cell (Ruston-SLC specification, section 8.6).
 
 7. Scan
 =======
@@ -311,7 +315,7 @@ Ruston-SLC rebank note.
 
 Whether each level is signed off, with the figures of its last whole
 sign-off run and any item still open, is given in the README and in the
-sign-off summary of the run records. The clean build of release 1.1
+sign-off summary of the run records. The clean build of release 1.2
 ran make signoff end to end from an empty build folder, and both levels
 passed. The points below are open or unchecked beyond those runs:
 
@@ -322,10 +326,10 @@ passed. The points below are open or unchecked beyond those runs:
 * The gain write-back of 14 cycles after a delayed start is derived and
   not measured (Ruston-SLC rebank note, section 5).
 * Flat timing counts the partitions' registers in the mean that picks
-  the port budgets' reference, so it reads the top's output rpt_data[43]
-  at +15.1 ps at SS against +64.3 ps in the top's run. The top's own
-  registers reach clk_core about 60 ps after the partitions' registers
-  (run record Ruston-SLC top-level outline, section 2).
+  the port budgets' reference, so it reads hold at FF on the input
+  eq_data[73] at +2.8 ps, while the top's own run reads +10.7 ps at
+  worst. The figure passes, but lies under the 10 ps hold margin that
+  each level keeps (Ruston-SLC specification, section 7.4).
 
 The macro timing, macro power and the IR drop near the macros rest on
 the fakeram model, which is an abstract typical-only view, and stay
