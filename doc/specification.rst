@@ -975,23 +975,29 @@ taps among the core's other registers, and a group of them on one clock
 net that lies more than 6 ps before the partitions' access registers
 gets BUFx2 cells in front of its loads until it lies within 6 ps.
 
-The figures of the tree are given below, from the sign-off run of layout
-run top_tree_5 (build/signoff/top_tree_5) against the clean build of
-release 1.1. Skew is the spread of the top's register arrivals at SS,
-and flat setup is that of the project's flat timing at SS.
+The figures of the tree are given below, from the whole sign-off runs
+of the clean builds of releases 1.0, 1.1 and 1.2. Skew is the spread of
+the top's register arrivals at SS, the mean arrival is that of the
+registers behind the clk_core ports, and flat setup and hold are those of
+the project's flat timing.
 
 ==============================  ===========  ===========  ===========
-Figure                          Release 1.0  Release 1.1  This tree
+Figure                          Release 1.0  Release 1.1  Release 1.2
 ==============================  ===========  ===========  ===========
-Clock skew at SS                37.1 ps      53.1 ps      36.1 ps
-Clock-pin slew at TT, worst     33.3 ps      51.3 ps      20.6 ps
-Port skew at SS                 11.8 ps      33.4 ps      16.1 ps
-Mean clk_core arrival at SS     357 ps       375 ps       392 ps
-Clock cells                     ..           334          200
-Setup at SS, top on views       +66.4 ps     +64.3 ps     +62.5 ps
+Clock skew at SS                37.1 ps      53.1 ps      31.1 ps
+Clock-pin slew at TT, worst     33.3 ps      51.3 ps      20.8 ps
+Port skew at SS                 11.8 ps      33.4 ps      13.5 ps
+Mean clk_core arrival at SS     357 ps       375 ps       384 ps
+Setup at SS, top on views       +66.4 ps     +64.3 ps     +54.8 ps
 Setup at SS, flat               +48.9 ps     +15.1 ps     +48.9 ps
-Hold at FF, flat                ..           +10.9 ps     +9.4 ps
+Hold at FF, flat                +10.4 ps     +10.9 ps     +2.8 ps
 ==============================  ===========  ===========  ===========
+
+Flat hold at FF is set by input ports such as eq_data[73]. Flat timing
+counts their port budgets from a partition register, and at FF the top's
+registers follow the partitions' by more than at SS, because the top's
+tree is mostly wire, whose delay falls less than the cells' from SS to
+FF, while the balance is struck at SS.
 
 Boundary arrivals. A boundary path runs between a top register and a
 partition register. Both levels budget it as if the two were clocked at
@@ -1014,32 +1020,28 @@ partition boundary, and gives the clock arrival at both registers. The
 difference is the capturing register's arrival less the launching one's.
 Scan links are timed in shift mode as a class of their own, and a path
 that fits no class fails. The classes and their figures are given below
-for the clean build of release 1.1 and for top_tree_5.
+for the clean builds of releases 1.1 and 1.2.
 
 ===============  =====  =================  ===========  ===========
-Class            Paths  Top's registers    Release 1.1  This tree
+Class            Paths  Top's registers    Release 1.1  Release 1.2
                                            mean/worst   mean/worst
 ===============  =====  =================  ===========  ===========
-Ingress in       1,456  u_ingress          -0.4/-23.3   +1.7/-21.6
-Credits out      8      u_ingress          +8.6/+16.4   -2.5/+11.4
-Merges out       1,168  u_dec_merge,       +17.3/+52.5  -4.4/-24.1
+Ingress in       1,457  u_ingress          -0.4/-23.3   -3.9/-26.4
+Credits out      8      u_ingress          +8.6/+16.4   +4.2/+17.7
+Merges out       1,168  u_dec_merge,       +17.3/+52.5  +3.2/+26.4
                         u_rpt_merge
-Ready in         510    u_dec_merge,       -5.2/-18.0   +3.4/+23.7
+Ready in         509    u_dec_merge,       -5.2/-18.0   -4.5/-27.5
                         u_rpt_merge
-Access in        432    u_reg_core         -0.6/-10.2   +1.6/+15.1
-Access out       51     u_reg_core         +4.7/+28.9   -18.4/-38.2
-Reset in         1,570  u_rst_pipe         -3.3/-24.9   +7.9/+22.8
-Scan in (shift)  8      any                -4.0/-12.7   +9.3/+14.9
+Access in        432    u_reg_core         -0.6/-10.2   -9.2/-24.5
+Access out       51     u_reg_core         +4.7/+28.9   +3.0/+23.8
+Reset in         1,570  u_rst_pipe         -3.3/-24.9   +0.0/-20.2
+Scan in (shift)  8      any                -4.0/-12.7   +1.2/-8.8
 ===============  =====  =================  ===========  ===========
 
-Every class meets the limits in top_tree_5 but the access bus out of
-the partitions. Its capturing registers (u_reg_core.ack_rdata and status)
-stand in the north strip, whose last run of 20 registers spans 137 um
-(x = 277 to 414 um). The builder hangs a tree of its own under that tap,
-and its 19 capturing registers are clocked about 22 ps before the
-strip's others. The other 32 paths of the class differ by -9.6 to
--14.3 ps, because the partitions' access registers are clocked about
-8 ps after the partitions' average.
+The access bus into the partitions lies closest to its limit. Its
+launching registers in the register core are clocked about 9 ps after
+the partitions' access registers, which the balance of the access
+captures does not move.
 
 7.3 clk_cfg
 -----------
