@@ -929,8 +929,28 @@ those registers launch the macro inputs.
 
 A macro's gate takes the look-ahead enable, which is steady through the
 whole cycle before the macro's edge, so the gate meets its setup with
-almost a full cycle. Gated and free branches are balanced together, and
-the tree is built to the sign-off limit on clock-pin slew.
+almost a full cycle. Gated and free branches are balanced together.
+
+The sign-off limit on clock slew is 60 ps at the registers' clock pins,
+and sign-off measures it at TT only, in both modes alike. The
+partition's eco stage holds every pin of its clock network, buffer
+inputs included, to 60 ps at SS on the router's extraction, and the
+views stage measures the same pins on sign-off's extraction at each
+corner. The worst figures of the clean build of release 1.2 are given
+below in ps.
+
+==========================================  ===========  ======  ======  ======
+Measurement                                 Pins         SS      TT      FF
+==========================================  ===========  ======  ======  ======
+Sign-off clocks check                       registers    ..      35.8    ..
+Eco stage, router's extraction              all 2,128    58.1    ..      ..
+Views stage, sign-off's extraction          all 2,128    60.8    54.0    52.2
+==========================================  ===========  ======  ======  ======
+
+At SS on sign-off's extraction two buffer inputs (clkbuf_leaf_3__02709_/A
+and clkbuf_leaf_4__02709_/A) read 60.8 and 60.6 ps, over the limit, while
+the eco stage read the same tree within it on the router's extraction.
+The registers' clock pins are not measured on their own at SS.
 
 7.2 Top tree
 ------------
@@ -979,7 +999,8 @@ The figures of the tree are given below, from the whole sign-off runs
 of the clean builds of releases 1.0, 1.1 and 1.2. Skew is the spread of
 the top's register arrivals at SS, the mean arrival is that of the
 registers behind the clk_core ports, and flat setup and hold are those of
-the project's flat timing.
+the project's flat timing. Setup and hold are those of the functional
+mode.
 
 ==============================  ===========  ===========  ===========
 Figure                          Release 1.0  Release 1.1  Release 1.2
@@ -993,11 +1014,26 @@ Setup at SS, flat               +48.9 ps     +15.1 ps     +48.9 ps
 Hold at FF, flat                +10.4 ps     +10.9 ps     +2.8 ps
 ==============================  ===========  ===========  ===========
 
+Clock-pin slew is sign-off's figure at the registers' clock pins at TT,
+against the limit of 60 ps (section 7.1). Sign-off gives no clock figure
+at SS for the top, and the top's flow measures none, so the top's slew
+at the slow corner is not measured. The clock paths printed in the SS
+timing reports of release 1.2 reach 62.4 ps at the output of
+clkbuf_2_0__f_clk_core, near the root, and at most 30.2 ps at a
+register's clock pin, but they cover only the printed paths.
+
 Flat hold at FF is set by input ports such as eq_data[73]. Flat timing
 counts their port budgets from a partition register, and at FF the top's
 registers follow the partitions' by more than at SS, because the top's
 tree is mostly wire, whose delay falls less than the cells' from SS to
 FF, while the balance is struck at SS.
+
+Sign-off judges setup and hold in the functional and the shift mode at
+SS, TT and FF. In the shift mode of release 1.2, hold at FF reads
++10.7 ps at the top and +10.9 ps in the partition, on the same paths as
+in the functional mode, since hold does not depend on the period. Setup
+at SS reads +900.1 ps at the top, on the reset input rst_core_n, and
++7,421 ps in the partition.
 
 Boundary arrivals. A boundary path runs between a top register and a
 partition register. Both levels budget it as if the two were clocked at
@@ -1006,37 +1042,52 @@ arrival at its own registers with a minimum delay of 0 ps (section 9.2),
 and the top reaches the partition's registers through the view. A
 difference between the two arrivals moves the path's setup and hold
 slack by the same amount in opposite directions, and the partition's own
-run does not see it. Of the budgets of section 9.1, two allow for it. The
-hold margin of 10 ps at each level bounds the mean difference of a class
-of paths, since a class clocked apart on average moves every path in it
-by that much. The setup uncertainty of 30 ps, which each level keeps for
-clock effects that its own timing does not see, bounds the difference on
-a single path. The limits are therefore 10 ps on the mean and 30 ps on
-the worst difference of each class, either way.
+run does not see it.
 
-The boundary script times the top flat at SS with each copy's own
-parasitics, takes the worst path to every capturing register across a
-partition boundary, and gives the clock arrival at both registers. The
-difference is the capturing register's arrival less the launching one's.
-Scan links are timed in shift mode as a class of their own, and a path
-that fits no class fails. The classes and their figures are given below
-for the clean builds of releases 1.1 and 1.2.
+The boundary script bounds the balance between the levels' clocks at SS.
+It times the top flat with each copy's own parasitics, takes the worst
+setup path to every capturing register across a partition boundary, and
+gives the clock arrival at both registers. The difference is the
+capturing register's arrival less the launching one's. The mean of each
+class is held to 10 ps either way, the hold margin that each level keeps
+(section 7.4), because a class clocked apart on average moves the hold
+of every path in it by that much. A single path is held to 30 ps either
+way, the setup uncertainty that each level keeps for clock effects that
+its own timing does not see. Scan links are timed in shift mode as a
+class of their own, and a path that fits no class fails.
 
-===============  =====  =================  ===========  ===========
-Class            Paths  Top's registers    Release 1.1  Release 1.2
-                                           mean/worst   mean/worst
-===============  =====  =================  ===========  ===========
-Ingress in       1,457  u_ingress          -0.4/-23.3   -3.9/-26.4
-Credits out      8      u_ingress          +8.6/+16.4   +4.2/+17.7
-Merges out       1,168  u_dec_merge,       +17.3/+52.5  +3.2/+26.4
+These limits bound the balance. They do not show hold. The path that
+sets a register's hold can come from another launching register than its
+worst setup path, and at FF the top's registers follow the partitions'
+by more than at SS. Hold on single paths is judged by each level's own
+hold check and by flat timing at FF (section 10.5), which times every
+boundary path with the clock arrivals of both sides and the 8 ps of hold
+uncertainty. Setup on single paths is judged likewise by flat timing at
+SS, which keeps the 30 ps of setup uncertainty over the real difference.
+No run of the boundary script at FF exists, and no limit on the hold of
+a single path.
+
+The classes and their figures are given below for the clean builds of
+releases 1.1 and 1.2. The script was written after release 1.1 was
+signed off (Ruston-SLC design review, finding L29), and that release's
+figures were read from its layout afterwards. Its merges out class
+exceeds both limits (marked with an asterisk).
+
+===============  =====  =================  =============  =============
+Class            Paths  Top's registers    Release 1.1    Release 1.2
+                                           mean/worst     mean/worst
+===============  =====  =================  =============  =============
+Ingress in       1,457  u_ingress          -0.4/-23.3     -3.9/-26.4
+Credits out      8      u_ingress          +8.6/+16.4     +4.2/+17.7
+Merges out       1,168  u_dec_merge,       +17.3*/+52.5*  +3.2/+26.4
                         u_rpt_merge
-Ready in         509    u_dec_merge,       -5.2/-18.0   -4.5/-27.5
+Ready in         509    u_dec_merge,       -5.2/-18.0     -4.5/-27.5
                         u_rpt_merge
-Access in        432    u_reg_core         -0.6/-10.2   -9.2/-24.5
-Access out       51     u_reg_core         +4.7/+28.9   +3.0/+23.8
-Reset in         1,570  u_rst_pipe         -3.3/-24.9   +0.0/-20.2
-Scan in (shift)  8      any                -4.0/-12.7   +1.2/-8.8
-===============  =====  =================  ===========  ===========
+Access in        432    u_reg_core         -0.6/-10.2     -9.2/-24.5
+Access out       51     u_reg_core         +4.7/+28.9     +3.0/+23.8
+Reset in         1,570  u_rst_pipe         -3.3/-24.9     +0.0/-20.2
+Scan in (shift)  8      any                -4.0/-12.7     +1.2/-8.8
+===============  =====  =================  =============  =============
 
 The access bus into the partitions lies closest to its limit. Its
 launching registers in the register core are clocked about 9 ps after
@@ -1052,19 +1103,22 @@ tree takes about 70 ps at SS, and the clk_core registers about 390 ps,
 because they wait for the partitions' trees. BUFx4 cells therefore go in
 one at a time between the clk_cfg pin and its tree, each joined to the
 north strip beside the pin, until the two mean arrivals at the slow
-corner lie within half a cell's delay. Both toggles and the request and
-response registers are then timed with little skew between the domains,
-and what remains is timed as part of the synchronous paths of section
-2.2.
+corner lie within half a cell's delay. The rule is applied on placement
+estimates. Routing moves the two clocks by different amounts, so the
+difference left after extraction is larger, and the crossing is timed
+with it as part of the synchronous paths of section 2.2.
 
 The two clocks enter at separate ports and share no part of their trees,
 so every crossing check takes each clock's whole latency under the 5%
 derates, the delay cells included. The cells' part of that cost is half
-the spread of their late and early delay. The derate is the same on
-every cell and net, so a delay built into the clk_cfg tree, or made of
-fewer and slower cells, would cost the same for the same delay. The
-figures below are from the sign-off extraction of release 1.1 and of
-layout run top_tree_5.
+the spread of their late and early delay. Of it, 5% of the nominal delay
+comes from the derates, which cost the same for every picosecond of
+delay whatever cells make it. The rest comes from the slews, which the
+late and early analyses see differently and which depend on the cells
+chosen. In the table below that part is about 3 ps at SS and 1 ps at FF,
+for example 21 ps at SS in release 1.1 against the derates' 18.4 ps on a
+nominal 367.5 ps. The figures are from the sign-off extraction of
+release 1.1 and of layout run top_tree_5.
 
 ==================================  ============  ============  ============  ============
 Figure                              1.1 at SS     1.1 at FF     Run 5 at SS   Run 5 at FF
@@ -1085,47 +1139,78 @@ is read on placement estimates, which lie about 18 ps over the routed
 figure at SS. The crossing's worst check is hold at FF from clk_core to
 clk_cfg, which hold repair keeps over the 10 ps margin of section 7.4.
 
-In release 1.2 (layout run top_tree_10) the chain again holds 14 cells,
-sized against a clk_core mean of 410.3 ps on placement estimates. On the
+In release 1.2 (layout run top_tree_10) the chain again holds 14 cells.
+On placement estimates it ended with the clk_cfg registers at 419.7 ps
+on average at SS against 410.3 ps for clk_core, 9.4 ps apart, within
+half a cell (about 13 ps), so the rule holds where it is applied. On the
 sign-off extraction the clk_core registers arrive at 384.4 ps on average
-at SS and the clk_cfg registers at 416.4 ps, 32 ps later, and at 236.7
-and 243.0 ps at FF. Hold at FF is +10.7 ps at worst over the whole top,
-crossing paths included.
+at SS, 25.9 ps under the estimate, and the clk_cfg registers at
+416.4 ps, 32 ps later, and at 236.7 and 243.0 ps at FF. The crossing is
+timed as synchronous paths and meets both checks. In the functional mode
+its worst setup is +224.1 ps at SS (u_axi_slave.req_toggle to
+u_reg_core.acc_wdata[20]) and its worst hold +14.5 ps at FF
+(u_reg_core.ack_toggle to u_axi_slave.ack_seen), while hold at FF is
++10.7 ps at worst over the whole top. The chain is not sized again on the
+extracted clock, as the cells in front of the partition pins and the
+access captures are in the eco stage (section 7.2).
 
 7.4 Hold margin
 ---------------
 
 Each level is repaired to a hold slack of at least 10 ps at the fast
-corner (Ruston-SLC design review, finding R10). A partition path timed
-alone reads 4 to 6 ps worse in flat timing, and 10 ps covers that with
-room to spare. The top is repaired against the partitions' fast views.
-The views are written one corner to a session, from constraints without
-set_driving_cell, because a view written with several corners loaded, or
-with the port driver counted, hides hold misses at the top. Flat timing
-at the fast corner, with each copy's own parasitics, checks the result.
+corner (Ruston-SLC design review, finding R10), on the functional mode's
+paths at the top and on those of both modes in the partition. The slack is read after the hold uncertainty of 8 ps that the
+constraints of both levels set, so the margin is kept over and above
+that uncertainty. The top is repaired against the partitions' fast
+views. The views are written one corner to a session, from constraints
+without set_driving_cell, because a view written with several corners
+loaded, or with the port driver counted, hides hold misses at the top.
 
-The margin holds only if the flow reads hold no better than sign-off.
-The top's route and ECO stages therefore extract their routes as sign-off
-does, with OpenROAD from a DEF, the kit's rules and the kit's cut
-resistances, and read the same clock arrivals and slacks as sign-off's
-extraction of the same layout. The router's own extraction cuts wires into
-pieces of about 50 ohm and spreads their coupling along them, while
-sign-off's keeps each straight run as one resistor with its coupling at
-the far end. On the top's long M6 and M7 clock wires the router's
-extraction read the clock 17.6 ps early on average and hold 1.2 ps better
-than sign-off (run record Ruston-SLC flow and sign-off extraction). The
-partition keeps the router's extraction, since its clock wires are short
-and its clock arrivals agree with sign-off's within 2.2 ps. There the
-router's extraction reads hold 0.9 ps better than sign-off, which the
-10 ps margin covers together with the step to flat timing.
+The margin must cover what a level's own run does not see. Its terms are
+given below with the figure each was given or measured at.
+
+==================================  ===========================================
+Term                                Figure
+==================================  ===========================================
+Step to flat timing, partition      4 to 6 ps, planned
+Step to flat timing, top's inputs   7.9 ps in release 1.2
+Extraction, partition               0.9 ps, the router's against sign-off's
+Extraction, top                     none, since the flow reads sign-off's
+Balance of the levels' clocks       up to 10 ps on a class mean at SS
+                                    (section 7.2)
+==================================  ===========================================
+
+The terms do not fit within 10 ps at their bounds, since the limit on
+the balance alone takes the whole margin. The margin is therefore no
+proof of hold across the levels. Flat timing at FF, with each copy's own
+parasitics and the 8 ps of hold uncertainty, judges the sum on every
+path against 0 ps.
+
+The extraction term stays small only if the flow reads hold no better
+than sign-off. The top's route and ECO stages therefore extract their
+routes as sign-off does, with OpenROAD from a DEF, the kit's rules and
+the kit's cut resistances, and read the same clock arrivals and slacks
+as sign-off's extraction of the same layout. The router's own extraction
+cuts wires into pieces of about 50 ohm and spreads their coupling along
+them, while sign-off's keeps each straight run as one resistor with its
+coupling at the far end. On the top's long M6 and M7 clock wires the
+router's extraction read the clock 17.6 ps early on average and hold
+1.2 ps better than sign-off (run record Ruston-SLC flow and sign-off
+extraction). The partition keeps the router's extraction, since its
+clock wires are short and its clock arrivals agree with sign-off's
+within 2.2 ps. There the router's extraction reads hold 0.9 ps better
+than sign-off.
 
 In release 1.2 sign-off reads hold at FF of +10.7 ps at the top and
-+10.9 ps in the partition. Flat timing reads +2.8 ps on the input
-eq_data[73], because it counts that port's budget from the partition
-register nearest the mean of all registers, whose clock arrives about
-45 ps before the top's capturing register at FF with the derates, while
-the top's run counts it from a register of its own. The margin therefore
-does not cover the step to flat timing on the top's input ports.
++10.9 ps in the partition, in both modes. Flat timing reads +2.8 ps on
+the input eq_data[73], because it counts that port's budget from the
+partition register nearest the mean of all registers, whose clock
+arrives about 45 ps before the top's capturing register at FF with the
+derates, while the top's run counts it from a register of its own. The
+step to flat timing on the top's input ports thus took 7.9 ps of the
+10 ps margin. The flat figure is positive and passes, but the top is not
+repaired against flat timing, so nothing keeps that step within the
+margin in a later layout.
 
 8. Power
 ========
@@ -1181,9 +1266,18 @@ Total      2.0%   14.0 mV
 
 The partition gets the smaller share, because it is fed from above over
 its whole area and no point of it is far from an M6 strap. The top
-carries the current of all eight partitions from the bumps. The drop is
-analysed at the typical corner (TT, 0.70 V) with the activity of the
-workload run.
+carries the current of all eight partitions from the bumps.
+
+The drop is analysed at the typical corner (TT, 0.70 V) with the
+activity of the workload run, because the sign-off configuration's power
+check, whose powers the IR check takes, runs at TT, and the fakeram
+model has a typical corner only. At the slow corner's 0.63 V a macro's
+fixed 3 mW draws 11% more current, and a drop in percent of the lower
+supply grows by (0.70/0.63) squared, 1.235 times, if all power is taken
+as fixed. Scaled so, release 1.2's figures become about 0.34% in the
+partition (0.272% in section 8.6) and 1.28% at the top (1.04% in
+section 8.5), 1.62% in total, within the shares. These are estimates by
+scaling, not analyses at 0.63 V.
 
 8.3 Macro power
 ---------------
@@ -1191,11 +1285,30 @@ workload run.
 Each enabled macro is taken at 3 mW, and an idle macro, whose clock is
 gated off, at the fakeram model's leakage of 128.9 uW. The sequencer
 enables at most one gain macro and one history macro of its twelve in any
-cycle (section 3.4), so a partition's macros draw at most 6 mW. The
-sign-off's ir check takes one figure for every instance of a macro cell,
-so it is given 0.5 mW on every macro instance, 48 mW for the block. The
-fakeram model has no real power data, so every macro figure here is an
-estimate.
+cycle (section 3.4), so a partition's macros draw at most 6 mW enabled
+and 1.29 mW idle, 7.29 mW in all. The fakeram model has no real power
+data, so every macro figure here is an estimate.
+
+The sign-off's ir check takes one figure for every instance of a macro
+cell, so its configuration adds 0.5 mW to every macro instance, 48 mW
+for the block, on top of the model's own power. That check therefore
+never puts the 3 mW of an enabled macro on one macro. The pair analysis
+of section 8.6 does, with the ten idle macros at the model's leakage,
+and it is the analysis that shows the grid within its shares at 3 mW on
+each enabled macro. The partition's power in the two analyses is given
+below, from the power table of the partition's sign-off run in the clean
+build of release 1.2.
+
+================================  ============  =============
+Part                              Sign-off      Pair analysis
+================================  ============  =============
+Cells at the workload's activity  2.595 mW      2.595 mW
+Twelve macros, model's own power  2.060 mW      ..
+0.5 mW added to every macro       6.000 mW      ..
+Enabled pair at 3 mW each         ..            6.000 mW
+Ten idle macros at 128.9 uW       ..            1.289 mW
+Total                             10.66 mW      9.88 mW
+================================  ============  =============
 
 At one tone every four cycles the macro edges of a line fall on two
 cycles of each tone slot, as given below for tone k. The history macros
@@ -1222,7 +1335,7 @@ partition ends it sooner. This is far longer than the grid's own time
 constants, so the pair's power is taken as static. A gain macro and a
 history macro of another t[1:0] share at most two edges in three slots
 (an order such as g, h, h, g, h, h), a third as often as a held pair. The
-analysis of section 8.5 takes every one of the 32 pairs at 3 mW and so
+analysis of section 8.6 takes every one of the 32 pairs at 3 mW and so
 bounds them all.
 
 The pair whose own supply pins drop most is gain macro 0 with history
@@ -1236,7 +1349,7 @@ strap at 216.84 um that overlaps its bars by 52 nm and takes no cut, so
 the west 5.45 um of each bar is fed from one end. Macros that four
 straps of a net reach with cuts (gain macro 1 on both nets, gain macro 0
 on VSS, history macros 2 and 3 on VDD) drop about 0.10% on that net at 3
-mW, and the others 0.14 to 0.19% (section 8.5).
+mW, and the others 0.14 to 0.19% (section 8.6).
 
 8.4 Supply sources
 ------------------
@@ -1268,7 +1381,8 @@ pattern. There the bumps, M9, M8 and the stacks took 0.5 to 0.7% down to
 the margin's outer M5 pair, and up to 1.2% more came along 9 um of rail.
 With the new pairs the rail part was taken as about 0.1%. The measured
 figures come from the ir check of the top's whole sign-off run in the
-clean build (run records, sign-off summary), worst of VDD and VSS.
+clean build of release 1.0 (run records, sign-off summary), worst of VDD
+and VSS.
 
 ======================  ======  ===========  ========
 Place                   Before  Estimate     Measured
@@ -1291,11 +1405,14 @@ The M9 straps had kept a 10.8 um pitch from the die's corner while the
 partitions moved 6.06 um west. Laid at the old phase to the partitions,
 the pins dropped 1.09%, so the strap positions were the cause. The rest
 lies on VDD, whose pads then covered 75 straps of their net against 80
-before. The 10 um pitch of section 8.4 puts two straps
-under every pad, and the pins then drop 1.04%. The figures below are the
-worst of VDD and VSS from the ir check of the top, run with each
-partition's own power (run record Ruston-SLC top-level static IR drop,
-section 5). Every figure rests on the macro power of section 8.3 and is
+before. The 10 um pitch of section 8.4 puts two straps under every pad,
+and the pins then drop 1.04%. The figures below are the worst of VDD and
+VSS from sign-off's ir check of the top, run with each partition's own
+power of 10.66 mW (section 8.3), on the layout runs top_route_m9_corner
+and top_route_m9_pads (run record Ruston-SLC top-level static IR drop,
+section 5). The check runs OpenROAD's solver, which draws a partition's
+current into its supply pins at the nodes nearest its centre (section
+8.6). Every figure rests on the macro power of section 8.3 and is
 therefore an estimate.
 
 =============================  ===========  ==============  ==============
@@ -1308,9 +1425,13 @@ North strip                    0.85%        0.70%           0.68%
 Partition supply pins          1.05%        1.19%           1.04%
 =============================  ===========  ==============  ==============
 
-Release 1.0's record gave no figure for the row channels alone. The drop
-stays within the top's 1.5% share, and with the partition's own 0.21%
-within the 2% in total.
+Release 1.0's record gave no figure for the row channels alone. The
+top's whole sign-off run in the clean build of release 1.2 reads the same
+1.04% at the partitions' supply pins (VSS, at u_line3), the top's worst
+place in this analysis, and that figure signs off the top's drop against
+its 1.5% share. With the partition's 0.208% from its own sign-off run in
+the same build the total is 1.25%, and with the 0.272% of the pair
+analysis in the partition (section 8.6) it is 1.31%, both within the 2%.
 
 8.6 Decoupling cells
 --------------------
@@ -1348,14 +1469,17 @@ check at the workload's activity, the layer resistances and bump feed
 points of the sign-off's ir check, and the router's power-grid solver. The
 pair takes 3 mW each and the other ten macros 128.9 uW each, so a
 partition draws 9.88 mW against the 10.66 mW of the sign-off
-configuration. The partition alone is fed along its M6 supply pins. At the
+configuration (section 8.3). This analysis, not sign-off's, is the one
+that puts 3 mW on each enabled macro. The partition alone is fed along
+its M6 supply pins. At the
 top each partition draws its whole power through its supply pins. In the
 flat analysis every partition's grid and cells are copied into the top, so
 that each pair's current passes through the partition's own straps and
 the top's stacks above it. Every partition holds the pair of gain macro 0
-and history macro 2. The figures below come from the layouts of the clean
-build of release 1.1 (commit 1e77c2c) and from those of release 1.2,
-worst of VDD and VSS. The column of all macros puts 3 mW on all 96
+and history macro 2. The figures below come from the script in the
+router's solver (make own-ir-pair), on the layouts of the clean build of
+release 1.1 (commit 1e77c2c) and on those of release 1.2, worst of VDD
+and VSS. The column of all macros puts 3 mW on all 96
 macros, and was run on release 1.1 only.
 
 =============================  ======  ===========  ===============  ===========
@@ -1374,16 +1498,21 @@ clock root buffer in the band (113.2, 52.1 um) for all 32 pairs. In
 release 1.1 the worst point of the top, with the partitions as blocks and
 flat, was the clock buffer clkbuf_7_4__f_clk_core in the east margin
 (526.3, 198.2 um). Release 1.2, with M9 at the 10 um pitch of section 8.4
-and the new clock tree, reads the top 0.29 point lower. Its worst points
+and the new clock tree, reads the top 0.29 point lower with the
+partitions as blocks (0.974 to 0.682%) and 0.195 point lower flat (0.993
+to 0.798%). Its worst points
 are clock leaf buffers at the margins' outer edges,
 clkbuf_leaf_13_clk_core in the east margin (531.7, 227.3 um) with the
 partitions as blocks and clkbuf_leaf_6_clk_core in the west margin (2.4,
 172.5 um) flat. Every share holds with 0.22 point or more to spare, so the
 partition's grid is left as it is. Even 3 mW on all 96 macros, 316 mW in
-all, stayed within the shares on release 1.1, well under the 1.6 to 3.3% that the plan
-estimated (Ruston-SLC design review, finding R8), because the bumps stand
-over the partitions on a 50 um pitch and the drop from them to a
-partition's pins is small beside the drop along the margins' rails.
+all, stayed within the shares on release 1.1, well under the 1.6 to 3.3%
+that the plan estimated (Ruston-SLC design review, finding R8), because
+the bumps stand over the partitions on a 50 um pitch. In this analysis
+the drop from the bumps to a partition's pins is small beside the drop
+along the margins' rails. Sign-off's analysis, which loads each partition
+at its centre, puts the top's worst point at the partitions' supply pins
+instead (section 8.5), and its figure is the one that signs off the top.
 
 OpenROAD's solver, which the sign-off's ir check uses, read the pair's
 case on release 1.1's layouts as 0.204% in the partition alone, 1.096% at
