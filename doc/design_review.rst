@@ -22,8 +22,10 @@ the locked limits and the workload with the specification found three
 more (L11 to L13), and the records of release 1.0 four more (L14 to L17).
 A reading of the changed sections 6.4 and 8 of the specification against
 the requirements alone, by a reviewer given nothing else, found eleven
-(L18 to L28). Each fix now stands in the Ruston-SLC interface or the
-Ruston-SLC specification.
+(L18 to L28). A reading of the changed sections 7 and 8 of the
+specification against the requirements alone, by a reviewer given
+nothing else, found thirteen (L33 to L45). Each fix now stands in the
+Ruston-SLC interface or the Ruston-SLC specification.
 
 The test column names the test or run that covers each finding, and the
 status column gives its result. Section 4 gives the figures behind each
@@ -299,25 +301,117 @@ L29   Release 1.1 clocked the         serious   Margin and strip registers      
       boundary clocked together.
 L30   The clk_cfg delay cells were    minor     The cells join the north strip  sign-off timing of the          pass
       legalized 67 um below the                 beside the pin, and their cost  crossing at SS and FF
-      pin, so clk_cfg came out                  under the derates (20 ps at SS,
-      67 ps after clk_core at SS,               11 ps at FF) is stated in
+      pin, so clk_cfg came out                  under the derates (20 ps at
+      67 ps after clk_core at SS,               SS, 11 ps at FF) is stated in
       and their cost under the                  section 7.3.
       derates was not stated.
 L31   The flow's extraction read the  serious   The top's routed stages take    make extraction-compare         pass
-      top's clock 17.6 ps early on              OpenROAD's extraction of a DEF,
-      average and 28.1 ps at the                which sign-off also runs, and
-      latest, so the top repaired               hold is repaired to the 10 ps
-      hold to 12 ps and read setup              of section 7.4.
+      top's clock 17.6 ps early on              OpenROAD's extraction of a
+      average and 28.1 ps at the                DEF, which sign-off also runs,
+      latest, so the top repaired               and hold is repaired to the
+      hold to 12 ps and read setup              10 ps of section 7.4.
       about 18 ps too good.
 L32   No decap cell stood in the      minor     Decap cells fill every gap of   make decap-figures, DRC and     pass
       free sites of either level.               four sites or more after        LVS of both whole sign-off
                                                 routing (section 8.6).          runs
+L33   The boundary limits of section  serious   The derivation is rewritten.    own-boundary-clocks at SS,      open
+      7.2 (10 ps on a class mean, 30            The limits bound the balance    own-flat-timing at FF
+      ps on a path) were derived                of the levels' clocks at SS,
+      from the hold margin, but the             and hold on single paths is
+      check runs at SS only and                 judged by each level's hold
+      takes each register's worst               check and by flat timing at
+      setup path. A merges out path             FF. No FF run of the check and
+      at +26.4 ps passes both limits            no limit on a single path's
+      and loses 26.4 ps of hold.                hold exist.
+L34   Section 7.2 lets a class mean   serious   One hold budget in section      own-flat-timing at FF, hold at  open
+      take the whole 10 ps hold                 7.4: the 10 ps stands over the  FF in both whole sign-off runs
+      margin, while section 7.4 also            8 ps uncertainty and covers
+      books the step to flat timing             the flat step, the extraction
+      (4 to 6 ps) and the extraction            and the clocks' balance, and
+      (0.9 ps) against it. Flat hold            flat timing at FF judges the
+      on eq_data[73] reads +2.8 ps              sum. The top's input ports
+      against +10.7 ps at the top,              took 7.9 ps, and the top is
+      and nothing was decided.                  not repaired against flat
+                                                timing.
+L35   Section 8.6 set 9.88 mW for     minor     Section 8.3 gives both totals   power check of the partition's  pass
+      the pair against the 10.66 mW             from the partition's power      whole sign-off run,
+      of sign-off without saying                table: cells 2.595 mW, with     own-ir-pair
+      what either holds, so that 12             the model's 2.060 mW and 0.5
+      x 0.5 mW read as the whole                mW on every macro for
+      macro power gave 11.95 mW for             sign-off, or a pair at 3 mW
+      the pair.                                 and ten macros at 128.9 uW.
+L36   Sign-off's ir check puts 0.5    serious   The configuration stays.        own-ir-pair, with 12 mW on      pass
+      mW on every macro, a sixth of             Section 8.3 names the pair      every macro as its failing
+      the 3 mW that an enabled macro            analysis as the one that shows  case
+      takes, so the run that gates              3 mW on each enabled macro
+      sign-off does not apply that              within the shares, and the
+      figure, and section 8.3 left              totals count the idle macros
+      out the idle macros' 1.29 mW a            and the model's own power.
+      partition.
+L37   Section 8.5 put the top's       minor     Each table names its solver     ir check of the top's whole     pass
+      worst drop at the partitions'             and run. Sign-off's 1.04% at    sign-off run, own-ir-pair
+      pins (1.04%) and section 8.6              the partitions' pins is the
+      in the margins, without naming            figure that signs off the top.
+      the solver or the run of                  The top reads 0.29 point lower
+      either table, and gave 0.29               as blocks and 0.195 point
+      point as the top's fall in                lower flat.
+      both analyses.
+L38   The partition's 0.21% in the    minor     The partition's own sign-off    ir checks of both whole         pass
+      total of section 8.5 matched              run in the clean build of       sign-off runs, own-ir-pair
+      neither the script's 0.272%               release 1.2 (0.208%) is cited,
+      nor OpenROAD's 0.204% of                  1.25% in total, and the pair's
+      release 1.1, and no run was               0.272% gives 1.31%.
+      cited.
+L39   Section 7.2 gave the clock-pin  minor     The limit (60 ps at the         clocks check of both whole      open
+      slew at TT only and section               registers' clock pins, judged   sign-off runs, the partition's
+      7.1 did not state the limit,              by sign-off at TT) and the      clock slew reports
+      while the tree must meet it at            figures at each corner are
+      the slow corner.                          stated. Sign-off gives no
+                                                figure at SS, and the top's
+                                                flow measures none.
+L40   The clk_cfg chain is sized on   minor     Section 7.3 says that the rule  sign-off timing of the          open
+      placement estimates, and the              holds on placement estimates    crossing at SS and FF
+      routed arrivals lie 32 ps                 and that the crossing is timed
+      apart at SS, over half a                  as synchronous paths (setup
+      cell's delay (about 13 ps).               +224.1 ps at SS, hold +14.5 ps
+                                                at FF). The chain is not sized
+                                                again on the extracted clock.
+L41   Section 7.3 said that a delay   minor     The text splits the cost into   specification 7.3               pass
+      of other cells would cost the             the derates' part, the same
+      same under the derates, while             for every picosecond, and the
+      the chain's 21 ps exceeds the             slews' part, about 3 ps at SS,
+      18.4 ps that 5% gives.                    which depends on the cells.
+L42   Release 1.1's merges out class  minor     The values are marked, and the  own-boundary-clocks on release  pass
+      (+17.3 ps mean, +52.5 ps                  text says that the boundary     1.1's layout
+      worst) was over both limits               script was written after
+      with no comment.                          release 1.1.
+L43   No timing figure of sections    minor     The figures are named as the    slack check of both whole       pass
+      7.2 and 7.4 named its mode,               functional mode's, and the      sign-off runs, both modes at
+      and no shift-mode figure was              shift mode's are added: hold    SS, TT and FF
+      given.                                    at FF +10.7 ps (top) and +10.9
+                                                ps (partition), setup at SS
+                                                +900.1 ps and +7,421 ps.
+L44   Section 8.2 analyses IR drop    minor     TT is the corner of sign-off's  specification 8.2               pass
+      at TT with no reason, while               power check and of the macro
+      the slow corner's 0.63 V makes            model. The figures scaled to
+      the same current a larger                 0.63 V (0.34%, 1.28%, 1.62% in
+      share of the supply.                      total) are given as estimates.
+L45   Section 8.3 pointed to section  minor     References corrected.           specification 8.3               pass
+      8.5 for the pair analysis and
+      its 0.187%, which stand in
+      section 8.6.
 ====  ==============================  ========  ==============================  ==============================  ===========
 
 R1 is kept in the first table for its failing case, but its fix is no
 longer the plan's. Holding both sides in reset answered R1 and caused L2
 and L3, so each side now keeps its own state through the other domain's
 reset, and L6 closes the edge case that remains.
+
+L33, L34, L39 and L40 stay open. Their text now says what is and is not
+shown, but no check yet covers the case. The boundary script has no run
+at FF and no limit on the hold of a single path, the top is not repaired
+against flat timing, no clock slew figure of the top exists at SS, and
+the clk_cfg chain is not sized on the extracted clock.
 
 4. Results
 ==========
@@ -416,4 +510,53 @@ L21   top_route_13 with a 5.832 um west margin: 61.0% at the end of routing,
       against 58.4% with 5.94 um (run record Ruston-SLC top-level outline)
 L25   top layout fault cases: the outline one pair of rows taller is caught; the
       layout passes with its height 0.162 um under half its width
+L33   own-boundary-clocks on the build of commit d0899b8, which holds release
+      1.2's layout: every class within 10 ps on the mean and 30 ps on a path at
+      SS, merges out +3.2 ps mean and +26.4 ps worst; own-flat-timing on the
+      same build: hold at FF +2.8 ps flat, +10.7 ps on the views and +10.9 ps in
+      the partition alone. The boundary script has no run at FF and no limit on
+      a single path's hold.
+L34   whole sign-off runs of the clean build of release 1.2: hold at FF +10.7 ps
+      at the top and +10.9 ps in the partition, with 8 ps of hold uncertainty in
+      both constraints; own-flat-timing on the build of commit d0899b8: +2.8 ps
+      on eq_data[73] to u_ingress.entry_data[1][73], so the step to flat timing
+      took 7.9 ps of the 10 ps margin. The top is not repaired against flat
+      timing.
+L35   power check of the partition's whole sign-off run in the clean build of
+      release 1.2: 10.66 mW, of which 2.595 mW in the cells, 2.060 mW the twelve
+      macros' model power and 6.0 mW added by the configuration; the pair case
+      is 2 x 3 + 10 x 0.1289 + 2.595 = 9.88 mW
+L36   make own-ir-pair on the build of commit d0899b8: partition alone 0.272%
+      against 0.5%, top 0.682% against 1.5%, sum 0.954% and top flat 0.798%
+      against 2.0%; the case with 12 mW on every macro fails at 0.749% in the
+      partition and 2.714% at the top
+L37   ir check of the top's whole sign-off run in the clean build of release
+      1.2: 1.02% (VDD, u_line4) and 1.04% (VSS, u_line3) at the partitions'
+      supply pins against 1.5%; make own-ir-pair: 0.974% to 0.682% as blocks and
+      0.993% to 0.798% flat from release 1.1 to 1.2
+L38   ir check of the partition's whole sign-off run in the clean build of
+      release 1.2: 0.208% (VDD, at clkbuf_0_clk_core) and 0.180% (VSS) against
+      0.5%; totals 1.04 + 0.208 = 1.25% and 1.04 + 0.272 = 1.31% against 2.0%
+L39   clean build of release 1.2: sign-off's clocks check at TT 20.8 ps at the
+      top and 35.8 ps in the partition against 60 ps at the registers' clock
+      pins, in both modes; the partition's clock slew reports on all 2,128 clock
+      pins 58.1 ps at SS at the eco stage and 60.8, 54.0 and 52.2 ps at SS, TT
+      and FF on sign-off's extraction, two buffer inputs over 60 ps at SS. No
+      figure exists for the top at SS, where the printed paths reach 62.4 ps at
+      clkbuf_2_0__f_clk_core.
+L40   clock tree stage of the clean build of release 1.2: 14 cells, clk_cfg
+      419.7 ps against clk_core 410.3 ps on placement estimates; sign-off's
+      clocks check of release 1.2: 416.4 against 384.4 ps at SS; sign-off timing
+      reports of both modes: worst crossing setup +224.1 ps at SS and hold +14.5
+      ps at FF
+L41   table of section 7.3: half spreads of 21.5 and 20.5 ps at SS against 18.4
+      and 17.3 ps from 5% of the nominal delay
+L42   boundary figures of release 1.1 in the clock tree record (top_route_14):
+      merges out +17.3 ps mean, +52.5 ps worst
+L43   slack checks of the whole sign-off runs of the clean build of release 1.2,
+      shift mode: hold at FF +10.7 ps (top) and +10.9 ps (partition), setup at
+      SS +900.1 ps (top, rst_core_n) and +7,421 ps (partition)
+L44   arithmetic on release 1.2's figures, no run at 0.63 V: 0.272 x 1.235 =
+      0.34%, 1.04 x 1.235 = 1.28%, 1.62% in total
+L45   specification 8.3
 ====  ==========================================================================
