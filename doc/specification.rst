@@ -1745,7 +1745,7 @@ Boundary clock arrivals    the clock arrival at the launching and the
                            It fails with u_line3's tree slowed by about
                            70 ps.
 Enabled macro pair IR      static IR with one gain and one history macro
-                           at 3 mW in every partition (section 8.5), the
+                           at 3 mW in every partition (section 8.6), the
                            partition alone against 0.5%, the top against
                            1.5%, the sum and the flat top against 2.0%.
                            It fails with 12 mW on every macro.

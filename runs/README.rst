@@ -66,6 +66,8 @@ top_tree_6             ruston_slc  routed      +21.9        0        +13.4   0  
 top_tree_7             ruston_slc  routed      +70.9        0        +11.4   0         ..     ..
 top_tree_8             ruston_slc  routed      +61.5        0        +11.1   ..        0      2,284
 top_tree_10            ruston_slc  routed      +54.8        0        +10.7   0         0      2,349
+line_route_clean12     slc_line    routed      +49.2        0        +10.9   0         0      3,238
+top_route_clean12      ruston_slc  routed      +54.8        0        +10.7   0         0      2,349
 =====================  ==========  ==========  ===========  =======  ======  ========  =====  ==========
 
 Hold is not judged before the clock tree, and DRC not before detailed
@@ -122,6 +124,10 @@ the access bus captures at the tree and was not kept, and its overflow
 was not read. Run 10 balances the routed clock in the eco stage (commit
 d0899b8). Run 9 between them was judged on the flow's figures alone and
 has no row.
+
+The clean build of release 1.2 (commit 891f0f0, same design as run 10)
+made line_route_clean12 and top_route_clean12 from an empty build folder,
+and their whole sign-off runs are given in the sign-off summary.
 
 2. Analyses
 ===========

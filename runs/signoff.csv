@@ -41,19 +41,19 @@ ruston_slc,bench_tones_checked,12000
 ruston_slc,bench_workload_end_ns,16624
 ruston_slc,bench_workload_start_ns,10583
 ruston_slc,bench_write_cycles,20
-ruston_slc,cell_area_um2,2341.85
+ruston_slc,cell_area_um2,2348.84
 ruston_slc,core_area_um2,142696
 ruston_slc,die_area_um2,143563
 ruston_slc,excepted_endpoints,8
 ruston_slc,exceptions,12
-ruston_slc,hold_slack_ns,0.012713
+ruston_slc,hold_slack_ns,0.01067
 ruston_slc,max_delays_ns,3
 ruston_slc,period_ns,1
-ruston_slc,power_mw,92.2457
-ruston_slc,setup_slack_ns,0.064343
+ruston_slc,power_mw,92.1242
+ruston_slc,setup_slack_ns,0.054795
 ruston_slc,synth_cells,10497
 ruston_slc,timed_endpoints,13554
-ruston_slc,wire_length_um,412781
+ruston_slc,wire_length_um,406744
 slc_line,bench_arrival_ascending_least_row_spacing,22
 slc_line,bench_arrival_regular_beats,1600
 slc_line,bench_arrival_regular_fastest_tone_interval_millicycles,4000

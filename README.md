@@ -13,64 +13,95 @@ streams and gives AXI4-Lite access to every register and table.
 
 ![Routed top level: eight partitions in two columns of four](runs/ruston_slc_routed.png)
 
-**Status: release 1.1, signed off at commit `1e77c2c`.** One clean
+**Status: release 1.2, signed off at commit `891f0f0`.** One clean
 `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build
 folder rebuilt both levels from the RTL to GDS and gave SIGNOFF PASS on
 `slc_line` and on `ruston_slc`, and every one of the project's own checks
-passed (2,029 s at 8 threads). The release bars then gave SIGNOFF PASS on
-both levels in the same build, lock and record checks included (`make
-release`, 1,571 s). The commits after `1e77c2c` change only records
-and documents. The figures below come from that build
-(runs/signoff_summary.rst, runs/signoff.csv) unless a row names another run.
+passed (1,455 s at 8 threads). The release bars then gave SIGNOFF PASS on both levels in
+the same build, lock and record checks included (`make release`, 1,218 s).
+The commits after `891f0f0` change only records and documents. The figures
+below come from that build (runs/signoff_summary.rst, runs/signoff.csv)
+unless a row names another run.
 
-Release 1.1 took the top's area and power down against release 1.0
-(commit `d62be03`), on partition views that agree with flat timing:
+Release 1.2 keeps the outline of release 1.1 (commit `1e77c2c`). It
+balances the top's clock tree to the partitions as the specification
+describes it, times the top's routed stages on the extraction that
+sign-off runs, analyses two enabled macros side by side for IR, aligns the
+M9 straps with the bumps and fills both levels with decap cells. The
+top's figures of both releases are given below.
 
-| Top level | Release 1.0 | Release 1.1 |
+| Top level | Release 1.1 | Release 1.2 |
 |---|---|---|
-| Outline | 545.4 x 272.7 um (148,731 um2) | 536.004 x 267.84 um (143,563 um2, 3.5% less) |
-| Margins west / east, north strip | 12 / 12 um, 18.36 um | 5.94 / 8.64 um, 13.5 um |
-| Placed cells / cell area | 21,114 / 2,941 um2 | 14,616 / 2,342 um2 |
-| Repeaters (census, routed) | 10,581 (1,174 um2) | 4,065 (545 um2) |
-| Top's own power at TT | 7.21 mW | 7.00 mW |
-| Block power at TT (estimate) | 92.46 mW | 92.25 mW |
+| Clock skew at SS | 53.1 ps | 31.1 ps |
+| Clock-pin slew at TT, worst | 51.3 ps | 20.8 ps |
+| Port skew at SS, clk_core | 33.4 ps | 13.5 ps |
+| Setup at SS, sign-off | +64.3 ps | +54.8 ps |
+| Setup at SS, flat | +15.1 ps | +48.9 ps |
+| Hold at FF, sign-off / flat | +12.7 / +10.9 ps | +10.7 / +2.8 ps |
+| Static IR by the sign-off command, VDD / VSS | 1.19% / 1.14% | 1.02% / 1.04% |
+| Static IR, enabled macro pair: partition / top / sum (estimate) | 0.272% / 0.974% / 1.246% | 0.272% / 0.682% / 0.954% |
+| Decap capacitance, partition / top | none | 15.36 pF / 257.9 pF |
+| Decap leakage at TT, partition / top | none | 0.08 uW / 1.09 uW |
+| Top's own power at TT | 7.00 mW | 6.88 mW |
+| Block power at TT (estimate) | 92.25 mW | 92.12 mW |
+| Placed cells / cell area | 14,616 / 2,342 um2 | 14,396 / 2,349 um2 |
 
-Release 1.0 stays buildable: `git checkout d62be03`, then `make signoff`
-and `make release` as below, in a fresh clone with an empty build folder.
+Release 1.1's enabled-pair figures were measured on its layouts after it
+was released (runs/ir_enabled_pair.rst). The decap figures come from the
+cells' transistors simulated at TT, since the kit's Liberty has no decap
+cell, and the sign-off power leaves them out. Hold at the top is repaired
+to the specified 10 ps margin again, where release 1.1 repaired it to
+12 ps to cover the flow's extraction. Sign-off setup at SS is now limited
+by the input rpt_ready. Flat hold is discussed under the open points
+below.
+
+Releases 1.0 (commit `d62be03`) and 1.1 (commit `1e77c2c`) stay buildable.
+Each is built in a fresh clone checked out at its commit, with an empty
+build folder, by `make signoff` and then `make release`, as below. Their
+copy of the top's limits still holds the die-area goal of 148,800 um2,
+while the locked limits now hold 143,600 um2, so the lock check of either
+release now reports that difference and fails, and neither gives SIGNOFF
+PASS as it did when it was released. Release 1.0's outline of
+148,731 um2 is also over the new goal. Release 1.1's 143,563 um2 is
+within it, and release 1.1 is judged against the current lock when the
+locked limits are copied into `signoff/ruston_slc.limits.toml` after the
+checkout, as commit `77d5ecd` does.
 
 ## Targets
 
 The targets of the requirements are given below with the measured result and
-the run that gave it. Every figure is from the clean build of release 1.1.
+the run that gave it. Every figure is from the clean build of release 1.2.
 
 | Target | Limit | slc_line | ruston_slc | Run |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | +49.2 ps | +64.3 ps | whole sign-off runs |
-| Hold at FF (margin 10 ps per level) | 0 ps | +10.9 ps | +12.7 ps | whole sign-off runs |
-| Flat setup / hold across the hierarchy | 0 ps | .. | +15.1 ps SS / +10.9 ps FF | own check `own-flat-timing` |
-| Partition port groups, flat against views | 2 ps or 1% | .. | within 2.2 ps or 1%, scan_out explained | own check `own-partition-ports` |
+| Setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | +49.2 ps | +54.8 ps | whole sign-off runs |
+| Hold at FF (margin 10 ps per level) | 0 ps | +10.9 ps | +10.7 ps | whole sign-off runs |
+| Flat setup / hold across the hierarchy | 0 ps | .. | +48.9 ps SS / +2.8 ps FF | own check `own-flat-timing` |
+| Boundary clock arrivals, by class | 10 ps mean, 30 ps worst | .. | within, worst mean -9.2 ps (access in) | own check `own-boundary-clocks` |
+| Partition port groups, flat against views | 2 ps or 1% | .. | within 2.0 ps or 1%, scan_out explained | own check `own-partition-ports` |
 | Tone rate, every line at once | 4,000 millicycles | 4,000 | 4,000 | testbench `workload` |
 | Tone rate, any line order within the arrival rules | 4,000 millicycles | 4,000 | 4,000 | testbench `arrival` |
 | Correction loop | 8 cycles | 4 | .. | latency testbench, all lines |
 | Equalizer accept to gain write-back | 14 cycles | 13 | .. | latency testbench, all lines |
-| Static IR drop, worst rail (estimate) | 0.5% / 1.5% (2% in total) | 0.20% | 1.19% | whole sign-off runs |
-| Static IR, enabled macro pair at 3 mW (estimate) | 0.5% / 1.5% (2% in total) | 0.272% | 0.974%, 0.993% flat | own check `own-ir-pair` |
-| Clock pin slew at TT | 60 ps | 35.8 ps | 51.3 ps | whole sign-off runs |
-| SLVT share of cells | 35% | 18.7% | 2.2% | own check `own-slvt` |
+| Static IR drop, worst rail (estimate) | 0.5% / 1.5% (2% in total) | 0.21% | 1.04% | whole sign-off runs |
+| Static IR, enabled macro pair at 3 mW (estimate) | 0.5% / 1.5% (2% in total) | 0.272% | 0.682%, 0.798% flat | own check `own-ir-pair` |
+| Clock pin slew at TT | 60 ps | 35.8 ps | 20.8 ps | whole sign-off runs |
+| SLVT share of cells | 35% | 18.7% | 2.3% | own check `own-slvt` |
 | Partition starting utilization | 56% +/- 0.35% | 56.1% (58.9% placed, 60.6% routed) | .. | floorplan check |
-| Top margins at the end of routing | 60% aim, 65% limit | .. | 58.4% west, 58.7% east | flow density report |
+| Top margins at the end of routing | 60% aim, 65% limit | .. | 58.7% west, 57.7% east | flow density report |
 | Channels between partitions | 10 um | .. | 9.864 to 9.936 um | own check `own-channels` |
-| Outline (die area goal) | 14,250 / 148,800 um2 | 14,224 um2 | 143,563 um2 | whole sign-off runs |
+| Outline (die area goal) | 14,250 / 143,600 um2 | 14,224 um2 | 143,563 um2 | whole sign-off runs |
 | No 256x128 macro | none | none | none | `check-no-256x128` |
-| Cells (estimates 24,000 / 14,000 own) | ceilings 48,000 / 28,000 | 21,870 synthesized, 24,649 placed | 10,497 synthesized, 14,616 placed | synthesis, sign-off |
+| Cells (estimates 24,000 / 14,000 own) | ceilings 48,000 / 28,000 | 21,870 synthesized, 24,649 placed | 10,497 synthesized, 14,396 placed | synthesis, sign-off |
 
 The partition's starting utilization is measured as the specification
 defines it, cells and taps after the scan swap on the database that
 placement starts from, and the floorplan check holds it to 56% within half
-a row of core height. The locked cells figures are ceilings at twice each
-estimate (specification, size section). The top's own logic synthesizes to
-about 10,500 cells, and the placed top holds 14,616, of which about 4,000
-are repeaters, clock and hold buffers (runs/ruston_slc_repeaters.rst).
+a row of core height. Like fill, decap cells count in neither figure.
+The locked cells figures are ceilings at twice each estimate
+(specification, size section). The top's own logic synthesizes to about
+10,500 cells, and the placed top holds 14,396, of which about 4,000 are
+repeaters, clock and hold buffers (runs/ruston_slc_repeaters.rst).
 
 The latencies are measured by the latency testbench on the macro write
 strobes and the correction register of every line, since neither shows
@@ -84,7 +115,7 @@ Closed:
   `fakeram_256x64` macros (rebank note). The RTL was frozen at commit
   `45a3c88`. One functional change followed, commit `e7ad577`: no tone
   starts five cycles after the last one (specification, section 10.7; run
-  record "arrival rate"). Release 1.1 changed no RTL.
+  record "arrival rate"). Releases 1.1 and 1.2 changed no RTL.
 - Testbench of eleven runs, all passing at seeds 1 to 12
   (runs/bench_seeds.rst), a latency testbench, unit tests of the datapath,
   smoke tests of the partition and unit tests of the top. Coverage and
@@ -94,24 +125,41 @@ Closed:
 - The partition's starting utilization is checked as specified (56.1%),
   and the records that gave 52.2% are corrected (design review, L14).
 - The partition's views are written from the sign-off extraction, and
-  every port group agrees with flat timing within 2.2 ps or 1%; the
-  36.2 ps of release 1.0's record was a comparison of two different paths
+  every port group agrees with flat timing within 2.0 ps or 1%
   (runs/partition_views.rst, design review L15).
 - The top's outline is derived from its contents (specification, section
-  6.4): margins of 5.94 and 8.64 um, 3.5% less area, the bump pattern
-  regenerated, IR 1.19% against 1.5% (runs/ruston_slc_outline.rst, L16).
+  6.4): margins of 5.94 and 8.64 um, 3.5% less area than release 1.0, the
+  bump pattern regenerated (runs/ruston_slc_outline.rst, L16).
 - The top's repeaters are cut at their cause, the router's crosstalk cures
-  and repairs kept from mid-placement: 10,581 to 4,065
+  and repairs kept from mid-placement: 10,581 to 4,065 in release 1.1
   (runs/ruston_slc_repeaters.rst, L17).
+- Two enabled macros at 3 mW each are analysed for static IR, all 32 gain
+  and history pairs in the partition and the worst in every partition of
+  the top, flat too: 0.272%, 0.682% and 0.798% against shares of 0.5%,
+  1.5% and 2.0% (runs/ir_enabled_pair.rst, L18).
+- The partitions' supply pins are traced to the M9 straps' phase. M9 now
+  stands at a 10 um pitch from the die's centre, two straps under every
+  bump pad, and the pins drop 1.04% against 1.19% in release 1.1
+  (runs/ruston_slc_ir.rst, section 5, L19).
+- The top's clock tree is balanced to the partitions as the specification
+  describes it. The margins' and the north strip's registers hang on taps
+  among them, and the eco stage balances the routed clock at the partition
+  pins and at the access bus captures. Every class of boundary paths is
+  clocked within its limits (runs/ruston_slc_clock_tree.rst, L29), and the
+  clk_cfg delay cells stand beside the pin (L30).
+- The top's routed stages extract as sign-off does and repair hold to the
+  specified 10 ps margin (runs/ruston_slc_extraction.rst, L31).
+- Decap cells fill every gap of four sites or more at both levels, 381 pF
+  in the block (runs/decap.rst, L32).
 - The project's own checks: scan shift through every chain of both levels,
   four-state reset check, SLVT share, floorplan with starting utilization
   and region density, channel widths, both latencies, flat timing across
-  the hierarchy, partition port groups flat against the views, static IR
-  with an enabled gain and history macro pair at 3 mW in every partition
-  (0.272% in the partition, 0.974% at the top, 0.993% flat, on release
-  1.1's layouts; runs/ir_enabled_pair.rst), and the macro check.
+  the hierarchy, partition port groups flat against the views, clock
+  arrivals at both ends of every boundary path, static IR with an enabled
+  gain and history macro pair at 3 mW in every partition, and the macro
+  check. Each fails on its case in `tests/cases/` first.
 - Hand-off views built by `make handoff` on the sign-off runs' extraction
-  and checked at SS, TT and FF (runs/handoff_views.rst, section 6).
+  and checked at SS, TT and FF (runs/handoff_views.rst).
 
 Open, or resting on estimates:
 
@@ -119,18 +167,23 @@ Open, or resting on estimates:
   macro timing, power and IR figure is an estimate, and DRC and LVS treat the
   macro as a black box (the kit has no layout for it). ASAP7 has no antenna
   rules. The sign-off DRC checks a sample of windows at both levels.
-- The partitions' supply pins drop 1.19% on the new outline against 1.05%
-  before, within the 1.5% share; the cause was not isolated (L19, open).
-- The top's own registers reach clk_core about 60 ps after the partitions'
-  registers (clock skew 53.1 ps at SS against 37.1 ps in release 1.0), and
-  the clock slew rose from 33.3 to 51.3 ps against 60 ps. Flat timing,
-  which counts the partitions' registers in the port budgets' reference,
-  reads the output rpt_data[43] at +15.1 ps against +64.3 ps in the top's
-  run (runs/ruston_slc_outline.rst, section 2).
-- The flow's extraction reads the top's clock 17.6 ps early on average
-  against the sign-off extraction, so the flow's setup figure at the top is
-  about 18 ps optimistic; the cause was not isolated
-  (runs/partition_views.rst, section 3).
+- Flat hold at FF reads +2.8 ps on the input eq_data[73], where the top's
+  own run reads +10.7 ps at worst. Flat timing counts that port's budget
+  from a partition register, which the top's registers follow by about
+  45 ps at FF with the derates. The figure passes, but lies under the
+  10 ps margin of each level (specification, section 7.4).
+- The access bus into the partitions is the boundary class nearest its
+  limit, at a mean of -9.2 ps against 10 ps. The eco stage balances only
+  the captures of the bus out of the partitions.
+- The tree builder's result moves by tens of picoseconds with small
+  changes to its sinks (a first integration run read 96.4 ps of skew), so
+  the eco stage corrects it on the routed clock, at SS only.
+- The router's power-grid solver, which the enabled-pair check uses, read
+  the top 0.12 point under OpenROAD's on release 1.1's layouts (0.974%
+  against 1.096%), because OpenROAD draws each partition's current at its
+  centre (specification, section 8.5).
+- The decap cells lower only the dynamic drop, which no check analyses, so
+  their benefit is not measured.
 - The router's timer follows the full adder's arc from CON to SN, which the
   sign-off timer and the model writer leave out; the hand-off comparison
   now leaves it out too (runs/handoff_views.rst, section 6).
@@ -158,9 +211,10 @@ command whole on each level, then the project's own checks (`make
 own-signoff`: scan shift through every chain, a four-state reset simulation,
 SLVT share, utilization and region density, channel widths, both latencies,
 flat timing across the hierarchy, the partition port groups flat against
-the views and the macro check), the hand-off views, the cell breakdown,
-the repeater census, the comparison of the flow's extraction with
-sign-off's and the routed pictures. `SIGNOFF_FLAGS=--record` renews
+the views, the clock arrivals at both ends of every boundary path, static
+IR with an enabled macro pair and the macro check), the hand-off views,
+the cell breakdown, the repeater census, the decap figures, the comparison
+of the flow's extraction with sign-off's and the routed pictures. `SIGNOFF_FLAGS=--record` renews
 runs/signoff.csv. `make release` then runs the release bars on both levels.
 
 `make handoff` writes the views of the routed top into `build/handoff`
@@ -179,7 +233,8 @@ runs/signoff.csv. `make release` then runs the release bars on both levels.
 The project needs the machine's `signoff` command, which is its sign-off, and
 the team's synthesis, layout, simulation and equivalence tools, which
 `tools/README.rst` names with the step each one runs. Open tools are used for
-the rest: Verilator, OpenROAD, KLayout and the ASAP7 platform of
+the rest: Verilator, OpenROAD, KLayout, ngspice with the ASAP7 PDK's
+transistor models (decap figures) and the ASAP7 platform of
 OpenROAD-flow-scripts.
 
 ## Repository
