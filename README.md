@@ -163,6 +163,17 @@ Closed:
 
 Open, or resting on estimates:
 
+- A reading of the changed sections 7 and 8 of the specification against
+  the requirements found thirteen faults (design review L33 to L45). Nine
+  are fixed in the text. Four stay open: the boundary check runs at SS
+  only and bounds class means, so hold on single boundary paths rests on
+  flat timing at FF (L33); the 10 ps hold margin must also cover the step
+  to flat timing, which took 7.9 ps of it on the top's input ports (L34);
+  the sign-off judges clock-pin slew at TT, and two of the partition's
+  clock-buffer inputs read 60.6 and 60.8 ps at SS (L39); and the clk_cfg
+  delay cells are sized on placement estimates, so clk_cfg reaches its
+  registers 32 ps after clk_core at SS, with the crossing still met by
+  +224.1 ps of setup and +14.5 ps of hold (L40).
 - The fakeram macro has an abstract view with a typical corner only, so every
   macro timing, power and IR figure is an estimate, and DRC and LVS treat the
   macro as a black box (the kit has no layout for it). ASAP7 has no antenna
