@@ -256,7 +256,8 @@ Offset  Name      Type  Reset        Fields
                                      Q, two's complement with 14 fractional
                                      bits
 0x04    STEP      RW    0x00001214   [4:0] gain step shift sg, [12:8]
-                                     correction step shift sc
+                                     correction step shift sc, [16]
+                                     pilot-only tracking po
 0x08    PROBE     RW    0x00000000   [1:0] probe element of the next sync
                                      symbol
 0x0C    RSHIFT    RW    0x00000004   [3:0] report shift sr
@@ -268,6 +269,11 @@ Offset  Name      Type  Reset        Fields
 
 A read of CORR returns the correction register itself. An update that is
 still held (section 6.6) is not included.
+
+With po at 1, only the tones of sync symbols adapt the line (section
+6.5). po decides nothing but whether a data tone updates its gain and the
+correction, so later decisions, reports and error history depend on it
+only through those values.
 
 5.3 Global registers
 --------------------
@@ -388,10 +394,10 @@ clipped by sat.
 6.5 Updates
 -----------
 
-A tone of a sync symbol, or of a data symbol with b of 1 or more, updates
-its gain and the line's correction. A tone of a data symbol with b = 0
-updates neither: its gain is written back unchanged, and its correction
-update is zero. The updates are
+A tone of a sync symbol updates its gain and the line's correction. A
+tone of a data symbol does so when b is 1 or more and po is 0. Any other
+tone of a data symbol updates neither: its gain is written back
+unchanged, and its correction update is zero. The updates are
 
 * g' = sat(g - rnd(e conj(p), sg), 14)
 * Dc = rnd(e conj(y), sc), applied later as c = sat(c - Dc, 16)
@@ -436,6 +442,14 @@ held
 A read of CORR while an update is   the register without the held update
 held
 A tone and a read of a counter      order free
+A write of STEP while tones of the  order free, with three bounds: each tone
+line are in flight                  takes one value of po for both its gain
+                                    and its correction update; once a tone
+                                    has taken the new value, every later tone
+                                    of the line does; a tone taken from the
+                                    equalizer stream after the write's
+                                    response takes the new value. sg and sc
+                                    follow the same bounds, each on its own.
 ==================================  ==========================================
 
 8. Resets

@@ -282,6 +282,12 @@ Offset  Register  Field                          Output
 The offset is the word offset acc_index[2:0]. A counter read in the same
 cycle as a count returns the value before the count.
 
+Release 1.3 adds STEP[16], pilot-only tracking, by an ECO (specification,
+section 11). The patch in eco/ gives line_seq a register pilot_only,
+written with byte strobe 2 and read back at bit 16, and clears the update
+flag of a data tone at P7 while it is set. The RTL described here is the
+frozen one, without it.
+
 7. Checks
 =========
 
