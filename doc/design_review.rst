@@ -24,8 +24,12 @@ A reading of the changed sections 6.4 and 8 of the specification against
 the requirements alone, by a reviewer given nothing else, found eleven
 (L18 to L28). A reading of the changed sections 7 and 8 of the
 specification against the requirements alone, by a reviewer given
-nothing else, found thirteen (L33 to L45). Each fix now stands in the
-Ruston-SLC interface or the Ruston-SLC specification.
+nothing else, found thirteen (L33 to L45). A reading of the pilot-only
+tracking change (interface sections 5.2, 6.5, 6.6 and 7) and its ECO plan
+(specification section 11) against the requirements alone, by a reviewer
+given nothing else and before the RTL change was written, found six (L46
+to L51). Each fix now stands in the Ruston-SLC interface or the
+Ruston-SLC specification.
 
 The test column names the test or run that covers each finding, and the
 status column gives its result. Section 4 gives the figures behind each
@@ -400,6 +404,54 @@ L45   Section 8.3 pointed to section  minor     References corrected.           
       8.5 for the pair analysis and
       its 0.187%, which stand in
       section 8.6.
+L46   The netlist patch assumed the   serious   The logic script traces each    ECO stage checks; rtl, equiv    pass
+      polarity of the nets that it              cut net to its register or      and gatesim of the ECO's
+      cuts: with update_p7's data               port and stops unless the       partition run; make equiv-eco
+      mapped as NAND2(not sync,                 polarity is the one the cells
+      loading is 0), the gated pin              assume (section 11.3). The
+      carries 'loading is 0', and               ECO'd netlist is compared with
+      the AND gives update = sync or            the patched RTL and the
+      loading or po; a complemented             patched synthesized netlist,
+      acc_rdata[16] would read po as            and the patched testbench runs
+      0.                                        on both netlists.
+L47   The timing targets named no     serious   Section 11.7 takes the worst    goals and slack checks of both  pass
+      measure: on worst slack a miss            setup and hold slack of each    ECO runs; ECO stage reports
+      on a new path hides behind an             level's whole sign-off run
+      unchanged worst path, and hold            over both modes and all three
+      at SS and the shift mode were             corners, against release 1.2's
+      left out.                                 recorded figures, and the ECO
+                                                stage reports the paths
+                                                through its new cells at both
+                                                corners.
+L48   Scan: the plan joined po's      minor     po takes its neighbour's scan   own-scan-shift on the ECO'd     pass
+      clock, SI and QN but not SE,              enable and scan input (section  netlists of both levels;
+      so a chain would load po's                11.5). The chain lengths are    shift-mode slack
+      functional data in shift; the             recorded, and the scan shift
+      added flip-flop also flips the            script traces every chain with
+      chain's polarity, and no chain            its inversions. The project
+      record was updated.                       keeps no scan pattern set, so
+                                                none is regenerated.
+L49   Section 5.2 said that           minor     Section 5.2 says that po        pilot run of the patched        pass
+      decisions, reports and the                decides only whether a data     testbench, against the patched
+      error history do not depend on            tone updates, and that later    model
+      po, which is false one symbol             results depend on it through
+      later, through the gains and              those values.
+      the correction.
+L50   The placement rule was          minor     Each cell has an anchor by its  ECO stage; frozen and           pass
+      undefined for cells whose pins            loads, the reset is taken from  placement checks of the ECO's
+      all meet other new cells, and             the nearest buffered rst_n      partition run
+      a cell on the reset net would             net, and each cell takes the
+      sit at the centre of the whole            nearest site clear of other
+      reset tree, possibly over a               wires within 6 um, then 20 um,
+      macro.                                    or the stage stops (section
+                                                11.4).
+L51   Rerouting the clock leaf net    minor     The frozen check holds the      frozen, clocks and slack        pass
+      that po joins moves the                   tree's cells, places and        checks of the ECO's partition
+      arrival of every sink on that             sinks, with po's clock pin the  run
+      leaf, which the frozen clock              one exception. The leaf's new
+      tree should not allow                     wiring is timed in the ECO
+      unnoticed.                                stage and in sign-off.
+
 ====  ==============================  ========  ==============================  ==============================  ===========
 
 R1 is kept in the first table for its failing case, but its fix is no

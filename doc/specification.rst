@@ -1681,7 +1681,28 @@ resets              each reset alone and both, at the minimum     R1, L2, L3,
                     phases of clk_cfg, from a random start
                     state, an access in the first cycle after
                     each reset ends
+pilot (ECO)         STEP[16] read back with every byte strobe     L46, L49
+                    from its reset value, lines with po fixed
+                    on and off, po switched on some lines at
+                    symbol edges in traffic, a STEP write swept
+                    from 8 cycles before to 16 cycles after a
+                    burst of three data tones in flight, a
+                    STEP write waiting when each reset ends
 ==================  ============================================  ===========
+
+The pilot run belongs to the patched testbench of the ECO (section 11),
+and runs with the patched RTL and model. While a STEP write is open on a
+line, the bench keeps one copy of the line's model for each tone at which
+the new value could first be taken, drops every copy that a decision or
+report contradicts, and keeps the one order that explains every gain word,
+CORR and ESAT read after the line drains. A tone that took different
+values of po for its two updates, a switch out of stream order, and a
+tone after the write's response that kept the old value fit no order and
+fail the run. The in-flight STEP writes keep sg and sc unchanged, so the
+rule that each of them follows the bounds on its own is not exercised.
+The top's ECO configuration leaves out the second seed of the resets run,
+since the bench allows twelve runs, and the partition's ECO configuration
+runs it on the same testbench and RTL.
 
 10.3 Latency testbench
 ----------------------
@@ -1799,3 +1820,167 @@ seeds 1 to 12, and both latencies are unchanged (13 and 4 cycles). The
 change adds one term to line_seq's start condition. The clean build of
 commit d62be03 carries it, and both levels were synthesized, laid out and
 signed off with it.
+
+11. ECO: pilot-only tracking
+============================
+
+Release 1.3 adds pilot-only tracking to every line as a functional ECO
+on the routed partition of release 1.2. The RTL, constraints and layout
+scripts of release 1.2 are kept as they are, so the build still makes
+release 1.2's databases, and the ECO is applied on top of them.
+
+11.1 Request
+------------
+
+Chip integration asked for a per-line switch under which only the tones
+of sync symbols adapt the line. The switch is bit [16] of the line's STEP
+register (po, reset 0). With po at 1 a tone of a data symbol is handled
+like a data tone with a loading of 0 in release 1.2: its gain is written
+back unchanged and its correction update is zero. Decisions, reports, the
+error history and the counters are unchanged, and with po at 0 the block
+behaves exactly as release 1.2. The step shifts sg and sc cannot give
+this, because they apply to sync and data tones alike. The fields and
+rules stand in the interface document (sections 5.2, 6.5 and 7).
+
+11.2 RTL change
+---------------
+
+The change is confined to line_seq, in three places.
+
+* A register po joins the line registers. It is cleared by rst_n and is
+  written from bit 16 of a STEP write when byte strobe 2 is set.
+* The update flag of a tone, formed at P7 from the sync flag and the
+  loading, becomes sync or (loading not 0 and not po).
+* A read of STEP returns po at bit 16.
+
+po is sampled once a tone, in the cycle that the tone spends in P7, so a
+tone takes one value of po for both of its updates, and tones take a new
+value in stream order. A STEP write takes effect in the cycle of the
+access chart's register state, before the partition's reply and the
+write's response, so every tone started after the response takes the
+new value. This gives the bounds of interface section 7. The RTL change,
+the reference model's and the testbench's stand as patches in eco/,
+which make applies to copies of the sources in the build folder.
+
+11.3 Netlist change
+-------------------
+
+No tool derives a functional patch, so the netlist change was derived
+from the RTL difference by hand. It is written in terms of the register
+outputs, whose names synthesis keeps, and changes no existing gate: two
+pins are cut and fed through new gates. Every ASAP7 flip-flop gives QN
+only, so the new logic reads the inverted outputs. The cells are given
+below.
+
+=========  ==========  =====================================================
+Cell       Output      Function
+=========  ==========  =====================================================
+NOR2x1     select_low  access_state[0] and access_index[0]
+AND5x1     step_read   access_state = register and offset = STEP
+NOR2x1     byte_write  access_write and access_wstrb[2]
+NAND2x1    load_n      not (step_read and byte_write)
+INVx1      load        step_read and byte_write
+INVx1      reset       not rst_n
+AOI221x1   next        rst_n and (load ? access_wdata[16] : po)
+SDFHx3     po          the register, scan flop, QN out
+INVx1      po_true     po
+AND2x2     data_adapt  loading not 0 and not po, into update_p7's OR gate
+AO21x1     read_bit    step_read and po, or the old data of acc_rdata[16]
+=========  ==========  =====================================================
+
+One logic script makes the change and is used twice. The layout stage
+applies it to the routed partition. A netlist stage applies it to release
+1.2's synthesized netlist, with a DFFHQNx1 for po and the ports for the
+clock and reset. The script finds every object by register or port name
+and checks the polarity that it relies on before it edits. The input of
+update_p7's OR gate that leads back to sync_p4 in true polarity is the
+sync flag, so the other one is the loading term. acc_rdata[16] and
+access_wdata[16] must hold their values in true polarity, which is
+checked by tracing each one to its port. The script stops if any of this
+does not hold.
+
+The proofs are given below.
+
+* The ECO'd routed netlist is proved equal to the patched RTL in
+  functional mode by the project's equivalence tool, guided by the stages
+  of release 1.2's synthesis (make equiv-eco).
+* Sign-off's equiv compares the ECO'd layout with the patched synthesized
+  netlist, and its rtl check compares the layout with the patched RTL.
+* The patched testbench runs on the patched RTL and on both netlists.
+
+A fresh synthesis of the patched RTL was tried as the reference of
+sign-off's equiv first. Synthesis rebuilt the four e conj(y) multipliers
+of gain_update differently, and the check left 98 of their product
+registers undecided, so the patched synthesized netlist, which keeps the
+release's structure, stands in its place (run eco_equiv_resynthesis).
+
+11.4 Placement and routing
+--------------------------
+
+The ECO is a layout stage on the routed, decap-filled partition database
+of release 1.2. Each new cell has an anchor: the decode beside the access
+registers, po and its next-state gate between the decode and their
+loads, and each gating gate beside the pin that it feeds. A cell takes
+the nearest site, among those held only by decap and fill cells, where no
+other net's wire lies within one track of its pins on the pin's own
+layer. The search covers 6 um and five rows around the anchor, then 20 um
+and ten rows, and po is kept near its clock leaf's wiring. Only the decap
+and fill cells under the new cells are removed (14 cells), the legalizer
+must find every new cell legal where it stands, and the gaps beside them
+are filled again with the decap and fill rules of section 8.6.
+
+Global routing is then resumed incrementally, and the wires of the 26
+nets that the change touches are removed: 11 new nets, the nine register
+outputs that the new gates read, the two cut nets, the reset and clock
+leaf nets, and the scan enable and scan input nets. For the detailed route
+every other net's wiring is held as fixed special wiring, so the router
+cannot move a neighbour. The 26 clock nets with a non-default rule are
+not held, since a held copy loses the rule's spacing, but are routed
+first so that they give way last. The stage then runs the base flow's
+finish checks: placement, supplies, the routing rules over the whole
+partition, antennas, clock slew at the slow corner, and Liberty's slew
+and capacitance limits at both corners. No timing repair was needed.
+
+11.5 Scan
+---------
+
+po is an SDFHx3 on the ungated clk_core tree, like the other line
+registers. It joins the leaf net of the nearest register on that tree
+(u_seq.hist_row[4] on clknet_leaf_31_clk_core) and is stitched ahead of
+that register in its chain: po takes the register's scan input and scan
+enable, and its QN drives the register's scan input. Chain 2 of the
+partition grows from 475 to 476 flip-flops, so the chains hold 466, 589,
+476 and 405 flip-flops (1,936), and the top's nine chains hold 18,340
+(18,332 in release 1.2). The scan shift script flushes every chain of
+both levels again. An SDFHx1 was tried first, and its QN drove po's net, which spans about
+105 um from the decode to update_p7, with a slew of 329.5 ps at SS
+against Liberty's 320 ps.
+
+11.6 Top level
+--------------
+
+No partition port changes, so the top keeps its netlist, placement and
+routing. It is signed off again with the ECO'd partition's views and
+GDS. A top ECO stage with its own frozen table follows only if the top
+needs repair.
+
+11.7 ECO sign-off
+-----------------
+
+Each level has an ECO sign-off configuration with the locked limits of
+the base and a frozen table whose start is the routed database of
+release 1.2. The partition keeps placement, pins, pin order, outline and
+clock tree, except for the removed decap and fill cells and po's clock
+pin. The top keeps its netlist, placement, pins, pin order, outline and
+clock tree. The ECO's own targets are given below.
+
+===================================  =====================================
+Target                               Bound
+===================================  =====================================
+Cells moved                          0
+Cells removed                        decap and fill only
+ECO logic cells, refill not counted  under 40 in the partition
+Nets rerouted                        only the nets that the change touches
+Setup at SS, hold at FF              within 2 ps of release 1.2 at both
+                                     levels, hold 10 ps or more
+===================================  =====================================
