@@ -97,7 +97,7 @@ $(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --bla
   $(if $(word 2,$(5)),echo "control_rule: off";) \
   echo "reset: {$(subst @, ,$(subst $(eval) ,$(comma) ,$(foreach reset,$(7),$(reset):@0)))}"; \
   echo "reset_cycles: 8"; \
-  echo "hints: ['in/stages']"; \
+  echo "hints: ['in/stages'$(if $(5),$(comma) 'in/more_stages')]"; \
   echo "budget_wall_s: 1800"; \
   echo "threads: $(THREADS)"; } > $(3)/job.yaml
 cd $$(realpath $(3)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 \
@@ -134,36 +134,78 @@ PLACED_EQUIV_LIBS = $(realpath $(wildcard $(foreach group,SEQ INVBUF SIMPLE AO O
 SLC_LINE_PLACED_NETLIST := $(BUILD)/slc_line/layout/results/5_place.v
 SLC_LINE_PLACED_EQUIV   := $(BUILD)/slc_line/equiv_placed
 
+# $(call prove_layout_equal,NETLIST,SYNTH_DIR,EQUIV_DIR,RTL[,MORE_SYNTH_DIR])
+# A second synthesis run's stages join the hints where given.
+define prove_layout_equal
+rm -rf $(3)
+mkdir -p $(3)/in
+sed -e '/^module /,/;$$/{/^ *scan_out,$$/d}' \
+    -e 's/^ output \(\[[0-9:]*\] \)\{0,1\}scan_out;$$/ wire \1scan_out;/' \
+    $(1) > $(3)/in/net.v
+! grep -q 'output.*scan_out' $(3)/in/net.v
+cp -r $(2)/run/stages $(3)/in/stages
+$(if $(5),cp -r $(5)/run/stages $(3)/in/more_stages)
+$(SYNTH_TOOL) ref --top slc_line $(addprefix --lib ,$(PLACED_EQUIV_LIBS)) --remove-port scan_out \
+    -o $(3)/in/ref.v --findings $(3)/in/findings.txt $(4) > $(3)/ref.log 2>&1
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: 'slc_line'"; \
+  echo "verilog_design2_top: 'slc_line'"; \
+  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(PLACED_EQUIV_LIBS),'$(lib)'))]"; \
+  echo "mode: replace"; \
+  if grep -q '^x ' $(3)/in/findings.txt; then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['clk_core']"; \
+  echo "reset: {rst_n: 0}"; \
+  echo "reset_cycles: 8"; \
+  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+  echo "hints: ['in/stages'$(if $(5),$(comma) 'in/more_stages')]"; \
+  echo "budget_wall_s: 1800"; \
+  echo "threads: $(THREADS)"; } > $(3)/job.yaml
+cd $$(realpath $(3)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 \
+    || { tail -20 equiv.log >&2; exit 1; }
+grep -h 'Verdict' $(3)/equiv.log
+endef
+
 $(SLC_LINE_PLACED_EQUIV)/passed: $(BUILD)/slc_line/layout/results/5_place.def $(SLC_LINE_SYNTH_DIR)/synth.done
-	rm -rf $(@D)
-	mkdir -p $(@D)/in
-	sed -e '/^module /,/;$$/{/^ *scan_out,$$/d}' \
-	    -e 's/^ output \(\[[0-9:]*\] \)\{0,1\}scan_out;$$/ wire \1scan_out;/' \
-	    $(SLC_LINE_PLACED_NETLIST) > $(@D)/in/net.v
-	! grep -q 'output.*scan_out' $(@D)/in/net.v
-	cp -r $(SLC_LINE_SYNTH_DIR)/run/stages $(@D)/in/stages
-	$(SYNTH_TOOL) ref --top slc_line $(addprefix --lib ,$(PLACED_EQUIV_LIBS)) --remove-port scan_out \
-	    -o $(@D)/in/ref.v --findings $(@D)/in/findings.txt $(SLC_LINE_RTL) > $(@D)/ref.log 2>&1
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'slc_line'"; \
-	  echo "verilog_design2_top: 'slc_line'"; \
-	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(PLACED_EQUIV_LIBS),'$(lib)'))]"; \
-	  echo "mode: replace"; \
-	  if grep -q '^x ' $(@D)/in/findings.txt; then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk_core']"; \
-	  echo "reset: {rst_n: 0}"; \
-	  echo "reset_cycles: 8"; \
-	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "budget_wall_s: 1800"; \
-	  echo "threads: $(THREADS)"; } > $(@D)/job.yaml
-	cd $$(realpath $(@D)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 \
-	    || { tail -20 equiv.log >&2; exit 1; }
-	grep -h 'Verdict' $(@D)/equiv.log
+	$(call prove_layout_equal,$(SLC_LINE_PLACED_NETLIST),$(SLC_LINE_SYNTH_DIR),$(@D),$(SLC_LINE_RTL))
 	touch $@
 
 .PHONY: equiv-slc_line-placed
 equiv-slc_line-placed: $(SLC_LINE_PLACED_EQUIV)/passed
+
+# -----------------------------------------------------------------------------
+# ECO: synthesis of the patched partition RTL and proof of the ECO'd layout
+# -----------------------------------------------------------------------------
+# The patched RTL is synthesized as the base is. The ECO'd netlists are
+# proved equal to the patched RTL in functional mode, guided by the stages
+# of both syntheses: release 1.2's, whose structure the ECO keeps, and the
+# patched RTL's, whose names the reference shares.
+ECO_LINE_SYNTH_DIR := $(BUILD)/eco/slc_line/synth
+ECO_LINE_NETLIST   := $(ECO_LINE_SYNTH_DIR)/slc_line.v
+ECO_LINE_RTL        = $(addprefix $(BUILD)/eco/src/,$(SLC_LINE_RTL))
+
+$(ECO_LINE_SYNTH_DIR)/inputs.sha: $(BUILD)/eco/src/patched.done FORCE
+	$(call write_stamp,$(ECO_LINE_RTL) $(SLC_LINE_SDC_FUNC) $(SYNTH_SCRIPT) tools/run_synth.sh tools/flow.mk,slc_line rst_n)
+
+$(ECO_LINE_SYNTH_DIR)/synth.done: $(ECO_LINE_SYNTH_DIR)/inputs.sha $(KIT_STAMP)
+	$(call synthesize,slc_line,$(ECO_LINE_SYNTH_DIR),$(SLC_LINE_SDC_FUNC),$(ECO_LINE_RTL),,,rst_n)
+
+$(ECO_LINE_NETLIST): $(ECO_LINE_SYNTH_DIR)/synth.done ;
+
+$(BUILD)/eco/slc_line/equiv/passed: $(BUILD)/eco/slc_line/final/slc_line.v $(SLC_LINE_SYNTH_DIR)/synth.done \
+                                     $(ECO_LINE_SYNTH_DIR)/synth.done
+	$(call prove_layout_equal,$<,$(SLC_LINE_SYNTH_DIR),$(@D),$(ECO_LINE_RTL),$(ECO_LINE_SYNTH_DIR))
+	touch $@
+
+.PHONY: eco-synth equiv-eco
+eco-synth: $(ECO_LINE_NETLIST)
+equiv-eco: $(BUILD)/eco/slc_line/equiv_netlist/passed $(BUILD)/eco/slc_line/equiv/passed
+
+# The patched synthesized netlist, which sign-off's equiv takes as its
+# reference, is proved equal to the patched RTL as well.
+$(BUILD)/eco/slc_line/equiv_netlist/passed: $(BUILD)/eco/slc_line/netlist/slc_line.v $(SLC_LINE_SYNTH_DIR)/synth.done \
+                                             $(ECO_LINE_SYNTH_DIR)/synth.done
+	$(call prove_layout_equal,$<,$(SLC_LINE_SYNTH_DIR),$(@D),$(ECO_LINE_RTL),$(ECO_LINE_SYNTH_DIR))
+	touch $@
