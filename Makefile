@@ -80,7 +80,10 @@ kit: $(KIT_STAMP)
 # Tool rules and layout stages
 # -----------------------------------------------------------------------------
 include tools/flow.mk
--include $(sort $(wildcard flow/*.mk))
+-include $(sort $(filter-out flow/eco.mk,$(wildcard flow/*.mk)))
+
+# The ECO builds on both levels' layouts, so it comes last.
+include flow/eco.mk
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -88,7 +91,7 @@ include tools/flow.mk
 # The check must fail on the case that still names the withdrawn macro before
 # its verdict on the built design counts.
 .PHONY: check-no-256x128
-check-no-256x128: $(SLC_LINE_NETLIST) $(RUSTON_SLC_NETLIST) $(LAYOUT_DEFS)
+check-no-256x128: $(OWN_MACRO_INPUTS)
 	if scripts/check_no_256x128.sh tests/cases/netlist_with_256x128.v; then \
 	    echo "check-no-256x128: the check passed a netlist that uses fakeram_256x128" >&2; exit 1; \
 	fi
@@ -105,6 +108,8 @@ bench:
 validate:
 	signoff validate signoff/slc_line.toml
 	signoff validate signoff/ruston_slc.toml
+	signoff validate signoff/slc_line_eco.toml
+	signoff validate signoff/ruston_slc_eco.toml
 
 SLC_LINE_EARLY_INPUT   ?= $(SLC_LINE_NETLIST)
 RUSTON_SLC_EARLY_INPUT ?= $(RUSTON_SLC_NETLIST)
@@ -117,7 +122,8 @@ early-ruston_slc: $(RUSTON_SLC_EARLY_INPUT)
 
 early: early-slc_line early-ruston_slc
 
-# The partition is judged whole before the top, whose check reads its verdict.
+# Each partition is judged whole before its top, whose check reads its
+# verdict: release 1.2's levels first, then the ECO's.
 # Every step runs, and the target fails at the end if any of them failed. Each
 # step's wall time goes to SIGNOFF_TIMES. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv, which the release runs then compare against.
@@ -130,8 +136,10 @@ signoff: all
 	status=0; \
 	for step in "signoff run signoff/slc_line.toml $(SIGNOFF_FLAGS)" \
 	            "signoff run signoff/ruston_slc.toml $(SIGNOFF_FLAGS)" \
+	            "signoff run signoff/slc_line_eco.toml $(SIGNOFF_FLAGS)" \
+	            "signoff run signoff/ruston_slc_eco.toml $(SIGNOFF_FLAGS)" \
 	            "$(MAKE) --no-print-directory $(PROJECT_CHECKS)" \
-	            "$(MAKE) --no-print-directory handoff" \
+	            "$(MAKE) --no-print-directory eco-handoff" \
 	            "$(MAKE) --no-print-directory cell-breakdown repeater-census decap-figures extraction-compare slc_line-routed-image ruston_slc-routed-image"; do \
 	    start=$$(date +%s); \
 	    $$step || { echo "signoff: '$$step' failed" >&2; status=1; }; \
@@ -147,6 +155,8 @@ release:
 	status=0; \
 	signoff run signoff/slc_line.toml --release --out $(BUILD)/signoff/release_slc_line || status=1; \
 	signoff run signoff/ruston_slc.toml --release --out $(BUILD)/signoff/release_ruston_slc || status=1; \
+	signoff run signoff/slc_line_eco.toml --release --out $(BUILD)/signoff/release_slc_line_eco || status=1; \
+	signoff run signoff/ruston_slc_eco.toml --release --out $(BUILD)/signoff/release_ruston_slc_eco || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
@@ -159,6 +169,12 @@ OWN_DIR            := $(BUILD)/own
 OWN_SLC_LINE_DEF   ?= $(firstword $(wildcard $(BUILD)/slc_line/final/slc_line.def) $(SLC_LINE_RESULT)/5_place.def)
 OWN_RUSTON_SLC_DEF ?= $(firstword $(wildcard $(BUILD)/ruston_slc/final/ruston_slc.def) $(RUSTON_SLC_LAYOUT_DIR)/6_place.def)
 OWN_PARTITION_LEF  ?= $(firstword $(wildcard $(BUILD)/slc_line/views/slc_line.lef) $(RUSTON_SLC_ABSTRACT_LEF))
+OWN_SIGNOFF_DIR    ?= $(BUILD)/signoff
+OWN_LAYOUT_ROOT    ?= $(BUILD)
+OWN_RESET_RTL      ?= $(RUSTON_SLC_RTL)
+OWN_RESET_NETLISTS ?= $(SLC_LINE_NETLIST) $(RUSTON_SLC_NETLIST)
+OWN_MACRO_INPUTS   ?= $(SLC_LINE_NETLIST) $(RUSTON_SLC_NETLIST) $(LAYOUT_DEFS)
+OWN_VIEWS          ?= $(RUSTON_SLC_PARTITION_VIEWS)
 OWN_CHECKS         := own-scan-shift own-reset-x own-slvt own-floorplan own-channels own-latency \
                       own-flat-timing own-partition-ports own-boundary-clocks own-ir-pair check-no-256x128
 
@@ -201,16 +217,16 @@ own-scan-shift: $(OWN_DIR)/cells/cells.v $(OWN_DIR)/slc_line/netlist.v $(OWN_DIR
 OWN_RESET_DIR    := $(OWN_DIR)/reset_x
 OWN_RESET_BROKEN := $(OWN_RESET_DIR)/slc_dec_merge.sv
 
-own-reset-x: $(OWN_DIR)/cells/cells.v $(SLC_LINE_NETLIST) $(RUSTON_SLC_NETLIST)
+own-reset-x: $(OWN_DIR)/cells/cells.v $(OWN_RESET_NETLISTS)
 	@mkdir -p $(OWN_RESET_DIR)
 	sed -f tests/cases/reset_x_merge_phase.sed rtl/top/slc_dec_merge.sv > $(OWN_RESET_BROKEN)
-	tools/run_reset_x.sh broken $(OWN_RESET_DIR) $(subst rtl/top/slc_dec_merge.sv,$(OWN_RESET_BROKEN),$(RUSTON_SLC_RTL)) \
+	tools/run_reset_x.sh broken $(OWN_RESET_DIR) $(subst rtl/top/slc_dec_merge.sv,$(OWN_RESET_BROKEN),$(OWN_RESET_RTL)) \
 	    tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv scripts/own/reset_x_tb.sv > $(OWN_RESET_DIR)/broken.out || true
 	grep -q '^RESETX broken FAIL dec_valid is unknown' $(OWN_RESET_DIR)/broken.out \
 	    || { echo "own-reset-x: the check passed a merge without its phase reset" >&2; exit 1; }
-	tools/run_reset_x.sh rtl $(OWN_RESET_DIR) $(RUSTON_SLC_RTL) \
+	tools/run_reset_x.sh rtl $(OWN_RESET_DIR) $(OWN_RESET_RTL) \
 	    tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv scripts/own/reset_x_tb.sv
-	tools/run_reset_x.sh netlist $(OWN_RESET_DIR) $< $(SLC_LINE_NETLIST) $(RUSTON_SLC_NETLIST) \
+	tools/run_reset_x.sh netlist $(OWN_RESET_DIR) $< $(OWN_RESET_NETLISTS) \
 	    tb/models/fakeram_256x64.sv scripts/own/reset_x_tb.sv
 
 # SLVT share of each level
@@ -292,7 +308,7 @@ own-latency:
 # Flat timing of the top with every partition copy and its own parasitics. It
 # reads the netlists and extraction of each level's last sign-off run.
 OWN_FLAT_DIR := $(OWN_DIR)/flat
-OWN_FLAT_ENV  = KIT_DIR=$(KIT_DIR) SIGNOFF_DIR=$(BUILD)/signoff
+OWN_FLAT_ENV  = KIT_DIR=$(KIT_DIR) SIGNOFF_DIR=$(OWN_SIGNOFF_DIR) LAYOUT_ROOT=$(OWN_LAYOUT_ROOT)
 
 own-flat-timing: $(KIT_STAMP)
 	@mkdir -p $(OWN_FLAT_DIR)
@@ -337,7 +353,7 @@ own-partition-ports: $(KIT_STAMP)
 	for corner in SS FF; do \
 	    for mode in flat views; do \
 	        $(OWN_FLAT_ENV) CORNER=$$corner MODE=$$mode SDC=$(RUSTON_SLC_SDC_FUNC) \
-	            PARTITION_LIB=$(RUSTON_SLC_PARTITION_VIEWS)/slc_line_$$(echo $$corner | tr A-Z a-z).lib \
+	            PARTITION_LIB=$(OWN_VIEWS)/slc_line_$$(echo $$corner | tr A-Z a-z).lib \
 	            PORTS_OUT=$(OWN_PORTS_DIR)/$${mode}_$$corner.txt \
 	            $(PNR) scripts/own/partition_ports.tcl > $(OWN_PORTS_DIR)/$${mode}_$$corner.log 2>&1 \
 	            || { grep -h '^PORTS FAIL' $(OWN_PORTS_DIR)/$${mode}_$$corner.log; exit 1; }; \
@@ -358,7 +374,7 @@ own-partition-ports: $(KIT_STAMP)
 # partition's share and the top's. Even 3 mW on every macro stays within
 # both on this grid (run record Ruston-SLC IR with an enabled macro pair).
 OWN_IR_DIR := $(OWN_DIR)/ir_pair
-OWN_IR_ENV  = KIT_DIR=$(KIT_DIR) SIGNOFF_DIR=$(BUILD)/signoff PARTITION_LEF=$(OWN_PARTITION_LEF)
+OWN_IR_ENV  = KIT_DIR=$(KIT_DIR) SIGNOFF_DIR=$(OWN_SIGNOFF_DIR) LAYOUT_ROOT=$(OWN_LAYOUT_ROOT) PARTITION_LEF=$(OWN_PARTITION_LEF)
 
 own-ir-pair: $(KIT_STAMP) $(OWN_PARTITION_LEF) tests/cases/ir_pair_every_macro.env
 	@mkdir -p $(OWN_IR_DIR)/case
@@ -431,10 +447,13 @@ ci:
 
 ci-kit: kit
 
-# Coverage joins the bench from the RTL freeze on.
-ci-bench:
+# Coverage joins the bench from the RTL freeze on. The ECO configurations run
+# their lock, design and bench on the patched copies.
+ci-bench: eco-configs eco-sources
 	signoff run signoff/slc_line.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_DIR)/bench_slc_line
 	signoff run signoff/ruston_slc.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_DIR)/bench_ruston_slc
+	signoff run signoff/slc_line_eco.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/bench_slc_line_eco
+	signoff run signoff/ruston_slc_eco.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/bench_ruston_slc_eco
 
 # Both levels draw their own mutants. The partition's draw covers only its own
 # modules, and its sign-off judges that draw, not the top's.

@@ -6,6 +6,7 @@ set corner      $::env(CORNER)
 set mode        $::env(MODE)
 set kit_dir     $::env(KIT_DIR)
 set signoff_dir $::env(SIGNOFF_DIR)
+set layout_root [expr {[info exists ::env(LAYOUT_ROOT)] ? $::env(LAYOUT_ROOT) : "build"}]
 set report_dir  $::env(REPORT_DIR)
 set mean_limit  $::env(MEAN_LIMIT)
 set worst_limit $::env(WORST_LIMIT)
@@ -25,7 +26,7 @@ proc boundary_failed {message} {
 # have read the routed DEF that stands in the build now.
 foreach level [list $partition $top] {
   set report $signoff_dir/$level/report.json
-  set def build/$level/final/$level.def
+  set def $::layout_root/$level/final/$level.def
   if {![file isfile $report] || ![file isfile $def]} {
     boundary_failed "no sign-off report $report or routed layout $def"
   }

@@ -5,6 +5,7 @@
 set corner      $::env(CORNER)
 set kit_dir     $::env(KIT_DIR)
 set signoff_dir $::env(SIGNOFF_DIR)
+set layout_root [expr {[info exists ::env(LAYOUT_ROOT)] ? $::env(LAYOUT_ROOT) : "build"}]
 set report_dir  $::env(REPORT_DIR)
 set partition   slc_line
 set top         ruston_slc
@@ -29,7 +30,7 @@ proc signoff_figures {level} {
   set stream [open $report]
   set text [read $stream]
   close $stream
-  set def build/$level/final/$level.def
+  set def $::layout_root/$level/final/$level.def
   if {![file isfile $def]} {
     flat_failed "no routed layout $def"
   }

@@ -5,6 +5,7 @@
 set level       $::env(IR_LEVEL)
 set kit_dir     $::env(KIT_DIR)
 set signoff_dir $::env(SIGNOFF_DIR)
+set layout_root [expr {[info exists ::env(LAYOUT_ROOT)] ? $::env(LAYOUT_ROOT) : "build"}]
 set report_dir  $::env(REPORT_DIR)
 set enabled     $::env(IR_ENABLED)
 set enabled_w   [expr {$::env(IR_ENABLED_MW) * 1e-3}]
@@ -33,7 +34,7 @@ if {$enabled ni {pair all}} {
 # which holds the workload's activity. That run must have read the routed DEF
 # that stands in the build now.
 proc routed_def {level} {
-  set def build/$level/final/$level.def
+  set def $::layout_root/$level/final/$level.def
   set report $::signoff_dir/$level/report.json
   if {![file isfile $def]} {
     ir_failed "no routed layout $def"
