@@ -28,6 +28,12 @@ PATHS = [
 ]
 
 
+# Text changed in the base's lines. The patched netlist is written by the
+# router, which indents its instances by one space, not two.
+REWRITES = [
+    ("s/^  fakeram_256x64 /  fakeram_256x128 /", "s/^ fakeram_256x64 / fakeram_256x128 /"),
+]
+
 # Lines added after a line of the base, which begins with the key.
 INSERTIONS = {
     'gds  = "build/eco/slc_line/final/slc_line.gds"':
@@ -51,6 +57,8 @@ def convert(level, base, extra):
     converted = []
     for line in lines:
         line = re.sub(r'"[^"]*"', swap, line)
+        for before, after in REWRITES:
+            line = line.replace(before, after)
         converted.append(line)
         for key, added in INSERTIONS.items():
             if line.startswith(key):
