@@ -179,7 +179,7 @@ eco-layout: eco-configs $(ECO_LINE_PATCHED) $(ECO_LINE_FINAL)/slc_line.gds $(ECO
             $(ECO_TOP_FINAL)/ruston_slc.gds
 
 LAYOUT_GOALS   += eco-layout
-PROJECT_CHECKS += eco-logic-case eco-removed eco-own-signoff equiv-eco
+PROJECT_CHECKS += eco-logic-case eco-removed eco-top-unchanged eco-own-signoff equiv-eco
 
 # ---------------------------------------------------------------------------
 # Sign-off configurations
@@ -249,3 +249,18 @@ eco-removed: $(ECO_LINE_RESULT)/9_finish.odb
 	fi
 	diff $(ECO_LINE_REPORT)/eco_pilot_named.txt $(ECO_LINE_REPORT)/eco_pilot_removed.txt \
 	    || { echo "eco-removed: eco/signoff/slc_line.toml names other cells than the ECO stage removed" >&2; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Top layout unchanged
+# ---------------------------------------------------------------------------
+
+# The ECO's top DEF must equal release 1.2's byte for byte. The comparison
+# must first fail on a copy with one via moved.
+.PHONY: eco-top-unchanged
+eco-top-unchanged: $(ECO_TOP_FINAL)/ruston_slc.def
+	sed '0,/+ ROUTED \([A-Z0-9]*\) ( \([0-9]*\) /s//+ ROUTED \1 ( 1\2 /' $< > $(ECO_TOP_LOG)/ruston_slc_case.def
+	if cmp -s $(RUSTON_SLC_FINAL_DIR)/ruston_slc.def $(ECO_TOP_LOG)/ruston_slc_case.def; then \
+	    echo "eco-top-unchanged: the comparison passed a DEF with one wire moved" >&2; exit 1; \
+	fi
+	cmp $(RUSTON_SLC_FINAL_DIR)/ruston_slc.def $<
+	@echo "eco-top-unchanged: $< equals release 1.2's top DEF"

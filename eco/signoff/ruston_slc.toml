@@ -3,35 +3,19 @@
 # =============================================================================
 
 # -----------------------------------------------------------------------------
-# Frozen layout
+# Unchanged layout
 # -----------------------------------------------------------------------------
 # No partition port changes, so the top keeps release 1.2's routed database
-# whole. Only its stream takes in the ECO'd partition's GDS.
-[frozen]
-start  = "build/ruston_slc/final/ruston_slc.def"
-keep   = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the ECO changes only the inside of the line partition, whose ports and abstract stay as in release 1.2"
+# whole, and only its stream takes in the ECO'd partition's GDS. Its DEF is
+# release 1.2's, byte for byte, and the frozen check refuses a start that
+# equals the final layout ("frozen.start is the final layout itself"), so
+# this configuration has no frozen table. make eco-top-unchanged compares
+# the two DEFs instead, which holds the netlist, placement, pins, pin order,
+# outline and clock tree all at once.
 
 # -----------------------------------------------------------------------------
 # ECO targets
 # -----------------------------------------------------------------------------
-# The top changes nowhere.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
-
 # Release 1.2: setup +54.795 ps at SS, hold +10.670 ps at FF. Each stays
 # within 2 ps, and hold keeps the 10 ps margin.
 [[goal]]
