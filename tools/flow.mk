@@ -97,7 +97,7 @@ $(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --bla
   $(if $(word 2,$(5)),echo "control_rule: off";) \
   echo "reset: {$(subst @, ,$(subst $(eval) ,$(comma) ,$(foreach reset,$(7),$(reset):@0)))}"; \
   echo "reset_cycles: 8"; \
-  echo "hints: ['in/stages'$(if $(5),$(comma) 'in/more_stages')]"; \
+  echo "hints: ['in/stages']"; \
   echo "budget_wall_s: 1800"; \
   echo "threads: $(THREADS)"; } > $(3)/job.yaml
 cd $$(realpath $(3)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 \
@@ -136,6 +136,8 @@ SLC_LINE_PLACED_EQUIV   := $(BUILD)/slc_line/equiv_placed
 
 # $(call prove_layout_equal,NETLIST,SYNTH_DIR,EQUIV_DIR,RTL[,MORE_SYNTH_DIR])
 # A second synthesis run's stages join the hints where given.
+EQUIV_BUDGET := 1800
+
 define prove_layout_equal
 rm -rf $(3)
 mkdir -p $(3)/in
@@ -161,7 +163,7 @@ $(SYNTH_TOOL) ref --top slc_line $(addprefix --lib ,$(PLACED_EQUIV_LIBS)) --remo
   echo "reset_cycles: 8"; \
   echo "constants: {scan_en: 0, scan_mode: 0}"; \
   echo "hints: ['in/stages'$(if $(5),$(comma) 'in/more_stages')]"; \
-  echo "budget_wall_s: 1800"; \
+  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
   echo "threads: $(THREADS)"; } > $(3)/job.yaml
 cd $$(realpath $(3)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 \
     || { tail -20 equiv.log >&2; exit 1; }
@@ -194,6 +196,8 @@ $(ECO_LINE_SYNTH_DIR)/synth.done: $(ECO_LINE_SYNTH_DIR)/inputs.sha $(KIT_STAMP)
 
 $(ECO_LINE_NETLIST): $(ECO_LINE_SYNTH_DIR)/synth.done ;
 
+# Its search took 7 to 18 minutes, so it gets an hour.
+$(BUILD)/eco/slc_line/equiv/passed: private EQUIV_BUDGET := 3600
 $(BUILD)/eco/slc_line/equiv/passed: $(BUILD)/eco/slc_line/final/slc_line.v $(SLC_LINE_SYNTH_DIR)/synth.done \
                                      $(ECO_LINE_SYNTH_DIR)/synth.done
 	$(call prove_layout_equal,$<,$(SLC_LINE_SYNTH_DIR),$(@D),$(ECO_LINE_RTL),$(ECO_LINE_SYNTH_DIR))
@@ -201,10 +205,13 @@ $(BUILD)/eco/slc_line/equiv/passed: $(BUILD)/eco/slc_line/final/slc_line.v $(SLC
 
 .PHONY: eco-synth equiv-eco
 eco-synth: $(ECO_LINE_NETLIST)
-equiv-eco: $(BUILD)/eco/slc_line/equiv_netlist/passed $(BUILD)/eco/slc_line/equiv/passed
+equiv-eco: $(BUILD)/eco/slc_line/equiv/passed
 
 # The patched synthesized netlist, which sign-off's equiv takes as its
-# reference, is proved equal to the patched RTL as well.
+# reference, can be proved equal to the patched RTL as well. make signoff
+# leaves it out, since sign-off's equiv and the proof above join it to the
+# patched RTL through the routed netlist.
+$(BUILD)/eco/slc_line/equiv_netlist/passed: private EQUIV_BUDGET := 3600
 $(BUILD)/eco/slc_line/equiv_netlist/passed: $(BUILD)/eco/slc_line/netlist/slc_line.v $(SLC_LINE_SYNTH_DIR)/synth.done \
                                              $(ECO_LINE_SYNTH_DIR)/synth.done
 	$(call prove_layout_equal,$<,$(SLC_LINE_SYNTH_DIR),$(@D),$(ECO_LINE_RTL),$(ECO_LINE_SYNTH_DIR))
