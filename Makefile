@@ -90,6 +90,8 @@ include flow/eco.mk
 # -----------------------------------------------------------------------------
 # The check must fail on the case that still names the withdrawn macro before
 # its verdict on the built design counts.
+OWN_MACRO_INPUTS ?= $(SLC_LINE_NETLIST) $(RUSTON_SLC_NETLIST) $(LAYOUT_DEFS)
+
 .PHONY: check-no-256x128
 check-no-256x128: $(OWN_MACRO_INPUTS)
 	if scripts/check_no_256x128.sh tests/cases/netlist_with_256x128.v; then \
@@ -173,7 +175,6 @@ OWN_SIGNOFF_DIR    ?= $(BUILD)/signoff
 OWN_LAYOUT_ROOT    ?= $(BUILD)
 OWN_RESET_RTL      ?= $(RUSTON_SLC_RTL)
 OWN_RESET_NETLISTS ?= $(SLC_LINE_NETLIST) $(RUSTON_SLC_NETLIST)
-OWN_MACRO_INPUTS   ?= $(SLC_LINE_NETLIST) $(RUSTON_SLC_NETLIST) $(LAYOUT_DEFS)
 OWN_VIEWS          ?= $(RUSTON_SLC_PARTITION_VIEWS)
 OWN_CHECKS         := own-scan-shift own-reset-x own-slvt own-floorplan own-channels own-latency \
                       own-flat-timing own-partition-ports own-boundary-clocks own-ir-pair check-no-256x128
