@@ -174,8 +174,10 @@ $(ECO_TOP_FINAL)/ruston_slc.gds: flow/ruston_slc/stream.py $(ECO_TOP_FINAL)/rust
 	@! grep -m 3 "Macro not found in LEF\|Cannot determine routing layers" $(ECO_TOP_LOG)/gds.log \
 	  || { rm -f $@; echo "ruston_slc.gds: the stream missed LEFs named in $(ECO_TOP_FINAL)/klayout.lyt" >&2; exit 1; }
 
+# The patched sources come first, since the ECO configurations' design
+# files name them.
 .PHONY: eco-layout
-eco-layout: eco-configs $(ECO_LINE_PATCHED) $(ECO_LINE_FINAL)/slc_line.gds $(ECO_LINE_FINAL)/slc_line.v $(ECO_LINE_VIEW_FILES) \
+eco-layout: eco-configs $(ECO_SRC)/patched.done $(ECO_LINE_PATCHED) $(ECO_LINE_FINAL)/slc_line.gds $(ECO_LINE_FINAL)/slc_line.v $(ECO_LINE_VIEW_FILES) \
             $(ECO_TOP_FINAL)/ruston_slc.gds
 
 LAYOUT_GOALS   += eco-layout
