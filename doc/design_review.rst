@@ -611,4 +611,25 @@ L43   slack checks of the whole sign-off runs of the clean build of release 1.2,
 L44   arithmetic on release 1.2's figures, no run at 0.63 V: 0.272 x 1.235 =
       0.34%, 1.04 x 1.235 = 1.28%, 1.62% in total
 L45   specification 8.3
+L46   make eco-logic-case: the logic script stops on a netlist whose
+      acc_rdata[16] is driven through a buffer ("acc_rdata[16] does not hold its
+      value in true polarity"); in the clean build of release 1.3 the ECO
+      configuration's rtl and equiv checks pass, the gate-level runs pass on the
+      patched synthesized and the routed netlist; make equiv-eco ran out of its
+      3,600 s budget without an answer
+L47   goals of both ECO runs in the clean build of release 1.3: partition setup
+      +49.0 ps and hold +10.9 ps against +49.2 and +10.9 ps, top +54.8 and +10.7
+      ps against the same, over func and shift at SS, TT and FF; paths through
+      the new cells +285.7 ps setup at SS and +48.3 ps hold at FF
+L48   own-scan-shift on the ECO'd netlists: 4 chains of 466, 589, 476 and 405
+      flip-flops in the partition and 9 chains of 18,340 at the top, each traced
+      with its inversions; shift-mode hold +10.9 ps at FF
+L49   pilot run of the patched testbench, which checks every decision, report,
+      gain word and CORR value against the patched model in both ECO
+      configurations
+L50   ECO stage: every cell on a site within 6 um and five rows of its anchor;
+      frozen check: cells moved 0, placement legal
+L51   ECO stage and both ECO sign-off runs: clock slew at TT 35.8 ps in the
+      partition, skew 18.9 ps against 18.8 ps, frozen clock tree with po's pin
+      the one exception
 ====  ==========================================================================

@@ -1832,13 +1832,14 @@ release 1.2's databases, and the ECO is applied on top of them.
 11.1 Request
 ------------
 
-Chip integration asked for a per-line switch under which only the tones
-of sync symbols adapt the line. The switch is bit [16] of the line's STEP
+Chip integration needs a per-line switch under which only the tones of
+sync symbols adapt the line. The switch is bit [16] of the line's STEP
 register (po, reset 0). With po at 1 a tone of a data symbol is handled
 like a data tone with a loading of 0 in release 1.2: its gain is written
-back unchanged and its correction update is zero. Decisions, reports, the
-error history and the counters are unchanged, and with po at 0 the block
-behaves exactly as release 1.2. The step shifts sg and sc cannot give
+back unchanged and its correction update is zero. po changes nothing
+else, so later decisions and reports depend on it only through the gains
+and the correction, and with po at 0 the block behaves exactly as
+release 1.2. The step shifts sg and sc cannot give
 this, because they apply to sync and data tones alike. The fields and
 rules stand in the interface document (sections 5.2, 6.5 and 7).
 
@@ -1901,9 +1902,11 @@ does not hold.
 
 The proofs are given below.
 
-* The ECO'd routed netlist is proved equal to the patched RTL in
-  functional mode by the project's equivalence tool, guided by the stages
-  of release 1.2's synthesis (make equiv-eco).
+* The project's equivalence tool is run on the ECO'd routed netlist
+  against the patched RTL in functional mode, guided by the stages of two
+  synthesis runs, release 1.2's and a fresh one of the patched RTL (make
+  equiv-eco). It gave no answer within its budget of one hour in the
+  clean build of release 1.3, so this proof is missing.
 * Sign-off's equiv compares the ECO'd layout with the patched synthesized
   netlist, and its rtl check compares the layout with the patched RTL.
 * The patched testbench runs on the patched RTL and on both netlists.
@@ -1912,7 +1915,8 @@ A fresh synthesis of the patched RTL was tried as the reference of
 sign-off's equiv first. Synthesis rebuilt the four e conj(y) multipliers
 of gain_update differently, and the check left 98 of their product
 registers undecided, so the patched synthesized netlist, which keeps the
-release's structure, stands in its place (run eco_equiv_resynthesis).
+release's structure, stands in its place (run record Ruston-SLC
+pilot-only tracking ECO, section 3).
 
 11.4 Placement and routing
 --------------------------
@@ -1960,27 +1964,42 @@ against Liberty's 320 ps.
 --------------
 
 No partition port changes, so the top keeps its netlist, placement and
-routing. It is signed off again with the ECO'd partition's views and
-GDS. A top ECO stage with its own frozen table follows only if the top
-needs repair.
+routing. Its DEF is release 1.2's byte for byte, and only its GDS is
+streamed again with the ECO'd partition's GDS merged in. The top is
+signed off again with the ECO'd partition's views, GDS and sign-off run.
+Its timing did not move, so it needs no ECO stage of its own.
 
 11.7 ECO sign-off
 -----------------
 
-Each level has an ECO sign-off configuration with the locked limits of
-the base and a frozen table whose start is the routed database of
-release 1.2. The partition keeps placement, pins, pin order, outline and
-clock tree, except for the removed decap and fill cells and po's clock
-pin. The top keeps its netlist, placement, pins, pin order, outline and
-clock tree. The ECO's own targets are given below.
+Each level has an ECO sign-off configuration, generated from its base
+configuration by scripts/eco_config.py with the ECO's design file and
+build paths, so both carry the same locked limits, modes, budgets and
+power settings. The partition's frozen table starts from release 1.2's
+routed, decap-filled partition and keeps placement, pins, pin order,
+outline and clock tree, with po's clock pin the one exception. The
+frozen check counts no decap or fill cell, so the 14 that the ECO takes
+out are named in the configuration, where make eco-removed compares them
+with the stage's report. The top's DEF equals release 1.2's, and the
+frozen check refuses a start that equals the final layout, so the top's
+configuration has no frozen table and make eco-top-unchanged compares
+the two files instead. Setup and hold are the worst slack of the level's
+whole sign-off run over both modes and all three corners, against
+release 1.2's recorded figures. The targets and the measured figures of
+the clean build of release 1.3 are given below.
 
-===================================  =====================================
-Target                               Bound
-===================================  =====================================
-Cells moved                          0
-Cells removed                        decap and fill only
-ECO logic cells, refill not counted  under 40 in the partition
-Nets rerouted                        only the nets that the change touches
-Setup at SS, hold at FF              within 2 ps of release 1.2 at both
-                                     levels, hold 10 ps or more
-===================================  =====================================
+===================================  =====================  ===============
+Target                               Bound                  Measured
+===================================  =====================  ===============
+Cells moved                          0                      0
+Cells removed                        decap and fill only    14 decap and
+                                                            fill cells
+ECO logic cells, refill not counted  under 40 in the        11
+                                     partition
+Nets rerouted                        the 26 that the        26
+                                     change touches
+Partition setup / hold               +47.2 to +51.2 ps /    +49.0 / +10.9 ps
+                                     +10.0 to +12.9 ps
+Top setup / hold                     +52.8 to +56.8 ps /    +54.8 / +10.7 ps
+                                     +10.0 to +12.7 ps
+===================================  =====================  ===============

@@ -68,6 +68,12 @@ top_tree_8             ruston_slc  routed      +61.5        0        +11.1   .. 
 top_tree_10            ruston_slc  routed      +54.8        0        +10.7   0         0      2,349
 line_route_clean12     slc_line    routed      +49.2        0        +10.9   0         0      3,238
 top_route_clean12      ruston_slc  routed      +54.8        0        +10.7   0         0      2,349
+eco_1                  slc_line    ECO         +49.2        0        +10.9   ..        0      3,239
+eco_2                  slc_line    ECO         +41.2        0        +11.9   ..        0      ..
+eco_3                  slc_line    ECO         ..           ..       ..      ..        ..     ..
+eco_4                  slc_line    ECO         +49.0        0        +10.9   ..        0      3,239
+line_eco_clean13       slc_line    ECO         +49.0        0        +10.9   ..        0      3,239
+top_eco_clean13        ruston_slc  routed      +54.8        0        +10.7   0         0      2,349
 =====================  ==========  ==========  ===========  =======  ======  ========  =====  ==========
 
 Hold is not judged before the clock tree, and DRC not before detailed
@@ -128,6 +134,16 @@ has no row.
 The clean build of release 1.2 (commit 891f0f0, same design as run 10)
 made line_route_clean12 and top_route_clean12 from an empty build folder,
 and their whole sign-off runs are given in the sign-off summary.
+
+ECO runs 1 to 4 apply the pilot-only tracking change to release 1.2's
+routed partition (eco_pilot.rst). Runs 1 and 4 give the sign-off
+command's slack, electrical, frozen and equiv checks on the ECO'd layout,
+run 2 the stage's own extraction, and run 3 stopped on shorts in the
+router's check. Run 4 is the stage that was kept. The clean build of
+release 1.3 (commit cdaf384) made release 1.2's layouts again and then
+line_eco_clean13 and top_eco_clean13 from an empty build folder. The
+top's row is release 1.2's database with the ECO'd partition, and both
+rows give their whole sign-off runs (sign-off summary).
 
 2. Analyses
 ===========

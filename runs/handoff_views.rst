@@ -233,3 +233,37 @@ pin on the routed clock and delays five groups of the register core's
 access captures, which moves the clock insertion delays that the models
 carry. The views of release 1.2 are written again, in the same way, by
 its clean build.
+
+8. Release 1.3
+==============
+
+The views of release 1.3 are written by ``make eco-handoff`` from the
+ECO'd design: the top's database of release 1.2, the ECO'd partition's
+database, views and GDS, and the parasitics of both ECO sign-off runs.
+Against release 1.2's views from its own clean build, the files below
+changed, and the others are equal byte for byte.
+
+========================  =====================================================
+File                      Change
+========================  =====================================================
+slc_line.v, slc_line.pg.v the partition netlist with the ECO's 11 cells
+ruston_slc.v,             the same partition module inside the top's netlist
+ruston_slc.pg.v
+slc_line.spef             parasitics of the ECO'd partition
+ruston_slc.spef           the same size, written from the ECO run's extraction
+ruston_slc_{ss,tt,ff}.lib written again on the ECO'd partition's views, and
+                          compared with the routed top at every corner
+ruston_slc.gds            the ECO'd partition's cell merged in
+README.txt                the new database hashes
+========================  =====================================================
+
+The abstract (ruston_slc.lef) and all six SDC files are unchanged, since
+no port and no budget changed. The checks passed at SS, TT and FF, as
+before:
+
+.. code-block:: text
+
+   LEF PASS build/handoff/ruston_slc.lef: 433 signal pins on their edges, VDD and VSS on M9, M1 to M8 blocked
+   COMPARE PASS SS: 862 figures within 2.0 ps or 1.0%, 2 explained
+   COMPARE PASS TT: 862 figures within 2.0 ps or 1.0%, 2 explained
+   COMPARE PASS FF: 862 figures within 2.0 ps or 1.0%, 2 explained

@@ -9,116 +9,119 @@ Clean build and whole sign-off runs
 1. Clean build
 ==============
 
-Release 1.2 is commit 891f0f0. It was cloned afresh with an empty build
-folder, and ``make signoff SIGNOFF_FLAGS=--record`` rebuilt both levels
-from the RTL to GDS, ran the sign-off command whole on each level, then
-the project's own checks, the hand-off views, the cell breakdown, the
-repeater census, the decap figures, the extraction comparison and the
-routed pictures. The command exited 0 after 1,455 s at 8 threads. The
-figures of both runs were written to runs/signoff.csv, and the pictures
-committed are those of this build. The wall time of each step is given
-below.
+Release 1.3 is commit cdaf384. It was cloned afresh with an empty build
+folder, and ``make signoff SIGNOFF_FLAGS=--record`` rebuilt release 1.2's
+two levels from the RTL to GDS, applied the pilot-only tracking ECO to
+the routed partition, and ran the sign-off command whole on all four
+configurations, release 1.2's levels first. It then ran the project's
+own checks on release 1.2's design and again on the ECO'd one, the ECO's
+own checks, the hand-off views of the ECO'd design, the cell breakdown,
+the repeater census, the decap figures, the extraction comparison and
+the routed pictures. The command exited 2 after 7,453 s at 8
+threads, because one step failed: the equivalence tool's proof of the
+ECO'd routed netlist against the patched RTL ran out of its 3,600 s
+budget without an answer (make equiv-eco). Every other step passed. The figures of the four runs were written to runs/signoff.csv.
+The wall time of each step is given below.
 
 ==============================================  ========
 Step                                            Wall (s)
 ==============================================  ========
-Kit, synthesis, equivalence and both layouts    204
-Sign-off command, slc_line (whole)              377
-Sign-off command, ruston_slc (whole)            695
-Own checks (make own-signoff slc_line-check)    132
-Hand-off views (make handoff)                   15
-Breakdown, census, decap, extraction, pictures  32
-Total (make signoff)                            1,455
+Kit, synthesis, equivalence, layouts and ECO    367
+Sign-off command, slc_line (whole)              452
+Sign-off command, ruston_slc (whole)            779
+Sign-off command, slc_line_eco (whole)          821
+Sign-off command, ruston_slc_eco (whole)        1,099
+Own and ECO checks, both designs                3,865
+Hand-off views of the ECO'd design              24
+Breakdown, census, decap, extraction, pictures  46
+Total (make signoff)                            7,453
 ==============================================  ========
 
-The build of commit d0899b8 in the working folder, which has the same
-design, constraints and scripts, gave the same figures in both whole
-sign-off runs and the same results of every own check.
+Release 1.2's layouts came out equal to those of its own clean build
+(commit 891f0f0): both levels' whole runs gave the same figures to the
+last digit.
 
 2. Verdicts and figures
 =======================
 
-Both levels give SIGNOFF PASS, the lock check included. The record check
-is not applicable in a recording run. The summary lines are given below.
+All four configurations give SIGNOFF PASS, the lock check included. The
+record check is not applicable in a recording run, and the top's ECO
+configuration has no frozen table (its DEF is release 1.2's byte for
+byte). The summary lines are given below.
 
 .. code-block:: text
 
    SIGNOFF PASS slc_line: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
    SIGNOFF PASS ruston_slc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS slc_line_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS ruston_slc_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The main figures of both runs are given below, with the top of release
-1.1 (commit 1e77c2c) beside them. The partition's layout differs from
-release 1.1's only by its decap cells, and its figures are the same.
+The main figures of the ECO'd design are given below, with release 1.2's
+beside them.
 
-================================  ==================  ==================  ==================
-Figure                            slc_line            ruston_slc          ruston_slc 1.1
-================================  ==================  ==================  ==================
-Setup slack, func SS              +49.2 ps            +54.8 ps            +64.3 ps
-Setup slack, func TT / FF         +174.7 / +226.0 ps  +141.1 / +185.8 ps  +151.6 / +192.8 ps
-Hold slack, func FF               +10.9 ps            +10.7 ps            +12.7 ps
-Setup slack, shift SS             +7,421 ps           +900.1 ps           +905.5 ps
-Hold slack, shift FF              +10.9 ps            +10.7 ps            +12.7 ps
-Clock skew / port skew at SS      18.8 / 9.1 ps       31.1 / 13.5 ps      53.1 / 33.4 ps
-Clock-pin slew at TT, worst       35.8 ps             20.8 ps             51.3 ps
-Mean clock arrival at SS          180 ps              384 ps (clk_core)   375 ps (clk_core)
-Static IR drop, VDD / VSS         0.21% / 0.18%       1.02% / 1.04%       1.19% / 1.14%
-Power at TT, workload             10.66 mW            92.12 mW            92.25 mW
-Synthesized cells                 21,870              10,497              10,497
-Placed cells                      24,649              14,396              14,616
-Cell area                         3,238 um2           2,349 um2           2,342 um2
-Decap cells, capacitance          10,219, 15.36 pF    71,660, 257.9 pF    none
-Die                               255.744 x 55.620    536.004 x 267.84    536.004 x 267.84
-                                  um (14,224 um2)     um (143,563 um2)    um (143,563 um2)
-utilisation_pct                   84.5%               81.5%               81.5%
-Router violations, DRC            0, 0                0, 0                0, 0
-Coverage, lines / branches        100% / 100%         99.7% / 99.5%       99.7% / 99.5%
-Mutants, all / control            100% / 100%         100% / 100%         100% / 100%
-================================  ==================  ==================  ==================
+================================  ==================  ==================  ==================  ==================
+Figure                            slc_line_eco        slc_line 1.2        ruston_slc_eco      ruston_slc 1.2
+================================  ==================  ==================  ==================  ==================
+Setup slack, func SS              +49.0 ps            +49.2 ps            +54.8 ps            +54.8 ps
+Setup slack, func TT / FF         +174.4 / +225.8 ps  +174.7 / +226.0 ps  +141.1 / +185.8 ps  +141.1 / +185.8 ps
+Hold slack, func FF               +10.9 ps            +10.9 ps            +10.7 ps            +10.7 ps
+Setup slack, shift SS             +7,416 ps           +7,421 ps           +900.1 ps           +900.1 ps
+Hold slack, shift FF              +10.9 ps            +10.9 ps            +10.7 ps            +10.7 ps
+Clock skew / port skew at SS      18.9 / 9.1 ps       18.8 / 9.1 ps       31.1 / 13.5 ps      31.1 / 13.5 ps
+Clock-pin slew at TT, worst       35.8 ps             35.8 ps             20.8 ps             20.8 ps
+Static IR drop, worst rail        0.207%              0.208%              1.041%              1.041%
+Power at TT, workload             10.658 mW           10.656 mW           92.144 mW           92.124 mW
+Cells in files.synth              21,881              21,870              10,497              10,497
+Placed cells                      24,660              24,649              14,396              14,396
+Cell area                         3,239.5 um2         3,238.2 um2         2,348.8 um2         2,348.8 um2
+Wire length                       208,594 um          208,284 um          406,744 um          406,744 um
+ECO cells added / removed / moved 11 / 0 / 0          ..                  ..                  ..
+Nets rerouted                     26                  ..                  ..                  ..
+Coverage, lines / branches        100% / 100%         100% / 100%         99.7% / 99.5%       99.7% / 99.5%
+Mutants, all / control            100% / 100%         100% / 100%         100% / 100%         100% / 100%
+================================  ==================  ==================  ==================  ==================
 
-The top's worst drop lies at the supply pins of u_line4 (VDD) and
-u_line3 (VSS), where the partitions' M6 straps meet the top's M7 stacks.
-The drops of the two levels add to 1.22% on VDD and 1.22% on VSS, within
-the 2% of the requirements. The analysis with one gain and one history
-macro enabled at 3 mW in every partition (own check own-ir-pair) reads
-0.272% in the partition, 0.682% at the top and 0.954% in total. The
-top's power includes 85.24 mW of the eight partitions, and the decap
-cells' leakage (1.7 uW in all) is not in it. The partition's power and
-IR figures, and the top's, rest on the fakeram's typical-only abstract
-view and are estimates. DRC ran on sampled windows, and the markers of
-the rules that stock blocks break too are not judged. The kit has no
-antenna rules, and LVS traces the GDS's metal to the cells' pins with the
-fakeram as a black box.
+The partition's files.synth in its ECO run is release 1.2's synthesized
+netlist with the change applied, hence its 11 more cells. The top's
+power includes the eight ECO'd partitions. Power and IR rest on the
+fakeram's typical-only abstract view and are estimates. DRC ran on
+sampled windows, the kit has no antenna rules, and LVS traces the GDS's
+metal to the cells' pins with the fakeram as a black box.
 
-The project's own checks passed, each after failing on its bad input.
+The project's own checks passed on both designs, each after failing on
+its bad input. Their results on the ECO'd design are given below. On
+release 1.2's design they gave the figures of release 1.2's record.
 
 ==========================  =====================================================
-Check                       Result
+Check                       Result on the ECO'd design
 ==========================  =====================================================
-Scan shift                  slc_line 4 chains, 1,935 flops; ruston_slc 9 chains,
-                            18,332 flops
-Four-state reset            62 control outputs known after reset, RTL and netlist
+Scan shift                  slc_line 4 chains, 1,936 flops; ruston_slc 9 chains,
+                            18,340 flops
+Four-state reset            62 control outputs known after reset, patched RTL and
+                            ECO'd netlist
 SLVT share                  18.7% in slc_line, 2.3% in ruston_slc (limit 35%)
-Floorplan                   partition starting utilization 56.11% against
-                            56 +/- 0.35%
+Floorplan                   starting utilization 56.11%, routed 60.7%, chains
+                            466/589/476/405
 Channels                    10 channels, widest 9.936 um (limit 10 um)
-Latencies                   gain write-back 13 cycles, correction loop 4
-Flat timing                 setup +48.9 ps at SS, hold +2.8 ps at FF, 8 copies
+Flat timing                 setup +48.7 ps at SS, hold +2.8 ps at FF, 8 copies
 Partition port groups       26 groups within 2.0 ps or 1%, 2 explained
 Boundary clock arrivals     8 classes, means -9.2 to +4.2 ps (limit 10 ps),
                             worst -27.5 ps (limit 30 ps)
 Enabled macro pair IR       0.272% (0.5%), 0.682% (1.5%), 0.954% and 0.798%
                             flat (2.0%)
-No 256x128 macro            none in either netlist or routed DEF
+No 256x128 macro            none in the patched netlist or either routed DEF
+ECO logic script case       refuses a complemented acc_rdata[16]
+ECO removed cells           the 14 cells named in the configuration
+Top DEF unchanged           equal to release 1.2's, byte for byte
+ECO equivalence             inconclusive: eqcheck used up its budget of 3,600 s (a listed miss)
 ==========================  =====================================================
 
-Flat timing's setup figure is the partition's own path
-(u_update.ep_qi[0] to gain_new_q[11]), and its hold figure the top's
-input eq_data[73], whose port budget flat timing counts from a
-partition's register (specification, section 7.4). The hand-off views
-passed every check at SS, TT and FF. The cell breakdown, the repeater
-census, the decap figures and the extraction comparison are records,
-given in cell_breakdown.rst, ruston_slc_repeaters.rst, decap.rst and
-ruston_slc_extraction.rst.
+The latency testbench ran on release 1.2's RTL only (13 and 4 cycles),
+not on the patched RTL. The change adds no pipeline stage. The hand-off views of the ECO'd design passed every check
+at SS, TT and FF (handoff_views.rst, section 8). The cell breakdown, the
+repeater census, the decap figures and the extraction comparison are
+records of release 1.2's layouts, given in cell_breakdown.rst,
+ruston_slc_repeaters.rst, decap.rst and ruston_slc_extraction.rst.
 
 3. Release runs
 ===============

@@ -13,70 +13,76 @@ streams and gives AXI4-Lite access to every register and table.
 
 ![Routed top level: eight partitions in two columns of four](runs/ruston_slc_routed.png)
 
-**Status: release 1.2, signed off at commit `891f0f0`.** One clean
-`make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build
-folder rebuilt both levels from the RTL to GDS and gave SIGNOFF PASS on
-`slc_line` and on `ruston_slc`, and every one of the project's own checks
-passed (1,455 s at 8 threads). The release bars then gave SIGNOFF PASS on both levels in
-the same build, lock and record checks included (`make release`, 1,218 s).
-The commits after `891f0f0` change only records and documents. The figures
-below come from that build (runs/signoff_summary.rst, runs/signoff.csv)
-unless a row names another run.
+**Status: release 1.3, the pilot-only tracking ECO, at commit `cdaf384`:
+SIGNOFF PASS on all four configurations, with one own check missing, the
+equivalence tool's proof of the ECO'd netlist.** Release 1.3 adds STEP[16], pilot-only tracking, to every
+line (interface, sections 5.2, 6.5 and 7). While it is set, only the
+tones of sync symbols adapt a line's gains and correction. The change was
+made as an ECO on release 1.2's routed layout (specification, section
+11): eleven cells in each partition on sites that only decap and fill
+held, no other cell moved, and 26 nets rerouted, with every other wire
+held in place. The top keeps release 1.2's database byte for byte and is
+signed off again with the ECO'd partition. One clean
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty
+build folder rebuilt release 1.2 from the RTL to GDS, applied the ECO,
+and gave SIGNOFF PASS on all four configurations (`slc_line`,
+`ruston_slc`, `slc_line_eco`, `ruston_slc_eco`). Every one of the
+project's own checks passed on both designs but one: the equivalence
+tool's proof of the ECO'd netlist against the patched RTL ran out of its
+one-hour budget without an answer, so `make signoff` exited 2 after
+7,453 s at 8 threads (listed below). `make release` then gave
+{RELEASE_RESULT} in the same build ({RELEASE_S} s). The figures below come from that build
+(runs/signoff_summary.rst, runs/signoff.csv, runs/eco_pilot.rst) unless a
+row names another run.
 
-Release 1.2 keeps the outline of release 1.1 (commit `1e77c2c`). It
-balances the top's clock tree to the partitions as the specification
-describes it, times the top's routed stages on the extraction that
-sign-off runs, analyses two enabled macros side by side for IR, aligns the
-M9 straps with the bumps and fills both levels with decap cells. The
-top's figures of both releases are given below.
+The ECO's figures against release 1.2 are given below.
 
-| Top level | Release 1.1 | Release 1.2 |
+| | Release 1.2 | Release 1.3 |
 |---|---|---|
-| Clock skew at SS | 53.1 ps | 31.1 ps |
-| Clock-pin slew at TT, worst | 51.3 ps | 20.8 ps |
-| Port skew at SS, clk_core | 33.4 ps | 13.5 ps |
-| Setup at SS, sign-off | +64.3 ps | +54.8 ps |
-| Setup at SS, flat | +15.1 ps | +48.9 ps |
-| Hold at FF, sign-off / flat | +12.7 / +10.9 ps | +10.7 / +2.8 ps |
-| Static IR by the sign-off command, VDD / VSS | 1.19% / 1.14% | 1.02% / 1.04% |
-| Static IR, enabled macro pair: partition / top / sum (estimate) | 0.272% / 0.974% / 1.246% | 0.272% / 0.682% / 0.954% |
-| Decap capacitance, partition / top | none | 15.36 pF / 257.9 pF |
-| Decap leakage at TT, partition / top | none | 0.08 uW / 1.09 uW |
-| Top's own power at TT | 7.00 mW | 6.88 mW |
-| Block power at TT (estimate) | 92.25 mW | 92.12 mW |
-| Placed cells / cell area | 14,616 / 2,342 um2 | 14,396 / 2,349 um2 |
+| Partition logic cells added / moved / removed | .. | 11 / 0 / 0 |
+| Partition decap and fill cells taken out / put back | .. | 14 / 18 |
+| Partition nets rerouted | .. | 26, exactly the nets the change touches |
+| Partition setup at SS / hold at FF | +49.2 / +10.9 ps | +49.0 / +10.9 ps |
+| Top setup at SS / hold at FF | +54.8 / +10.7 ps | +54.8 / +10.7 ps |
+| Flat setup at SS / hold at FF | +48.9 / +2.8 ps | +48.7 / +2.8 ps |
+| Partition scan chains | 466 / 589 / 475 / 405 | 466 / 589 / 476 / 405 |
+| Top scan flops in 9 chains | 18,332 | 18,340 |
+| Static IR, partition / top (estimate) | 0.21% / 1.04% | 0.21% / 1.04% |
+| Enabled macro pair IR, partition / top / flat (estimate) | 0.272% / 0.682% / 0.798% | 0.272% / 0.682% / 0.798% |
+| Partition power / block power at TT (estimate) | 10.656 / 92.12 mW | 10.658 / 92.14 mW |
+| Partition cell area | 3,238.2 um2 | 3,239.5 um2 |
 
-Release 1.1's enabled-pair figures were measured on its layouts after it
-was released (runs/ir_enabled_pair.rst). The decap figures come from the
-cells' transistors simulated at TT, since the kit's Liberty has no decap
-cell, and the sign-off power leaves them out. Hold at the top is repaired
-to the specified 10 ps margin again, where release 1.1 repaired it to
-12 ps to cover the flow's extraction. Sign-off setup at SS is now limited
-by the input rpt_ready. Flat hold is discussed under the open points
-below.
-
-Releases 1.0 (commit `d62be03`) and 1.1 (commit `1e77c2c`) stay buildable.
-Each is built in a fresh clone checked out at its commit, with an empty
-build folder, by `make signoff` and then `make release`, as below. Their
-copy of the top's limits still holds the die-area goal of 148,800 um2,
-while the locked limits now hold 143,600 um2, so the lock check of either
-release now reports that difference and fails, and neither gives SIGNOFF
-PASS as it did when it was released. Release 1.0's outline of
+Releases 1.0 (commit `d62be03`), 1.1 (commit `1e77c2c`) and 1.2 (commit
+`891f0f0`) stay buildable. Release 1.2's databases are also the start of
+every ECO build, and `make signoff` at release 1.3 signs them off again
+under their own configurations. Each release is built in a fresh clone
+checked out at its commit, with an empty build folder, by `make signoff`
+and then `make release`, as below. The copy of the top's limits in
+releases 1.0 and 1.1 still holds the die-area goal of 148,800 um2, while
+the locked limits now hold 143,600 um2, so the lock check of either
+release now reports that difference and fails. Release 1.0's outline of
 148,731 um2 is also over the new goal. Release 1.1's 143,563 um2 is
 within it, and release 1.1 is judged against the current lock when the
 locked limits are copied into `signoff/ruston_slc.limits.toml` after the
-checkout, as commit `77d5ecd` does.
+checkout, as commit `77d5ecd` does. Release 1.2 carries the current
+limits.
+
+    git clone REPOSITORY ruston-slc && cd ruston-slc
+    git checkout 891f0f0          # or 1e77c2c, d62be03
+    make signoff && make release
 
 ## Targets
 
 The targets of the requirements are given below with the measured result and
-the run that gave it. Every figure is from the clean build of release 1.2.
+the run that gave it, for the ECO'd design. Every figure is from the clean
+build of release 1.3, from the ECO configurations' runs and the own checks
+on the ECO'd design.
 
 | Target | Limit | slc_line | ruston_slc | Run |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | +49.2 ps | +54.8 ps | whole sign-off runs |
+| Setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | +49.0 ps | +54.8 ps | whole sign-off runs |
 | Hold at FF (margin 10 ps per level) | 0 ps | +10.9 ps | +10.7 ps | whole sign-off runs |
-| Flat setup / hold across the hierarchy | 0 ps | .. | +48.9 ps SS / +2.8 ps FF | own check `own-flat-timing` |
+| Flat setup / hold across the hierarchy | 0 ps | .. | +48.7 ps SS / +2.8 ps FF | own check `own-flat-timing` |
 | Boundary clock arrivals, by class | 10 ps mean, 30 ps worst | .. | within, worst mean -9.2 ps (access in) | own check `own-boundary-clocks` |
 | Partition port groups, flat against views | 2 ps or 1% | .. | within 2.0 ps or 1%, scan_out explained | own check `own-partition-ports` |
 | Tone rate, every line at once | 4,000 millicycles | 4,000 | 4,000 | testbench `workload` |
@@ -87,12 +93,12 @@ the run that gave it. Every figure is from the clean build of release 1.2.
 | Static IR, enabled macro pair at 3 mW (estimate) | 0.5% / 1.5% (2% in total) | 0.272% | 0.682%, 0.798% flat | own check `own-ir-pair` |
 | Clock pin slew at TT | 60 ps | 35.8 ps | 20.8 ps | whole sign-off runs |
 | SLVT share of cells | 35% | 18.7% | 2.3% | own check `own-slvt` |
-| Partition starting utilization | 56% +/- 0.35% | 56.1% (58.9% placed, 60.6% routed) | .. | floorplan check |
+| Partition starting utilization | 56% +/- 0.35% | 56.1% (58.9% placed, 60.7% routed) | .. | floorplan check |
 | Top margins at the end of routing | 60% aim, 65% limit | .. | 58.7% west, 57.7% east | flow density report |
 | Channels between partitions | 10 um | .. | 9.864 to 9.936 um | own check `own-channels` |
 | Outline (die area goal) | 14,250 / 143,600 um2 | 14,224 um2 | 143,563 um2 | whole sign-off runs |
 | No 256x128 macro | none | none | none | `check-no-256x128` |
-| Cells (estimates 24,000 / 14,000 own) | ceilings 48,000 / 28,000 | 21,870 synthesized, 24,649 placed | 10,497 synthesized, 14,396 placed | synthesis, sign-off |
+| Cells (estimates 24,000 / 14,000 own) | ceilings 48,000 / 28,000 | 21,881 in the patched synthesized netlist, 24,660 placed | 10,497 synthesized, 14,396 placed | synthesis, sign-off |
 
 The partition's starting utilization is measured as the specification
 defines it, cells and taps after the scan swap on the database that
@@ -111,11 +117,40 @@ exactly at the ports.
 
 Closed:
 
+- Release 1.3's ECO (specification, section 11; runs/eco_pilot.rst). The
+  RTL, model and testbench changes are patches in `eco/pilot_only`, which
+  make applies to copies in the build folder, so `rtl/` and `tb/` are those
+  of release 1.2 and the lock check passes. One logic script makes the
+  change on release 1.2's synthesized netlist and, as a layout stage, on
+  its routed partition, and checks the polarity of every net it cuts. Each
+  ECO configuration is generated from its base with the same locked
+  limits. The partition's frozen table keeps placement, pins, pin order,
+  outline and clock tree, with the new register's clock pin the one
+  exception, and its goals hold cells moved and removed at 0, the ECO's
+  logic cells under 40 (11), the nets rerouted at the 26 that the change
+  touches, and setup and hold within 2 ps of release 1.2 with the 10 ps
+  hold margin. The top's setup and hold goals hold the same bounds.
+- The patched testbench's pilot run switches po in traffic, at symbol
+  edges and against tones in flight, and checks every decision, report,
+  gain word and CORR value against the patched model. It fails on the
+  unpatched RTL (first error: STEP reads 0x00000c05 where 0x00010c05 is
+  expected). Bench, coverage, mutants and the gate-level runs of both ECO
+  configurations pass on the patched copies, and CI runs their lock,
+  design and bench checks.
+- Sign-off's equiv compares the ECO'd layout with release 1.2's
+  synthesized netlist carrying the same change, and its rtl check compares
+  it with the patched RTL. Both pass.
+- Every own check ran again on the ECO'd design at both levels, and the
+  hand-off views are built from it (runs/handoff_views.rst, section 8).
+- The review of the changed interface sections and the ECO plan, read
+  before the RTL patch was written, found six faults, all fixed (design
+  review L46 to L51).
 - RTL of both levels, pipelined for 1.0 GHz, with the rebank onto 96
   `fakeram_256x64` macros (rebank note). The RTL was frozen at commit
   `45a3c88`. One functional change followed, commit `e7ad577`: no tone
   starts five cycles after the last one (specification, section 10.7; run
-  record "arrival rate"). Releases 1.1 and 1.2 changed no RTL.
+  record "arrival rate"). Releases 1.1 and 1.2 changed no RTL, and release
+  1.3 changes line_seq only through its patch in `eco/pilot_only`.
 - Testbench of eleven runs, all passing at seeds 1 to 12
   (runs/bench_seeds.rst), a latency testbench, unit tests of the datapath,
   smoke tests of the partition and unit tests of the top. Coverage and
@@ -163,6 +198,33 @@ Closed:
 
 Open, or resting on estimates:
 
+- The top's ECO configuration has no frozen table. The top's DEF is
+  release 1.2's byte for byte, and the frozen check refuses a start that
+  equals the final layout, so `make eco-top-unchanged` compares the two
+  files instead, which holds every kind that the table would have named.
+- Sign-off's equiv takes as its reference release 1.2's synthesized
+  netlist with the change applied, not a fresh synthesis of the patched
+  RTL: with the fresh synthesis, whose e conj(y) multipliers are built
+  differently, the check left 98 registers undecided (runs/eco_pilot.rst,
+  section 3).
+- **Listed miss: the equivalence tool did not prove the ECO'd netlist.**
+  In the clean build `make equiv-eco` (eqcheck, the ECO'd routed netlist
+  against the patched RTL, hinted by both synthesis runs' stages) used up
+  its budget of 3,600 s without an answer, so `make signoff` exited 2 on
+  that step alone. The same job on the patched synthesized netlist passed
+  once in about 7 minutes and ran out of a 30-minute budget in another
+  run, and guided by release 1.2's stages alone the routed proof ended
+  inconclusive after 1,588 s. The ECO'd netlist's function therefore
+  rests on sign-off's equiv and rtl checks and on the gate-level runs of
+  the patched testbench.
+- The pilot run keeps sg and sc unchanged in its in-flight STEP writes, so
+  the rule that each of them follows the bounds of interface section 7 on
+  its own is not exercised, and a tone taken in the clk_cfg cycle between
+  the write's bvalid and its handshake is treated as free to take either
+  value.
+- The top's eco stage passes the route on unchanged when its extraction
+  fails. The base scripts are frozen in this release, so this stays as it
+  is.
 - A reading of the changed sections 7 and 8 of the specification against
   the requirements found thirteen faults (design review L33 to L45). Nine
   are fixed in the text. Four stay open: the boundary check runs at SS
@@ -212,23 +274,34 @@ Open, or resting on estimates:
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
 runs the sign-off command's lock, design, bench, coverage and mutant checks
-on both levels, the unit, smoke, top and latency tests, the partition's flow
+on both levels, the lock, design and bench checks of both ECO configurations
+on the patched copies, the unit, smoke, top and latency tests, the partition's flow
 through placement with its floorplan and scan checks, the equivalence proof of
 that placed netlist against the RTL, the early sign-off run of both levels and
 the macro check. It takes 15 to 20 minutes.
 
-`make signoff` rebuilds both levels from RTL to GDS, runs the sign-off
-command whole on each level, then the project's own checks (`make
+`make signoff` rebuilds both levels of release 1.2 from RTL to GDS,
+applies the ECO (`make eco-layout`: the patched sources, the patched
+synthesized netlist, the ECO layout stage, the ECO'd partition's views and
+GDS and the top's stream), runs the sign-off command whole on each level
+of both designs, then the project's own checks (`make
 own-signoff`: scan shift through every chain, a four-state reset simulation,
 SLVT share, utilization and region density, channel widths, both latencies,
 flat timing across the hierarchy, the partition port groups flat against
 the views, the clock arrivals at both ends of every boundary path, static
 IR with an enabled macro pair and the macro check), the hand-off views,
 the cell breakdown, the repeater census, the decap figures, the comparison
-of the flow's extraction with sign-off's and the routed pictures. `SIGNOFF_FLAGS=--record` renews
-runs/signoff.csv. `make release` then runs the release bars on both levels.
+of the flow's extraction with sign-off's and the routed pictures. The own
+checks run a second time on the ECO'd design (`make eco-own-signoff`),
+beside the ECO's own: the logic script's refusal of a complemented
+register, the removed cells named in the configuration, the top's DEF
+unchanged, and the equivalence proof of the ECO'd netlist. The hand-off
+views are those of the ECO'd design. `SIGNOFF_FLAGS=--record` renews
+runs/signoff.csv. `make release` then runs the release bars on all four
+configurations.
 
-`make handoff` writes the views of the routed top into `build/handoff`
+`make eco-handoff` writes the views of the ECO'd top into `build/handoff`
+(`make handoff` those of release 1.2)
 (integration notes, section on hand-off views):
 
 | File | Content |
@@ -255,6 +328,7 @@ OpenROAD-flow-scripts.
 | `doc/` | specification, interface, tone sequencer, design review, integration notes, rebank note |
 | `rtl/` | SystemVerilog of both levels (`common`, `line`, `top`) |
 | `tb/` | top-level testbench, reference model and simulation models |
+| `eco/` | the ECO's RTL, model and testbench patches, design files of the patched copies, and the ECO tables of each sign-off configuration |
 | `tests/` | unit, smoke, top and latency tests, and bad inputs of the checks in `tests/cases/` |
 | `constraints/` | SDC by level and mode (func, shift, and the partition's layout SDC) |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off stages |
