@@ -127,28 +127,49 @@ ruston_slc_repeaters.rst, decap.rst and ruston_slc_extraction.rst.
 ===============
 
 ``make release`` then ran the sign-off command with the release bars on
-both levels in the same build, with the locked folder beside the clone.
-It exited 0 after 1,218 s. Both levels passed every check, the lock and
-the comparison with the figures just recorded included, and nothing was
-open.
+all four configurations in the same build, with the locked folder beside
+the clone. It exited 0 after 4,166 s, part of which ran beside the equivalence
+proof of make signoff. Every configuration passed
+every check, the lock and the comparison with the figures just recorded
+included, and nothing was open.
 
 .. code-block:: text
 
    PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
    PASS  record       45 of 45 items passed, 0 s
    SIGNOFF PASS slc_line: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    PASS  lock         3 of 3 items passed, 0 s
    PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
    PASS  record       57 of 57 items passed, 0 s
    SIGNOFF PASS ruston_slc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 103 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       50 of 50 items passed, 0 s
+   SIGNOFF PASS slc_line_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       62 of 62 items passed, 0 s
+   SIGNOFF PASS ruston_slc_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-4. Earlier releases
-===================
+4. Earlier releases and attempts
+================================
+
+Two clean builds of release 1.3 stopped before this one, both on the
+Makefile, not on the design. At commit f25b687 the macro check ran with
+no input, because its inputs were defined after its rule, and at commit
+9c7857d the ECO sign-off runs came before the patched sources were made.
+Release 1.2, commit 891f0f0, was signed off in its own clean build (make
+signoff in 1,455 s, make release in 1,218 s, both levels passing every
+check), and its figures are those of the release 1.2 columns above.
 
 Release 1.1, commit 1e77c2c, was signed off in a clean build in the same
 way (make signoff in 2,029 s, make release in 1,571 s), with both levels
-passing every check. Its top's figures are those of the last column
-above. Release 1.0, commit d62be03, was signed off the same way (make
+passing every check, and its figures are given in this summary at
+release 1.2's commit. Release 1.0, commit d62be03, was signed off the same way (make
 signoff in 1,784 s, make release in 1,401 s), and its figures are given
 in the README and this summary at that commit. Before it the partition
 gave SIGNOFF PASS on route run 2 and the top SIGNOFF OPEN on route run 5,

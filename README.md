@@ -31,9 +31,10 @@ project's own checks passed on both designs but one: the equivalence
 tool's proof of the ECO'd netlist against the patched RTL ran out of its
 one-hour budget without an answer, so `make signoff` exited 2 after
 7,453 s at 8 threads (listed below). `make release` then gave
-{RELEASE_RESULT} in the same build ({RELEASE_S} s). The figures below come from that build
+SIGNOFF PASS on all four in the same build (4,166 s). The figures below come from that build
 (runs/signoff_summary.rst, runs/signoff.csv, runs/eco_pilot.rst) unless a
-row names another run.
+row names another run. The commits after `cdaf384` change only records
+and documents.
 
 The ECO's figures against release 1.2 are given below.
 
@@ -278,7 +279,7 @@ on both levels, the lock, design and bench checks of both ECO configurations
 on the patched copies, the unit, smoke, top and latency tests, the partition's flow
 through placement with its floorplan and scan checks, the equivalence proof of
 that placed netlist against the RTL, the early sign-off run of both levels and
-the macro check. It takes 15 to 20 minutes.
+the macro check. It took 31 minutes at commit 040a1d0 while the release runs of release 1.3 shared the machine, 14 of them in the bench step.
 
 `make signoff` rebuilds both levels of release 1.2 from RTL to GDS,
 applies the ECO (`make eco-layout`: the patched sources, the patched
