@@ -134,19 +134,19 @@ PLACED_EQUIV_LIBS = $(realpath $(wildcard $(foreach group,SEQ INVBUF SIMPLE AO O
 SLC_LINE_PLACED_NETLIST := $(BUILD)/slc_line/layout/results/5_place.v
 SLC_LINE_PLACED_EQUIV   := $(BUILD)/slc_line/equiv_placed
 
-# $(call prove_layout_equal,NETLIST,SYNTH_DIR,EQUIV_DIR,RTL[,MORE_SYNTH_DIR])
-# A second synthesis run's stages join the hints where given.
+# $(call layout_equiv_job,NETLIST,STAGES,EQUIV_DIR,RTL) writes the inputs and
+# the job of a proof of a layout netlist against the RTL, with the stage
+# netlists of a synthesis run as hints.
 EQUIV_BUDGET := 1800
 
-define prove_layout_equal
+define layout_equiv_job
 rm -rf $(3)
 mkdir -p $(3)/in
 sed -e '/^module /,/;$$/{/^ *scan_out,$$/d}' \
     -e 's/^ output \(\[[0-9:]*\] \)\{0,1\}scan_out;$$/ wire \1scan_out;/' \
     $(1) > $(3)/in/net.v
 ! grep -q 'output.*scan_out' $(3)/in/net.v
-cp -r $(2)/run/stages $(3)/in/stages
-$(if $(5),cp -r $(5)/run/stages $(3)/in/more_stages)
+cp -r $(2) $(3)/in/stages
 $(SYNTH_TOOL) ref --top slc_line $(addprefix --lib ,$(PLACED_EQUIV_LIBS)) --remove-port scan_out \
     -o $(3)/in/ref.v --findings $(3)/in/findings.txt $(4) > $(3)/ref.log 2>&1
 { echo "input_paths:"; \
@@ -162,16 +162,21 @@ $(SYNTH_TOOL) ref --top slc_line $(addprefix --lib ,$(PLACED_EQUIV_LIBS)) --remo
   echo "reset: {rst_n: 0}"; \
   echo "reset_cycles: 8"; \
   echo "constants: {scan_en: 0, scan_mode: 0}"; \
-  echo "hints: ['in/stages'$(if $(5),$(comma) 'in/more_stages')]"; \
+  echo "hints: ['in/stages']"; \
   echo "budget_wall_s: $(EQUIV_BUDGET)"; \
   echo "threads: $(THREADS)"; } > $(3)/job.yaml
+endef
+
+# $(call prove_layout_equal,NETLIST,STAGES,EQUIV_DIR,RTL)
+define prove_layout_equal
+$(call layout_equiv_job,$(1),$(2),$(3),$(4))
 cd $$(realpath $(3)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 \
     || { tail -20 equiv.log >&2; exit 1; }
 grep -h 'Verdict' $(3)/equiv.log
 endef
 
 $(SLC_LINE_PLACED_EQUIV)/passed: $(BUILD)/slc_line/layout/results/5_place.def $(SLC_LINE_SYNTH_DIR)/synth.done
-	$(call prove_layout_equal,$(SLC_LINE_PLACED_NETLIST),$(SLC_LINE_SYNTH_DIR),$(@D),$(SLC_LINE_RTL))
+	$(call prove_layout_equal,$(SLC_LINE_PLACED_NETLIST),$(SLC_LINE_SYNTH_DIR)/run/stages,$(@D),$(SLC_LINE_RTL))
 	touch $@
 
 .PHONY: equiv-slc_line-placed
@@ -180,13 +185,18 @@ equiv-slc_line-placed: $(SLC_LINE_PLACED_EQUIV)/passed
 # -----------------------------------------------------------------------------
 # ECO: synthesis of the patched partition RTL and proof of the ECO'd layout
 # -----------------------------------------------------------------------------
-# The patched RTL is synthesized as the base is. The ECO'd netlists are
-# proved equal to the patched RTL in functional mode, guided by the stages
-# of both syntheses: release 1.2's, whose structure the ECO keeps, and the
-# patched RTL's, whose names the reference shares.
+# The patched RTL is synthesized as the base is. The ECO'd netlists keep
+# release 1.2's synthesis structure, which that run does not (it builds the
+# e conj(y) multipliers of gain_update otherwise), so neither run's stages
+# join the patched RTL to them. tools/eco_stages.py writes release 1.2's
+# stages with the ECO's change; the patched run lends only the name that its
+# first stages give the new register. Both ECO netlists are proved equal to
+# the patched RTL in functional mode with these hints.
 ECO_LINE_SYNTH_DIR := $(BUILD)/eco/slc_line/synth
 ECO_LINE_NETLIST   := $(ECO_LINE_SYNTH_DIR)/slc_line.v
 ECO_LINE_RTL        = $(addprefix $(BUILD)/eco/src/,$(SLC_LINE_RTL))
+ECO_LINE_STAGES    := $(BUILD)/eco/slc_line/stages
+ECO_LINE_EQUIV     := $(BUILD)/eco/slc_line/equiv
 
 $(ECO_LINE_SYNTH_DIR)/inputs.sha: $(BUILD)/eco/src/patched.done FORCE
 	$(call write_stamp,$(ECO_LINE_RTL) $(SLC_LINE_SDC_FUNC) $(SYNTH_SCRIPT) tools/run_synth.sh tools/flow.mk,slc_line rst_n)
@@ -196,23 +206,35 @@ $(ECO_LINE_SYNTH_DIR)/synth.done: $(ECO_LINE_SYNTH_DIR)/inputs.sha $(KIT_STAMP)
 
 $(ECO_LINE_NETLIST): $(ECO_LINE_SYNTH_DIR)/synth.done ;
 
-# Its search took 7 to 18 minutes, so it gets an hour.
-$(BUILD)/eco/slc_line/equiv/passed: private EQUIV_BUDGET := 3600
-$(BUILD)/eco/slc_line/equiv/passed: $(BUILD)/eco/slc_line/final/slc_line.v $(SLC_LINE_SYNTH_DIR)/synth.done \
-                                     $(ECO_LINE_SYNTH_DIR)/synth.done
-	$(call prove_layout_equal,$<,$(SLC_LINE_SYNTH_DIR),$(@D),$(ECO_LINE_RTL),$(ECO_LINE_SYNTH_DIR))
-	touch $@
+$(ECO_LINE_STAGES)/ladder.txt: tools/eco_stages.py $(SLC_LINE_SYNTH_DIR)/synth.done $(ECO_LINE_SYNTH_DIR)/synth.done
+	python3 tools/eco_stages.py $(SLC_LINE_SYNTH_DIR)/run/stages $(ECO_LINE_SYNTH_DIR)/run/stages $(@D)
 
-.PHONY: eco-synth equiv-eco
-eco-synth: $(ECO_LINE_NETLIST)
-equiv-eco: $(BUILD)/eco/slc_line/equiv/passed
+# The ECO'd routed netlist
+$(ECO_LINE_EQUIV)/passed: $(BUILD)/eco/slc_line/final/slc_line.v $(ECO_LINE_STAGES)/ladder.txt
+	$(call prove_layout_equal,$<,$(ECO_LINE_STAGES),$(@D),$(ECO_LINE_RTL))
+	touch $@
 
 # The patched synthesized netlist, which sign-off's equiv takes as its
-# reference, can be proved equal to the patched RTL as well. make signoff
-# leaves it out, since sign-off's equiv and the proof above join it to the
-# patched RTL through the routed netlist.
-$(BUILD)/eco/slc_line/equiv_netlist/passed: private EQUIV_BUDGET := 3600
-$(BUILD)/eco/slc_line/equiv_netlist/passed: $(BUILD)/eco/slc_line/netlist/slc_line.v $(SLC_LINE_SYNTH_DIR)/synth.done \
-                                             $(ECO_LINE_SYNTH_DIR)/synth.done
-	$(call prove_layout_equal,$<,$(SLC_LINE_SYNTH_DIR),$(@D),$(ECO_LINE_RTL),$(ECO_LINE_SYNTH_DIR))
+# reference
+$(ECO_LINE_EQUIV)_netlist/passed: $(BUILD)/eco/slc_line/netlist/slc_line.v $(ECO_LINE_STAGES)/ladder.txt
+	$(call prove_layout_equal,$<,$(ECO_LINE_STAGES),$(@D),$(ECO_LINE_RTL))
 	touch $@
+
+# The same job on the ECO'd routed netlist whose data-tone gate reads po in
+# place of its complement must end as not equivalent.
+$(ECO_LINE_EQUIV)_case/failed: $(BUILD)/eco/slc_line/final/slc_line.v $(ECO_LINE_STAGES)/ladder.txt \
+                               tests/cases/eco_adapt_polarity.sed
+	@mkdir -p $(BUILD)/eco/slc_line/case
+	sed -f tests/cases/eco_adapt_polarity.sed $< > $(BUILD)/eco/slc_line/case/adapt_polarity.v
+	! cmp -s $< $(BUILD)/eco/slc_line/case/adapt_polarity.v
+	$(call layout_equiv_job,$(BUILD)/eco/slc_line/case/adapt_polarity.v,$(ECO_LINE_STAGES),$(@D),$(ECO_LINE_RTL))
+	cd $$(realpath $(@D)) && { $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 && echo 0 > exit_code || echo $$? > exit_code; }
+	test "$$(cat $(@D)/exit_code)" = 1 && grep -q 'Verdict: NOT-EQUIVALENT' $(@D)/equiv.log \
+	    || { echo "equiv-eco: the proof did not find po's polarity reversed on the data-tone gate" >&2; exit 1; }
+	grep -h 'Verdict' $(@D)/equiv.log | cut -c1-80
+	touch $@
+
+.PHONY: eco-synth eco-stages equiv-eco
+eco-synth: $(ECO_LINE_NETLIST)
+eco-stages: $(ECO_LINE_STAGES)/ladder.txt
+equiv-eco: $(ECO_LINE_EQUIV)/passed $(ECO_LINE_EQUIV)_netlist/passed $(ECO_LINE_EQUIV)_case/failed
