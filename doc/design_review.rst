@@ -615,8 +615,10 @@ L46   make eco-logic-case: the logic script stops on a netlist whose
       acc_rdata[16] is driven through a buffer ("acc_rdata[16] does not hold its
       value in true polarity"); in the clean build of release 1.3 the ECO
       configuration's rtl and equiv checks pass, the gate-level runs pass on the
-      patched synthesized and the routed netlist; make equiv-eco ran out of its
-      3,600 s budget without an answer
+      patched synthesized and the routed netlist; make equiv-eco in the clean
+      build of commit fb67fba proves both ECO netlists equal to the patched RTL
+      and ends not equivalent on the copy whose data-tone gate reads po in
+      place of its complement
 L47   goals of both ECO runs in the clean build of release 1.3: partition setup
       +49.0 ps and hold +10.9 ps against +49.2 and +10.9 ps, top +54.8 and +10.7
       ps against the same, over func and shift at SS, TT and FF; paths through

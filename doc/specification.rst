@@ -1902,11 +1902,15 @@ does not hold.
 
 The proofs are given below.
 
-* The project's equivalence tool is run on the ECO'd routed netlist
-  against the patched RTL in functional mode, guided by the stages of two
-  synthesis runs, release 1.2's and a fresh one of the patched RTL (make
-  equiv-eco). It gave no answer within its budget of one hour in the
-  clean build of release 1.3, so this proof is missing.
+* The project's equivalence tool proves the ECO'd routed netlist and the
+  patched synthesized netlist equal to the patched RTL in functional mode
+  (make equiv-eco). Synthesis writes the design at its inner stages, and
+  the tool takes such stage netlists as hints that it does not believe.
+  Neither synthesis run's stages lead from the patched RTL to the ECO's
+  netlists, so the hints are release 1.2's stage netlists with the change
+  written into each in the stage's own form. The same job must find the
+  fault in a copy of the ECO'd netlist whose data-tone gate reads po in
+  place of its complement.
 * Sign-off's equiv compares the ECO'd layout with the patched synthesized
   netlist, and its rtl check compares the layout with the patched RTL.
 * The patched testbench runs on the patched RTL and on both netlists.

@@ -74,6 +74,8 @@ eco_3                  slc_line    ECO         ..           ..       ..      .. 
 eco_4                  slc_line    ECO         +49.0        0        +10.9   ..        0      3,239
 line_eco_clean13       slc_line    ECO         +49.0        0        +10.9   ..        0      3,239
 top_eco_clean13        ruston_slc  routed      +54.8        0        +10.7   0         0      2,349
+line_eco_clean14       slc_line    ECO         +49.0        0        +10.9   ..        0      3,239
+top_eco_clean14        ruston_slc  routed      +54.8        0        +10.7   0         0      2,349
 =====================  ==========  ==========  ===========  =======  ======  ========  =====  ==========
 
 Hold is not judged before the clock tree, and DRC not before detailed
@@ -143,7 +145,10 @@ router's check. Run 4 is the stage that was kept. The clean build of
 release 1.3 (commit cdaf384) made release 1.2's layouts again and then
 line_eco_clean13 and top_eco_clean13 from an empty build folder. The
 top's row is release 1.2's database with the ECO'd partition, and both
-rows give their whole sign-off runs (sign-off summary).
+rows give their whole sign-off runs (sign-off summary). The clean build of
+commit fb67fba, which changes only the hints of the ECO's equivalence
+proof, made line_eco_clean14 and top_eco_clean14 the same way, with every
+DEF, netlist and sign-off figure equal to the clean13 rows'.
 
 2. Analyses
 ===========

@@ -76,32 +76,64 @@ now release 1.2's synthesized netlist with the same change applied by the
 logic script, against which equiv passes, and the rtl check compares the
 layout with the patched RTL directly.
 
-The project's equivalence tool was run on both ECO netlists against the
-patched RTL in functional mode, and it gave no proof that the release
-can rest on. The runs are given below.
+The project's equivalence tool proves the ECO netlists equal to the
+patched RTL in functional mode, guided by the stage netlists that
+synthesis writes, each a step from the RTL towards the netlist. Neither
+synthesis run's stages lead from the patched RTL to the ECO's netlists:
+release 1.2's begin at the base RTL, and the patched RTL's own end at the
+other multiplier structure. Every run with those stages gave no answer.
+The job that passes takes a third set, written by
+tools/eco_stages.py: release 1.2's nineteen stage netlists, each with the
+ECO's change in the stage's own form. po is a new register, loaded from
+access_wdata[16] on a STEP write with byte strobe 2 and cleared by
+rst_n; update_p7's next value is ANDed with sync_p4 | ~po, which equals
+sync_p4 | (loading & ~po) because that next value is sync_p4 | loading;
+and acc_rdata[16]'s next value is ORed with the STEP read of po, its
+enable opened for that term. The tool believes nothing in a hint, so a
+fault in these stages could only leave the proof open, and it passes only
+on a certificate that its checker accepts.
 
-=================================  ===========================  ==================================
-Netlist                            Hints                        Verdict
-=================================  ===========================  ==================================
-routed, eco_1                      release 1.2's stages         inconclusive after 1,588 s
-patched synthesized                both synthesis runs' stages  equivalent, search about 7 minutes
-patched synthesized (make)         both synthesis runs' stages  inconclusive, 1,800 s budget spent
-routed, clean build of release     both synthesis runs' stages  inconclusive, 3,600 s budget spent
-1.3
-=================================  ===========================  ==================================
+The runs are given below, in the order they were made. The budget is the
+job's wall-clock limit at 4 to 8 threads.
 
-Release 1.2's stages lead from the base RTL, not the patched one, and
-the fresh synthesis's stages lead to the other multiplier structure, so
-no stage chain joins the patched RTL to the ECO's netlists. The one pass
-shows that the search can succeed, but not within a fixed budget. The
-failed proof stays listed, and the ECO'd netlist's function rests on
-sign-off's equiv and rtl checks and the gate-level runs of the patched
-testbench.
+=====================================  ======================================  =====================================
+Netlist                                Hints                                   Verdict
+=====================================  ======================================  =====================================
+routed, eco_1                          release 1.2's stages                    inconclusive after 1,588 s
+patched synthesized                    both synthesis runs' stages             equivalent, search about 7 minutes
+patched synthesized (make)             both synthesis runs' stages             inconclusive, 1,800 s budget spent
+routed, clean build of cdaf384         both synthesis runs' stages             inconclusive, 3,600 s budget spent
+routed                                 release 1.2's three middle stages       inconclusive, 1,195 s (451 points
+                                       with the change, the others left out    undecided)
+routed                                 release 1.2's stages, the three         stopped at 1,003 s, 2 points
+                                       middle ones with the change             undecided (acc_rdata[16], update_p7)
+routed                                 stages of a synthesis of the patched    inconclusive, 1,199 s budget spent
+                                       RTL that builds 73 of 75 operators as   (42 product bits of ey_ii)
+                                       release 1.2's run did
+routed                                 the same with all 75 operators          stopped after about 8 minutes
+routed                                 release 1.2's nineteen stages with the  equivalent in 14 s; seven early
+                                       change (first version)                  stages left out, unreadable
+routed                                 the same, second version                equivalent in 865 s without the
+                                                                               stages (a name declared twice)
+routed                                 the same, final version                 equivalent in 8 s
+routed, data-tone gate reading po      the same                                not equivalent in 33 s
+routed, clean build of fb67fba         the same                                equivalent in 7.5 s
+patched synthesized, same build        the same                                equivalent in 7.5 s
+adapt-polarity case, same build        the same                                not equivalent in 31.7 s
+=====================================  ======================================  =====================================
+
+Release 1.2's routed partition proves against the base RTL with its own
+stages in 8 s, and with its stages cut to the three middle ones it stayed
+inconclusive after 596 s, so every stage takes part. The case copy
+(tests/cases/eco_adapt_polarity.sed) gives the data-tone gate po in place
+of its complement, so that data tones would adapt only while pilot-only
+tracking is on; make equiv-eco requires the tool to find that difference.
+make signoff runs the three jobs of the clean build's rows.
 
 4. Result
 =========
 
-The clean build of release 1.3 (commit cdaf384) rebuilt release 1.2 and
+The clean builds of release 1.3 (commits cdaf384 and fb67fba) rebuilt release 1.2 and
 applied the ECO from an empty build folder, and the stage gave the same
 cells, sites and figures as eco_4. The new cells and their places are
 given below, in um from the partition's origin.

@@ -9,32 +9,36 @@ Clean build and whole sign-off runs
 1. Clean build
 ==============
 
-Release 1.3 is commit cdaf384. It was cloned afresh with an empty build
+Release 1.3 is commit fb67fba. It was cloned afresh with an empty build
 folder, and ``make signoff SIGNOFF_FLAGS=--record`` rebuilt release 1.2's
 two levels from the RTL to GDS, applied the pilot-only tracking ECO to
 the routed partition, and ran the sign-off command whole on all four
 configurations, release 1.2's levels first. It then ran the project's
 own checks on release 1.2's design and again on the ECO'd one, the ECO's
-own checks, the hand-off views of the ECO'd design, the cell breakdown,
-the repeater census, the decap figures, the extraction comparison and
-the routed pictures. The command exited 2 after 7,453 s at 8
-threads, because one step failed: the equivalence tool's proof of the
-ECO'd routed netlist against the patched RTL ran out of its 3,600 s
-budget without an answer (make equiv-eco). Every other step passed. The figures of the four runs were written to runs/signoff.csv.
-The wall time of each step is given below.
+own checks with the equivalence tool's proofs of both ECO netlists
+against the patched RTL, the hand-off views of the ECO'd design, the cell
+breakdown, the repeater census, the decap figures, the extraction
+comparison and the routed pictures. The command exited 0 after 4,581 s at
+8 threads, with every step passing, while the CI run of the same commit
+shared the machine for its first 36 minutes. The figures of the four runs
+were written to runs/signoff.csv, and came out equal, line for line, to
+those of the first clean build of release 1.3 (commit cdaf384); the
+routed DEFs of both levels, the ECO'd partition's DEF and netlist and
+both synthesized netlists are equal byte for byte. The wall time of each
+step is given below.
 
 ==============================================  ========
 Step                                            Wall (s)
 ==============================================  ========
-Kit, synthesis, equivalence, layouts and ECO    367
-Sign-off command, slc_line (whole)              452
-Sign-off command, ruston_slc (whole)            779
-Sign-off command, slc_line_eco (whole)          821
-Sign-off command, ruston_slc_eco (whole)        1,099
-Own and ECO checks, both designs                3,865
-Hand-off views of the ECO'd design              24
-Breakdown, census, decap, extraction, pictures  46
-Total (make signoff)                            7,453
+Kit, synthesis, equivalence, layouts and ECO    459
+Sign-off command, slc_line (whole)              609
+Sign-off command, ruston_slc (whole)            1,028
+Sign-off command, slc_line_eco (whole)          919
+Sign-off command, ruston_slc_eco (whole)        1,128
+Own and ECO checks, both designs                373
+Hand-off views of the ECO'd design              20
+Breakdown, census, decap, extraction, pictures  45
+Total (make signoff)                            4,581
 ==============================================  ========
 
 Release 1.2's layouts came out equal to those of its own clean build
@@ -113,7 +117,8 @@ No 256x128 macro            none in the patched netlist or either routed DEF
 ECO logic script case       refuses a complemented acc_rdata[16]
 ECO removed cells           the 14 cells named in the configuration
 Top DEF unchanged           equal to release 1.2's, byte for byte
-ECO equivalence             inconclusive: eqcheck used up its budget of 3,600 s (a listed miss)
+ECO equivalence             both ECO netlists equal to the patched RTL (7.5 s
+                            each); the adapt-polarity copy not equal (31.7 s)
 ==========================  =====================================================
 
 The latency testbench ran on release 1.2's RTL only (13 and 4 cycles),
@@ -128,8 +133,7 @@ ruston_slc_repeaters.rst, decap.rst and ruston_slc_extraction.rst.
 
 ``make release`` then ran the sign-off command with the release bars on
 all four configurations in the same build, with the locked folder beside
-the clone. It exited 0 after 4,166 s, part of which ran beside the equivalence
-proof of make signoff. Every configuration passed
+the clone. It exited 0 after 3,255 s. Every configuration passed
 every check, the lock and the comparison with the figures just recorded
 included, and nothing was open.
 
@@ -145,7 +149,7 @@ included, and nothing was open.
    PASS  record       57 of 57 items passed, 0 s
    SIGNOFF PASS ruston_slc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  frozen       6 of 6 items passed, 103 s
+   PASS  frozen       6 of 6 items passed, 81 s
    PASS  goals        9 of 9 items passed, 0 s
    PASS  record       50 of 50 items passed, 0 s
    SIGNOFF PASS slc_line_eco: 31 passed; not applicable: antenna, rebuilt, levels
@@ -158,7 +162,13 @@ included, and nothing was open.
 4. Earlier releases and attempts
 ================================
 
-Two clean builds of release 1.3 stopped before this one, both on the
+The first clean build of release 1.3, commit cdaf384, gave SIGNOFF PASS
+on all four configurations and the same figures, but its make signoff
+exited 2 after 7,453 s: the equivalence tool's proof of the ECO'd routed
+netlist, then guided by both synthesis runs' own stages, used up its
+3,600 s budget without an answer. Its make release passed in 4,166 s.
+Commit fb67fba changes only that proof's hints and adds its failing case
+(eco_pilot.rst, section 3). Two clean builds before it stopped on the
 Makefile, not on the design. At commit f25b687 the macro check ran with
 no input, because its inputs were defined after its rule, and at commit
 9c7857d the ECO sign-off runs came before the patched sources were made.

@@ -13,9 +13,9 @@ streams and gives AXI4-Lite access to every register and table.
 
 ![Routed top level: eight partitions in two columns of four](runs/ruston_slc_routed.png)
 
-**Status: release 1.3, the pilot-only tracking ECO, at commit `cdaf384`:
-SIGNOFF PASS on all four configurations, with one own check missing, the
-equivalence tool's proof of the ECO'd netlist.** Release 1.3 adds STEP[16], pilot-only tracking, to every
+**Status: release 1.3, the pilot-only tracking ECO, at commit `fb67fba`:
+SIGNOFF PASS on all four configurations, and every own check passing.**
+Release 1.3 adds STEP[16], pilot-only tracking, to every
 line (interface, sections 5.2, 6.5 and 7). While it is set, only the
 tones of sync symbols adapt a line's gains and correction. The change was
 made as an ECO on release 1.2's routed layout (specification, section
@@ -25,16 +25,18 @@ held in place. The top keeps release 1.2's database byte for byte and is
 signed off again with the ECO'd partition. One clean
 `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty
 build folder rebuilt release 1.2 from the RTL to GDS, applied the ECO,
-and gave SIGNOFF PASS on all four configurations (`slc_line`,
-`ruston_slc`, `slc_line_eco`, `ruston_slc_eco`). Every one of the
-project's own checks passed on both designs but one: the equivalence
-tool's proof of the ECO'd netlist against the patched RTL ran out of its
-one-hour budget without an answer, so `make signoff` exited 2 after
-7,453 s at 8 threads (listed below). `make release` then gave
-SIGNOFF PASS on all four in the same build (4,166 s). The figures below come from that build
-(runs/signoff_summary.rst, runs/signoff.csv, runs/eco_pilot.rst) unless a
-row names another run. The commits after `cdaf384` change only records
-and documents.
+gave SIGNOFF PASS on all four configurations (`slc_line`,
+`ruston_slc`, `slc_line_eco`, `ruston_slc_eco`), and passed every one of
+the project's own checks on both designs, the equivalence tool's proofs
+of both ECO netlists against the patched RTL included (exit 0 after
+4,581 s at 8 threads). `make release` then gave SIGNOFF PASS on all
+four in the same build (3,255 s). The figures below come from that
+build (runs/signoff_summary.rst, runs/signoff.csv, runs/eco_pilot.rst)
+unless a row names another run. Commit `fb67fba` differs from the first
+build of release 1.3 (commit `cdaf384`, whose proof of the ECO'd netlist
+ran out of its hour) only in how that proof is guided and in its failing
+case, and its layouts and figures came out the same. The commits after
+`fb67fba` change only records and documents.
 
 The ECO's figures against release 1.2 are given below.
 
@@ -141,6 +143,16 @@ Closed:
 - Sign-off's equiv compares the ECO'd layout with release 1.2's
   synthesized netlist carrying the same change, and its rtl check compares
   it with the patched RTL. Both pass.
+- The project's equivalence tool proves the ECO'd routed netlist and the
+  patched synthesized netlist equal to the patched RTL (`make equiv-eco`,
+  7.5 s each in the clean build), and finds the fault in a
+  copy of the ECO'd netlist whose data-tone gate reads po in place of its
+  complement (31.7 s). Neither synthesis run's own stages lead from the
+  patched RTL to the ECO's netlists, since the patched RTL's synthesis
+  builds the four e conj(y) multipliers otherwise; the proof is guided by
+  release 1.2's stage netlists with the change written into each, which
+  the tool uses as hints and does not believe (runs/eco_pilot.rst,
+  section 3).
 - Every own check ran again on the ECO'd design at both levels, and the
   hand-off views are built from it (runs/handoff_views.rst, section 8).
 - The review of the changed interface sections and the ECO plan, read
@@ -208,16 +220,10 @@ Open, or resting on estimates:
   RTL: with the fresh synthesis, whose e conj(y) multipliers are built
   differently, the check left 98 registers undecided (runs/eco_pilot.rst,
   section 3).
-- **Listed miss: the equivalence tool did not prove the ECO'd netlist.**
-  In the clean build `make equiv-eco` (eqcheck, the ECO'd routed netlist
-  against the patched RTL, hinted by both synthesis runs' stages) used up
-  its budget of 3,600 s without an answer, so `make signoff` exited 2 on
-  that step alone. The same job on the patched synthesized netlist passed
-  once in about 7 minutes and ran out of a 30-minute budget in another
-  run, and guided by release 1.2's stages alone the routed proof ended
-  inconclusive after 1,588 s. The ECO'd netlist's function therefore
-  rests on sign-off's equiv and rtl checks and on the gate-level runs of
-  the patched testbench.
+- The hints of the ECO's equivalence proof describe this change alone:
+  `tools/eco_stages.py` writes it into release 1.2's stage netlists a
+  second time, beside the logic script, so another ECO needs its own
+  description there. A fault in it can only leave the proof open.
 - The pilot run keeps sg and sc unchanged in its in-flight STEP writes, so
   the rule that each of them follows the bounds of interface section 7 on
   its own is not exercised, and a tone taken in the clk_cfg cycle between
@@ -279,7 +285,7 @@ on both levels, the lock, design and bench checks of both ECO configurations
 on the patched copies, the unit, smoke, top and latency tests, the partition's flow
 through placement with its floorplan and scan checks, the equivalence proof of
 that placed netlist against the RTL, the early sign-off run of both levels and
-the macro check. It took 31 minutes at commit 040a1d0 while the release runs of release 1.3 shared the machine, 14 of them in the bench step.
+the macro check. It took 36 minutes at commit fb67fba while the clean build of release 1.3 shared the machine, 16 of them in the bench step.
 
 `make signoff` rebuilds both levels of release 1.2 from RTL to GDS,
 applies the ECO (`make eco-layout`: the patched sources, the patched
@@ -296,7 +302,8 @@ of the flow's extraction with sign-off's and the routed pictures. The own
 checks run a second time on the ECO'd design (`make eco-own-signoff`),
 beside the ECO's own: the logic script's refusal of a complemented
 register, the removed cells named in the configuration, the top's DEF
-unchanged, and the equivalence proof of the ECO'd netlist. The hand-off
+unchanged, and the equivalence proofs of both ECO netlists with their
+failing case. The hand-off
 views are those of the ECO'd design. `SIGNOFF_FLAGS=--record` renews
 runs/signoff.csv. `make release` then runs the release bars on all four
 configurations.
