@@ -433,9 +433,10 @@ all: kit synth equiv check-no-256x128 $(LAYOUT_GOALS)
 # time is written to build/ci/times.txt.
 CI_DIR   := $(BUILD)/ci
 CI_JOBS  := 6
-CI_STEPS := ci-kit ci-bench ci-mutants ci-tests ci-place ci-equiv ci-early ci-macros
+CI_STEPS := ci-kit ci-bench-eco-start ci-bench-base ci-mutants ci-bench-eco-wait ci-tests ci-place ci-equiv \
+            ci-early ci-macros
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-bench $(CI_STEPS)
 ci:
 	@mkdir -p $(CI_DIR)
 	@: > $(CI_DIR)/times.txt
@@ -449,12 +450,45 @@ ci:
 ci-kit: kit
 
 # Coverage joins the bench from the RTL freeze on. The ECO configurations run
-# their lock, design and bench on the patched copies.
-ci-bench: eco-configs eco-sources
+# their lock, design and bench on the patched copies. Each of their runs
+# spends about six minutes compiling the patched testbench, mostly on one
+# core, so CI starts both in the background, runs the base benches and the
+# mutants beside them, and then waits for their exit codes. A background
+# run's log is shown when it has ended.
+CI_ECO_BENCHES := slc_line_eco ruston_slc_eco
+ci_eco_bench    = signoff run signoff/$(1).toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/bench_$(1)
+
+ci-bench: ci-bench-base eco-configs eco-sources
+	$(call ci_eco_bench,slc_line_eco)
+	$(call ci_eco_bench,ruston_slc_eco)
+
+ci-bench-base:
 	signoff run signoff/slc_line.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_DIR)/bench_slc_line
 	signoff run signoff/ruston_slc.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_DIR)/bench_ruston_slc
-	signoff run signoff/slc_line_eco.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/bench_slc_line_eco
-	signoff run signoff/ruston_slc_eco.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/bench_ruston_slc_eco
+
+ci-bench-eco-start: eco-configs eco-sources
+	@mkdir -p $(CI_DIR)
+	@for config in $(CI_ECO_BENCHES); do \
+	    rm -f $(CI_DIR)/bench_$$config.rc; \
+	    echo "$(call ci_eco_bench,$$config) (in the background)"; \
+	    ( $(call ci_eco_bench,$$config) > $(CI_DIR)/bench_$$config.log 2>&1 \
+	        && echo 0 > $(CI_DIR)/bench_$$config.rc || echo $$? > $(CI_DIR)/bench_$$config.rc ) \
+	        < /dev/null > /dev/null 2>&1 & \
+	    echo $$! > $(CI_DIR)/bench_$$config.pid; \
+	done
+
+ci-bench-eco-wait:
+	@for config in $(CI_ECO_BENCHES); do \
+	    while [ ! -s $(CI_DIR)/bench_$$config.rc ] && kill -0 $$(cat $(CI_DIR)/bench_$$config.pid) 2> /dev/null; do \
+	        sleep 5; \
+	    done; \
+	    sleep 1; \
+	    cat $(CI_DIR)/bench_$$config.log; \
+	done
+	@status=0; for config in $(CI_ECO_BENCHES); do \
+	    rc=$$(cat $(CI_DIR)/bench_$$config.rc 2> /dev/null || echo "none, the run was lost"); \
+	    [ "$$rc" = 0 ] || { echo "ci: the bench run of $$config exited $$rc" >&2; status=1; }; \
+	done; exit $$status
 
 # Both levels draw their own mutants. The partition's draw covers only its own
 # modules, and its sign-off judges that draw, not the top's.
