@@ -36,7 +36,7 @@ unless a row names another run. Commit `fb67fba` differs from the first
 build of release 1.3 (commit `cdaf384`, whose proof of the ECO'd netlist
 ran out of its hour) only in how that proof is guided and in its failing
 case, and its layouts and figures came out the same. The commits after
-`fb67fba` change only records and documents.
+`fb67fba` change only records, documents and the order of the CI steps.
 
 The ECO's figures against release 1.2 are given below.
 
@@ -285,7 +285,11 @@ on both levels, the lock, design and bench checks of both ECO configurations
 on the patched copies, the unit, smoke, top and latency tests, the partition's flow
 through placement with its floorplan and scan checks, the equivalence proof of
 that placed netlist against the RTL, the early sign-off run of both levels and
-the macro check. It took 36 minutes at commit fb67fba while the clean build of release 1.3 shared the machine, 16 of them in the bench step.
+the macro check. The two ECO bench runs, which spend about six minutes
+each compiling the patched testbench, run in the background beside the
+base benches and the mutants. CI took 1,015 s on a clean clone with an
+empty HOME at commit 58cce13 (its tree run as commit 6e5f26a), against
+1,744 s with the runs one after another at commit 6b3a371.
 
 `make signoff` rebuilds both levels of release 1.2 from RTL to GDS,
 applies the ECO (`make eco-layout`: the patched sources, the patched
