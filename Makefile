@@ -23,10 +23,18 @@ RUSTON_SLC_RTL := $(call design_files,design.json)
 $(if $(SLC_LINE_RTL),,$(error no RTL list in designs/slc_line.json))
 $(if $(RUSTON_SLC_RTL),,$(error no RTL list in design.json))
 
-SLC_LINE_SDC_FUNC    := constraints/slc_line.func.sdc
+# One layout of each level is built to the 1.1 GHz grade's constraints and
+# signed off at both grades. The 1.1 GHz files are generated from the 1.0 GHz
+# ones (make grade-files).
+SLC_LINE_SDC_FUNC    := constraints/slc_line_1100.func.sdc
 SLC_LINE_SDC_SHIFT   := constraints/slc_line.shift.sdc
-RUSTON_SLC_SDC_FUNC  := constraints/ruston_slc.func.sdc
-RUSTON_SLC_SDC_SHIFT := constraints/ruston_slc.shift.sdc
+RUSTON_SLC_SDC_FUNC  := constraints/ruston_slc_1100.func.sdc
+RUSTON_SLC_SDC_SHIFT := constraints/ruston_slc_1100.shift.sdc
+
+# Grades and their sign-off configurations
+GRADES         := 1000 1100
+grade_suffix    = $(if $(filter 1100,$(1)),_1100)
+GRADE_CONFIGS  := slc_line ruston_slc slc_line_1100 ruston_slc_1100
 
 # -----------------------------------------------------------------------------
 # Results shared with the layout stages
@@ -80,10 +88,7 @@ kit: $(KIT_STAMP)
 # Tool rules and layout stages
 # -----------------------------------------------------------------------------
 include tools/flow.mk
--include $(sort $(filter-out flow/eco.mk,$(wildcard flow/*.mk)))
-
-# The ECO builds on both levels' layouts, so it comes last.
-include flow/eco.mk
+-include $(sort $(wildcard flow/*.mk))
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -104,14 +109,30 @@ bench:
 	signoff run signoff/ruston_slc.toml --only design,bench
 
 # -----------------------------------------------------------------------------
+# Grade files
+# -----------------------------------------------------------------------------
+# The 1.1 GHz grade's constraints and design files are generated. The check
+# writes them afresh and fails on any difference from the committed copies.
+GRADE_FILES := constraints/slc_line_1100.func.sdc constraints/ruston_slc_1100.func.sdc \
+               constraints/ruston_slc_1100.shift.sdc designs/slc_line_1100.json designs/ruston_slc_1100.json
+
+.PHONY: grade-files check-grade-files
+grade-files:
+	scripts/make_grade.py .
+
+check-grade-files:
+	rm -rf $(BUILD)/grade && mkdir -p $(BUILD)/grade
+	scripts/make_grade.py $(BUILD)/grade
+	status=0; for file in $(GRADE_FILES); do \
+	    cmp -s $$file $(BUILD)/grade/$$file || { echo "check-grade-files: $$file differs from its generated copy" >&2; status=1; }; \
+	done; exit $$status
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 .PHONY: validate early-slc_line early-ruston_slc early
 validate:
-	signoff validate signoff/slc_line.toml
-	signoff validate signoff/ruston_slc.toml
-	signoff validate signoff/slc_line_eco.toml
-	signoff validate signoff/ruston_slc_eco.toml
+	for config in $(GRADE_CONFIGS); do signoff validate signoff/$$config.toml; done
 
 SLC_LINE_EARLY_INPUT   ?= $(SLC_LINE_NETLIST)
 RUSTON_SLC_EARLY_INPUT ?= $(RUSTON_SLC_NETLIST)
@@ -125,7 +146,8 @@ early-ruston_slc: $(RUSTON_SLC_EARLY_INPUT)
 early: early-slc_line early-ruston_slc
 
 # Each partition is judged whole before its top, whose check reads its
-# verdict: release 1.2's levels first, then the ECO's.
+# verdict, and each grade on the same layout. The own checks then run once
+# for each grade.
 # Every step runs, and the target fails at the end if any of them failed. Each
 # step's wall time goes to SIGNOFF_TIMES. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv, which the release runs then compare against.
@@ -138,10 +160,11 @@ signoff: all
 	status=0; \
 	for step in "signoff run signoff/slc_line.toml $(SIGNOFF_FLAGS)" \
 	            "signoff run signoff/ruston_slc.toml $(SIGNOFF_FLAGS)" \
-	            "signoff run signoff/slc_line_eco.toml $(SIGNOFF_FLAGS)" \
-	            "signoff run signoff/ruston_slc_eco.toml $(SIGNOFF_FLAGS)" \
-	            "$(MAKE) --no-print-directory $(PROJECT_CHECKS)" \
-	            "$(MAKE) --no-print-directory eco-handoff" \
+	            "signoff run signoff/slc_line_1100.toml $(SIGNOFF_FLAGS)" \
+	            "signoff run signoff/ruston_slc_1100.toml $(SIGNOFF_FLAGS)" \
+	            "$(MAKE) --no-print-directory $(PROJECT_CHECKS) GRADE=1000" \
+	            "$(MAKE) --no-print-directory $(PROJECT_CHECKS) GRADE=1100" \
+	            "$(MAKE) --no-print-directory handoff" \
 	            "$(MAKE) --no-print-directory cell-breakdown repeater-census decap-figures extraction-compare slc_line-routed-image ruston_slc-routed-image"; do \
 	    start=$$(date +%s); \
 	    $$step || { echo "signoff: '$$step' failed" >&2; status=1; }; \
@@ -155,10 +178,9 @@ signoff: all
 .PHONY: release
 release:
 	status=0; \
-	signoff run signoff/slc_line.toml --release --out $(BUILD)/signoff/release_slc_line || status=1; \
-	signoff run signoff/ruston_slc.toml --release --out $(BUILD)/signoff/release_ruston_slc || status=1; \
-	signoff run signoff/slc_line_eco.toml --release --out $(BUILD)/signoff/release_slc_line_eco || status=1; \
-	signoff run signoff/ruston_slc_eco.toml --release --out $(BUILD)/signoff/release_ruston_slc_eco || status=1; \
+	for config in $(GRADE_CONFIGS); do \
+	    signoff run signoff/$$config.toml --release --out $(BUILD)/signoff/release_$$config || status=1; \
+	done; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
@@ -166,18 +188,33 @@ release:
 # -----------------------------------------------------------------------------
 # The checks that the sign-off command does not make. Each level is judged on
 # its routed DEF once that exists, and on its placed DEF until then. Each
-# check must also fail on its case in tests/cases.
-OWN_DIR            := $(BUILD)/own
+# check must also fail on its case in tests/cases. GRADE=1100 reads the
+# 1.1 GHz grade's sign-off runs and constraints, and writes its own folder.
+GRADE                ?= 1000
+OWN_SUFFIX           := $(call grade_suffix,$(GRADE))
+$(if $(filter $(GRADE),$(GRADES)),,$(error GRADE=$(GRADE) is not one of $(GRADES)))
+OWN_DIR              := $(BUILD)/own$(OWN_SUFFIX)
+OWN_TOP_SDC_FUNC     := constraints/ruston_slc$(OWN_SUFFIX).func.sdc
+OWN_TOP_SDC_SHIFT    := constraints/ruston_slc$(OWN_SUFFIX).shift.sdc
+OWN_ENABLED_MACRO_MW := $(if $(OWN_SUFFIX),3.3,3.0)
 OWN_SLC_LINE_DEF   ?= $(firstword $(wildcard $(BUILD)/slc_line/final/slc_line.def) $(SLC_LINE_RESULT)/5_place.def)
 OWN_RUSTON_SLC_DEF ?= $(firstword $(wildcard $(BUILD)/ruston_slc/final/ruston_slc.def) $(RUSTON_SLC_LAYOUT_DIR)/6_place.def)
 OWN_PARTITION_LEF  ?= $(firstword $(wildcard $(BUILD)/slc_line/views/slc_line.lef) $(RUSTON_SLC_ABSTRACT_LEF))
-OWN_SIGNOFF_DIR    ?= $(BUILD)/signoff
+OWN_SIGNOFF_DIR    ?= $(BUILD)/signoff$(if $(OWN_SUFFIX),/grade$(OWN_SUFFIX))
 OWN_LAYOUT_ROOT    ?= $(BUILD)
 OWN_RESET_RTL      ?= $(RUSTON_SLC_RTL)
 OWN_RESET_NETLISTS ?= $(SLC_LINE_NETLIST) $(RUSTON_SLC_NETLIST)
 OWN_VIEWS          ?= $(RUSTON_SLC_PARTITION_VIEWS)
 OWN_CHECKS         := own-scan-shift own-reset-x own-slvt own-floorplan own-channels own-latency \
                       own-flat-timing own-partition-ports own-boundary-clocks own-ir-pair check-no-256x128
+
+# The 1.1 GHz grade's runs are read under the levels' own names.
+.PHONY: own-signoff-runs
+own-signoff-runs:
+ifneq ($(OWN_SUFFIX),)
+	mkdir -p $(OWN_SIGNOFF_DIR)
+	for level in slc_line ruston_slc; do ln -sfn ../$$level$(OWN_SUFFIX) $(OWN_SIGNOFF_DIR)/$$level; done
+endif
 
 # Every check runs, and the target fails at the end if any of them failed.
 .PHONY: own-signoff $(OWN_CHECKS)
@@ -311,11 +348,11 @@ own-latency:
 OWN_FLAT_DIR := $(OWN_DIR)/flat
 OWN_FLAT_ENV  = KIT_DIR=$(KIT_DIR) SIGNOFF_DIR=$(OWN_SIGNOFF_DIR) LAYOUT_ROOT=$(OWN_LAYOUT_ROOT)
 
-own-flat-timing: $(KIT_STAMP)
+own-flat-timing: $(KIT_STAMP) own-signoff-runs
 	@mkdir -p $(OWN_FLAT_DIR)
 	status=0; \
 	for corner in SS FF; do \
-	    $(OWN_FLAT_ENV) CORNER=$$corner SDC=$(RUSTON_SLC_SDC_FUNC) REPORT_DIR=$(OWN_FLAT_DIR) \
+	    $(OWN_FLAT_ENV) CORNER=$$corner SDC=$(OWN_TOP_SDC_FUNC) REPORT_DIR=$(OWN_FLAT_DIR) \
 	        $(PNR) scripts/own/flat_timing.tcl > $(OWN_FLAT_DIR)/$$corner.log 2>&1 || status=1; \
 	    grep -h '^FLAT' $(OWN_FLAT_DIR)/$$corner.log || echo "FLAT FAIL $$corner: no verdict in $(OWN_FLAT_DIR)/$$corner.log"; \
 	done; \
@@ -331,7 +368,7 @@ own-flat-timing: $(KIT_STAMP)
 OWN_BOUNDARY_DIR    := $(OWN_DIR)/boundary
 OWN_BOUNDARY_LIMITS := MEAN_LIMIT=10 WORST_LIMIT=30
 
-own-boundary-clocks: $(KIT_STAMP)
+own-boundary-clocks: $(KIT_STAMP) own-signoff-runs
 	@mkdir -p $(OWN_BOUNDARY_DIR)
 	$(OWN_FLAT_ENV) $(OWN_BOUNDARY_LIMITS) CORNER=SS MODE=func SDC=tests/cases/boundary_clock_shift.sdc \
 	    REPORT_DIR=$(OWN_BOUNDARY_DIR)/case $(PNR) scripts/own/boundary_clocks.tcl > $(OWN_BOUNDARY_DIR)/case.log 2>&1 || true
@@ -339,7 +376,7 @@ own-boundary-clocks: $(KIT_STAMP)
 	    || { echo "own-boundary-clocks: the check passed u_line3 clocked 70 ps late" >&2; exit 1; }
 	status=0; \
 	for mode in func shift; do \
-	    $(OWN_FLAT_ENV) $(OWN_BOUNDARY_LIMITS) CORNER=SS MODE=$$mode SDC=constraints/ruston_slc.$$mode.sdc \
+	    $(OWN_FLAT_ENV) $(OWN_BOUNDARY_LIMITS) CORNER=SS MODE=$$mode SDC=constraints/ruston_slc$(OWN_SUFFIX).$$mode.sdc \
 	        REPORT_DIR=$(OWN_BOUNDARY_DIR) $(PNR) scripts/own/boundary_clocks.tcl > $(OWN_BOUNDARY_DIR)/$$mode.log 2>&1 || status=1; \
 	    grep -h '^BOUNDARY' $(OWN_BOUNDARY_DIR)/$$mode.log || echo "BOUNDARY FAIL SS $$mode: no verdict in $(OWN_BOUNDARY_DIR)/$$mode.log"; \
 	done; \
@@ -349,11 +386,11 @@ own-boundary-clocks: $(KIT_STAMP)
 # SS and hold at FF, from the same sign-off runs as flat timing.
 OWN_PORTS_DIR := $(OWN_DIR)/ports
 
-own-partition-ports: $(KIT_STAMP)
+own-partition-ports: $(KIT_STAMP) own-signoff-runs
 	@mkdir -p $(OWN_PORTS_DIR)
 	for corner in SS FF; do \
 	    for mode in flat views; do \
-	        $(OWN_FLAT_ENV) CORNER=$$corner MODE=$$mode SDC=$(RUSTON_SLC_SDC_FUNC) \
+	        $(OWN_FLAT_ENV) CORNER=$$corner MODE=$$mode SDC=$(OWN_TOP_SDC_FUNC) \
 	            PARTITION_LIB=$(OWN_VIEWS)/slc_line_$$(echo $$corner | tr A-Z a-z).lib \
 	            PORTS_OUT=$(OWN_PORTS_DIR)/$${mode}_$$corner.txt \
 	            $(PNR) scripts/own/partition_ports.tcl > $(OWN_PORTS_DIR)/$${mode}_$$corner.log 2>&1 \
@@ -377,7 +414,7 @@ own-partition-ports: $(KIT_STAMP)
 OWN_IR_DIR := $(OWN_DIR)/ir_pair
 OWN_IR_ENV  = KIT_DIR=$(KIT_DIR) SIGNOFF_DIR=$(OWN_SIGNOFF_DIR) LAYOUT_ROOT=$(OWN_LAYOUT_ROOT) PARTITION_LEF=$(OWN_PARTITION_LEF)
 
-own-ir-pair: $(KIT_STAMP) $(OWN_PARTITION_LEF) tests/cases/ir_pair_every_macro.env
+own-ir-pair: $(KIT_STAMP) own-signoff-runs $(OWN_PARTITION_LEF) tests/cases/ir_pair_every_macro.env
 	@mkdir -p $(OWN_IR_DIR)/case
 	for level in slc_line ruston_slc; do \
 	    env $(OWN_IR_ENV) IR_LEVEL=$$level $$(grep -v '^#' tests/cases/ir_pair_every_macro.env) REPORT_DIR=$(OWN_IR_DIR)/case \
@@ -387,7 +424,7 @@ own-ir-pair: $(KIT_STAMP) $(OWN_PARTITION_LEF) tests/cases/ir_pair_every_macro.e
 	    && grep -q '^IRPAIR FAIL ruston_slc top:' $(OWN_IR_DIR)/case/ruston_slc.log \
 	    || { echo "own-ir-pair: the check passed 12 mW on every macro" >&2; exit 1; }
 	for level in slc_line ruston_slc; do \
-	    $(OWN_IR_ENV) IR_LEVEL=$$level IR_ENABLED=pair IR_ENABLED_MW=3.0 REPORT_DIR=$(OWN_IR_DIR) \
+	    $(OWN_IR_ENV) IR_LEVEL=$$level IR_ENABLED=pair IR_ENABLED_MW=$(OWN_ENABLED_MACRO_MW) REPORT_DIR=$(OWN_IR_DIR) \
 	        $(PNR) scripts/own/ir_pair.tcl > $(OWN_IR_DIR)/$$level.log 2>&1 \
 	        || { grep -h '^IRPAIR' $(OWN_IR_DIR)/$$level.log || tail -3 $(OWN_IR_DIR)/$$level.log; exit 1; }; \
 	done
@@ -433,10 +470,9 @@ all: kit synth equiv check-no-256x128 $(LAYOUT_GOALS)
 # time is written to build/ci/times.txt.
 CI_DIR   := $(BUILD)/ci
 CI_JOBS  := 6
-CI_STEPS := ci-kit ci-bench-eco-start ci-bench-base ci-mutants ci-bench-eco-wait ci-tests ci-place ci-equiv \
-            ci-early ci-macros
+CI_STEPS := ci-kit ci-grades ci-bench ci-mutants ci-tests ci-place ci-equiv ci-early ci-macros
 
-.PHONY: ci ci-bench $(CI_STEPS)
+.PHONY: ci $(CI_STEPS)
 ci:
 	@mkdir -p $(CI_DIR)
 	@: > $(CI_DIR)/times.txt
@@ -449,46 +485,16 @@ ci:
 
 ci-kit: kit
 
-# Coverage joins the bench from the RTL freeze on. The ECO configurations run
-# their lock, design and bench on the patched copies. Each of their runs
-# spends about six minutes compiling the patched testbench, mostly on one
-# core, so CI starts both in the background, runs the base benches and the
-# mutants beside them, and then waits for their exit codes. A background
-# run's log is shown when it has ended.
-CI_ECO_BENCHES := slc_line_eco ruston_slc_eco
-ci_eco_bench    = signoff run signoff/$(1).toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/bench_$(1)
+# Both grades share the RTL and the testbench, so the bench, coverage and
+# mutants run once, in the 1.0 GHz configurations. The 1.1 GHz ones run
+# their lock and design checks, beside the check of the generated files.
+ci-grades: check-grade-files
+	signoff run signoff/slc_line_1100.toml --only lock,design -j $(CI_JOBS) --out $(CI_DIR)/design_slc_line_1100
+	signoff run signoff/ruston_slc_1100.toml --only lock,design -j $(CI_JOBS) --out $(CI_DIR)/design_ruston_slc_1100
 
-ci-bench: ci-bench-base eco-configs eco-sources
-	$(call ci_eco_bench,slc_line_eco)
-	$(call ci_eco_bench,ruston_slc_eco)
-
-ci-bench-base:
+ci-bench:
 	signoff run signoff/slc_line.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_DIR)/bench_slc_line
 	signoff run signoff/ruston_slc.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_DIR)/bench_ruston_slc
-
-ci-bench-eco-start: eco-configs eco-sources
-	@mkdir -p $(CI_DIR)
-	@for config in $(CI_ECO_BENCHES); do \
-	    rm -f $(CI_DIR)/bench_$$config.rc; \
-	    echo "$(call ci_eco_bench,$$config) (in the background)"; \
-	    ( $(call ci_eco_bench,$$config) > $(CI_DIR)/bench_$$config.log 2>&1 \
-	        && echo 0 > $(CI_DIR)/bench_$$config.rc || echo $$? > $(CI_DIR)/bench_$$config.rc ) \
-	        < /dev/null > /dev/null 2>&1 & \
-	    echo $$! > $(CI_DIR)/bench_$$config.pid; \
-	done
-
-ci-bench-eco-wait:
-	@for config in $(CI_ECO_BENCHES); do \
-	    while [ ! -s $(CI_DIR)/bench_$$config.rc ] && kill -0 $$(cat $(CI_DIR)/bench_$$config.pid) 2> /dev/null; do \
-	        sleep 5; \
-	    done; \
-	    sleep 1; \
-	    cat $(CI_DIR)/bench_$$config.log; \
-	done
-	@status=0; for config in $(CI_ECO_BENCHES); do \
-	    rc=$$(cat $(CI_DIR)/bench_$$config.rc 2> /dev/null || echo "none, the run was lost"); \
-	    [ "$$rc" = 0 ] || { echo "ci: the bench run of $$config exited $$rc" >&2; status=1; }; \
-	done; exit $$status
 
 # Both levels draw their own mutants. The partition's draw covers only its own
 # modules, and its sign-off judges that draw, not the top's.
@@ -508,13 +514,17 @@ ci-place: slc_line-place slc_line-check
 ci-equiv: equiv-slc_line-placed
 
 # The top is not placed in CI, so its early run takes the synthesized netlist
-# and the partition views written from the placed partition.
+# and the partition views written from the placed partition. Both grades'
+# constraints are judged on the same layout.
 ci-early: $(SLC_LINE_RESULT)/5_place.def $(RUSTON_SLC_NETLIST) \
           $(addprefix $(RUSTON_SLC_VIEW_DIR)/,slc_line.lef slc_line_ss.lib slc_line_tt.lib slc_line_ff.lib)
-	signoff run signoff/slc_line.toml --early $(SLC_LINE_RESULT)/5_place.def -j $(CI_JOBS) \
-	    --out $(CI_DIR)/early_slc_line
-	signoff run signoff/ruston_slc.toml --early $(RUSTON_SLC_NETLIST) -j $(CI_JOBS) \
-	    -D partition_views=$(RUSTON_SLC_VIEW_DIR) --out $(CI_DIR)/early_ruston_slc
+	for suffix in $(foreach grade,$(GRADES),$(or $(call grade_suffix,$(grade)),_)); do \
+	    suffix=$${suffix#_}; suffix=$${suffix:+_$$suffix}; \
+	    signoff run signoff/slc_line$$suffix.toml --early $(SLC_LINE_RESULT)/5_place.def -j $(CI_JOBS) \
+	        --out $(CI_DIR)/early_slc_line$$suffix; \
+	    signoff run signoff/ruston_slc$$suffix.toml --early $(RUSTON_SLC_NETLIST) -j $(CI_JOBS) \
+	        -D partition_views=$(RUSTON_SLC_VIEW_DIR) --out $(CI_DIR)/early_ruston_slc$$suffix; \
+	done
 
 ci-macros:
 	$(MAKE) --no-print-directory check-no-256x128 LAYOUT_DEFS=$(SLC_LINE_RESULT)/5_place.def

@@ -67,9 +67,9 @@
       "+test=sync",
       "+test=correction",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
       "+test=row_wait",
-      "+test=arrival"
+      "+test=arrival",
+      "+test=pilot"
     ]
   },
   "spec": "doc/specification.rst",

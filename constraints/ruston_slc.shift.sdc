@@ -12,6 +12,12 @@ set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_cfg}]
 set_clock_uncertainty -hold  8  [get_clocks {clk_core clk_cfg}]
 
 # -----------------------------------------------------------------------------
+# Slew limits
+# -----------------------------------------------------------------------------
+set_max_transition 150 [current_design]
+set_max_transition -clock_path 60 [all_clocks]
+
+# -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------
 # Scan shift: every scan flop takes its scan input, every clock gate is open
@@ -38,9 +44,13 @@ set_load 10 [all_outputs]
 # -----------------------------------------------------------------------------
 # The reset ports still reach the first synchronizer stages asynchronously in
 # shift, so they keep the bound of the functional mode and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
+# The 1.0 GHz grade. The 1.1 GHz grade's copy differs only in these periods.
+set clk_core_period 1000
+set clk_cfg_period  2000
+
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
-set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_cfg_n]
+set_max_delay $clk_cfg_period -ignore_clock_latency -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports rst_cfg_n]
 
 # -----------------------------------------------------------------------------

@@ -5,9 +5,18 @@
 # -----------------------------------------------------------------------------
 # Clock
 # -----------------------------------------------------------------------------
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# The 1.0 GHz grade. The 1.1 GHz grade's copy differs only in this period.
+set clk_core_period 1000
+
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold  8  [get_clocks clk_core]
+
+# -----------------------------------------------------------------------------
+# Slew limits
+# -----------------------------------------------------------------------------
+set_max_transition 150 [current_design]
+set_max_transition -clock_path 60 [all_clocks]
 
 # -----------------------------------------------------------------------------
 # Mode
@@ -37,40 +46,40 @@ set_load 10 [all_outputs]
 # -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
-# Each figure is the share of the period that the top spends outside the
+# Each budget is the share of the period that the top spends outside the
 # partition, counted from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
 # Reset from the top's pipeline register
-set_input_delay  {*}$outside -max 300 [get_ports rst_n]
+set_input_delay  {*}$outside -max [expr {0.30 * $clk_core_period}] [get_ports rst_n]
 set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 
 # Tones and credits, west edge
-set_input_delay  {*}$outside -max 500 [get_ports {tone_valid tone_data*}]
+set_input_delay  {*}$outside -max [expr {0.50 * $clk_core_period}] [get_ports {tone_valid tone_data*}]
 set_input_delay  {*}$outside -min 0   [get_ports {tone_valid tone_data*}]
-set_output_delay {*}$outside -max 500 [get_ports tone_credit]
+set_output_delay {*}$outside -max [expr {0.50 * $clk_core_period}] [get_ports tone_credit]
 set_output_delay {*}$outside -min 0   [get_ports tone_credit]
 
 # Decisions and reports, east edge
-set_input_delay  {*}$outside -max 500 [get_ports {dec_ready rpt_ready}]
+set_input_delay  {*}$outside -max [expr {0.50 * $clk_core_period}] [get_ports {dec_ready rpt_ready}]
 set_input_delay  {*}$outside -min 0   [get_ports {dec_ready rpt_ready}]
-set_output_delay {*}$outside -max 550 [get_ports {dec_valid dec_word* rpt_valid rpt_sample*}]
+set_output_delay {*}$outside -max [expr {0.55 * $clk_core_period}] [get_ports {dec_valid dec_word* rpt_valid rpt_sample*}]
 set_output_delay {*}$outside -min 0   [get_ports {dec_valid dec_word* rpt_valid rpt_sample*}]
 
 # Table access bus, broadcast to every partition
 set acc_inputs [get_ports {acc_valid acc_write acc_space* acc_index* acc_wdata* acc_wstrb*}]
-set_input_delay  {*}$outside -max 600 $acc_inputs
+set_input_delay  {*}$outside -max [expr {0.60 * $clk_core_period}] $acc_inputs
 set_input_delay  {*}$outside -min 0   $acc_inputs
-set_output_delay {*}$outside -max 600 [get_ports {acc_done acc_rdata*}]
+set_output_delay {*}$outside -max [expr {0.60 * $clk_core_period}] [get_ports {acc_done acc_rdata*}]
 set_output_delay {*}$outside -min 0   [get_ports {acc_done acc_rdata*}]
 
 # Status to the global registers
-set_output_delay {*}$outside -max 500 [get_ports {held_update busy}]
+set_output_delay {*}$outside -max [expr {0.50 * $clk_core_period}] [get_ports {held_update busy}]
 set_output_delay {*}$outside -min 0   [get_ports {held_update busy}]
 
 # Scan chains, which carry functional data out of their last flops
-set_input_delay  {*}$outside -max 500 [get_ports scan_in*]
+set_input_delay  {*}$outside -max [expr {0.50 * $clk_core_period}] [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
-set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -max [expr {0.50 * $clk_core_period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]

@@ -10,6 +10,12 @@ set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold  8  [get_clocks clk_core]
 
 # -----------------------------------------------------------------------------
+# Slew limits
+# -----------------------------------------------------------------------------
+set_max_transition 150 [current_design]
+set_max_transition -clock_path 60 [all_clocks]
+
+# -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------
 # Scan shift: every scan flop takes its scan input and every clock gate is open.

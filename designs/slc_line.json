@@ -46,7 +46,7 @@
     "seconds": 10,
     "timescale": "1ns/1ps",
     "instance": "dut.u_line0",
-    "plusargs": ["+test=workload", "+test=tables", "+test=backpressure", "+test=hazards", "+test=loadings", "+test=ingress", "+test=sync", "+test=correction", "+test=resets +seed=1", "+test=resets +seed=2", "+test=arrival"]
+    "plusargs": ["+test=workload", "+test=tables", "+test=backpressure", "+test=hazards", "+test=loadings", "+test=ingress", "+test=sync", "+test=correction", "+test=resets +seed=1", "+test=resets +seed=2", "+test=arrival", "+test=pilot"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/slc_model_pkg.sv",
