@@ -454,6 +454,28 @@ extraction-compare: $(KIT_STAMP)
 	cat $(OWN_EXTRACTION_DIR)/*_SS.txt $(OWN_EXTRACTION_DIR)/*_FF.txt > $(OWN_EXTRACTION_DIR)/compare.txt
 	cat $(OWN_EXTRACTION_DIR)/compare.txt
 
+# Worst paths by group on each placed level, at the layout's constraints,
+# and the endpoints that fail. A record, not a check.
+TRIAL_DIR := $(BUILD)/trial
+TRIAL_ENV  = KIT_DIR=$(KIT_DIR) PARTITION_LIB=$(RUSTON_SLC_PARTITION_VIEWS)/slc_line_ss.lib
+
+.PHONY: trial trial-slc_line trial-ruston_slc
+trial: trial-slc_line trial-ruston_slc
+
+trial-slc_line: $(SLC_LINE_RESULT)/5_place.odb $(KIT_STAMP)
+	@mkdir -p $(TRIAL_DIR)
+	$(TRIAL_ENV) LEVEL=slc_line TRIAL_DB=$< SDC=$(SLC_LINE_SDC_FUNC) TRIAL_OUT=$(TRIAL_DIR)/slc_line.txt \
+	    $(PNR) scripts/own/trial_paths.tcl > $(TRIAL_DIR)/slc_line.log 2>&1 \
+	    || { grep -h '^TRIAL FAIL' $(TRIAL_DIR)/slc_line.log || tail -5 $(TRIAL_DIR)/slc_line.log; exit 1; }
+	cat $(TRIAL_DIR)/slc_line.txt
+
+trial-ruston_slc: $(RUSTON_SLC_LAYOUT_DIR)/6_place.odb $(KIT_STAMP)
+	@mkdir -p $(TRIAL_DIR)
+	$(TRIAL_ENV) LEVEL=ruston_slc TRIAL_DB=$< SDC=$(RUSTON_SLC_SDC_FUNC) TRIAL_OUT=$(TRIAL_DIR)/ruston_slc.txt \
+	    $(PNR) scripts/own/trial_paths.tcl > $(TRIAL_DIR)/ruston_slc.log 2>&1 \
+	    || { grep -h '^TRIAL FAIL' $(TRIAL_DIR)/ruston_slc.log || tail -5 $(TRIAL_DIR)/ruston_slc.log; exit 1; }
+	cat $(TRIAL_DIR)/ruston_slc.txt
+
 # -----------------------------------------------------------------------------
 # Everything
 # -----------------------------------------------------------------------------
@@ -509,7 +531,7 @@ ci-tests:
 	tests/top/run.sh
 	tests/latency/run_latency.sh
 
-ci-place: slc_line-place slc_line-check
+ci-place: slc_line-place slc_line-check trial-slc_line
 
 ci-equiv: equiv-slc_line-placed
 
