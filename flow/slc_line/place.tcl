@@ -13,8 +13,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # Global placement
 # ---------------------------------------------------------------------------
 
+# The placer's own repairs are not kept, so that the design repair below
+# meets the 150 ps slew limit in one pass. Kept, they added 37 um2 more
+# buffers and inverters at the same constraints.
 global_placement -timing_driven -routability_driven \
-  -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+  -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 \
+  -keep_resize_below_overflow 0
 
 # ---------------------------------------------------------------------------
 # Design repair
@@ -24,6 +28,16 @@ estimate_parasitics -placement
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
 buffer_ports -inputs -outputs
+
+# Each buffered port keeps its buffer. Setup repair at 1.1 GHz had taken
+# the buffer of tone_valid out and hung logic on the port. Ports under case
+# analysis (scan_en, scan_mode) have no buffer yet and stay free for repair.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set net [get_nets -of_objects $port]
+  if {[llength [get_pins -quiet -of_objects $net]] == 1} {
+    set_dont_touch $net
+  }
+}
 repair_design
 
 set_placement_padding -global -left 1 -right 1
