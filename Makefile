@@ -213,7 +213,7 @@ OWN_CHECKS         := own-scan-shift own-reset-x own-slvt own-floorplan own-chan
 own-signoff-runs:
 ifneq ($(OWN_SUFFIX),)
 	mkdir -p $(OWN_SIGNOFF_DIR)
-	for level in slc_line ruston_slc; do ln -sfn ../$$level$(OWN_SUFFIX) $(OWN_SIGNOFF_DIR)/$$level; done
+	for level in slc_line ruston_slc; do ln -sfn ../$${level}$(OWN_SUFFIX) $(OWN_SIGNOFF_DIR)/$$level; done
 endif
 
 # Every check runs, and the target fails at the end if any of them failed.
@@ -321,13 +321,16 @@ decap-figures: $(KIT_STAMP)
 	cat $(OWN_DIR)/decap_figures.txt
 
 # Partition utilization and region density, by the partition's own check
-own-floorplan: $(OWN_SLC_LINE_DEF) $(SLC_LINE_RESULT)/4_stitch.def
+# The utilization and region limits hold on the placed design, and the
+# routed figures are reported beside them (specification 6.2).
+own-floorplan: $(OWN_SLC_LINE_DEF) $(SLC_LINE_RESULT)/4_stitch.def $(SLC_LINE_RESULT)/5_place.def
 	@mkdir -p $(OWN_DIR)
 	$(SLC_LINE_CHECK_ENV) CHECK_DEF=$< START_DEF=$(SLC_LINE_RESULT)/4_stitch.def CHECK_CASE=tests/cases/start_without_taps.tcl \
 	    $(IMAGE_TOOL) scripts/check_floorplan.tcl > $(OWN_DIR)/floorplan_case.log 2>&1 || true
 	grep '^FAIL  start_utilization *[0-9]' $(OWN_DIR)/floorplan_case.log \
 	    || { echo "own-floorplan: the check did not fail a start without taps" >&2; exit 1; }
-	$(SLC_LINE_CHECK_ENV) CHECK_DEF=$< START_DEF=$(SLC_LINE_RESULT)/4_stitch.def $(IMAGE_TOOL) scripts/check_floorplan.tcl
+	$(SLC_LINE_CHECK_ENV) CHECK_DEF=$< START_DEF=$(SLC_LINE_RESULT)/4_stitch.def PLACED_DEF=$(SLC_LINE_RESULT)/5_place.def \
+	    $(IMAGE_TOOL) scripts/check_floorplan.tcl
 
 # Channels between the top's partitions
 own-channels: $(OWN_RUSTON_SLC_DEF) $(OWN_PARTITION_LEF)
@@ -361,24 +364,33 @@ own-flat-timing: $(KIT_STAMP) own-signoff-runs
 	    $(PNR) scripts/own/flat_timing.tcl > $(OWN_FLAT_DIR)/case.log 2>&1 || true
 	grep -q '^FLAT FAIL SS setup' $(OWN_FLAT_DIR)/case.log \
 	    || { echo "own-flat-timing: the check passed with 1.5 ns of setup uncertainty" >&2; exit 1; }
+	$(OWN_FLAT_ENV) CORNER=FF SDC=tests/cases/flat_timing_hold.sdc REPORT_DIR=$(OWN_FLAT_DIR)/case_hold \
+	    $(PNR) scripts/own/flat_timing.tcl > $(OWN_FLAT_DIR)/case_hold.log 2>&1 || true
+	grep -q '^FLAT FAIL FF hold' $(OWN_FLAT_DIR)/case_hold.log \
+	    || { echo "own-flat-timing: the check passed with 23 ps of hold uncertainty" >&2; exit 1; }
 
 # Clock arrivals at both registers of every path across a partition
-# boundary, flat at SS, by class. Scan links are timed in shift mode. The
-# case slows one partition's tree.
+# boundary, flat at SS and FF, by class. Scan links are timed in shift mode.
+# The case slows one partition's tree and must fail at both corners.
 OWN_BOUNDARY_DIR    := $(OWN_DIR)/boundary
-OWN_BOUNDARY_LIMITS := MEAN_LIMIT=10 WORST_LIMIT=30
+OWN_BOUNDARY_LIMITS := MEAN_LIMIT=10 PATH_LIMIT=30
 
 own-boundary-clocks: $(KIT_STAMP) own-signoff-runs
-	@mkdir -p $(OWN_BOUNDARY_DIR)
-	$(OWN_FLAT_ENV) $(OWN_BOUNDARY_LIMITS) CORNER=SS MODE=func SDC=tests/cases/boundary_clock_shift.sdc \
-	    REPORT_DIR=$(OWN_BOUNDARY_DIR)/case $(PNR) scripts/own/boundary_clocks.tcl > $(OWN_BOUNDARY_DIR)/case.log 2>&1 || true
-	grep -q '^BOUNDARY FAIL SS func' $(OWN_BOUNDARY_DIR)/case.log \
-	    || { echo "own-boundary-clocks: the check passed u_line3 clocked 70 ps late" >&2; exit 1; }
+	@mkdir -p $(OWN_BOUNDARY_DIR)/case
+	for corner in SS FF; do \
+	    $(OWN_FLAT_ENV) $(OWN_BOUNDARY_LIMITS) CORNER=$$corner MODE=func SDC=tests/cases/boundary_clock_shift.sdc \
+	        REPORT_DIR=$(OWN_BOUNDARY_DIR)/case $(PNR) scripts/own/boundary_clocks.tcl > $(OWN_BOUNDARY_DIR)/case/$$corner.log 2>&1 || true; \
+	    grep -q "^BOUNDARY FAIL $$corner func [a-z]" $(OWN_BOUNDARY_DIR)/case/$$corner.log \
+	        || { echo "own-boundary-clocks: the check passed u_line3 clocked late at $$corner" >&2; exit 1; }; \
+	done
 	status=0; \
-	for mode in func shift; do \
-	    $(OWN_FLAT_ENV) $(OWN_BOUNDARY_LIMITS) CORNER=SS MODE=$$mode SDC=constraints/ruston_slc$(OWN_SUFFIX).$$mode.sdc \
-	        REPORT_DIR=$(OWN_BOUNDARY_DIR) $(PNR) scripts/own/boundary_clocks.tcl > $(OWN_BOUNDARY_DIR)/$$mode.log 2>&1 || status=1; \
-	    grep -h '^BOUNDARY' $(OWN_BOUNDARY_DIR)/$$mode.log || echo "BOUNDARY FAIL SS $$mode: no verdict in $(OWN_BOUNDARY_DIR)/$$mode.log"; \
+	for corner in SS FF; do \
+	    for mode in func shift; do \
+	        log=$(OWN_BOUNDARY_DIR)/$${corner}_$$mode.log; \
+	        $(OWN_FLAT_ENV) $(OWN_BOUNDARY_LIMITS) CORNER=$$corner MODE=$$mode SDC=constraints/ruston_slc$(OWN_SUFFIX).$$mode.sdc \
+	            REPORT_DIR=$(OWN_BOUNDARY_DIR) $(PNR) scripts/own/boundary_clocks.tcl > $$log 2>&1 || status=1; \
+	        grep -h '^BOUNDARY' $$log || echo "BOUNDARY FAIL $$corner $$mode: no verdict in $$log"; \
+	    done; \
 	done; \
 	exit $$status
 

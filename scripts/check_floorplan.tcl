@@ -21,6 +21,21 @@ if {[info exists ::env(START_DEF)] && [file readable $::env(START_DEF)]} {
   }
 }
 
+# With PLACED_DEF given, the utilization and region limits are judged on
+# the placed design and the figures of CHECK_DEF are reported beside them.
+set placed_block NULL
+if {[info exists ::env(PLACED_DEF)]} {
+  set placed_db [odb::dbDatabase_create]
+  foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    odb::read_lef $placed_db $lef
+  }
+  if {![file readable $::env(PLACED_DEF)]
+      || [catch {[odb::read_def [$placed_db getTech] $::env(PLACED_DEF)] getBlock} placed_block]} {
+    puts "FAIL  placed_design          no readable PLACED_DEF $::env(PLACED_DEF)"
+    exit 1
+  }
+}
+
 # A test case edits the design here to show that the checks fail.
 if {[info exists ::env(CHECK_CASE)]} {
   source $::env(CHECK_CASE)
@@ -193,9 +208,47 @@ result macro_keepout [expr {$keepout_faults == 0}] "$keepout_faults cells inside
 
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-result logic_utilization \
-  [expr {$utilization >= [lindex $utilization_range 0] && $utilization <= [lindex $utilization_range 1]}] \
-  [format "%.1f %% (utilisation_pct %.1f %%)" $utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+set utilization_text [format "%.1f %% (utilisation_pct %.1f %%)" $utilization \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+# Cell area of the placed design, in all and by region
+proc placed_area {block regions} {
+  set total 0.0
+  foreach {name box} $regions {
+    dict set used $name 0.0
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match -nocase *FILL* [$master getName]] || [string match DECAP* [$master getName]]} {
+      continue
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set total [expr {$total + $area}]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach {name region} $regions {
+      lassign $region x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        dict set used $name [expr {[dict get $used $name] + $area}]
+      }
+    }
+  }
+  return [list $total $used]
+}
+
+if {$placed_block ne "NULL"} {
+  lassign [placed_area $placed_block $regions] placed_cells placed_used
+  set placed_utilization [expr {100.0 * $placed_cells / ($core_area - $macro_area)}]
+  result logic_utilization \
+    [expr {$placed_utilization >= [lindex $utilization_range 0] && $placed_utilization <= [lindex $utilization_range 1]}] \
+    [format "%.1f %% placed (utilisation_pct %.1f %%); %s routed" $placed_utilization \
+      [expr {100.0 * ($placed_cells + $macro_area) / $core_area}] $utilization_text]
+} else {
+  result logic_utilization \
+    [expr {$utilization >= [lindex $utilization_range 0] && $utilization <= [lindex $utilization_range 1]}] \
+    $utilization_text
+}
 
 # Starting utilization, on the database before placement
 if {$start_block eq "NULL"} {
@@ -233,15 +286,26 @@ if {$start_block eq "NULL"} {
 
 set dense {}
 set densities {}
+set judged_densities {}
 foreach {name region} $regions {
   lassign $region x0 y0 x1 y1
-  set density [expr {100.0 * $used($name) / ([um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]])}]
+  set region_area [expr {[um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
+  set density [expr {100.0 * $used($name) / $region_area}]
   lappend densities [format "%s %.0f" $name $density]
+  if {$placed_block ne "NULL"} {
+    set density [expr {100.0 * [dict get $placed_used $name] / $region_area}]
+    lappend judged_densities [format "%s %.0f" $name $density]
+  }
   if {$density > $region_limit} {
     lappend dense $name
   }
 }
-result region_density [expr {[llength $dense] == 0}] [join $densities ", "]
+if {$placed_block ne "NULL"} {
+  result region_density [expr {[llength $dense] == 0}] \
+    "placed [join $judged_densities {, }]; routed [join $densities {, }]"
+} else {
+  result region_density [expr {[llength $dense] == 0}] [join $densities ", "]
+}
 
 # Each cell needs a tap in its own row within the distance, which covers
 # both of its wells.

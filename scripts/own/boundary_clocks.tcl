@@ -9,7 +9,7 @@ set signoff_dir $::env(SIGNOFF_DIR)
 set layout_root [expr {[info exists ::env(LAYOUT_ROOT)] ? $::env(LAYOUT_ROOT) : "build"}]
 set report_dir  $::env(REPORT_DIR)
 set mean_limit  $::env(MEAN_LIMIT)
-set worst_limit $::env(WORST_LIMIT)
+set path_limit  $::env(PATH_LIMIT)
 set partition   slc_line
 set top         ruston_slc
 file mkdir $report_dir
@@ -115,34 +115,67 @@ if {$mode eq "func"} {
   }
 }
 
-# A path starts at its register's output, so both ends are taken back to the
-# register's clock pin.
-proc clock_pin {pin} {
-  set found [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+# Clock arrival midway between early and late, as the port budgets take it,
+# once for each register
+proc arrival {pin} {
+  set name [get_full_name $pin]
+  if {![dict exists $::arrivals $name]} {
+    set late  [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq "" || abs($late) > 1e6 || abs($early) > 1e6} {
+      boundary_failed "no clock arrival at $name"
+    }
+    dict set ::arrivals $name [expr {($late + $early) / 2.0}]
+  }
+  return [dict get $::arrivals $name]
+}
+set arrivals {}
+
+proc clock_pin {cell} {
+  set found [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
   if {[llength $found] != 1} {
-    boundary_failed "no single clock pin on the register of [get_full_name $pin]"
+    boundary_failed "no single clock pin on the register [get_full_name $cell]"
   }
   return $found
 }
 
-# Clock arrival midway between early and late, as the port budgets take it
-proc arrival {pin} {
-  set late  [get_property $pin arrival_max_rise]
-  set early [get_property $pin arrival_min_rise]
-  if {$late eq "" || $early eq "" || abs($late) > 1e6 || abs($early) > 1e6} {
-    boundary_failed "no clock arrival at [get_full_name $pin]"
+proc path_class {direction module} {
+  foreach {name class_direction modules} $::classes {
+    if {$class_direction ne $direction} {
+      continue
+    }
+    foreach pattern $modules {
+      if {[string match $pattern $module]} {
+        return $name
+      }
+    }
   }
-  return [expr {($late + $early) / 2.0}]
+  return other
 }
 
+# Side of every register, by its clock pin
+set side {}
+foreach cell $line_registers {
+  dict set side [get_full_name [clock_pin $cell]] line
+}
+foreach cell $top_registers {
+  dict set side [get_full_name [clock_pin $cell]] top
+}
+
+# Every register that captures across a boundary is found by its worst setup
+# path. The pairs are then taken from its whole fan-in, because the path that
+# sets its hold can start at another register than its worst setup path.
 set pairs {}
+set captures 0
 foreach direction {in out} {
   if {$direction eq "in"} {
     set from $top_registers
     set to   $line_registers
+    set other top
   } else {
     set from $line_registers
     set to   $top_registers
+    set other line
   }
   set paths [find_timing_paths -path_delay max -from $from -to $to \
     -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -152,56 +185,53 @@ foreach direction {in out} {
     if {$scan_end != ($mode eq "shift")} {
       continue
     }
-    set launch  [clock_pin [get_property $path startpoint]]
-    set capture [clock_pin $endpoint]
-    set top_pin [expr {$direction eq "in" ? $launch : $capture}]
-    set module [lindex [split [get_full_name $top_pin] .] 0]
-    set class ""
-    foreach {name class_direction modules} $classes {
-      if {$class_direction ne $direction} {
+    set capture [clock_pin [get_cells -of_objects $endpoint]]
+    set capture_name [get_full_name $capture]
+    set launches 0
+    foreach launch [get_fanin -to $endpoint -flat -startpoints_only] {
+      set launch_name [get_full_name $launch]
+      if {![dict exists $side $launch_name] || [dict get $side $launch_name] ne $other} {
         continue
       }
-      foreach pattern $modules {
-        if {[string match $pattern $module]} {
-          set class $name
-          break
-        }
-      }
-      if {$class ne ""} {
-        break
-      }
+      set top_pin [expr {$direction eq "in" ? $launch_name : $capture_name}]
+      set class [path_class $direction [lindex [split $top_pin .] 0]]
+      lappend pairs [list "$class $direction" $launch_name $capture_name [arrival $launch] [arrival $capture]]
+      incr launches
     }
-    if {$class eq ""} {
-      set class other
+    if {$launches == 0} {
+      boundary_failed "no launching register found behind $capture_name"
     }
-    lappend pairs [list "$class $direction" [get_full_name $launch] [get_full_name $capture] \
-      [arrival $launch] [arrival $capture] [get_property $path slack]]
+    incr captures
   }
 }
 if {[llength $pairs] == 0} {
   boundary_failed "no path crosses a partition boundary"
 }
 
+# The difference is the capturing register's arrival less the launching one's.
 set stream [open $report_dir/${corner}_${mode}_paths.txt w]
-puts $stream [format "%-12s %-60s %-60s %9s %9s %9s %9s" class launch capture launch_ps capture_ps difference slack]
+puts $stream [format "%-12s %-60s %-60s %9s %9s %9s" class launch capture launch_ps capture_ps difference]
 foreach pair [lsort -index 0 $pairs] {
-  lassign $pair key launch capture launch_at capture_at slack
-  puts $stream [format "%-12s %-60s %-60s %9.1f %9.1f %+9.1f %+9.1f" [join $key _] $launch $capture \
-    $launch_at $capture_at [expr {$capture_at - $launch_at}] $slack]
+  lassign $pair key launch capture launch_at capture_at
+  puts $stream [format "%-12s %-60s %-60s %9.1f %9.1f %+9.1f" [join $key _] $launch $capture \
+    $launch_at $capture_at [expr {$capture_at - $launch_at}]]
 }
 close $stream
 
 # -----------------------------------------------------------------------------
 # Verdict by class
 # -----------------------------------------------------------------------------
-# The difference is the capturing register's arrival less the launching one's.
+# The mean of a class and every single path in it are bounded, each path by
+# the difference between its own two registers.
 set status 0
 foreach key [lsort -unique [lmap pair $pairs {lindex $pair 0}]] {
   set count 0
+  set over 0
   set launch_sum 0.0
   set capture_sum 0.0
   set worst 0.0
   set worst_pair ""
+  set capture_pins {}
   foreach pair $pairs {
     if {[lindex $pair 0] ne $key} {
       continue
@@ -209,8 +239,12 @@ foreach key [lsort -unique [lmap pair $pairs {lindex $pair 0}]] {
     lassign $pair -> launch capture launch_at capture_at
     set difference [expr {$capture_at - $launch_at}]
     incr count
+    dict set capture_pins $capture 1
     set launch_sum  [expr {$launch_sum + $launch_at}]
     set capture_sum [expr {$capture_sum + $capture_at}]
+    if {abs($difference) > $path_limit} {
+      incr over
+    }
     if {abs($difference) >= abs($worst)} {
       set worst $difference
       set worst_pair "$launch -> $capture"
@@ -220,11 +254,13 @@ foreach key [lsort -unique [lmap pair $pairs {lindex $pair 0}]] {
   set capture_mean [expr {$capture_sum / $count}]
   set mean [expr {$capture_mean - $launch_mean}]
   set verdict PASS
-  if {[lindex $key 0] eq "other" || abs($mean) > $mean_limit || abs($worst) > $worst_limit} {
+  if {[lindex $key 0] eq "other" || abs($mean) > $mean_limit || $over > 0} {
     set verdict FAIL
     set status 1
   }
-  puts [format "BOUNDARY %s %s %s %-8s %-3s %5d paths, launch %6.1f ps, capture %6.1f ps, mean %+6.1f ps (limit %.0f), worst %+6.1f ps (limit %.0f) %s" \
-    $verdict $corner $mode {*}$key $count $launch_mean $capture_mean $mean $mean_limit $worst $worst_limit $worst_pair]
+  puts [format "BOUNDARY %s %s %s %-8s %-3s %5d paths to %4d registers, launch %6.1f ps, capture %6.1f ps, mean %+6.1f ps (limit %.0f), worst %+6.1f ps (limit %.0f, %d over) %s" \
+    $verdict $corner $mode {*}$key $count [dict size $capture_pins] $launch_mean $capture_mean $mean $mean_limit \
+    $worst $path_limit $over $worst_pair]
 }
+puts "Boundary paths: [llength $pairs] to $captures capturing registers"
 exit $status

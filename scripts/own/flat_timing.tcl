@@ -160,8 +160,12 @@ set top_starts [concat $top_cells [all_inputs]]
 set top_ends   [concat $top_cells [all_outputs]]
 
 set status 0
+# The ready inputs move the merges' heads in the cycle they are seen, so
+# their paths are closed by structure and placement and reported alone.
+set ready_ports [get_ports {dec_ready rpt_ready}]
 foreach {group from to} [list into_partition $top_starts $line_cells out_of_partition $line_cells $top_ends \
-                              inside_partition $line_cells $line_cells top_only $top_starts $top_ends] {
+                              inside_partition $line_cells $line_cells top_only $top_starts $top_ends \
+                              ready_paths $ready_ports [concat $top_cells $line_cells [all_outputs]]] {
   set paths [find_timing_paths -path_delay max -from $from -to $to -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     puts "FLAT FAIL $corner: no setup path $group"
@@ -175,15 +179,17 @@ foreach {group from to} [list into_partition $top_starts $line_cells out_of_part
     [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 }
 
-foreach {name delay} {setup max hold min} {
+# Hold keeps the 10 ps margin of specification 7.4 on every path, flat.
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10.0}]
+foreach {name delay bound} [list setup max 0.0 hold min [expr {$hold_margin / 1000.0}]] {
   set flat [expr {[sta::worst_slack_cmd $delay] * 1e9}]
   set views [dict get $view_figures $name]
   set alone [dict get $partition_figures $name]
-  set verdict [expr {$flat >= 0 ? "PASS" : "FAIL"}]
+  set verdict [expr {$flat >= $bound ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} {
     set status 1
   }
-  puts [format "FLAT %s %s %-5s flat %+.4f ns, top on views %+.4f ns, partition alone %+.4f ns, %d copies" \
-    $verdict $corner $name $flat $views $alone [llength $copies]]
+  puts [format "FLAT %s %s %-5s flat %+.4f ns (at least %+.4f), top on views %+.4f ns, partition alone %+.4f ns, %d copies" \
+    $verdict $corner $name $flat $bound $views $alone [llength $copies]]
 }
 exit $status
