@@ -22,29 +22,36 @@ derivations are in the Ruston-SLC specification.
 =================
 
 The views are written by ``make handoff`` from the final routed databases
-of the top and of slc_line, into ``build/handoff``. The files are listed
+of the top and of slc_line, into ``build/handoff``. The die has two grades
+on one layout, with clk_core at 1.0 GHz and at 1.1 GHz. The layout,
+netlists, abstract, parasitics and timing models are therefore delivered
+once, and the constraints once for each grade. The files are listed
 below, with a README.txt beside them that gives the hash of each file and
 of the two databases they were written from.
 
-=========================  ===================================================
-File                       Content
-=========================  ===================================================
-ruston_slc.gds             merged layout of the top, with the eight partition
-                           placements
-ruston_slc.v               hierarchical netlist as routed: slc_line, then the
-                           top, without fill cells
-ruston_slc.pg.v            the same with VDD and VSS connections
-slc_line.v, slc_line.pg.v  the partition alone, without and with supplies
-ruston_slc.lef             abstract of the top
-ruston_slc_ss.lib          timing model of the top at SS, and likewise
-                           ruston_slc_tt.lib and ruston_slc_ff.lib
-ruston_slc.spef            parasitics of the top's own nets
-slc_line.spef              parasitics of the partition, read once for each
-                           copy under its instance path
-ruston_slc.func.ss.sdc     constraints of the func mode at SS with the port
-                           budgets as plain numbers, and likewise for TT, FF
-                           and the shift mode (ruston_slc.shift.ss.sdc)
-=========================  ===================================================
+============================  ================================================
+File                          Content
+============================  ================================================
+ruston_slc.gds                merged layout of the top, with the eight
+                              partition placements
+ruston_slc.v                  hierarchical netlist as routed: slc_line, then
+                              the top, without fill cells
+ruston_slc.pg.v               the same with VDD and VSS connections
+slc_line.v, slc_line.pg.v     the partition alone, without and with supplies
+ruston_slc.lef                abstract of the top
+ruston_slc_ss.lib             timing model of the top at SS for both grades,
+                              and likewise ruston_slc_tt.lib and
+                              ruston_slc_ff.lib
+ruston_slc.spef               parasitics of the top's own nets
+slc_line.spef                 parasitics of the partition, read once for each
+                              copy under its instance path
+ruston_slc.func.ss.sdc        constraints of the 1.0 GHz grade in the func
+                              mode at SS with the port budgets as plain
+                              numbers, and likewise for TT, FF and the shift
+                              mode (ruston_slc.shift.ss.sdc)
+ruston_slc_1100.func.ss.sdc   the same for the 1.1 GHz grade, at each corner
+                              and in both modes
+============================  ================================================
 
 The figures of this section come from the hand-off views of the clean
 build (run record Hand-off views). The abstract has 433
@@ -56,13 +63,17 @@ pins and is not blocked.
 
 Each Liberty model is written in a session of its own from the routed top
 with its parasitics and the partition's model of the same corner. The
-session reads the functional constraints without set_driving_cell, since
-the model would otherwise count the port driver into every arc. The
-models carry the 5% derates and the clock uncertainty of those
-constraints. The reset ports have no Liberty form of their bound, a
-maximum delay without clock latency, so the models give them a setup arc
-against their clock. That arc reads 206 to 372 ps less than the bound
-(the clock tree's insertion delay), and the bound stays in the SDC.
+session reads the 1.1 GHz grade's functional constraints, to which the
+layout is built, without set_driving_cell, since the model would
+otherwise count the port driver into every arc. The models carry the 5%
+derates and the clock uncertainty of those constraints. Their arcs do not
+depend on the clock period, so one model of each corner serves both
+grades. It is compared port by port with the routed top under each
+grade's functional constraints, and agrees with it within 2 ps or 1%
+apart from the reset ports. The reset ports have no Liberty form of their
+bound, a maximum delay without clock latency, so the models give them a
+setup arc against their clock. That arc reads 206 to 372 ps less than the
+bound (the clock tree's insertion delay), and the bound stays in the SDC.
 
 Each SPEF is the sign-off run's own extraction of its level, so the
 models and the SPEF follow the signed-off timing. The partition's timing
@@ -76,13 +87,16 @@ The port budgets of the constraints count from the clock arrival at a
 reference register, the one whose arrival lies nearest the mean of its
 clock's registers. In the delivered SDC each budget is resolved against
 that register's arrival at the file's corner, named in the file's header,
-and the clocks are propagated. The arrivals are taken with the port
-driving cells in place, as the constraints set them, because the one on
-clk_core delays every arrival by about 35 ps at SS. Input delays then
-time exactly as the budgets do. Output delays are pessimistic by up to
-the reference register's spread between early and late arrival (54 ps at
-SS, 39 ps at TT and 30 ps at FF), because a plain number gets no clock
-reconvergence credit.
+and the clocks are propagated. The arrivals do not depend on the clock
+period, so both grades' files of one corner name the same registers. Each
+file sets its clock periods in ps in the variables clk_core_period and
+clk_cfg_period, which its clocks and reset bounds use. The arrivals are
+taken with the port driving cells in place, as the constraints set them,
+because the one on clk_core delays every arrival by about 35 ps at SS.
+Input delays then time exactly as the budgets do. Output delays are
+pessimistic by up to the reference register's spread between early and
+late arrival (54 ps at SS, 39 ps at TT and 30 ps at FF), because a plain
+number gets no clock reconvergence credit.
 
 The fakeram_256x64 macros are abstract views with a typical corner only
 and no layout in the kit. The merged GDS therefore holds each of the 96

@@ -24,9 +24,23 @@ HANDOFF_LAYOUTS := $(HANDOFF_TOP_DB) $(HANDOFF_TOP_GDS) $(HANDOFF_PARTITION_DB) 
                    $(HANDOFF_TOP_SPEF) $(HANDOFF_PARTITION_SPEF) \
                    $(foreach corner,ss tt ff,$(HANDOFF_PARTITION_VIEWS)/slc_line_$(corner).lib)
 HANDOFF_SCRIPTS := $(wildcard flow/handoff/*.tcl) flow/handoff.mk
-HANDOFF_SDCS    := $(RUSTON_SLC_SDC_FUNC) $(RUSTON_SLC_SDC_SHIFT)
 HANDOFF_CORNERS := ss tt ff
 handoff_upper    = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
+# Constraints of every grade
+# The die has one layout, one model and one set of netlists and parasitics,
+# and a set of constraints for each grade. Each file is resolved at each
+# corner under its own name with the corner added, and a stem names one such
+# file (ruston_slc_1100.func.ss for the 1.1 GHz grade's func mode at SS).
+HANDOFF_GRADES := $(foreach grade,$(GRADES),ruston_slc$(call grade_suffix,$(grade)))
+HANDOFF_SDCS   := $(foreach grade,$(HANDOFF_GRADES),constraints/$(grade).func.sdc constraints/$(grade).shift.sdc)
+HANDOFF_STEMS  := $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,func shift,\
+                      $(foreach corner,$(HANDOFF_CORNERS),$(grade).$(mode).$(corner))))
+HANDOFF_FUNC_STEMS := $(filter %.func.ss %.func.tt %.func.ff,$(HANDOFF_STEMS))
+$(if $(filter $(RUSTON_SLC_SDC_FUNC),$(HANDOFF_SDCS)),,\
+    $(error handoff: the layout's constraints $(RUSTON_SLC_SDC_FUNC) are no grade's))
+handoff_corner = $(lastword $(subst ., ,$(1)))
+handoff_source = $(filter %/$(basename $(1)).sdc,$(HANDOFF_SDCS))
 
 $(HANDOFF_WORK)/inputs.sha: FORCE
 	@for file in $(HANDOFF_LAYOUTS); do \
@@ -61,10 +75,14 @@ $(HANDOFF_WORK)/partition.done: $(HANDOFF_WORK)/inputs.sha
 $(HANDOFF_WORK)/top_ss.done: $(HANDOFF_WORK)/inputs.sha
 $(HANDOFF_WORK)/top_tt.done $(HANDOFF_WORK)/top_ff.done: $(HANDOFF_WORK)/top_ss.done
 
+# Each session writes every grade's constraints of its corner. The model is
+# written under the constraints that the layout was built to.
 $(HANDOFF_WORK)/top_%.done:
 	$(call handoff_run,flow/handoff/top.tcl,top_$*,CORNER=$(call handoff_upper,$*) \
-	    FUNC_SDC=$(RUSTON_SLC_SDC_FUNC) SHIFT_SDC=$(RUSTON_SLC_SDC_SHIFT))
+	    FUNC_SDC=$(RUSTON_SLC_SDC_FUNC) GRADE_SDCS='$(HANDOFF_SDCS)')
 	touch $@
+
+HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/top_$(corner).done)
 
 # The top's netlist holds the partition's module too, so that it stands alone.
 $(HANDOFF_DIR)/ruston_slc.v: $(HANDOFF_WORK)/top_ss.done $(HANDOFF_WORK)/partition.done
@@ -96,61 +114,60 @@ $(HANDOFF_WORK)/lef.checked: $(HANDOFF_WORK)/top_ss.done flow/handoff/check_lef.
 # -----------------------------------------------------------------------------
 # Port timing
 # -----------------------------------------------------------------------------
-# The model is timed in a wrapper under the resolved functional constraints.
-# The routed top is timed under the original shift constraints and under both
-# resolved files, beside the functional figures that its own session wrote.
-$(HANDOFF_WORK)/model_ports_%.txt: $(HANDOFF_WORK)/top_%.done flow/handoff/ports.tcl
-	$(call handoff_run,flow/handoff/ports.tcl,model_ports_$*,CORNER=$(call handoff_upper,$*) PORTS_DESIGN=model \
-	    MODEL_LIB=$(HANDOFF_DIR)/ruston_slc_$*.lib PORTS_SDC=$(HANDOFF_DIR)/ruston_slc.func.$*.sdc PORTS_OUT=$@)
+# A stem has up to four tables: the routed top under its original
+# constraints with the driving cells (original) and without them (bare), the
+# routed top under the resolved file (resolved), and the model in a wrapper
+# under the resolved file (model). Only func stems need bare and model.
+handoff_ports = $(call handoff_run,flow/handoff/ports.tcl,$(notdir $(basename $(1))),\
+                    CORNER=$(call handoff_upper,$(call handoff_corner,$*)) PORTS_OUT=$(1) $(2))
 
-$(HANDOFF_WORK)/top_ports_shift_%.txt: $(HANDOFF_WORK)/top_%.done flow/handoff/ports.tcl
-	$(call handoff_run,flow/handoff/ports.tcl,top_ports_shift_$*,CORNER=$(call handoff_upper,$*) PORTS_DESIGN=top \
-	    PORTS_SDC=$(RUSTON_SLC_SDC_SHIFT) PORTS_OUT=$@)
+$(HANDOFF_WORK)/%.original.txt: $(HANDOFF_VIEWS) flow/handoff/ports.tcl flow/handoff/port_timing.tcl
+	$(call handoff_ports,$@,PORTS_DESIGN=top PORTS_DRIVERS=keep PORTS_SDC=$(call handoff_source,$*))
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc_ports_func.$(corner).txt): $(HANDOFF_WORK)/sdc_ports_func.%.txt: \
-    $(HANDOFF_WORK)/top_%.done
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc_ports_shift.$(corner).txt): $(HANDOFF_WORK)/sdc_ports_shift.%.txt: \
-    $(HANDOFF_WORK)/top_%.done
+$(HANDOFF_WORK)/%.bare.txt: $(HANDOFF_VIEWS) flow/handoff/ports.tcl flow/handoff/port_timing.tcl
+	$(call handoff_ports,$@,PORTS_DESIGN=top PORTS_DRIVERS=drop PORTS_SDC=$(call handoff_source,$*))
 
-$(HANDOFF_WORK)/sdc_ports_%.txt: flow/handoff/ports.tcl
-	$(call handoff_run,flow/handoff/ports.tcl,sdc_ports_$*,CORNER=$(call handoff_upper,$(lastword $(subst ., ,$*))) \
-	    PORTS_DESIGN=top PORTS_SDC=$(HANDOFF_DIR)/ruston_slc.$*.sdc PORTS_OUT=$@)
+$(HANDOFF_WORK)/%.resolved.txt: $(HANDOFF_VIEWS) flow/handoff/ports.tcl flow/handoff/port_timing.tcl
+	$(call handoff_ports,$@,PORTS_DESIGN=top PORTS_DRIVERS=keep PORTS_SDC=$(HANDOFF_DIR)/$*.sdc)
+
+$(HANDOFF_WORK)/%.model.txt: $(HANDOFF_VIEWS) flow/handoff/ports.tcl flow/handoff/port_timing.tcl
+	$(call handoff_ports,$@,PORTS_DESIGN=model PORTS_SDC=$(HANDOFF_DIR)/$*.sdc \
+	    MODEL_LIB=$(HANDOFF_DIR)/ruston_slc_$(call handoff_corner,$*).lib)
 
 # The port tables stay for the run record.
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_ports_$(corner).txt \
-                                                $(HANDOFF_WORK)/top_ports_shift_$(corner).txt)
+.SECONDARY: $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_WORK)/$(stem).original.txt $(HANDOFF_WORK)/$(stem).resolved.txt) \
+            $(foreach stem,$(HANDOFF_FUNC_STEMS),$(HANDOFF_WORK)/$(stem).bare.txt $(HANDOFF_WORK)/$(stem).model.txt)
 
 # -----------------------------------------------------------------------------
 # Model and constraint checks
 # -----------------------------------------------------------------------------
-# The comparison must fail on a model with one arc changed before its verdict
-# on the written models counts.
-$(HANDOFF_WORK)/compare_%.txt: $(HANDOFF_WORK)/model_ports_%.txt flow/handoff/compare_model.tcl
-	flow/handoff/compare_model.tcl $(call handoff_upper,$*) $(HANDOFF_WORK)/top_ports_$*.txt $< $@.new
+# The model is compared with the routed top under each grade's func
+# constraints. Both are timed without the driving cells, as the model was
+# written.
+$(HANDOFF_WORK)/compare_%.txt: $(HANDOFF_WORK)/%.model.txt $(HANDOFF_WORK)/%.bare.txt flow/handoff/compare_model.tcl
+	flow/handoff/compare_model.tcl "$(call handoff_upper,$(call handoff_corner,$*)) with $*.sdc" \
+	    $(HANDOFF_WORK)/$*.bare.txt $< $@.new
 	mv $@.new $@
 
-$(HANDOFF_WORK)/case.checked: $(HANDOFF_WORK)/top_ss.done flow/handoff/ports.tcl flow/handoff/compare_model.tcl \
-                              tests/cases/model_arc_shift.sed
-	sed -f tests/cases/model_arc_shift.sed $(HANDOFF_DIR)/ruston_slc_ss.lib > $(HANDOFF_WORK)/model_arc_shift_ss.lib
-	! cmp -s $(HANDOFF_DIR)/ruston_slc_ss.lib $(HANDOFF_WORK)/model_arc_shift_ss.lib
-	$(call handoff_run,flow/handoff/ports.tcl,case_ports,CORNER=SS PORTS_DESIGN=model \
-	    MODEL_LIB=$(HANDOFF_WORK)/model_arc_shift_ss.lib PORTS_SDC=$(HANDOFF_DIR)/ruston_slc.func.ss.sdc \
-	    PORTS_OUT=$(HANDOFF_WORK)/case_ports_ss.txt)
-	if flow/handoff/compare_model.tcl SS $(HANDOFF_WORK)/top_ports_ss.txt $(HANDOFF_WORK)/case_ports_ss.txt \
-	       $(HANDOFF_WORK)/compare_case.txt > $(HANDOFF_WORK)/compare_case.log; then \
-	    echo "handoff: the comparison passed a model with one arc changed" >&2; exit 1; \
+# The comparison must fail on a model with one arc changed before its verdict
+# on the written models counts, under each grade's constraints.
+$(HANDOFF_WORK)/case_%.checked: $(HANDOFF_WORK)/%.func.ss.bare.txt $(HANDOFF_VIEWS) flow/handoff/ports.tcl \
+                                flow/handoff/compare_model.tcl tests/cases/model_arc_shift.sed
+	sed -f tests/cases/model_arc_shift.sed $(HANDOFF_DIR)/ruston_slc_ss.lib > $(HANDOFF_WORK)/case_$*.lib
+	! cmp -s $(HANDOFF_DIR)/ruston_slc_ss.lib $(HANDOFF_WORK)/case_$*.lib
+	$(call handoff_run,flow/handoff/ports.tcl,case_$*,CORNER=SS PORTS_DESIGN=model \
+	    MODEL_LIB=$(HANDOFF_WORK)/case_$*.lib PORTS_SDC=$(HANDOFF_DIR)/$*.func.ss.sdc \
+	    PORTS_OUT=$(HANDOFF_WORK)/case_$*_ports.txt)
+	if flow/handoff/compare_model.tcl "SS with $*.func.ss.sdc" $< $(HANDOFF_WORK)/case_$*_ports.txt \
+	       $(HANDOFF_WORK)/compare_case_$*.txt > $(HANDOFF_WORK)/compare_case_$*.log; then \
+	    echo "handoff: the comparison passed a model with one arc changed under $*.func.ss.sdc" >&2; exit 1; \
 	fi
-	grep -q "DIFFERS eq_data\[95\],setup" $(HANDOFF_WORK)/compare_case.log
+	grep -q "DIFFERS eq_data\[95\],setup" $(HANDOFF_WORK)/compare_case_$*.log
 	touch $@
 
-# The functional figures under the budgets come from the corner's own view
-# session, the shift figures from a session of their own.
-$(HANDOFF_WORK)/sdc_%.checked: $(HANDOFF_WORK)/sdc_ports_func.%.txt $(HANDOFF_WORK)/sdc_ports_shift.%.txt \
-                               $(HANDOFF_WORK)/top_ports_shift_%.txt flow/handoff/check_sdc.tcl
-	flow/handoff/check_sdc.tcl $(HANDOFF_DIR)/ruston_slc.func.$*.sdc $(HANDOFF_WORK)/top_ports_driven_$*.txt \
-	    $(HANDOFF_WORK)/sdc_ports_func.$*.txt
-	flow/handoff/check_sdc.tcl $(HANDOFF_DIR)/ruston_slc.shift.$*.sdc $(HANDOFF_WORK)/top_ports_shift_$*.txt \
-	    $(HANDOFF_WORK)/sdc_ports_shift.$*.txt
+# Each resolved file must time the routed top as its original does.
+$(HANDOFF_WORK)/sdc_%.checked: $(HANDOFF_WORK)/%.original.txt $(HANDOFF_WORK)/%.resolved.txt flow/handoff/check_sdc.tcl
+	flow/handoff/check_sdc.tcl $(HANDOFF_DIR)/$*.sdc $< $(HANDOFF_WORK)/$*.resolved.txt
 	touch $@
 
 # -----------------------------------------------------------------------------
@@ -158,24 +175,28 @@ $(HANDOFF_WORK)/sdc_%.checked: $(HANDOFF_WORK)/sdc_ports_func.%.txt $(HANDOFF_WO
 # -----------------------------------------------------------------------------
 HANDOFF_FILES := ruston_slc.gds ruston_slc.v ruston_slc.pg.v slc_line.v slc_line.pg.v ruston_slc.lef \
                  $(foreach corner,$(HANDOFF_CORNERS),ruston_slc_$(corner).lib) ruston_slc.spef slc_line.spef \
-                 $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),ruston_slc.$(mode).$(corner).sdc))
+                 $(addsuffix .sdc,$(HANDOFF_STEMS))
 
 $(HANDOFF_DIR)/README.txt: $(addprefix $(HANDOFF_DIR)/,ruston_slc.gds ruston_slc.v ruston_slc.pg.v) \
                            $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/top_$(corner).done) \
                            $(HANDOFF_WORK)/partition.done
 	{ echo "Ruston-SLC hand-off views, written by make handoff from the routed databases below."; \
 	  echo "The Ruston-SLC integration notes, section Hand-off views, describe each file."; \
+	  echo "The constraints ruston_slc.MODE.CORNER.sdc are those of the 1.0 GHz grade and"; \
+	  echo "ruston_slc_1100.MODE.CORNER.sdc those of the 1.1 GHz grade. Every other file serves both grades."; \
 	  echo; \
 	  sha256sum $(HANDOFF_TOP_DB) $(HANDOFF_PARTITION_DB); \
 	  echo; \
 	  cd $(HANDOFF_DIR) && for file in $(HANDOFF_FILES); do \
 	      test -s $$file || { echo "handoff: no $$file" >&2; exit 1; }; \
-	      printf '%-26s %12d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+	      printf '%-30s %12d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
 	  done; } > $@.new
 	mv $@.new $@
 
 .PHONY: handoff
-handoff: $(HANDOFF_DIR)/README.txt $(HANDOFF_WORK)/lef.checked $(HANDOFF_WORK)/case.checked \
-         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/compare_$(corner).txt $(HANDOFF_WORK)/sdc_$(corner).checked)
-	cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/compare_$(corner).txt)
+handoff: $(HANDOFF_DIR)/README.txt $(HANDOFF_WORK)/lef.checked \
+         $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_WORK)/case_$(grade).checked) \
+         $(foreach stem,$(HANDOFF_FUNC_STEMS),$(HANDOFF_WORK)/compare_$(stem).txt) \
+         $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_WORK)/sdc_$(stem).checked)
+	cat $(foreach stem,$(HANDOFF_FUNC_STEMS),$(HANDOFF_WORK)/compare_$(stem).txt)
 	cat $(HANDOFF_DIR)/README.txt

@@ -39,7 +39,7 @@ if {$design eq "model"} {
   if {[llength $connections] == 0} {
     ports_failed "no ports in $::env(TOP_NETLIST)"
   }
-  set wrapper $work_dir/model_wrapper_$suffix.v
+  set wrapper $work_dir/wrapper_[file rootname [file tail $::env(PORTS_OUT)]].v
   set stream [open $wrapper w]
   puts $stream "module ruston_slc_model ([join [lmap connection $connections {regsub {^\.(\w+)\(.*$} $connection {\1}}] {, }]);"
   puts $stream [join $declarations \n]
@@ -65,12 +65,17 @@ if {$design eq "model"} {
 # Constraints and report
 # -----------------------------------------------------------------------------
 # The model is timed without the driving cell, as it was written. The routed
-# top keeps it, as the constraints have it.
-set sdc $work_dir/ports_${design}_${suffix}_[file tail $::env(PORTS_SDC)]
+# top keeps it, as the constraints have it, or drops it to be compared with
+# the model.
+set drivers [expr {$design eq "model" ? "drop" : $::env(PORTS_DRIVERS)}]
+if {$drivers ni {keep drop}} {
+  ports_failed "PORTS_DRIVERS is $drivers, neither keep nor drop"
+}
+set sdc $work_dir/ports_[file rootname [file tail $::env(PORTS_OUT)]].sdc
 set source [open $::env(PORTS_SDC)]
 set target [open $sdc w]
 while {[gets $source line] >= 0} {
-  if {$design eq "top" || ![string match *set_driving_cell* $line]} {
+  if {$drivers eq "keep" || ![string match *set_driving_cell* $line]} {
     puts $target $line
   }
 }
