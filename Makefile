@@ -339,11 +339,26 @@ own-channels: $(OWN_RUSTON_SLC_DEF) $(OWN_PARTITION_LEF)
 	fi
 	scripts/own/check_channels.tcl $^
 
-# Both fixed latencies from the latency testbench
+# Both fixed latencies from the latency testbench. The check must fail on a
+# write-back of 15 cycles, and on a copy of gain_update.sv whose correction
+# update lands four cycles late, where the tagged figures must be the cause.
+OWN_LATENCY_LATE := $(OWN_DIR)/latency_late
+
 own-latency:
 	if scripts/own/check_latency.sh tests/cases/latency_over_bound.log; then \
 	    echo "own-latency: the check passed a write-back of 15 cycles" >&2; exit 1; \
 	fi
+	@mkdir -p $(OWN_LATENCY_LATE)/rtl
+	sed -f tests/cases/correction_late.sed rtl/line/gain_update.sv > $(OWN_LATENCY_LATE)/rtl/gain_update.sv
+	! cmp -s rtl/line/gain_update.sv $(OWN_LATENCY_LATE)/rtl/gain_update.sv
+	tests/latency/run_latency.sh 1 $(OWN_LATENCY_LATE) $(OWN_LATENCY_LATE)/rtl > $(OWN_LATENCY_LATE)/bench.log 2>&1 || true
+	if scripts/own/check_latency.sh $(OWN_LATENCY_LATE)/run.log > $(OWN_LATENCY_LATE)/check.log; then \
+	    echo "own-latency: the check passed a correction update four cycles late" >&2; exit 1; \
+	fi
+	grep -q '^LATENCY FAIL correction_apply_cycles' $(OWN_LATENCY_LATE)/check.log \
+	    && grep -q '^LATENCY FAIL correction_read_margin_cycles' $(OWN_LATENCY_LATE)/check.log \
+	    || { cat $(OWN_LATENCY_LATE)/check.log >&2; \
+	         echo "own-latency: the late correction update was not caught by the tagged figures" >&2; exit 1; }
 	scripts/own/check_latency.sh
 
 # Flat timing of the top with every partition copy and its own parasitics. It
@@ -542,6 +557,7 @@ ci-tests:
 	tests/line/run_broken.sh
 	tests/top/run.sh
 	tests/latency/run_latency.sh
+	tests/top/run_pilot_case.sh
 
 ci-place: slc_line-place slc_line-check trial-slc_line
 

@@ -2,15 +2,27 @@
 # =============================================================================
 # run_latency.sh: build and run the latency testbench
 # =============================================================================
+# Usage: tests/latency/run_latency.sh [SEED] [BUILD_DIR] [CHANGED_DIR]
+# A file in CHANGED_DIR replaces the RTL file of the same name, so that the
+# testbench can be run on a changed design.
 
 set -u
 cd "$(dirname "$0")/../.."
 
 seed=${1:-1}
-out=build/latency
+out=${2:-build/latency}
+changed=${3:-}
 mkdir -p "$out"
+rm -f "$out"/run.*log
 
-files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+files=""
+for file in $(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))'); do
+  if [ -n "$changed" ] && [ -f "$changed/$(basename "$file")" ]; then
+    files="$files $changed/$(basename "$file")"
+  else
+    files="$files $file"
+  fi
+done
 
 # The kit's cell and macro models stand in for the ICG cell and the SRAM macro
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 -CFLAGS -O0 \
@@ -23,6 +35,6 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 }
 
 log=$out/run.$seed.log
-"$out/obj/latency_tb" +test=workload +seed=$seed +period_ns=1 | tee "$log" | grep -E '^(FIGURE|ERROR|BENCH|LATENCY|line)|limit|matched'
+"$out/obj/latency_tb" +test=workload +seed=$seed +period_ns=1 | tee "$log" | grep -E '^(FIGURE|ERROR|BENCH|LATENCY|line)|limit|matched|landed'
 cp "$log" "$out/run.log"
 grep -qx "BENCH PASS" "$log" && grep -qx "LATENCY PASS" "$log"
