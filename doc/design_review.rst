@@ -26,13 +26,15 @@ the requirements alone, by a reviewer given nothing else, found eleven
 specification against the requirements alone, by a reviewer given
 nothing else, found thirteen (L33 to L45). A reading of the pilot-only
 tracking change (interface sections 5.2, 6.5, 6.6 and 7) and its ECO plan
-(specification section 11) against the requirements alone, by a reviewer
-given nothing else and before the RTL change was written, found six (L46
-to L51). Each fix now stands in the Ruston-SLC interface or the
-Ruston-SLC specification.
+(specification section 11 of release 1.3) against the requirements
+alone, by a reviewer given nothing else and before the RTL change was
+written, found six (L46 to L51). A reading of the plan of the 1.1 GHz
+grade against the requirements, its locked limits and the released
+records found five (G1 to G5). Each fix now stands in the Ruston-SLC
+interface or the Ruston-SLC specification.
 
 The test column names the test or run that covers each finding, and the
-status column gives its result. Section 4 gives the figures behind each
+status column gives its result. Section 5 gives the figures behind each
 status and the runs that made them.
 
 2. First review
@@ -318,25 +320,27 @@ L31   The flow's extraction read the  serious   The top's routed stages take    
 L32   No decap cell stood in the      minor     Decap cells fill every gap of   make decap-figures, DRC and     pass
       free sites of either level.               four sites or more after        LVS of both whole sign-off
                                                 routing (section 8.6).          runs
-L33   The boundary limits of section  serious   The derivation is rewritten.    own-boundary-clocks at SS,      open
-      7.2 (10 ps on a class mean, 30            The limits bound the balance    own-flat-timing at FF
-      ps on a path) were derived                of the levels' clocks at SS,
-      from the hold margin, but the             and hold on single paths is
-      check runs at SS only and                 judged by each level's hold
-      takes each register's worst               check and by flat timing at
-      setup path. A merges out path             FF. No FF run of the check and
-      at +26.4 ps passes both limits            no limit on a single path's
-      and loses 26.4 ps of hold.                hold exist.
-L34   Section 7.2 lets a class mean   serious   One hold budget in section      own-flat-timing at FF, hold at  open
-      take the whole 10 ps hold                 7.4: the 10 ps stands over the  FF in both whole sign-off runs
-      margin, while section 7.4 also            8 ps uncertainty and covers
-      books the step to flat timing             the flat step, the extraction
-      (4 to 6 ps) and the extraction            and the clocks' balance, and
-      (0.9 ps) against it. Flat hold            flat timing at FF judges the
-      on eq_data[73] reads +2.8 ps              sum. The top's input ports
-      against +10.7 ps at the top,              took 7.9 ps, and the top is
-      and nothing was decided.                  not repaired against flat
-                                                timing.
+L33   The boundary limits of section  serious   The derivation is rewritten.    own-boundary-clocks at SS and   open
+      7.2 (10 ps on a class mean, 30            The limits bound the balance    FF, with u_line3's tree slowed
+      ps on a path) were derived                of the levels' clocks, and      as its failing case at both
+      from the hold margin, but the             hold on single paths is judged  corners; own-flat-timing at FF
+      check runs at SS only and                 by each level's hold check and
+      takes each register's worst               by flat timing at FF against
+      setup path. A merges out path             the 10 ps margin (L34). The
+      at +26.4 ps passes both limits            boundary check runs at SS and
+      and loses 26.4 ps of hold.                FF and holds every launching
+                                                and capturing pair to 30 ps as
+                                                well as each class mean to 10
+                                                ps.
+L34   Section 7.2 lets a class mean   serious   One hold budget in section      own-flat-timing at FF against   open
+      take the whole 10 ps hold                 7.4: the 10 ps stands over the  10 ps, with 23 ps of hold
+      margin, while section 7.4 also            8 ps uncertainty and covers     uncertainty as its failing
+      books the step to flat timing             the flat step, the extraction   case; hold at FF in both whole
+      (4 to 6 ps) and the extraction            and the clocks' balance. Flat   sign-off runs
+      (0.9 ps) against it. Flat hold            timing at FF holds every path
+      on eq_data[73] reads +2.8 ps              to the 10 ps margin, so the
+      against +10.7 ps at the top,              sum is judged where it arises.
+      and nothing was decided.
 L35   Section 8.6 set 9.88 mW for     minor     Section 8.3 gives both totals   power check of the partition's  pass
       the pair against the 10.66 mW             from the partition's power      whole sign-off run,
       of sign-off without saying                table: cells 2.595 mW, with     own-ir-pair
@@ -366,20 +370,27 @@ L38   The partition's 0.21% in the    minor     The partition's own sign-off    
       nor OpenROAD's 0.204% of                  1.25% in total, and the pair's
       release 1.1, and no run was               0.272% gives 1.31%.
       cited.
-L39   Section 7.2 gave the clock-pin  minor     The limit (60 ps at the         clocks check of both whole      open
-      slew at TT only and section               registers' clock pins, judged   sign-off runs, the partition's
-      7.1 did not state the limit,              by sign-off at TT) and the      clock slew reports
-      while the tree must meet it at            figures at each corner are
-      the slow corner.                          stated. Sign-off gives no
-                                                figure at SS, and the top's
-                                                flow measures none.
-L40   The clk_cfg chain is sized on   minor     Section 7.3 says that the rule  sign-off timing of the          open
-      placement estimates, and the              holds on placement estimates    crossing at SS and FF
-      routed arrivals lie 32 ps                 and that the crossing is timed
-      apart at SS, over half a                  as synchronous paths (setup
-      cell's delay (about 13 ps).               +224.1 ps at SS, hold +14.5 ps
-                                                at FF). The chain is not sized
-                                                again on the extracted clock.
+L39   Section 7.2 gave the clock-pin  minor     The limit is 60 ps at every     own clock-slew check on the     open
+      slew at TT only and section               pin of the clock tree, at       routed layouts at SS, TT and
+      7.1 did not state the limit,              every corner and in both        FF in both modes; clocks check
+      while the tree must meet it at            modes, set by                   of both whole sign-off runs
+      the slow corner.                          set_max_transition -clock_path
+                                                60 in the func and shift
+                                                constraints beside 150 ps on
+                                                data. An own check
+                                                (scripts/own/clock_slew.tcl)
+                                                measures it at SS, TT and FF,
+                                                since sign-off gives no figure
+                                                at SS.
+L40   The clk_cfg chain is sized on   minor     The eco stage sizes each cell   eco stage report at SS and FF;  open
+      placement estimates, and the              of the clk_cfg chain on the     sign-off timing of the
+      routed arrivals lie 32 ps                 extracted clock at SS and FF,   crossing at SS and FF; make
+      apart at SS, over half a                  to bring the larger of the two  ruston_slc-eco-case, in which
+      cell's delay (about 13 ps).               corners' differences from       missing extraction rules must
+                                                clk_core down most. The stage   stop the stage
+                                                stops when the extraction
+                                                fails, where it used to pass
+                                                the route on untimed.
 L41   Section 7.3 said that a delay   minor     The text splits the cost into   specification 7.3               pass
       of other cells would cost the             the derates' part, the same
       same under the derates, while             for every picosecond, and the
@@ -408,29 +419,31 @@ L46   The netlist patch assumed the   serious   The logic script traces each    
       polarity of the nets that it              cut net to its register or      and gatesim of the ECO's
       cuts: with update_p7's data               port and stops unless the       partition run; make equiv-eco
       mapped as NAND2(not sync,                 polarity is the one the cells
-      loading is 0), the gated pin              assume (section 11.3). The
-      carries 'loading is 0', and               ECO'd netlist is compared with
-      the AND gives update = sync or            the patched RTL and the
-      loading or po; a complemented             patched synthesized netlist,
-      acc_rdata[16] would read po as            and the patched testbench runs
-      0.                                        on both netlists.
-L47   The timing targets named no     serious   Section 11.7 takes the worst    goals and slack checks of both  pass
-      measure: on worst slack a miss            setup and hold slack of each    ECO runs; ECO stage reports
-      on a new path hides behind an             level's whole sign-off run
-      unchanged worst path, and hold            over both modes and all three
-      at SS and the shift mode were             corners, against release 1.2's
-      left out.                                 recorded figures, and the ECO
-                                                stage reports the paths
-                                                through its new cells at both
-                                                corners.
+      loading is 0), the gated pin              assume (run record Ruston-SLC
+      carries 'loading is 0', and               pilot-only tracking ECO). The
+      the AND gives update = sync or            ECO'd netlist is compared with
+      loading or po; a complemented             the patched RTL and the
+      acc_rdata[16] would read po as            patched synthesized netlist,
+      0.                                        and the patched testbench runs
+                                                on both netlists.
+L47   The timing targets named no     serious   The ECO sign-off took the       goals and slack checks of both  pass
+      measure: on worst slack a miss            worst setup and hold slack of   ECO runs; ECO stage reports
+      on a new path hides behind an             each level's whole sign-off
+      unchanged worst path, and hold            run over both modes and all
+      at SS and the shift mode were             three corners, against release
+      left out.                                 1.2's recorded figures, and
+                                                the ECO stage reported the
+                                                paths through its new cells at
+                                                both corners.
 L48   Scan: the plan joined po's      minor     po takes its neighbour's scan   own-scan-shift on the ECO'd     pass
-      clock, SI and QN but not SE,              enable and scan input (section  netlists of both levels;
-      so a chain would load po's                11.5). The chain lengths are    shift-mode slack
-      functional data in shift; the             recorded, and the scan shift
-      added flip-flop also flips the            script traces every chain with
-      chain's polarity, and no chain            its inversions. The project
-      record was updated.                       keeps no scan pattern set, so
-                                                none is regenerated.
+      clock, SI and QN but not SE,              enable and scan input (run      netlists of both levels;
+      so a chain would load po's                record Ruston-SLC pilot-only    shift-mode slack
+      functional data in shift; the             tracking ECO). The chain
+      added flip-flop also flips the            lengths are recorded, and the
+      chain's polarity, and no chain            scan shift script traces every
+      record was updated.                       chain with its inversions. The
+                                                project keeps no scan pattern
+                                                set, so none is regenerated.
 L49   Section 5.2 said that           minor     Section 5.2 says that po        pilot run of the patched        pass
       decisions, reports and the                decides only whether a data     testbench, against the patched
       error history do not depend on            tone updates, and that later    model
@@ -443,8 +456,9 @@ L50   The placement rule was          minor     Each cell has an anchor by its  
       a cell on the reset net would             net, and each cell takes the
       sit at the centre of the whole            nearest site clear of other
       reset tree, possibly over a               wires within 6 um, then 20 um,
-      macro.                                    or the stage stops (section
-                                                11.4).
+      macro.                                    or the stage stops (run record
+                                                Ruston-SLC pilot-only tracking
+                                                ECO).
 L51   Rerouting the clock leaf net    minor     The frozen check holds the      frozen, clocks and slack        pass
       that po joins moves the                   tree's cells, places and        checks of the ECO's partition
       arrival of every sink on that             sinks, with po's clock pin the  run
@@ -459,13 +473,74 @@ longer the plan's. Holding both sides in reset answered R1 and caused L2
 and L3, so each side now keeps its own state through the other domain's
 reset, and L6 closes the edge case that remains.
 
-L33, L34, L39 and L40 stay open. Their text now says what is and is not
-shown, but no check yet covers the case. The boundary script has no run
-at FF and no limit on the hold of a single path, the top is not repaired
-against flat timing, no clock slew figure of the top exists at SS, and
-the clk_cfg chain is not sized on the extracted clock.
+L33, L34, L39 and L40 stay open until the clean build of release 2.0
+gives their figures. Each now has a check. The boundary script runs at
+SS and FF with a bound on every launching and capturing pair, flat
+timing holds hold at FF to the 10 ps margin, an own script measures the
+clock slew at every pin of the tree at each corner, and the eco stage
+sizes the clk_cfg chain on the extracted clock at SS and FF.
 
-4. Results
+4. Review of the 1.1 GHz grade
+==============================
+
+The plan of the 1.1 GHz grade (specification section 12) was read once
+against the requirements, its locked limits and the released records.
+The reading found the faults below in a first draft at 1.2 GHz
+(0.833 ns, clk_cfg at 600 MHz). The grade was then set at 1.1 GHz,
+because at 1.2 GHz G3 and G5 together left no way to close the
+partition within its outline and latencies.
+
+====  ==============================  ========  ==============================  ==============================  ==============
+ID    Failing case                    Severity  Fix                             Planned test                    Status
+====  ==============================  ========  ==============================  ==============================  ==============
+G1    Four stages added to the Dc     serious   The update must be applied by   tagged figures of the latency   open
+      path apply tone k's update at             the end of P12, which leaves    testbench (own-latency), with
+      the end of cycle 13, after                three spare cycles              a copy whose update lands four
+      tone k + 2 read c in its P5               (specification 9.2). The        cycles late as the failing
+      (cycle 13). The bit-exact                 latency testbench measures      case
+      check fails, while the latency            each tagged tone: decision to
+      figure still prints 4, because            the write of c (at most 5), to
+      it pairs the write with tone k            tone k + 2's read (at most 8),
+      + 3's read.                               and the read's margin over the
+                                                write (at least 1).
+G2    The write moved to P11 with     serious   A P11 write needs the start     none while the write stays at   not applicable
+      the rules derived for P10:                rules and the edge table        P10; the hazards run of the
+      starts at 0, 6 and 10 put tone            derived again, with hazard      top-level testbench stands
+      3's P1 read on tone 1's P11               tests, before the RTL changes.
+      write. With the delay moved to            No spare cycle is used, so the
+      10 but the ban on a spacing of            write stays at P10 under the
+      5 kept, a backlog locks at 6              rules of specification 3.4
+      cycles a tone.                            (specification 12.4).
+G3    dec_ready to the decision       serious   The ready paths are named as a  ready_paths group of flat       open
+      head: 264.8 ps inside, +66.4              class closed by structure and   timing at both grades
+      ps at 1.0 GHz. At 0.833 ns                placement, since a registered   (own-flat-timing); the
+      with a 55% budget about -9 ps             ready would change the merges'  backpressure run if the
+      on the views and -16 ps flat,             slot rules (specification       structure changes
+      and at 0.909 ns about +25 ps.             12.4).
+G4    One GDS, two partition runs:    serious   Each top configuration names    report key of the slc_line      open
+      if ruston_slc_1100 reads                  its own grade's partition       macro in each top
+      slc_line's report, its levels             report in its slc_line macro    configuration; both grades'
+      check and partition power pass            entry (specification 12.2).     top runs, with the report that
+      on a partition run never                                                  each read
+      judged at its clock, with
+      about 15% less partition power
+      in its IR.
+G5    The outline is 25.5 um2 under   serious   One die, its outline and 56%    floorplan check at 56% on the   open
+      the 14,250 um2 goal and a row             are kept. Paths are cut by      rebuilt die; cell area at the
+      costs 69 um2. A start at                  restructuring, stage moves,     start of placement against
+      56.11% leaves about 13 um2                threshold voltage and           release 1.3
+      (some 36 flops) within the                placement first, and spare
+      floorplan check, and one added            cycles only as G1 and G2 allow
+      update stage uses it all.                 (specification 12.3 and 12.4).
+====  ==============================  ========  ==============================  ==============================  ==============
+
+Minor points of the same reading were fixed in the specification
+(section 12.1) without a row. The func and shift constraints both set
+the 150 ps data slew limit, the periods are written as 0.909 and
+1.818 ns exactly, the power workload runs at the grade's period, and
+the clock tree is built with a few ps in hand under 60 ps at SS.
+
+5. Results
 ==========
 
 The figures behind each status are given below. The testbench runs are
@@ -566,14 +641,19 @@ L33   own-boundary-clocks on the build of commit d0899b8, which holds release
       1.2's layout: every class within 10 ps on the mean and 30 ps on a path at
       SS, merges out +3.2 ps mean and +26.4 ps worst; own-flat-timing on the
       same build: hold at FF +2.8 ps flat, +10.7 ps on the views and +10.9 ps in
-      the partition alone. The boundary script has no run at FF and no limit on
-      a single path's hold.
+      the partition alone. At the time the script had no run at FF and no limit
+      on a single path. It now runs at SS and FF with 30 ps on every launching
+      and capturing pair, and its case with u_line3's tree slowed fails at both
+      corners (commit 92fff71). Its figures on the layout of release 2.0 come
+      from the clean build.
 L34   whole sign-off runs of the clean build of release 1.2: hold at FF +10.7 ps
       at the top and +10.9 ps in the partition, with 8 ps of hold uncertainty in
       both constraints; own-flat-timing on the build of commit d0899b8: +2.8 ps
       on eq_data[73] to u_ingress.entry_data[1][73], so the step to flat timing
-      took 7.9 ps of the 10 ps margin. The top is not repaired against flat
-      timing.
+      took 7.9 ps of the 10 ps margin. own-flat-timing now holds hold at FF to
+      10 ps on every path, and its case with 23 ps of hold uncertainty
+      (tests/cases/flat_timing_hold.sdc) fails (commit 92fff71). Its figures on
+      the layout of release 2.0 come from the clean build.
 L35   power check of the partition's whole sign-off run in the clean build of
       release 1.2: 10.66 mW, of which 2.595 mW in the cells, 2.060 mW the twelve
       macros' model power and 6.0 mW added by the configuration; the pair case
@@ -595,12 +675,21 @@ L39   clean build of release 1.2: sign-off's clocks check at TT 20.8 ps at the
       pins 58.1 ps at SS at the eco stage and 60.8, 54.0 and 52.2 ps at SS, TT
       and FF on sign-off's extraction, two buffer inputs over 60 ps at SS. No
       figure exists for the top at SS, where the printed paths reach 62.4 ps at
-      clkbuf_2_0__f_clk_core.
+      clkbuf_2_0__f_clk_core. The func and shift constraints of both grades set
+      -clock_path 60 ps and 150 ps on data (commit 6d80b09).
+      scripts/own/clock_slew.tcl measures every tree pin at SS, TT and FF in
+      both modes, and its case swaps a leaf buffer of the partition's tree for
+      the kit's weakest (tests/cases/clock_slew_weak_leaf.sed). It has no
+      figures yet.
 L40   clock tree stage of the clean build of release 1.2: 14 cells, clk_cfg
       419.7 ps against clk_core 410.3 ps on placement estimates; sign-off's
       clocks check of release 1.2: 416.4 against 384.4 ps at SS; sign-off timing
       reports of both modes: worst crossing setup +224.1 ps at SS and hold +14.5
-      ps at FF
+      ps at FF. The eco stage now sizes the chain on the extracted clock at SS
+      and FF and stops when the extraction fails. make ruston_slc-eco-case runs
+      it on a copy of the routed top with the extraction pointed at missing
+      rules (tests/cases/eco_extraction_without_rules.env) and requires the
+      stop. Its figures come from the clean build.
 L41   table of section 7.3: half spreads of 21.5 and 20.5 ps at SS against 18.4
       and 17.3 ps from 5% of the nominal delay
 L42   boundary figures of release 1.1 in the clock tree record (top_route_14):
@@ -634,4 +723,26 @@ L50   ECO stage: every cell on a site within 6 um and five rows of its anchor;
 L51   ECO stage and both ECO sign-off runs: clock slew at TT 35.8 ps in the
       partition, skew 18.9 ps against 18.8 ps, frozen clock tree with po's pin
       the one exception
+G1    latency testbench at commit 1483635: correction_apply_cycles 2 (at most
+      5), correction_read_cycles 6 (at most 8) and correction_read_margin_cycles
+      4 (at least 1) over 11,316 tagged tones, correction_loop_cycles 4;
+      own-latency's copy from tests/cases/correction_late.sed gives 6 and 0 on
+      the tagged figures and fails, while correction_loop_cycles still reads 4
+G2    no spare cycle used: the gain row is written at P10, and line_seq's start
+      rules are those of release 1.2, since commit 6d80b09 changes only
+      pilot-only tracking in the RTL; the hazards run stands as for R2
+G3    make trial on the build of commit 6d80b09: ready paths +67.7 ps at
+      placement (rpt_ready to u_rpt_merge.rpt_tone[8]); own-flat-timing on a
+      development build of the release 2.0 sources: +39.8 ps at SS at 1.1 GHz.
+      The figures of both grades come from the clean build.
+G4    signoff/ruston_slc.toml names build/signoff/slc_line/report.json and
+      signoff/ruston_slc_1100.toml names
+      build/signoff/slc_line_1100/report.json; the lock and design checks pass
+      on all four configurations (commit 6d80b09). The report that each top run
+      read is recorded by the clean build.
+G5    floorplan check on the build of commit 6d80b09: starting utilization
+      56.30% (3,075.4 um2 in 5,462.5 um2) against 56 +/- 0.35%, against release
+      1.3's 56.11% (3,065.0 um2); on a development build with the placement
+      settings of commit 837b1f5, 62.2% placed with the band at 64.9%, and 65.0%
+      with the band at 67.3% routed, reported only (specification 12.3)
 ====  ==========================================================================

@@ -23,10 +23,11 @@ combinational path runs from an input port to an output port.
 =================  ===  =====  =========  ===================================
 Port               Dir  Width  Clock      Function
 =================  ===  =====  =========  ===================================
-clk_core           in   1      ..         core clock, 1.0 GHz
-clk_cfg            in   1      ..         register clock, 500 MHz, from the
-                                          same source with rising edges
-                                          aligned
+clk_core           in   1      ..         core clock, 1.0 or 1.1 GHz by
+                                          grade
+clk_cfg            in   1      ..         register clock, clk_core divided
+                                          by two at the same source with
+                                          rising edges aligned
 rst_core_n         in   1      async      reset of the clk_core domain
 rst_cfg_n          in   1      async      reset of the clk_cfg domain
 eq_valid           in   1      clk_core   equalizer beat valid
@@ -65,6 +66,20 @@ scan_mode          in   1      ..         test mode, holds resets inactive
 scan_in            in   9      ..         chain inputs
 scan_out           out  9      ..         chain outputs
 =================  ===  =====  =========  ===================================
+
+The block is delivered in two grades of one layout, which differ only
+in their clock frequencies. The clocks of each grade are given below.
+
+=======  ===========  ===========  ====================
+Grade    clk_core     clk_cfg      AXI4-Lite interface
+=======  ===========  ===========  ====================
+1.0 GHz  1.0 GHz      500 MHz      500 MHz
+1.1 GHz  1.1 GHz      550 MHz      550 MHz
+=======  ===========  ===========  ====================
+
+clk_cfg must be clk_core divided by two in either grade, so a chip that
+keeps its control bus at 500 MHz uses the 1.0 GHz grade. Every rule of
+this document is given in cycles and holds in both grades.
 
 In functional operation scan_en and scan_mode are 0. Chains 0 to 7 are
 clocked by clk_core, and chain k passes through the chains of line k.

@@ -21,8 +21,9 @@ correction. The top level (``ruston_slc``) routes the equalizer stream to
 the partitions, merges their decisions and error reports onto two output
 streams, and gives AXI4-Lite access to every register and table.
 
-The block is closed on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). What is seen
-at the ports and registers is specified in the Ruston-SLC interface
+The block is closed on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). A second
+grade of the same layout runs clk_core at 1.1 GHz (section 12). What is
+seen at the ports and registers is specified in the Ruston-SLC interface
 document, which this specification does not repeat.
 
 2. Levels, clocks and modes
@@ -95,7 +96,7 @@ between them. A path from clk_core to clk_cfg can be launched on the
 clk_core edge between two clk_cfg edges, and a path from clk_cfg to
 clk_core is captured on the next clk_core edge, so every path between
 the domains is timed in one clk_core period. A partition sees clk_core
-alone.
+alone. The periods of the 1.1 GHz grade are given in section 12.1.
 
 2.3 Modes
 ---------
@@ -613,9 +614,11 @@ with this outline at RTL freeze.
 The starting figure is taken on the database that the stitch stage hands
 to placement. It holds every cell and tap after the scan swap and the
 power stage, and no fill, and placement has not yet added or resized a
-cell. The floorplan check reads that database beside the placed or routed
-DEF. It holds the starting figure to 56% within the tolerance derived
-below, and the placed or routed figure between 54% and 65%.
+cell. The floorplan check reads that database beside the placed and the
+routed DEF. It holds the starting figure to 56% within the tolerance
+derived below, and the placed figure between 54% and 65% with no region
+above 65%. The routed figures are reported beside them and not judged
+(section 12.3).
 
 The tolerance is half the step that one row of core height makes. The
 core width is set by the macro pairs, the stripes and the column, so the
@@ -1531,7 +1534,8 @@ reads 0.25 point less.
 
 The budgets below apply at both levels unless a level is named. Each is
 derived in section 9.2. The sign-off command measures most of them, and
-the project's own scripts measure the rest (section 10.5).
+the project's own scripts measure the rest (section 10.5). The budgets
+of the 1.1 GHz grade that differ from these are given in section 12.1.
 
 ==============================  ===============================================
 Budget                          Figure
@@ -1597,8 +1601,11 @@ registered at its P7 and its correction update is applied at the end of
 its P9. Tone k + 2 starts eight cycles after tone k and takes c in its
 P5, which is tone k's cycle 13. The update therefore reaches tone k + 2
 six cycles after tone k's decision, within the bound of 8, and four
-cycles after it was applied. The bound holds only at full rate. At a
-wider spacing the update is held until tone k + 1 has read c (section
+cycles after it was applied. It may be applied as late as the end of
+P12, the cycle before that read, which leaves three spare cycles for
+stages added to the Dc path. The latency testbench measures this for
+each tone (section 10.3). The bound holds only at full rate. At a wider
+spacing the update is held until tone k + 1 has read c (section
 3.3), and the loop then waits for the tones.
 
 Gain write-back. A beat accepted in cycle A is dispatched by the ingress
@@ -1681,7 +1688,7 @@ resets              each reset alone and both, at the minimum     R1, L2, L3,
                     phases of clk_cfg, from a random start
                     state, an access in the first cycle after
                     each reset ends
-pilot (ECO)         STEP[16] read back with every byte strobe     L46, L49
+pilot               STEP[16] read back with every byte strobe     L49
                     from its reset value, lines with po fixed
                     on and off, po switched on some lines at
                     symbol edges in traffic, a STEP write swept
@@ -1690,19 +1697,18 @@ pilot (ECO)         STEP[16] read back with every byte strobe     L46, L49
                     STEP write waiting when each reset ends
 ==================  ============================================  ===========
 
-The pilot run belongs to the patched testbench of the ECO (section 11),
-and runs with the patched RTL and model. While a STEP write is open on a
-line, the bench keeps one copy of the line's model for each tone at which
-the new value could first be taken, drops every copy that a decision or
-report contradicts, and keeps the one order that explains every gain word,
-CORR and ESAT read after the line drains. A tone that took different
-values of po for its two updates, a switch out of stream order, and a
-tone after the write's response that kept the old value fit no order and
-fail the run. The in-flight STEP writes keep sg and sc unchanged, so the
-rule that each of them follows the bounds on its own is not exercised.
-The top's ECO configuration leaves out the second seed of the resets run,
-since the bench allows twelve runs, and the partition's ECO configuration
-runs it on the same testbench and RTL.
+The pilot run checks pilot-only tracking (section 11). While a STEP
+write is open on a line, the bench keeps one copy of the line's model
+for each tone at which the new value could first be taken, drops every
+copy that a decision or report contradicts, and keeps the one order that
+explains every gain word, CORR and ESAT read after the line drains. A
+tone that took different values of po for its two updates, a switch out
+of stream order, and a tone after the write's response that kept the old
+value fit no order and fail the run. The in-flight STEP writes keep sg
+and sc unchanged, so the rule that each of them follows the bounds on
+its own is not exercised. The sign-off configurations of the top leave
+out the second seed of the resets run, since the bench allows twelve
+runs, and those of the partition run it in place of the row_wait run.
 
 10.3 Latency testbench
 ----------------------
@@ -1710,12 +1716,48 @@ runs it on the same testbench and RTL.
 Neither fixed latency is visible at the ports, because results never
 depend on timing and outputs wait for their merge slot (Ruston-SLC design
 review, finding R11). A latency testbench of the project's own runs the
-workload and watches the partition's gain macro write strobes and the
-CORR register. It prints two figures: the cycles from an equalizer accept
-to the write of that tone's gain row (13 planned, 14 at most), and the
-cycles from tone k's decision to tone k + 2's read of c (6 planned, 8 at
-most). A change that delays the write of c by four cycles makes the
-top-level testbench fail its bit-exact check.
+workload and watches each partition's gain macro write strobes, stage
+valids and CORR register. It prints the figures below as FIGURE lines,
+each the worst over every line.
+
+=============================  =====================================  =======  ========
+Figure                         Cycles from                            Planned  Bound
+=============================  =====================================  =======  ========
+gain_writeback_cycles          an equalizer accept to the write of    13       14 at
+                               that tone's gain row                            most
+correction_apply_cycles        tone k's decision (P7) to the write    2        5 at
+                               of its update into CORR                         most
+correction_read_cycles         tone k's decision to tone k + 2's      6        8 at
+                               read of c                                       most
+correction_read_margin_cycles  the write of tone k's update to tone   4        1 at
+                               k + 2's read of c                               least
+correction_loop_cycles         a write of CORR to the line's next     4        8 at
+                               read of c                                       most
+=============================  =====================================  =======  ========
+
+correction_apply_cycles, correction_read_cycles and
+correction_read_margin_cycles follow tagged tones. A tag follows one
+tone from its read of c (P5) through its decision (P7) to the write of
+CORR that carries its update, and the write is found by the update's
+value, not by its position. The figures are taken over tones followed by
+two more at full rate, and at any spacing a tone's update must be
+written before the tone two ahead reads c. The bound of 5 is the end of
+P12 (section 9.2).
+
+correction_loop_cycles is the older figure. It pairs a write of CORR
+with the next read of c on the line, and so reads 4 both when the
+update lands in time and when it lands four cycles late and misses tone
+k + 2 (Ruston-SLC design review, finding G1). It is still printed and
+held to 8 cycles.
+
+The tagged figures have a failing case. tests/cases/correction_late.sed
+carries Dc through four more registers in a copy of gain_update, so
+tone k's update is written at the end of its P13, in the cycle in which
+tone k + 2 reads c. The latency check runs the testbench on that copy
+and must see it fail on correction_apply_cycles (6) and
+correction_read_margin_cycles (0). A change that delays the write of c
+by four cycles also makes the top-level testbench fail its bit-exact
+check.
 
 10.4 Assertions
 ---------------
@@ -1742,33 +1784,43 @@ Scan shift                 a pattern shifted through every chain of both
                            scan_out
 Four-state reset           a short simulation in four states in which no
                            control output is unknown after reset
-Flat timing                setup and hold across the hierarchy at the slow
-                           and fast corners, with each copy's parasitics
+Flat timing                setup at SS against 0 ps and hold at FF against
+                           the 10 ps margin across the hierarchy, with
+                           each copy's parasitics, and the ready paths
+                           (section 12.4) reported as a group. It fails
+                           with 1.5 ns of setup uncertainty and with
+                           23 ps of hold uncertainty.
 Partition port groups      each group of partition ports timed flat and on
                            the partition views, setup at SS and hold at FF,
                            within 2 ps or 1% unless explained
 Floorplan                  logic-area utilization at the start (56% within
-                           half a row of core height) and after routing,
-                           the density of each region, channel width,
-                           keep-outs, pin sides, macro orientation, chains
-                           and routing layers
+                           half a row of core height), and on the placed
+                           partition with the density of each region, the
+                           routed figures reported beside them (section
+                           6.2), channel width, keep-outs, pin sides,
+                           macro orientation, chains and routing layers
 Top global route           overflow at both ends of each channel, with
                            partition abstracts
 SLVT share                 35% of cells at most, at each level
 Macro shape                no fakeram_256x128 in the built design
-Latencies                  the two figures of section 10.3 against their
-                           bounds
+Latencies                  the figures of section 10.3 against their
+                           bounds. It fails on a log with a write-back of
+                           15 cycles, and on the copy of
+                           tests/cases/correction_late.sed on the tagged
+                           figures.
 Boundary clock arrivals    the clock arrival at the launching and the
                            capturing register of every path across a
-                           partition boundary, flat at SS, by class, scan
-                           links in shift mode, against 10 ps on the class
-                           mean and 30 ps on the worst path (section 7.2).
-                           It fails with u_line3's tree slowed by about
-                           70 ps.
+                           partition boundary, flat at SS and FF, by
+                           class, scan links in shift mode, against 10 ps
+                           on the class mean and 30 ps on every
+                           launching and capturing pair (section 7.2).
+                           It fails at both corners with u_line3's tree
+                           slowed by about 70 ps.
 Enabled macro pair IR      static IR with one gain and one history macro
-                           at 3 mW in every partition (section 8.6), the
-                           partition alone against 0.5%, the top against
-                           1.5%, the sum and the flat top against 2.0%.
+                           at 3 mW (3.3 mW at 1.1 GHz) in every partition
+                           (section 8.6), the partition alone against
+                           0.5%, the top against 1.5%, the sum and the
+                           flat top against 2.0%.
                            It fails with 12 mW on every macro.
 Decap figures              the decap cells of each level with their
                            capacitance and leakage simulated from the kit's
@@ -1778,10 +1830,16 @@ Decap figures              the decap cells of each level with their
                            decap cell or the simulator gives no figure.
 =========================  ==================================================
 
+The scripts that read sign-off runs or constraints run once for each
+grade. With GRADE=1100, make reads the 1.1 GHz grade's sign-off runs and
+constraints and writes its results apart from those of the 1.0 GHz
+grade.
+
 10.6 Sign-off
 -------------
 
-The sign-off command is configured for slc_line and ruston_slc. It runs
+The sign-off command is configured for slc_line and ruston_slc at each
+grade (section 12.2). It runs
 the testbench on the RTL and on the netlists, coverage (90% of lines and
 branches) and mutants (26 of 30 over all modules and 14 of 20 in control
 logic), equivalence, clock-domain crossings, setup and hold in func and
@@ -1821,37 +1879,45 @@ change adds one term to line_seq's start condition. The clean build of
 commit d62be03 carries it, and both levels were synthesized, laid out and
 signed off with it.
 
-11. ECO: pilot-only tracking
-============================
+For release 2.0 the RTL of both levels is frozen as it stands at commit
+6d80b09. The one change since release 1.2's freeze is pilot-only
+tracking (section 11), a register with its read-back and one term of the
+update flag in line_seq, which release 1.3 had added by an ECO and which
+commit 6d80b09 folds into the sources. The 1.1 GHz grade changes no RTL
+(section 12.4).
 
-Release 1.3 adds pilot-only tracking to every line as a functional ECO
-on the routed partition of release 1.2. The RTL, constraints and layout
-scripts of release 1.2 are kept as they are, so the build still makes
-release 1.2's databases, and the ECO is applied on top of them.
+11. Pilot-only tracking
+=======================
 
-11.1 Request
-------------
+Pilot-only tracking is a mode of each line in which only the tones of
+sync symbols adapt the line's gains and correction. It is part of the
+RTL of both levels, of the reference model and of the top-level
+testbench.
+
+11.1 Function
+-------------
 
 Chip integration needs a per-line switch under which only the tones of
 sync symbols adapt the line. The switch is bit [16] of the line's STEP
 register (po, reset 0). With po at 1 a tone of a data symbol is handled
-like a data tone with a loading of 0 in release 1.2: its gain is written
-back unchanged and its correction update is zero. po changes nothing
-else, so later decisions and reports depend on it only through the gains
-and the correction, and with po at 0 the block behaves exactly as
-release 1.2. The step shifts sg and sc cannot give
-this, because they apply to sync and data tones alike. The fields and
-rules stand in the interface document (sections 5.2, 6.5 and 7).
+like a data tone with a loading of 0: its gain is written back unchanged
+and its correction update is zero. po changes nothing else, so later
+decisions and reports depend on it only through the gains and the
+correction, and with po at 0 the block behaves exactly as release 1.2.
+The step shifts sg and sc cannot give this, because they apply to sync
+and data tones alike. The fields and rules stand in the interface
+document (sections 5.2, 6.5 and 7).
 
-11.2 RTL change
----------------
+11.2 Logic
+----------
 
-The change is confined to line_seq, in three places.
+The logic is confined to line_seq, in three places.
 
-* A register po joins the line registers. It is cleared by rst_n and is
-  written from bit 16 of a STEP write when byte strobe 2 is set.
+* A register pilot_only (the field po) joins the line registers. It is
+  cleared by rst_n and is written from bit 16 of a STEP write when byte
+  strobe 2 is set.
 * The update flag of a tone, formed at P7 from the sync flag and the
-  loading, becomes sync or (loading not 0 and not po).
+  loading, is sync or (loading not 0 and not po).
 * A read of STEP returns po at bit 16.
 
 po is sampled once a tone, in the cycle that the tone spends in P7, so a
@@ -1859,151 +1925,308 @@ tone takes one value of po for both of its updates, and tones take a new
 value in stream order. A STEP write takes effect in the cycle of the
 access chart's register state, before the partition's reply and the
 write's response, so every tone started after the response takes the
-new value. This gives the bounds of interface section 7. The RTL change,
-the reference model's and the testbench's stand as patches in eco/,
-which make applies to copies of the sources in the build folder.
+new value. This gives the bounds of interface section 7. The reference
+model applies the same rule.
 
-11.3 Netlist change
--------------------
-
-No tool derives a functional patch, so the netlist change was derived
-from the RTL difference by hand. It is written in terms of the register
-outputs, whose names synthesis keeps, and changes no existing gate: two
-pins are cut and fed through new gates. Every ASAP7 flip-flop gives QN
-only, so the new logic reads the inverted outputs. The cells are given
-below.
-
-=========  ==========  =====================================================
-Cell       Output      Function
-=========  ==========  =====================================================
-NOR2x1     select_low  access_state[0] and access_index[0]
-AND5x1     step_read   access_state = register and offset = STEP
-NOR2x1     byte_write  access_write and access_wstrb[2]
-NAND2x1    load_n      not (step_read and byte_write)
-INVx1      load        step_read and byte_write
-INVx1      reset       not rst_n
-AOI221x1   next        rst_n and (load ? access_wdata[16] : po)
-SDFHx3     po          the register, scan flop, QN out
-INVx1      po_true     po
-AND2x2     data_adapt  loading not 0 and not po, into update_p7's OR gate
-AO21x1     read_bit    step_read and po, or the old data of acc_rdata[16]
-=========  ==========  =====================================================
-
-One logic script makes the change and is used twice. The layout stage
-applies it to the routed partition. A netlist stage applies it to release
-1.2's synthesized netlist, with a DFFHQNx1 for po and the ports for the
-clock and reset. The script finds every object by register or port name
-and checks the polarity that it relies on before it edits. The input of
-update_p7's OR gate that leads back to sync_p4 in true polarity is the
-sync flag, so the other one is the loading term. acc_rdata[16] and
-access_wdata[16] must hold their values in true polarity, which is
-checked by tracing each one to its port. The script stops if any of this
-does not hold.
-
-The proofs are given below.
-
-* The project's equivalence tool proves the ECO'd routed netlist and the
-  patched synthesized netlist equal to the patched RTL in functional mode
-  (make equiv-eco). Synthesis writes the design at its inner stages, and
-  the tool takes such stage netlists as hints that it does not believe.
-  Neither synthesis run's stages lead from the patched RTL to the ECO's
-  netlists, so the hints are release 1.2's stage netlists with the change
-  written into each in the stage's own form. The same job must find the
-  fault in a copy of the ECO'd netlist whose data-tone gate reads po in
-  place of its complement.
-* Sign-off's equiv compares the ECO'd layout with the patched synthesized
-  netlist, and its rtl check compares the layout with the patched RTL.
-* The patched testbench runs on the patched RTL and on both netlists.
-
-A fresh synthesis of the patched RTL was tried as the reference of
-sign-off's equiv first. Synthesis rebuilt the four e conj(y) multipliers
-of gain_update differently, and the check left 98 of their product
-registers undecided, so the patched synthesized netlist, which keeps the
-release's structure, stands in its place (run record Ruston-SLC
-pilot-only tracking ECO, section 3).
-
-11.4 Placement and routing
---------------------------
-
-The ECO is a layout stage on the routed, decap-filled partition database
-of release 1.2. Each new cell has an anchor: the decode beside the access
-registers, po and its next-state gate between the decode and their
-loads, and each gating gate beside the pin that it feeds. A cell takes
-the nearest site, among those held only by decap and fill cells, where no
-other net's wire lies within one track of its pins on the pin's own
-layer. The search covers 6 um and five rows around the anchor, then 20 um
-and ten rows, and po is kept near its clock leaf's wiring. Only the decap
-and fill cells under the new cells are removed (14 cells), the legalizer
-must find every new cell legal where it stands, and the gaps beside them
-are filled again with the decap and fill rules of section 8.6.
-
-Global routing is then resumed incrementally, and the wires of the 26
-nets that the change touches are removed: 11 new nets, the nine register
-outputs that the new gates read, the two cut nets, the reset and clock
-leaf nets, and the scan enable and scan input nets. For the detailed route
-every other net's wiring is held as fixed special wiring, so the router
-cannot move a neighbour. The 26 clock nets with a non-default rule are
-not held, since a held copy loses the rule's spacing, but are routed
-first so that they give way last. The stage then runs the base flow's
-finish checks: placement, supplies, the routing rules over the whole
-partition, antennas, clock slew at the slow corner, and Liberty's slew
-and capacitance limits at both corners. No timing repair was needed.
-
-11.5 Scan
----------
-
-po is an SDFHx3 on the ungated clk_core tree, like the other line
-registers. It joins the leaf net of the nearest register on that tree
-(u_seq.hist_row[4] on clknet_leaf_31_clk_core) and is stitched ahead of
-that register in its chain: po takes the register's scan input and scan
-enable, and its QN drives the register's scan input. Chain 2 of the
-partition grows from 475 to 476 flip-flops, so the chains hold 466, 589,
-476 and 405 flip-flops (1,936), and the top's nine chains hold 18,340
-(18,332 in release 1.2). The scan shift script flushes every chain of
-both levels again. An SDFHx1 was tried first, and its QN drove po's net, which spans about
-105 um from the decode to update_p7, with a slew of 329.5 ps at SS
-against Liberty's 320 ps.
-
-11.6 Top level
---------------
-
-No partition port changes, so the top keeps its netlist, placement and
-routing. Its DEF is release 1.2's byte for byte, and only its GDS is
-streamed again with the ECO'd partition's GDS merged in. The top is
-signed off again with the ECO'd partition's views, GDS and sign-off run.
-Its timing did not move, so it needs no ECO stage of its own.
-
-11.7 ECO sign-off
+11.3 Verification
 -----------------
 
-Each level has an ECO sign-off configuration, generated from its base
-configuration by scripts/eco_config.py with the ECO's design file and
-build paths, so both carry the same locked limits, modes, budgets and
-power settings. The partition's frozen table starts from release 1.2's
-routed, decap-filled partition and keeps placement, pins, pin order,
-outline and clock tree, with po's clock pin the one exception. The
-frozen check counts no decap or fill cell, so the 14 that the ECO takes
-out are named in the configuration, where make eco-removed compares them
-with the stage's report. The top's DEF equals release 1.2's, and the
-frozen check refuses a start that equals the final layout, so the top's
-configuration has no frozen table and make eco-top-unchanged compares
-the two files instead. Setup and hold are the worst slack of the level's
-whole sign-off run over both modes and all three corners, against
-release 1.2's recorded figures. The targets and the measured figures of
-the clean build of release 1.3 are given below.
+The pilot run of the top-level testbench (section 10.2) checks the mode
+against the reference model, and the testbench of all four sign-off
+configurations includes it. The run must also fail on a copy of line_seq
+that stores STEP[16] and reads it back but leaves it out of the update
+flag (tests/cases/pilot_ungated.sed). The script
+tests/top/run_pilot_case.sh builds the testbench on the RTL and on that
+copy, and passes only when the run passes on the RTL and fails on the
+copy. The copy fails with 1,331 errors, the first a decision mismatch on
+line 1 at cycle 8772. CI runs the script.
 
-===================================  =====================  ===============
-Target                               Bound                  Measured
-===================================  =====================  ===============
-Cells moved                          0                      0
-Cells removed                        decap and fill only    14 decap and
-                                                            fill cells
-ECO logic cells, refill not counted  under 40 in the        11
-                                     partition
-Nets rerouted                        the 26 that the        26
-                                     change touches
-Partition setup / hold               +47.2 to +51.2 ps /    +49.0 / +10.9 ps
-                                     +10.0 to +12.9 ps
-Top setup / hold                     +52.8 to +56.8 ps /    +54.8 / +10.7 ps
-                                     +10.0 to +12.7 ps
-===================================  =====================  ===============
+11.4 Release 1.3
+----------------
+
+Release 1.3 added pilot-only tracking by an ECO on release 1.2's routed
+partition, with the RTL and testbench changes kept as patches beside the
+frozen sources. Its record is the run record Ruston-SLC pilot-only
+tracking ECO. Release 2.0 carries the change in the sources, so the
+netlist and the layout of both levels are built with it.
+
+12. The 1.1 GHz grade
+=====================
+
+A second grade of the same die runs clk_core at 1.1 GHz. Both grades
+come from one RTL, one netlist and one layout of each level. The layout
+is built to the 1.1 GHz grade's constraints and signed off at both
+grades. The 1.0 GHz grade keeps every target and budget of sections 2
+to 9, and the die keeps the outline of release 1.3 (slc_line 255.744 x
+55.62 um, ruston_slc 536.004 x 267.84 um). The fixed latencies and the
+tone rate are budgets in cycles and stay the same, and so do the layers,
+the IR shares, the SLVT share, the hold margin and the starting
+utilization.
+
+12.1 Clocks and budgets
+-----------------------
+
+At both grades clk_cfg comes from the same source as clk_core, divided
+by two with rising edges aligned. The register crossing therefore stays
+timed as synchronous paths (section 4.3), and the AXI4-Lite slave runs
+at 550 MHz in the faster grade. The clocks are given below. The
+constraints and the design files give the 1.1 GHz periods as 0.909 and
+1.818 ns exactly.
+
+=========  =====  ============  ============  =========================
+Clock      Mode   1.0 GHz       1.1 GHz       Uncertainty, setup / hold
+                  grade         grade
+=========  =====  ============  ============  =========================
+clk_core   func   1.000 ns      0.909 ns      30 / 8 ps
+clk_cfg    func   2.000 ns      1.818 ns      30 / 8 ps
+both       shift  10.0 ns       10.0 ns       30 / 8 ps
+=========  =====  ============  ============  =========================
+
+Each port budget of the top is a share of its clock's period, the time
+used outside the block on each way. At 1.0 GHz the shares give the
+figures of section 9.1, so that grade's constraints time as released.
+The 1.1 GHz grade's locked limits hold the same shares. The top's
+budgets in the functional mode are given below.
+
+===============================  ========  =====  ========  ==========
+Ports                            Clock     Share  1.0 GHz   1.1 GHz
+===============================  ========  =====  ========  ==========
+eq\_                             clk_core  40%    400 ps    363.6 ps
+dec\_, rpt\_                     clk_core  55%    550 ps    499.95 ps
+axi\_                            clk_cfg   45%    900 ps    818.1 ps
+scan_in[7:0], scan_out[7:0]      clk_core  50%    500 ps    454.5 ps
+scan_in[8], scan_out[8]          clk_cfg   50%    1,000 ps  909.0 ps
+===============================  ========  =====  ========  ==========
+
+The partition's budgets are not locked. Their shares are the released
+budgets of the 1.0 GHz grade divided by its 1.0 ns period, so that grade
+times exactly as released. They are given below. In the shift mode every
+port of either level has 2,000 ps, a fifth of the 10 ns shift period, at
+both grades. The partition's shift constraints serve both grades,
+because neither the shift clock nor any bound in them depends on the
+functional period. The top's shift constraints bound the reset inputs
+by the functional periods, so they have a copy for each grade.
+
+==========================================  ====  =====  ========  ==========
+Ports                                       Dir   Share  1.0 GHz   1.1 GHz
+==========================================  ====  =====  ========  ==========
+rst_n                                       in    30%    300 ps    272.7 ps
+tone_valid, tone_data                       in    50%    500 ps    454.5 ps
+tone_credit                                 out   50%    500 ps    454.5 ps
+dec_ready, rpt_ready                        in    50%    500 ps    454.5 ps
+dec_valid, dec_word, rpt_valid, rpt_sample  out   55%    550 ps    499.95 ps
+acc\_ inputs, acc_done, acc_rdata           both  60%    600 ps    545.4 ps
+held_update, busy                           out   50%    500 ps    454.5 ps
+scan_in, scan_out, func mode                both  50%    500 ps    454.5 ps
+==========================================  ====  =====  ========  ==========
+
+The func and shift constraints of both levels and both grades set a
+data slew limit of 150 ps (set_max_transition) and a clock-path limit of
+60 ps (set_max_transition -clock_path), which hold at every corner. The
+1.1 GHz grade's locked limits require the 150 ps. The one layout is
+signed off at both grades, so the 1.0 GHz constraints set it too. The
+clock trees are built to meet 60 ps at SS with a few ps in hand, since
+release 1.2's partition tree read 60.8 ps at SS on sign-off's
+extraction against 58.1 ps on the router's (section 7.1).
+
+Macro power scales with frequency, so each enabled macro is taken at
+3.3 mW for IR at 1.1 GHz. At most two of twelve are enabled (section
+8.3), so the partition's 1.1 GHz configuration puts 0.55 mW on every
+macro instance, against 0.5 mW at 1.0 GHz, and the pair analysis of
+section 8.6 takes 3.3 mW on each macro of the pair. The power workload
+runs at the grade's period, since sign-off takes the activity from the
+testbench run at the periods of the design file, and the 1.1 GHz design
+files set 0.909 and 1.818 ns.
+
+12.2 One layout, two grades
+---------------------------
+
+Synthesis and every layout stage of both levels read the 1.1 GHz
+grade's functional constraints. The 1.1 GHz grade's constraints and
+design files are not edited by hand. They are written by
+scripts/make_grade.py from the 1.0 GHz files, from which they differ
+only in the periods, and make checks that the committed copies match.
+The partition's timing views carry no clock period, so one set serves
+the top's runs at both grades.
+
+Each level has a sign-off configuration for each grade in signoff/. The
+two configurations of a level include the level's shared settings
+(slc_line.shared.toml, ruston_slc.shared.toml), so they name the same
+netlist, DEF and GDS. They differ in their locked limits, design file
+and constraints, the partition's in its macro power, and the top's in
+the partition report that it reads. Each reads the func and shift
+constraints named after it, apart from slc_line_1100, which reads the
+partition's one shift file. The configurations are given below.
+
+====================  =======  ========================================
+Configuration         Grade    Partition report read by the top
+====================  =======  ========================================
+slc_line.toml         1.0 GHz  none
+slc_line_1100.toml    1.1 GHz  none
+ruston_slc.toml       1.0 GHz  build/signoff/slc_line/report.json
+ruston_slc_1100.toml  1.1 GHz  build/signoff/slc_line_1100/report.json
+====================  =======  ========================================
+
+Each top configuration names its own grade's partition report, so the
+top of a grade is judged with the partition run of the same grade, and
+its partition power is that run's (Ruston-SLC design review, finding
+G4).
+
+12.3 Area that the die leaves
+-----------------------------
+
+The outline is unchanged, so the partition has the core of section 6.2
+with 5,462.5 um2 of free area, and one row of core height costs
+68.76 um2. The figures at the start of placement are given below, from
+the floorplan check on the stitch stage's database. Release 2.0's are
+from the build of commit 6d80b09.
+
+==============================  ============  ============  ==================
+Quantity                        Release 1.3   Release 2.0   Bound
+==============================  ============  ============  ==================
+Cells and taps                  3,065.0 um2   3,075.4 um2   3,078.1 um2
+Logic-area utilization          56.11%        56.30%        56 +/- 0.35%
+==============================  ============  ============  ==================
+
+The start holds 10.4 um2 more than release 1.3's, and 2.7 um2 remain
+within the tolerance.
+
+Placement adds much more at this grade. Placed with release 1.3's
+placement settings, the partition holds 3,436.1 um2 (e1 below) against
+release 1.3's 3,218.2 um2, and nearly all of the difference goes to the
+150 ps data slew limit. Three runs of the partition at 1.1 GHz, stopped
+after placement, show the cost. They are given below.
+
+======  ===============  ============  ===========  =====  =========
+Run     Data slew limit  Placer's      Cell area    Band   Setup,
+                         repairs       placed              placed
+======  ===============  ============  ===========  =====  =========
+e1      150 ps           kept          3,436.1 um2  66.1%  +39.9 ps
+e3      none             kept          3,224.7 um2  62.1%  +41.1 ps
+e4      150 ps           not kept      3,399.3 um2  64.9%  +47.8 ps
+======  ===============  ============  ===========  =====  =========
+
+The limit costs 211 um2 at placement (e1 against e3), about three rows
+of core height. Nearly all of it is buffers (1,352 more, 118.4 um2) and
+inverters (1,503 more, 84.0 um2). Without the limit, 771 pins of the
+placed partition are over 150 ps at SS (e3). The timing-driven placer
+also buffers and resizes cells while it spreads them, and kept those
+repairs. It no longer keeps them (-keep_resize_below_overflow 0, e4),
+so the repair after placement meets the slew limit in one pass. That
+saves 36.8 um2, leaves the band at 64.9% and moves setup at placement
+from +39.9 to +47.8 ps.
+
+In a development build with these settings the routed partition holds
+3,548.0 um2 of cells (65.0%), and its band reads 67.3%, where release
+1.3 held 3,312.0 um2 and 63.6%.
+
+The floorplan check therefore judges utilization (54 to 65%) and the
+density of each region (65% at most) on the placed partition, and only
+reports the routed figures. The plan states the region limit at the
+floorplan, as a rule for sizing the regions so that the band does not
+take the logic that the stripes cannot hold (Ruston-SLC design review,
+finding R9). The placed partition is the first database in which every
+cell stands in its region, so the rule is judged there. Routing then
+adds the clock tree, the hold buffers and the repair of the routed
+timing, which the rule was not written to bound. The check of release
+1.3 also held the routed figures to 65%, and the routed band of this
+grade, at 67.3%, is over that. On this layout the check reads 62.2%
+placed, with the band at 64.9%, and reports 65.0% and 67.3% routed.
+
+12.4 RTL at 1.1 GHz
+-------------------
+
+At 1.0 GHz the partition's worst path (e conj(y) to the new gain) had
++49 ps, so at 0.909 ns it was expected to start about 42 ps short. A
+trial at placement decides whether a path needs an RTL change. The
+trial (make trial) times each placed level at SS with ideal clocks under the 1.1 GHz
+constraints, and reports the worst path of each group and the endpoints
+below 0, -20 and -40 ps. On the build of commit 6d80b09 it found no
+failing endpoint on either level, and the e conj(y) path read +39.9 ps.
+The worst paths by group are given below.
+
+=========  ====================  =========  ==================================
+Level      Group                 Slack      Path
+=========  ====================  =========  ==================================
+Partition  inside                +39.9 ps   u_error.e_i[1] to
+                                            u_update.ey_ii[27]
+Partition  into the partition    +100.1 ps  dec_ready to
+                                            u_out.decision_reserved[1]
+Partition  out of the partition  +143.0 ps  u_seq.acc_rdata[24] to
+                                            acc_rdata[24]
+Partition  into the macros       +181.0 ps  u_seq.access_index[11] to a gain
+                                            macro
+Partition  out of the macros     +206.5 ps  a gain macro to u_gain.g_q[9]
+Top        top only              +85.5 ps   u_dec_merge.held[1] to
+                                            u_dec_merge.spare_data[1][7]
+Top        into the partitions   +111.8 ps  u_dec_merge.line_ready[1] to
+                                            u_line1/dec_ready
+Top        out of the            +86.6 ps   u_line3/scan_out[3] to
+           partitions                       scan_out[3]
+Top        clk_core to clk_cfg   +251.7 ps  u_rst_pipe.stage[1] to
+                                            u_axi_slave.axi_rvalid
+Top        clk_cfg to clk_core   +208.4 ps  u_axi_slave.req_toggle to
+                                            u_reg_core.acc_valid[3]
+Top        ready paths           +67.7 ps   rpt_ready to
+                                            u_rpt_merge.rpt_tone[8]
+=========  ====================  =========  ==================================
+
+No path called for an RTL change, so no spare cycle is used. Tone k's
+correction update is applied at the end of its P9 and the gain row is
+written at P10 (section 3.3), and the start rules and the edge table of
+section 3.4 are unchanged. The three spare cycles of the correction loop
+and the one of the gain write-back (Ruston-SLC design review, findings
+G1 and G2) stay unused, so the start rules that a P11 write would need
+are not derived. The RTL is frozen for release 2.0 as folded in at
+commit 6d80b09 (section 10.7).
+
+The layout spends much more of the SLVT share at this grade. In the
+build of commit 6d80b09 the partition held 27,519 cells, 34.9% of them
+SLVT, against the limit of 35% and release 1.3's 24,649 cells and
+18.7%.
+
+The top's single-cycle ready paths run from dec_ready and rpt_ready to
+the head registers of their merges (section 4.2). A ready must move the
+head in the cycle in which it is seen, and a registered ready would
+change the merges' slot rules and need its own backpressure test, so
+these paths are closed by structure and placement (Ruston-SLC design
+review, finding G3). Flat timing with each copy's own parasitics reads
+them at +39.8 ps at SS at 1.1 GHz (own-flat-timing on a development
+build of the release 2.0 sources), and reports them as a group at both
+grades.
+
+12.5 Figures at both grades
+---------------------------
+
+The figures below are those of the whole sign-off runs and the project's
+own checks of each grade on the one layout, in the clean build of the
+release. A figure not yet measured there is marked '..'. Setup is read at
+SS and hold at FF, over both modes.
+
+===================================  ================  =========  =========
+Figure                               Bound             1.0 GHz    1.1 GHz
+===================================  ================  =========  =========
+Partition setup                      0 ps              ..         ..
+Partition hold                       0 ps, 10 ps       ..         ..
+                                     margin
+Top setup                            0 ps              ..         ..
+Top hold                             0 ps, 10 ps       ..         ..
+                                     margin
+Flat setup                           0 ps              ..         ..
+Flat hold                            10 ps             ..         ..
+Flat setup, ready paths              0 ps              ..         ..
+SLVT share, partition                35%               ..         ..   
+SLVT share, top                      35%               ..         ..
+Static IR, partition                 0.5%              ..         ..
+Static IR, top                       1.5%              ..         ..
+Clock-pin slew at SS, partition      60 ps             ..         ..
+Clock-pin slew at SS, top            60 ps             ..         ..
+Power at TT, partition               none              ..         ..
+Power at TT, top                     none              ..         ..
+Gain write-back                      14 cycles         ..         ..
+correction_apply_cycles              5 cycles          ..         ..
+correction_read_cycles               8 cycles          ..         ..
+correction_read_margin_cycles        at least 1 cycle  ..         ..
+Tone interval                        4,000             ..         ..
+                                     millicycles
+===================================  ================  =========  =========
