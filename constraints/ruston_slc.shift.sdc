@@ -42,12 +42,12 @@ set_load 10 [all_outputs]
 # -----------------------------------------------------------------------------
 # Resets
 # -----------------------------------------------------------------------------
-# The reset ports still reach the first synchronizer stages asynchronously in
-# shift, so they keep the bound of the functional mode and no hold check.
 # The 1.0 GHz grade. The 1.1 GHz grade's copy differs only in these periods.
 set clk_core_period 1000
 set clk_cfg_period  2000
 
+# The reset ports still reach the first synchronizer stages asynchronously in
+# shift, so they keep the bound of the functional mode and no hold check.
 set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay $clk_cfg_period -ignore_clock_latency -from [get_ports rst_cfg_n]

@@ -43,12 +43,12 @@ set_load 10 [all_outputs]
 # -----------------------------------------------------------------------------
 # Resets
 # -----------------------------------------------------------------------------
-# The reset ports still reach the first synchronizer stages asynchronously in
-# shift, so they keep the bound of the functional mode and no hold check.
 # The 1.1 GHz grade: clk_core at 1.1 GHz and clk_cfg at 550 MHz.
 set clk_core_period 909
 set clk_cfg_period  1818
 
+# The reset ports still reach the first synchronizer stages asynchronously in
+# shift, so they keep the bound of the functional mode and no hold check.
 set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay $clk_cfg_period -ignore_clock_latency -from [get_ports rst_cfg_n]
