@@ -519,9 +519,9 @@ all: kit synth equiv check-no-256x128 $(LAYOUT_GOALS)
 # time is written to build/ci/times.txt.
 CI_DIR   := $(BUILD)/ci
 CI_JOBS  := 6
-CI_STEPS := ci-kit ci-grades ci-bench ci-mutants ci-tests ci-place ci-equiv ci-early ci-macros
+CI_STEPS := ci-kit ci-grades ci-tests-start ci-bench ci-mutants ci-tests-wait ci-place ci-equiv ci-early ci-macros
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-tests $(CI_STEPS)
 ci:
 	@mkdir -p $(CI_DIR)
 	@: > $(CI_DIR)/times.txt
@@ -541,15 +541,54 @@ ci-grades: check-grade-files
 	signoff run signoff/slc_line_1100.toml --only lock,design -j $(CI_JOBS) --out $(CI_DIR)/design_slc_line_1100
 	signoff run signoff/ruston_slc_1100.toml --only lock,design -j $(CI_JOBS) --out $(CI_DIR)/design_ruston_slc_1100
 
+# Each level's bench run spends about six minutes compiling the testbench,
+# mostly on one core, so the two run side by side and CI waits for both.
 ci-bench:
-	signoff run signoff/slc_line.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_DIR)/bench_slc_line
-	signoff run signoff/ruston_slc.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_DIR)/bench_ruston_slc
+	@mkdir -p $(CI_DIR)
+	status=0; \
+	for config in slc_line ruston_slc; do \
+	    signoff run signoff/$$config.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_DIR)/bench_$$config \
+	        > $(CI_DIR)/bench_$$config.log 2>&1 & \
+	    eval pid_$$config=$$!; \
+	done; \
+	wait $$pid_slc_line || status=1; \
+	wait $$pid_ruston_slc || status=1; \
+	cat $(CI_DIR)/bench_slc_line.log $(CI_DIR)/bench_ruston_slc.log; \
+	exit $$status
 
 # Both levels draw their own mutants. The partition's draw covers only its own
-# modules, and its sign-off judges that draw, not the top's.
+# modules, and its sign-off judges that draw, not the top's. The two draws run
+# side by side.
 ci-mutants:
-	signoff run signoff/slc_line.toml --only mutants -j $(CI_JOBS) --out $(CI_DIR)/mutants_slc_line
-	signoff run signoff/ruston_slc.toml --only mutants -j $(CI_JOBS) --out $(CI_DIR)/mutants_ruston_slc
+	@mkdir -p $(CI_DIR)
+	status=0; \
+	for config in slc_line ruston_slc; do \
+	    signoff run signoff/$$config.toml --only mutants -j $(CI_JOBS) --out $(CI_DIR)/mutants_$$config \
+	        > $(CI_DIR)/mutants_$$config.log 2>&1 & \
+	    eval pid_$$config=$$!; \
+	done; \
+	wait $$pid_slc_line || status=1; \
+	wait $$pid_ruston_slc || status=1; \
+	cat $(CI_DIR)/mutants_slc_line.log $(CI_DIR)/mutants_ruston_slc.log; \
+	exit $$status
+
+# The unit, smoke, top, latency and pilot tests spend most of their time
+# compiling testbenches on one core each, so they run in the background
+# beside the bench and mutant runs. CI waits for their exit code and fails
+# on a nonzero or lost run.
+ci-tests-start:
+	@mkdir -p $(CI_DIR)
+	rm -f $(CI_DIR)/tests.rc
+	( $(MAKE) --no-print-directory ci-tests > $(CI_DIR)/tests.log 2>&1 \
+	    && echo 0 > $(CI_DIR)/tests.rc || echo $$? > $(CI_DIR)/tests.rc ) < /dev/null > /dev/null 2>&1 & \
+	echo $$! > $(CI_DIR)/tests.pid
+
+ci-tests-wait:
+	while [ ! -s $(CI_DIR)/tests.rc ] && kill -0 $$(cat $(CI_DIR)/tests.pid) 2> /dev/null; do sleep 5; done
+	sleep 1
+	cat $(CI_DIR)/tests.log
+	rc=$$(cat $(CI_DIR)/tests.rc 2> /dev/null || echo "none, the run was lost"); \
+	[ "$$rc" = 0 ] || { echo "ci: the tests exited $$rc" >&2; exit 1; }
 
 ci-tests:
 	tests/unit/run_unit.sh
