@@ -96,6 +96,7 @@ $(addprefix $(RUSTON_SLC_FINAL_DIR)/ruston_slc.,odb def v): $(RUSTON_SLC_LAYOUT_
 
 LAYOUT_DEFS            += $(RUSTON_SLC_LAYOUT_DIR)/6_place.def $(RUSTON_SLC_FINAL_DIR)/ruston_slc.def
 LAYOUT_GOALS           += ruston_slc-reports ruston_slc-faults ruston_slc-final
+PROJECT_CHECKS         += ruston_slc-eco-case
 RUSTON_SLC_EARLY_INPUT := $(RUSTON_SLC_LAYOUT_DIR)/6_place.def
 
 # -----------------------------------------------------------------------------
@@ -165,3 +166,29 @@ ruston_slc-faults: $(RUSTON_SLC_LAYOUT_DIR)/6_place.odb
 	$(RUSTON_SLC_ENV) $(PNR) tests/cases/ruston_slc_layout_faults.tcl > $(RUSTON_SLC_LOG_DIR)/faults.log 2>&1 \
 	    || { grep -h "MISSED\|ERROR" $(RUSTON_SLC_LOG_DIR)/faults.log; exit 1; }
 	grep -h "caught" $(RUSTON_SLC_LOG_DIR)/faults.log
+
+# -----------------------------------------------------------------------------
+# Extraction fault case
+# -----------------------------------------------------------------------------
+# The eco stage must stop, and write no database, when it cannot extract the
+# route. The case runs it on a copy of the routed database with the
+# extraction pointed at rules that do not exist.
+RUSTON_SLC_ECO_CASE     := tests/cases/eco_extraction_without_rules.env
+RUSTON_SLC_ECO_CASE_DIR := $(BUILD)/ruston_slc/eco_case
+
+.PHONY: ruston_slc-eco-case
+ruston_slc-eco-case: $(RUSTON_SLC_LAYOUT_DIR)/8_route.odb flow/ruston_slc/eco.tcl flow/ruston_slc/extract.tcl \
+                     $(RUSTON_SLC_ECO_CASE) $(RUSTON_SLC_COMMON)
+	rm -rf $(RUSTON_SLC_ECO_CASE_DIR)
+	mkdir -p $(RUSTON_SLC_ECO_CASE_DIR)/layout
+	cp $(RUSTON_SLC_LAYOUT_DIR)/8_route.odb $(RUSTON_SLC_ECO_CASE_DIR)/layout/
+	if env $(RUSTON_SLC_ENV) CORNERS="slow fast" STAGE_DIR=$(RUSTON_SLC_ECO_CASE_DIR)/layout \
+	       REPORT_DIR=$(RUSTON_SLC_ECO_CASE_DIR)/reports $$(grep -v '^#' $(RUSTON_SLC_ECO_CASE)) \
+	       $(PNR) flow/ruston_slc/eco.tcl > $(RUSTON_SLC_ECO_CASE_DIR)/eco.log 2>&1; then \
+	    echo "ruston_slc-eco-case: the eco stage passed a route that it could not extract" >&2; exit 1; \
+	fi
+	grep '^FLOW-FAIL extraction of the routed layout failed' $(RUSTON_SLC_ECO_CASE_DIR)/eco.log \
+	    || { echo "ruston_slc-eco-case: the eco stage stopped for another cause" >&2; tail -5 $(RUSTON_SLC_ECO_CASE_DIR)/eco.log; exit 1; }
+	test ! -e $(RUSTON_SLC_ECO_CASE_DIR)/layout/9_eco.odb \
+	    || { echo "ruston_slc-eco-case: the eco stage wrote 9_eco.odb without an extraction" >&2; exit 1; }
+

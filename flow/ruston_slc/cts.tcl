@@ -65,8 +65,8 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 25
 
 # The builder balances a partition pin with the late insertion delay of its
-# view, 187 ps at the slow corner, while the partition's registers stand at
-# 171 ps on average, so the top's own registers came out about 20 ps after
+# view, 194 ps at the slow corner, while the partition's registers stand at
+# 179 ps on average, so the top's own registers came out about 20 ps after
 # the partitions' registers. One buffer in front of each partition's pin
 # makes up the difference.
 foreach line [partition_instances] {
@@ -85,32 +85,101 @@ foreach tap [get_cells clkbuf_tap*] {
 }
 set_dont_touch [get_cells clkbuf_tap*]
 
-# The tree builder legalizes its buffers outside the regions, which put the
-# north strip's leaf buffers 60 um away in the channel below the top row, so
-# every clock buffer whose loads all lie in one region joins it, however far,
-# and is placed at the centre of its loads. Buffers are moved in passes, so
-# that a buffer follows the loads that moved before it.
-join_clock_regions clkbuf*
-for {set pass 0} {$pass < 8} {incr pass} {
+# The tree builder places the root buffer at the middle of its first branches,
+# 67 um south of the clk_core pin, where the port's driver reached it at 64 ps
+# of slew once routed, over the 60 ps limit. The root is moved into the north
+# strip under the pin.
+set core_port [[$block findBTerm clk_core] getBBox]
+set root [[lindex [[$block findNet clk_core] getITerms] 0] getInst]
+set root_box [$root getBBox]
+$root setLocation [expr {([$core_port xMin] + [$core_port xMax] - [$root_box dx]) / 2}] \
+  [expr {[$core_port yMin] - [ord::microns_to_dbu 2.0] - [$root_box dy]}]
+[$block findGroup north_strip] addInst $root
+
+# The builder legalizes its buffers outside the regions, which put the north
+# strip's leaf buffers 60 um away in the channel below the top row. A clock
+# buffer whose loads are registers and taps of one region therefore joins it
+# and is placed at the centre of its loads. Only its loads count: counted by
+# its nets, a leaf of two reset-pipeline registers in a row channel followed
+# its siblings into the west margin, 100 um from its registers. A buffer that
+# drives the tree's own buffers joins only where that move adds at most 10 um
+# to the wire from its driver. Buffers that drive a chain towards a margin,
+# pulled one after the other to their loads, had left the chain's driver
+# with 150 to 330 um of wire and 166 ps of slew.
+set reach [ord::microns_to_dbu 10.0]
+set drivers {}
+set changed 1
+while {$changed} {
+  set changed 0
   foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]] || [$inst getGroup] eq "NULL"} {
+    if {![string match clkbuf* [$inst getName]] || [$inst getGroup] ne "NULL"} {
       continue
     }
+    set region ""
+    set leaf 1
     set loads {}
     foreach load [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        lappend loads [centre [$load getInst]]
+      if {![$load isInputSignal]} {
+        continue
       }
+      set group [[$load getInst] getGroup]
+      if {$group eq "NULL" || ($region ne "" && [$group getName] ne [$region getName])} {
+        set region ""
+        break
+      }
+      set region $group
+      if {[string match clkbuf* [[$load getInst] getName]] && ![string match clkbuf_tap* [[$load getInst] getName]]} {
+        set leaf 0
+      }
+      lappend loads [centre [$load getInst]]
+    }
+    if {$region eq ""} {
+      continue
     }
     set box [$inst getBBox]
-    set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads] - [$box dx] / 2}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads] - [$box dy] / 2}]
-    $inst setLocation $x $y
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+    set input [[$inst findITerm A] getNet]
+    if {[$input getFirstOutput] ne "NULL"} {
+      set start [centre [[$input getFirstOutput] getInst]]
+    } else {
+      set start [centre [lindex [$input getBTerms] 0]]
+    }
+    if {!$leaf && [distance $start [list $x $y]] - [distance $start [centre $inst]] > $reach} {
+      continue
+    }
+    $region addInst $inst
+    $inst setLocation [expr {$x - [$box dx] / 2}] [expr {$y - [$box dy] / 2}]
+    if {[$input getFirstOutput] ne "NULL"} {
+      dict set drivers [[$input getFirstOutput] getInst] 1
+    }
+    set changed 1
   }
 }
 detailed_placement
 
+# A leaf that joined the north strip left its driver in the channel 60 um
+# below, with a net that the builder had sized for a few microns. Each
+# driver of a moved buffer therefore takes the smallest tree cell that holds
+# its loads' slew within 50 ps on placement estimates.
 estimate_parasitics -placement
+dict for {driver unused} $drivers {
+  set cell [get_cells [$driver getName]]
+  set size [lsearch $clock_buffers [get_property $cell ref_name]]
+  if {$size < 0} {
+    continue
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+               -filter "direction == input"]
+  foreach type [lrange $clock_buffers $size end] {
+    replace_cell $cell $type
+    if {[tcl::mathfunc::max {*}[lmap load $loads {get_property $load slew_max}]] <= 50} {
+      break
+    }
+  }
+  puts "Clock buffer [$driver getName] sized to [get_property $cell ref_name]"
+}
+
 report_clock_skew > $report_dir/cts_skew.rpt
 
 # -----------------------------------------------------------------------------

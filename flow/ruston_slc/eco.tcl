@@ -20,16 +20,28 @@ proc report_slack {stream label} {
 # -----------------------------------------------------------------------------
 # Extracted timing
 # -----------------------------------------------------------------------------
-# Without an extraction the ECO can't time the routes. The route is then
-# passed on as it is, and what is wrong with it stands in the router's report.
-set slack_report [open $report_dir/eco_slack.rpt w]
-if {[catch {annotate_extraction $stage_dir/8_route.spef} message]} {
-  puts $slack_report "Extraction failed on the routed layout: $message"
-  close $slack_report
-  file copy -force $stage_dir/8_route.odb $stage_dir/9_eco.odb
-  puts [exec cat $report_dir/eco_slack.rpt]
-  exit
+# Without an extraction the ECO can't time the routes, and a route passed on
+# untimed would reach sign-off with its clocks unbalanced, so the stage stops.
+proc extract_or_fail {spef layout} {
+  if {![catch {annotate_extraction $spef} message]} {
+    return
+  }
+  set log [file rootname $spef]_extract.log
+  if {[file isfile $log]} {
+    set stream [open $log]
+    foreach line [split [read $stream] \n] {
+      if {[regexp {^\[?ERROR} $line]} {
+        append message " ($line)"
+        break
+      }
+    }
+    close $stream
+  }
+  stage_failed "extraction of the $layout layout failed: $message"
 }
+
+extract_or_fail $stage_dir/8_route.spef routed
+set slack_report [open $report_dir/eco_slack.rpt w]
 report_slack $slack_report routed
 
 # -----------------------------------------------------------------------------
@@ -37,35 +49,43 @@ report_slack $slack_report routed
 # -----------------------------------------------------------------------------
 # The tree is built on placement estimates, which set the partitions and the
 # top's registers apart by up to 10 ps once routed and extracted. Two
-# corrections are made here, on the extracted clock at the slow corner.
+# corrections are made here, on the extracted clock at both corners, each by
+# the larger of its two errors. Flat timing at FF counts the input ports'
+# budgets from a partition register, and a balance struck at SS alone cost
+# the top's inputs 8 ps of hold there.
 # The cell in front of every partition pin is chosen so that the partitions'
 # registers (the pins' mean late arrival and the views' mean late latency)
 # meet the mean of the top's own clk_core registers. The register core's
 # captures of the partitions' outputs hang on taps among the core's other
-# registers, and were captured about 20 ps early, so each group of them on
-# one clock net then gets BUFx2 cells in front of its loads until its mean
-# late arrival lies within 6 ps of the partitions' access registers.
+# registers, and each group of them on one clock net is brought within 6 ps
+# of the partitions' access registers.
 set block [ord::get_db_block]
-set latency_file $::env(PARTITION_VIEWS)/slc_line_ss_latency.txt
-if {![file isfile $latency_file]} {
-  stage_failed "no register latencies of the partition in $latency_file"
-}
-set stream [open $latency_file]
 set latencies {}
-foreach line [split [read $stream] \n] {
-  if {[llength $line] == 4 && [string is double -strict [lindex $line 3]]} {
-    dict set latencies [lindex $line 0] [lindex $line 3]
+foreach corner $::env(CORNERS) {
+  set latency_file $::env(PARTITION_VIEWS)/slc_line_[string tolower [dict get $corner_suffix $corner]]_latency.txt
+  if {![file isfile $latency_file]} {
+    stage_failed "no register latencies of the partition in $latency_file"
+  }
+  set stream [open $latency_file]
+  foreach line [split [read $stream] \n] {
+    if {[llength $line] == 4 && [string is double -strict [lindex $line 3]]} {
+      dict set latencies $corner [lindex $line 0] [lindex $line 3]
+    }
+  }
+  close $stream
+  if {![dict exists $latencies $corner registers] || ![dict exists $latencies $corner access]} {
+    stage_failed "no late latency of all registers and the access registers in $latency_file"
   }
 }
-close $stream
-if {![dict exists $latencies registers] || ![dict exists $latencies access]} {
-  stage_failed "no late latency of all registers and the access registers in $latency_file"
-}
 
-proc mean_late_arrival {pins} {
+proc mean_late_arrival {pins corner} {
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    with_output_to_variable arrivals {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(clk_core \^\) r [-0-9.]+:([-0-9.]+)} $arrivals -> late]} {
+      stage_failed "no late clk_core arrival at [get_full_name $pin] at the $corner corner"
+    }
+    set total [expr {$total + $late}]
   }
   return [expr {$total / [llength $pins]}]
 }
@@ -94,9 +114,27 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name != slc_line" [all
                -filter "is_register_clock == 1"] {
   lappend top_pins $pin
 }
+set top_means {}
+foreach corner $::env(CORNERS) {
+  dict set top_means $corner [mean_late_arrival $top_pins $corner]
+}
 
-proc line_error {} {
-  expr {[mean_late_arrival $::line_pins] + [dict get $::latencies registers] - [mean_late_arrival $::top_pins]}
+# Partitions' registers after the top's at each corner, and the larger
+proc line_errors {} {
+  set errors {}
+  foreach corner $::env(CORNERS) {
+    dict set errors $corner [expr {[mean_late_arrival $::line_pins $corner] + [dict get $::latencies $corner registers]
+                                   - [dict get $::top_means $corner]}]
+  }
+  return $errors
+}
+
+proc larger_error {errors} {
+  tcl::mathfunc::max {*}[lmap error [dict values $errors] {expr {abs($error)}}]
+}
+
+proc format_errors {errors} {
+  join [lmap {corner error} $errors {format "%+6.1f ps %s" $error [dict get $::corner_suffix $corner]}] ", "
 }
 
 proc use_line_cell {cell} {
@@ -109,38 +147,129 @@ proc use_line_cell {cell} {
 
 set line_cell [get_property [lindex $line_buffers 0] ref_name]
 set best_cell $line_cell
-set best_error [line_error]
-puts $slack_report [format "partition pins      %-20s partitions' registers %+6.1f ps from the top's" $line_cell $best_error]
-foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
-              BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+set best_error [larger_error [line_errors]]
+puts $slack_report [format "partition pins      %-20s partitions' registers from the top's %s" $line_cell [format_errors [line_errors]]]
+set clock_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                 BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+foreach cell $clock_cells {
   use_line_cell $cell
-  set error [line_error]
-  if {abs($error) < abs($best_error) - 1.0} {
+  set error [larger_error [line_errors]]
+  if {$error < $best_error - 1.0} {
     set best_cell  $cell
     set best_error $error
   }
 }
 
-proc access_deficit {net} {
+# Access captures after the partitions' access registers at each corner
+proc access_errors {net} {
   set pins [lmap name [dict keys [dict get $::access_groups $net]] {get_pins $name}]
-  expr {[mean_late_arrival $::line_pins] + [dict get $::latencies access] - [mean_late_arrival $pins]}
+  set errors {}
+  foreach corner $::env(CORNERS) {
+    dict set errors $corner [expr {[mean_late_arrival $pins $corner]
+                                   - [mean_late_arrival $::line_pins $corner] - [dict get $::latencies $corner access]}]
+  }
+  return $errors
 }
 
 use_line_cell $best_cell
-set access_late {}
+set access_off {}
 dict for {net pins} $access_groups {
-  set deficit [access_deficit $net]
-  if {$deficit > 6.0} {
-    lappend access_late $net
+  set errors [access_errors $net]
+  if {[larger_error $errors] > 6.0} {
+    lappend access_off $net
   }
-  puts $slack_report [format "access captures on %-28s %3d registers, %+6.1f ps to the partitions' access registers" \
-    $net [dict size $pins] $deficit]
+  puts $slack_report [format "access captures on %-28s %3d registers, after the partitions' access registers %s" \
+    $net [dict size $pins] [format_errors $errors]]
 }
 use_line_cell $line_cell
 
-set missed [expr {[llength $access_late] > 0 || $best_cell ne $line_cell}]
+# -----------------------------------------------------------------------------
+# clk_cfg against clk_core
+# -----------------------------------------------------------------------------
+# The clock tree stage sizes the clk_cfg delay chain on placement estimates,
+# which left the clk_cfg registers 32 ps after the top's clk_core registers
+# at SS and 6 ps after them at FF once routed and extracted. The chain is
+# all cells and loses more of its delay from SS to FF than the clk_core tree,
+# which is largely wire, so a chain that meets clk_core at SS comes out about
+# 12 ps early at FF. Each cell of the chain, from the pin on, therefore takes
+# the LVT buffer that brings the larger of the two corners' differences down
+# most.
+proc report_cfg_balance {stream label} {
+  foreach corner $::env(CORNERS) {
+    set core [mean_clock_arrival clk_core $corner]
+    set cfg  [mean_clock_arrival clk_cfg $corner]
+    puts $stream [format "CLKCFG %s mean clk_core %.1f ps clk_cfg %.1f ps difference %+.1f ps, %s" \
+      [dict get $::corner_suffix $corner] $core $cfg [expr {$cfg - $core}] $label]
+  }
+}
+
+proc cfg_error {} {
+  set error 0.0
+  foreach corner $::env(CORNERS) {
+    set difference [expr {[mean_clock_arrival clk_cfg $corner] - [dict get $::core_means $corner]}]
+    set error [expr {max($error, abs($difference))}]
+  }
+  return $error
+}
+
+set cfg_chain {}
+set net [$block findNet clk_cfg]
+while {1} {
+  set next ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match cfg_delay* [[$iterm getInst] getName]]} {
+      set next [$iterm getInst]
+    }
+  }
+  if {$next eq ""} {
+    break
+  }
+  lappend cfg_chain [get_cells [$next getName]]
+  set net [[$next findITerm Y] getNet]
+}
+if {[llength $cfg_chain] == 0} {
+  stage_failed "no clk_cfg delay cell behind the clk_cfg pin"
+}
+
+report_cfg_balance $slack_report routed
+set core_means {}
 foreach corner $::env(CORNERS) {
-  if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 10} {
+  dict set core_means $corner [mean_clock_arrival clk_core $corner]
+}
+set cfg_cells [lmap cell $cfg_chain {get_property $cell ref_name}]
+set best_error [cfg_error]
+foreach cell $cfg_chain {
+  set best [get_property $cell ref_name]
+  foreach type $clock_cells {
+    replace_cell $cell $type
+    set error [cfg_error]
+    if {$error < $best_error - 0.5} {
+      set best $type
+      set best_error $error
+    }
+  }
+  replace_cell $cell $best
+}
+set cfg_sizes [lmap cell $cfg_chain {get_property $cell ref_name}]
+set counts {}
+foreach type $cfg_sizes {
+  dict incr counts [lindex [split $type _] 0]
+}
+puts $slack_report [format "clk_cfg chain       %d cells: %s" [llength $cfg_chain] \
+  [join [lmap {type count} $counts {string cat "$count $type"}] ", "]]
+report_cfg_balance $slack_report chosen
+foreach cell $cfg_chain type $cfg_cells {
+  replace_cell $cell $type
+}
+
+set missed [expr {[llength $access_off] > 0 || $best_cell ne $line_cell || $cfg_sizes ne $cfg_cells
+                 || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
+# Hold is repaired 2 ps over the 10 ps margin, because flat timing counts
+# the input ports' budgets from a partition register and reads their hold
+# up to a few picoseconds under the top's own run.
+set hold_margin 12
+foreach corner $::env(CORNERS) {
+  if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < $hold_margin} {
     set missed 1
   }
 }
@@ -160,8 +289,60 @@ if {!$missed} {
 # Changed cells are placed around the others, whose wires stay.
 global_route -start_incremental
 use_line_cell $best_cell
-puts $slack_report [format "partition pins      %-20s partitions' registers %+6.1f ps from the top's" $best_cell [line_error]]
-foreach net $access_late {
+puts $slack_report [format "partition pins      %-20s partitions' registers from the top's %s" $best_cell [format_errors [line_errors]]]
+foreach cell $cfg_chain type $cfg_sizes {
+  replace_cell $cell $type
+}
+set_dont_touch $cfg_chain
+
+# The captures' taps and the leaf buffers above them, from the leaves down,
+# take the LVT cell that brings the sum of the groups' larger errors down
+# most. A leaf moves every tap below it, by up to 10 ps between sizes, so a
+# late group can be brought forward. A group that is still early gets
+# buffers in front of its loads until it lies within 6 ps, and each buffer
+# and then the group's tap are sized for that group. No cell is taken that
+# drives its loads at over 50 ps of slew, the tree stage's bound, since a
+# BUFx2 leaf met the balance at SS and FF with its taps' inputs at the limit.
+proc access_error {} {
+  tcl::mathop::+ {*}[lmap net [dict keys $::access_groups] {larger_error [access_errors $net]}]
+}
+
+proc choose_cell {cell measure} {
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+               -filter "direction == input"]
+  unset_dont_touch $cell
+  set best_type  [get_property $cell ref_name]
+  set best_error [{*}$measure]
+  foreach type $::clock_cells {
+    replace_cell $cell $type
+    set error [{*}$measure]
+    if {$error < $best_error - 0.5 && [tcl::mathfunc::max {*}[lmap load $loads {get_property $load slew_max}]] <= 50} {
+      set best_type  $type
+      set best_error $error
+    }
+  }
+  replace_cell $cell $best_type
+  set_dont_touch $cell
+  return $best_type
+}
+
+set taps {}
+set leaves {}
+foreach net $access_off {
+  set tap [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+  set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $tap -filter "direction == input"]] \
+              -filter "direction == output"]]
+  foreach {list cell} [list taps $tap leaves $leaf] {
+    if {[llength $cell] == 1 && [string match clkbuf* [get_full_name $cell]] && [get_full_name $cell] ni [set $list]} {
+      lappend $list [get_full_name $cell]
+    }
+  }
+}
+foreach name [concat $leaves $taps] {
+  puts $slack_report [format "access clock cell   %-28s %s" $name [choose_cell [get_cells $name] access_error]]
+}
+
+foreach net $access_off {
   set pins [lmap name [dict keys [dict get $access_groups $net]] {get_pins $name}]
   set group [[$block findInst [get_full_name [get_cells -of_objects [lindex $pins 0]]]] getGroup]
   set x 0.0
@@ -171,20 +352,36 @@ foreach net $access_late {
     set x [expr {$x + [ord::dbu_to_microns $pin_x] / [llength $pins]}]
     set y [expr {$y + [ord::dbu_to_microns $pin_y] / [llength $pins]}]
   }
+  set tap [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+  set measure [list apply {{net} {larger_error [access_errors $net]}} $net]
   set loads $pins
   set buffers {}
-  while {[access_deficit $net] > 6.0 && [llength $buffers] < 4} {
+  while {[llength $buffers] < 4} {
+    set errors [access_errors $net]
+    if {[larger_error $errors] <= 6.0 || [tcl::mathop::+ {*}[dict values $errors]] > 0} {
+      break
+    }
     set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
       -buffer_name clkbuf_access -net_name clknet_access]
     $group addInst [$block findInst [get_full_name $buffer]]
+    choose_cell $buffer $measure
+    if {[string match clkbuf_tap* [get_full_name $tap]]} {
+      choose_cell $tap $measure
+    }
     set loads [get_pins [get_full_name $buffer]/A]
     lappend buffers $buffer
   }
-  set_dont_touch $buffers
-  puts $slack_report [format "access captures on %-28s %d cells" $net [llength $buffers]]
+  puts $slack_report [format "access captures on %-28s %s, after the partitions' access registers %s" $net \
+    [join [concat [llength $buffers] cells [lmap buffer $buffers {get_property $buffer ref_name}]]] [format_errors [access_errors $net]]]
 }
+
+# Slew and load are repaired on the extracted routes, with a margin for the
+# wires that the ECO route changes. Placement estimates had passed nets that
+# run 60 to 95 um on M3 in a margin or on M7 over a partition, and their
+# routes reached 150 to 183 ps.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route \
@@ -201,10 +398,18 @@ save_stage 9_eco
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
-annotate_extraction $stage_dir/9_eco.spef
+extract_or_fail $stage_dir/9_eco.spef repaired
 report_slack $slack_report repaired
-puts $slack_report [format "partition pins      %-20s partitions' registers %+6.1f ps from the top's, extracted" \
-  [get_property [lindex $line_buffers 0] ref_name] [line_error]]
+foreach corner $::env(CORNERS) {
+  dict set top_means $corner [mean_late_arrival $top_pins $corner]
+}
+puts $slack_report [format "partition pins      %-20s partitions' registers from the top's %s, extracted" \
+  [get_property [lindex $line_buffers 0] ref_name] [format_errors [line_errors]]]
+dict for {net pins} $access_groups {
+  puts $slack_report [format "access captures on %-28s %3d registers, after the partitions' access registers %s, extracted" \
+    $net [dict size $pins] [format_errors [access_errors $net]]]
+}
+report_cfg_balance $slack_report extracted
 close $slack_report
 foreach corner $::env(CORNERS) {
   report_checks -corner $corner -path_delay max -group_path_count 10 -fields {slew cap input_pins} -digits 1 \

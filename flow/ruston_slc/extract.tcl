@@ -15,6 +15,16 @@ foreach {layer ohms} $::env(CUT_RESISTANCES) {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 
+# Extraction rules, the kit's unless a case names others
+set rules $kit_dir/rcx_patterns.rules
+if {[info exists ::env(EXTRACT_RULES)]} {
+  set rules $::env(EXTRACT_RULES)
+}
+if {![file isfile $rules] || [file size $rules] == 0} {
+  puts "ERROR extraction rules $rules are missing or empty"
+  exit 1
+}
+
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
 write_spef $::env(EXTRACT_SPEF)

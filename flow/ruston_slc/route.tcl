@@ -30,7 +30,8 @@ foreach corner $::env(CORNERS) {
 # Slew and load were repaired after placement and the tree.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+# Hold keeps the eco stage's 2 ps over the 10 ps margin, for flat timing.
+repair_timing -hold -hold_margin 12
 join_regions 25
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt

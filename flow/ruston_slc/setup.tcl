@@ -139,10 +139,6 @@ proc partition_instances {} {
 # them. A free cell within reach of a region joins it when every grouped cell
 # that it connects to belongs to that region. Partitions and other free cells
 # do not count, so that repeaters along a channel stay where they are.
-# Clock buffers are joined by their loads alone, and only when every load is
-# in the region. Counted by their nets, a leaf buffer of two reset-pipeline
-# registers in a row channel followed its siblings on the upper net into the
-# west margin, 100 um from its registers, and broke the clock slew limit.
 proc join_regions {reach {pattern *}} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu $reach]
@@ -185,44 +181,6 @@ proc join_regions {reach {pattern *}} {
     }
   }
   puts "Cells joined to a region: $joined"
-}
-
-proc join_clock_regions {pattern} {
-  set block [ord::get_db_block]
-  set joined 0
-  set changed 1
-  while {$changed} {
-    set changed 0
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || ![string match $pattern [$inst getName]]} {
-        continue
-      }
-      set target ""
-      set complete 1
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-          continue
-        }
-        foreach load [[$iterm getNet] getITerms] {
-          if {![$load isInputSignal]} {
-            continue
-          }
-          set group [[$load getInst] getGroup]
-          if {$group eq "NULL" || ($target ne "" && [$group getName] ne [$target getName])} {
-            set complete 0
-          } elseif {$target eq ""} {
-            set target $group
-          }
-        }
-      }
-      if {$complete && $target ne ""} {
-        $target addInst $inst
-        incr joined
-        set changed 1
-      }
-    }
-  }
-  puts "Clock buffers joined to a region: $joined"
 }
 
 # Routed timing takes OpenROAD's extraction of a DEF, the one that sign-off
