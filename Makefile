@@ -206,7 +206,7 @@ OWN_RESET_RTL      ?= $(RUSTON_SLC_RTL)
 OWN_RESET_NETLISTS ?= $(SLC_LINE_NETLIST) $(RUSTON_SLC_NETLIST)
 OWN_VIEWS          ?= $(RUSTON_SLC_PARTITION_VIEWS)
 OWN_CHECKS         := own-scan-shift own-reset-x own-slvt own-floorplan own-channels own-latency \
-                      own-flat-timing own-partition-ports own-boundary-clocks own-ir-pair check-no-256x128
+                      own-flat-timing own-partition-ports own-boundary-clocks own-clock-slew own-ir-pair check-no-256x128
 
 # The 1.1 GHz grade's runs are read under the levels' own names.
 .PHONY: own-signoff-runs
@@ -405,6 +405,45 @@ own-boundary-clocks: $(KIT_STAMP) own-signoff-runs
 	        $(OWN_FLAT_ENV) $(OWN_BOUNDARY_LIMITS) CORNER=$$corner MODE=$$mode SDC=constraints/ruston_slc$(OWN_SUFFIX).$$mode.sdc \
 	            REPORT_DIR=$(OWN_BOUNDARY_DIR) $(PNR) scripts/own/boundary_clocks.tcl > $$log 2>&1 || status=1; \
 	        grep -h '^BOUNDARY' $$log || echo "BOUNDARY FAIL $$corner $$mode: no verdict in $$log"; \
+	    done; \
+	done; \
+	exit $$status
+
+# Clock slew at every pin of the clock network (tree cells, gates, and the
+# clock pins of registers, macros and partitions), on each level and flat, at
+# SS, TT and FF in func and shift. The case swaps one leaf buffer of the
+# partition's tree for the kit's weakest and must fail.
+OWN_CLOCK_SLEW_DIR   := $(OWN_DIR)/clock_slew
+OWN_CLOCK_SLEW_LIMIT := 60
+OWN_CLOCK_SLEW_CASE  := tests/cases/clock_slew_weak_leaf.sed
+
+own-clock-slew: $(KIT_STAMP) own-signoff-runs $(OWN_CLOCK_SLEW_CASE)
+	@rm -rf $(OWN_CLOCK_SLEW_DIR)/case_runs
+	@mkdir -p $(OWN_CLOCK_SLEW_DIR)/case_runs/slc_line/layout $(OWN_CLOCK_SLEW_DIR)/case_runs/slc_line/parasitics
+	cp $(OWN_SIGNOFF_DIR)/slc_line/report.json $(OWN_CLOCK_SLEW_DIR)/case_runs/slc_line/
+	ln -s $(abspath $(OWN_SIGNOFF_DIR)/slc_line/parasitics/SS.spef) $(OWN_CLOCK_SLEW_DIR)/case_runs/slc_line/parasitics/SS.spef
+	sed -f $(OWN_CLOCK_SLEW_CASE) $(OWN_SIGNOFF_DIR)/slc_line/layout/final.v > $(OWN_CLOCK_SLEW_DIR)/case_runs/slc_line/layout/final.v
+	! cmp -s $(OWN_SIGNOFF_DIR)/slc_line/layout/final.v $(OWN_CLOCK_SLEW_DIR)/case_runs/slc_line/layout/final.v \
+	    || { echo "own-clock-slew: the case changed nothing in the partition netlist" >&2; exit 1; }
+	KIT_DIR=$(KIT_DIR) SIGNOFF_DIR=$(OWN_CLOCK_SLEW_DIR)/case_runs LAYOUT_ROOT=$(OWN_LAYOUT_ROOT) LEVEL=slc_line CORNER=SS MODE=func \
+	    SDC=$(SLC_LINE_SDC_FUNC) SLEW_LIMIT=$(OWN_CLOCK_SLEW_LIMIT) REPORT_DIR=$(OWN_CLOCK_SLEW_DIR)/case \
+	    $(PNR) scripts/own/clock_slew.tcl > $(OWN_CLOCK_SLEW_DIR)/case.log 2>&1 || true
+	grep -q '^CLOCKSLEW FAIL slc_line SS func worst' $(OWN_CLOCK_SLEW_DIR)/case.log \
+	    || { echo "own-clock-slew: the check passed a leaf buffer swapped for HB1xp67" >&2; tail -3 $(OWN_CLOCK_SLEW_DIR)/case.log >&2; exit 1; }
+	status=0; \
+	for level in slc_line ruston_slc flat; do \
+	    for corner in SS TT FF; do \
+	        for mode in func shift; do \
+	            case $$level in slc_line) sdc=constraints/slc_line$(OWN_SUFFIX).$$mode.sdc ;; \
+	                            *) sdc=constraints/ruston_slc$(OWN_SUFFIX).$$mode.sdc ;; esac; \
+	            test -f $$sdc || sdc=constraints/slc_line.$$mode.sdc; \
+	            log=$(OWN_CLOCK_SLEW_DIR)/$${level}_$${corner}_$$mode.log; \
+	            KIT_DIR=$(KIT_DIR) SIGNOFF_DIR=$(OWN_SIGNOFF_DIR) LAYOUT_ROOT=$(OWN_LAYOUT_ROOT) LEVEL=$$level CORNER=$$corner MODE=$$mode \
+	                SDC=$$sdc SLEW_LIMIT=$(OWN_CLOCK_SLEW_LIMIT) REPORT_DIR=$(OWN_CLOCK_SLEW_DIR) \
+	                PARTITION_LIB=$(OWN_VIEWS)/slc_line_$$(echo $$corner | tr A-Z a-z).lib \
+	                $(PNR) scripts/own/clock_slew.tcl > $$log 2>&1 || status=1; \
+	            grep -h '^CLOCKSLEW [PF]' $$log || { echo "CLOCKSLEW FAIL $$level $$corner $$mode: no verdict in $$log"; status=1; }; \
+	        done; \
 	    done; \
 	done; \
 	exit $$status
