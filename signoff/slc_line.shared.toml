@@ -89,22 +89,6 @@ names  = ["scan_mode"]
 reason = "rst_n is the only reset, and scan_mode already bypasses the top's reset synchronizer ahead of it"
 
 # -----------------------------------------------------------------------------
-# Scan
-# -----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan, so the RTL ties the chain outputs low"
-
-# The partition keeps the test-mode pin of its port list, but its only reset
-# is rst_n, which comes from behind the top's synchronizer and its bypass.
-[[allow]]
-what   = "unread_input"
-names  = ["scan_mode"]
-reason = "rst_n is the only reset, and scan_mode already bypasses the top's reset synchronizer ahead of it"
-
-# -----------------------------------------------------------------------------
 # Faults
 # -----------------------------------------------------------------------------
 # A netlist that still names the withdrawn macro must fail the macro check.

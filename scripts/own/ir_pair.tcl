@@ -371,13 +371,25 @@ if {![info exists partition_drop]} {
   ir_failed "no partition verdict in $report_dir/$partition.txt"
 }
 
-# Bump feed points of the sign-off configuration, each a 1.6 um square on
-# the M9 strap of its own net under a pad
+# Bump feed points of the sign-off configuration and the files that it
+# includes, each a 1.6 um square on the M9 strap of its own net under a pad
 proc source_file {net volts} {
   set path signoff/ruston_slc.toml
   set stream [open $path]
   set text [read $stream]
   close $stream
+  if {[regexp {(?n)^include\s*=\s*\[(.*)\]} $text -> included]} {
+    foreach name [regexp -all -inline {"[^"]+"} $included] {
+      set name [string trim $name \"]
+      if {![file isfile $name]} {
+        ir_failed "$path includes $name, which is missing"
+      }
+      set stream [open $name]
+      append text \n [read $stream]
+      close $stream
+      append path " and $name"
+    }
+  }
   if {![regexp "sources\\.$net = \\\[(.*?)\\n\\\]" $text -> body]} {
     ir_failed "no sources.$net in $path"
   }
