@@ -520,6 +520,37 @@ extraction-compare: $(KIT_STAMP)
 	cat $(OWN_EXTRACTION_DIR)/*_SS.txt $(OWN_EXTRACTION_DIR)/*_FF.txt > $(OWN_EXTRACTION_DIR)/compare.txt
 	cat $(OWN_EXTRACTION_DIR)/compare.txt
 
+# Static IR drop of both levels with the power taken at SS, set against the
+# whole sign-off runs at TT of the same layouts. Each grade's partition runs
+# first, and each copy of it at the top draws that run's power. The runs keep
+# folders of their own, so the sign-off runs stay as they are. A record, not a
+# check: it fails on a failed run or a figure that can't be read.
+# IR_SS_GRADES="1000 1100" runs both grades, about twice as long.
+IR_SS_DIR    := $(BUILD)/ir_ss
+IR_SS_GRADES ?= 1100
+IR_SS_JOBS   := 4
+
+define ir_ss_grade
+scripts/ir_ss.py config signoff/slc_line$(1).toml $(IR_SS_DIR)/config/slc_line$(1)_ss.toml
+signoff run $(IR_SS_DIR)/config/slc_line$(1)_ss.toml --only power,ir -j $(IR_SS_JOBS) \
+	    --out $(IR_SS_DIR)/slc_line$(1) > $(IR_SS_DIR)/slc_line$(1).log 2>&1 || { tail -5 $(IR_SS_DIR)/slc_line$(1).log; exit 1; }
+scripts/ir_ss.py config signoff/ruston_slc$(1).toml $(IR_SS_DIR)/config/ruston_slc$(1)_ss.toml \
+	    $(IR_SS_DIR)/slc_line$(1)/report.json
+signoff run $(IR_SS_DIR)/config/ruston_slc$(1)_ss.toml --only power,ir -j $(IR_SS_JOBS) \
+	    --out $(IR_SS_DIR)/ruston_slc$(1) > $(IR_SS_DIR)/ruston_slc$(1).log 2>&1 || { tail -5 $(IR_SS_DIR)/ruston_slc$(1).log; exit 1; }
+
+endef
+
+.PHONY: ir-ss
+ir-ss:
+	$(if $(filter-out $(GRADES),$(IR_SS_GRADES)),$(error IR_SS_GRADES=$(IR_SS_GRADES) is not among $(GRADES)))
+	rm -rf $(IR_SS_DIR)/config $(IR_SS_DIR)/summary.txt
+	@mkdir -p $(IR_SS_DIR)
+	$(foreach grade,$(IR_SS_GRADES),$(call ir_ss_grade,$(call grade_suffix,$(grade))))
+	scripts/ir_ss.py summary $(IR_SS_DIR) $(BUILD)/signoff $(IR_SS_GRADES) > $(IR_SS_DIR)/summary.txt \
+	    || { rm -f $(IR_SS_DIR)/summary.txt; exit 1; }
+	cat $(IR_SS_DIR)/summary.txt
+
 # Worst paths by group on each placed level, at the layout's constraints,
 # and the endpoints that fail. A record, not a check.
 TRIAL_DIR := $(BUILD)/trial
