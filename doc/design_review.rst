@@ -320,7 +320,7 @@ L31   The flow's extraction read the  serious   The top's routed stages take    
 L32   No decap cell stood in the      minor     Decap cells fill every gap of   make decap-figures, DRC and     pass
       free sites of either level.               four sites or more after        LVS of both whole sign-off
                                                 routing (section 8.6).          runs
-L33   The boundary limits of section  serious   The derivation is rewritten.    own-boundary-clocks at SS and   open
+L33   The boundary limits of section  serious   The derivation is rewritten.    own-boundary-clocks at SS and   pass
       7.2 (10 ps on a class mean, 30            The limits bound the balance    FF, with u_line3's tree slowed
       ps on a path) were derived                of the levels' clocks, and      as its failing case at both
       from the hold margin, but the             hold on single paths is judged  corners; own-flat-timing at FF
@@ -332,7 +332,7 @@ L33   The boundary limits of section  serious   The derivation is rewritten.    
                                                 and capturing pair to 30 ps as
                                                 well as each class mean to 10
                                                 ps.
-L34   Section 7.2 lets a class mean   serious   One hold budget in section      own-flat-timing at FF against   open
+L34   Section 7.2 lets a class mean   serious   One hold budget in section      own-flat-timing at FF against   pass
       take the whole 10 ps hold                 7.4: the 10 ps stands over the  10 ps, with 23 ps of hold
       margin, while section 7.4 also            8 ps uncertainty and covers     uncertainty as its failing
       books the step to flat timing             the flat step, the extraction   case; hold at FF in both whole
@@ -370,7 +370,7 @@ L38   The partition's 0.21% in the    minor     The partition's own sign-off    
       nor OpenROAD's 0.204% of                  1.25% in total, and the pair's
       release 1.1, and no run was               0.272% gives 1.31%.
       cited.
-L39   Section 7.2 gave the clock-pin  minor     The limit is 60 ps at every     own clock-slew check on the     open
+L39   Section 7.2 gave the clock-pin  minor     The limit is 60 ps at every     own clock-slew check on the     pass
       slew at TT only and section               pin of the clock tree, at       routed layouts at SS, TT and
       7.1 did not state the limit,              every corner and in both        FF in both modes; clocks check
       while the tree must meet it at            modes, set by                   of both whole sign-off runs
@@ -382,7 +382,7 @@ L39   Section 7.2 gave the clock-pin  minor     The limit is 60 ps at every     
                                                 measures it at SS, TT and FF,
                                                 since sign-off gives no figure
                                                 at SS.
-L40   The clk_cfg chain is sized on   minor     The eco stage sizes each cell   eco stage report at SS and FF;  open
+L40   The clk_cfg chain is sized on   minor     The eco stage sizes each cell   eco stage report at SS and FF;  pass
       placement estimates, and the              of the clk_cfg chain on the     sign-off timing of the
       routed arrivals lie 32 ps                 extracted clock at SS and FF,   crossing at SS and FF; make
       apart at SS, over half a                  to bring the larger of the two  ruston_slc-eco-case, in which
@@ -473,12 +473,13 @@ longer the plan's. Holding both sides in reset answered R1 and caused L2
 and L3, so each side now keeps its own state through the other domain's
 reset, and L6 closes the edge case that remains.
 
-L33, L34, L39 and L40 stay open until the clean build of release 2.0
-gives their figures. Each now has a check. The boundary script runs at
-SS and FF with a bound on every launching and capturing pair, flat
-timing holds hold at FF to the 10 ps margin, an own script measures the
-clock slew at every pin of the tree at each corner, and the eco stage
-sizes the clk_cfg chain on the extracted clock at SS and FF.
+L33, L34, L39 and L40 each have a check. The boundary script runs at SS
+and FF with a bound on every launching and capturing pair, flat timing
+holds hold at FF to the 10 ps margin, an own script measures the clock
+slew at every pin of the tree at each corner, and the eco stage sizes
+the clk_cfg chain on the extracted clock at SS and FF. Their status is
+that of the development build of commit efc59f2, on the layout of
+release 2.0 at both grades, in which each of these checks passed.
 
 4. Review of the 1.1 GHz grade
 ==============================
@@ -493,7 +494,7 @@ partition within its outline and latencies.
 ====  ==============================  ========  ==============================  ==============================  ==============
 ID    Failing case                    Severity  Fix                             Planned test                    Status
 ====  ==============================  ========  ==============================  ==============================  ==============
-G1    Four stages added to the Dc     serious   The update must be applied by   tagged figures of the latency   open
+G1    Four stages added to the Dc     serious   The update must be applied by   tagged figures of the latency   pass
       path apply tone k's update at             the end of P12, which leaves    testbench (own-latency), with
       the end of cycle 13, after                three spare cycles              a copy whose update lands four
       tone k + 2 read c in its P5               (specification 9.2). The        cycles late as the failing
@@ -511,7 +512,7 @@ G2    The write moved to P11 with     serious   A P11 write needs the start     
       10 but the ban on a spacing of            write stays at P10 under the
       5 kept, a backlog locks at 6              rules of specification 3.4
       cycles a tone.                            (specification 12.4).
-G3    dec_ready to the decision       serious   The ready paths are named as a  ready_paths group of flat       open
+G3    dec_ready to the decision       serious   The ready paths are named as a  ready_paths group of flat       pass
       head: 264.8 ps inside, +66.4              class closed by structure and   timing at both grades
       ps at 1.0 GHz. At 0.833 ns                placement, since a registered   (own-flat-timing); the
       with a 55% budget about -9 ps             ready would change the merges'  backpressure run if the
@@ -525,7 +526,7 @@ G4    One GDS, two partition runs:    serious   Each top configuration names    
       judged at its clock, with
       about 15% less partition power
       in its IR.
-G5    The outline is 25.5 um2 under   serious   One die, its outline and 56%    floorplan check at 56% on the   open
+G5    The outline is 25.5 um2 under   serious   One die, its outline and 56%    floorplan check at 56% on the   pass
       the 14,250 um2 goal and a row             are kept. Paths are cut by      rebuilt die; cell area at the
       costs 69 um2. A start at                  restructuring, stage moves,     start of placement against
       56.11% leaves about 13 um2                threshold voltage and           release 1.3
@@ -533,6 +534,13 @@ G5    The outline is 25.5 um2 under   serious   One die, its outline and 56%    
       floorplan check, and one added            cycles only as G1 and G2 allow
       update stage uses it all.                 (specification 12.3 and 12.4).
 ====  ==============================  ========  ==============================  ==============================  ==============
+
+The statuses are those of the development build of commit efc59f2. G4
+stays open because, although each top run of that build read its own
+grade's partition report, its levels check failed. The partition runs
+of that build failed their record check alone, since runs/signoff.csv
+is renewed only by the release run, and the levels check reads their
+verdict.
 
 Minor points of the same reading were fixed in the specification
 (section 12.1) without a row. The func and shift constraints both set
@@ -639,21 +647,26 @@ L25   top layout fault cases: the outline one pair of rows taller is caught; the
       layout passes with its height 0.162 um under half its width
 L33   own-boundary-clocks on the build of commit d0899b8, which holds release
       1.2's layout: every class within 10 ps on the mean and 30 ps on a path at
-      SS, merges out +3.2 ps mean and +26.4 ps worst; own-flat-timing on the
-      same build: hold at FF +2.8 ps flat, +10.7 ps on the views and +10.9 ps in
-      the partition alone. At the time the script had no run at FF and no limit
-      on a single path. It now runs at SS and FF with 30 ps on every launching
-      and capturing pair, and its case with u_line3's tree slowed fails at both
-      corners (commit 92fff71). Its figures on the layout of release 2.0 come
-      from the clean build.
+      SS, merges out +3.2 ps mean and +26.4 ps worst. The script then had no run
+      at FF and no limit on a single path. Since commit 92fff71 it runs at SS
+      and FF with 30 ps on every launching and capturing pair. The first top
+      built at 1.1 GHz, before commit c3036c8, failed it at SS (access in -48.5
+      ps, access out +50.9 ps, credits +42.8 ps). In the development build of
+      commit efc59f2 it passed at both grades: class means -2.9 to +5.0 ps at SS
+      and -5.3 to +5.3 ps at FF, worst pairs +12.6 ps at SS (merges out) and
+      +18.2 ps at FF (reset in), and its case with u_line3's tree slowed failed
+      at both corners (run record Ruston-SLC 1.1 GHz hold)
 L34   whole sign-off runs of the clean build of release 1.2: hold at FF +10.7 ps
-      at the top and +10.9 ps in the partition, with 8 ps of hold uncertainty in
-      both constraints; own-flat-timing on the build of commit d0899b8: +2.8 ps
-      on eq_data[73] to u_ingress.entry_data[1][73], so the step to flat timing
-      took 7.9 ps of the 10 ps margin. own-flat-timing now holds hold at FF to
-      10 ps on every path, and its case with 23 ps of hold uncertainty
-      (tests/cases/flat_timing_hold.sdc) fails (commit 92fff71). Its figures on
-      the layout of release 2.0 come from the clean build.
+      at the top and +10.9 ps in the partition; own-flat-timing on the build of
+      commit d0899b8: +2.8 ps on eq_data[73] to u_ingress.entry_data[1][73], so
+      the step to flat timing took 7.9 ps of the 10 ps margin. Since commit
+      92fff71 own-flat-timing holds hold at FF to 10 ps on every path, and its
+      case with 23 ps of hold uncertainty (tests/cases/flat_timing_hold.sdc)
+      fails. In the development build of commit efc59f2, at both grades, flat
+      hold at FF read +12.1 ps, +12.1 ps on the views and +12.8 ps in the
+      partition alone, the whole sign-off runs read hold at FF of +12.1 ps at
+      the top and +12.8 ps in the partition, and the case failed (run record
+      Ruston-SLC 1.1 GHz hold)
 L35   power check of the partition's whole sign-off run in the clean build of
       release 1.2: 10.66 mW, of which 2.595 mW in the cells, 2.060 mW the twelve
       macros' model power and 6.0 mW added by the configuration; the pair case
@@ -670,26 +683,29 @@ L38   ir check of the partition's whole sign-off run in the clean build of
       release 1.2: 0.208% (VDD, at clkbuf_0_clk_core) and 0.180% (VSS) against
       0.5%; totals 1.04 + 0.208 = 1.25% and 1.04 + 0.272 = 1.31% against 2.0%
 L39   clean build of release 1.2: sign-off's clocks check at TT 20.8 ps at the
-      top and 35.8 ps in the partition against 60 ps at the registers' clock
-      pins, in both modes; the partition's clock slew reports on all 2,128 clock
-      pins 58.1 ps at SS at the eco stage and 60.8, 54.0 and 52.2 ps at SS, TT
-      and FF on sign-off's extraction, two buffer inputs over 60 ps at SS. No
-      figure exists for the top at SS, where the printed paths reach 62.4 ps at
-      clkbuf_2_0__f_clk_core. The func and shift constraints of both grades set
-      -clock_path 60 ps and 150 ps on data (commit 6d80b09).
-      scripts/own/clock_slew.tcl measures every tree pin at SS, TT and FF in
-      both modes, and its case swaps a leaf buffer of the partition's tree for
-      the kit's weakest (tests/cases/clock_slew_weak_leaf.sed). It has no
-      figures yet.
+      top and 35.8 ps in the partition at the registers' clock pins; the
+      partition's tree 60.8 ps at SS on sign-off's extraction, two buffer inputs
+      over 60 ps. The func and shift constraints of both grades set -clock_path
+      60 ps and 150 ps on data (commit 6d80b09). own-clock-slew in the
+      development build of commit efc59f2, at both grades and in both modes, at
+      every pin of the clock network: partition 45.6, 38.2 and 36.1 ps at SS, TT
+      and FF (2,340 pins), top 51.9, 43.1 and 41.2 ps (3,336 pins), flat the
+      same as the top (22,048 pins); its case with every leaf of the partition's
+      tree swapped for HB1xp67 failed at 480.1 ps. Sign-off's clocks check of
+      that build: 18.0 ps at the top and 35.0 ps in the partition at TT. Release
+      1.3's top had read 86 ps at SS, and the first top at 1.1 GHz 165.9 ps at a
+      trunk buffer's input (run record Ruston-SLC 1.1 GHz top clock tree)
 L40   clock tree stage of the clean build of release 1.2: 14 cells, clk_cfg
       419.7 ps against clk_core 410.3 ps on placement estimates; sign-off's
-      clocks check of release 1.2: 416.4 against 384.4 ps at SS; sign-off timing
-      reports of both modes: worst crossing setup +224.1 ps at SS and hold +14.5
-      ps at FF. The eco stage now sizes the chain on the extracted clock at SS
-      and FF and stops when the extraction fails. make ruston_slc-eco-case runs
-      it on a copy of the routed top with the extraction pointed at missing
-      rules (tests/cases/eco_extraction_without_rules.env) and requires the
-      stop. Its figures come from the clean build.
+      clocks check of release 1.2: 416.4 against 384.4 ps at SS; worst crossing
+      setup +224.1 ps at SS and hold +14.5 ps at FF. In the development build of
+      commit efc59f2 the eco stage read clk_cfg against clk_core at +27.1 ps
+      (SS) and +3.3 ps (FF) on the routed clock, and at +7.8 and -8.5 ps after
+      sizing the chain's 17 cells on the extracted clock; sign-off's clock
+      arrivals: 462.2 against 454.4 ps at SS (+7.8 ps) and 269.3 against 277.7
+      ps at FF (-8.4 ps); the slack checks of both grades' top runs passed in
+      both modes; make ruston_slc-eco-case stopped on the failed extraction and
+      wrote no 9_eco.odb
 L41   table of section 7.3: half spreads of 21.5 and 20.5 ps at SS against 18.4
       and 17.3 ps from 5% of the nominal delay
 L42   boundary figures of release 1.1 in the clock tree record (top_route_14):
@@ -727,22 +743,30 @@ G1    latency testbench at commit 1483635: correction_apply_cycles 2 (at most
       5), correction_read_cycles 6 (at most 8) and correction_read_margin_cycles
       4 (at least 1) over 11,316 tagged tones, correction_loop_cycles 4;
       own-latency's copy from tests/cases/correction_late.sed gives 6 and 0 on
-      the tagged figures and fails, while correction_loop_cycles still reads 4
+      the tagged figures and fails, while correction_loop_cycles still reads 4.
+      own-latency in the development build of commit efc59f2, at both grades:
+      the same figures, gain write-back 13 cycles over 12,000 tones, and the
+      late copy failed on the tagged figures
 G2    no spare cycle used: the gain row is written at P10, and line_seq's start
       rules are those of release 1.2, since commit 6d80b09 changes only
       pilot-only tracking in the RTL; the hazards run stands as for R2
 G3    make trial on the build of commit 6d80b09: ready paths +67.7 ps at
-      placement (rpt_ready to u_rpt_merge.rpt_tone[8]); own-flat-timing on a
-      development build of the release 2.0 sources: +39.8 ps at SS at 1.1 GHz.
-      The figures of both grades come from the clean build.
+      placement (rpt_ready to u_rpt_merge.rpt_tone[8]); own-flat-timing on the
+      first top at 1.1 GHz: +39.8 ps at SS. In the development build of commit
+      efc59f2: +55.8 ps at 1.0 GHz and +14.8 ps at 1.1 GHz at SS (rpt_ready to
+      u_rpt_merge.rpt_tone[35]), the worst flat path of each grade. The
+      structure is unchanged, so no backpressure run was added
 G4    signoff/ruston_slc.toml names build/signoff/slc_line/report.json and
-      signoff/ruston_slc_1100.toml names
-      build/signoff/slc_line_1100/report.json; the lock and design checks pass
-      on all four configurations (commit 6d80b09). The report that each top run
-      read is recorded by the clean build.
-G5    floorplan check on the build of commit 6d80b09: starting utilization
-      56.30% (3,075.4 um2 in 5,462.5 um2) against 56 +/- 0.35%, against release
-      1.3's 56.11% (3,065.0 um2); on a development build with the placement
-      settings of commit 837b1f5, 62.2% placed with the band at 64.9%, and 65.0%
-      with the band at 67.3% routed, reported only (specification 12.3)
+      signoff/ruston_slc_1100.toml names build/signoff/slc_line_1100/report.json
+      (commit 6d80b09). In the development build of commit efc59f2 each top run
+      counted its partitions at its own grade's partition power (10.82 mW at 1.0
+      GHz, 11.74 mW at 1.1 GHz), and its levels check read its own grade's
+      report. That check failed in both top runs, because each partition report
+      read FAIL on its record check alone
+G5    floorplan check on the build of commit 6d80b09 and on the development
+      build of commit efc59f2: starting utilization 56.30% (3,075.4 um2 in
+      5,462.5 um2) against 56 +/- 0.35%, against release 1.3's 56.11% (3,065.0
+      um2). In the development build, with the placement settings of commit
+      837b1f5, 62.2% placed with the band at 64.9%, and 65.0% with the band at
+      67.3% routed, reported only (specification 12.3)
 ====  ==========================================================================

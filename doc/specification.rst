@@ -2116,9 +2116,9 @@ so the repair after placement meets the slew limit in one pass. That
 saves 36.8 um2, leaves the band at 64.9% and moves setup at placement
 from +39.9 to +47.8 ps.
 
-In a development build with these settings the routed partition holds
-3,548.0 um2 of cells (65.0%), and its band reads 67.3%, where release
-1.3 held 3,312.0 um2 and 63.6%.
+In the development build of commit efc59f2, which places with these
+settings, the routed partition holds 3,548.0 um2 of cells (65.0%), and
+its band reads 67.3%, where release 1.3 held 3,312.0 um2 and 63.6%.
 
 The floorplan check therefore judges utilization (54 to 65%) and the
 density of each region (65% at most) on the placed partition, and only
@@ -2177,8 +2177,9 @@ written at P10 (section 3.3), and the start rules and the edge table of
 section 3.4 are unchanged. The three spare cycles of the correction loop
 and the one of the gain write-back (Ruston-SLC design review, findings
 G1 and G2) stay unused, so the start rules that a P11 write would need
-are not derived. The RTL is frozen for release 2.0 as folded in at
-commit 6d80b09 (section 10.7).
+are not derived. The placed trial met 0.909 ns at SS without an RTL
+change, so the RTL of commit 6d80b09 is frozen for release 2.0
+(section 10.7).
 
 The layout spends much more of the SLVT share at this grade. In the
 build of commit 6d80b09 the partition held 27,519 cells, 34.9% of them
@@ -2190,43 +2191,77 @@ the head registers of their merges (section 4.2). A ready must move the
 head in the cycle in which it is seen, and a registered ready would
 change the merges' slot rules and need its own backpressure test, so
 these paths are closed by structure and placement (Ruston-SLC design
-review, finding G3). Flat timing with each copy's own parasitics reads
-them at +39.8 ps at SS at 1.1 GHz (own-flat-timing on a development
-build of the release 2.0 sources), and reports them as a group at both
-grades.
+review, finding G3). Flat timing with each copy's own parasitics
+reports them as a group at both grades. In the development build of
+commit efc59f2 it reads them at +55.8 ps at SS at 1.0 GHz and +14.8 ps
+at 1.1 GHz (rpt_ready to u_rpt_merge.rpt_tone[35]), where they are the
+worst flat paths of the grade.
 
 12.5 Figures at both grades
 ---------------------------
 
-The figures below are those of the whole sign-off runs and the project's
-own checks of each grade on the one layout, in the clean build of the
-release. A figure not yet measured there is marked '..'. Setup is read at
-SS and hold at FF, over both modes.
+The figures below are those of the whole sign-off runs of all four
+configurations and of the project's own checks at each grade, in the
+development build of commit efc59f2. Setup is read at SS and hold at FF,
+over both modes. Both grades time the same netlist and layout, so the
+figures that do not depend on the period (hold, SLVT share, clock slew
+and the latencies in cycles) are equal.
 
 ===================================  ================  =========  =========
 Figure                               Bound             1.0 GHz    1.1 GHz
 ===================================  ================  =========  =========
-Partition setup                      0 ps              ..         ..
-Partition hold                       0 ps, 10 ps       ..         ..
+Partition setup                      0 ps              +77.2 ps   +24.5 ps
+Partition hold                       0 ps, 10 ps       +12.8 ps   +12.8 ps
                                      margin
-Top setup                            0 ps              ..         ..
-Top hold                             0 ps, 10 ps       ..         ..
+Top setup                            0 ps              +54.2 ps   +13.3 ps
+Top hold                             0 ps, 10 ps       +12.1 ps   +12.1 ps
                                      margin
-Flat setup                           0 ps              ..         ..
-Flat hold                            10 ps             ..         ..
-Flat setup, ready paths              0 ps              ..         ..
-SLVT share, partition                35%               ..         ..   
-SLVT share, top                      35%               ..         ..
-Static IR, partition                 0.5%              ..         ..
-Static IR, top                       1.5%              ..         ..
-Clock-pin slew at SS, partition      60 ps             ..         ..
-Clock-pin slew at SS, top            60 ps             ..         ..
-Power at TT, partition               none              ..         ..
-Power at TT, top                     none              ..         ..
-Gain write-back                      14 cycles         ..         ..
-correction_apply_cycles              5 cycles          ..         ..
-correction_read_cycles               8 cycles          ..         ..
-correction_read_margin_cycles        at least 1 cycle  ..         ..
-Tone interval                        4,000             ..         ..
+Flat setup                           0 ps              +55.8 ps   +14.8 ps
+Flat hold                            10 ps             +12.1 ps   +12.1 ps
+Flat setup, ready paths              0 ps              +55.8 ps   +14.8 ps
+SLVT share, partition                35%               29.8%      29.8%
+SLVT share, top                      35%               11.4%      11.4%
+Static IR, partition                 0.5%              0.212%     0.232%
+Static IR, top                       1.5%              1.058%     1.147%
+Enabled pair IR, partition           0.5%              0.288%     0.316%
+Enabled pair IR, top                 1.5%              0.488%     0.535%
+Enabled pair IR, both levels         2.0%              0.776%     0.851%
+Enabled pair IR, flat                2.0%              0.624%     0.685%
+Clock-pin slew at SS, partition      60 ps             45.6 ps    45.6 ps
+Clock-pin slew at SS, top            60 ps             51.9 ps    51.9 ps
+Power at TT, partition               none              10.82 mW   11.74 mW
+Power at TT, top                     none              93.75 mW   101.77 mW
+Gain write-back                      14 cycles         13         13
+correction_apply_cycles              5 cycles          2          2
+correction_read_cycles               8 cycles          6          6
+correction_read_margin_cycles        at least 1 cycle  4          4
+Tone interval                        4,000             4,000      4,000
                                      millicycles
 ===================================  ================  =========  =========
+
+Flat timing is own-flat-timing with each partition copy's own
+parasitics, and at 1.1 GHz its worst path is a ready path (rpt_ready to
+u_rpt_merge.rpt_tone[35]). Clock-pin slew is the worst of every pin of
+the clock network by the project's clock slew check (own-clock-slew),
+which reads 38.2 and 36.1 ps in the partition and 43.1 and 41.2 ps at the top
+at TT and FF. Power and IR rest on the fakeram's typical-only view and
+are estimates. The latencies and the tone interval come from the latency
+testbench and the top-level testbench, which run on the RTL and do not
+depend on the grade.
+
+The enabled pair figures are those of own-ir-pair (section 8.6), with
+3 mW on each macro of the pair at 1.0 GHz and 3.3 mW at 1.1 GHz. In the
+development build that check first failed at both grades without a
+figure, because it read the top's supply sources from
+signoff/ruston_slc.toml, while they stand in the shared settings that
+the configuration includes. Its figures above come from a second run
+on the same build, with the script of commit 6de1c17, which reads the
+included file as well. In the second run its failing case, 12 mW on every
+macro, failed as it must (0.749% in the partition, 2.72% at the top).
+
+Every check of the four sign-off runs passed except two. The record
+check failed, because runs/signoff.csv holds release 1.3's figures and
+no row for the 1.1 GHz configurations until a run with --record writes
+them, and the top's levels check failed at both grades, because the
+partition's report read FAIL for that reason alone. Every other own
+check passed at both grades, each after failing on its case.

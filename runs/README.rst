@@ -76,6 +76,14 @@ line_eco_clean13       slc_line    ECO         +49.0        0        +10.9   .. 
 top_eco_clean13        ruston_slc  routed      +54.8        0        +10.7   0         0      2,349
 line_eco_clean14       slc_line    ECO         +49.0        0        +10.9   ..        0      3,239
 top_eco_clean14        ruston_slc  routed      +54.8        0        +10.7   0         0      2,349
+line_trial_1100        slc_line    placement   +39.9        0        ..      ..        ..     ..
+top_trial_1100         ruston_slc  placement   +67.7        0        ..      ..        ..     ..
+line_place_e3          slc_line    placement   +41.1        0        ..      ..        ..     ..
+line_place_e4          slc_line    placement   +47.8        0        ..      ..        ..     ..
+top_route_1100_1       ruston_slc  routed      +20.2        0        +10.9   ..        ..     ..
+top_route_1100_2       ruston_slc  routed      +16.1        0        +12.1   ..        0      2,744
+line_dev_1100          slc_line    routed      +24.5        0        +12.8   ..        0      3,474
+top_dev_1100           ruston_slc  routed      +13.3        0        +12.1   ..        0      2,744
 =====================  ==========  ==========  ===========  =======  ======  ========  =====  ==========
 
 Hold is not judged before the clock tree, and DRC not before detailed
@@ -149,6 +157,25 @@ rows give their whole sign-off runs (sign-off summary). The clean build of
 commit fb67fba, which changes only the hints of the ECO's equivalence
 proof, made line_eco_clean14 and top_eco_clean14 the same way, with every
 DEF, netlist and sign-off figure equal to the clean13 rows'.
+
+The runs of release 2.0 are timed at the 1.1 GHz grade's 0.909 ns. Line
+run trial_1100 and top run trial_1100 are the trial of the RTL of commit
+6d80b09 (make trial), with ideal clocks on each placed level, and the
+partition's trial is also the area run e1. Line runs e3 (no data slew
+limit) and e4 (the placer's repairs not kept, commit 837b1f5) were
+stopped after placement. These runs are recorded in grade_1100_trial.rst,
+and their cell areas, which include the taps, are given there. Top run
+1100_1 is the first top at 1.1 GHz, whose partial sign-off run failed
+the electrical check at SS and whose boundary clocks failed the
+project's check. Top run 1100_2 is the tree and eco stage of commit
+c3036c8, with the flow's extracted timing after the eco stage and the
+router's DRC count (grade_1100_clock_tree.rst, grade_1100_hold.rst).
+The development build of commit efc59f2, which holds that top, made
+line_dev_1100 and top_dev_1100, and their rows give the whole sign-off
+runs of the 1.1 GHz configurations. The same layouts read +77.2 ps in
+the partition and +54.2 ps at the top at 1.0 GHz. Both runs failed the
+record check, and the top's run the levels check, as given in the
+specification, section 12.5. The overflow of these runs was not read.
 
 2. Analyses
 ===========
