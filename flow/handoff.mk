@@ -170,6 +170,20 @@ $(HANDOFF_WORK)/sdc_%.checked: $(HANDOFF_WORK)/%.original.txt $(HANDOFF_WORK)/%.
 	flow/handoff/check_sdc.tcl $(HANDOFF_DIR)/$*.sdc $< $(HANDOFF_WORK)/$*.resolved.txt
 	touch $@
 
+# The check must fail on a standalone file that times one input 5 ps worse.
+HANDOFF_SDC_CASE := ruston_slc_1100.func.ss
+
+$(HANDOFF_WORK)/sdc_case.checked: $(HANDOFF_WORK)/$(HANDOFF_SDC_CASE).original.txt $(HANDOFF_WORK)/$(HANDOFF_SDC_CASE).resolved.txt \
+                                  flow/handoff/check_sdc.tcl tests/cases/handoff_sdc_input_shift.awk
+	awk -f tests/cases/handoff_sdc_input_shift.awk $(word 2,$^) > $(HANDOFF_WORK)/sdc_case.resolved.txt
+	! cmp -s $(word 2,$^) $(HANDOFF_WORK)/sdc_case.resolved.txt
+	if flow/handoff/check_sdc.tcl $(HANDOFF_DIR)/$(HANDOFF_SDC_CASE).sdc $< $(HANDOFF_WORK)/sdc_case.resolved.txt \
+	       > $(HANDOFF_WORK)/sdc_case.log; then \
+	    echo "handoff: the constraints check passed an input timed 5 ps worse" >&2; exit 1; \
+	fi
+	grep -q '^SDC FAIL .*,setup: slack' $(HANDOFF_WORK)/sdc_case.log
+	touch $@
+
 # -----------------------------------------------------------------------------
 # File list
 # -----------------------------------------------------------------------------
@@ -194,7 +208,7 @@ $(HANDOFF_DIR)/README.txt: $(addprefix $(HANDOFF_DIR)/,ruston_slc.gds ruston_slc
 	mv $@.new $@
 
 .PHONY: handoff
-handoff: $(HANDOFF_DIR)/README.txt $(HANDOFF_WORK)/lef.checked \
+handoff: $(HANDOFF_DIR)/README.txt $(HANDOFF_WORK)/lef.checked $(HANDOFF_WORK)/sdc_case.checked \
          $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_WORK)/case_$(grade).checked) \
          $(foreach stem,$(HANDOFF_FUNC_STEMS),$(HANDOFF_WORK)/compare_$(stem).txt) \
          $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_WORK)/sdc_$(stem).checked)
