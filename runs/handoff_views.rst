@@ -286,7 +286,8 @@ slc_line.v, slc_line.pg.v   the partition rebuilt with pilot-only tracking in
 ruston_slc.v,               the top rebuilt, with the new clock tree and the
 ruston_slc.pg.v             eco stage's cells
 ruston_slc.gds              the new layout of both levels, same outline
-ruston_slc.lef              written from the new top, same outline and pins
+ruston_slc.lef              written from the new top, same outline, 433 signal
+                            pins on their edges
 ruston_slc_{ss,tt,ff}.lib   written from the layout built to 1.1 GHz; a model
                             has no period, so one set serves both grades
 slc_line.spef,              the new layouts' sign-off extraction
