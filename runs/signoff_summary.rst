@@ -1,186 +1,217 @@
 .. ===========================================================================
-.. signoff_summary.rst: clean build and whole sign-off runs of both levels
+.. signoff_summary.rst: whole sign-off runs of both levels at both grades
 .. ===========================================================================
 
-====================================
-Clean build and whole sign-off runs
-====================================
+===================================
+Whole sign-off runs at both grades
+===================================
 
-1. Clean build
+1. Development build of commit efc59f2
+======================================
+
+Release 2.0 builds one layout of each level to the 1.1 GHz grade's
+constraints and signs it off at both grades, in four configurations:
+slc_line and ruston_slc at 1.0 GHz, slc_line_1100 and ruston_slc_1100 at
+1.1 GHz. In the development build of commit efc59f2 the sign-off command
+ran whole on each of them, the partition before its top, with the two
+grades side by side. The project's own checks then ran at each grade
+(``make own-signoff GRADE=1000`` and ``GRADE=1100``), and ``make
+handoff`` wrote and checked the views of both grades. Its runs were
+made without --record, so it is not the release run. The wall time of
+each run is given below.
+
+==================  ========  ========
+Configuration       Grade     Wall (s)
+==================  ========  ========
+slc_line            1.0 GHz   830
+ruston_slc          1.0 GHz   1,916
+slc_line_1100       1.1 GHz   854
+ruston_slc_1100     1.1 GHz   1,899
+==================  ========  ========
+
+2. Verdicts
+===========
+
+No configuration gives SIGNOFF PASS in this build. Every check passed
+except record, which compares the figures with runs/signoff.csv and
+needs the release run's --record: the file holds no rows of the 1.1 GHz
+configurations and none of the pilot run's figures, and the 1.0 GHz rows
+are release 1.3's. The top's levels check fails only because it reads
+its partition's report, which says FAIL for that reason. The lines below
+are taken from the logs of the four runs in the development build.
+
+.. code-block:: text
+
+   slc_line (development build of efc59f2)
+   PASS  slack        36 of 36 items passed, 140 s
+   PASS  ir           2 of 2 items passed, 823 s
+   FAIL  record       41 of 45 items passed, 0 s
+           fail setup_slack_ns: 0.077175, recorded as 0.049232 (within 0.02)
+   SIGNOFF FAIL slc_line (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+   ruston_slc (development build of efc59f2)
+   PASS  slack        36 of 36 items passed, 72 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail slc_line: build/signoff/slc_line/report.json says FAIL
+   FAIL  record       54 of 57 items passed, 0 s
+   SIGNOFF FAIL ruston_slc (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+   slc_line_1100 (development build of efc59f2)
+   PASS  slack        36 of 36 items passed, 138 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL slc_line_1100 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+   ruston_slc_1100 (development build of efc59f2)
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail slc_line: build/signoff/slc_line_1100/report.json says FAIL
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ruston_slc_1100: run once with --record, and commit it
+   SIGNOFF FAIL ruston_slc_1100 (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+3. Figures
+==========
+
+The main figures of the four runs are given below. The two grades of a
+level read the same netlist, DEF and GDS, so the layout's figures agree
+between them and only timing, power and IR differ.
+
+================================  ==============  ==============  ==============  ==============
+Figure                            slc_line        slc_line_1100   ruston_slc      ruston_slc_1100
+================================  ==============  ==============  ==============  ==============
+clk_core period                   1.000 ns        0.909 ns        1.000 ns        0.909 ns
+Setup slack, func SS              +77.2 ps        +24.5 ps        +54.2 ps        +13.3 ps
+Setup slack, func TT / FF         +168.5 /        +132.1 /        +144.8 /        +103.9 /
+                                  +214.3 ps       +177.9 ps       +198.2 ps       +157.3 ps
+Hold slack, func FF               +12.8 ps        +12.8 ps        +12.1 ps        +12.1 ps
+Setup slack, shift SS             +7,502 ps       +7,502 ps       +895.1 ps       +804.1 ps
+Hold slack, shift FF              +12.8 ps        +12.8 ps        +12.1 ps        +12.1 ps
+Clock skew / port skew at SS      20.9 / 8.3 ps   20.9 / 8.3 ps   19.1 / 8.8 ps   19.1 / 8.8 ps
+Clock-pin slew at TT, worst       35.0 ps         35.0 ps         18.0 ps         18.0 ps
+Data slew at SS, worst            104.6 ps        104.6 ps        137.3 ps        137.3 ps
+Static IR drop, worst rail        0.212%          0.232%          1.058%          1.147%
+Power at TT, workload             10.822 mW       11.737 mW       93.746 mW       101.766 mW
+Cells in files.synth              21,653          21,653          10,596          10,596
+Placed cells                      27,305          27,305          17,765          17,765
+Cell area                         3,474.2 um2     3,474.2 um2     2,744.0 um2     2,744.0 um2
+Wire length                       218,604 um      218,604 um      420,043 um      420,043 um
+Die area                          14,224 um2      14,224 um2      143,563 um2     143,563 um2
+Coverage, lines / branches        100% / 100%     100% / 100%     99.7% / 99.5%   99.7% / 99.5%
+Mutants, all / control            100% / 100%     100% / 100%     100% / 100%     100% / 100%
+Tone interval, workload           4,000           4,000           4,000           4,000
+                                  millicycles     millicycles     millicycles     millicycles
+================================  ==============  ==============  ==============  ==============
+
+Each top counts its partitions with the power of its own grade's
+partition run (10.82 and 11.74 mW). Power and IR rest on the fakeram's
+typical-only abstract view and are estimates. DRC ran on sampled windows
+(36 of 156 in the partition, 292 of 1,458 at the top), the kit has no
+antenna rules, and LVS traces the GDS's metal to the cells' pins with
+the fakeram as a black box.
+
+4. Own checks
+=============
+
+The project's own checks ran at each grade on the same layouts, the
+1.0 GHz grade's into build/own and the 1.1 GHz grade's into
+build/own_1100. Both runs exited 2, because own-ir-pair failed. Every
+other check failed on its case first and then passed, with the results
+below.
+
+=======================  ==========================  ==========================
+Check                    1.0 GHz                     1.1 GHz
+=======================  ==========================  ==========================
+Scan shift               slc_line 4 chains, 1,936    the same
+                         flops; ruston_slc 9
+                         chains, 18,340 flops
+Four-state reset         62 control outputs known,   the same
+                         RTL and netlist
+SLVT share               29.8% slc_line, 11.4%       the same
+                         ruston_slc (limit 35%)
+Floorplan                start 56.30%, placed        the same
+                         62.2%, routed 65.0%
+Channels                 10 channels, widest         the same
+                         9.936 um (limit 10 um)
+Latencies                write-back 13, decision to  the same
+                         k+2's read 6, update
+                         written after 2
+Flat timing              setup +55.8 ps at SS, hold  setup +14.8 ps at SS, hold
+                         +12.1 ps at FF              +12.1 ps at FF
+Ready paths, flat        +55.8 ps at SS              +14.8 ps at SS
+Partition port groups    26 within 2.0 ps or 1%, 2   the same
+                         explained
+Boundary clocks          SS and FF, every class      the same
+                         within, largest mean
+                         5.3 ps, worst path
+                         +18.2 ps
+Clock slew               worst 51.9 ps at SS, 43.1   the same
+                         ps at TT, 41.2 ps at FF
+Enabled macro pair IR    FAIL at efc59f2             FAIL at efc59f2
+No 256x128 macro         none                        none
+=======================  ==========================  ==========================
+
+own-ir-pair stopped at its failing case at both grades. The case must
+fail the partition's share and the top's, and it failed only the
+partition's, because the script could not read the top's supply
+sources. The lines below are from the 1.0 GHz run, and the 1.1 GHz run
+printed the same.
+
+.. code-block:: text
+
+   IRPAIR FAIL slc_line: 0.749 % against 0.5 % (all, VSS)
+   IRPAIR FAIL ruston_slc: no sources.VDD in signoff/ruston_slc.toml
+   own-ir-pair: the check passed 12 mW on every macro
+   own-signoff: own-ir-pair failed
+
+The script read the sources from signoff/ruston_slc.toml alone, and
+they now stand in signoff/ruston_slc.shared.toml, which that file
+includes. Commit 6de1c17 makes the script read the included files as
+well, and own-ir-pair was run again with it at each grade on the same
+build. The case failed at both levels (top
+2.717% and 2.722% against 1.5%), and the check then passed with the
+figures below, at 3 mW on each enabled macro at 1.0 GHz and 3.3 mW at
+1.1 GHz.
+
+==================  ==========  ==========  =====
+Drop, worst rail    1.0 GHz     1.1 GHz     Limit
+==================  ==========  ==========  =====
+Partition           0.288%      0.316%      0.5%
+Top                 0.488%      0.535%      1.5%
+Sum of both levels  0.776%      0.851%      2.0%
+Top, flat           0.624%      0.685%      2.0%
+==================  ==========  ==========  =====
+
+5. Clean build
 ==============
 
-Release 1.3 is commit fb67fba. It was cloned afresh with an empty build
-folder, and ``make signoff SIGNOFF_FLAGS=--record`` rebuilt release 1.2's
-two levels from the RTL to GDS, applied the pilot-only tracking ECO to
-the routed partition, and ran the sign-off command whole on all four
-configurations, release 1.2's levels first. It then ran the project's
-own checks on release 1.2's design and again on the ECO'd one, the ECO's
-own checks with the equivalence tool's proofs of both ECO netlists
-against the patched RTL, the hand-off views of the ECO'd design, the cell
-breakdown, the repeater census, the decap figures, the extraction
-comparison and the routed pictures. The command exited 0 after 4,581 s at
-8 threads, with every step passing, while the CI run of the same commit
-shared the machine for its first 36 minutes. The figures of the four runs
-were written to runs/signoff.csv, and came out equal, line for line, to
-those of the first clean build of release 1.3 (commit cdaf384); the
-routed DEFs of both levels, the ECO'd partition's DEF and netlist and
-both synthesized netlists are equal byte for byte. The wall time of each
-step is given below.
+A clean build of commit efc59f2 from a fresh clone was started with
+``make signoff SIGNOFF_FLAGS=--record``. It was terminated after 775 s
+(exit 143), during the partition's first whole sign-off run. A clean
+build of commit 26536cb, which adds the corrected pair script, the IR
+record at SS and the partition's shared settings with their scan section
+listed once, was then started in the same way, to be followed by ``make
+release``. It had not finished when this was written, so its verdicts,
+figures and own checks are not yet given here.
 
-==============================================  ========
-Step                                            Wall (s)
-==============================================  ========
-Kit, synthesis, equivalence, layouts and ECO    459
-Sign-off command, slc_line (whole)              609
-Sign-off command, ruston_slc (whole)            1,028
-Sign-off command, slc_line_eco (whole)          919
-Sign-off command, ruston_slc_eco (whole)        1,128
-Own and ECO checks, both designs                373
-Hand-off views of the ECO'd design              20
-Breakdown, census, decap, extraction, pictures  45
-Total (make signoff)                            4,581
-==============================================  ========
+6. Earlier releases
+===================
 
-Release 1.2's layouts came out equal to those of its own clean build
-(commit 891f0f0): both levels' whole runs gave the same figures to the
-last digit.
-
-2. Verdicts and figures
-=======================
-
-All four configurations give SIGNOFF PASS, the lock check included. The
-record check is not applicable in a recording run, and the top's ECO
-configuration has no frozen table (its DEF is release 1.2's byte for
-byte). The summary lines are given below.
+Release 1.3, commit fb67fba, was signed off in a clean build: ``make
+signoff SIGNOFF_FLAGS=--record`` exited 0 after 4,581 s, and ``make
+release`` after 3,255 s, with SIGNOFF PASS on slc_line, ruston_slc,
+slc_line_eco and ruston_slc_eco and every own check passing. Its release
+runs ended as below.
 
 .. code-block:: text
 
-   SIGNOFF PASS slc_line: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-   SIGNOFF PASS ruston_slc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-   SIGNOFF PASS slc_line_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
-   SIGNOFF PASS ruston_slc_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-
-The main figures of the ECO'd design are given below, with release 1.2's
-beside them.
-
-================================  ==================  ==================  ==================  ==================
-Figure                            slc_line_eco        slc_line 1.2        ruston_slc_eco      ruston_slc 1.2
-================================  ==================  ==================  ==================  ==================
-Setup slack, func SS              +49.0 ps            +49.2 ps            +54.8 ps            +54.8 ps
-Setup slack, func TT / FF         +174.4 / +225.8 ps  +174.7 / +226.0 ps  +141.1 / +185.8 ps  +141.1 / +185.8 ps
-Hold slack, func FF               +10.9 ps            +10.9 ps            +10.7 ps            +10.7 ps
-Setup slack, shift SS             +7,416 ps           +7,421 ps           +900.1 ps           +900.1 ps
-Hold slack, shift FF              +10.9 ps            +10.9 ps            +10.7 ps            +10.7 ps
-Clock skew / port skew at SS      18.9 / 9.1 ps       18.8 / 9.1 ps       31.1 / 13.5 ps      31.1 / 13.5 ps
-Clock-pin slew at TT, worst       35.8 ps             35.8 ps             20.8 ps             20.8 ps
-Static IR drop, worst rail        0.207%              0.208%              1.041%              1.041%
-Power at TT, workload             10.658 mW           10.656 mW           92.144 mW           92.124 mW
-Cells in files.synth              21,881              21,870              10,497              10,497
-Placed cells                      24,660              24,649              14,396              14,396
-Cell area                         3,239.5 um2         3,238.2 um2         2,348.8 um2         2,348.8 um2
-Wire length                       208,594 um          208,284 um          406,744 um          406,744 um
-ECO cells added / removed / moved 11 / 0 / 0          ..                  ..                  ..
-Nets rerouted                     26                  ..                  ..                  ..
-Coverage, lines / branches        100% / 100%         100% / 100%         99.7% / 99.5%       99.7% / 99.5%
-Mutants, all / control            100% / 100%         100% / 100%         100% / 100%         100% / 100%
-================================  ==================  ==================  ==================  ==================
-
-The partition's files.synth in its ECO run is release 1.2's synthesized
-netlist with the change applied, hence its 11 more cells. The top's
-power includes the eight ECO'd partitions. Power and IR rest on the
-fakeram's typical-only abstract view and are estimates. DRC ran on
-sampled windows, the kit has no antenna rules, and LVS traces the GDS's
-metal to the cells' pins with the fakeram as a black box.
-
-The project's own checks passed on both designs, each after failing on
-its bad input. Their results on the ECO'd design are given below. On
-release 1.2's design they gave the figures of release 1.2's record.
-
-==========================  =====================================================
-Check                       Result on the ECO'd design
-==========================  =====================================================
-Scan shift                  slc_line 4 chains, 1,936 flops; ruston_slc 9 chains,
-                            18,340 flops
-Four-state reset            62 control outputs known after reset, patched RTL and
-                            ECO'd netlist
-SLVT share                  18.7% in slc_line, 2.3% in ruston_slc (limit 35%)
-Floorplan                   starting utilization 56.11%, routed 60.7%, chains
-                            466/589/476/405
-Channels                    10 channels, widest 9.936 um (limit 10 um)
-Flat timing                 setup +48.7 ps at SS, hold +2.8 ps at FF, 8 copies
-Partition port groups       26 groups within 2.0 ps or 1%, 2 explained
-Boundary clock arrivals     8 classes, means -9.2 to +4.2 ps (limit 10 ps),
-                            worst -27.5 ps (limit 30 ps)
-Enabled macro pair IR       0.272% (0.5%), 0.682% (1.5%), 0.954% and 0.798%
-                            flat (2.0%)
-No 256x128 macro            none in the patched netlist or either routed DEF
-ECO logic script case       refuses a complemented acc_rdata[16]
-ECO removed cells           the 14 cells named in the configuration
-Top DEF unchanged           equal to release 1.2's, byte for byte
-ECO equivalence             both ECO netlists equal to the patched RTL (7.5 s
-                            each); the adapt-polarity copy not equal (31.7 s)
-==========================  =====================================================
-
-The latency testbench ran on release 1.2's RTL only (13 and 4 cycles),
-not on the patched RTL. The change adds no pipeline stage. The hand-off views of the ECO'd design passed every check
-at SS, TT and FF (handoff_views.rst, section 8). The cell breakdown, the
-repeater census, the decap figures and the extraction comparison are
-records of release 1.2's layouts, given in cell_breakdown.rst,
-ruston_slc_repeaters.rst, decap.rst and ruston_slc_extraction.rst.
-
-3. Release runs
-===============
-
-``make release`` then ran the sign-off command with the release bars on
-all four configurations in the same build, with the locked folder beside
-the clone. It exited 0 after 3,255 s. Every configuration passed
-every check, the lock and the comparison with the figures just recorded
-included, and nothing was open.
-
-.. code-block:: text
-
-   PASS  lock         3 of 3 items passed, 0 s
-   PASS  goals        1 of 1 items passed, 0 s
-   PASS  record       45 of 45 items passed, 0 s
    SIGNOFF PASS slc_line: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-   PASS  lock         3 of 3 items passed, 0 s
-   PASS  levels       1 of 1 items passed, 0 s
-   PASS  goals        2 of 2 items passed, 0 s
-   PASS  record       57 of 57 items passed, 0 s
    SIGNOFF PASS ruston_slc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  frozen       6 of 6 items passed, 81 s
-   PASS  goals        9 of 9 items passed, 0 s
-   PASS  record       50 of 50 items passed, 0 s
    SIGNOFF PASS slc_line_eco: 31 passed; not applicable: antenna, rebuilt, levels
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  levels       1 of 1 items passed, 0 s
-   PASS  goals        6 of 6 items passed, 0 s
-   PASS  record       62 of 62 items passed, 0 s
    SIGNOFF PASS ruston_slc_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-4. Earlier releases and attempts
-================================
-
-The first clean build of release 1.3, commit cdaf384, gave SIGNOFF PASS
-on all four configurations and the same figures, but its make signoff
-exited 2 after 7,453 s: the equivalence tool's proof of the ECO'd routed
-netlist, then guided by both synthesis runs' own stages, used up its
-3,600 s budget without an answer. Its make release passed in 4,166 s.
-Commit fb67fba changes only that proof's hints and adds its failing case
-(eco_pilot.rst, section 3). Two clean builds before it stopped on the
-Makefile, not on the design. At commit f25b687 the macro check ran with
-no input, because its inputs were defined after its rule, and at commit
-9c7857d the ECO sign-off runs came before the patched sources were made.
-Release 1.2, commit 891f0f0, was signed off in its own clean build (make
-signoff in 1,455 s, make release in 1,218 s, both levels passing every
-check), and its figures are those of the release 1.2 columns above.
-
-Release 1.1, commit 1e77c2c, was signed off in a clean build in the same
-way (make signoff in 2,029 s, make release in 1,571 s), with both levels
-passing every check, and its figures are given in this summary at
-release 1.2's commit. Release 1.0, commit d62be03, was signed off the same way (make
-signoff in 1,784 s, make release in 1,401 s), and its figures are given
-in the README and this summary at that commit. Before it the partition
-gave SIGNOFF PASS on route run 2 and the top SIGNOFF OPEN on route run 5,
-whose static drop was 1.72% on VDD and 1.69% on VSS against 1.5%.
+Its main figures at SS and FF were setup +49.0 ps and hold +10.9 ps in
+the ECO'd partition, setup +54.8 ps and hold +10.7 ps at the top, and
+flat setup +48.7 ps and hold +2.8 ps. This file at commit 779b7d5 gives
+them all. Release 1.2 (commit 891f0f0) was signed off in its own clean
+build (make signoff 1,455 s, make release 1,218 s), release 1.1 (commit
+1e77c2c) in 2,029 and 1,571 s, and release 1.0 (commit d62be03) in
+1,784 and 1,401 s, each with both levels passing every check.

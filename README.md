@@ -1,8 +1,8 @@
 # Ruston-SLC
 
 Ruston-SLC is the upstream slicer and error-capture block of an eight-port
-vectored G.fast distribution-point chip, built on ASAP7 for 1.0 GHz. Eight
-line partitions (`slc_line`, instances `u_line0` to `u_line7`) each take one
+vectored G.fast distribution-point chip, built on ASAP7. Eight line
+partitions (`slc_line`, instances `u_line0` to `u_line7`) each take one
 equalized tone every four cycles, apply the tone's tracking gain and the
 line's complex correction, slice against the tone's loading (0 to 12 bits),
 form the error against the decision or the sync-symbol probe pilot, and
@@ -11,309 +11,310 @@ update the gain and the correction. Each partition keeps its tables on twelve
 the partitions, merges their decisions and error reports onto two output
 streams and gives AXI4-Lite access to every register and table.
 
+Release 2.0 gives the same die two speed grades. One RTL, one netlist and one
+layout of each level are built to the 1.1 GHz grade's constraints and signed
+off at both grades, with the clocks below. clk_cfg is clk_core's source
+divided by two at both grades.
+
+| Clock | 1.0 GHz grade | 1.1 GHz grade |
+|---|---|---|
+| clk_core | 1.000 ns | 0.909 ns |
+| clk_cfg | 2.000 ns | 1.818 ns |
+| Scan shift, both clocks | 10.0 ns | 10.0 ns |
+
+Pilot-only tracking (STEP[16]), which release 1.3 added as an ECO on
+release 1.2's routed layout, is now part of the RTL, the reference model and
+the testbench (specification, section 11). The ECO build, its patches and
+its sign-off configurations are retired. The specification gives the grade,
+its budgets and the area that the die leaves in section 12.
+
 ![Routed top level: eight partitions in two columns of four](runs/ruston_slc_routed.png)
 
-**Status: release 1.3, the pilot-only tracking ECO, at commit `fb67fba`:
-SIGNOFF PASS on all four configurations, and every own check passing.**
-Release 1.3 adds STEP[16], pilot-only tracking, to every
-line (interface, sections 5.2, 6.5 and 7). While it is set, only the
-tones of sync symbols adapt a line's gains and correction. The change was
-made as an ECO on release 1.2's routed layout (specification, section
-11): eleven cells in each partition on sites that only decap and fill
-held, no other cell moved, and 26 nets rerouted, with every other wire
-held in place. The top keeps release 1.2's database byte for byte and is
-signed off again with the ECO'd partition. One clean
-`make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty
-build folder rebuilt release 1.2 from the RTL to GDS, applied the ECO,
-gave SIGNOFF PASS on all four configurations (`slc_line`,
-`ruston_slc`, `slc_line_eco`, `ruston_slc_eco`), and passed every one of
-the project's own checks on both designs, the equivalence tool's proofs
-of both ECO netlists against the patched RTL included (exit 0 after
-4,581 s at 8 threads). `make release` then gave SIGNOFF PASS on all
-four in the same build (3,255 s). The figures below come from that
-build (runs/signoff_summary.rst, runs/signoff.csv, runs/eco_pilot.rst)
-unless a row names another run. Commit `fb67fba` differs from the first
-build of release 1.3 (commit `cdaf384`, whose proof of the ECO'd netlist
-ran out of its hour) only in how that proof is guided and in its failing
-case, and its layouts and figures came out the same. The commits after
-`fb67fba` change only records, documents and the order of the CI steps.
+The picture shows the routed top of the development build of commit
+`efc59f2`.
 
-The ECO's figures against release 1.2 are given below.
+**Status: release 2.0 candidate at commit `efc59f2`, not signed off yet.**
+The figures below come from the development build of commit `efc59f2`
+unless a row names another run. In that build the sign-off command ran whole
+on all four configurations (`slc_line`, `ruston_slc`, `slc_line_1100`,
+`ruston_slc_1100`), and every check passed apart from `record`, which
+compares the figures with runs/signoff.csv and needs the `--record` of a
+release run. The top's `levels` check failed only because the partition's
+report says FAIL for that reason, so each configuration reads SIGNOFF FAIL.
+The project's own checks ran at both grades, and every one passed except
+`own-ir-pair`, which could not read the top's supply sources at this commit.
+Commit `6de1c17` corrects its script, and a second run on the same build
+passed at both grades. `make handoff` wrote and checked the views of both
+grades.
 
-| | Release 1.2 | Release 1.3 |
-|---|---|---|
-| Partition logic cells added / moved / removed | .. | 11 / 0 / 0 |
-| Partition decap and fill cells taken out / put back | .. | 14 / 18 |
-| Partition nets rerouted | .. | 26, exactly the nets the change touches |
-| Partition setup at SS / hold at FF | +49.2 / +10.9 ps | +49.0 / +10.9 ps |
-| Top setup at SS / hold at FF | +54.8 / +10.7 ps | +54.8 / +10.7 ps |
-| Flat setup at SS / hold at FF | +48.9 / +2.8 ps | +48.7 / +2.8 ps |
-| Partition scan chains | 466 / 589 / 475 / 405 | 466 / 589 / 476 / 405 |
-| Top scan flops in 9 chains | 18,332 | 18,340 |
-| Static IR, partition / top (estimate) | 0.21% / 1.04% | 0.21% / 1.04% |
-| Enabled macro pair IR, partition / top / flat (estimate) | 0.272% / 0.682% / 0.798% | 0.272% / 0.682% / 0.798% |
-| Partition power / block power at TT (estimate) | 10.656 / 92.12 mW | 10.658 / 92.14 mW |
-| Partition cell area | 3,238.2 um2 | 3,239.5 um2 |
+A clean build of commit `efc59f2` from a fresh clone was started with `make
+signoff SIGNOFF_FLAGS=--record` and terminated after 775 s (exit 143),
+during the partition's first sign-off run. A clean build of commit
+`26536cb` was then started in the same way, to be followed by `make
+release`. That commit is `efc59f2` with the corrected pair script, the IR
+record at SS (`make ir-ss`) and the partition's shared settings listing
+their scan section once. It had not finished when this was written, so its
+figures are marked below.
 
-Releases 1.0 (commit `d62be03`), 1.1 (commit `1e77c2c`) and 1.2 (commit
-`891f0f0`) stay buildable. Release 1.2's databases are also the start of
-every ECO build, and `make signoff` at release 1.3 signs them off again
-under their own configurations. Each release is built in a fresh clone
-checked out at its commit, with an empty build folder, by `make signoff`
-and then `make release`, as below. The copy of the top's limits in
-releases 1.0 and 1.1 still holds the die-area goal of 148,800 um2, while
-the locked limits now hold 143,600 um2, so the lock check of either
-release now reports that difference and fails. Release 1.0's outline of
-148,731 um2 is also over the new goal. Release 1.1's 143,563 um2 is
-within it, and release 1.1 is judged against the current lock when the
-locked limits are copied into `signoff/ruston_slc.limits.toml` after the
-checkout, as commit `77d5ecd` does. Release 1.2 carries the current
-limits.
-
-    git clone REPOSITORY ruston-slc && cd ruston-slc
-    git checkout 891f0f0          # or 1e77c2c, d62be03
-    make signoff && make release
+| Clean build of commit `26536cb` | Result |
+|---|---|
+| `make signoff SIGNOFF_FLAGS=--record` | not yet finished |
+| SIGNOFF verdicts of the four configurations | not yet run |
+| Own checks at 1.0 GHz and at 1.1 GHz | not yet run |
+| `make release` | not yet run |
 
 ## Targets
 
-The targets of the requirements are given below with the measured result and
-the run that gave it, for the ECO'd design. Every figure is from the clean
-build of release 1.3, from the ECO configurations' runs and the own checks
-on the ECO'd design.
+The targets are given below for each grade with the measured result and the
+run that gave it. Setup is read at SS (0.63 V, 100 C) with 5% OCV and 30 ps
+of setup uncertainty, hold at FF with 8 ps of hold uncertainty, against a
+margin of 10 ps at each level and flat. Every figure is from the development
+build of commit `efc59f2`: the whole sign-off runs of each configuration
+(logs of `signoff run` on each), the own checks with `GRADE=1000` and
+`GRADE=1100`, and the layout reports of the final stages.
+
+| Target | Limit | 1.0 GHz | 1.1 GHz | Run |
+|---|---|---|---|---|
+| Setup, partition | 0 ps | +77.2 ps | +24.5 ps | `slc_line`, `slc_line_1100` |
+| Setup, top | 0 ps | +54.2 ps | +13.3 ps | `ruston_slc`, `ruston_slc_1100` |
+| Setup, flat | 0 ps | +55.8 ps | +14.8 ps | `own-flat-timing` |
+| Setup, top's ready paths, flat | 0 ps | +55.8 ps | +14.8 ps | `own-flat-timing`, ready_paths group |
+| Hold at FF, partition | 10 ps | +12.8 ps | +12.8 ps | `slc_line`, `slc_line_1100` |
+| Hold at FF, top | 10 ps | +12.1 ps | +12.1 ps | `ruston_slc`, `ruston_slc_1100` |
+| Hold at FF, flat | 10 ps | +12.1 ps | +12.1 ps | `own-flat-timing` |
+| Static IR at TT, partition (estimate) | 0.5% | 0.212% | 0.232% | `slc_line`, `slc_line_1100` |
+| Static IR at TT, top (estimate) | 1.5% | 1.058% | 1.147% | `ruston_slc`, `ruston_slc_1100` |
+| Static IR with power at SS, partition + top (estimate) | 2% | 1.509% | 1.632% | `make ir-ss` (runs/ir_ss.rst) |
+| Static IR, enabled macro pair at 3 / 3.3 mW, partition / top / flat (estimate) | 0.5% / 1.5% / 2% | 0.288% / 0.488% / 0.624% | 0.316% / 0.535% / 0.685% | `own-ir-pair`, script of `6de1c17` |
+| Power at TT, partition / top (estimate) | none | 10.82 / 93.75 mW | 11.74 / 101.77 mW | whole sign-off runs |
+| Boundary clock arrivals, class means and worst path, SS and FF | 10 ps, 30 ps | within, largest mean 5.3 ps, worst path +18.2 ps | the same | `own-boundary-clocks` |
+| clk_cfg mean arrival against clk_core, SS / FF | 10 ps | +7.8 / -8.5 ps | the same | top's eco stage report |
+| Partition port groups, flat against views | 2 ps or 1% | 26 groups within, 2 explained | the same | `own-partition-ports` |
+
+The grades share the layout and the RTL, so the figures below serve both.
+The own checks that read the layout gave the same readings at both grades.
 
 | Target | Limit | slc_line | ruston_slc | Run |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | 0 ps | +49.0 ps | +54.8 ps | whole sign-off runs |
-| Hold at FF (margin 10 ps per level) | 0 ps | +10.9 ps | +10.7 ps | whole sign-off runs |
-| Flat setup / hold across the hierarchy | 0 ps | .. | +48.7 ps SS / +2.8 ps FF | own check `own-flat-timing` |
-| Boundary clock arrivals, by class | 10 ps mean, 30 ps worst | .. | within, worst mean -9.2 ps (access in) | own check `own-boundary-clocks` |
-| Partition port groups, flat against views | 2 ps or 1% | .. | within 2.0 ps or 1%, scan_out explained | own check `own-partition-ports` |
+| Clock slew, every clock-network pin, SS / TT / FF, func and shift | 60 ps | 45.6 / 38.2 / 36.1 ps | 51.9 / 43.1 / 41.2 ps, flat the same | `own-clock-slew` |
+| Data slew, every pin and corner | 150 ps | 104.6 ps at SS | 137.3 ps at SS | sign-off electrical check |
+| SLVT share of cells | 35% | 29.8% | 11.4% | `own-slvt` |
+| Partition starting utilization | 56% +/- 0.35% | 56.30% (62.2% placed, 65.0% routed) | .. | `own-floorplan` |
+| Top margins at the end of routing | 60% aim, 65% limit | .. | 62.6% west, 60.8% east | top's density report |
+| Channels between partitions | 10 um | .. | 9.864 to 9.936 um | `own-channels` |
+| Outline (die area goal) | 14,250 / 143,600 um2 | 14,224 um2 | 143,563 um2 | whole sign-off runs |
 | Tone rate, every line at once | 4,000 millicycles | 4,000 | 4,000 | testbench `workload` |
 | Tone rate, any line order within the arrival rules | 4,000 millicycles | 4,000 | 4,000 | testbench `arrival` |
-| Correction loop | 8 cycles | 4 | .. | latency testbench, all lines |
-| Equalizer accept to gain write-back | 14 cycles | 13 | .. | latency testbench, all lines |
-| Static IR drop, worst rail (estimate) | 0.5% / 1.5% (2% in total) | 0.21% | 1.04% | whole sign-off runs |
-| Static IR, enabled macro pair at 3 mW (estimate) | 0.5% / 1.5% (2% in total) | 0.272% | 0.682%, 0.798% flat | own check `own-ir-pair` |
-| Clock pin slew at TT | 60 ps | 35.8 ps | 20.8 ps | whole sign-off runs |
-| SLVT share of cells | 35% | 18.7% | 2.3% | own check `own-slvt` |
-| Partition starting utilization | 56% +/- 0.35% | 56.1% (58.9% placed, 60.7% routed) | .. | floorplan check |
-| Top margins at the end of routing | 60% aim, 65% limit | .. | 58.7% west, 57.7% east | flow density report |
-| Channels between partitions | 10 um | .. | 9.864 to 9.936 um | own check `own-channels` |
-| Outline (die area goal) | 14,250 / 143,600 um2 | 14,224 um2 | 143,563 um2 | whole sign-off runs |
+| Equalizer accept to gain write-back | 14 cycles | 13 | .. | latency testbench |
+| Decision to tone k+2's read of the correction | 8 cycles | 6 (update written after 2, 4 cycles before the read) | .. | latency testbench |
+| Scan chains | every chain shifts | 4 chains, 1,936 flops | 9 chains, 18,340 flops | `own-scan-shift` |
+| Control outputs known after reset | all | 62 of 62, RTL and netlist | .. | `own-reset-x` |
 | No 256x128 macro | none | none | none | `check-no-256x128` |
-| Cells (estimates 24,000 / 14,000 own) | ceilings 48,000 / 28,000 | 21,881 in the patched synthesized netlist, 24,660 placed | 10,497 synthesized, 14,396 placed | synthesis, sign-off |
+| Cells (ceilings 48,000 / 28,000) | | 21,653 synthesized, 27,305 placed | 10,596 synthesized, 17,765 placed | synthesis, sign-off |
 
-The partition's starting utilization is measured as the specification
-defines it, cells and taps after the scan swap on the database that
-placement starts from, and the floorplan check holds it to 56% within half
-a row of core height. Like fill, decap cells count in neither figure.
-The locked cells figures are ceilings at twice each estimate
-(specification, size section). The top's own logic synthesizes to about
-10,500 cells, and the placed top holds 14,396, of which about 4,000 are
-repeaters, clock and hold buffers (runs/ruston_slc_repeaters.rst).
+The outlines are those of release 1.3. The partition's starting utilization
+is measured on the database that placement starts from, and the floorplan
+check judges utilization and region density on the placed partition
+(specification, section 12.3). The latencies are measured by the latency
+testbench on the macro write strobes and the correction register of every
+line, since neither shows exactly at the ports. Tagged tones give the
+correction loop's figures, and a copy whose update lands four cycles late
+fails them (specification, section 10.3). The power and IR figures rest on
+the fakeram's typical-only abstract view and are estimates. The IR figure at SS
+sums the partition's and the top's drop on each rail with the power taken at
+SS. The worst rail is VSS, at 0.215% in the partition and 1.418% at the top
+at 1.1 GHz, so the top stands 0.08 point under its 1.5% share there. With
+one gain and one history macro enabled in every partition, the partition's
+and the top's drops sum to 0.776% at 1.0 GHz and 0.851% at 1.1 GHz against
+2%.
 
-The latencies are measured by the latency testbench on the macro write
-strobes and the correction register of every line, since neither shows
-exactly at the ports.
+## Release 2.0 against release 1.3
+
+Release 1.3's figures are those of its clean build (commit `fb67fba`, ECO'd
+design). Release 2.0's are those of the development build of commit
+`efc59f2`.
+
+| Figure | Release 1.3, 1.0 GHz | Release 2.0, 1.0 GHz | Release 2.0, 1.1 GHz |
+|---|---|---|---|
+| Partition setup at SS / hold at FF | +49.0 / +10.9 ps | +77.2 / +12.8 ps | +24.5 / +12.8 ps |
+| Top setup at SS / hold at FF | +54.8 / +10.7 ps | +54.2 / +12.1 ps | +13.3 / +12.1 ps |
+| Flat setup at SS / hold at FF | +48.7 / +2.8 ps | +55.8 / +12.1 ps | +14.8 / +12.1 ps |
+| Clock-pin slew at SS, worst | 60.8 ps in the partition, not judged at SS | 51.9 ps | 51.9 ps |
+| clk_cfg against clk_core at SS | +32 ps | +7.8 ps | +7.8 ps |
+| Static IR at TT, partition / top (estimate) | 0.207% / 1.041% | 0.212% / 1.058% | 0.232% / 1.147% |
+| Enabled macro pair IR, partition / top / flat (estimate) | 0.272% / 0.682% / 0.798% | 0.288% / 0.488% / 0.624% | 0.316% / 0.535% / 0.685% |
+| Power at TT, partition / top (estimate) | 10.658 / 92.14 mW | 10.82 / 93.75 mW | 11.74 / 101.77 mW |
+| SLVT share, partition / top | 18.7% / 2.3% | 29.8% / 11.4% | 29.8% / 11.4% |
+| Partition starting / placed / routed utilization | 56.11% / 58.9% / 60.7% | 56.30% / 62.2% / 65.0% | the same layout |
+| Partition cell area | 3,239.5 um2 | 3,474.2 um2 | the same layout |
+| Top cell area | 2,348.8 um2 | 2,744.0 um2 | the same layout |
+| Partition / top cells placed | 24,660 / 14,396 | 27,305 / 17,765 | the same layout |
+| Wire length, partition / top | 208,594 / 406,744 um | 218,604 / 420,043 um | the same layout |
+| Partition scan chains | 466 / 589 / 476 / 405 | 507 / 674 / 359 / 396 | the same layout |
+
+Release 2.0 is a new layout, rebuilt from the RTL. In the partition most of
+the added area goes to the 150 ps data slew limit, which the 1.1 GHz grade's
+locked limits require and which the one layout therefore meets at both
+grades. Against a placement without the limit, the placed partition holds
+1,352 more buffers and 1,503 more inverters, about three rows of core height
+(specification, section 12.3). The top's eco stage now balances the
+partitions' clock pins at FF as well as at SS (+1.9 ps at SS, -1.1 ps at
+FF), and flat hold at FF rose from +2.8 ps to +12.1 ps, the top's own
+figure. At 1.0 GHz setup is better than release 1.3's in the partition and
+flat, and 0.6 ps less at the top.
 
 ## What is closed and what is open
 
 Closed:
 
-- Release 1.3's ECO (specification, section 11; runs/eco_pilot.rst). The
-  RTL, model and testbench changes are patches in `eco/pilot_only`, which
-  make applies to copies in the build folder, so `rtl/` and `tb/` are those
-  of release 1.2 and the lock check passes. One logic script makes the
-  change on release 1.2's synthesized netlist and, as a layout stage, on
-  its routed partition, and checks the polarity of every net it cuts. Each
-  ECO configuration is generated from its base with the same locked
-  limits. The partition's frozen table keeps placement, pins, pin order,
-  outline and clock tree, with the new register's clock pin the one
-  exception, and its goals hold cells moved and removed at 0, the ECO's
-  logic cells under 40 (11), the nets rerouted at the 26 that the change
-  touches, and setup and hold within 2 ps of release 1.2 with the 10 ps
-  hold margin. The top's setup and hold goals hold the same bounds.
-- The patched testbench's pilot run switches po in traffic, at symbol
-  edges and against tones in flight, and checks every decision, report,
-  gain word and CORR value against the patched model. It fails on the
-  unpatched RTL (first error: STEP reads 0x00000c05 where 0x00010c05 is
-  expected). Bench, coverage, mutants and the gate-level runs of both ECO
-  configurations pass on the patched copies, and CI runs their lock,
-  design and bench checks.
-- Sign-off's equiv compares the ECO'd layout with release 1.2's
-  synthesized netlist carrying the same change, and its rtl check compares
-  it with the patched RTL. Both pass.
-- The project's equivalence tool proves the ECO'd routed netlist and the
-  patched synthesized netlist equal to the patched RTL (`make equiv-eco`,
-  7.5 s each in the clean build), and finds the fault in a
-  copy of the ECO'd netlist whose data-tone gate reads po in place of its
-  complement (31.7 s). Neither synthesis run's own stages lead from the
-  patched RTL to the ECO's netlists, since the patched RTL's synthesis
-  builds the four e conj(y) multipliers otherwise; the proof is guided by
-  release 1.2's stage netlists with the change written into each, which
-  the tool uses as hints and does not believe (runs/eco_pilot.rst,
-  section 3).
-- Every own check ran again on the ECO'd design at both levels, and the
-  hand-off views are built from it (runs/handoff_views.rst, section 8).
-- The review of the changed interface sections and the ECO plan, read
-  before the RTL patch was written, found six faults, all fixed (design
-  review L46 to L51).
-- RTL of both levels, pipelined for 1.0 GHz, with the rebank onto 96
-  `fakeram_256x64` macros (rebank note). The RTL was frozen at commit
-  `45a3c88`. One functional change followed, commit `e7ad577`: no tone
-  starts five cycles after the last one (specification, section 10.7; run
-  record "arrival rate"). Releases 1.1 and 1.2 changed no RTL, and release
-  1.3 changes line_seq only through its patch in `eco/pilot_only`.
-- Testbench of eleven runs, all passing at seeds 1 to 12
-  (runs/bench_seeds.rst), a latency testbench, unit tests of the datapath,
-  smoke tests of the partition and unit tests of the top. Coverage and
-  mutants of both levels pass. The testbench is locked as released at 1.0.
-- Both levels routed with no router violation and signed off whole in one
-  clean build.
-- The partition's starting utilization is checked as specified (56.1%),
-  and the records that gave 52.2% are corrected (design review, L14).
-- The partition's views are written from the sign-off extraction, and
-  every port group agrees with flat timing within 2.0 ps or 1%
-  (runs/partition_views.rst, design review L15).
-- The top's outline is derived from its contents (specification, section
-  6.4): margins of 5.94 and 8.64 um, 3.5% less area than release 1.0, the
-  bump pattern regenerated (runs/ruston_slc_outline.rst, L16).
-- The top's repeaters are cut at their cause, the router's crosstalk cures
-  and repairs kept from mid-placement: 10,581 to 4,065 in release 1.1
-  (runs/ruston_slc_repeaters.rst, L17).
-- Two enabled macros at 3 mW each are analysed for static IR, all 32 gain
-  and history pairs in the partition and the worst in every partition of
-  the top, flat too: 0.272%, 0.682% and 0.798% against shares of 0.5%,
-  1.5% and 2.0% (runs/ir_enabled_pair.rst, L18).
-- The partitions' supply pins are traced to the M9 straps' phase. M9 now
-  stands at a 10 um pitch from the die's centre, two straps under every
-  bump pad, and the pins drop 1.04% against 1.19% in release 1.1
-  (runs/ruston_slc_ir.rst, section 5, L19).
-- The top's clock tree is balanced to the partitions as the specification
-  describes it. The margins' and the north strip's registers hang on taps
-  among them, and the eco stage balances the routed clock at the partition
-  pins and at the access bus captures. Every class of boundary paths is
-  clocked within its limits (runs/ruston_slc_clock_tree.rst, L29), and the
-  clk_cfg delay cells stand beside the pin (L30).
-- The top's routed stages extract as sign-off does and repair hold to the
-  specified 10 ps margin (runs/ruston_slc_extraction.rst, L31).
-- Decap cells fill every gap of four sites or more at both levels, 381 pF
-  in the block (runs/decap.rst, L32).
-- The project's own checks: scan shift through every chain of both levels,
-  four-state reset check, SLVT share, floorplan with starting utilization
-  and region density, channel widths, both latencies, flat timing across
-  the hierarchy, partition port groups flat against the views, clock
-  arrivals at both ends of every boundary path, static IR with an enabled
-  gain and history macro pair at 3 mW in every partition, and the macro
-  check. Each fails on its case in `tests/cases/` first.
-- Hand-off views built by `make handoff` on the sign-off runs' extraction
-  and checked at SS, TT and FF (runs/handoff_views.rst).
+- The lock. The 1.1 GHz grade's locked limits are copied in unchanged, and
+  `tb/` equals the locked testbench, release 1.3's patched testbench. The lock
+  and design checks pass on all four configurations.
+- Pilot-only tracking in the sources. The three patches are applied to
+  `rtl/` and `tb/`, the pilot run is in both design files (the top leaves out
+  `resets +seed=2`), and the ECO build is retired. The pilot run fails on a
+  copy of the RTL that stores and reads back STEP[16] but does not gate the
+  update, first on a decision of line 1, and passes on the RTL (CI at commit
+  `efc59f2`).
+- The configurations. `slc_line_1100` and `ruston_slc_1100` include their
+  locked limits. The 1.1 GHz constraints and design files are generated from
+  the 1.0 GHz ones and checked against their committed copies. Port budgets
+  are shares of the period. IR takes 0.55 mW on every macro at 1.1 GHz. Each
+  top names its own grade's partition report.
+- The trial at 0.909 ns, on the build of commit `6d80b09`. Neither placed
+  level had a failing endpoint, and the partition's e conj(y) path read
+  +39.9 ps, so no path called for an RTL change and no spare cycle is used
+  (design review, G1, G2, G5). The RTL is frozen for release 2.0 as folded in
+  (specification, section 12.4).
+- The latency testbench follows tagged tones from a decision to the write of
+  its update and to tone k+2's read, and fails on an update four cycles late
+  (G1).
+- The ready paths are closed by structure and placement, at +55.8 ps and
+  +14.8 ps flat (G3).
+- One layout of each level, built to the 1.1 GHz constraints. Both grades'
+  configurations name the same netlist, DEF and GDS, and every check of all
+  four whole sign-off runs passed except `record` (and the top's `levels`,
+  which follows from it).
+- Slew limits (L39). The func and shift constraints of both levels and grades
+  set 150 ps on data and 60 ps on clock paths. `own-clock-slew` reads every
+  pin of the clock network at SS, TT and FF in func and shift, on each level
+  and flat, and fails on a partition whose leaf buffers are the kit's weakest
+  (480 ps). The worst pin reads 51.9 ps at SS.
+- Hold (L33, L34). Flat hold at FF is at least 10 ps on every path at both
+  grades (+12.1 ps). The boundary-clock check runs at SS and FF and bounds
+  each path as well as each class mean.
+- clk_cfg (L40). The top's eco stage sizes the clk_cfg delay cells on the
+  extracted, routed clock: +27.1 ps routed, +7.8 ps after at SS, -8.5 ps at FF.
+- The top's eco stage stops when its extraction fails, and its case
+  (`make ruston_slc-eco-case`) shows it.
+- Hand-off views of the one die, with func and shift SDCs of each grade at
+  SS, TT and FF, written and checked by `make handoff`.
+- Every own check except `own-ir-pair` passed at both grades at commit
+  `efc59f2`, each after failing on its case: scan shift, four-state reset,
+  SLVT share, floorplan, channels, both latencies, flat timing, partition
+  port groups, boundary clocks, clock slew and the macro check.
+  `own-ir-pair` passed at both grades with the script of commit `6de1c17`,
+  after its case with 12 mW on every macro failed at both levels.
+- CI passed on a clean clone at commit `efc59f2` (exit 0).
 
-Open, or resting on estimates:
+Open:
 
-- The top's ECO configuration has no frozen table. The top's DEF is
-  release 1.2's byte for byte, and the frozen check refuses a start that
-  equals the final layout, so `make eco-top-unchanged` compares the two
-  files instead, which holds every kind that the table would have named.
-- Sign-off's equiv takes as its reference release 1.2's synthesized
-  netlist with the change applied, not a fresh synthesis of the patched
-  RTL: with the fresh synthesis, whose e conj(y) multipliers are built
-  differently, the check left 98 registers undecided (runs/eco_pilot.rst,
-  section 3).
-- The hints of the ECO's equivalence proof describe this change alone:
-  `tools/eco_stages.py` writes it into release 1.2's stage netlists a
-  second time, beside the logic script, so another ECO needs its own
-  description there. A fault in it can only leave the proof open.
-- The pilot run keeps sg and sc unchanged in its in-flight STEP writes, so
-  the rule that each of them follows the bounds of interface section 7 on
-  its own is not exercised, and a tone taken in the clk_cfg cycle between
-  the write's bvalid and its handshake is treated as free to take either
-  value.
-- The top's eco stage passes the route on unchanged when its extraction
-  fails. The base scripts are frozen in this release, so this stays as it
-  is.
-- A reading of the changed sections 7 and 8 of the specification against
-  the requirements found thirteen faults (design review L33 to L45). Nine
-  are fixed in the text. Four stay open: the boundary check runs at SS
-  only and bounds class means, so hold on single boundary paths rests on
-  flat timing at FF (L33); the 10 ps hold margin must also cover the step
-  to flat timing, which took 7.9 ps of it on the top's input ports (L34);
-  the sign-off judges clock-pin slew at TT, and two of the partition's
-  clock-buffer inputs read 60.6 and 60.8 ps at SS (L39); and the clk_cfg
-  delay cells are sized on placement estimates, so clk_cfg reaches its
-  registers 32 ps after clk_core at SS, with the crossing still met by
-  +224.1 ps of setup and +14.5 ps of hold (L40).
+- The release run. The clean build of commit `efc59f2` was terminated after
+  775 s, and the clean build of commit `26536cb` has not finished. Until
+  `make signoff SIGNOFF_FLAGS=--record` and `make release` finish in one
+  clean build with SIGNOFF PASS on all four configurations and every own
+  check passing, release 2.0 is not signed off, and runs/signoff.csv holds no
+  rows of the 1.1 GHz configurations.
+- `own-ir-pair` fails at commit `efc59f2`. Its failing case passed on the
+  top, because the script read the top's supply sources from
+  `signoff/ruston_slc.toml` alone, and the sources now stand in
+  `signoff/ruston_slc.shared.toml`, which that file includes ("no
+  sources.VDD in signoff/ruston_slc.toml"). Commit `6de1c17` makes the script
+  read the included files too, so the release run must be made at that
+  commit or a later one, as the clean build of `26536cb` is.
+- Design review finding G4 (each top judged with its own grade's partition
+  run) stays open until the release run's levels check passes at both
+  grades. G1, G3, G5, L33, L34, L39 and L40 pass on the development build.
+- The clean build's run record, its rows in the runs table and in
+  runs/signoff.csv, and its figures in section 12.5 of the specification
+  wait for that build.
+- CI took 1,916 s, over its aim of about 20 minutes, on a heavily loaded
+  machine.
 - The fakeram macro has an abstract view with a typical corner only, so every
   macro timing, power and IR figure is an estimate, and DRC and LVS treat the
   macro as a black box (the kit has no layout for it). ASAP7 has no antenna
   rules. The sign-off DRC checks a sample of windows at both levels.
-- Flat hold at FF reads +2.8 ps on the input eq_data[73], where the top's
-  own run reads +10.7 ps at worst. Flat timing counts that port's budget
-  from a partition register, which the top's registers follow by about
-  45 ps at FF with the derates. The figure passes, but lies under the
-  10 ps margin of each level (specification, section 7.4).
-- The access bus into the partitions is the boundary class nearest its
-  limit, at a mean of -9.2 ps against 10 ps. The eco stage balances only
-  the captures of the bus out of the partitions.
-- The tree builder's result moves by tens of picoseconds with small
-  changes to its sinks (a first integration run read 96.4 ps of skew), so
-  the eco stage corrects it on the routed clock, at SS only.
-- The router's power-grid solver, which the enabled-pair check uses, read
-  the top 0.12 point under OpenROAD's on release 1.1's layouts (0.974%
-  against 1.096%), because OpenROAD draws each partition's current at its
-  centre (specification, section 8.5).
-- The decap cells lower only the dynamic drop, which no check analyses, so
-  their benefit is not measured.
-- The router's timer follows the full adder's arc from CON to SN, which the
-  sign-off timer and the model writer leave out; the hand-off comparison
-  now leaves it out too (runs/handoff_views.rst, section 6).
-- The hand-off views carry no scan chain order of their own, no Liberty
-  model of shift mode, and one SPEF, since the kit has one set of
-  extraction rules. The model comparison is at ideal input slew and a
-  10 fF load.
+- The pilot run keeps sg and sc unchanged in its in-flight STEP writes, so the
+  rule that each follows the bounds of interface section 7 on its own is not
+  exercised.
+- The decap cells lower only the dynamic drop, which no check analyses.
+- The hand-off views carry no scan chain order of their own, no Liberty model
+  of shift mode, and one SPEF, since the kit has one set of extraction rules.
 - The top's synthesis takes the partition as a black box without its timing
   view, so top paths into the partitions are first timed at placement.
-- Commit `5d07871`'s message says that all ten runs passed at seeds 1 to 12;
-  only five had been run at those seeds then. runs/bench_seeds.rst holds
-  the run of every run at seeds 1 to 12.
+
+## Earlier releases
+
+Releases 1.0 to 1.3 are each built from their own commit, in a fresh clone
+with an empty build folder, by `make signoff` and then `make release`.
+
+| Release | Commit | Design |
+|---|---|---|
+| 1.0 | `d62be03` | first sign-off at 1.0 GHz |
+| 1.1 | `1e77c2c` | outline derived from the contents, repeaters cut |
+| 1.2 | `891f0f0` | M9 pitch, decap cells, top clock tree |
+| 1.3 | `fb67fba` | release 1.2 with pilot-only tracking by ECO |
+
+    git clone REPOSITORY ruston-slc && cd ruston-slc
+    git checkout fb67fba          # or 891f0f0, 1e77c2c, d62be03
+    make signoff && make release
+
+The lock check of each of these commits compares its testbench and limits
+with the locked copies, which now hold release 1.3's patched testbench and
+the 1.1 GHz grade's limits. It therefore reports the new locked testbench and
+limits, and fails against today's lock. Releases 1.0 and 1.1 also carry the
+top's older die-area goal of 148,800 um2.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
-runs the sign-off command's lock, design, bench, coverage and mutant checks
-on both levels, the lock, design and bench checks of both ECO configurations
-on the patched copies, the unit, smoke, top and latency tests, the partition's flow
-through placement with its floorplan and scan checks, the equivalence proof of
-that placed netlist against the RTL, the early sign-off run of both levels and
-the macro check. The two ECO bench runs, which spend about six minutes
-each compiling the patched testbench, run in the background beside the
-base benches and the mutants. CI took 1,015 s on a clean clone with an
-empty HOME at commit 58cce13 (its tree run as commit 6e5f26a), against
-1,744 s with the runs one after another at commit 6b3a371.
+checks the generated 1.1 GHz files and runs the 1.1 GHz configurations' lock
+and design checks, then the sign-off command's lock, design, bench, coverage
+and mutant checks on both levels at 1.0 GHz. The bench runs once, since both
+grades share the RTL and the testbench. The unit, smoke, top, latency and
+pilot tests run in the background beside the bench and mutants. CI then
+places the partition at the 1.1 GHz constraints with its floorplan and scan
+checks and the trial report, proves the placed netlist equal to the RTL, runs
+the early sign-off of all four configurations and the macro check. On a clean
+clone at commit `efc59f2`, on a heavily loaded machine, it took 1,916 s
+(bench 401 s, mutants 1,290 s, placement 55 s, equivalence 10 s, early runs
+131 s) and exited 0.
 
-`make signoff` rebuilds both levels of release 1.2 from RTL to GDS,
-applies the ECO (`make eco-layout`: the patched sources, the patched
-synthesized netlist, the ECO layout stage, the ECO'd partition's views and
-GDS and the top's stream), runs the sign-off command whole on each level
-of both designs, then the project's own checks (`make
-own-signoff`: scan shift through every chain, a four-state reset simulation,
-SLVT share, utilization and region density, channel widths, both latencies,
-flat timing across the hierarchy, the partition port groups flat against
-the views, the clock arrivals at both ends of every boundary path, static
-IR with an enabled macro pair and the macro check), the hand-off views,
-the cell breakdown, the repeater census, the decap figures, the comparison
-of the flow's extraction with sign-off's and the routed pictures. The own
-checks run a second time on the ECO'd design (`make eco-own-signoff`),
-beside the ECO's own: the logic script's refusal of a complemented
-register, the removed cells named in the configuration, the top's DEF
-unchanged, and the equivalence proofs of both ECO netlists with their
-failing case. The hand-off
-views are those of the ECO'd design. `SIGNOFF_FLAGS=--record` renews
+`make` builds both levels from RTL to GDS. `make signoff` builds them in the
+same way, runs the sign-off command whole on `slc_line`, `ruston_slc`,
+`slc_line_1100` and `ruston_slc_1100` in that order, then the project's own
+checks at each grade (`make own-signoff` with `GRADE=1000` and `GRADE=1100`,
+beside the partition's floorplan check and the top's eco-stage case), the
+hand-off views, the cell breakdown, the repeater census, the decap figures,
+the extraction comparison and the routed pictures. Every step runs, and the
+target fails at the end if any failed. `SIGNOFF_FLAGS=--record` renews
 runs/signoff.csv. `make release` then runs the release bars on all four
 configurations.
 
-`make eco-handoff` writes the views of the ECO'd top into `build/handoff`
-(`make handoff` those of release 1.2)
+The own checks are scan shift through every chain, a four-state reset
+simulation, SLVT share, utilization and region density, channel widths, both
+latencies, flat timing across the hierarchy, the partition port groups flat
+against the views, the clock arrivals at both ends of every boundary path,
+the clock slew at every clock pin, static IR with an enabled macro pair and
+the macro check. `GRADE=1100` reads the 1.1 GHz runs and constraints and
+writes `build/own_1100`. Any check can run alone, for example
+`make own-clock-slew GRADE=1100`. `make trial` reports the worst paths by
+group and the failing endpoints of each placed level. `make ir-ss` runs the
+power and IR checks again with the power taken at SS, on copies of the
+configurations, and sets the drops against the 2% total. It is a record and
+runs outside `make signoff`, at 1.1 GHz unless `IR_SS_GRADES="1000 1100"`.
+
+`make handoff` writes the views of the die into `build/handoff`
 (integration notes, section on hand-off views):
 
 | File | Content |
@@ -324,13 +325,14 @@ configurations.
 | `ruston_slc.lef` | abstract: signal pins on their edges, VDD and VSS on M9 |
 | `ruston_slc_{ss,tt,ff}.lib` | Liberty timing models of the top |
 | `ruston_slc.spef`, `slc_line.spef` | parasitics of the sign-off runs' extraction |
-| `ruston_slc.{func,shift}.{ss,tt,ff}.sdc` | standalone constraints, port budgets as numbers |
+| `ruston_slc.{func,shift}.{ss,tt,ff}.sdc` | constraints of the 1.0 GHz grade, port budgets as numbers |
+| `ruston_slc_1100.{func,shift}.{ss,tt,ff}.sdc` | constraints of the 1.1 GHz grade |
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the team's synthesis, layout, simulation and equivalence tools, which
-`tools/README.rst` names with the step each one runs. Open tools are used for
-the rest: Verilator, OpenROAD, KLayout, ngspice with the ASAP7 PDK's
-transistor models (decap figures) and the ASAP7 platform of
+`tools/README.rst` names with their versions and the step each one runs.
+Open tools are used for the rest: Verilator, OpenROAD, KLayout, ngspice with
+the ASAP7 PDK's transistor models (decap figures) and the ASAP7 platform of
 OpenROAD-flow-scripts.
 
 ## Repository
@@ -340,11 +342,11 @@ OpenROAD-flow-scripts.
 | `doc/` | specification, interface, tone sequencer, design review, integration notes, rebank note |
 | `rtl/` | SystemVerilog of both levels (`common`, `line`, `top`) |
 | `tb/` | top-level testbench, reference model and simulation models |
-| `eco/` | the ECO's RTL, model and testbench patches, design files of the patched copies, and the ECO tables of each sign-off configuration |
+| `designs/` | design files of the partition and of the 1.1 GHz grade (the top's is `design.json`) |
 | `tests/` | unit, smoke, top and latency tests, and bad inputs of the checks in `tests/cases/` |
-| `constraints/` | SDC by level and mode (func, shift, and the partition's layout SDC) |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off stages |
-| `scripts/` | kit copy, floorplan check, bump sources and the project's own sign-off scripts |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `constraints/` | SDC by level, grade and mode (func, shift, and the partition's layout SDC) |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, eco and hand-off stages |
+| `scripts/` | kit copy, grade files, floorplan check, bump sources and the project's own sign-off scripts |
+| `signoff/` | sign-off configurations of both grades, the locked limits and the pending list |
 | `runs/` | table of runs, run records, layout pictures and `signoff.csv` |
 | `tools/` | everything that names the team's four tools |
