@@ -477,9 +477,11 @@ L33, L34, L39 and L40 each have a check. The boundary script runs at SS
 and FF with a bound on every launching and capturing pair, flat timing
 holds hold at FF to the 10 ps margin, an own script measures the clock
 slew at every pin of the tree at each corner, and the eco stage sizes
-the clk_cfg chain on the extracted clock at SS and FF. Their status is
-that of the development build of commit efc59f2, on the layout of
-release 2.0 at both grades, in which each of these checks passed.
+the clk_cfg chain on the extracted clock at SS and FF. Each of these
+checks passed at both grades in the development build of commit efc59f2
+and again in the clean build of commit 26536cb, the release run of
+release 2.0, whose final DEFs are byte for byte those of the development
+build.
 
 4. Review of the 1.1 GHz grade
 ==============================
@@ -518,7 +520,7 @@ G3    dec_ready to the decision       serious   The ready paths are named as a  
       with a 55% budget about -9 ps             ready would change the merges'  backpressure run if the
       on the views and -16 ps flat,             slot rules (specification       structure changes
       and at 0.909 ns about +25 ps.             12.4).
-G4    One GDS, two partition runs:    serious   Each top configuration names    report key of the slc_line      open
+G4    One GDS, two partition runs:    serious   Each top configuration names    report key of the slc_line      pass
       if ruston_slc_1100 reads                  its own grade's partition       macro in each top
       slc_line's report, its levels             report in its slc_line macro    configuration; both grades'
       check and partition power pass            entry (specification 12.2).     top runs, with the report that
@@ -535,12 +537,13 @@ G5    The outline is 25.5 um2 under   serious   One die, its outline and 56%    
       update stage uses it all.                 (specification 12.3 and 12.4).
 ====  ==============================  ========  ==============================  ==============================  ==============
 
-The statuses are those of the development build of commit efc59f2. G4
-stays open because, although each top run of that build read its own
-grade's partition report, its levels check failed. The partition runs
-of that build failed their record check alone, since runs/signoff.csv
-is renewed only by the release run, and the levels check reads their
-verdict.
+The statuses are those of the clean build of commit 26536cb, the
+release run, in which all four configurations gave SIGNOFF PASS and
+every own check passed at both grades. Its figures equal those of the
+development build of commit efc59f2, which the results below cite. In
+the development build G4 could not yet pass, because each partition run
+failed its record check alone, before runs/signoff.csv held the
+release's rows, and the top's levels check reads that verdict.
 
 Minor points of the same reading were fixed in the specification
 (section 12.1) without a row. The func and shift constraints both set
@@ -762,7 +765,9 @@ G4    signoff/ruston_slc.toml names build/signoff/slc_line/report.json and
       counted its partitions at its own grade's partition power (10.82 mW at 1.0
       GHz, 11.74 mW at 1.1 GHz), and its levels check read its own grade's
       report. That check failed in both top runs, because each partition report
-      read FAIL on its record check alone
+      read FAIL on its record check alone. In the clean build of commit 26536cb
+      (make signoff SIGNOFF_FLAGS=--record) the levels check passed in both top
+      runs, each on its own grade's partition report
 G5    floorplan check on the build of commit 6d80b09 and on the development
       build of commit efc59f2: starting utilization 56.30% (3,075.4 um2 in
       5,462.5 um2) against 56 +/- 0.35%, against release 1.3's 56.11% (3,065.0

@@ -2202,7 +2202,10 @@ worst flat paths of the grade.
 
 The figures below are those of the whole sign-off runs of all four
 configurations and of the project's own checks at each grade, in the
-development build of commit efc59f2. Setup is read at SS and hold at FF,
+development build of commit efc59f2. The clean build of commit 26536cb,
+the release run, wrote the same final DEFs byte for byte and gave the
+same figures, with SIGNOFF PASS on all four configurations and every own
+check passing at both grades. Setup is read at SS and hold at FF,
 over both modes. Both grades time the same netlist and layout, so the
 figures that do not depend on the period (hold, SLVT share, clock slew
 and the latencies in cycles) are equal.
@@ -2259,9 +2262,13 @@ on the same build, with the script of commit 6de1c17, which reads the
 included file as well. In the second run its failing case, 12 mW on every
 macro, failed as it must (0.749% in the partition, 2.72% at the top).
 
-Every check of the four sign-off runs passed except two. The record
-check failed, because runs/signoff.csv holds release 1.3's figures and
-no row for the 1.1 GHz configurations until a run with --record writes
-them, and the top's levels check failed at both grades, because the
-partition's report read FAIL for that reason alone. Every other own
-check passed at both grades, each after failing on its case.
+In the development build every check of the four sign-off runs passed
+except two. The record check failed, because runs/signoff.csv held
+release 1.3's figures and no row for the 1.1 GHz configurations, and the
+top's levels check failed at both grades, because the partition's report
+read FAIL for that reason alone. Every other own check passed at both
+grades, each after failing on its case. In the clean build of commit
+26536cb, whose make signoff ran with --record and renewed
+runs/signoff.csv, the record and levels checks passed, every own check
+passed at both grades, the pair check included, and all four
+configurations gave SIGNOFF PASS.

@@ -84,6 +84,8 @@ top_route_1100_1       ruston_slc  routed      +20.2        0        +10.9   .. 
 top_route_1100_2       ruston_slc  routed      +16.1        0        +12.1   ..        0      2,744
 line_dev_1100          slc_line    routed      +24.5        0        +12.8   ..        0      3,474
 top_dev_1100           ruston_slc  routed      +13.3        0        +12.1   ..        0      2,744
+line_clean20_1100      slc_line    routed      +24.5        0        +12.8   ..        0      3,474
+top_clean20_1100       ruston_slc  routed      +13.3        0        +12.1   ..        0      2,744
 =====================  ==========  ==========  ===========  =======  ======  ========  =====  ==========
 
 Hold is not judged before the clock tree, and DRC not before detailed
@@ -176,6 +178,11 @@ runs of the 1.1 GHz configurations. The same layouts read +77.2 ps in
 the partition and +54.2 ps at the top at 1.0 GHz. Both runs failed the
 record check, and the top's run the levels check, as given in the
 specification, section 12.5. The overflow of these runs was not read.
+The clean build of commit 26536cb made line_clean20_1100 and
+top_clean20_1100 from an empty build folder with make signoff
+SIGNOFF_FLAGS=--record. Its final DEFs are byte for byte those of the
+development build, and all four configurations gave SIGNOFF PASS, with
+every own check passing at both grades (signoff_summary.rst).
 
 2. Analyses
 ===========
