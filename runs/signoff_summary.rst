@@ -180,17 +180,64 @@ Sum of both levels  0.776%      0.851%      2.0%
 Top, flat           0.624%      0.685%      2.0%
 ==================  ==========  ==========  =====
 
-5. Clean build
-==============
+5. Clean build, the release run
+===============================
 
 A clean build of commit efc59f2 from a fresh clone was started with
-``make signoff SIGNOFF_FLAGS=--record``. It was terminated after 775 s
-(exit 143), during the partition's first whole sign-off run. A clean
-build of commit 26536cb, which adds the corrected pair script, the IR
-record at SS and the partition's shared settings with their scan section
-listed once, was then started in the same way, to be followed by ``make
-release``. It had not finished when this was written, so its verdicts,
-figures and own checks are not yet given here.
+``make signoff SIGNOFF_FLAGS=--record`` and terminated after 775 s
+(exit 143), during the partition's first whole sign-off run, because
+own-ir-pair would have failed at that commit. The release run is the
+clean build of commit 26536cb, which adds the corrected pair script, the
+IR record at SS and the partition's shared settings with their scan
+section listed once. It was made in a fresh clone with an empty build
+folder. ``make signoff SIGNOFF_FLAGS=--record`` exited 0 after 4,547 s
+at 8 threads, with a CI run on the machine beside it for 19 minutes.
+The time of each step is given below, from the build's own table.
+
+====================================================  ========
+Step                                                  Wall (s)
+====================================================  ========
+signoff run signoff/slc_line.toml --record            861
+signoff run signoff/ruston_slc.toml --record          1,023
+signoff run signoff/slc_line_1100.toml --record       662
+signoff run signoff/ruston_slc_1100.toml --record     1,009
+own checks, eco case and partition checks at 1.0 GHz  320
+own checks, eco case and partition checks at 1.1 GHz  275
+make handoff                                          42
+record reports and routed pictures                    46
+====================================================  ========
+
+The final DEFs of both levels are byte for byte those of the development
+build, and every figure of sections 3 and 4 came out the same, the pair
+figures of the corrected script included. The verdicts are below. In
+runs made with --record the sign-off command lists the lock and record
+checks as not applicable, and ``make release`` makes both.
+
+.. code-block:: text
+
+   SIGNOFF PASS slc_line: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS ruston_slc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS slc_line_1100: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS ruston_slc_1100: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Both top runs passed their levels check on their own grade's partition
+report. runs/signoff.csv is that build's, committed unchanged.
+
+``make release`` then ran the four configurations with --release in the
+same build and exited 0 after 3,569 s, each against runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF PASS slc_line: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNOFF PASS ruston_slc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS slc_line_1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS ruston_slc_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lock check of the first two compared nothing and read not
+applicable, because the locked copies that it reads were not yet beside
+the clone when they started. They were put in place before the 1.1 GHz
+runs, whose lock check passed (3 of 3 items), and a lock-only run of
+slc_line and ruston_slc in the same clone then passed as well.
 
 6. Earlier releases
 ===================

@@ -30,48 +30,39 @@ its budgets and the area that the die leaves in section 12.
 
 ![Routed top level: eight partitions in two columns of four](runs/ruston_slc_routed.png)
 
-The picture shows the routed top of the development build of commit
-`efc59f2`.
+The picture shows the routed top of release 2.0.
 
-**Status: release 2.0 candidate at commit `efc59f2`, not signed off yet.**
-The figures below come from the development build of commit `efc59f2`
-unless a row names another run. In that build the sign-off command ran whole
-on all four configurations (`slc_line`, `ruston_slc`, `slc_line_1100`,
-`ruston_slc_1100`), and every check passed apart from `record`, which
-compares the figures with runs/signoff.csv and needs the `--record` of a
-release run. The top's `levels` check failed only because the partition's
-report says FAIL for that reason, so each configuration reads SIGNOFF FAIL.
-The project's own checks ran at both grades, and every one passed except
-`own-ir-pair`, which could not read the top's supply sources at this commit.
-Commit `6de1c17` corrects its script, and a second run on the same build
-passed at both grades. `make handoff` wrote and checked the views of both
-grades.
-
-A clean build of commit `efc59f2` from a fresh clone was started with `make
-signoff SIGNOFF_FLAGS=--record` and terminated after 775 s (exit 143),
-during the partition's first sign-off run. A clean build of commit
-`26536cb` was then started in the same way, to be followed by `make
-release`. That commit is `efc59f2` with the corrected pair script, the IR
-record at SS (`make ir-ss`) and the partition's shared settings listing
-their scan section once. It had not finished when this was written, so its
-figures are marked below.
-
-| Clean build of commit `26536cb` | Result |
-|---|---|
-| `make signoff SIGNOFF_FLAGS=--record` | not yet finished |
-| SIGNOFF verdicts of the four configurations | not yet run |
-| Own checks at 1.0 GHz and at 1.1 GHz | not yet run |
-| `make release` | not yet run |
+**Status: release 2.0 at commit `26536cb`: SIGNOFF PASS on all four
+configurations at both grades, and every own check passing.** One clean
+build from a fresh clone with an empty build folder ran `make signoff
+SIGNOFF_FLAGS=--record`, which built both levels from the RTL to GDS and
+gave SIGNOFF PASS on `slc_line`, `ruston_slc`, `slc_line_1100` and
+`ruston_slc_1100`, passed every one of the project's own checks at both
+grades and wrote and checked the hand-off views (exit 0 after 4,547 s at 8
+threads). `make release` then gave SIGNOFF PASS on all four in the same
+build (exit 0 after 3,569 s). The locked copies that the lock check reads
+were not yet beside the clone when the release runs of `slc_line` and
+`ruston_slc` started, so their lock check compared nothing and read not
+applicable. With the copies in place, the lock check passed in the release
+runs of both 1.1 GHz configurations and in a lock-only run of `slc_line`
+and `ruston_slc` in the same clone. The figures below are those of that build (runs/signoff_summary.rst,
+runs/signoff.csv) unless a row names another run. Its final DEFs are byte
+for byte those of the development build of commit `efc59f2`, whose runs
+the records cite and whose figures are the same. The commits after
+`26536cb` change only records, documents and one failing case of the
+hand-off constraints check (commit `b6e7a54`, run on the development
+build).
 
 ## Targets
 
 The targets are given below for each grade with the measured result and the
 run that gave it. Setup is read at SS (0.63 V, 100 C) with 5% OCV and 30 ps
 of setup uncertainty, hold at FF with 8 ps of hold uncertainty, against a
-margin of 10 ps at each level and flat. Every figure is from the development
-build of commit `efc59f2`: the whole sign-off runs of each configuration
-(logs of `signoff run` on each), the own checks with `GRADE=1000` and
-`GRADE=1100`, and the layout reports of the final stages.
+margin of 10 ps at each level and flat. Every figure is from the clean
+build of commit `26536cb`, and equal to the development build's of commit
+`efc59f2`: the whole sign-off runs of each configuration, the own checks
+with `GRADE=1000` and `GRADE=1100`, and the layout reports of the final
+stages.
 
 | Target | Limit | 1.0 GHz | 1.1 GHz | Run |
 |---|---|---|---|---|
@@ -131,15 +122,14 @@ and the top's drops sum to 0.776% at 1.0 GHz and 0.851% at 1.1 GHz against
 ## Release 2.0 against release 1.3
 
 Release 1.3's figures are those of its clean build (commit `fb67fba`, ECO'd
-design). Release 2.0's are those of the development build of commit
-`efc59f2`.
+design). Release 2.0's are those of its clean build (commit `26536cb`).
 
 | Figure | Release 1.3, 1.0 GHz | Release 2.0, 1.0 GHz | Release 2.0, 1.1 GHz |
 |---|---|---|---|
 | Partition setup at SS / hold at FF | +49.0 / +10.9 ps | +77.2 / +12.8 ps | +24.5 / +12.8 ps |
 | Top setup at SS / hold at FF | +54.8 / +10.7 ps | +54.2 / +12.1 ps | +13.3 / +12.1 ps |
 | Flat setup at SS / hold at FF | +48.7 / +2.8 ps | +55.8 / +12.1 ps | +14.8 / +12.1 ps |
-| Clock-pin slew at SS, worst | 60.8 ps in the partition, not judged at SS | 51.9 ps | 51.9 ps |
+| Clock-pin slew at SS, worst | 86 ps at the top (runs/grade_1100_clock_tree.rst), not judged at SS by sign-off | 51.9 ps | 51.9 ps |
 | clk_cfg against clk_core at SS | +32 ps | +7.8 ps | +7.8 ps |
 | Static IR at TT, partition / top (estimate) | 0.207% / 1.041% | 0.212% / 1.058% | 0.232% / 1.147% |
 | Enabled macro pair IR, partition / top / flat (estimate) | 0.272% / 0.682% / 0.798% | 0.288% / 0.488% / 0.624% | 0.316% / 0.535% / 0.685% |
@@ -192,9 +182,9 @@ Closed:
 - The ready paths are closed by structure and placement, at +55.8 ps and
   +14.8 ps flat (G3).
 - One layout of each level, built to the 1.1 GHz constraints. Both grades'
-  configurations name the same netlist, DEF and GDS, and every check of all
-  four whole sign-off runs passed except `record` (and the top's `levels`,
-  which follows from it).
+  configurations name the same netlist, DEF and GDS, and all four reach
+  SIGNOFF PASS in the clean build of commit `26536cb`. Each top passes its
+  levels check on its own grade's partition run (G4).
 - Slew limits (L39). The func and shift constraints of both levels and grades
   set 150 ps on data and 60 ps on clock paths. `own-clock-slew` reads every
   pin of the clock network at SS, TT and FF in func and shift, on each level
@@ -209,37 +199,28 @@ Closed:
   (`make ruston_slc-eco-case`) shows it.
 - Hand-off views of the one die, with func and shift SDCs of each grade at
   SS, TT and FF, written and checked by `make handoff`.
-- Every own check except `own-ir-pair` passed at both grades at commit
-  `efc59f2`, each after failing on its case: scan shift, four-state reset,
+- Every own check passed at both grades in the clean build of commit
+  `26536cb`, each after failing on its case: scan shift, four-state reset,
   SLVT share, floorplan, channels, both latencies, flat timing, partition
-  port groups, boundary clocks, clock slew and the macro check.
-  `own-ir-pair` passed at both grades with the script of commit `6de1c17`,
-  after its case with 12 mW on every macro failed at both levels.
-- CI passed on a clean clone at commit `efc59f2` (exit 0).
+  port groups, boundary clocks, clock slew, the enabled macro pair at 3 and
+  3.3 mW and the macro check. At commit `efc59f2` `own-ir-pair` had failed
+  at both grades, because it read the top's supply sources from
+  `signoff/ruston_slc.toml` alone, while they now stand in the shared
+  settings that it includes. Commit `6de1c17` corrected the script.
+- Design review findings G1, G3, G4, G5, L33, L34, L39 and L40 pass, and G2
+  does not apply, since no spare cycle is used (doc/design_review.rst).
+- CI passed on a clean clone at commit `31d98ba` in 1,154 s (exit 0), beside
+  the clean build of commit `26536cb`.
 
 Open:
 
-- The release run. The clean build of commit `efc59f2` was terminated after
-  775 s, and the clean build of commit `26536cb` has not finished. Until
-  `make signoff SIGNOFF_FLAGS=--record` and `make release` finish in one
-  clean build with SIGNOFF PASS on all four configurations and every own
-  check passing, release 2.0 is not signed off, and runs/signoff.csv holds no
-  rows of the 1.1 GHz configurations.
-- `own-ir-pair` fails at commit `efc59f2`. Its failing case passed on the
-  top, because the script read the top's supply sources from
-  `signoff/ruston_slc.toml` alone, and the sources now stand in
-  `signoff/ruston_slc.shared.toml`, which that file includes ("no
-  sources.VDD in signoff/ruston_slc.toml"). Commit `6de1c17` makes the script
-  read the included files too, so the release run must be made at that
-  commit or a later one, as the clean build of `26536cb` is.
-- Design review finding G4 (each top judged with its own grade's partition
-  run) stays open until the release run's levels check passes at both
-  grades. G1, G3, G5, L33, L34, L39 and L40 pass on the development build.
-- The clean build's run record, its rows in the runs table and in
-  runs/signoff.csv, and its figures in section 12.5 of the specification
-  wait for that build.
-- CI took 1,916 s, over its aim of about 20 minutes, on a heavily loaded
-  machine.
+- The hand-off constraints check passes the TT files within its reading
+  tolerance of 0.05 ps (outputs lose 46.3 ps against a 46.2 ps spread, both
+  rounded). Its failing case (commit `b6e7a54`) came after the release
+  commit and ran on the development build.
+- The top's IR drop with the power taken at SS is 1.418% on VSS against its
+  1.5% share at 1.1 GHz, with the kit's resistances unchanged at 100 C
+  (runs/ir_ss.rst).
 - The fakeram macro has an abstract view with a typical corner only, so every
   macro timing, power and IR figure is an estimate, and DRC and LVS treat the
   macro as a black box (the kit has no layout for it). ASAP7 has no antenna
@@ -286,9 +267,10 @@ pilot tests run in the background beside the bench and mutants. CI then
 places the partition at the 1.1 GHz constraints with its floorplan and scan
 checks and the trial report, proves the placed netlist equal to the RTL, runs
 the early sign-off of all four configurations and the macro check. On a clean
-clone at commit `efc59f2`, on a heavily loaded machine, it took 1,916 s
-(bench 401 s, mutants 1,290 s, placement 55 s, equivalence 10 s, early runs
-131 s) and exited 0.
+clone at commit `31d98ba`, beside a clean build of the release, it took
+1,154 s (bench 314 s, mutants 608 s, placement 33 s, equivalence 10 s, early
+runs 170 s) and exited 0. At commit `efc59f2`, on a machine that was also
+running whole sign-off runs, it had taken 1,916 s.
 
 `make` builds both levels from RTL to GDS. `make signoff` builds them in the
 same way, runs the sign-off command whole on `slc_line`, `ruston_slc`,
