@@ -209,8 +209,9 @@ Closed:
   settings that it includes. Commit `6de1c17` corrected the script.
 - Design review findings G1, G3, G4, G5, L33, L34, L39 and L40 pass, and G2
   does not apply, since no spare cycle is used (doc/design_review.rst).
-- CI passed on a clean clone at commit `31d98ba` in 1,154 s (exit 0), beside
-  the clean build of commit `26536cb`.
+- CI passed on a clean clone of commit `52c1e03`, the tree of this README
+  but for this line and the last open point, in 1,101 s (exit 0), and at
+  commit `31d98ba` in 1,154 s beside the clean build of commit `26536cb`.
 
 Open:
 
@@ -233,6 +234,10 @@ Open:
   of shift mode, and one SPEF, since the kit has one set of extraction rules.
 - The top's synthesis takes the partition as a black box without its timing
   view, so top paths into the partitions are first timed at placement.
+- Two own-check runs of different grades must not start side by side in one
+  build folder while a layout stage is out of date. Both then rebuild that
+  stage into the same files, and one of them read a half-written SPEF. `make
+  signoff` runs the grades one after the other.
 
 ## Earlier releases
 
@@ -267,9 +272,9 @@ pilot tests run in the background beside the bench and mutants. CI then
 places the partition at the 1.1 GHz constraints with its floorplan and scan
 checks and the trial report, proves the placed netlist equal to the RTL, runs
 the early sign-off of all four configurations and the macro check. On a clean
-clone at commit `31d98ba`, beside a clean build of the release, it took
-1,154 s (bench 314 s, mutants 608 s, placement 33 s, equivalence 10 s, early
-runs 170 s) and exited 0. At commit `efc59f2`, on a machine that was also
+clone at commit `52c1e03` it took 1,101 s (bench 260 s, mutants 598 s,
+placement 36 s, equivalence 10 s, early runs 179 s) and exited 0, and at
+commit `31d98ba`, beside a clean build of the release, 1,154 s. At commit `efc59f2`, on a machine that was also
 running whole sign-off runs, it had taken 1,916 s.
 
 `make` builds both levels from RTL to GDS. `make signoff` builds them in the
