@@ -88,6 +88,10 @@ kit: $(KIT_STAMP)
 # Tool rules and layout stages
 # -----------------------------------------------------------------------------
 include tools/flow.mk
+
+# Spare clusters of both levels
+SPARE_FILES := flow/common/spares.tcl flow/common/spare_cluster.txt
+
 -include $(sort $(wildcard flow/*.mk))
 
 # -----------------------------------------------------------------------------
@@ -329,6 +333,10 @@ own-floorplan: $(OWN_SLC_LINE_DEF) $(SLC_LINE_RESULT)/4_stitch.def $(SLC_LINE_RE
 	    $(IMAGE_TOOL) scripts/check_floorplan.tcl > $(OWN_DIR)/floorplan_case.log 2>&1 || true
 	grep '^FAIL  start_utilization *[0-9]' $(OWN_DIR)/floorplan_case.log \
 	    || { echo "own-floorplan: the check did not fail a start without taps" >&2; exit 1; }
+	$(SLC_LINE_CHECK_ENV) CHECK_DEF=$< START_DEF=$(SLC_LINE_RESULT)/5_place.def \
+	    $(IMAGE_TOOL) scripts/check_floorplan.tcl > $(OWN_DIR)/floorplan_spare_case.log 2>&1 || true
+	grep -q '^FAIL  spare_area .*[1-9][0-9]* at the start' $(OWN_DIR)/floorplan_spare_case.log \
+	    || { echo "own-floorplan: the check did not fail a start that holds spares" >&2; exit 1; }
 	$(SLC_LINE_CHECK_ENV) CHECK_DEF=$< START_DEF=$(SLC_LINE_RESULT)/4_stitch.def PLACED_DEF=$(SLC_LINE_RESULT)/5_place.def \
 	    $(IMAGE_TOOL) scripts/check_floorplan.tcl
 

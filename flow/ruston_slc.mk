@@ -67,9 +67,9 @@ $(RUSTON_SLC_LAYOUT_DIR)/2_pins.odb:      flow/ruston_slc/pins.tcl $(RUSTON_SLC_
 $(RUSTON_SLC_LAYOUT_DIR)/3_scan.odb:      flow/ruston_slc/scan_swap.tcl $(RUSTON_SLC_LAYOUT_DIR)/2_pins.odb
 $(RUSTON_SLC_LAYOUT_DIR)/4_power.odb:     flow/ruston_slc/power.tcl $(RUSTON_SLC_LAYOUT_DIR)/3_scan.odb
 $(RUSTON_SLC_LAYOUT_DIR)/5_stitch.odb:    flow/ruston_slc/scan_stitch.tcl $(RUSTON_SLC_LAYOUT_DIR)/4_power.odb
-$(RUSTON_SLC_LAYOUT_DIR)/6_place.odb:     flow/ruston_slc/place.tcl $(RUSTON_SLC_LAYOUT_DIR)/5_stitch.odb
+$(RUSTON_SLC_LAYOUT_DIR)/6_place.odb:     flow/ruston_slc/place.tcl $(RUSTON_SLC_LAYOUT_DIR)/5_stitch.odb $(SPARE_FILES) flow/ruston_slc/spare_sites.txt
 $(RUSTON_SLC_LAYOUT_DIR)/7_route_check.odb: flow/ruston_slc/report.tcl $(RUSTON_SLC_LAYOUT_DIR)/6_place.odb
-$(RUSTON_SLC_LAYOUT_DIR)/7_cts.odb:       flow/ruston_slc/cts.tcl $(RUSTON_SLC_LAYOUT_DIR)/6_place.odb
+$(RUSTON_SLC_LAYOUT_DIR)/7_cts.odb:       flow/ruston_slc/cts.tcl $(RUSTON_SLC_LAYOUT_DIR)/6_place.odb flow/common/spares.tcl
 $(RUSTON_SLC_LAYOUT_DIR)/8_route.odb:     flow/ruston_slc/route.tcl $(RUSTON_SLC_LAYOUT_DIR)/7_cts.odb flow/ruston_slc/extract.tcl
 $(RUSTON_SLC_LAYOUT_DIR)/9_eco.odb:       flow/ruston_slc/eco.tcl $(RUSTON_SLC_LAYOUT_DIR)/8_route.odb flow/ruston_slc/extract.tcl
 $(RUSTON_SLC_LAYOUT_DIR)/10_finish.odb:   flow/ruston_slc/finish.tcl $(RUSTON_SLC_LAYOUT_DIR)/9_eco.odb

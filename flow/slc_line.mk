@@ -68,8 +68,8 @@ $(SLC_LINE_RESULT)/1_floorplan.odb: flow/slc_line/floorplan.tcl $(SLC_LINE_NETLI
 $(SLC_LINE_RESULT)/2_scan.odb:      flow/slc_line/scan.tcl $(SLC_LINE_RESULT)/1_floorplan.odb
 $(SLC_LINE_RESULT)/3_power.odb:     flow/slc_line/power.tcl $(SLC_LINE_RESULT)/2_scan.odb
 $(SLC_LINE_RESULT)/4_stitch.odb:    flow/slc_line/stitch.tcl $(SLC_LINE_RESULT)/3_power.odb
-$(SLC_LINE_RESULT)/5_place.odb:     flow/slc_line/place.tcl $(SLC_LINE_RESULT)/4_stitch.odb
-$(SLC_LINE_RESULT)/6_cts.odb:       flow/slc_line/cts.tcl $(SLC_LINE_RESULT)/5_place.odb $(SLC_LINE_SDC_LAYOUT)
+$(SLC_LINE_RESULT)/5_place.odb:     flow/slc_line/place.tcl $(SLC_LINE_RESULT)/4_stitch.odb $(SPARE_FILES) flow/slc_line/spare_sites.txt
+$(SLC_LINE_RESULT)/6_cts.odb:       flow/slc_line/cts.tcl $(SLC_LINE_RESULT)/5_place.odb $(SLC_LINE_SDC_LAYOUT) flow/common/spares.tcl
 $(SLC_LINE_RESULT)/7_route.odb:     flow/slc_line/route.tcl $(SLC_LINE_RESULT)/6_cts.odb $(SLC_LINE_SDC_LAYOUT)
 $(SLC_LINE_RESULT)/8_eco.odb:       flow/slc_line/eco.tcl $(SLC_LINE_RESULT)/7_route.odb $(SLC_LINE_SDC_LAYOUT)
 $(SLC_LINE_RESULT)/9_finish.odb:    flow/slc_line/finish.tcl $(SLC_LINE_RESULT)/8_eco.odb

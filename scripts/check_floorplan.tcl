@@ -307,6 +307,55 @@ if {$placed_block ne "NULL"} {
   result region_density [expr {[llength $dense] == 0}] [join $densities ", "]
 }
 
+# Spare cells
+# Spares join at placement, so the start holds none and the starting figure
+# is that of the logic alone. Their area is part of every figure above.
+proc spare_area {block regions} {
+  set count 0
+  set total 0.0
+  foreach {name region} $regions {
+    dict set used $name 0.0
+  }
+  if {$block eq "NULL"} {
+    return [list 0 0.0 $used]
+  }
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    incr count
+    set total [expr {$total + $area}]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach {name region} $regions {
+      lassign $region x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        dict set used $name [expr {[dict get $used $name] + $area}]
+      }
+    }
+  }
+  return [list $count $total $used]
+}
+
+lassign [spare_area $block $regions] spare_count spare_total spare_used
+lassign [spare_area $start_block $regions] start_spare_count
+set spare_regions {}
+dict for {name area} $spare_used {
+  if {$area > 0} {
+    lappend spare_regions [format "%s %.1f" $name $area]
+  }
+}
+set spare_detail [format "%d cells, %.1f um2 (%s)" $spare_count $spare_total [join $spare_regions {, }]]
+if {$placed_block ne "NULL"} {
+  lassign [spare_area $placed_block $regions] placed_spare_count placed_spare_total
+  append spare_detail [format "; placed %d cells, %.1f um2" $placed_spare_count $placed_spare_total]
+}
+result spare_area [expr {$start_block ne "NULL" && $start_spare_count == 0}] \
+  "$spare_detail; $start_spare_count at the start"
+
 # Each cell needs a tap in its own row within the distance, which covers
 # both of its wells.
 set far 0

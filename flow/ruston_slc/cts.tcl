@@ -3,8 +3,10 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 load_stage 6_place
 load_constraints
+release_spare_flops
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -215,6 +217,7 @@ while {$core_mean - $cfg_mean > $step / 2 && $delay_buffers < 60} {
 }
 puts [format "clk_cfg delayed by %d buffers: mean arrival %.1f ps against %.1f ps on clk_core" \
   $delay_buffers $cfg_mean $core_mean]
+protect_spare_flops
 
 # -----------------------------------------------------------------------------
 # Port budgets after the tree

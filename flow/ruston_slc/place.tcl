@@ -3,6 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 load_stage 5_stitch
 load_constraints
 
@@ -22,9 +23,18 @@ global_placement -timing_driven -skip_initial_place -density 0.6 -keep_resize_be
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports
+
+# Spare clusters
+# Spares join after the stitch stage and are dont-touch from here on. Those
+# of the margins and the north strip join the region's group.
+insert_spares [file join [file dirname [info script]] .. common spare_cluster.txt] \
+  [file join [file dirname [info script]] spare_sites.txt]
+stitch_spare_flops [file join [file dirname [info script]] spare_sites.txt]
+
 repair_design
 join_regions 25
 detailed_placement
+lock_spares
 
 # -----------------------------------------------------------------------------
 # Setup repair

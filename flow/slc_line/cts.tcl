@@ -3,8 +3,10 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 load_stage 5_place
 load_constraints
+release_spare_flops
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -20,14 +22,19 @@ set_wire_rc -clock -layer M5
 # The stage and macro clock gates stay as the RTL placed them, and the tree
 # is built below each of them. The slew aim sits 12 ps under the sign-off
 # limit of 60 ps, because aims of 60 and 52 read up to 62 and 60.8 ps at the
-# slow corner once the routes were extracted.
+# slow corner once the routes were extracted. No tree wire may run over
+# 50 um, because the gate of u_update's sixth stage, whose registers reach
+# from the first stripe to the column, once drove four leaves up to 75 um
+# away from one buffer and read 64.9 ps once extracted.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis \
   -root_buf   BUFx16f_ASAP7_75t_L \
   -buf_list   $clock_buffers \
   -max_slew   $::env(CTS_MAX_SLEW) \
-  -max_skew   $::env(CTS_MAX_SKEW)
+  -max_skew   $::env(CTS_MAX_SKEW) \
+  -distance_between_buffers 50
 
+protect_spare_flops
 estimate_parasitics -placement
 report_clock_skew > $::env(REPORTS_DIR)/cts_skew.rpt
 

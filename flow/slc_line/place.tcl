@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 load_stage 4_stitch
 load_constraints
 
@@ -38,10 +39,20 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     set_dont_touch $net
   }
 }
+
+# Spare clusters
+# Spares join after the stitch stage, so the starting utilization is that of
+# the logic alone. Their gates are dont-touch from here on, their flops join
+# the nearest chain, and all keep their places.
+insert_spares [file join [file dirname [info script]] .. common spare_cluster.txt] \
+  [file join [file dirname [info script]] spare_sites.txt]
+stitch_spare_flops [file join [file dirname [info script]] spare_sites.txt]
+
 repair_design
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+lock_spares
 optimize_mirroring
 
 # ---------------------------------------------------------------------------

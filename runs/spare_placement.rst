@@ -1,0 +1,89 @@
+.. ===========================================================================
+.. spare_placement.rst: spare clusters in the placed partition
+.. ===========================================================================
+
+==================================
+Ruston-SLC spare cluster placement
+==================================
+
+1. Band density
+===============
+
+Release 2.0's partition left its band at 64.88% at placement, 0.12 point
+under the 65% region rule of the floorplan check. The spare clusters of
+release 2.1 go to the stripes and the update column, never to the band,
+but the first placements with spares still put the band over the rule.
+The runs are given below. Each is the placement stage of the partition
+in the development build, on the netlist and floorplan of release 2.0,
+judged by the floorplan check on the placed DEF. They ran on the working
+tree ahead of the commit that adds the spares, which holds run p7.
+
+=====  ======================  ============  ===========  ======  ======  =========
+Run    Spares inserted         Stripe sites  Spare flops  Band    Column  Setup,
+                               (y, um)       kept from                    placed
+                                             repair
+=====  ======================  ============  ===========  ======  ======  =========
+2.0    none                    ..            ..           64.88%  63.09%  +47.8 ps
+p1     after global placement  40.6, 38.9    no           65.28%  63.87%  ..
+p2     before global           40.6, 38.9    no           65.79%  64.05%  ..
+       placement
+p3     after, band capped      40.6, 38.9    no           58.7 to 70.0 to  +27.2 to
+       at 60 to 80%                                       60.5%   76.9%   +42.4 ps
+p4     after global placement  39.2, 37.5    no           64.94%  63.24%  +45.4 ps
+p5     after global placement  39.2, 37.5    yes          65.22%  63.96%  +63.6 ps
+p6     before global           39.2, 37.5    yes          65.29%  63.51%  +44.2 ps
+       placement
+p7     after global placement  39.2, 21.0    yes          64.87%  63.65%  +41.9 ps
+=====  ======================  ============  ===========  ======  ======  =========
+
+In p1 the clusters filled the stripes' top rows, and the legalizer moved
+the logic that stood there into the nearest free rows, which are the
+band's. The band gained 12.7 um2 of cells. In p2 the placer saw the
+fixed clusters and put that logic in the band at once, which was worse.
+A partial placement blockage over the band (p3) acted as a cap far below
+its setting at every setting tried, and pushed the logic into the column
+instead, which rose to 70 to 77%.
+
+Moving the clusters 1.4 um down (p4) left the stripes' top rows to the
+logic and passed by 0.06 point. Once the spare flops were kept from
+repair during placement (p5), the placement moved with that small change
+and the band read 65.22% again, 10.9 um2 over release 2.0, 7.7 um2 of it
+buffers. The stripes then kept one cluster near their north end, which
+keeps every band register within the distance bound, and took the
+second to their middle (p7). This halves the spare area at the stripes'
+north ends and leaves the band at release 2.0's figure.
+
+The margin stays as thin as release 2.0's. Any change to the placement
+stage's inputs can move the band by about 0.4 point either way, as p4
+and p5 show.
+
+2. Clock tree
+=============
+
+The first routed partition with spares failed the eco stage's clock slew
+check at the slow corner: 64.9 ps at clkbuf_leaf_0__02728_/A against
+60 ps. The gate of the update unit's sixth stage drives registers from
+the first stripe to the column. The tree builder had hung four leaves,
+up to 75 um away, on one buffer at x = 94.8 um, where release 2.0's tree
+had a level between them. The tree stage now limits every tree wire to
+50 um (-distance_between_buffers 50). The partition's worst clock pin
+then read 48.8 ps at the eco stage.
+
+3. Tie nets and extraction
+==========================
+
+The first sign-off extraction of the partition with spares failed its
+parasitics check: 34 of 30,049 loaded nets had no or partial
+parasitics, every one a spare tie net. The tie nets had the names of
+their tie cells (spare_s4a_tiehi for the net and the cell), so the
+timer read a node of the net, such as spare_s4a_tiehi:26, as a pin of
+the cell and found none. The tie nets are now spare_CLUSTER_low and
+spare_CLUSTER_high, and the extraction passes.
+
+4. Sign-off runs side by side
+=============================
+
+Four sign-off runs started at once (both levels at both grades) took
+44 of the machine's 47 GB, and the partition's routing check lost a
+tile's process to the memory limit (exit -9). The partition's run was
+repeated alone. make signoff runs the four in sequence.
