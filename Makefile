@@ -210,7 +210,8 @@ OWN_RESET_RTL      ?= $(RUSTON_SLC_RTL)
 OWN_RESET_NETLISTS ?= $(SLC_LINE_NETLIST) $(RUSTON_SLC_NETLIST)
 OWN_VIEWS          ?= $(RUSTON_SLC_PARTITION_VIEWS)
 OWN_CHECKS         := own-scan-shift own-reset-x own-slvt own-floorplan own-channels own-latency \
-                      own-flat-timing own-partition-ports own-boundary-clocks own-clock-slew own-ir-pair check-no-256x128
+                      own-flat-timing own-partition-ports own-boundary-clocks own-clock-slew own-ir-pair own-spares \
+                      own-base-layers check-no-256x128
 
 # The 1.1 GHz grade's runs are read under the levels' own names.
 .PHONY: own-signoff-runs
@@ -504,6 +505,79 @@ own-ir-pair: $(KIT_STAMP) own-signoff-runs $(OWN_PARTITION_LEF) tests/cases/ir_p
 	done
 	grep -h '^IRPAIR' $(OWN_IR_DIR)/slc_line.log $(OWN_IR_DIR)/ruston_slc.log
 
+# Spare clusters of each level: masters, places, ties, open outputs, the
+# spare flops' clocks and scan links, and the partition's distance bound.
+# Two cases made from the partition's DEF must fail first, one with a spare
+# output hung on tone_valid and one with cluster c2 taken out.
+OWN_SPARES_DIR := $(OWN_DIR)/spares
+
+# $(call spare_census,DEF,EXTRA_LEFS,SITES,OUT) writes OUT.txt and OUT.log.
+define spare_census
+KIT_DIR=$(KIT_DIR) EXTRA_LEFS="$(2)" SPARE_DEF=$(1) SPARE_RECIPE=flow/common/spare_cluster.txt SPARE_SITES=$(3) \
+    SPARE_REPORT=$(4).txt $(PNR) scripts/own/check_spares.tcl > $(4).log 2>&1
+endef
+
+# $(call spare_cases,PARTITION_DEF,DIR)
+define spare_cases
+@mkdir -p $(2)
+sed -f tests/cases/spare_output_on_net.sed $(1) > $(2)/output_on_net.def
+awk -f tests/cases/spare_cluster_removed.awk $(1) $(1) > $(2)/cluster_removed.def
+$(call spare_census,$(2)/output_on_net.def,,flow/slc_line/spare_sites.txt,$(2)/output_on_net) || true
+grep '^SPARES FAIL slc_line outputs .*spare_s3a_nand0 Y drives tone_valid' $(2)/output_on_net.log \
+    || { echo "own-spares: the check passed spare_s3a_nand0 driving tone_valid" >&2; exit 1; }
+$(call spare_census,$(2)/cluster_removed.def,,flow/slc_line/spare_sites.txt,$(2)/cluster_removed) || true
+grep '^SPARES FAIL slc_line census .*cluster c2 has none of its' $(2)/cluster_removed.log \
+    || { echo "own-spares: the check passed the partition without cluster c2" >&2; exit 1; }
+endef
+
+own-spares: $(OWN_SLC_LINE_DEF) $(OWN_RUSTON_SLC_DEF) $(OWN_PARTITION_LEF) $(KIT_STAMP) \
+            tests/cases/spare_output_on_net.sed tests/cases/spare_cluster_removed.awk
+	$(call spare_cases,$(OWN_SLC_LINE_DEF),$(OWN_SPARES_DIR)/case)
+	status=0; \
+	$(call spare_census,$(OWN_SLC_LINE_DEF),,flow/slc_line/spare_sites.txt,$(OWN_SPARES_DIR)/slc_line) || status=1; \
+	$(call spare_census,$(OWN_RUSTON_SLC_DEF),$(OWN_PARTITION_LEF),flow/ruston_slc/spare_sites.txt,$(OWN_SPARES_DIR)/ruston_slc) \
+	    || status=1; \
+	for level in slc_line ruston_slc; do \
+	    grep -h '^SPARES' $(OWN_SPARES_DIR)/$$level.log \
+	        || { echo "SPARES FAIL $$level: no verdict in $(OWN_SPARES_DIR)/$$level.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# Every component's master, place and orientation, and every layer below
+# M1, of each level's final layout against a base layout. The base is the
+# layout itself unless OWN_BASE_REFERENCE names a build folder of a release.
+# The partition with one INVx1 moved a site east, and with one resized to
+# INVx2, must fail on the component and on the layers. It remakes nothing.
+OWN_BASE_DIR       := $(OWN_DIR)/base_layers
+OWN_BASE_REFERENCE ?= $(BUILD)
+OWN_BASE_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+OWN_BASE_COMPARE    = $(OWN_BASE_PYTHON) scripts/compare_base_layers.py --layer-map $(KIT_DIR)/KLayout/asap7.lyp
+
+own-base-layers: $(KIT_STAMP) tests/cases/base_layer_faults.py
+	@mkdir -p $(OWN_BASE_DIR)/case
+	for fault in moved:moved resized:master; do \
+	    case_name=$${fault%:*}; kind=$${fault#*:}; \
+	    component=$$($(OWN_BASE_PYTHON) tests/cases/base_layer_faults.py $$case_name \
+	        $(BUILD)/slc_line/final/slc_line.def $(BUILD)/slc_line/final/slc_line.gds \
+	        $(OWN_BASE_DIR)/case/$$case_name.def $(OWN_BASE_DIR)/case/$$case_name.gds); \
+	    if $(OWN_BASE_COMPARE) --reference-def $(BUILD)/slc_line/final/slc_line.def \
+	            --reference-gds $(BUILD)/slc_line/final/slc_line.gds --def $(OWN_BASE_DIR)/case/$$case_name.def \
+	            --gds $(OWN_BASE_DIR)/case/$$case_name.gds --report $(OWN_BASE_DIR)/case/$$case_name.txt > /dev/null; then \
+	        echo "own-base-layers: the check passed a $$case_name cell" >&2; exit 1; \
+	    fi; \
+	    grep -qF "BASE slc_line FAIL $$kind $$component " $(OWN_BASE_DIR)/case/$$case_name.txt \
+	        && grep -q '^BASE slc_line FAIL layer Active 11/0' $(OWN_BASE_DIR)/case/$$case_name.txt \
+	        || { echo "own-base-layers: the report on the $$case_name cell $$component lacks its component or its layers" >&2; exit 1; }; \
+	done
+	status=0; \
+	for level in slc_line ruston_slc; do \
+	    $(OWN_BASE_COMPARE) --reference-def $(OWN_BASE_REFERENCE)/$$level/final/$$level.def \
+	        --reference-gds $(OWN_BASE_REFERENCE)/$$level/final/$$level.gds --def $(BUILD)/$$level/final/$$level.def \
+	        --gds $(BUILD)/$$level/final/$$level.gds --report $(OWN_BASE_DIR)/$$level.txt | grep -v ' same$$\| absent$$' \
+	        || status=1; \
+	done; \
+	exit $$status
+
 # The flow's final timing on its own extraction against the sign-off
 # extraction of the same layout, at both levels. A record, not a check.
 OWN_EXTRACTION_DIR := $(OWN_DIR)/extraction
@@ -597,7 +671,7 @@ all: kit synth equiv check-no-256x128 $(LAYOUT_GOALS)
 # time is written to build/ci/times.txt.
 CI_DIR   := $(BUILD)/ci
 CI_JOBS  := 6
-CI_STEPS := ci-kit ci-grades ci-tests-start ci-bench ci-mutants ci-tests-wait ci-place ci-equiv ci-early ci-macros
+CI_STEPS := ci-kit ci-grades ci-tests-start ci-bench ci-mutants ci-tests-wait ci-place ci-spares ci-equiv ci-early ci-macros
 
 .PHONY: ci ci-tests $(CI_STEPS)
 ci:
@@ -677,6 +751,13 @@ ci-tests:
 	tests/top/run_pilot_case.sh
 
 ci-place: slc_line-place slc_line-check trial-slc_line
+
+# The spare census and its cases on the placed partition, in seconds
+ci-spares: $(SLC_LINE_RESULT)/5_place.def $(KIT_STAMP)
+	$(call spare_cases,$<,$(CI_DIR)/spares/case)
+	$(call spare_census,$<,,flow/slc_line/spare_sites.txt,$(CI_DIR)/spares/slc_line) \
+	    || { grep -h '^SPARES' $(CI_DIR)/spares/slc_line.log || tail -5 $(CI_DIR)/spares/slc_line.log; exit 1; }
+	grep -h '^SPARES' $(CI_DIR)/spares/slc_line.log
 
 ci-equiv: equiv-slc_line-placed
 
