@@ -51,6 +51,10 @@ ruston_slc.func.ss.sdc        constraints of the 1.0 GHz grade in the func
                               mode (ruston_slc.shift.ss.sdc)
 ruston_slc_1100.func.ss.sdc   the same for the 1.1 GHz grade, at each corner
                               and in both modes
+ruston_slc.scan.def           scan chains of the top as routed (section 7)
+slc_line.scan.def             scan chains of the partition as routed
+ruston_slc.spares.txt         spare cells of the top as routed (section 8)
+slc_line.spares.txt           spare cells of the partition as routed
 ============================  ================================================
 
 The figures of this section come from the hand-off views of the clean
@@ -93,7 +97,10 @@ file sets its clock periods in ps in the variables clk_core_period and
 clk_cfg_period, which its clocks and reset bounds use. The arrivals are
 taken with the port driving cells in place, as the constraints set them,
 because the one on clk_core delays every arrival by about 35 ps at SS.
-Input delays then time exactly as the budgets do. Output delays are
+Input delays then time as the budgets do. The hand-off compares every
+port's slack under the resolved file with its slack under the budgets,
+unrounded, and an input may differ by 0.003 ps at most, the resolution of
+the written delays (0.001 ps) and of the timer. Output delays are
 pessimistic by up to the reference register's spread between early and
 late arrival (54 ps at SS, 39 ps at TT and 30 ps at FF), because a plain
 number gets no clock reconvergence credit.
@@ -300,20 +307,99 @@ To shift, scan_mode and scan_en are set to 1 and both clocks run at
 100 MHz with their rising edges aligned. scan_mode holds both
 synchronized resets inactive, so the reset ports need no particular
 level. The scan flops invert, so a chain gives its pattern back inverted
-when it holds an odd number of flops. The chain order is not delivered
-as a file of its own. It follows from the scan connections of the routed
-netlist, which the scan shift check traces. Capture uses the functional
-paths at the shift clock. In functional operation scan_en and scan_mode must be 0.
+when it holds an odd number of flops. Capture uses the functional paths
+at the shift clock. In functional operation scan_en and scan_mode must
+be 0.
+
+The chains hold the scan flops given below, the spare flops of section 8
+included. The length of each chain is given by its scan DEF.
+
+==========================  ======  ==========  ===========
+Level                       Chains  Scan flops  Spare flops
+==========================  ======  ==========  ===========
+slc_line                    4       1,970       34
+ruston_slc, own flops       9       2,878       26
+ruston_slc with partitions  9       18,638      298
+==========================  ======  ==========  ===========
+
+The chain order of each level is delivered as a scan DEF
+(ruston_slc.scan.def and slc_line.scan.def). It holds the DEF's
+SCANCHAINS section alone, to be read with the level's layout. Each chain
+is named chain_k after its ports scan_in[k] and scan_out[k], which are
+its START and STOP pins, and lists its elements in shift order in one
+ORDERED part. A flop is given with ( IN SI ) ( OUT QN ). In the top's
+file each chain of a partition stands as one element, the partition
+instance with its scan_in and scan_out pins and the chain's length in
+BITS, and the flops inside are those of the partition's file. Names are
+those of the layout's DEF, with their brackets escaped. The files are
+written from the routed databases by following each chain from its
+scan_in port through buffers and inverters to its scan_out port, and
+the writer stops if any scan flop lies on no chain.
 
 The project's scan shift check (make own-scan-shift, with the testbench
 scripts/own/scan_shift_tb.sv) shifts a pseudo-random pattern through
 every chain of a level's netlist, finds each chain's length and polarity
 from what comes back, and fails unless every scan flop lies on exactly
 one chain. Before it judges the design it must fail on a partition
-netlist with a cut chain.
+netlist with a cut chain. The hand-off runs the same shift on netlists
+written from the final DEFs, as the check writes its own, and holds
+each scan DEF to them. Every chain must list the netlist's flops in the
+netlist's order, traced through the partitions at the top, and must have
+the length and polarity that the shift finds. That check must fail on a
+partition scan DEF with two flops swapped before its verdict counts.
 
-8. Rebank
+8. Spare cells
+==============
+
+Both levels hold clusters of spare cells, so that a later functional fix
+can be made in the metal and via layers alone. A cluster holds two
+SDFHx1 flops and fifteen gates and tie cells, named spare_CLUSTER_ROLE
+(for example spare_s1a_nand0). The partition holds 17 clusters (289
+cells, 35.7 um2) and the top 13 (221 cells, 27.3 um2), so the block
+holds 2,533 spare cells. The recipe, the sites and their derivation are
+given in the Ruston-SLC specification, section 13.
+
+The inputs of every NAND2 and AND5 are tied to the cluster's net
+spare_CLUSTER_high, driven by spare_CLUSTER_tiehi, and every other gate
+input to spare_CLUSTER_low, driven by spare_CLUSTER_tielo. Gate outputs
+are open. A spare flop has D on its cluster's low net, CLK on the tree
+of its clock and SE on the scan enable, and is stitched into a scan
+chain through SI and QN, so it shifts like every other flop. A fix cuts
+the inputs that it needs from their tie net and connects them and the
+output to nets of the design. A flop that a fix takes over keeps its
+chain connections.
+
+The spare list of each level (ruston_slc.spares.txt and
+slc_line.spares.txt) gives every spare cell as routed, one to a line,
+with the columns below. Lines that begin with # are comments.
+
+====================  ========================================================
+Column                Content
+====================  ========================================================
+instance              name of the cell, as in the DEF
+master                library cell
+x, y                  origin of the placed cell in the level's DEF, in um
+orient                orientation as the DEF names it (N or FS)
+domain                clock port at the root of a flop's clock tree (clk_core
+                      or clk_cfg), and - for a gate or tie cell
+inputs                each input net with the pins on it (A,B=spare_s1a_high),
+                      and for a flop its D only
+output                the net on a gate's or tie cell's output, open where
+                      there is none, and - for a flop
+chain_from, chain_to  for a flop the flop, port or partition pin that shifts
+                      into its SI and the one that its QN shifts into, and a
+                      dash in both for other cells
+====================  ========================================================
+
+The partition's list gives places in slc_line's own coordinates. Each of
+the eight copies holds the same cells, placed by its instance's place and
+orientation in the top's DEF. A cell whose inputs lie on other nets than
+its cluster's tie nets, or whose output is connected, has been taken over
+by a fix.
+
+9. Rebank
 =========
+
 
 Each partition keeps its gain table on eight fakeram_256x64 macros and
 its error history on four, in place of the planned fakeram_256x128, which
@@ -324,8 +410,8 @@ the read-modify-write in the tone slot, the measured latencies and the
 checks that keep the withdrawn macro out of the build are given in the
 Ruston-SLC rebank note.
 
-9. Open points
-==============
+10. Open points
+===============
 
 Whether each level is signed off, with the figures of its last whole
 sign-off run and any item still open, is given in the README and in the

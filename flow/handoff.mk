@@ -20,8 +20,14 @@ HANDOFF_PARTITION_DB    ?= $(BUILD)/slc_line/final/slc_line.odb
 HANDOFF_PARTITION_SPEF  ?= $(BUILD)/signoff/slc_line/parasitics/SS.spef
 HANDOFF_PARTITION_VIEWS ?= $(BUILD)/slc_line/views
 
-HANDOFF_LAYOUTS := $(HANDOFF_TOP_DB) $(HANDOFF_TOP_GDS) $(HANDOFF_PARTITION_DB) \
-                   $(HANDOFF_TOP_SPEF) $(HANDOFF_PARTITION_SPEF) \
+# The scan shift is simulated on netlists written from the DEFs that the
+# final stages write beside their databases.
+HANDOFF_TOP_DEF       := $(HANDOFF_TOP_DB:.odb=.def)
+HANDOFF_PARTITION_DEF := $(HANDOFF_PARTITION_DB:.odb=.def)
+
+HANDOFF_LAYOUTS := $(HANDOFF_TOP_DB) $(HANDOFF_TOP_DEF) $(HANDOFF_TOP_GDS) \
+                   $(HANDOFF_PARTITION_DB) $(HANDOFF_PARTITION_DEF) \
+                   $(HANDOFF_TOP_SPEF) $(HANDOFF_PARTITION_SPEF) $(HANDOFF_PARTITION_VIEWS)/slc_line.lef \
                    $(foreach corner,ss tt ff,$(HANDOFF_PARTITION_VIEWS)/slc_line_$(corner).lib)
 HANDOFF_SCRIPTS := $(wildcard flow/handoff/*.tcl) flow/handoff.mk
 HANDOFF_CORNERS := ss tt ff
@@ -65,6 +71,20 @@ endef
 # -----------------------------------------------------------------------------
 $(HANDOFF_WORK)/partition.done: $(HANDOFF_WORK)/inputs.sha
 	$(call handoff_run,flow/handoff/partition.tcl,partition,PARTITION_DB=$(HANDOFF_PARTITION_DB))
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Spare lists and scan DEFs
+# -----------------------------------------------------------------------------
+# The top's scan DEF holds each partition chain as one element, with the
+# length that the partition's scan DEF gives it.
+$(HANDOFF_WORK)/lists_slc_line.done: $(HANDOFF_WORK)/inputs.sha
+	$(call handoff_run,flow/handoff/lists.tcl,lists_slc_line,LEVEL_DB=$(HANDOFF_PARTITION_DB) PARTITION_SCAN_DEF=)
+	touch $@
+
+$(HANDOFF_WORK)/lists_ruston_slc.done: $(HANDOFF_WORK)/lists_slc_line.done
+	$(call handoff_run,flow/handoff/lists.tcl,lists_ruston_slc,LEVEL_DB=$(HANDOFF_TOP_DB) \
+	    PARTITION_SCAN_DEF=$(HANDOFF_DIR)/slc_line.scan.def)
 	touch $@
 
 # -----------------------------------------------------------------------------
@@ -185,15 +205,59 @@ $(HANDOFF_WORK)/sdc_case.checked: $(HANDOFF_WORK)/$(HANDOFF_SDC_CASE).original.t
 	touch $@
 
 # -----------------------------------------------------------------------------
+# Scan DEF check
+# -----------------------------------------------------------------------------
+# The scan shift check is run again on netlists written as its own are, from
+# the final DEFs. Each scan DEF must then hold that netlist's chains flop by
+# flop, and the lengths and inversions that the shift finds. The check must
+# fail on a partition scan DEF with two flops swapped before its verdict
+# counts.
+HANDOFF_SCAN := $(HANDOFF_WORK)/scan
+
+$(HANDOFF_SCAN)/cells.v: $(HANDOFF_WORK)/inputs.sha
+	$(MAKE_CELL_MODELS) $(KIT_DIR) $(@D)
+
+$(HANDOFF_SCAN)/slc_line.v: $(HANDOFF_WORK)/inputs.sha scripts/own/write_netlist.tcl
+	@mkdir -p $(@D)
+	KIT_DIR=$(KIT_DIR) EXTRA_LEFS= NETLIST_DEF=$(HANDOFF_PARTITION_DEF) NETLIST_OUT=$@ \
+	    $(PNR) scripts/own/write_netlist.tcl > $(@D)/slc_line_netlist.log 2>&1 \
+	    || { tail -5 $(@D)/slc_line_netlist.log; exit 1; }
+
+$(HANDOFF_SCAN)/ruston_slc.v: $(HANDOFF_WORK)/inputs.sha scripts/own/write_netlist.tcl
+	@mkdir -p $(@D)
+	KIT_DIR=$(KIT_DIR) EXTRA_LEFS=$(HANDOFF_PARTITION_VIEWS)/slc_line.lef NETLIST_DEF=$(HANDOFF_TOP_DEF) NETLIST_OUT=$@ \
+	    $(PNR) scripts/own/write_netlist.tcl > $(@D)/ruston_slc_netlist.log 2>&1 \
+	    || { tail -5 $(@D)/ruston_slc_netlist.log; exit 1; }
+
+$(HANDOFF_WORK)/scan.checked: $(HANDOFF_WORK)/lists_ruston_slc.done $(addprefix $(HANDOFF_SCAN)/,cells.v slc_line.v ruston_slc.v) \
+                              flow/handoff/check_scan_def.tcl tests/cases/scan_def_flops_swapped.awk
+	tools/run_scan_shift.sh slc_line $(HANDOFF_SCAN)/slc_line $(HANDOFF_SCAN)/cells.v $(HANDOFF_SCAN)/slc_line.v
+	tools/run_scan_shift.sh ruston_slc $(HANDOFF_SCAN)/ruston_slc $(HANDOFF_SCAN)/cells.v \
+	    $(HANDOFF_SCAN)/slc_line.v $(HANDOFF_SCAN)/ruston_slc.v
+	awk -f tests/cases/scan_def_flops_swapped.awk $(HANDOFF_DIR)/slc_line.scan.def > $(HANDOFF_SCAN)/case.def
+	! cmp -s $(HANDOFF_DIR)/slc_line.scan.def $(HANDOFF_SCAN)/case.def
+	if flow/handoff/check_scan_def.tcl slc_line $(HANDOFF_SCAN)/case.def $(HANDOFF_SCAN)/slc_line/run.log \
+	       $(HANDOFF_SCAN)/slc_line.v > $(HANDOFF_SCAN)/case.log; then \
+	    echo "handoff: the scan DEF check passed a scan DEF with two flops swapped" >&2; exit 1; \
+	fi
+	grep -q '^SCANDEF FAIL slc_line: chain_0 element 2 ' $(HANDOFF_SCAN)/case.log
+	flow/handoff/check_scan_def.tcl slc_line $(HANDOFF_DIR)/slc_line.scan.def $(HANDOFF_SCAN)/slc_line/run.log \
+	    $(HANDOFF_SCAN)/slc_line.v
+	flow/handoff/check_scan_def.tcl ruston_slc $(HANDOFF_DIR)/ruston_slc.scan.def $(HANDOFF_SCAN)/ruston_slc/run.log \
+	    $(HANDOFF_SCAN)/slc_line.v $(HANDOFF_SCAN)/ruston_slc.v
+	touch $@
+
+# -----------------------------------------------------------------------------
 # File list
 # -----------------------------------------------------------------------------
 HANDOFF_FILES := ruston_slc.gds ruston_slc.v ruston_slc.pg.v slc_line.v slc_line.pg.v ruston_slc.lef \
                  $(foreach corner,$(HANDOFF_CORNERS),ruston_slc_$(corner).lib) ruston_slc.spef slc_line.spef \
-                 $(addsuffix .sdc,$(HANDOFF_STEMS))
+                 $(addsuffix .sdc,$(HANDOFF_STEMS)) \
+                 ruston_slc.spares.txt slc_line.spares.txt ruston_slc.scan.def slc_line.scan.def
 
 $(HANDOFF_DIR)/README.txt: $(addprefix $(HANDOFF_DIR)/,ruston_slc.gds ruston_slc.v ruston_slc.pg.v) \
                            $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/top_$(corner).done) \
-                           $(HANDOFF_WORK)/partition.done
+                           $(HANDOFF_WORK)/partition.done $(HANDOFF_WORK)/lists_ruston_slc.done
 	{ echo "Ruston-SLC hand-off views, written by make handoff from the routed databases below."; \
 	  echo "The Ruston-SLC integration notes, section Hand-off views, describe each file."; \
 	  echo "The constraints ruston_slc.MODE.CORNER.sdc are those of the 1.0 GHz grade and"; \
@@ -208,7 +272,7 @@ $(HANDOFF_DIR)/README.txt: $(addprefix $(HANDOFF_DIR)/,ruston_slc.gds ruston_slc
 	mv $@.new $@
 
 .PHONY: handoff
-handoff: $(HANDOFF_DIR)/README.txt $(HANDOFF_WORK)/lef.checked $(HANDOFF_WORK)/sdc_case.checked \
+handoff: $(HANDOFF_DIR)/README.txt $(HANDOFF_WORK)/lef.checked $(HANDOFF_WORK)/sdc_case.checked $(HANDOFF_WORK)/scan.checked \
          $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_WORK)/case_$(grade).checked) \
          $(foreach stem,$(HANDOFF_FUNC_STEMS),$(HANDOFF_WORK)/compare_$(stem).txt) \
          $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_WORK)/sdc_$(stem).checked)

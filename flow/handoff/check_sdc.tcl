@@ -48,7 +48,16 @@ proc read_slacks {file} {
 set original   [read_slacks $original_file]
 set standalone [read_slacks $standalone_file]
 
+# Both tables hold the timer's figures unrounded, and two differences
+# remain legitimate. The resolved file writes each delay and each reference
+# arrival to 0.001 ps, which moves an input's slack by up to 0.0005 ps and an
+# output's loss against the spread in the header by up to 0.0015 ps. The
+# timer keeps times as 32-bit floats in seconds, whose step is about
+# 0.001 ps at the 8 ns slacks of the shift mode.
+set tolerance 0.003
+
 set faults 0
+set worst_input 0.0
 set worst_loss 0.0
 foreach key [lsort -dictionary [dict keys $original]] {
   if {![dict exists $standalone $key]} {
@@ -66,19 +75,23 @@ foreach key [lsort -dictionary [dict keys $original]] {
     continue
   }
   set loss [expr {$before - $after}]
-  if {$direction eq "in" && abs($loss) > 0.05} {
-    puts [format "SDC FAIL %s: slack %.2f ps with the budgets, %.2f ps with %s" $key $before $after $sdc]
+  if {$direction eq "in" && abs($loss) > $tolerance} {
+    puts [format "SDC FAIL %s: slack %.4f ps with the budgets, %.4f ps with %s" $key $before $after $sdc]
     incr faults
   }
-  if {$direction eq "out" && ($loss < -0.05 || $loss > $spread + 0.05)} {
-    puts [format "SDC FAIL %s: slack %.2f ps with the budgets, %.2f ps with %s" $key $before $after $sdc]
+  if {$direction eq "out" && ($loss < -$tolerance || $loss > $spread + $tolerance)} {
+    puts [format "SDC FAIL %s: slack %.4f ps with the budgets, %.4f ps with %s" $key $before $after $sdc]
     incr faults
   }
-  set worst_loss [expr {max($worst_loss, $loss)}]
+  if {$direction eq "in"} {
+    set worst_input [expr {max($worst_input, abs($loss))}]
+  } else {
+    set worst_loss [expr {max($worst_loss, $loss)}]
+  }
 }
 if {$faults > 0} {
   puts "SDC FAIL $sdc: $faults figures differ"
   exit 1
 }
-puts [format "SDC PASS %s: inputs keep their slack, outputs lose at most %.1f ps (limit %.1f ps)" \
-        $sdc $worst_loss $spread]
+puts [format "SDC PASS %s: inputs within %.4f ps, outputs lose at most %.4f ps (spread %.3f ps, tolerance %.3f ps)" \
+        $sdc $worst_input $worst_loss $spread $tolerance]

@@ -6,7 +6,9 @@
 # it, in ps. An input gives its setup (capture edge less the required time at
 # the pin) and its hold (the required time of the earliest arrival). An
 # output gives its latest and earliest arrival. A port that no path reaches
-# is listed as none, so that the two sides must agree on it too.
+# is listed as none, so that the two sides must agree on it too. Figures are
+# written to 0.000001 ps, finer than the timer's 32-bit times resolve, so
+# that the checks read them unrounded.
 proc port_figure {ends kind} {
   if {[llength $ends] == 0} {
     return "none none"
@@ -38,7 +40,7 @@ proc port_figure {ends kind} {
     set end_slack [get_property $end slack]
     set slack [expr {$slack eq "" ? $end_slack : min($slack, $end_slack)}]
   }
-  return [format "%.2f %.2f" $figure $slack]
+  return [format "%.6f %.6f" $figure $slack]
 }
 
 proc write_port_timing {file} {
