@@ -256,11 +256,12 @@ own-scan-shift: $(OWN_DIR)/cells/cells.v $(OWN_DIR)/slc_line/netlist.v $(OWN_DIR
 	tools/run_scan_shift.sh slc_line $(OWN_SCAN_DIR)/slc_line $< $(OWN_DIR)/slc_line/netlist.v
 	tools/run_scan_shift.sh ruston_slc $(OWN_SCAN_DIR)/ruston_slc $< $(OWN_DIR)/slc_line/netlist.v $(OWN_DIR)/ruston_slc/netlist.v
 
-# Control outputs known after reset, on the RTL and the synthesized netlists
+# Control outputs known after reset, on the RTL, the synthesized netlists
+# and the routed netlists, which hold the spare cells
 OWN_RESET_DIR    := $(OWN_DIR)/reset_x
 OWN_RESET_BROKEN := $(OWN_RESET_DIR)/slc_dec_merge.sv
 
-own-reset-x: $(OWN_DIR)/cells/cells.v $(OWN_RESET_NETLISTS)
+own-reset-x: $(OWN_DIR)/cells/cells.v $(OWN_RESET_NETLISTS) $(OWN_DIR)/slc_line/netlist.v $(OWN_DIR)/ruston_slc/netlist.v
 	@mkdir -p $(OWN_RESET_DIR)
 	sed -f tests/cases/reset_x_merge_phase.sed rtl/top/slc_dec_merge.sv > $(OWN_RESET_BROKEN)
 	tools/run_reset_x.sh broken $(OWN_RESET_DIR) $(subst rtl/top/slc_dec_merge.sv,$(OWN_RESET_BROKEN),$(OWN_RESET_RTL)) \
@@ -270,6 +271,8 @@ own-reset-x: $(OWN_DIR)/cells/cells.v $(OWN_RESET_NETLISTS)
 	tools/run_reset_x.sh rtl $(OWN_RESET_DIR) $(OWN_RESET_RTL) \
 	    tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv scripts/own/reset_x_tb.sv
 	tools/run_reset_x.sh netlist $(OWN_RESET_DIR) $< $(OWN_RESET_NETLISTS) \
+	    tb/models/fakeram_256x64.sv scripts/own/reset_x_tb.sv
+	tools/run_reset_x.sh routed $(OWN_RESET_DIR) $< $(OWN_DIR)/slc_line/netlist.v $(OWN_DIR)/ruston_slc/netlist.v \
 	    tb/models/fakeram_256x64.sv scripts/own/reset_x_tb.sv
 
 # SLVT share of each level
@@ -507,14 +510,15 @@ own-ir-pair: $(KIT_STAMP) own-signoff-runs $(OWN_PARTITION_LEF) tests/cases/ir_p
 
 # Spare clusters of each level: masters, places, ties, open outputs, the
 # spare flops' clocks and scan links, and the partition's distance bound.
-# Two cases made from the partition's DEF must fail first, one with a spare
-# output hung on tone_valid and one with cluster c2 taken out.
+# Four cases made from the partition's DEF must fail first: a spare output
+# hung on tone_valid, cluster c2 taken out, every spare XOR2 on SLVT in the
+# recipe and the DEF, and spare_s1a_ff0 clocked behind u_apply.u_gate_p3.
 OWN_SPARES_DIR := $(OWN_DIR)/spares
 
-# $(call spare_census,DEF,EXTRA_LEFS,SITES,OUT) writes OUT.txt and OUT.log.
+# $(call spare_census,DEF,EXTRA_LEFS,SITES,OUT[,RECIPE]) writes OUT.txt and OUT.log.
 define spare_census
-KIT_DIR=$(KIT_DIR) EXTRA_LEFS="$(2)" SPARE_DEF=$(1) SPARE_RECIPE=flow/common/spare_cluster.txt SPARE_SITES=$(3) \
-    SPARE_REPORT=$(4).txt $(PNR) scripts/own/check_spares.tcl > $(4).log 2>&1
+KIT_DIR=$(KIT_DIR) EXTRA_LEFS="$(2)" SPARE_DEF=$(1) SPARE_RECIPE=$(or $(5),flow/common/spare_cluster.txt) \
+    SPARE_SITES=$(3) SPARE_REPORT=$(4).txt $(PNR) scripts/own/check_spares.tcl > $(4).log 2>&1
 endef
 
 # $(call spare_cases,PARTITION_DEF,DIR)
@@ -528,10 +532,20 @@ grep '^SPARES FAIL slc_line outputs .*spare_s3a_nand0 Y drives tone_valid' $(2)/
 $(call spare_census,$(2)/cluster_removed.def,,flow/slc_line/spare_sites.txt,$(2)/cluster_removed) || true
 grep '^SPARES FAIL slc_line census .*cluster c2 has none of its' $(2)/cluster_removed.log \
     || { echo "own-spares: the check passed the partition without cluster c2" >&2; exit 1; }
+sed -f tests/cases/spare_slvt_xor.sed flow/common/spare_cluster.txt > $(2)/slvt_xor_recipe.txt
+sed -f tests/cases/spare_slvt_xor.sed $(1) > $(2)/slvt_xor.def
+$(call spare_census,$(2)/slvt_xor.def,,flow/slc_line/spare_sites.txt,$(2)/slvt_xor,$(2)/slvt_xor_recipe.txt) || true
+grep '^SPARES FAIL slc_line masters .*spare_[a-z0-9]*_xor0 is XOR2x1_ASAP7_75t_SL, on SLVT' $(2)/slvt_xor.log \
+    || { echo "own-spares: the check passed every spare XOR2 on SLVT" >&2; exit 1; }
+sed -f tests/cases/spare_gated_clock.sed $(1) > $(2)/gated_clock.def
+$(call spare_census,$(2)/gated_clock.def,,flow/slc_line/spare_sites.txt,$(2)/gated_clock) || true
+grep '^SPARES FAIL slc_line clocks .*spare_s1a_ff0 CLK is behind clock gate u_apply\.u_gate_p3\.' $(2)/gated_clock.log \
+    || { echo "own-spares: the check passed spare_s1a_ff0 behind u_apply.u_gate_p3" >&2; exit 1; }
 endef
 
 own-spares: $(OWN_SLC_LINE_DEF) $(OWN_RUSTON_SLC_DEF) $(OWN_PARTITION_LEF) $(KIT_STAMP) \
-            tests/cases/spare_output_on_net.sed tests/cases/spare_cluster_removed.awk
+            tests/cases/spare_output_on_net.sed tests/cases/spare_cluster_removed.awk \
+            tests/cases/spare_slvt_xor.sed tests/cases/spare_gated_clock.sed
 	$(call spare_cases,$(OWN_SLC_LINE_DEF),$(OWN_SPARES_DIR)/case)
 	status=0; \
 	$(call spare_census,$(OWN_SLC_LINE_DEF),,flow/slc_line/spare_sites.txt,$(OWN_SPARES_DIR)/slc_line) || status=1; \
