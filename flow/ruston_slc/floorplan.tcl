@@ -128,9 +128,6 @@ puts "Column channel: $cut_rows rows removed"
 # margin, both merges in the east margin, and the AXI4-Lite slave with the
 # core side of the register crossing in the north strip. Every clk_cfg
 # register goes to the north strip, so that the clk_cfg tree serves it alone.
-# The north strip stops at the margins. Where it reached over their corners,
-# the placement check rejected two of its cells that stood there, since
-# those sites also belong to a margin.
 set block   [ord::get_db_block]
 set core    [$block getCoreArea]
 set core_lx [ord::dbu_to_microns [$core xMin]]
@@ -144,7 +141,7 @@ set north_ly [expr {$die_height - $north_strip + 0.54}]
 set regions [list \
   west_margin  [list $core_lx $core_ly $west_ux $core_uy]  {u_ingress.*} \
   east_margin  [list $east_lx $core_ly $core_ux $core_uy]  {u_dec_merge.* u_rpt_merge.*} \
-  north_strip  [list $west_ux $north_ly $east_lx $core_uy] {u_axi_slave.* u_reg_core.* u_cfg_rst_sync.* u_rst_pipe.cfg_*} \
+  north_strip  [list $core_lx $north_ly $core_ux $core_uy] {u_axi_slave.* u_reg_core.* u_cfg_rst_sync.* u_rst_pipe.cfg_*} \
 ]
 foreach {name box patterns} $regions {
   set region [odb::dbRegion_create $block $name]

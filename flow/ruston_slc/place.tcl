@@ -10,6 +10,42 @@ load_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # -----------------------------------------------------------------------------
+# Region corners
+# -----------------------------------------------------------------------------
+# The north strip overlaps both margins at the top corners. A cell placed
+# there stands in two regions, which sign-off's placement check rejects, so
+# the free sites of those corners are blocked. Release 2.0 had placed no
+# cell there, and the first top with spares placed two.
+set block [ord::get_db_block]
+set corner_low [[lindex [[$block findRegion north_strip] getBoundaries] 0] yMin]
+foreach margin {west_margin east_margin} {
+  set box [lindex [[$block findRegion $margin] getBoundaries] 0]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $corner_low} {
+      continue
+    }
+    set taken {}
+    foreach inst [$block getInsts] {
+      set inst_box [$inst getBBox]
+      if {[$inst isFixed] && [$inst_box yMin] < [$row_box yMax] && [$inst_box yMax] > [$row_box yMin]
+          && [$inst_box xMax] > [$box xMin] && [$inst_box xMin] < [$box xMax]} {
+        lappend taken [list [$inst_box xMin] [$inst_box xMax]]
+      }
+    }
+    set cursor [expr {max([$box xMin], [$row_box xMin])}]
+    foreach interval [concat [lsort -integer -index 0 $taken] [list [list [$box xMax] [$box xMax]]]] {
+      lassign $interval low high
+      set end [expr {min($low, [$box xMax], [$row_box xMax])}]
+      if {$end > $cursor} {
+        odb::dbBlockage_create $block $cursor [$row_box yMin] $end [$row_box yMax]
+      }
+      set cursor [expr {max($cursor, $high)}]
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
 report_region_density $report_dir/place_start_density.rpt
