@@ -31,10 +31,13 @@ alone, by a reviewer given nothing else and before the RTL change was
 written, found six (L46 to L51). A reading of the plan of the 1.1 GHz
 grade against the requirements, its locked limits and the released
 records found five (G1 to G5). Each fix now stands in the Ruston-SLC
-interface or the Ruston-SLC specification.
+interface or the Ruston-SLC specification. A reading of the spare cells
+of release 2.1 (specification section 13) against the other sections,
+the implementation and the built layouts found five more (S1 to S5),
+each now fixed.
 
 The test column names the test or run that covers each finding, and the
-status column gives its result. Section 5 gives the figures behind each
+status column gives its result. Section 6 gives the figures behind each
 status and the runs that made them.
 
 2. First review
@@ -551,7 +554,79 @@ the 150 ps data slew limit, the periods are written as 0.909 and
 1.818 ns exactly, the power workload runs at the grade's period, and
 the clock tree is built with a few ps in hand under 60 ps at SS.
 
-5. Results
+5. Review of the spare cells
+============================
+
+Section 13 of the specification (spare cells of release 2.1) was read
+against its other sections, the Ruston-SLC architecture plan (section
+11), the flow and check scripts that it names and the built layouts of
+both levels. The findings below were each shown on the built layout, on
+a case made from it, or on the kit's Liberty. Each is fixed, and the
+census fails first on the cases of S1 and S2.
+
+====  ==============================  ========  ==============================  ==============================  ==============
+ID    Failing case                    Severity  Fix                             Planned test                    Status
+====  ==============================  ========  ==============================  ==============================  ==============
+S1    The census holds each spare     minor     The census holds every spare    own-spares, with                pass
+      to the recipe only. With the              master to the rule itself: RVT  tests/cases/spare_slvt_xor.sed
+      recipe and the routed                     or LVT and never SLVT, and the  applied to the recipe and the
+      partition both changed to put             smallest drive of its function  routed partition as a failing
+      every spare XOR2 on                       (x1, BUFx2 for the buffer),     case
+      XOR2x1_ASAP7_75t_SL, 17 SLVT              whatever the recipe names.
+      spares pass every item, and
+      the SLVT share check passes
+      too, against the rule that no
+      spare is SLVT.
+S2    A spare flop on a gated clock   minor     The census traces a spare       own-spares, with the case       pass
+      passes the census, because it             flop's clock through buffers    spare_gated_clock.sed of
+      traces the clock through                  and inverters only and fails    tests/cases as its failing
+      clock gates. With the clock               at a clock gate, since section  case
+      pin of spare_s1a_ff0 moved                13.5 puts every spare clock
+      behind u_apply.u_gate_p3, a               pin on its domain's clock net
+      stage gate that opens one                 before the tree.
+      cycle in four, every item
+      passes.
+S3    Section 13.5 says that with     minor     The text gives the narrower     specification 13.5              pass
+      NAND2 and AND5 inputs on                  gates that each gate offers as
+      TIEHI and the rest on TIELO,              tied, and says that a fix
+      a gate of which a fix uses                moves an unused input to the
+      fewer inputs acts as the                  other tie where the narrower
+      narrower gate. OAI22x1 is                 gate needs it (B1 of oai0 to
+      !((A1+A2)(B1+B2)): with B1                TIEHI for a NOR2, A2 of ao0 to
+      and B2 low, oai0 used as a                TIEHI for an OR2).
+      NOR2 or an inverter gives 1
+      for every input, and AO21
+      used as an OR2 of A1 and B
+      gives B alone.
+S4    Section 6.4 holds each top      minor     Section 13.4 gives the          the top's final density report  pass
+      margin to 60% at the end of               margins' routed density with
+      routing, while section 13.4               spares, and section 6.4 says
+      adds clusters to margins that             whether its 60% still binds or
+      release 2.0 left at 62.6% and             is only the sizing aim of
+      60.8%. The routed top with                release 1.1.
+      spares reads 62.5% (west) and
+      63.2% (east), 2.2 points over
+      the 61.0% that section 13.4's
+      figures give for the east.
+S5    Section 2.4, edited for the     minor     Section 2.4 gives the chains    scan shift on netlists of the   pass
+      spares, still gives the                   as stitched by location, with   final DEFs (own-scan-shift)
+      partition four chains of                  their lengths, and section
+      equal length within one flop.             13.5 gives each chain's share
+      The routed partition's chains             of the spare flops.
+      hold 515, 682, 371 and 402
+      flops with spares, and
+      release 2.0's held 507, 674,
+      359 and 396.
+====  ==============================  ========  ==============================  ==============================  ==============
+
+The reading also confirmed the rules that hold. The starting figure
+stays 56.30% on the stitch stage's database, the floorplan check gives
+the spare area its own line and reads the placed band at 64.87%, every
+chain keeps its parity with the spare flops, the placed partition with
+spares is proved equal to the RTL, and the reset check passes on the
+routed netlists. Points that no case showed have no row.
+
+6. Results
 ==========
 
 The figures behind each status are given below. The testbench runs are
@@ -774,4 +849,34 @@ G5    floorplan check on the build of commit 6d80b09 and on the development
       um2). In the development build, with the placement settings of commit
       837b1f5, 62.2% placed with the band at 64.9%, and 65.0% with the band at
       67.3% routed, reported only (specification 12.3)
+S1    spare census on the routed partition of the development build of release
+      2.1, with tests/cases/spare_slvt_xor.sed applied to the recipe and the
+      DEF: SPARES PASS on all nine items with the 17 XOR2 spares on
+      XOR2x1_ASAP7_75t_SL; SLVT check 31.9% (8,714 of 27,281 cells), PASS
+S2    spare census on the same partition with tests/cases/spare_gated_clock.sed:
+      SPARES PASS on all nine items, the report listing spare_s1a_ff0 on the
+      gate's output net
+S3    functions in the kit's SS Liberty: OAI22x1_ASAP7_75t_L
+      (!A1 * !A2) + (!B1 * !B2), AO21x1_ASAP7_75t_L (A1 * A2) + (B)
+S4    final density report of the routed top with spares: west margin 810.5 um2
+      in 1,296.5 um2 (62.5%), east margin 1,275.4 um2 in 2,016.7 um2 (63.2%);
+      59.2% and 59.6% at placement
+S1    fixed: own-spares holds every spare master to RVT or LVT at the smallest
+      drive of its function and fails on the case (18 offenders: the recipe
+      row and 17 cells), make own-spares on the development build of commit
+      aed81fd
+S2    fixed: own-spares traces spare clocks through buffers and inverters only
+      and fails on the case (spare_s1a_ff0 CLK behind u_apply.u_gate_p3.u_icg)
+S3    fixed: specification 13.5 names the gates that act as narrower gates
+      as tied, and what a fix moves for the OAI22, AO21 and AOI221
+S4    fixed: specification 13.4 gives the margins at the end of routing with
+      spares, 63.9% (west) and 63.0% (east) on the development build of
+      commit aed81fd, under 65%, and calls the 60% of section 6.4 the sizing
+      aim, which release 2.0's west margin (62.6%) already exceeded
+S5    fixed: specification 2.4 gives the partition's chains as one for each
+      quarter of the width, without equal lengths
+S5    scan shift on netlists written from the final DEFs with spares: chains
+      of 515, 682, 371 and 402 flops in the partition (1,970) and 18,638 flops
+      in the top's nine chains, every chain with its release 2.0 parity, PASS;
+      release 2.0's run: 507, 674, 359 and 396 (1,936) and 18,340
 ====  ==========================================================================

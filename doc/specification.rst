@@ -22,8 +22,9 @@ the partitions, merges their decisions and error reports onto two output
 streams, and gives AXI4-Lite access to every register and table.
 
 The block is closed on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). A second
-grade of the same layout runs clk_core at 1.1 GHz (section 12). What is
-seen at the ports and registers is specified in the Ruston-SLC interface
+grade of the same layout runs clk_core at 1.1 GHz (section 12), and
+release 2.1 adds spare cells to both levels (section 13). What is seen at
+the ports and registers is specified in the Ruston-SLC interface
 document, which this specification does not repeat.
 
 2. Levels, clocks and modes
@@ -129,8 +130,8 @@ The chains of both levels are given below.
 =========  ==============================  ========  ==========================
 Level      Ports                           Clock     Contents
 =========  ==============================  ========  ==========================
-Partition  scan_in[3:0], scan_out[3:0]     clk_core  four chains of equal
-                                                     length within one flop
+Partition  scan_in[3:0], scan_out[3:0]     clk_core  four chains, one for each
+                                                     quarter of the width
 Top        scan_in[7:0], scan_out[7:0]     clk_core  chain k: an eighth of the
                                                      top's clk_core flops,
                                                      then the four chains of
@@ -139,7 +140,8 @@ Top        scan_in[8], scan_out[8]         clk_cfg   every clk_cfg flop
 =========  ==============================  ========  ==========================
 
 Chains are stitched by location after a first global placement. Their
-order is delivered with the hand-off views.
+order is delivered with the hand-off views. The spare flops of release
+2.1 join the chains in the placement stage (section 13.5).
 
 2.5 Clock gating
 ----------------
@@ -933,6 +935,12 @@ those registers launch the macro inputs.
 A macro's gate takes the look-ahead enable, which is steady through the
 whole cycle before the macro's edge, so the gate meets its setup with
 almost a full cycle. Gated and free branches are balanced together.
+
+No wire of the partition's tree runs over 50 um. Without that limit the
+tree of release 2.1 hung four leaves up to 75 um away on one buffer
+below a gate whose registers reach from the first stripe to the column,
+and read 64.9 ps (run record Ruston-SLC spare cluster placement,
+section 2).
 
 The sign-off limit on clock slew is 60 ps at the registers' clock pins,
 and sign-off measures it at TT only, in both modes alike. The
@@ -1822,6 +1830,23 @@ Enabled macro pair IR      static IR with one gain and one history macro
                            0.5%, the top against 1.5%, the sum and the
                            flat top against 2.0%.
                            It fails with 12 mW on every macro.
+Spare census               the spare cells of each routed level against
+                           the recipe and the sites: masters and counts,
+                           fixed places within the radius of their site,
+                           gate inputs on their cluster's tie cells,
+                           outputs open, flop clocks on their domain's
+                           tree and flops on a chain, and in the
+                           partition the 36 um bound from every band and
+                           column register to a spare flop (section 13).
+                           It fails on the partition with the output of
+                           spare_s3a_nand0 on tone_valid, and with
+                           cluster c2 taken out.
+Base layers                two layouts of one level, for a metal-only
+                           ECO: every component added, removed, moved,
+                           flipped or remastered, and every difference in
+                           the GDS layers below M1 (section 13.8). It
+                           fails on the partition with one INVx1 moved a
+                           site east, and with one resized to INVx2.
 Decap figures              the decap cells of each level with their
                            capacitance and leakage simulated from the kit's
                            netlist, and the fill left (section 8.6). This
@@ -2272,3 +2297,399 @@ grades, each after failing on its case. In the clean build of commit
 runs/signoff.csv, the record and levels checks passed, every own check
 passed at both grades, the pair check included, and all four
 configurations gave SIGNOFF PASS.
+
+13. Spare cells
+===============
+
+Release 2.1 keeps release 2.0's RTL, constraints, outlines, grades and
+sign-off configurations, and adds clusters of spare cells to both levels.
+Release 1.3 made its functional fix by placing new cells, which changes
+every mask. On release 2.1 a fix takes over spare cells instead, so it
+changes only metal and via layers. The placement stage of each level
+inserts the clusters after global placement (flow/common/spares.tcl),
+from one recipe (flow/common/spare_cluster.txt) and the level's own list
+of sites (spare_sites.txt in the level's flow folder).
+
+13.1 Cluster
+------------
+
+The recipe follows release 1.3's ECO and what a stored control bit
+needs. That ECO placed eleven cells: a scan flop, two NOR2, a NAND2, an
+AND5, an AOI221, an AO21, an AND2 and three inverters (run record
+Ruston-SLC pilot-only tracking ECO, section 4). A control bit such as
+STEP[16] needs a flop, gates that decode its write and its read, an
+update gate that forms the next state from the write, the hold and the
+reset (the AOI221 there) and a read-back gate that puts the bit on the
+read data (the AO21 there). A cluster holds the cells of one such bit,
+a second flop whose update and read-back a fix builds from the NAND2,
+NOR2 and OAI22 gates, and an XOR2 for compare terms and a buffer.
+Every cluster holds the cells below, named spare_CLUSTER_ROLE (for
+example spare_s1a_ff0). The areas are the kit's LEF sizes.
+
+==================================  ====================  =====  =======  ======
+Role                                Master                Count  Area     Inputs
+                                                                 (um2)    tied
+==================================  ====================  =====  =======  ======
+Stored bit (ff0, ff1)               SDFHx1_ASAP7_75t_R    2      0.3645   low
+Polarity, reset term (inv0 to       INVx1_ASAP7_75t_L     3      0.0437   low
+inv2)
+Long net (buf0)                     BUFx2_ASAP7_75t_L     1      0.0729   low
+Write decode, load (nand0, nand1)   NAND2x1_ASAP7_75t_L   2      0.0875   high
+Select decode (nor0, nor1)          NOR2x1_ASAP7_75t_L    2      0.0875   low
+Read decode (and0)                  AND5x1_ASAP7_75t_L    1      0.1166   high
+Update (aoi0)                       AOI221x1_ASAP7_75t_L  1      0.2041   low
+Update, select (oai0)               OAI22x1_ASAP7_75t_L   1      0.1458   low
+Read-back (ao0)                     AO21x1_ASAP7_75t_L    1      0.0875   low
+Compare (xor0)                      XOR2x1_ASAP7_75t_L    1      0.1750   low
+Tie low (tielo)                     TIELOx1_ASAP7_75t_R   1      0.0437   ..
+Tie high (tiehi)                    TIEHIx1_ASAP7_75t_R   1      0.0437   ..
+==================================  ====================  =====  =======  ======
+
+A cluster holds 17 cells of 2.0995 um2 in all, about 2.10 um2, which is
+7.78 um of row. The gates are of the smallest drive. BUFx2 is the
+smallest buffer that the flow may use, since the dont-use lists of both
+levels bar every xp cell. The ASAP7 scan flop has no reset (section
+2.4), so a fix builds a bit's synchronous reset from the cluster's
+gates, as release 1.3 did with an inverter and the AOI221. Release 1.3's
+flop drove a net of about 105 um and was changed to SDFHx3 for its slew
+(329.5 ps as SDFHx1). Release 2.x holds data slew to 150 ps (section
+12.1), so a spare flop or gate that must drive more than a few microns of
+wire drives it through the cluster's BUFx2 or a cell placed by the fix.
+
+The gates are LVT, to give a fix's paths room at 0.909 ns, where the
+partition's setup is +24.5 ps (section 12.5). The flops are RVT, like
+1,343 of the 1,936 flops of release 2.0's partition, and so are the tie
+cells. No spare cell is SLVT, and the spares are counted in the SLVT
+share.
+
+13.2 Amount
+-----------
+
+Each level holds spare cells of about 1% of its routed cell area. The
+count is the whole number of clusters nearest 1% of the cells of
+release 2.0's routed level, taps left out, since no fix needs a tap. The
+partition's cells are sign-off's cell area of release 2.0, which with
+the taps is the 3,548.0 um2 of section 12.3. The top's are those of the
+routed top of release 2.0, whose final DEF, summed with the kit's LEF
+sizes and without fill, decap and the partitions, holds 2,744.0 um2 of
+cells and 154.3 um2 of taps. Sign-off's cell area of that top reads the
+same 2,744.0 um2. The derivation is given below.
+
+==================================  ===============  ===============
+Quantity                            Partition        Top
+==================================  ===============  ===============
+Routed cells, release 2.0           3,474.2 um2      2,744.0 um2
+Taps                                73.8 um2         154.3 um2
+Cells and taps                      3,548.0 um2      2,898.2 um2
+1% of the cells                     34.7 um2         27.4 um2
+Clusters of 2.0995 um2              16.5, so 17      13.1, so 13
+Spare cells                         289              221
+Spare area                          35.7 um2         27.3 um2
+Share of the cells                  1.03%            0.99%
+Share of the cells and taps         1.01%            0.94%
+==================================  ===============  ===============
+
+The block therefore holds 149 clusters (17 in each of the eight
+partitions and 13 in the top), 2,533 cells and 312.8 um2.
+
+13.3 Partition placement
+------------------------
+
+At placement release 2.0's band is at 64.9% against its 65% rule
+(section 12.3). One cluster would add 0.07 point to it (2.10 um2 of
+3,184.3 um2), so no cluster goes to the band. One cluster stands near the
+north end of each of the six stripes, which touch the band, a second in
+the middle of each stripe, and five in the update column, three at its
+north end and two in its south half. The stripe clusters stay 3 um
+below the macro tops, so every cell's centre lies in its stripe, the
+floorplan check counts none of them in the band, and the rows next to
+the band stay free for the logic that placement puts there. The stripe sites lie 38.44 um apart, the pitch of the macro pairs,
+and the column's sites stand between stripes 4 and 5, so the sites are
+about 38 um apart along the width at most. They are given below, in um
+from the partition's lower left corner.
+
+==================  ===========  =====================  =========  =====
+Region              Clusters     x                      y          Width
+==================  ===========  =====================  =========  =====
+Stripes 1 to 6      s1a to s6b,  19.76, 58.20, 96.64,   39.20 and  3.9
+                    two each     135.08, 197.52,        21.00
+                                 235.96
+Column, north end   c1, c2, c3   160.30, 166.30,        40.50      5.0
+                                 172.30
+Column, south half  c4, c5       162.30, 170.30         12.00      5.0
+==================  ===========  =====================  =========  =====
+
+The cells of a cluster are packed from its centre across the width
+given, nearest rows first, on sites that no fixed cell, macro halo or
+blockage holds. Each cell keeps two free sites on either side for the
+detailed placer's padding of one site. Every cell must lie within 6 um
+(Chebyshev) of its site.
+
+The densities of release 2.0 at placement, with the spare area added,
+are given below. They are sums on release 2.0's placement, from the
+placement stage's utilization report of its layout, and not a placement
+of release 2.1, whose figures stand in section 13.9.
+
+=======  ============  ===============  ==========  ===============
+Region   Area (um2)    Release 2.0      Spares      Sum
+                       placed           (um2)
+=======  ============  ===============  ==========  ===============
+Band     3,184.3       64.9%            none        64.9%
+Column   1,008.9       63.1%            10.5        64.1%
+Stripes  210.2 each    51.5 to 58.3%    4.2 each    53.5 to 60.3%
+=======  ============  ===============  ==========  ===============
+
+The column then stands 0.9 point under its rule. The band takes no
+spare, but it already stands 0.1 point under its rule, so any change of
+the placement can bring it over. The run record Ruston-SLC spare
+cluster placement, section 1, gives the placements that led to the
+sites above, and section 13.9 the figures of release 2.1.
+
+Every register of the band and the column must lie within 36 um
+(Manhattan) of a spare flop, so that a fix finds a flop close to the
+logic that it changes. The bound is derived below for the band, which
+the stripe clusters serve.
+
+==================  ========  ============================================
+Term                Value     Derivation
+==================  ========  ============================================
+Along the width     19.24 um  half the 38.44 um between neighbouring
+                              stripe sites is 19.22 um, and the band's west
+                              and east ends lie 19.22 and 19.24 um from
+                              the outer sites
+Across the height   15.88 um  the band's top edge at 55.08 um less the
+                              north cluster's centre at 39.20 um
+Sum                 35.12 um
+Bound               36 um     the sum rounded up
+==================  ========  ============================================
+
+Both terms are taken at their worst, and the 0.88 um left over covers
+a flop's offset from its site's centre. The column's registers lie
+within 21.3 um of a column site. The Ruston-SLC architecture plan,
+section 11, estimated about 32 um, which is the term along the width
+plus the band's height of 12.50 um. The clusters stand below the macro
+tops, so the term across the height is 15.88 um here. The worst
+distance, measured by the spare census on the routed partition of the
+development build of commit a900662, is 33.43 um, from a register of the
+input buffer to a flop of cluster s3a, over 1,529 band and column
+registers.
+
+13.4 Top placement
+------------------
+
+At the top the clusters are placed by interface, beside the logic that a
+fix of that interface would change. Two stand in the west margin for the
+ingress and two in the east margin for the merges, each at the height of
+a band-facing row channel (0/1 and 2/3), where the rows' tones and
+outputs run. In the north strip, n1 and n2 on clk_core stand among the
+cells of the register path's core side, and n3 and n4 on clk_cfg beside
+the AXI4-Lite slave, so that a fix on either side of the crossing finds
+flops of its own clock there. Five stand in the row channels. r1 and r2
+lie near the middle of each partition column in channel 0/1, r3 where
+channel 1/2 meets the column channel, and r4 and r5 as r1 and r2 in
+channel 2/3. The sites are given below, in um from the top's lower left
+corner.
+
+=======  ===============  ========  ========  ========  =====
+Cluster  Region           Clock     x         y         Width
+=======  ===============  ========  ========  ========  =====
+w1       west margin      clk_core  2.97      62.75     4.4
+w2       west margin      clk_core  2.97      193.79    4.4
+e1       east margin      clk_core  531.68    62.75     7.0
+e2       east margin      clk_core  531.68    193.79    7.0
+n1       north strip      clk_core  228.00    257.50    6.0
+n2       north strip      clk_core  272.00    257.50    6.0
+n3       north strip      clk_cfg   246.00    264.00    6.0
+n4       north strip      clk_cfg   286.00    264.00    6.0
+r1       row channel 0/1  clk_core  134.00    62.75     6.0
+r2       row channel 0/1  clk_core  402.00    62.75     6.0
+r3       row channel 1/2  clk_core  266.64    128.27    6.0
+r4       row channel 2/3  clk_core  134.00    193.79    6.0
+r5       row channel 2/3  clk_core  402.00    193.79    6.0
+=======  ===============  ========  ========  ========  =====
+
+Cells are packed as in the partition and must lie within 8 um
+(Chebyshev) of their site. A cluster in a margin or the north strip
+joins that region's group, so its clk_core flops hang on the region's
+clock taps like the region's other registers (section 7.2). Two clusters
+add 4.2 um2 to each margin, 0.3 point of the west margin's 1,296.5 um2
+of rows and 0.2 point of the east margin's 2,016.7 um2. The 60% of
+section 6.4 is the density at which the margins were sized, and release
+2.0's west margin already ended routing at 62.6%. The margins are held
+under the 65% of the partition's regions. With spares they end routing
+at 63.9% (west) and 63.0% (east) in the development build of commit
+aed81fd.
+
+The north strip overlaps both margins at the top corners, where a cell
+would stand in two regions, which sign-off's placement check rejects.
+The placement stage blocks the free sites there. Release 2.0 had placed
+no cell in the corners, while the first top with spares placed two of
+the north strip's cells there. Cutting the strip back to the margins
+instead moved the top's repair enough to bring the west margin to 65.5
+and 65.8% in two runs (run record Ruston-SLC spare cluster placement,
+section 5).
+
+13.5 Connections
+----------------
+
+Every gate input is tied to a tie cell of its own cluster. The inputs of
+NAND2 and AND5 go to TIEHI and every other input to TIELO. A NAND2,
+AND5, NOR2 or XOR2 of which a fix uses fewer inputs then acts as the
+narrower gate, since its unused inputs stay at the level that does not
+control it. The complex gates are not so: an OAI22 with both inputs of a
+pair low gives 1, and an AO21 with A1 and A2 low passes B alone. A fix
+that uses one of them moves each unused input of a pair that it uses to
+TIEHI (OAI22, AOI221) or leaves the unused AND pair low (AO21, AOI221),
+as the function needs. A cluster's two tie nets
+(spare_CLUSTER_low and spare_CLUSTER_high) reach that cluster only.
+Outputs are left open. A fix cuts the inputs that it needs from their
+tie net and connects them and the output to nets of the design, so it
+changes only metal and vias.
+
+The pins of a spare flop are connected as given below.
+
+=====  ================================================================
+Pin    Connection
+=====  ================================================================
+CLK    the net of its domain's clock port (clk_core or clk_cfg), before
+       the tree is built
+D      the cluster's TIELO
+SI     QN of the chain flop that it follows
+SE     the scan enable net of the chain flop that it follows
+QN     SI of the next flop in the chain
+=====  ================================================================
+
+The clock pins join their domain's clock before the tree is built, so
+the tree builder balances them with the other registers. A flop that a
+fix takes over is therefore already balanced, and the clock slew check
+(section 12.5) already counts its clock pin and the cells that drive it.
+
+Each cluster's two flops are stitched into the scan chain of the nearest
+chain flop of the same clock, between that flop and the flop that it
+shifts into. A flop behind a clock gate counts for the gate's clock. The
+flops could have been left off every chain with SI and SE tied
+inactive, but the chain checks of both levels require every scan flop
+on a chain and would need an exception for them. The flops are
+stitched instead, so that they shift and are counted like every other
+flop, and the scan shift simulation, the chain checks and equivalence
+hold with no exception. A fix that takes over a spare flop cuts its D
+from the tie and adds loads to its QN, and the chain stays as it was. A
+cluster adds two flops to one chain, so the number of inversions along
+the chain keeps its parity (SDFH has only an inverted output, section
+2.4). Each chain is longer by the spare flops that it takes.
+
+13.6 Protection
+---------------
+
+The spare cells are protected from their insertion to the final layout,
+as given below.
+
+=================  ======================================================
+Object             Protection
+=================  ======================================================
+Every spare cell   FIRM placement from insertion, so the detailed placer,
+                   the repairs and the decap and fill steps place around
+                   it. The placement stage stops if a spare cell is not
+                   fixed after its first legalization, and the spare
+                   census checks every cell of the routed layout.
+Gates, tie cells   dont-touch from insertion, so repair, resizing and
+                   hold fixing never resize, remove or replace them
+Tie nets           dont-touch from insertion, so no repair buffers them
+Flops              dont-touch once stitched, released while the clock
+                   tree is built, and dont-touch again at once after it
+=================  ======================================================
+
+The flow's repairs add cells of their own and never take a spare as a
+buffer or a repair cell. A dont-touch flop stops the tree builder, so
+the clock tree stage releases the spare flops before it builds the tree
+and protects them again before any repair. The spare census (section
+13.8) holds each flop to its master in the routed layout.
+
+13.7 Starting utilization
+-------------------------
+
+The starting utilization is unchanged at 56% +/- 0.35%. The floorplan
+check takes the starting figure on the stitch stage's database (section
+6.2), the spares are inserted later in the placement stage, and release
+2.1 keeps release 2.0's netlist. The start therefore reads release 2.0's
+56.30% (section 12.3). The floorplan check reports the spare area on a
+line of its own, which fails if the stitch stage's database holds a
+spare cell, and judges the placed partition, spares included, between
+54% and 65% with every region at 65% at most. The spares add
+0.65 point at placement (35.7 um2 of 5,462.5 um2 of free area), which
+would bring release 2.0's placed 62.2% to about 62.9%.
+
+13.8 Checks and hand-off
+------------------------
+
+Two project checks cover the spares (section 10.5). The spare census
+(make own-spares) reads each routed level and holds its spares to the
+recipe and the sites: masters and counts, fixed places within the
+radius of their site, ties, open outputs, flop clocks and chains, and in
+the partition the distance bound of section 13.3. The base-layer
+comparison (make own-base-layers) reads two layouts of one level, such
+as release 2.1 and a metal-only ECO on it, and fails on any component
+added, removed, moved, flipped or remastered, and on any difference in
+the GDS layers below M1. Until the ECO exists it compares each level's
+final layout with itself, which shows only that both files are read and
+that the DEF and the GDS hold the same cells. OWN_BASE_REFERENCE names
+the build folder of the base release for the ECO.
+
+Scan shift, equivalence and the reset check cover the spare flops as
+they cover every other flop. The scan shift simulation and sign-off's
+equivalence check read the routed netlists, which hold the spares. The
+reset check runs on the RTL, the synthesized netlists and the routed
+netlists.
+
+The hand-off views gain a list of the spare cells of each level and the
+scan chains of each level in DEF, spare flops included.
+
+13.9 Figures
+------------
+
+The figures of releases 2.0 and 2.1 at both grades are given below.
+Release 2.0's are those of section 12.5 and of the clean build of
+commit 26536cb. Both grades time one layout, so the figures that do not
+depend on the period are equal at both.
+
+==================================  =========  =========  =========  =========
+Figure                              2.0,       2.1,       2.0,       2.1,
+                                    1.0 GHz    1.0 GHz    1.1 GHz    1.1 GHz
+==================================  =========  =========  =========  =========
+Setup at SS, partition (ps)         +77.2      ..         +24.5      ..
+Setup at SS, top (ps)               +54.2      ..         +13.3      ..
+Setup at SS, flat (ps)              +55.8      ..         +14.8      ..
+Hold at FF, partition (ps)          +12.8      ..         +12.8      ..
+Hold at FF, top (ps)                +12.1      ..         +12.1      ..
+Hold at FF, flat (ps)               +12.1      ..         +12.1      ..
+Clock slew at SS, partition (ps)    45.6       ..         45.6       ..
+Clock slew at SS, top (ps)          51.9       ..         51.9       ..
+Data slew at SS, partition (ps)     104.6      ..         104.6      ..
+Data slew at SS, top (ps)           137.3      ..         137.3      ..
+SLVT share, partition (%)           29.8       ..         29.8       ..
+SLVT share, top (%)                 11.4       ..         11.4       ..
+Static IR at TT, partition (%)      0.212      ..         0.232      ..
+Static IR at TT, top (%)            1.058      ..         1.147      ..
+Cell area, partition (um2)          3,474.2    ..         3,474.2    ..
+Cell area, top (um2)                2,744.0    ..         2,744.0    ..
+Partition utilization, placed (%)   62.2       ..         62.2       ..
+Partition utilization, routed (%)   65.0       ..         65.0       ..
+Band at placement (%)               64.9       ..         64.9       ..
+Stripes at placement (%)            51.5 to    ..         51.5 to    ..
+                                    58.3                  58.3
+Column at placement (%)             63.1       ..         63.1       ..
+Leakage at TT, partition (mW)       1.642      ..         1.642      ..
+Leakage at TT, top (mW)             0.055      ..         0.055      ..
+Power at TT, partition (mW)         10.82      ..         11.74      ..
+Power at TT, top (mW)               93.75      ..         101.77     ..
+Flops, partition                    1,936      ..         1,936      ..
+Flops, top's own                    2,852      ..         2,852      ..
+==================================  =========  =========  =========  =========
+
+Clock slew is the worst pin of the clock slew check, and data slew the
+worst pin of sign-off's electrical check. The partition's utilization
+is the logic-area utilization of section 6.2, and the region densities
+are those of the placement stage's report. Leakage and power are those
+of sign-off's power check. The partition's leakage includes the twelve
+macros' 1.547 mW, and the top's covers its own cells only. Power and IR
+rest on the fakeram's typical-only view and are estimates.

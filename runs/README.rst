@@ -204,3 +204,34 @@ ir_pair_case     1e77c2c     all 96 macros at 12 mW (failing case)  0.749%      
 every partition, the other macros at the fakeram model's leakage. Run
 ir_pair_2 is the project check ``own-ir-pair`` on the router's solver, and
 ir_pair_case its failing case.
+
+The runs that placed the spare cells of release 2.1 are given below. Each
+is a layout run of the development build on release 2.0's netlists,
+judged by the floorplan check (partition) or the top's density report and
+sign-off's placement check (top).
+
+=====  ==========  =======================================  ===============================  ======
+Run    Level       Change                                   Result                           Record
+=====  ==========  =======================================  ===============================  ======
+p1     slc_line    spares after global placement, stripe    band 65.28% placed, over 65%     (2)
+                   sites at 40.6 and 38.9 um
+p2     slc_line    spares before global placement           band 65.79%                      (2)
+p3     slc_line    band capped at 60 to 80% by a partial    band 58.7 to 60.5%, column 70.0  (2)
+                   blockage                                 to 76.9%
+p4     slc_line    stripe sites at 39.2 and 37.5 um         band 64.94%                      (2)
+p5     slc_line    p4 with the spare flops kept from        band 65.22%                      (2)
+                   repair at placement
+p6     slc_line    p5 with spares before global placement   band 65.29%                      (2)
+p7     slc_line    stripe sites at 39.2 and 21.0 um         band 64.87%, kept                (2)
+r1     slc_line    first routed partition with spares       clock slew 64.9 ps at the eco    (2)
+                                                            stage; 48.8 ps with 50 um tree
+                                                            wires
+t1     ruston_slc  first top with spares                    two cells in two regions, west   (2)
+                                                            margin 62.5%
+t2     ruston_slc  north strip cut back to the margins      west margin 65.5%                (2)
+t3     ruston_slc  t2 with the margin clusters in the       west margin 65.8%                (2)
+                   channels
+t4     ruston_slc  corners' free sites blocked              west 63.9%, east 63.0%, kept     (2)
+=====  ==========  =======================================  ===============================  ======
+
+(2) spare_placement.rst.

@@ -87,3 +87,32 @@ Four sign-off runs started at once (both levels at both grades) took
 44 of the machine's 47 GB, and the partition's routing check lost a
 tile's process to the memory limit (exit -9). The partition's run was
 repeated alone. make signoff runs the four in sequence.
+
+5. Top corners
+==============
+
+The first sign-off run of the top with spares failed its placement check
+on two cells, _11917_ (CKINVDCx20) and rebuffer47432 (INVx5), of the
+north strip's group. Both stood in the corner where the north strip's
+region overlaps the east margin's, so their sites belonged to two
+regions. Release 2.0 had placed no cell in either corner. The runs that
+followed are given below, each a whole top layout in the development
+build with the partition of commit a900662.
+
+======  ==============================================  ============  ============  =============
+Run     Corners                                         West margin   East margin   Cells in two
+                                                        at the end    at the end    regions
+======  ==============================================  ============  ============  =============
+t1      overlap, as release 2.0                         62.5%         63.2%         2
+t2      north strip cut back to the margins             65.5%         61.9%         0
+t3      as t2, margin clusters moved to the channels    65.8%         62.1%         0
+t4      overlap kept, its free sites blocked            63.9%         63.0%         0
+======  ==============================================  ============  ============  =============
+
+Cutting the strip back changed where the top's repairs put their cells,
+and the west margin took 23 um2 more of hold buffers and 31 um2 of
+setup rebuffers than in release 2.0. Moving its two clusters out of the
+margin (t3) changed nothing of that, so the clusters were not its cause
+and went back. Run t4 keeps release 2.0's regions and blocks only the
+free sites of both corners, one blockage between each pair of fixed
+cells in each row, so the taps and row ends keep their places.

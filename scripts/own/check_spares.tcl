@@ -98,6 +98,44 @@ if {$radius eq "" || [dict size $sites] == 0} {
 }
 
 # -----------------------------------------------------------------------------
+# Master rule
+# -----------------------------------------------------------------------------
+# Every spare is RVT or LVT at the smallest drive the flow may use, whatever
+# the recipe names. The x1p and xp cells are on the dont-use list, so the
+# buffer is BUFx2 (HB1xp67 is barred) and every other function is x1.
+set spare_thresholds {R L}
+set smallest_drives {
+  {BUF* HB*}               BUFx2
+  {TIEHI*}                 TIEHIx1
+  {TIELO*}                 TIELOx1
+  {SDF* DFF* DHL* DLL*}    SDFHx1
+}
+
+proc master_breach {master} {
+  if {![regexp {^([^_]+)_ASAP7_75t_([A-Z]+)$} $master -> cell threshold]} {
+    return "not an ASAP7 standard cell"
+  }
+  if {$threshold ni $::spare_thresholds} {
+    set name [expr {$threshold eq "SL" ? "SLVT" : "threshold $threshold"}]
+    return "on $name (spares are RVT or LVT)"
+  }
+  if {![regsub {x[0-9p]+f?$} $cell x1 smallest]} {
+    return "of no drive strength"
+  }
+  foreach {patterns drive} $::smallest_drives {
+    foreach pattern $patterns {
+      if {[string match $pattern $cell]} {
+        set smallest $drive
+      }
+    }
+  }
+  if {$cell ne $smallest} {
+    return "not $smallest, the smallest drive allowed"
+  }
+  return ""
+}
+
+# -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
 read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
@@ -175,10 +213,10 @@ proc offend {item message} {
 # -----------------------------------------------------------------------------
 # Net tracing
 # -----------------------------------------------------------------------------
-# Backwards from a net through buffers and inverters, and through clock gates
-# where asked, to the first other driver. The result is {port NAME parity},
-# {pin ITERM parity} or {none MESSAGE parity}.
-proc trace_source {net {through_gates 0}} {
+# Backwards from a net through buffers and inverters to the first other
+# driver. The result is {port NAME parity}, {pin ITERM parity} or
+# {none MESSAGE parity}.
+proc trace_source {net} {
   set parity 0
   for {set step 0} {$step < 200} {incr step} {
     if {$net eq "NULL"} {
@@ -209,8 +247,6 @@ proc trace_source {net {through_gates 0}} {
       if {[regexp {^(INV|CKINV)} $master]} {
         set parity [expr {!$parity}]
       }
-    } elseif {$through_gates && [string match ICG* $master]} {
-      set inputs [list [$inst findITerm CLK]]
     } else {
       return [list pin $object $parity]
     }
@@ -273,6 +309,14 @@ set planned {}
 set total_cells 0
 set total_area 0.0
 array set master_total {}
+foreach entry $recipe {
+  lassign $entry role master
+  set breach [master_breach $master]
+  if {$breach ne ""} {
+    offend masters "recipe $role names $master, $breach"
+  }
+}
+
 dict for {cluster site} $sites {
   lassign $site site_x site_y domain region
   set tie_nets [dict create lo spare_${cluster}_low hi spare_${cluster}_high]
@@ -302,6 +346,10 @@ dict for {cluster site} $sites {
     # Master and place
     if {$actual ne $master} {
       offend masters "$name is $actual, planned $master"
+    }
+    set breach [master_breach $actual]
+    if {$breach ne ""} {
+      offend masters "$name is $actual, $breach"
     }
     lassign [centre $inst] x y
     lassign [dict get $regions $region] x0 y0 x1 y1
@@ -349,8 +397,13 @@ dict for {cluster site} $sites {
     if {[net_name $data] ne $tie_net} {
       offend ties "$name D is on [net_name $data], not $tie_net"
     }
-    lassign [trace_source [[$inst findITerm CLK] getNet] 1] kind source
-    if {$kind ne "port" || $source ne $domain} {
+    # The trace stops at a clock gate. A spare flop behind one is clocked
+    # only in the cycles that its gate opens, so a fix on it would not see
+    # every cycle.
+    lassign [trace_source [[$inst findITerm CLK] getNet]] kind source
+    if {$kind eq "pin" && [string match ICG* [master_of [$source getInst]]]} {
+      offend clocks "$name CLK is behind clock gate [[$source getInst] getName], not on the $domain tree"
+    } elseif {$kind ne "port" || $source ne $domain} {
       offend clocks "$name CLK traces to [expr {$kind eq "pin" ? [pin_name $source] : $source}], not $domain"
     }
     set enable [trace_source [[$inst findITerm SE] getNet]]
@@ -600,7 +653,7 @@ set flop_count [expr {[info exists flops] ? [dict size $flops] : 0}]
 set planned_cells [expr {[dict size $sites] * [llength $recipe]}]
 set enable_names [expr {[info exists enable_ports] ? [join [dict keys $enable_ports] {, }] : "none"}]
 set summary(census)    [format "%d clusters, %d of %d cells, %.3f um2" [dict size $sites] $total_cells $planned_cells $total_area]
-set summary(masters)   "every cell on its planned master"
+set summary(masters)   "every cell on its planned master, RVT or LVT at the smallest drive"
 set summary(placement) [format "every cell fixed in its region, at most %.2f um from its site (radius %.1f um)" \
   [tcl::mathfunc::max 0 {*}[dict values $offsets]] $radius]
 set summary(ties)      "every input on its own cluster's tie, tie nets reach their own cluster only"
