@@ -262,7 +262,93 @@ foreach cell $cfg_chain type $cfg_cells {
   replace_cell $cell $type
 }
 
+# Margins' registers against the partitions' registers at each corner. The
+# tree builder balances the margins' taps with the partition pins only
+# through the tree's own estimate, and each margin's registers ended up to
+# 17 ps from the partitions' registers once routed, against the boundary
+# clocks' limit of 10 ps on a class mean. Each margin's taps then take the
+# LVT cell that brings its larger error down most, with the partition pins'
+# cell chosen above.
+set margin_pins {}
+set margin_taps {}
+foreach margin {west_margin east_margin} {
+  set pins {}
+  set taps {}
+  foreach inst [[$block findGroup $margin] getInsts] {
+    set name [$inst getName]
+    if {[string match clkbuf_tap* $name]} {
+      lappend taps $name
+    } elseif {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"} {
+      lappend pins [get_pins $name/CLK]
+    }
+  }
+  if {[llength $pins] == 0 || [llength $taps] == 0} {
+    stage_failed "no registers or no clock taps in $margin"
+  }
+  dict set margin_pins $margin $pins
+  dict set margin_taps $margin $taps
+}
+
+proc margin_errors {margin} {
+  set errors {}
+  foreach corner $::env(CORNERS) {
+    dict set errors $corner [expr {[mean_late_arrival [dict get $::margin_pins $margin] $corner]
+                                   - [mean_late_arrival $::line_pins $corner] - [dict get $::latencies $corner registers]}]
+  }
+  return $errors
+}
+
+# An empty type puts back each tap's own cell.
+proc use_margin_cell {margin type} {
+  foreach name [dict get $::margin_taps $margin] {
+    set cell [get_cells $name]
+    unset_dont_touch $cell
+    replace_cell $cell [expr {$type eq "" ? [dict get $::tap_cells $name] : $type}]
+    set_dont_touch $cell
+  }
+}
+
+proc margin_slew {margin} {
+  set worst 0.0
+  foreach name [dict get $::margin_taps $margin] {
+    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+  }
+  return $worst
+}
+
+set tap_cells {}
+dict for {margin taps} $margin_taps {
+  foreach name $taps {
+    dict set tap_cells $name [get_property [get_cells $name] ref_name]
+  }
+}
+use_line_cell $best_cell
+set margin_cells {}
+foreach margin {west_margin east_margin} {
+  set best_margin_cell  ""
+  set best_margin_error [larger_error [margin_errors $margin]]
+  puts $slack_report [format "margin taps         %-20s %s registers from the partitions' %s" as_built $margin \
+    [format_errors [margin_errors $margin]]]
+  if {$best_margin_error > 6.0} {
+    foreach type $clock_cells {
+      use_margin_cell $margin $type
+      set error [larger_error [margin_errors $margin]]
+      if {$error < $best_margin_error - 1.0 && [margin_slew $margin] <= 50} {
+        set best_margin_cell  $type
+        set best_margin_error $error
+      }
+    }
+  }
+  use_margin_cell $margin ""
+  dict set margin_cells $margin $best_margin_cell
+}
+use_line_cell $line_cell
+
 set missed [expr {[llength $access_off] > 0 || $best_cell ne $line_cell || $cfg_sizes ne $cfg_cells
+                 || [join [dict values $margin_cells] ""] ne ""
+                 || [tcl::mathfunc::max {*}[lmap margin {west_margin east_margin} {larger_error [margin_errors $margin]}]] > 6.0
                  || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 # Hold is repaired 2 ps over the 10 ps margin, because flat timing counts
 # the input ports' budgets from a partition register and reads their hold
@@ -290,6 +376,52 @@ if {!$missed} {
 global_route -start_incremental
 use_line_cell $best_cell
 puts $slack_report [format "partition pins      %-20s partitions' registers from the top's %s" $best_cell [format_errors [line_errors]]]
+dict for {margin type} $margin_cells {
+  use_margin_cell $margin $type
+  puts $slack_report [format "margin taps         %-20s %s registers from the partitions' %s" \
+    [expr {$type eq "" ? "as_built" : $type}] $margin [format_errors [margin_errors $margin]]]
+}
+
+# A margin still early by over 6 ps at both corners gets a buffer in front
+# of each of its taps, placed at the tap and joined to the margin, of the
+# LVT cell that brings its larger error down most.
+foreach margin {west_margin east_margin} {
+  set errors [margin_errors $margin]
+  if {[larger_error $errors] <= 6.0 || [tcl::mathfunc::max {*}[dict values $errors]] >= 0} {
+    continue
+  }
+  set delays {}
+  foreach name [dict get $margin_taps $margin] {
+    set inst [$block findInst $name]
+    lassign [centre $inst] tap_x tap_y
+    unset_dont_touch [get_cells $name]
+    set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/A] \
+      -location [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]] \
+      -buffer_name clkbuf_margin -net_name clknet_margin]
+    set_dont_touch [get_cells $name]
+    [$block findGroup $margin] addInst [$block findInst [get_full_name $delay]]
+    lappend delays [get_full_name $delay]
+  }
+  set best_type  BUFx2_ASAP7_75t_L
+  set best_error [larger_error [margin_errors $margin]]
+  foreach type $clock_cells {
+    foreach name $delays {
+      replace_cell [get_cells $name] $type
+    }
+    set error [larger_error [margin_errors $margin]]
+    if {$error < $best_error - 0.5} {
+      set best_type  $type
+      set best_error $error
+    }
+  }
+  foreach name $delays {
+    replace_cell [get_cells $name] $best_type
+    set_dont_touch [get_cells $name]
+  }
+  puts $slack_report [format "margin delays       %-20s %s, %d cells, registers from the partitions' %s" \
+    $best_type $margin [llength $delays] [format_errors [margin_errors $margin]]]
+}
+
 foreach cell $cfg_chain type $cfg_sizes {
   replace_cell $cell $type
 }
@@ -375,6 +507,30 @@ foreach net $access_off {
     [join [concat [llength $buffers] cells [lmap buffer $buffers {get_property $buffer ref_name}]]] [format_errors [access_errors $net]]]
 }
 
+# A margin still late by over 3 ps at both corners has the leaf buffers
+# above its taps sized, each to the LVT cell that brings its larger error
+# down most. Its boundary paths run from or to the partitions' output
+# registers, which stand a few ps before the partitions' mean.
+foreach margin {west_margin east_margin} {
+  set errors [margin_errors $margin]
+  if {[larger_error $errors] <= 3.0 || [tcl::mathfunc::min {*}[dict values $errors]] <= 0} {
+    continue
+  }
+  set leaves {}
+  foreach name [dict get $margin_taps $margin] {
+    set driver [get_cells -quiet -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/A]] -filter "direction == output"]]
+    if {[llength $driver] == 1 && [string match clkbuf* [get_full_name $driver]] && [get_full_name $driver] ni $leaves} {
+      lappend leaves [get_full_name $driver]
+    }
+  }
+  set measure [list apply {{margin} {larger_error [margin_errors $margin]}} $margin]
+  foreach name $leaves {
+    choose_cell [get_cells $name] $measure
+  }
+  puts $slack_report [format "margin leaves       %-20s %s, %d cells, registers from the partitions' %s" \
+    sized $margin [llength $leaves] [format_errors [margin_errors $margin]]]
+}
+
 # Slew and load are repaired on the extracted routes, with a margin for the
 # wires that the ECO route changes. Placement estimates had passed nets that
 # run 60 to 95 um on M3 in a margin or on M7 over a partition, and their
@@ -408,6 +564,11 @@ puts $slack_report [format "partition pins      %-20s partitions' registers from
 dict for {net pins} $access_groups {
   puts $slack_report [format "access captures on %-28s %3d registers, after the partitions' access registers %s, extracted" \
     $net [dict size $pins] [format_errors [access_errors $net]]]
+}
+foreach margin {west_margin east_margin} {
+  puts $slack_report [format "margin taps         %-20s %s registers from the partitions' %s, extracted" \
+    [expr {[dict get $margin_cells $margin] eq "" ? "as_built" : [dict get $margin_cells $margin]}] $margin \
+    [format_errors [margin_errors $margin]]]
 }
 report_cfg_balance $slack_report extracted
 close $slack_report

@@ -17,6 +17,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the free sites of those corners are blocked. Release 2.0 had placed no
 # cell there, and the first top with spares placed two.
 set block [ord::get_db_block]
+set corner_blockages {}
 set corner_low [[lindex [[$block findRegion north_strip] getBoundaries] 0] yMin]
 foreach margin {west_margin east_margin} {
   set box [lindex [[$block findRegion $margin] getBoundaries] 0]
@@ -38,7 +39,7 @@ foreach margin {west_margin east_margin} {
       lassign $interval low high
       set end [expr {min($low, [$box xMax], [$row_box xMax])}]
       if {$end > $cursor} {
-        odb::dbBlockage_create $block $cursor [$row_box yMin] $end [$row_box yMax]
+        lappend corner_blockages [odb::dbBlockage_create $block $cursor [$row_box yMin] $end [$row_box yMax]]
       }
       set cursor [expr {max($cursor, $high)}]
     }
@@ -99,5 +100,10 @@ foreach clock {clk_core clk_cfg} {
 report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins} -digits 1 \
   > $report_dir/place_setup.rpt
 
+# The corners are free again for the clock tree and the later repairs,
+# whose cells join no region.
+foreach blockage $corner_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 save_stage 6_place
 write_def $stage_dir/6_place.def
