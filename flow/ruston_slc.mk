@@ -149,12 +149,18 @@ ruston_slc-image: $(RUSTON_SLC_LAYOUT_DIR)/6_place.odb
 	openroad -exit -no_init -threads $(THREADS) flow/ruston_slc/picture.tcl > $(RUSTON_SLC_LOG_DIR)/picture.log 2>&1
 	test -s $(RUSTON_SLC_IMAGE)
 
+# The top's spare clusters are drawn over the routed picture as in the
+# partition's.
+RUSTON_SLC_ROUTED_LAYOUT := $(RUSTON_SLC_LOG_DIR)/routed_layout.png
+RUSTON_SLC_ROUTED_SPARES := $(RUSTON_SLC_LOG_DIR)/routed_spares.txt
+
 .PHONY: ruston_slc-routed-image
 ruston_slc-routed-image: $(RUSTON_SLC_FINAL_DIR)/ruston_slc.def
+	rm -f $(RUSTON_SLC_ROUTED_LAYOUT) $(RUSTON_SLC_ROUTED_SPARES)
 	KIT_DIR=$(KIT_DIR) PARTITION_LEF=$(RUSTON_SLC_PARTITION_VIEWS)/slc_line.lef IMAGE_DEF=$< \
-	IMAGE_FILE=$(abspath $(RUSTON_SLC_ROUTED_IMAGE)) IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	IMAGE_FILE=$(RUSTON_SLC_ROUTED_LAYOUT) SPARE_LIST=$(RUSTON_SLC_ROUTED_SPARES) IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_init -threads $(THREADS) flow/ruston_slc/picture.tcl > $(RUSTON_SLC_LOG_DIR)/picture_routed.log 2>&1
-	test -s $(RUSTON_SLC_ROUTED_IMAGE)
+	$(PICTURE_PYTHON) scripts/spare_picture.py $(RUSTON_SLC_ROUTED_LAYOUT) $(RUSTON_SLC_ROUTED_SPARES) $(RUSTON_SLC_ROUTED_IMAGE)
 
 # -----------------------------------------------------------------------------
 # Fault cases

@@ -4,6 +4,7 @@
 
 PNR             ?= openroad -no_init -no_splash -exit -threads 8
 IMAGE_TOOL      ?= openroad -no_init -no_splash -exit -threads 8
+PICTURE_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
 SLC_LINE_BUILD  := $(BUILD)/slc_line/layout
 SLC_LINE_RESULT := $(SLC_LINE_BUILD)/results
@@ -202,6 +203,13 @@ slc_line-image: $(SLC_LINE_RESULT)/5_place.def
 	$(SLC_LINE_CHECK_ENV) IMAGE_DEF=$(SLC_LINE_RESULT)/5_place.def IMAGE_FILE=runs/slc_line_placed.png \
 	  QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) flow/common/save_image.tcl
 
+# save_image can highlight nothing without the GUI, so the spare clusters are
+# drawn over the routed picture afterwards, from the list that it writes.
+SLC_LINE_ROUTED_LAYOUT := $(SLC_LINE_LOG)/routed_layout.png
+SLC_LINE_ROUTED_SPARES := $(SLC_LINE_LOG)/routed_spares.txt
+
 slc_line-routed-image: $(SLC_LINE_FINAL)/slc_line.def
-	$(SLC_LINE_CHECK_ENV) IMAGE_DEF=$(SLC_LINE_FINAL)/slc_line.def IMAGE_FILE=runs/slc_line_routed.png \
+	rm -f $(SLC_LINE_ROUTED_LAYOUT) $(SLC_LINE_ROUTED_SPARES)
+	$(SLC_LINE_CHECK_ENV) IMAGE_DEF=$< IMAGE_FILE=$(SLC_LINE_ROUTED_LAYOUT) SPARE_LIST=$(SLC_LINE_ROUTED_SPARES) \
 	  QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) flow/common/save_image.tcl
+	$(PICTURE_PYTHON) scripts/spare_picture.py $(SLC_LINE_ROUTED_LAYOUT) $(SLC_LINE_ROUTED_SPARES) runs/slc_line_routed.png

@@ -8,8 +8,4 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-# Power straps are hidden, so that the cells and macros stay visible.
-save_image -width 1000 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  $::env(IMAGE_FILE)
+source [file join [file dirname [info script]] layout_picture.tcl]

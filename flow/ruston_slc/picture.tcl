@@ -10,9 +10,4 @@ foreach vt {R L SL} {
 read_lef $::env(PARTITION_LEF)
 read_def $::env(IMAGE_DEF)
 
-# Supply straps cover the whole die on M8 and M9, so they are hidden to leave
-# the partitions and the top's cells visible.
-save_image -width $::env(IMAGE_WIDTH) \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  $::env(IMAGE_FILE)
+source [file join [file dirname [info script]] .. common layout_picture.tcl]
