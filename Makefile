@@ -180,10 +180,20 @@ signoff: all
 # The release bars on both levels, after make signoff, in folders of their own
 # so that the recorded runs stay beside them.
 .PHONY: release
+# The two grades of a level run side by side, the partitions first, since
+# each top's levels check reads its partition's run. Two runs fit the
+# machine's memory, and four did not.
 release:
+	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	for config in $(GRADE_CONFIGS); do \
-	    signoff run signoff/$$config.toml --release --out $(BUILD)/signoff/release_$$config || status=1; \
+	for level in slc_line ruston_slc; do \
+	    pids=; \
+	    for config in $$level $${level}_1100; do \
+	        signoff run signoff/$$config.toml --release --out $(BUILD)/signoff/release_$$config \
+	            > $(BUILD)/signoff/release_$$config.log 2>&1 & pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || status=1; done; \
+	    for config in $$level $${level}_1100; do tail -1 $(BUILD)/signoff/release_$$config.log; done; \
 	done; \
 	exit $$status
 
