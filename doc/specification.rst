@@ -2656,34 +2656,34 @@ depend on the period are equal at both.
 Figure                              2.0,       2.1,       2.0,       2.1,
                                     1.0 GHz    1.0 GHz    1.1 GHz    1.1 GHz
 ==================================  =========  =========  =========  =========
-Setup at SS, partition (ps)         +77.2      ..         +24.5      ..
-Setup at SS, top (ps)               +54.2      ..         +13.3      ..
-Setup at SS, flat (ps)              +55.8      ..         +14.8      ..
-Hold at FF, partition (ps)          +12.8      ..         +12.8      ..
-Hold at FF, top (ps)                +12.1      ..         +12.1      ..
-Hold at FF, flat (ps)               +12.1      ..         +12.1      ..
-Clock slew at SS, partition (ps)    45.6       ..         45.6       ..
-Clock slew at SS, top (ps)          51.9       ..         51.9       ..
-Data slew at SS, partition (ps)     104.6      ..         104.6      ..
-Data slew at SS, top (ps)           137.3      ..         137.3      ..
-SLVT share, partition (%)           29.8       ..         29.8       ..
-SLVT share, top (%)                 11.4       ..         11.4       ..
-Static IR at TT, partition (%)      0.212      ..         0.232      ..
-Static IR at TT, top (%)            1.058      ..         1.147      ..
-Cell area, partition (um2)          3,474.2    ..         3,474.2    ..
-Cell area, top (um2)                2,744.0    ..         2,744.0    ..
-Partition utilization, placed (%)   62.2       ..         62.2       ..
-Partition utilization, routed (%)   65.0       ..         65.0       ..
-Band at placement (%)               64.9       ..         64.9       ..
-Stripes at placement (%)            51.5 to    ..         51.5 to    ..
-                                    58.3                  58.3
-Column at placement (%)             63.1       ..         63.1       ..
-Leakage at TT, partition (mW)       1.642      ..         1.642      ..
-Leakage at TT, top (mW)             0.055      ..         0.055      ..
-Power at TT, partition (mW)         10.82      ..         11.74      ..
-Power at TT, top (mW)               93.75      ..         101.77     ..
-Flops, partition                    1,936      ..         1,936      ..
-Flops, top's own                    2,852      ..         2,852      ..
+Setup at SS, partition (ps)         +77.2      +71.1      +24.5      +29.1
+Setup at SS, top (ps)               +54.2      +60.0      +13.3      +19.1
+Setup at SS, flat (ps)              +55.8      +54.2      +14.8      +13.3
+Hold at FF, partition (ps)          +12.8      +12.3      +12.8      +12.3
+Hold at FF, top (ps)                +12.1      +10.7      +12.1      +10.7
+Hold at FF, flat (ps)               +12.1      +12.3      +12.1      +12.3
+Clock slew at SS, partition (ps)    45.6       45.3       45.6       45.3
+Clock slew at SS, top (ps)          51.9       50.8       51.9       50.8
+Data slew at SS, partition (ps)     104.6      107.6      104.6      107.6
+Data slew at SS, top (ps)           137.3      132.2      137.3      132.2
+SLVT share, partition (%)           29.8       31.9       29.8       31.9
+SLVT share, top (%)                 11.4       9.1        11.4       9.1
+Static IR at TT, partition (%)      0.212      0.194      0.232      0.214
+Static IR at TT, top (%)            1.058      1.073      1.147      1.164
+Cell area, partition (um2)          3,474.2    3,511.5    3,474.2    3,511.5
+Cell area, top (um2)                2,744.0    2,790.8    2,744.0    2,790.8
+Partition utilization, placed (%)   62.2       62.7       62.2       62.7
+Partition utilization, routed (%)   65.0       65.6       65.0       65.6
+Band at placement (%)               64.9       64.87      64.9       64.87
+Stripes at placement (%)            51.5 to    52.2 to    51.5 to    52.2 to
+                                    58.3       60.3       58.3       60.3
+Column at placement (%)             63.1       63.65      63.1       63.65
+Leakage at TT, partition (mW)       1.642      1.652      1.642      1.652
+Leakage at TT, top (mW)             0.055      0.045      0.055      0.045
+Power at TT, partition (mW)         10.82      10.98      11.74      11.91
+Power at TT, top (mW)               93.75      94.78      101.77     102.89
+Flops, partition                    1,936      1,970      1,936      1,970
+Flops, top's own                    2,852      2,878      2,852      2,878
 ==================================  =========  =========  =========  =========
 
 Clock slew is the worst pin of the clock slew check, and data slew the
@@ -2692,4 +2692,18 @@ is the logic-area utilization of section 6.2, and the region densities
 are those of the placement stage's report. Leakage and power are those
 of sign-off's power check. The partition's leakage includes the twelve
 macros' 1.547 mW, and the top's covers its own cells only. Power and IR
-rest on the fakeram's typical-only view and are estimates.
+rest on the fakeram's typical-only view and are estimates. Release 2.1's
+figures are those of its clean build of commit 1ec0ecd. Its cell areas
+include the spares (35.7 um2 in the partition, 27.3 um2 at the top), and
+its flops the spare flops (34 and 26). Sign-off's size check counts the
+synthesized netlist, which holds no spare.
+
+The spares cost 1.0% of each level's cell area, 0.5 point of the
+partition's placed utilization and 0.6 point routed, and 0.01 mW of the
+partition's leakage. The top's leakage fell, because its repairs took
+fewer SLVT cells on this placement. Two targets are missed at the top:
+the boundary clock check at SS (credits +12.4, merges +12.3, ready
+-13.0 ps against 10 ps) and clk_cfg against clk_core at FF (-12.4 ps
+against 10 ps). The run record Ruston-SLC spare cluster placement,
+section 6, gives the cause and the attempts. Top hold at FF fell from
++12.1 to +10.7 ps, within its 10 ps margin.

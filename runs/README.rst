@@ -232,6 +232,15 @@ t2     ruston_slc  north strip cut back to the margins      west margin 65.5%   
 t3     ruston_slc  t2 with the margin clusters in the       west margin 65.8%                (2)
                    channels
 t4     ruston_slc  corners' free sites blocked              west 63.9%, east 63.0%, kept     (2)
+b1     ruston_slc  t4, eco stage as release 2.0             boundary clocks over at SS, FF   (2)
+b2     ruston_slc  no spares in the row channels            boundary clocks over at SS       (2)
+b3     ruston_slc  no spares                                boundary clocks within           (2)
+b4     ruston_slc  eco stage sizes each margin's taps       boundary clocks over, 2 to 6 ps  (2)
+                                                            less
+b5     ruston_slc  b4 with a buffer in front of each west   SS credits, merges, ready over   (2)
+                   margin tap                               by 2.3 to 3.0 ps; FF within
+b6     ruston_slc  b5 with the east margin's leaves sized   as b5, kept; clk_cfg -12.4 ps    (2)
+                                                            at FF
 =====  ==========  =======================================  ===============================  ======
 
 (2) spare_placement.rst.

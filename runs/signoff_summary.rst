@@ -6,8 +6,73 @@
 Whole sign-off runs at both grades
 ===================================
 
-1. Development build of commit efc59f2
-======================================
+1. Release 2.1, clean build of commit 1ec0ecd
+=============================================
+
+Release 2.1 adds spare cells to both levels of release 2.0. A fresh clone
+of commit 1ec0ecd, with an empty build folder and the locked copies beside
+it from the start, ran ``make signoff SIGNOFF_FLAGS=--record`` (exit 2
+after 4,899 s) and then ``make release`` (exit 0 after 2,728 s, the two grades of a level side by side). The wall time of each
+step of ``make signoff`` is given below.
+
+=====================================================  ========
+Step                                                   Wall (s)
+=====================================================  ========
+signoff run signoff/slc_line.toml --record             705
+signoff run signoff/ruston_slc.toml --record           1,003
+signoff run signoff/slc_line_1100.toml --record        807
+signoff run signoff/ruston_slc_1100.toml --record      1,167
+own checks, GRADE=1000                                 414
+own checks, GRADE=1100                                 325
+make handoff                                           58
+records and pictures                                   37
+=====================================================  ========
+
+Every configuration reached SIGNOFF PASS. ``make signoff`` exited 2
+because the project's boundary clock check failed at both grades, the
+only own check that failed. The lines below are taken from the log of
+that build.
+
+.. code-block:: text
+
+   SIGNOFF PASS slc_line: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS ruston_slc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS slc_line_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS ruston_slc_1100: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   BOUNDARY FAIL SS func credits  out  8 paths,    mean +12.4 ps (limit 10), worst +15.5 ps (limit 30)
+   BOUNDARY FAIL SS func merges   out  2296 paths, mean +12.3 ps (limit 10), worst +28.1 ps (limit 30)
+   BOUNDARY FAIL SS func ready    in   552 paths,  mean -13.0 ps (limit 10), worst -18.7 ps (limit 30)
+   own-signoff: own-boundary-clocks failed
+   FLAT PASS SS setup flat +0.0542 ns (at least +0.0000), top on views +0.0600 ns, partition alone +0.0711 ns
+   FLAT PASS FF hold  flat +0.0123 ns (at least +0.0100), top on views +0.0107 ns, partition alone +0.0123 ns
+   SPARES PASS slc_line bound     worst u_in.entry_data\[3\]\[39\]$_DFFE_PP_, 33.43 um from spare_s3a_ff0 (bound 36.0 um, 1529 registers)
+
+The release runs, each in its own folder, gave the lines below.
+
+.. code-block:: text
+
+   SIGNOFF PASS slc_line: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS slc_line_1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS ruston_slc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ruston_slc_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures of the four runs are given below.
+
+=================  ========  ========  ========  ==========  ========  ========
+Configuration      Setup     Hold      Power     Cell area   IR at TT  Placed
+                   (ps)      (ps)      (mW)      (um2)       (%)       cells
+=================  ========  ========  ========  ==========  ========  ========
+slc_line           +71.1     +12.3     10.98     3,511.5     0.194     27,281
+ruston_slc         +60.0     +10.7     94.78     2,790.8     1.073     18,209
+slc_line_1100      +29.1     +12.3     11.91     3,511.5     0.214     27,281
+ruston_slc_1100    +19.1     +10.7     102.89    2,790.8     1.164     18,209
+=================  ========  ========  ========  ==========  ========  ========
+
+The final DEFs of both levels are byte for byte those of the development
+build of commit f1cd203, and runs/signoff.csv is this build's.
+
+2. Release 2.0, development build of commit efc59f2
+===================================================
 
 Release 2.0 builds one layout of each level to the 1.1 GHz grade's
 constraints and signs it off at both grades, in four configurations:
@@ -29,7 +94,7 @@ slc_line_1100       1.1 GHz   854
 ruston_slc_1100     1.1 GHz   1,899
 ==================  ========  ========
 
-2. Verdicts
+3. Verdicts
 ===========
 
 No configuration gives SIGNOFF PASS in this build. Every check passed
@@ -68,7 +133,7 @@ are taken from the logs of the four runs in the development build.
            error run: runs/signoff.csv has no row for ruston_slc_1100: run once with --record, and commit it
    SIGNOFF FAIL ruston_slc_1100 (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
 
-3. Figures
+4. Figures
 ==========
 
 The main figures of the four runs are given below. The two grades of a
@@ -108,7 +173,7 @@ typical-only abstract view and are estimates. DRC ran on sampled windows
 antenna rules, and LVS traces the GDS's metal to the cells' pins with
 the fakeram as a black box.
 
-4. Own checks
+5. Own checks
 =============
 
 The project's own checks ran at each grade on the same layouts, the
@@ -180,8 +245,8 @@ Sum of both levels  0.776%      0.851%      2.0%
 Top, flat           0.624%      0.685%      2.0%
 ==================  ==========  ==========  =====
 
-5. Clean build, the release run
-===============================
+6. Release 2.0, clean build
+===========================
 
 A clean build of commit efc59f2 from a fresh clone was started with
 ``make signoff SIGNOFF_FLAGS=--record`` and terminated after 775 s
@@ -239,7 +304,7 @@ the clone when they started. They were put in place before the 1.1 GHz
 runs, whose lock check passed (3 of 3 items), and a lock-only run of
 slc_line and ruston_slc in the same clone then passed as well.
 
-6. Earlier releases
+7. Earlier releases
 ===================
 
 Release 1.3, commit fb67fba, was signed off in a clean build: ``make

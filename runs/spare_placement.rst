@@ -116,3 +116,41 @@ margin (t3) changed nothing of that, so the clusters were not its cause
 and went back. Run t4 keeps release 2.0's regions and blocks only the
 free sites of both corners, one blockage between each pair of fixed
 cells in each row, so the taps and row ends keep their places.
+
+6. Top clock balance
+====================
+
+The top with spares (run t4) missed the boundary clock check, which holds
+each class of paths between a partition and the top to a mean of 10 ps
+between the launch and capture clocks. The tree builder had left the west
+margin's registers 22.4 ps early and the east margin's 8.9 ps late at SS
+against the partitions' registers. Release 2.0's top, the same tree
+settings on release 2.0's sinks, had every class within 5.3 ps. The runs
+below are whole top layouts in the development build, each judged by the
+boundary clock script on sign-off's extraction. Runs b2 and b3 hold
+release 2.1's spares without those in the row channels, and none.
+
+======  ==========================================  ==============================================
+Run     Top                                         Class means over 10 ps
+======  ==========================================  ==============================================
+b1      t4, eco stage as release 2.0                SS ingress +16.9, merges +13.8, ready -15.5;
+                                                    FF merges +11.3, ready -11.4
+b2      no spares in the row channels               SS merges +9.8 (worst path +36.3), ready -12.2
+b3      no spares                                   none (SS ingress +9.4)
+b4      eco stage sizes each margin's taps          as b1 but 2 to 6 ps less
+b5      b4, and a buffer in front of each tap of    SS credits +12.4, merges +12.3, ready -13.0;
+        an early margin (41 BUFx3, west margin)     none at FF
+b6      b5, and the leaves above a late margin's    as b5: no leaf cell brought the east margin
+        taps sized                                  nearer
+======  ==========================================  ==============================================
+
+Without spares the check passes, but its ingress class stands at 9.4 ps,
+so the top's tree sets its margins apart by chance as much as by its
+sinks. Run b6 is the release's top. Its eco stage puts the west margin's
+registers 2.7 ps after the partitions' registers and leaves the east
+margin's 7.0 ps after them at SS, which the three classes that end or
+start in the east margin read as 12.3 to 13.0 ps, since they run from
+or to the partitions' output registers, which stand a few ps before the
+partitions' mean. The west margin's buffers also moved clk_core's mean 3
+ps later after the clk_cfg delay chain had been sized, which left clk_cfg
+12.4 ps early at FF. Both items stand in signoff/pending.

@@ -11,10 +11,19 @@ update the gain and the correction. Each partition keeps its tables on twelve
 the partitions, merges their decisions and error reports onto two output
 streams and gives AXI4-Lite access to every register and table.
 
-Release 2.0 gives the same die two speed grades. One RTL, one netlist and one
-layout of each level are built to the 1.1 GHz grade's constraints and signed
-off at both grades, with the clocks below. clk_cfg is clk_core's source
-divided by two at both grades.
+Release 2.1 is release 2.0's die with spare cells in both levels, so that
+a later functional fix changes only metal and via layers. Every partition
+holds 17 spare clusters (289 cells, 35.7 um2) in its stripes and update
+column, and the top holds 13 (221 cells, 27.3 um2) beside its ingress, its
+merges, its register path and in its row channels. Each cluster has two
+scan flops, twelve gates, a buffer and two tie cells of its own. Every
+gate input is tied and every output open, and the flops hang on their
+domain's clock tree and are stitched into the scan chains (specification,
+section 13).
+The RTL, constraints, outlines, grades and sign-off configurations are
+those of release 2.0. One layout of each level is built to the 1.1 GHz
+grade's constraints and signed off at both grades, with the clocks below.
+clk_cfg is clk_core's source divided by two at both grades.
 
 | Clock | 1.0 GHz grade | 1.1 GHz grade |
 |---|---|---|
@@ -22,36 +31,26 @@ divided by two at both grades.
 | clk_cfg | 2.000 ns | 1.818 ns |
 | Scan shift, both clocks | 10.0 ns | 10.0 ns |
 
-Pilot-only tracking (STEP[16]), which release 1.3 added as an ECO on
-release 1.2's routed layout, is now part of the RTL, the reference model and
-the testbench (specification, section 11). The ECO build, its patches and
-its sign-off configurations are retired. The specification gives the grade,
-its budgets and the area that the die leaves in section 12.
-
 ![Routed top level: eight partitions in two columns of four](runs/ruston_slc_routed.png)
 
-The picture shows the routed top of release 2.0.
+The picture shows the routed top of release 2.1, and
+runs/slc_line_routed.png the routed partition, with the spare cells
+marked.
 
-**Status: release 2.0 at commit `26536cb`: SIGNOFF PASS on all four
-configurations at both grades, and every own check passing.** One clean
-build from a fresh clone with an empty build folder ran `make signoff
-SIGNOFF_FLAGS=--record`, which built both levels from the RTL to GDS and
-gave SIGNOFF PASS on `slc_line`, `ruston_slc`, `slc_line_1100` and
-`ruston_slc_1100`, passed every one of the project's own checks at both
-grades and wrote and checked the hand-off views (exit 0 after 4,547 s at 8
-threads). `make release` then gave SIGNOFF PASS on all four in the same
-build (exit 0 after 3,569 s). The locked copies that the lock check reads
-were not yet beside the clone when the release runs of `slc_line` and
-`ruston_slc` started, so their lock check compared nothing and read not
-applicable. With the copies in place, the lock check passed in the release
-runs of both 1.1 GHz configurations and in a lock-only run of `slc_line`
-and `ruston_slc` in the same clone. The figures below are those of that build (runs/signoff_summary.rst,
-runs/signoff.csv) unless a row names another run. Its final DEFs are byte
-for byte those of the development build of commit `efc59f2`, whose runs
-the records cite and whose figures are the same. The commits after
-`26536cb` change only records, documents and one failing case of the
-hand-off constraints check (commit `b6e7a54`, run on the development
-build).
+**Status: release 2.1 at commit `1ec0ecd`: SIGNOFF PASS on all four configurations at both grades, in the whole runs and in the release runs. Every own check passed but the boundary clock check, and clk_cfg misses its balance at FF, both open below.** One clean build
+from a fresh clone with an empty build folder, with the locked copies
+beside the clone from the start, ran `make signoff SIGNOFF_FLAGS=--record`,
+which built both levels from the RTL to GDS, ran the sign-off command
+whole on `slc_line`, `ruston_slc`, `slc_line_1100` and `ruston_slc_1100`,
+the project's own checks at both grades and the hand-off views (exit 2
+after 4,899 s, from the boundary clock check alone), and then `make
+release` (exit 0 after 2,728 s, SIGNOFF PASS on all four). The lock check
+compared files in all four configurations. The figures below are those of
+that build (runs/signoff_summary.rst, runs/signoff.csv) unless a row names
+another run. Its final DEFs are byte for byte those of the development
+build of commit `f1cd203`, whose runs the records cite. The commits after
+`1ec0ecd` change only records, documents, the pending list and the tools'
+step table.
 
 ## Targets
 
@@ -59,189 +58,166 @@ The targets are given below for each grade with the measured result and the
 run that gave it. Setup is read at SS (0.63 V, 100 C) with 5% OCV and 30 ps
 of setup uncertainty, hold at FF with 8 ps of hold uncertainty, against a
 margin of 10 ps at each level and flat. Every figure is from the clean
-build of commit `26536cb`, and equal to the development build's of commit
-`efc59f2`: the whole sign-off runs of each configuration, the own checks
-with `GRADE=1000` and `GRADE=1100`, and the layout reports of the final
-stages.
+build of commit `1ec0ecd`: the whole sign-off runs of each configuration,
+the own checks with `GRADE=1000` and `GRADE=1100`, and the layout reports
+of the final stages.
 
 | Target | Limit | 1.0 GHz | 1.1 GHz | Run |
 |---|---|---|---|---|
-| Setup, partition | 0 ps | +77.2 ps | +24.5 ps | `slc_line`, `slc_line_1100` |
-| Setup, top | 0 ps | +54.2 ps | +13.3 ps | `ruston_slc`, `ruston_slc_1100` |
-| Setup, flat | 0 ps | +55.8 ps | +14.8 ps | `own-flat-timing` |
-| Setup, top's ready paths, flat | 0 ps | +55.8 ps | +14.8 ps | `own-flat-timing`, ready_paths group |
-| Hold at FF, partition | 10 ps | +12.8 ps | +12.8 ps | `slc_line`, `slc_line_1100` |
-| Hold at FF, top | 10 ps | +12.1 ps | +12.1 ps | `ruston_slc`, `ruston_slc_1100` |
-| Hold at FF, flat | 10 ps | +12.1 ps | +12.1 ps | `own-flat-timing` |
-| Static IR at TT, partition (estimate) | 0.5% | 0.212% | 0.232% | `slc_line`, `slc_line_1100` |
-| Static IR at TT, top (estimate) | 1.5% | 1.058% | 1.147% | `ruston_slc`, `ruston_slc_1100` |
-| Static IR with power at SS, partition + top (estimate) | 2% | 1.509% | 1.632% | `make ir-ss` (runs/ir_ss.rst) |
-| Static IR, enabled macro pair at 3 / 3.3 mW, partition / top / flat (estimate) | 0.5% / 1.5% / 2% | 0.288% / 0.488% / 0.624% | 0.316% / 0.535% / 0.685% | `own-ir-pair`, script of `6de1c17` |
-| Power at TT, partition / top (estimate) | none | 10.82 / 93.75 mW | 11.74 / 101.77 mW | whole sign-off runs |
-| Boundary clock arrivals, class means and worst path, SS and FF | 10 ps, 30 ps | within, largest mean 5.3 ps, worst path +18.2 ps | the same | `own-boundary-clocks` |
-| clk_cfg mean arrival against clk_core, SS / FF | 10 ps | +7.8 / -8.5 ps | the same | top's eco stage report |
+| Setup, partition | 0 ps | +71.1 ps | +29.1 ps | `slc_line`, `slc_line_1100` |
+| Setup, top | 0 ps | +60.0 ps | +19.1 ps | `ruston_slc`, `ruston_slc_1100` |
+| Setup, flat | 0 ps | +54.2 ps | +13.3 ps | `own-flat-timing` |
+| Hold at FF, partition | 10 ps | +12.3 ps | +12.3 ps | `slc_line`, `slc_line_1100` |
+| Hold at FF, top | 10 ps | +10.7 ps | +10.7 ps | `ruston_slc`, `ruston_slc_1100` |
+| Hold at FF, flat | 10 ps | +12.3 ps | +12.3 ps | `own-flat-timing` |
+| Static IR at TT, partition (estimate) | 0.5% | 0.194% | 0.214% | `slc_line`, `slc_line_1100` |
+| Static IR at TT, top (estimate) | 1.5% | 1.073% | 1.164% | `ruston_slc`, `ruston_slc_1100` |
+| Static IR, enabled macro pair at 3 / 3.3 mW, partition / top / flat (estimate) | 0.5% / 1.5% / 2% | 0.233% / 0.587% / 0.634% | 0.257% / 0.643% / 0.696% | `own-ir-pair` |
+| Power at TT, partition / top (estimate) | none | 10.98 / 94.78 mW | 11.91 / 102.89 mW | whole sign-off runs |
+| Boundary clock arrivals, class means and worst path, SS and FF | 10 ps, 30 ps | over at SS: credits +12.4, merges +12.3, ready -13.0 ps; within at FF (largest +9.7 ps); worst path +29.1 ps | the same | `own-boundary-clocks` |
+| clk_cfg mean arrival against clk_core, SS / FF | 10 ps | +0.7 / -12.4 ps, over at FF | the same | top's eco stage report |
 | Partition port groups, flat against views | 2 ps or 1% | 26 groups within, 2 explained | the same | `own-partition-ports` |
 
 The grades share the layout and the RTL, so the figures below serve both.
-The own checks that read the layout gave the same readings at both grades.
 
 | Target | Limit | slc_line | ruston_slc | Run |
 |---|---|---|---|---|
-| Clock slew, every clock-network pin, SS / TT / FF, func and shift | 60 ps | 45.6 / 38.2 / 36.1 ps | 51.9 / 43.1 / 41.2 ps, flat the same | `own-clock-slew` |
-| Data slew, every pin and corner | 150 ps | 104.6 ps at SS | 137.3 ps at SS | sign-off electrical check |
-| SLVT share of cells | 35% | 29.8% | 11.4% | `own-slvt` |
-| Partition starting utilization | 56% +/- 0.35% | 56.30% (62.2% placed, 65.0% routed) | .. | `own-floorplan` |
-| Top margins at the end of routing | 60% aim, 65% limit | .. | 62.6% west, 60.8% east | top's density report |
+| Clock slew, every clock-network pin, SS / TT / FF, func and shift | 60 ps | 45.3 / 35.7 / 31.6 ps | 50.8 / 43.9 / 41.6 ps, flat the same | `own-clock-slew` |
+| Data slew, every pin and corner | 150 ps | 107.6 ps at SS | 132.2 ps at SS | sign-off electrical check |
+| SLVT share of cells, spares counted | 35% | 31.9% | 9.1% | `own-slvt` |
+| Partition starting utilization | 56% +/- 0.35% | 56.30% (62.7% placed, 65.6% routed) | .. | `own-floorplan` |
+| Partition regions at placement, spares counted | 65% | band 64.87%, column 63.65%, stripes 52.2 to 60.3% | .. | `own-floorplan` |
+| Top margins at the end of routing | 60% aim, 65% | .. | 64.1% west, 62.8% east | top's density report |
 | Channels between partitions | 10 um | .. | 9.864 to 9.936 um | `own-channels` |
 | Outline (die area goal) | 14,250 / 143,600 um2 | 14,224 um2 | 143,563 um2 | whole sign-off runs |
 | Tone rate, every line at once | 4,000 millicycles | 4,000 | 4,000 | testbench `workload` |
-| Tone rate, any line order within the arrival rules | 4,000 millicycles | 4,000 | 4,000 | testbench `arrival` |
 | Equalizer accept to gain write-back | 14 cycles | 13 | .. | latency testbench |
-| Decision to tone k+2's read of the correction | 8 cycles | 6 (update written after 2, 4 cycles before the read) | .. | latency testbench |
-| Scan chains | every chain shifts | 4 chains, 1,936 flops | 9 chains, 18,340 flops | `own-scan-shift` |
-| Control outputs known after reset | all | 62 of 62, RTL and netlist | .. | `own-reset-x` |
+| Decision to tone k+2's read of the correction | 8 cycles | 6 | .. | latency testbench |
+| Scan chains, spare flops included | every chain shifts | 4 chains, 1,970 flops | 9 chains, 18,638 flops | `own-scan-shift` |
+| Control outputs known after reset | all | 62 of 62, RTL, synthesized and routed netlists | .. | `own-reset-x` |
+| Spare cells: masters, places, ties, open outputs, clocks, chains | all | 17 clusters, 289 cells, 35.7 um2 | 13 clusters, 221 cells, 27.3 um2 | `own-spares` |
+| Band and column register to the nearest spare flop | 36 um | 33.43 um | .. | `own-spares` |
+| Base layers of the final layout against a base layout | none differ | passes against itself | passes against itself | `own-base-layers` |
 | No 256x128 macro | none | none | none | `check-no-256x128` |
-| Cells (ceilings 48,000 / 28,000) | | 21,653 synthesized, 27,305 placed | 10,596 synthesized, 17,765 placed | synthesis, sign-off |
 
-The outlines are those of release 1.3. The partition's starting utilization
-is measured on the database that placement starts from, and the floorplan
-check judges utilization and region density on the placed partition
-(specification, section 12.3). The latencies are measured by the latency
-testbench on the macro write strobes and the correction register of every
-line, since neither shows exactly at the ports. Tagged tones give the
-correction loop's figures, and a copy whose update lands four cycles late
-fails them (specification, section 10.3). The power and IR figures rest on
-the fakeram's typical-only abstract view and are estimates. The IR figure at SS
-sums the partition's and the top's drop on each rail with the power taken at
-SS. The worst rail is VSS, at 0.215% in the partition and 1.418% at the top
-at 1.1 GHz, so the top stands 0.08 point under its 1.5% share there. With
-one gain and one history macro enabled in every partition, the partition's
-and the top's drops sum to 0.776% at 1.0 GHz and 0.851% at 1.1 GHz against
-2%.
 
-## Release 2.0 against release 1.3
+## Release 2.1 against release 2.0
 
-Release 1.3's figures are those of its clean build (commit `fb67fba`, ECO'd
-design). Release 2.0's are those of its clean build (commit `26536cb`).
+Release 2.0's figures are those of its clean build (commit `26536cb`),
+release 2.1's those of its clean build (commit `1ec0ecd`). The spares cost
+the figures in the last rows of the table.
 
-| Figure | Release 1.3, 1.0 GHz | Release 2.0, 1.0 GHz | Release 2.0, 1.1 GHz |
-|---|---|---|---|
-| Partition setup at SS / hold at FF | +49.0 / +10.9 ps | +77.2 / +12.8 ps | +24.5 / +12.8 ps |
-| Top setup at SS / hold at FF | +54.8 / +10.7 ps | +54.2 / +12.1 ps | +13.3 / +12.1 ps |
-| Flat setup at SS / hold at FF | +48.7 / +2.8 ps | +55.8 / +12.1 ps | +14.8 / +12.1 ps |
-| Clock-pin slew at SS, worst | 86 ps at the top (runs/grade_1100_clock_tree.rst), not judged at SS by sign-off | 51.9 ps | 51.9 ps |
-| clk_cfg against clk_core at SS | +32 ps | +7.8 ps | +7.8 ps |
-| Static IR at TT, partition / top (estimate) | 0.207% / 1.041% | 0.212% / 1.058% | 0.232% / 1.147% |
-| Enabled macro pair IR, partition / top / flat (estimate) | 0.272% / 0.682% / 0.798% | 0.288% / 0.488% / 0.624% | 0.316% / 0.535% / 0.685% |
-| Power at TT, partition / top (estimate) | 10.658 / 92.14 mW | 10.82 / 93.75 mW | 11.74 / 101.77 mW |
-| SLVT share, partition / top | 18.7% / 2.3% | 29.8% / 11.4% | 29.8% / 11.4% |
-| Partition starting / placed / routed utilization | 56.11% / 58.9% / 60.7% | 56.30% / 62.2% / 65.0% | the same layout |
-| Partition cell area | 3,239.5 um2 | 3,474.2 um2 | the same layout |
-| Top cell area | 2,348.8 um2 | 2,744.0 um2 | the same layout |
-| Partition / top cells placed | 24,660 / 14,396 | 27,305 / 17,765 | the same layout |
-| Wire length, partition / top | 208,594 / 406,744 um | 218,604 / 420,043 um | the same layout |
-| Partition scan chains | 466 / 589 / 476 / 405 | 507 / 674 / 359 / 396 | the same layout |
+| Figure | 2.0, 1.0 GHz | 2.1, 1.0 GHz | 2.0, 1.1 GHz | 2.1, 1.1 GHz |
+|---|---|---|---|---|
+| Partition setup at SS / hold at FF | +77.2 / +12.8 ps | +71.1 / +12.3 ps | +24.5 / +12.8 ps | +29.1 / +12.3 ps |
+| Top setup at SS / hold at FF | +54.2 / +12.1 ps | +60.0 / +10.7 ps | +13.3 / +12.1 ps | +19.1 ps / +10.7 ps |
+| Flat setup at SS / hold at FF | +55.8 / +12.1 ps | +54.2 ps / +12.3 ps | +14.8 / +12.1 ps | +13.3 ps / +12.3 ps |
+| Clock slew at SS, worst pin, partition / top | 45.6 / 51.9 ps | 45.3 / 50.8 ps | the same | the same |
+| Static IR at TT, partition / top (estimate) | 0.212% / 1.058% | 0.194% / 1.073% | 0.232% / 1.147% | 0.214% / 1.164% |
+| SLVT share, partition / top | 29.8% / 11.4% | 31.9% / 9.1% | the same | the same |
+| Cell area, partition / top | 3,474.2 / 2,744.0 um2 | 3,511.5 / 2,790.8 um2, spares 35.7 / 27.3 | the same | the same |
+| Partition utilization, placed / routed | 62.2% / 65.0% | 62.7% / 65.6% | the same | the same |
+| Band / column at placement | 64.9% / 63.1% | 64.87% / 63.65% | the same | the same |
+| Stripes at placement | 51.5 to 58.3% | 52.2 to 60.3% | the same | the same |
+| Leakage at TT, partition / top (estimate) | 1.642 / 0.055 mW | 1.652 / 0.045 mW | the same | the same |
+| Power at TT, partition / top (estimate) | 10.82 / 93.75 mW | 10.98 / 94.78 mW | 11.74 / 101.77 mW | 11.91 / 102.89 mW |
+| Clock sinks (flops), partition / top's own | 1,936 / 2,852 | 1,970 / 2,878 | the same | the same |
+| Placed cells, partition / top | 27,305 / 17,765 | 27,281 / 18,209 | the same | the same |
 
-Release 2.0 is a new layout, rebuilt from the RTL. In the partition most of
-the added area goes to the 150 ps data slew limit, which the 1.1 GHz grade's
-locked limits require and which the one layout therefore meets at both
-grades. Against a placement without the limit, the placed partition holds
-1,352 more buffers and 1,503 more inverters, about three rows of core height
-(specification, section 12.3). The top's eco stage now balances the
-partitions' clock pins at FF as well as at SS (+1.9 ps at SS, -1.1 ps at
-FF), and flat hold at FF rose from +2.8 ps to +12.1 ps, the top's own
-figure. At 1.0 GHz setup is better than release 1.3's in the partition and
-flat, and 0.6 ps less at the top.
+The spares add 35.7 um2 (1.0%) to the partition's cells and 27.3 um2
+(1.0%) to the top's. The partition's placed utilization rises by 0.5
+point, less than the spares' 0.65, and its band stays at release 2.0's
+64.9%, since one cluster of each stripe stands in the stripe's middle
+(run record Ruston-SLC spare cluster placement). The top's SLVT share fell
+and its leakage with it, because its repairs took fewer SLVT cells on this
+placement. The top's eco stage now balances each margin's registers
+against the partitions' registers. The tree builder had left the west
+margin 22 ps early at SS once the spares changed the top's sinks, and the
+eco stage puts a buffer in front of each of the west margin's 41 taps.
 
 ## What is closed and what is open
 
 Closed:
 
-- The lock. The 1.1 GHz grade's locked limits are copied in unchanged, and
-  `tb/` equals the locked testbench, release 1.3's patched testbench. The lock
-  and design checks pass on all four configurations.
-- Pilot-only tracking in the sources. The three patches are applied to
-  `rtl/` and `tb/`, the pilot run is in both design files (the top leaves out
-  `resets +seed=2`), and the ECO build is retired. The pilot run fails on a
-  copy of the RTL that stores and reads back STEP[16] but does not gate the
-  update, first on a decision of line 1, and passes on the RTL (CI at commit
-  `efc59f2`).
-- The configurations. `slc_line_1100` and `ruston_slc_1100` include their
-  locked limits. The 1.1 GHz constraints and design files are generated from
-  the 1.0 GHz ones and checked against their committed copies. Port budgets
-  are shares of the period. IR takes 0.55 mW on every macro at 1.1 GHz. Each
-  top names its own grade's partition report.
-- The trial at 0.909 ns, on the build of commit `6d80b09`. Neither placed
-  level had a failing endpoint, and the partition's e conj(y) path read
-  +39.9 ps, so no path called for an RTL change and no spare cycle is used
-  (design review, G1, G2, G5). The RTL is frozen for release 2.0 as folded in
-  (specification, section 12.4).
-- The latency testbench follows tagged tones from a decision to the write of
-  its update and to tone k+2's read, and fails on an update four cycles late
-  (G1).
-- The ready paths are closed by structure and placement, at +55.8 ps and
-  +14.8 ps flat (G3).
-- One layout of each level, built to the 1.1 GHz constraints. Both grades'
-  configurations name the same netlist, DEF and GDS, and all four reach
-  SIGNOFF PASS in the clean build of commit `26536cb`. Each top passes its
-  levels check on its own grade's partition run (G4).
-- Slew limits (L39). The func and shift constraints of both levels and grades
-  set 150 ps on data and 60 ps on clock paths. `own-clock-slew` reads every
-  pin of the clock network at SS, TT and FF in func and shift, on each level
-  and flat, and fails on a partition whose leaf buffers are the kit's weakest
-  (480 ps). The worst pin reads 51.9 ps at SS.
-- Hold (L33, L34). Flat hold at FF is at least 10 ps on every path at both
-  grades (+12.1 ps). The boundary-clock check runs at SS and FF and bounds
-  each path as well as each class mean.
-- clk_cfg (L40). The top's eco stage sizes the clk_cfg delay cells on the
-  extracted, routed clock: +27.1 ps routed, +7.8 ps after at SS, -8.5 ps at FF.
-- The top's eco stage stops when its extraction fails, and its case
-  (`make ruston_slc-eco-case`) shows it.
-- Hand-off views of the one die, with func and shift SDCs of each grade at
-  SS, TT and FF, written and checked by `make handoff`.
-- Every own check passed at both grades in the clean build of commit
-  `26536cb`, each after failing on its case: scan shift, four-state reset,
-  SLVT share, floorplan, channels, both latencies, flat timing, partition
-  port groups, boundary clocks, clock slew, the enabled macro pair at 3 and
-  3.3 mW and the macro check. At commit `efc59f2` `own-ir-pair` had failed
-  at both grades, because it read the top's supply sources from
-  `signoff/ruston_slc.toml` alone, while they now stand in the shared
-  settings that it includes. Commit `6de1c17` corrected the script.
-- Design review findings G1, G3, G4, G5, L33, L34, L39 and L40 pass, and G2
-  does not apply, since no spare cycle is used (doc/design_review.rst).
-- CI passed on a clean clone of commit `52c1e03`, the tree of this README
-  but for this line and the last open point, in 1,101 s (exit 0), and at
-  commit `31d98ba` in 1,154 s beside the clean build of commit `26536cb`.
+- Spare cells in both levels, from the frozen release 2.0 RTL and
+  constraints and with release 2.0's outlines: 17 clusters in each
+  partition and 13 at the top, about 1% of each level's cells
+  (specification, section 13). All four configurations reach SIGNOFF PASS
+  in the clean build of commit `1ec0ecd`, with the lock check comparing
+  files in all four.
+- The spare census (`own-spares`) passes on both routed levels and fails
+  first on four cases: a spare output on tone_valid, a cluster removed, an
+  SLVT recipe and a spare flop behind a clock gate. It runs on the placed
+  partition in CI.
+- The base-layer comparison (`own-base-layers`) passes each level against
+  itself and fails on one moved and one resized cell, in its components
+  and in its layers below M1. It waits for the ECO release's layout.
+- Hand-off views of the spares (`slc_line.spares.txt`,
+  `ruston_slc.spares.txt`) and of the chains as routed (`slc_line.scan.def`,
+  `ruston_slc.scan.def`), the scan DEFs checked flop by flop against the
+  scan shift simulation and failing first on two swapped flops.
+- The hand-off constraints check compares figures written to 0.001 ps with
+  six decimals, against a 0.003 ps tolerance whose reason it states.
+- Scan shift, equivalence and the reset check cover the spare flops: the
+  flops are stitched into the chains, sign-off's equivalence check passes
+  on all four configurations, and `own-reset-x` simulates the routed
+  netlists.
+- Every other own check passed at both grades in the clean build: scan
+  shift, four-state reset, SLVT share, floorplan (starting utilization
+  56.30%, band 64.87% at placement, spare area on its own line), channels,
+  both latencies, flat timing, partition port groups, clock slew, the
+  enabled macro pair and the macro check.
+- Design review findings S1 to S5 of the spare plan are fixed
+  (doc/design_review.rst).
+- CI passed on a clean clone of commit `1ec0ecd` in 1,137 s (exit 0;
+  bench 295 s, mutants 623 s, spare census 2 s, early runs 160 s).
 
 Open:
 
-- The hand-off constraints check passes the TT files within its reading
-  tolerance of 0.05 ps (outputs lose 46.3 ps against a 46.2 ps spread, both
-  rounded). Its failing case (commit `b6e7a54`) came after the release
-  commit and ran on the development build.
-- The top's IR drop with the power taken at SS is 1.418% on VSS against its
-  1.5% share at 1.1 GHz, with the kit's resistances unchanged at 100 C
-  (runs/ir_ss.rst).
+- The boundary clock check fails at SS at both grades on three class
+  means: the partitions' tone credits into the ingress (+12.4 ps), the
+  merges (+12.3 ps) and the merges' ready into the partitions (-13.0 ps),
+  against 10 ps. Every class passes at FF, and every path is within 30 ps.
+  The spare flops changed the top's clock sinks, and the tree builder then
+  left the west margin's registers 22 ps early and the east margin's 9 ps
+  late against the partitions' registers at SS. Three attempts in the eco
+  stage, each a rule of its own (the margins' tap cells, a buffer in front
+  of each early margin's tap, the leaves above a late margin's taps),
+  brought the ingress within its limit but not the east margin (run record
+  Ruston-SLC spare cluster placement, section 6). The item stands in
+  signoff/pending.
+- clk_cfg's registers stand 12.4 ps before clk_core's at FF against 10 ps
+  (+0.7 ps at SS), because the eco stage's west-margin buffers moved
+  clk_core's mean after the clk_cfg chain had been sized. Sizing the chain
+  again after the margins found no better cell in a development run, which
+  is not committed. The item stands in signoff/pending.
+- Top hold at FF is +10.7 ps at both grades, 0.7 ps over its 10 ps margin,
+  against +12.1 ps in release 2.0. Flat hold is +12.3 ps.
+- The partition's band holds 64.87% at placement against 65%, as thin a
+  margin as release 2.0's 64.88%. Any change to the placement stage's
+  inputs moved it by about 0.4 point in the runs of the spare placement.
+- Both margins end routing over their 60% sizing aim (64.1% west, 62.8%
+  east), as release 2.0's west margin did (62.6%).
+- The row channels' spare flops join chains whose next links were already
+  long, up to 449 um at the top.
 - The fakeram macro has an abstract view with a typical corner only, so every
   macro timing, power and IR figure is an estimate, and DRC and LVS treat the
-  macro as a black box (the kit has no layout for it). ASAP7 has no antenna
-  rules. The sign-off DRC checks a sample of windows at both levels.
+  macro as a black box. ASAP7 has no antenna rules. The sign-off DRC checks a
+  sample of windows at both levels.
 - The pilot run keeps sg and sc unchanged in its in-flight STEP writes, so the
   rule that each follows the bounds of interface section 7 on its own is not
   exercised.
 - The decap cells lower only the dynamic drop, which no check analyses.
-- The hand-off views carry no scan chain order of their own, no Liberty model
-  of shift mode, and one SPEF, since the kit has one set of extraction rules.
 - The top's synthesis takes the partition as a black box without its timing
   view, so top paths into the partitions are first timed at placement.
 - Two own-check runs of different grades must not start side by side in one
-  build folder while a layout stage is out of date. Both then rebuild that
-  stage into the same files, and one of them read a half-written SPEF. `make
-  signoff` runs the grades one after the other.
+  build folder while a layout stage is out of date. `make signoff` runs the
+  grades one after the other. Four whole sign-off runs side by side exceed
+  the machine's memory; `make release` runs two at a time.
 
 ## Earlier releases
 
-Releases 1.0 to 1.3 are each built from their own commit, in a fresh clone
+Releases 1.0 to 2.0 are each built from their own commit, in a fresh clone
 with an empty build folder, by `make signoff` and then `make release`.
 
 | Release | Commit | Design |
@@ -250,16 +226,18 @@ with an empty build folder, by `make signoff` and then `make release`.
 | 1.1 | `1e77c2c` | outline derived from the contents, repeaters cut |
 | 1.2 | `891f0f0` | M9 pitch, decap cells, top clock tree |
 | 1.3 | `fb67fba` | release 1.2 with pilot-only tracking by ECO |
+| 2.0 | `26536cb` | one layout built to the 1.1 GHz grade, signed off at both grades |
 
     git clone REPOSITORY ruston-slc && cd ruston-slc
-    git checkout fb67fba          # or 891f0f0, 1e77c2c, d62be03
+    git checkout 26536cb          # or fb67fba, 891f0f0, 1e77c2c, d62be03
     make signoff && make release
 
 The lock check of each of these commits compares its testbench and limits
-with the locked copies, which now hold release 1.3's patched testbench and
-the 1.1 GHz grade's limits. It therefore reports the new locked testbench and
-limits, and fails against today's lock. Releases 1.0 and 1.1 also carry the
-top's older die-area goal of 148,800 um2.
+with the locked copies beside the clone. Releases 1.0 to 1.3 carry release
+1.2's testbench and the 1.0 GHz grade's limits, so their lock check fails
+against today's lock, which holds release 1.3's patched testbench and the
+1.1 GHz grade's limits. Release 2.0 passes it. Releases 1.0 and 1.1 also
+carry the top's older die-area goal of 148,800 um2.
 
 ## Building and testing
 
@@ -270,12 +248,12 @@ and mutant checks on both levels at 1.0 GHz. The bench runs once, since both
 grades share the RTL and the testbench. The unit, smoke, top, latency and
 pilot tests run in the background beside the bench and mutants. CI then
 places the partition at the 1.1 GHz constraints with its floorplan and scan
-checks and the trial report, proves the placed netlist equal to the RTL, runs
-the early sign-off of all four configurations and the macro check. On a clean
-clone at commit `52c1e03` it took 1,101 s (bench 260 s, mutants 598 s,
-placement 36 s, equivalence 10 s, early runs 179 s) and exited 0, and at
-commit `31d98ba`, beside a clean build of the release, 1,154 s. At commit `efc59f2`, on a machine that was also
-running whole sign-off runs, it had taken 1,916 s.
+checks and the trial report, runs the spare census and its four cases on
+the placed partition, proves the placed netlist equal to the RTL, runs the
+early sign-off of all four configurations and the macro check. On a clean
+clone at commit `1ec0ecd`, beside the clean build of release 2.1, it took
+1,137 s (bench 295 s, mutants 623 s, placement 28 s, spare census 2 s,
+equivalence 10 s, early runs 160 s) and exited 0.
 
 `make` builds both levels from RTL to GDS. `make signoff` builds them in the
 same way, runs the sign-off command whole on `slc_line`, `ruston_slc`,
@@ -286,14 +264,17 @@ hand-off views, the cell breakdown, the repeater census, the decap figures,
 the extraction comparison and the routed pictures. Every step runs, and the
 target fails at the end if any failed. `SIGNOFF_FLAGS=--record` renews
 runs/signoff.csv. `make release` then runs the release bars on all four
-configurations.
+configurations, the two grades of a level side by side.
 
 The own checks are scan shift through every chain, a four-state reset
 simulation, SLVT share, utilization and region density, channel widths, both
 latencies, flat timing across the hierarchy, the partition port groups flat
 against the views, the clock arrivals at both ends of every boundary path,
-the clock slew at every clock pin, static IR with an enabled macro pair and
-the macro check. `GRADE=1100` reads the 1.1 GHz runs and constraints and
+the clock slew at every clock pin, static IR with an enabled macro pair,
+the spare census, the base-layer comparison and the macro check.
+`make own-base-layers OWN_BASE_REFERENCE=DIR` compares the final layouts
+with those of another build folder, such as release 2.1's for a
+metal-only ECO on it. `GRADE=1100` reads the 1.1 GHz runs and constraints and
 writes `build/own_1100`. Any check can run alone, for example
 `make own-clock-slew GRADE=1100`. `make trial` reports the worst paths by
 group and the failing endpoints of each placed level. `make ir-ss` runs the
@@ -314,6 +295,8 @@ runs outside `make signoff`, at 1.1 GHz unless `IR_SS_GRADES="1000 1100"`.
 | `ruston_slc.spef`, `slc_line.spef` | parasitics of the sign-off runs' extraction |
 | `ruston_slc.{func,shift}.{ss,tt,ff}.sdc` | constraints of the 1.0 GHz grade, port budgets as numbers |
 | `ruston_slc_1100.{func,shift}.{ss,tt,ff}.sdc` | constraints of the 1.1 GHz grade |
+| `slc_line.spares.txt`, `ruston_slc.spares.txt` | spare cells: instance, master, place, domain, ties and chain neighbours |
+| `slc_line.scan.def`, `ruston_slc.scan.def` | scan chains as routed, spare flops included |
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the team's synthesis, layout, simulation and equivalence tools, which
