@@ -870,8 +870,8 @@ S2    fixed: own-spares traces spare clocks through buffers and inverters only
 S3    fixed: specification 13.5 names the gates that act as narrower gates
       as tied, and what a fix moves for the OAI22, AO21 and AOI221
 S4    fixed: specification 13.4 gives the margins at the end of routing with
-      spares, 63.9% (west) and 63.0% (east) on the development build of
-      commit aed81fd, under 65%, and calls the 60% of section 6.4 the sizing
+      spares, 64.0% (west) and 62.4% (east) in the clean build of commit
+      1ec0ecd, under 65%, and calls the 60% of section 6.4 the sizing
       aim, which release 2.0's west margin (62.6%) already exceeded
 S5    fixed: specification 2.4 gives the partition's chains as one for each
       quarter of the width, without equal lengths

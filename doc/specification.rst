@@ -2517,8 +2517,8 @@ of rows and 0.2 point of the east margin's 2,016.7 um2. The 60% of
 section 6.4 is the density at which the margins were sized, and release
 2.0's west margin already ended routing at 62.6%. The margins are held
 under the 65% of the partition's regions. With spares they end routing
-at 63.9% (west) and 63.0% (east) in the development build of commit
-aed81fd.
+at 64.0% (west) and 62.4% (east) in the clean build of commit 1ec0ecd,
+which adds the eco stage's 41 margin buffers to the west margin.
 
 The north strip overlaps both margins at the top corners, where a cell
 would stand in two regions, which sign-off's placement check rejects.

@@ -87,7 +87,7 @@ The grades share the layout and the RTL, so the figures below serve both.
 | SLVT share of cells, spares counted | 35% | 31.9% | 9.1% | `own-slvt` |
 | Partition starting utilization | 56% +/- 0.35% | 56.30% (62.7% placed, 65.6% routed) | .. | `own-floorplan` |
 | Partition regions at placement, spares counted | 65% | band 64.87%, column 63.65%, stripes 52.2 to 60.3% | .. | `own-floorplan` |
-| Top margins at the end of routing | 60% aim, 65% | .. | 64.1% west, 62.8% east | top's density report |
+| Top margins at the end of routing | 60% aim, 65% | .. | 64.0% west, 62.4% east | top's density report |
 | Channels between partitions | 10 um | .. | 9.864 to 9.936 um | `own-channels` |
 | Outline (die area goal) | 14,250 / 143,600 um2 | 14,224 um2 | 143,563 um2 | whole sign-off runs |
 | Tone rate, every line at once | 4,000 millicycles | 4,000 | 4,000 | testbench `workload` |
@@ -196,7 +196,7 @@ Open:
 - The partition's band holds 64.87% at placement against 65%, as thin a
   margin as release 2.0's 64.88%. Any change to the placement stage's
   inputs moved it by about 0.4 point in the runs of the spare placement.
-- Both margins end routing over their 60% sizing aim (64.1% west, 62.8%
+- Both margins end routing over their 60% sizing aim (64.0% west, 62.4%
   east), as release 2.0's west margin did (62.6%).
 - The row channels' spare flops join chains whose next links were already
   long, up to 449 um at the top.
