@@ -170,7 +170,10 @@ Closed:
 - Design review findings S1 to S5 of the spare plan are fixed
   (doc/design_review.rst).
 - CI passed on a clean clone of commit `1ec0ecd` in 1,137 s (exit 0;
-  bench 295 s, mutants 623 s, spare census 2 s, early runs 160 s).
+  bench 295 s, mutants 623 s, spare census 2 s, early runs 160 s), and on
+  a clean clone of commit `e36400d`, with the pending rows and the records,
+  in 1,238 s (exit 0). The commits after `e36400d` change only README and
+  document lines.
 
 Open:
 
