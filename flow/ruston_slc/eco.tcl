@@ -54,13 +54,13 @@ report_slack $slack_report routed
 # budgets from a partition register, and a balance struck at SS alone cost
 # the top's inputs 8 ps of hold there.
 # The cell in front of every partition pin is chosen so that the partitions'
-# registers (the pins' mean late arrival and the views' mean late latency)
-# meet the mean of the top's own clk_core registers. The register core's
+# registers (the pins' mean late arrival and the views' mean late latency at
+# the pins' slew) meet the mean of the top's own clk_core registers. The register core's
 # captures of the partitions' outputs hang on taps among the core's other
 # registers, and each group of them on one clock net is brought within 6 ps
 # of the partitions' access registers.
 set block [ord::get_db_block]
-set latencies {}
+set latency_table {}
 foreach corner $::env(CORNERS) {
   set latency_file $::env(PARTITION_VIEWS)/slc_line_[string tolower [dict get $corner_suffix $corner]]_latency.txt
   if {![file isfile $latency_file]} {
@@ -68,26 +68,73 @@ foreach corner $::env(CORNERS) {
   }
   set stream [open $latency_file]
   foreach line [split [read $stream] \n] {
-    if {[llength $line] == 4 && [string is double -strict [lindex $line 3]]} {
-      dict set latencies $corner [lindex $line 0] [lindex $line 3]
+    if {[llength $line] == 5 && [string is double -strict [lindex $line 4]]} {
+      set rows {}
+      if {[dict exists $latency_table $corner [lindex $line 0]]} {
+        set rows [dict get $latency_table $corner [lindex $line 0]]
+      }
+      dict set latency_table $corner [lindex $line 0] [linsert $rows end [lrange $line 2 4]]
+    } elseif {[string trim $line] ne "" && ![string match group* $line]} {
+      stage_failed "unread line in $latency_file: $line"
     }
   }
   close $stream
-  if {![dict exists $latencies $corner registers] || ![dict exists $latencies $corner access]} {
-    stage_failed "no late latency of all registers and the access registers in $latency_file"
+  foreach group {registers access credits merges ingress ready reset} {
+    if {![dict exists $latency_table $corner $group] || [llength [dict get $latency_table $corner $group]] < 2} {
+      stage_failed "no latencies of the partition's $group registers at two pin slews in $latency_file"
+    }
   }
 }
 
-proc mean_late_arrival {pins corner} {
+# Mean rising slew at the partitions' clk_core pins at one corner, midway
+# between early and late
+proc line_slew {corner} {
+  set total 0.0
+  foreach pin $::line_pins {
+    with_output_to_variable slews {report_slews -corner $corner $pin}
+    if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $slews -> early late]} {
+      stage_failed "no slew at [get_full_name $pin] at the $corner corner"
+    }
+    set total [expr {$total + ($early + $late) / 2.0}]
+  }
+  return [expr {$total / [llength $::line_pins]}]
+}
+
+# The partition's mean latency of a register group, late or midway, at the
+# slew that the top drives into the partitions' pins, interpolated in the
+# views' table (and carried on its last step beyond it)
+proc partition_latency {corner group column} {
+  set slew [line_slew $corner]
+  set rows [lsort -real -index 0 [dict get $::latency_table $corner $group]]
+  set index [expr {$column eq "late" ? 2 : 1}]
+  set segment [lrange $rows end-1 end]
+  for {set i 1} {$i < [llength $rows]} {incr i} {
+    if {$slew <= [lindex $rows $i 0]} {
+      set segment [lrange $rows [expr {$i - 1}] $i]
+      break
+    }
+  }
+  lassign $segment low high
+  set fraction [expr {($slew - [lindex $low 0]) / ([lindex $high 0] - [lindex $low 0])}]
+  return [expr {[lindex $low $index] + $fraction * ([lindex $high $index] - [lindex $low $index])}]
+}
+
+# Mean clk_core arrival of the pins at one corner, late or midway between
+# early and late
+proc mean_arrival {pins corner column} {
   set total 0.0
   foreach pin $pins {
     with_output_to_variable arrivals {report_arrival -scene $corner -digits 3 $pin}
-    if {![regexp {\(clk_core \^\) r [-0-9.]+:([-0-9.]+)} $arrivals -> late]} {
-      stage_failed "no late clk_core arrival at [get_full_name $pin] at the $corner corner"
+    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $arrivals -> early late]} {
+      stage_failed "no clk_core arrival at [get_full_name $pin] at the $corner corner"
     }
-    set total [expr {$total + $late}]
+    set total [expr {$total + ($column eq "late" ? $late : ($early + $late) / 2.0)}]
   }
   return [expr {$total / [llength $pins]}]
+}
+
+proc mean_late_arrival {pins corner} {
+  mean_arrival $pins $corner late
 }
 
 set access_groups {}
@@ -123,7 +170,7 @@ foreach corner $::env(CORNERS) {
 proc line_errors {} {
   set errors {}
   foreach corner $::env(CORNERS) {
-    dict set errors $corner [expr {[mean_late_arrival $::line_pins $corner] + [dict get $::latencies $corner registers]
+    dict set errors $corner [expr {[mean_late_arrival $::line_pins $corner] + [partition_latency $corner registers late]
                                    - [dict get $::top_means $corner]}]
   }
   return $errors
@@ -166,7 +213,7 @@ proc access_errors {net} {
   set errors {}
   foreach corner $::env(CORNERS) {
     dict set errors $corner [expr {[mean_late_arrival $pins $corner]
-                                   - [mean_late_arrival $::line_pins $corner] - [dict get $::latencies $corner access]}]
+                                   - [mean_late_arrival $::line_pins $corner] - [partition_latency $corner access late]}]
   }
   return $errors
 }
@@ -191,9 +238,10 @@ use_line_cell $line_cell
 # at SS and 6 ps after them at FF once routed and extracted. The chain is
 # all cells and loses more of its delay from SS to FF than the clk_core tree,
 # which is largely wire, so a chain that meets clk_core at SS comes out about
-# 12 ps early at FF. Each cell of the chain, from the pin on, therefore takes
-# the LVT buffer that brings the larger of the two corners' differences down
-# most.
+# 12 ps early at FF. The chain is sized in the repair below, after every
+# change to the clk_core tree, since the margins' balance moves clk_core's
+# mean: sized before it, a chain that stood at -9.1 ps at FF ended at
+# -12.4 ps once the west margin's delay buffers were in.
 proc report_cfg_balance {stream label} {
   foreach corner $::env(CORNERS) {
     set core [mean_clock_arrival clk_core $corner]
@@ -236,66 +284,126 @@ set core_means {}
 foreach corner $::env(CORNERS) {
   dict set core_means $corner [mean_clock_arrival clk_core $corner]
 }
-set cfg_cells [lmap cell $cfg_chain {get_property $cell ref_name}]
-set best_error [cfg_error]
-foreach cell $cfg_chain {
-  set best [get_property $cell ref_name]
-  foreach type $clock_cells {
-    replace_cell $cell $type
-    set error [cfg_error]
-    if {$error < $best_error - 0.5} {
-      set best $type
-      set best_error $error
-    }
-  }
-  replace_cell $cell $best
-}
-set cfg_sizes [lmap cell $cfg_chain {get_property $cell ref_name}]
-set counts {}
-foreach type $cfg_sizes {
-  dict incr counts [lindex [split $type _] 0]
-}
-puts $slack_report [format "clk_cfg chain       %d cells: %s" [llength $cfg_chain] \
-  [join [lmap {type count} $counts {string cat "$count $type"}] ", "]]
-report_cfg_balance $slack_report chosen
-foreach cell $cfg_chain type $cfg_cells {
-  replace_cell $cell $type
-}
+set cfg_routed_error [cfg_error]
 
-# Margins' registers against the partitions' registers at each corner. The
-# tree builder balances the margins' taps with the partition pins only
-# through the tree's own estimate, and each margin's registers ended up to
-# 17 ps from the partitions' registers once routed, against the boundary
-# clocks' limit of 10 ps on a class mean. Each margin's taps then take the
-# LVT cell that brings its larger error down most, with the partition pins'
-# cell chosen above.
-set margin_pins {}
-set margin_taps {}
-foreach margin {west_margin east_margin} {
+# -----------------------------------------------------------------------------
+# Margins against the partitions' interface registers
+# -----------------------------------------------------------------------------
+# The boundary clocks are judged by class, each class on the registers at
+# the two ends of its paths, midway between early and late. The partitions'
+# interface registers stand 5 to 8 ps before the mean of all their
+# registers, so a margin balanced to that mean came out 5 to 6 ps late
+# against them: an east margin read +7.0 ps here and +12.3 ps (merges) and
+# -13.0 ps (ready) in the boundary check at SS.
+# Each margin is therefore measured on its own interface registers against
+# the partitions' registers of the same interfaces (the views' interface
+# latencies): the west margin on the ingress registers that launch into the
+# partitions and the credit registers that capture from them, the east
+# margin on the merge registers that capture and the ready registers that
+# launch. A margin's error is the mean of its two classes' errors, a
+# positive one being a late margin, and tells in which direction it moves;
+# its balance is judged on the worse of the two classes (below).
+set partition_inputs  {ingress {tone_valid tone_data*} ready {dec_ready rpt_ready} reset rst_n}
+set partition_outputs {credits tone_credit merges {dec_valid dec_word* rpt_valid rpt_sample*}}
+set line_cells [get_cells -filter "ref_name == slc_line" *]
+set interface_pins {}
+dict for {group ports} $partition_inputs {
   set pins {}
-  set taps {}
-  foreach inst [[$block findGroup $margin] getInsts] {
-    set name [$inst getName]
-    if {[string match clkbuf_tap* $name]} {
-      lappend taps $name
-    } elseif {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"} {
-      lappend pins [get_pins $name/CLK]
+  foreach port $ports {
+    foreach pin [get_fanin -to [lmap cell $line_cells {get_pins [get_full_name $cell]/$port}] -startpoints_only -flat] {
+      if {![get_property $pin is_port] && [get_property $pin is_register_clock] && $pin ni $pins} {
+        lappend pins $pin
+      }
     }
   }
-  if {[llength $pins] == 0 || [llength $taps] == 0} {
-    stage_failed "no registers or no clock taps in $margin"
+  dict set interface_pins $group $pins
+}
+dict for {group ports} $partition_outputs {
+  set names {}
+  foreach port $ports {
+    foreach pin [get_fanout -from [lmap cell $line_cells {get_pins [get_full_name $cell]/$port}] -endpoints_only -flat] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] != 1 || [get_property $cell ref_name] eq "slc_line"} {
+        continue
+      }
+      set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+      if {[llength $clock_pin] == 1} {
+        dict set names [get_full_name $clock_pin] 1
+      }
+    }
   }
-  dict set margin_pins $margin $pins
-  dict set margin_taps $margin $taps
+  dict set interface_pins $group [lmap name [dict keys $names] {get_pins $name}]
+}
+dict for {group pins} $interface_pins {
+  if {[llength $pins] == 0} {
+    stage_failed "no top register on the partitions' $group interface"
+  }
+}
+set margin_classes {west_margin {ingress credits} east_margin {merges ready}}
+
+# The top's interface registers after the partitions' at each corner
+proc class_errors {class} {
+  set errors {}
+  foreach corner $::env(CORNERS) {
+    dict set errors $corner [expr {[mean_arrival [dict get $::interface_pins $class] $corner middle]
+                                   - [mean_arrival $::line_pins $corner middle]
+                                   - [partition_latency $corner $class middle]}]
+  }
+  return $errors
 }
 
 proc margin_errors {margin} {
   set errors {}
   foreach corner $::env(CORNERS) {
-    dict set errors $corner [expr {[mean_late_arrival [dict get $::margin_pins $margin] $corner]
-                                   - [mean_late_arrival $::line_pins $corner] - [dict get $::latencies $corner registers]}]
+    dict set errors $corner 0.0
+  }
+  set classes [dict get $::margin_classes $margin]
+  foreach class $classes {
+    dict for {corner error} [class_errors $class] {
+      dict set errors $corner [expr {[dict get $errors $corner] + $error / [llength $classes]}]
+    }
   }
   return $errors
+}
+
+# The larger class error of a margin over both corners: what its balance
+# must bring down. A margin's own registers need not move together: its
+# credit registers hang on taps of their own, and a balance of the mean of
+# the two classes left the ingress and the credits each 8 ps off at SS,
+# in opposite directions.
+proc margin_measure {margin} {
+  set worst 0.0
+  foreach class [dict get $::margin_classes $margin] {
+    set worst [expr {max($worst, [larger_error [class_errors $class]])}]
+  }
+  return $worst
+}
+
+# The boundary check's class means, estimated: inputs of the partitions are
+# read from the top's launch to the partitions' capture, outputs the other
+# way round.
+proc report_classes {stream label} {
+  foreach class {ingress credits merges ready reset} {
+    set errors [class_errors $class]
+    if {$class in {ingress ready reset}} {
+      set errors [dict map {corner error} $errors {expr {-$error}}]
+    }
+    puts $stream [format "boundary class      %-8s capture after launch %s, %s" $class [format_errors $errors] $label]
+  }
+}
+
+set margin_taps {}
+foreach margin {west_margin east_margin} {
+  set taps {}
+  foreach inst [[$block findGroup $margin] getInsts] {
+    if {[string match clkbuf_tap* [$inst getName]]} {
+      lappend taps [$inst getName]
+    }
+  }
+  if {[llength $taps] == 0} {
+    stage_failed "no clock taps in $margin"
+  }
+  dict set margin_taps $margin $taps
 }
 
 # An empty type puts back each tap's own cell.
@@ -324,17 +432,18 @@ dict for {margin taps} $margin_taps {
     dict set tap_cells $name [get_property [get_cells $name] ref_name]
   }
 }
+report_classes $slack_report routed
 use_line_cell $best_cell
 set margin_cells {}
 foreach margin {west_margin east_margin} {
   set best_margin_cell  ""
-  set best_margin_error [larger_error [margin_errors $margin]]
-  puts $slack_report [format "margin taps         %-20s %s registers from the partitions' %s" as_built $margin \
+  set best_margin_error [margin_measure $margin]
+  puts $slack_report [format "margin taps         %-20s %s interface registers from the partitions' %s" as_built $margin \
     [format_errors [margin_errors $margin]]]
   if {$best_margin_error > 6.0} {
     foreach type $clock_cells {
       use_margin_cell $margin $type
-      set error [larger_error [margin_errors $margin]]
+      set error [margin_measure $margin]
       if {$error < $best_margin_error - 1.0 && [margin_slew $margin] <= 50} {
         set best_margin_cell  $type
         set best_margin_error $error
@@ -346,9 +455,9 @@ foreach margin {west_margin east_margin} {
 }
 use_line_cell $line_cell
 
-set missed [expr {[llength $access_off] > 0 || $best_cell ne $line_cell || $cfg_sizes ne $cfg_cells
+set missed [expr {[llength $access_off] > 0 || $best_cell ne $line_cell || $cfg_routed_error > 6.0
                  || [join [dict values $margin_cells] ""] ne ""
-                 || [tcl::mathfunc::max {*}[lmap margin {west_margin east_margin} {larger_error [margin_errors $margin]}]] > 6.0
+                 || [tcl::mathfunc::max {*}[lmap margin {west_margin east_margin} {margin_measure $margin}]] > 6.0
                  || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 # Hold is repaired 2 ps over the 10 ps margin, because flat timing counts
 # the input ports' budgets from a partition register and reads their hold
@@ -378,7 +487,7 @@ use_line_cell $best_cell
 puts $slack_report [format "partition pins      %-20s partitions' registers from the top's %s" $best_cell [format_errors [line_errors]]]
 dict for {margin type} $margin_cells {
   use_margin_cell $margin $type
-  puts $slack_report [format "margin taps         %-20s %s registers from the partitions' %s" \
+  puts $slack_report [format "margin taps         %-20s %s interface registers from the partitions' %s" \
     [expr {$type eq "" ? "as_built" : $type}] $margin [format_errors [margin_errors $margin]]]
 }
 
@@ -403,12 +512,12 @@ foreach margin {west_margin east_margin} {
     lappend delays [get_full_name $delay]
   }
   set best_type  BUFx2_ASAP7_75t_L
-  set best_error [larger_error [margin_errors $margin]]
+  set best_error [margin_measure $margin]
   foreach type $clock_cells {
     foreach name $delays {
       replace_cell [get_cells $name] $type
     }
-    set error [larger_error [margin_errors $margin]]
+    set error [margin_measure $margin]
     if {$error < $best_error - 0.5} {
       set best_type  $type
       set best_error $error
@@ -418,14 +527,9 @@ foreach margin {west_margin east_margin} {
     replace_cell [get_cells $name] $best_type
     set_dont_touch [get_cells $name]
   }
-  puts $slack_report [format "margin delays       %-20s %s, %d cells, registers from the partitions' %s" \
+  puts $slack_report [format "margin delays       %-20s %s, %d cells, interface registers from the partitions' %s" \
     $best_type $margin [llength $delays] [format_errors [margin_errors $margin]]]
 }
-
-foreach cell $cfg_chain type $cfg_sizes {
-  replace_cell $cell $type
-}
-set_dont_touch $cfg_chain
 
 # The captures' taps and the leaf buffers above them, from the leaves down,
 # take the LVT cell that brings the sum of the groups' larger errors down
@@ -507,29 +611,131 @@ foreach net $access_off {
     [join [concat [llength $buffers] cells [lmap buffer $buffers {get_property $buffer ref_name}]]] [format_errors [access_errors $net]]]
 }
 
-# A margin still late by over 3 ps at both corners has the leaf buffers
-# above its taps sized, each to the LVT cell that brings its larger error
-# down most. Its boundary paths run from or to the partitions' output
-# registers, which stand a few ps before the partitions' mean.
-foreach margin {west_margin east_margin} {
-  set errors [margin_errors $margin]
-  if {[larger_error $errors] <= 3.0 || [tcl::mathfunc::min {*}[dict values $errors]] <= 0} {
-    continue
-  }
-  set leaves {}
-  foreach name [dict get $margin_taps $margin] {
-    set driver [get_cells -quiet -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/A]] -filter "direction == output"]]
-    if {[llength $driver] == 1 && [string match clkbuf* [get_full_name $driver]] && [get_full_name $driver] ni $leaves} {
-      lappend leaves [get_full_name $driver]
+# A margin with a class still over 2 ps at either corner has the clock
+# buffers above its taps sized, from the highest one down, and then the
+# taps of its interface registers, each to the LVT cell that brings the
+# margin's worst class error down most. A buffer counts as
+# the margin's when every register and tap below it is the margin's: a
+# buffer above the reset pipeline's registers, which stand in no region,
+# moved the reset class by 3.5 ps. Sizing the leaves alone moved the east
+# margin by less than 0.5 ps, while most of its delay lies above them: a
+# BUFx4 at the ninth level took 44 ps at SS for 745 of its 1,635
+# registers. The 2 ps leave room for the step from these estimates to the
+# boundary check, which read the classes within 1 ps of them once the
+# partitions' latencies were taken at the pins' slew.
+proc margin_sinks_only {inst margin} {
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set sink [$load getInst]
+    if {[[$sink getMaster] isBlock]} {
+      return 0
+    }
+    if {[string match clkbuf* [$sink getName]] && ![string match clkbuf_tap* [$sink getName]]} {
+      if {![margin_sinks_only $sink $margin]} {
+        return 0
+      }
+      continue
+    }
+    set group [$sink getGroup]
+    if {$group eq "NULL" || [$group getName] ne $margin} {
+      return 0
     }
   }
-  set measure [list apply {{margin} {larger_error [margin_errors $margin]}} $margin]
-  foreach name $leaves {
-    choose_cell [get_cells $name] $measure
-  }
-  puts $slack_report [format "margin leaves       %-20s %s, %d cells, registers from the partitions' %s" \
-    sized $margin [llength $leaves] [format_errors [margin_errors $margin]]]
+  return 1
 }
+
+foreach margin {west_margin east_margin} {
+  if {[margin_measure $margin] <= 2.0} {
+    continue
+  }
+  # Buffers above the taps, level by level up to the last that is the
+  # margin's alone
+  set levels {}
+  set level [dict get $margin_taps $margin]
+  while {[llength $level] > 0} {
+    set above {}
+    foreach name $level {
+      set driver [[[[$block findInst $name] findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[string match clkbuf* [$inst getName]] && ![string match clkbuf_tap* [$inst getName]]
+          && [$inst getName] ni $above && [margin_sinks_only $inst $margin]} {
+        lappend above [$inst getName]
+      }
+    }
+    if {[llength $above] > 0} {
+      set levels [linsert $levels 0 $above]
+    }
+    set level $above
+  }
+  # and last the taps of the margin's interface registers, one by one
+  set interface_cells {}
+  foreach class [dict get $margin_classes $margin] {
+    foreach pin [dict get $interface_pins $class] {
+      dict set interface_cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  set interface_taps {}
+  foreach name [dict get $margin_taps $margin] {
+    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
+      if {[dict exists $interface_cells [get_full_name [get_cells -of_objects $load]]]} {
+        lappend interface_taps $name
+        break
+      }
+    }
+  }
+  lappend levels $interface_taps
+  set measure [list margin_measure $margin]
+  set sized 0
+  foreach level $levels {
+    foreach name $level {
+      set before [get_property [get_cells $name] ref_name]
+      if {[choose_cell [get_cells $name] $measure] ne $before} {
+        incr sized
+      }
+    }
+  }
+  puts $slack_report [format "margin tree         %-20s %s, %d of %d buffers in %d levels and %d taps resized, interface registers from the partitions' %s, worst class %.1f ps" \
+    sized $margin $sized [llength [concat {*}$levels]] [expr {[llength $levels] - 1}] [llength $interface_taps] \
+    [format_errors [margin_errors $margin]] [margin_measure $margin]]
+}
+
+# The clk_cfg chain, from the pin on, takes for each cell the LVT buffer
+# that brings the larger of the two corners' differences from clk_core's
+# mean down most, now that clk_core's tree is final.
+foreach corner $::env(CORNERS) {
+  dict set core_means $corner [mean_clock_arrival clk_core $corner]
+}
+report_cfg_balance $slack_report "clk_core tree balanced"
+# Two passes, since the first cells are chosen before the later ones move.
+set best_error [cfg_error]
+foreach pass {1 2} {
+  foreach cell $cfg_chain {
+    unset_dont_touch $cell
+    set best [get_property $cell ref_name]
+    foreach type $clock_cells {
+      replace_cell $cell $type
+      set error [cfg_error]
+      if {$error < $best_error - 0.2} {
+        set best $type
+        set best_error $error
+      }
+    }
+    replace_cell $cell $best
+    set_dont_touch $cell
+  }
+}
+set counts {}
+foreach cell $cfg_chain {
+  dict incr counts [lindex [split [get_property $cell ref_name] _] 0]
+}
+puts $slack_report [format "clk_cfg chain       %d cells: %s" [llength $cfg_chain] \
+  [join [lmap {type count} $counts {string cat "$count $type"}] ", "]]
+report_cfg_balance $slack_report chosen
 
 # Slew and load are repaired on the extracted routes, with a margin for the
 # wires that the ECO route changes. Placement estimates had passed nets that
@@ -566,10 +772,11 @@ dict for {net pins} $access_groups {
     $net [dict size $pins] [format_errors [access_errors $net]]]
 }
 foreach margin {west_margin east_margin} {
-  puts $slack_report [format "margin taps         %-20s %s registers from the partitions' %s, extracted" \
+  puts $slack_report [format "margin taps         %-20s %s interface registers from the partitions' %s, extracted" \
     [expr {[dict get $margin_cells $margin] eq "" ? "as_built" : [dict get $margin_cells $margin]}] $margin \
     [format_errors [margin_errors $margin]]]
 }
+report_classes $slack_report extracted
 report_cfg_balance $slack_report extracted
 close $slack_report
 foreach corner $::env(CORNERS) {

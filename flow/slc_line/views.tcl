@@ -58,9 +58,18 @@ if {[report_clock_slew $clock_slew_report $::env(CLOCK_SLEW_LIMIT)] > 0} {
 # ---------------------------------------------------------------------------
 
 # The timing model gives only the latest register, so the mean clock latency
-# of all registers and of those that launch the access outputs are written
-# beside it, late and midway between early and late, for the top's clock
-# balance.
+# of all registers, and of the registers on each interface that crosses to
+# the top, are written beside it, late and midway between early and late,
+# for the top's clock balance. The interface groups are the registers that
+# launch the access, credit and merge outputs and those that capture the
+# ingress, ready and reset inputs: they stand a few picoseconds from the mean of
+# all registers, and the top's boundary clocks are judged on them.
+# The latencies grow with the slew at the clk_core pin, by about 0.3 ps for
+# each picosecond at SS, and the top drives the pin at 15 to 17 ps there, so
+# they are written for pin slews of 0 to 40 ps and the top reads them at
+# the slew that it drives. Read at the ideal slew alone, they put the
+# partitions' interface registers 4.4 ps (SS) and 2 ps (FF) earlier than
+# flat timing of the routed levels found them.
 proc mean_latency {clock_pins} {
   set middle 0.0
   set late 0.0
@@ -71,23 +80,52 @@ proc mean_latency {clock_pins} {
   return [format "%.2f %.2f" [expr {$middle / [llength $clock_pins]}] [expr {$late / [llength $clock_pins]}]]
 }
 
-set all_clock_pins [get_pins -of_objects [all_registers -clock clk_core] -filter "is_register_clock == 1"]
-set access_clock_pins {}
-foreach pin [get_fanin -to [get_ports {acc_done acc_rdata* held_update busy}] -startpoints_only -flat] {
-  if {[get_property $pin is_port]} {
-    continue
+# Clock pins of the registers that launch the given outputs
+proc launch_clock_pins {ports} {
+  set found {}
+  foreach pin [get_fanin -to [get_ports $ports] -startpoints_only -flat] {
+    if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
+      lappend found $pin
+    }
   }
-  if {[get_property $pin is_register_clock]} {
-    lappend access_clock_pins $pin
+  return $found
+}
+
+# Clock pins of the registers that capture the given inputs
+proc capture_clock_pins {ports} {
+  set found {}
+  foreach pin [get_fanout -from [get_ports $ports] -endpoints_only -flat] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set clock [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+    if {[llength $clock] == 1 && [get_full_name $clock] ni $found} {
+      lappend found [get_full_name $clock]
+    }
   }
+  return [lmap name $found {get_pins $name}]
 }
-if {[llength $all_clock_pins] == 0 || [llength $access_clock_pins] == 0} {
-  stage_failed "no register clock pins for the latency file"
-}
+
+set groups [list \
+  registers [get_pins -of_objects [all_registers -clock clk_core] -filter "is_register_clock == 1"] \
+  access    [launch_clock_pins {acc_done acc_rdata* held_update busy}] \
+  credits   [launch_clock_pins tone_credit] \
+  merges    [launch_clock_pins {dec_valid dec_word* rpt_valid rpt_sample*}] \
+  ingress   [capture_clock_pins {tone_valid tone_data*}] \
+  ready     [capture_clock_pins {dec_ready rpt_ready}] \
+  reset     [capture_clock_pins rst_n]]
 set stream [open $view_dir/${view_name}_latency.txt w]
-puts $stream "group     registers middle_ps late_ps"
-puts $stream [format "registers %9d %s" [llength $all_clock_pins] [mean_latency $all_clock_pins]]
-puts $stream [format "access    %9d %s" [llength $access_clock_pins] [mean_latency $access_clock_pins]]
+puts $stream "group     registers pin_slew_ps middle_ps late_ps"
+foreach slew {0 10 20 30 40} {
+  set_input_transition $slew [get_ports clk_core]
+  foreach {group pins} $groups {
+    if {[llength $pins] == 0} {
+      stage_failed "no register clock pins of the group $group for the latency file"
+    }
+    puts $stream [format "%-9s %9d %11d %s" $group [llength $pins] $slew [mean_latency $pins]]
+  }
+}
 close $stream
 puts [exec cat $view_dir/${view_name}_latency.txt]
 
