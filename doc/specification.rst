@@ -995,9 +995,10 @@ and the top's own meet on average.
 
 The tree is built on placement estimates, which set the partitions and
 the top's registers up to 10 ps apart once the tree is routed and
-extracted, so the eco stage balances it again on the extracted clock at
-SS. Each partition's views give the mean late latency of all its
-registers and of the registers that launch its access outputs. The cell
+extracted, so the eco stage balances it again on the extracted clock, at
+SS in release 1.2 and at SS and FF from release 2.0. Each partition's
+views give the mean late latency of all its registers and of the
+registers that launch its access outputs. The cell
 in front of every partition pin is chosen among the LVT buffers so that
 the mean of the partition pins' arrival and the first latency comes
 nearest the mean arrival of the top's own clk_core registers. The
@@ -1005,6 +1006,26 @@ register core's captures of the access outputs (51 registers) hang on
 taps among the core's other registers, and a group of them on one clock
 net that lies more than 6 ps before the partitions' access registers
 gets BUFx2 cells in front of its loads until it lies within 6 ps.
+
+From release 2.1 at commit e8deb53 the views give these latencies, and
+those of the partition's interface registers (the registers that capture
+the ingress, ready and reset inputs and launch the credit and merge
+outputs), each at clk_core pin slews of 0 to 40 ps. A partition
+register's latency grows by about 0.3 ps for each picosecond of slew at
+its pin at SS, and the top drives the pins at 15 to 17 ps there, so the
+eco stage reads the latencies at the slew that it drives. It then
+balances each margin on the boundary clocks' own terms: the west margin
+on its ingress and credit registers, the east margin on its merge and
+ready registers, each against the partitions' registers of the same
+interface, midway between early and late. A margin is judged on the
+worse of its two classes at SS and FF. The tap cells of a margin are
+chosen first; a margin still early by over 6 ps at both corners gets a
+buffer in front of each tap; and a margin with a class still over 2 ps
+has every clock buffer whose registers are all the margin's sized, from
+the highest one down, and then the taps of its interface registers one
+by one. The eco stage's figures then lie within 1 ps of the boundary
+check's class means. The run record Ruston-SLC spare cluster placement,
+section 6, gives the runs that led to this rule.
 
 The figures of the tree are given below, from the whole sign-off runs
 of the clean builds of releases 1.0, 1.1 and 1.2. Skew is the spread of
@@ -1164,6 +1185,19 @@ u_reg_core.acc_wdata[20]) and its worst hold +14.5 ps at FF
 +10.7 ps at worst over the whole top. The chain is not sized again on the
 extracted clock, as the cells in front of the partition pins and the
 access captures are in the eco stage (section 7.2).
+
+From release 2.0 the eco stage sizes each cell of the chain, from the pin
+on, to the LVT buffer that brings the larger of the two corners'
+differences from clk_core's mean down most, on the extracted clock. From
+release 2.1 at commit e8deb53 it does so last, after every change to
+clk_core's tree, in two passes: sized before the margins' balance, the
+chain of release 2.1 at commit 1ec0ecd stood 12.4 ps before clk_core at
+FF once that balance had moved clk_core's mean. The chain is all cells,
+and its delay falls more from SS to FF than clk_core's tree, which is
+largely wire, so the two corners' differences lie 17 to 18 ps apart and
+the best chain stands about 9 ps from clk_core at each: +8.5 ps at SS and
+-8.9 ps at FF in the eco stage's extracted report of the development
+build of commit e8deb53, against the 10 ps target.
 
 7.4 Hold margin
 ---------------
@@ -2518,7 +2552,9 @@ section 6.4 is the density at which the margins were sized, and release
 2.0's west margin already ended routing at 62.6%. The margins are held
 under the 65% of the partition's regions. With spares they end routing
 at 64.0% (west) and 62.4% (east) in the clean build of commit 1ec0ecd,
-which adds the eco stage's 41 margin buffers to the west margin.
+which adds the eco stage's 41 margin buffers to the west margin, and at
+63.7% and 62.4% in the clean build of commit e8deb53, whose eco stage
+sizes the margins' clock buffers instead (section 7.2).
 
 The north strip overlaps both margins at the top corners, where a cell
 would stand in two regions, which sign-off's placement check rejects.
@@ -2657,11 +2693,11 @@ Figure                              2.0,       2.1,       2.0,       2.1,
                                     1.0 GHz    1.0 GHz    1.1 GHz    1.1 GHz
 ==================================  =========  =========  =========  =========
 Setup at SS, partition (ps)         +77.2      +71.1      +24.5      +29.1
-Setup at SS, top (ps)               +54.2      +60.0      +13.3      +19.1
-Setup at SS, flat (ps)              +55.8      +54.2      +14.8      +13.3
+Setup at SS, top (ps)               +54.2      +53.8      +13.3      +12.8
+Setup at SS, flat (ps)              +55.8      +46.3      +14.8      +5.3
 Hold at FF, partition (ps)          +12.8      +12.3      +12.8      +12.3
-Hold at FF, top (ps)                +12.1      +10.7      +12.1      +10.7
-Hold at FF, flat (ps)               +12.1      +12.3      +12.1      +12.3
+Hold at FF, top (ps)                +12.1      +11.0      +12.1      +11.0
+Hold at FF, flat (ps)               +12.1      +11.8      +12.1      +11.8
 Clock slew at SS, partition (ps)    45.6       45.3       45.6       45.3
 Clock slew at SS, top (ps)          51.9       50.8       51.9       50.8
 Data slew at SS, partition (ps)     104.6      107.6      104.6      107.6
@@ -2671,7 +2707,7 @@ SLVT share, top (%)                 11.4       9.1        11.4       9.1
 Static IR at TT, partition (%)      0.212      0.194      0.232      0.214
 Static IR at TT, top (%)            1.058      1.073      1.147      1.164
 Cell area, partition (um2)          3,474.2    3,511.5    3,474.2    3,511.5
-Cell area, top (um2)                2,744.0    2,790.8    2,744.0    2,790.8
+Cell area, top (um2)                2,744.0    2,786.9    2,744.0    2,786.9
 Partition utilization, placed (%)   62.2       62.7       62.2       62.7
 Partition utilization, routed (%)   65.0       65.6       65.0       65.6
 Band at placement (%)               64.9       64.87      64.9       64.87
@@ -2681,7 +2717,7 @@ Column at placement (%)             63.1       63.65      63.1       63.65
 Leakage at TT, partition (mW)       1.642      1.652      1.642      1.652
 Leakage at TT, top (mW)             0.055      0.045      0.055      0.045
 Power at TT, partition (mW)         10.82      10.98      11.74      11.91
-Power at TT, top (mW)               93.75      94.78      101.77     102.89
+Power at TT, top (mW)               93.75      94.68      101.77     102.79
 Flops, partition                    1,936      1,970      1,936      1,970
 Flops, top's own                    2,852      2,878      2,852      2,878
 ==================================  =========  =========  =========  =========
@@ -2693,7 +2729,7 @@ are those of the placement stage's report. Leakage and power are those
 of sign-off's power check. The partition's leakage includes the twelve
 macros' 1.547 mW, and the top's covers its own cells only. Power and IR
 rest on the fakeram's typical-only view and are estimates. Release 2.1's
-figures are those of its clean build of commit 1ec0ecd. Its cell areas
+figures are those of its clean build of commit e8deb53. Its cell areas
 include the spares (35.7 um2 in the partition, 27.3 um2 at the top), and
 its flops the spare flops (34 and 26). Sign-off's size check counts the
 synthesized netlist, which holds no spare.
@@ -2701,9 +2737,17 @@ synthesized netlist, which holds no spare.
 The spares cost 1.0% of each level's cell area, 0.5 point of the
 partition's placed utilization and 0.6 point routed, and 0.01 mW of the
 partition's leakage. The top's leakage fell, because its repairs took
-fewer SLVT cells on this placement. Two targets are missed at the top:
-the boundary clock check at SS (credits +12.4, merges +12.3, ready
--13.0 ps against 10 ps) and clk_cfg against clk_core at FF (-12.4 ps
-against 10 ps). The run record Ruston-SLC spare cluster placement,
-section 6, gives the cause and the attempts. Top hold at FF fell from
-+12.1 to +10.7 ps, within its 10 ps margin.
+fewer SLVT cells on this placement. Every target of release 2.0 holds at
+both grades. The spares changed the top's clock sinks, and the first
+release run of release 2.1, at commit 1ec0ecd, missed the boundary clock
+check at SS (credits +12.4, merges +12.3, ready -13.0 ps against 10 ps)
+and clk_cfg against clk_core at FF (-12.4 ps). Commit e8deb53 balances
+the margins on their interface registers (section 7.2) and sizes the
+clk_cfg chain last (section 7.3): every class mean then lies within
+4.1 ps at SS and FF, and clk_cfg at +8.5 ps (SS) and -8.9 ps (FF). The
+balance moved the east margin's registers about 12 ps earlier against the
+port budgets' reference, which cost the top 6 ps of setup and flat timing
+8 ps, on the path from the input rpt_ready into the east margin. The run
+record Ruston-SLC spare cluster placement, section 6, gives the cause and
+the attempts. Top hold at FF fell from +12.1 to +11.0 ps, within its 10 ps
+margin.

@@ -239,8 +239,17 @@ b4     ruston_slc  eco stage sizes each margin's taps       boundary clocks over
                                                             less
 b5     ruston_slc  b4 with a buffer in front of each west   SS credits, merges, ready over   (2)
                    margin tap                               by 2.3 to 3.0 ps; FF within
-b6     ruston_slc  b5 with the east margin's leaves sized   as b5, kept; clk_cfg -12.4 ps    (2)
-                                                            at FF
+b6     ruston_slc  b5 with the east margin's leaves sized   as b5, release 2.1 at 1ec0ecd;   (2)
+                                                            clk_cfg -12.4 ps at FF
+b7     ruston_slc  eco stage measures margins on their      SS ingress +11.9 ps over         (2)
+                   interface registers, sizes the buffers
+                   above their taps
+b8     ruston_slc  b7 with the partitions' latencies at     eco estimates within 1 ps of     (2)
+                   the pins' slew                           the check from here on
+b9     ruston_slc  b8 without the reset pipeline's          estimates ingress +8.1, credits  (2)
+                   buffers, early margins sized too         +8.0 ps at SS
+b10    ruston_slc  b9 judged on each margin's worse class,  every class within 4.1 ps,       (2)
+                   interface taps, clk_cfg chain last       clk_cfg +8.5/-8.9 ps, kept
 =====  ==========  =======================================  ===============================  ======
 
 (2) spare_placement.rst.

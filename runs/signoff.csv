@@ -46,19 +46,19 @@ ruston_slc,bench_tones_checked,12000
 ruston_slc,bench_workload_end_ns,16624
 ruston_slc,bench_workload_start_ns,10583
 ruston_slc,bench_write_cycles,20
-ruston_slc,cell_area_um2,2790.76
+ruston_slc,cell_area_um2,2786.85
 ruston_slc,core_area_um2,142696
 ruston_slc,die_area_um2,143563
 ruston_slc,excepted_endpoints,8
 ruston_slc,exceptions,12
-ruston_slc,hold_slack_ns,0.010687
+ruston_slc,hold_slack_ns,0.011017
 ruston_slc,max_delays_ns,3
 ruston_slc,period_ns,1
-ruston_slc,power_mw,94.7752
-ruston_slc,setup_slack_ns,0.060034
+ruston_slc,power_mw,94.6819
+ruston_slc,setup_slack_ns,0.053791
 ruston_slc,synth_cells,10596
 ruston_slc,timed_endpoints,13606
-ruston_slc,wire_length_um,423446
+ruston_slc,wire_length_um,423165
 ruston_slc_1100,bench_arrival_ascending_least_row_spacing,22
 ruston_slc_1100,bench_arrival_back_to_back_beats,2400
 ruston_slc_1100,bench_arrival_back_to_back_fastest_tone_interval_millicycles,6991
@@ -106,19 +106,19 @@ ruston_slc_1100,bench_tones_checked,12000
 ruston_slc_1100,bench_workload_end_ns,15127
 ruston_slc_1100,bench_workload_start_ns,9630
 ruston_slc_1100,bench_write_cycles,20
-ruston_slc_1100,cell_area_um2,2790.76
+ruston_slc_1100,cell_area_um2,2786.85
 ruston_slc_1100,core_area_um2,142696
 ruston_slc_1100,die_area_um2,143563
 ruston_slc_1100,excepted_endpoints,8
 ruston_slc_1100,exceptions,12
-ruston_slc_1100,hold_slack_ns,0.010687
+ruston_slc_1100,hold_slack_ns,0.011017
 ruston_slc_1100,max_delays_ns,2.727
 ruston_slc_1100,period_ns,0.909
-ruston_slc_1100,power_mw,102.89
-ruston_slc_1100,setup_slack_ns,0.019084
+ruston_slc_1100,power_mw,102.787
+ruston_slc_1100,setup_slack_ns,0.012841
 ruston_slc_1100,synth_cells,10596
 ruston_slc_1100,timed_endpoints,13606
-ruston_slc_1100,wire_length_um,423446
+ruston_slc_1100,wire_length_um,423165
 ruston_slc_eco,bench_arrival_ascending_least_row_spacing,22
 ruston_slc_eco,bench_arrival_back_to_back_beats,2400
 ruston_slc_eco,bench_arrival_back_to_back_fastest_tone_interval_millicycles,6991

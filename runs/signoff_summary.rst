@@ -6,8 +6,77 @@
 Whole sign-off runs at both grades
 ===================================
 
-1. Release 2.1, clean build of commit 1ec0ecd
+1. Release 2.1, clean build of commit e8deb53
 =============================================
+
+Commit e8deb53 changes the top's eco stage and the latency files that the
+partition's views write, after the release run of commit 1ec0ecd (section
+2) missed the boundary clocks at SS. A fresh clone of commit e8deb53, with
+an empty build folder and the locked copies beside it from the start, ran
+``make signoff SIGNOFF_FLAGS=--record`` (exit 0 after 6,253 s) and then
+``make release`` (exit 0 after 2,973 s, the two grades of a level side by side). The wall time of each step of ``make
+signoff`` is given below (build/signoff_times.txt of that build); the
+layout stages took the rest.
+
+=====================================================  ========
+Step                                                   Wall (s)
+=====================================================  ========
+signoff run signoff/slc_line.toml --record             1,183
+signoff run signoff/ruston_slc.toml --record           1,285
+signoff run signoff/slc_line_1100.toml --record        956
+signoff run signoff/ruston_slc_1100.toml --record      1,308
+own checks, GRADE=1000                                 437
+own checks, GRADE=1100                                 372
+make handoff                                           75
+records and pictures                                   46
+=====================================================  ========
+
+Every configuration reached SIGNOFF PASS and every own check passed at
+both grades. The lines below are taken from the log of that build (the
+boundary lines of the 1.0 GHz grade; the 1.1 GHz grade's are the same,
+since both time one layout).
+
+.. code-block:: text
+
+   SIGNOFF PASS slc_line: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS ruston_slc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS slc_line_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS ruston_slc_1100: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   BOUNDARY PASS SS func ingress  in   2912 paths, mean +4.1 ps (limit 10), worst +24.0 ps (limit 30)
+   BOUNDARY PASS SS func reset    in   1672 paths, mean +3.8 ps (limit 10), worst +26.8 ps (limit 30)
+   FLAT PASS SS setup flat +0.0463 ns (at least +0.0000), top on views +0.0538 ns, partition alone +0.0711 ns
+   FLAT PASS FF hold  flat +0.0118 ns (at least +0.0100), top on views +0.0110 ns, partition alone +0.0123 ns
+   FLAT PASS SS setup flat +0.0053 ns (at least +0.0000), top on views +0.0128 ns, partition alone +0.0291 ns
+   SPARES PASS slc_line bound     worst u_in.entry_data\[3\]\[39\]$_DFFE_PP_, 33.43 um from spare_s3a_ff0 (bound 36.0 um, 1529 registers)
+
+The third FLAT line is the 1.1 GHz grade's. The release runs, each in its
+own folder, gave the lines below.
+
+.. code-block:: text
+
+   SIGNOFF PASS slc_line: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS slc_line_1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS ruston_slc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ruston_slc_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures of the four runs are given below.
+
+=================  ========  ========  ========  ==========  ========  ========
+Configuration      Setup     Hold      Power     Cell area   IR at TT  Placed
+                   (ps)      (ps)      (mW)      (um2)       (%)       cells
+=================  ========  ========  ========  ==========  ========  ========
+slc_line           +71.1     +12.3     10.98     3,511.5     0.194     27,281
+ruston_slc         +53.8     +11.0     94.68     2,786.9     1.073     18,169
+slc_line_1100      +29.1     +12.3     11.91     3,511.5     0.214     27,281
+ruston_slc_1100    +12.8     +11.0     102.79    2,786.9     1.164     18,169
+=================  ========  ========  ========  ==========  ========  ========
+
+The final DEFs of both levels are byte for byte those of the development
+build of commit e8deb53, and runs/signoff.csv is this build's. The
+partition's DEF is also that of section 2's build.
+
+2. Release 2.1, first release run, clean build of commit 1ec0ecd
+================================================================
 
 Release 2.1 adds spare cells to both levels of release 2.0. A fresh clone
 of commit 1ec0ecd, with an empty build folder and the locked copies beside
@@ -69,9 +138,10 @@ ruston_slc_1100    +19.1     +10.7     102.89    2,790.8     1.164     18,209
 =================  ========  ========  ========  ==========  ========  ========
 
 The final DEFs of both levels are byte for byte those of the development
-build of commit f1cd203, and runs/signoff.csv is this build's.
+build of commit f1cd203. runs/signoff.csv was this build's until the run
+of section 1 renewed it.
 
-2. Release 2.0, development build of commit efc59f2
+3. Release 2.0, development build of commit efc59f2
 ===================================================
 
 Release 2.0 builds one layout of each level to the 1.1 GHz grade's
@@ -94,7 +164,7 @@ slc_line_1100       1.1 GHz   854
 ruston_slc_1100     1.1 GHz   1,899
 ==================  ========  ========
 
-3. Verdicts
+4. Verdicts
 ===========
 
 No configuration gives SIGNOFF PASS in this build. Every check passed
@@ -133,7 +203,7 @@ are taken from the logs of the four runs in the development build.
            error run: runs/signoff.csv has no row for ruston_slc_1100: run once with --record, and commit it
    SIGNOFF FAIL ruston_slc_1100 (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
 
-4. Figures
+5. Figures
 ==========
 
 The main figures of the four runs are given below. The two grades of a
@@ -173,7 +243,7 @@ typical-only abstract view and are estimates. DRC ran on sampled windows
 antenna rules, and LVS traces the GDS's metal to the cells' pins with
 the fakeram as a black box.
 
-5. Own checks
+6. Own checks
 =============
 
 The project's own checks ran at each grade on the same layouts, the
@@ -245,7 +315,7 @@ Sum of both levels  0.776%      0.851%      2.0%
 Top, flat           0.624%      0.685%      2.0%
 ==================  ==========  ==========  =====
 
-6. Release 2.0, clean build
+7. Release 2.0, clean build
 ===========================
 
 A clean build of commit efc59f2 from a fresh clone was started with
@@ -304,7 +374,7 @@ the clone when they started. They were put in place before the 1.1 GHz
 runs, whose lock check passed (3 of 3 items), and a lock-only run of
 slc_line and ruston_slc in the same clone then passed as well.
 
-7. Earlier releases
+8. Earlier releases
 ===================
 
 Release 1.3, commit fb67fba, was signed off in a clean build: ``make

@@ -18,23 +18,23 @@ in the development build, on the netlist and floorplan of release 2.0,
 judged by the floorplan check on the placed DEF. They ran on the working
 tree ahead of the commit that adds the spares, which holds run p7.
 
-=====  ======================  ============  ===========  ======  ======  =========
-Run    Spares inserted         Stripe sites  Spare flops  Band    Column  Setup,
-                               (y, um)       kept from                    placed
+=====  ======================  ============  ===========  ========  ========  =========
+Run    Spares inserted         Stripe sites  Spare flops  Band      Column    Setup,
+                               (y, um)       kept from                        placed
                                              repair
-=====  ======================  ============  ===========  ======  ======  =========
-2.0    none                    ..            ..           64.88%  63.09%  +47.8 ps
-p1     after global placement  40.6, 38.9    no           65.28%  63.87%  ..
-p2     before global           40.6, 38.9    no           65.79%  64.05%  ..
+=====  ======================  ============  ===========  ========  ========  =========
+2.0    none                    ..            ..           64.88%    63.09%    +47.8 ps
+p1     after global placement  40.6, 38.9    no           65.28%    63.87%    ..
+p2     before global           40.6, 38.9    no           65.79%    64.05%    ..
        placement
-p3     after, band capped      40.6, 38.9    no           58.7 to 70.0 to  +27.2 to
-       at 60 to 80%                                       60.5%   76.9%   +42.4 ps
-p4     after global placement  39.2, 37.5    no           64.94%  63.24%  +45.4 ps
-p5     after global placement  39.2, 37.5    yes          65.22%  63.96%  +63.6 ps
-p6     before global           39.2, 37.5    yes          65.29%  63.51%  +44.2 ps
+p3     after, band capped      40.6, 38.9    no           58.7 to   70.0 to   +27.2 to
+       at 60 to 80%                                       60.5%     76.9%     +42.4 ps
+p4     after global placement  39.2, 37.5    no           64.94%    63.24%    +45.4 ps
+p5     after global placement  39.2, 37.5    yes          65.22%    63.96%    +63.6 ps
+p6     before global           39.2, 37.5    yes          65.29%    63.51%    +44.2 ps
        placement
-p7     after global placement  39.2, 21.0    yes          64.87%  63.65%  +41.9 ps
-=====  ======================  ============  ===========  ======  ======  =========
+p7     after global placement  39.2, 21.0    yes          64.87%    63.65%    +41.9 ps
+=====  ======================  ============  ===========  ========  ========  =========
 
 In p1 the clusters filled the stripes' top rows, and the legalizer moved
 the logic that stood there into the nearest free rows, which are the
@@ -142,15 +142,83 @@ b5      b4, and a buffer in front of each tap of    SS credits +12.4, merges +12
         an early margin (41 BUFx3, west margin)     none at FF
 b6      b5, and the leaves above a late margin's    as b5: no leaf cell brought the east margin
         taps sized                                  nearer
+b7      eco stage measures each margin on its       SS ingress +11.9 (worst path +27.2)
+        interface registers, sizes the buffers
+        above its taps
+b8      b7, partitions' latencies at the pins'      not checked: eco stage estimates within
+        slew                                        8.6 ps at SS (ingress +8.0)
+b9      b8, buffers above the reset pipeline        not checked: eco stage estimates ingress
+        left alone, early margins sized too         +8.1, credits +8.0 at SS
+b10     b9, each margin judged on its worse class,  none: largest +4.1 ps (ingress, SS), worst
+        its interface taps sized, clk_cfg chain     path +26.8 ps (reset, SS)
+        sized last
 ======  ==========================================  ==============================================
 
 Without spares the check passes, but its ingress class stands at 9.4 ps,
 so the top's tree sets its margins apart by chance as much as by its
-sinks. Run b6 is the release's top. Its eco stage puts the west margin's
-registers 2.7 ps after the partitions' registers and leaves the east
-margin's 7.0 ps after them at SS, which the three classes that end or
-start in the east margin read as 12.3 to 13.0 ps, since they run from
-or to the partitions' output registers, which stand a few ps before the
-partitions' mean. The west margin's buffers also moved clk_core's mean 3
-ps later after the clk_cfg delay chain had been sized, which left clk_cfg
-12.4 ps early at FF. Both items stand in signoff/pending.
+sinks. Run b6 was release 2.1's top at commit 1ec0ecd. Its eco stage put
+the west margin's registers 2.7 ps after the partitions' registers and
+left the east margin's 7.0 ps after them at SS, which the three classes
+that end or start in the east margin read as 12.3 to 13.0 ps. The west
+margin's buffers also moved clk_core's mean 3 ps later after the clk_cfg
+delay chain had been sized, which left clk_cfg 12.4 ps early at FF.
+
+Runs b7 to b10 change only the eco stage and the latency files that the
+partition's views write beside the timing models; each starts from run
+b6's routed top. They were found by reading the class means of run b6
+against the eco stage's own figures, and the clock paths of its east
+margin.
+
+- The eco stage compared each margin's registers with the mean of all
+  the partitions' registers. The boundary check compares the registers
+  at the two ends of each path, and the partitions' interface registers
+  (those that capture the ingress, ready and reset inputs and launch the
+  credit and merge outputs) stand 5 to 8 ps before the mean of all their
+  registers. The views now write the mean latency of each interface
+  group, and the eco stage measures each margin on its own interface
+  registers against the partitions' of the same interface.
+- The east margin's delay lies above its leaves: its clock path passes
+  13 buffers before the tap, one of them a BUFx4 that took 44 ps at SS
+  for 745 of the margin's 1,635 registers. Every clock buffer whose loads
+  are the margin's alone is now sized, from the highest one down, and
+  then the taps of the margin's interface registers one by one.
+- In run b7 the eco stage's estimates stood 4.4 ps (SS) and 2 ps (FF)
+  from the boundary check on every class, the same way. The views'
+  latencies had been written with an ideal clock edge at the partition's
+  pin, while the top drives it at 15 to 17 ps of slew at SS and 8 to
+  9 ps at FF, and a partition register's latency grows by about 0.3 ps
+  for each picosecond of pin slew at SS. The views now write the
+  latencies at pin slews of 0 to 40 ps, and the eco stage reads them at
+  the slew that it drives. From run b8 on, the estimates lie within
+  1 ps of the check's class means.
+- In run b7 a buffer above two reset-pipeline registers, which stand in
+  no region, was counted as the east margin's, and sizing it moved the
+  reset class from +5.4 to +8.9 ps at SS. From run b9 on, a buffer counts
+  as a margin's only when every register below it is the margin's.
+- In run b9 the west margin's error was the mean of its two classes.
+  Its credit registers hang on taps of their own, and the balance left
+  the ingress and the credits 8 ps off each, in opposite directions,
+  with the mean at zero. Run b10 judges a margin on its worse class at
+  SS and FF.
+- The clk_cfg chain is sized last, after every change to clk_core's
+  tree, in two passes, and the cells are released from dont-touch while
+  they are sized; in run b6 they were sized before the margins' buffers
+  went in. Its corners still differ by 17 to 18 ps, since the chain is
+  cells and clk_core's tree is largely wire, so the best chain stands
+  about 9 ps from clk_core at each corner.
+
+Run b10 is committed as e8deb53. In the development build its eco stage
+estimates every class within 4.1 ps and clk_cfg at +8.5 ps (SS) and
+-8.9 ps (FF). The boundary check on sign-off's extraction read, at SS,
+ingress +4.1, credits -0.4, merges -0.8, ready +2.4, reset +3.8, access
+in -3.2 and out +3.8 ps, and at FF ingress +1.3, credits +2.4, merges
++3.8, ready -2.0, reset +3.2, access in -3.0 and out +2.6 ps, with the
+worst single path at +26.8 ps (reset, SS). Both top configurations
+reached SIGNOFF PASS in whole sign-off runs of that build, with top
+setup at SS +53.8 ps (1.0 GHz) and +12.8 ps (1.1 GHz), 6 ps under run
+b6, and top hold at FF +11.0 ps (+10.7 in run b6). Flat timing read
+setup +46.3 ps at SS and hold +11.8 ps at FF at 1.0 GHz. Run b6 and run
+b10 have the same worst setup path, from the input rpt_ready to the east
+margin's u_rpt_merge.rpt_data[49]; its port budget counts from the mean
+clk_core arrival, and the east margin's registers now stand about 12 ps
+earlier against it.

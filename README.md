@@ -37,20 +37,24 @@ The picture shows the routed top of release 2.1, and
 runs/slc_line_routed.png the routed partition, with the spare cells
 marked.
 
-**Status: release 2.1 at commit `1ec0ecd`: SIGNOFF PASS on all four configurations at both grades, in the whole runs and in the release runs. Every own check passed but the boundary clock check, and clk_cfg misses its balance at FF, both open below.** One clean build
+**Status: release 2.1 at commit `e8deb53`: SIGNOFF PASS on all four configurations at both grades, in the whole runs and in the release runs, and every own check passed at both grades, the boundary clock check included.** One clean build
 from a fresh clone with an empty build folder, with the locked copies
 beside the clone from the start, ran `make signoff SIGNOFF_FLAGS=--record`,
 which built both levels from the RTL to GDS, ran the sign-off command
 whole on `slc_line`, `ruston_slc`, `slc_line_1100` and `ruston_slc_1100`,
-the project's own checks at both grades and the hand-off views (exit 2
-after 4,899 s, from the boundary clock check alone), and then `make
-release` (exit 0 after 2,728 s, SIGNOFF PASS on all four). The lock check
+the project's own checks at both grades and the hand-off views (exit 0
+after 6,253 s), and then `make release` (exit 0 after 2,973 s, SIGNOFF PASS on all four). The lock check
 compared files in all four configurations. The figures below are those of
 that build (runs/signoff_summary.rst, runs/signoff.csv) unless a row names
 another run. Its final DEFs are byte for byte those of the development
-build of commit `f1cd203`, whose runs the records cite. The commits after
-`1ec0ecd` change only records, documents, the pending list and the tools'
-step table.
+build of commit `e8deb53`, whose runs the records cite. Commit `e8deb53`
+changes only the top's eco stage and the latency files that the
+partition's views write beside the timing models, since release 2.1's
+first release run
+at commit `1ec0ecd`, which missed the boundary clocks and clk_cfg's
+balance (run record Ruston-SLC spare cluster placement, section 6). The
+commits after `e8deb53` change only records, documents and the pending
+list.
 
 ## Targets
 
@@ -58,24 +62,24 @@ The targets are given below for each grade with the measured result and the
 run that gave it. Setup is read at SS (0.63 V, 100 C) with 5% OCV and 30 ps
 of setup uncertainty, hold at FF with 8 ps of hold uncertainty, against a
 margin of 10 ps at each level and flat. Every figure is from the clean
-build of commit `1ec0ecd`: the whole sign-off runs of each configuration,
+build of commit `e8deb53`: the whole sign-off runs of each configuration,
 the own checks with `GRADE=1000` and `GRADE=1100`, and the layout reports
 of the final stages.
 
 | Target | Limit | 1.0 GHz | 1.1 GHz | Run |
 |---|---|---|---|---|
 | Setup, partition | 0 ps | +71.1 ps | +29.1 ps | `slc_line`, `slc_line_1100` |
-| Setup, top | 0 ps | +60.0 ps | +19.1 ps | `ruston_slc`, `ruston_slc_1100` |
-| Setup, flat | 0 ps | +54.2 ps | +13.3 ps | `own-flat-timing` |
+| Setup, top | 0 ps | +53.8 ps | +12.8 ps | `ruston_slc`, `ruston_slc_1100` |
+| Setup, flat | 0 ps | +46.3 ps | +5.3 ps | `own-flat-timing` |
 | Hold at FF, partition | 10 ps | +12.3 ps | +12.3 ps | `slc_line`, `slc_line_1100` |
-| Hold at FF, top | 10 ps | +10.7 ps | +10.7 ps | `ruston_slc`, `ruston_slc_1100` |
-| Hold at FF, flat | 10 ps | +12.3 ps | +12.3 ps | `own-flat-timing` |
+| Hold at FF, top | 10 ps | +11.0 ps | +11.0 ps | `ruston_slc`, `ruston_slc_1100` |
+| Hold at FF, flat | 10 ps | +11.8 ps | +11.8 ps | `own-flat-timing` |
 | Static IR at TT, partition (estimate) | 0.5% | 0.194% | 0.214% | `slc_line`, `slc_line_1100` |
 | Static IR at TT, top (estimate) | 1.5% | 1.073% | 1.164% | `ruston_slc`, `ruston_slc_1100` |
-| Static IR, enabled macro pair at 3 / 3.3 mW, partition / top / flat (estimate) | 0.5% / 1.5% / 2% | 0.233% / 0.587% / 0.634% | 0.257% / 0.643% / 0.696% | `own-ir-pair` |
-| Power at TT, partition / top (estimate) | none | 10.98 / 94.78 mW | 11.91 / 102.89 mW | whole sign-off runs |
-| Boundary clock arrivals, class means and worst path, SS and FF | 10 ps, 30 ps | over at SS: credits +12.4, merges +12.3, ready -13.0 ps; within at FF (largest +9.7 ps); worst path +29.1 ps | the same | `own-boundary-clocks` |
-| clk_cfg mean arrival against clk_core, SS / FF | 10 ps | +0.7 / -12.4 ps, over at FF | the same | top's eco stage report |
+| Static IR, enabled macro pair at 3 / 3.3 mW, partition / top / flat (estimate) | 0.5% / 1.5% / 2% | 0.233% / 0.601% / 0.628% | 0.257% / 0.659% / 0.689% | `own-ir-pair` |
+| Power at TT, partition / top (estimate) | none | 10.98 / 94.68 mW | 11.91 / 102.79 mW | whole sign-off runs |
+| Boundary clock arrivals, class means and worst path, SS and FF | 10 ps, 30 ps | within at SS and FF: largest class mean +4.1 ps (ingress, SS), worst path +26.8 ps (reset, SS) | the same | `own-boundary-clocks` |
+| clk_cfg mean arrival against clk_core, SS / FF | 10 ps | +8.5 / -8.9 ps | the same | top's eco stage report |
 | Partition port groups, flat against views | 2 ps or 1% | 26 groups within, 2 explained | the same | `own-partition-ports` |
 
 The grades share the layout and the RTL, so the figures below serve both.
@@ -87,7 +91,7 @@ The grades share the layout and the RTL, so the figures below serve both.
 | SLVT share of cells, spares counted | 35% | 31.9% | 9.1% | `own-slvt` |
 | Partition starting utilization | 56% +/- 0.35% | 56.30% (62.7% placed, 65.6% routed) | .. | `own-floorplan` |
 | Partition regions at placement, spares counted | 65% | band 64.87%, column 63.65%, stripes 52.2 to 60.3% | .. | `own-floorplan` |
-| Top margins at the end of routing | 60% aim, 65% | .. | 64.0% west, 62.4% east | top's density report |
+| Top margins at the end of routing | 60% aim, 65% | .. | 63.7% west, 62.4% east | top's density report |
 | Channels between partitions | 10 um | .. | 9.864 to 9.936 um | `own-channels` |
 | Outline (die area goal) | 14,250 / 143,600 um2 | 14,224 um2 | 143,563 um2 | whole sign-off runs |
 | Tone rate, every line at once | 4,000 millicycles | 4,000 | 4,000 | testbench `workload` |
@@ -104,25 +108,25 @@ The grades share the layout and the RTL, so the figures below serve both.
 ## Release 2.1 against release 2.0
 
 Release 2.0's figures are those of its clean build (commit `26536cb`),
-release 2.1's those of its clean build (commit `1ec0ecd`). The spares cost
+release 2.1's those of its clean build (commit `e8deb53`). The spares cost
 the figures in the last rows of the table.
 
 | Figure | 2.0, 1.0 GHz | 2.1, 1.0 GHz | 2.0, 1.1 GHz | 2.1, 1.1 GHz |
 |---|---|---|---|---|
 | Partition setup at SS / hold at FF | +77.2 / +12.8 ps | +71.1 / +12.3 ps | +24.5 / +12.8 ps | +29.1 / +12.3 ps |
-| Top setup at SS / hold at FF | +54.2 / +12.1 ps | +60.0 / +10.7 ps | +13.3 / +12.1 ps | +19.1 ps / +10.7 ps |
-| Flat setup at SS / hold at FF | +55.8 / +12.1 ps | +54.2 ps / +12.3 ps | +14.8 / +12.1 ps | +13.3 ps / +12.3 ps |
+| Top setup at SS / hold at FF | +54.2 / +12.1 ps | +53.8 / +11.0 ps | +13.3 / +12.1 ps | +12.8 / +11.0 ps |
+| Flat setup at SS / hold at FF | +55.8 / +12.1 ps | +46.3 / +11.8 ps | +14.8 / +12.1 ps | +5.3 / +11.8 ps |
 | Clock slew at SS, worst pin, partition / top | 45.6 / 51.9 ps | 45.3 / 50.8 ps | the same | the same |
 | Static IR at TT, partition / top (estimate) | 0.212% / 1.058% | 0.194% / 1.073% | 0.232% / 1.147% | 0.214% / 1.164% |
 | SLVT share, partition / top | 29.8% / 11.4% | 31.9% / 9.1% | the same | the same |
-| Cell area, partition / top | 3,474.2 / 2,744.0 um2 | 3,511.5 / 2,790.8 um2, spares 35.7 / 27.3 | the same | the same |
+| Cell area, partition / top | 3,474.2 / 2,744.0 um2 | 3,511.5 / 2,786.9 um2, spares 35.7 / 27.3 | the same | the same |
 | Partition utilization, placed / routed | 62.2% / 65.0% | 62.7% / 65.6% | the same | the same |
 | Band / column at placement | 64.9% / 63.1% | 64.87% / 63.65% | the same | the same |
 | Stripes at placement | 51.5 to 58.3% | 52.2 to 60.3% | the same | the same |
 | Leakage at TT, partition / top (estimate) | 1.642 / 0.055 mW | 1.652 / 0.045 mW | the same | the same |
-| Power at TT, partition / top (estimate) | 10.82 / 93.75 mW | 10.98 / 94.78 mW | 11.74 / 101.77 mW | 11.91 / 102.89 mW |
+| Power at TT, partition / top (estimate) | 10.82 / 93.75 mW | 10.98 / 94.68 mW | 11.74 / 101.77 mW | 11.91 / 102.79 mW |
 | Clock sinks (flops), partition / top's own | 1,936 / 2,852 | 1,970 / 2,878 | the same | the same |
-| Placed cells, partition / top | 27,305 / 17,765 | 27,281 / 18,209 | the same | the same |
+| Placed cells, partition / top | 27,305 / 17,765 | 27,281 / 18,169 | the same | the same |
 
 The spares add 35.7 um2 (1.0%) to the partition's cells and 27.3 um2
 (1.0%) to the top's. The partition's placed utilization rises by 0.5
@@ -130,10 +134,17 @@ point, less than the spares' 0.65, and its band stays at release 2.0's
 64.9%, since one cluster of each stripe stands in the stripe's middle
 (run record Ruston-SLC spare cluster placement). The top's SLVT share fell
 and its leakage with it, because its repairs took fewer SLVT cells on this
-placement. The top's eco stage now balances each margin's registers
-against the partitions' registers. The tree builder had left the west
-margin 22 ps early at SS once the spares changed the top's sinks, and the
-eco stage puts a buffer in front of each of the west margin's 41 taps.
+placement. Once the spares had changed the top's clock sinks, the tree
+builder left the margins further from the partitions' registers than in
+release 2.0 (the east margin 18 ps late at SS on the boundary classes).
+The top's eco stage now balances each margin on its own interface
+registers against the partitions' registers of the same interfaces, read
+at the slew that the top drives into the partition pins, and sizes the
+clock buffers that serve a margin alone and then the clk_cfg chain
+(specification, sections 7.2 and 7.3). The balance costs the top 6 ps of
+setup and flat timing 8 ps: the worst path, from the input rpt_ready into
+the east margin, counts its budget from the mean clk_core arrival, and
+the east margin's registers now stand about 12 ps earlier against it.
 
 ## What is closed and what is open
 
@@ -143,8 +154,17 @@ Closed:
   constraints and with release 2.0's outlines: 17 clusters in each
   partition and 13 at the top, about 1% of each level's cells
   (specification, section 13). All four configurations reach SIGNOFF PASS
-  in the clean build of commit `1ec0ecd`, with the lock check comparing
+  in the clean build of commit `e8deb53`, with the lock check comparing
   files in all four.
+- The boundary clock check passes at SS and FF at both grades: every class
+  mean lies within 4.1 ps (ingress at SS; the limit is 10 ps) and every
+  path within 26.8 ps (30 ps). The top's eco stage measures each margin on
+  its interface registers against the partitions' at the pins' slew, and
+  its estimates lie within 1 ps of the check's class means (run record
+  Ruston-SLC spare cluster placement, section 6, runs b7 to b10).
+- clk_cfg's registers stand +8.5 ps (SS) and -8.9 ps (FF) from clk_core's
+  against 10 ps, since the eco stage sizes the clk_cfg chain after every
+  change to clk_core's tree.
 - The spare census (`own-spares`) passes on both routed levels and fails
   first on four cases: a spare output on tone_valid, a cluster removed, an
   SLVT recipe and a spare flop behind a clock gate. It runs on the placed
@@ -162,9 +182,9 @@ Closed:
   flops are stitched into the chains, sign-off's equivalence check passes
   on all four configurations, and `own-reset-x` simulates the routed
   netlists.
-- Every other own check passed at both grades in the clean build: scan
-  shift, four-state reset, SLVT share, floorplan (starting utilization
-  56.30%, band 64.87% at placement, spare area on its own line), channels,
+- Every own check passed at both grades in the clean build: the boundary
+  clocks, spares and base layers above, scan shift, four-state reset,
+  SLVT share, floorplan (starting utilization 56.30%, band 64.87% at placement, spare area on its own line), channels,
   both latencies, flat timing, partition port groups, clock slew, the
   enabled macro pair and the macro check.
 - Design review findings S1 to S5 of the spare plan are fixed
@@ -177,29 +197,23 @@ Closed:
 
 Open:
 
-- The boundary clock check fails at SS at both grades on three class
-  means: the partitions' tone credits into the ingress (+12.4 ps), the
-  merges (+12.3 ps) and the merges' ready into the partitions (-13.0 ps),
-  against 10 ps. Every class passes at FF, and every path is within 30 ps.
-  The spare flops changed the top's clock sinks, and the tree builder then
-  left the west margin's registers 22 ps early and the east margin's 9 ps
-  late against the partitions' registers at SS. Three attempts in the eco
-  stage, each a rule of its own (the margins' tap cells, a buffer in front
-  of each early margin's tap, the leaves above a late margin's taps),
-  brought the ingress within its limit but not the east margin (run record
-  Ruston-SLC spare cluster placement, section 6). The item stands in
-  signoff/pending.
-- clk_cfg's registers stand 12.4 ps before clk_core's at FF against 10 ps
-  (+0.7 ps at SS), because the eco stage's west-margin buffers moved
-  clk_core's mean after the clk_cfg chain had been sized. Sizing the chain
-  again after the margins found no better cell in a development run, which
-  is not committed. The item stands in signoff/pending.
-- Top hold at FF is +10.7 ps at both grades, 0.7 ps over its 10 ps margin,
-  against +12.1 ps in release 2.0. Flat hold is +12.3 ps.
+- clk_cfg against clk_core is within its 10 ps at both corners by about
+  1 ps only (+8.5 / -8.9 ps). The chain is cells and clk_core's tree is
+  largely wire, so their differences at SS and FF lie 17 to 18 ps apart,
+  and the eco stage's sizing of the chain among the LVT buffers found none
+  that brings both under about 9 ps. Other cell flavours and wire in the
+  chain were not tried.
+- Flat setup at SS at 1.1 GHz is +5.3 ps (+13.3 ps in release 2.1's first
+  release run at `1ec0ecd`), and the top's own +12.8 ps. The worst path runs
+  from the input rpt_ready into the east margin, whose registers the
+  boundary balance moved about 12 ps earlier against the port budgets'
+  reference.
+- Top hold at FF is +11.0 ps at both grades, 1.0 ps over its 10 ps margin,
+  against +12.1 ps in release 2.0. Flat hold is +11.8 ps.
 - The partition's band holds 64.87% at placement against 65%, as thin a
   margin as release 2.0's 64.88%. Any change to the placement stage's
   inputs moved it by about 0.4 point in the runs of the spare placement.
-- Both margins end routing over their 60% sizing aim (64.0% west, 62.4%
+- Both margins end routing over their 60% sizing aim (63.7% west, 62.4%
   east), as release 2.0's west margin did (62.6%).
 - The row channels' spare flops join chains whose next links were already
   long, up to 449 um at the top.
