@@ -189,11 +189,10 @@ Closed:
   enabled macro pair and the macro check.
 - Design review findings S1 to S5 of the spare plan are fixed
   (doc/design_review.rst).
-- CI passed on a clean clone of commit `1ec0ecd` in 1,137 s (exit 0;
-  bench 295 s, mutants 623 s, spare census 2 s, early runs 160 s), and on
-  a clean clone of commit `e36400d`, with the pending rows and the records,
-  in 1,238 s (exit 0). The commits after `e36400d` change only README and
-  document lines.
+- CI passed on a clean clone of commit `f10854e`, which holds the design
+  commit `e8deb53` and its records, in 1,003 s (exit 0; bench 257 s,
+  mutants 554 s, placement 31 s, spare census 1 s, early runs 136 s). The
+  commits after `f10854e` change only README lines.
 
 Open:
 
@@ -268,9 +267,9 @@ places the partition at the 1.1 GHz constraints with its floorplan and scan
 checks and the trial report, runs the spare census and its four cases on
 the placed partition, proves the placed netlist equal to the RTL, runs the
 early sign-off of all four configurations and the macro check. On a clean
-clone at commit `1ec0ecd`, beside the clean build of release 2.1, it took
-1,137 s (bench 295 s, mutants 623 s, placement 28 s, spare census 2 s,
-equivalence 10 s, early runs 160 s) and exited 0.
+clone at commit `f10854e`, after the clean build of release 2.1, it took
+1,003 s (bench 257 s, mutants 554 s, placement 31 s, spare census 1 s,
+equivalence 8 s, early runs 136 s) and exited 0.
 
 `make` builds both levels from RTL to GDS. `make signoff` builds them in the
 same way, runs the sign-off command whole on `slc_line`, `ruston_slc`,
