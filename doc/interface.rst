@@ -273,8 +273,7 @@ Offset  Name      Type  Reset        Fields
 0x04    STEP      RW    0x00001214   [4:0] gain step shift sg, [12:8]
                                      correction step shift sc, [16]
                                      pilot-only tracking po
-0x08    PROBE     RW    0x00000000   [1:0] probe element of the next sync
-                                     symbol
+0x08    PROBE     RW    0x00000000   [1:0] probe element of sync-symbol tones
 0x0C    RSHIFT    RW    0x00000004   [3:0] report shift sr
 0x10    TONES     RO    0x00000000   tones started, modulo 2^32
 0x14    SYNCS     RO    0x00000000   sync-symbol tones started, modulo 2^32
@@ -301,7 +300,9 @@ Offset  Name      Type  Reset        Fields
 ======  ========  ====  ===========  =========================================
 0x00    IDENT     RO    0x534C4301   block identification
 0x04    STATUS    RO    0x00000000   [7:0] line k holds a correction update,
-                                     [15:8] line k has a tone in flight
+                                     [15:8] line k has a tone between its
+                                     start and its gain write-back (tones
+                                     waiting at the input do not count)
 ======  ========  ====  ===========  =========================================
 
 5.4 Transactions
@@ -310,18 +311,23 @@ Offset  Name      Type  Reset        Fields
 The slave serves one transaction at a time. A write needs its address and
 its data, which may come in either order or together. When a read and a
 write are both waiting, the slave takes them in turn, the write first
-after reset. A read that is taken after a write gets the value that the
-write left. axi_awready, axi_wready and axi_arready are 0 while either
-clock domain is in reset.
+after a clk_cfg reset. The turn passes to the other kind after every
+transaction, OKAY or SLVERR, and a clk_core reset alone keeps it. A read
+that is taken after a write gets the value that the write left.
+axi_awready, axi_wready and axi_arready are 0 while either clock domain
+is in reset.
 
 Every accepted transaction gets exactly one response unless the clk_cfg
-domain is reset. If the clk_core domain alone is reset while a
+domain is reset. A write is accepted once both its address and its data
+have been taken. If the clk_core domain alone is reset while a
 transaction is accepted and not answered, the transaction is answered
 with SLVERR (read data 0), and whether a write took effect is undefined.
-A response that is already valid stays valid until it is taken. After a
-reset of the clk_cfg domain alone, no response is given for a
-transaction accepted before it, and the first transaction after it is
-answered with its own data.
+A write of which only the address or only the data has been taken when
+the clk_core reset begins is either served after the reset or answered
+with SLVERR. A response that is already valid stays valid until it is
+taken. After a reset of the clk_cfg domain alone, no response is given
+for a transaction accepted before it, and the first transaction after it
+is answered with its own data.
 
 6. Tone processing
 ==================
@@ -428,7 +434,7 @@ n - 2 of that line, at any spacing of the tones. The update of tone n is
 applied to CORR right after tone n + 1 has read it. Until then it is held.
 A write to CORR replaces the register and discards every update that is
 held or still being formed, because those tones read the old value. The
-tone that follows the write reads the written value.
+first tone that comes after the write reads the written value.
 
 In transaction terms, each line keeps the register C and at most one held
 update H. A tone reads C, then applies H to C if there is one, and its
@@ -438,34 +444,40 @@ own update becomes H. A write of CORR sets C and empties H.
 ===============================
 
 The outcomes below hold wherever two requests meet on one row or
-resource.
+resource. In every case below, a tone taken from the equalizer stream
+after an access's response comes after that access.
 
-==================================  ==========================================
-Case                                Outcome
-==================================  ==========================================
-Two tones of one line on one gain   in stream order; the later tone reads the
-row (same tone, or tones t and      gain that the earlier one wrote
-t + 2048)
-A tone and a table access on one    order free: the access is either done
-row                                 before the tone reads the row, or after
-                                    the tone has written it back, never
-                                    between
-An AXI read and an AXI write        taken in turn, the write first after
-waiting together                    reset (section 5.4)
-A write of CORR while an update is  the update is discarded (section 6.6)
-held
-A read of CORR while an update is   the register without the held update
-held
-A tone and a read of a counter      order free
-A write of STEP while tones of the  order free, with three bounds: each tone
-line are in flight                  takes one value of po for both its gain
-                                    and its correction update; once a tone
-                                    has taken the new value, every later tone
-                                    of the line does; a tone taken from the
-                                    equalizer stream after the write's
-                                    response takes the new value. sg and sc
-                                    follow the same bounds, each on its own.
-==================================  ==========================================
++------------------------------------+-----------------------------------------+
+| Case                               | Outcome                                 |
++====================================+=========================================+
+| Two tones of one line on one gain  | in stream order; the later tone reads   |
+| row (same tone, or tones t and     | the gain that the earlier one wrote     |
+| t + 2048)                          |                                         |
++------------------------------------+-----------------------------------------+
+| A tone and a table access on one   | order free: the access is either done   |
+| row                                | before the tone reads the row, or after |
+|                                    | the tone has written it back, never     |
+|                                    | between                                 |
++------------------------------------+-----------------------------------------+
+| An AXI read and an AXI write       | taken in turn (section 5.4)             |
+| waiting together                   |                                         |
++------------------------------------+-----------------------------------------+
+| A write of CORR while an update is | the update is discarded (section 6.6)   |
+| held                               |                                         |
++------------------------------------+-----------------------------------------+
+| A read of CORR while an update is  | the register without the held update    |
+| held                               |                                         |
++------------------------------------+-----------------------------------------+
+| A tone and a read of a counter     | order free                              |
++------------------------------------+-----------------------------------------+
+| A write of STEP, PROBE or RSHIFT   | order free, with two bounds: each tone  |
+| while tones of the line are in     | takes one value of po for both its gain |
+| flight                             | and its correction update; once a tone  |
+|                                    | has taken the new value, every later    |
+|                                    | tone of the line does. sg, sc, PROBE    |
+|                                    | and RSHIFT follow the same bounds, each |
+|                                    | on its own.                             |
++------------------------------------+-----------------------------------------+
 
 8. Resets
 =========

@@ -163,7 +163,8 @@ P0       x, tone_p0, sync_p0                 every tone
 P4       tone_p4, sync_p4                    every tone
 P5       hist_read, hist_row                 sync tones
 P6       loading_p6                          every tone
-P7       update_p7 = sync or loading not 0   every tone
+P7       update_p7 = sync, or loading not 0  every tone
+         and pilot_only 0
 P8       hist_write, hist_row                sync tones
 P8       tone_p8                             every tone
 P9       gain_write, gain_row                every tone
@@ -271,7 +272,8 @@ given below.
 ======  ========  =============================  ============================
 Offset  Register  Field                          Output
 ======  ========  =============================  ============================
-1       STEP      [4:0] sg, [12:8] sc            step_gain, step_corr
+1       STEP      [4:0] sg, [12:8] sc, [16] po   step_gain, step_corr,
+                                                 pilot_only
 2       PROBE     [1:0]                          probe
 3       RSHIFT    [3:0]                          rshift
 4       TONES     tones started                  ..
@@ -282,11 +284,10 @@ Offset  Register  Field                          Output
 The offset is the word offset acc_index[2:0]. A counter read in the same
 cycle as a count returns the value before the count.
 
-Release 1.3 adds STEP[16], pilot-only tracking, by an ECO (specification,
-section 11). The patch in eco/ gives line_seq a register pilot_only,
-written with byte strobe 2 and read back at bit 16, and clears the update
-flag of a data tone at P7 while it is set. The RTL described here is the
-frozen one, without it.
+The register pilot_only is used only at P7, where it enters update_p7
+(section 4). A data tone therefore takes one value of it for both its
+gain and its correction update, and with pilot_only at 1 it updates
+neither.
 
 7. Checks
 =========
@@ -309,7 +310,7 @@ simulation.
 The partition smoke test drives tone spacings of 4, of 9 on one gain bank
 and on two, and of 4 then 5 on one bank, so that every case of section 3
 meets the checks of section 7. It measures the figures below with no
-backpressure, on the RTL of commit e7ad577.
+backpressure, on the RTL of commit 6d80b09.
 
 ==================================  ======  ===============================
 Figure                              Cycles  Condition
