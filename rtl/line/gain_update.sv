@@ -91,11 +91,14 @@ module gain_update (
   logic signed [15:0] corr_next_q;
   logic signed [15:0] corr_held_i;
   logic signed [15:0] corr_held_q;
+  logic signed [15:0] corr_base_i;
+  logic signed [15:0] corr_base_q;
   logic signed [15:0] corr_written_i;
   logic signed [15:0] corr_written_q;
 
   logic               discard;
   logic               discard_now;
+  logic               update_due;
   logic               apply_update;
   logic               hold_update;
   logic               apply_held;
@@ -170,14 +173,30 @@ module gain_update (
 
   // A write from the tone's P5 to its P9 means that it read the old CORR.
   assign discard_now  = discard | corr_write;
-  assign apply_update = valid_p9 & ~discard_now & valid_p5;
+  assign update_due   = valid_p9 & ~discard & valid_p5;
+  assign apply_update = update_due & ~corr_write;
   assign hold_update  = valid_p9 & ~discard_now & ~valid_p5;
   assign apply_held   = valid_p5 & held_update;
 
-  assign corr_written_i = {corr_wstrb[1] ? corr_wdata[15:8]  : c_i[15:8],
-                           corr_wstrb[0] ? corr_wdata[7:0]   : c_i[7:0]};
-  assign corr_written_q = {corr_wstrb[3] ? corr_wdata[31:24] : c_q[15:8],
-                           corr_wstrb[2] ? corr_wdata[23:16] : c_q[7:0]};
+  // A write lands after the read of the tone in P5, which applies the update
+  // due in that cycle, so the bytes that it leaves come from the updated value.
+  always_comb begin
+    if (update_due) begin
+      corr_base_i = corr_next_i;
+      corr_base_q = corr_next_q;
+    end else if (apply_held) begin
+      corr_base_i = corr_held_i;
+      corr_base_q = corr_held_q;
+    end else begin
+      corr_base_i = c_i;
+      corr_base_q = c_q;
+    end
+  end
+
+  assign corr_written_i = {corr_wstrb[1] ? corr_wdata[15:8]  : corr_base_i[15:8],
+                           corr_wstrb[0] ? corr_wdata[7:0]   : corr_base_i[7:0]};
+  assign corr_written_q = {corr_wstrb[3] ? corr_wdata[31:24] : corr_base_q[15:8],
+                           corr_wstrb[2] ? corr_wdata[23:16] : corr_base_q[7:0]};
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin

@@ -89,6 +89,7 @@ module gain_update_tb;
   longint held_q;
   int     errors = 0;
   int     tones  = 0;
+  int     cases  = 0;
   int     hits[string];
 
   // ---------------------------------------------------------------------------
@@ -159,7 +160,8 @@ module gain_update_tb;
 
   // Updates follow the transaction order of the interface: a tone reads C,
   // then applies the held update, and its own update is held until the next
-  // tone has read C. A write sets C, empties H and voids tones in P5 to P9.
+  // tone has read C. A write comes after the read of a tone in P5 in the
+  // same cycle. It sets C, empties H and voids tones in P5 to P9.
   task automatic model_cycle(int now, int reader, int updater);
     longint dc_i;
     longint dc_q;
@@ -202,23 +204,13 @@ module gain_update_tb;
       end
     end
 
-    if (corr_write) begin
-      foreach (flight[index])
-        if (now - flight[index].start >= 5 && now - flight[index].start <= 9) begin
-          flight[index].discarded = 1;
-          count($sformatf("write at P%0d", now - flight[index].start), 1);
-        end
-      corr_i = byte_merge(corr_i, corr_wdata[15:0], corr_wstrb[1:0]);
-      corr_q = byte_merge(corr_q, corr_wdata[31:16], corr_wstrb[3:2]);
-      held   = 0;
-      return;
-    end
-
+    // A tone in P5 reads C and applies H before a write in the same cycle
     if (reader >= 0 && held) begin
       corr_i = sat(corr_i - held_i, 16);
       corr_q = sat(corr_q - held_q, 16);
       held   = 0;
       count("held applied", 1);
+      count("write on held", corr_write && corr_wstrb != 4'hf);
     end
 
     if (updater >= 0 && !flight[updater].discarded) begin
@@ -230,6 +222,7 @@ module gain_update_tb;
         corr_i = sat(corr_i - dc_i, 16);
         corr_q = sat(corr_q - dc_q, 16);
         count("applied at P9", 1);
+        count("write on P9", corr_write && corr_wstrb != 4'hf);
       end else begin
         held   = 1;
         held_i = dc_i;
@@ -237,6 +230,141 @@ module gain_update_tb;
         count("held", 1);
       end
     end
+
+    if (corr_write) begin
+      foreach (flight[index])
+        if (now - flight[index].start >= 5 && now - flight[index].start <= 9) begin
+          flight[index].discarded = 1;
+          count($sformatf("write at P%0d", now - flight[index].start), 1);
+        end
+      corr_i = byte_merge(corr_i, corr_wdata[15:0], corr_wstrb[1:0]);
+      corr_q = byte_merge(corr_q, corr_wdata[31:16], corr_wstrb[3:2]);
+      held   = 0;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Partial writes of CORR on an update
+  // ---------------------------------------------------------------------------
+
+  // Sync tones at g = 1.0 (p = y), run with sg = 16 and sc = 8. Tone 0 is
+  // x = (8192, 8582) on the pilot (8192, 8192) at c = 1.0, whose update takes
+  // CORR Q to 0xcf40.
+  localparam longint TONE_Y_I [6] = '{8192, -8192, 8192, -8192, 8192, -8192};
+  localparam longint TONE_Y_Q [6] = '{8582, 8192, -8192, -8192, 8192, 8192};
+  localparam longint TONE_E_I [6] = '{0, 60, -70, 80, -45, 55};
+  localparam longint TONE_E_Q [6] = '{390, -90, -50, 40, 75, 65};
+
+  function automatic void check_word(string name, logic [31:0] actual, logic [31:0] expected);
+    if (actual !== expected) begin
+      errors++;
+      $error("%0t: %s = 0x%h, expected 0x%h", $time, name, actual, expected);
+    end
+  endfunction
+
+  // The expected values come from the transaction order alone: every tone
+  // reads C, applies H and leaves its own update in H, and the write follows
+  // the read of the tone in whose P5 it lands.
+  task automatic partial_write(input string name, input int tone_count, input int spacing, input int write_tone,
+                               input logic [3:0] strobe, input logic [31:0] data, output logic [31:0] corr_word);
+    longint model_i;
+    longint model_q;
+    bit     model_held;
+    longint model_held_i;
+    longint model_held_q;
+    longint read_i [6];
+    longint read_q [6];
+    int     first;
+    int     last;
+    int     write_cycle;
+    int     errors_before;
+
+    // transaction model, after CORR written 0x00004000
+    model_i    = 16'sh4000;
+    model_q    = 0;
+    model_held = 0;
+    for (int tone = 0; tone < tone_count; tone++) begin
+      read_i[tone] = model_i;
+      read_q[tone] = model_q;
+      if (model_held) begin
+        model_i = sat(model_i - model_held_i, 16);
+        model_q = sat(model_q - model_held_q, 16);
+      end
+      model_held   = 1;
+      model_held_i = rnd(TONE_E_I[tone] * TONE_Y_I[tone] + TONE_E_Q[tone] * TONE_Y_Q[tone], 8);
+      model_held_q = rnd(TONE_E_Q[tone] * TONE_Y_I[tone] - TONE_E_I[tone] * TONE_Y_Q[tone], 8);
+      if (tone == write_tone) begin
+        model_i    = byte_merge(model_i, data[15:0], strobe[1:0]);
+        model_q    = byte_merge(model_q, data[31:16], strobe[3:2]);
+        model_held = 0;
+      end
+    end
+
+    // reset
+    errors_before = errors;
+    @(negedge clk_core);
+    rst_n      = 1'b0;
+    corr_write = 1'b0;
+    valid_p5   = 1'b0;
+    valid_p6   = 1'b0;
+    valid_p8   = 1'b0;
+    valid_p9   = 1'b0;
+    step_gain  = 5'd16;
+    step_corr  = 5'd8;
+    repeat (3) @(negedge clk_core);
+    rst_n = 1'b1;
+
+    // CORR written 0x00004000 in cycle 0, tones from cycle 2
+    first       = 2;
+    last        = first + (tone_count - 1) * spacing + 11;
+    write_cycle = first + write_tone * spacing + 5;
+    for (int now = 0; now <= last; now++) begin
+      if (now > 0)
+        @(negedge clk_core);
+      valid_p5   = 1'b0;
+      valid_p6   = 1'b0;
+      valid_p8   = 1'b0;
+      valid_p9   = 1'b0;
+      update     = 1'b0;
+      corr_write = now == 0 || now == write_cycle;
+      corr_wdata = (now == 0) ? 32'h00004000 : data;
+      corr_wstrb = (now == 0) ? 4'hf : strobe;
+      for (int tone = 0; tone < tone_count; tone++) begin
+        int stage;
+        stage = now - first - tone * spacing;
+        if (stage >= 3 && stage <= 6) begin
+          g_i = 14'sh1000;
+          g_q = 14'sh0000;
+        end
+        if (stage == 5) begin
+          check($sformatf("%s: tone %0d reads c_i", name, tone), c_i, read_i[tone]);
+          check($sformatf("%s: tone %0d reads c_q", name, tone), c_q, read_q[tone]);
+        end
+        if (stage == 8) begin
+          update = 1'b1;
+          y_i    = 16'(TONE_Y_I[tone]);
+          y_q    = 16'(TONE_Y_Q[tone]);
+          p_i    = 16'(TONE_Y_I[tone]);
+          p_q    = 16'(TONE_Y_Q[tone]);
+          e_i    = 17'(TONE_E_I[tone]);
+          e_q    = 17'(TONE_E_Q[tone]);
+        end
+        valid_p5 |= stage == 5;
+        valid_p6 |= stage == 6;
+        valid_p8 |= stage == 8;
+        valid_p9 |= stage == 9;
+      end
+    end
+
+    // CORR read after the line drains
+    check($sformatf("%s: CORR I", name), c_i, model_i);
+    check($sformatf("%s: CORR Q", name), c_q, model_q);
+    check($sformatf("%s: held_update", name), held_update, model_held);
+    corr_word  = {c_q, c_i};
+    corr_write = 1'b0;
+    cases++;
+    if (errors != errors_before)
+      $display("gain_update: %s, mismatches %0d", name, errors - errors_before);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -248,6 +376,21 @@ module gain_update_tb;
     int reset_left;
     int phase_cycles;
     bit was_reset;
+    logic [31:0] corr_word;
+
+    // held update, written in the next tone's P5
+    partial_write("held, wstrb 0011", 2, 10, 1, 4'b0011, 32'h123449e9, corr_word);
+    check_word("held, wstrb 0011: CORR", corr_word, 32'hcf4049e9);
+    partial_write("held, wstrb 1100", 2, 10, 1, 4'b1100, 32'h123449e9, corr_word);
+    check_word("held, wstrb 1100: CORR", corr_word, 32'h12340cee);
+
+    // full rate, written in the P9 of tone k - 1 and the P5 of tone k
+    for (int tone = 1; tone < 6; tone++) begin
+      partial_write($sformatf("full rate, tone %0d, wstrb 0011", tone), 6, 4, tone, 4'b0011, 32'h123449e9, corr_word);
+      partial_write($sformatf("full rate, tone %0d, wstrb 1100", tone), 6, 4, tone, 4'b1100, 32'h123449e9, corr_word);
+      partial_write($sformatf("full rate, tone %0d, wstrb 1111", tone), 6, 4, tone, 4'b1111, 32'h123449e9, corr_word);
+    end
+    $display("gain_update: %0d partial write cases, %0d mismatches", cases, errors);
 
     next_start   = 4;
     reset_left   = 3;
@@ -356,7 +499,7 @@ module gain_update_tb;
     $display("gain_update: %0d tones", tones);
     foreach (hits[name])
       $display("gain_update: %-14s %0d", name, hits[name]);
-    if (hits.size() != 88) begin
+    if (hits.size() != 90) begin
       errors++;
       $error("a directed case was not reached (%0d kinds)", hits.size());
     end
