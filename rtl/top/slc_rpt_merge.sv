@@ -64,15 +64,19 @@ module slc_rpt_merge (
     logic [2:0] turn_next;
     logic [2:0] fill_kept [8];
     logic [2:0] fill_next [8];
+    logic [2:0] fill_most [8];
 
     assign turn_next = room ? turn + 3'd1 : turn;
 
-    // The ready is set as if a sample were taken in this cycle, which keeps
-    // the partition's valid out of the path that decides it.
+    // The ready is set from the most that the fill can reach in this cycle,
+    // which counts a sample wherever the line is ready and keeps the
+    // partition's valid out of the path. A line at three samples is ready in
+    // every other cycle until it takes its fourth.
     always_comb begin
         for (int k = 0; k < 8; k++) begin
             fill_kept[k] = (room & (turn == 3'(k))) ? 3'd0 : fill[k];
             fill_next[k] = fill_kept[k] + 3'(take[k]);
+            fill_most[k] = fill_kept[k] + 3'(line_ready[k]);
         end
     end
 
@@ -87,7 +91,7 @@ module slc_rpt_merge (
             turn <= turn_next;
             for (int k = 0; k < 8; k++) begin
                 fill[k] <= fill_next[k];
-                line_ready[k] <= (fill_kept[k] <= 3'd2) & (turn_next != 3'(k));
+                line_ready[k] <= (fill_most[k] <= 3'd3) & (turn_next != 3'(k));
             end
         end
     end

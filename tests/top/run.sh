@@ -7,7 +7,7 @@ set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/top_rtl/tests}
 rtl_top=${RTL_TOP:-$root/rtl/top}
-tests=${TESTS:-"ingress merge axi turns reset scan"}
+tests=${TESTS:-"ingress merge fill axi turns reset scan"}
 faults=${FAULTS:-"dec_head_reload rpt_head_reload"}
 mkdir -p "$build"
 

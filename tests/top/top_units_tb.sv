@@ -697,6 +697,130 @@ module top_units_tb;
         end
     endtask
 
+    // One line at one tone every four cycles, every tone a sync tone, with
+    // rpt_ready held at 0 for each length of stop_cycles. The line's packing
+    // register fills to four during the stop, so the first beat that the
+    // merge packs after the release must be full. That beat is the one that
+    // holds the last sample the merge took before the release.
+    task automatic test_report_fill();
+        int          stop_cycles [4] = '{100, 250, 400, 550};
+        int          keep_count [5] = '{0, 0, 0, 0, 0};
+        int          full_count;
+        int          samples_out;
+        int          release_mark;
+        int          release_end;
+        logic [3:0]  release_keep;
+        bit          watching;
+        logic [27:0] sent [$];
+
+        sync_percent = 100;
+        pattern = 1;
+        full_count = 0;
+        samples_out = 0;
+        release_mark = 0;
+        watching = 1;
+
+        // Line 0 samples at the report port against the tones sent
+        fork
+            while (watching) begin
+                @(posedge clk_core);
+                if (eq_valid && eq_ready) begin
+                    for (int j = 0; j < 2; j++) begin
+                        logic [47:0] slot;
+                        slot = eq_data[j*48 +: 48];
+                        if (eq_keep[j] && slot[46:44] == 3'd0 && slot[47]) begin
+                            sent.push_back({slot[43:32], slot[23:16], slot[7:0]});
+                        end
+                    end
+                end
+                if (rpt_valid && rpt_ready && rpt_line == 3'd0) begin
+                    int first;
+                    first = samples_out;
+                    for (int j = 0; j < 4; j++) begin
+                        logic [27:0] sample;
+                        sample = {rpt_tone[j*12 +: 12], rpt_data[j*16 +: 16]};
+                        if (!rpt_keep[j]) begin
+                            continue;
+                        end
+                        if (sent.size() == 0) begin
+                            fail($sformatf("line 0 sample %h was never sent", sample));
+                        end else if (sample != sent[0]) begin
+                            fail($sformatf("line 0 sample %0d is %h, expected %h", samples_out, sample, sent[0]));
+                        end
+                        if (sent.size() != 0) begin
+                            void'(sent.pop_front());
+                        end
+                        samples_out++;
+                    end
+                    keep_count[samples_out - first]++;
+                    if (first < release_mark && samples_out >= release_mark) begin
+                        release_keep = rpt_keep;
+                        release_end = samples_out;
+                    end
+                end
+            end
+        join_none
+
+        foreach (stop_cycles[round]) begin
+            release_keep = 4'b0000;
+            release_end = 0;
+            fork
+                // 64 tones, two in each beat
+                for (int beat = 0; beat < 32; beat++) begin
+                    beats_sent = 0;
+                    beats_wanted = 1;
+                    wait (beats_sent == 1);
+                end
+                begin
+                    core_cycles(40);
+                    @(negedge clk_core);
+                    force rpt_ready = 1'b0;
+                    core_cycles(stop_cycles[round]);
+                    @(negedge clk_core);
+                    release rpt_ready;
+                    rpt_ready = 1'b1;
+                    release_mark = samples_out + rpt_expect[0].size();
+                end
+            join
+
+            // The line model can hold samples that no queue shows
+            for (int wait_cycles = 0; sent.size() != 0 || !streams_empty(); wait_cycles++) begin
+                core_cycles(1);
+                if (wait_cycles > 20000) begin
+                    fail("streams did not drain");
+                    break;
+                end
+            end
+            core_cycles(4);
+
+            $display("FIGURE report_fill_stop%0d_keep %b", stop_cycles[round], release_keep);
+            if (samples_out != 64 * (round + 1) || sent.size() != 0) begin
+                fail($sformatf("stop of %0d cycles: %0d of %0d samples left the port, %0d still expected",
+                               stop_cycles[round], samples_out, 64 * (round + 1), sent.size()));
+            end
+            if (release_end != release_mark) begin
+                fail($sformatf("stop of %0d cycles: the beat with the last sample taken before the release ends after sample %0d, not %0d",
+                               stop_cycles[round], release_end, release_mark));
+            end
+            if (release_keep != 4'b1111) begin
+                fail($sformatf("stop of %0d cycles: the first beat packed after the release has rpt_keep %b",
+                               stop_cycles[round], release_keep));
+            end else begin
+                full_count++;
+            end
+        end
+        watching = 0;
+        core_cycles(2);
+        sync_percent = 50;
+        pattern = 0;
+
+        $display("FIGURE report_fill_beats_keep_0001 %0d", keep_count[1]);
+        $display("FIGURE report_fill_beats_keep_0011 %0d", keep_count[2]);
+        $display("FIGURE report_fill_beats_keep_0111 %0d", keep_count[3]);
+        $display("FIGURE report_fill_beats_keep_1111 %0d", keep_count[4]);
+        $display("FIGURE report_fill_full_after_release %0d", full_count);
+    endtask
+
     task automatic test_axi();
         logic [31:0] value;
         logic [1:0] resp;
@@ -999,6 +1123,7 @@ module top_units_tb;
         case (test)
             "ingress": test_ingress();
             "merge": test_merge();
+            "fill": test_report_fill();
             "axi": test_axi();
             "turns": test_axi_turns();
             "reset": test_reset();
