@@ -48,9 +48,11 @@ set_load 10 [all_outputs]
 # -----------------------------------------------------------------------------
 # Resets
 # -----------------------------------------------------------------------------
-# Both reset ports are asserted asynchronously and reach only the first stages
-# of their reset synchronizers. The bound keeps them within one period of their
-# own clock, and hold is meaningless for an asynchronous input.
+# Both reset ports are asserted asynchronously. Each reaches the first stage of
+# its reset synchronizer and the clears of its port gate, which hold the
+# domain's valids and readies at 0 from the start of the pulse. The bound keeps
+# both within one period of their own clock, through the gate to the output
+# ports too, and hold is meaningless for an asynchronous input.
 set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay $clk_cfg_period -ignore_clock_latency -from [get_ports rst_cfg_n]

@@ -2,6 +2,7 @@
   "top": "ruston_slc",
   "files": [
     "rtl/common/clk_gate.sv",
+    "rtl/common/rst_port_gate.sv",
     "rtl/common/rst_sync.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/line/err_form.sv",

@@ -139,11 +139,25 @@ the Liberty model gives each clock pin's insertion delay.
 rst_core_n and rst_cfg_n are active low and independent. Either can be
 asserted at any time, alone or with the other, and they can be released
 in either order. Each is synchronized inside the block in its own domain,
-and every flop resets synchronously, so both clocks must run while a
-reset is asserted. rst_cfg_n acts within three clk_cfg cycles. rst_core_n
-clears the port readies within four clk_core cycles and resets the core
-logic two cycles later. At power-up both resets must be held for at least
-their minimum lengths, given below, with both clocks running.
+and every flop of the logic resets synchronously, so both clocks must run
+while a reset is asserted. At power-up both resets must be held for at
+least their minimum lengths, given below, with both clocks running.
+
+The synchronized reset reaches the logic two or three edges of its clock
+after the pulse begins, since the first synchronizer stage can lose the
+edge nearest the fall, so a pulse of the minimum length can end first.
+Each domain therefore has a port gate that the reset port clears
+asynchronously. From the moment rst_core_n falls, eq_ready, dec_valid
+and rpt_valid are 0, and from the moment rst_cfg_n falls, axi_awready,
+axi_wready, axi_arready, axi_bvalid and axi_rvalid are 0. Each gate opens
+one cycle after the reset of the logic behind its ports has ended, so a
+master or stream partner that leaves reset at the first edge after the
+pulse sees nothing from before it. rst_cfg_n resets the clk_cfg logic at
+the third or fourth clk_cfg edge after its fall. rst_core_n clears the
+AXI4-Lite readies at the first clk_cfg edge from the third or fourth
+clk_core edge, resets the top's logic at the fifth or sixth clk_core
+edge and the partitions one edge later (Ruston-SLC specification,
+section 5.2).
 
 ==========  ===========================  ======================================
 Reset       Minimum low time             Effect
@@ -289,7 +303,8 @@ cell (Ruston-SLC specification, section 8.6).
 =======
 
 The block has full mux-D scan on every flop apart from the first stages
-of the reset synchronizers. Its scan ports are given below.
+of the reset synchronizers and the seven flops of the two port gates,
+which clear asynchronously and have no scan twin. Its scan ports are given below.
 
 ===============  ========  ==================================================
 Ports            Clock     Chain

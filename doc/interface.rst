@@ -18,7 +18,9 @@ bit. The internal structure is in the Ruston-SLC specification.
 
 The top level (``ruston_slc``) has the ports below. Every input is
 captured and every output driven by a register next to its pin, so no
-combinational path runs from an input port to an output port.
+combinational path runs from an input port to an output port. The valids
+and readies pass through one gate after their register, which holds them
+at 0 from the moment their domain's reset port falls (section 8).
 
 =================  ===  =====  =========  ===================================
 Port               Dir  Width  Clock      Function
@@ -110,8 +112,9 @@ Bits        Field   Meaning
 
 A line processes its tones in stream order, and slot 0 comes before
 slot 1 of the same beat. Both slots of a beat may belong to one line.
-eq_ready is registered. It is 1 when the ingress has room for two more
-beats, so a beat offered in a cycle with eq_ready at 1 is always taken.
+eq_ready comes from a register. It is 1 when the ingress has room for two
+more beats, so a beat offered in a cycle with eq_ready at 1 is always
+taken.
 The ingress sustains one beat per cycle when every line keeps up, and a
 line out of room stops the stream only while the beat at the head needs
 that line. eq_ready is 0 while the clk_core domain is in reset and for
@@ -483,11 +486,16 @@ after an access's response comes after that access.
 =========
 
 Each reset port is asserted asynchronously and is synchronized into its
-own domain. rst_cfg_n acts within three clk_cfg cycles. rst_core_n clears
-eq_ready and the AXI4-Lite readies within four clk_core cycles and
-resets the core logic two cycles later, so that no transfer is accepted
-on the edge at which the logic enters reset. The effects are given
-below.
+own domain. From the moment rst_core_n falls, eq_ready, dec_valid and
+rpt_valid are 0, and from the moment rst_cfg_n falls, axi_awready,
+axi_wready, axi_arready, axi_bvalid and axi_rvalid are 0. Each stays 0
+until the logic behind it has been reset, so a master that leaves reset
+at the first edge after a pulse of the minimum length sees nothing from
+before the pulse. rst_cfg_n resets the clk_cfg logic within four clk_cfg
+cycles. rst_core_n clears the AXI4-Lite readies within five clk_core
+cycles and resets the core logic two cycles later, so that no transfer
+is accepted on the edge at which the logic enters reset. The effects are
+given below.
 
 =========================  =================================================
 Reset                      Effect

@@ -404,15 +404,22 @@ other domain, as follows.
 
 rst_core_n and rst_cfg_n each pass through a two-stage reset synchronizer
 wrapper (rst_sync) in their own domain. In scan shift, scan_mode holds
-the synchronized resets inactive. Every flop resets synchronously, since
-the ASAP7 scan flops have no asynchronous reset. The synchronized core
-reset is a lead reset: it clears eq_ready and the AXI4-Lite readies, and
-a two-stage reset pipeline (slc_rst_pipe, also held inactive by
-scan_mode) gives the core logic its reset two clk_core cycles later. The
-cfg side takes the core as in reset from the lead reset's assertion until
-the core logic's reset ends. The top drives each partition's rst_n from
-the core logic's reset through one more pipeline register.
-Section 5 gives the effects of each reset and its minimum length.
+the synchronized resets inactive. Every flop of the logic resets
+synchronously, since the ASAP7 scan flops have no asynchronous reset. The
+synchronized core reset is a lead reset: it clears eq_ready and the
+AXI4-Lite readies, and a two-stage reset pipeline (slc_rst_pipe, also
+held inactive by scan_mode) gives the core logic its reset two clk_core
+cycles later. The cfg side takes the core as in reset from the lead
+reset's assertion until the core logic's reset ends. The top drives each
+partition's rst_n from the core logic's reset through one more pipeline
+register.
+
+Each domain also has a port gate (rst_port_gate), whose flops the reset
+port clears asynchronously. The gate holds the domain's valids and
+readies at 0 from the start of a reset pulse until the logic behind them
+has been reset. Their seven flops (DFFASRHQNx1) have no scan twin and stay
+out of the chains. Section 5 gives the effects of each reset and its
+minimum length.
 
 5. Resets
 =========
@@ -461,15 +468,57 @@ Each reset port is sampled by a two-stage synchronizer (rst_sync) in its
 own domain. The first stage can resolve either way on the edge nearest to
 either end of the pulse, so a pulse of n clock periods is seen cleanly on
 at least n - 1 edges, and the synchronized reset is then low for at least
-n - 1 cycles. The synchronized clk_cfg reset acts within three clk_cfg
-cycles of the pulse's start. The synchronized clk_core reset is the lead
-reset of section 4.4: it clears the readies within four clk_core cycles,
-and the core logic's reset follows two cycles later. Every flop
-resets synchronously, in the first cycle in which it sees its
-synchronized reset low, so a reset of one cycle clears every register of
-the domain. The partitions take their reset from a pipeline register in
-the top, so each partition is in reset for as long as the top, one cycle
-later.
+n - 1 cycles. Every flop of the logic resets synchronously, in the first
+cycle in which it sees its synchronized reset low, so a reset of one
+cycle clears every register of the domain. The partitions take their
+reset from a pipeline register in the top, so each partition is in reset
+for as long as the top, one cycle later.
+
+The synchronized reset arrives two or three edges after the pulse begins,
+so a pulse of the minimum length can end before the logic behind a port
+has been reset. A master that leaves reset at the first edge after the
+pulse would then see a response or a ready from before it, and the
+ingress would take a beat that the core reset then drops. The port gates
+close that gap. Their two stages are cleared by the reset port itself,
+and each gate register is cleared by those stages, so every valid and
+ready of the domain is 0 from the pulse's start. A gate register opens
+one cycle after the synchronized reset of the logic behind its ports has
+ended, so the ports never show a register that the reset has not yet
+cleared. The ingress takes a beat only when eq_valid meets the gated
+eq_ready. The gates are listed below.
+
+==========  ==========  ================================================
+Gate        Clock       Ports held at 0
+==========  ==========  ================================================
+core, 0     clk_core    eq_ready
+core, 1     clk_core    dec_valid, rpt_valid
+cfg         clk_cfg     axi_awready, axi_wready, axi_arready,
+                        axi_bvalid, axi_rvalid
+==========  ==========  ================================================
+
+The latencies below count the edges of the reset's own clock from the
+pulse's fall, where edge 1 is the first edge after it. The later figure
+holds when the first stage loses edge 1.
+
+=================================  =====================  ==============
+Event                              rst_core_n             rst_cfg_n
+=================================  =====================  ==============
+Valids and readies at 0            at once                at once
+Synchronized reset low             after edge 2 or 3      after edge 2
+                                                          or 3
+eq_ready register cleared          at edge 3 or 4         ..
+AXI4-Lite ready registers cleared  at the first clk_cfg   at edge 3 or 4
+                                   edge from edge 3 or 4
+Logic reset                        top at edge 5 or 6,    at edge 3 or 4
+                                   partitions at 6 or 7
+=================================  =====================  ==============
+
+After the pulse, the synchronized reset ends two edges after its last
+cleanly seen edge, the core logic's reset two edges later, and each gate
+opens one cycle after the reset of the logic behind it. The AXI4-Lite
+readies therefore rise when the slave's first cycle out of reset sets
+them, as without a gate, and eq_ready rises four cycles after the core
+logic's reset ends.
 
 The minimum lengths follow from what each reset must clear. They are
 given below.
@@ -493,7 +542,9 @@ edge, which is the edge at which it answers with SLVERR and follows the
 acknowledge toggle. One clk_cfg cycle of synchronized cfg reset clears
 the slave and is seen by the core side on two clk_core edges. Neither
 reset has to clear a pipeline longer than one cycle, since every stage
-and handshake register resets on its own.
+and handshake register resets on its own. The port gates add no length,
+since their stages clear for as long as the pulse lasts and each gate
+waits for the logic's own reset before it opens.
 
 5.3 Crossing at a reset
 -----------------------

@@ -19,9 +19,13 @@ global_placement -density 0.6
 # -----------------------------------------------------------------------------
 # Chain members
 # -----------------------------------------------------------------------------
+# The port gates' flops have no scan twin and stay out of the chains.
 set cfg_flops {}
 foreach cell [all_registers -clock clk_cfg -cells] {
-  lappend cfg_flops [$block findInst [get_full_name $cell]]
+  set inst [$block findInst [get_full_name $cell]]
+  if {![string match u_cfg_port_gate.* [$inst getName]]} {
+    lappend cfg_flops $inst
+  }
 }
 set core_flops {}
 foreach cell [all_registers -clock clk_core -cells] {

@@ -52,16 +52,28 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
+# The port gates' flops clear asynchronously and have no scan twin. Scan mode
+# holds their clears off and their outputs open, so they stay out of the chains.
 set plain 0
+set gates 0
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]]} {
-    puts "Not swapped: [$inst getName] ([[$inst getMaster] getName])"
-    incr plain
+  set master [[$inst getMaster] getName]
+  if {![string match DFF* $master]} {
+    continue
   }
+  if {[string match DFFASRHQN* $master] && [string match u_*_port_gate.* [$inst getName]]} {
+    incr gates
+    continue
+  }
+  puts "Not swapped: [$inst getName] ($master)"
+  incr plain
 }
 if {$plain > 0} {
   stage_failed "$plain flops have no scan twin"
 }
-puts "Scan flops: $swapped swapped to SDFH"
+if {$gates != 7} {
+  stage_failed "$gates port gate flops, 7 expected"
+}
+puts "Scan flops: $swapped swapped to SDFH, $gates port gate flops left plain"
 
 save_stage 3_scan

@@ -81,6 +81,58 @@ module ruston_slc (
     );
 
     // -------------------------------------------------------------------------
+    // Port gates
+    // -------------------------------------------------------------------------
+
+    logic [1:0] core_open;
+    logic       cfg_open;
+    logic       eq_valid_open;
+    logic       eq_ready_q;
+    logic       dec_valid_q;
+    logic       rpt_valid_q;
+    logic       axi_awready_q;
+    logic       axi_wready_q;
+    logic       axi_bvalid_q;
+    logic       axi_arready_q;
+    logic       axi_rvalid_q;
+
+    // A reset pulse of the minimum length can end before the synchronized
+    // reset reaches the port registers. The gates hold every valid and ready
+    // at 0 from the pulse's start until the logic behind them has been reset.
+    rst_port_gate #(
+        .PORTS (2)
+    ) u_core_port_gate (
+        .clk       (clk_core),
+        .rst_in_n  (rst_core_n),
+        .rst_n     (core_rst_n),
+        .scan_mode (scan_mode),
+        .open      (core_open)
+    );
+
+    rst_port_gate #(
+        .PORTS (1)
+    ) u_cfg_port_gate (
+        .clk       (clk_cfg),
+        .rst_in_n  (rst_cfg_n),
+        .rst_n     (cfg_rst_n),
+        .scan_mode (scan_mode),
+        .open      (cfg_open)
+    );
+
+    // Equalizer side on gate 0, output streams on gate 1. The ingress takes a
+    // beat only when the port shows the handshake.
+    assign eq_valid_open = eq_valid & core_open[0];
+    assign eq_ready = eq_ready_q & core_open[0];
+    assign dec_valid = dec_valid_q & core_open[1];
+    assign rpt_valid = rpt_valid_q & core_open[1];
+
+    assign axi_awready = axi_awready_q & cfg_open;
+    assign axi_wready = axi_wready_q & cfg_open;
+    assign axi_bvalid = axi_bvalid_q & cfg_open;
+    assign axi_arready = axi_arready_q & cfg_open;
+    assign axi_rvalid = axi_rvalid_q & cfg_open;
+
+    // -------------------------------------------------------------------------
     // Ingress
     // -------------------------------------------------------------------------
 
@@ -92,8 +144,8 @@ module ruston_slc (
         .clk         (clk_core),
         .rst_n       (core_rst_n),
         .lead_rst_n  (core_lead_rst_n),
-        .eq_valid    (eq_valid),
-        .eq_ready    (eq_ready),
+        .eq_valid    (eq_valid_open),
+        .eq_ready    (eq_ready_q),
         .eq_keep     (eq_keep),
         .eq_data     (eq_data),
         .tone_valid  (tone_valid),
@@ -131,19 +183,19 @@ module ruston_slc (
         .core_lead_rst_n (core_lead_rst_n),
         .core_rst_n      (core_rst_n),
         .axi_awvalid     (axi_awvalid),
-        .axi_awready     (axi_awready),
+        .axi_awready     (axi_awready_q),
         .axi_awaddr      (axi_awaddr),
         .axi_wvalid      (axi_wvalid),
-        .axi_wready      (axi_wready),
+        .axi_wready      (axi_wready_q),
         .axi_wdata       (axi_wdata),
         .axi_wstrb       (axi_wstrb),
-        .axi_bvalid      (axi_bvalid),
+        .axi_bvalid      (axi_bvalid_q),
         .axi_bready      (axi_bready),
         .axi_bresp       (axi_bresp),
         .axi_arvalid     (axi_arvalid),
-        .axi_arready     (axi_arready),
+        .axi_arready     (axi_arready_q),
         .axi_araddr      (axi_araddr),
-        .axi_rvalid      (axi_rvalid),
+        .axi_rvalid      (axi_rvalid_q),
         .axi_rready      (axi_rready),
         .axi_rdata       (axi_rdata),
         .axi_rresp       (axi_rresp),
@@ -441,7 +493,7 @@ module ruston_slc (
         .line_valid (line_dec_valid),
         .line_ready (line_dec_ready),
         .line_word  (line_dec_word),
-        .dec_valid  (dec_valid),
+        .dec_valid  (dec_valid_q),
         .dec_ready  (dec_ready),
         .dec_keep   (dec_keep),
         .dec_data   (dec_data)
@@ -453,7 +505,7 @@ module ruston_slc (
         .line_valid  (line_rpt_valid),
         .line_ready  (line_rpt_ready),
         .line_sample (line_rpt_sample),
-        .rpt_valid   (rpt_valid),
+        .rpt_valid   (rpt_valid_q),
         .rpt_ready   (rpt_ready),
         .rpt_keep    (rpt_keep),
         .rpt_line    (rpt_line),

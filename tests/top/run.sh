@@ -15,6 +15,7 @@ compile() {
     verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
         --top-module top_units_tb -Mdir "$2/obj" \
         "$root/tests/top/top_test_pkg.sv" \
+        "$root/rtl/common/rst_port_gate.sv" \
         "$root/rtl/common/rst_sync.sv" \
         "$1"/*.sv \
         "$root/tests/top/slc_line_model.sv" \

@@ -136,6 +136,68 @@ module top_units_tb;
     end
 
     // -------------------------------------------------------------------------
+    // Ports against the reset pins
+    // -------------------------------------------------------------------------
+
+    // From the fall of a reset pin until the logic behind a port has been
+    // reset, every valid and ready of that domain must be 0 at each edge. A
+    // master or stream partner out of reset after a pulse of the minimum
+    // length then sees nothing from before the pulse.
+    bit core_port_closed = 0;
+    bit core_logic_reset = 0;
+    bit cfg_port_closed = 0;
+    bit cfg_logic_reset = 0;
+    int core_closed_edges = 0;
+    int cfg_closed_edges = 0;
+
+    // Scan mode holds the gates open and the synchronized resets off.
+    always @(negedge rst_core_n) begin
+        if (!scan_mode) begin
+            core_port_closed = 1;
+            core_logic_reset = 0;
+        end
+    end
+
+    always @(negedge rst_cfg_n) begin
+        if (!scan_mode) begin
+            cfg_port_closed = 1;
+            cfg_logic_reset = 0;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (core_port_closed) begin
+            core_closed_edges++;
+            if (eq_ready || dec_valid || rpt_valid) begin
+                fail($sformatf("eq_ready %b dec_valid %b rpt_valid %b at core edge %0d after rst_core_n fell, before the core logic was reset",
+                    eq_ready, dec_valid, rpt_valid, core_closed_edges));
+            end
+            if (!dut.core_rst_n) begin
+                core_logic_reset = 1;
+            end else if (core_logic_reset && rst_core_n) begin
+                core_port_closed = 0;
+                core_closed_edges = 0;
+            end
+        end
+    end
+
+    always @(posedge clk_cfg) begin
+        if (cfg_port_closed) begin
+            cfg_closed_edges++;
+            if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid) begin
+                fail($sformatf("awready %b wready %b arready %b bvalid %b rvalid %b at cfg edge %0d after rst_cfg_n fell, before the cfg logic was reset",
+                    axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, cfg_closed_edges));
+            end
+            if (!dut.cfg_rst_n) begin
+                cfg_logic_reset = 1;
+            end else if (cfg_logic_reset && rst_cfg_n) begin
+                cfg_port_closed = 0;
+                cfg_closed_edges = 0;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
     // AXI4-Lite monitor
     // -------------------------------------------------------------------------
 
@@ -181,10 +243,10 @@ module top_units_tb;
         if (writes_open + reads_open > 1) begin
             fail($sformatf("more than one transaction accepted: aw %0d w %0d ar %0d b %0d r %0d", aw_count, w_count, ar_count, b_count, r_count));
         end
-        if (dut.cfg_rst_n && !cfg_in_reset_q && bvalid_q && !bready_q && (!axi_bvalid || axi_bresp != bresp_q)) begin
+        if (dut.cfg_rst_n && !cfg_in_reset_q && !cfg_port_closed && bvalid_q && !bready_q && (!axi_bvalid || axi_bresp != bresp_q)) begin
             fail("write response changed before it was taken");
         end
-        if (dut.cfg_rst_n && !cfg_in_reset_q && rvalid_q && !rready_q && (!axi_rvalid || {axi_rresp, axi_rdata} != rbeat_q)) begin
+        if (dut.cfg_rst_n && !cfg_in_reset_q && !cfg_port_closed && rvalid_q && !rready_q && (!axi_rvalid || {axi_rresp, axi_rdata} != rbeat_q)) begin
             fail("read response changed before it was taken");
         end
         // A cfg reset drops every open transaction once it has acted
@@ -600,6 +662,61 @@ module top_units_tb;
         core_cycles(10);
     endtask
 
+    // Exactly the minimum length, from 0.1 ns before an edge of the reset's
+    // own clock, with the first synchronizer stage forced the wrong way, as
+    // a metastable stage may resolve. lose 1 loses the first edge inside the
+    // pulse (stage at 1), lose 2 the first edge after it (stage at 0).
+    task automatic pulse_reset_lost_edge(bit core, int lose);
+        if (core) begin
+            @(posedge clk_core);
+            #0.9;
+            rst_core_n = 1'b0;
+            core_edges_after_fall = 0;
+            core_logic_reset_seen = 0;
+            if (lose == 1) begin
+                @(posedge clk_core);
+                #0.01;
+                force dut.u_core_rst_sync.stage[0] = 1'b1;
+                #0.5;
+                release dut.u_core_rst_sync.stage[0];
+                #2.49;
+            end else begin
+                #3.0;
+            end
+            rst_core_n = 1'b1;
+            if (lose == 2) begin
+                @(posedge clk_core);
+                #0.01;
+                force dut.u_core_rst_sync.stage[0] = 1'b0;
+                #0.5;
+                release dut.u_core_rst_sync.stage[0];
+            end
+        end else begin
+            @(posedge clk_cfg);
+            #1.9;
+            rst_cfg_n = 1'b0;
+            if (lose == 1) begin
+                @(posedge clk_cfg);
+                #0.01;
+                force dut.u_cfg_rst_sync.stage[0] = 1'b1;
+                #1.0;
+                release dut.u_cfg_rst_sync.stage[0];
+                #2.99;
+            end else begin
+                #4.0;
+            end
+            rst_cfg_n = 1'b1;
+            if (lose == 2) begin
+                @(posedge clk_cfg);
+                #0.01;
+                force dut.u_cfg_rst_sync.stage[0] = 1'b0;
+                #1.0;
+                release dut.u_cfg_rst_sync.stage[0];
+            end
+        end
+        core_cycles(10);
+    endtask
+
     // -------------------------------------------------------------------------
     // Tests
     // -------------------------------------------------------------------------
@@ -910,11 +1027,13 @@ module top_units_tb;
         logic [1:0] resp;
         int slverr_count;
         slverr_count = 0;
-        for (int sweep = 0; sweep < 8; sweep++) begin
+        for (int sweep = 0; sweep < 16; sweep++) begin
             bit core;
             bit write;
             bit shortest;
-            {shortest, core, write} = 3'(sweep);
+            bit [1:0] variant;
+            {variant, core, write} = 4'(sweep);
+            shortest = variant == 2'd1;
             for (int offset = 0; offset < 28; offset++) begin
                 int line;
                 int tone;
@@ -924,7 +1043,7 @@ module top_units_tb;
                 write_done = 0;
                 line = offset % 8;
                 if (verbose) begin
-                    $display("reset sweep core %0d write %0d shortest %0d offset %0d at %0t", core, write, shortest, offset, $time);
+                    $display("reset sweep core %0d write %0d variant %0d offset %0d at %0t", core, write, variant, offset, $time);
                 end
                 tone = $urandom_range(4095);
                 data = $urandom;
@@ -960,7 +1079,11 @@ module top_units_tb;
                         if (!core) begin
                             abandon = 1;
                         end
-                        pulse_reset(core, shortest);
+                        if (variant >= 2'd2) begin
+                            pulse_reset_lost_edge(core, variant - 2'd1);
+                        end else begin
+                            pulse_reset(core, shortest);
+                        end
                     end
                 join
                 // A cfg reset also resets the master
