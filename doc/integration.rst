@@ -72,12 +72,18 @@ layout is built, without set_driving_cell, since the model would
 otherwise count the port driver into every arc. The models carry the 5%
 derates and the clock uncertainty of those constraints. Their arcs do not
 depend on the clock period, so one model of each corner serves both
-grades. It is compared port by port with the routed top under each
-grade's functional constraints, and agrees with it within 2 ps or 1%
-apart from the reset ports. The reset ports have no Liberty form of their
-bound, a maximum delay without clock latency, so the models give them a
-setup arc against their clock. That arc reads 206 to 372 ps less than the
-bound (the clock tree's insertion delay), and the bound stays in the SDC.
+grades. The model writer leaves out the arc that the kit's adders (FAx1
+and HAxp5) have from their own output CON to SN, so each model arc of a
+port, clock and edge is corrected by the difference that this arc makes
+there at that corner, rounded to the pessimistic side at 0.01 ps. No path
+through an adder's SN pin is therefore shorter in the model than under
+the kit's Liberty. The model is compared port by port with the routed
+top, timed with every arc of the kit, under each grade's functional
+constraints, and agrees with it within 2 ps or 1% apart from the reset
+ports. The reset ports have no Liberty form of their bound, a maximum
+delay without clock latency, so the models give them a setup arc against
+their clock. That arc reads 206 to 372 ps less than the bound (the clock
+tree's insertion delay), and the bound stays in the SDC.
 
 Each SPEF is the sign-off run's own extraction of its level, so the
 models and the SPEF follow the signed-off timing. The partition's timing

@@ -66,3 +66,58 @@ proc write_port_timing {file} {
   }
   close $stream
 }
+
+# The same figures split by the edge at the port and by the clock at the
+# register, as the arcs of a timing model are, keyed by port, kind, clock
+# port and edge (eq_valid setup clk_core rise).
+proc port_edge_figures {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set figures {}
+  foreach object [all_inputs] {
+    set port [get_full_name $object]
+    if {$port in $clock_ports} {
+      continue
+    }
+    foreach edge {rise fall} {
+      foreach {kind delay} {setup max hold min} {
+        foreach end [find_timing_paths -${edge}_from $object -path_delay $delay -group_path_count 4] {
+          set clock    [get_property $end endpoint_clock]
+          set required [get_property [lindex [get_property $end points] 0] required]
+          set value    [expr {$kind eq "setup" ? [get_property $clock period] - $required : $required}]
+          foreach source [get_property $clock sources] {
+            set key [list $port $kind [get_full_name $source] $edge]
+            if {![dict exists $figures $key] || $value > [dict get $figures $key]} {
+              dict set figures $key $value
+            }
+          }
+        }
+      }
+    }
+  }
+  foreach object [all_outputs] {
+    set port [get_full_name $object]
+    foreach edge {rise fall} {
+      foreach {kind delay} {late max early min} {
+        foreach end [find_timing_paths -${edge}_to $object -path_delay $delay -group_path_count 4] {
+          set clock [get_property $end startpoint_clock]
+          set value [get_property [lindex [get_property $end points] end] arrival]
+          set sources [expr {$clock eq "" ? {none} : [lmap source [get_property $clock sources] {get_full_name $source}]}]
+          foreach source $sources {
+            set key [list $port $kind $source $edge]
+            if {![dict exists $figures $key] ||
+                ($kind eq "late" && $value > [dict get $figures $key]) ||
+                ($kind eq "early" && $value < [dict get $figures $key])} {
+              dict set figures $key $value
+            }
+          }
+        }
+      }
+    }
+  }
+  return $figures
+}

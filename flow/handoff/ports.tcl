@@ -86,11 +86,5 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# The full adder's arc from its own output CON is left out, as in the top's
-# session of the views.
-if {$design eq "top"} {
-  set_disable_timing -from CON -to SN [get_lib_cells */FAx1_ASAP7_75t_*]
-}
-
 source [file join [file dirname [info script]] port_timing.tcl]
 write_port_timing $::env(PORTS_OUT)

@@ -90,18 +90,111 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
-# The kit's full adder gives SN an arc from its own output CON. The sign-off
-# timer and the model writer take no arc from an output pin, so the routed
-# top is timed without it too, or it reads paths through the adder up to
-# 5.8 ps longer than either.
-set_disable_timing -from CON -to SN [get_lib_cells */FAx1_ASAP7_75t_*]
-
 # -----------------------------------------------------------------------------
 # Timing model
 # -----------------------------------------------------------------------------
 # One model serves both grades. It is written under the constraints that the
 # layout was built to, and its arcs do not depend on the clock periods.
-write_timing_model -library_name ruston_slc_$suffix $out_dir/ruston_slc_$suffix.lib
+# The kit's adders FAx1 and HAxp5 give SN an arc from their own output CON,
+# which the timer follows and the model writer leaves out. Every port is
+# therefore timed with and without that arc, and the model is written
+# without it.
+source [file join [file dirname [info script]] port_timing.tcl]
+set adders [get_lib_cells -quiet {*/FAx1_ASAP7_75t_* */HAxp5_ASAP7_75t_*}]
+if {[llength $adders] == 0} {
+  view_failed "no adder FAx1 or HAxp5 in the libraries"
+}
+proc adder_arc_count {} {
+  set count 0
+  foreach carry [get_pins -quiet -hierarchical */CON] {
+    set sum [get_pins -of_objects [get_cells -of_objects $carry] -filter "name == SN"]
+    if {[llength [find_timing_paths -through $carry -through $sum -path_delay min_max -group_path_count 1]] > 0} {
+      incr count
+    }
+  }
+  return $count
+}
+puts "Adders timed through their CON to SN arc: [adder_arc_count]"
+set with_arc [port_edge_figures]
+set_disable_timing -from CON -to SN $adders
+if {[adder_arc_count] > 0} {
+  view_failed "an adder is still timed through its CON to SN arc"
+}
+set without_arc [port_edge_figures]
+set model $out_dir/ruston_slc_$suffix.lib
+write_timing_model -library_name ruston_slc_$suffix $model
+unset_disable_timing -from CON -to SN $adders
+
+# Each difference is added to the model's arc of that port, clock and data
+# edge, rounded outwards to the model's 0.01 ps, so that no path through an
+# adder's SN pin is shorter in the model than in the timer. Differences
+# under 0.001 ps, the timer's resolution, are left alone.
+set shifts {}
+dict for {key value} $with_arc {
+  if {![dict exists $without_arc $key]} {
+    view_failed "[join $key] is reached only through an adder's CON to SN arc"
+  }
+  set difference [expr {$value - [dict get $without_arc $key]}]
+  if {abs($difference) > 0.001} {
+    set hundredths [expr {[lindex $key 1] eq "early" ? floor($difference * 100) : ceil($difference * 100)}]
+    dict set shifts $key [expr {int($hundredths)}]
+    puts [format "Arc through an adder SN pin: %s %s against %s, %s, %+.3f ps" {*}$key $difference]
+  }
+}
+
+# Inputs carry setup_rising and hold_rising groups, outputs two rising_edge
+# groups, of which the writer marks the early one with an sdf_cond. The
+# constraint and delay tables are kept by data edge.
+set kinds  {setup_rising,0 setup hold_rising,0 hold rising_edge,0 late rising_edge,1 early}
+set edges  {rise_constraint rise fall_constraint fall cell_rise rise cell_fall fall}
+set pin     ""
+set related ""
+set type    ""
+set early   0
+set shift   0
+set applied {}
+set lines   {}
+foreach line [split [read_text $model] \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    lassign {"" "" 0} related type early
+  } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+  } elseif {[regexp {^\s*sdf_cond\s*:} $line]} {
+    set early 1
+  } elseif {[regexp {^\s*(\w+)\(\w+\)\s*\{} $line -> table]} {
+    set shift 0
+    if {[dict exists $edges $table] && [dict exists $kinds $type,$early]} {
+      set key [list $pin [dict get $kinds $type,$early] $related [dict get $edges $table]]
+      if {[dict exists $shifts $key]} {
+        set shift [dict get $shifts $key]
+        dict incr applied $key
+      }
+    }
+  }
+  if {$shift != 0 && [regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
+    if {[string first \" $tail 1] >= 0} {
+      view_failed "$model: more than one row in a line: $line"
+    }
+    set numbers [lmap number [split $numbers ,] {
+      set places [expr {max(2, [string first . $number] < 0 ? 0 : [string length $number] - [string first . $number] - 1)}]
+      regsub {\.?0+$} [format %.${places}f [expr {$number + $shift / 100.0}]] {} number
+      expr {$number in {-0 ""} ? 0 : $number}
+    }]
+    set line $head[join $numbers ,]$tail
+    if {[string match *)\;* $tail]} {
+      set shift 0
+    }
+  }
+  lappend lines $line
+}
+dict for {key hundredths} $shifts {
+  set count [expr {[dict exists $applied $key] ? [dict get $applied $key] : 0}]
+  if {$count != 1} {
+    view_failed "$model: [join $key] has $count arcs where it needs one"
+  }
+}
+write_text $model [join $lines \n]
 report_worst_slack -max > $work_dir/top_$suffix.rpt
 report_worst_slack -min >> $work_dir/top_$suffix.rpt
 
