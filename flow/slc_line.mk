@@ -85,7 +85,7 @@ $(SLC_LINE_RESULT)/6_cts.odb $(SLC_LINE_RESULT)/7_route.odb $(SLC_LINE_RESULT)/8
   CTS_MAX_SLEW=48 \
   CLOCK_SLEW_LIMIT=60 \
   CTS_MAX_SKEW=40 \
-  HOLD_MARGIN=10 \
+  HOLD_MARGIN=11 \
   EXTRACTION_RULES=$(ASAP7_DIR)/rcx_patterns.rules
 
 $(SLC_LINE_RESULT)/9_finish.odb: private SLC_LINE_ENV += \

@@ -743,7 +743,53 @@ report_cfg_balance $slack_report chosen
 # routes reached 150 to 183 ps.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
+
+# Input hold against sign-off's reference register
+# Sign-off counts the port budgets from the register nearest the mean arrival
+# of the final tree, and times the fast corner alone. The constraints were
+# read before the balance above moved the margins' registers, and their
+# reference then read the inputs' hold up to 6 ps better than sign-off. They
+# are read again on the final tree, and with both corners loaded the inputs'
+# minimum delays are moved by the fast arrival of the register chosen for both
+# corners against the one nearest the fast corner's mean.
+proc fast_reference_offset {clock} {
+  set sinks {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name != slc_line" [all_registers -clock $clock]] \
+                 -filter "is_register_clock == 1"] {
+    with_output_to_variable arrivals {report_arrival -scene fast -digits 3 $pin}
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $arrivals -> early late]} {
+      dict set sinks [get_full_name $pin] [expr {($early + $late) / 2.0}]
+    }
+  }
+  if {[dict size $sinks] == 0} {
+    stage_failed "no $clock register arrival at the fast corner"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $sinks]] / [dict size $sinks]}]
+  set nearest [lindex [lsort -real -index 1 [lmap {name time} $sinks {list $name [expr {abs($time - $mean)}]}]] 0 0]
+  set chosen [get_full_name [dict get [at_mean_arrival $clock] -reference_pin]]
+  if {![dict exists $sinks $chosen]} {
+    stage_failed "reference register $chosen of $clock has no fast arrival"
+  }
+  return [expr {[dict get $sinks $chosen] - [dict get $sinks $nearest]}]
+}
+
+load_constraints
+set_propagated_clock [all_clocks]
+set input_ports [dict create \
+  clk_core [get_ports {eq_valid eq_keep* eq_data* dec_ready rpt_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] \
+  clk_cfg  [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready scan_in[8]}]]
+dict for {clock ports} $input_ports {
+  set offset [fast_reference_offset $clock]
+  puts $slack_report [format "input hold          %-8s fast reference %+.1f ps from the fast corner's own" $clock $offset]
+  if {$offset > 0} {
+    set_input_delay -min [expr {-$offset}] {*}[at_mean_arrival $clock] $ports
+  }
+}
 repair_timing -hold -hold_margin $hold_margin
+
+# Reports read the constraints as written
+load_constraints
+set_propagated_clock [all_clocks]
 detailed_placement
 global_route -end_incremental
 detailed_route \
