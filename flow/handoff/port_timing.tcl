@@ -4,7 +4,10 @@
 
 # Each line holds a port, its direction, a figure and the worst slack behind
 # it, in ps. An input gives its setup (capture edge less the required time at
-# the pin) and its hold (the required time of the earliest arrival). An
+# the pin) and its hold (the required time of the earliest arrival). A path
+# that only a maximum delay bounds, as a reset port's where the shift mode's
+# case analysis stops it at the port gate's input, gives its required time
+# negated instead of a setup figure. An
 # output gives its latest and earliest arrival. A port that no path reaches
 # is listed as none, so that the two sides must agree on it too. Figures are
 # written to 0.000001 ps, finer than the timer's 32-bit times resolve, so
@@ -19,9 +22,10 @@ proc port_figure {ends kind} {
     set points [get_property $end points]
     switch -- $kind {
       setup {
-        set clock  [get_property $end endpoint_clock]
-        set value  [expr {[get_property $clock period] - [get_property [lindex $points 0] required]}]
-        set better max
+        set clock    [get_property $end endpoint_clock]
+        set required [get_property [lindex $points 0] required]
+        set value    [expr {$clock eq "" ? -$required : [get_property $clock period] - $required}]
+        set better   max
       }
       hold {
         set value  [get_property [lindex $points 0] required]
@@ -88,9 +92,15 @@ proc port_edge_figures {} {
         foreach end [find_timing_paths -${edge}_from $object -path_delay $delay -group_path_count 4] {
           set clock    [get_property $end endpoint_clock]
           set required [get_property [lindex [get_property $end points] 0] required]
-          set value    [expr {$kind eq "setup" ? [get_property $clock period] - $required : $required}]
-          foreach source [get_property $clock sources] {
-            set key [list $port $kind [get_full_name $source] $edge]
+          if {$clock eq ""} {
+            set value   [expr {$kind eq "setup" ? -$required : $required}]
+            set sources none
+          } else {
+            set value   [expr {$kind eq "setup" ? [get_property $clock period] - $required : $required}]
+            set sources [lmap source [get_property $clock sources] {get_full_name $source}]
+          }
+          foreach source $sources {
+            set key [list $port $kind $source $edge]
             if {![dict exists $figures $key] || $value > [dict get $figures $key]} {
               dict set figures $key $value
             }
