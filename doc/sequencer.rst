@@ -310,7 +310,7 @@ simulation.
 The partition smoke test drives tone spacings of 4, of 9 on one gain bank
 and on two, and of 4 then 5 on one bank, so that every case of section 3
 meets the checks of section 7. It measures the figures below with no
-backpressure, on the RTL of commit 6d80b09.
+backpressure, on the RTL of commit 6399cff.
 
 ==================================  ======  ===============================
 Figure                              Cycles  Condition
