@@ -93,13 +93,13 @@ module gain_update (
   logic signed [15:0] corr_held_q;
   logic signed [15:0] corr_base_i;
   logic signed [15:0] corr_base_q;
+  logic        [3:0]  corr_strobe;
   logic signed [15:0] corr_written_i;
   logic signed [15:0] corr_written_q;
 
   logic               discard;
   logic               discard_now;
   logic               update_due;
-  logic               apply_update;
   logic               hold_update;
   logic               apply_held;
 
@@ -174,12 +174,12 @@ module gain_update (
   // A write from the tone's P5 to its P9 means that it read the old CORR.
   assign discard_now  = discard | corr_write;
   assign update_due   = valid_p9 & ~discard & valid_p5;
-  assign apply_update = update_due & ~corr_write;
   assign hold_update  = valid_p9 & ~discard_now & ~valid_p5;
   assign apply_held   = valid_p5 & held_update;
 
   // A write lands after the read of the tone in P5, which applies the update
   // due in that cycle, so the bytes that it leaves come from the updated value.
+  // Without a write the register takes that value whole.
   always_comb begin
     if (update_due) begin
       corr_base_i = corr_next_i;
@@ -193,10 +193,12 @@ module gain_update (
     end
   end
 
-  assign corr_written_i = {corr_wstrb[1] ? corr_wdata[15:8]  : corr_base_i[15:8],
-                           corr_wstrb[0] ? corr_wdata[7:0]   : corr_base_i[7:0]};
-  assign corr_written_q = {corr_wstrb[3] ? corr_wdata[31:24] : corr_base_q[15:8],
-                           corr_wstrb[2] ? corr_wdata[23:16] : corr_base_q[7:0]};
+  assign corr_strobe = {4{corr_write}} & corr_wstrb;
+
+  assign corr_written_i = {corr_strobe[1] ? corr_wdata[15:8]  : corr_base_i[15:8],
+                           corr_strobe[0] ? corr_wdata[7:0]   : corr_base_i[7:0]};
+  assign corr_written_q = {corr_strobe[3] ? corr_wdata[31:24] : corr_base_q[15:8],
+                           corr_strobe[2] ? corr_wdata[23:16] : corr_base_q[7:0]};
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -205,16 +207,8 @@ module gain_update (
       held_update <= 1'b0;
       discard     <= 1'b0;
     end else begin
-      if (corr_write) begin
-        c_i <= corr_written_i;
-        c_q <= corr_written_q;
-      end else if (apply_update) begin
-        c_i <= corr_next_i;
-        c_q <= corr_next_q;
-      end else if (apply_held) begin
-        c_i <= corr_held_i;
-        c_q <= corr_held_q;
-      end
+      c_i <= corr_written_i;
+      c_q <= corr_written_q;
 
       if (corr_write)
         held_update <= 1'b0;
