@@ -26,23 +26,27 @@ MAKE_CELL_MODELS := tools/make_cell_models.sh
 # -----------------------------------------------------------------------------
 SYNTH_SCRIPT := tools/synth.tcl
 
-# $(call synthesize,TOP,SYNTH_DIR,SDC,RTL,BLACK_BOX,EXTRA_LIBS,RESETS)
+# $(call synthesize,TOP,SYNTH_DIR,SDC,RTL,BLACK_BOX,EXTRA_LIBS,RESETS,EFFORT)
 # The run writes into SYNTH_DIR/run. The netlist beside it is replaced only
 # when its content changes, so layout stages behind it rerun only then.
 define synthesize
 SYNTH_TOP=$(1) SYNTH_DIR=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" \
-SYNTH_BLACKBOX="$(5)" SYNTH_EXTRA_LIBS="$(6)" SYNTH_RESETS="$(7)" \
+SYNTH_BLACKBOX="$(5)" SYNTH_EXTRA_LIBS="$(6)" SYNTH_RESETS="$(7)" SYNTH_EFFORT=$(8) \
 KIT_DIR=$(KIT_DIR) SYNTH_THREADS=$(THREADS) tools/run_synth.sh
 endef
 
 # Partition
+# gatesyn's highest effort keeps the best of its builds at every lower effort.
+# Its medium effort drew the partition 3 to 7% larger for a change of a few
+# gates, which the fixed outline cannot hold at the 56% starting utilization.
+SLC_LINE_SYNTH_EFFORT := max
 SLC_LINE_SYNTH_INPUTS := $(SLC_LINE_RTL) $(SLC_LINE_SDC_FUNC) $(SYNTH_SCRIPT) tools/run_synth.sh tools/flow.mk
 
 $(SLC_LINE_SYNTH_DIR)/inputs.sha: FORCE
-	$(call write_stamp,$(SLC_LINE_SYNTH_INPUTS),slc_line rst_n)
+	$(call write_stamp,$(SLC_LINE_SYNTH_INPUTS),slc_line rst_n $(SLC_LINE_SYNTH_EFFORT))
 
 $(SLC_LINE_SYNTH_DIR)/synth.done: $(SLC_LINE_SYNTH_DIR)/inputs.sha $(KIT_STAMP)
-	$(call synthesize,slc_line,$(SLC_LINE_SYNTH_DIR),$(SLC_LINE_SDC_FUNC),$(SLC_LINE_RTL),,,rst_n)
+	$(call synthesize,slc_line,$(SLC_LINE_SYNTH_DIR),$(SLC_LINE_SDC_FUNC),$(SLC_LINE_RTL),,,rst_n,$(SLC_LINE_SYNTH_EFFORT))
 
 $(SLC_LINE_NETLIST): $(SLC_LINE_SYNTH_DIR)/synth.done ;
 
@@ -56,7 +60,7 @@ $(RUSTON_SLC_SYNTH_DIR)/inputs.sha: FORCE
 	$(call write_stamp,$(RUSTON_SLC_SYNTH_INPUTS),ruston_slc slc_line $(RUSTON_SLC_PARTITION_LIB) rst_core_n rst_cfg_n)
 
 $(RUSTON_SLC_SYNTH_DIR)/synth.done: $(RUSTON_SLC_SYNTH_DIR)/inputs.sha $(KIT_STAMP)
-	$(call synthesize,ruston_slc,$(RUSTON_SLC_SYNTH_DIR),$(RUSTON_SLC_SDC_FUNC),$(RUSTON_SLC_RTL),slc_line,$(RUSTON_SLC_PARTITION_LIB),rst_core_n rst_cfg_n)
+	$(call synthesize,ruston_slc,$(RUSTON_SLC_SYNTH_DIR),$(RUSTON_SLC_SDC_FUNC),$(RUSTON_SLC_RTL),slc_line,$(RUSTON_SLC_PARTITION_LIB),rst_core_n rst_cfg_n,medium)
 
 $(RUSTON_SLC_NETLIST): $(RUSTON_SLC_SYNTH_DIR)/synth.done ;
 

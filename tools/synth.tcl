@@ -13,6 +13,7 @@ set rtl_files  $::env(SYNTH_RTL)
 set black_box  [expr {[info exists ::env(SYNTH_BLACKBOX)] ? $::env(SYNTH_BLACKBOX) : ""}]
 set extra_libs [expr {[info exists ::env(SYNTH_EXTRA_LIBS)] ? $::env(SYNTH_EXTRA_LIBS) : ""}]
 set resets     [expr {[info exists ::env(SYNTH_RESETS)] ? $::env(SYNTH_RESETS) : ""}]
+set effort     [expr {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne "" ? $::env(SYNTH_EFFORT) : "medium"}]
 
 set_thread_count $::env(SYNTH_THREADS)
 
@@ -83,7 +84,7 @@ read_sdc -read_dir /opt/signoff $sdc
 # -----------------------------------------------------------------------------
 # Synthesize and write
 # -----------------------------------------------------------------------------
-synthesize -stages $out_dir/stages
+synthesize -effort $effort -stages $out_dir/stages
 
 write_netlist $out_dir/$top.v
 write_register_record $out_dir/$top.registers.tsv
