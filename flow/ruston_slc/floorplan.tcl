@@ -127,8 +127,10 @@ puts "Column channel: $cut_rows rows removed"
 # Each interface's logic is kept beside its pins: the ingress in the west
 # margin, both merges in the east margin, and the AXI4-Lite slave with the
 # core side of the register crossing in the north strip. Each port gate's
-# register joins the logic of its ports. Every clk_cfg
-# register goes to the north strip, so that the clk_cfg tree serves it alone.
+# register joins the logic of its ports. Every clk_cfg register goes to the
+# north strip, so that the clk_cfg tree serves it alone. The north strip
+# stops at the margins, since sign-off's legality check gives a site where
+# two regions overlap to one of them only.
 set block   [ord::get_db_block]
 set core    [$block getCoreArea]
 set core_lx [ord::dbu_to_microns [$core xMin]]
@@ -142,7 +144,7 @@ set north_ly [expr {$die_height - $north_strip + 0.54}]
 set regions [list \
   west_margin  [list $core_lx $core_ly $west_ux $core_uy]  {u_ingress.* u_core_port_gate.open_q?0?*} \
   east_margin  [list $east_lx $core_ly $core_ux $core_uy]  {u_dec_merge.* u_rpt_merge.* u_core_port_gate.open_q?1?*} \
-  north_strip  [list $core_lx $north_ly $core_ux $core_uy] {u_axi_slave.* u_reg_core.* u_cfg_rst_sync.* u_cfg_port_gate.* u_rst_pipe.cfg_*} \
+  north_strip  [list $west_ux $north_ly $east_lx $core_uy] {u_axi_slave.* u_reg_core.* u_cfg_rst_sync.* u_cfg_port_gate.* u_rst_pipe.cfg_*} \
 ]
 foreach {name box patterns} $regions {
   set region [odb::dbRegion_create $block $name]
