@@ -63,10 +63,15 @@ proc write_port_timing {file} {
     puts $stream "$port in setup [port_figure [find_timing_paths -from $object -path_delay max -group_path_count 4] setup]"
     puts $stream "$port in hold [port_figure [find_timing_paths -from $object -path_delay min -group_path_count 4] hold]"
   }
+  # An output's figure is its latest or earliest arrival over the paths from
+  # every start point, as a model's arc is, and not the arrival of its worst
+  # slack: the credit for a shared clock path moves the worst slack to
+  # another register (rpt_valid's worst slack came from the port gate at
+  # 665.8 ps at SS, its latest arrival from the valid register at 676.4 ps).
   foreach port [lsort -dictionary [lmap object [all_outputs] {get_full_name $object}]] {
     set object [get_ports $port]
-    puts $stream "$port out late [port_figure [find_timing_paths -to $object -path_delay max -group_path_count 4] late]"
-    puts $stream "$port out early [port_figure [find_timing_paths -to $object -path_delay min -group_path_count 4] early]"
+    puts $stream "$port out late [port_figure [find_timing_paths -to $object -path_delay max -group_path_count 16 -endpoint_path_count 16 -unique_paths_to_endpoint] late]"
+    puts $stream "$port out early [port_figure [find_timing_paths -to $object -path_delay min -group_path_count 16 -endpoint_path_count 16 -unique_paths_to_endpoint] early]"
   }
   close $stream
 }
