@@ -51,8 +51,9 @@ set_load 10 [all_outputs]
 # Both reset ports are asserted asynchronously. Each reaches the first stage of
 # its reset synchronizer and the clears of its port gate, which hold the
 # domain's valids and readies at 0 from the start of the pulse. The bound keeps
-# both within one period of their own clock, through the gate to the output
-# ports too, and hold is meaningless for an asynchronous input.
+# both within one period of their own clock up to those pins, and hold is
+# meaningless for an asynchronous input. The timer follows no clear arc, so
+# the gated outputs' fall after the port is measured in the run records.
 set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay $clk_cfg_period -ignore_clock_latency -from [get_ports rst_cfg_n]
