@@ -153,9 +153,11 @@ The synchronized reset reaches the logic two or three edges of its clock
 after the pulse begins, since the first synchronizer stage can lose the
 edge nearest the fall, so a pulse of the minimum length can end first.
 Each domain therefore has a port gate that the reset port clears
-asynchronously. From the moment rst_core_n falls, eq_ready, dec_valid
-and rpt_valid are 0, and from the moment rst_cfg_n falls, axi_awready,
-axi_wready, axi_arready, axi_bvalid and axi_rvalid are 0. Each gate opens
+asynchronously. Within 0.6 ns of the fall of rst_core_n, eq_ready,
+dec_valid and rpt_valid are 0, and within 0.7 ns of the fall of rst_cfg_n,
+axi_awready, axi_wready, axi_arready, axi_bvalid and axi_rvalid are 0
+(0.59 and 0.67 ns at SS in the layout, which sign-off does not time, as
+its timer follows no clear arc). Each gate opens
 one cycle after the reset of the logic behind its ports has ended, so a
 master or stream partner that leaves reset at the first edge after the
 pulse sees nothing from before it. rst_cfg_n resets the clk_cfg logic at

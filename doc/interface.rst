@@ -20,7 +20,7 @@ The top level (``ruston_slc``) has the ports below. Every input is
 captured and every output driven by a register next to its pin, so no
 combinational path runs from an input port to an output port. The valids
 and readies pass through one gate after their register, which holds them
-at 0 from the moment their domain's reset port falls (section 8).
+at 0 from shortly after their domain's reset port falls (section 8).
 
 =================  ===  =====  =========  ===================================
 Port               Dir  Width  Clock      Function
@@ -486,9 +486,10 @@ after an access's response comes after that access.
 =========
 
 Each reset port is asserted asynchronously and is synchronized into its
-own domain. From the moment rst_core_n falls, eq_ready, dec_valid and
-rpt_valid are 0, and from the moment rst_cfg_n falls, axi_awready,
-axi_wready, axi_arready, axi_bvalid and axi_rvalid are 0. Each stays 0
+own domain. Within 0.6 ns of the fall of rst_core_n, eq_ready, dec_valid
+and rpt_valid are 0, and within 0.7 ns of the fall of rst_cfg_n,
+axi_awready, axi_wready, axi_arready, axi_bvalid and axi_rvalid are 0,
+without waiting for a clock edge. Each stays 0
 until the logic behind it has been reset, so a master that leaves reset
 at the first edge after a pulse of the minimum length sees nothing from
 before the pulse. rst_cfg_n resets the clk_cfg logic within four clk_cfg

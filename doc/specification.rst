@@ -23,9 +23,11 @@ streams, and gives AXI4-Lite access to every register and table.
 
 The block is closed on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). A second
 grade of the same layout runs clk_core at 1.1 GHz (section 12), and
-release 2.1 adds spare cells to both levels (section 13). What is seen at
-the ports and registers is specified in the Ruston-SLC interface
-document, which this specification does not repeat.
+release 2.1 adds spare cells to both levels (section 13). Release 2.2
+repairs three faults of the RTL and one of the hand-off flow and lays
+both levels out again (section 14). What is seen at the ports and
+registers is specified in the Ruston-SLC interface document, which this
+specification does not repeat.
 
 2. Levels, clocks and modes
 ===========================
@@ -481,7 +483,10 @@ pulse would then see a response or a ready from before it, and the
 ingress would take a beat that the core reset then drops. The port gates
 close that gap. Their two stages are cleared by the reset port itself,
 and each gate register is cleared by those stages, so every valid and
-ready of the domain is 0 from the pulse's start. A gate register opens
+ready of the domain falls without waiting for a clock edge, within
+0.59 ns of rst_core_n and 0.67 ns of rst_cfg_n at SS in the layout of
+release 2.2. Sign-off does not time that fall, since its timer follows
+no clear arc. A gate register opens
 one cycle after the synchronized reset of the logic behind its ports has
 ended, so the ports never show a register that the reset has not yet
 cleared. The ingress takes a beat only when eq_valid meets the gated
@@ -503,7 +508,8 @@ holds when the first stage loses edge 1.
 =================================  =====================  ==============
 Event                              rst_core_n             rst_cfg_n
 =================================  =====================  ==============
-Valids and readies at 0            at once                at once
+Valids and readies at 0            within 0.59 ns at SS   within 0.67 ns
+                                                          at SS
 Synchronized reset low             after edge 2 or 3      after edge 2
                                                           or 3
 eq_ready register cleared          at edge 3 or 4         ..
@@ -1253,11 +1259,16 @@ build of commit e8deb53, against the 10 ps target.
 7.4 Hold margin
 ---------------
 
-Each level is repaired to a hold slack of at least 10 ps at the fast
-corner (Ruston-SLC design review, finding R10), on the functional mode's
-paths at the top and on those of both modes in the partition. The slack is read after the hold uncertainty of 8 ps that the
-constraints of both levels set, so the margin is kept over and above
-that uncertainty. The top is repaired against the partitions' fast
+Each level keeps a hold slack of at least 10 ps at the fast corner
+(Ruston-SLC design review, finding R10), on the functional mode's paths at
+the top and on those of both modes in the partition. The partition is
+repaired to 11 ps on its own extraction, which reads hold up to 0.9 ps
+better than sign-off. The top's eco stage repairs to 12 ps after it has
+read its constraints again on the final clock tree, because the port
+budgets count from the register nearest the mean arrival, and the
+balance of the margins moves that register. The slack is read after the
+hold uncertainty of 8 ps that the constraints of both levels set, so the
+margin is kept over and above that uncertainty. The top is repaired against the partitions' fast
 views. The views are written one corner to a session, from constraints
 without set_driving_cell, because a view written with several corners
 loaded, or with the port driver counted, hides hold misses at the top.
@@ -1995,6 +2006,12 @@ tracking (section 11), a register with its read-back and one term of the
 update flag in line_seq, which release 1.3 had added by an ECO and which
 commit 6d80b09 folds into the sources. The 1.1 GHz grade changes no RTL
 (section 12.4).
+
+For release 2.2 the RTL is frozen at commit 5935e68. Its three changes
+since release 2.0 each mend a fault that a failing test showed: the port
+gates of section 5.2, the partial CORR write in the cycle of an update
+(interface document, section 6.6) and the report merge's ready at three
+samples (section 4.2). Section 14 gives them.
 
 11. Pilot-only tracking
 =======================
@@ -2802,3 +2819,71 @@ port budgets' reference, which cost the top 6 ps of setup and flat timing
 record Ruston-SLC spare cluster placement, section 6, gives the cause and
 the attempts. Top hold at FF fell from +12.1 to +11.0 ps, within its 10 ps
 margin.
+
+14. Release 2.2
+===============
+
+Release 2.2 repairs three faults of release 2.1's RTL and one of its
+hand-off flow, and lays out both levels again from the RTL with release
+2.1's outlines, grades, spare plan and sign-off configurations. Each fault
+was shown by a test of the project's own benches that fails on release
+2.1's sources and passes after the repair (run record Ruston-SLC release
+2.2 repairs). The repairs are given below.
+
+==============================  ===================  ========================
+Repair                          Where                Specified in
+==============================  ===================  ========================
+Valids and readies at 0 from    rst_port_gate,       section 5.2
+the start of a reset pulse      ruston_slc
+A partial CORR write keeps the  gain_update          interface document,
+update of its cycle in the                           section 6.6
+bytes that it leaves
+A line at three samples takes   slc_rpt_merge        section 4.2
+its fourth before its turn
+The hand-off models carry the   flow/handoff         integration notes,
+adders' CON to SN arc                                hand-off views
+==============================  ===================  ========================
+
+The repairs are not a metal-only change on release 2.1. A port gate needs
+flops that clear asynchronously, and the spare clusters hold only scan
+flops without a reset (section 13.1), so no change of metal and vias can
+build one. The new layout carries all four repairs, and no ECO script or
+patch was written for them. The spare clusters stay in both levels for
+later fixes.
+
+Three changes to the flow came with the new layout. The partition is
+synthesized at the highest effort, since the repaired RTL drew 3 to 7%
+more cell area at medium effort and the fixed outline holds the 56%
+starting utilization of section 6.2 only within 2.6 um2 of release 2.1's
+netlist. The partition repairs hold to 11 ps and the top's eco stage reads
+its constraints again on the final tree before it repairs hold (section
+7.4). The top's north strip stops at the margins, because sign-off's
+legality check gives a site where two regions overlap to one of them.
+
+The figures of release 2.2's clean build of commit 832a3d5 are given
+below beside release 2.1's (section 13.9). Both grades time one layout.
+
+==================================  =========  =========  =========  =========
+Figure                              2.1,       2.2,       2.1,       2.2,
+                                    1.0 GHz    1.0 GHz    1.1 GHz    1.1 GHz
+==================================  =========  =========  =========  =========
+Setup at SS, partition (ps)         +71.1      +76.2      +29.1      +25.0
+Setup at SS, top (ps)               +53.8      +68.5      +12.8      +27.6
+Setup at SS, flat (ps)              +46.3      +63.0      +5.3       +22.1
+Hold at FF, partition (ps)          +12.3      +9.5       +12.3      +9.5
+Hold at FF, top (ps)                +11.0      +11.2      +11.0      +11.2
+Hold at FF, flat (ps)               +11.8      +11.2      +11.8      +11.2
+SLVT share, partition (%)           31.9       16.5       31.9       16.5
+SLVT share, top (%)                 9.1        7.3        9.1        7.3
+Static IR at TT, partition (%)      0.194      0.321      0.214      0.353
+Static IR at TT, top (%)            1.073      1.066      1.164      1.157
+Starting utilization (%)            56.30      56.11      56.30      56.11
+Power at TT, partition (mW)         10.98      10.91      11.91      11.84
+Power at TT, top (mW)               94.68      94.38      102.79     102.50
+==================================  =========  =========  =========  =========
+
+The partition's hold of +9.5 ps lies 0.5 ps under the 10 ps margin of
+section 7.4, and the boundary clock check finds the reset class 12.6 ps
+off at SS against 10 ps (section 7.2), because the eco stage balances
+only the margins' interface classes and not the reset pipeline's
+registers. Both are open.

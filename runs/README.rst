@@ -253,3 +253,26 @@ b10    ruston_slc  b9 judged on each margin's worse class,  every class within 4
 =====  ==========  =======================================  ===============================  ======
 
 (2) spare_placement.rst.
+
+The runs of release 2.2 are given below. The scratch runs were laid out
+from the repaired sources in folders of their own before the release
+runs, and the release runs are clean builds from a fresh clone. Setup is
+at SS and hold at FF in sign-off's timing group, at the grade named.
+
+===========  ==========  ==========================================  ==================================  ======
+Run          Level       Change                                      Result                              Record
+===========  ==========  ==========================================  ==================================  ======
+s1           ruston_slc  port gates, on release 2.1's partition      1.1 GHz setup +60.3, hold +7.1 ps   (3)
+                                                                     (eq_data[75]); crossings pass
+s2           ruston_slc  s1, eco stage reads its constraints again   hold +12.0 ps                       (3)
+                         before hold repair
+s3           slc_line    repaired update, hold repaired to 10 ps     1.1 GHz setup +29.5, hold +9.9 ps   (3)
+clean23      both        first release run, commit 6399cff           partition SIGNOFF PASS; top         (3)
+                                                                     placement FAIL (regions overlap);
+                                                                     start utilization 59.92% in CI
+clean24      both        release run, commit 832a3d5                 SIGNOFF PASS on all four; reset     (3)
+                                                                     class +12.6 ps at SS; partition
+                                                                     hold +9.5 ps
+===========  ==========  ==========================================  ==================================  ======
+
+(3) release_2_2.rst.

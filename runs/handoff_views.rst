@@ -217,7 +217,10 @@ check then passed:
 
 The flow's own timing of the top keeps the arc, which makes it the more
 pessimistic on paths through a full adder. The sign-off summary gives the
-views of release 1.1's own clean build.
+views of release 1.1's own clean build. Leaving the arc out of the
+reference let the models ask for less input setup than the kit's arcs
+give, and release 2.2 times the routed top with the arc again and
+carries it in the models (section 10).
 
 7. After release 1.1
 ====================
@@ -243,19 +246,19 @@ database, views and GDS, and the parasitics of both ECO sign-off runs.
 Against release 1.2's views from its own clean build, the files below
 changed, and the others are equal byte for byte.
 
-========================  =====================================================
-File                      Change
-========================  =====================================================
-slc_line.v, slc_line.pg.v the partition netlist with the ECO's 11 cells
-ruston_slc.v,             the same partition module inside the top's netlist
+==========================  =====================================================
+File                        Change
+==========================  =====================================================
+slc_line.v, slc_line.pg.v   the partition netlist with the ECO's 11 cells
+ruston_slc.v,               the same partition module inside the top's netlist
 ruston_slc.pg.v
-slc_line.spef             parasitics of the ECO'd partition
-ruston_slc.spef           the same size, written from the ECO run's extraction
-ruston_slc_{ss,tt,ff}.lib written again on the ECO'd partition's views, and
-                          compared with the routed top at every corner
-ruston_slc.gds            the ECO'd partition's cell merged in
-README.txt                the new database hashes
-========================  =====================================================
+slc_line.spef               parasitics of the ECO'd partition
+ruston_slc.spef             the same size, written from the ECO run's extraction
+ruston_slc_{ss,tt,ff}.lib   written again on the ECO'd partition's views, and
+                            compared with the routed top at every corner
+ruston_slc.gds              the ECO'd partition's cell merged in
+README.txt                  the new database hashes
+==========================  =====================================================
 
 The abstract (ruston_slc.lef) and all six SDC files are unchanged, since
 no port and no budget changed. The checks passed at SS, TT and FF, as
@@ -324,3 +327,43 @@ now has a failing case of its own, a port table with one input timed
 5 ps worse (commit b6e7a54), which it fails on axi_araddr[2]. The views
 were not compared byte for byte with release 1.3's, whose build is no
 longer kept.
+
+10. Release 2.2
+===============
+
+Release 2.2 lays out both levels again, so every view is written again
+from the new final databases, by ``make handoff`` on the clean build of
+commit 832a3d5 with the hand-off scripts of commit 60866cd. Three changes
+reach the checks.
+
+* The routed top is timed with every arc of the kit, the adders' arc
+  from CON to SN included. Each top model session times every port with
+  and without that arc and adds the difference to the model's arc of
+  that port, clock and edge, rounded outwards to 0.01 ps. In this build
+  it added +6.02 ps (SS), +3.77 ps (TT) and +3.34 ps (FF) to the setup
+  of eq_valid, eq_keep[0] and eq_keep[1] against a falling input.
+* A path that only a maximum delay bounds, as a reset port's in the shift
+  mode where the case analysis stops it at the port gate's input, gives
+  its required time negated as its setup figure.
+* An output's figure is its latest and earliest arrival over the paths
+  from every start point, not the arrival of its worst-slack path. The
+  make signoff of this build had failed the comparison on rpt_valid (top
+  665.80 ps, model 677.15 ps at SS): the worst slack came from the port
+  gate's register, the latest arrival from the valid register.
+
+Every check then passed.
+
+.. code-block:: text
+
+   LEF PASS build/handoff/ruston_slc.lef: 433 signal pins on their edges, VDD and VSS on M9, M1 to M8 blocked
+   COMPARE PASS SS with ruston_slc.func.ss.sdc: 862 figures within 2.0 ps or 1.0%, 2 explained
+   COMPARE PASS TT with ruston_slc.func.tt.sdc: 862 figures within 2.0 ps or 1.0%, 2 explained
+   COMPARE PASS FF with ruston_slc.func.ff.sdc: 862 figures within 2.0 ps or 1.0%, 2 explained
+   SDC PASS build/handoff/ruston_slc.func.ss.sdc: inputs within 0.0005 ps, outputs lose at most 58.4952 ps (spread 58.713 ps, tolerance 0.003 ps)
+   SCANDEF PASS ruston_slc: 9 chains, 18638 flops in the netlist's order and the shift test's lengths
+   SCANDEF PASS slc_line: 4 chains, 1970 flops in the netlist's order and the shift test's lengths
+
+The 1.1 GHz files gave the same COMPARE lines, and all twelve constraint
+files passed the SDC check. The planted cases failed as before: the
+model with a shifted arc on eq_data[95] and the port table with
+axi_araddr[2] timed 5 ps worse.

@@ -6,7 +6,37 @@
 Whole sign-off runs at both grades
 ===================================
 
-1. Release 2.1, clean build of commit e8deb53
+1. Release 2.2, clean build of commit 832a3d5
+=============================================
+
+A fresh clone of commit 832a3d5, with an empty build folder and the
+locked copies beside it from the start, ran ``make signoff
+SIGNOFF_FLAGS=--record`` (exit 2 after 5,181 s, from the boundary clock
+check at both grades and the hand-off model comparison), then ``make
+handoff`` with the hand-off scripts of commit 60866cd (exit 0 after
+126 s) and ``make release`` (exit 0 after 3,158 s, SIGNOFF PASS on all
+four). The wall time of each step
+of ``make signoff`` is given below (build/signoff_times.txt of that
+build); the layout stages took the rest.
+
+=====================================================  ========
+Step                                                   Wall (s)
+=====================================================  ========
+signoff run signoff/slc_line.toml --record             668
+signoff run signoff/ruston_slc.toml --record           1,111
+signoff run signoff/slc_line_1100.toml --record        706
+signoff run signoff/ruston_slc_1100.toml --record      1,237
+own checks, GRADE=1000                                 371
+own checks, GRADE=1100                                 372
+make handoff                                           47
+records and pictures                                   45
+=====================================================  ========
+
+Every configuration reached SIGNOFF PASS. The run record Ruston-SLC
+release 2.2 repairs, section 7, gives the lines and the figures of the
+four runs, and runs/signoff.csv is this build's.
+
+2. Release 2.1, clean build of commit e8deb53
 =============================================
 
 Commit e8deb53 changes the top's eco stage and the latency files that the
@@ -72,10 +102,11 @@ ruston_slc_1100    +12.8     +11.0     102.79    2,786.9     1.164     18,169
 =================  ========  ========  ========  ==========  ========  ========
 
 The final DEFs of both levels are byte for byte those of the development
-build of commit e8deb53, and runs/signoff.csv is this build's. The
-partition's DEF is also that of section 2's build.
+build of commit e8deb53, and runs/signoff.csv was this build's until the
+run of section 1 renewed it. The partition's DEF is also that of section
+3's build.
 
-2. Release 2.1, first release run, clean build of commit 1ec0ecd
+3. Release 2.1, first release run, clean build of commit 1ec0ecd
 ================================================================
 
 Release 2.1 adds spare cells to both levels of release 2.0. A fresh clone
@@ -139,9 +170,9 @@ ruston_slc_1100    +19.1     +10.7     102.89    2,790.8     1.164     18,209
 
 The final DEFs of both levels are byte for byte those of the development
 build of commit f1cd203. runs/signoff.csv was this build's until the run
-of section 1 renewed it.
+of section 2 renewed it.
 
-3. Release 2.0, development build of commit efc59f2
+4. Release 2.0, development build of commit efc59f2
 ===================================================
 
 Release 2.0 builds one layout of each level to the 1.1 GHz grade's
@@ -164,7 +195,7 @@ slc_line_1100       1.1 GHz   854
 ruston_slc_1100     1.1 GHz   1,899
 ==================  ========  ========
 
-4. Verdicts
+5. Verdicts
 ===========
 
 No configuration gives SIGNOFF PASS in this build. Every check passed
@@ -203,7 +234,7 @@ are taken from the logs of the four runs in the development build.
            error run: runs/signoff.csv has no row for ruston_slc_1100: run once with --record, and commit it
    SIGNOFF FAIL ruston_slc_1100 (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
 
-5. Figures
+6. Figures
 ==========
 
 The main figures of the four runs are given below. The two grades of a
@@ -243,7 +274,7 @@ typical-only abstract view and are estimates. DRC ran on sampled windows
 antenna rules, and LVS traces the GDS's metal to the cells' pins with
 the fakeram as a black box.
 
-6. Own checks
+7. Own checks
 =============
 
 The project's own checks ran at each grade on the same layouts, the
@@ -315,7 +346,7 @@ Sum of both levels  0.776%      0.851%      2.0%
 Top, flat           0.624%      0.685%      2.0%
 ==================  ==========  ==========  =====
 
-7. Release 2.0, clean build
+8. Release 2.0, clean build
 ===========================
 
 A clean build of commit efc59f2 from a fresh clone was started with
@@ -374,7 +405,7 @@ the clone when they started. They were put in place before the 1.1 GHz
 runs, whose lock check passed (3 of 3 items), and a lock-only run of
 slc_line and ruston_slc in the same clone then passed as well.
 
-8. Earlier releases
+9. Earlier releases
 ===================
 
 Release 1.3, commit fb67fba, was signed off in a clean build: ``make
