@@ -48,7 +48,7 @@ The picture shows the routed top of release 2.2, and
 runs/slc_line_routed.png the routed partition, with the spare cells
 marked.
 
-**Status: release 2.2 at commit `832a3d5`: SIGNOFF PASS on all four configurations at both grades, in the whole runs and in the release runs, and every own check passed at both grades but the boundary clock check, whose reset class stands 12.6 ps off at SS against 10 ps. It is listed in signoff/pending.** One clean build from
+**Status: release 2.2 at commit `832a3d5`: SIGNOFF PASS on all four configurations at both grades, in the whole runs and in the release runs, and every own check passed at both grades but the boundary clock check, whose reset class stands 12.6 ps off at SS against 10 ps, and the partition's hold at FF stands 0.5 ps under its 10 ps margin (sign-off's 0 ps passes). Both are listed in signoff/pending.** One clean build from
 a fresh clone of commit `832a3d5` with an empty build folder, with the
 locked copies beside the clone from the start, ran `make signoff
 SIGNOFF_FLAGS=--record`, which built both levels from the RTL to GDS, ran
@@ -63,7 +63,8 @@ after 126 s, the layout untouched). `make release` then gave SIGNOFF PASS
 on all four (exit 0 after 3,158 s). The figures below are those of that build
 (runs/release_2_2.rst, runs/signoff_summary.rst, runs/signoff.csv) unless
 a row names another run. The commits after `832a3d5` change the hand-off
-port tables, one comment of the top's constraints, records and documents.
+port tables, one comment of the top's constraints, the tools README,
+records and documents.
 
 ## Targets
 
