@@ -176,10 +176,13 @@ Closed:
   slew, the enabled macro pair, the spare census, the base layers and the
   macro check. The hand-off views, rebuilt at commit `60866cd` on that
   build, pass the LEF, model, constraints and scan DEF checks.
-- CI passed on a clean clone of commit `832a3d5` in 1,412 s (exit 0;
-  bench 361 s, mutants 626 s, placement 206 s with the partition's
-  synthesis at the highest effort, spare census 2 s, equivalence 10 s,
-  early runs 185 s) beside the release run on the same machine.
+- CI passed on a clean clone of commit `e1e67ba`, which holds the design
+  commit `832a3d5` and its records, in 1,141 s (exit 0; bench 282 s,
+  mutants 522 s, placement 179 s with the partition's synthesis at the
+  highest effort, spare census 2 s, equivalence 8 s, early runs 124 s).
+  It also passed on `832a3d5` itself (1,412 s) and on `d36cd67`
+  (1,996 s), both beside the release run on the same machine. The commits
+  after `e1e67ba` change only README lines.
 
 Open:
 
@@ -265,10 +268,10 @@ places the partition at the 1.1 GHz constraints with its floorplan and scan
 checks and the trial report, runs the spare census and its four cases on
 the placed partition, proves the placed netlist equal to the RTL, runs the
 early sign-off of all four configurations and the macro check. On a clean
-clone at commit `832a3d5`, beside the release run of release 2.2 on the
-same machine, it took 1,412 s (bench 361 s, mutants 626 s, placement
-206 s with the partition's synthesis at the highest effort, spare census
-2 s, equivalence 10 s, early runs 185 s) and exited 0.
+clone at commit `e1e67ba`, after the clean build of release 2.2, it took
+1,141 s (bench 282 s, mutants 522 s, placement 179 s with the partition's
+synthesis at the highest effort, spare census 2 s, equivalence 8 s, early
+runs 124 s) and exited 0.
 
 `make` builds both levels from RTL to GDS. `make signoff` builds them in the
 same way, runs the sign-off command whole on `slc_line`, `ruston_slc`,
