@@ -314,17 +314,16 @@ The block has full mux-D scan on every flop apart from the first stages
 of the reset synchronizers and the seven flops of the two port gates,
 which clear asynchronously and have no scan twin. Its scan ports are given below.
 
-===============  ========  ==================================================
-Ports            Clock     Chain
-===============  ========  ==================================================
-scan_in[k],      clk_core  chain k, for k of 0 to 7: an eighth of the top's
-scan_out[k]                clk_core flops, then the four chains of line k
-scan_in[8],      clk_cfg   every clk_cfg flop
-scan_out[8]
-scan_en          ..        shift enable, also the test enable of every clock
-                           gate
-scan_mode        ..        test mode, holds both resets inactive
-===============  ========  ==================================================
+=======================  ========  =================================================
+Ports                    Clock     Chain
+=======================  ========  =================================================
+scan_in[k], scan_out[k]  clk_core  chain k, for k of 0 to 7: an eighth of the top's
+                                   clk_core flops, then the four chains of line k
+scan_in[8], scan_out[8]  clk_cfg   every clk_cfg flop
+scan_en                  ..        shift enable, also the test enable of every clock
+                                   gate
+scan_mode                ..        test mode, holds both resets inactive
+=======================  ========  =================================================
 
 To shift, scan_mode and scan_en are set to 1 and both clocks run at
 100 MHz with their rising edges aligned. scan_mode holds both

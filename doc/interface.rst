@@ -376,16 +376,16 @@ coordinate a(k) = (2k + 1 - L) u, for the L levels of that axis:
 so a value half-way between two levels goes to the upper one. The grid
 for each loading is given below.
 
-=========  ==================  ===========  =================================
-b          Constellation       u            Levels on I and on Q
-=========  ==================  ===========  =================================
-0          one point, d = 0    ..           index 0 on both axes
-1          2 points            2^13         L = 2 on I; Q fixed at 0
-3          8 points            2^12         L = 4 on I, L = 2 on Q
-2m, m=1-6  square, 2^b points  2^(14-m)     L = 2^m on both
-2m+1,      cross, 2^b points   2^(13-m)     L = S = 3 x 2^(m-1) on both,
-m=2-5                                       less four corners
-=========  ==================  ===========  =================================
+===========  ==================  ===========  =================================
+b            Constellation       u            Levels on I and on Q
+===========  ==================  ===========  =================================
+0            one point, d = 0    ..           index 0 on both axes
+1            2 points            2^13         L = 2 on I; Q fixed at 0
+3            8 points            2^12         L = 4 on I, L = 2 on Q
+2m, m=1-6    square, 2^b points  2^(14-m)     L = 2^m on both
+2m+1, m=2-5  cross, 2^b points   2^(13-m)     L = S = 3 x 2^(m-1) on both,
+                                              less four corners
+===========  ==================  ===========  =================================
 
 For b = 1 the Q part of d is 0 and the Q index is 0. For a cross, each
 corner that is left out holds C = 2^(m-2) levels in each direction: an

@@ -39,16 +39,14 @@ A read row is on the macro's rd_out from the start of Pn+1 and stays there
 until that macro's next edge, since every macro clock is gated by its own
 enable. The tone operations are given below.
 
-===========  =====  ==================================  ===================
-Operation    Cycle  Output register loaded at Pn-1      Used by
-===========  =====  ==================================  ===================
-Gain read    P1     gain_read[t[2:0]], gain_row         every tone
-History      P6     hist_read[t[1:0]], hist_row         sync tones
-read
-History      P9     hist_write[t[1:0]], hist_row        sync tones
-write
-Gain write   P10    gain_write[t[2:0]], gain_row        every tone
-===========  =====  ==================================  ===================
+=============  =====  ==================================  ===================
+Operation      Cycle  Output register loaded at Pn-1      Used by
+=============  =====  ==================================  ===================
+Gain read      P1     gain_read[t[2:0]], gain_row         every tone
+History read   P6     hist_read[t[1:0]], hist_row         sync tones
+History write  P9     hist_write[t[1:0]], hist_row        sync tones
+Gain write     P10    gain_write[t[2:0]], gain_row        every tone
+=============  =====  ==================================  ===================
 
 The gain row is selected in P2 and registered at the end of P2, which
 gives gain_apply its g in P3. The history row read at P6 is merged with q
@@ -154,21 +152,20 @@ own, and the outputs of each stage are Moore outputs of that state. The
 macro enables and the other look-ahead outputs are registered one cycle
 ahead from the stage before, as listed below.
 
-=======  ==================================  ================================
-Loaded   Output (held in the next cycle)     Condition
-at
-=======  ==================================  ================================
-P0       gain_read, gain_row                 every tone
-P0       x, tone_p0, sync_p0                 every tone
-P4       tone_p4, sync_p4                    every tone
-P5       hist_read, hist_row                 sync tones
-P6       loading_p6                          every tone
-P7       update_p7 = sync, or loading not 0  every tone
-         and pilot_only 0
-P8       hist_write, hist_row                sync tones
-P8       tone_p8                             every tone
-P9       gain_write, gain_row                every tone
-=======  ==================================  ================================
+=========  ==================================  ==============================
+Loaded at  Output (held in the next cycle)     Condition
+=========  ==================================  ==============================
+P0         gain_read, gain_row                 every tone
+P0         x, tone_p0, sync_p0                 every tone
+P4         tone_p4, sync_p4                    every tone
+P5         hist_read, hist_row                 sync tones
+P6         loading_p6                          every tone
+P7         update_p7 = sync, or loading not 0  every tone
+           and pilot_only 0
+P8         hist_write, hist_row                sync tones
+P8         tone_p8                             every tone
+P9         gain_write, gain_row                every tone
+=========  ==================================  ==============================
 
 A register loaded at Pn holds until the same stage of the next tone, at
 least four cycles later. tone_p0 serves P1 to P4 (gain select, history
@@ -235,16 +232,15 @@ row back. In the history table only bytes 0 and 1 are stored. The edge
 and row conditions are given below, for the decision made in cycle D and
 the macro edge at the end of D+1.
 
-==============  ==============================================================
-Condition       Meaning
-==============  ==============================================================
-gain edge free  no tone starts in D and no tone is in P9 in D
-history edge    no sync tone is in P5, P6 or P8 in D (P6 keeps the row on
-free            rd_out through P8)
-gain row free   no tone in P1 to P8 has the gain row acc_index[10:0]
-history row     no sync tone in P1 to P8 has the history row acc_index[9:0]
-free
-==============  ==============================================================
+=================  ===========================================================
+Condition          Meaning
+=================  ===========================================================
+gain edge free     no tone starts in D and no tone is in P9 in D
+history edge free  no sync tone is in P5, P6 or P8 in D (P6 keeps the row on
+                   rd_out through P8)
+gain row free      no tone in P1 to P8 has the gain row acc_index[10:0]
+history row free   no sync tone in P1 to P8 has the history row acc_index[9:0]
+=================  ===========================================================
 
 An access read is never issued in a cycle in which a tone starts, on
 either table. The tone then shows in the row check one cycle later, so a

@@ -432,24 +432,24 @@ minimum length.
 Each reset acts on its own domain and leaves the other running. The
 effects of each reset on both domains are given below.
 
-==============  ==================================  ===========================
-Reset           clk_core domain                     clk_cfg domain
-==============  ==================================  ===========================
-rst_core_n      Ingress, partitions and merges are  The slave keeps its state.
-alone           emptied, and every tone in flight   It answers an accepted
-                or buffered is dropped. Line        transaction that has no
-                registers and counters take their   response with SLVERR (read
-                reset values. Tables keep their     data 0), holds a response
-                contents. The outstanding flag is   that is already valid until
-                cleared. eq_ready, dec_valid and    it is taken, and accepts
-                rpt_valid are 0.                    no new transaction.
-rst_cfg_n       Traffic goes on. An access that is  The slave returns to idle.
-alone           outstanding is marked, completes    No response is given for a
-                in its partition and toggles no     transaction accepted
-                acknowledge, so its response is     before the reset, and the
-                dropped.                            slave accepts nothing.
-both            as for rst_core_n alone             as for rst_cfg_n alone
-==============  ==================================  ===========================
+================  ==================================  ===========================
+Reset             clk_core domain                     clk_cfg domain
+================  ==================================  ===========================
+rst_core_n alone  Ingress, partitions and merges are  The slave keeps its state.
+                  emptied, and every tone in flight   It answers an accepted
+                  or buffered is dropped. Line        transaction that has no
+                  registers and counters take their   response with SLVERR (read
+                  reset values. Tables keep their     data 0), holds a response
+                  contents. The outstanding flag is   that is already valid until
+                  cleared. eq_ready, dec_valid and    it is taken, and accepts
+                  rpt_valid are 0.                    no new transaction.
+rst_cfg_n alone   Traffic goes on. An access that is  The slave returns to idle.
+                  outstanding is marked, completes    No response is given for a
+                  in its partition and toggles no     transaction accepted
+                  acknowledge, so its response is     before the reset, and the
+                  dropped.                            slave accepts nothing.
+both              as for rst_core_n alone             as for rst_cfg_n alone
+================  ==================================  ===========================
 
 No port accepts a transfer while the logic behind it is in reset.
 eq_ready is 0 while the clk_core domain is in reset. axi_awready,
@@ -735,18 +735,17 @@ The partition's pins follow the data flow. Tones enter on the short west
 edge, decisions and reports leave on the short east edge, and the access
 bus is in the middle of the north (band) edge. The pins are given below.
 
-=========================  =====================================  =====  ======
-Edge                       Ports                                  Pins   Layer
-=========================  =====================================  =====  ======
-West, band part            tone_valid, tone_data, tone_credit     47     M4
-East, band part            dec_valid, dec_ready, dec_word,        61     M4
-                           rpt_valid, rpt_ready, rpt_sample
-North, middle 28 um        acc\_ ports, held_update, busy         87     M5
-North, west of the access  clk_core, rst_n, scan_en, scan_mode    4      M5
-bus
-North, at the chain ends   scan_in, scan_out                      8      M5
-Over the whole block       VDD, VSS                               ..     M6
-=========================  =====================================  =====  ======
+=============================  =====================================  =====  ======
+Edge                           Ports                                  Pins   Layer
+=============================  =====================================  =====  ======
+West, band part                tone_valid, tone_data, tone_credit     47     M4
+East, band part                dec_valid, dec_ready, dec_word,        61     M4
+                               rpt_valid, rpt_ready, rpt_sample
+North, middle 28 um            acc\_ ports, held_update, busy         87     M5
+North, west of the access bus  clk_core, rst_n, scan_en, scan_mode    4      M5
+North, at the chain ends       scan_in, scan_out                      8      M5
+Over the whole block           VDD, VSS                               ..     M6
+=============================  =====================================  =====  ======
 
 The west and east pins stay within the band, since the macros block M1 to
 M4 over the rest of those edges. Chain k runs over the k-th quarter of the
@@ -762,20 +761,20 @@ rows 0 and 1 face one channel with their band edges, and rows 2 and 3
 another. Rows 1 and 2 face each other with their macro edges. The regions
 are given below.
 
-==================  ===============  ======================================
-Region              Size (um)        Contents
-==================  ===============  ======================================
-West margin         5.94 x 267.84    ingress, eq\_ port registers
-Column channel      9.9 x 267.84     repeaters, clk_core trunk
-East margin         8.64 x 267.84    decision and report merges, dec\_ and
-                                     rpt\_ port registers
-South strip         536.004 x 2.16   east-west buses
-Row channels 0/1    536.004 x 9.9    east-west buses, access bus to the
-and 2/3                              band edges, repeaters
-Row channel 1/2     536.004 x 9.9    east-west buses, repeaters
-North strip         536.004 x 13.5   AXI4-Lite slave, core side of the
-                                     register path
-==================  ===============  ======================================
+========================  ===============  ======================================
+Region                    Size (um)        Contents
+========================  ===============  ======================================
+West margin               5.94 x 267.84    ingress, eq\_ port registers
+Column channel            9.9 x 267.84     repeaters, clk_core trunk
+East margin               8.64 x 267.84    decision and report merges, dec\_ and
+                                           rpt\_ port registers
+South strip               536.004 x 2.16   east-west buses
+Row channels 0/1 and 2/3  536.004 x 9.9    east-west buses, access bus to the
+                                           band edges, repeaters
+Row channel 1/2           536.004 x 9.9    east-west buses, repeaters
+North strip               536.004 x 13.5   AXI4-Lite slave, core side of the
+                                           register path
+========================  ===============  ======================================
 
 The sizes above are those that the floorplan script draws. Snapping the
 partitions to the track grid moves them by up to 40 nm, so the layout's
@@ -950,23 +949,21 @@ crowded. The access bus and clocks come down from the north strip, and
 the scan chains up from the south edge, on M7. The count at each
 crossing line is given below (Ruston-SLC design review, finding R6).
 
-=================================  =====  ===========================  ======  ====
-Crossing line                      Wires  Layers                       Tracks  Use
-=================================  =====  ===========================  ======  ====
-Partition west edge, band part     47     M4 over 16 um                333     14%
-Partition east edge, band part     61     M4 over 16 um                333     18%
-Partition north edge, access bus   87     M5 over 28 um                583     15%
-One macro pair to the band         204    M5 over the pair (38.4 um),  939     22%
-                                          M3 in the stripe
-Top, band-facing channel, west     94     M4, M6 over 9.9 um           360     26%
-column
-Top, band-facing channel, east     122    M4, M6 over 9.9 um           360     34%
-column
-Top, every corridor, west column   188    M4, M6 in three channels     1,315   14%
-                                          and two strips
-Top, every corridor, east column   244    as above                     1,315   19%
-Top, access bus over row 3         195    M7 over 255.7 um             3,996   5%
-=================================  =====  ===========================  ======  ====
+=====================================  =====  ===========================  ======  ====
+Crossing line                          Wires  Layers                       Tracks  Use
+=====================================  =====  ===========================  ======  ====
+Partition west edge, band part         47     M4 over 16 um                333     14%
+Partition east edge, band part         61     M4 over 16 um                333     18%
+Partition north edge, access bus       87     M5 over 28 um                583     15%
+One macro pair to the band             204    M5 over the pair (38.4 um),  939     22%
+                                              M3 in the stripe
+Top, band-facing channel, west column  94     M4, M6 over 9.9 um           360     26%
+Top, band-facing channel, east column  122    M4, M6 over 9.9 um           360     34%
+Top, every corridor, west column       188    M4, M6 in three channels     1,315   14%
+                                              and two strips
+Top, every corridor, east column       244    as above                     1,315   19%
+Top, access bus over row 3             195    M7 over 255.7 um             3,996   5%
+=====================================  =====  ===========================  ======  ====
 
 A macro pair's 204 wires are the two read rows (128), one write row (64)
 and the address and enables (12). The access bus that crosses the north
@@ -1641,31 +1638,29 @@ derived in section 9.2. The sign-off command measures most of them, and
 the project's own scripts measure the rest (section 10.5). The budgets
 of the 1.1 GHz grade that differ from these are given in section 12.1.
 
-==============================  ===============================================
-Budget                          Figure
-==============================  ===============================================
-Setup at SS, 5% OCV, 30 ps      1.0 ns on clk_core, 2.0 ns on clk_cfg
-uncertainty
-Hold at FF, 5% OCV, 8 ps        0 ps or more
-uncertainty
-Hold margin                     10 ps in a partition and 10 ps at the top,
-                                against the partitions' routed views
-Port budgets outside the block  eq\_ 400 ps, dec\_ and rpt\_ 550 ps, axi\_
-                                900 ps, each way
-Static IR drop                  0.5% in a partition, 1.5% at the top, 2.0% in
-                                total
-Macro power for IR              3 mW for each enabled macro, at most two of
-                                twelve enabled, so 0.5 mW on every instance
-SLVT share                      35% of cells at most, at each level
-Partition starting utilization  56% logic-area utilization, no region above
-                                65%
-Channel width                   10 um at most
-Correction loop                 tone k's update reaches tone k + 2 within 8
-                                cycles
-Gain write-back                 14 cycles at most from the equalizer accept
-Tone rate                       one tone every four cycles on every line at
-                                once
-==============================  ===============================================
+======================================  ===============================================
+Budget                                  Figure
+======================================  ===============================================
+Setup at SS, 5% OCV, 30 ps uncertainty  1.0 ns on clk_core, 2.0 ns on clk_cfg
+Hold at FF, 5% OCV, 8 ps uncertainty    0 ps or more
+Hold margin                             10 ps in a partition and 10 ps at the top,
+                                        against the partitions' routed views
+Port budgets outside the block          eq\_ 400 ps, dec\_ and rpt\_ 550 ps, axi\_
+                                        900 ps, each way
+Static IR drop                          0.5% in a partition, 1.5% at the top, 2.0% in
+                                        total
+Macro power for IR                      3 mW for each enabled macro, at most two of
+                                        twelve enabled, so 0.5 mW on every instance
+SLVT share                              35% of cells at most, at each level
+Partition starting utilization          56% logic-area utilization, no region above
+                                        65%
+Channel width                           10 um at most
+Correction loop                         tone k's update reaches tone k + 2 within 8
+                                        cycles
+Gain write-back                         14 cycles at most from the equalizer accept
+Tone rate                               one tone every four cycles on every line at
+                                        once
+======================================  ===============================================
 
 9.2 Derivations
 ---------------
@@ -2428,24 +2423,23 @@ NOR2 and OAI22 gates, and an XOR2 for compare terms and a buffer.
 Every cluster holds the cells below, named spare_CLUSTER_ROLE (for
 example spare_s1a_ff0). The areas are the kit's LEF sizes.
 
-==================================  ====================  =====  =======  ======
-Role                                Master                Count  Area     Inputs
-                                                                 (um2)    tied
-==================================  ====================  =====  =======  ======
-Stored bit (ff0, ff1)               SDFHx1_ASAP7_75t_R    2      0.3645   low
-Polarity, reset term (inv0 to       INVx1_ASAP7_75t_L     3      0.0437   low
-inv2)
-Long net (buf0)                     BUFx2_ASAP7_75t_L     1      0.0729   low
-Write decode, load (nand0, nand1)   NAND2x1_ASAP7_75t_L   2      0.0875   high
-Select decode (nor0, nor1)          NOR2x1_ASAP7_75t_L    2      0.0875   low
-Read decode (and0)                  AND5x1_ASAP7_75t_L    1      0.1166   high
-Update (aoi0)                       AOI221x1_ASAP7_75t_L  1      0.2041   low
-Update, select (oai0)               OAI22x1_ASAP7_75t_L   1      0.1458   low
-Read-back (ao0)                     AO21x1_ASAP7_75t_L    1      0.0875   low
-Compare (xor0)                      XOR2x1_ASAP7_75t_L    1      0.1750   low
-Tie low (tielo)                     TIELOx1_ASAP7_75t_R   1      0.0437   ..
-Tie high (tiehi)                    TIEHIx1_ASAP7_75t_R   1      0.0437   ..
-==================================  ====================  =====  =======  ======
+===================================  ====================  =====  =======  ======
+Role                                 Master                Count  Area     Inputs
+                                                                  (um2)    tied
+===================================  ====================  =====  =======  ======
+Stored bit (ff0, ff1)                SDFHx1_ASAP7_75t_R    2      0.3645   low
+Polarity, reset term (inv0 to inv2)  INVx1_ASAP7_75t_L     3      0.0437   low
+Long net (buf0)                      BUFx2_ASAP7_75t_L     1      0.0729   low
+Write decode, load (nand0, nand1)    NAND2x1_ASAP7_75t_L   2      0.0875   high
+Select decode (nor0, nor1)           NOR2x1_ASAP7_75t_L    2      0.0875   low
+Read decode (and0)                   AND5x1_ASAP7_75t_L    1      0.1166   high
+Update (aoi0)                        AOI221x1_ASAP7_75t_L  1      0.2041   low
+Update, select (oai0)                OAI22x1_ASAP7_75t_L   1      0.1458   low
+Read-back (ao0)                      AO21x1_ASAP7_75t_L    1      0.0875   low
+Compare (xor0)                       XOR2x1_ASAP7_75t_L    1      0.1750   low
+Tie low (tielo)                      TIELOx1_ASAP7_75t_R   1      0.0437   ..
+Tie high (tiehi)                     TIEHIx1_ASAP7_75t_R   1      0.0437   ..
+===================================  ====================  =====  =======  ======
 
 A cluster holds 17 cells of 2.0995 um2 in all, about 2.10 um2, which is
 7.78 um of row. The gates are of the smallest drive. BUFx2 is the
@@ -2830,19 +2824,22 @@ was shown by a test of the project's own benches that fails on release
 2.1's sources and passes after the repair (run record Ruston-SLC release
 2.2 repairs). The repairs are given below.
 
-==============================  ===================  ========================
-Repair                          Where                Specified in
-==============================  ===================  ========================
-Valids and readies at 0 from    rst_port_gate,       section 5.2
-the start of a reset pulse      ruston_slc
-A partial CORR write keeps the  gain_update          interface document,
-update of its cycle in the                           section 6.6
-bytes that it leaves
-A line at three samples takes   slc_rpt_merge        section 4.2
-its fourth before its turn
-The hand-off models carry the   flow/handoff         integration notes,
-adders' CON to SN arc                                hand-off views
-==============================  ===================  ========================
++--------------------------------+---------------------+--------------------------+
+| Repair                         | Where               | Specified in             |
++================================+=====================+==========================+
+| Valids and readies at 0 from   | rst_port_gate,      | section 5.2              |
+| the start of a reset pulse     | ruston_slc          |                          |
++--------------------------------+---------------------+--------------------------+
+| A partial CORR write keeps the | gain_update         | interface document,      |
+| update of its cycle in the     |                     | section 6.6              |
+| bytes that it leaves           |                     |                          |
++--------------------------------+---------------------+--------------------------+
+| A line at three samples takes  | slc_rpt_merge       | section 4.2              |
+| its fourth before its turn     |                     |                          |
++--------------------------------+---------------------+--------------------------+
+| The hand-off models carry the  | flow/handoff        | integration notes,       |
+| adders' CON to SN arc          |                     | hand-off views           |
++--------------------------------+---------------------+--------------------------+
 
 The repairs are not a metal-only change on release 2.1. A port gate needs
 flops that clear asynchronously, and the spare clusters hold only scan
