@@ -76,7 +76,9 @@ $(SLC_LINE_RESULT)/8_eco.odb:       flow/slc_line/eco.tcl $(SLC_LINE_RESULT)/7_r
 $(SLC_LINE_RESULT)/9_finish.odb:    flow/slc_line/finish.tcl $(SLC_LINE_RESULT)/8_eco.odb
 
 # From the clock tree on, the stages repair at the slow and fast corners at
-# once, and read the constraints with scan_en free.
+# once, and read the constraints with scan_en free. Hold is repaired 2 ps
+# over the 10 ps margin, since the router's extraction read an input's hold
+# 1.2 ps better than sign-off's on the same reference register.
 $(SLC_LINE_RESULT)/6_cts.odb $(SLC_LINE_RESULT)/7_route.odb $(SLC_LINE_RESULT)/8_eco.odb: private SLC_LINE_ENV += \
   SDC_FILE=$(SLC_LINE_SDC_LAYOUT) \
   CORNERS="slow fast" \
@@ -85,7 +87,7 @@ $(SLC_LINE_RESULT)/6_cts.odb $(SLC_LINE_RESULT)/7_route.odb $(SLC_LINE_RESULT)/8
   CTS_MAX_SLEW=48 \
   CLOCK_SLEW_LIMIT=60 \
   CTS_MAX_SKEW=40 \
-  HOLD_MARGIN=11 \
+  HOLD_MARGIN=12 \
   EXTRACTION_RULES=$(ASAP7_DIR)/rcx_patterns.rules
 
 $(SLC_LINE_RESULT)/9_finish.odb: private SLC_LINE_ENV += \
