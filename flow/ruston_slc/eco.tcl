@@ -458,6 +458,7 @@ use_line_cell $line_cell
 set missed [expr {[llength $access_off] > 0 || $best_cell ne $line_cell || $cfg_routed_error > 6.0
                  || [join [dict values $margin_cells] ""] ne ""
                  || [tcl::mathfunc::max {*}[lmap margin {west_margin east_margin} {margin_measure $margin}]] > 6.0
+                 || [larger_error [class_errors reset]] > 4.0
                  || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 # Hold is repaired 2 ps over the 10 ps margin, because flat timing counts
 # the input ports' budgets from a partition register and reads their hold
@@ -702,6 +703,47 @@ foreach margin {west_margin east_margin} {
   puts $slack_report [format "margin tree         %-20s %s, %d of %d buffers in %d levels and %d taps resized, interface registers from the partitions' %s, worst class %.1f ps" \
     sized $margin $sized [llength [concat {*}$levels]] [expr {[llength $levels] - 1}] [llength $interface_taps] \
     [format_errors [margin_errors $margin]] [margin_measure $margin]]
+}
+
+# -----------------------------------------------------------------------------
+# Reset pipeline against the partitions' reset registers
+# -----------------------------------------------------------------------------
+# The reset pipeline's last registers drive the partitions' rst_n pins but
+# stand in no region, and hang on taps among the top's other registers.
+# Once the partition pins' cells are chosen they launch 9 to 13 ps before
+# the partitions' reset registers capture. While the class is early by over
+# 4 ps at both corners, each of these registers gets a buffer in front of
+# its clock pin, placed at the register, and the buffers take together the
+# cell that brings the class's larger error down most. The SLVT buffers are
+# offered too, since the lightest LVT buffer took the class from 12.7 ps
+# early to 6.6 ps late at SS.
+set reset_delays {}
+set reset_errors [class_errors reset]
+if {[larger_error $reset_errors] > 4.0 && [tcl::mathfunc::max {*}[dict values $reset_errors]] < 0} {
+  foreach pin [dict get $interface_pins reset] {
+    lassign [centre [$block findInst [get_full_name [get_cells -of_objects $pin]]]] x y
+    lappend reset_delays [get_full_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_reset -net_name clknet_reset]]
+  }
+  set best_type  BUFx2_ASAP7_75t_L
+  set best_error [larger_error [class_errors reset]]
+  foreach type [concat $clock_cells [string map {_75t_L _75t_SL} $clock_cells]] {
+    foreach name $reset_delays {
+      replace_cell [get_cells $name] $type
+    }
+    set error [larger_error [class_errors reset]]
+    if {$error < $best_error - 0.5} {
+      set best_type  $type
+      set best_error $error
+    }
+  }
+  foreach name $reset_delays {
+    replace_cell [get_cells $name] $best_type
+    set_dont_touch [get_cells $name]
+  }
+  puts $slack_report [format "reset delays        %-20s %d cells, reset pipeline from the partitions' reset registers %s" \
+    $best_type [llength $reset_delays] [format_errors [class_errors reset]]]
 }
 
 # The clk_cfg chain, from the pin on, takes for each cell the LVT buffer
