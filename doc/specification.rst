@@ -1081,6 +1081,15 @@ by one. The eco stage's figures then lie within 1 ps of the boundary
 check's class means. The run record Ruston-SLC spare cluster placement,
 section 6, gives the runs that led to this rule.
 
+The reset pipeline's eight last registers drive the partitions' rst_n
+pins. They stand in no region and hang on taps among the top's other
+registers, so they launch before the partitions' reset registers
+capture. While the reset class is early by over 4 ps at both corners,
+the eco stage puts a buffer in front of each one's clock pin, placed at
+the register, and gives the eight together the LVT or SLVT buffer that
+brings the class's larger error down most. The SLVT cells are offered
+because the lightest LVT buffer overshoots the class at SS.
+
 The figures of the tree are given below, from the whole sign-off runs
 of the clean builds of releases 1.0, 1.1 and 1.2. Skew is the spread of
 the top's register arrivals at SS, the mean arrival is that of the
@@ -1258,12 +1267,18 @@ build of commit e8deb53, against the 10 ps target.
 
 Each level keeps a hold slack of at least 10 ps at the fast corner
 (Ruston-SLC design review, finding R10), on the functional mode's paths at
-the top and on those of both modes in the partition. The partition is
-repaired to 11 ps on its own extraction, which reads hold up to 0.9 ps
-better than sign-off. The top's eco stage repairs to 12 ps after it has
-read its constraints again on the final clock tree, because the port
-budgets count from the register nearest the mean arrival, and the
-balance of the margins moves that register. The slack is read after the
+the top and on those of both modes in the partition. Both levels are
+repaired to 12 ps. The port budgets count from the register nearest the
+mean clock arrival, which moves with extraction and with the balance of
+the margins, so each level's eco stage reads its constraints on the
+extracted, final tree before it repairs hold. Sign-off times one corner
+at a time and takes the register nearest the fast corner's own mean,
+while a session with both corners takes the one nearest both. The eco
+stages therefore move the inputs' minimum delays by the fast corner's
+arrival at the register that they take against the one that sign-off
+takes, where the former is the later. The partition's eco stage reads
+its own extraction, which read an input's hold 1.2 ps better than
+sign-off's on the same reference register. The slack is read after the
 hold uncertainty of 8 ps that the constraints of both levels set, so the
 margin is kept over and above that uncertainty. The top is repaired against the partitions' fast
 views. The views are written one corner to a session, from constraints
@@ -1278,7 +1293,7 @@ Term                                Figure
 ==================================  ===========================================
 Step to flat timing, partition      4 to 6 ps, planned
 Step to flat timing, top's inputs   7.9 ps in release 1.2
-Extraction, partition               0.9 ps, the router's against sign-off's
+Extraction, partition               1.2 ps, the router's against sign-off's
 Extraction, top                     none, since the flow reads sign-off's
 Balance of the levels' clocks       up to 10 ps on a class mean at SS
                                     (section 7.2)
@@ -1302,8 +1317,9 @@ router's extraction read the clock 17.6 ps early on average and hold
 1.2 ps better than sign-off (run record Ruston-SLC flow and sign-off
 extraction). The partition keeps the router's extraction, since its
 clock wires are short and its clock arrivals agree with sign-off's
-within 2.2 ps. There the router's extraction reads hold 0.9 ps better
-than sign-off.
+within 2.2 ps. There the router's extraction read hold up to 1.2 ps
+better than sign-off, on the input scan_in[2] of release 2.2's layout
+(run record Ruston-SLC release 2.3, section 1).
 
 In release 1.2 sign-off reads hold at FF of +10.7 ps at the top and
 +10.9 ps in the partition, in both modes. Flat timing reads +2.8 ps on
@@ -2852,9 +2868,9 @@ Three changes to the flow came with the new layout. The partition is
 synthesized at the highest effort, since the repaired RTL drew 3 to 7%
 more cell area at medium effort and the fixed outline holds the 56%
 starting utilization of section 6.2 only within 2.6 um2 of release 2.1's
-netlist. The partition repairs hold to 11 ps and the top's eco stage reads
-its constraints again on the final tree before it repairs hold (section
-7.4). The top's north strip stops at the margins, because sign-off's
+netlist. The partition's hold repair margin was raised, and the top's eco
+stage reads its constraints again on the final tree before it repairs
+hold (section 7.4). The top's north strip stops at the margins, because sign-off's
 legality check gives a site where two regions overlap to one of them.
 
 The figures of release 2.2's clean build of commit 832a3d5 are given
