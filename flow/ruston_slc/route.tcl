@@ -17,8 +17,16 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # global route.
 global_route -verbose -congestion_report_file $report_dir/route_congestion.rpt
 
-set slack_report [open $report_dir/route_global.rpt w]
+# The port budgets count from the register nearest the mean clock arrival,
+# which the tree's wires move, so the constraints are read again on the
+# global routes. Read on the tree without wires, they had the repair below
+# pad the eq_ inputs' hold to +31 ps or more at FF against its 12 ps.
 estimate_parasitics -global_routing
+load_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+set slack_report [open $report_dir/route_global.rpt w]
 foreach corner $::env(CORNERS) {
   puts $slack_report [format "global    %-6s setup %8.1f ps  hold %8.1f ps" $corner \
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
