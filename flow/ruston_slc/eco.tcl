@@ -753,6 +753,31 @@ foreach corner $::env(CORNERS) {
   dict set core_means $corner [mean_clock_arrival clk_core $corner]
 }
 report_cfg_balance $slack_report "clk_core tree balanced"
+
+# The tree stage sets the chain's length on placement estimates, before the
+# balance above moves clk_core's mean by about 11 ps at SS. The chain's
+# delay falls more from SS to FF than clk_core's, so the best chain stands
+# about as far after clk_core at SS as before it at FF. While clk_cfg is off
+# by over 6 ps at either corner and early by over 4 ps on the mean of the
+# two, the chain gets another buffer at the pin, in the north strip beside
+# the chain's first cell.
+proc cfg_differences {} {
+  lmap corner $::env(CORNERS) {expr {[mean_clock_arrival clk_cfg $corner] - [dict get $::core_means $corner]}}
+}
+set added 0
+while {[cfg_error] > 6.0 && [tcl::mathop::+ {*}[cfg_differences]] / [llength $::env(CORNERS)] < -4.0 && $added < 4} {
+  lassign [centre [$block findInst [get_full_name [lindex $cfg_chain 0]]]] x y
+  set buffer [insert_buffer -net clk_cfg -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name cfg_delay -net_name cfg_delay]
+  [$block findGroup north_strip] addInst [$block findInst [get_full_name $buffer]]
+  set_dont_touch $buffer
+  set cfg_chain [linsert $cfg_chain 0 $buffer]
+  incr added
+}
+if {$added > 0} {
+  report_cfg_balance $slack_report "$added chain cells added"
+}
+
 # Two passes, since the first cells are chosen before the later ones move.
 set best_error [cfg_error]
 foreach pass {1 2} {
