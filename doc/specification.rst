@@ -1262,6 +1262,12 @@ the best chain stands about 9 ps from clk_core at each: +8.5 ps at SS and
 -8.9 ps at FF in the eco stage's extracted report of the development
 build of commit e8deb53, against the 10 ps target.
 
+The tree stage sets the chain's length on placement estimates, before the
+eco stage's balance moves clk_core's mean by about 11 ps at SS. Before
+it sizes the chain, the eco
+stage therefore adds a BUFx4 at the pin while clk_cfg is off by over 6 ps
+at either corner and early by over 4 ps on the mean of the two corners.
+
 7.4 Hold margin
 ---------------
 
@@ -1269,9 +1275,10 @@ Each level keeps a hold slack of at least 10 ps at the fast corner
 (Ruston-SLC design review, finding R10), on the functional mode's paths at
 the top and on those of both modes in the partition. Both levels are
 repaired to 12 ps. The port budgets count from the register nearest the
-mean clock arrival, which moves with extraction and with the balance of
-the margins, so each level's eco stage reads its constraints on the
-extracted, final tree before it repairs hold. Sign-off times one corner
+mean clock arrival, which moves with the tree's wires, with extraction
+and with the balance of the margins, so each level's eco stage reads its
+constraints on the extracted, final tree before it repairs hold, and the
+top's route stage reads them on the global routes' estimates. Sign-off times one corner
 at a time and takes the register nearest the fast corner's own mean,
 while a session with both corners takes the one nearest both. The eco
 stages therefore move the inputs' minimum delays by the fast corner's
