@@ -874,6 +874,39 @@ save_stage 9_eco
 # Reports
 # -----------------------------------------------------------------------------
 extract_or_fail $stage_dir/9_eco.spef repaired
+
+# Slew and load on the final routes
+# The ECO route moves cells and detours nets in the crowded margins, and
+# six pins on two eq_ input nets ended at 167 to 194 ps against 150 ps,
+# although the repair above had kept 10% in hand. Nets over a limit are
+# repaired again on the extracted routes, hold is repaired again without
+# sizing any cell down, and the changed nets are routed again, for up to
+# two rounds. A pin still over its limit stops the stage.
+set round 0
+while {([sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0) && $round < 2} {
+  incr round
+  puts $slack_report [format "final routes        round %d, %d slew and %d load violations" $round \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -hold -hold_margin $hold_margin -skip_size_down
+  detailed_placement
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer    M7 \
+    -output_drc           $report_dir/eco_drc.rpt \
+    -verbose              1
+  global_connect
+  check_partition_supplies
+  check_placement -verbose
+  save_stage 9_eco
+  extract_or_fail $stage_dir/9_eco.spef repaired
+}
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  report_check_types -max_slew -max_capacitance -violators
+  stage_failed "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations on the final routes"
+}
 report_slack $slack_report repaired
 foreach corner $::env(CORNERS) {
   dict set top_means $corner [mean_late_arrival $top_pins $corner]
