@@ -2174,6 +2174,13 @@ clock trees are built to meet 60 ps at SS with a few ps in hand, since
 release 1.2's partition tree read 60.8 ps at SS on sign-off's
 extraction against 58.1 ps on the router's (section 7.1).
 
+The top's eco stage repairs slew and load on the extracted routes with
+10% in hand, but its own route moves cells and detours nets in the
+crowded margins. It therefore extracts the final routes, repairs any net
+still over a limit, pads hold again without sizing a cell down, and
+routes the changed nets again, for up to two rounds, and stops if a pin
+is still over its limit.
+
 Macro power scales with frequency, so each enabled macro is taken at
 3.3 mW for IR at 1.1 GHz. At most two of twelve are enabled (section
 8.3), so the partition's 1.1 GHz configuration puts 0.55 mW on every
