@@ -276,3 +276,34 @@ clean24      both        release run, commit 832a3d5                 SIGNOFF PAS
 ===========  ==========  ==========================================  ==================================  ======
 
 (3) release_2_2.rst.
+
+The runs of release 2.3 are given below. The r runs changed one stage in
+a working build and read its report, or sign-off's timing groups alone;
+the clean runs are builds from a fresh clone. Setup is at SS and hold at
+FF, at 1.0 GHz unless named.
+
+===========  ==========  ==========================================  ==================================  ======
+Run          Level       Change                                      Result                              Record
+===========  ==========  ==========================================  ==================================  ======
+r1           slc_line    eco stage reads its constraints on the      sign-off's timing groups: hold      (4)
+                         extracted tree, hold repaired to 11 ps      +13.4 ps, setup +72.3 ps
+r2           slc_line    r1 with hold repaired to 12 ps, from the    hold +14.0 ps, setup +62.3 ps       (4)
+                         clock tree stage on
+r3           ruston_slc  eco stage buffers the reset pipeline's      reset class -6.6 ps (SS), -1.6 ps   (4)
+                         clocks (LVT), on release 2.2's routed top   (FF), estimate
+r4           ruston_slc  r3 with the SLVT buffers offered            -3.5 ps (SS), -0.5 ps (FF)          (4)
+clean25      both        commit 3e6351d                              SIGNOFF PASS on all four, own       (4)
+                                                                     checks pass; west margin 65.9%,
+                                                                     clk_cfg -14.3 ps at FF
+r5           ruston_slc  route stage reads its constraints on the    west margin 64.8%; clk_cfg          (4)
+                         global routes                               -14.8 ps at FF
+r6           ruston_slc  r5 with a clk_cfg chain cell added          clk_cfg +7.8 / -8.6 ps              (4)
+clean26      both        commit dc33603                              ruston_slc electrical FAIL, six     (4)
+                                                                     pins 167 to 194 ps; stopped
+r7           ruston_slc  eco stage repairs slew on its final         electrical and slack groups pass,   (4)
+                         routes                                      setup +83.0, hold +12.0 ps
+clean27      both        release run, commit 0684029                 SIGNOFF PASS on all four, own       (4)
+                                                                     checks pass at both grades
+===========  ==========  ==========================================  ==================================  ======
+
+(4) release_2_3.rst.

@@ -367,3 +367,24 @@ The 1.1 GHz files gave the same COMPARE lines, and all twelve constraint
 files passed the SDC check. The planted cases failed as before: the
 model with a shifted arc on eq_data[95] and the port table with
 axi_araddr[2] timed 5 ps worse.
+
+11. Release 2.3
+===============
+
+Release 2.3 lays out both levels again, so every view is written again
+by ``make signoff`` on the clean build of commit 0684029, from the new
+final databases and with the hand-off scripts of release 2.2. Every
+check passed, and the planted cases failed as before.
+
+.. code-block:: text
+
+   LEF PASS build/handoff/ruston_slc.lef: 433 signal pins on their edges, VDD and VSS on M9, M1 to M8 blocked
+   COMPARE PASS SS with ruston_slc.func.ss.sdc: 862 figures within 2.0 ps or 1.0%, 2 explained
+   COMPARE PASS TT with ruston_slc.func.tt.sdc: 862 figures within 2.0 ps or 1.0%, 2 explained
+   COMPARE PASS FF with ruston_slc.func.ff.sdc: 862 figures within 2.0 ps or 1.0%, 2 explained
+   SDC PASS build/handoff/ruston_slc.func.ss.sdc: inputs within 0.0005 ps, outputs lose at most 54.0238 ps (spread 57.041 ps, tolerance 0.003 ps)
+   SCANDEF PASS ruston_slc: 9 chains, 18638 flops in the netlist's order and the shift test's lengths
+   SCANDEF PASS slc_line: 4 chains, 1970 flops in the netlist's order and the shift test's lengths
+
+The 1.1 GHz files gave the same COMPARE lines, and all twelve constraint
+files passed the SDC check.

@@ -46,19 +46,19 @@ ruston_slc,bench_tones_checked,12000
 ruston_slc,bench_workload_end_ns,16624
 ruston_slc,bench_workload_start_ns,10583
 ruston_slc,bench_write_cycles,20
-ruston_slc,cell_area_um2,2743.88
+ruston_slc,cell_area_um2,2895.3
 ruston_slc,core_area_um2,142696
 ruston_slc,die_area_um2,143563
 ruston_slc,excepted_endpoints,20
 ruston_slc,exceptions,12
-ruston_slc,hold_slack_ns,0.011185
+ruston_slc,hold_slack_ns,0.011991
 ruston_slc,max_delays_ns,3
 ruston_slc,period_ns,1
-ruston_slc,power_mw,94.3829
-ruston_slc,setup_slack_ns,0.068527
+ruston_slc,power_mw,94.5882
+ruston_slc,setup_slack_ns,0.083018
 ruston_slc,synth_cells,10594
 ruston_slc,timed_endpoints,13622
-ruston_slc,wire_length_um,432087
+ruston_slc,wire_length_um,430320
 ruston_slc_1100,bench_arrival_ascending_least_row_spacing,22
 ruston_slc_1100,bench_arrival_back_to_back_beats,2400
 ruston_slc_1100,bench_arrival_back_to_back_fastest_tone_interval_millicycles,6991
@@ -106,19 +106,19 @@ ruston_slc_1100,bench_tones_checked,12000
 ruston_slc_1100,bench_workload_end_ns,15127
 ruston_slc_1100,bench_workload_start_ns,9630
 ruston_slc_1100,bench_write_cycles,20
-ruston_slc_1100,cell_area_um2,2743.88
+ruston_slc_1100,cell_area_um2,2895.3
 ruston_slc_1100,core_area_um2,142696
 ruston_slc_1100,die_area_um2,143563
 ruston_slc_1100,excepted_endpoints,20
 ruston_slc_1100,exceptions,12
-ruston_slc_1100,hold_slack_ns,0.011185
+ruston_slc_1100,hold_slack_ns,0.011991
 ruston_slc_1100,max_delays_ns,2.727
 ruston_slc_1100,period_ns,0.909
-ruston_slc_1100,power_mw,102.495
-ruston_slc_1100,setup_slack_ns,0.027577
+ruston_slc_1100,power_mw,102.706
+ruston_slc_1100,setup_slack_ns,0.042068
 ruston_slc_1100,synth_cells,10594
 ruston_slc_1100,timed_endpoints,13622
-ruston_slc_1100,wire_length_um,432087
+ruston_slc_1100,wire_length_um,430320
 ruston_slc_eco,bench_arrival_ascending_least_row_spacing,22
 ruston_slc_eco,bench_arrival_back_to_back_beats,2400
 ruston_slc_eco,bench_arrival_back_to_back_fastest_tone_interval_millicycles,6991
@@ -215,18 +215,18 @@ slc_line,bench_tones_checked,12000
 slc_line,bench_workload_end_ns,16624
 slc_line,bench_workload_start_ns,10583
 slc_line,bench_write_cycles,20
-slc_line,cell_area_um2,3511.55
+slc_line,cell_area_um2,3518.01
 slc_line,core_area_um2,13889.4
 slc_line,die_area_um2,14224.5
 slc_line,excepted_endpoints,0
 slc_line,exceptions,4
-slc_line,hold_slack_ns,0.009535
+slc_line,hold_slack_ns,0.013951
 slc_line,period_ns,1
-slc_line,power_mw,10.9096
-slc_line,setup_slack_ns,0.076209
+slc_line,power_mw,10.9408
+slc_line,setup_slack_ns,0.062261
 slc_line,synth_cells,21633
 slc_line,timed_endpoints,9850
-slc_line,wire_length_um,229502
+slc_line,wire_length_um,229623
 slc_line_1100,bench_arrival_ascending_least_row_spacing,22
 slc_line_1100,bench_arrival_regular_beats,1600
 slc_line_1100,bench_arrival_regular_fastest_tone_interval_millicycles,4000
@@ -263,18 +263,18 @@ slc_line_1100,bench_tones_checked,12000
 slc_line_1100,bench_workload_end_ns,15127
 slc_line_1100,bench_workload_start_ns,9630
 slc_line_1100,bench_write_cycles,20
-slc_line_1100,cell_area_um2,3511.55
+slc_line_1100,cell_area_um2,3518.01
 slc_line_1100,core_area_um2,13889.4
 slc_line_1100,die_area_um2,14224.5
 slc_line_1100,excepted_endpoints,0
 slc_line_1100,exceptions,4
-slc_line_1100,hold_slack_ns,0.009535
+slc_line_1100,hold_slack_ns,0.013951
 slc_line_1100,period_ns,0.909
-slc_line_1100,power_mw,11.8361
-slc_line_1100,setup_slack_ns,0.025048
+slc_line_1100,power_mw,11.8687
+slc_line_1100,setup_slack_ns,0.016761
 slc_line_1100,synth_cells,21633
 slc_line_1100,timed_endpoints,9850
-slc_line_1100,wire_length_um,229502
+slc_line_1100,wire_length_um,229623
 slc_line_eco,bench_arrival_ascending_least_row_spacing,22
 slc_line_eco,bench_arrival_regular_beats,1600
 slc_line_eco,bench_arrival_regular_fastest_tone_interval_millicycles,4000

@@ -6,7 +6,43 @@
 Whole sign-off runs at both grades
 ===================================
 
-1. Release 2.2, clean build of commit 832a3d5
+1. Release 2.3, clean build of commit 0684029
+=============================================
+
+A fresh clone of commit 0684029, with an empty build folder and the
+locked copies beside it from the start, ran ``make signoff
+SIGNOFF_FLAGS=--record`` (exit 0 after 8,319 s). The four release
+runs, the commands of ``make release``, were started by hand in the same
+build as soon as the runs that each reads were written, the two
+partition runs side by side and each top run beside the rest of ``make
+signoff``, so the wall times below are longer than on an idle machine.
+The wall time of each step of ``make signoff`` is given below
+(build/signoff_times.txt of that build), with the release runs; the
+layout stages took the rest.
+
+=====================================================  ========
+Step                                                   Wall (s)
+=====================================================  ========
+signoff run signoff/slc_line.toml --record             820
+signoff run signoff/ruston_slc.toml --record           2,141
+signoff run signoff/slc_line_1100.toml --record        1,111
+signoff run signoff/ruston_slc_1100.toml --record      2,256
+own checks, GRADE=1000                                 439
+own checks, GRADE=1100                                 374
+make handoff                                           81
+records and pictures                                   56
+release run, slc_line                                  1,980
+release run, slc_line_1100                             1,939
+release run, ruston_slc                                1,875
+release run, ruston_slc_1100                           2,257
+=====================================================  ========
+
+Every configuration reached SIGNOFF PASS in both kinds of run, and every
+own check passed at both grades. The run record Ruston-SLC release 2.3
+layout, section 5, gives the lines and the figures, and runs/signoff.csv
+is this build's.
+
+2. Release 2.2, clean build of commit 832a3d5
 =============================================
 
 A fresh clone of commit 832a3d5, with an empty build folder and the
@@ -34,14 +70,15 @@ records and pictures                                   45
 
 Every configuration reached SIGNOFF PASS. The run record Ruston-SLC
 release 2.2 repairs, section 7, gives the lines and the figures of the
-four runs, and runs/signoff.csv is this build's.
+four runs, and runs/signoff.csv was this build's until the run of section
+1 renewed it.
 
-2. Release 2.1, clean build of commit e8deb53
+3. Release 2.1, clean build of commit e8deb53
 =============================================
 
 Commit e8deb53 changes the top's eco stage and the latency files that the
 partition's views write, after the release run of commit 1ec0ecd (section
-2) missed the boundary clocks at SS. A fresh clone of commit e8deb53, with
+4) missed the boundary clocks at SS. A fresh clone of commit e8deb53, with
 an empty build folder and the locked copies beside it from the start, ran
 ``make signoff SIGNOFF_FLAGS=--record`` (exit 0 after 6,253 s) and then
 ``make release`` (exit 0 after 2,973 s, the two grades of a level side by side). The wall time of each step of ``make
@@ -103,10 +140,10 @@ ruston_slc_1100    +12.8     +11.0     102.79    2,786.9     1.164     18,169
 
 The final DEFs of both levels are byte for byte those of the development
 build of commit e8deb53, and runs/signoff.csv was this build's until the
-run of section 1 renewed it. The partition's DEF is also that of section
-3's build.
+run of section 2 renewed it. The partition's DEF is also that of section
+4's build.
 
-3. Release 2.1, first release run, clean build of commit 1ec0ecd
+4. Release 2.1, first release run, clean build of commit 1ec0ecd
 ================================================================
 
 Release 2.1 adds spare cells to both levels of release 2.0. A fresh clone
@@ -170,9 +207,9 @@ ruston_slc_1100    +19.1     +10.7     102.89    2,790.8     1.164     18,209
 
 The final DEFs of both levels are byte for byte those of the development
 build of commit f1cd203. runs/signoff.csv was this build's until the run
-of section 2 renewed it.
+of section 3 renewed it.
 
-4. Release 2.0, development build of commit efc59f2
+5. Release 2.0, development build of commit efc59f2
 ===================================================
 
 Release 2.0 builds one layout of each level to the 1.1 GHz grade's
@@ -195,7 +232,7 @@ slc_line_1100       1.1 GHz   854
 ruston_slc_1100     1.1 GHz   1,899
 ==================  ========  ========
 
-5. Verdicts
+6. Verdicts
 ===========
 
 No configuration gives SIGNOFF PASS in this build. Every check passed
@@ -234,7 +271,7 @@ are taken from the logs of the four runs in the development build.
            error run: runs/signoff.csv has no row for ruston_slc_1100: run once with --record, and commit it
    SIGNOFF FAIL ruston_slc_1100 (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
 
-6. Figures
+7. Figures
 ==========
 
 The main figures of the four runs are given below. The two grades of a
@@ -274,7 +311,7 @@ typical-only abstract view and are estimates. DRC ran on sampled windows
 antenna rules, and LVS traces the GDS's metal to the cells' pins with
 the fakeram as a black box.
 
-7. Own checks
+8. Own checks
 =============
 
 The project's own checks ran at each grade on the same layouts, the
@@ -346,7 +383,7 @@ Sum of both levels  0.776%      0.851%      2.0%
 Top, flat           0.624%      0.685%      2.0%
 ==================  ==========  ==========  =====
 
-8. Release 2.0, clean build
+9. Release 2.0, clean build
 ===========================
 
 A clean build of commit efc59f2 from a fresh clone was started with
@@ -374,7 +411,7 @@ record reports and routed pictures                    46
 ====================================================  ========
 
 The final DEFs of both levels are byte for byte those of the development
-build, and every figure of sections 3 and 4 came out the same, the pair
+build, and every figure of sections 7 and 8 came out the same, the pair
 figures of the corrected script included. The verdicts are below. In
 runs made with --record the sign-off command lists the lock and record
 checks as not applicable, and ``make release`` makes both.
@@ -405,8 +442,8 @@ the clone when they started. They were put in place before the 1.1 GHz
 runs, whose lock check passed (3 of 3 items), and a lock-only run of
 slc_line and ruston_slc in the same clone then passed as well.
 
-9. Earlier releases
-===================
+10. Earlier releases
+====================
 
 Release 1.3, commit fb67fba, was signed off in a clean build: ``make
 signoff SIGNOFF_FLAGS=--record`` exited 0 after 4,581 s, and ``make

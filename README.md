@@ -11,10 +11,19 @@ update the gain and the correction. Each partition keeps its tables on twelve
 the partitions, merges their decisions and error reports onto two output
 streams and gives AXI4-Lite access to every register and table.
 
-Release 2.2 repairs three faults of release 2.1's RTL and one of its
-hand-off flow, and lays out both levels again from the RTL, with release
-2.1's outlines, grades, spare cells and sign-off configurations
-(specification, section 14).
+Release 2.3 is release 2.2's RTL laid out again, with layout stages that
+restore two of the project's own targets that release 2.2's layout missed:
+the partition's 10 ps hold margin and the boundary clock balance of the
+reset class. The partition's eco stage reads its port budgets against the
+register that sign-off takes and repairs hold to 12 ps, and the top's eco
+stage puts a clock buffer in front of each register of the reset pipeline
+that drives a partition (specification, sections 7.2 and 7.4). The top's
+route stage, the clk_cfg chain and the final slew repair changed with them
+(sections 7.3, 7.4 and 12.1; run record Ruston-SLC release 2.3 layout).
+
+Release 2.2 repaired three faults of release 2.1's RTL and one of its
+hand-off flow, with release 2.1's outlines, grades, spare cells and
+sign-off configurations (specification, section 14).
 
 - Reset port gates hold every valid and ready of a domain at 0 from
   shortly after its reset port falls until the logic behind them has been
@@ -28,8 +37,9 @@ hand-off flow, and lays out both levels again from the RTL, with release
   routed top timed with every arc of the kit.
 
 The port gates need flops that clear asynchronously, which the spare
-clusters do not hold, so the repairs are a new layout and not a
-metal-only change; no ECO script or patch was written for them. Every
+clusters do not hold, so release 2.2's repairs were a new layout and not
+a metal-only change, and release 2.3 changes layout stages, so it is a new
+layout too. No ECO script or patch was written for either. Every
 partition keeps 17 spare clusters (289 cells, 35.7 um2) and the top 13
 (221 cells, 27.3 um2) for later fixes (specification, section 13). One
 layout of each level is built to the 1.1 GHz grade's constraints and
@@ -44,27 +54,24 @@ source divided by two at both grades.
 
 ![Routed top level: eight partitions in two columns of four](runs/ruston_slc_routed.png)
 
-The picture shows the routed top of release 2.2, and
+The picture shows the routed top of release 2.3, and
 runs/slc_line_routed.png the routed partition, with the spare cells
 marked.
 
-**Status: release 2.2 at commit `832a3d5`: SIGNOFF PASS on all four configurations at both grades, in the whole runs and in the release runs, and every own check passed at both grades but the boundary clock check, whose reset class stands 12.6 ps off at SS against 10 ps, and the partition's hold at FF stands 0.5 ps under its 10 ps margin (sign-off's 0 ps passes). Both are listed in signoff/pending.** One clean build from
-a fresh clone of commit `832a3d5` with an empty build folder, with the
+**Status: release 2.3 at commit `0684029`: SIGNOFF PASS on all four configurations at both grades, in the whole runs and in the release runs, and every own check passed at both grades. signoff/pending lists no item.** One clean build from
+a fresh clone of commit `0684029` with an empty build folder, with the
 locked copies beside the clone from the start, ran `make signoff
 SIGNOFF_FLAGS=--record`, which built both levels from the RTL to GDS, ran
 the sign-off command whole on `slc_line`, `ruston_slc`, `slc_line_1100`
 and `ruston_slc_1100` (SIGNOFF PASS on all four), the project's own
-checks at both grades and the hand-off views. It exited 2 after 5,181 s,
-on the boundary clock check at both grades and on the hand-off model
-comparison. The comparison had read rpt_valid's clock-to-output from its
-worst-slack path rather than its latest one; commit `60866cd` mends the
-port tables, and `make handoff` then passed in the same build (exit 0
-after 126 s, the layout untouched). `make release` then gave SIGNOFF PASS
-on all four (exit 0 after 3,158 s). The figures below are those of that build
-(runs/release_2_2.rst, runs/signoff_summary.rst, runs/signoff.csv) unless
-a row names another run. The commits after `832a3d5` change the hand-off
-port tables, one comment of the top's constraints, the tools README,
-records and documents.
+checks at both grades and the hand-off views, and exited 0 after
+8,319 s. The four release runs, the commands of `make release`, gave
+SIGNOFF PASS on all four in the same build; they were started by hand
+beside the rest of `make signoff` as soon as the runs that each reads
+were written. The figures below are those of that build
+(runs/release_2_3.rst, runs/signoff_summary.rst, runs/signoff.csv) unless
+a row names another run. The commits after `0684029` change documents
+and records only.
 
 ## Targets
 
@@ -72,37 +79,37 @@ The targets are given below for each grade with the measured result and the
 run that gave it. Setup is read at SS (0.63 V, 100 C) with 5% OCV and 30 ps
 of setup uncertainty, hold at FF with 8 ps of hold uncertainty, against a
 margin of 10 ps at each level and flat. Every figure is from the clean
-build of commit `832a3d5`: the whole sign-off runs of each configuration,
+build of commit `0684029`: the whole sign-off runs of each configuration,
 the own checks with `GRADE=1000` and `GRADE=1100`, and the layout reports
 of the final stages.
 
 | Target | Limit | 1.0 GHz | 1.1 GHz | Run |
 |---|---|---|---|---|
-| Setup, partition | 0 ps | +76.2 ps | +25.0 ps | `slc_line`, `slc_line_1100` |
-| Setup, top | 0 ps | +68.5 ps | +27.6 ps | `ruston_slc`, `ruston_slc_1100` |
-| Setup, flat | 0 ps | +63.0 ps | +22.1 ps | `own-flat-timing` |
-| Hold at FF, partition | 10 ps margin, 0 ps sign-off | +9.5 ps, 0.5 ps under the margin | +9.5 ps | `slc_line`, `slc_line_1100` |
-| Hold at FF, top | 10 ps | +11.2 ps | +11.2 ps | `ruston_slc`, `ruston_slc_1100` |
-| Hold at FF, flat | 10 ps | +11.2 ps | +11.2 ps | `own-flat-timing` |
+| Setup, partition | 0 ps | +62.3 ps | +16.8 ps | `slc_line`, `slc_line_1100` |
+| Setup, top | 0 ps | +83.0 ps | +42.1 ps | `ruston_slc`, `ruston_slc_1100` |
+| Setup, flat | 0 ps | +76.6 ps | +35.5 ps | `own-flat-timing` |
+| Hold at FF, partition | 10 ps margin, 0 ps sign-off | +14.0 ps | +14.0 ps | `slc_line`, `slc_line_1100` |
+| Hold at FF, top | 10 ps | +12.0 ps | +12.0 ps | `ruston_slc`, `ruston_slc_1100` |
+| Hold at FF, flat | 10 ps | +10.9 ps | +10.9 ps | `own-flat-timing` |
 | Static IR at TT, partition (estimate) | 0.5% | 0.321% | 0.353% | `slc_line`, `slc_line_1100` |
-| Static IR at TT, top (estimate) | 1.5% | 1.066% | 1.157% | `ruston_slc`, `ruston_slc_1100` |
-| Static IR, enabled macro pair at 3 / 3.3 mW, partition / top / flat (estimate) | 0.5% / 1.5% / 2% | 0.340% / 0.501% / 0.643% | 0.373% / 0.549% / 0.706% | `own-ir-pair` |
-| Power at TT, partition / top (estimate) | none | 10.91 / 94.38 mW | 11.84 / 102.50 mW | whole sign-off runs |
-| Boundary clock arrivals, class means and worst path, SS and FF | 10 ps, 30 ps | reset class +12.6 ps at SS (+9.0 at FF), over; every other class within 5.0 ps; worst path +25.8 ps (reset, SS) | the same | `own-boundary-clocks` |
-| clk_cfg mean arrival against clk_core, SS / FF | 10 ps | +8.4 / -9.3 ps | the same | top's eco stage report |
-| Partition port groups, flat against views | 2 ps or 1% | 26 groups within, 2 explained | the same | `own-partition-ports` |
-| Reset ports to gated outputs, SS | before the first edge after a minimum pulse | 0.59 ns (clk_core), 0.67 ns (clk_cfg) | the same | run record Ruston-SLC release 2.2 repairs, section 1 |
+| Static IR at TT, top (estimate) | 1.5% | 1.069% | 1.160% | `ruston_slc`, `ruston_slc_1100` |
+| Static IR, enabled macro pair at 3 / 3.3 mW, partition / top / flat (estimate) | 0.5% / 1.5% / 2% | 0.340% / 0.597% / 0.632% | 0.373% / 0.655% / 0.694% | `own-ir-pair` |
+| Power at TT, partition / top (estimate) | none | 10.94 / 94.59 mW | 11.87 / 102.71 mW | whole sign-off runs |
+| Boundary clock arrivals, class means and worst path, SS and FF | 10 ps, 30 ps | every class within 5.5 ps (reset -4.9 ps at SS, -0.2 ps at FF); worst path +25.8 ps (reset, SS) | the same | `own-boundary-clocks` |
+| clk_cfg mean arrival against clk_core, SS / FF | 10 ps | +7.8 / -8.6 ps | the same | top's eco stage report |
+| Partition port groups, flat against views | 2 ps or 1% | 26 groups within, 1 explained | the same | `own-partition-ports` |
+| Reset ports to gated outputs, SS | before the first edge after a minimum pulse | 0.59 ns (clk_core), 0.67 ns (clk_cfg), on release 2.2's layout, not measured on this one | the same | run record Ruston-SLC release 2.2 repairs, section 1 |
 
 The grades share the layout and the RTL, so the figures below serve both.
 
 | Target | Limit | slc_line | ruston_slc | Run |
 |---|---|---|---|---|
-| Clock slew, every clock-network pin, SS / TT / FF, func and shift | 60 ps | 46.7 / 32.6 / 29.9 ps | 48.4 / 41.2 / 38.7 ps, flat the same | `own-clock-slew` |
+| Clock slew, every clock-network pin, SS / TT / FF, func and shift | 60 ps | 46.6 / 32.3 / 28.7 ps | 54.1 / 46.8 / 44.5 ps, flat the same | `own-clock-slew` |
 | Data slew, every pin and corner | 150 ps | within | within | sign-off electrical check |
-| SLVT share of cells, spares counted | 35% | 16.5% | 7.3% | `own-slvt` |
+| SLVT share of cells, spares counted | 35% | 23.3% | 8.0% | `own-slvt` |
 | Partition starting utilization | 56% +/- 0.35% | 56.11% (62.6% placed) | .. | `own-floorplan` |
 | Partition regions at placement, spares counted | 65% | band 64.7%, column 63.1%, stripes 55.0 to 59.8% | .. | placement report, `own-floorplan` |
-| Top margins at the end of routing | 60% aim, 65% | .. | 62.4% west, 60.8% east | top's density report |
+| Top margins at the end of routing | 60% aim, 65% | .. | 64.9% west, 62.5% east | top's density report |
 | Channels between partitions | 10 um | .. | widest 9.936 um | `own-channels` |
 | Outline (die area goal) | 14,250 / 143,600 um2 | 14,224 um2 | 143,563 um2 | whole sign-off runs |
 | Tone rate, every line at once | 4,000 millicycles | 4,000 | 4,000 | testbench `workload` |
@@ -116,36 +123,54 @@ The grades share the layout and the RTL, so the figures below serve both.
 | No 256x128 macro | none | none | none | `check-no-256x128` |
 
 
-## Release 2.2 against release 2.1
+## Release 2.3 against release 2.2
 
-Release 2.1's figures are those of its clean build (commit `e8deb53`),
-release 2.2's those of its clean build (commit `832a3d5`).
+Release 2.2's figures are those of its clean build (commit `832a3d5`),
+release 2.3's those of its clean build (commit `0684029`). Both carry the
+same RTL and the same placed partition.
 
-| Figure | 2.1, 1.0 GHz | 2.2, 1.0 GHz | 2.1, 1.1 GHz | 2.2, 1.1 GHz |
+| Figure | 2.2, 1.0 GHz | 2.3, 1.0 GHz | 2.2, 1.1 GHz | 2.3, 1.1 GHz |
 |---|---|---|---|---|
-| Partition setup at SS / hold at FF | +71.1 / +12.3 ps | +76.2 / +9.5 ps | +29.1 / +12.3 ps | +25.0 / +9.5 ps |
-| Top setup at SS / hold at FF | +53.8 / +11.0 ps | +68.5 / +11.2 ps | +12.8 / +11.0 ps | +27.6 / +11.2 ps |
-| Flat setup at SS / hold at FF | +46.3 / +11.8 ps | +63.0 / +11.2 ps | +5.3 / +11.8 ps | +22.1 / +11.2 ps |
-| Clock slew at SS, worst pin, partition / top | 45.3 / 50.8 ps | 46.7 / 48.4 ps | the same | the same |
-| Static IR at TT, partition / top (estimate) | 0.194% / 1.073% | 0.321% / 1.066% | 0.214% / 1.164% | 0.353% / 1.157% |
-| SLVT share, partition / top | 31.9% / 9.1% | 16.5% / 7.3% | the same | the same |
-| Cell area, partition / top | 3,511.5 / 2,786.9 um2 | 3,511.6 / 2,743.9 um2 | the same | the same |
-| Partition starting / placed utilization | 56.30% / 62.7% | 56.11% / 62.6% | the same | the same |
-| Leakage at TT, partition / top (estimate) | 1.652 / 0.045 mW | 1.608 / 0.037 mW | the same | the same |
-| Power at TT, partition / top (estimate) | 10.98 / 94.68 mW | 10.91 / 94.38 mW | 11.91 / 102.79 mW | 11.84 / 102.50 mW |
-| Synthesized cells, partition / top | 21,653 / 10,596 | 21,633 / 10,594 | the same | the same |
+| Partition setup at SS / hold at FF | +76.2 / +9.5 ps | +62.3 / +14.0 ps | +25.0 / +9.5 ps | +16.8 / +14.0 ps |
+| Top setup at SS / hold at FF | +68.5 / +11.2 ps | +83.0 / +12.0 ps | +27.6 / +11.2 ps | +42.1 / +12.0 ps |
+| Flat setup at SS / hold at FF | +63.0 / +11.2 ps | +76.6 / +10.9 ps | +22.1 / +11.2 ps | +35.5 / +10.9 ps |
+| Boundary reset class at SS / FF | +12.6 / +9.0 ps | -4.9 / -0.2 ps | the same | the same |
+| clk_cfg against clk_core, SS / FF | +8.4 / -9.3 ps | +7.8 / -8.6 ps | the same | the same |
+| Clock slew at SS, worst pin, partition / top | 46.7 / 48.4 ps | 46.6 / 54.1 ps | the same | the same |
+| Static IR at TT, partition / top (estimate) | 0.321% / 1.066% | 0.321% / 1.069% | 0.353% / 1.157% | 0.353% / 1.160% |
+| SLVT share, partition / top | 16.5% / 7.3% | 23.3% / 8.0% | the same | the same |
+| Cell area, partition / top | 3,511.6 / 2,743.9 um2 | 3,518.0 / 2,895.3 um2 | the same | the same |
+| Margins at the end of routing, west / east | 62.4% / 60.8% | 64.9% / 62.5% | the same | the same |
+| Leakage at TT, partition / top (estimate) | 1.608 / 0.037 mW | 1.625 / 0.041 mW | the same | the same |
+| Power at TT, partition / top (estimate) | 10.91 / 94.38 mW | 10.94 / 94.59 mW | 11.84 / 102.50 mW | 11.87 / 102.71 mW |
 
-The partition is now synthesized at the highest effort, which kept its
-starting utilization at 56.11% with the repaired RTL (at medium effort
-the repair drew 3 to 7% more area, 59.92% at the start) and cut its SLVT
-share by half. Its partial-write repair sits on the correction update's
-path. The top's setup rose by 15 ps at both grades on this placement, and
-flat setup at 1.1 GHz with it (+22.1 against +5.3 ps).
+The partition's layout from the clock tree on is new, since the hold
+repair to 12 ps starts in the tree stage, and its setup came out 8 to
+14 ps lower with more SLVT cells. The top's cell area rose by 151 um2,
+most of it in the tree stage, whose setup repair sized 6,201 cells up
+against 2,189 in release 2.2, for setup 14.5 ps higher at both grades.
 
 ## What is closed and what is open
 
 Closed:
 
+- The partition's hold at FF meets its 10 ps margin again (+14.0 ps in
+  sign-off, both grades, against +9.5 ps in release 2.2). The partition's
+  eco stage reads its port budgets on the extracted tree against the
+  register that sign-off takes at the fast corner, and repairs hold to
+  12 ps, since its own extraction read an input 1.2 ps better than
+  sign-off's (run record Ruston-SLC release 2.3 layout, section 1).
+- Every class of the boundary clock check lies within 10 ps at SS and FF
+  at both grades; the reset class reads -4.9 ps at SS and -0.2 ps at FF,
+  against +12.6 and +9.0 ps in release 2.2. The top's eco stage puts a
+  clock buffer in front of each register of the reset pipeline that
+  drives a partition (section 2 of that record).
+- The two targets that the first layout with these repairs missed, the
+  west margin's density (65.9%) and clk_cfg against clk_core at FF
+  (-14.3 ps), are met: the route stage reads its port budgets on the
+  global routes, and the eco stage lengthens the clk_cfg chain before it
+  sizes it. The slew failure of the second layout is mended by the eco
+  stage's repair on its final routes (sections 3 and 4).
 - The four faults of release 2.1 are mended at their causes, each with a
   test of the project's own benches that fails on release 2.1's sources
   and passes now (run record Ruston-SLC release 2.2 repairs):
@@ -164,41 +189,27 @@ Closed:
     +6.0 ps at SS, 3.8 at TT and 3.3 at FF in this build), COMPARE PASS at
     SS, TT and FF under both grades.
 - All four configurations reach SIGNOFF PASS in the clean build of commit
-  `832a3d5` and in its release runs, with the lock check comparing files
+  `0684029` and in its release runs, with the lock check comparing files
   in all four. Sign-off's crossings check passes with the port gates.
 - The interface and sequencer documents answer the AXI turn, a half-taken
   write at a core reset, STATUS[15:8], PROBE and RSHIFT while tones run,
   and when a written value is seen, and the sequencer document describes
   pilot_only as a line register.
-- Own checks passing at both grades in the clean build: scan shift,
-  four-state reset, SLVT share, floorplan (starting utilization 56.11%),
-  channels, both latencies, flat timing, partition port groups, clock
-  slew, the enabled macro pair, the spare census, the base layers and the
-  macro check. The hand-off views, rebuilt at commit `60866cd` on that
-  build, pass the LEF, model, constraints and scan DEF checks.
-- CI passed on a clean clone of commit `e1e67ba`, which holds the design
-  commit `832a3d5` and its records, in 1,141 s (exit 0; bench 282 s,
-  mutants 522 s, placement 179 s with the partition's synthesis at the
-  highest effort, spare census 2 s, equivalence 8 s, early runs 124 s).
-  It also passed on `832a3d5` itself (1,412 s) and on `d36cd67`
-  (1,996 s), both beside the release run on the same machine. The commits
-  after `e1e67ba` change only README lines.
+- Every own check passes at both grades in the clean build of commit
+  `0684029`: scan shift, four-state reset, SLVT share, floorplan
+  (starting utilization 56.11%), channels, both latencies, flat timing,
+  partition port groups, boundary clocks, clock slew, the enabled macro
+  pair, the spare census, the base layers and the macro check. The
+  hand-off views, rebuilt in that build, pass the LEF, model,
+  constraints and scan DEF checks.
+- The table rows of the documents whose first cell wrapped render as one
+  row each.
+- CI passed on a clean clone of commit `ae0e087`, which holds every flow
+  change of release 2.3 but the eco stage's final slew repair (no CI step
+  runs that stage), in 1,364 s (exit 0), beside the release build.
 
 Open:
 
-- The boundary clock check fails on the reset class at SS at both grades
-  (mean +12.6 ps against 10 ps; +9.0 ps at FF; worst path +25.8 ps
-  against 30 ps). The reset pipeline's eight registers stand in no region
-  beside the partitions' reset pins, and the tree clocks them 12.6 ps
-  before the partitions' registers at SS. The eco stage balances the
-  margins on their interface classes and does not move these registers.
-  The row stands in signoff/pending.
-- Partition hold at FF is +9.5 ps, 0.5 ps under the 10 ps margin (design
-  review finding R10), on the input scan_in[2] in the functional mode;
-  sign-off's own limit of 0 ps passes. The partition repairs hold to 11 ps
-  on its own extraction; the 1.5 ps between that repair and sign-off's
-  reading on this input path was not traced. The row stands in
-  signoff/pending.
 - Sign-off's timer drops the adders' CON to SN arc (STA-1212) and follows
   no clear arc, so it does not time paths through an adder's SN pin from
   CON, nor the gated outputs' fall after a reset port. The layout's timer
@@ -207,13 +218,22 @@ Open:
 - The port gates change how both resets reach the ports, and they have
   not been through a design review of their own (doc/design_review.rst
   holds no finding on them).
-- clk_cfg against clk_core is within its 10 ps at both corners by 0.7 to
-  1.6 ps only (+8.4 / -9.3 ps). Only LVT buffer sizing of the chain was
-  tried.
+- Sign-off's mutant check keeps one survivor at the top, 17:
+  u_cfg_port_gate.open_q never reset (rst_port_gate.sv, line 40), in
+  release 2.2's runs and in these. It runs the locked testbench, which
+  does not watch the readies while a reset begins. The project's top unit
+  test `reset` fails on that mutant on both seeds (arready 1 at cfg edges
+  2 and 3 after rst_cfg_n fell), run by hand on a copy of the RTL with
+  the cfg gate's open register left without its reset. No case in
+  tests/ repeats that run yet.
+- clk_cfg against clk_core is within its 10 ps at both corners by
+  1.4 to 2.2 ps only (+7.8 / -8.6 ps).
 - The partition's band holds 64.7% at placement against 65%, a thin
   margin, as in release 2.1 (64.87%).
-- Both margins end routing over their 60% sizing aim (62.4% west, 60.8%
-  east).
+- Both margins end routing over their 60% sizing aim, and the west one
+  close to its 65% (64.9% west, 62.5% east). No check fails on the
+  margins' density or on the clk_cfg balance; both are read in the top's
+  reports.
 - The row channels' spare flops join chains whose next links were already
   long.
 - The fakeram macro has an abstract view with a typical corner only, so every
@@ -233,7 +253,7 @@ Open:
 
 ## Earlier releases
 
-Releases 1.0 to 2.1 are each built from their own commit, in a fresh clone
+Releases 1.0 to 2.2 are each built from their own commit, in a fresh clone
 with an empty build folder, by `make signoff` and then `make release`.
 
 | Release | Commit | Design |
@@ -244,16 +264,19 @@ with an empty build folder, by `make signoff` and then `make release`.
 | 1.3 | `fb67fba` | release 1.2 with pilot-only tracking by ECO |
 | 2.0 | `26536cb` | one layout built to the 1.1 GHz grade, signed off at both grades |
 | 2.1 | `e8deb53` | release 2.0 with spare cells in both levels |
+| 2.2 | `832a3d5` | port gates, partial CORR write and four-sample report repairs, new layout |
 
     git clone REPOSITORY ruston-slc && cd ruston-slc
-    git checkout e8deb53          # or 26536cb, fb67fba, 891f0f0, 1e77c2c, d62be03
+    git checkout 832a3d5          # or e8deb53, 26536cb, fb67fba, 891f0f0, 1e77c2c, d62be03
     make signoff && make release
 
 The lock check of each of these commits compares its testbench and limits
 with the locked copies beside the clone. Releases 1.0 to 1.3 carry release
 1.2's testbench and the 1.0 GHz grade's limits, so their lock check fails
 against today's lock, which holds release 1.3's patched testbench and the
-1.1 GHz grade's limits. Releases 2.0 and 2.1 pass it. Releases 1.0 and 1.1 also
+1.1 GHz grade's limits. Releases 2.0 to 2.2 pass it. Release 2.2's `make
+signoff` exits 2, on its boundary clock check's reset class and on the
+hand-off model comparison, which commit `60866cd` mends. Releases 1.0 and 1.1 also
 carry the top's older die-area goal of 148,800 um2.
 
 ## Building and testing
@@ -268,10 +291,9 @@ places the partition at the 1.1 GHz constraints with its floorplan and scan
 checks and the trial report, runs the spare census and its four cases on
 the placed partition, proves the placed netlist equal to the RTL, runs the
 early sign-off of all four configurations and the macro check. On a clean
-clone at commit `e1e67ba`, after the clean build of release 2.2, it took
-1,141 s (bench 282 s, mutants 522 s, placement 179 s with the partition's
-synthesis at the highest effort, spare census 2 s, equivalence 8 s, early
-runs 124 s) and exited 0.
+clone at commit `ae0e087`, beside the clean build of release 2.3, it took
+1,364 s (bench 320 s, mutants 601 s, placement 207 s, spare census 2 s,
+equivalence 10 s, early runs 201 s) and exited 0.
 
 `make` builds both levels from RTL to GDS. `make signoff` builds them in the
 same way, runs the sign-off command whole on `slc_line`, `ruston_slc`,
@@ -291,7 +313,7 @@ against the views, the clock arrivals at both ends of every boundary path,
 the clock slew at every clock pin, static IR with an enabled macro pair,
 the spare census, the base-layer comparison and the macro check.
 `make own-base-layers OWN_BASE_REFERENCE=DIR` compares the final layouts
-with those of another build folder, such as release 2.2's for a
+with those of another build folder, such as release 2.3's for a
 metal-only ECO on it. `GRADE=1100` reads the 1.1 GHz runs and constraints and
 writes `build/own_1100`. Any check can run alone, for example
 `make own-clock-slew GRADE=1100`. `make trial` reports the worst paths by
