@@ -186,7 +186,7 @@ Closed:
     release 2.1's merge, one after every stop now);
   - the hand-off models: the routed top is timed with the CON to SN arc,
     and the models carry the difference (eq_valid and eq_keep setup
-    +6.0 ps at SS, 3.8 at TT and 3.3 at FF in this build), COMPARE PASS at
+    +6.0 ps at SS, 3.8 at TT and 3.3 at FF in release 2.2's build), COMPARE PASS at
     SS, TT and FF under both grades.
 - All four configurations reach SIGNOFF PASS in the clean build of commit
   `0684029` and in its release runs, with the lock check comparing files
@@ -204,9 +204,11 @@ Closed:
   constraints and scan DEF checks.
 - The table rows of the documents whose first cell wrapped render as one
   row each.
-- CI passed on a clean clone of commit `ae0e087`, which holds every flow
-  change of release 2.3 but the eco stage's final slew repair (no CI step
-  runs that stage), in 1,364 s (exit 0), beside the release build.
+- CI passed on a clean clone of commit `cf48733`, which holds the design
+  commit `0684029` and its records, in 1,290 s (exit 0; bench 345 s,
+  mutants 538 s, placement 206 s, spare census 2 s, equivalence 10 s,
+  early runs 166 s), and on `ae0e087` in 1,364 s beside the release
+  build. The commits after `cf48733` change only README lines.
 
 Open:
 
@@ -226,6 +228,8 @@ Open:
   2 and 3 after rst_cfg_n fell), run by hand on a copy of the RTL with
   the cfg gate's open register left without its reset. No case in
   tests/ repeats that run yet.
+- Flat hold at FF is +10.9 ps against its 10 ps, thinner than either
+  level's own (+14.0 ps in the partition, +12.0 ps at the top).
 - clk_cfg against clk_core is within its 10 ps at both corners by
   1.4 to 2.2 ps only (+7.8 / -8.6 ps).
 - The partition's band holds 64.7% at placement against 65%, a thin
