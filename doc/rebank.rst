@@ -135,16 +135,17 @@ workload of the top-level testbench on all eight lines and watches each
 partition's gain macro write strobes and its CORR register, since neither
 latency is visible at the ports. The results are given below.
 
-==========================  =====  ===============  ========  ===============
-Latency                     Bound  Planned          Measured  Measured from
-==========================  =====  ===============  ========  ===============
-Equalizer accept to gain    14     13, or 14 after  13        accept to the
-write-back                         a delayed start            edge that
-                                                              writes the row
-Tone k's update to tone     8      4 (6 from the    4         write of CORR
-k + 2's read of CORR               decision)                  to tone k + 2's
-                                                              read
-==========================  =====  ===============  ========  ===============
++----------------------------+-------+-----------------+----------+-----------------+
+| Latency                    | Bound | Planned         | Measured | Measured from   |
++============================+=======+=================+==========+=================+
+| Equalizer accept to gain   | 14    | 13, or 14 after | 13       | accept to the   |
+| write-back                 |       | a delayed start |          | edge that       |
+|                            |       |                 |          | writes the row  |
++----------------------------+-------+-----------------+----------+-----------------+
+| Tone k's update to tone    | 8     | 4 (6 from the   | 4        | write of CORR   |
+| k + 2's read of CORR       |       | decision)       |          | to tone k + 2's |
+|                            |       |                 |          | read            |
++----------------------------+-------+-----------------+----------+-----------------+
 
 The correction bound counts from tone k's decision, which is registered
 at P7, two cycles before its update is written into CORR at the end of
