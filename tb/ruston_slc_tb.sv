@@ -189,6 +189,44 @@ module ruston_slc_tb;
   endfunction
 
   // -------------------------------------------------------------------------
+  // Port gates
+  // -------------------------------------------------------------------------
+
+  // Every valid and ready of a domain is 0 at each of its edges from 0.6 ns
+  // (clk_core) or 0.7 ns (clk_cfg) after its reset port falls while the port
+  // is low, since the port gates close without waiting for a clock edge.
+  realtime core_fall_time = 0.0;
+  realtime cfg_fall_time  = 0.0;
+  bit      core_fall_seen = 1'b0;
+  bit      cfg_fall_seen  = 1'b0;
+
+  always @(negedge rst_core_n) begin
+    core_fall_time = $realtime;
+    core_fall_seen = 1'b1;
+  end
+
+  always @(negedge rst_cfg_n) begin
+    cfg_fall_time = $realtime;
+    cfg_fall_seen = 1'b1;
+  end
+
+  always @(posedge clk_core) begin
+    if (checking && core_fall_seen && rst_core_n === 1'b0 && $realtime - core_fall_time >= 0.6 &&
+        (eq_ready !== 1'b0 || dec_valid !== 1'b0 || rpt_valid !== 1'b0))
+      fail($sformatf("eq_ready %b dec_valid %b rpt_valid %b %.3f ns after rst_core_n fell",
+                     eq_ready, dec_valid, rpt_valid, $realtime - core_fall_time));
+  end
+
+  always @(posedge clk_cfg) begin
+    if (checking && cfg_fall_seen && rst_cfg_n === 1'b0 && $realtime - cfg_fall_time >= 0.7 &&
+        (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
+         axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
+      fail($sformatf("awready %b wready %b arready %b bvalid %b rvalid %b %.3f ns after rst_cfg_n fell",
+                     axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid,
+                     $realtime - cfg_fall_time));
+  end
+
+  // -------------------------------------------------------------------------
   // Reference model and scoreboard
   // -------------------------------------------------------------------------
 
