@@ -1819,6 +1819,12 @@ pilot               STEP[16] read back with every byte strobe     L49
                     STEP write waiting when each reset ends
 ==================  ============================================  ===========
 
+In every run, once checking has begun, the bench records each fall of
+either reset port. At each rising edge of clk_core from 0.6 ns after a
+fall of rst_core_n, and of clk_cfg from 0.7 ns after a fall of
+rst_cfg_n, while the port is still low, every valid and ready of that
+domain must be 0 (section 5.2), or the run fails.
+
 The pilot run checks pilot-only tracking (section 11). While a STEP
 write is open on a line, the bench keeps one copy of the line's model
 for each tone at which the new value could first be taken, drops every
