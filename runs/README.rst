@@ -307,3 +307,18 @@ clean27      both        release run, commit 0684029                 SIGNOFF PAS
 ===========  ==========  ==========================================  ==================================  ======
 
 (4) release_2_3.rst.
+
+The run below signed off release 2.3's design with the top-level
+testbench that checks the port gates from each fall of a reset port. It
+is a clean build from a fresh clone, whose final DEFs and netlists are
+byte for byte clean27's.
+
+===========  ==========  ==========================================  ==================================  ======
+Run          Level       Change                                      Result                              Record
+===========  ==========  ==========================================  ==================================  ======
+clean28      both        release run, commit eb9d45a, testbench      SIGNOFF PASS on all four, own       (5)
+                         with the port gate check                    checks pass at both grades; no
+                                                                     surviving mutant
+===========  ==========  ==========================================  ==================================  ======
+
+(5) testbench_port_gates.rst.

@@ -201,11 +201,11 @@ a thinner margin than the levels' own +14.0 and +12.0 ps.
 ==============
 
 The margins' density and the clk_cfg balance are read in the top's own
-reports, and no check fails on them. Sign-off's mutant check keeps
-survivor 17 at the top (u_cfg_port_gate.open_q never reset), as in
-release 2.2; the project's top unit test ``reset`` failed on that
-mutation in a copy of the RTL on both seeds, and no case in tests/
-repeats that run. The partition's reference register
+reports, and no check fails on them. Sign-off's mutant check kept
+survivor 17 at the top in this build (u_cfg_port_gate.open_q never
+reset), as in release 2.2, with the testbench of that commit; the
+testbench of commit eb9d45a catches it (run record Ruston-SLC sign-off
+with the port gate check). The partition's reference register
 is matched to sign-off's at the fast corner only, since hold is judged
 there. The scratch measurements of sections 1 and 2 were made in the
 router's timer on the release 2.2 build and not repeated in sign-off.

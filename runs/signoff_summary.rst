@@ -6,7 +6,45 @@
 Whole sign-off runs at both grades
 ===================================
 
-1. Release 2.3, clean build of commit 0684029
+1. Release 2.3 with the port gate check, clean build of commit eb9d45a
+======================================================================
+
+Commit eb9d45a is release 2.3's design with the top-level testbench that
+checks the port gates from each fall of a reset port. A fresh clone of
+it, with an empty build folder and the locked copies beside it from the
+start, ran ``make signoff SIGNOFF_FLAGS=--record`` (exit 0 after
+6,923 s). The four release runs, the commands of ``make release``, were
+started by hand in the same build as soon as the runs that each reads
+were written, up to three sign-off runs at a time, and a CI run shared
+the machine for part of the time. The wall time of each step of ``make
+signoff`` is given below (build/signoff_times.txt of that build), with
+the release runs; the layout stages took the rest.
+
+=====================================================  ========
+Step                                                   Wall (s)
+=====================================================  ========
+signoff run signoff/slc_line.toml --record             835
+signoff run signoff/ruston_slc.toml --record           1,605
+signoff run signoff/slc_line_1100.toml --record        1,046
+signoff run signoff/ruston_slc_1100.toml --record      1,696
+own checks, GRADE=1000                                 372
+own checks, GRADE=1100                                 266
+make handoff                                           58
+records and pictures                                   36
+release run, slc_line                                  1,240
+release run, slc_line_1100                             1,306
+release run, ruston_slc                                1,394
+release run, ruston_slc_1100                           1,516
+=====================================================  ========
+
+Every configuration reached SIGNOFF PASS in both kinds of run, and every
+own check passed at both grades. The final DEFs and netlists are byte for
+byte those of section 2's build, the own checks printed the same lines,
+and ``--record`` left runs/signoff.csv unchanged. The run record
+Ruston-SLC sign-off with the port gate check gives the lines, the
+testbench, gate simulation and mutant figures.
+
+2. Release 2.3, clean build of commit 0684029
 =============================================
 
 A fresh clone of commit 0684029, with an empty build folder and the
@@ -40,9 +78,9 @@ release run, ruston_slc_1100                           2,257
 Every configuration reached SIGNOFF PASS in both kinds of run, and every
 own check passed at both grades. The run record Ruston-SLC release 2.3
 layout, section 5, gives the lines and the figures, and runs/signoff.csv
-is this build's.
+is this build's, which the run of section 1 left unchanged.
 
-2. Release 2.2, clean build of commit 832a3d5
+3. Release 2.2, clean build of commit 832a3d5
 =============================================
 
 A fresh clone of commit 832a3d5, with an empty build folder and the
@@ -71,14 +109,14 @@ records and pictures                                   45
 Every configuration reached SIGNOFF PASS. The run record Ruston-SLC
 release 2.2 repairs, section 7, gives the lines and the figures of the
 four runs, and runs/signoff.csv was this build's until the run of section
-1 renewed it.
+2 renewed it.
 
-3. Release 2.1, clean build of commit e8deb53
+4. Release 2.1, clean build of commit e8deb53
 =============================================
 
 Commit e8deb53 changes the top's eco stage and the latency files that the
 partition's views write, after the release run of commit 1ec0ecd (section
-4) missed the boundary clocks at SS. A fresh clone of commit e8deb53, with
+5) missed the boundary clocks at SS. A fresh clone of commit e8deb53, with
 an empty build folder and the locked copies beside it from the start, ran
 ``make signoff SIGNOFF_FLAGS=--record`` (exit 0 after 6,253 s) and then
 ``make release`` (exit 0 after 2,973 s, the two grades of a level side by side). The wall time of each step of ``make
@@ -140,10 +178,10 @@ ruston_slc_1100    +12.8     +11.0     102.79    2,786.9     1.164     18,169
 
 The final DEFs of both levels are byte for byte those of the development
 build of commit e8deb53, and runs/signoff.csv was this build's until the
-run of section 2 renewed it. The partition's DEF is also that of section
-4's build.
+run of section 3 renewed it. The partition's DEF is also that of section
+5's build.
 
-4. Release 2.1, first release run, clean build of commit 1ec0ecd
+5. Release 2.1, first release run, clean build of commit 1ec0ecd
 ================================================================
 
 Release 2.1 adds spare cells to both levels of release 2.0. A fresh clone
@@ -207,9 +245,9 @@ ruston_slc_1100    +19.1     +10.7     102.89    2,790.8     1.164     18,209
 
 The final DEFs of both levels are byte for byte those of the development
 build of commit f1cd203. runs/signoff.csv was this build's until the run
-of section 3 renewed it.
+of section 4 renewed it.
 
-5. Release 2.0, development build of commit efc59f2
+6. Release 2.0, development build of commit efc59f2
 ===================================================
 
 Release 2.0 builds one layout of each level to the 1.1 GHz grade's
@@ -232,7 +270,7 @@ slc_line_1100       1.1 GHz   854
 ruston_slc_1100     1.1 GHz   1,899
 ==================  ========  ========
 
-6. Verdicts
+7. Verdicts
 ===========
 
 No configuration gives SIGNOFF PASS in this build. Every check passed
@@ -271,7 +309,7 @@ are taken from the logs of the four runs in the development build.
            error run: runs/signoff.csv has no row for ruston_slc_1100: run once with --record, and commit it
    SIGNOFF FAIL ruston_slc_1100 (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
 
-7. Figures
+8. Figures
 ==========
 
 The main figures of the four runs are given below. The two grades of a
@@ -311,7 +349,7 @@ typical-only abstract view and are estimates. DRC ran on sampled windows
 antenna rules, and LVS traces the GDS's metal to the cells' pins with
 the fakeram as a black box.
 
-8. Own checks
+9. Own checks
 =============
 
 The project's own checks ran at each grade on the same layouts, the
@@ -383,8 +421,8 @@ Sum of both levels  0.776%      0.851%      2.0%
 Top, flat           0.624%      0.685%      2.0%
 ==================  ==========  ==========  =====
 
-9. Release 2.0, clean build
-===========================
+10. Release 2.0, clean build
+============================
 
 A clean build of commit efc59f2 from a fresh clone was started with
 ``make signoff SIGNOFF_FLAGS=--record`` and terminated after 775 s
@@ -442,7 +480,7 @@ the clone when they started. They were put in place before the 1.1 GHz
 runs, whose lock check passed (3 of 3 items), and a lock-only run of
 slc_line and ruston_slc in the same clone then passed as well.
 
-10. Earlier releases
+11. Earlier releases
 ====================
 
 Release 1.3, commit fb67fba, was signed off in a clean build: ``make

@@ -58,20 +58,24 @@ The picture shows the routed top of release 2.3, and
 runs/slc_line_routed.png the routed partition, with the spare cells
 marked.
 
-**Status: release 2.3 at commit `0684029`: SIGNOFF PASS on all four configurations at both grades, in the whole runs and in the release runs, and every own check passed at both grades. signoff/pending lists no item.** One clean build from
-a fresh clone of commit `0684029` with an empty build folder, with the
-locked copies beside the clone from the start, ran `make signoff
+**Status: release 2.3's design with the current testbench, at commit `eb9d45a`: SIGNOFF PASS on all four configurations at both grades, in the whole runs and in the release runs, and every own check passed at both grades. signoff/pending lists no item, and sign-off's mutant checks leave no survivor.** Commit `eb9d45a` is release 2.3 (commit
+`0684029`) with the top-level testbench that checks the port gates from
+each fall of a reset port (specification, section 10.2). One clean build
+from a fresh clone of commit `eb9d45a` with an empty build folder, with
+the locked copies beside the clone from the start, ran `make signoff
 SIGNOFF_FLAGS=--record`, which built both levels from the RTL to GDS, ran
 the sign-off command whole on `slc_line`, `ruston_slc`, `slc_line_1100`
 and `ruston_slc_1100` (SIGNOFF PASS on all four), the project's own
 checks at both grades and the hand-off views, and exited 0 after
-8,319 s. The four release runs, the commands of `make release`, gave
+6,923 s. The four release runs, the commands of `make release`, gave
 SIGNOFF PASS on all four in the same build; they were started by hand
 beside the rest of `make signoff` as soon as the runs that each reads
-were written. The figures below are those of that build
-(runs/release_2_3.rst, runs/signoff_summary.rst, runs/signoff.csv) unless
-a row names another run. The commits after `0684029` change documents
-and records only.
+were written. Its final DEFs and netlists are byte for byte those of the
+clean build of commit `0684029`, and every figure below is the same in
+both builds (run record Ruston-SLC sign-off with the port gate check,
+runs/testbench_port_gates.rst; runs/release_2_3.rst,
+runs/signoff_summary.rst, runs/signoff.csv) unless a row names another
+run. The commits after `eb9d45a` change documents and records only.
 
 ## Targets
 
@@ -79,7 +83,7 @@ The targets are given below for each grade with the measured result and the
 run that gave it. Setup is read at SS (0.63 V, 100 C) with 5% OCV and 30 ps
 of setup uncertainty, hold at FF with 8 ps of hold uncertainty, against a
 margin of 10 ps at each level and flat. Every figure is from the clean
-build of commit `0684029`: the whole sign-off runs of each configuration,
+build of commit `eb9d45a`, and equal in that of `0684029`: the whole sign-off runs of each configuration,
 the own checks with `GRADE=1000` and `GRADE=1100`, and the layout reports
 of the final stages.
 
@@ -189,14 +193,22 @@ Closed:
     +6.0 ps at SS, 3.8 at TT and 3.3 at FF in release 2.2's build), COMPARE PASS at
     SS, TT and FF under both grades.
 - All four configurations reach SIGNOFF PASS in the clean build of commit
-  `0684029` and in its release runs, with the lock check comparing files
-  in all four. Sign-off's crossings check passes with the port gates.
+  `eb9d45a` and in its release runs, as they did in that of `0684029`,
+  with the lock check comparing files in all four. Sign-off's crossings
+  check passes with the port gates.
+- Sign-off's mutant checks catch every drawn mutant at both levels: at
+  the top 30 of 30 over all modules and 20 of 20 in control logic, with
+  mutant 17 (u_cfg_port_gate.open_q never reset, rst_port_gate.sv line
+  40) caught by the testbench's `resets` run at seed 1; in the partition
+  30 of 30 and 20 of 20. The testbench runs 12 of 12 on the RTL, and gate
+  simulation 24 of 24 on the synthesized and final netlists from four
+  starts each (runs/testbench_port_gates.rst, section 3).
 - The interface and sequencer documents answer the AXI turn, a half-taken
   write at a core reset, STATUS[15:8], PROBE and RSHIFT while tones run,
   and when a written value is seen, and the sequencer document describes
   pilot_only as a line register.
 - Every own check passes at both grades in the clean build of commit
-  `0684029`: scan shift, four-state reset, SLVT share, floorplan
+  `eb9d45a`: scan shift, four-state reset, SLVT share, floorplan
   (starting utilization 56.11%), channels, both latencies, flat timing,
   partition port groups, boundary clocks, clock slew, the enabled macro
   pair, the spare census, the base layers and the macro check. The
@@ -220,14 +232,6 @@ Open:
 - The port gates change how both resets reach the ports, and they have
   not been through a design review of their own (doc/design_review.rst
   holds no finding on them).
-- Sign-off's mutant check keeps one survivor at the top, 17:
-  u_cfg_port_gate.open_q never reset (rst_port_gate.sv, line 40), in
-  release 2.2's runs and in these. It runs the locked testbench, which
-  does not watch the readies while a reset begins. The project's top unit
-  test `reset` fails on that mutant on both seeds (arready 1 at cfg edges
-  2 and 3 after rst_cfg_n fell), run by hand on a copy of the RTL with
-  the cfg gate's open register left without its reset. No case in
-  tests/ repeats that run yet.
 - Flat hold at FF is +10.9 ps against its 10 ps, thinner than either
   level's own (+14.0 ps in the partition, +12.0 ps at the top).
 - clk_cfg against clk_core is within its 10 ps at both corners by
@@ -257,7 +261,7 @@ Open:
 
 ## Earlier releases
 
-Releases 1.0 to 2.2 are each built from their own commit, in a fresh clone
+Releases 1.0 to 2.3 are each built from their own commit, in a fresh clone
 with an empty build folder, by `make signoff` and then `make release`.
 
 | Release | Commit | Design |
@@ -269,16 +273,20 @@ with an empty build folder, by `make signoff` and then `make release`.
 | 2.0 | `26536cb` | one layout built to the 1.1 GHz grade, signed off at both grades |
 | 2.1 | `e8deb53` | release 2.0 with spare cells in both levels |
 | 2.2 | `832a3d5` | port gates, partial CORR write and four-sample report repairs, new layout |
+| 2.3 | `0684029` | partition hold and reset class restored by layout stages, new layout |
 
     git clone REPOSITORY ruston-slc && cd ruston-slc
-    git checkout 832a3d5          # or e8deb53, 26536cb, fb67fba, 891f0f0, 1e77c2c, d62be03
+    git checkout 0684029          # or 832a3d5, e8deb53, 26536cb, fb67fba, 891f0f0, 1e77c2c, d62be03
     make signoff && make release
 
 The lock check of each of these commits compares its testbench and limits
 with the locked copies beside the clone. Releases 1.0 to 1.3 carry release
 1.2's testbench and the 1.0 GHz grade's limits, so their lock check fails
-against today's lock, which holds release 1.3's patched testbench and the
-1.1 GHz grade's limits. Releases 2.0 to 2.2 pass it. Release 2.2's `make
+against today's lock, which holds the 1.1 GHz grade's limits and the
+testbench of commit `eb9d45a`. Releases 2.0 to 2.3 carry release 1.3's
+patched testbench, without the check of the port gates from each fall of
+a reset port, so their lock check fails against today's lock too, on the
+testbench alone. Release 2.2's `make
 signoff` exits 2, on its boundary clock check's reset class and on the
 hand-off model comparison, which commit `60866cd` mends. Releases 1.0 and 1.1 also
 carry the top's older die-area goal of 148,800 um2.
