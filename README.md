@@ -216,11 +216,11 @@ Closed:
   constraints and scan DEF checks.
 - The table rows of the documents whose first cell wrapped render as one
   row each.
-- CI passed on a clean clone of commit `cf48733`, which holds the design
-  commit `0684029` and its records, in 1,290 s (exit 0; bench 345 s,
-  mutants 538 s, placement 206 s, spare census 2 s, equivalence 10 s,
-  early runs 166 s), and on `ae0e087` in 1,364 s beside the release
-  build. The commits after `cf48733` change only README lines.
+- CI passed on a clean clone of commit `e9d32d8`, which holds commit
+  `eb9d45a` and its records, in 1,177 s (exit 0; bench 274 s, mutants
+  521 s, placement 200 s, spare census 2 s, equivalence 10 s, early runs
+  151 s) on an idle machine. The commits after `e9d32d8` change only
+  README lines.
 
 Open:
 
@@ -303,9 +303,9 @@ places the partition at the 1.1 GHz constraints with its floorplan and scan
 checks and the trial report, runs the spare census and its four cases on
 the placed partition, proves the placed netlist equal to the RTL, runs the
 early sign-off of all four configurations and the macro check. On a clean
-clone at commit `ae0e087`, beside the clean build of release 2.3, it took
-1,364 s (bench 320 s, mutants 601 s, placement 207 s, spare census 2 s,
-equivalence 10 s, early runs 201 s) and exited 0.
+clone at commit `e9d32d8` on an idle machine it took 1,177 s (bench 274 s,
+mutants 521 s, placement 200 s, spare census 2 s, equivalence 10 s, early
+runs 151 s) and exited 0.
 
 `make` builds both levels from RTL to GDS. `make signoff` builds them in the
 same way, runs the sign-off command whole on `slc_line`, `ruston_slc`,
